@@ -1,0 +1,30 @@
+// Behavioural model of fakeram7_256x34
+
+module fakeram7_256x34 (
+  output reg  [33:0]  rd_out,
+  input  wire [7:0]   addr_in,
+  input  wire         we_in,
+  input  wire [33:0]  wd_in,
+  input  wire         clk,
+  input  wire         ce_in
+);
+
+  reg [33:0] mem [0:255];
+
+  // write replaces the word, read returns it a cycle later
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+  end
+
+  // drive unknown data after a write or an idle cycle, so that a stale read shows up
+  always @(posedge clk) begin
+    if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {34{1'bx}};
+    end
+  end
+
+endmodule
