@@ -1,0 +1,567 @@
+// Duplicate filter
+
+module duplicate_filter
+  import harderwijk_pkg::*;
+#(
+  parameter int LANE_BITS = $clog2(2 * LANES)
+) (
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic [1:0]                           slice_id,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [TIME_BITS-1:0]                 time_now,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [DELAY_BITS-1:0]                delay,
+
+  // copy requests from the lanes
+  input  logic [2*LANES-1:0]                   copy_valid,
+  output logic [2*LANES-1:0]                   copy_ready,
+  input  logic [2*LANES-1:0][1:0]              copy_buffer,
+  input  logic [2*LANES-1:0][FLOW_BITS-1:0]    copy_flow,
+  input  logic [2*LANES-1:0][SEQ_BITS-1:0]     copy_seq,
+  input  logic [2*LANES-1:0][TIME_BITS-1:0]    copy_arrival,
+
+  // decision
+  output logic                                 decision_valid,
+  output logic [LANE_BITS-1:0]                 decision_lane,
+  output logic [1:0]                           decision_buffer,
+  output logic                                 decision_keep,
+  output logic [SLOT_BITS-1:0]                 decision_slot,
+
+  // slot allocator
+  input  logic                                 slot_available,
+  input  logic [SLOT_BITS-1:0]                 slot_next,
+  output logic                                 slot_take,
+
+  // descriptor queue
+  output logic                                 push_valid,
+  output logic [DESC_BITS-1:0]                 push_descriptor,
+
+  // late store
+  input  logic                                 late_space,
+  output logic                                 late_insert_valid,
+  output logic [LOCAL_FLOW_BITS-1:0]           late_insert_flow,
+  output logic [SEQ_BITS-1:0]                  late_insert_seq,
+  output logic [SLOT_BITS-1:0]                 late_insert_slot,
+
+  // hole toggles
+  input  logic                                 hole_valid,
+  output logic                                 hole_ready,
+  input  logic [LOCAL_FLOW_BITS-1:0]           hole_flow,
+  input  logic [SEQ_BITS-1:0]                  hole_seq,
+
+  // close in progress
+  input  logic                                 close_busy,
+  input  logic [LOCAL_FLOW_BITS-1:0]           closing_flow,
+
+  // flow state updates from the release engine
+  input  logic                                 engine_state_valid,
+  output logic                                 engine_state_ready,
+  input  logic [LOCAL_FLOW_BITS-1:0]           engine_state_flow,
+  input  logic [SEQ_BITS-1:0]                  engine_state_next,
+  input  logic                                 engine_state_open,
+
+  // flow state writes of every source
+  output logic                                 state_write_valid,
+  output logic [LOCAL_FLOW_BITS-1:0]           state_write_flow,
+  output logic [SEQ_BITS-1:0]                  state_write_next,
+  output logic                                 state_write_open,
+
+  // clear after reset
+  output logic                                 clear_done,
+
+  // counter events
+  output logic                                 event_kept,
+  output logic                                 event_duplicate,
+  output logic                                 event_window_discard,
+  output logic                                 event_slice_discard,
+  output logic                                 event_late_overflow,
+  output logic                                 event_rebase,
+  output logic                                 event_closed_discard
+);
+
+  localparam int REQUESTS = 2 * LANES;
+  localparam logic [WINDOW-1:0] NO_WORD = '0;
+
+  // own plane of a lane
+  function automatic logic lane_plane_b(input logic [LANE_BITS-1:0] lane);
+    lane_plane_b = 32'(lane) >= LANES;
+  endfunction
+
+  // clear sequence
+  logic                       clearing;
+  logic [LOCAL_FLOW_BITS-1:0] clear_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clearing <= 1'b1;
+      clear_index <= '0;
+      clear_done <= 1'b0;
+    end else if (clearing) begin
+      clear_index <= clear_index + 1'b1;
+      if (clear_index == LOCAL_FLOW_BITS'(LOCAL_FLOWS - 1)) begin
+        clearing <= 1'b0;
+        clear_done <= 1'b1;
+      end
+    end
+  end
+
+  // decision stage registers (written at the end of the decision cycle)
+  logic                        w_valid;
+  logic                        w_keep;
+  logic                        w_late;
+  logic [LANE_BITS-1:0]        w_lane;
+  logic [1:0]                  w_buffer;
+  logic [LOCAL_FLOW_BITS-1:0]  w_flow;
+  logic [SEQ_BITS-1:0]         w_seq;
+  logic [DEADLINE_BITS-1:0]    w_deadline;
+  logic                        w_write_a;
+  logic                        w_write_b;
+  logic [WINDOW-1:0]           w_word_a;
+  logic [WINDOW-1:0]           w_word_b;
+  logic                        w_state;
+  logic [WINDOW-1:0]           w_below;
+
+  // arbitration: hole toggles first, then copies round robin
+  logic                        grant_enable;
+  logic                        hole_grant;
+  logic [REQUESTS-1:0]         copy_grant;
+
+  // Grant nothing while the decision register writes its word, since each bitmap has one port.
+  assign grant_enable = clear_done && !w_write_a && !w_write_b;
+  assign hole_grant = grant_enable && hole_valid;
+  assign hole_ready = hole_grant;
+
+  request_arbiter #(
+    .REQUESTS (REQUESTS)
+  ) u_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (grant_enable && !hole_valid && slot_available),
+    .request (copy_valid),
+    .grant   (copy_grant)
+  );
+
+  assign copy_ready = copy_grant;
+
+  // select the granted request
+  logic                        pick_valid;
+  logic [LANE_BITS-1:0]        pick_lane;
+  logic [1:0]                  pick_buffer;
+  logic [FLOW_BITS-1:0]        pick_flow;
+  logic [SEQ_BITS-1:0]         pick_seq;
+  logic [TIME_BITS-1:0]        pick_arrival;
+
+  always_comb begin
+    pick_valid = hole_grant || (|copy_grant);
+    pick_lane = '0;
+    pick_buffer = '0;
+    pick_flow = hole_grant ? {2'b00, hole_flow} : '0;
+    pick_seq = hole_grant ? hole_seq : '0;
+    pick_arrival = '0;
+    for (int i = 0; i < REQUESTS; i++) begin
+      if (copy_grant[i]) begin
+        pick_lane = pick_lane | LANE_BITS'(i);
+        pick_buffer = pick_buffer | copy_buffer[i];
+        pick_flow = pick_flow | copy_flow[i];
+        pick_seq = pick_seq | copy_seq[i];
+        pick_arrival = pick_arrival | copy_arrival[i];
+      end
+    end
+  end
+
+  // bitmap memories: clear, then the pending write, else the read of the granted request
+  logic                        bitmap_ce_a;
+  logic                        bitmap_ce_b;
+  logic                        bitmap_we_a;
+  logic                        bitmap_we_b;
+  logic [LOCAL_FLOW_BITS-1:0]  bitmap_addr;
+  logic [WINDOW-1:0]           bitmap_wdata_a;
+  logic [WINDOW-1:0]           bitmap_wdata_b;
+  logic [WINDOW-1:0]           bitmap_rdata_a;
+  logic [WINDOW-1:0]           bitmap_rdata_b;
+
+  always_comb begin
+    if (clearing) begin
+      bitmap_ce_a = 1'b1;
+      bitmap_ce_b = 1'b1;
+      bitmap_we_a = 1'b1;
+      bitmap_we_b = 1'b1;
+      bitmap_addr = clear_index;
+      bitmap_wdata_a = NO_WORD;
+      bitmap_wdata_b = NO_WORD;
+    end else if (w_write_a || w_write_b) begin
+      bitmap_ce_a = w_write_a;
+      bitmap_ce_b = w_write_b;
+      bitmap_we_a = w_write_a;
+      bitmap_we_b = w_write_b;
+      bitmap_addr = w_flow;
+      bitmap_wdata_a = w_word_a;
+      bitmap_wdata_b = w_word_b;
+    end else begin
+      bitmap_ce_a = pick_valid;
+      bitmap_ce_b = pick_valid;
+      bitmap_we_a = 1'b0;
+      bitmap_we_b = 1'b0;
+      bitmap_addr = pick_flow[LOCAL_FLOW_BITS-1:0];
+      bitmap_wdata_a = w_word_a;
+      bitmap_wdata_b = w_word_b;
+    end
+  end
+
+  sram_256x64 u_bitmap_a (
+    .clk   (clk),
+    .ce    (bitmap_ce_a),
+    .we    (bitmap_we_a),
+    .addr  (bitmap_addr),
+    .wdata (bitmap_wdata_a),
+    .rdata (bitmap_rdata_a)
+  );
+
+  sram_256x64 u_bitmap_b (
+    .clk   (clk),
+    .ce    (bitmap_ce_b),
+    .we    (bitmap_we_b),
+    .addr  (bitmap_addr),
+    .wdata (bitmap_wdata_b),
+    .rdata (bitmap_rdata_b)
+  );
+
+  // read stage registers
+  logic                        r_valid;
+  logic                        r_hole;
+  logic [LANE_BITS-1:0]        r_lane;
+  logic [1:0]                  r_buffer;
+  logic [FLOW_BITS-1:0]        r_flow;
+  logic [SEQ_BITS-1:0]         r_seq;
+  logic [DEADLINE_BITS-1:0]    r_arrival;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r_valid <= 1'b0;
+    end else begin
+      r_valid <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r_hole <= hole_grant;
+    r_lane <= pick_lane;
+    r_buffer <= pick_buffer;
+    r_flow <= pick_flow;
+    r_seq <= pick_seq;
+    r_arrival <= pick_arrival[DEADLINE_BITS-1:0];
+  end
+
+  // flow state copy: E and the open bit per local flow
+  logic [SEQ_BITS-1:0]         copy_next [LOCAL_FLOWS];
+  logic [LOCAL_FLOWS-1:0]      copy_open;
+
+  // merge the flow state writes: clear, own opens and rebases, then the engine
+  always_comb begin
+    engine_state_ready = clear_done && !w_state;
+    if (clearing) begin
+      state_write_valid = 1'b1;
+      state_write_flow = clear_index;
+      state_write_next = '0;
+      state_write_open = 1'b0;
+    end else if (w_state) begin
+      state_write_valid = 1'b1;
+      state_write_flow = w_flow;
+      state_write_next = w_seq;
+      state_write_open = 1'b1;
+    end else begin
+      state_write_valid = engine_state_valid && clear_done;
+      state_write_flow = engine_state_flow;
+      state_write_next = engine_state_next;
+      state_write_open = engine_state_open;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state_write_valid) begin
+      copy_next[state_write_flow] <= state_write_next;
+      copy_open[state_write_flow] <= state_write_open;
+    end
+  end
+
+  // word stage: forward the decision ahead, look up the flow state
+  logic [LOCAL_FLOW_BITS-1:0]  r_flow_local;
+  logic [WINDOW-1:0]           r_word_a;
+  logic [WINDOW-1:0]           r_word_b;
+  logic                        r_state_bypass;
+  logic [WINDOW-1:0]           r_position;
+  logic [WINDOW-1:0]           r_below;
+
+  assign r_flow_local = r_flow[LOCAL_FLOW_BITS-1:0];
+  assign r_word_a = (w_write_a && w_flow == r_flow_local) ? w_word_a : bitmap_rdata_a;
+  assign r_word_b = (w_write_b && w_flow == r_flow_local) ? w_word_b : bitmap_rdata_b;
+  assign r_state_bypass = state_write_valid && state_write_flow == r_flow_local;
+
+  // decode the position of s and the positions below it
+  always_comb begin
+    for (int p = 0; p < WINDOW; p++) begin
+      r_position[p] = r_seq[5:0] == 6'(p);
+      r_below[p] = 6'(p) < r_seq[5:0];
+    end
+  end
+
+  // decision stage inputs
+  logic                        d_valid;
+  logic                        d_hole;
+  logic [LANE_BITS-1:0]        d_lane;
+  logic [1:0]                  d_buffer;
+  logic [LOCAL_FLOW_BITS-1:0]  d_flow;
+  logic                        d_slice_ok;
+  logic [SEQ_BITS-1:0]         d_seq;
+  logic [DEADLINE_BITS-1:0]    d_deadline;
+  logic [WINDOW-1:0]           d_word_a;
+  logic [WINDOW-1:0]           d_word_b;
+  logic [SEQ_BITS-1:0]         d_next;
+  logic                        d_open;
+  logic                        d_follows;
+  logic [WINDOW-1:0]           d_position;
+  logic [WINDOW-1:0]           d_below;
+  logic [WINDOW-1:0]           d_rewrite;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d_valid <= 1'b0;
+    end else begin
+      d_valid <= r_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    d_hole <= r_hole;
+    d_lane <= r_lane;
+    d_buffer <= r_buffer;
+    d_flow <= r_flow_local;
+    d_slice_ok <= r_flow[FLOW_BITS-1:LOCAL_FLOW_BITS] == slice_id;
+    d_seq <= r_seq;
+    d_deadline <= r_arrival + DEADLINE_BITS'(delay);
+    d_word_a <= r_word_a;
+    d_word_b <= r_word_b;
+    d_next <= r_state_bypass ? state_write_next : copy_next[r_flow_local];
+    d_open <= r_state_bypass ? state_write_open : copy_open[r_flow_local];
+    d_follows <= d_valid && d_flow == r_flow_local;
+    d_position <= r_position;
+    d_below <= r_below;
+    // s .. s+63 not arrived, s arrived
+    d_rewrite <= {WINDOW{r_seq[6]}} ^ r_below ^ r_position;
+  end
+
+  // forward the decision just taken
+  logic [WINDOW-1:0]           word_a;
+  logic [WINDOW-1:0]           word_b;
+  logic [SEQ_BITS-1:0]         next;
+  logic                        open;
+  logic [WINDOW-1:0]           below_next;
+
+  assign word_a = (d_follows && w_write_a) ? w_word_a : d_word_a;
+  assign word_b = (d_follows && w_write_b) ? w_word_b : d_word_b;
+  assign next = (d_follows && w_state) ? w_seq : d_next;
+  assign open = (d_follows && w_state) ? 1'b1 : d_open;
+
+  always_comb begin
+    for (int p = 0; p < WINDOW; p++) begin
+      below_next[p] = 6'(p) < d_next[5:0];
+    end
+    if (d_follows && w_state) begin
+      below_next = w_below;
+    end
+  end
+
+  // window of the copy against E
+  logic [SEQ_BITS-1:0]         distance;
+  logic                        in_window;
+  logic                        rebase_range;
+  logic                        closing;
+
+  assign distance = d_seq - next;
+  assign in_window = distance[SEQ_BITS-1:6] == '0;
+  assign rebase_range = !in_window && !distance[SEQ_BITS-1];
+  assign closing = close_busy && closing_flow == d_flow;
+
+  // arrival state of the window
+  logic [WINDOW-1:0]           arrived_word;
+  logic [WINDOW-1:0]           arrived_from_seq;
+  logic [WINDOW-1:0]           arrived_from_next;
+  logic [WINDOW-1:0]           after_seq;
+  logic [WINDOW-1:0]           later_mask;
+  logic                        wraps;
+  logic                        arrived;
+  logic                        later_arrived;
+  logic                        window_arrived;
+
+  assign arrived_word = word_a ^ word_b;
+  assign arrived_from_seq = arrived_word ^ {WINDOW{d_seq[6]}} ^ d_below;
+  assign arrived_from_next = arrived_word ^ {WINDOW{next[6]}} ^ below_next;
+  assign after_seq = ~d_below & ~d_position;
+  assign wraps = d_seq[5:0] >= next[5:0];
+  assign later_mask = wraps ? (after_seq | below_next) : (after_seq & below_next);
+  assign arrived = |(arrived_from_seq & d_position);
+  assign later_arrived = |(arrived_from_seq & later_mask);
+  assign window_arrived = |arrived_from_next;
+
+  // classify the copy
+  logic                        is_copy;
+  logic                        take_open;
+  logic                        take_rebase;
+  logic                        take_window;
+  logic                        take_duplicate;
+  logic                        take_slice;
+  logic                        take_closing;
+  logic                        take_overflow;
+  logic                        keep;
+  logic                        toggle;
+  logic                        hole_toggle;
+  logic                        own_plane_b;
+
+  assign is_copy = d_valid && !d_hole;
+  assign take_slice = is_copy && !d_slice_ok;
+  assign take_closing = is_copy && d_slice_ok && closing;
+  assign take_open = is_copy && d_slice_ok && !closing && !open;
+  assign take_rebase = is_copy && d_slice_ok && !closing && open && rebase_range && !window_arrived;
+  assign take_window = is_copy && d_slice_ok && !closing && open && !in_window && !take_rebase;
+  assign take_duplicate = is_copy && d_slice_ok && !closing && open && in_window && arrived;
+  assign toggle = is_copy && d_slice_ok && !closing && open && in_window && !arrived;
+  assign take_overflow = toggle && later_arrived && !late_space;
+  assign keep = take_open || take_rebase || (toggle && !take_overflow);
+  assign hole_toggle = d_valid && d_hole && !arrived;
+  assign own_plane_b = lane_plane_b(d_lane);
+
+  // next words
+  logic                        next_write_a;
+  logic                        next_write_b;
+  logic [WINDOW-1:0]           next_word_a;
+  logic [WINDOW-1:0]           next_word_b;
+  logic                        rewrite;
+
+  assign rewrite = take_open || take_rebase;
+  assign next_write_a = rewrite || hole_toggle || (toggle && !own_plane_b);
+  assign next_write_b = rewrite || (toggle && own_plane_b);
+  assign next_word_a = rewrite ? d_rewrite : word_a ^ d_position;
+  assign next_word_b = rewrite ? NO_WORD : word_b ^ d_position;
+
+  // decision register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_valid <= 1'b0;
+      w_keep <= 1'b0;
+      w_write_a <= 1'b0;
+      w_write_b <= 1'b0;
+      w_state <= 1'b0;
+      event_kept <= 1'b0;
+      event_duplicate <= 1'b0;
+      event_window_discard <= 1'b0;
+      event_slice_discard <= 1'b0;
+      event_late_overflow <= 1'b0;
+      event_rebase <= 1'b0;
+      event_closed_discard <= 1'b0;
+    end else begin
+      w_valid <= is_copy;
+      w_keep <= keep;
+      w_write_a <= next_write_a;
+      w_write_b <= next_write_b;
+      w_state <= rewrite;
+      event_kept <= keep;
+      event_duplicate <= take_duplicate;
+      event_window_discard <= take_window;
+      event_slice_discard <= take_slice;
+      event_late_overflow <= take_overflow;
+      event_rebase <= take_rebase;
+      event_closed_discard <= take_closing;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    w_late <= toggle && later_arrived;
+    w_lane <= d_lane;
+    w_buffer <= d_buffer;
+    w_flow <= d_flow;
+    w_seq <= d_seq;
+    w_deadline <= d_deadline;
+    w_word_a <= next_word_a;
+    w_word_b <= next_word_b;
+    w_below <= d_below;
+  end
+
+  // decision to the lanes, slot and destination
+  assign decision_valid = w_valid;
+  assign decision_lane = w_lane;
+  assign decision_buffer = w_buffer;
+  assign decision_keep = w_keep;
+  assign decision_slot = slot_next;
+  assign slot_take = w_keep;
+
+  assign push_valid = w_keep && !w_late;
+  assign push_descriptor = {w_seq[DESC_SEQ_BITS-1:0], slot_next, w_flow, w_deadline};
+
+  assign late_insert_valid = w_keep && w_late;
+  assign late_insert_flow = w_flow;
+  assign late_insert_seq = w_seq;
+  assign late_insert_slot = slot_next;
+
+`ifndef SYNTHESIS
+  // simulation checks of the read-modify-write pipeline
+  logic [WINDOW-1:0]           shadow_a [LOCAL_FLOWS];
+  logic [WINDOW-1:0]           shadow_b [LOCAL_FLOWS];
+  logic                        r_uncontended;
+  logic                        d_uncontended;
+  logic                        w_uncontended;
+  logic [TIME_BITS-1:0]        r_arrival_full;
+  logic [TIME_BITS-1:0]        d_arrival;
+  logic [TIME_BITS-1:0]        w_arrival;
+
+  // mark copies granted in the first cycle their lane could present them
+  always_ff @(posedge clk) begin
+    r_uncontended <= 16'(time_now - pick_arrival) == 16'd2;
+    d_uncontended <= r_uncontended;
+    w_uncontended <= d_uncontended;
+    r_arrival_full <= pick_arrival;
+    d_arrival <= r_arrival_full;
+    w_arrival <= d_arrival;
+  end
+
+  // keep the latest pending word of every flow and plane
+  always_ff @(posedge clk) begin
+    if (clearing) begin
+      shadow_a[clear_index] <= NO_WORD;
+      shadow_b[clear_index] <= NO_WORD;
+    end else begin
+      if (next_write_a) begin
+        shadow_a[d_flow] <= next_word_a;
+      end
+      if (next_write_b) begin
+        shadow_b[d_flow] <= next_word_b;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !clearing) begin
+      // a toggle changes exactly one bit of the latest pending word
+      if (next_write_a && !rewrite) begin
+        assert ($countones(next_word_a ^ shadow_a[d_flow]) == 1)
+          else $error("bitmap A word of flow %0d changes %0d bits", d_flow, $countones(next_word_a ^ shadow_a[d_flow]));
+      end
+      if (next_write_b && !rewrite) begin
+        assert ($countones(next_word_b ^ shadow_b[d_flow]) == 1)
+          else $error("bitmap B word of flow %0d changes %0d bits", d_flow, $countones(next_word_b ^ shadow_b[d_flow]));
+      end
+      // every decision sees every earlier arrival
+      if (d_valid) begin
+        assert (word_a == shadow_a[d_flow] && word_b == shadow_b[d_flow])
+          else $error("decision on flow %0d misses a pending bitmap word", d_flow);
+      end
+      // a kept copy accepted at once is visible to the other plane within 6 cycles of its last beat
+      if (w_valid && w_keep && w_uncontended) begin
+        assert (16'(time_now - w_arrival) <= 16'd6)
+          else $error("arrival of flow %0d seq %0d visible %0d cycles after its last beat", w_flow, w_seq, 16'(time_now - w_arrival));
+      end
+    end
+  end
+`endif
+
+endmodule

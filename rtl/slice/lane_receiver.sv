@@ -1,0 +1,345 @@
+// Lane receiver
+
+module lane_receiver
+  import harderwijk_pkg::*;
+  import crc32_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+  input  logic                       link_up,
+  input  logic [TIME_BITS-1:0]       time_now,
+
+  // lane port
+  input  logic [BEAT_BITS-1:0]       lane_data,
+  input  logic                       lane_valid,
+  input  logic                       lane_start,
+  output logic                       lane_credit,
+  output logic                       lane_link,
+
+  // copy request
+  output logic                       copy_valid,
+  input  logic                       copy_ready,
+  output logic [1:0]                 copy_buffer,
+  output logic [FLOW_BITS-1:0]       copy_flow,
+  output logic [SEQ_BITS-1:0]        copy_seq,
+  output logic [TIME_BITS-1:0]       copy_arrival,
+
+  // decision
+  input  logic                       decision_valid,
+  input  logic [1:0]                 decision_buffer,
+  input  logic                       decision_keep,
+
+  // staging read-out
+  input  logic                       stage_read_valid,
+  input  logic [1:0]                 stage_read_buffer,
+  input  logic [1:0]                 stage_read_word,
+  output logic [WORD_BITS-1:0]       stage_word,
+  input  logic                       write_done,
+  input  logic [1:0]                 write_done_buffer,
+
+  // bad copy
+  output logic                       bad_valid,
+  output logic [LOCAL_FLOW_BITS-1:0] bad_flow
+);
+
+  localparam int BUFFERS = STAGING_BUFFERS;
+  localparam int BEATS_PER_WORD = WORD_BITS / BEAT_BITS;
+
+  // input register, with a copy of the data for the CRC to keep the staging load off its path
+  logic [BEAT_BITS-1:0] beat_data;
+  logic [BEAT_BITS-1:0] crc_data;
+  logic                 beat_valid;
+  logic                 beat_start;
+  logic [TIME_BITS-1:0] beat_time;
+
+  always_ff @(posedge clk) begin
+    beat_data <= lane_data;
+    crc_data <= lane_data;
+    beat_valid <= lane_valid;
+    beat_start <= lane_start;
+    beat_time <= time_now;
+  end
+
+  // link state
+  logic link_q;
+  logic link_rise;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_q <= 1'b0;
+    end else begin
+      link_q <= link_up;
+    end
+  end
+
+  assign lane_link = link_q;
+  assign link_rise = link_up && !link_q;
+
+  // receive state
+  logic                       receiving;
+  logic [1:0]                 fill_buffer;
+  logic [3:0]                 beat_count;
+  logic                       final_beat;
+  logic [31:0]                crc;
+  logic [LOCAL_FLOW_BITS-1:0] fill_flow;
+  logic [BUFFERS-1:0]         busy;
+
+  logic                       start_beat;
+  logic                       payload_beat;
+  logic                       last_beat;
+  logic [31:0]                crc_next;
+  logic                       crc_good;
+  logic                       free_found;
+  logic [1:0]                 free_buffer;
+
+  assign start_beat = link_q && beat_valid && beat_start;
+  assign payload_beat = link_q && beat_valid && !beat_start && receiving;
+  assign last_beat = payload_beat && final_beat;
+  assign crc_next = crc32_step64(crc, crc_data);
+  assign crc_good = crc_next == '0;
+
+  // pick the lowest free buffer
+  always_comb begin
+    free_found = 1'b0;
+    free_buffer = '0;
+    for (int b = BUFFERS - 1; b >= 0; b--) begin
+      if (!busy[b]) begin
+        free_found = 1'b1;
+        free_buffer = 2'(b);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!link_q) begin
+      receiving <= 1'b0;
+    end else if (start_beat) begin
+      receiving <= free_found;
+    end else if (last_beat) begin
+      receiving <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_beat) begin
+      fill_buffer <= free_buffer;
+      beat_count <= '0;
+      crc <= crc32_seed(beat_data[HEADER_CRC_LSB +: 32]);
+      fill_flow <= beat_data[HEADER_FLOW_LSB +: LOCAL_FLOW_BITS];
+    end else if (payload_beat) begin
+      beat_count <= beat_count + 4'd1;
+      crc <= crc_next;
+    end
+  end
+
+  // flag the last payload beat a cycle ahead
+  always_ff @(posedge clk) begin
+    if (!link_q || start_beat) begin
+      final_beat <= 1'b0;
+    end else if (payload_beat) begin
+      final_beat <= beat_count == 4'(CELL_BEATS - 2);
+    end
+  end
+
+  // judge the copy a cycle after its last beat
+  logic       judge_valid;
+  logic       judge_good;
+  logic [1:0] judge_buffer;
+  logic [BUFFERS-1:0] judged_bad;
+
+  // A cell cut short by a new start is judged bad, so its buffer and credit come back.
+  always_ff @(posedge clk) begin
+    if (!link_q) begin
+      judge_valid <= 1'b0;
+    end else begin
+      judge_valid <= last_beat || (start_beat && receiving);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    judge_good <= crc_good && !beat_start;
+    judge_buffer <= fill_buffer;
+    bad_flow <= fill_flow;
+  end
+
+  assign bad_valid = judge_valid && !judge_good;
+
+  always_comb begin
+    for (int b = 0; b < BUFFERS; b++) begin
+      judged_bad[b] = bad_valid && judge_buffer == 2'(b);
+    end
+  end
+
+  // Copies wait in arrival order, the head in flops that drive the request. A copy enters at its
+  // last beat, before its check, and leaves again a cycle later if the check fails. It is then the
+  // youngest entry, so it is the head only when it is alone.
+  logic [BUFFERS-1:0][1:0]           queue_buffer;
+  logic [BUFFERS-1:0][FLOW_BITS-1:0] queue_flow;
+  logic [BUFFERS-1:0][SEQ_BITS-1:0]  queue_seq;
+  logic [BUFFERS-1:0][TIME_BITS-1:0] queue_arrival;
+  logic [1:0]                        queue_count;
+  logic [FLOW_BITS-1:0]              fill_header_flow;
+  logic [SEQ_BITS-1:0]               fill_header_seq;
+  logic                              judge_queued;
+  logic                              drop_youngest;
+  logic                              accept;
+  logic [1:0]                        push_position;
+
+  always_ff @(posedge clk) begin
+    if (start_beat) begin
+      fill_header_flow <= beat_data[HEADER_FLOW_LSB +: FLOW_BITS];
+      fill_header_seq <= beat_data[HEADER_SEQ_LSB +: SEQ_BITS];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    judge_queued <= last_beat;
+  end
+
+  assign drop_youngest = judge_valid && judge_queued && !judge_good;
+  assign copy_valid = queue_count != '0 && !(drop_youngest && queue_count == 2'd1);
+  assign accept = copy_valid && copy_ready;
+  assign push_position = queue_count - 2'(accept);
+
+  assign copy_buffer = queue_buffer[0];
+  assign copy_flow = queue_flow[0];
+  assign copy_seq = queue_seq[0];
+  assign copy_arrival = queue_arrival[0];
+
+  always_ff @(posedge clk) begin
+    if (!link_q) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count + 2'(last_beat) - 2'(accept) - 2'(drop_youngest);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < BUFFERS; i++) begin
+      if (last_beat && push_position == 2'(i)) begin
+        queue_buffer[i] <= fill_buffer;
+        queue_flow[i] <= fill_header_flow;
+        queue_seq[i] <= fill_header_seq;
+        queue_arrival[i] <= beat_time;
+      end else if (accept && i < BUFFERS - 1) begin
+        queue_buffer[i] <= queue_buffer[i+1];
+        queue_flow[i] <= queue_flow[i+1];
+        queue_seq[i] <= queue_seq[i+1];
+        queue_arrival[i] <= queue_arrival[i+1];
+      end
+    end
+  end
+
+  // buffer occupancy
+  logic [BUFFERS-1:0] allocate;
+  logic [BUFFERS-1:0] release_buffer;
+
+  always_comb begin
+    for (int b = 0; b < BUFFERS; b++) begin
+      allocate[b] = start_beat && free_found && free_buffer == 2'(b);
+      release_buffer[b] = judged_bad[b]
+                        || (decision_valid && !decision_keep && decision_buffer == 2'(b))
+                        || (write_done && write_done_buffer == 2'(b));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BUFFERS; b++) begin
+      if (!link_q) begin
+        busy[b] <= 1'b0;
+      end else if (allocate[b]) begin
+        busy[b] <= 1'b1;
+      end else if (release_buffer[b]) begin
+        busy[b] <= 1'b0;
+      end
+    end
+  end
+
+  // credit return, one pulse a cycle
+  logic [1:0] credit_pending;
+  logic [1:0] freed;
+  logic       credit_issue;
+
+  always_comb begin
+    freed = '0;
+    for (int b = 0; b < BUFFERS; b++) begin
+      freed = freed + 2'(release_buffer[b]);
+    end
+  end
+
+  assign credit_issue = credit_pending != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_pending <= '0;
+    end else if (link_rise) begin
+      credit_pending <= 2'(BUFFERS);
+    end else if (!link_q) begin
+      credit_pending <= '0;
+    end else begin
+      credit_pending <= credit_pending + freed - 2'(credit_issue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!link_q) begin
+      lane_credit <= 1'b0;
+    end else begin
+      lane_credit <= credit_issue;
+    end
+  end
+
+  // staging buffers, clock-gated one beat at a time
+  logic [BUFFERS-1:0][CELL_BEATS-1:0][BEAT_BITS-1:0] staging;
+
+  for (genvar b = 0; b < BUFFERS; b++) begin : g_buffer
+    for (genvar i = 0; i < CELL_BEATS; i++) begin : g_beat
+      logic                 beat_enable;
+      logic                 beat_clk;
+      logic [BEAT_BITS-1:0] beat_register;
+
+      assign beat_enable = payload_beat && fill_buffer == 2'(b) && beat_count == 4'(i);
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (beat_enable),
+        .test_enable (scan_en),
+        .gated_clk   (beat_clk)
+      );
+
+      always_ff @(posedge beat_clk) begin
+        beat_register <= beat_data;
+      end
+
+      assign staging[b][i] = beat_register;
+    end
+  end
+
+  // register the word select near the staging flops
+  logic [BUFFERS-1:0][CELL_WORDS-1:0] word_select;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BUFFERS; b++) begin
+      for (int w = 0; w < CELL_WORDS; w++) begin
+        word_select[b][w] <= stage_read_valid && stage_read_buffer == 2'(b) && stage_read_word == 2'(w);
+      end
+    end
+  end
+
+  // drive the selected word, zero when none is selected
+  always_comb begin
+    stage_word = '0;
+    for (int b = 0; b < BUFFERS; b++) begin
+      for (int w = 0; w < CELL_WORDS; w++) begin
+        if (word_select[b][w]) begin
+          for (int j = 0; j < BEATS_PER_WORD; j++) begin
+            stage_word[j*BEAT_BITS +: BEAT_BITS] = stage_word[j*BEAT_BITS +: BEAT_BITS]
+                                                 | staging[b][w*BEATS_PER_WORD + j];
+          end
+        end
+      end
+    end
+  end
+
+endmodule

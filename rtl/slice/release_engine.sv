@@ -1,0 +1,499 @@
+// Release engine
+
+module release_engine
+  import harderwijk_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic [DEADLINE_BITS-1:0]             time_now,
+  input  logic                                 clear_done,
+
+  // descriptor queue head
+  input  logic                                 head_valid,
+  input  logic [DESC_BITS-1:0]                 head_descriptor,
+  output logic                                 head_take,
+  input  logic [SLOT_BITS:0]                   queue_write_pointer,
+
+  // flow state writes of every source
+  input  logic                                 state_write_valid,
+  input  logic [LOCAL_FLOW_BITS-1:0]           state_write_flow,
+  input  logic [SEQ_BITS-1:0]                  state_write_next,
+  input  logic                                 state_write_open,
+
+  // own flow state updates
+  output logic                                 engine_state_valid,
+  input  logic                                 engine_state_ready,
+  output logic [LOCAL_FLOW_BITS-1:0]           engine_state_flow,
+  output logic [SEQ_BITS-1:0]                  engine_state_next,
+  output logic                                 engine_state_open,
+
+  // hole toggles
+  output logic                                 hole_valid,
+  input  logic                                 hole_ready,
+  output logic [LOCAL_FLOW_BITS-1:0]           hole_flow,
+  output logic [SEQ_BITS-1:0]                  hole_seq,
+
+  // late store search and removal
+  output logic [LOCAL_FLOW_BITS-1:0]           late_search_flow,
+  output logic [SEQ_BITS-1:0]                  late_search_seq,
+  input  logic                                 late_hit,
+  input  logic                                 late_hit_ready,
+  input  logic [SLOT_BITS-1:0]                 late_hit_slot,
+  output logic                                 late_take,
+  output logic                                 late_drop_valid,
+  output logic [LOCAL_FLOW_BITS-1:0]           late_drop_flow,
+  output logic [DESC_SEQ_BITS-1:0]             late_drop_next,
+
+  // close command
+  input  logic                                 close_valid,
+  input  logic [LOCAL_FLOW_BITS-1:0]           close_flow,
+  output logic                                 close_busy,
+  output logic [LOCAL_FLOW_BITS-1:0]           closing_flow,
+
+  // flow state register reads
+  input  logic                                 state_read_request,
+  input  logic [LOCAL_FLOW_BITS-1:0]           state_read_flow,
+  output logic                                 state_read_done,
+  output logic [17:0]                          state_read_data,
+
+  // releases
+  output logic                                 rel_cell_valid,
+  output logic                                 rel_hole,
+  output logic [LOCAL_FLOW_BITS-1:0]           rel_flow,
+  output logic [SEQ_BITS-1:0]                  rel_seq,
+  input  logic                                 rel_credit,
+  output logic                                 read_valid,
+  output logic [SLOT_BITS-1:0]                 read_slot,
+
+  // freed slots
+  output logic                                 free_valid,
+  output logic [SLOT_BITS-1:0]                 free_slot,
+
+  // counter events
+  output logic                                 event_hole
+);
+
+  localparam int SPACING = 4;
+  localparam int CREDIT_BITS = $clog2(REL_CREDITS + 1);
+
+  // Register time and credit returns on entry, because both arrive late from the top. The sampled
+  // time trails time_now by one cycle, so the head keeps its deadline less one.
+  logic [DEADLINE_BITS-1:0]    time_sampled;
+  logic                        credit_returned;
+
+  always_ff @(posedge clk) begin
+    time_sampled <= time_now;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_returned <= 1'b0;
+    end else begin
+      credit_returned <= rel_credit;
+    end
+  end
+
+  // flow state memory
+  logic                        fetch_request;
+  logic [LOCAL_FLOW_BITS-1:0]  fetch_flow;
+  logic                        fetch_issued;
+  logic                        fetch_done;
+  logic [SEQ_BITS-1:0]         fetch_next;
+  logic                        fetch_open;
+  logic                        register_request;
+  logic                        register_issued;
+  logic                        register_done;
+  logic [SEQ_BITS-1:0]         register_next;
+  logic                        register_open;
+
+  flow_state u_flow_state (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .write_valid      (state_write_valid),
+    .write_flow       (state_write_flow),
+    .write_next       (state_write_next),
+    .write_open       (state_write_open),
+    .fetch_request    (fetch_request),
+    .fetch_flow       (fetch_flow),
+    .fetch_issued     (fetch_issued),
+    .fetch_done       (fetch_done),
+    .fetch_next       (fetch_next),
+    .fetch_open       (fetch_open),
+    .register_request (register_request),
+    .register_flow    (state_read_flow),
+    .register_issued  (register_issued),
+    .register_done    (register_done),
+    .register_next    (register_next),
+    .register_open    (register_open)
+  );
+
+  // own flow state writes: E after a release, then the end of a close
+  logic                        advance_pending;
+  logic [LOCAL_FLOW_BITS-1:0]  advance_flow;
+  logic [SEQ_BITS-1:0]         advance_next;
+  logic                        close_write_pending;
+  logic                        advance_accepted;
+  logic                        close_write_accepted;
+
+  assign engine_state_valid = advance_pending || close_write_pending;
+  assign engine_state_flow = advance_pending ? advance_flow : closing_flow;
+  assign engine_state_next = advance_pending ? advance_next : '0;
+  assign engine_state_open = advance_pending;
+  assign advance_accepted = advance_pending && engine_state_ready;
+  assign close_write_accepted = close_write_pending && !advance_pending && engine_state_ready;
+
+  // next head: take it from the queue and fetch its flow state
+  logic                        next_valid;
+  logic                        next_fetch_wait;
+  logic                        next_fetched;
+  logic [DESC_BITS-1:0]        next_descriptor;
+  logic [DEADLINE_BITS-1:0]    next_deadline;
+  logic [LOCAL_FLOW_BITS-1:0]  next_flow;
+  logic [SLOT_BITS-1:0]        next_slot;
+  logic [DESC_SEQ_BITS-1:0]    next_seq_low;
+  logic [SEQ_BITS-1:0]         next_state_next;
+  logic                        next_state_open;
+  logic                        next_snoop;
+  logic [SEQ_BITS-1:0]         next_live_next;
+  logic                        next_live_open;
+  logic                        next_transfer;
+  logic                        head_free;
+
+  // unpack the descriptor
+  assign next_deadline = next_descriptor[DEADLINE_BITS-1:0];
+  assign next_flow = next_descriptor[DEADLINE_BITS +: LOCAL_FLOW_BITS];
+  assign next_slot = next_descriptor[DEADLINE_BITS + LOCAL_FLOW_BITS +: SLOT_BITS];
+  assign next_seq_low = next_descriptor[DESC_BITS-1 -: DESC_SEQ_BITS];
+
+  assign fetch_request = next_valid && !next_fetched && !next_fetch_wait;
+  assign fetch_flow = next_flow;
+
+  // follow every flow state write after the fetch
+  assign next_snoop = state_write_valid && state_write_flow == next_flow;
+  assign next_live_next = next_snoop ? state_write_next : next_state_next;
+  assign next_live_open = next_snoop ? state_write_open : next_state_open;
+
+  assign next_transfer = head_free && next_valid && next_fetched && !advance_pending;
+  assign head_take = head_valid && (!next_valid || next_transfer);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+      next_fetch_wait <= 1'b0;
+      next_fetched <= 1'b0;
+    end else begin
+      if (head_take) begin
+        next_valid <= 1'b1;
+        next_fetched <= 1'b0;
+      end else if (next_transfer) begin
+        next_valid <= 1'b0;
+        next_fetched <= 1'b0;
+      end else if (fetch_done) begin
+        next_fetched <= 1'b1;
+      end
+      next_fetch_wait <= fetch_issued;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_take) begin
+      next_descriptor <= head_descriptor;
+    end
+    if (fetch_done) begin
+      next_state_next <= fetch_next;
+      next_state_open <= fetch_open;
+    end else begin
+      next_state_next <= next_live_next;
+      next_state_open <= next_live_open;
+    end
+  end
+
+  // active head
+  logic                        head_valid_q;
+  logic                        head_prepared;
+  logic [LOCAL_FLOW_BITS-1:0]  head_flow;
+  logic [SLOT_BITS-1:0]        head_slot;
+  logic [DEADLINE_BITS-1:0]    head_due_at;
+  logic [DEADLINE_BITS-1:0]    head_hole_start;
+  logic [DESC_SEQ_BITS-1:0]    head_seq_low;
+  logic [SEQ_BITS-1:0]         head_next;
+  logic                        head_open;
+  logic [SEQ_BITS-1:0]         head_seq;
+  logic [SEQ_BITS-1:0]         head_after;
+  logic [SEQ_BITS-1:0]         head_current;
+  logic [DESC_SEQ_BITS-2:0]    head_holes;
+  logic                        head_drop;
+  logic                        head_snoop;
+
+  assign head_free = !head_valid_q;
+  assign head_snoop = state_write_valid && state_write_flow == head_flow;
+
+  // rebuild s from E and the low sequence bits
+  logic [DESC_SEQ_BITS-1:0]    seq_offset;
+
+  assign seq_offset = head_seq_low - head_next[DESC_SEQ_BITS-1:0];
+
+  // release conditions
+  logic [CREDIT_BITS-1:0]      credits;
+  logic [1:0]                  spacing;
+  logic                        can_release;
+  logic [DEADLINE_BITS-1:0]    past_deadline;
+  logic [DEADLINE_BITS-1:0]    past_hole_start;
+  logic                        due;
+  logic                        hole_time;
+  logic                        in_holes;
+  logic                        closing_now;
+  logic                        closing_now_next;
+  logic                        search_valid;
+  logic                        acting;
+  logic                        action_drop;
+  logic                        action_late;
+  logic                        action_hole;
+  logic                        action_cell;
+  logic                        head_done;
+
+  assign can_release = credits != '0 && spacing == '0 && !hole_valid;
+  assign past_deadline = time_sampled - head_due_at;
+  assign past_hole_start = time_sampled - head_hole_start;
+  assign due = !past_deadline[DEADLINE_BITS-1];
+  assign hole_time = !past_hole_start[DEADLINE_BITS-1];
+  assign in_holes = head_holes != '0;
+  assign acting = head_valid_q && head_prepared && !head_snoop;
+
+  assign action_drop = acting && (head_drop || closing_now);
+  assign action_late = acting && !head_drop && !closing_now && in_holes && hole_time && search_valid && late_hit && late_hit_ready && can_release;
+  assign action_hole = acting && !head_drop && !closing_now && in_holes && hole_time && search_valid && !late_hit && can_release;
+  assign action_cell = acting && !head_drop && !closing_now && !in_holes && due && can_release;
+  assign head_done = action_drop || action_cell;
+
+  // Compare the head with the closing flow a cycle ahead, to keep the compare off the release path.
+  assign closing_now_next = close_busy && closing_flow == (next_transfer ? next_flow : head_flow);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      closing_now <= 1'b0;
+    end else begin
+      closing_now <= closing_now_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid_q <= 1'b0;
+      head_prepared <= 1'b0;
+      search_valid <= 1'b0;
+    end else begin
+      if (next_transfer) begin
+        head_valid_q <= 1'b1;
+        head_prepared <= 1'b0;
+      end else if (head_done) begin
+        head_valid_q <= 1'b0;
+        head_prepared <= 1'b0;
+      end else if (head_snoop) begin
+        head_prepared <= 1'b0;
+      end else if (head_valid_q) begin
+        head_prepared <= 1'b1;
+      end
+      search_valid <= acting && !action_late && !action_hole && !head_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_transfer) begin
+      head_flow <= next_flow;
+      head_slot <= next_slot;
+      head_due_at <= next_deadline - 1'b1;
+      head_hole_start <= next_deadline - DEADLINE_BITS'(HOLE_LEAD_CYCLES + 1);
+      head_seq_low <= next_seq_low;
+      head_next <= next_live_next;
+      head_open <= next_live_open;
+    end else if (head_snoop) begin
+      head_next <= state_write_next;
+      head_open <= state_write_open;
+    end
+
+    // prepare: full sequence number, drop decision, first number to serve
+    if (head_valid_q && !head_prepared) begin
+      head_seq <= head_next + SEQ_BITS'(seq_offset);
+      head_after <= head_next + SEQ_BITS'(seq_offset) + 1'b1;
+      head_current <= head_next;
+      head_holes <= seq_offset[DESC_SEQ_BITS-2:0];
+      head_drop <= !head_open || seq_offset[DESC_SEQ_BITS-1];
+    end else if (action_late || action_hole) begin
+      head_current <= head_current + 1'b1;
+      head_holes <= head_holes - 1'b1;
+    end
+  end
+
+  // late store search for the number being served
+  assign late_search_flow = head_flow;
+  assign late_search_seq = head_current;
+  assign late_take = action_late;
+
+  // hole toggle request, held until the filter takes it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hole_valid <= 1'b0;
+    end else if (action_hole) begin
+      hole_valid <= 1'b1;
+    end else if (hole_ready) begin
+      hole_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (action_hole) begin
+      hole_flow <= head_flow;
+      hole_seq <= head_current;
+    end
+  end
+
+  // release outputs
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rel_cell_valid <= 1'b0;
+      rel_hole <= 1'b0;
+      read_valid <= 1'b0;
+      free_valid <= 1'b0;
+      event_hole <= 1'b0;
+      late_drop_valid <= 1'b0;
+    end else begin
+      rel_cell_valid <= action_late || action_hole || action_cell;
+      rel_hole <= action_hole;
+      read_valid <= action_late || action_cell;
+      free_valid <= action_drop || action_late || action_cell;
+      event_hole <= action_hole;
+      late_drop_valid <= action_cell;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rel_flow <= head_flow;
+    rel_seq <= action_cell ? head_seq : head_current;
+    read_slot <= action_late ? late_hit_slot : head_slot;
+    free_slot <= action_late ? late_hit_slot : head_slot;
+    late_drop_flow <= head_flow;
+    late_drop_next <= head_after[DESC_SEQ_BITS-1:0];
+  end
+
+  // credits and spacing
+  logic                        released;
+
+  assign released = action_late || action_hole || action_cell;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= CREDIT_BITS'(REL_CREDITS);
+      spacing <= '0;
+    end else begin
+      credits <= credits - CREDIT_BITS'(released) + CREDIT_BITS'(credit_returned);
+      if (released) begin
+        spacing <= 2'(SPACING - 1);
+      end else if (spacing != '0) begin
+        spacing <= spacing - 1'b1;
+      end
+    end
+  end
+
+  // E after a released cell
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advance_pending <= 1'b0;
+    end else if (action_cell) begin
+      advance_pending <= 1'b1;
+    end else if (advance_accepted) begin
+      advance_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (action_cell) begin
+      advance_flow <= head_flow;
+      advance_next <= head_after;
+    end
+  end
+
+  // close: mark the flow, record the write pointer, wait until the engine has passed it
+  logic [SLOT_BITS:0]          consumed_pointer;
+  logic [SLOT_BITS:0]          close_pointer;
+  logic [1:0]                  close_settle;
+  logic                        close_recorded;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      consumed_pointer <= '0;
+    end else if (head_done) begin
+      consumed_pointer <= consumed_pointer + 1'b1;
+    end
+  end
+
+  // Record the pointer two cycles after the command, because a copy decided before the mark can
+  // still push its descriptor in the cycle after it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_busy <= 1'b0;
+      close_settle <= '0;
+      close_recorded <= 1'b0;
+      close_write_pending <= 1'b0;
+    end else begin
+      if (close_valid && !close_busy) begin
+        close_busy <= 1'b1;
+        close_settle <= 2'd2;
+        close_recorded <= 1'b0;
+      end else if (close_settle != '0) begin
+        close_settle <= close_settle - 1'b1;
+        close_recorded <= close_settle == 2'd1;
+      end
+      if (close_recorded && !close_write_pending && consumed_pointer == close_pointer) begin
+        close_write_pending <= 1'b1;
+        close_recorded <= 1'b0;
+      end
+      if (close_write_accepted) begin
+        close_write_pending <= 1'b0;
+        close_busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (close_valid && !close_busy) begin
+      closing_flow <= close_flow;
+    end
+    if (close_settle == 2'd1) begin
+      close_pointer <= queue_write_pointer;
+    end
+  end
+
+  // flow state register reads
+  logic                        register_wait;
+  logic                        register_answered;
+
+  assign register_request = state_read_request && !register_wait && !register_answered && clear_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      register_wait <= 1'b0;
+      register_answered <= 1'b0;
+      state_read_done <= 1'b0;
+    end else begin
+      if (register_issued) begin
+        register_wait <= 1'b1;
+      end else if (register_done) begin
+        register_wait <= 1'b0;
+      end
+      if (register_done) begin
+        register_answered <= 1'b1;
+      end else if (!state_read_request) begin
+        register_answered <= 1'b0;
+      end
+      state_read_done <= register_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (register_done) begin
+      state_read_data <= {close_busy && closing_flow == state_read_flow, register_open, register_next};
+    end
+  end
+
+endmodule

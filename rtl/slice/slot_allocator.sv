@@ -1,0 +1,124 @@
+// Slot allocator
+
+module slot_allocator
+  import harderwijk_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+
+  // allocation
+  output logic                                 available,
+  output logic [SLOT_BITS-1:0]                 next_slot,
+  input  logic                                 take,
+
+  // release engine frees
+  input  logic                                 free_a_valid,
+  input  logic [SLOT_BITS-1:0]                 free_a_slot,
+
+  // late store frees
+  input  logic                                 free_b_valid,
+  input  logic [SLOT_BITS-1:0]                 free_b_slot
+);
+
+  localparam int GROUP_BITS = 4;
+  localparam int GROUP_SIZE = 1 << GROUP_BITS;
+  localparam int GROUPS = SLOTS / GROUP_SIZE;
+  localparam int PREFETCH = 4;
+  localparam int PREFETCH_BITS = $clog2(PREFETCH + 1);
+
+  // Hold back copies below this many free slots, because up to three kept copies are in the filter.
+  localparam int RESERVE = 6;
+
+  // free map without the prefetched slots, count with them
+  logic [SLOTS-1:0]              free_map;
+  logic [SLOT_BITS:0]            free_count;
+
+  // lowest free slot, by groups of 16
+  logic [GROUPS-1:0]             group_any;
+  logic [GROUP_BITS-1:0]         group_first [GROUPS];
+  logic [SLOT_BITS-GROUP_BITS-1:0] found_group;
+  logic [SLOT_BITS-1:0]          found_slot;
+  logic                          found_valid;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_any[g] = |free_map[g*GROUP_SIZE +: GROUP_SIZE];
+      group_first[g] = '0;
+      for (int i = GROUP_SIZE - 1; i >= 0; i--) begin
+        if (free_map[g*GROUP_SIZE + i]) begin
+          group_first[g] = GROUP_BITS'(i);
+        end
+      end
+    end
+    found_group = '0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (group_any[g]) begin
+        found_group = (SLOT_BITS - GROUP_BITS)'(g);
+      end
+    end
+    found_valid = |group_any;
+    found_slot = {found_group, group_first[found_group]};
+  end
+
+  // prefetch queue of slots ready to hand out
+  logic [SLOT_BITS-1:0]          prefetched [PREFETCH];
+  logic [PREFETCH_BITS-1:0]      prefetch_count;
+  logic                          refill;
+
+  assign refill = found_valid && (prefetch_count < PREFETCH_BITS'(PREFETCH) || take);
+  assign next_slot = prefetched[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefetch_count <= '0;
+    end else begin
+      prefetch_count <= prefetch_count + PREFETCH_BITS'(refill) - PREFETCH_BITS'(take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PREFETCH; i++) begin
+      if (take && i < PREFETCH - 1) begin
+        prefetched[i] <= prefetched[i + 1];
+      end
+      if (refill && PREFETCH_BITS'(i) == prefetch_count - PREFETCH_BITS'(take)) begin
+        prefetched[i] <= found_slot;
+      end
+    end
+  end
+
+  // free map and count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_map <= '1;
+      free_count <= (SLOT_BITS + 1)'(SLOTS);
+      available <= 1'b1;
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if ((free_a_valid && free_a_slot == SLOT_BITS'(i)) || (free_b_valid && free_b_slot == SLOT_BITS'(i))) begin
+          free_map[i] <= 1'b1;
+        end else if (refill && found_slot == SLOT_BITS'(i)) begin
+          free_map[i] <= 1'b0;
+        end
+      end
+      free_count <= free_count - (SLOT_BITS + 1)'(take) + (SLOT_BITS + 1)'(free_a_valid) + (SLOT_BITS + 1)'(free_b_valid);
+      available <= free_count - (SLOT_BITS + 1)'(take) >= (SLOT_BITS + 1)'(RESERVE);
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!take || prefetch_count != '0)
+        else $error("slot taken while none is prefetched");
+      assert (!free_a_valid || !free_map[free_a_slot])
+        else $error("slot %0d freed twice", free_a_slot);
+      assert (!free_b_valid || !free_map[free_b_slot])
+        else $error("slot %0d freed twice", free_b_slot);
+      assert (!(free_a_valid && free_b_valid && free_a_slot == free_b_slot))
+        else $error("slot %0d freed by both ports", free_a_slot);
+    end
+  end
+`endif
+
+endmodule
