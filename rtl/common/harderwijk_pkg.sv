@@ -3,7 +3,7 @@
 package harderwijk_pkg;
 
   // sizing parameter: lanes per plane per slice, accepted range 2 to 4
-  localparam int LANES = 4;
+  localparam int LANES = 2;
 
   // unit shape
   localparam int SLICES = 4;
