@@ -1,0 +1,423 @@
+#!/usr/bin/env python3
+# Reference model directed checks
+
+import argparse
+import glob
+import os
+import sys
+
+import harderwijk_model as hm
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+CASES = os.path.join(HERE, "..", "tests", "cases")
+
+results = []
+
+
+def check(name, condition, detail=""):
+    results.append(bool(condition))
+    print("    %-66s %s" % (name, "ok" if condition else "FAILED " + str(detail)))
+
+
+def section(title):
+    print("  " + title)
+
+
+# independent references, written without the model's functions
+
+def crc32_bitwise(data):
+    crc = 0xFFFFFFFF
+    for byte in data:
+        crc ^= byte
+        for _ in range(8):
+            crc = (crc >> 1) ^ (0xEDB88320 if crc & 1 else 0)
+    return crc ^ 0xFFFFFFFF
+
+
+def ais_by_counting(offset0, frame0, cells):
+    """Hole payload of the cell that starts 'cells' cells after sequence 0, counted byte by byte."""
+    data = []
+    for k in range(128):
+        position = offset0 + 128 * cells + k
+        offset = position % 15296
+        frame = (frame0 + position // 15296) % 256
+        overhead = [0xF6, 0xF6, 0xF6, 0x28, 0x28, 0x28, frame, 0, 0, 0, 0, 0, 0, 0]
+        data.append(overhead[offset] if offset < 14 else 0xFF)
+    return bytes(data)
+
+
+# traffic helpers
+
+def full_rate(model, flow, lane, first, count, skew=40, lost_a=(), lost_b=(), start=0):
+    for k in range(count):
+        seq = (first + k) % 65536
+        model.add_copy(hm.make_copy(start + 17 * k + 16, "a", lane, flow, seq, good=seq not in lost_a))
+        model.add_copy(hm.make_copy(start + 17 * k + 16 + skew, "b", lane, flow, seq, good=seq not in lost_b))
+
+
+def releases(model, flow, stream=0):
+    return [r for r in model.stream(stream) if r.flow == flow]
+
+
+def in_order(items, first):
+    return [r.seq for r in items] == [(first + k) % 65536 for k in range(len(items))]
+
+
+def holes_of(items):
+    return [r.seq for r in items if r.hole]
+
+
+# checks
+
+def check_ais_and_header():
+    section("egress format: AIS pattern, CRC, header and byte order")
+    payload = hm.ais_payload(0, 5, 0)
+    check("cell at frame offset 0 starts with FAS, MFAS 5, seven zeros",
+          payload[:14] == bytes([0xF6, 0xF6, 0xF6, 0x28, 0x28, 0x28, 5, 0, 0, 0, 0, 0, 0, 0]), payload[:14].hex())
+    check("rest of that cell is 0xFF", payload[14:] == b"\xff" * 114)
+    payload = hm.ais_payload(15200, 9, 0)
+    check("cell holding a frame start carries the next frame's MFAS",
+          payload[96:110] == bytes([0xF6, 0xF6, 0xF6, 0x28, 0x28, 0x28, 10, 0, 0, 0, 0, 0, 0, 0])
+          and payload[:96] == b"\xff" * 96 and payload[110:] == b"\xff" * 18, payload[94:112].hex())
+    payload = hm.ais_payload(5, 200, 0)
+    check("cell at offset 5 carries overhead bytes 5 to 13",
+          payload[:9] == bytes([0x28, 200, 0, 0, 0, 0, 0, 0, 0]) and payload[9:] == b"\xff" * 119, payload[:10].hex())
+    payload = hm.ais_payload(14, 0, 0)
+    check("cell at offset 14 is all 0xFF", payload == b"\xff" * 128)
+    for offset0, frame0, seq in ((0, 0, 1), (15168, 255, 0), (1234, 77, 4000), (9, 3, 119)):
+        check("AIS at offset0 %d frame0 %d seq %d equals byte counting" % (offset0, frame0, seq),
+              hm.ais_payload(offset0, frame0, seq) == ais_by_counting(offset0, frame0, seq))
+
+    model = hm.HarderwijkModel()
+    full_rate(model, 9, 0, 100, 3, lost_a=(101,), lost_b=(101,))
+    full_rate(model, 9, 0, 103, 1, start=3 * 17)
+    model.run()
+    items = releases(model, 9)
+    check("hole then data released for a lost cell", [r.hole for r in items] == [False, True, False, False])
+    for r in items:
+        crc = crc32_bitwise(r.payload)
+        expected = (9 << 48) | (r.seq << 32) | crc
+        if r.header != expected:
+            check("header of seq %d" % r.seq, False, "%016x != %016x" % (r.header, expected))
+            break
+    else:
+        check("header is flow [57:48], seq [47:32], regenerated CRC-32 [31:0]", True)
+    data = items[0]
+    check("egress word 0 bits [7:0] hold payload byte 0, word 3 [255:248] byte 127",
+          data.words[0] & 0xFF == data.payload[0] and data.words[3] >> 248 == data.payload[127])
+    check("egress word 1 bits [15:8] hold payload byte 33", (data.words[1] >> 8) & 0xFF == data.payload[33])
+
+
+def check_r1():
+    section("R1: plane b 40 cycles behind, plane a corrupts one cell of a full-rate flow")
+    for delay in (282, 564, 846):
+        for lost in ((150,), (150, 450)):
+            model = hm.HarderwijkModel(delay)
+            full_rate(model, 9, 0, 0, 600, skew=40, lost_a=lost)
+            model.run()
+            items = releases(model, 9)
+            latest = max(r.time - (17 * r.seq + 16 + delay) for r in items)
+            good = (in_order(items, 0) and len(items) == 600 and not holes_of(items)
+                    and all(r.plane == "b" for r in items if r.seq in lost)
+                    and latest <= 204 + 12)
+            check("D %d, loss at %s: all 600 in order, lost ones from b, latest %+d" % (delay, lost, latest),
+                  good, model.counters())
+
+
+def check_r2():
+    section("R2: a hole at each of the 17 delay residues; h + 64 leaves as data")
+    for delay in range(282, 299):
+        model = hm.HarderwijkModel(delay)
+        full_rate(model, 9, 0, 0, 300, skew=40, lost_a=(100,), lost_b=(100,))
+        model.run()
+        items = releases(model, 9)
+        check("D %d: hole 100 only, 164 data, 300 in order" % delay,
+              in_order(items, 0) and holes_of(items) == [100] and len(items) == 300
+              and not items[164].hole, holes_of(items))
+
+
+def check_r3():
+    section("R3: a single-bit error in each header bit of one copy")
+    undetectable = []
+    for bit in range(58):
+        model = hm.HarderwijkModel()
+        full_rate(model, 9, 0, 0, 300, skew=40)
+        for copy in model.copies:
+            if copy.plane == "a" and copy.seq == 150:
+                if bit < 32:
+                    copy.crc ^= 1 << bit
+                elif bit < 48:
+                    copy.seq ^= 1 << (bit - 32)
+                else:
+                    copy.flow ^= 1 << (bit - 48)
+        model.run()
+        counters = model.counters()
+        items = releases(model, 9)
+        intact = in_order(items, 0) and len(items) == 300 and not holes_of(items)
+        if bit < 32:
+            check("CRC bit %d: bad copy, 150 from plane b" % bit,
+                  counters["BAD_CRC"] == 1 and intact and items[150].plane == "b")
+        elif bit in (56, 57):
+            check("flow bit %d: slice discard, 150 from plane b" % (bit - 48),
+                  counters["SLICE_DISCARDS"] == 1 and intact and items[150].plane == "b")
+        elif 38 <= bit < 48:
+            check("sequence bit %d: window discard, 150 from plane b" % (bit - 32),
+                  counters["WINDOW_DISCARDS"] == 1 and intact and items[150].plane == "b")
+        else:
+            foreign = [r for r in model.stream(0) if r.payload == hm.cell_payload(9, 150, "a") and
+                       (r.seq != 150 or r.flow != 9)]
+            undetectable.append(bit)
+            check("%s bit %d (undetectable): every number of flow 9 leaves once, %d foreign" %
+                  ("sequence" if bit < 48 else "flow", bit - 32 if bit < 48 else bit - 48, len(foreign)),
+                  [r.seq for r in items] == list(range(300)) and len(foreign) <= 1)
+    print("    undetectable header bits (payload leaves under a wrong number or flow): %d" % len(undetectable))
+
+
+def check_r4():
+    section("R4: core reset alone in mid-traffic, flows at random sequence numbers")
+    model = hm.HarderwijkModel()
+    starts = {9: 40000, 10: 12345, 11: 65500, 12: 7}
+    for lane, (flow, first) in enumerate(starts.items()):
+        full_rate(model, flow, lane, first, 800, skew=40)
+    model.add_command(hm.Command(5000, "reset"))
+    model.run()
+    for flow, first in starts.items():
+        items = releases(model, flow)
+        after = [r for r in items if r.time > 5000]
+        first_copy = min(c.arrival for c in model.copies if c.flow == flow and c.arrival >= 5000 + hm.CLEAR_CYCLES)
+        # allow one release slot per lane, since the four lanes are aligned
+        resumed = after and after[0].time <= first_copy + hm.DELAY_RESET + 4 * hm.LANES
+        check("flow %d resumes within one delay of its first copy after the clear" % flow,
+              resumed and in_order(after, after[0].seq), (after[0].time - first_copy) if after else None)
+
+
+def check_r7():
+    section("R7: D 846, skew 204, a loss on every lane of the faster plane at once")
+    model = hm.HarderwijkModel(846)
+    for lane in range(4):
+        full_rate(model, 9 + lane, lane, 0, 400, skew=204, lost_a=(200,))
+    model.run()
+    counters = model.counters()
+    peak = model.slices[0].slots_peak
+    check("no discard, no overflow, every cell released, slots peak %d <= 256" % peak,
+          counters["WINDOW_DISCARDS"] == 0 and counters["LATE_OVERFLOW"] == 0 and counters["HOLES"] == 0
+          and len(model.stream(0)) == 1600 and peak <= 256, counters)
+
+
+def check_r8():
+    section("R8: a flow across 65,535 with a hole after the wrap")
+    for offset0, frame0 in ((1234, 77), (0, 0), (15295, 255), (8896, 12)):
+        model = hm.HarderwijkModel()
+        model.assembler.set_phase(0, 9, offset0, frame0)
+        full_rate(model, 9, 0, 65530, 20, lost_a=(3,), lost_b=(3,))
+        model.run()
+        hole = [r for r in releases(model, 9) if r.hole]
+        expected = ais_by_counting(offset0, frame0, 65536 + 3)
+        check("offset0 %d frame0 %d: hole 3 equals bytes counted from the flow's start" % (offset0, frame0),
+              len(hole) == 1 and hole[0].seq == 3 and hole[0].payload == expected)
+
+
+def check_r13():
+    section("R13: an arrival bit without a descriptor")
+    model = hm.HarderwijkModel()
+    full_rate(model, 9, 0, 0, 400)
+    model.add_command(hm.Command(17 * 150, "inject", 0, 9, "a", 205))
+    model.run()
+    items = releases(model, 9)
+    holes = holes_of(items)
+    check("all 400 in order, 205 a hole, 269 data, no hole after 250",
+          in_order(items, 0) and len(items) == 400 and 205 in holes and not items[269].hole
+          and max(holes) < 250, holes)
+    check("every slot freed, late store empty (peak %d)" % model.slices[0].late_peak,
+          model.slices[0].slots_used == 0 and not model.slices[0].late)
+    print("    cells below the stray bit went late: holes %s, %d window discards"
+          % (holes, model.counters()["WINDOW_DISCARDS"]))
+
+
+def check_r16():
+    section("R16: a slow flow with a hole, and a flow whose last cell is lost")
+    model = hm.HarderwijkModel()
+    for k in range(6):
+        lost = k == 3
+        model.add_copy(hm.make_copy(2000 * k + 16, "a", 0, 9, 100 + k, good=not lost))
+        model.add_copy(hm.make_copy(2000 * k + 56, "b", 0, 9, 100 + k, good=not lost))
+    for k in range(3):
+        lost = k == 2
+        model.add_copy(hm.make_copy(2000 * k + 16, "a", 1, 10, 500 + k, good=not lost))
+        model.add_copy(hm.make_copy(2000 * k + 56, "b", 1, 10, 500 + k, good=not lost))
+    model.run()
+    items = releases(model, 9)
+    hole = [r for r in items if r.hole]
+    check("hole 103 leaves at 104's deadline less 16",
+          len(hole) == 1 and hole[0].seq == 103 and hole[0].time == 2000 * 4 + 16 + 564 - 16,
+          [(r.seq, r.time) for r in hole])
+    check("flow 10 releases 500 and 501, never 502", [r.seq for r in releases(model, 10)] == [500, 501])
+
+
+def check_rule1():
+    section("merge rule 1: conditional hole toggle after a late overflow")
+    model = hm.HarderwijkModel(846)
+    for lane in range(4):
+        lost = tuple(1000 + k for k in range(1, 60, 2))
+        full_rate(model, 9 + lane, lane, 1000, 124, skew=204, lost_a=lost)
+    model.run()
+    counters = model.counters()
+    by_flow = {}
+    for r in model.stream(0):
+        by_flow.setdefault(r.flow, []).append(r)
+    holes = [(f, r.seq) for f, items in by_flow.items() for r in items if r.hole]
+    later = [r for f, items in by_flow.items() for r in items if (f, (r.seq - 64) % 65536) in holes]
+    check("overflows %d leave as %d holes" % (counters["LATE_OVERFLOW"], len(holes)),
+          counters["LATE_OVERFLOW"] > 0 and len(holes) == counters["LATE_OVERFLOW"] == counters["HOLES"])
+    check("every n + 64 of an overflowed n leaves as data (%d)" % len(later),
+          len(later) == len(holes) and not any(r.hole for r in later))
+    check("every flow releases 124 numbers in order",
+          all(in_order(items, 1000) and len(items) == 124 for items in by_flow.values()))
+
+
+def check_rule2():
+    section("merge rule 2: a late copy leaves from the late store just ahead of the later head")
+    model = hm.HarderwijkModel()
+    full_rate(model, 9, 0, 100, 10, skew=60, lost_a=(104,))
+    model.run()
+    items = releases(model, 9)
+    late = items[4]
+    head_deadline = 17 * 5 + 16 + 564
+    check("104 from plane b at 105's deadline less 16, ahead of its own deadline",
+          late.seq == 104 and late.plane == "b" and late.time == head_deadline - 16
+          and late.time < 17 * 4 + 16 + 60 + 564 and in_order(items, 100), (late.seq, late.plane, late.time))
+    check("late store used once, empty at the end",
+          model.slices[0].late_peak == 1 and not model.slices[0].late)
+
+
+def check_rule3():
+    section("merge rule 3: holes from the deadline less 16, one release every 4 cycles")
+    for run in (1, 3, 4, 5):
+        model = hm.HarderwijkModel()
+        lost = tuple(range(101, 101 + run))
+        full_rate(model, 9, 0, 100, run + 2, lost_a=lost, lost_b=lost)
+        model.run()
+        items = releases(model, 9)
+        cell = items[-1]
+        deadline = 17 * (run + 1) + 16 + 564
+        hole_times = [r.time - deadline for r in items if r.hole]
+        wanted = [-16 + 4 * k for k in range(run)]
+        check("%d hole(s) at %s, the cell %+d from its deadline" % (run, hole_times, cell.time - deadline),
+              hole_times == wanted and cell.time == max(deadline, deadline - 16 + 4 * run))
+
+
+def check_rule4():
+    section("merge rule 4: rebase over a gap")
+    model = hm.HarderwijkModel()
+    full_rate(model, 9, 0, 100, 10)
+    full_rate(model, 9, 0, 2000, 10, start=3000)
+    model.run()
+    items = releases(model, 9)
+    counters = model.counters()
+    check("gap with nothing waiting: one rebase, no holes, numbers jump 109 to 2000",
+          [r.seq for r in items] == list(range(100, 110)) + list(range(2000, 2010))
+          and counters["REBASES"] == 1 and counters["HOLES"] == 0)
+
+    model = hm.HarderwijkModel()
+    model.assembler.set_phase(0, 9, 500, 40)
+    full_rate(model, 9, 0, 65500, 10)
+    full_rate(model, 9, 0, 400, 10, start=3000, lost_a=(402,), lost_b=(402,))
+    model.run()
+    items = releases(model, 9)
+    hole = [r for r in items if r.hole]
+    check("rebase across 65,535: hole 402 equals bytes counted after the wrap",
+          len(hole) == 1 and hole[0].payload == ais_by_counting(500, 40, 65536 + 402))
+
+    model = hm.HarderwijkModel()
+    full_rate(model, 9, 0, 100, 2)
+    full_rate(model, 9, 0, 166, 8, start=34)
+    full_rate(model, 9, 0, 174, 4, start=700)
+    model.run()
+    counters = model.counters()
+    check("jump while cells wait: 16 window discards, then one rebase at 174",
+          [r.seq for r in releases(model, 9)] == [100, 101, 174, 175, 176, 177]
+          and counters["WINDOW_DISCARDS"] == 16 and counters["REBASES"] == 1)
+
+
+def check_rule5():
+    section("merge rule 5: close and reopen")
+    model = hm.HarderwijkModel()
+    full_rate(model, 9, 0, 100, 12, skew=60, lost_a=(104,))
+    full_rate(model, 10, 1, 500, 40)
+    model.add_command(hm.Command(17 * 5 + 16 + 70, "close", 0, 9))
+    full_rate(model, 9, 0, 3000, 4, start=2000)
+    model.run()
+    items = releases(model, 9)
+    counters = model.counters()
+    check("nothing of 100..111 leaves after the close",
+          not [r for r in items if 100 <= r.seq < 112])
+    check("copies during the close are counted", counters["CLOSED_DISCARDS"] > 0, counters)
+    check("reopened at 3000 and released in order", [r.seq for r in items] == [3000, 3001, 3002, 3003])
+    check("other flow unaffected", [r.seq for r in releases(model, 10)] == list(range(500, 540)))
+    check("every slot freed, late store empty",
+          model.slices[0].slots_used == 0 and not model.slices[0].late)
+
+
+def check_loss_runs():
+    section("window after a run of losses on both planes (one full-rate flow, no skew)")
+    table = {282: (0, 14, 30), 564: (6, 38, 76), 846: (36, 206, None)}
+    for delay, wanted in table.items():
+        for run, expected in zip((30, 50, 63), wanted):
+            model = hm.HarderwijkModel(delay)
+            lost = tuple(range(100, 100 + run))
+            full_rate(model, 9, 0, 0, 700, skew=0, lost_a=lost, lost_b=lost)
+            model.run()
+            discarded = model.counters()["WINDOW_DISCARDS"] // 2
+            good = discarded == expected if expected is not None else discarded > 300
+            check("D %d, run %d: %d good cells discarded" % (delay, run, discarded), good)
+
+
+def check_cases():
+    section("directed scenarios in tests/cases")
+    for path in sorted(glob.glob(os.path.join(CASES, "murphi_*.txt"))):
+        model, expects, counts = hm.read_case(path)
+        model.run()
+        problems = hm.compare_case(model, expects, counts)
+        check(os.path.basename(path), not problems, problems[:3])
+
+    path = os.path.join(CASES, "ais_vectors.txt")
+    lines = hm.ais_vector_text("python3 model/harderwijk_model.py --ais-vectors")
+    with open(path) as handle:
+        stored = handle.read().splitlines()
+    check("ais_vectors.txt matches the model (%d vectors)" % (len(stored) - 1), stored == lines)
+    wrong = 0
+    for line in stored[1:]:
+        fields = line.split()
+        offset0, frame0, seq = int(fields[0], 16), int(fields[1], 16), int(fields[3], 16)
+        cells = seq + (65536 if fields[4] == "1" else 0)
+        payload = ais_by_counting(offset0, frame0, cells)
+        words = [int(word, 16) for word in fields[6:10]]
+        header = int(fields[5], 16)
+        if words != [int.from_bytes(payload[32 * w:32 * w + 32], "little") for w in range(4)] \
+                or header & 0xFFFFFFFF != crc32_bitwise(payload):
+            wrong += 1
+    check("ais_vectors.txt equals byte counting and a bitwise CRC", wrong == 0, wrong)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="directed checks of the reference model")
+    parser.add_argument("--wrong-ais-byte", action="store_true",
+                        help="corrupt the model's third FAS byte (F6 to F7) to show that the checks fail")
+    arguments = parser.parse_args()
+    if arguments.wrong_ais_byte:
+        hm.FAS = bytes([0xF6, 0xF6, 0xF7, 0x28, 0x28, 0x28])
+        print("model AIS corrupted: FAS byte 2 is F7")
+
+    print("reference model checks")
+    for step in (check_ais_and_header, check_r1, check_r2, check_r3, check_r4, check_r7, check_r8, check_r13,
+                 check_r16, check_rule1, check_rule2, check_rule3, check_rule4, check_rule5, check_loss_runs,
+                 check_cases):
+        step()
+    failed = results.count(False)
+    print("%d passed, %d failed" % (results.count(True), failed))
+    print("PASS" if failed == 0 else "FAIL")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

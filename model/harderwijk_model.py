@@ -1,0 +1,631 @@
+#!/usr/bin/env python3
+# Harderwijk-PLC reference model
+
+import argparse
+import collections
+import dataclasses
+import sys
+import zlib
+
+LANES = 4
+SLICES = 4
+LOCAL_FLOWS = 256
+WINDOW = 64
+SEQ_MODULUS = 65536
+HALF_SPACE = 32768
+DESC_SEQ_MODULUS = 128
+LATE_ENTRIES = LANES * 12
+SLOTS = 256
+HOLE_LEAD_CYCLES = 16
+RELEASE_SPACING = 4
+DELAY_MIN = 282
+DELAY_RESET = 564
+DELAY_MAX = 846
+CLEAR_CYCLES = 256
+BEATS_AFTER_HEADER = 16
+
+CELL_BYTES = 128
+WORD_BYTES = 32
+FRAME_BYTES = 4 * 3824
+WRAP_BYTES = 6400
+WRAP_FRAMES = 548
+FAS = bytes([0xF6, 0xF6, 0xF6, 0x28, 0x28, 0x28])
+OTU_OVERHEAD = bytes(7)
+
+COUNTERS = (
+    "KEPT", "DUPLICATES", "WINDOW_DISCARDS", "SLICE_DISCARDS", "BAD_CRC",
+    "LATE_OVERFLOW", "HOLES", "REBASES", "CLOSED_DISCARDS",
+)
+
+
+# cells and headers
+
+def cell_payload(flow, seq, plane):
+    """Payload that the directed scenarios use: differs per flow, number and plane."""
+    salt = 0x80 if plane == "b" else 0x00
+    return bytes(((flow * 7) + (seq * 13) + k + salt) & 0xFF for k in range(CELL_BYTES))
+
+
+def header_word(flow, seq, crc):
+    return ((flow & 0x3FF) << 48) | ((seq & 0xFFFF) << 32) | (crc & 0xFFFFFFFF)
+
+
+def egress_words(payload):
+    return [int.from_bytes(payload[WORD_BYTES * w:WORD_BYTES * (w + 1)], "little") for w in range(4)]
+
+
+@dataclasses.dataclass
+class Copy:
+    arrival: int
+    plane: str
+    lane: int
+    flow: int
+    seq: int
+    payload: bytes
+    crc: int
+
+    @property
+    def good(self):
+        return zlib.crc32(self.payload) == self.crc
+
+
+def make_copy(arrival, plane, lane, flow, seq, good=True, payload=None):
+    if payload is None:
+        payload = cell_payload(flow, seq, plane)
+    crc = zlib.crc32(payload)
+    if not good:
+        crc ^= 1
+    return Copy(arrival, plane, lane, flow, seq % SEQ_MODULUS, payload, crc)
+
+
+@dataclasses.dataclass
+class Command:
+    time: int
+    kind: str
+    slice: int = 0
+    value: int = 0
+    plane: str = "a"
+    seq: int = 0
+
+
+@dataclasses.dataclass
+class Release:
+    stream: int
+    flow: int
+    seq: int
+    hole: bool
+    time: int
+    plane: str = None
+    payload: bytes = b""
+    header: int = 0
+    words: list = dataclasses.field(default_factory=list)
+
+
+# ODU-AIS
+
+def frame_overhead(frame_count):
+    return FAS + bytes([frame_count & 0xFF]) + OTU_OVERHEAD
+
+
+def cell_phase(offset0, frame0, seq):
+    """Frame offset and frame count of the first byte of cell seq."""
+    position = offset0 + CELL_BYTES * seq
+    return position % FRAME_BYTES, (frame0 + position // FRAME_BYTES) % 256
+
+
+def ais_payload(offset0, frame0, seq):
+    offset, frame = cell_phase(offset0, frame0, seq)
+    data = bytearray()
+    for k in range(CELL_BYTES):
+        position = offset + k
+        count = frame
+        if position >= FRAME_BYTES:
+            position -= FRAME_BYTES
+            count = (count + 1) % 256
+        if position < len(FAS) + 1 + len(OTU_OVERHEAD):
+            data.append(frame_overhead(count)[position])
+        else:
+            data.append(0xFF)
+    return bytes(data)
+
+
+def apply_wrap(offset0, frame0):
+    offset = offset0 + WRAP_BYTES
+    frame = frame0 + WRAP_FRAMES
+    if offset >= FRAME_BYTES:
+        offset -= FRAME_BYTES
+        frame += 1
+    return offset, frame % 256
+
+
+# merge slice
+
+class Slice:
+
+    def __init__(self, number, model, delay=DELAY_RESET):
+        self.number = number
+        self.model = model
+        self.delay = delay
+        self.counters = dict.fromkeys(COUNTERS, 0)
+
+        # start with the links up; a reset command clears the slice again
+        self.clear(0)
+        self.link_time = 0
+
+    def clear(self, time):
+        self.expected = [0] * LOCAL_FLOWS
+        self.open = [False] * LOCAL_FLOWS
+        self.bitmap = {"a": [0] * LOCAL_FLOWS, "b": [0] * LOCAL_FLOWS}
+        self.late = []
+        self.queue = collections.deque()
+        self.head = None
+        self.next_number = None
+        self.next_free = time
+        self.closing = None
+        self.close_waits = set()
+        self.slots_used = 0
+        self.slots_peak = 0
+        self.late_peak = 0
+        self.descriptor_count = 0
+        self.link_time = time + CLEAR_CYCLES
+
+    # bitmap words
+
+    def arrived(self, flow, seq):
+        position = seq % WINDOW
+        parity = (seq >> 6) & 1
+        difference = ((self.bitmap["a"][flow] ^ self.bitmap["b"][flow]) >> position) & 1
+        return difference != parity
+
+    def toggle(self, plane, flow, seq):
+        self.bitmap[plane][flow] ^= 1 << (seq % WINDOW)
+
+    def rewrite(self, flow, seq):
+        word = 0
+        for i in range(WINDOW):
+            number = (seq + i) % SEQ_MODULUS
+            if (number >> 6) & 1:
+                word |= 1 << (number % WINDOW)
+        self.bitmap["a"][flow] = word
+        self.bitmap["b"][flow] = 0
+        self.toggle("a", flow, seq)
+
+    def window_arrivals(self, flow, first_offset):
+        base = self.expected[flow]
+        return any(self.arrived(flow, (base + i) % SEQ_MODULUS) for i in range(first_offset, WINDOW))
+
+    # slots
+
+    def take_slot(self):
+        self.slots_used += 1
+        self.slots_peak = max(self.slots_peak, self.slots_used)
+
+    def free_slot(self):
+        assert self.slots_used > 0, "slot freed twice"
+        self.slots_used -= 1
+
+    # filter
+
+    def judge(self, copy, time):
+        flow = copy.flow & 0xFF
+        if time < self.link_time:
+            return "ignored"
+        if not copy.good:
+            self.counters["BAD_CRC"] += 1
+            self.model.assembler.loss(self.number, flow)
+            return "bad crc"
+        if copy.flow >> 8 != self.number:
+            self.counters["SLICE_DISCARDS"] += 1
+            return "slice discard"
+        if self.closing == flow:
+            self.counters["CLOSED_DISCARDS"] += 1
+            return "closed discard"
+        seq = copy.seq
+
+        # open a closed flow
+        if not self.open[flow]:
+            self.open[flow] = True
+            self.expected[flow] = seq
+            self.rewrite(flow, seq)
+            self.keep(copy, time, late=False)
+            return "open"
+
+        offset = (seq - self.expected[flow]) % SEQ_MODULUS
+        if offset < WINDOW:
+            if self.arrived(flow, seq):
+                self.counters["DUPLICATES"] += 1
+                return "duplicate"
+            self.toggle(copy.plane, flow, seq)
+            late = self.window_arrivals(flow, offset + 1)
+            if late and LATE_ENTRIES - len(self.late) < 2:
+                self.counters["LATE_OVERFLOW"] += 1
+                return "late overflow"
+            self.keep(copy, time, late)
+            return "late" if late else "kept"
+
+        # rebase over a gap when nothing of the flow waits
+        if offset < HALF_SPACE and not self.window_arrivals(flow, 0):
+            self.counters["REBASES"] += 1
+            self.expected[flow] = seq
+            self.rewrite(flow, seq)
+            self.keep(copy, time, late=False)
+            return "rebase"
+
+        self.counters["WINDOW_DISCARDS"] += 1
+        return "window discard"
+
+    def keep(self, copy, time, late):
+        self.counters["KEPT"] += 1
+        self.take_slot()
+        entry = {
+            "id": self.descriptor_count,
+            "flow": copy.flow & 0xFF,
+            "seq": copy.seq,
+            "seq_low": copy.seq % DESC_SEQ_MODULUS,
+            "deadline": time + self.delay,
+            "plane": copy.plane,
+            "payload": copy.payload,
+        }
+        self.descriptor_count += 1
+        if late:
+            self.late.append(entry)
+            self.late_peak = max(self.late_peak, len(self.late))
+        else:
+            self.queue.append(entry)
+
+    def inject_arrival(self, flow, seq, plane):
+        """Set an arrival bit that has no descriptor, as a bitmap upset would."""
+        self.toggle(plane, flow, seq)
+
+    # close command
+
+    def close(self, flow, time):
+        if self.closing is not None:
+            return
+        self.closing = flow
+        self.close_waits = {entry["id"] for entry in self.queue}
+        if self.head is not None:
+            self.close_waits.add(self.head["id"])
+        for entry in [entry for entry in self.late if entry["flow"] == flow]:
+            self.late.remove(entry)
+            self.free_slot()
+
+    def close_progress(self):
+        if self.closing is None:
+            return
+        pending = {entry["id"] for entry in self.queue}
+        if self.head is not None:
+            pending.add(self.head["id"])
+        if self.close_waits & pending:
+            return
+        self.expected[self.closing] = 0
+        self.open[self.closing] = False
+        self.closing = None
+        self.close_waits = set()
+
+    # release engine
+
+    def rebuild(self, entry):
+        base = self.expected[entry["flow"]]
+        offset = (entry["seq_low"] - base) % DESC_SEQ_MODULUS
+        return offset, (base + offset) % SEQ_MODULUS
+
+    def drop_head(self):
+        self.head = None
+        self.next_number = None
+        self.free_slot()
+
+    def engine_time(self, time):
+        """Earliest time at or after time at which the engine acts, or None."""
+        if self.head is None:
+            return time if self.queue else None
+        flow = self.head["flow"]
+        if self.closing == flow or not self.open[flow]:
+            return time
+        offset, seq = self.rebuild(self.head)
+        if offset >= WINDOW:
+            return time
+        if self.next_number is None or self.next_number != seq:
+            return max(time, self.head["deadline"] - HOLE_LEAD_CYCLES, self.next_free)
+        return max(time, self.head["deadline"], self.next_free)
+
+    def engine_step(self, time):
+        while True:
+            if self.head is None:
+                if not self.queue:
+                    return
+                self.head = self.queue.popleft()
+                self.next_number = None
+            flow = self.head["flow"]
+            if self.closing == flow or not self.open[flow]:
+                self.drop_head()
+                continue
+            offset, seq = self.rebuild(self.head)
+            if offset >= WINDOW:
+                self.drop_head()
+                continue
+            if self.next_number is None:
+                self.next_number = self.expected[flow]
+            if self.next_number != seq:
+                if time < max(self.head["deadline"] - HOLE_LEAD_CYCLES, self.next_free):
+                    return
+                self.release_earlier(flow, self.next_number, time)
+                self.next_number = (self.next_number + 1) % SEQ_MODULUS
+                self.next_free = time + RELEASE_SPACING
+                return
+            if time < max(self.head["deadline"], self.next_free):
+                return
+            self.emit(flow, seq, False, time, self.head)
+            self.expected[flow] = (seq + 1) % SEQ_MODULUS
+            self.head = None
+            self.next_number = None
+            self.free_slot()
+            self.next_free = time + RELEASE_SPACING
+            self.drop_late_behind(flow)
+            return
+
+    def release_earlier(self, flow, seq, time):
+        for entry in self.late:
+            if entry["flow"] == flow and entry["seq"] == seq:
+                self.late.remove(entry)
+                self.emit(flow, seq, False, time, entry)
+                self.free_slot()
+                return
+
+        # send a hole; toggle only a number that still reads as not arrived
+        if not self.arrived(flow, seq):
+            self.toggle("a", flow, seq)
+        self.counters["HOLES"] += 1
+        self.emit(flow, seq, True, time, None)
+
+    def drop_late_behind(self, flow):
+        base = self.expected[flow]
+        for entry in [entry for entry in self.late if entry["flow"] == flow]:
+            if (entry["seq"] - base) % DESC_SEQ_MODULUS >= WINDOW:
+                self.late.remove(entry)
+                self.free_slot()
+
+    def emit(self, flow, seq, hole, time, entry):
+        release = Release(self.number, (self.number << 8) | flow, seq, hole, time)
+        if not hole:
+            release.plane = entry["plane"]
+            release.payload = entry["payload"]
+        self.model.assembler.release(release)
+
+
+# assembler
+
+class Assembler:
+
+    def __init__(self):
+        self.frame_phase = {}
+        self.fills = collections.Counter()
+        self.losses = collections.Counter()
+        self.streams = {stream: [] for stream in range(SLICES)}
+
+    def set_phase(self, stream, flow, offset0, frame0, top_bit=0):
+        self.frame_phase[(stream, flow & 0xFF)] = [offset0 % FRAME_BYTES, frame0 % 256, top_bit]
+
+    def phase_entry(self, stream, flow, seq):
+        entry = self.frame_phase.setdefault((stream, flow & 0xFF), [0, 0, 0])
+        top_bit = (seq >> 15) & 1
+        if top_bit == 0 and entry[2] == 1:
+            entry[0], entry[1] = apply_wrap(entry[0], entry[1])
+        entry[2] = top_bit
+        return entry
+
+    def release(self, release):
+        entry = self.phase_entry(release.stream, release.flow, release.seq)
+        if release.hole:
+            release.payload = ais_payload(entry[0], entry[1], release.seq)
+            self.fills[(release.stream, release.flow & 0xFF)] += 1
+        release.header = header_word(release.flow, release.seq, zlib.crc32(release.payload))
+        release.words = egress_words(release.payload)
+        self.streams[release.stream].append(release)
+
+    def loss(self, stream, flow):
+        self.losses[(stream, flow)] += 1
+
+
+# unit
+
+class HarderwijkModel:
+
+    def __init__(self, delay=DELAY_RESET):
+        self.assembler = Assembler()
+        self.slices = [Slice(number, self, delay) for number in range(SLICES)]
+        self.copies = []
+        self.commands = []
+        self.outcomes = []
+
+    def add_copy(self, copy):
+        self.copies.append(copy)
+
+    def add_command(self, command):
+        self.commands.append(command)
+
+    def counters(self, number=0):
+        return dict(self.slices[number].counters)
+
+    def stream(self, number=0):
+        return self.assembler.streams[number]
+
+    def apply_command(self, command):
+        target = self.slices[command.slice]
+        if command.kind == "close":
+            target.close(command.value & 0xFF, command.time)
+        elif command.kind == "delay":
+            target.delay = min(max(command.value, DELAY_MIN), DELAY_MAX)
+        elif command.kind == "reset":
+            for one in self.slices:
+                one.clear(command.time)
+        elif command.kind == "inject":
+            target.inject_arrival(command.value & 0xFF, command.seq, command.plane)
+        else:
+            raise ValueError("unknown command " + command.kind)
+
+    def run(self):
+        plane_order = {"a": 0, "b": 1}
+        copies = sorted(self.copies, key=lambda c: (c.arrival, plane_order[c.plane], c.lane))
+        commands = sorted(self.commands, key=lambda c: c.time)
+        copy_index = 0
+        command_index = 0
+        time = 0
+        while True:
+            candidates = []
+            if copy_index < len(copies):
+                candidates.append(copies[copy_index].arrival)
+            if command_index < len(commands):
+                candidates.append(commands[command_index].time)
+            for one in self.slices:
+                due = one.engine_time(time)
+                if due is not None:
+                    candidates.append(due)
+            if not candidates:
+                break
+            time = max(time, min(candidates))
+
+            # take commands, then copies, then the engines
+            while command_index < len(commands) and commands[command_index].time <= time:
+                self.apply_command(commands[command_index])
+                command_index += 1
+            while copy_index < len(copies) and copies[copy_index].arrival <= time:
+                copy = copies[copy_index]
+                owner = self.slices[copy.lane // LANES]
+                self.outcomes.append((copy, owner.judge(copy, time)))
+                copy_index += 1
+            for one in self.slices:
+                one.engine_step(time)
+                one.close_progress()
+            if all(one.engine_time(time) != time for one in self.slices):
+                time += 1
+        return self
+
+
+# case files
+
+CASE_FORMAT = "cycle event plane lane flow seq crc"
+
+
+def read_case(path, delay=DELAY_RESET):
+    """Read a directed scenario; returns the model and its expect and count lines."""
+    model = HarderwijkModel(delay)
+    expects = []
+    counts = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            cycle, event, plane, lane, flow, seq, crc = line.split()
+            if event == "copy":
+                model.add_copy(make_copy(int(cycle) + BEATS_AFTER_HEADER, plane, int(lane), int(flow),
+                                         int(seq), crc == "good"))
+            elif event == "close":
+                model.add_command(Command(int(cycle), "close", 0, int(flow)))
+            elif event == "delay":
+                model.add_command(Command(int(cycle), "delay", 0, int(seq)))
+            elif event == "expect":
+                expects.append((int(flow), int(seq), plane))
+            elif event == "count":
+                counts.append((flow, int(seq)))
+            else:
+                raise ValueError("unknown event in " + path + ": " + event)
+    return model, expects, counts
+
+
+def compare_case(model, expects, counts):
+    """Compare the model's stream 0 and slice 0 counters with a case file's lines."""
+    problems = []
+    by_flow = collections.defaultdict(list)
+    for release in model.stream(0):
+        by_flow[release.flow].append(release)
+    wanted = collections.defaultdict(list)
+    for flow, seq, plane in expects:
+        wanted[flow].append((seq, plane))
+    for flow in sorted(set(by_flow) | set(wanted)):
+        got = [(r.seq, "hole" if r.hole else r.plane) for r in by_flow[flow]]
+        want = wanted[flow]
+        if len(got) != len(want):
+            problems.append("flow %d: %d releases, expected %d" % (flow, len(got), len(want)))
+        for (seq, kind), (want_seq, want_kind) in zip(got, want):
+            if seq != want_seq or (want_kind != "ab" and kind != want_kind) or (want_kind == "ab" and kind == "hole"):
+                problems.append("flow %d: released %d %s, expected %d %s" % (flow, seq, kind, want_seq, want_kind))
+                break
+    counters = model.counters(0)
+    for name, value in counts:
+        if counters[name] != value:
+            problems.append("%s is %d, expected %d" % (name, counters[name], value))
+    return problems
+
+
+def describe(model, stream=0):
+    lines = []
+    for release in model.stream(stream):
+        kind = "hole" if release.hole else "data " + release.plane
+        lines.append("%6d flow %4d seq %5d %-6s header %016x" % (release.time, release.flow, release.seq, kind, release.header))
+    counters = model.counters(stream)
+    lines.append(" ".join("%s=%d" % (name, counters[name]) for name in COUNTERS))
+    return lines
+
+
+# AIS vectors for the testbench
+
+AIS_VECTOR_CASES = (
+    # sequence numbers from a frame start
+    (0, 0, 9, 0, 0), (0, 0, 9, 1, 0), (0, 0, 9, 2, 0), (0, 0, 9, 118, 0), (0, 0, 9, 119, 0),
+    (0, 0, 9, 120, 0), (0, 0, 9, 1000, 0), (0, 0, 9, 32767, 0), (0, 0, 9, 32768, 0),
+    # cells that hold a frame start or part of its first 14 bytes
+    (15168, 255, 9, 0, 0), (15167, 17, 9, 0, 0), (15169, 1, 9, 0, 0), (15200, 3, 9, 0, 0),
+    (15282, 200, 9, 0, 0), (15283, 200, 9, 0, 0), (15295, 200, 9, 0, 0), (1, 0, 9, 0, 0),
+    (7, 128, 9, 0, 0), (13, 99, 9, 0, 0), (14, 5, 9, 0, 0), (100, 250, 300, 119, 0),
+    (15240, 255, 300, 0, 0), (4000, 128, 9, 119, 0),
+    # around the wrap: the last numbers, then the first ones with the wrap applied
+    (0, 0, 9, 65534, 0), (0, 0, 9, 65535, 0), (0, 0, 9, 0, 1), (0, 0, 9, 1, 1), (0, 0, 9, 3, 1),
+    (1234, 77, 300, 65535, 0), (1234, 77, 300, 0, 1), (8896, 0, 300, 65535, 0), (8896, 0, 300, 0, 1),
+    (8896, 255, 9, 119, 1), (15000, 255, 9, 0, 1), (9000, 10, 513, 5, 1), (6400, 0, 9, 0, 1),
+    (12345, 42, 9, 64, 1), (2, 0, 9, 1, 1), (15295, 0, 9, 0, 1), (100, 7, 9, 21, 1),
+)
+
+
+def ais_vector_text(command):
+    out = ["// generated by %s; one vector a line: offset0 frame0 flow seq wrapped header word0 word1 word2 word3, "
+           "hexadecimal, fixed widths 4 2 3 4 1 16 64 64 64 64; offset0 and frame0 are the frame-phase entry, "
+           "wrapped 1 means its stored top bit is 1 so the wrap (+6400 bytes, +548 frames) is applied before use; "
+           "the header carries the flow, seq and the CRC of the hole's payload" % command]
+    for offset0, frame0, flow, seq, wrapped in AIS_VECTOR_CASES:
+        offset, frame = offset0, frame0
+        if wrapped:
+            offset, frame = apply_wrap(offset0, frame0)
+        payload = ais_payload(offset, frame, seq)
+        header = header_word(flow, seq, zlib.crc32(payload))
+        words = egress_words(payload)
+        out.append("%04x %02x %03x %04x %d %016x %s" % (
+            offset0, frame0, flow, seq, wrapped, header, " ".join("%064x" % w for w in words)))
+    return out
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Harderwijk-PLC reference model")
+    parser.add_argument("--case", help="replay a scenario file (" + CASE_FORMAT + ") and compare its expect lines")
+    parser.add_argument("--delay", type=int, default=DELAY_RESET, help="DELAY of every slice in cycles")
+    parser.add_argument("--ais-vectors", action="store_true", help="print the hole vectors for the testbench")
+    arguments = parser.parse_args()
+
+    if arguments.ais_vectors:
+        print("\n".join(ais_vector_text("python3 model/harderwijk_model.py --ais-vectors")))
+        return 0
+    if arguments.case:
+        model, expects, counts = read_case(arguments.case, arguments.delay)
+        model.run()
+        print("\n".join(describe(model)))
+        problems = compare_case(model, expects, counts)
+        for problem in problems:
+            print("mismatch: " + problem)
+        print("%s: %s" % (arguments.case, "FAIL" if problems else "PASS"))
+        return 1 if problems else 0
+    parser.print_help()
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

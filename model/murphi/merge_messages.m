@@ -1,0 +1,594 @@
+-- Merge slice message model
+
+const
+  FLOWS: 2;
+  WINDOW: 4;
+  SEQ_SPACE: 16;
+  HALF_SPACE: 8;
+  DESC_SPACE: 8;
+  CELLS: 5;
+  LATE_ENTRIES: 1;
+  QUEUE_DEPTH: 6;
+  FAULTS: 3;
+
+  -- design switches, all true for the decided design
+  CONDITIONAL_HOLE: true;
+  USE_LATE_STORE: true;
+  CLOSE_WAITS_FOR_HEAD: true;
+  ENGINE_CHECKS_CLOSING: true;
+  REBASE_NEEDS_EMPTY_WINDOW: true;
+
+type
+  flow_t: 0..FLOWS-1;
+  plane_t: 0..1;
+  bit_t: 0..1;
+  seq_t: 0..SEQ_SPACE-1;
+  pos_t: 0..WINDOW-1;
+  cell_t: 0..CELLS-1;
+  index_t: 0..CELLS;
+  late_t: 0..LATE_ENTRIES-1;
+  queue_index_t: 0..QUEUE_DEPTH-1;
+  queue_count_t: 0..QUEUE_DEPTH;
+  fault_t: 0..FAULTS;
+  desc_seq_t: 0..DESC_SPACE-1;
+  first_t: 0..2;
+
+  descriptor_t: record
+    flow: flow_t;
+    seq_low: desc_seq_t;
+    slot: cell_t;
+  end;
+
+  late_entry_t: record
+    valid: boolean;
+    flow: flow_t;
+    seq: seq_t;
+    slot: cell_t;
+  end;
+
+  engine_state_t: enum { ENGINE_IDLE, ENGINE_FILL };
+
+  ghost_cell_t: record
+    first: first_t;
+    marked: boolean;
+    released: boolean;
+  end;
+
+var
+  -- fabric
+  sent: array[flow_t] of array[plane_t] of index_t;
+  jump_at: index_t;
+  jump: seq_t;
+  faults: fault_t;
+  reset_done: boolean;
+  close_done: boolean;
+
+  -- filter and flow state
+  bitmap: array[plane_t] of array[flow_t] of array[pos_t] of bit_t;
+  expected: array[flow_t] of seq_t;
+  open: array[flow_t] of boolean;
+  closing: array[flow_t] of boolean;
+  close_remaining: queue_count_t;
+
+  -- cell buffer
+  slot_busy: array[flow_t] of array[cell_t] of boolean;
+  slot_plane: array[flow_t] of array[cell_t] of plane_t;
+
+  -- descriptor queue
+  queue: array[queue_index_t] of descriptor_t;
+  queue_count: queue_count_t;
+
+  -- late store
+  late: array[late_t] of late_entry_t;
+
+  -- release engine
+  engine_state: engine_state_t;
+  engine_head: descriptor_t;
+  engine_target: seq_t;
+  engine_next: seq_t;
+
+  -- checker
+  ghost: array[flow_t] of array[cell_t] of ghost_cell_t;
+  window_base: array[flow_t] of index_t;
+  egress_valid: array[flow_t] of boolean;
+  egress_next: array[flow_t] of seq_t;
+
+-- sequence arithmetic
+
+function seq_add(a: seq_t; b: 0..SEQ_SPACE): seq_t;
+begin
+  return (a + b) % SEQ_SPACE;
+end;
+
+function seq_diff(a: seq_t; b: seq_t): seq_t;
+begin
+  return (a + SEQ_SPACE - b) % SEQ_SPACE;
+end;
+
+function flow_cells(f: flow_t): index_t;
+begin
+  if f = 0 then
+    return CELLS;
+  end;
+  return 1;
+end;
+
+function cell_seq(f: flow_t; k: cell_t): seq_t;
+begin
+  if f = 0 then
+    if k >= jump_at then
+      return seq_add(seq_add(SEQ_SPACE - 2, k), jump);
+    end;
+    return seq_add(SEQ_SPACE - 2, k);
+  end;
+  return seq_add(5, k);
+end;
+
+-- bitmap access
+
+function arrived(f: flow_t; m: seq_t): boolean;
+var
+  p: pos_t;
+  parity: bit_t;
+begin
+  p := m % WINDOW;
+  parity := (m / WINDOW) % 2;
+  return (bitmap[0][f][p] ^ bitmap[1][f][p]) != parity;
+end;
+
+procedure toggle(x: plane_t; f: flow_t; m: seq_t);
+var
+  p: pos_t;
+begin
+  p := m % WINDOW;
+  bitmap[x][f][p] := 1 - bitmap[x][f][p];
+end;
+
+procedure rewrite_window(f: flow_t; s: seq_t);
+var
+  m: seq_t;
+begin
+  for i: 0..WINDOW-1 do
+    m := seq_add(s, i);
+    bitmap[0][f][m % WINDOW] := (m / WINDOW) % 2;
+    bitmap[1][f][m % WINDOW] := 0;
+  end;
+end;
+
+function window_has_arrival(f: flow_t; from: 0..WINDOW): boolean;
+begin
+  for i: 0..WINDOW-1 do
+    if i >= from & arrived(f, seq_add(expected[f], i)) then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- ghost bookkeeping
+
+procedure ghost_clear_flow(f: flow_t);
+begin
+  for k: cell_t do
+    ghost[f][k].first := 2;
+    ghost[f][k].marked := false;
+    ghost[f][k].released := false;
+  end;
+  egress_valid[f] := false;
+  undefine egress_next[f];
+end;
+
+procedure ghost_release_number(f: flow_t; n: seq_t);
+begin
+  for k: cell_t do
+    if k < flow_cells(f) & cell_seq(f, k) = n then
+      ghost[f][k].marked := false;
+    end;
+  end;
+end;
+
+-- slots
+
+procedure free_slot(f: flow_t; k: cell_t);
+begin
+  assert slot_busy[f][k] "slot freed twice";
+  slot_busy[f][k] := false;
+  undefine slot_plane[f][k];
+end;
+
+procedure late_drop(i: late_t);
+begin
+  free_slot(late[i].flow, late[i].slot);
+  late[i].valid := false;
+  undefine late[i].flow;
+  undefine late[i].seq;
+  undefine late[i].slot;
+end;
+
+-- queue
+
+procedure queue_push(f: flow_t; s: seq_t; k: cell_t);
+begin
+  assert queue_count < QUEUE_DEPTH "descriptor queue overflow";
+  queue[queue_count].flow := f;
+  queue[queue_count].seq_low := s % DESC_SPACE;
+  queue[queue_count].slot := k;
+  queue_count := queue_count + 1;
+end;
+
+procedure queue_pop();
+begin
+  for i: 0..QUEUE_DEPTH-2 do
+    if i + 1 < queue_count then
+      queue[i] := queue[i + 1];
+    end;
+  end;
+  queue_count := queue_count - 1;
+  undefine queue[queue_count];
+  if close_remaining > 0 then
+    close_remaining := close_remaining - 1;
+  end;
+end;
+
+-- egress checker
+
+procedure egress(f: flow_t; n: seq_t; hole: boolean; k: cell_t; x: plane_t);
+begin
+  assert open[f] "release of a flow that is not open";
+  assert !closing[f] "release of a closing flow";
+  assert egress_valid[f] "release without an open sequence";
+  assert n = egress_next[f] "release out of order";
+  if hole then
+    for j: cell_t do
+      if j < flow_cells(f) & cell_seq(f, j) = n then
+        assert !(ghost[f][j].marked & slot_busy[f][j]) "kept cell released as a hole";
+        ghost[f][j].released := true;
+      end;
+    end;
+  else
+    assert cell_seq(f, k) = n "payload of another number";
+    assert ghost[f][k].first = x "payload is not the first good copy";
+    assert !ghost[f][k].released "cell released twice";
+    ghost[f][k].released := true;
+  end;
+  ghost_release_number(f, n);
+  egress_next[f] := seq_add(n, 1);
+end;
+
+procedure egress_open(f: flow_t; s: seq_t; k: cell_t);
+begin
+  egress_valid[f] := true;
+  egress_next[f] := s;
+  window_base[f] := k;
+end;
+
+-- filter
+
+procedure keep(x: plane_t; f: flow_t; k: cell_t; s: seq_t; late_copy: boolean);
+var
+  placed: boolean;
+begin
+  toggle(x, f, s);
+  ghost[f][k].marked := true;
+  assert !slot_busy[f][k] "slot already holds this cell";
+  if late_copy & USE_LATE_STORE then
+    placed := false;
+    for i: late_t do
+      if !placed & !late[i].valid then
+        late[i].valid := true;
+        late[i].flow := f;
+        late[i].seq := s;
+        late[i].slot := k;
+        placed := true;
+      end;
+    end;
+    if placed then
+      slot_busy[f][k] := true;
+      slot_plane[f][k] := x;
+    else
+      cover "late overflow" true;
+    end;
+  else
+    slot_busy[f][k] := true;
+    slot_plane[f][k] := x;
+    queue_push(f, s, k);
+  end;
+end;
+
+procedure filter_good(x: plane_t; f: flow_t; k: cell_t);
+var
+  s: seq_t;
+  d: seq_t;
+begin
+  s := cell_seq(f, k);
+  if closing[f] then
+    return;
+  end;
+  if ghost[f][k].first = 2 then
+    ghost[f][k].first := x;
+  end;
+
+  -- open a closed flow
+  if !open[f] then
+    cover "open a closed flow" true;
+    open[f] := true;
+    expected[f] := s;
+    rewrite_window(f, s);
+    egress_open(f, s, k);
+    keep(x, f, k, s, false);
+    return;
+  end;
+
+  d := seq_diff(s, expected[f]);
+  if d < WINDOW then
+    if arrived(f, s) then
+      assert ghost[f][k].first != x "first good copy judged a duplicate";
+    else
+      keep(x, f, k, s, window_has_arrival(f, d + 1));
+    end;
+  elsif d < HALF_SPACE & !(REBASE_NEEDS_EMPTY_WINDOW & window_has_arrival(f, 0)) then
+    -- rebase
+    cover "rebase" true;
+    expected[f] := s;
+    rewrite_window(f, s);
+    egress_open(f, s, k);
+    keep(x, f, k, s, false);
+
+  -- discard outside the window, so the copy does not count as the first
+  elsif ghost[f][k].first = x then
+    ghost[f][k].first := 2;
+  end;
+end;
+
+-- fabric: each plane sends a flow's cells in order
+
+ruleset x: plane_t; f: flow_t do
+
+  rule "good copy"
+    sent[f][x] < flow_cells(f) & sent[f][x] < window_base[f] + WINDOW
+  ==>
+    filter_good(x, f, sent[f][x]);
+    sent[f][x] := sent[f][x] + 1;
+  end;
+
+  -- a lost copy and a copy with a bad CRC look the same to the merge
+  rule "lost or bad copy"
+    sent[f][x] < flow_cells(f) & sent[f][x] < window_base[f] + WINDOW & faults < FAULTS
+  ==>
+    faults := faults + 1;
+    sent[f][x] := sent[f][x] + 1;
+  end;
+
+end;
+
+-- release engine
+
+function head_due(d: descriptor_t): boolean;
+begin
+  return sent[d.flow][0] > d.slot & sent[d.flow][1] > d.slot;
+end;
+
+rule "engine pop"
+  engine_state = ENGINE_IDLE & queue_count > 0 & head_due(queue[0])
+==>
+var
+  d: descriptor_t;
+  offset: desc_seq_t;
+begin
+  d := queue[0];
+  queue_pop();
+  if closing[d.flow] then
+    free_slot(d.flow, d.slot);
+  else
+    assert open[d.flow] "descriptor of a closed flow";
+    offset := (d.seq_low + DESC_SPACE - expected[d.flow] % DESC_SPACE) % DESC_SPACE;
+    if offset >= WINDOW then
+      free_slot(d.flow, d.slot);
+    else
+      engine_state := ENGINE_FILL;
+      engine_head := d;
+      engine_target := seq_add(expected[d.flow], offset);
+      engine_next := expected[d.flow];
+    end;
+  end;
+end;
+
+procedure engine_retire();
+begin
+  engine_state := ENGINE_IDLE;
+  undefine engine_head;
+  undefine engine_target;
+  undefine engine_next;
+end;
+
+rule "engine step"
+  engine_state = ENGINE_FILL
+==>
+var
+  f: flow_t;
+  found: boolean;
+begin
+  f := engine_head.flow;
+  if ENGINE_CHECKS_CLOSING & (closing[f] | !open[f]) then
+    free_slot(f, engine_head.slot);
+    engine_retire();
+
+  -- release the head itself
+  elsif engine_next = engine_target then
+    egress(f, engine_target, false, engine_head.slot, slot_plane[f][engine_head.slot]);
+    free_slot(f, engine_head.slot);
+    expected[f] := seq_add(engine_target, 1);
+    window_base[f] := engine_head.slot + 1;
+    for i: late_t do
+      if late[i].valid then
+        if late[i].flow = f & seq_diff(late[i].seq, expected[f]) >= HALF_SPACE then
+          late_drop(i);
+        end;
+      end;
+    end;
+    engine_retire();
+
+  -- release an earlier number from the late store or as a hole
+  else
+    found := false;
+    for i: late_t do
+      if !found & late[i].valid then
+        if late[i].flow = f & late[i].seq = engine_next then
+          cover "release from the late store" true;
+          egress(f, engine_next, false, late[i].slot, slot_plane[f][late[i].slot]);
+          late_drop(i);
+          found := true;
+        end;
+      end;
+    end;
+    if !found then
+      if !CONDITIONAL_HOLE | !arrived(f, engine_next) then
+        toggle(0, f, engine_next);
+      else
+        cover "hole toggle skipped" true;
+      end;
+      egress(f, engine_next, true, 0, 0);
+    end;
+    engine_next := seq_add(engine_next, 1);
+  end;
+end;
+
+-- close command
+
+ruleset f: flow_t do
+
+  rule "close"
+    !close_done & open[f] & !closing[f]
+  ==>
+    close_done := true;
+    closing[f] := true;
+    close_remaining := queue_count;
+    for i: late_t do
+      if late[i].valid then
+        if late[i].flow = f then
+          late_drop(i);
+        end;
+      end;
+    end;
+    ghost_clear_flow(f);
+  end;
+
+  rule "close complete"
+    closing[f] & close_remaining = 0
+    & (!CLOSE_WAITS_FOR_HEAD | engine_state = ENGINE_IDLE | engine_head.flow != f)
+  ==>
+    cover "close complete" true;
+    closing[f] := false;
+    open[f] := false;
+    undefine expected[f];
+  end;
+
+end;
+
+-- core reset
+
+procedure clear_slice();
+begin
+  for x: plane_t do
+    for f: flow_t do
+      for p: pos_t do
+        bitmap[x][f][p] := 0;
+      end;
+    end;
+  end;
+  for f: flow_t do
+    undefine expected[f];
+    open[f] := false;
+    closing[f] := false;
+    for k: cell_t do
+      slot_busy[f][k] := false;
+      undefine slot_plane[f][k];
+    end;
+    ghost_clear_flow(f);
+  end;
+  close_remaining := 0;
+  for i: queue_index_t do
+    undefine queue[i];
+  end;
+  queue_count := 0;
+  for i: late_t do
+    late[i].valid := false;
+    undefine late[i].flow;
+    undefine late[i].seq;
+    undefine late[i].slot;
+  end;
+  engine_state := ENGINE_IDLE;
+  undefine engine_head;
+  undefine engine_target;
+  undefine engine_next;
+end;
+
+rule "core reset"
+  !reset_done
+==>
+  reset_done := true;
+  clear_slice();
+end;
+
+-- start: flow 0 starts two cells before the sequence wraps and may jump once
+
+procedure start(at: index_t; amount: seq_t);
+begin
+  clear_slice();
+  for f: flow_t do
+    for x: plane_t do
+      sent[f][x] := 0;
+    end;
+    window_base[f] := 0;
+  end;
+  jump_at := at;
+  jump := amount;
+  faults := 0;
+  reset_done := false;
+  close_done := false;
+end;
+
+startstate "no jump"
+  start(CELLS, 0);
+end;
+
+startstate "jump by the window"
+  start(2, WINDOW);
+end;
+
+startstate "jump just below half the space"
+  start(2, HALF_SPACE - 1);
+end;
+
+startstate "jump by half the space"
+  start(2, HALF_SPACE);
+end;
+
+-- properties
+
+invariant "bitmap agrees with the kept cells"
+  forall f: flow_t do
+    (open[f] & !closing[f] & !(engine_state = ENGINE_FILL & engine_head.flow = f))
+    ->
+    forall i: pos_t do
+      arrived(f, seq_add(expected[f], i))
+      =
+      exists k: cell_t do
+        k < flow_cells(f) & ghost[f][k].marked & cell_seq(f, k) = seq_add(expected[f], i)
+      end
+    end
+  end;
+
+invariant "quiet slice holds no cell"
+  (queue_count = 0 & engine_state = ENGINE_IDLE
+   & forall f: flow_t do sent[f][0] = flow_cells(f) & sent[f][1] = flow_cells(f) end)
+  ->
+  forall f: flow_t do
+    forall k: cell_t do
+      !slot_busy[f][k] & !(k < flow_cells(f) & ghost[f][k].marked & !ghost[f][k].released)
+    end
+  end;
+
+liveness "queue drains"
+  queue_count = 0 & engine_state = ENGINE_IDLE
+  & forall i: late_t do !late[i].valid end;
