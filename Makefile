@@ -1,0 +1,12 @@
+# Harderwijk-PLC build
+
+BUILD ?= build
+
+all: clock check-floorplan
+
+include tools/tools.mk
+include flow/flow.mk
+-include model/model.mk
+-include tb/bench.mk
+
+.PHONY: all

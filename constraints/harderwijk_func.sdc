@@ -1,0 +1,85 @@
+# Harderwijk-PLC top, functional mode
+
+source /opt/signoff/sdc.tcl
+
+# core clock
+create_clock -name clk_core -period 709 [get_ports clk_core]
+
+# Define the sensor clock on the clock mux output that drives the assembler's clk_sensor pin, after the divider flop,
+# because the tree builder fails on a generated clock at a divider's own output.
+set sensor_clock_net [get_nets -of_objects [get_pins u_assembler/clk_sensor]]
+set sensor_clock_pin [get_pins -of_objects $sensor_clock_net -filter "direction == output"]
+create_generated_clock -name clk_sensor -source [get_ports clk_core] -divide_by 28 $sensor_clock_pin
+
+# register port clock
+create_clock -name clk_reg -period 10000 [get_ports clk_reg]
+
+set_clock_uncertainty -setup 21 [get_clocks {clk_core clk_sensor clk_reg}]
+set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_sensor clk_reg}]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Hold test_mode and scan_en low, so that clk_sensor comes from the divider and every flop takes its functional input.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+set core [at_mean_arrival clk_core]
+set register [at_mean_arrival clk_reg]
+
+# plane A lanes
+set_input_delay {*}$core -max 285 [get_ports {pa_data[*] pa_valid[*] pa_start[*]}]
+set_input_delay {*}$core -min 0 [get_ports {pa_data[*] pa_valid[*] pa_start[*]}]
+set_output_delay {*}$core -max 285 [get_ports {pa_credit[*] pa_link[*]}]
+set_output_delay {*}$core -min 0 [get_ports {pa_credit[*] pa_link[*]}]
+
+# plane B lanes
+set_input_delay {*}$core -max 355 [get_ports {pb_data[*] pb_valid[*] pb_start[*]}]
+set_input_delay {*}$core -min 0 [get_ports {pb_data[*] pb_valid[*] pb_start[*]}]
+set_output_delay {*}$core -max 355 [get_ports {pb_credit[*] pb_link[*]}]
+set_output_delay {*}$core -min 0 [get_ports {pb_credit[*] pb_link[*]}]
+
+# egress streams
+set_input_delay {*}$core -max 320 [get_ports {eg_ready[*]}]
+set_input_delay {*}$core -min 0 [get_ports {eg_ready[*]}]
+set_output_delay {*}$core -max 320 [get_ports {eg_data[*] eg_header[*] eg_valid[*] eg_last[*]}]
+set_output_delay {*}$core -min 0 [get_ports {eg_data[*] eg_header[*] eg_valid[*] eg_last[*]}]
+
+# scan ports, held to the egress budget
+set_input_delay {*}$core -max 320 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 320 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# register port
+set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$register -max 4000 $register_inputs
+set_input_delay {*}$register -min 0 $register_inputs
+set_output_delay {*}$register -max 4000 $register_outputs
+set_output_delay {*}$register -min 0 $register_outputs
+
+# register port crossings
+# request_flag and the core's acknowledge cross through two-flop synchronizers. The request's write, address and
+# data stay in clk_reg flops from before request_flag rises until the core acknowledges, and the read data stay in
+# clk_core flops from before the acknowledge rises until the next request, so each side samples them two edges or
+# more after the flag that announces them. One core period bounds every crossing path, flags and held words alike.
+set_max_delay -ignore_clock_latency 709 -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency 709 -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
+# asynchronous resets
+# rst_core_n and rst_reg_n assert at any time and are released through their own synchronizers. Bound each to one
+# period of the clock that it resets, so that an assertion reaches every flop of its synchronizer in the same cycle.
+set_max_delay -ignore_clock_latency 709 -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_reg_n]
+set_false_path -hold -from [get_ports rst_reg_n]

@@ -1,0 +1,22 @@
+# Top settings
+
+# floorplan
+set partition 0
+set scan_chains 16
+
+# Each top chain runs through the partitions' chains of the same index, from the south band to the north.
+set scan_partitions {u_slice3 u_slice2 u_assembler u_slice1 u_slice0}
+
+# The neighbour's buses take every third M7 track, so the top routes on the other two.
+set m7_pitch 0.064
+set m7_offset 0.016
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# placement
+set placement_density 0.60
+
+# clock tree and repair
+set hold_margin 10

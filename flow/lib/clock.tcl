@@ -1,0 +1,37 @@
+# Clock tree stage
+
+source flow/lib/setup.tcl
+load_stage place
+free_scan_enable
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Price clock wires on M5, where the tree's trunks run, instead of the kit's average.
+set_wire_rc -clock -layer M5
+
+# build the tree
+source flow/$level/clock.tcl
+
+# Read the constraints again now that the tree stands, so that port delays count from the registers' mean arrival.
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+free_scan_enable
+estimate_parasitics -placement
+
+# repair setup, then hold
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+# legalize and join the new cells to the supplies
+detailed_placement
+global_connect
+check_placement -verbose
+
+# report
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+save_stage clock

@@ -1,0 +1,36 @@
+# Placement stage
+
+source flow/lib/setup.tcl
+source flow/lib/scan.tcl
+load_stage floorplan
+free_scan_enable
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# spread the cells
+global_placement -density $placement_density
+
+# stitch the chains along the placement
+stitch_scan_chains $scan_chains $scan_partitions
+
+# buffer the ports and repair slew, capacitance and fanout
+# Bar SLVT cells for these repairs, so that the SLVT share stays with synthesis and timing repair.
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+repair_design
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $::env(DONT_USE)
+
+# legalize and join the new cells to the supplies
+detailed_placement
+global_connect
+check_placement -verbose
+
+# report
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+save_stage place

@@ -1,0 +1,20 @@
+# Stage setup
+
+set level $::env(LEVEL)
+set platform $::env(PLATFORM_DIR)
+set results $::env(RESULTS)
+
+# technology, cells and macros
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+
+# timing views at the slow corner
+foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+}
+
+source flow/lib/outline.tcl
+source flow/lib/procs.tcl
+source flow/$level/setup.tcl

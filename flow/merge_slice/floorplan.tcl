@@ -1,0 +1,85 @@
+# Merge slice floorplan
+
+# memories by use
+set cell_buffer [instances_of fakeram_256x128]
+set bitmaps [instances_of fakeram_256x64]
+set descriptors [instances_of fakeram7_256x34]
+set flow_state [instances_of fakeram7_256x32]
+set memories [concat $cell_buffer $bitmaps $descriptors $flow_state]
+set memory_area 0.0
+foreach inst $memories {
+    set memory_area [expr {$memory_area + [master_width $inst] * [master_height $inst]}]
+}
+
+# Size the band: full band width, and the height that gives the target utilization with scan flops in place.
+set area [expr {([placed_cell_area] + $memory_area) / $utilization}]
+set row_depth [master_height [lindex $cell_buffer 0]]
+set least_height [expr {$row_depth + 2 * $row_margin}]
+set width $band_width
+set height [snap_up [expr {max($area / $width, $least_height)}] [expr {2 * $row_height}]]
+puts "merge_slice outline [format %.3f $width] x [format %.3f $height] um for [format %.0f $area] um2"
+
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# Place the memories as one row across the middle of the band, pins facing in pairs.
+# Each pair shares one pin channel: the west memory is mirrored (MY) so that its left-edge pins face east.
+# The cell buffer banks take the outer pairs and the bitmaps, descriptors and flow state the middle pair, which
+# the filter and the release engine of both planes reach alike.
+set middle_west [list $descriptors $flow_state]
+set pairs [list \
+    [list [lindex $cell_buffer 0] [lindex $cell_buffer 1]] \
+    [list [lindex $cell_buffer 2] [lindex $cell_buffer 3]] \
+    middle \
+    [list [lindex $cell_buffer 4] [lindex $cell_buffer 5]] \
+    [list [lindex $cell_buffer 6] [lindex $cell_buffer 7]]]
+set column_width [expr {max([master_width [lindex $descriptors 0]], [master_width [lindex $flow_state 0]])}]
+set row_width [expr {4 * (2 * [master_width [lindex $cell_buffer 0]] + $pin_channel) + $column_width + [master_width [lindex $bitmaps 0]] + $pin_channel}]
+set x [snap_down [expr {($width - $row_width) / 2}] $site_width]
+set y [snap_down [expr {($height - $row_depth) / 2}] $row_height]
+foreach pair $pairs {
+    if {$pair eq "middle"} {
+        set right [expr {$x + $column_width + $pin_channel}]
+        place_fixed [lindex $descriptors 0] [expr {$x + $column_width - [master_width [lindex $descriptors 0]]}] $y MY
+        place_fixed [lindex $flow_state 0] [expr {$x + $column_width - [master_width [lindex $flow_state 0]]}] [expr {$y + $row_depth / 2}] MY
+        place_fixed [lindex $bitmaps 0] $right $y R0
+        place_fixed [lindex $bitmaps 1] $right [expr {$y + $row_depth / 2}] R0
+        set x [expr {$right + [master_width [lindex $bitmaps 0]]}]
+    } else {
+        lassign $pair west east
+        place_fixed $west $x $y MY
+        set x [expr {$x + [master_width $west] + $pin_channel}]
+        place_fixed $east $x $y R0
+        set x [expr {$x + [master_width $east]}]
+    }
+}
+set row_box [list [expr {($width - $row_width) / 2}] $y $x [expr {$y + $row_depth}]]
+puts "memory row [format %.1f [expr {[lindex $row_box 2] - [lindex $row_box 0]}]] um wide"
+
+# taps, with rows cut around the memories
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $memory_halo -halo_width_y $memory_halo
+
+# power grid ending on M6 straps, which are the partition's power pins
+build_core_grid [list fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeram7_256x32]
+pdngen
+
+# Put each plane's lanes on its fabric edge and every other port on the south edge, which faces the assembler.
+set lanes [llength [get_ports {pa_valid[*]}]]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    foreach plane {pa pb} side {left right} {
+        set names [list "${plane}_valid\[$lane\]" "${plane}_start\[$lane\]" "${plane}_credit\[$lane\]" "${plane}_link\[$lane\]"]
+        for {set bit [expr {64 * $lane}]} {$bit < 64 * ($lane + 1)} {incr bit} {
+            lappend names "${plane}_data\[$bit\]"
+        }
+        set_io_pin_constraint -pin_names $names -region $side:* -group
+    }
+}
+set south {}
+foreach port [get_ports *] {
+    if {![string match p?_* [get_name $port]]} {
+        lappend south [get_name $port]
+    }
+}
+set_io_pin_constraint -pin_names $south -region bottom:*
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
