@@ -1,0 +1,1531 @@
+// Harderwijk-PLC top-level testbench
+
+module harderwijk_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import harderwijk_pkg::*;
+  import harderwijk_tb_pkg::*;
+
+  // minimum reset lengths in cycles of their own clocks
+  localparam int CORE_RESET_MIN = 4;
+  localparam int REG_RESET_MIN = 2;
+  localparam int FULL_RATE_PER_SLICE = LANES * 1000 / CELL_PERIOD;
+
+  // Copies that reach a slice in the same cycle may be released in any order, which moves a
+  // release by up to this many cycles against the bench's schedule.
+  localparam int ORDER_SLACK = RELEASE_SPACING * (LANES - 1);
+  localparam longint WATCHDOG_NS = 400000;
+
+  // clocks
+  real core_period_ns = 0.709;
+  real reg_period_ns = 10.0;
+  logic clk_core = 0;
+  logic clk_reg = 0;
+  longint cycle = 0;
+
+  logic rst_core_n = 0;
+  logic rst_reg_n = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  logic [PLANE_LANES*64-1:0] pa_data;
+  logic [PLANE_LANES-1:0] pa_valid;
+  logic [PLANE_LANES-1:0] pa_start;
+  logic [PLANE_LANES-1:0] pa_credit;
+  logic [PLANE_LANES-1:0] pa_link;
+  logic [PLANE_LANES*64-1:0] pb_data;
+  logic [PLANE_LANES-1:0] pb_valid;
+  logic [PLANE_LANES-1:0] pb_start;
+  logic [PLANE_LANES-1:0] pb_credit;
+  logic [PLANE_LANES-1:0] pb_link;
+
+  logic [STREAMS*256-1:0] eg_data;
+  logic [STREAMS*64-1:0] eg_header;
+  logic [STREAMS-1:0] eg_valid;
+  logic [STREAMS-1:0] eg_last;
+  logic [STREAMS-1:0] eg_ready;
+
+  logic reg_req;
+  logic reg_write;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+
+  int errors = 0;
+  string test_name;
+  int seed = 1;
+  bit core_reset_active = 0;
+  longint core_reset_cycle = 0;
+
+  // clock generation
+  initial begin
+    real half;
+    if ($value$plusargs("period_ns=%f", core_period_ns)) begin
+      $display("clk_core period %0.3f ns", core_period_ns);
+    end
+    half = core_period_ns / 2.0;
+    forever begin
+      #(half) clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    #(3.217);
+    forever begin
+      #(reg_period_ns / 2.0) clk_reg = ~clk_reg;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+  end
+
+  harderwijk dut (
+    .clk_core  (clk_core),
+    .clk_reg   (clk_reg),
+    .rst_core_n(rst_core_n),
+    .rst_reg_n (rst_reg_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out),
+    .pa_data   (pa_data),
+    .pa_valid  (pa_valid),
+    .pa_start  (pa_start),
+    .pa_credit (pa_credit),
+    .pa_link   (pa_link),
+    .pb_data   (pb_data),
+    .pb_valid  (pb_valid),
+    .pb_start  (pb_start),
+    .pb_credit (pb_credit),
+    .pb_link   (pb_link),
+    .eg_data   (eg_data),
+    .eg_header (eg_header),
+    .eg_valid  (eg_valid),
+    .eg_last   (eg_last),
+    .eg_ready  (eg_ready),
+    .reg_req   (reg_req),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  lane_fabric u_fabric (
+    .clk      (clk_core),
+    .cycle    (cycle),
+    .pa_data  (pa_data),
+    .pa_valid (pa_valid),
+    .pa_start (pa_start),
+    .pa_credit(pa_credit),
+    .pa_link  (pa_link),
+    .pb_data  (pb_data),
+    .pb_valid (pb_valid),
+    .pb_start (pb_start),
+    .pb_credit(pb_credit),
+    .pb_link  (pb_link)
+  );
+
+  egress_sink u_sink (
+    .clk     (clk_core),
+    .cycle   (cycle),
+    .eg_ready(eg_ready)
+  );
+
+  register_host u_host (
+    .clk_reg  (clk_reg),
+    .rst_reg_n(rst_reg_n),
+    .reg_req  (reg_req),
+    .reg_write(reg_write),
+    .reg_addr (reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack  (reg_ack),
+    .reg_rdata(reg_rdata)
+  );
+
+  harderwijk_scoreboard u_scoreboard (
+    .clk       (clk_core),
+    .cycle     (cycle),
+    .rst_core_n(rst_core_n),
+    .pa_data   (pa_data),
+    .pa_valid  (pa_valid),
+    .pa_start  (pa_start),
+    .pa_credit (pa_credit),
+    .pa_link   (pa_link),
+    .pb_data   (pb_data),
+    .pb_valid  (pb_valid),
+    .pb_start  (pb_start),
+    .pb_credit (pb_credit),
+    .pb_link   (pb_link),
+    .eg_data   (eg_data),
+    .eg_header (eg_header),
+    .eg_valid  (eg_valid),
+    .eg_last   (eg_last),
+    .eg_ready  (eg_ready)
+  );
+
+  // no register acknowledge may rise while the core is in reset
+  logic ack_seen;
+  always @(posedge clk_reg) begin
+    if (core_reset_active && !rst_core_n && cycle > core_reset_cycle + u_scoreboard.reset_entry_cycles
+        && reg_ack && !ack_seen) begin
+      fail("reg_ack rose during the core reset");
+    end
+    ack_seen <= reg_ack;
+  end
+
+  // stop a run that hangs
+  initial begin
+    #(WATCHDOG_NS);
+    $display("BENCH ERROR: watchdog expired at cycle %0d", cycle);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  //--------------------------------------------------------------------------------------------
+  // helpers
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH ERROR %0d: %s", cycle, message);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  function automatic bit [15:0] slice_address(int slice, bit [11:0] offset);
+    return {4'(slice + 1), offset};
+  endfunction
+
+  function automatic bit [15:0] phase_address(int stream, bit [7:0] flow);
+    return ASSEMBLER_BASE | {6'b0, 2'(stream), flow};
+  endfunction
+
+  function automatic bit links_up();
+    return (&pa_link) && (&pb_link);
+  endfunction
+
+  task automatic wait_links_up(string label);
+    int waited;
+    waited = 0;
+    while (!links_up()) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("%s: links still low %0d cycles after reset", label, waited));
+        return;
+      end
+    end
+  endtask
+
+  // assert the core reset asynchronously and hold it for a number of core cycles
+  task automatic core_reset(int length);
+    u_host.checks_enabled = 0;
+    @(posedge clk_core);
+    #(0.21);
+    rst_core_n = 0;
+    core_reset_active = 1;
+    core_reset_cycle = cycle;
+    repeat (length) @(posedge clk_core);
+    #(0.29);
+    rst_core_n = 1;
+  endtask
+
+  task automatic reg_reset(int length);
+    @(posedge clk_reg);
+    #(1.3);
+    rst_reg_n = 0;
+    repeat (length) @(posedge clk_reg);
+    #(2.9);
+    rst_reg_n = 1;
+  endtask
+
+  // assert both resets in the same instant, release each after its own length
+  task automatic both_resets(int core_length, int reg_length);
+    u_host.checks_enabled = 0;
+    @(posedge clk_core);
+    #(0.21);
+    rst_core_n = 0;
+    rst_reg_n = 0;
+    core_reset_active = 1;
+    core_reset_cycle = cycle;
+    fork
+      begin
+        repeat (core_length) @(posedge clk_core);
+        #(0.29);
+        rst_core_n = 1;
+      end
+      begin
+        repeat (reg_length) @(posedge clk_reg);
+        #(2.9);
+        rst_reg_n = 1;
+      end
+    join
+  endtask
+
+  // end of a core reset as the bench sees it: links up and the model fresh
+  task automatic after_core_reset(string label);
+    wait_links_up(label);
+    core_reset_active = 0;
+    repeat (4) @(posedge clk_reg);
+    u_host.checks_enabled = 1;
+  endtask
+
+  // flows start at random sequence numbers
+  task automatic bring_up();
+    u_fabric.quiet();
+    for (int s = 0; s < SLICES; s++) begin
+      for (int f = 0; f < LOCAL_FLOWS; f++) begin
+        u_fabric.flow_seq[s][f] = 16'($urandom);
+      end
+    end
+    both_resets(CORE_RESET_MIN, REG_RESET_MIN);
+    after_core_reset("bring-up");
+  endtask
+
+  task automatic read_register(bit [15:0] address, output bit [31:0] data);
+    u_host.read(address, data);
+  endtask
+
+  task automatic reg_read_sensor(output bit [31:0] data);
+    wait_cycles(100);
+    u_host.read(REG_SENSOR_RESULT, data);
+  endtask
+
+  task automatic write_register(bit [15:0] address, bit [31:0] data);
+    u_host.write(address, data);
+  endtask
+
+  task automatic expect_register(bit [15:0] address, bit [31:0] value, bit [31:0] mask, string label);
+    u_host.read_expect(address, value, mask, label);
+  endtask
+
+  // DELAY writes: arrivals during the write have either deadline
+  task automatic set_delay(int slice, int value);
+    u_scoreboard.model[slice].delay_write_begin(value);
+    write_register(slice_address(slice, SLICE_DELAY), 32'(value));
+    u_scoreboard.model[slice].delay_write_end();
+  endtask
+
+  task automatic set_phase(int stream, bit [7:0] flow, int offset, int frame, bit top);
+    bit [31:0] value;
+    value = {9'b0, top, 8'(frame), 14'(offset)};
+    write_register(phase_address(stream, flow), value);
+    u_scoreboard.model[stream].set_phase(flow, value);
+  endtask
+
+  task automatic close_flow(int slice, bit [7:0] flow);
+    write_register(slice_address(slice, SLICE_CLOSE), 32'(flow));
+    u_scoreboard.model[slice].close(flow);
+  endtask
+
+  task automatic check_counter(int slice, int counter, string label);
+    expect_register(slice_address(slice, SLICE_KEPT + 12'(counter)), u_scoreboard.model[slice].counters[counter], '1,
+                    $sformatf("%s: slice %0d counter %0d", label, slice, counter));
+  endtask
+
+  task automatic check_slice_counters(int slice, string label);
+    for (int c = 0; c < SLICE_COUNTERS; c++) begin
+      expect_register(slice_address(slice, SLICE_KEPT + 12'(c)), u_scoreboard.model[slice].counters[c], '1,
+                 $sformatf("%s: slice %0d counter %0d", label, slice, c));
+    end
+  endtask
+
+  task automatic read_assembler_counters(int stream, bit [7:0] flow, output bit [31:0] fills,
+                                         output bit [31:0] losses);
+    read_register(ASSEMBLER_BASE | 16'(ASSEMBLER_FILLS) | {6'b0, 2'(stream), flow}, fills);
+    read_register(ASSEMBLER_BASE | 16'(ASSEMBLER_LOSSES) | {6'b0, 2'(stream), flow}, losses);
+  endtask
+
+  // stop endless lanes, let the others finish, and wait until the model expects nothing
+  task automatic drain(string label, int limit);
+    int waited;
+    for (int l = 0; l < PLANE_LANES; l++) begin
+      if (u_fabric.lane_remaining[l] < 0) begin
+        u_fabric.lane_stop(l);
+      end
+    end
+    waited = 0;
+    while ((!u_fabric.idle() || u_scoreboard.outstanding() != 0) && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    wait_cycles(40);
+    u_scoreboard.check_drained(label);
+    $display("%0d: %s drained after %0d cycles, %0d cells at egress", cycle, label, waited,
+             u_scoreboard.total_cells());
+  endtask
+
+  // egress cells per 1000 cycles over a window
+  task automatic measure_rate(int window, output int per_kcycle);
+    longint cells_before;
+    cells_before = u_scoreboard.total_cells();
+    wait_cycles(window);
+    per_kcycle = int'((u_scoreboard.total_cells() - cells_before) * 1000 / window);
+  endtask
+
+  // one lane at a steady rate with one or more flows; a negative first_seq goes on from the flow's last cell
+  function automatic void lane_flows(int lane, int period, longint start, int count, int flows, bit [7:0] first_flow,
+                                     int flow_step, int first_seq);
+    u_fabric.lane_setup(lane, period, start, count);
+    for (int k = 0; k < flows; k++) begin
+      bit [7:0] flow;
+      flow = first_flow + 8'(k * flow_step);
+      u_fabric.lane_add_flow(lane, flow, first_seq < 0 ? u_fabric.flow_seq[lane / LANES][flow] : 16'(first_seq));
+    end
+  endfunction
+
+  function automatic impairment_t no_impairment();
+    impairment_t value;
+    value.drop_a = 0;
+    value.drop_b = 0;
+    value.bad_a = 0;
+    value.bad_b = 0;
+    value.header_xor_a = 0;
+    value.header_xor_b = 0;
+    value.extra_delay_b = 0;
+    return value;
+  endfunction
+
+  function automatic void lose_both(int slice, bit [7:0] flow, bit [15:0] seq);
+    impairment_t value;
+    value = no_impairment();
+    value.drop_a = 1;
+    value.drop_b = 1;
+    u_fabric.impair(slice, flow, seq, value);
+  endfunction
+
+  function automatic void corrupt_a(int slice, bit [7:0] flow, bit [15:0] seq);
+    impairment_t value;
+    value = no_impairment();
+    value.bad_a = 1;
+    u_fabric.impair(slice, flow, seq, value);
+  endfunction
+
+  function automatic void corrupt_b(int slice, bit [7:0] flow, bit [15:0] seq);
+    impairment_t value;
+    value = no_impairment();
+    value.bad_b = 1;
+    u_fabric.impair(slice, flow, seq, value);
+  endfunction
+
+  function automatic void header_error_a(int slice, bit [7:0] flow, bit [15:0] seq, int header_bit);
+    impairment_t value;
+    value = no_impairment();
+    value.header_xor_a = 64'd1 << header_bit;
+    u_fabric.impair(slice, flow, seq, value);
+  endfunction
+
+  function automatic void set_timing(bit enabled, int allowance);
+    u_scoreboard.timing_checks = enabled;
+    u_scoreboard.contention_allowance = allowance;
+  endfunction
+
+  // deadline to first word, from the latency measured at the top port
+  function automatic int release_latency(int bin);
+    return u_scoreboard.latency_max[bin] - u_scoreboard.input_cycles;
+  endfunction
+
+  //--------------------------------------------------------------------------------------------
+  // workload: every lane of both planes at full rate, with plane skew and losses
+
+  task automatic test_workload();
+    int rate;
+    longint start;
+    bit [31:0] fills_before [SLICES];
+    bit [31:0] losses_before [SLICES];
+    bit [31:0] fills_after;
+    bit [31:0] losses_after;
+    int delays [4] = '{564, 282, 846, 700};
+    $display("%0d: workload: %0d lanes per plane at full rate", cycle, PLANE_LANES);
+
+    for (int s = 0; s < SLICES; s++) begin
+      set_delay(s, delays[s]);
+      set_phase(s, 8'(LANES * 0 + 0), 1000 + 37 * s, 10 * s, 0);
+      read_assembler_counters(s, 8'(0), fills_before[s], losses_before[s]);
+    end
+    u_scoreboard.model[0].mark_assembler_counters();
+    u_scoreboard.model[1].mark_assembler_counters();
+    u_scoreboard.model[2].mark_assembler_counters();
+    u_scoreboard.model[3].mark_assembler_counters();
+
+    // four flows per lane, plane B on the next lane, skew up to the limit either way
+    start = cycle + 20;
+    for (int l = 0; l < PLANE_LANES; l++) begin
+      int skew;
+      int slice;
+      slice = l / LANES;
+      lane_flows(l, CELL_PERIOD, start + (l * 5) % CELL_PERIOD, -1, 4, 8'(l % LANES), LANES, -1);
+      skew = (l * 53 + seed * 7) % (SKEW_LIMIT_CYCLES + 1);
+      if (l % 2 == 0) begin
+        u_fabric.set_skew(l, 0, skew);
+      end else begin
+        u_fabric.set_skew(l, skew, 0);
+      end
+      u_fabric.lane_b_map[l] = (l % LANES + 1) % LANES;
+      u_fabric.set_losses(l, 8, 8, 0);
+      u_fabric.set_drops(l, 4, 4);
+    end
+
+    // a hole now and then on flow 0 of each slice
+    for (int s = 0; s < SLICES; s++) begin
+      bit [15:0] first;
+      first = u_fabric.flow_seq[s][0];
+      for (int k = 1; k <= 6; k++) begin
+        lose_both(s, 8'(0), first + 16'(60 * k));
+      end
+      lose_both(s, 8'(0), first + 16'(181));
+    end
+    set_timing(1, ORDER_SLACK);
+
+    // steady window after the longest delay
+    wait_cycles(DELAY_MAX + 400);
+    u_fabric.clear_stalls();
+    $display("%0d: workload: steady window starts", cycle);
+    measure_rate(4000, rate);
+    $display("%0d: workload: %0d egress cells per 1000 cycles, %0d credit stall cycles", cycle, rate,
+             u_fabric.total_stalls());
+    $display("FIGURE cells_per_kcycle %0d", rate);
+    $display("FIGURE lanes %0d", LANES);
+    if (rate * CELL_PERIOD < 4 * FULL_RATE_PER_SLICE * CELL_PERIOD * 98 / 100) begin
+      fail($sformatf("workload: %0d cells per 1000 cycles, below 98%% of the full rate %0d", rate,
+                     4 * FULL_RATE_PER_SLICE));
+    end
+
+    drain("workload", DELAY_MAX + 2000);
+    for (int s = 0; s < SLICES; s++) begin
+      check_slice_counters(s, "workload");
+      read_assembler_counters(s, 8'(0), fills_after, losses_after);
+      if (fills_after - fills_before[s] != u_scoreboard.model[s].fills[0]) begin
+        fail($sformatf("workload: stream %0d flow 0 FILLS rose by %0d, %0d holes were sent", s,
+                       fills_after - fills_before[s], u_scoreboard.model[s].fills[0]));
+      end
+      if (losses_after - losses_before[s] > u_scoreboard.model[s].losses[0]) begin
+        fail($sformatf("workload: stream %0d flow 0 LOSSES rose by %0d, only %0d bad copies came", s,
+                       losses_after - losses_before[s], u_scoreboard.model[s].losses[0]));
+      end
+    end
+    $display("FIGURE release_latency_cycles %0d", release_latency(0));
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // latency: uncontended, after holes, aligned lanes and a DELAY change
+
+  task automatic test_latency();
+    longint start;
+    int aligned;
+    int change;
+    $display("%0d: latency: one flow per slice, no contention", cycle);
+    set_timing(1, 0);
+    u_scoreboard.clear_latency();
+    for (int s = 0; s < SLICES; s++) begin
+      set_phase(s, 8'(20 + s), 3000 + 501 * s, 77 + s, 0);
+    end
+    start = cycle + 20;
+    for (int s = 0; s < SLICES; s++) begin
+      int lane;
+      lane = s * LANES + s % LANES;
+      lane_flows(lane, 4 * CELL_PERIOD, start + 3 * s, 40, 1, 8'(20 + s), 1, 16'(100 * s));
+      u_fabric.set_skew(lane, 0, 9 * s);
+      // one hole, then three
+      lose_both(s, 8'(20 + s), 16'(100 * s + 10));
+      lose_both(s, 8'(20 + s), 16'(100 * s + 20));
+      lose_both(s, 8'(20 + s), 16'(100 * s + 21));
+      lose_both(s, 8'(20 + s), 16'(100 * s + 22));
+    end
+    drain("latency", 6000);
+    $display("latency: deadline at the port to first word: %0d..%0d cycles plain, %0d after one hole, %0d after three",
+             u_scoreboard.latency_min[0], u_scoreboard.latency_max[0], u_scoreboard.latency_max[1],
+             u_scoreboard.latency_max[3]);
+    if (u_scoreboard.latency_count[1] == 0 || u_scoreboard.latency_count[3] == 0) begin
+      fail("latency: no head was released after one or after three holes");
+    end
+    $display("FIGURE release_latency_cycles %0d", release_latency(0));
+    $display("FIGURE latency_after_one_hole %0d", release_latency(1));
+    $display("FIGURE latency_after_three_holes %0d", release_latency(3));
+
+    // aligned lanes: every slice receives LANES cells in the same cycle
+    $display("%0d: latency: aligned lanes at full rate", cycle);
+    u_scoreboard.clear_latency();
+    set_timing(1, ORDER_SLACK);
+    start = cycle + 20;
+    for (int l = 0; l < PLANE_LANES; l++) begin
+      lane_flows(l, CELL_PERIOD, start, 80, 1, 8'(40 + l % LANES), 1, 16'(l * 1000));
+    end
+    drain("aligned", 4000);
+    aligned = release_latency(0) - RELEASE_LIMIT;
+    $display("latency: aligned lanes make a head up to %0d cycles late", aligned);
+    $display("FIGURE lateness_aligned %0d", aligned);
+
+    // DELAY from 600 ns to 200 ns under load
+    $display("%0d: latency: DELAY from %0d to %0d cycles under load", cycle, DELAY_MAX, DELAY_MIN);
+    for (int s = 0; s < SLICES; s++) begin
+      set_delay(s, DELAY_MAX);
+    end
+    u_scoreboard.clear_latency();
+    set_timing(1, ORDER_SLACK);
+    start = cycle + 20;
+    for (int l = 0; l < PLANE_LANES; l++) begin
+      lane_flows(l, CELL_PERIOD, start + (l * 7) % CELL_PERIOD, 150, 2, 8'(60 + l % LANES), LANES, 16'(l * 333));
+      u_fabric.set_skew(l, (l % 3) * 20, 0);
+    end
+    wait_cycles(1200);
+    for (int s = 0; s < SLICES; s++) begin
+      set_delay(s, DELAY_MIN);
+    end
+    drain("delay change", 6000);
+    change = u_scoreboard.lateness_max - u_scoreboard.input_cycles - RELEASE_LIMIT;
+    $display("latency: after the DELAY change heads are up to %0d cycles late", change);
+    $display("FIGURE lateness_delay_change %0d", change);
+    for (int s = 0; s < SLICES; s++) begin
+      set_delay(s, DELAY_RESET);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // R1, R16 and late copies: losses on the faster plane, slow flows, the skew limit
+
+  task automatic test_review_merge();
+    longint start;
+    int delays [3] = '{DELAY_MIN, DELAY_RESET, DELAY_MAX};
+    $display("%0d: review merge: one loss on the faster plane at 200, 400 and 600 ns", cycle);
+    set_timing(1, ORDER_SLACK);
+    for (int s = 0; s < 3; s++) begin
+      set_delay(s, delays[s]);
+    end
+    set_delay(3, DELAY_MIN);
+    for (int s = 0; s < 3; s++) begin
+      set_phase(s, 8'(2), 777 * s, 5, 0);
+    end
+    start = cycle + 20;
+
+    // R1: B 40 cycles behind, A corrupts cells 10 and 310
+    for (int s = 0; s < 3; s++) begin
+      int lane;
+      lane = s * LANES;
+      lane_flows(lane, CELL_PERIOD, start + s, 330, 1, 8'(1), 1, 16'(500));
+      u_fabric.set_skew(lane, 0, 40);
+      corrupt_a(s, 8'(1), 16'(510));
+      corrupt_a(s, 8'(1), 16'(810));
+    end
+
+    // R16: a slow flow with a hole, and a lost last cell
+    for (int s = 0; s < 3; s++) begin
+      int lane;
+      lane = s * LANES + 1;
+      lane_flows(lane, 400, start + 100, 9, 1, 8'(2), 1, 16'(40));
+      lose_both(s, 8'(2), 16'(43));
+      lose_both(s, 8'(2), 16'(48));
+    end
+
+    // late copies at the skew limit and the shortest delay, from either plane
+    lane_flows(3 * LANES, CELL_PERIOD, start, 60, 1, 8'(1), 1, 16'(0));
+    u_fabric.set_skew(3 * LANES, 0, SKEW_LIMIT_CYCLES);
+    corrupt_a(3, 8'(1), 16'(10));
+    corrupt_a(3, 8'(1), 16'(20));
+    corrupt_a(3, 8'(1), 16'(21));
+    corrupt_a(3, 8'(1), 16'(40));
+    lane_flows(3 * LANES + 1, CELL_PERIOD, start + 8, 60, 1, 8'(2), 1, 16'(65000));
+    u_fabric.set_skew(3 * LANES + 1, SKEW_LIMIT_CYCLES, 0);
+    corrupt_b(3, 8'(2), 16'(65015));
+    corrupt_b(3, 8'(2), 16'(65030));
+    corrupt_b(3, 8'(2), 16'(65031));
+
+    // background traffic on a third lane of every slice
+    for (int s = 0; s < SLICES && LANES > 2; s++) begin
+      int lane;
+      lane = s * LANES + 2;
+      lane_flows(lane, CELL_PERIOD, start + 5, 330, 2, 8'(30), 1, -1);
+      u_fabric.set_skew(lane, 17 * s, 0);
+      u_fabric.set_losses(lane, 20, 20, 0);
+    end
+
+    drain("review merge", 8000);
+    for (int s = 0; s < SLICES; s++) begin
+      check_slice_counters(s, "review merge");
+    end
+    if (u_scoreboard.egress_late[0] + u_scoreboard.egress_late[1] + u_scoreboard.egress_late[2] < 6) begin
+      fail("review merge: the corrupted cells did not leave from the late store");
+    end
+    $display("review merge: %0d late-store releases, heads up to %0d cycles after the port deadline",
+             u_scoreboard.egress_late[0] + u_scoreboard.egress_late[1] + u_scoreboard.egress_late[2]
+             + u_scoreboard.egress_late[3], u_scoreboard.lateness_max);
+    for (int s = 0; s < SLICES; s++) begin
+      set_delay(s, DELAY_RESET);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // R2: a hole at each of the 17 delay residues; R3: a header bit error in each bit
+
+  task automatic test_review_window();
+    longint start;
+    for (int round = 0; round < 5; round++) begin
+      $display("%0d: review window: residue round %0d", cycle, round);
+      for (int s = 0; s < SLICES; s++) begin
+        if (4 * round + s < CELL_PERIOD) begin
+          set_delay(s, DELAY_RESET + 4 * round + s);
+          set_phase(s, 8'(3), 100 * (4 * round + s), 4 * round + s, 0);
+        end
+      end
+      start = cycle + 20;
+      for (int s = 0; s < SLICES; s++) begin
+        int residue;
+        residue = 4 * round + s;
+        if (residue < CELL_PERIOD) begin
+          lane_flows(s * LANES, CELL_PERIOD, start + s, 72, 1, 8'(3), 1, 16'(1000 * round));
+          u_fabric.set_skew(s * LANES, 0, 40 + 3 * residue);
+          lose_both(s, 8'(3), 16'(1000 * round + 3));
+        end
+      end
+      set_timing(1, ORDER_SLACK);
+
+      // header errors ride along in the first round
+      if (round == 0) begin
+        for (int s = 0; s < SLICES; s++) begin
+          lane_flows(s * LANES + 1, CELL_PERIOD, start + 7, 70, 1, 8'(4), 1, 16'(2000));
+          u_fabric.set_skew(s * LANES + 1, 0, 40);
+          for (int i = 0; i < 16; i++) begin
+            header_error_a(s, 8'(4), 16'(2002 + 4 * i), 16 * s + i);
+          end
+        end
+      end
+      drain($sformatf("residue round %0d", round), 4000);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      check_slice_counters(s, "review window");
+      set_delay(s, DELAY_RESET);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // R6, R7, R4 and R5: aligned lanes, the skew limit, core resets under traffic
+
+  function automatic void full_traffic(longint start, bit aligned, int skew_b, int flows, int period = CELL_PERIOD);
+    for (int l = 0; l < PLANE_LANES; l++) begin
+      lane_flows(l, period, start + (aligned ? 0 : (l * 5) % CELL_PERIOD), -1, flows, 8'(l % LANES), LANES, -1);
+      u_fabric.set_skew(l, 0, skew_b);
+    end
+  endfunction
+
+  task automatic check_throughput(string label, int window);
+    int rate;
+    u_fabric.clear_stalls();
+    measure_rate(window, rate);
+    $display("%0d: %s: %0d cells per 1000 cycles, %0d credit stall cycles", cycle, label, rate,
+             u_fabric.total_stalls());
+    if (rate < 4 * FULL_RATE_PER_SLICE * 98 / 100) begin
+      fail($sformatf("%s: %0d cells per 1000 cycles, full rate is %0d", label, rate, 4 * FULL_RATE_PER_SLICE));
+    end
+    if (u_fabric.total_stalls() != 0) begin
+      fail($sformatf("%s: the fabric waited %0d cycles for credits", label, u_fabric.total_stalls()));
+    end
+  endtask
+
+  task automatic test_review_reset();
+    longint start;
+    bit [63:0] lost_cells;
+
+    // R6: aligned lanes at the stated turnaround
+    $display("%0d: review reset: aligned lanes, turnaround %0d", cycle, u_fabric.turnaround);
+    set_timing(1, ORDER_SLACK);
+    full_traffic(cycle + 20, 1, 0, 1);
+    wait_cycles(DELAY_RESET + 300);
+    check_throughput("aligned lanes", 1500);
+    drain("aligned lanes", 4000);
+
+    // R7: 600 ns, B at the skew limit, a loss on every lane of plane A at once
+    $display("%0d: review reset: skew limit at 600 ns, a loss on every lane of plane A", cycle);
+    for (int s = 0; s < SLICES; s++) begin
+      set_delay(s, DELAY_MAX);
+    end
+    start = cycle + 20;
+    full_traffic(start, 1, SKEW_LIMIT_CYCLES, 1);
+    for (int l = 0; l < PLANE_LANES; l++) begin
+      corrupt_a(l / LANES, u_fabric.lane_flows[l][0], u_fabric.flow_seq[l / LANES][u_fabric.lane_flows[l][0]] + 16'd40);
+    end
+    set_timing(1, ORDER_SLACK);
+    wait_cycles(DELAY_MAX + SKEW_LIMIT_CYCLES + 100);
+    check_throughput("skew limit", 1500);
+    drain("skew limit", 5000);
+    for (int s = 0; s < SLICES; s++) begin
+      check_counter(s, COUNT_KEPT, "skew limit");
+      check_counter(s, COUNT_WINDOW_DISCARDS, "skew limit");
+      check_counter(s, COUNT_LATE_OVERFLOW, "skew limit");
+      set_delay(s, DELAY_RESET);
+    end
+
+    // R4: core reset alone in mid-traffic, flows at random sequence numbers
+    $display("%0d: review reset: core reset in mid-traffic", cycle);
+    full_traffic(cycle + 20, 0, 60, 2);
+    wait_cycles(1500);
+    core_reset(CORE_RESET_MIN);
+    after_core_reset("mid-traffic reset");
+    start = cycle;
+    wait_cycles(DELAY_RESET + 600);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int l = 0; l < LANES; l++) begin
+        for (int k = 0; k < 2; k++) begin
+          bit [7:0] flow;
+          flow = 8'(l + LANES * k);
+          if (u_scoreboard.last_release_cycle[s][flow] < start) begin
+            fail($sformatf("mid-traffic reset: slice %0d flow %0d has not resumed within one delay", s, flow));
+          end
+        end
+      end
+    end
+
+    // R5: core reset at each beat of a cell, then with the register reset
+    u_fabric.rogue_enable = 1;
+    for (int beat = 0; beat <= CELL_BEATS; beat++) begin
+      wait (u_fabric.beat_index[0][0] == beat);
+      if (beat == CELL_BEATS / 2) begin
+        both_resets(CORE_RESET_MIN, REG_RESET_MIN);
+      end else begin
+        core_reset(CORE_RESET_MIN);
+      end
+      after_core_reset($sformatf("reset at beat %0d", beat));
+      wait_cycles(150 + 13 * beat);
+    end
+    u_fabric.rogue_enable = 0;
+    wait_cycles(DELAY_RESET + 300);
+    check_throughput("after resets", 1500);
+    drain("review reset", 4000);
+    check_slice_counters(0, "review reset");
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // R8, R13, R15, rebase, conditional hole toggle, close and reopen
+
+  task automatic test_review_state();
+    longint start;
+    longint clear_request;
+    longint clear_done;
+    bit [31:0] value;
+    bit [31:0] fills;
+    bit [31:0] losses;
+    int lower;
+    int upper;
+    $display("%0d: review state: wrap, late-store overflow, rebase, counter clear, close", cycle);
+    set_timing(1, ORDER_SLACK);
+    set_delay(1, DELAY_MAX);
+    set_phase(0, 8'(7), 1234, 200, 1);
+    set_phase(0, 8'(8), 15000, 255, 0);
+    for (int l = 0; l < LANES; l++) begin
+      set_phase(1, 8'(l), 500 * l, 3 * l, 0);
+    end
+    set_phase(2, 8'(10), 9000, 1, 0);
+    start = cycle + 20;
+
+    // slice 0: sequence wrap with holes before and after it
+    lane_flows(0, CELL_PERIOD, start, 60, 1, 8'(7), 1, 16'd65510);
+    u_fabric.set_skew(0, 0, 30);
+    lose_both(0, 8'(7), 16'd65530);
+    lose_both(0, 8'(7), 16'd3);
+    lose_both(0, 8'(7), 16'd4);
+    lane_flows(1, CELL_PERIOD, start + 3, 40, 1, 8'(8), 1, 16'd40000);
+    lose_both(0, 8'(8), 16'd40010);
+
+    // slice 1: 13 late copies a lane before any can leave, more than the late store takes
+    for (int l = 0; l < LANES; l++) begin
+      int lane;
+      lane = LANES + l;
+      lane_flows(lane, CELL_PERIOD, start + 4 * l, 104, 1, 8'(l), 1, 16'(0));
+      u_fabric.set_skew(lane, 0, SKEW_LIMIT_CYCLES);
+      for (int k = 10; k <= 34; k += 2) begin
+        corrupt_a(1, 8'(l), 16'(k));
+      end
+    end
+
+    // slice 2: 64 losses in a row rebase, 63 leave as holes while FILLS is cleared
+    lane_flows(2 * LANES, CELL_PERIOD, start, 90, 1, 8'(9), 1, 16'(300));
+    lane_flows(2 * LANES + 1, CELL_PERIOD, start + 2, 90, 1, 8'(10), 1, 16'(300));
+    for (int k = 310; k < 374; k++) begin
+      lose_both(2, 8'(9), 16'(k));
+    end
+    for (int k = 310; k < 373; k++) begin
+      lose_both(2, 8'(10), 16'(k));
+    end
+    u_scoreboard.watch_stream = 2;
+    u_scoreboard.watch_flow = 10;
+    u_scoreboard.watch_holes.delete();
+
+    // slice 3: a flow that closes with its cells queued and a busy second close
+    lane_flows(3 * LANES, CELL_PERIOD, start, 20, 1, 8'(11), 1, 16'(100));
+    lane_flows(3 * LANES + 1, CELL_PERIOD, start + 5, 120, 1, 8'(12), 1, 16'(7000));
+
+    // close flow 11 after its last cell, then send more while it closes
+    wait (cycle >= start + 20 * CELL_PERIOD + 30);
+    close_flow(3, 8'(11));
+    expect_register(slice_address(3, SLICE_STATUS), 32'h3, 32'h3, "close busy");
+    close_flow(3, 8'(12));
+    lane_flows(3 * LANES, CELL_PERIOD, cycle + 10, 3, 1, 8'(11), 1, 16'(120));
+    value = 2;
+    while (value[1]) begin
+      read_register(slice_address(3, SLICE_STATUS), value);
+    end
+    if (u_scoreboard.model[3].close_busy()) begin
+      fail("close: the slice finished its close before the model's queue passed the close point");
+    end
+    $display("%0d: close of flow 11 completed", cycle);
+    lane_flows(3 * LANES, CELL_PERIOD, cycle + 10, 10, 1, 8'(11), 1, 16'(5000));
+
+    // clear FILLS in the middle of the hole burst of slice 2 flow 10
+    wait (cycle >= start + 2 + 373 * CELL_PERIOD - 300 * CELL_PERIOD + DELAY_RESET - HOLE_LEAD_CYCLES + 80);
+    clear_request = cycle;
+    write_register(ASSEMBLER_BASE | 16'(ASSEMBLER_COUNTER_CLEAR), {14'b0, 2'b01, 6'b0, 2'd2, 8'd10});
+    clear_done = cycle;
+
+    drain("review state", 6000);
+    for (int s = 0; s < SLICES; s++) begin
+      check_slice_counters(s, "review state");
+    end
+    read_assembler_counters(2, 8'(10), fills, losses);
+    lower = 0;
+    upper = 0;
+    foreach (u_scoreboard.watch_holes[i]) begin
+      if (u_scoreboard.watch_holes[i] > clear_done + 12) lower++;
+      if (u_scoreboard.watch_holes[i] > clear_request) upper++;
+    end
+    $display("counter clear: FILLS %0d after the clear, between %0d and %0d holes left after it", fills, lower, upper);
+    if (fills < lower || fills > upper || upper == u_scoreboard.watch_holes.size()) begin
+      fail($sformatf("counter clear: FILLS is %0d, holes after the clear were %0d to %0d of %0d", fills, lower, upper,
+                     u_scoreboard.watch_holes.size()));
+    end
+    u_scoreboard.watch_stream = -1;
+
+    // frame phase after the wrap, and the reopened flow's state
+    expect_register(phase_address(0, 8'(7)), u_scoreboard.model[0].phase_value(8'(7)), 32'h007FFFFF, "frame phase after wrap");
+    expect_register(phase_address(0, 8'(8)), u_scoreboard.model[0].phase_value(8'(8)), 32'h007FFFFF, "frame phase, no wrap");
+    expect_register(slice_address(3, SLICE_FLOW_STATE + 12'd11), {14'b0, 1'b0, 1'b1, u_scoreboard.model[3].flow_next[11]},
+               32'h0003FFFF, "reopened flow state");
+    expect_register(slice_address(2, SLICE_FLOW_STATE + 12'd9), {14'b0, 1'b0, 1'b1, u_scoreboard.model[2].flow_next[9]},
+               32'h0003FFFF, "rebased flow state");
+    set_delay(1, DELAY_RESET);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // resets: alone in mid-traffic, first-cycle accesses, minimum lengths, during a handshake
+
+  task automatic first_cycle_access(string label, bit [31:0] scratch);
+    bit [31:0] value;
+    bit ok;
+    // access in the first register cycle after the reset ends
+    u_host.access(1'b0, REG_ID, '0, value, ok);
+    if (!ok || value != ID_VALUE) begin
+      fail($sformatf("%s: first access read ID 0x%08h (ok %0d)", label, value, ok));
+    end
+    expect_register(REG_SCRATCH, scratch, '1, $sformatf("%s: SCRATCH", label));
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] scratch;
+    bit [31:0] value;
+    bit ok;
+    int handshake;
+    longint start;
+    set_timing(1, ORDER_SLACK);
+
+    // register reset alone in mid-traffic: the traffic must not notice
+    $display("%0d: resets: register reset alone in mid-traffic", cycle);
+    scratch = 32'h1234ABCD;
+    write_register(REG_SCRATCH, scratch);
+    full_traffic(cycle + 20, 0, 50, 1);
+    wait_cycles(900);
+    reg_reset(REG_RESET_MIN);
+    first_cycle_access("register reset", scratch);
+    wait_cycles(600);
+
+    // core reset alone in mid-traffic, a register access and a lane start right after it
+    $display("%0d: resets: core reset alone in mid-traffic", cycle);
+    u_fabric.lane_stop(0);
+    u_fabric.rogue_enable = 1;
+    core_reset(CORE_RESET_MIN);
+    lane_flows(0, CELL_PERIOD, -1, 1, 1, 8'(0), 1, 16'(4242));
+    u_fabric.set_skew(0, 0, 0);
+    @(posedge clk_reg);
+    u_host.access(1'b0, REG_ID, '0, value, ok);
+    if (!ok || value != ID_VALUE) begin
+      fail($sformatf("core reset: first access read ID 0x%08h", value));
+    end
+    expect_register(REG_SCRATCH, 32'h0, '1, "core reset: SCRATCH reset value");
+    expect_register(slice_address(0, SLICE_STATUS), 32'h1, 32'h3, "core reset: STATUS after the clear");
+    after_core_reset("core reset");
+    wait_cycles(DELAY_RESET + 200);
+    u_fabric.rogue_enable = 0;
+    for (int p = 0; p < 2; p++) begin
+      if (u_fabric.first_start_cycle[p][0] != u_fabric.link_rise_cycle[p][0] + 1 + u_fabric.turnaround) begin
+        fail($sformatf("core reset: plane %0d lane 0 could first start %0d cycles after its link rose, expected %0d", p,
+                       u_fabric.first_start_cycle[p][0] - u_fabric.link_rise_cycle[p][0], 1 + u_fabric.turnaround));
+      end
+    end
+    drain("resets mid-traffic", 4000);
+
+    // minimum lengths, alone and together, from a random point of traffic and register activity
+    for (int round = 0; round < 6; round++) begin
+      int kind;
+      kind = round % 3;
+      $display("%0d: resets: minimum-length %s reset, round %0d", cycle, kind == 0 ? "core" : kind == 1 ? "register" : "joint",
+               round);
+      // gaps between beats need spare lane time, or the planes drift apart beyond the skew limit
+      full_traffic(cycle + 20, 0, $urandom % (SKEW_LIMIT_CYCLES + 1), 1, CELL_PERIOD + 2 * round);
+      for (int l = 0; l < PLANE_LANES; l++) begin
+        u_fabric.set_gaps(l, 40 * round);
+      end
+      u_sink.set_all(u_sink.READY_RANDOM, 900, 1, 0);
+      set_timing(0, 0);
+      scratch = $urandom;
+      write_register(REG_SCRATCH, scratch);
+      wait_cycles(300 + $urandom % 900);
+      case (kind)
+        0: core_reset(CORE_RESET_MIN);
+        1: reg_reset(REG_RESET_MIN);
+        default: both_resets(CORE_RESET_MIN, REG_RESET_MIN);
+      endcase
+      first_cycle_access($sformatf("minimum reset %0d", round), kind == 1 ? scratch : 32'h0);
+      if (kind != 1) begin
+        after_core_reset("minimum reset");
+      end
+      u_sink.set_all(u_sink.READY_ALWAYS, 1000, 1, 0);
+      drain($sformatf("minimum reset %0d", round), 4000);
+      set_timing(1, ORDER_SLACK);
+    end
+
+    // handshake length, then a reset in each of its cycles
+    start = u_host.reg_cycle;
+    read_register(REG_ID, value);
+    handshake = int'(u_host.reg_cycle - start) + 1;
+    $display("%0d: resets: a handshake takes %0d register cycles", cycle, handshake);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int at = 0; at <= handshake; at++) begin
+        bit [31:0] old_value;
+        bit [31:0] written;
+        bit held;
+        bit settled;
+        old_value = $urandom;
+        written = ~old_value;
+        write_register(REG_SCRATCH, old_value);
+        fork
+          u_host.access(1'b1, REG_SCRATCH, written, value, ok);
+          begin
+            int count;
+            count = u_host.access_count;
+            wait (u_host.access_count != count);
+            wait (u_host.reg_cycle - u_host.access_start >= at || !u_host.busy);
+            // the register reset abandons the handshake, a core reset alone lets it finish
+            u_host.abort_request = kind != 0;
+            case (kind)
+              0: core_reset(CORE_RESET_MIN);
+              1: reg_reset(REG_RESET_MIN);
+              default: both_resets(CORE_RESET_MIN, REG_RESET_MIN);
+            endcase
+            // the core sees reg_req through the port's flags up to two register cycles late
+            held = reg_req;
+            settled = $realtime - u_host.req_change_time > 2.5 * reg_period_ns;
+            wait_cycles(4);
+            settled &= held == reg_req;
+          end
+        join
+        u_host.abort_request = 0;
+        if (kind != 1) begin
+          after_core_reset("handshake reset");
+        end
+        read_register(REG_SCRATCH, value);
+
+        // an open handshake is served after a core reset, an abandoned one may have been started
+        if (kind == 0 && settled && value != (held ? written : 32'h0)) begin
+          fail($sformatf("core reset in handshake cycle %0d: SCRATCH is 0x%08h, expected 0x%08h", at, value,
+                         held ? written : 32'h0));
+        end
+        if (kind == 0 && !settled && value != written && value != 0) begin
+          fail($sformatf("core reset in handshake cycle %0d: SCRATCH is 0x%08h", at, value));
+        end
+        if (kind == 0 && held && !ok) begin
+          fail($sformatf("core reset in handshake cycle %0d: the open access got no acknowledge", at));
+        end
+        if (kind == 1 && value != old_value && value != written) begin
+          fail($sformatf("register reset in handshake cycle %0d: SCRATCH is 0x%08h (before 0x%08h, written 0x%08h)",
+                         at, value, old_value, written));
+        end
+        // joint: the core clears SCRATCH, and may serve the open write once after its release
+        if (kind == 2 && value != 0 && value != written) begin
+          fail($sformatf("joint reset in handshake cycle %0d: SCRATCH is 0x%08h, expected 0 or 0x%08h", at, value,
+                         written));
+        end
+      end
+    end
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // register map, sensor
+
+  task automatic test_registers();
+    bit [31:0] value;
+    bit [31:0] first;
+    bit [31:0] conversions;
+    int waited;
+    $display("%0d: registers: reset values", cycle);
+    expect_register(REG_ID, ID_VALUE, '1, "ID");
+    expect_register(REG_VERSION, {16'h0001, 8'h00, 8'(LANES)}, '1, "VERSION");
+    expect_register(REG_SCRATCH, 32'h0, '1, "SCRATCH reset");
+    expect_register(REG_SENSOR_CTRL, 32'h0, 32'h1, "SENSOR_CTRL reset");
+    expect_register(REG_SENSOR_RESULT, 32'h0, 32'hFFFF_0000, "SENSOR_RESULT reset");
+    for (int s = 0; s < SLICES; s++) begin
+      expect_register(slice_address(s, SLICE_DELAY), DELAY_RESET, 32'h3FF, "DELAY reset");
+      expect_register(slice_address(s, SLICE_STATUS), 32'h1, 32'h3, "STATUS after the clear");
+      check_slice_counters(s, "counter reset");
+      expect_register(slice_address(s, SLICE_FLOW_STATE + 12'(17 * s)), 32'h0, 32'h0003FFFF, "FLOW_STATE after the clear");
+      expect_register(ASSEMBLER_BASE | 16'(ASSEMBLER_LOSS_OVERFLOW + 12'(s)), 32'h0, '1, "LOSS_OVERFLOW reset");
+    end
+
+    // time base advances with clk_core
+    read_register(REG_TIME, first);
+    wait_cycles(1000);
+    read_register(REG_TIME, value);
+    if (16'(value - first) < 16'd1000 || 16'(value - first) > 16'd1200) begin
+      fail($sformatf("TIME advanced by %0d over about 1000 cycles", 16'(value - first)));
+    end
+
+    // read and write access
+    $display("%0d: registers: access", cycle);
+    for (int k = 0; k < 3; k++) begin
+      bit [31:0] pattern [3] = '{32'hFFFFFFFF, 32'hA5C3_5A3C, 32'h0};
+      write_register(REG_SCRATCH, pattern[k]);
+      expect_register(REG_SCRATCH, pattern[k], '1, "SCRATCH");
+    end
+    write_register(REG_ID, 32'h0);
+    expect_register(REG_ID, ID_VALUE, '1, "ID after a write");
+    for (int code = 5; code < 16; code++) begin
+      if (code != 8) begin
+        write_register(16'(code) << 12, 32'hFFFFFFFF);
+        expect_register(16'(code) << 12 | 16'h0005, 32'h0, '1, $sformatf("unmapped code %0d", code));
+      end
+    end
+    write_register(slice_address(1, SLICE_DELAY), 32'd300);
+    expect_register(slice_address(1, SLICE_DELAY), 32'd300, 32'h3FF, "DELAY 300");
+    write_register(slice_address(1, SLICE_DELAY), 32'd100);
+    expect_register(slice_address(1, SLICE_DELAY), DELAY_MIN, 32'h3FF, "DELAY clamped up");
+    write_register(slice_address(1, SLICE_DELAY), 32'd1000);
+    expect_register(slice_address(1, SLICE_DELAY), DELAY_MAX, 32'h3FF, "DELAY clamped down");
+    set_delay(1, DELAY_RESET);
+    for (int s = 0; s < STREAMS; s++) begin
+      bit [31:0] phase;
+      phase = {9'h1FF, 1'b1, 8'(s * 60 + 3), 14'(15295 - s)};
+      write_register(phase_address(s, 8'(200 + s)), phase);
+      expect_register(phase_address(s, 8'(200 + s)), phase & 32'h007FFFFF, '1, "FRAME_PHASE");
+    end
+
+    // counters count and clear
+    $display("%0d: registers: counters", cycle);
+    lane_flows(0, CELL_PERIOD, cycle + 10, 30, 1, 8'(5), 1, 16'(9));
+    u_fabric.set_losses(0, 100, 100, 0);
+    corrupt_a(0, 8'(5), 16'(12));
+    lane_flows(LANES, CELL_PERIOD, cycle + 10, 30, 1, 8'(5), 1, 16'(9));
+    u_fabric.set_gaps(0, 200);
+    u_fabric.set_gaps(LANES, 300);
+    u_sink.set_all(u_sink.READY_BURSTS, 0, 3, 2);
+    set_timing(0, 0);
+    drain("counter traffic", 4000);
+    check_slice_counters(0, "counters after traffic");
+    check_slice_counters(1, "counters after traffic");
+    for (int c = 0; c < SLICE_COUNTERS; c++) begin
+      write_register(slice_address(0, SLICE_KEPT + 12'(c)), 32'hFFFFFFFF);
+      u_scoreboard.model[0].counters[c] = 0;
+    end
+    check_slice_counters(0, "counters after clear");
+    u_sink.set_all(u_sink.READY_ALWAYS, 1000, 1, 0);
+    set_timing(1, ORDER_SLACK);
+
+    // sensor conversions, with clk_sensor bypassed to clk_core so that one starts every 1,024 cycles
+    $display("%0d: registers: sensor", cycle);
+    test_mode = 1;
+    core_reset(CORE_RESET_MIN);
+    after_core_reset("sensor in test mode");
+    write_register(REG_SENSOR_CTRL, 32'h1);
+    expect_register(REG_SENSOR_CTRL, 32'h1, 32'h1, "SENSOR_CTRL");
+    for (int conversion = 1; conversion <= 2; conversion++) begin
+      value = 0;
+      waited = 0;
+      while (32'(value[30:16]) < conversion && waited < 60) begin
+        reg_read_sensor(value);
+        waited++;
+      end
+      if (!value[31] || 32'(value[30:16]) != conversion
+          || value[9:0] != thermal_sensor_codes::codes[(conversion - 1) % thermal_sensor_codes::count]) begin
+        fail($sformatf("sensor: result 0x%08h after conversion %0d, expected code %0d", value, conversion,
+                       thermal_sensor_codes::codes[(conversion - 1) % thermal_sensor_codes::count]));
+      end
+    end
+    $display("sensor: code %0d, %0d conversions", value[9:0], value[30:16]);
+    write_register(REG_SENSOR_CTRL, 32'h0);
+    wait_cycles(200);
+    read_register(REG_SENSOR_RESULT, conversions);
+    wait_cycles(2500);
+    read_register(REG_SENSOR_RESULT, value);
+    if (value[30:16] != conversions[30:16]) begin
+      fail("sensor: conversions went on after SENSOR_CTRL was cleared");
+    end
+    test_mode = 0;
+    core_reset(CORE_RESET_MIN);
+    after_core_reset("back to functional mode");
+    expect_register(REG_SENSOR_RESULT, 32'h0, '1, "SENSOR_RESULT after the core reset");
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // replays: protocol-model counterexamples and AIS vectors from the reference model
+
+  function automatic bit [63:0] replay_seed(int case_index, int plane, bit [7:0] flow, bit [15:0] seq);
+    return mix64({16'(case_index), 8'(plane), 8'(flow), seq, 16'h5EED});
+  endfunction
+
+  function automatic int counter_index(string name);
+    string names [SLICE_COUNTERS] = '{"KEPT", "DUPLICATES", "WINDOW_DISCARDS", "SLICE_DISCARDS", "BAD_CRC",
+                                      "LATE_OVERFLOW", "HOLES", "REBASES", "CLOSED_DISCARDS"};
+    foreach (names[i]) begin
+      if (names[i] == name) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic replay_case(string name, int index);
+    int file;
+    string line;
+    string field [7];
+    string expect_plane [$];
+    bit [7:0] expect_flow [$];
+    bit [15:0] expect_seq [$];
+    string count_name [$];
+    int count_value [$];
+    int event_cycle [$];
+    string event_kind [$];
+    int event_value [$];
+    longint base;
+    int last_cycle;
+    int used [LOCAL_FLOWS];
+
+    file = $fopen({"tests/cases/", name}, "r");
+    if (file == 0) begin
+      fail($sformatf("replay %s: cannot open the case", name));
+      return;
+    end
+    $display("%0d: replay %s", cycle, name);
+    core_reset(CORE_RESET_MIN);
+    after_core_reset(name);
+    u_scoreboard.release_log.delete();
+    base = -1;
+    last_cycle = 0;
+
+    // read the case; register events at cycle 0 go before the base
+    while ($fgets(line, file)) begin
+      int fields;
+      if (line.len() < 2 || line.getc(0) == "#") begin
+        continue;
+      end
+      fields = $sscanf(line, "%s %s %s %s %s %s %s", field[0], field[1], field[2], field[3], field[4], field[5],
+                       field[6]);
+      if (fields < 6) begin
+        fail($sformatf("replay %s: cannot read line '%s'", name, line));
+        continue;
+      end
+      case (field[1])
+        "copy": begin
+          if (field[3].atoi() >= LANES) begin
+            fail($sformatf("replay %s: the case uses top lane %0d, which is not in slice 0 at LANES = %0d", name,
+                           field[3].atoi(), LANES));
+            $fclose(file);
+            return;
+          end
+          event_cycle.push_back(field[0].atoi());
+          event_kind.push_back({field[1], " ", field[2], " ", field[3], " ", field[4], " ", field[5], " ", field[6]});
+          event_value.push_back(0);
+          if (field[0].atoi() > last_cycle) last_cycle = field[0].atoi();
+        end
+        "close", "delay": begin
+          event_cycle.push_back(field[0].atoi());
+          event_kind.push_back(field[1]);
+          event_value.push_back(field[1] == "close" ? field[4].atoi() : field[5].atoi());
+        end
+        "expect": begin
+          expect_plane.push_back(field[2]);
+          expect_flow.push_back(8'(field[4].atoi()));
+          expect_seq.push_back(16'(field[5].atoi()));
+        end
+        "count": begin
+          count_name.push_back(field[4]);
+          count_value.push_back(field[5].atoi());
+        end
+        default: fail($sformatf("replay %s: unknown event '%s'", name, field[1]));
+      endcase
+    end
+    $fclose(file);
+
+    // register events at cycle 0, then the copies against the base
+    foreach (event_cycle[i]) begin
+      if (event_cycle[i] == 0 && event_kind[i] == "delay") begin
+        set_delay(0, event_value[i]);
+      end
+    end
+    base = cycle + 20;
+    foreach (event_cycle[i]) begin
+      if (event_kind[i].substr(0, 3) == "copy") begin
+        string word [6];
+        int plane;
+        void'($sscanf(event_kind[i], "%s %s %s %s %s %s", word[0], word[1], word[2], word[3], word[4], word[5]));
+        plane = word[1] == "b" ? 1 : 0;
+        u_fabric.inject(plane, word[2].atoi(), {2'b00, 8'(word[3].atoi())}, 16'(word[4].atoi()),
+                        replay_seed(index, plane, 8'(word[3].atoi()), 16'(word[4].atoi())), word[5] == "bad",
+                        base + event_cycle[i]);
+      end
+    end
+
+    // register events land on their cycle; the write reaches the slice about 20 cycles after it starts
+    foreach (event_cycle[i]) begin
+      if (event_cycle[i] > 0 && event_kind[i] != "" && event_kind[i].substr(0, 3) != "copy") begin
+        wait (cycle >= base + event_cycle[i] - 20);
+        if (event_kind[i] == "close") begin
+          close_flow(0, 8'(event_value[i]));
+        end else begin
+          set_delay(0, event_value[i]);
+        end
+      end
+    end
+    wait (cycle >= base + last_cycle + 20);
+    drain(name, 3000);
+
+    // releases of stream 0 in the order the case gives, flow by flow
+    foreach (used[f]) begin
+      used[f] = 0;
+    end
+    foreach (expect_flow[i]) begin
+      int found;
+      int seen;
+      found = -1;
+      seen = 0;
+      foreach (u_scoreboard.release_log[k]) begin
+        if (u_scoreboard.release_log[k].stream == 0 && u_scoreboard.release_log[k].flow == expect_flow[i]) begin
+          if (seen == used[expect_flow[i]]) begin
+            found = k;
+            break;
+          end
+          seen++;
+        end
+      end
+      used[expect_flow[i]]++;
+      if (found < 0) begin
+        fail($sformatf("replay %s: flow %0d seq %0d (%s) never left", name, expect_flow[i], expect_seq[i],
+                       expect_plane[i]));
+      end else begin
+        release_record_t record;
+        bit good;
+        record = u_scoreboard.release_log[found];
+        good = record.seq == expect_seq[i];
+        case (expect_plane[i])
+          "hole": good &= record.hole;
+          "a": good &= record.payload == make_payload(replay_seed(index, 0, expect_flow[i], expect_seq[i]));
+          "b": good &= record.payload == make_payload(replay_seed(index, 1, expect_flow[i], expect_seq[i]));
+          default: good &= record.payload == make_payload(replay_seed(index, 0, expect_flow[i], expect_seq[i]))
+                         || record.payload == make_payload(replay_seed(index, 1, expect_flow[i], expect_seq[i]));
+        endcase
+        if (!good) begin
+          fail($sformatf("replay %s: release %0d of flow %0d is seq %0d%s, expected seq %0d from %s", name,
+                         used[expect_flow[i]] - 1, expect_flow[i], record.seq, record.hole ? " (hole)" : "",
+                         expect_seq[i], expect_plane[i]));
+        end
+      end
+    end
+    foreach (u_scoreboard.release_log[k]) begin
+      if (u_scoreboard.release_log[k].stream == 0 && used[u_scoreboard.release_log[k].flow] == 0) begin
+        fail($sformatf("replay %s: flow %0d seq %0d left, the case expects nothing of that flow", name,
+                       u_scoreboard.release_log[k].flow, u_scoreboard.release_log[k].seq));
+      end
+    end
+    foreach (count_name[i]) begin
+      int counter;
+      counter = counter_index(count_name[i]);
+      if (counter < 0) begin
+        fail($sformatf("replay %s: unknown counter %s", name, count_name[i]));
+      end else begin
+        expect_register(slice_address(0, SLICE_KEPT + 12'(counter)), 32'(count_value[i]), '1,
+                        $sformatf("replay %s: %s", name, count_name[i]));
+      end
+    end
+    set_delay(0, DELAY_RESET);
+  endtask
+
+  typedef struct {
+    int offset;
+    int frame;
+    bit [15:0] seq;
+    bit wrapped;
+    bit [63:0] header;
+    payload_t payload;
+  } ais_vector_t;
+
+  task automatic replay_ais_vectors();
+    int file;
+    string line;
+    ais_vector_t vectors [$];
+    longint start;
+    int count;
+    file = $fopen("tests/cases/ais_vectors.txt", "r");
+    if (file == 0) begin
+      fail("AIS vectors: cannot open tests/cases/ais_vectors.txt");
+      return;
+    end
+    while ($fgets(line, file)) begin
+      bit [13:0] offset;
+      bit [7:0] frame;
+      bit [9:0] flow;
+      bit [15:0] seq;
+      bit wrapped;
+      bit [63:0] header;
+      bit [255:0] word [4];
+      ais_vector_t vector;
+      if (line.len() < 2 || line.getc(0) == "#" || line.getc(0) == "/") begin
+        continue;
+      end
+      if ($sscanf(line, "%h %h %h %h %h %h %h %h %h %h", offset, frame, flow, seq, wrapped, header, word[0], word[1],
+                  word[2], word[3]) != 10) begin
+        fail($sformatf("AIS vectors: cannot read line '%s'", line));
+        continue;
+      end
+      vector.offset = int'(offset);
+      vector.frame = int'(frame);
+      vector.seq = seq;
+      vector.wrapped = wrapped;
+      vector.header = header;
+      vector.payload = {word[3], word[2], word[1], word[0]};
+      vectors.push_back(vector);
+    end
+    $fclose(file);
+    $display("%0d: AIS vectors: %0d holes", cycle, vectors.size());
+
+    // every vector gets a flow of its own, and the cell before its hole goes first
+    for (int s = 0; s < SLICES; s++) begin
+      set_delay(s, DELAY_MIN);
+    end
+    u_scoreboard.release_log.delete();
+    u_scoreboard.log_releases = 1;
+    start = cycle + 20;
+    foreach (vectors[i]) begin
+      int slice;
+      int lane;
+      slice = i % SLICES;
+      lane = slice * LANES + (i / SLICES) % LANES;
+      for (int p = 0; p < 2; p++) begin
+        u_fabric.inject(p, lane, {2'(slice), 8'(128 + i / SLICES)}, vectors[i].seq - 16'd1,
+                        replay_seed(100, 0, 8'(i), vectors[i].seq - 16'd1), 1'b0,
+                        start + CELL_PERIOD * (i / (SLICES * LANES)) + 5 * p);
+      end
+    end
+    drain("AIS vectors, first cells", 3000);
+
+    // frame phase as the vector gives it, then the cell after the hole
+    foreach (vectors[i]) begin
+      set_phase(i % SLICES, 8'(128 + i / SLICES), vectors[i].offset, vectors[i].frame, vectors[i].wrapped);
+    end
+    start = cycle + 20;
+    foreach (vectors[i]) begin
+      int slice;
+      int lane;
+      slice = i % SLICES;
+      lane = slice * LANES + (i / SLICES) % LANES;
+      for (int p = 0; p < 2; p++) begin
+        u_fabric.inject(p, lane, {2'(slice), 8'(128 + i / SLICES)}, vectors[i].seq + 16'd1,
+                        replay_seed(100, 1, 8'(i), vectors[i].seq + 16'd1), 1'b0,
+                        start + CELL_PERIOD * (i / (SLICES * LANES)) + 5 * p);
+      end
+    end
+    drain("AIS vectors, holes", 3000);
+
+    // compare each hole with its vector
+    count = 0;
+    foreach (vectors[i]) begin
+      int found;
+      found = -1;
+      foreach (u_scoreboard.release_log[k]) begin
+        if (u_scoreboard.release_log[k].stream == i % SLICES && u_scoreboard.release_log[k].flow == 8'(128 + i / SLICES)
+            && u_scoreboard.release_log[k].seq == vectors[i].seq) begin
+          found = k;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("AIS vector %0d: the hole at seq %0d never left", i, vectors[i].seq));
+      end else if (u_scoreboard.release_log[found].payload != vectors[i].payload
+                   || u_scoreboard.release_log[found].header[47:0] != vectors[i].header[47:0]) begin
+        fail($sformatf("AIS vector %0d (offset %0d, frame %0d, seq %0d, wrapped %0d): the hole differs from the vector",
+                       i, vectors[i].offset, vectors[i].frame, vectors[i].seq, vectors[i].wrapped));
+      end else begin
+        count++;
+      end
+    end
+    $display("%0d: AIS vectors: %0d of %0d holes match", cycle, count, vectors.size());
+    u_scoreboard.log_releases = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      set_delay(s, DELAY_RESET);
+    end
+  endtask
+
+  task automatic test_replays();
+    string cases [9] = '{"murphi_late_store.txt", "murphi_close_reopen.txt", "murphi_close_held_head.txt",
+                         "murphi_rebase_other_plane.txt", "murphi_rebase_waits.txt", "murphi_pipeline_forwarding.txt",
+                         "murphi_pipeline_advance.txt", "murphi_pipeline_aligned.txt", "murphi_late_overflow.txt"};
+    set_timing(1, ORDER_SLACK);
+    replay_ais_vectors();
+    u_scoreboard.log_releases = 1;
+    foreach (cases[i]) begin
+      replay_case(cases[i], i);
+    end
+    u_scoreboard.log_releases = 0;
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+
+  initial begin
+    crc_build_tables();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    u_fabric.seed_base = mix64(64'(seed));
+    $display("harderwijk_tb: test %s, seed %0d, LANES %0d", test_name, seed, LANES);
+
+    bring_up();
+    $display("%0d: links up", cycle);
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "review_merge": test_review_merge();
+      "review_window": test_review_window();
+      "review_reset": test_review_reset();
+      "review_state": test_review_state();
+      "resets": test_resets();
+      "registers": test_registers();
+      "replays": test_replays();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    errors += u_scoreboard.errors + u_host.errors + u_fabric.credit_errors;
+    $display("harderwijk_tb: %0d cycles, %0d egress cells (%0d holes), %0d register accesses, %0d errors", cycle,
+             u_scoreboard.total_cells(), u_scoreboard.egress_holes[0] + u_scoreboard.egress_holes[1]
+             + u_scoreboard.egress_holes[2] + u_scoreboard.egress_holes[3], u_host.accesses, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,374 @@
+// Merge and release rules of one slice and its egress stream
+
+package slice_model_pkg;
+
+import harderwijk_pkg::*;
+import harderwijk_tb_pkg::*;
+
+class slice_model;
+
+  typedef struct {
+    bit [7:0] flow;
+    bit [15:0] seq;
+    longint deadline;
+    longint latest;
+    payload_t payload;
+    bit timed;
+  } descriptor_t;
+
+  int slice;
+  int delay;
+  int delay_floor;
+  int delay_ceiling;
+  bit delay_uncertain;
+
+  // flow state, arrived positions indexed by sequence modulo the window
+  bit flow_open [LOCAL_FLOWS];
+  bit flow_closing [LOCAL_FLOWS];
+  bit [15:0] flow_next [LOCAL_FLOWS];
+  bit [63:0] flow_arrived [LOCAL_FLOWS];
+
+  descriptor_t queue [$];
+  payload_t late_payload [bit [23:0]];
+  int late_count;
+
+  int close_flow;
+  int close_remaining;
+
+  // earliest cycle the release engine is free again, at one release per RELEASE_SPACING cycles
+  longint server_free;
+
+  expected_release_t expected [LOCAL_FLOWS][$];
+
+  bit [31:0] counters [SLICE_COUNTERS];
+
+  // assembler side, counted since the last mark
+  bit [31:0] fills [LOCAL_FLOWS];
+  bit [31:0] losses [LOCAL_FLOWS];
+  int loss_events;
+
+  // frame phase of each flow
+  int phase_offset [LOCAL_FLOWS];
+  int phase_frame [LOCAL_FLOWS];
+  bit phase_top [LOCAL_FLOWS];
+
+  function new(int index);
+    slice = index;
+    reset();
+  endfunction
+
+  // clear what a core reset clears, the assembler's tables included
+  function void reset();
+    for (int f = 0; f < LOCAL_FLOWS; f++) begin
+      phase_offset[f] = 0;
+      phase_frame[f] = 0;
+      phase_top[f] = 0;
+      fills[f] = 0;
+      losses[f] = 0;
+    end
+    loss_events = 0;
+    delay = DELAY_RESET;
+    delay_floor = DELAY_RESET;
+    delay_ceiling = DELAY_RESET;
+    delay_uncertain = 0;
+    for (int f = 0; f < LOCAL_FLOWS; f++) begin
+      flow_open[f] = 0;
+      flow_closing[f] = 0;
+      flow_next[f] = 0;
+      flow_arrived[f] = 0;
+      expected[f].delete();
+    end
+    queue.delete();
+    late_payload.delete();
+    late_count = 0;
+    close_flow = -1;
+    close_remaining = 0;
+    server_free = 0;
+    for (int c = 0; c < SLICE_COUNTERS; c++) begin
+      counters[c] = 0;
+    end
+  endfunction
+
+  // Start a DELAY write. Arrivals until its end are released from the earlier deadline, hold the
+  // release schedule until the later one, and are not timed.
+  function void delay_write_begin(int value);
+    int clamped;
+    clamped = value < DELAY_MIN ? DELAY_MIN : (value > DELAY_MAX ? DELAY_MAX : value);
+    delay_floor = clamped < delay ? clamped : delay;
+    delay_ceiling = clamped > delay ? clamped : delay;
+    delay = clamped;
+    delay_uncertain = 1;
+  endfunction
+
+  function void delay_write_end();
+    delay_floor = delay;
+    delay_ceiling = delay;
+    delay_uncertain = 0;
+  endfunction
+
+  function bit arrived(bit [7:0] flow, bit [15:0] seq);
+    return flow_arrived[flow][seq[5:0]];
+  endfunction
+
+  // arrived positions relative to E: bit k is number E + k
+  function bit [63:0] window_bits(bit [7:0] flow);
+    bit [63:0] bits;
+    bits = flow_arrived[flow];
+    return (bits >> flow_next[flow][5:0]) | (bits << (7'd64 - {1'b0, flow_next[flow][5:0]}));
+  endfunction
+
+  function void open_at(bit [7:0] flow, bit [15:0] seq);
+    flow_open[flow] = 1;
+    flow_next[flow] = seq;
+    flow_arrived[flow] = 0;
+  endfunction
+
+  function void enqueue(bit [7:0] flow, bit [15:0] seq, payload_t payload, longint now);
+    descriptor_t entry;
+    entry.flow = flow;
+    entry.seq = seq;
+    entry.deadline = now + delay_floor;
+    entry.latest = now + delay_ceiling;
+    entry.payload = payload;
+    entry.timed = !delay_uncertain;
+    queue.push_back(entry);
+    counters[COUNT_KEPT]++;
+  endfunction
+
+  // judge a complete copy seen at the top port
+  function void judge(bit [63:0] header, payload_t payload, bit crc_good, longint now);
+    bit [9:0] flow_field;
+    bit [7:0] flow;
+    bit [15:0] seq;
+    bit [15:0] distance;
+    bit [63:0] relative;
+    flow_field = header[57:48];
+    flow = flow_field[7:0];
+    seq = header[47:32];
+
+    // bad copies only count a loss
+    if (!crc_good) begin
+      counters[COUNT_BAD_CRC]++;
+      losses[flow]++;
+      loss_events++;
+      return;
+    end
+
+    if (flow_field[9:8] != 2'(slice)) begin
+      counters[COUNT_SLICE_DISCARDS]++;
+      return;
+    end
+
+    if (flow_closing[flow]) begin
+      counters[COUNT_CLOSED_DISCARDS]++;
+      return;
+    end
+
+    // first copy of a closed flow
+    if (!flow_open[flow]) begin
+      open_at(flow, seq);
+      flow_arrived[flow][seq[5:0]] = 1;
+      enqueue(flow, seq, payload, now);
+      return;
+    end
+
+    distance = seq - flow_next[flow];
+    relative = window_bits(flow);
+    if (distance < WINDOW) begin
+      if (arrived(flow, seq)) begin
+        counters[COUNT_DUPLICATES]++;
+        return;
+      end
+      flow_arrived[flow][seq[5:0]] = 1;
+      if ((relative >> (distance + 1)) != 0) begin
+        // the late store takes a copy only while two entries are free
+        if (late_count >= LATE_ENTRIES - 1) begin
+          counters[COUNT_LATE_OVERFLOW]++;
+        end else begin
+          late_payload[{flow, seq}] = payload;
+          late_count++;
+          counters[COUNT_KEPT]++;
+        end
+      end else begin
+        enqueue(flow, seq, payload, now);
+      end
+      return;
+    end
+
+    // rebase when nothing of the flow waits
+    if (distance < 16'h8000 && relative == 0) begin
+      counters[COUNT_REBASES]++;
+      open_at(flow, seq);
+      flow_arrived[flow][seq[5:0]] = 1;
+      enqueue(flow, seq, payload, now);
+      return;
+    end
+
+    counters[COUNT_WINDOW_DISCARDS]++;
+  endfunction
+
+  function void push_expected(bit [7:0] flow, bit [15:0] seq, release_kind_t kind, payload_t payload,
+                              longint deadline, longint latest, int batch, bit timed);
+    expected_release_t entry;
+    longint earliest;
+    earliest = kind == RELEASE_HEAD ? latest : latest - HOLE_LEAD_CYCLES;
+
+    // the walk's first late-store search takes a cycle of its own
+    if (kind != RELEASE_HEAD && batch == 0 && earliest <= server_free) begin
+      earliest = server_free + 1;
+    end
+    entry.scheduled = earliest > server_free ? earliest : server_free;
+    server_free = entry.scheduled + RELEASE_SPACING;
+    entry.seq = seq;
+    entry.kind = kind;
+    entry.payload = payload;
+    entry.deadline = deadline;
+    entry.batch = batch;
+    entry.timed = timed;
+    expected[flow].push_back(entry);
+  endfunction
+
+  function void drop_late_of(bit [7:0] flow, bit all);
+    bit [23:0] keys [$];
+    foreach (late_payload[key]) begin
+      if (key[23:16] == flow) begin
+        bit [15:0] behind;
+        behind = key[15:0] - flow_next[flow];
+        if (all || behind >= 16'h8000) begin
+          keys.push_back(key);
+        end
+      end
+    end
+    foreach (keys[i]) begin
+      late_payload.delete(keys[i]);
+      late_count--;
+    end
+  endfunction
+
+  function void pop_head();
+    void'(queue.pop_front());
+    if (close_flow >= 0) begin
+      close_remaining--;
+      if (close_remaining <= 0) begin
+        finish_close();
+      end
+    end
+  endfunction
+
+  function void finish_close();
+    flow_closing[close_flow] = 0;
+    flow_open[close_flow] = 0;
+    close_flow = -1;
+  endfunction
+
+  // serve descriptor heads that are due, as the release engine does from deadline - HOLE_LEAD_CYCLES
+  function void step(longint now);
+    while (queue.size() > 0) begin
+      descriptor_t head;
+      bit [6:0] ahead;
+      bit [15:0] seq;
+      int batch;
+      head = queue[0];
+
+      if (flow_closing[head.flow] || !flow_open[head.flow]) begin
+        pop_head();
+        continue;
+      end
+      ahead = head.seq[6:0] - flow_next[head.flow][6:0];
+      if (ahead >= 64) begin
+        pop_head();
+        continue;
+      end
+      if (now < head.deadline - HOLE_LEAD_CYCLES) begin
+        break;
+      end
+
+      // missing numbers leave first, from the late store or as holes
+      batch = 0;
+      seq = flow_next[head.flow];
+      for (int k = 0; k < ahead; k++) begin
+        if (late_payload.exists({head.flow, seq})) begin
+          push_expected(head.flow, seq, RELEASE_LATE, late_payload[{head.flow, seq}], head.deadline, head.latest, batch,
+                        head.timed);
+          late_payload.delete({head.flow, seq});
+          late_count--;
+        end else begin
+          push_expected(head.flow, seq, RELEASE_HOLE, '0, head.deadline, head.latest, batch, head.timed);
+          counters[COUNT_HOLES]++;
+          fills[head.flow]++;
+        end
+        flow_arrived[head.flow][seq[5:0]] = 0;
+        batch++;
+        seq++;
+      end
+      push_expected(head.flow, seq, RELEASE_HEAD, head.payload, head.deadline, head.latest, batch, head.timed);
+      flow_arrived[head.flow][seq[5:0]] = 0;
+      flow_next[head.flow] = seq + 1;
+      drop_late_of(head.flow, 0);
+      pop_head();
+    end
+  endfunction
+
+  // close command; a second one while busy is ignored
+  function void close(bit [7:0] flow);
+    if (close_flow >= 0) begin
+      return;
+    end
+    flow_closing[flow] = 1;
+    close_flow = flow;
+    drop_late_of(flow, 1);
+    close_remaining = queue.size();
+    if (close_remaining == 0) begin
+      finish_close();
+    end
+  endfunction
+
+  function bit close_busy();
+    return close_flow >= 0;
+  endfunction
+
+  function int outstanding();
+    int total;
+    total = queue.size() + late_count;
+    for (int f = 0; f < LOCAL_FLOWS; f++) begin
+      total += expected[f].size();
+    end
+    return total;
+  endfunction
+
+  // frame phase entry as written by a register write
+  function void set_phase(bit [7:0] flow, bit [31:0] value);
+    phase_offset[flow] = int'(value[13:0]) % FRAME_BYTES;
+    phase_frame[flow] = int'(value[21:14]);
+    phase_top[flow] = value[22];
+  endfunction
+
+  // frame phase entry as the table should hold it now
+  function bit [31:0] phase_value(bit [7:0] flow);
+    return {9'b0, phase_top[flow], 8'(phase_frame[flow]), 14'(phase_offset[flow])};
+  endfunction
+
+  // apply the wrap rule for a release, then give the AIS payload of that number
+  function payload_t phase_release(bit [7:0] flow, bit [15:0] seq);
+    longint bytes;
+    if (phase_top[flow] && !seq[15]) begin
+      bytes = longint'(phase_offset[flow]) + longint'(SEQ_SPAN) * CELL_BYTES;
+      phase_offset[flow] = int'(bytes % FRAME_BYTES);
+      phase_frame[flow] = int'((longint'(phase_frame[flow]) + bytes / FRAME_BYTES) % 256);
+    end
+    phase_top[flow] = seq[15];
+    bytes = longint'(phase_offset[flow]) + longint'(seq) * CELL_BYTES;
+    return ais_payload(int'(bytes % FRAME_BYTES), int'((longint'(phase_frame[flow]) + bytes / FRAME_BYTES) % 256));
+  endfunction
+
+  function void mark_assembler_counters();
+    for (int f = 0; f < LOCAL_FLOWS; f++) begin
+      fills[f] = 0;
+      losses[f] = 0;
+    end
+    loss_events = 0;
+  endfunction
+
+endclass
+
+endpackage
