@@ -1,0 +1,1036 @@
+==============================
+Harderwijk-PLC specification
+==============================
+
+Harderwijk-PLC is the cell loss concealment unit of one egress half of the OTN switch. The fabric sends
+every ODU cell twice, once over each plane. The unit checks both copies, keeps the first good one and
+releases every flow in sequence order a programmable delay (200 to 600 ns) after the first copy arrived.
+A sequence number that neither plane delivers leaves as a hole, which the unit fills with ODU-AIS at the
+flow's frame phase. It is built in ASAP7 with a 0.709 ns core clock (1.41 GHz) and is signed off at three
+levels: the merge slice (placed four times), the assembler (placed once) and the top, ``harderwijk``.
+
+You find the ports, protocols and registers in the interface description.
+
+Figures marked † depend on ``LANES``, the number of lanes per plane per slice, and are given for
+``LANES`` = 2, the value set from the first synthesis (see Sizing).
+
+
+Cells and flows
+===============
+
+A cell is one 64-bit header beat followed by 16 payload beats of 64 bits (128 bytes), so a lane at full
+rate starts a cell every 17 cycles. The header holds the payload's CRC-32 in bits [31:0], the sequence
+number in [47:32] and the 10-bit flow in [57:48]. Bits [63:58] are ignored on input and zero on output.
+The header itself has no check. Payload byte *k* is beat *k*/8, bits [8(*k* mod 8)+7 : 8(*k* mod 8)], and
+the CRC is the IEEE 802.3 CRC-32 of bytes 0 to 127 in order (reflected, initial value and final XOR
+0xFFFFFFFF, the value that Python's ``zlib.crc32`` gives).
+
+Flow bits [9:8] select the slice, and bits [7:0] are the local flow inside it. The fabric sends a flow
+only on its own slice's lanes, and on each plane a flow stays on one lane, so its copies on one plane
+arrive in sequence order and at most one per 17 cycles. Egress stream *s* carries the releases of slice
+*s*, so the stream number and the flow's top bits are the same.
+
+
+Units and partitions
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Level
+     - Instances
+     - Units
+   * - ``merge_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - ``lane_receiver`` (2 × ``LANES``), ``duplicate_filter`` (with ``request_arbiter``),
+       ``slot_allocator``, ``late_store``, ``descriptor_queue``, ``release_engine`` (with ``flow_state``),
+       ``write_scheduler``, ``cell_buffer``, ``loss_merge``, ``slice_registers``
+   * - ``assembler``
+     - ``u_assembler``
+     - ``egress_stream`` (4, each with ``ais_filler``, ``frame_position`` and ``crc_generator``),
+       ``frame_phase_table``, ``flow_counters`` (with ``counter_pipeline``), ``assembler_registers``, the
+       ``thermal_sensor`` macro
+   * - ``harderwijk``
+     - top
+     - ``register_port``, ``config_router``, ``top_registers``, ``time_base``, ``sensor_controller``,
+       ``sensor_clock_divider``, ``egress_output_register`` (4), reset synchronizers, the plane buses and
+       the release pipeline
+
+A ``lane_receiver`` registers its lane, computes the CRC 64 bits a cycle and holds the cell in one of
+three staging buffers. A copy is judged at its last beat. A bad copy (wrong CRC, or cut short by a new
+start) frees its buffer at once and sends a loss event. A good copy is offered to the
+``duplicate_filter``, which decides whether it is kept. A kept copy gets a slot from the
+``slot_allocator`` and is written into the ``cell_buffer`` as a wave on a 256-bit bus, word *i* into
+bank *i* in cycle *i*. It then waits in the ``descriptor_queue`` (or, when it arrived out of order, in the
+``late_store``) until the ``release_engine`` sends it to the assembler. The lane returns a credit each
+time a staging buffer frees.
+
+The ``assembler`` takes the releases of the four slices, fills holes with ODU-AIS, regenerates every
+cell's CRC, counts fills and losses per flow and drives the four egress streams toward the north output
+registers of the top.
+
+
+Memories
+========
+
+Every memory is single-port with a one-cycle read and sits behind a wrapper (``sram_256x128`` and so
+on). The kit's behavioural models OR their writes, so the simulation uses the project's own models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Per slice
+     - Assembler
+     - Total
+   * - Cell buffer, 4 banks of 2
+     - ``fakeram_256x128``
+     - 8
+     -
+     - 32
+   * - Arrival bitmaps A and B
+     - ``fakeram_256x64``
+     - 2
+     -
+     - 8
+   * - Descriptor queue
+     - ``fakeram7_256x34``
+     - 1
+     -
+     - 4
+   * - Flow state
+     - ``fakeram7_256x32``
+     - 1
+     -
+     - 4
+   * - Frame-phase tables
+     - ``fakeram7_256x32``
+     -
+     - 4
+     - 4
+   * - Flow counters
+     - ``fakeram_256x64``
+     -
+     - 4
+     - 4
+
+The port cycles per slice at full load, in the 17 cycles of one cell time, are as follows. The sum never
+exceeds 17, so no memory limits the lane rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 54 24
+
+   * - Memory
+     - Accesses in 17 cycles
+     - Busy cycles †
+   * - Bitmaps
+     - one read of both words per good copy (2 × ``LANES``), one write per first copy (``LANES``)
+     - 4 + 2 = 6, 11 free
+   * - Cell buffer
+     - one write wave per kept copy and one read wave per release, each starting in its own cycle
+     - 4 starts
+   * - Descriptor queue
+     - one push per queued copy and one pop per head
+     - 4
+   * - Flow state
+     - one read (prefetch of E) and one write (new E) per head, with opens, rebases, closes and
+       register reads in free cycles
+     - 4
+   * - Frame-phase table
+     - one read and one write per release of its stream, at most one release in 4 cycles
+     - 2 in every 4
+   * - Flow counters
+     - one read and one write per fill or loss event
+     - 2 per event
+
+A write takes the cycle after its decision, and nothing is granted in that cycle. A hole toggle takes one
+read and, when it flips a bit, one write, and hole toggles go ahead of copies. A hole exists only for a
+cell that both planes lost, which freed two reads and a write, so holes add no load on average. At one
+hole in 4 cycles a long run of holes takes at most 8.5 bitmap cycles in 17, which fits beside the 6 that
+the copies need at full load †. The filter reads E and the open bit from its own copy in flops (256 × 17
+bits), which is written whenever the flow state is written, so copies need no flow-state cycle.
+
+
+Merge rules
+===========
+
+Arrival bitmaps
+---------------
+
+Each slice keeps one 64-bit word per local flow and plane (A and B). Sequence number *s* sits at
+position *p* = *s* mod 64 and counts as arrived when A[*p*] XOR B[*p*] differs from bit 6 of *s*. The
+first good copy toggles its own plane's bit, and a later copy only reads. Because bit 6 alternates from
+one window to the next, an arrived position already reads as not arrived for *s* + 64, and no position
+ever needs a clear. The memories have no bit write mask, so every toggle rewrites a whole word.
+
+One read-modify-write pipeline serves copies, hole toggles and the late test. It forwards the whole
+pending word of a plane and flow to every later read, so no toggle is lost and two copies of one cell
+never both pass. Without contention a copy whose last beat is on the slice port in cycle *T* is judged
+as follows, so a copy of the other plane that is decided in *T* + 5 or later sees the arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - *T*
+     - last beat on the slice port, registered at the end of the cycle
+   * - *T* + 1
+     - CRC closes
+   * - *T* + 2
+     - arbitration and bitmap read
+   * - *T* + 3
+     - words, E and the open bit taken, with forwarding
+   * - *T* + 4
+     - decision, pushed to the descriptor queue or the late store
+
+The grant is combinational from the lanes' request flops through the arbiter to the bitmap address, which
+is the slice's most critical path. If it fails timing, a request register in the filter adds a cycle, and
+the first latency below becomes 6 cycles, exactly the limit.
+
+Judging a copy
+--------------
+
+The filter checks each good copy of local flow *f* with sequence number *s* in this order. Every copy
+that completes its 17 beats ends in exactly one of the counters named here or in ``BAD_CRC``, so these
+counters of a slice add up to the copies it received.
+
+1. A copy whose flow bits [9:8] differ from the slice's number is discarded (``SLICE_DISCARDS``).
+2. A copy of a closing flow is discarded (``CLOSED_DISCARDS``).
+3. A copy of a closed flow opens it. E is set to *s*, both words are rewritten so that *s* to *s* + 63
+   read as not arrived, *s* is toggled and the copy is kept (``KEPT``).
+4. A copy with 0 ≤ *s* − E < 64 (on all 16 bits) whose number reads as arrived is discarded
+   (``DUPLICATES``).
+5. A copy with 0 ≤ *s* − E < 64 whose number reads as not arrived toggles it and is kept (``KEPT``). If a
+   later number of the flow has already arrived (any arrived position in (*s*, E + 63], forwarding
+   included), the copy goes to the late store, otherwise to the descriptor queue. If it belongs in the
+   late store and fewer than two entries are free, it is discarded instead (``LATE_OVERFLOW``). Its
+   arrival bit is still set, so the other plane's copy counts as a duplicate and the number later
+   leaves as a hole.
+6. A copy with 64 ≤ *s* − E < 32768, while no position of the window reads as arrived, rebases the
+   flow. It is treated as in rule 3, and the gap E to *s* − 1 leaves no holes (``KEPT`` and
+   ``REBASES``).
+7. Any other copy is discarded (``WINDOW_DISCARDS``).
+
+A bad copy never reaches the filter. It is counted in ``BAD_CRC`` and sends a loss event with its
+header's local flow. A kept copy's deadline is (arrival time + D) mod 2048, where the arrival time is
+the slice's ``time_now`` in the cycle its last beat is on the slice port, and D is the ``DELAY`` value in
+the copy's word stage (*T* + 3 without contention). A copy is granted only while at least six slots are
+free, because up to three kept copies can be in the pipeline.
+
+Opening and rebasing write plane A's word so that *s* reads as arrived and *s* + 1 to *s* + 63 as not
+arrived, write plane B's word to zero, and set E = *s* and the open bit. A kept copy flips its own
+plane's bit, and a hole toggle flips plane A's bit.
+
+Rebase
+------
+
+Rule 6 lets a flow recover from a gap of 64 or more numbers, which would otherwise leave every later copy
+outside the window for good. A rebase needs an empty window, so it never overtakes a cell that waits.
+The gap is counted in ``REBASES`` and leaves no holes, so the egress stream sees the sequence number jump.
+The frame phase stays right, because it is computed from the sequence number itself (see Frame phase).
+
+A rebase is safe against the slower plane's old copies. A number before E has left only after both its
+copies arrived or were lost, so every old copy still in flight is of a number at or after the old E and
+reads as behind after the rebase. A copy discarded outside the window does not count as a first copy.
+After a forward jump the first copy of the new sequence is therefore discarded while old cells still
+wait, and the other plane's copy of the same number may be the one that rebases, so its payload leaves.
+Rebase covers forward jumps only. After a jump of 32,768 or more (a restart behind E) every copy reads
+as behind and is discarded until the sequence reaches E again or the flow is closed.
+
+Late store
+----------
+
+The late store holds ``LATE_ENTRIES`` = ``LANES`` × 50 = 100 † entries (flow, 16-bit sequence number,
+slot, valid) in flops and is searched by flow and sequence number. A copy goes there when its own number
+arrived after a later number of its flow, which happens when the first copy of *s* was lost on the
+faster plane and came from the slower one. Each entry also has a written bit, set when the cell's write
+wave has started, and a late cell is released only after that. Entries of a flow whose number falls behind
+a new E ((*n* − E) mod 128 ≥ 64) are dropped and their slots freed, one per cycle.
+
+The store is sized for sustained loss on the faster plane. Within one skew interval a lane has at most 12
+late cells, but an entry stays until its successor's hole phase, about D − 203 cycles after it arrived at
+full skew (643 cycles at D = 846). With plane A losing every other cell, a lane then holds about 20
+entries, and one lane reaches 46 when plane A loses 12 of every 13 cells, hence 50 per lane. A copy that
+finds fewer than two entries free is discarded (``LATE_OVERFLOW``), and its number leaves as a hole
+although the other plane delivered it.
+
+Close and reopen
+----------------
+
+A ``CLOSE`` write marks the flow closing from the next cycle on. While it is closing, its copies are
+discarded and counted, its late-store entries are dropped at once (and again as they appear), and the
+engine drops each of its descriptors when popped, with the slot freed. The descriptor queue's write
+pointer is recorded two cycles after the mark, so that a copy decided just before the mark and pushed
+after it is covered. The close completes when the engine has finished every descriptor up to that
+pointer and holds no head of the flow. A head that the engine holds is checked for the closing flow at
+every step and dropped, with its slot freed, from the second cycle of the close on. A release already
+started in the first cycle completes, and after that neither the head nor a further hole leaves.
+Holes sent before the close stay sent. The engine then writes E = 0 and open = 0, and ``STATUS`` bit 1
+clears in the same cycle. The
+flow's next good copy opens it afresh under rule 3, and no old payload can leave under a number of the
+reopened flow. Only one close runs at a time, so the closing flow is held once per slice and not in the
+flow state, and a ``CLOSE`` write while one is busy is ignored. Reset closes every flow.
+
+Every number is released exactly once within one open period of a flow. Across a close or a core reset a
+cell can leave twice, when the slower plane's copy of a cell already released reopens the flow, or not at
+all.
+
+
+Release
+=======
+
+Release rule
+------------
+
+The release engine serves the queue head (flow *f*, sequence number *s*, slot, deadline) and prefetches
+E(*f*) while the head waits. A head is dropped, with its slot freed, when its number is behind E, when
+its flow is not open or when its flow is closing. From the deadline less ``HOLE_LEAD_CYCLES`` (16) on,
+the engine walks *n* from E to *s* − 1 in order and searches the late store for (*f*, *n*), which takes a
+cycle. A hit whose write has started is released at once as data, ahead of its own deadline, and a hit
+whose write has not started makes the engine wait. A miss is released as a hole, which sends a
+conditional hole toggle to the filter and a hole to the assembler. At the deadline, or as soon as the
+engine is free after it, *s* itself is released. E then becomes *s* + 1 in one write to the flow state
+and the filter's copy, and the late store drops the flow's entries behind it. The E update passes through
+the filter's arbiter and takes effect at the decision stage, in order with copies and hole toggles, so a
+copy already read under the old E is judged against the old E. E is not written for each hole, because
+the hole toggles are granted before that write. The engine starts at most one release (cell or hole) in
+any 4 cycles, spends one release credit on each and waits until the filter has taken the previous hole
+toggle.
+
+The conditional hole toggle flips the hole's position only if the number still reads as not arrived. A
+number that has arrived already reads as not arrived for *n* + 64, so an unconditional toggle would mark
+*n* + 64 as arrived and lose it.
+
+The rule is safe because the plane skew is at most 204 cycles and D is at least 282. At the deadline less
+16, at least 266 cycles after the head arrived, every copy of an earlier number has either arrived or
+been lost. No timer is needed.
+
+When a hole leaves
+------------------
+
+A hole is found only when the flow's next delivered cell reaches the queue head, and it leaves from that
+cell's deadline less 16 cycles, just ahead of the cell. A lost last cell therefore leaves as a hole only
+when the flow's next cell arrives, and never if the flow stops. A gap of 64 or more numbers leaves no
+holes (see Rebase).
+
+Latency budgets
+---------------
+
+Both paths are counted in cycles without contention.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 48 9 9
+
+   * - Path
+     - Stages (cycles)
+     - Total
+     - Limit
+   * - Last beat at the slice port to the arrival seen by the other plane
+     - input register 1, CRC close 1, arbitration and bitmap read 1, forwarding and E lookup 1,
+       decision 1
+     - 5
+     - 6
+   * - Release deadline to first word at the egress port
+     - engine decision 1, bank 0 read 1, slice output register 1, top pipeline register 1, assembler
+       input register 1, words and CRC 4, egress register 1, north output register 1
+     - 11
+     - 12
+
+The engine decides in the deadline cycle *d*, so ``rel_cell_valid`` leaves the slice in *d* + 1 and word
+0 in *d* + 3. Word 0 leaves the assembler's egress ports six cycles after it reaches the assembler, and
+the top's ports one cycle later. The release
+path needs the whole payload before the header leaves, so the header and word 0 wait for word 3 and the
+closed CRC. E is prefetched and the frame-phase entry is read as the release enters the assembler.
+
+A hole's entry is complete 8 cycles after it enters the assembler, and entries leave in release order. A
+hole that leads the next cell by 8 cycles or more costs that cell nothing, which covers one to three
+holes in the 16-cycle lead. A fourth hole leads the cell by only 4 cycles and delays its first word by
+2, to 13 cycles. The testbench measures the second path for a plain cell and for the cell after one and
+after three holes. An assertion in the ``duplicate_filter`` holds the first.
+
+The plane buses cross the top without a register, so a beat is on the slice port in the same cycle as on
+the top port, and both latencies hold from the top's ports too. The slice's ``time_now`` runs one cycle
+behind the ``TIME`` register, so its arrival times and deadlines
+read one lower than ``TIME`` at the same moment.
+
+Lateness under contention
+-------------------------
+
+The engine releases one cell or hole in 4 cycles, and a slice receives at most ``LANES`` new sequence
+numbers in 17 cycles, so the engine is busy at most 4 × ``LANES`` = 8 of 17 cycles † and any backlog
+drains by 17 − 4 × ``LANES`` = 9 cycles per cell time †. The bounds below assume ``eg_ready`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Bound
+   * - Aligned lanes, constant D
+     - ``LANES`` cells due in one cycle leave 4 cycles apart, the last (``LANES`` − 1) × 4 = 4 † cycles
+       late. The backlog is gone before the next group is due.
+   * - A cell behind *h* holes
+     - Four holes fit into the 16-cycle lead. Each further hole delays the cell by 4 cycles, at most
+       4 × 63 − 16 = 236 cycles for 63 holes. Cells queued behind share the delay until it drains.
+   * - D lowered from D\ :sub:`old` to D\ :sub:`new`
+     - New arrivals wait behind the queued ones, D\ :sub:`old` − D\ :sub:`new` cycles late (564 cycles
+       from 600 to 200 ns) plus the contention above (585 cycles measured in a simulation of the slice's
+       control units at ``LANES`` = 4). The lateness drains by 9 cycles per cell time †, so it lasts up
+       to 17 × 564 / 9 = 1,065 cycles (0.76 µs) † at full load.
+   * - A late cell
+     - It leaves just before its successor's deadline, which is earlier than its own, so it is never late.
+   * - Aligned lanes, 10% loss on one plane, 170 cycles of skew
+     - Late cells take engine cycles just before their successors, so the backlog grows in bursts. A
+       simulation of the slice's control units at ``LANES`` = 4, with one spare engine cycle per cell
+       time, gave at most 57 cycles. At ``LANES`` = 2 the engine has 9 spare cycles per cell time †.
+
+The deadline is kept in 11 bits. A head counts as due when (``time_now`` − deadline) mod 2048 < 1024,
+so a waiting head (at most 846 cycles early) never looks due, and a release must never fall 1,024 or
+more cycles late. The bounds above stay below that, at 236 + 4 † cycles with a constant D and about 585
+right after D is lowered from 846 to 282.
+
+
+Descriptor
+==========
+
+A descriptor is 34 bits wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [10:0]
+     - deadline, the low 11 bits of ``time_now``
+   * - [18:11]
+     - local flow
+   * - [26:19]
+     - slot
+   * - [33:27]
+     - low 7 bits of the sequence number (*s*\ :sub:`7`)
+
+The engine rebuilds the full number from E as *s* = E + ((*s*\ :sub:`7` − E[6:0]) mod 128) and treats a
+difference of 64 or more as behind. Every queued number lies within 64 of E, so 7 bits are enough.
+
+
+Window, skew and buffer sizing
+==============================
+
+The planes may be skewed by at most 12 cells (12 × 17 = 204 cycles, 144.6 ns). The 64-cell window
+follows from the longest delay, that skew and the hole lead. E moves only when the head leaves, after its
+hole phase. At D = 846 cycles a flow on one lane has at most 846 / 17 = 49.8, so 50, cells waiting, the
+skew adds 12 positions when its oldest cell came from the slower plane, and the 16-cycle hole lead adds
+one. Without losses the newest arrival is therefore at most E + 63, which just fits the 64 positions.
+
+The cell buffer must hold every cell that can wait in a slice, at the longest delay and skew, on every
+lane:
+
+    ``LANES`` × (846 + 204) / 17 = 2 × 61.8 = 124 cells †
+
+The buffer has 256 slots, sized for the largest value, ``LANES`` = 4 (247 cells). A slot is freed when its
+release read starts, and the filter grants a copy only while at least six slots are free, because up to
+three kept copies are in its pipeline. That leaves 250 slots for waiting cells, three more than
+``LANES`` = 4 needs. The late store's cells are among them.
+
+A run of lost numbers takes window positions too, because E passes the run only when the next delivered
+cell is released, D after it arrived. When *k* numbers in a row are lost on both planes of a full-rate
+flow, the cells that arrive 64 or more numbers beyond E before E moves are discarded as outside the
+window (``WINDOW_DISCARDS``) and later leave as holes. Worked through cycle by cycle for one full-rate
+flow, the release rule gives the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - D (cycles)
+     - Shortest run with discards
+     - Good cells discarded after a run of 30, 50, 63
+   * - 282
+     - 40
+     - 0, 14, 30
+   * - 564
+     - 26
+     - 6, 38, 76
+   * - 846
+     - 13
+     - 36, 206, 528 of 700
+
+At D = 846 a run of 61 to 63 numbers does not die out. Each gap refills the window before E moves, so the
+flow keeps losing nearly every cell until it is closed and reopened or D is lowered. A run of 64 or more
+rebases and is not affected.
+
+Two smaller limits follow from the pipeline. A copy decided while the engine writes a new E for its flow
+still uses the old E, so it can be kept under a number that has just left as a hole. It goes to the late
+store and is dropped at the flow's next E update, and if the flow sends nothing more its slot stays in
+use until the flow is closed or the slice is reset. An arrival bit without a descriptor (a late
+overflow) blocks a rebase of its flow until E passes that number, which needs a later cell of the flow
+inside the window.
+
+A stray arrival bit ahead of E with no descriptor can come only from an upset in a bitmap, since a header
+error always brings a descriptor and a late overflow always has a later queued head. Every cell of the
+flow below that bit then reads as late and goes to the late store, and E stands still until the first
+queued head after the bit reaches its hole phase. The window can fill meanwhile, so a few delivered cells
+are discarded and leave as holes. In the reference model (a full-rate flow, D = 564) the flow took 30
+late entries, lost 5 cells and recovered by itself within about 2 D, and every slot came back.
+
+
+Assembler
+=========
+
+Egress cells
+------------
+
+Egress word *w* (0 to 3) of a cell is 256 bits wide, and payload byte *k* is word *k*/32, bits
+[8(*k* mod 32)+7 : 8(*k* mod 32)]. ``eg_header`` carries the header layout of the lanes with word 0 and
+holds it through word 3, with the 10-bit flow {*s*, local flow}, the sequence number and a CRC that the
+assembler computes for every cell, data and hole alike. The CRC in a slice's header is not used.
+
+Each stream holds ``REL_CREDITS`` (4) entries. A data entry keeps its four words, and a hole entry keeps
+only its frame position and MFAS, from which a second CRC generator makes its words on the way out.
+Entries leave in release order, one word a cycle while ``eg_ready`` is high. The assembler returns a
+release credit (``rel_credit``) in the cycle after an entry's word 3 is loaded into the egress register.
+The credit loop, from a release leaving the slice to its credit arriving back, is about 16 cycles, so
+four credits carry one release in 4 cycles while the stream is ready.
+
+The north strip holds an output register and a skid register per stream. ``eg_valid``, ``eg_data``,
+``eg_header`` and ``eg_last`` leave from the output register, and the ready toward the assembler is a flop
+that falls only while the skid register is full.
+
+ODU-AIS
+-------
+
+A hole's payload is ODU-AIS at the hole's frame position. A frame is 4 × 3,824 = 15,296 bytes. Every byte
+is 0xFF except frame bytes 0 to 13 of each frame: F6 F6 F6 28 28 28 (FAS), then MFAS (the frame count mod
+256), then seven zero bytes (OTU overhead). A hole whose cell contains the start of a frame (offset above
+15,168) carries the MFAS of that next frame, and a hole with offset 0 to 13 carries the rest of the
+current frame's 14 overhead bytes.
+
+Frame phase
+-----------
+
+The frame-phase entry of each (stream, flow) gives the byte offset (0 to 15,295) and the frame count
+(MFAS) of sequence number 0, and the top bit of the last released sequence number. With *O* and *F*
+the entry's offset and frame count, cell *n* of a flow starts at frame-stream byte *B* = *O* + 128 *n*.
+Its first byte has the frame offset *B* mod 15,296 and the frame count *F* + *B* / 15,296 (mod 256).
+
+Because 65,536 cells are 8,388,608 bytes, that is 548 frames and 6,400 bytes, a sequence wrap moves the
+phase. When a release of the flow (data or hole) has top bit 0 and the entry's stored top bit is 1, the
+assembler first adds 6,400 to the offset (mod 15,296, carrying 1 into the frame count) and 548 to the
+frame count (mod 256), and then uses the entry. The stored top bit is updated on every release. A rebase
+never jumps 32,768 or more, so a jump across 65,535 also shows as a falling top bit and is corrected the
+same way.
+
+Each release reads its entry as it enters the assembler and writes it back two cycles later, with the
+wrap applied and bit 22 set to the release's bit 15. A register access to a stream's table waits while
+that stream has a release in this read-modify-write, so the two never interleave. A written offset of
+15,296 or more is stored less 15,296. All entries are cleared to zero in the 256 cycles after reset.
+
+Fill and loss counters
+----------------------
+
+Per (stream, flow) the assembler counts fills (holes sent) in bits [31:0] and losses (loss events, one
+per bad copy) in bits [63:32] of one ``fakeram_256x64`` word per stream, each wrapping. All counters are
+cleared to zero in the 256 cycles after reset. The update pipeline starts one operation every second
+cycle, a read and a write-back three cycles later, with forwarding from the previous operation. At each
+start a fill goes first, then a register operation (read or clear), then the oldest loss event. Fills
+come at most one in 4 cycles, so a fill waits at most one cycle and never overflows, and losses are
+served at one in 4 cycles at worst. Loss events wait in a queue of 8 per stream, and an event that finds
+the queue full is dropped and counted in that stream's ``LOSS_OVERFLOW``.
+
+A counter clear is an operation in the same pipeline. Updates started before it are cleared, and updates
+started after it count from zero. Loss events still queued when the clear starts are counted after it.
+Register reads of the counters also pass through the pipeline and return every update started before
+them.
+
+
+Header errors that stay undetectable
+====================================
+
+The header has no check of its own, and the egress CRC is regenerated, so the unit cannot detect every
+header error. A CRC field error makes a bad copy, which is counted and covered by the other plane. Flow
+bits [9:8] in error give a slice discard. The errors below pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Error
+     - Effect
+   * - Sequence number moved inside the window to a number not yet arrived (bits [5:0], or any bits that
+       land in the window)
+     - The payload leaves under the wrong number. The real copy of that number reads as a duplicate, and
+       the displaced number comes from the other plane or leaves as a hole.
+   * - Local flow moved to another open flow of the slice, with the number inside that flow's window
+     - The payload leaves in the wrong flow, as above.
+   * - Local flow moved to a closed flow
+     - The closed flow opens at a wrong number. Its own copies are discarded as outside the window until
+       the wrong cell has left and a rebase follows.
+   * - Sequence bit *k* (6 to 15) set in error on a flow that may rebase (nothing waiting)
+     - The flow rebases to *s* + 2\ :sup:`k`. Its correct copies then read as behind and are discarded
+       (``WINDOW_DISCARDS``) for up to 2\ :sup:`k` numbers.
+   * - Sequence bit *k* (6 to 14) cleared in error on a flow that may rebase
+     - One wrong cell leaves. The next correct copy rebases the flow back, and one rebase gap is counted.
+
+An error in bit 6 or above that does not meet a rebase lands outside the window and is discarded and
+counted.
+
+
+Protocol models
+===============
+
+The merge rules were model-checked in Murphi before the RTL was written, with one model of the messages
+between fabric, filter, late store, queue and release engine, and one model of the bitmap pipeline cycle
+by cycle. ``make model`` runs both, outside CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 12 10 18
+
+   * - Model
+     - Size
+     - States
+     - Time
+     - Result
+   * - ``merge_messages``
+     - 2 flows (5 cells and 1 cell), window 4, sequence space 16, descriptor sequence 3 bits, 1 late
+       entry, 3 faults, 1 close, 1 reset, 4 fabric sequences (no jump, jumps of 4, 7 and 8)
+     - 7,818,260
+     - 153 s
+     - no error, liveness proved
+   * - ``bitmap_pipeline``
+     - 2 flows, window 4, sequence space 16, 6 requests (copies, hole toggles, E updates)
+     - 12,623,832
+     - 138 s
+     - no error
+
+The models made the following rules necessary, and each is stated in its section above. With the rule
+switched off a model gives the counterexample named, and each counterexample is a testbench scenario
+under the same name in ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 44 22
+
+   * - Rule
+     - Counterexample without it
+     - Scenario
+   * - Late store
+     - a late copy queues behind a later head, whose hole phase sends its number as a hole
+     - ``murphi_late_store``
+   * - Conditional hole toggle
+     - after a late overflow the hole toggle flips the position back
+     - ``murphi_late_overflow``
+   * - Empty window for a rebase
+     - a jump rebases while old cells wait, and they leave as holes
+     - ``murphi_rebase_waits``
+   * - A close waits until the engine holds no head of the flow
+     - the close completes with the head held, and the stale head leaves into the reopened flow
+     - ``murphi_close_reopen``
+   * - The engine drops a held head of a closing flow
+     - the held head leaves after the close
+     - ``murphi_close_held_head``
+   * - Whole-word forwarding
+     - both copies of one cell are kept
+     - ``murphi_pipeline_forwarding``
+   * - No grant in a write cycle
+     - a macro is read and written in one cycle
+     - ``murphi_pipeline_aligned``
+   * - E updates through the filter's arbiter
+     - E moves under a copy in the pipeline, and a normal copy is filed as late
+     - ``murphi_pipeline_advance``
+
+The model of the bitmap pipeline reads in one cycle, decides in the next and writes in the third, and
+the RTL has one more stage ahead of the decision. The scenario ``murphi_rebase_other_plane`` keeps the
+case in which the other plane's copy rebases a flow.
+
+The models leave out the following.
+
+* Time. The message model is untimed. A head's hole phase may start only when both planes have passed
+  its cell, which stands for the skew limit and D − 16 ≥ 266, and the fabric sends only inside the
+  window, which stands for the rate bound. The lost runs of section Window, skew and buffer sizing are
+  therefore outside the model.
+* Faults. A lost copy and a bad copy are one event, and header errors are not modelled.
+* Sizes. The slot allocator and the cell buffer are unbounded (a slot is a cell), but slot leaks and
+  double frees are checked. The 11-bit deadline is not modelled, and the 7-bit descriptor sequence is
+  scaled to 3 bits. A run has at most three faults, one close, one core reset, one sequence jump and one
+  late entry. The second flow sends one cell, so the two flows meet only in the queue order and the
+  close's recorded pointer. A second cell on it took 327 s and was cut back.
+* The pipeline model has no queue or late store. It checks that the pipeline's words and decisions equal
+  those of the same requests applied one at a time in issue order. The 256-cycle clear is not modelled.
+
+
+Sizing
+======
+
+``LANES`` is set once in ``harderwijk_pkg`` and never overridden at an instance. The unit works at 2, 3
+and 4, with throughput in proportion, and ``LANES`` is set from the first synthesis to bring the unit, as
+placed, nearest to 290,000 cells. The first synthesis ran at ``LANES`` = 4 (slow corner, 0.709 ns), and
+each lane pair of a slice adds about 7,700 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Slice, synthesized
+     - Unit, synthesized
+     - Unit, as placed (estimate)
+   * - 4
+     - 90,549
+     - 443,189
+     -
+   * - 3
+     - about 75,000
+     - about 382,000
+     -
+   * - 2
+     - about 60,000
+     - about 320,000
+     - about 350,000
+
+The unit adds the assembler (69,917 cells) and the top (11,076) to the four slices. **Chosen:**
+``LANES`` = **2**, the value nearest to 290,000 as placed. The figures marked † are stated for it. A later
+synthesis of the current RTL at ``LANES`` = 2, with the larger late store, gave 81,629 cells per slice
+(27,636 registers), 69,892 in the assembler and 11,069 in the top, 387,477 in all.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Logic
+   * - ``clk_core``
+     - top port, from the chip's tree
+     - 0.709 ns
+     - everything but the two below
+   * - ``clk_sensor``
+     - ``clk_core`` / 28 from ``sensor_clock_divider``
+     - 19.852 ns
+     - ``sensor_controller`` and the sensor macro
+   * - ``clk_reg``
+     - top port
+     - 10 ns
+     - the host side of ``register_port``
+
+``clk_sensor`` is a register in ``sensor_clock_divider`` that toggles every 14 ``clk_core`` cycles, so
+it is a generated clock (divide by 28) at that register's output, synchronous to ``clk_core``. The
+enable and result paths between the two are flop-to-flop paths of one clock family, timed as
+single-cycle paths at the ``clk_core`` period without an exception or a synchronizer.
+
+``clk_reg`` is asynchronous to both. The register port captures the host's address and data in
+``clk_reg`` and sends a request flag into ``clk_core`` through a two-flop synchronizer, and the core
+returns an acknowledge flag and an engaged flag through two flops each. The address, write data and
+read data are stable for at least two cycles of the receiving clock before they are sampled, so they
+need no synchronizer, only a maximum delay of one ``clk_core`` period. That maximum delay is the only
+timing exception between the clocks.
+
+There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift``, both are 1, every
+clock runs at 10 ns (100 MHz), and a ``clock_mux`` passes ``clk_core`` in place of the divided clock, so
+the sensor domain shifts with the rest. ``test_mode`` may change only while the core is in reset, because
+the clock mux does not switch without a glitch. Every ``clock_gate`` takes ``scan_en`` as its test
+enable, so gated registers shift while ``scan_en`` is high and capture under their functional enables.
+
+
+Resets
+======
+
+``rst_core_n`` and ``rst_reg_n`` assert asynchronously and are released through a
+``reset_synchronizer`` (two flops) in their own clock. All other logic resets synchronously, because
+ASAP7 has no scan flop with an asynchronous reset. The top passes the synchronized core reset through two
+pipeline registers to the ``rst_n`` of every partition, and each partition registers it once on entry.
+The top's own core logic takes an equal register, so every core flop leaves reset in the same cycle,
+5 ``clk_core`` edges after ``rst_core_n`` rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - Reset
+     - What it does alone
+     - Minimum length
+   * - ``rst_core_n``
+     - Resets all ``clk_core`` logic, the four slices and the assembler. Every flow closes, registers and
+       counters return to their reset values, and cells in progress on the lanes and the egress streams
+       are abandoned. ``pa_link`` and ``pb_link`` fall, and no lane credit, egress valid or new register
+       acknowledge leaves during the reset. ``clk_sensor`` stops low. A register handshake that is open
+       is served once after the release, and the host sees one ``reg_ack`` for it. An access that was
+       acknowledged before the reset and is still held by the host is served again, which is harmless
+       because a write only sets or clears a value and a read changes nothing.
+     - 4 ``clk_core`` cycles (2.8 ns)
+   * - ``rst_reg_n``
+     - Resets the ``clk_reg`` side of the register port. ``reg_ack`` falls and the handshake is abandoned.
+       An access that the core has already started completes (a write takes effect) without an
+       acknowledge. The next request is taken once the core side reports idle. The registers keep their
+       values.
+     - 2 ``clk_reg`` cycles (20 ns)
+
+After the release each slice clears its bitmaps, its copy of E and its flow-state memory, one flow a
+cycle, and raises ``pa_link`` and ``pb_link`` after the 256th write, about 263 cycles after
+``rst_core_n`` rises. The assembler clears its frame-phase tables and counters in the same 256 cycles,
+and the slices release nothing before their own clear ends. A register request during a clear waits
+until it ends. The sensor domain's synchronizer is driven by a dedicated flop of the core reset. Because
+the divider stops while the core is in reset, the sensor domain takes its reset in its first two
+``clk_sensor`` cycles after the release and leaves it 56 ``clk_core`` cycles after the core logic (2 in
+``shift``, where ``clk_sensor`` is ``clk_core``).
+
+The lengths follow from what each reset must clear.
+
+* ``rst_core_n``. Every core flop needs the reset over one ``clk_core`` edge. The synchronizer asserts at
+  once and holds the reset for two edges after the release, and the two top stages and the entry register
+  pass it on at the same length, so even the shortest pulse reaches every flop and the divider. The
+  register handshake needs no length, because the core answers an open request afresh after the release.
+  The 4 cycles leave margin for the synchronizer's recovery at the pin.
+* ``rst_reg_n``. The ``clk_reg`` side needs one ``clk_reg`` edge. Its synchronizers of the core's flags
+  are reset with it and then sample the core's state afresh, and the host side takes no new request while
+  the core is engaged, so no handshake has to be drained. The second cycle is margin for the
+  synchronizer's recovery.
+* Sensor domain. It needs two ``clk_sensor`` edges, which come after the release because its clock stops
+  during the reset.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The die is seven full-width bands, so that every slice touches both fabric edges and no lane crosses
+another slice. From south to north they are the south strip (12.15 µm), ``u_slice3`` (MX), ``u_slice2``
+(MX), ``u_assembler``, ``u_slice1`` (R0), ``u_slice0`` (R0) and the north strip (10.26 µm). Mirroring the
+two southern slices makes all four release ports face the assembler. The partition bands are separated by
+10.26 µm channels, and 8.208 µm strips run along the west and east edges, so no top channel is wider than
+12 µm. Every size is a multiple of the row height (0.27 µm) or the site width (0.054 µm).
+
+The outline follows from the partition areas at 62% utilization and an aspect ratio of 1.1:1. Each
+partition band spans the die less the two edge strips, and its height is its area at 62% (placed cells
+with scan flops, plus macros) divided by that width, but never less than its macros and their row margin
+allow. The placed areas at ``LANES`` = 2 are 46,820 µm² † per slice, of which 13,370 µm² are macros
+(8 × 16.72 × 84, 2 × 16.72 × 42, 8.93 × 42 and 8.36 × 42 µm), and 32,118 µm² for the assembler with the
+sensor and its halo. With band width *W*\ :sub:`b`, the die is *W* = *W*\ :sub:`b` + 16.4 µm wide and
+*H* = 63.45 + (4 × 46,820 + 32,118) / *W*\ :sub:`b` high. Setting *H* = 1.1 *W* gives
+
+    *W*\ :sub:`b` = 467.7 µm, slice bands 100.1 µm, assembler band 68.7 µm, die 484.1 × 532.5 µm †.
+
+A slice band never goes below 88 µm, the 84 µm cell-buffer macros plus a 2 µm row halo on each side. The
+outline is fixed again whenever the partition areas change. The floorplan scripts still set a die width
+of 460.026 µm from earlier areas, which with the present bands (105.84 µm and 72.90 µm high) gives
+460.0 × 559.7 µm, an aspect of 1.22, so that width must follow the areas above.
+
+Inside a slice, the cell-buffer macros stand in one row in the middle (about 220 µm with the bitmaps,
+the queue and the flow state), plane A logic to the west and plane B logic to the east. The 256-bit
+write and read buses cross the macros on M5 and M6. No macro is rotated, because FinFET poly runs one
+way.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pins
+   * - West
+     - ``pa_`` lanes, each slice's in its own band
+   * - East
+     - ``pb_`` lanes, each slice's in its own band
+   * - North
+     - ``eg_``
+   * - South
+     - ``reg_``, ``clk_core``, ``clk_reg``, ``rst_core_n``, ``rst_reg_n``, ``scan_``, ``test_mode``
+
+Each slice has its release, loss, configuration and time ports on its master's south edge. Partition
+pins are on M4 only, and the top places each band so that its M4 pins, mirrored or not, fall on the top's
+M4 tracks. Each partition's clock pin is in the middle of its south edge. Slices 1 and 2 reach the
+assembler across a channel. Slices 0 and 3 reach it over their neighbour on M7, and the
+egress buses cross slices 1 and 0 on M7 to the north strip. The assembler has its ``ts_`` pins on its
+south edge below the sensor's pin edge.
+
+Sensor
+------
+
+The ``thermal_sensor`` macro (30 × 20 µm, pins on a long edge) sits in the middle of the assembler band,
+flanked above and below by the cell buffers of slices 1 and 2. It is moved along the M5 tracks by a few
+µm so that none of its pins faces a strap pair, and its centre stays within a few µm of the unit's centre,
+against the limit of 60 µm. It is placed
+R0 with its pin edge to the south. The assembler keeps a 5 µm placement halo around it (a 40 × 30 µm
+keep-out) and M1 to M6 routing blockages over the macro and halo, and its abstract carries an M7
+obstruction over the same area for the top. Only the sensor's own nets enter the halo, on the pin edge.
+
+Power grid and IR drop
+----------------------
+
+The partitions' grids end in M6 straps, which are their power pins. The top carries M8 and M9 straps
+(1.6 µm wide, 21.6 µm pitch) from the bump array and reaches the partition pins through M7 straps
+(0.544 µm wide, 10.8 µm pitch). ``VDDA`` and ``VSSA`` come from two dedicated bumps at the centre. Their
+own M9 pair runs under the bumps, their own M8 pair along the assembler band midway between two core
+pairs, and an M7 pair lands on each of the assembler's ``VDDA`` and ``VSSA`` pins. Those pins are the
+sensor's M6 rail bars, extended past the halo on its west and east sides.
+
+The static IR drop of the levels adds up, so the limit is shared. The sign-off command holds every net of
+a level to one limit, so the sensor rail's share inside the assembler is held by a project script on the
+assembler's ``VDDA`` and ``VSSA`` voltage maps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Every net
+     - Sensor rail
+     - Core rails with the top
+     - Sensor rail with the top
+   * - ``harderwijk``
+     - 1.6%
+     - 1.6%
+     -
+     -
+   * - ``merge_slice``
+     - 1.4%
+     -
+     - 3.0%
+     -
+   * - ``assembler``
+     - 1.4%
+     - 0.4% (project script)
+     - 3.0%
+     - 2.0%
+
+The SRAM power used for IR analysis is 6 mW per ``fakeram_256x128``, 4 mW per ``fakeram_256x64`` and
+2 mW per smaller macro, 60 mW per slice and 24 mW in the assembler. The sensor draws 1.5 mA at 0.7 V.
+Partitions route signals up to M6 and the top up to M7, where every third track stays free for the
+chip's buses.
+
+
+Scan
+====
+
+Each level has 16 chains on ``scan_in`` and ``scan_out``, balanced by length and stitched by location in
+the layout. The reset synchronizers' flops, which assert asynchronously, stay off the chains, and no
+chain ends on a synchronizer's first stage. At the top, chain *i* runs through the top's own segment and
+then chain *i* of ``u_slice3``, ``u_slice2``, ``u_assembler``, ``u_slice1`` and ``u_slice0``. Each chain
+shifts one flop per 10 ns cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Flops (synthesis)
+     - Chain length
+     - One load at 100 MHz
+   * - ``merge_slice``
+     - 27,636 †, of which 13,056 † staging
+     - 1,728 †
+     - 17.3 µs
+   * - ``assembler``
+     - 25,006
+     - 1,563
+     - 15.6 µs
+   * - ``harderwijk`` (own)
+     - 4,450
+     - 279
+     - 2.8 µs
+   * - Whole unit, per top chain
+     - 140,000 †
+     - 8,750 †
+     - 87.5 µs
+
+The staging flops are 2 × ``LANES`` lanes × 3 buffers × 17 beats × 64 bits. A chain's length is the
+level's flop count divided by 16 and rounded up, and one load takes that many 10 ns cycles. The counts
+are those of the latest synthesis at ``LANES`` = 2 and are restated from the final netlists.
+
+
+Partition port budgets
+======================
+
+Every partition port is registered on its own side, and every path between levels is budgeted from the
+period. The period less the 21 ps setup uncertainty leaves 688 ps. The planning figures at SS are 55 ps
+clock to output, 25 ps setup and about 40 ps per 100 µm of buffered M7 wire. A path between a top
+register and a partition register gives the top 60% of the period (425 ps), because its wires cross up to
+half the die on M7 with one track in three taken. The partition keeps 263 ps, enough for a flop behind
+the pin and a few gates. The longest such wire runs about 120 µm † from the assembler over slice 1 to
+slice 0, about 50 ps. The ``rel_``, ``loss_`` and ``rel_credit`` buses pass one top pipeline register in
+the channel beside the partition, and each target of the ``cfg_`` bus has its own registered copy beside
+it.
+
+The plane lanes cross the top without a register, from the die edge through the 8 µm strip into the
+slice. The top keeps its locked port delay plus 35 ps for its port buffer and the strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 12 12
+
+   * - Ports
+     - Dir
+     - Other end at the top
+     - Delay (ps)
+     - Partition keeps (ps)
+   * - ``pa_data``, ``pa_valid``, ``pa_start``, ``pa_credit``, ``pa_link``
+     - in, out
+     - west edge, no register
+     - 320
+     - 368
+   * - ``pb_data``, ``pb_valid``, ``pb_start``, ``pb_credit``, ``pb_link``
+     - in, out
+     - east edge, no register
+     - 390
+     - 298
+   * - ``rst_n``, ``slice_id``, ``time_now``
+     - in
+     - reset pipeline, tie, time base
+     - 425
+     - 263
+   * - ``cfg_`` (both partitions)
+     - in, out
+     - register port pipeline
+     - 425
+     - 263
+   * - ``rel_``, ``loss_`` (both partitions)
+     - out, in
+     - top pipeline register in the channel
+     - 425
+     - 263
+   * - ``rel_credit``
+     - out, in
+     - top pipeline register
+     - 425
+     - 263
+   * - ``eg_data``, ``eg_header``, ``eg_valid``, ``eg_last``
+     - out
+     - north output registers
+     - 425
+     - 263
+   * - ``eg_ready``
+     - in
+     - north ready flop
+     - 355
+     - 333
+   * - ``ts_enable``, ``ts_start`` (``clk_sensor``)
+     - in
+     - sensor controller flop
+     - 11,911, min 300
+     - 7,920
+   * - ``ts_data``, ``ts_done`` (``clk_sensor``)
+     - out
+     - sensor controller flop
+     - 11,911
+     - 7,920
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - top chains
+     - 425
+     - 263
+
+Delays are maximum input or output delays from the mean clock arrival at the partition's registers, and
+every minimum is 0 unless given. ``eg_ready`` keeps half a cycle inside the assembler because it drives
+the egress load enable. The ``clk_sensor`` ports take 60% of 19,852 ps at the top. The ``ts_`` ports are
+wires between the sensor controller's ``clk_sensor`` flops and the macro's pins. The sensor needs 800 ps
+setup and 200 ps hold at its enable and start pins, so the top must change ``ts_enable`` and ``ts_start``
+no earlier than 300 ps after the ``clk_sensor`` edge at the assembler pin, in both modes. ``test_mode``
+and ``scan_en`` are constant in each mode. In ``shift`` every partition port has 4,000 ps in and out
+against the 10 ns clock.
