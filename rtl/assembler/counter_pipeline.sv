@@ -66,6 +66,8 @@ module counter_pipeline
   logic                       update_valid;
   operation_t                 update_operation;
   logic [LOCAL_FLOW_BITS-1:0] update_flow;
+  logic                       update_count_fill;
+  logic                       update_count_loss;
   logic                       update_clear_fills;
   logic                       update_clear_losses;
   logic [63:0]                update_base;
@@ -222,12 +224,15 @@ module counter_pipeline
     end
   end
 
+  // decode the operation into one flag per half, so that the sums meet only a two-way choice
   always_ff @(posedge clk) begin
     update_base <= read_forward ? write_value : rdata;
     update_operation <= read_operation;
     update_flow <= read_flow;
-    update_clear_fills <= read_clear_fills;
-    update_clear_losses <= read_clear_losses;
+    update_count_fill <= read_operation == OPERATION_FILL;
+    update_count_loss <= read_operation == OPERATION_LOSS;
+    update_clear_fills <= read_operation == OPERATION_COMMAND && read_clear_fills;
+    update_clear_losses <= read_operation == OPERATION_COMMAND && read_clear_losses;
   end
 
   always_ff @(posedge clk) begin
@@ -238,26 +243,19 @@ module counter_pipeline
     end
   end
 
+  // Update every cycle. The result is used only in the cycle after update_valid, by the write-back and
+  // by the forwarding to the next read.
   always_ff @(posedge clk) begin
-    if (update_valid) begin
-      write_flow <= update_flow;
-      write_value <= update_base;
-      case (update_operation)
-        OPERATION_FILL: begin
-          write_value[31:0] <= update_base[31:0] + 1'b1;
-        end
-        OPERATION_LOSS: begin
-          write_value[63:32] <= update_base[63:32] + 1'b1;
-        end
-        default: begin
-          if (update_clear_fills) begin
-            write_value[31:0] <= '0;
-          end
-          if (update_clear_losses) begin
-            write_value[63:32] <= '0;
-          end
-        end
-      endcase
+    write_flow <= update_flow;
+    if (update_count_fill) begin
+      write_value[31:0] <= update_base[31:0] + 1'b1;
+    end else begin
+      write_value[31:0] <= update_clear_fills ? '0 : update_base[31:0];
+    end
+    if (update_count_loss) begin
+      write_value[63:32] <= update_base[63:32] + 1'b1;
+    end else begin
+      write_value[63:32] <= update_clear_losses ? '0 : update_base[63:32];
     end
   end
 

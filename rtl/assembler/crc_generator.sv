@@ -52,20 +52,36 @@ module crc_generator
   localparam logic [32*WORD_BITS-1:0] DATA_MASKS = data_masks();
   localparam logic [32*32-1:0] STATE_MASKS = state_masks();
   localparam logic [31:0] INITIAL_PART = shift_word(INITIAL, '0);
+  localparam int GROUPS = 4;
+  localparam int GROUP_BITS = WORD_BITS / GROUPS;
 
-  logic [31:0] data_part;
-  logic [31:0] data_part_q;
-  logic        pending;
-  logic        pending_first;
-  logic [31:0] state;
-  logic [31:0] state_part;
-  logic [31:0] next_state;
+  logic [GROUPS-1:0][31:0] group_part;
+  logic [GROUPS-1:0][31:0] group_part_q;
+  logic [31:0]             data_part;
+  logic                    pending;
+  logic                    pending_first;
+  logic [31:0]             state;
+  logic [31:0]             state_part;
+  logic [31:0]             next_state;
 
-  // Split the update over two cycles: the data's share first, then the state's share, which is much
-  // smaller. The result is still ready in the cycle after the last word.
+  // Split the update over two cycles. The first takes the data's share as four partial parities per
+  // remainder bit, one per quarter of the word, so that no tree is deeper than 40 inputs. The second
+  // joins them with the state's share, whose trees run beside them. The result is still ready in the
+  // cycle after the last word.
   always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int j = 0; j < 32; j++) begin
+        group_part[g][j] = ^(data[g*GROUP_BITS +: GROUP_BITS] & DATA_MASKS[j*WORD_BITS + g*GROUP_BITS +: GROUP_BITS]);
+      end
+    end
+  end
+
+  always_comb begin
+    data_part = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      data_part = data_part ^ group_part_q[g];
+    end
     for (int j = 0; j < 32; j++) begin
-      data_part[j] = ^(data & DATA_MASKS[j*WORD_BITS +: WORD_BITS]);
       state_part[j] = ^(state & STATE_MASKS[j*32 +: 32]);
     end
   end
@@ -75,13 +91,12 @@ module crc_generator
     pending_first <= first_word;
   end
 
+  // capture every cycle, since only a pending word is used
   always_ff @(posedge clk) begin
-    if (word_valid) begin
-      data_part_q <= data_part;
-    end
+    group_part_q <= group_part;
   end
 
-  assign next_state = data_part_q ^ (pending_first ? INITIAL_PART : state_part);
+  assign next_state = data_part ^ (pending_first ? INITIAL_PART : state_part);
 
   // hold the running remainder between words
   always_ff @(posedge clk) begin

@@ -58,6 +58,12 @@ module egress_stream
   logic                       word_valid_q;
   logic [WORD_BITS-1:0]       data_q;
   logic                       input_clk;
+  logic [1:0]                 port_word_index;
+  logic [1:0]                 cells_awaiting_words;
+  logic [1:0]                 cells_awaiting_next;
+  logic                       data_release;
+  logic                       last_port_word;
+  logic                       words_open;
 
   // cell buffer
   logic [LOCAL_FLOW_BITS-1:0] entry_flow [ENTRIES];
@@ -71,6 +77,10 @@ module egress_stream
   logic [WORD_BITS-1:0]       stored_word [ENTRIES][CELL_WORDS];
   entry_t                     allocate_pointer;
   entry_t                     last_data_entry;
+  entry_t                     last_data_next;
+  entry_t                     port_entry;
+  entry_t                     port_target;
+  logic [ENTRIES-1:0][CELL_WORDS-1:0] store_enable;
 
   // frame-phase pipeline
   logic                       a1_valid;
@@ -101,11 +111,12 @@ module egress_stream
   logic                       cell_over_once;
   logic                       cell_over_twice;
   logic [7:0]                 cell_units;
-  logic [7:0]                 cell_frame;
+  logic [7:0]                 frame_base;
   logic                       a3_valid;
   entry_t                     a3_entry;
   logic [13:0]                a3_offset;
-  logic [7:0]                 a3_mfas;
+  logic [7:0]                 a3_frame_base;
+  logic [1:0]                 a3_frames_passed;
   logic                       near_end;
   logic [CELL_WORDS-1:0]      cell_word_near;
   logic [7:0]                 overhead_mfas;
@@ -127,6 +138,7 @@ module egress_stream
   entry_t                     hole_word_entry;
   logic [WORD_BITS-1:0]       hole_word_data;
   logic                       hole_word_clk;
+  logic                       hole_gate_open;
   logic [31:0]                hole_crc;
   logic                       hole_done;
 
@@ -157,6 +169,17 @@ module egress_stream
   logic                       hold_near;
   logic                       advance_near;
   logic                       head_hole;
+  logic                       load_hole;
+  logic                       hold_hole;
+  logic [7:0]                 load_mfas;
+  logic [7:0]                 hold_mfas;
+  logic [ENTRIES-1:0]         entry_ready_next;
+  entry_t                     read_pointer_next;
+  logic [1:0]                 read_word_next;
+  logic                       eg_valid_next;
+  logic                       eg_ready_q;
+  logic                       load_next;
+  logic                       header_load;
   logic [ENTRIES*CELL_WORDS-1:0] read_select;
   logic [WORD_BITS-1:0]       read_stored;
   logic [5:0]                 head_position;
@@ -182,9 +205,39 @@ module egress_stream
     seq_q <= rel_seq;
   end
 
+  // Open the input register from a data release until its last word has arrived. The enable comes from a
+  // flop because the gate sits early in the clock tree. The register also loads in the cycles between the
+  // release and word 0, which is harmless because only a valid word is used.
+  assign data_release = rel_cell_valid && !rel_hole;
+  assign last_port_word = rel_word_valid && port_word_index == 2'd3;
+
+  always_comb begin
+    if (data_release && !last_port_word) begin
+      cells_awaiting_next = cells_awaiting_words + 1'b1;
+    end else if (!data_release && last_port_word) begin
+      cells_awaiting_next = cells_awaiting_words - 1'b1;
+    end else begin
+      cells_awaiting_next = cells_awaiting_words;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_word_index <= '0;
+      cells_awaiting_words <= '0;
+      words_open <= 1'b0;
+    end else begin
+      if (rel_word_valid) begin
+        port_word_index <= port_word_index + 1'b1;
+      end
+      cells_awaiting_words <= cells_awaiting_next;
+      words_open <= data_release || cells_awaiting_words[1] || (cells_awaiting_words[0] && !last_port_word);
+    end
+  end
+
   clock_gate u_input_gate (
     .clk         (clk),
-    .enable      (rel_word_valid),
+    .enable      (words_open),
     .test_enable (scan_en),
     .gated_clk   (input_clk)
   );
@@ -302,19 +355,14 @@ module egress_stream
     end
   end
 
-  // add the frame count and pick the carry late, since it settles last
-  assign cell_frame = phase_frame + (wrap ? 8'd36 : 8'd0) + quotient;
+  // Add the frame count beside the units, and leave the frames passed for the next stage to add.
+  assign frame_base = phase_frame + (wrap ? 8'd36 : 8'd0) + quotient;
 
   always_ff @(posedge clk) begin
     a3_entry <= a2_entry;
     a3_offset <= {cell_units, a2_phase[5:0]};
-    if (cell_over_twice) begin
-      a3_mfas <= cell_frame + 8'd2;
-    end else if (cell_over_once) begin
-      a3_mfas <= cell_frame + 8'd1;
-    end else begin
-      a3_mfas <= cell_frame;
-    end
+    a3_frame_base <= frame_base;
+    a3_frames_passed <= {cell_over_twice, cell_over_once && !cell_over_twice};
   end
 
   // Locate frame bytes 0 to 13 per word. The frame length is a multiple of 64, so the low six bits of
@@ -328,7 +376,7 @@ module egress_stream
 
   // A cell near the frame end holds the overhead of the next frame.
   assign near_end = a3_offset > 14'(FRAME_BYTES - CELL_BYTES);
-  assign overhead_mfas = near_end ? a3_mfas + 1'b1 : a3_mfas;
+  assign overhead_mfas = a3_frame_base + 8'(a3_frames_passed) + 8'(near_end);
 
   always_ff @(posedge clk) begin
     if (a3_valid) begin
@@ -395,9 +443,18 @@ module egress_stream
     hole_word_entry <= a3_valid ? a3_entry : hole_entry;
   end
 
+  // Decide the gate's enable a cycle ahead, so that it comes from a flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hole_gate_open <= 1'b0;
+    end else begin
+      hole_gate_open <= (a2_valid && a2_hole) || a3_valid || (hole_active && hole_word != 2'd3);
+    end
+  end
+
   clock_gate u_hole_gate (
     .clk         (clk),
-    .enable      (a3_valid || hole_active),
+    .enable      (hole_gate_open),
     .test_enable (scan_en),
     .gated_clk   (hole_word_clk)
   );
@@ -444,6 +501,30 @@ module egress_stream
 
   assign data_done = word_valid_q && word_index == 2'd3;
 
+  // Decode each word's register a cycle ahead, from the word at the port, so that every word gate's
+  // enable comes from a flop. Word 0 of a cell goes to the latest data entry, allocated at the latest in
+  // the cycle that the word is at the port.
+  assign last_data_next = cell_valid_q && !hole_q ? allocate_pointer : last_data_entry;
+  assign port_target = port_word_index == 2'd0 ? last_data_next : port_entry;
+
+  always_ff @(posedge clk) begin
+    if (rel_word_valid && port_word_index == 2'd0) begin
+      port_entry <= last_data_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_enable <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        for (int w = 0; w < CELL_WORDS; w++) begin
+          store_enable[e][w] <= rel_word_valid && port_target == entry_t'(e) && port_word_index == 2'(w);
+        end
+      end
+    end
+  end
+
   // store the words, one gated register per entry and word
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     for (genvar w = 0; w < CELL_WORDS; w++) begin : g_word
@@ -452,7 +533,7 @@ module egress_stream
 
       clock_gate u_word_gate (
         .clk         (clk),
-        .enable      (word_valid_q && word_target == entry_t'(e) && word_index == 2'(w)),
+        .enable      (store_enable[e][w]),
         .test_enable (scan_en),
         .gated_clk   (word_clk)
       );
@@ -492,48 +573,56 @@ module egress_stream
     end
   end
 
+  // read out the oldest entry a word at a time
+  assign head_ready = entry_ready[read_pointer];
+  assign advance = !eg_valid || eg_ready_q;
+  assign last_word = read_word == 2'd3;
+
+  // Work out the readout's next state, and from it the next cycle's load, which is registered so that
+  // the egress gates take their enables from flops. eg_ready says whether the north register takes a
+  // word shown in the next cycle, so it enters only the load flop and eg_ready_q.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if ((data_done && word_target == entry_t'(e)) || (hole_done && hole_word_entry == entry_t'(e))) begin
+        entry_ready_next[e] = 1'b1;
+      end else if (load && last_word && read_pointer == entry_t'(e)) begin
+        entry_ready_next[e] = 1'b0;
+      end else begin
+        entry_ready_next[e] = entry_ready[e];
+      end
+    end
+    read_pointer_next = read_pointer + entry_t'(load && last_word);
+    read_word_next = read_word + 2'(load);
+    eg_valid_next = advance ? head_ready : eg_valid;
+    load_next = (!eg_valid_next || eg_ready) && entry_ready_next[read_pointer_next];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_ready <= '0;
-    end else begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        if ((data_done && word_target == entry_t'(e)) || (hole_done && hole_word_entry == entry_t'(e))) begin
-          entry_ready[e] <= 1'b1;
-        end else if (load && last_word && read_pointer == entry_t'(e)) begin
-          entry_ready[e] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  // read out the oldest entry a word at a time
-  assign head_ready = entry_ready[read_pointer];
-  assign advance = !eg_valid || eg_ready;
-  assign load = advance && head_ready;
-  assign last_word = read_word == 2'd3;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
       read_pointer <= '0;
       read_word <= '0;
       eg_valid <= 1'b0;
+      eg_ready_q <= 1'b0;
+      load <= 1'b0;
+      header_load <= 1'b0;
       rel_credit <= 1'b0;
     end else begin
+      entry_ready <= entry_ready_next;
+      read_pointer <= read_pointer_next;
+      read_word <= read_word_next;
+      eg_valid <= eg_valid_next;
+      eg_ready_q <= eg_ready;
+      load <= load_next;
+      header_load <= load_next && read_word_next == 2'd0;
       rel_credit <= load && last_word;
-      if (advance) begin
-        eg_valid <= head_ready;
-      end
-      if (load) begin
-        read_word <= read_word + 1'b1;
-      end
-      if (load && last_word) begin
-        read_pointer <= read_pointer + 1'b1;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (!rst_n) begin
+      eg_last <= 1'b0;
+    end else if (load) begin
       eg_last <= last_word;
     end
   end
@@ -557,7 +646,6 @@ module egress_stream
 
   // Copy the head entry's hole fields a cycle ahead, to keep the entry multiplexer out of the filler's path.
   // The fields are written at least four cycles before the entry is ready, so the copy is never stale.
-  // Both outcomes are prepared, so that eg_ready only selects between them.
   assign following_pointer = read_pointer + 1'b1;
   assign following_word = read_word + 1'b1;
   assign hold_position = {entry_start[read_pointer][5] ^ read_word[0], entry_start[read_pointer][4:0]};
@@ -565,14 +653,14 @@ module egress_stream
   assign advance_position = last_word ? entry_start[following_pointer] : {hold_position[5] ^ 1'b1, hold_position[4:0]};
   assign advance_near = last_word ? entry_word_near[following_pointer][0] : entry_word_near[read_pointer][following_word];
 
+  assign hold_hole = entry_hole[read_pointer];
+  assign hold_mfas = entry_mfas[read_pointer];
+  assign load_hole = last_word ? entry_hole[following_pointer] : hold_hole;
+  assign load_mfas = last_word ? entry_mfas[following_pointer] : hold_mfas;
+
   always_ff @(posedge clk) begin
-    if (load && last_word) begin
-      head_hole <= entry_hole[following_pointer];
-      head_mfas <= entry_mfas[following_pointer];
-    end else begin
-      head_hole <= entry_hole[read_pointer];
-      head_mfas <= entry_mfas[read_pointer];
-    end
+    head_hole <= load ? load_hole : hold_hole;
+    head_mfas <= load ? load_mfas : hold_mfas;
     head_position <= load ? advance_position : hold_position;
     head_word_near <= load ? advance_near : hold_near;
   end
@@ -598,7 +686,7 @@ module egress_stream
 
   clock_gate u_header_gate (
     .clk         (clk),
-    .enable      (load && read_word == 2'd0),
+    .enable      (header_load),
     .test_enable (scan_en),
     .gated_clk   (header_clk)
   );

@@ -35,19 +35,19 @@ module frame_position
   localparam logic [256*10-1:0] LOW_TABLE = low_entries();
 
   logic [7:0] high_remainder;
-  logic [7:0] high_quotient;
   logic [7:0] low_remainder;
-  logic [1:0] low_quotient;
+  logic [7:0] quotient_base;
+  logic [7:0] quotient_carried;
   logic [8:0] remainder_sum;
   logic [7:0] remainder_reduced;
   logic       over;
 
-  // look up both halves
+  // Look up both halves, and add their quotients with and without the carry of the remainders.
   always_ff @(posedge clk) begin
     high_remainder <= HIGH_TABLE[16*sequence_number[15:8] +: 8];
-    high_quotient <= HIGH_TABLE[16*sequence_number[15:8] + 8 +: 8];
     low_remainder <= LOW_TABLE[10*sequence_number[7:0] +: 8];
-    low_quotient <= LOW_TABLE[10*sequence_number[7:0] + 8 +: 2];
+    quotient_base <= HIGH_TABLE[16*sequence_number[15:8] + 8 +: 8] + 8'(LOW_TABLE[10*sequence_number[7:0] + 8 +: 2]);
+    quotient_carried <= HIGH_TABLE[16*sequence_number[15:8] + 8 +: 8] + 8'(LOW_TABLE[10*sequence_number[7:0] + 8 +: 2]) + 8'd1;
   end
 
   // add the halves and reduce once
@@ -57,7 +57,7 @@ module frame_position
 
   always_ff @(posedge clk) begin
     remainder <= over ? remainder_reduced : remainder_sum[7:0];
-    quotient <= high_quotient + 8'(low_quotient) + 8'(over);
+    quotient <= over ? quotient_carried : quotient_base;
   end
 
 endmodule

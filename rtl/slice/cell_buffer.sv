@@ -12,6 +12,7 @@ module cell_buffer
   input  logic [1:0]           write_word,
   input  logic [SLOT_BITS-1:0] write_slot,
   input  logic [WORD_BITS-1:0] write_data,
+  input  logic [CELL_WORDS-1:0] write_load,
 
   // release reads
   input  logic                 read_valid,
@@ -38,7 +39,7 @@ module cell_buffer
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_valid && write_word == 2'(k)),
+      .enable      (write_load[k]),
       .test_enable (scan_en),
       .gated_clk   (load_clk)
     );

@@ -20,6 +20,7 @@ module duplicate_filter
   input  logic [2*LANES-1:0][FLOW_BITS-1:0]    copy_flow,
   input  logic [2*LANES-1:0][SEQ_BITS-1:0]     copy_seq,
   input  logic [2*LANES-1:0][TIME_BITS-1:0]    copy_arrival,
+  input  logic [2*LANES-1:0]                   copy_cancel,
 
   // decision
   output logic                                 decision_valid,
@@ -81,6 +82,8 @@ module duplicate_filter
 );
 
   localparam int REQUESTS = 2 * LANES;
+  localparam int GROUP_BITS = 4;
+  localparam int GROUP_SIZE = 1 << GROUP_BITS;
   localparam logic [WINDOW-1:0] NO_WORD = '0;
 
   // own plane of a lane
@@ -120,12 +123,23 @@ module duplicate_filter
   logic [WINDOW-1:0]           w_word_a;
   logic [WINDOW-1:0]           w_word_b;
   logic                        w_state;
-  logic [WINDOW-1:0]           w_below;
+
+  // request registers, one per lane, so that arbitration starts from local flops
+  logic [REQUESTS-1:0]                  held_valid;
+  logic [REQUESTS-1:0]                  held_open;
+  logic [REQUESTS-1:0][1:0]             held_buffer;
+  logic [REQUESTS-1:0][FLOW_BITS-1:0]   held_flow;
+  logic [REQUESTS-1:0][SEQ_BITS-1:0]    held_seq;
+  logic [REQUESTS-1:0][TIME_BITS-1:0]   held_arrival;
+  logic [REQUESTS-1:0]                  held_cancel;
+  logic [REQUESTS-1:0]                  held_load;
+  logic [REQUESTS-1:0]                  held_next;
 
   // arbitration: hole toggles first, then copies round robin
   logic                        grant_enable;
   logic                        hole_grant;
   logic [REQUESTS-1:0]         copy_grant;
+  logic [REQUESTS-1:0]         copy_winner;
 
   // Grant nothing while the decision register writes its word, since each bitmap has one port.
   assign grant_enable = clear_done && !w_write_a && !w_write_b;
@@ -138,11 +152,45 @@ module duplicate_filter
     .clk     (clk),
     .rst_n   (rst_n),
     .enable  (grant_enable && !hole_valid && slot_available),
-    .request (copy_valid),
-    .grant   (copy_grant)
+    .request (held_valid & ~held_cancel),
+    .grant   (copy_grant),
+    .winner  (copy_winner)
   );
 
-  assign copy_ready = copy_grant;
+  // A lane offers a copy before its CRC check ends, and withdraws it a cycle after the filter took it
+  // if the check fails. The withdrawal is registered here, then removes a copy still waiting or
+  // cancels the one granted a cycle earlier in the word stage.
+  assign held_load = copy_valid & held_open;
+  assign copy_ready = held_open;
+
+  always_comb begin
+    for (int l = 0; l < REQUESTS; l++) begin
+      held_next[l] = held_load[l] || (held_valid[l] && !copy_grant[l] && !held_cancel[l]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= '0;
+      held_open <= '0;
+      held_cancel <= '0;
+    end else begin
+      held_valid <= held_next;
+      held_open <= ~held_next;
+      held_cancel <= copy_cancel;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < REQUESTS; l++) begin
+      if (held_load[l]) begin
+        held_buffer[l] <= copy_buffer[l];
+        held_flow[l] <= copy_flow[l];
+        held_seq[l] <= copy_seq[l];
+        held_arrival[l] <= copy_arrival[l];
+      end
+    end
+  end
 
   // select the granted request
   logic                        pick_valid;
@@ -162,11 +210,27 @@ module duplicate_filter
     for (int i = 0; i < REQUESTS; i++) begin
       if (copy_grant[i]) begin
         pick_lane = pick_lane | LANE_BITS'(i);
-        pick_buffer = pick_buffer | copy_buffer[i];
-        pick_flow = pick_flow | copy_flow[i];
-        pick_seq = pick_seq | copy_seq[i];
-        pick_arrival = pick_arrival | copy_arrival[i];
+        pick_buffer = pick_buffer | held_buffer[i];
+        pick_flow = pick_flow | held_flow[i];
+        pick_seq = pick_seq | held_seq[i];
+        pick_arrival = pick_arrival | held_arrival[i];
       end
+    end
+  end
+
+  // Take the flow of the request that wins if granted, without waiting for the grant. Nothing reads
+  // it in a cycle without a grant.
+  logic [LOCAL_FLOW_BITS-1:0]  lookup_flow;
+
+  always_comb begin
+    lookup_flow = '0;
+    for (int i = 0; i < REQUESTS; i++) begin
+      if (copy_winner[i]) begin
+        lookup_flow = lookup_flow | held_flow[i][LOCAL_FLOW_BITS-1:0];
+      end
+    end
+    if (hole_valid) begin
+      lookup_flow = hole_flow;
     end
   end
 
@@ -203,7 +267,7 @@ module duplicate_filter
       bitmap_ce_b = pick_valid;
       bitmap_we_a = 1'b0;
       bitmap_we_b = 1'b0;
-      bitmap_addr = pick_flow[LOCAL_FLOW_BITS-1:0];
+      bitmap_addr = lookup_flow;
       bitmap_wdata_a = w_word_a;
       bitmap_wdata_b = w_word_b;
     end
@@ -235,14 +299,20 @@ module duplicate_filter
   logic [FLOW_BITS-1:0]        r_flow;
   logic [SEQ_BITS-1:0]         r_seq;
   logic [DEADLINE_BITS-1:0]    r_arrival;
+  logic [REQUESTS-1:0]         r_grant;
+  logic                        r_cancel;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r_valid <= 1'b0;
+      r_grant <= '0;
     end else begin
       r_valid <= pick_valid;
+      r_grant <= copy_grant;
     end
   end
+
+  assign r_cancel = |(r_grant & held_cancel);
 
   always_ff @(posedge clk) begin
     r_hole <= hole_grant;
@@ -285,18 +355,71 @@ module duplicate_filter
     end
   end
 
+  // Look the flow state up over two cycles: the group of the granted flow in the grant cycle, the entry
+  // in the word stage. The write of the grant cycle is kept aside and forwarded with the current one.
+  logic [GROUP_SIZE-1:0][SEQ_BITS-1:0] group_next;
+  logic [GROUP_SIZE-1:0]               group_open;
+  logic [GROUP_BITS-1:0]               group_entry;
+  logic                                prior_write_valid;
+  logic [LOCAL_FLOW_BITS-1:0]          prior_write_flow;
+  logic [SEQ_BITS-1:0]                 prior_write_next;
+  logic                                prior_write_open;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < GROUP_SIZE; i++) begin
+      group_next[i] <= copy_next[{lookup_flow[LOCAL_FLOW_BITS-1:GROUP_BITS], GROUP_BITS'(i)}];
+      group_open[i] <= copy_open[{lookup_flow[LOCAL_FLOW_BITS-1:GROUP_BITS], GROUP_BITS'(i)}];
+    end
+    group_entry <= lookup_flow[GROUP_BITS-1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prior_write_valid <= 1'b0;
+    end else begin
+      prior_write_valid <= state_write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    prior_write_flow <= state_write_flow;
+    prior_write_next <= state_write_next;
+    prior_write_open <= state_write_open;
+  end
+
   // word stage: forward the decision ahead, look up the flow state
   logic [LOCAL_FLOW_BITS-1:0]  r_flow_local;
   logic [WINDOW-1:0]           r_word_a;
   logic [WINDOW-1:0]           r_word_b;
-  logic                        r_state_bypass;
+  logic                        r_open;
   logic [WINDOW-1:0]           r_position;
   logic [WINDOW-1:0]           r_below;
+  logic [WINDOW-1:0]           r_after;
 
   assign r_flow_local = r_flow[LOCAL_FLOW_BITS-1:0];
   assign r_word_a = (w_write_a && w_flow == r_flow_local) ? w_word_a : bitmap_rdata_a;
   assign r_word_b = (w_write_b && w_flow == r_flow_local) ? w_word_b : bitmap_rdata_b;
-  assign r_state_bypass = state_write_valid && state_write_flow == r_flow_local;
+
+  // flow state candidates: the lookup, the write of the grant cycle, the write of this cycle
+  logic [SEQ_BITS-1:0]         lookup_next;
+  logic                        lookup_open;
+  logic                        take_prior;
+  logic                        take_current;
+
+  assign lookup_next = group_next[group_entry];
+  assign lookup_open = group_open[group_entry];
+  assign take_current = state_write_valid && state_write_flow == r_flow_local;
+  assign take_prior = prior_write_valid && prior_write_flow == r_flow_local;
+
+  always_comb begin
+    r_open = lookup_open;
+    if (take_prior) begin
+      r_open = prior_write_open;
+    end
+    if (take_current) begin
+      r_open = state_write_open;
+    end
+  end
 
   // decode the position of s and the positions below it
   always_comb begin
@@ -305,6 +428,45 @@ module duplicate_filter
       r_below[p] = 6'(p) < r_seq[5:0];
     end
   end
+
+  assign r_after = ~r_below & ~r_position;
+
+  // Compare s with E ahead of the decision: with each candidate E, which are then selected, and with the
+  // number of the copy now deciding, which becomes E if that copy opens or rebases the flow.
+  typedef struct packed {
+    logic              in_window;
+    logic              rebase;
+    logic [WINDOW-1:0] next_mask;
+    logic [WINDOW-1:0] later;
+  } compare_t;
+
+  function automatic compare_t compare_window(input logic [SEQ_BITS-1:0] seq, input logic [SEQ_BITS-1:0] base,
+                                              input logic [WINDOW-1:0] after);
+    compare_t          result;
+    logic [SEQ_BITS-1:0] distance;
+    logic [WINDOW-1:0] below_base;
+    distance = seq - base;
+    for (int p = 0; p < WINDOW; p++) begin
+      below_base[p] = 6'(p) < base[5:0];
+    end
+    result.in_window = distance[SEQ_BITS-1:6] == '0;
+    result.rebase = distance[SEQ_BITS-1:6] != '0 && !distance[SEQ_BITS-1];
+    result.next_mask = {WINDOW{base[6]}} ^ below_base;
+    result.later = (seq[5:0] >= base[5:0]) ? (after | below_base) : (after & below_base);
+    return result;
+  endfunction
+
+  compare_t                    compare_lookup;
+  compare_t                    compare_prior;
+  compare_t                    compare_current;
+  compare_t                    compare_stored;
+  compare_t                    compare_forward;
+
+  assign compare_lookup = compare_window(r_seq, lookup_next, r_after);
+  assign compare_prior = compare_window(r_seq, prior_write_next, r_after);
+  assign compare_current = compare_window(r_seq, state_write_next, r_after);
+  assign compare_stored = take_current ? compare_current : (take_prior ? compare_prior : compare_lookup);
+  assign compare_forward = compare_window(r_seq, d_seq, r_after);
 
   // decision stage inputs
   logic                        d_valid;
@@ -317,18 +479,31 @@ module duplicate_filter
   logic [DEADLINE_BITS-1:0]    d_deadline;
   logic [WINDOW-1:0]           d_word_a;
   logic [WINDOW-1:0]           d_word_b;
-  logic [SEQ_BITS-1:0]         d_next;
   logic                        d_open;
   logic                        d_follows;
   logic [WINDOW-1:0]           d_position;
-  logic [WINDOW-1:0]           d_below;
   logic [WINDOW-1:0]           d_rewrite;
+  logic [WINDOW-1:0]           d_seq_mask;
+  logic                        d_in_window_stored;
+  logic                        d_in_window_forward;
+  logic                        d_rebase_stored;
+  logic                        d_rebase_forward;
+  logic [WINDOW-1:0]           d_next_mask_stored;
+  logic [WINDOW-1:0]           d_next_mask_forward;
+  logic [WINDOW-1:0]           d_later_stored;
+  logic [WINDOW-1:0]           d_later_forward;
+  logic [DELAY_BITS-1:0]       delay_sampled;
+
+  // register the delay near its adder
+  always_ff @(posedge clk) begin
+    delay_sampled <= delay;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       d_valid <= 1'b0;
     end else begin
-      d_valid <= r_valid;
+      d_valid <= r_valid && !r_cancel;
     end
   end
 
@@ -339,70 +514,58 @@ module duplicate_filter
     d_flow <= r_flow_local;
     d_slice_ok <= r_flow[FLOW_BITS-1:LOCAL_FLOW_BITS] == slice_id;
     d_seq <= r_seq;
-    d_deadline <= r_arrival + DEADLINE_BITS'(delay);
+    d_deadline <= r_arrival + DEADLINE_BITS'(delay_sampled);
     d_word_a <= r_word_a;
     d_word_b <= r_word_b;
-    d_next <= r_state_bypass ? state_write_next : copy_next[r_flow_local];
-    d_open <= r_state_bypass ? state_write_open : copy_open[r_flow_local];
+    d_open <= r_open;
     d_follows <= d_valid && d_flow == r_flow_local;
     d_position <= r_position;
-    d_below <= r_below;
     // s .. s+63 not arrived, s arrived
     d_rewrite <= {WINDOW{r_seq[6]}} ^ r_below ^ r_position;
+    d_seq_mask <= {WINDOW{r_seq[6]}} ^ r_below;
+    d_in_window_stored <= compare_stored.in_window;
+    d_in_window_forward <= compare_forward.in_window;
+    d_rebase_stored <= compare_stored.rebase;
+    d_rebase_forward <= compare_forward.rebase;
+    d_next_mask_stored <= compare_stored.next_mask;
+    d_next_mask_forward <= compare_forward.next_mask;
+    d_later_stored <= compare_stored.later;
+    d_later_forward <= compare_forward.later;
   end
 
   // forward the decision just taken
+  logic                        forward_state;
   logic [WINDOW-1:0]           word_a;
   logic [WINDOW-1:0]           word_b;
-  logic [SEQ_BITS-1:0]         next;
   logic                        open;
-  logic [WINDOW-1:0]           below_next;
-
-  assign word_a = (d_follows && w_write_a) ? w_word_a : d_word_a;
-  assign word_b = (d_follows && w_write_b) ? w_word_b : d_word_b;
-  assign next = (d_follows && w_state) ? w_seq : d_next;
-  assign open = (d_follows && w_state) ? 1'b1 : d_open;
-
-  always_comb begin
-    for (int p = 0; p < WINDOW; p++) begin
-      below_next[p] = 6'(p) < d_next[5:0];
-    end
-    if (d_follows && w_state) begin
-      below_next = w_below;
-    end
-  end
-
-  // window of the copy against E
-  logic [SEQ_BITS-1:0]         distance;
   logic                        in_window;
   logic                        rebase_range;
+  logic [WINDOW-1:0]           next_mask;
+  logic [WINDOW-1:0]           later_mask;
   logic                        closing;
 
-  assign distance = d_seq - next;
-  assign in_window = distance[SEQ_BITS-1:6] == '0;
-  assign rebase_range = !in_window && !distance[SEQ_BITS-1];
+  assign forward_state = d_follows && w_state;
+  assign word_a = (d_follows && w_write_a) ? w_word_a : d_word_a;
+  assign word_b = (d_follows && w_write_b) ? w_word_b : d_word_b;
+  assign open = forward_state || d_open;
+  assign in_window = forward_state ? d_in_window_forward : d_in_window_stored;
+  assign rebase_range = forward_state ? d_rebase_forward : d_rebase_stored;
+  assign next_mask = forward_state ? d_next_mask_forward : d_next_mask_stored;
+  assign later_mask = forward_state ? d_later_forward : d_later_stored;
   assign closing = close_busy && closing_flow == d_flow;
 
   // arrival state of the window
   logic [WINDOW-1:0]           arrived_word;
   logic [WINDOW-1:0]           arrived_from_seq;
-  logic [WINDOW-1:0]           arrived_from_next;
-  logic [WINDOW-1:0]           after_seq;
-  logic [WINDOW-1:0]           later_mask;
-  logic                        wraps;
   logic                        arrived;
   logic                        later_arrived;
   logic                        window_arrived;
 
   assign arrived_word = word_a ^ word_b;
-  assign arrived_from_seq = arrived_word ^ {WINDOW{d_seq[6]}} ^ d_below;
-  assign arrived_from_next = arrived_word ^ {WINDOW{next[6]}} ^ below_next;
-  assign after_seq = ~d_below & ~d_position;
-  assign wraps = d_seq[5:0] >= next[5:0];
-  assign later_mask = wraps ? (after_seq | below_next) : (after_seq & below_next);
+  assign arrived_from_seq = arrived_word ^ d_seq_mask;
   assign arrived = |(arrived_from_seq & d_position);
   assign later_arrived = |(arrived_from_seq & later_mask);
-  assign window_arrived = |arrived_from_next;
+  assign window_arrived = |(arrived_word ^ next_mask);
 
   // classify the copy
   logic                        is_copy;
@@ -484,7 +647,6 @@ module duplicate_filter
     w_deadline <= d_deadline;
     w_word_a <= next_word_a;
     w_word_b <= next_word_b;
-    w_below <= d_below;
   end
 
   // decision to the lanes, slot and destination
@@ -516,7 +678,7 @@ module duplicate_filter
 
   // mark copies granted in the first cycle their lane could present them
   always_ff @(posedge clk) begin
-    r_uncontended <= 16'(time_now - pick_arrival) == 16'd2;
+    r_uncontended <= 16'(time_now - pick_arrival) == 16'd3;
     d_uncontended <= r_uncontended;
     w_uncontended <= d_uncontended;
     r_arrival_full <= pick_arrival;

@@ -24,6 +24,7 @@ module lane_receiver
   output logic [FLOW_BITS-1:0]       copy_flow,
   output logic [SEQ_BITS-1:0]        copy_seq,
   output logic [TIME_BITS-1:0]       copy_arrival,
+  output logic                       copy_cancel,
 
   // decision
   input  logic                       decision_valid,
@@ -44,6 +45,26 @@ module lane_receiver
 );
 
   localparam int BUFFERS = STAGING_BUFFERS;
+
+  // seed of the CRC state advanced by one zero beat, as one affine map of the header's CRC field
+  function automatic logic [31:0][31:0] look_seed_masks();
+    logic [31:0][31:0] masks;
+    logic [31:0]       seed_column;
+    logic [31:0]       column;
+    for (int j = 0; j < 32; j++) begin
+      for (int i = 0; i < 32; i++) begin
+        seed_column[i] = CRC32_SEED_MASKS[i][j];
+      end
+      column = crc32_step64(seed_column, '0);
+      for (int i = 0; i < 32; i++) begin
+        masks[i][j] = column[i];
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam logic [31:0][31:0] LOOK_SEED_MASKS = look_seed_masks();
+  localparam logic [31:0] LOOK_SEED_CONSTANT = crc32_step64(CRC32_SEED_CONSTANT, '0);
   localparam int BEATS_PER_WORD = WORD_BITS / BEAT_BITS;
 
   // input register, with a copy of the data for the CRC to keep the staging load off its path
@@ -81,23 +102,18 @@ module lane_receiver
   logic [1:0]                 fill_buffer;
   logic [3:0]                 beat_count;
   logic                       final_beat;
-  logic [31:0]                crc;
   logic [LOCAL_FLOW_BITS-1:0] fill_flow;
   logic [BUFFERS-1:0]         busy;
 
   logic                       start_beat;
   logic                       payload_beat;
   logic                       last_beat;
-  logic [31:0]                crc_next;
-  logic                       crc_good;
   logic                       free_found;
   logic [1:0]                 free_buffer;
 
   assign start_beat = link_q && beat_valid && beat_start;
   assign payload_beat = link_q && beat_valid && !beat_start && receiving;
   assign last_beat = payload_beat && final_beat;
-  assign crc_next = crc32_step64(crc, crc_data);
-  assign crc_good = crc_next == '0;
 
   // pick the lowest free buffer
   always_comb begin
@@ -125,11 +141,54 @@ module lane_receiver
     if (start_beat) begin
       fill_buffer <= free_buffer;
       beat_count <= '0;
-      crc <= crc32_seed(beat_data[HEADER_CRC_LSB +: 32]);
       fill_flow <= beat_data[HEADER_FLOW_LSB +: LOCAL_FLOW_BITS];
     end else if (payload_beat) begin
       beat_count <= beat_count + 4'd1;
-      crc <= crc_next;
+    end
+  end
+
+  // The CRC step is split over two cycles to keep its parity trees short: the data part of a beat is
+  // registered first, and the state is held already advanced by one zero beat (look = step(crc, 0)), so
+  // that the next state is step(look ^ data_part, 0) and the residue after the last beat is look ^ data_part.
+  logic [31:0] data_part;
+  logic        data_part_valid;
+  logic [31:0] look;
+  logic [31:0] look_seed;
+  logic [31:0] residue;
+  logic [31:0] header_crc;
+  logic        header_seen;
+
+  always_ff @(posedge clk) begin
+    if (payload_beat) begin
+      data_part <= crc32_step64('0, crc_data);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_part_valid <= payload_beat;
+  end
+
+  assign residue = look ^ data_part;
+
+  // Seed the state a cycle after the header beat, which no data part can meet.
+  always_ff @(posedge clk) begin
+    header_seen <= start_beat;
+    if (start_beat) begin
+      header_crc <= beat_data[HEADER_CRC_LSB +: 32];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      look_seed[i] = ^(header_crc & LOOK_SEED_MASKS[i]) ^ LOOK_SEED_CONSTANT[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_seen) begin
+      look <= look_seed;
+    end else if (data_part_valid) begin
+      look <= crc32_step64(residue, '0);
     end
   end
 
@@ -142,25 +201,38 @@ module lane_receiver
     end
   end
 
-  // judge the copy a cycle after its last beat
-  logic       judge_valid;
-  logic       judge_good;
-  logic [1:0] judge_buffer;
+  // judge the copy two cycles after its last beat
+  logic               check_valid;
+  logic               check_cut;
+  logic               check_queued;
+  logic [1:0]         check_buffer;
+  logic [LOCAL_FLOW_BITS-1:0] check_flow;
+  logic               judge_valid;
+  logic               judge_good;
+  logic               judge_queued;
+  logic [1:0]         judge_buffer;
   logic [BUFFERS-1:0] judged_bad;
 
   // A cell cut short by a new start is judged bad, so its buffer and credit come back.
   always_ff @(posedge clk) begin
     if (!link_q) begin
+      check_valid <= 1'b0;
       judge_valid <= 1'b0;
     end else begin
-      judge_valid <= last_beat || (start_beat && receiving);
+      check_valid <= last_beat || (start_beat && receiving);
+      judge_valid <= check_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    judge_good <= crc_good && !beat_start;
-    judge_buffer <= fill_buffer;
-    bad_flow <= fill_flow;
+    check_cut <= beat_start;
+    check_queued <= last_beat;
+    check_buffer <= fill_buffer;
+    check_flow <= fill_flow;
+    judge_good <= !check_cut && residue == '0;
+    judge_queued <= check_queued;
+    judge_buffer <= check_buffer;
+    bad_flow <= check_flow;
   end
 
   assign bad_valid = judge_valid && !judge_good;
@@ -172,8 +244,9 @@ module lane_receiver
   end
 
   // Copies wait in arrival order, the head in flops that drive the request. A copy enters at its
-  // last beat, before its check, and leaves again a cycle later if the check fails. It is then the
-  // youngest entry, so it is the head only when it is alone.
+  // last beat and is offered to the filter in the next cycle, before its check is done. If the check
+  // fails and the filter has taken the copy already, copy_cancel withdraws it. Otherwise the copy
+  // leaves the queue again. It is then the youngest entry, so it is the head only when it is alone.
   logic [BUFFERS-1:0][1:0]           queue_buffer;
   logic [BUFFERS-1:0][FLOW_BITS-1:0] queue_flow;
   logic [BUFFERS-1:0][SEQ_BITS-1:0]  queue_seq;
@@ -181,7 +254,8 @@ module lane_receiver
   logic [1:0]                        queue_count;
   logic [FLOW_BITS-1:0]              fill_header_flow;
   logic [SEQ_BITS-1:0]               fill_header_seq;
-  logic                              judge_queued;
+  logic                              judge_taken;
+  logic                              judge_failed;
   logic                              drop_youngest;
   logic                              accept;
   logic [1:0]                        push_position;
@@ -193,11 +267,14 @@ module lane_receiver
     end
   end
 
+  // note an unchecked copy that the filter took as the only entry
   always_ff @(posedge clk) begin
-    judge_queued <= last_beat;
+    judge_taken <= accept && check_queued && queue_count == 2'd1;
   end
 
-  assign drop_youngest = judge_valid && judge_queued && !judge_good;
+  assign judge_failed = judge_valid && judge_queued && !judge_good;
+  assign drop_youngest = judge_failed && !judge_taken;
+  assign copy_cancel = judge_failed && judge_taken;
   assign copy_valid = queue_count != '0 && !(drop_youngest && queue_count == 2'd1);
   assign accept = copy_valid && copy_ready;
   assign push_position = queue_count - 2'(accept);
@@ -231,6 +308,25 @@ module lane_receiver
     end
   end
 
+  // Register the decision on entry, since it comes from the middle of the slice. A discard frees its
+  // buffer a cycle later.
+  logic       decided_valid;
+  logic [1:0] decided_buffer;
+  logic       decided_keep;
+
+  always_ff @(posedge clk) begin
+    if (!link_q) begin
+      decided_valid <= 1'b0;
+    end else begin
+      decided_valid <= decision_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    decided_buffer <= decision_buffer;
+    decided_keep <= decision_keep;
+  end
+
   // buffer occupancy
   logic [BUFFERS-1:0] allocate;
   logic [BUFFERS-1:0] release_buffer;
@@ -239,7 +335,7 @@ module lane_receiver
     for (int b = 0; b < BUFFERS; b++) begin
       allocate[b] = start_beat && free_found && free_buffer == 2'(b);
       release_buffer[b] = judged_bad[b]
-                        || (decision_valid && !decision_keep && decision_buffer == 2'(b))
+                        || (decided_valid && !decided_keep && decided_buffer == 2'(b))
                         || (write_done && write_done_buffer == 2'(b));
     end
   end
@@ -282,11 +378,29 @@ module lane_receiver
     end
   end
 
+  // Clear the credit under the same condition that clears link_q, so that no credit leaves in the
+  // cycle that lane_link falls.
   always_ff @(posedge clk) begin
-    if (!link_q) begin
+    if (!rst_n || !link_up || !link_q) begin
       lane_credit <= 1'b0;
     end else begin
       lane_credit <= credit_issue;
+    end
+  end
+
+  // Register the beat and its gate enable once more, so that every gate enable comes straight from a flop.
+  logic [BEAT_BITS-1:0]                 store_data;
+  logic [BUFFERS-1:0][CELL_BEATS-1:0]   store_enable;
+
+  always_ff @(posedge clk) begin
+    store_data <= beat_data;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BUFFERS; b++) begin
+      for (int i = 0; i < CELL_BEATS; i++) begin
+        store_enable[b][i] <= payload_beat && fill_buffer == 2'(b) && beat_count == 4'(i);
+      end
     end
   end
 
@@ -295,21 +409,18 @@ module lane_receiver
 
   for (genvar b = 0; b < BUFFERS; b++) begin : g_buffer
     for (genvar i = 0; i < CELL_BEATS; i++) begin : g_beat
-      logic                 beat_enable;
       logic                 beat_clk;
       logic [BEAT_BITS-1:0] beat_register;
 
-      assign beat_enable = payload_beat && fill_buffer == 2'(b) && beat_count == 4'(i);
-
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (beat_enable),
+        .enable      (store_enable[b][i]),
         .test_enable (scan_en),
         .gated_clk   (beat_clk)
       );
 
       always_ff @(posedge beat_clk) begin
-        beat_register <= beat_data;
+        beat_register <= store_data;
       end
 
       assign staging[b][i] = beat_register;

@@ -86,6 +86,7 @@ module merge_slice
   logic [LANE_COUNT-1:0][FLOW_BITS-1:0]       copy_flow;
   logic [LANE_COUNT-1:0][SEQ_BITS-1:0]        copy_seq;
   logic [LANE_COUNT-1:0][TIME_BITS-1:0]       copy_arrival;
+  logic [LANE_COUNT-1:0]                      copy_cancel;
   logic                                       decision_valid;
   logic [LANE_BITS-1:0]                       decision_lane;
   logic [1:0]                                 decision_buffer;
@@ -107,6 +108,7 @@ module merge_slice
   logic [1:0]                                 write_word;
   logic [SLOT_BITS-1:0]                       write_slot;
   logic [WORD_BITS-1:0]                       write_data;
+  logic [CELL_WORDS-1:0]                      write_load;
   logic                                       write_start_valid;
   logic [SLOT_BITS-1:0]                       write_start_slot;
   logic                                       read_valid;
@@ -194,6 +196,7 @@ module merge_slice
       .copy_flow         (copy_flow[l]),
       .copy_seq          (copy_seq[l]),
       .copy_arrival      (copy_arrival[l]),
+      .copy_cancel       (copy_cancel[l]),
       .decision_valid    (decision_valid && decision_lane == LANE_BITS'(l)),
       .decision_buffer   (decision_buffer),
       .decision_keep     (decision_keep),
@@ -220,6 +223,7 @@ module merge_slice
     .copy_flow            (copy_flow),
     .copy_seq             (copy_seq),
     .copy_arrival         (copy_arrival),
+    .copy_cancel          (copy_cancel),
     .decision_valid       (decision_valid),
     .decision_lane        (decision_lane),
     .decision_buffer      (decision_buffer),
@@ -377,7 +381,8 @@ module merge_slice
     .write_valid       (write_valid),
     .write_word        (write_word),
     .write_slot        (write_slot),
-    .write_data        (write_data)
+    .write_data        (write_data),
+    .write_load        (write_load)
   );
 
   cell_buffer u_buffer (
@@ -388,6 +393,7 @@ module merge_slice
     .write_word        (write_word),
     .write_slot        (write_slot),
     .write_data        (write_data),
+    .write_load        (write_load),
     .read_valid        (read_valid),
     .read_slot         (read_slot),
     .write_start_valid (write_start_valid),

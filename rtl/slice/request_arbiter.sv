@@ -7,7 +7,8 @@ module request_arbiter #(
   input  logic                 rst_n,
   input  logic                 enable,
   input  logic [REQUESTS-1:0]  request,
-  output logic [REQUESTS-1:0]  grant
+  output logic [REQUESTS-1:0]  grant,
+  output logic [REQUESTS-1:0]  winner
 );
 
   // requests at or above the position after the last grant
@@ -36,7 +37,9 @@ module request_arbiter #(
     end
   end
 
-  assign grant = enable ? (masked_any ? masked_grant : plain_grant) : '0;
+  // the request that wins if the grant is enabled
+  assign winner = masked_any ? masked_grant : plain_grant;
+  assign grant = enable ? winner : '0;
 
   // move the mask past the granted request
   always_ff @(posedge clk) begin

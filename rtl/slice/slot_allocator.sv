@@ -29,6 +29,27 @@ module slot_allocator
   // Hold back copies below this many free slots, because up to three kept copies are in the filter.
   localparam int RESERVE = 6;
 
+  // Register the frees on entry, because both come from far units. A slot comes back a cycle later.
+  logic                          freed_a_valid;
+  logic [SLOT_BITS-1:0]          freed_a_slot;
+  logic                          freed_b_valid;
+  logic [SLOT_BITS-1:0]          freed_b_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      freed_a_valid <= 1'b0;
+      freed_b_valid <= 1'b0;
+    end else begin
+      freed_a_valid <= free_a_valid;
+      freed_b_valid <= free_b_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    freed_a_slot <= free_a_slot;
+    freed_b_slot <= free_b_slot;
+  end
+
   // free map without the prefetched slots, count with them
   logic [SLOTS-1:0]              free_map;
   logic [SLOT_BITS:0]            free_count;
@@ -95,13 +116,13 @@ module slot_allocator
       available <= 1'b1;
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
-        if ((free_a_valid && free_a_slot == SLOT_BITS'(i)) || (free_b_valid && free_b_slot == SLOT_BITS'(i))) begin
+        if ((freed_a_valid && freed_a_slot == SLOT_BITS'(i)) || (freed_b_valid && freed_b_slot == SLOT_BITS'(i))) begin
           free_map[i] <= 1'b1;
         end else if (refill && found_slot == SLOT_BITS'(i)) begin
           free_map[i] <= 1'b0;
         end
       end
-      free_count <= free_count - (SLOT_BITS + 1)'(take) + (SLOT_BITS + 1)'(free_a_valid) + (SLOT_BITS + 1)'(free_b_valid);
+      free_count <= free_count - (SLOT_BITS + 1)'(take) + (SLOT_BITS + 1)'(freed_a_valid) + (SLOT_BITS + 1)'(freed_b_valid);
       available <= free_count - (SLOT_BITS + 1)'(take) >= (SLOT_BITS + 1)'(RESERVE);
     end
   end
@@ -111,12 +132,12 @@ module slot_allocator
     if (rst_n) begin
       assert (!take || prefetch_count != '0)
         else $error("slot taken while none is prefetched");
-      assert (!free_a_valid || !free_map[free_a_slot])
-        else $error("slot %0d freed twice", free_a_slot);
-      assert (!free_b_valid || !free_map[free_b_slot])
-        else $error("slot %0d freed twice", free_b_slot);
-      assert (!(free_a_valid && free_b_valid && free_a_slot == free_b_slot))
-        else $error("slot %0d freed by both ports", free_a_slot);
+      assert (!freed_a_valid || !free_map[freed_a_slot])
+        else $error("slot %0d freed twice", freed_a_slot);
+      assert (!freed_b_valid || !free_map[freed_b_slot])
+        else $error("slot %0d freed twice", freed_b_slot);
+      assert (!(freed_a_valid && freed_b_valid && freed_a_slot == freed_b_slot))
+        else $error("slot %0d freed by both ports", freed_a_slot);
     end
   end
 `endif

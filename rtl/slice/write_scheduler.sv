@@ -26,7 +26,8 @@ module write_scheduler
   output logic                                   write_valid,
   output logic [1:0]                             write_word,
   output logic [SLOT_BITS-1:0]                   write_slot,
-  output logic [WORD_BITS-1:0]                   write_data
+  output logic [WORD_BITS-1:0]                   write_data,
+  output logic [CELL_WORDS-1:0]                  write_load
 );
 
   localparam int LANE_COUNT = 2 * LANES;
@@ -180,6 +181,17 @@ module write_scheduler
   always_ff @(posedge clk) begin
     write_word <= readout_word;
     write_slot <= readout_slot;
+  end
+
+  // decode the bank load enables into flops for the cell buffer's clock gates
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_load <= '0;
+    end else begin
+      for (int k = 0; k < CELL_WORDS; k++) begin
+        write_load[k] <= readout_valid && readout_word == 2'(k);
+      end
+    end
   end
 
   assign write_data = plane_word[0] | plane_word[1];

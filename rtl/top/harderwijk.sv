@@ -109,13 +109,14 @@ module harderwijk
   logic [STREAMS-1:0]                   assembler_last;
   logic [STREAMS-1:0]                   assembler_ready;
 
-  // Scan chains of every level are stitched in the layout.
-  /* verilator lint_off UNUSEDSIGNAL */
+  // scan chains between the partitions
   logic [SCAN_CHAINS-1:0]               slice_scan_out [SLICES];
   logic [SCAN_CHAINS-1:0]               assembler_scan_out;
-  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign scan_out = '0;
+  // Run each chain through the partitions from the south band to the north, in the order that the layout
+  // stitches them: slice 3, slice 2, the assembler, slice 1, slice 0, then the top's own flops, which the
+  // layout inserts before scan_out. The partitions tie their scan_out to 0 in RTL.
+  assign scan_out = slice_scan_out[0];
 
   // synchronize the core reset and pipeline it to the partitions
   reset_synchronizer u_core_reset (
@@ -241,7 +242,7 @@ module harderwijk
     .rst_n          (partition_reset_n),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in),
+    .scan_in        (slice_scan_out[1]),
     .scan_out       (slice_scan_out[0]),
     .slice_id       (2'd0),
     .pa_data        (pa_data[0*LANES*BEAT_BITS +: LANES*BEAT_BITS]),
@@ -277,7 +278,7 @@ module harderwijk
     .rst_n          (partition_reset_n),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in),
+    .scan_in        (assembler_scan_out),
     .scan_out       (slice_scan_out[1]),
     .slice_id       (2'd1),
     .pa_data        (pa_data[1*LANES*BEAT_BITS +: LANES*BEAT_BITS]),
@@ -313,7 +314,7 @@ module harderwijk
     .rst_n          (partition_reset_n),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in),
+    .scan_in        (slice_scan_out[3]),
     .scan_out       (slice_scan_out[2]),
     .slice_id       (2'd2),
     .pa_data        (pa_data[2*LANES*BEAT_BITS +: LANES*BEAT_BITS]),
@@ -409,7 +410,7 @@ module harderwijk
     .rst_n          (partition_reset_n),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in),
+    .scan_in        (slice_scan_out[2]),
     .scan_out       (assembler_scan_out),
     .cfg_valid      (cfg_valid[ASSEMBLER_TARGET]),
     .cfg_write      (cfg_write[ASSEMBLER_TARGET]),

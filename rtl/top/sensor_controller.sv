@@ -26,6 +26,8 @@ module sensor_controller
   logic                        done_previous;
   logic                        done_rise;
   logic [SENSOR_CODE_BITS-1:0] data_q;
+  logic                        enable_rise;
+  logic                        start_rise;
 
   // Take the enable from the core domain. The clocks are of one family (clk_sensor is clk_core / 28),
   // so this path and the result paths back are timed as ordinary single-cycle paths.
@@ -60,17 +62,30 @@ module sensor_controller
     if (!rst_n || !enable_q) begin
       period_count <= '0;
       busy <= 1'b0;
-      ts_enable <= 1'b0;
-      ts_start <= 1'b0;
+      enable_rise <= 1'b0;
+      start_rise <= 1'b0;
     end else begin
-      ts_enable <= 1'b1;
+      enable_rise <= 1'b1;
       period_count <= period_count + 1'b1;
-      ts_start <= period_count == '1 && !busy;
+      start_rise <= period_count == '1 && !busy;
       if (period_count == '1 && !busy) begin
         busy <= 1'b1;
       end else if (done_rise) begin
         busy <= 1'b0;
       end
+    end
+  end
+
+  // Launch EN and START on the falling edge. The sensor samples them on the next rising edge, as before,
+  // and they change half a sensor period after its clock, far outside its 0.2 ns hold, with no hold
+  // buffers at its pins.
+  always_ff @(negedge clk_sensor) begin
+    if (!rst_n) begin
+      ts_enable <= 1'b0;
+      ts_start <= 1'b0;
+    end else begin
+      ts_enable <= enable_rise;
+      ts_start <= start_rise;
     end
   end
 
