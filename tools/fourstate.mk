@@ -3,7 +3,7 @@
 SIMULATE ?= poppy
 FOURSTATE_DIR ?= build/fourstate
 FOURSTATE_SEED ?= 1
-FOURSTATE_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+FOURSTATE_CELLS ?= $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 
 FOURSTATE_RTL := $(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/assembler/*.sv rtl/top/*.sv)
 FOURSTATE_SOURCES := rtl/common/harderwijk_pkg.sv \
