@@ -59,7 +59,10 @@ set_input_delay {*}$core -max 425 [get_ports rel_credit]
 set_input_delay {*}$core -min 0 [get_ports rel_credit]
 
 # scan ports
-set_input_delay {*}$core -max 425 [get_ports {scan_in[*]}]
+# The chains carry no functional data, and scan_en is held 0 here, so in this mode scan_in and scan_out only have
+# to stay short. Give them 100 ps in place of the 425 ps of the top's register budget: shift timing is closed
+# against the shift clock in the shift mode.
+set_input_delay {*}$core -max 100 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 425 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

@@ -12,6 +12,8 @@ TARGET_UTILIZATION = 0.62
 PLACED_UTILIZATION = (0.60, 0.72)
 TOP_LAYER = {"merge_slice": "M6", "assembler": "M6", "harderwijk": "M7"}
 SENSOR_HALO = 5.0
+# The floorplan moves the sensor along x until no pin faces an M5 strap pair, by less than half the 5.4 um pitch.
+SENSOR_CENTRE_TOLERANCE = 2.7
 MAX_CHANNEL = 12.0
 SCAN_CHAINS = 16
 SLVT_SHARE = 0.28
@@ -223,7 +225,7 @@ def main(arguments):
             centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
             middle = ((die[0] + die[2]) / 2, (die[1] + die[3]) / 2)
             off = max(abs(centre[0] - middle[0]), abs(centre[1] - middle[1]))
-            failures.check("sensor at centre", off < 1.0, f"{off:.2f} um from the partition's centre")
+            failures.check("sensor at centre", off < SENSOR_CENTRE_TOLERANCE, f"{off:.2f} um from the partition's centre")
             intruders = [name for name, c in design["components"].items()
                          if name not in macros and overlaps(component_box(c, sizes), halo)]
             failures.check("sensor halo", not intruders, f"{len(intruders)} cells in the halo" + (f", such as {intruders[0]}" if intruders else ""))

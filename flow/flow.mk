@@ -25,7 +25,8 @@ MACRO_LIBS_merge_slice := $(MEMORIES_merge_slice:%=$(PLATFORM_DIR)/lib/NLDM/%.li
 MACRO_LEFS_assembler := $(MEMORIES_assembler:%=$(PLATFORM_DIR)/lef/%.lef) views/thermal_sensor.lef
 MACRO_LIBS_assembler := $(MEMORIES_assembler:%=$(PLATFORM_DIR)/lib/NLDM/%.lib) views/thermal_sensor_ss.lib
 MACRO_LEFS_harderwijk = $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/$(partition).lef)
-MACRO_LIBS_harderwijk :=
+MACRO_LIBS_harderwijk = $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/$(partition)_ss.lib)
+BLOCK_GDS_harderwijk = $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final/$(partition).gds)
 
 # sources by level, the package first
 RTL_COMMON := rtl/common/harderwijk_pkg.sv $(filter-out rtl/common/harderwijk_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
@@ -40,16 +41,17 @@ export PLATFORM_DIR TECH_LEF CELL_LEFS CELL_LIBS DONT_USE THREADS
 COMMON_SCRIPTS := flow/lib/setup.tcl flow/lib/outline.tcl flow/lib/procs.tcl
 stage_scripts = $(COMMON_SCRIPTS) flow/lib/$(2).tcl flow/$(1)/setup.tcl $(wildcard flow/$(1)/$(2).tcl) $(3)
 STAMP := python3 flow/stamp.py
+PICTURE = QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -no_splash -exit
 
 define level_rules
 $(BUILD)/$(1)/synth/inputs.sha: FORCE
 	@$(STAMP) $$@ $(RTL_$(1)) constraints/$(1)_func.sdc $(SYNTHESIS_SCRIPT) $(filter views/%,$(MACRO_LIBS_$(1))) \
-	    -- $(CELL_LIBS) $(MACRO_LIBS_$(1)) $(DONT_USE) $(BLACKBOXES_$(1))
+	    -- $(CELL_LIBS) $(filter-out $(BUILD)/%,$(MACRO_LIBS_$(1))) $(DONT_USE) $(BLACKBOXES_$(1))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
 	@echo "synthesis of $(1)"
 	@LEVEL=$(1) NETLIST=$$@ RTL_FILES="$(RTL_$(1))" SDC=constraints/$(1)_func.sdc SDC_DIR=$(SYNTHESIS_SDC_DIR) \
-	    MACRO_LIBS="$(MACRO_LIBS_$(1))" BLACKBOXES="$(BLACKBOXES_$(1))" \
+	    MACRO_LIBS="$(filter-out $(BUILD)/%,$(MACRO_LIBS_$(1)))" BLACKBOXES="$(BLACKBOXES_$(1))" \
 	    $(SYNTHESIZE) > $(BUILD)/$(1)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1)
 	@grep -h "FLOW-040" $(BUILD)/$(1)/synth/synth.log || true
 
@@ -75,6 +77,35 @@ $(BUILD)/$(1)/clock/$(1).odb: $(BUILD)/$(1)/clock/inputs.sha
 	@echo "clock tree of $(1)"
 	@$(call layout,$(1),clock)
 
+$(BUILD)/$(1)/groute/inputs.sha: $(BUILD)/$(1)/clock/$(1).odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/clock/$(1).def constraints/$(1)_func.sdc $(call stage_scripts,$(1),groute,$(wildcard flow/$(1)/groute.tcl))
+
+$(BUILD)/$(1)/groute/$(1).odb: $(BUILD)/$(1)/groute/inputs.sha
+	@echo "global route of $(1)"
+	@$(call layout,$(1),groute)
+	@grep -h -A12 "Final congestion report" $(BUILD)/$(1)/groute/groute.log | grep "^Total" | tail -1
+
+$(BUILD)/$(1)/route/inputs.sha: $(BUILD)/$(1)/groute/$(1).odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/groute/$(1).def $(BUILD)/$(1)/groute/summary.txt constraints/$(1)_func.sdc \
+	    $(call stage_scripts,$(1),route,$(wildcard flow/$(1)/groute.tcl))
+
+$(BUILD)/$(1)/route/$(1).odb: $(BUILD)/$(1)/route/inputs.sha
+	@echo "detailed route of $(1)"
+	@$(call layout,$(1),route)
+
+$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/route/$(1).odb $(BLOCK_GDS_$(1)) FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/route/$(1).def constraints/$(1)_func.sdc $(call stage_scripts,$(1),final) $(BLOCK_GDS_$(1))
+
+$(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/final/inputs.sha
+	@echo "final layout of $(1)"
+	@$(call layout,$(1),final)
+
+doc/images/$(1).png: $(BUILD)/$(1)/final/$(1).odb flow/picture.tcl
+	@echo "picture of $(1)"
+	@mkdir -p doc/images
+	@LEVEL=$(1) DEF=$(BUILD)/$(1)/final/$(1).def IMAGE=$$@ LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$(1))" \
+	    $(PICTURE) flow/picture.tcl > $(BUILD)/$(1)/final/picture.log 2>&1 || (tail -20 $(BUILD)/$(1)/final/picture.log; exit 1)
+
 check-floorplan-$(1): $(BUILD)/$(1)/place/$(1).odb
 	python3 flow/check_floorplan.py $(1) $(BUILD)/$(1)/place/$(1).def $(CELL_LEFS) $(MACRO_LEFS_$(1)) $(CHECK_LEFS_$(1))
 
@@ -82,18 +113,52 @@ synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 floorplan-$(1): $(BUILD)/$(1)/floorplan/$(1).odb
 place-$(1): $(BUILD)/$(1)/place/$(1).odb
 clock-$(1): $(BUILD)/$(1)/clock/$(1).odb
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) clock-$(1) check-floorplan-$(1)
+groute-$(1): $(BUILD)/$(1)/groute/$(1).odb
+route-$(1): $(BUILD)/$(1)/route/$(1).odb
+final-$(1): $(BUILD)/$(1)/final/$(1).odb
+image-$(1): doc/images/$(1).png
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) clock-$(1) groute-$(1) route-$(1) final-$(1) image-$(1) check-floorplan-$(1)
 endef
+
+# a partition's hand-off views: its abstract, and a timing model for each corner, each corner in a session of its own
+# A session with several corners gives every model the slow corner's clock to output. The models are written from
+# the functional constraints without set_driving_cell, which would count the clock port's driver into every arc.
+define view_rules
+$(BUILD)/$(1)/views/$(1)_views.sdc: constraints/$(1)_func.sdc
+	@mkdir -p $$(@D)
+	@grep -v "set_driving_cell" $$< > $$@
+
+$(BUILD)/$(1)/views/inputs.sha: $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/views/$(1)_views.sdc FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/views/$(1)_views.sdc flow/lib/views.tcl $(COMMON_SCRIPTS) flow/$(1)/setup.tcl $(wildcard flow/$(1)/abstract.tcl)
+
+$(BUILD)/$(1)/views/$(1)_ss.lib: $(BUILD)/$(1)/views/inputs.sha $(BUILD)/$(1)/views/$(1)_views.sdc
+	@echo "views of $(1)"
+	@$(foreach corner,ss tt ff,$(call view,$(1),$(corner)) &&) true
+
+views-$(1): $(BUILD)/$(1)/views/$(1)_ss.lib
+.PHONY: views-$(1)
+endef
+
+CORNER_ss := SS
+CORNER_tt := TT
+CORNER_ff := FF
+view = LEVEL=$(1) CORNER=$(2) RESULTS=$(BUILD)/$(1) SDC=$(BUILD)/$(1)/views/$(1)_views.sdc \
+    CELL_LIBS="$(subst _SS_,_$(CORNER_$(2))_,$(CELL_LIBS))" MACRO_LIBS="$(subst _ss.lib,_$(2).lib,$(MACRO_LIBS_$(1)))" \
+    MACRO_LEFS="$(MACRO_LEFS_$(1))" $(LAYOUT) flow/lib/views.tcl > $(BUILD)/$(1)/views/views_$(2).log 2>&1 \
+    || (tail -30 $(BUILD)/$(1)/views/views_$(2).log; exit 1)
+
+$(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
 
 # run one layout stage of a level, with its log beside its results
 layout = mkdir -p $(BUILD)/$(1)/$(2) && LEVEL=$(1) RESULTS=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/$(1).v \
-    MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
+    MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" BLOCK_GDS="$(BLOCK_GDS_$(1))" \
+    FAST_LIBS="$(subst _SS_,_FF_,$(CELL_LIBS)) $(subst _ss.lib,_ff.lib,$(MACRO_LIBS_$(1)))" \
     $(LAYOUT) flow/lib/$(2).tcl > $(BUILD)/$(1)/$(2)/$(2).log 2>&1 || (tail -30 $(BUILD)/$(1)/$(2)/$(2).log; exit 1)
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# the top floorplan needs each partition's abstract
-$(BUILD)/harderwijk/floorplan/inputs.sha: $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/floorplan/$(partition).odb)
+# the top floorplan needs each partition's views, which come from its final layout
+$(BUILD)/harderwijk/floorplan/inputs.sha: $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/$(partition)_ss.lib)
 
 # the check reads the partitions' own memories and sensor for their sizes
 CHECK_LEFS_harderwijk = $(MACRO_LEFS_merge_slice) $(MACRO_LEFS_assembler)
@@ -102,6 +167,11 @@ synth: $(LEVELS:%=synth-%)
 floorplan: $(LEVELS:%=floorplan-%)
 place: $(LEVELS:%=place-%)
 clock: $(LEVELS:%=clock-%)
+groute: $(LEVELS:%=groute-%)
+route: $(LEVELS:%=route-%)
+final: $(LEVELS:%=final-%)
+views: $(PARTITIONS:%=views-%)
+images: $(LEVELS:%=image-%)
 check-floorplan: $(LEVELS:%=check-floorplan-%)
-.PHONY: synth floorplan place clock check-floorplan FORCE
+.PHONY: synth floorplan place clock groute route final views images check-floorplan FORCE
 FORCE:

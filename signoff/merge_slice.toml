@@ -82,3 +82,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout after the first global placement"
+
+# The bench runs the whole unit, so the assembler's sensor needs its model here too.
+[[macro]]
+name = "thermal_sensor"
+model = ["views/thermal_sensor_model.v"]

@@ -153,21 +153,21 @@ MACRO thermal_sensor
     LAYER M4 ;
       RECT 0.000 0.000 30.000 20.000 ;
     LAYER M5 ;
-      RECT 0.000 0.000 8.736 0.384 ;
-      RECT 8.856 0.000 9.696 0.384 ;
-      RECT 9.816 0.000 10.656 0.384 ;
-      RECT 10.776 0.000 11.616 0.384 ;
-      RECT 11.736 0.000 12.576 0.384 ;
-      RECT 12.696 0.000 13.536 0.384 ;
-      RECT 13.656 0.000 14.496 0.384 ;
-      RECT 14.616 0.000 15.456 0.384 ;
-      RECT 15.576 0.000 16.416 0.384 ;
-      RECT 16.536 0.000 17.376 0.384 ;
-      RECT 17.496 0.000 18.336 0.384 ;
-      RECT 18.456 0.000 19.296 0.384 ;
-      RECT 19.416 0.000 20.256 0.384 ;
-      RECT 20.376 0.000 21.216 0.384 ;
-      RECT 21.336 0.000 30.000 0.384 ;
+      RECT 0.000 0.000 8.688 0.384 ;
+      RECT 8.904 0.000 9.648 0.384 ;
+      RECT 9.864 0.000 10.608 0.384 ;
+      RECT 10.824 0.000 11.568 0.384 ;
+      RECT 11.784 0.000 12.528 0.384 ;
+      RECT 12.744 0.000 13.488 0.384 ;
+      RECT 13.704 0.000 14.448 0.384 ;
+      RECT 14.664 0.000 15.408 0.384 ;
+      RECT 15.624 0.000 16.368 0.384 ;
+      RECT 16.584 0.000 17.328 0.384 ;
+      RECT 17.544 0.000 18.288 0.384 ;
+      RECT 18.504 0.000 19.248 0.384 ;
+      RECT 19.464 0.000 20.208 0.384 ;
+      RECT 20.424 0.000 21.168 0.384 ;
+      RECT 21.384 0.000 30.000 0.384 ;
       RECT 0.000 0.384 30.000 20.000 ;
     LAYER M6 ;
       RECT 0.000 0.000 30.000 1.232 ;

@@ -22,8 +22,28 @@ puts "assembler outline [format %.3f $width] x [format %.3f $height] um for [for
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
-# Put the sensor at the centre, pins south, on the M5 track and M6 pitch.
-set sensor_x [expr {[snap_down [expr {($width - $sensor_width) / 2}] 0.048]}]
+# Put the sensor at the centre, pins south, on the M5 track and M6 pitch. Move it along the M5 tracks to the
+# nearest place where none of its pins lies in front of an M5 strap pair of the core grid, because the straps
+# end at the halo, and a pin wire, held to M5 inside the halo, could not leave it.
+set sensor_pins {}
+foreach mterm [[$sensor getMaster] getMTerms] {
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] eq "M5"} {
+                lappend sensor_pins [expr {[ord::dbu_to_microns [expr {[$box xMin] + [$box xMax]}]] / 2}]
+            }
+        }
+    }
+}
+set centre [snap_down [expr {($width - $sensor_width) / 2}] 0.048]
+set sensor_x ""
+for {set step 0} {$step < 200 && $sensor_x eq ""} {incr step} {
+    foreach candidate [list [expr {$centre - $step * 0.048}] [expr {$centre + $step * 0.048}]] {
+        if {[pins_clear_of_straps $candidate $sensor_pins] && $sensor_x eq ""} {
+            set sensor_x $candidate
+        }
+    }
+}
 set sensor_y [expr {[snap_down [expr {($height - $sensor_height) / 2}] 0.064]}]
 place_fixed $sensor $sensor_x $sensor_y R0
 set halo_box [list [expr {$sensor_x - $sensor_halo}] [expr {$sensor_y - $sensor_halo}] \
@@ -32,7 +52,7 @@ set halo_box [list [expr {$sensor_x - $sensor_halo}] [expr {$sensor_y - $sensor_
 # Give each stream its quarter of the band, with its frame-phase table and counters as one pair at the quarter's
 # centre, pins facing into a shared channel. Streams 0 and 1 lie west of the sensor and 2 and 3 east.
 set depth [master_height [lindex $counters 0]]
-set y [snap_down [expr {($height - $depth) / 2}] $row_height]
+set y [snap_down [expr {($height - $depth) / 2}] $macro_grid]
 for {set stream 0} {$stream < 4} {incr stream} {
     set table [lindex $frame_phase $stream]
     set counter [lindex $counters $stream]
@@ -116,11 +136,15 @@ set abstract_keepouts [dict create M7 [list $halo_box]]
 # pins
 # Egress and the releases of slices 0 and 1 face north, the releases of slices 2 and 3 face south, and the
 # sensor pins, register bus, clocks, reset and scan face south toward the top's south strip.
+# Put both clock pins in the middle of the south edge, where the top's trunk and the sensor clock arrive.
+place_pin -pin_name clk_core -layer M5 -location [list [expr {$width / 2}] 0] -force_to_die_boundary
+place_pin -pin_name clk_sensor -layer M5 -location [list [expr {$width / 2 + 2.0}] 0] -force_to_die_boundary
+
 set north {}
 set south {}
 foreach port [get_ports *] {
     set name [get_name $port]
-    if {$name in {VDDA VSSA}} {
+    if {$name in {VDDA VSSA clk_core clk_sensor}} {
         continue
     }
     set stream -1
@@ -137,4 +161,4 @@ foreach port [get_ports *] {
 }
 set_io_pin_constraint -pin_names $north -region top:*
 set_io_pin_constraint -pin_names $south -region bottom:*
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers {M4} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks

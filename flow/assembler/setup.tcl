@@ -17,7 +17,13 @@ set sensor_rail_reach 10.0
 
 # routing
 set signal_layers M2-M6
-set clock_layers M4-M6
+# Clock nets, those behind gates too, stay on M5 and M6, whose resistance the tree was built for.
+set clock_layers M5-M6
+
+# Route in detail only within 10% of the period of setup, and give the router an hour at most. The global
+# routes' estimate reads 15 to 20 ps worse than extraction after the detailed route, and repair follows there.
+set route_slack_floor -70
+set route_time_limit 3600
 
 # placement
 set placement_density 0.68

@@ -3,14 +3,29 @@
 # partitions by name
 set slices [lmap name {u_slice0 u_slice1 u_slice2 u_slice3} {[ord::get_db_block] findInst $name}]
 set assembler [[ord::get_db_block] findInst u_assembler]
-set slice_height [master_height [lindex $slices 0]]
-set assembler_height [master_height $assembler]
 
 # Stack the bands from south to north: strip, slices 3 and 2 mirrored, assembler, slices 1 and 0, strip.
 set bands [list \
     [list [lindex $slices 3] MX] [list [lindex $slices 2] MX] [list $assembler R0] \
     [list [lindex $slices 1] R0] [list [lindex $slices 0] R0]]
-set height [expr {$strip_south + 4 * $slice_height + $assembler_height + 4 * $channel + $strip_north}]
+
+# Start each band where its M4 pins meet the top's M4 tracks (pitch 0.048 um from 0.012). A band in R0 starts on
+# the pitch. Mirroring moves a pin on a track by 0.024 um, so a mirrored band ends that far off the pitch.
+set pitch 0.048
+set y $strip_south
+set band_origins {}
+foreach band $bands {
+    lassign $band inst orient
+    set band_height [master_height $inst]
+    if {$orient eq "MX"} {
+        set y [expr {[snap_up [expr {$y + $band_height - 0.024}] $pitch] + 0.024 - $band_height}]
+    } else {
+        set y [snap_up $y $pitch]
+    }
+    lappend band_origins $y
+    set y [expr {$y + $band_height + $channel}]
+}
+set height [snap_up [expr {$y - $channel + $strip_north}] [expr {2 * $row_height}]]
 set width $die_width
 puts "harderwijk outline [format %.3f $width] x [format %.3f $height] um, aspect [format %.3f [expr {$height / $width}]]"
 
@@ -24,17 +39,34 @@ odb::dbTrackGrid_destroy [$block findTrackGrid $m7]
 make_tracks M7 -x_offset $m7_offset -x_pitch [expr {3 * $m7_pitch}] -y_offset $m7_offset -y_pitch $m7_pitch
 make_tracks M7 -x_offset [expr {$m7_offset + $m7_pitch}] -x_pitch [expr {3 * $m7_pitch}] -y_offset $m7_offset -y_pitch $m7_pitch
 
-set y $strip_south
 set band_boxes {}
-foreach band $bands {
+foreach band $bands y $band_origins {
     lassign $band inst orient
     place_fixed $inst $strip_west $y $orient
     dict set band_boxes [$inst getName] [list $y [expr {$y + [master_height $inst]}]]
-    set y [expr {$y + [master_height $inst] + $channel}]
 }
 
 # taps in the strips and channels
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+
+# Keep the west and east strips beside the bands for the lane port buffers, in a column at the die edge beside
+# the edge taps. A strip has few vertical tracks and no horizontal way out across a partition, so other logic
+# there overflows the router. Block the rest of each strip, and remove the taps that stood in it.
+foreach {name box} $band_boxes {
+    lassign $box low high
+    foreach span [list [list $port_column $strip_west] [list [expr {$width - $strip_east}] [expr {$width - $port_column}]]] {
+        lassign $span left right
+        lassign [lmap value [list $left $low $right $high] {ord::microns_to_dbu $value}] x0 y0 x1 y1
+        odb::dbBlockage_create [ord::get_db_block] $x0 $y0 $x1 $y1
+        foreach inst [[ord::get_db_block] getInsts] {
+            set cell [$inst getBBox]
+            if {[$inst getMaster] ne "" && ![[$inst getMaster] isBlock] && [$cell xMax] > $x0 && [$cell xMin] < $x1 \
+                    && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
+                odb::dbInst_destroy $inst
+            }
+        }
+    }
+}
 
 # sensor rail landing places: the assembler's VDDA and VSSA pins west and east of the sensor
 set rail_west {}
@@ -51,7 +83,7 @@ foreach mpin [[[$assembler getMaster] findMTerm VDDA] getMPins] {
         }
     }
 }
-set assembler_middle [expr {[lindex [instance_box $assembler] 1] + $assembler_height / 2}]
+set assembler_middle [expr {[lindex [instance_box $assembler] 1] + [master_height $assembler] / 2}]
 
 # power grid
 # M7 straps join the partitions' M6 pins and the top's rails, and M8 and M9 carry the supply from the bumps.
@@ -110,13 +142,17 @@ for {set slice 0} {$slice < 4} {incr slice} {
         set_io_pin_constraint -pin_names $names -region "$side:[format %.3f $low]-[format %.3f $high]"
     }
 }
+
+# Put the clock pin in the middle of the south edge, at the foot of the trunk that runs up the die's centre line.
+place_pin -pin_name clk_core -layer M5 -location [list [expr {$width / 2}] 0] -force_to_die_boundary
+
 set north {}
 set south {}
 foreach port [get_ports *] {
     set name [get_name $port]
     if {[string match eg_* $name]} {
         lappend north $name
-    } elseif {![string match p?_* $name]} {
+    } elseif {![string match p?_* $name] && $name ne "clk_core"} {
         lappend south $name
     }
 }

@@ -9,8 +9,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Price clock wires on M5, where the tree's trunks run, instead of the kit's average.
 set_wire_rc -clock -layer M5
 
-# build the tree
+# build the tree, with the memories hung on the register tree afterwards
+set detached [detach_memory_clocks]
 source flow/$level/clock.tcl
+hang_memory_clocks $detached
+route_clocks_on_clock_layers [clock_port_nets]
 
 # Read the constraints again now that the tree stands, so that port delays count from the registers' mean arrival.
 set ::clock_tree_built 1

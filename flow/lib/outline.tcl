@@ -13,3 +13,10 @@ set band_width [expr {$die_width - $strip_west - $strip_east}]
 # row and site grid of the kit
 set row_height 0.27
 set site_width 0.054
+
+# Memories stand on a grid of 2.16 um in y, a multiple of both the row height and the M4 track pitch (0.048), so that
+# their M4 pins lie on tracks, which the router needs to reach them, and their edges on row boundaries.
+set macro_grid 2.16
+
+# M5 strap pairs of the partitions' grid: width, spacing, pitch and offset
+set m5_straps {0.12 0.072 5.4 0.3}

@@ -11,8 +11,11 @@ proc save_stage {stage} {
 }
 
 # open the database of an earlier stage
+# Behind a built tree the port delays count from the registers' mean clock arrival, which the SDC finds only once
+# clock_tree_built is set.
 proc load_stage {stage} {
     read_db $::results/$stage/$::level.odb
+    set ::clock_tree_built [expr {$stage ni {floorplan place}}]
     read_sdc constraints/${::level}_func.sdc
     source $::platform/setRC.tcl
 }
@@ -109,7 +112,8 @@ proc build_core_grid {memories} {
     define_pdn_grid -name core -voltage_domains Core -pins M6
     add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
     add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+    lassign $::m5_straps width spacing pitch offset
+    add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
     add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
@@ -156,4 +160,169 @@ proc write_partition_abstract {file keepouts} {
     set output [open $file w]
     puts -nonewline $output [join $kept "\n"]
     close $output
+}
+
+# Take the memories' clock pins off the clock before the tree is built, so that the tree builder puts them on no
+# tree of their own. Returns {instance net} pairs for hang_memory_clocks.
+proc detach_memory_clocks {} {
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [$master findMTerm clk] eq "NULL"} {
+            continue
+        }
+        set pin [$inst findITerm clk]
+        set net [$pin getNet]
+        if {$net ne "NULL"} {
+            lappend detached [list $inst $net]
+            $pin disconnect
+        }
+    }
+    return $detached
+}
+
+# register leaf nets of the free-running tree below a net, with their drivers' places
+proc free_leaf_nets {net} {
+    set leaves {}
+    set has_register 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set name [[$inst getMaster] getName]
+        if {[string match BUF* $name]} {
+            set output [$inst findITerm Y]
+            if {[$output getNet] ne "NULL"} {
+                lappend leaves {*}[free_leaf_nets [$output getNet]]
+            }
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $name]} {
+            set has_register 1
+        }
+    }
+    set driver [$net getFirstOutput]
+    if {$has_register && $driver ne "NULL"} {
+        lappend leaves [list $net {*}[$driver getAvgXY]]
+    }
+    return $leaves
+}
+
+# Hang each memory's clock pin on the nearest leaf net of the register tree of its own clock, so that the memory
+# is clocked with the registers that it talks to.
+proc hang_memory_clocks {detached} {
+    foreach entry $detached {
+        lassign $entry inst root
+        set leaves [free_leaf_nets $root]
+        lassign [[$inst findITerm clk] getAvgXY] found x y
+        set best ""
+        set nearest 1e18
+        foreach leaf $leaves {
+            lassign $leaf net ok leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set best $net
+            }
+        }
+        if {$best eq ""} {
+            set best $root
+        }
+        [$inst findITerm clk] connect $best
+        puts "memory [$inst getName] clocked from [$best getName], [format %.1f [ord::dbu_to_microns $nearest]] um away"
+    }
+}
+
+# Write the figures that decide whether a stage may go on: slacks in ps and the cell count.
+proc write_summary {file} {
+    set output [open $file w]
+    puts $output "setup_wns [format %.1f [worst_slack -max]]"
+    puts $output "setup_tns [format %.1f [total_negative_slack -max]]"
+    puts $output "hold_wns [format %.1f [worst_slack -min]]"
+    puts $output "cells [llength [[ord::get_db_block] getInsts]]"
+    close $output
+    puts "summary in $file"
+}
+
+# figures of a summary file as a dictionary
+proc read_summary {file} {
+    set input [open $file]
+    set figures [dict create {*}[read $input]]
+    close $input
+    return $figures
+}
+
+# overflow left by the last global route in a stage's log: the last column of the final congestion table's total
+proc global_route_overflow {log} {
+    set input [open $log]
+    set overflow -1
+    foreach line [split [read $input] "\n"] {
+        if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
+            set overflow $total
+        }
+    }
+    close $input
+    if {$overflow < 0} {
+        error "no global route congestion table in $log"
+    }
+    return $overflow
+}
+
+# whether pins at the given x offsets from x keep the wide-metal spacing (0.072 um) to every M5 strap pair
+proc pins_clear_of_straps {x pins} {
+    lassign $::m5_straps width spacing pitch offset
+    set low [expr {$offset - $width / 2 - 0.072 - 0.012}]
+    set high [expr {$offset + $width * 1.5 + $spacing + 0.072 + 0.012}]
+    foreach pin $pins {
+        set phase [expr {fmod($x + $pin - $low, $pitch)}]
+        if {$phase < 0} {
+            set phase [expr {$phase + $pitch}]
+        }
+        if {$phase < $high - $low} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# nets of a clock network below a net: through buffers, inverters and clock gates, down to the registers
+proc clock_network_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV|ICG|CKINV)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets {*}[clock_network_nets [$output getNet]]
+            }
+        }
+    }
+    return $nets
+}
+
+# Keep every net of the clock networks, those behind clock gates too, on the clock layers. The router takes the
+# nets behind a gate for signal nets, and on the lower layers their wires cost a gated branch up to 150 ps.
+proc route_clocks_on_clock_layers {roots} {
+    set nets {}
+    foreach root $roots {
+        lappend nets {*}[clock_network_nets $root]
+    }
+    set names [lsort -unique [lmap net $nets {$net getName}]]
+    set_net_routing -layers $::clock_layers [get_nets $names]
+    puts "[llength $names] clock nets held to $::clock_layers"
+}
+
+# nets of the clock ports
+proc clock_port_nets {} {
+    set nets {}
+    foreach port [[ord::get_db_block] getBTerms] {
+        if {[string match clk_* [$port getName]] && [$port getNet] ne "NULL"} {
+            lappend nets [$port getNet]
+        }
+    }
+    return $nets
 }

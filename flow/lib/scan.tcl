@@ -97,6 +97,12 @@ proc stitch_scan_chains {chains {partitions {}}} {
             set share $left
         }
         set ordered [serpentine $flops 10.0]
+
+        # Behind the partitions a top chain comes from the north band, so run its own flops from north to south
+        # and end it near its scan_out port on the south edge.
+        if {[llength $partitions]} {
+            set ordered [lreverse $ordered]
+        }
         set size [expr {int(ceil(double([llength $ordered]) / $share))}]
         for {set k 0} {$k < $share} {incr k} {
             set index [expr {$first + $k}]

@@ -10,9 +10,20 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
 
-# timing views at the slow corner
-foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
-    read_liberty $lib
+# timing views: the slow corner, and the fast one where the stage is given its views, so that hold is
+# repaired at both
+if {[info exists ::env(FAST_LIBS)]} {
+    define_corners slow fast
+    foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIBS) {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty $lib
+    }
 }
 
 source flow/lib/outline.tcl

@@ -36,14 +36,18 @@ set pairs [list \
 set column_width [expr {max([master_width [lindex $descriptors 0]], [master_width [lindex $flow_state 0]])}]
 set row_width [expr {4 * (2 * [master_width [lindex $cell_buffer 0]] + $pin_channel) + $column_width + [master_width [lindex $bitmaps 0]] + $pin_channel}]
 set x [snap_down [expr {($width - $row_width) / 2}] $site_width]
-set y [snap_down [expr {($height - $row_depth) / 2}] $row_height]
+set y [snap_down [expr {($height - $row_depth) / 2}] $macro_grid]
+
+# Stack the middle pair one grid step apart. Abutted, the upper memory's lowest pin can be reached only through a
+# wire too near the lower memory's edge, which breaks M4 spacing.
+set upper [expr {$y + $row_depth / 2 + $macro_grid}]
 foreach pair $pairs {
     if {$pair eq "middle"} {
         set right [expr {$x + $column_width + $pin_channel}]
         place_fixed [lindex $descriptors 0] [expr {$x + $column_width - [master_width [lindex $descriptors 0]]}] $y MY
-        place_fixed [lindex $flow_state 0] [expr {$x + $column_width - [master_width [lindex $flow_state 0]]}] [expr {$y + $row_depth / 2}] MY
+        place_fixed [lindex $flow_state 0] [expr {$x + $column_width - [master_width [lindex $flow_state 0]]}] $upper MY
         place_fixed [lindex $bitmaps 0] $right $y R0
-        place_fixed [lindex $bitmaps 1] $right [expr {$y + $row_depth / 2}] R0
+        place_fixed [lindex $bitmaps 1] $right $upper R0
         set x [expr {$right + [master_width [lindex $bitmaps 0]]}]
     } else {
         lassign $pair west east
@@ -75,11 +79,19 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
         set_io_pin_constraint -pin_names $names -region $side:* -group
     }
 }
+
+# Put the clock pin in the middle of the south edge, where the top's trunk taps it, so that the tree spreads
+# from the band's centre.
+place_pin -pin_name clk_core -layer M5 -location [list [expr {$width / 2}] 0] -force_to_die_boundary
+
 set south {}
 foreach port [get_ports *] {
-    if {![string match p?_* [get_name $port]]} {
-        lappend south [get_name $port]
+    set name [get_name $port]
+    if {![string match p?_* $name] && $name ne "clk_core"} {
+        lappend south $name
     }
 }
 set_io_pin_constraint -pin_names $south -region bottom:*
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
+# Keep the side pins on M4 alone. The top mirrors two slices, and a mirrored slice can put either its M4 pins or
+# its M6 pins on the top's tracks, never both.
+place_pins -hor_layers {M4} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks

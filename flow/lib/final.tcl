@@ -1,0 +1,34 @@
+# Final stage: antennas, fill and GDS
+
+source flow/lib/setup.tcl
+load_stage route
+set_routing_layers -signal $signal_layers -clock $clock_layers
+route_clocks_on_clock_layers [clock_port_nets]
+
+# repair antennas where the technology has rules, with metal bridges, since the kit has no diode cell
+file mkdir $results/final
+check_antennas
+repair_antennas -jumper_only
+detailed_route -output_drc $results/final/drc.rpt -droute_time_limit $route_time_limit -verbose 1
+
+# fill the gaps in the rows
+# The platform bars the half-site filler from the logic, but fill needs it for gaps of one site.
+filler_placement [concat {*}[lmap flavour {R L SL} {list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour}]]
+global_connect
+check_placement -verbose
+
+# GDS with the cells' layouts, and the partitions' own GDS at the top
+# The memories and the sensor have no layout in the kit.
+set cell_gds [glob $platform/gds/asap7sc7p5t_28_*_220121a.gds]
+write_gds -tech $platform/KLayout/asap7.lyt -cells [concat $cell_gds $::env(BLOCK_GDS)] \
+    -allow_empty {fakeram.*|thermal_sensor} $results/final/$level.gds
+
+# time on extracted wires
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_summary $results/final/summary.txt
+
+# Save the database last: make takes it as the mark of a finished stage.
+save_stage final

@@ -1,0 +1,38 @@
+# Global route stage
+
+source flow/lib/setup.tcl
+load_stage clock
+free_scan_enable
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+route_clocks_on_clock_layers [clock_port_nets]
+if {[file exists flow/$level/groute.tcl]} {
+    source flow/$level/groute.tcl
+}
+
+# route on the gcell grid and keep the crowded places for reading
+# Overflow is allowed here so that the database can be inspected; the detailed route refuses a route with any.
+file mkdir $results/groute
+global_route -congestion_report_file $results/groute/congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+
+# repair setup and hold on the global routes
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $results/groute/congestion.rpt
+check_placement -verbose
+
+# report
+estimate_parasitics -global_routing
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+write_summary $results/groute/summary.txt
+save_stage groute
