@@ -75,7 +75,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency +seed=2",
@@ -84,9 +84,11 @@
       "+test=review_reset +seed=5",
       "+test=review_state +seed=6",
       "+test=resets +seed=7",
-      "+test=registers +seed=8"
+      "+test=registers +seed=8",
+      "+test=replays +seed=9"
     ],
-    "instance": "dut.u_assembler"
+    "instance": "dut.u_assembler",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/harderwijk_model.py",

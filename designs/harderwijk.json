@@ -82,7 +82,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency +seed=2",
@@ -91,8 +91,10 @@
       "+test=review_reset +seed=5",
       "+test=review_state +seed=6",
       "+test=resets +seed=7",
-      "+test=registers +seed=8"
-    ]
+      "+test=registers +seed=8",
+      "+test=replays +seed=9"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/harderwijk_model.py",

@@ -70,7 +70,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency +seed=2",
@@ -79,9 +79,11 @@
       "+test=review_reset +seed=5",
       "+test=review_state +seed=6",
       "+test=resets +seed=7",
-      "+test=registers +seed=8"
+      "+test=registers +seed=8",
+      "+test=replays +seed=9"
     ],
-    "instance": "dut.u_slice0"
+    "instance": "dut.u_slice0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/harderwijk_model.py",

@@ -4,7 +4,7 @@ VERILATOR ?= verilator
 BENCH_DIR ?= build/bench
 BENCH_THREADS ?= 1
 BENCH_JOBS ?= 4
-CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELL_MODELS ?= $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 
 # sources, packages first
 RTL_ALL := $(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/assembler/*.sv rtl/top/*.sv)
