@@ -4,8 +4,8 @@ Harderwijk-PLC design review
 
 The plan was reviewed before design work began, and the change of the release rules was reviewed again.
 Each row gives the failing case that was shown, its severity, the fix now in the specification (or why
-there is none) and what covers it. Tests are named as in the testbench (test=NAME), and runs by their
-flow or sign-off step. Cycle figures use 0.709 ns and D from 282 to 846 cycles.
+there is none) and what covers it. Testbench runs are named test=NAME, a replayed case by its name, and
+other checks by their flow or sign-off step. Cycle figures use 0.709 ns and D from 282 to 846 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -21,52 +21,53 @@ flow or sign-off step. Cycle figures use 0.709 ns and D from 282 to 846 cycles.
        that goes back to the queue waits a second delay, and the whole flow stays 2D late.
      - high
      - No requeue. The late copy waits in the late store and leaves just ahead of its successor.
-     - test=late_copy_skew
+     - test=review_merge
    * - R2
      - A copy's stale write-back overwrites the release engine's hole toggle in the same bitmap word, and
        the flow stalls at *h* + 64.
      - high
      - One read-modify-write pipeline for copies and hole toggles, with whole-word forwarding by plane
        and flow.
-     - test=hole_residues, test=murphi_pipeline_forwarding, assertion on single-bit word changes
+     - test=review_window, test=replays (murphi_pipeline_forwarding), and the filter's assertion on
+       single-bit word changes in every run
    * - R3
      - Without flow state the filter cannot tell *s* from *s* + 64, so a corrupted header toggles another
        cell's position.
      - high
      - E and an open bit per flow in flops beside the filter. Copies outside the window or of another
        slice are discarded before any toggle. The undetectable header errors are listed.
-     - test=header_bit_errors
+     - test=review_window
    * - R4
      - A core reset alone in mid-traffic leaves E at 0, and a flow at a high sequence number stays silent
        until its number wraps.
      - high
      - Flows reset closed. The first good copy of a closed flow sets E and rewrites its words.
-     - test=core_reset_midtraffic
+     - test=review_reset, test=resets
    * - R5
      - A core reset while the fabric holds few credits and a cell is half sent loses those credits, and
        the lane stops or slows.
      - high
      - ``pa_link`` and ``pb_link`` low until the bitmap clear ends. The fabric zeroes its credits, and the
        lane grants three afresh.
-     - test=reset_each_beat
+     - test=review_reset, test=resets
    * - R6
      - With aligned lanes and two staging buffers the last credit leaves too late for the fabric to keep
        the lane rate.
      - medium
      - Three staging buffers and three credits. The interface states a 4-cycle fabric turnaround.
-     - test=aligned_throughput
+     - test=review_reset, test=latency
    * - R7
      - At D = 846 with a large skew, one loss on every lane of the faster plane fills the cell buffer, and
        credits stop.
      - medium
      - Plane skew limited to 12 cells, so at most ``LANES`` × 62 slots wait, 247 of 256 at ``LANES`` = 4.
-     - test=skew_limit_losses
+     - test=review_reset
    * - R8
      - After a flow's sequence number wraps, every fill has its FAS 6,400 bytes off and its MFAS 36 off.
      - high
      - The assembler adds 6,400 bytes and 548 frames to the frame-phase entry on a wrap. Register writes
        are ordered against that update.
-     - test=sequence_wrap
+     - test=review_state
    * - R9
      - One IR limit per level held the assembler's core rails to 0.4%, which its macros cannot meet.
      - medium
@@ -82,72 +83,74 @@ flow or sign-off step. Cycle figures use 0.709 ns and D from 282 to 846 cycles.
      - Release reads blocked by whole-buffer writes leave the slice at 85% of its rate.
      - high
      - Waves for both, so a write and a read only need distinct start cycles.
-     - test=full_rate_throughput
+     - test=workload
    * - R12
      - The cell after a hole reached the egress port 16 cycles after its deadline, against 12.
      - medium
      - Flow state prefetched, holes sent in the 16 cycles before the next cell's deadline, flow sent to
        the assembler ahead of the words.
-     - test=release_latency
+     - test=latency
    * - R13
      - An arrival bit with no descriptor held its successors for ever.
      - high
      - The engine never waits on an arrival bit, and a dropped descriptor frees its slot. A stray bit
        sends the flow's cells below it to the late store and holds E until the next head's hole phase.
        The flow recovers by itself within about 2 D, with a few cells lost as holes.
-     - test=orphan_arrival
+     - test=review_state, test=replays (murphi_late_overflow), where late overflows leave arrival bits
+       without a descriptor
    * - R14
      - The lateness that contention adds was unbounded in the documents.
      - low
      - The specification bounds it, and a change of D applies to new arrivals only.
-     - test=lateness_bounds
+     - test=latency, and the scoreboard's schedule check in every run
    * - R15
      - A counter clear between an update's read and write lost the clear or the event, and partition
        registers had no read path.
      - low
      - Clears are commands in the update pipeline. The configuration bus returns read data with a valid.
-     - test=counter_clear_race
+     - test=review_state, test=registers
    * - R16
      - A hole is found only when the next cell is due, and a lost last cell never leaves.
      - low
      - None needed. The specification states when a hole leaves.
-     - test=hole_last_cell
+     - test=review_merge
    * - S1
      - A flow that loses 64 or more cells in a row on both planes finds every later copy outside its
        window and never recovers.
      - high
      - Rebase. A copy 64 to 32,767 ahead of an empty window restarts the flow at its number, without
        holes for the gap, and is counted. The frame phase follows from the wrap rule.
-     - test=loss_run_64, test=murphi_rebase_waits
+     - test=review_state, test=replays (murphi_rebase_waits, murphi_rebase_other_plane)
    * - S2
      - A hole toggle on a number whose copy had arrived marks *n* + 64 as arrived, so every 64th cell is
        lost.
      - high
      - The hole toggle is conditional and flips only a number that still reads as not arrived.
-     - test=hole_toggle_arrived, test=murphi_late_overflow
+     - The message model (``make model``), test=review_state, test=replays (murphi_late_overflow)
    * - S3
      - The parked-head timer turned a good buffered cell into AIS when its wait ran past the skew limit.
      - high
      - No timer. Late copies wait in the late store, and the engine only decides at a head's deadline.
-     - test=late_copy_skew, test=murphi_late_store
+     - test=review_merge, test=replays (murphi_late_store)
    * - S4
      - One bad copy on the faster plane made the following cells of the flow up to 187 cycles late.
      - medium
      - Late store. The late cell leaves just ahead of its successor's deadline, so the successors keep
        their deadlines.
-     - test=late_copy_skew
+     - test=review_merge
    * - S5
      - After a close and reopen, old payloads left under new sequence numbers.
      - high
      - The close drains. Copies, late entries, popped descriptors and a held head of a closing flow are
        dropped, and the close completes only when the queue has passed every older descriptor and the
        engine holds none of the flow.
-     - test=murphi_close_reopen, test=murphi_close_held_head
+     - test=review_state, test=replays (murphi_close_reopen, murphi_close_held_head)
    * - A1
      - The release rules changed after the review. The retry store, parked heads and the timer give
        way to a late store, conditional hole toggles, rebase and a draining close.
      - change
-     - Reviewed against S1 to S5 and model-checked. The late store holds ``LANES`` × 50 entries, because
-       entries wait until the successor's hole phase and sustained loss on the faster plane needs up to
-       about 50 per lane. A full store discards the copy, counts it and leaves a hole.
-     - make model, test=late_store_full
+     - Reviewed against S1 to S5 and model-checked. The late store holds ``LANES`` × 12 entries, because
+       ``LANES`` × 50 missed timing. Sustained loss on the faster plane can fill it (at D = 846, one lost
+       cell in four on both lanes of a slice). A full store discards the copy, counts it and leaves a
+       hole although the other plane delivered the cell. This is a stated limit.
+     - ``make model``, test=review_state, test=replays (murphi_late_overflow, 151 overflows)

@@ -244,19 +244,43 @@ as behind and is discarded until the sequence reaches E again or the flow is clo
 Late store
 ----------
 
-The late store holds ``LATE_ENTRIES`` = ``LANES`` × 50 = 100 † entries (flow, 16-bit sequence number,
+The late store holds ``LATE_ENTRIES`` = ``LANES`` × 12 = 24 † entries (flow, 16-bit sequence number,
 slot, valid) in flops and is searched by flow and sequence number. A copy goes there when its own number
 arrived after a later number of its flow, which happens when the first copy of *s* was lost on the
 faster plane and came from the slower one. Each entry also has a written bit, set when the cell's write
 wave has started, and a late cell is released only after that. Entries of a flow whose number falls behind
 a new E ((*n* − E) mod 128 ≥ 64) are dropped and their slots freed, one per cycle.
 
-The store is sized for sustained loss on the faster plane. Within one skew interval a lane has at most 12
-late cells, but an entry stays until its successor's hole phase, about D − 203 cycles after it arrived at
-full skew (643 cycles at D = 846). With plane A losing every other cell, a lane then holds about 20
-entries, and one lane reaches 46 when plane A loses 12 of every 13 cells, hence 50 per lane. A copy that
-finds fewer than two entries free is discarded (``LATE_OVERFLOW``), and its number leaves as a hole
-although the other plane delivered it.
+The store holds the 12 late cells that one lane can have within one skew interval. An entry stays until
+its successor's hole phase, however, about D − 203 cycles after it arrived at full skew (643 cycles at
+D = 846), so sustained loss on the faster plane needs more. A copy that finds fewer than two entries free
+is discarded (``LATE_OVERFLOW``), and its number leaves as a hole although the other plane delivered it.
+This is a limit of the design. A store of ``LANES`` × 50 entries, which holds every load within the skew
+and delay limits, did not meet timing.
+
+The table gives the loss on plane A at which the reference model first overflows the store, with a
+full-rate flow on both lanes of a slice, plane B 40 to 204 cycles behind and the losses spread evenly.
+Lighter loss, and loss on one lane only, is held at D = 282.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - D (cycles)
+     - Both lanes lose
+     - One lane loses, the other is clean
+   * - 282
+     - 5 of 6 cells
+     - not reached
+   * - 564
+     - 1 of 2 cells
+     - 5 of 6 cells
+   * - 846
+     - 1 of 4 cells
+     - 1 of 2 cells
+
+In the replayed case ``murphi_late_overflow`` (D = 846, plane B 204 cycles behind, plane A losing 11 of
+every 12 cells of two flows) 151 copies overflow and leave as holes, and 115 are kept.
 
 Close and reopen
 ----------------
@@ -474,8 +498,9 @@ A stray arrival bit ahead of E with no descriptor can come only from an upset in
 error always brings a descriptor and a late overflow always has a later queued head. Every cell of the
 flow below that bit then reads as late and goes to the late store, and E stands still until the first
 queued head after the bit reaches its hole phase. The window can fill meanwhile, so a few delivered cells
-are discarded and leave as holes. In the reference model (a full-rate flow, D = 564) the flow took 30
-late entries, lost 5 cells and recovered by itself within about 2 D, and every slot came back.
+are discarded and leave as holes. In the reference model (a full-rate flow, D = 564) the flow needed 30
+late entries, so 7 copies overflowed the store. It lost 13 cells as holes, recovered by itself within
+about 2 D, and every slot came back.
 
 
 Assembler

@@ -176,7 +176,7 @@ def check_r3():
 def check_r4():
     section("R4: core reset alone in mid-traffic, flows at random sequence numbers")
     model = hm.HarderwijkModel()
-    starts = {9: 40000, 10: 12345, 11: 65500, 12: 7}
+    starts = dict(list({9: 40000, 10: 12345, 11: 65500, 12: 7}.items())[:hm.LANES])
     for lane, (flow, first) in enumerate(starts.items()):
         full_rate(model, flow, lane, first, 800, skew=40)
     model.add_command(hm.Command(5000, "reset"))
@@ -185,7 +185,7 @@ def check_r4():
         items = releases(model, flow)
         after = [r for r in items if r.time > 5000]
         first_copy = min(c.arrival for c in model.copies if c.flow == flow and c.arrival >= 5000 + hm.CLEAR_CYCLES)
-        # allow one release slot per lane, since the four lanes are aligned
+        # allow one release slot per lane, since the lanes are aligned
         resumed = after and after[0].time <= first_copy + hm.DELAY_RESET + 4 * hm.LANES
         check("flow %d resumes within one delay of its first copy after the clear" % flow,
               resumed and in_order(after, after[0].seq), (after[0].time - first_copy) if after else None)
@@ -194,14 +194,14 @@ def check_r4():
 def check_r7():
     section("R7: D 846, skew 204, a loss on every lane of the faster plane at once")
     model = hm.HarderwijkModel(846)
-    for lane in range(4):
+    for lane in range(hm.LANES):
         full_rate(model, 9 + lane, lane, 0, 400, skew=204, lost_a=(200,))
     model.run()
     counters = model.counters()
     peak = model.slices[0].slots_peak
     check("no discard, no overflow, every cell released, slots peak %d <= 256" % peak,
           counters["WINDOW_DISCARDS"] == 0 and counters["LATE_OVERFLOW"] == 0 and counters["HOLES"] == 0
-          and len(model.stream(0)) == 1600 and peak <= 256, counters)
+          and len(model.stream(0)) == 400 * hm.LANES and peak <= 256, counters)
 
 
 def check_r8():
@@ -230,8 +230,9 @@ def check_r13():
           and max(holes) < 250, holes)
     check("every slot freed, late store empty (peak %d)" % model.slices[0].late_peak,
           model.slices[0].slots_used == 0 and not model.slices[0].late)
-    print("    cells below the stray bit went late: holes %s, %d window discards"
-          % (holes, model.counters()["WINDOW_DISCARDS"]))
+    counters = model.counters()
+    print("    cells below the stray bit went late: holes %s, %d late overflows, %d window discards"
+          % (holes, counters["LATE_OVERFLOW"], counters["WINDOW_DISCARDS"]))
 
 
 def check_r16():
@@ -257,7 +258,7 @@ def check_r16():
 def check_rule1():
     section("merge rule 1: conditional hole toggle after a late overflow")
     model = hm.HarderwijkModel(846)
-    for lane in range(4):
+    for lane in range(hm.LANES):
         lost = tuple(1000 + k for k in range(1, 60, 2))
         full_rate(model, 9 + lane, lane, 1000, 124, skew=204, lost_a=lost)
     model.run()
@@ -403,12 +404,14 @@ def main():
     parser = argparse.ArgumentParser(description="directed checks of the reference model")
     parser.add_argument("--wrong-ais-byte", action="store_true",
                         help="corrupt the model's third FAS byte (F6 to F7) to show that the checks fail")
+    hm.add_size_options(parser)
     arguments = parser.parse_args()
+    hm.configure(arguments.lanes, arguments.late_entries)
     if arguments.wrong_ais_byte:
         hm.FAS = bytes([0xF6, 0xF6, 0xF7, 0x28, 0x28, 0x28])
         print("model AIS corrupted: FAS byte 2 is F7")
 
-    print("reference model checks")
+    print("reference model checks, LANES %d, %d late entries" % (hm.LANES, hm.LATE_ENTRIES))
     for step in (check_ais_and_header, check_r1, check_r2, check_r3, check_r4, check_r7, check_r8, check_r13,
                  check_r16, check_rule1, check_rule2, check_rule3, check_rule4, check_rule5, check_loss_runs,
                  check_cases):

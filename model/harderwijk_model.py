@@ -7,7 +7,7 @@ import dataclasses
 import sys
 import zlib
 
-LANES = 4
+LANES = 2
 SLICES = 4
 LOCAL_FLOWS = 256
 WINDOW = 64
@@ -604,12 +604,30 @@ def ais_vector_text(command):
     return out
 
 
+def configure(lanes=None, late_entries=None):
+    """Set the lanes per plane per slice and the late store size; the store follows LANES unless given."""
+    global LANES, LATE_ENTRIES
+    if lanes is not None:
+        LANES = lanes
+        LATE_ENTRIES = LANES * 12
+    if late_entries is not None:
+        LATE_ENTRIES = late_entries
+
+
+def add_size_options(parser):
+    parser.add_argument("--lanes", type=int, choices=(2, 3, 4), help="lanes per plane per slice (default %d)" % LANES)
+    parser.add_argument("--late-entries", type=int,
+                        help="late store entries per slice (default LANES x 12, %d)" % LATE_ENTRIES)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Harderwijk-PLC reference model")
     parser.add_argument("--case", help="replay a scenario file (" + CASE_FORMAT + ") and compare its expect lines")
     parser.add_argument("--delay", type=int, default=DELAY_RESET, help="DELAY of every slice in cycles")
     parser.add_argument("--ais-vectors", action="store_true", help="print the hole vectors for the testbench")
+    add_size_options(parser)
     arguments = parser.parse_args()
+    configure(arguments.lanes, arguments.late_entries)
 
     if arguments.ais_vectors:
         print("\n".join(ais_vector_text("python3 model/harderwijk_model.py --ais-vectors")))
