@@ -40,6 +40,9 @@ module egress_stream
   localparam int CELL_BYTES = 128;
   localparam int OVERHEAD_BYTES = 14;
 
+  // CRC of a cell of 128 bytes 0xFF
+  localparam logic [31:0] ALL_ONES_CRC = 32'h652D544C;
+
   typedef logic [ENTRY_BITS-1:0] entry_t;
 
   // tell whether word w of a cell at this frame offset touches frame bytes 0 to 13
@@ -141,6 +144,7 @@ module egress_stream
   logic                       hole_gate_open;
   logic [31:0]                hole_crc;
   logic                       hole_done;
+  logic                       hole_all_ones;
 
   // data words
   logic [1:0]                 word_index;
@@ -437,10 +441,20 @@ module egress_stream
     end
   end
 
+  // Close only a hole that touches the overhead through the generator. Any other hole is all-ones, so its
+  // CRC is a constant, and its entry is complete once the frame position is stored.
   always_ff @(posedge clk) begin
     hole_word_first <= a3_valid;
-    hole_word_last <= !a3_valid && hole_word == 2'd3;
+    hole_word_last <= !a3_valid && hole_word == 2'd3 && hole_word_near != '0;
     hole_word_entry <= a3_valid ? a3_entry : hole_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hole_all_ones <= 1'b0;
+    end else begin
+      hole_all_ones <= a3_valid && cell_word_near == '0;
+    end
   end
 
   // Decide the gate's enable a cycle ahead, so that it comes from a flop.
@@ -569,6 +583,8 @@ module egress_stream
         entry_crc[e] <= data_crc;
       end else if (hole_closing && hole_closing_entry == entry_t'(e)) begin
         entry_crc[e] <= hole_crc;
+      end else if (hole_all_ones && hole_word_entry == entry_t'(e)) begin
+        entry_crc[e] <= ALL_ONES_CRC;
       end
     end
   end
@@ -581,9 +597,11 @@ module egress_stream
   // Work out the readout's next state, and from it the next cycle's load, which is registered so that
   // the egress gates take their enables from flops. eg_ready says whether the north register takes a
   // word shown in the next cycle, so it enters only the load flop and eg_ready_q.
+  // The credit leaves in the cycle that word 3 is loaded, because nothing reads the entry after that
+  // cycle and the slice cannot allocate it again within 6 cycles of the pulse.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if ((data_done && word_target == entry_t'(e)) || (hole_done && hole_word_entry == entry_t'(e))) begin
+      if ((data_done && word_target == entry_t'(e)) || ((hole_done || hole_all_ones) && hole_word_entry == entry_t'(e))) begin
         entry_ready_next[e] = 1'b1;
       end else if (load && last_word && read_pointer == entry_t'(e)) begin
         entry_ready_next[e] = 1'b0;
@@ -615,7 +633,7 @@ module egress_stream
       eg_ready_q <= eg_ready;
       load <= load_next;
       header_load <= load_next && read_word_next == 2'd0;
-      rel_credit <= load && last_word;
+      rel_credit <= load_next && read_word_next == 2'd3;
     end
   end
 
@@ -645,7 +663,7 @@ module egress_stream
   end
 
   // Copy the head entry's hole fields a cycle ahead, to keep the entry multiplexer out of the filler's path.
-  // The fields are written at least four cycles before the entry is ready, so the copy is never stale.
+  // The fields are written at least two cycles before the entry is ready, so the copy is never stale.
   assign following_pointer = read_pointer + 1'b1;
   assign following_word = read_word + 1'b1;
   assign hold_position = {entry_start[read_pointer][5] ^ read_word[0], entry_start[read_pointer][4:0]};
