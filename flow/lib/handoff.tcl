@@ -1,0 +1,80 @@
+# Hand-off views of one level
+
+set level $::env(LEVEL)
+set platform $::env(PLATFORM_DIR)
+set handoff $::env(RESULTS)/handoff
+set step $::env(STEP)
+file mkdir $handoff
+
+read_db $::env(RESULTS)/final/$level.odb
+
+# Rename a net that bears a port's name without being that port's net (a chain's end behind the port buffer).
+# Verilog would read it as the port, so the netlist writer renames it alone and the SPEF no longer matches.
+set block [ord::get_db_block]
+foreach port [$block getBTerms] {
+    set net [$block findNet [$port getName]]
+    if {$net ne "NULL" && $net ne [$port getNet]} {
+        set name [regsub -all {\W} [$port getName] _]inside
+        $net rename $name
+        puts "net [$port getName] renamed $name"
+    }
+}
+
+# netlist and extracted parasitics
+# Fill, decap and tap cells carry no logic, so they stay in the layout and out of the netlist.
+if {$step eq "parasitics"} {
+    set physical_only {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+                lappend physical_only [$master getName]
+            }
+        }
+    }
+    puts "left out of the netlist: [join $physical_only {, }]"
+
+    # Extract first: a layout with shorts or opens stops here, before either file is written.
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $handoff/$level.spef
+    write_verilog -remove_cells $physical_only $handoff/$level.v
+    puts "wrote $handoff/$level.v and $handoff/$level.spef"
+    exit
+}
+
+# timing views of the slow corner, or of the corner being modelled
+foreach library [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $library
+}
+read_spef $handoff/$level.spef
+set ::clock_tree_built 1
+
+# constraints of one mode as read on the final layout
+# The written file names the reference registers of the port delays, so it reads without /opt/signoff/sdc.tcl.
+if {$step eq "constraints"} {
+    set mode $::env(MODE)
+    read_sdc constraints/${level}_$mode.sdc
+    report_worst_slack -max
+    report_worst_slack -min
+    write_sdc -digits 3 $handoff/${level}_$mode.sdc
+    puts "wrote $handoff/${level}_$mode.sdc"
+    exit
+}
+
+# timing model of one corner
+if {$step eq "model"} {
+    set corner [string tolower $::env(CORNER)]
+    read_sdc $::env(SDC)
+    report_worst_slack -max
+    report_worst_slack -min
+    write_timing_model -library_name ${level}_$corner -cell_name $level $handoff/${level}_$corner.lib
+    puts "wrote $handoff/${level}_$corner.lib"
+
+    # write the abstract once, with the slow model
+    if {$corner eq "ss"} {
+        write_abstract_lef -bloat_occupied_layers $handoff/$level.lef
+        puts "wrote $handoff/$level.lef"
+    }
+    exit
+}
+
+error "unknown hand-off step '$step'"
