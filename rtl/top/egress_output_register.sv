@@ -36,28 +36,29 @@ module egress_output_register
   logic [COPIES-1:0] ready_q;
   logic [COPIES-1:0] shown_q;
   logic [COPIES-1:0] taken;
-  logic              queue_ready_q;
-  logic              queue_shown_q;
-  logic              queue_taken;
+  logic [COPIES-1:0] queue_ready_q;
+  logic [COPIES-1:0] queue_shown_q;
+  logic [COPIES-1:0] queue_taken;
+  logic [DEPTH-1:0]  group_valid [COPIES];
   logic [BITS-1:0]   port_word;
   logic              accept_q;
   logic              push;
   logic [2:0]        count_next;
 
-  // Register eg_ready and eg_valid before any logic uses them, in one copy per group of output bits and
-  // one for the queue. The word shown in a cycle was taken at the end of it when both were high, which
+  // Register eg_ready and eg_valid before any logic uses them, in one copy per group of output bits for the port
+  // and another for the queue. The word shown in a cycle was taken at the end of it when both were high, which
   // the queue learns one cycle later. Entry 0 then still holds that word, and the port shows entry 1
   // instead. These flops need no reset: eg_valid is low while the entries are in reset, and shown_q
   // follows it a cycle later, before any word can arrive.
   always_ff @(posedge clk) begin
     ready_q <= {COPIES{eg_ready}};
     shown_q <= {COPIES{eg_valid}};
-    queue_ready_q <= eg_ready;
-    queue_shown_q <= eg_valid;
+    queue_ready_q <= {COPIES{eg_ready}};
+    queue_shown_q <= {COPIES{eg_valid}};
   end
 
   assign taken = ready_q & shown_q;
-  assign queue_taken = queue_ready_q && queue_shown_q;
+  assign queue_taken = queue_ready_q & queue_shown_q;
 
   // show entry 0, or entry 1 once entry 0 has been taken
   always_comb begin
@@ -74,15 +75,23 @@ module egress_output_register
   assign in_word = {in_last, in_header, in_data};
   assign push = in_valid && accept_q;
 
-  // Shift with a copy of the select of its own, so that the port nets drive only the outputs.
+  // Shift each group of bits with a copy of the select of its own, so that the port nets drive only the outputs
+  // and no select drives more than a group of the queue. Group 0's copy also updates the valid bits.
   always_comb begin
+    for (int g = 0; g < COPIES; g++) begin
+      group_valid[g] = queue_taken[g] ? {1'b0, entry_valid[DEPTH-1:1]} : entry_valid;
+    end
     for (int k = 0; k < DEPTH - 1; k++) begin
-      shifted[k] = queue_taken ? entry[k+1] : entry[k];
+      for (int b = 0; b < BITS; b++) begin
+        shifted[k][b] = queue_taken[b / GROUP_BITS] ? entry[k+1][b] : entry[k][b];
+      end
     end
     shifted[DEPTH-1] = entry[DEPTH-1];
-    shifted_valid = queue_taken ? {1'b0, entry_valid[DEPTH-1:1]} : entry_valid;
+    shifted_valid = group_valid[0];
     for (int k = 0; k < DEPTH; k++) begin
-      entry_next[k] = shifted_valid[k] ? shifted[k] : in_word;
+      for (int b = 0; b < BITS; b++) begin
+        entry_next[k][b] = group_valid[b / GROUP_BITS][k] ? shifted[k][b] : in_word[b];
+      end
       valid_next[k] = shifted_valid[k] || (push && (k == 0 || shifted_valid[k-1]));
     end
     count_next = 3'(valid_next[0]) + 3'(valid_next[1]) + 3'(valid_next[2]) + 3'(valid_next[3]);
