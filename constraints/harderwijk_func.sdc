@@ -5,10 +5,14 @@ source /opt/signoff/sdc.tcl
 # core clock
 create_clock -name clk_core -period 709 [get_ports clk_core]
 
-# Define the sensor clock on the clock mux output that drives the assembler's clk_sensor pin, after the divider flop,
-# because the tree builder fails on a generated clock at a divider's own output.
-set sensor_clock_net [get_nets -of_objects [get_pins u_assembler/clk_sensor]]
-set sensor_clock_pin [get_pins -of_objects $sensor_clock_net -filter "direction == output"]
+# Define the sensor clock on the clock mux output, after the divider flop, because the tree builder fails on a
+# generated clock at a divider's own output. Name the mux cell (flat in the layout, hierarchical in synthesis): the
+# driver of the assembler's clk_sensor net is a clock buffer once the tree is built, and a clock defined there
+# leaves out the sensor controller's flops.
+set sensor_clock_pin [get_pins -quiet {u_sensor_clock.u_bypass.u_and_or/Y}]
+if {[llength $sensor_clock_pin] == 0} {
+    set sensor_clock_pin [get_pins u_sensor_clock/u_bypass/u_and_or/Y]
+}
 create_generated_clock -name clk_sensor -source [get_ports clk_core] -divide_by 28 $sensor_clock_pin
 
 # register port clock
@@ -57,6 +61,10 @@ set_input_delay {*}$core -max 320 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 320 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# The chain of the sensor controller's flops ends on a scan_out port. In this mode nothing captures scan_out, and
+# in shift mode clk_sensor is clk_core, so its path from the divided clock to the port is not timed here.
+set_false_path -from [get_clocks clk_sensor] -to [get_ports {scan_out[*]}]
 
 # scan chains through the partitions
 # scan_en is held 0 in this mode, so no flop takes its scan input, and what the chains carry from a partition's

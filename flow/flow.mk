@@ -38,7 +38,7 @@ BLACKBOXES_harderwijk := $(PARTITIONS)
 export PLATFORM_DIR TECH_LEF CELL_LEFS CELL_LIBS DONT_USE THREADS
 
 # scripts that each layout stage reads
-COMMON_SCRIPTS := flow/lib/setup.tcl flow/lib/outline.tcl flow/lib/procs.tcl
+COMMON_SCRIPTS := flow/lib/setup.tcl flow/lib/outline.tcl flow/lib/procs.tcl flow/lib/pins.tcl
 stage_scripts = $(COMMON_SCRIPTS) flow/lib/$(2).tcl flow/$(1)/setup.tcl $(wildcard flow/$(1)/$(2).tcl) $(3)
 STAMP := python3 flow/stamp.py
 PICTURE = QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -no_splash -exit
@@ -56,7 +56,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
 	@grep -h "FLOW-040" $(BUILD)/$(1)/synth/synth.log || true
 
 $(BUILD)/$(1)/floorplan/inputs.sha: $(BUILD)/$(1)/synth/$(1).v FORCE
-	@$(STAMP) $$@ $$< constraints/$(1)_func.sdc $(call stage_scripts,$(1),floorplan,flow/lib/scan.tcl) \
+	@$(STAMP) $$@ $$< constraints/$(1)_func.sdc $(call stage_scripts,$(1),floorplan,flow/lib/scan.tcl) views/thermal_sensor.lef \
 	    $(filter views/% $(BUILD)/%,$(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1))) -- $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1))
 
 $(BUILD)/$(1)/floorplan/$(1).odb: $(BUILD)/$(1)/floorplan/inputs.sha
@@ -93,8 +93,8 @@ $(BUILD)/$(1)/route/$(1).odb: $(BUILD)/$(1)/route/inputs.sha
 	@echo "detailed route of $(1)"
 	@$(call layout,$(1),route)
 
-$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/route/$(1).odb $(BLOCK_GDS_$(1)) FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/route/$(1).def constraints/$(1)_func.sdc $(call stage_scripts,$(1),final) $(BLOCK_GDS_$(1))
+$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/route/$(1).odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/route/$(1).def constraints/$(1)_func.sdc $(call stage_scripts,$(1),final)
 
 $(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/final/inputs.sha
 	@echo "final layout of $(1)"
@@ -105,6 +105,11 @@ doc/images/$(1).png: $(BUILD)/$(1)/final/$(1).odb flow/picture.tcl
 	@mkdir -p doc/images
 	@LEVEL=$(1) DEF=$(BUILD)/$(1)/final/$(1).def IMAGE=$$@ LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$(1))" \
 	    $(PICTURE) flow/picture.tcl > $(BUILD)/$(1)/final/picture.log 2>&1 || (tail -20 $(BUILD)/$(1)/final/picture.log; exit 1)
+
+$(BUILD)/$(1)/final/$(1)_merged.gds: $(BUILD)/$(1)/final/$(1).odb $(BLOCK_GDS_$(1)) flow/merge_gds.py
+	@echo "GDS merge of $(1)"
+	@$(PIN) python3 flow/merge_gds.py $(BUILD)/$(1)/final/$(1).gds $$@ $(BLOCK_GDS_$(1)) > $(BUILD)/$(1)/final/merge.log 2>&1 \
+	    || (tail -20 $(BUILD)/$(1)/final/merge.log; exit 1)
 
 check-floorplan-$(1): $(BUILD)/$(1)/place/$(1).odb
 	python3 flow/check_floorplan.py $(1) $(BUILD)/$(1)/place/$(1).def $(CELL_LEFS) $(MACRO_LEFS_$(1)) $(CHECK_LEFS_$(1))
@@ -151,7 +156,7 @@ $(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
 
 # run one layout stage of a level, with its log beside its results
 layout = mkdir -p $(BUILD)/$(1)/$(2) && LEVEL=$(1) RESULTS=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/$(1).v \
-    MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" BLOCK_GDS="$(BLOCK_GDS_$(1))" \
+    MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
     FAST_LIBS="$(subst _SS_,_FF_,$(CELL_LIBS)) $(subst _ss.lib,_ff.lib,$(MACRO_LIBS_$(1)))" \
     $(LAYOUT) flow/lib/$(2).tcl > $(BUILD)/$(1)/$(2)/$(2).log 2>&1 || (tail -30 $(BUILD)/$(1)/$(2)/$(2).log; exit 1)
 
@@ -172,6 +177,7 @@ route: $(LEVELS:%=route-%)
 final: $(LEVELS:%=final-%)
 views: $(PARTITIONS:%=views-%)
 images: $(LEVELS:%=image-%)
+gds: $(BUILD)/harderwijk/final/harderwijk_merged.gds
 check-floorplan: $(LEVELS:%=check-floorplan-%)
-.PHONY: synth floorplan place clock groute route final views images check-floorplan FORCE
+.PHONY: synth floorplan place clock groute route final views images gds check-floorplan FORCE
 FORCE:

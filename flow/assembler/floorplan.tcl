@@ -22,28 +22,8 @@ puts "assembler outline [format %.3f $width] x [format %.3f $height] um for [for
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
-# Put the sensor at the centre, pins south, on the M5 track and M6 pitch. Move it along the M5 tracks to the
-# nearest place where none of its pins lies in front of an M5 strap pair of the core grid, because the straps
-# end at the halo, and a pin wire, held to M5 inside the halo, could not leave it.
-set sensor_pins {}
-foreach mterm [[$sensor getMaster] getMTerms] {
-    foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-            if {[[$box getTechLayer] getName] eq "M5"} {
-                lappend sensor_pins [expr {[ord::dbu_to_microns [expr {[$box xMin] + [$box xMax]}]] / 2}]
-            }
-        }
-    }
-}
-set centre [snap_down [expr {($width - $sensor_width) / 2}] 0.048]
-set sensor_x ""
-for {set step 0} {$step < 200 && $sensor_x eq ""} {incr step} {
-    foreach candidate [list [expr {$centre - $step * 0.048}] [expr {$centre + $step * 0.048}]] {
-        if {[pins_clear_of_straps $candidate $sensor_pins] && $sensor_x eq ""} {
-            set sensor_x $candidate
-        }
-    }
-}
+# Put the sensor at the centre, pins south, where the shared pin plan expects it (clear of the M5 straps).
+set sensor_x [sensor_origin]
 set sensor_y [expr {[snap_down [expr {($height - $sensor_height) / 2}] 0.064]}]
 place_fixed $sensor $sensor_x $sensor_y R0
 set halo_box [list [expr {$sensor_x - $sensor_halo}] [expr {$sensor_y - $sensor_halo}] \
@@ -133,32 +113,40 @@ pdngen
 # Bring the top's M7 keep-out into the abstract, over the sensor and its halo.
 set abstract_keepouts [dict create M7 [list $halo_box]]
 
-# pins
-# Egress and the releases of slices 0 and 1 face north, the releases of slices 2 and 3 face south, and the
-# sensor pins, register bus, clocks, reset and scan face south toward the top's south strip.
-# Put both clock pins in the middle of the south edge, where the top's trunk and the sensor clock arrive.
-place_pin -pin_name clk_core -layer M5 -location [list [expr {$width / 2}] 0] -force_to_die_boundary
-place_pin -pin_name clk_sensor -layer M5 -location [list [expr {$width / 2 + 2.0}] 0] -force_to_die_boundary
-
-set north {}
-set south {}
-foreach port [get_ports *] {
-    set name [get_name $port]
-    if {$name in {VDDA VSSA clk_core clk_sensor}} {
-        continue
-    }
-    set stream -1
-    if {[regexp {^(rel_data|rel_seq|rel_flow|loss_flow)\[(\d+)\]$} $name -> bus bit]} {
-        set stream [expr {$bit / [dict get {rel_data 256 rel_seq 16 rel_flow 8 loss_flow 8} $bus]}]
-    } elseif {[regexp {^(rel_\w+|loss_valid)\[(\d+)\]$} $name -> bus bit]} {
-        set stream $bit
-    }
-    if {[string match eg_* $name] || ($stream >= 0 && $stream < 2)} {
-        lappend north $name
-    } else {
-        lappend south $name
+# pins from the shared plan
+# The releases of slices 1 and 0 enter on the north edge and those of slices 2 and 3 on the south edge, each under
+# the slice field: the near slice's pin on the first slot of its pair and the far slice's on the second. Egress
+# leaves north, each stream within its quarter. The register bus, resets, test pins and sensor pins stand on the
+# second slots of the field's west end, the sensor pins nearest the sensor, and scan_out on those of its east end,
+# so that their nets pass over slice 2 beside slice 3's. The core clock takes the partner of the slices' clock slot.
+set release_widths [dict create {*}$field_release]
+foreach {edge near far} [list north 1 0 south 2 3] {
+    set y [expr {$edge eq "north" ? $height : 0}]
+    foreach name [bus_pins $field_release] {
+        regexp {^(\w+)(?:\[(\d+)\])?$} $name -> bus bit
+        set bus_width [dict get $release_widths $bus]
+        foreach slice [list $near $far] offset {0 1} {
+            set index [expr {$bus_width == 0 ? $slice : $slice * $bus_width + $bit}]
+            set x [expr {[slot_x [expr {[dict get $field $name] + $offset}]] - $strip_west}]
+            place_pin -pin_name "$bus\[$index\]" -layer M5 -location [list $x $y] -force_to_die_boundary
+        }
     }
 }
-set_io_pin_constraint -pin_names $north -region top:*
-set_io_pin_constraint -pin_names $south -region bottom:*
-place_pins -hor_layers {M4} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
+dict for {name slot} [egress_slots 4] {
+    place_pin -pin_name $name -layer M5 -location [list [expr {[slot_x $slot] - $strip_west}] $height] -force_to_die_boundary
+}
+set west_pins [bus_pins {cfg_addr 12 cfg_wdata 32 cfg_valid 0 cfg_write 0 cfg_rvalid 0 cfg_rdata 32 rst_n 0 test_mode 0
+    scan_en 0 scan_in 16 clk_sensor 0 ts_enable 0 ts_start 0 ts_done 0 ts_data 10}]
+set east_pins [bus_pins {scan_out 16}]
+foreach pins [list $west_pins $east_pins] group [list [bus_pins $field_west] [bus_pins $field_east]] {
+    if {[llength $pins] > [llength $group]} {
+        error "[llength $pins] assembler pins for [llength $group] slots of the slice field"
+    }
+    foreach name $pins partner [lrange $group 0 [expr {[llength $pins] - 1}]] {
+        set x [expr {[slot_x [expr {[dict get $field $partner] + 1}]] - $strip_west}]
+        place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
+    }
+}
+set x [expr {[slot_x [expr {[dict get $field clk_core] + 1}]] - $strip_west}]
+place_pin -pin_name clk_core -layer M5 -location [list $x 0] -force_to_die_boundary
+check_pins_placed

@@ -49,21 +49,20 @@ foreach band $bands y $band_origins {
 # taps in the strips and channels
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
-# Keep the west and east strips beside the bands for the lane port buffers, in a column at the die edge beside
-# the edge taps. A strip has few vertical tracks and no horizontal way out across a partition, so other logic
-# there overflows the router. Block the rest of each strip, and remove the taps that stood in it.
-foreach {name box} $band_boxes {
-    lassign $box low high
-    foreach span [list [list $port_column $strip_west] [list [expr {$width - $strip_east}] [expr {$width - $port_column}]]] {
-        lassign $span left right
-        lassign [lmap value [list $left $low $right $high] {ord::microns_to_dbu $value}] x0 y0 x1 y1
-        odb::dbBlockage_create [ord::get_db_block] $x0 $y0 $x1 $y1
-        foreach inst [[ord::get_db_block] getInsts] {
-            set cell [$inst getBBox]
-            if {[$inst getMaster] ne "" && ![[$inst getMaster] isBlock] && [$cell xMax] > $x0 && [$cell xMin] < $x1 \
-                    && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
-                odb::dbInst_destroy $inst
-            }
+# Keep the west and east strips beside the bands and channels for the lane port buffers, in a column at the die
+# edge beside the edge taps. A strip has few vertical tracks and no horizontal way out across a partition, so other
+# logic there overflows the router, and logic at a channel's end (the time base and the register bus were placed
+# there) takes the long way round to the south strip. Block the rest of each strip, and remove its taps.
+set low [tcl::mathfunc::min {*}[lmap {name box} $band_boxes {lindex $box 0}]]
+set high [tcl::mathfunc::max {*}[lmap {name box} $band_boxes {lindex $box 1}]]
+foreach span [list [list $port_column $strip_west] [list [expr {$width - $strip_east}] [expr {$width - $port_column}]]] {
+    lassign $span left right
+    lassign [lmap value [list $left $low $right $high] {ord::microns_to_dbu $value}] x0 y0 x1 y1
+    odb::dbBlockage_create [ord::get_db_block] $x0 $y0 $x1 $y1
+    foreach inst [[ord::get_db_block] getInsts] {
+        set cell [$inst getBBox]
+        if {![[$inst getMaster] isBlock] && [$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
+            odb::dbInst_destroy $inst
         }
     }
 }
@@ -85,6 +84,12 @@ foreach mpin [[[$assembler getMaster] findMTerm VDDA] getMPins] {
 }
 set assembler_middle [expr {[lindex [instance_box $assembler] 1] + [master_height $assembler] / 2}]
 
+# The pin plan keeps its slots clear of these straps: stop if the assembler's landings moved from where it expects them.
+set landing [expr {[lindex $rail_west 0] + $sensor_rail_offset}]
+if {abs($landing - [lindex $rail_straps 0]) > 0.001} {
+    error "sensor rail landing at [format %.3f $landing] um, where the pin plan expects [format %.3f [lindex $rail_straps 0]] um"
+}
+
 # power grid
 # M7 straps join the partitions' M6 pins and the top's rails, and M8 and M9 carry the supply from the bumps.
 # The sensor rail has straps of its own on each layer: an M7 pair over each of the assembler's VDDA and VSSA
@@ -97,8 +102,8 @@ global_connect
 set_voltage_domain -power VDD -ground VSS -secondary_power {VDDA VSSA}
 define_pdn_grid -name sensor_rail -voltage_domains Core
 set rail_pitch [expr {[lindex $rail_east 0] - [lindex $rail_west 0]}]
-add_pdn_stripe -grid sensor_rail -layer M7 -nets {VDDA VSSA} -width 0.544 -spacing 2.0 -pitch $rail_pitch \
-    -offset [expr {[lindex $rail_west 0] + 2.0}] -number_of_straps 2
+add_pdn_stripe -grid sensor_rail -layer M7 -nets {VDDA VSSA} -width $m7_strap_width -spacing $sensor_rail_spacing \
+    -pitch $rail_pitch -offset [expr {[lindex $rail_west 0] + $sensor_rail_offset}] -number_of_straps 2
 
 # Put the sensor rail's M8 and M9 pairs midway between two core pairs, nearest the assembler's centre.
 set supply_pitch 21.6
@@ -114,7 +119,8 @@ add_pdn_connect -grid sensor_rail -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name top -voltage_domains Core
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M7 -nets {VDD VSS} -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -nets {VDD VSS} -width $m7_strap_width -spacing $m7_strap_spacing \
+    -pitch $m7_strap_pitch -offset $m7_strap_offset
 add_pdn_stripe -grid top -layer M8 -nets {VDD VSS} -width 1.6 -spacing 1.6 -pitch $supply_pitch -offset $m8_offset
 add_pdn_stripe -grid top -layer M9 -nets {VDD VSS} -width 1.6 -spacing 1.6 -pitch $supply_pitch -offset $m9_offset
 add_pdn_connect -grid top -layers {M1 M2}
@@ -125,37 +131,141 @@ define_pdn_grid -name partitions -voltage_domains Core -macro -cells {merge_slic
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
 
-# pins
-# Each slice's lanes enter on the fabric edges within its own band, egress leaves north, and the register
-# port, clocks, resets and test pins stand on the south edge.
+# pins from the shared plan
+# Lane ports stand at the height of their slice's lane pins, so that each lane runs straight across the side strip,
+# and egress ports over the assembler's eg_ pins. The register port, clocks, resets and test pins stand on the
+# south edge, with the core clock in the middle, at the foot of the trunk that runs up the die's centre line.
 set lanes [expr {[llength [get_ports {pa_valid[*]}]] / 4}]
-for {set slice 0} {$slice < 4} {incr slice} {
-    lassign [dict get $band_boxes u_slice$slice] low high
-    foreach plane {pa pb} side {left right} {
-        set names {}
-        for {set lane [expr {$slice * $lanes}]} {$lane < ($slice + 1) * $lanes} {incr lane} {
-            lappend names "${plane}_valid\[$lane\]" "${plane}_start\[$lane\]" "${plane}_credit\[$lane\]" "${plane}_link\[$lane\]"
-            for {set bit [expr {64 * $lane}]} {$bit < 64 * ($lane + 1)} {incr bit} {
-                lappend names "${plane}_data\[$bit\]"
-            }
+foreach band $bands {
+    lassign $band inst orient
+    regexp {\d+$} [$inst getName] slice
+    if {![string match u_slice* [$inst getName]]} {
+        continue
+    }
+    lassign [dict get $band_boxes [$inst getName]] low high
+    foreach plane {pa pb} x [list 0 $width] {
+        set names [lane_pins $plane $lanes [expr {$slice * $lanes}]]
+        foreach name $names y [lane_pins_y [master_height $inst] $lanes] {
+            set y [expr {$orient eq "MX" ? $high - $y : $low + $y}]
+            place_pin -pin_name $name -layer M4 -location [list $x $y] -force_to_die_boundary
         }
-        set_io_pin_constraint -pin_names $names -region "$side:[format %.3f $low]-[format %.3f $high]"
     }
 }
-
-# Put the clock pin in the middle of the south edge, at the foot of the trunk that runs up the die's centre line.
+dict for {name slot} [egress_slots 4] {
+    place_pin -pin_name $name -layer M5 -location [list [slot_x $slot] $height] -force_to_die_boundary
+}
 place_pin -pin_name clk_core -layer M5 -location [list [expr {$width / 2}] 0] -force_to_die_boundary
 
-set north {}
 set south {}
-foreach port [get_ports *] {
-    set name [get_name $port]
-    if {[string match eg_* $name]} {
-        lappend north $name
-    } elseif {![string match p?_* $name] && $name ne "clk_core"} {
-        lappend south $name
+foreach port [[ord::get_db_block] getBTerms] {
+    if {[$port getSigType] ni {POWER GROUND} && [$port getFirstPinPlacementStatus] ni {PLACED FIXED FIRM}} {
+        lappend south [$port getName]
     }
 }
-set_io_pin_constraint -pin_names $north -region top:*
 set_io_pin_constraint -pin_names $south -region bottom:*
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers {M4} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
+check_pins_placed
+
+# fences for the egress registers and the south strip
+# Keep each egress stream's registers, and the gates that serve only them, in the north strip under the stream's
+# quarter. Without a fence the placer draws them toward the assembler, into the channels, and every egress word then
+# crosses slice 0 twice. Keep the register port, register bus decode and return, time base, sensor controller and
+# reset synchronizers in the south strip; unfenced, they stood at a channel's west end. The release, loss and
+# register bus registers of each target and the time copies need none: their pins above and below hold them in their
+# channel, and fenced there, the repair buffers that the fences kept out crowded the channel edges beside the fences
+# (95,000 overflowing gcells).
+set north_strip [list [lindex [dict get $band_boxes u_slice0] 1] $height]
+set members [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^g_egress\[(\d+)\]\.} $name -> stream]} {
+        dict lappend members egress_$stream $inst
+    } elseif {[regexp $south_cells $name] && ![regexp {^u_config_router\.cfg_|^u_time_base\.slice_time} $name]} {
+        dict lappend members south $inst
+    }
+}
+
+# Take into each egress fence the gates that serve only its registers and ports, so that the queue's selection and
+# the output multiplexers stand beside the registers. Left out, the fences would push them out of the north strip.
+for {set stream 0} {$stream < 4} {incr stream} {
+    set seeds [dict get $members egress_$stream]
+    foreach port [[ord::get_db_block] getBTerms] {
+        if {[regexp {^eg_(data|header|valid|last)\[(\d+)\]$} [$port getName] -> bus bit] &&
+                $bit / [dict get {data 256 header 64 valid 1 last 1} $bus] == $stream} {
+            set driver [[$port getNet] getFirstOutput]
+            if {$driver ne "NULL" && [[$driver getInst] findITerm CLK] eq "NULL"} {
+                lappend seeds [$driver getInst]
+            }
+        }
+    }
+    set seeds [lsort -unique $seeds]
+    dict set members egress_$stream [concat $seeds [fan_in_cone $seeds $egress_cone_depth]]
+}
+dict lappend members south {*}[fan_in_cone [dict get $members south] $egress_cone_depth]
+
+# Copy each gate that serves a fence and other cells once for each fence, so that every copy stands beside its loads.
+# The reset inverter behind top_reset_n, shared by every top register, otherwise stands where its loads average out,
+# between the south and north strips, and each reset path crosses the die twice.
+set fence_of [dict create]
+dict for {fence insts} $members {
+    foreach inst $insts {
+        dict set fence_of $inst $fence
+    }
+}
+set copies 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $fence_of $inst] || [[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} {
+        continue
+    }
+    set outputs [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}]
+    if {[llength $outputs] != 1 || [[lindex $outputs 0] getNet] eq "NULL"} {
+        continue
+    }
+    set net [[lindex $outputs 0] getNet]
+    set loads_by_fence [dict create]
+    foreach load [$net getITerms] {
+        if {![$load isOutputSignal]} {
+            set other [$load getInst]
+            dict lappend loads_by_fence [expr {[dict exists $fence_of $other] ? [dict get $fence_of $other] : ""}] $load
+        }
+    }
+    if {[dict size $loads_by_fence] < 2 || [llength [$net getBTerms]]} {
+        continue
+    }
+    dict for {fence loads} $loads_by_fence {
+        if {$fence eq ""} {
+            continue
+        }
+        set copy [odb::dbInst_create [ord::get_db_block] [$inst getMaster] "[$inst getName]_$fence"]
+        set copy_net [odb::dbNet_create [ord::get_db_block] "[$net getName]_$fence"]
+        foreach pin [$inst getITerms] {
+            set terminal [[$pin getMTerm] getName]
+            if {[$pin isOutputSignal]} {
+                [$copy findITerm $terminal] connect $copy_net
+            } elseif {[$pin getNet] ne "NULL" && [[$pin getMTerm] getSigType] ni {POWER GROUND}} {
+                [$copy findITerm $terminal] connect [$pin getNet]
+            }
+        }
+        foreach load $loads {
+            $load disconnect
+            $load connect $copy_net
+        }
+        dict lappend members $fence $copy
+        incr copies
+    }
+}
+puts "copied $copies gates that serve several fences"
+
+for {set stream 0} {$stream < 4} {incr stream} {
+    set west [expr {$stream == 0 ? $strip_west : $strip_west + $band_width * $stream / 4}]
+    set east [expr {$stream == 3 ? $width - $strip_east : $strip_west + $band_width * ($stream + 1) / 4}]
+    lassign $north_strip low high
+    fence_cells egress_$stream [list $west [expr {$low + $fence_margin_y}] $east [expr {$high - $fence_margin_y}]] \
+        [dict get $members egress_$stream]
+}
+lassign [dict get $band_boxes u_slice3] south_top
+fence_cells south [list $strip_west $fence_margin_y [expr {$width - $strip_east}] [expr {$south_top - $fence_margin_y}]] \
+    [dict get $members south]
+
+# M7 tracks over each band against the nets that cross it
+report_m7_crossings

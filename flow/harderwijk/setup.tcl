@@ -10,6 +10,13 @@ set scan_partitions {u_slice3 u_slice2 u_assembler u_slice1 u_slice0}
 # width of the column at each side edge, beside the bands, that the lane port buffers stand in
 set port_column 1.08
 
+# Leave this much of the north strip free above and below the egress fences for the clock and port buffers.
+set fence_margin_y 1.08
+set egress_cone_depth 8
+
+# cells of the south strip by name
+set south_cells {^(u_register_port|u_config_router|u_top_registers|u_time_base|u_sensor_controller|u_sensor_clock|u_sensor_reset|u_reg_reset|u_core_reset|core_reset_pipeline|sensor_reset_source_n)}
+
 # The neighbour's buses take every third M7 track, so the top routes on the other two.
 set m7_pitch 0.064
 set m7_offset 0.016

@@ -17,11 +17,13 @@ filler_placement [concat {*}[lmap flavour {R L SL} {list FILLER_ASAP7_75t_$flavo
 global_connect
 check_placement -verbose
 
-# GDS with the cells' layouts, and the partitions' own GDS at the top
+# GDS with the cells' layouts; the partitions' own GDS is merged into the top's afterwards
 # The memories and the sensor have no layout in the kit.
 set cell_gds [glob $platform/gds/asap7sc7p5t_28_*_220121a.gds]
-write_gds -tech $platform/KLayout/asap7.lyt -cells [concat $cell_gds $::env(BLOCK_GDS)] \
-    -allow_empty {fakeram.*|thermal_sensor} $results/final/$level.gds
+set blocks [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}}]]
+write_gds -tech $platform/KLayout/asap7.lyt -cells $cell_gds -allow_empty [join [concat {fakeram.*} $blocks] |] \
+    $results/final/$level.gds
 
 # time on extracted wires
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules

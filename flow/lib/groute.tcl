@@ -27,6 +27,10 @@ global_connect
 global_route -end_incremental -congestion_report_file $results/groute/congestion.rpt
 check_placement -verbose
 
+# Keep the guides, because a global route afresh in the next session can come out with overflow where this one,
+# repaired and rerouted in steps, has none.
+write_guides $results/groute/$level.guide
+
 # report
 estimate_parasitics -global_routing
 report_clock_skew

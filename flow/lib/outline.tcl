@@ -1,12 +1,15 @@
 # Unit outline
 
-# Every band spans the die less the west and east strips, where the plane lanes enter. The die width gives the
-# outline an aspect of about 1.1 with the partitions at the target utilization (LANES = 2).
-set die_width 460.026
+# Every band spans the die less the west and east strips, where the plane lanes enter. Each band's height is its
+# partition's area at the target utilization over the band width, so the die width sets the aspect ratio. With the
+# slices at 42,840 um2 and the assembler at 32,120 um2 (LANES = 2), 468 um gives bands of 95.04 and 71.28 um and a
+# die 518.9 um high, an aspect of 1.11. The north strip holds the egress output registers, 3,350 um2 of cells, which
+# need 14 um of the band width at the target utilization with rows for their clock and port buffers.
+set die_width 468.018
 set strip_west 8.208
 set strip_east 8.208
 set strip_south 12.15
-set strip_north 10.26
+set strip_north 14.04
 set channel 10.26
 set band_width [expr {$die_width - $strip_west - $strip_east}]
 
@@ -20,3 +23,23 @@ set macro_grid 2.16
 
 # M5 strap pairs of the partitions' grid: width, spacing, pitch and offset
 set m5_straps {0.12 0.072 5.4 0.3}
+
+# top M7 strap pairs: width, spacing, pitch and offset of the first strap's centre
+set m7_strap_width 0.544
+set m7_strap_spacing 0.32
+set m7_strap_pitch 10.8
+set m7_strap_offset 2.0
+
+# Sensor keep-out, and the assembler's sensor rails, which run this far beyond the halo, where the top's M7 straps
+# land outside the M7 keep-out.
+set sensor_halo 5.0
+set sensor_rail_reach 10.0
+set sensor_rail_offset 2.0
+set sensor_rail_spacing 2.0
+
+# pin plan margins: egress kept clear of the slice field, lane pins kept off the band corners
+set field_margin 2.0
+set lane_margin 1.0
+
+# width of the ring of the pin layers that a partition's abstract leaves open along its edges
+set pin_access_ring 0.1

@@ -21,9 +21,11 @@ proc load_stage {stage} {
 }
 
 # Leave scan_en free in the layout, so that its buffer tree is built and the shift paths get hold repair.
-# The sign-off modes hold it by case analysis.
+# The sign-off modes hold it by case analysis. Leave the shift paths out of setup repair, because they shift at
+# 10 ns, not at the functional period, and a chain's long hops between bands would otherwise draw repair buffers.
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -to [get_pins -of_objects [get_cells *] -filter "name == SI"]
 }
 
 # round down or up to a grid in microns
@@ -129,6 +131,16 @@ proc build_core_grid {memories} {
 # keep-outs replace the closed layers that the partition does not route on
 proc write_partition_abstract {file keepouts} {
     write_abstract_lef -bloat_occupied_layers $file
+
+    # Leave a ring of each pin layer open along the edges that hold its pins, M5 on the north and south edges and
+    # M4 on the west and east edges, because the pins reach only 0.042 um into the partition. Closed over the die and
+    # beyond it, as the abstract writes them, every top wire to a pin shorts with the obstruction.
+    set die [[ord::get_db_block] getDieArea]
+    set width [ord::dbu_to_microns [$die xMax]]
+    set height [ord::dbu_to_microns [$die yMax]]
+    set ring $::pin_access_ring
+    dict set keepouts M5 [list [list 0 $ring $width [expr {$height - $ring}]]]
+    dict set keepouts M4 [list [list $ring 0 [expr {$width - $ring}] $height]]
     set layers [dict keys $keepouts]
     set input [open $file]
     set lines [split [read $input] "\n"]
@@ -325,4 +337,70 @@ proc clock_port_nets {} {
         }
     }
     return $nets
+}
+
+# Fence cells into a box in microns: they stay inside it, and every other cell stays out.
+proc fence_cells {name box insts} {
+    set region [odb::dbRegion_create [ord::get_db_block] $name]
+    $region setRegionType EXCLUSIVE
+    lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+        $group addInst $inst
+    }
+    puts "fence $name: [llength $insts] cells in [join [lmap value $box {format %.1f $value}] { }] um"
+}
+
+# Gates in the fan-in of a set of cells, to a depth, that serve only that set: the cone stops at registers, blocks,
+# ports and fenced cells, and leaves out a gate whose output also reaches a block or a register outside the set.
+proc fan_in_cone {insts depth} {
+    array set member {}
+    foreach inst $insts {
+        set member($inst) 1
+    }
+    set cone {}
+    set frontier $insts
+    for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
+        set next {}
+        foreach inst $frontier {
+            foreach pin [$inst getITerms] {
+                if {[$pin isOutputSignal] || [$pin getNet] eq "NULL" || [[$pin getNet] getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                set driver [[$pin getNet] getFirstOutput]
+                if {$driver eq "NULL"} {
+                    continue
+                }
+                set source [$driver getInst]
+                if {[info exists member($source)] || [[$source getMaster] isBlock] || [$source findITerm CLK] ne "NULL" ||
+                        [$source getGroup] ne "NULL" || ![serves_only $source member]} {
+                    continue
+                }
+                set member($source) 1
+                lappend cone $source
+                lappend next $source
+            }
+        }
+        set frontier $next
+    }
+    return $cone
+}
+proc serves_only {inst members} {
+    upvar $members member
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$output getNet] getITerms] {
+            set other [$load getInst]
+            if {$other eq $inst} {
+                continue
+            }
+            if {[[$other getMaster] isBlock] || ([$other findITerm CLK] ne "NULL" && ![info exists member($other)])} {
+                return 0
+            }
+        }
+    }
+    return 1
 }

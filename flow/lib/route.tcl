@@ -20,8 +20,8 @@ if {($overflow > 0 || $wns < $route_slack_floor) && ![info exists ::env(ROUTE_AN
     error "global route not ready for detailed routing: overflow $overflow, setup WNS $wns ps (floor $route_slack_floor ps)"
 }
 
-# Route globally again, because the detailed router follows the guides of its own session.
-global_route
+# Take the global route's guides, because the detailed router follows the guides of its own session.
+read_guides $results/groute/$level.guide
 file mkdir $results/route
 detailed_route -output_drc $results/route/drc.rpt -droute_time_limit $route_time_limit -verbose 1
 

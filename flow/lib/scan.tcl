@@ -28,8 +28,14 @@ proc swap_scan_flops {} {
         if {[dict get $nets QN] eq "NULL"} {
             dict set nets QN [odb::dbNet_create $block "${name}_scan_output"]
         }
+        set group [$inst getGroup]
         odb::dbInst_destroy $inst
         set flop [odb::dbInst_create $block [$db findMaster $twin] $name]
+
+        # keep the flop in its fence
+        if {$group ne "NULL"} {
+            $group addInst $flop
+        }
         foreach pin {CLK D QN} {
             if {[dict get $nets $pin] ne "NULL"} {
                 [$flop findITerm $pin] connect [dict get $nets $pin]
@@ -97,17 +103,41 @@ proc stitch_scan_chains {chains {partitions {}}} {
             set share $left
         }
         set ordered [serpentine $flops 10.0]
-
-        # Behind the partitions a top chain comes from the north band, so run its own flops from north to south
-        # and end it near its scan_out port on the south edge.
-        if {[llength $partitions]} {
-            set ordered [lreverse $ordered]
-        }
         set size [expr {int(ceil(double([llength $ordered]) / $share))}]
+        set segments {}
+        for {set k 0} {$k < $share} {incr k} {
+            lappend segments [lrange $ordered [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]
+        }
+
+        # Behind the partitions a top chain comes from the north band. Give each chain a column of the die instead,
+        # run it from north to south, and end it on its share of the south strip's flops, near its scan_out port.
+        if {[llength $partitions]} {
+            set south {}
+            set rest {}
+            foreach flop $flops {
+                lassign [$flop getLocation] x y
+                if {[ord::dbu_to_microns $y] < $::strip_south} {
+                    lappend south [list $flop $x]
+                } else {
+                    lappend rest [list $flop $x]
+                }
+            }
+            set south [lsort -integer -index 1 $south]
+            set rest [lsort -integer -index 1 $rest]
+            set rest_size [expr {int(ceil(double([llength $rest]) / $share))}]
+            set south_size [expr {int(ceil(double([llength $south]) / $share))}]
+            set segments {}
+            for {set k 0} {$k < $share} {incr k} {
+                set column [lmap entry [lrange $rest [expr {$k * $rest_size}] [expr {($k + 1) * $rest_size - 1}]] {
+                    list [lindex $entry 0] [lindex [[lindex $entry 0] getLocation] 1]}]
+                set tail [lmap entry [lrange $south [expr {$k * $south_size}] [expr {($k + 1) * $south_size - 1}]] {
+                    lindex $entry 0}]
+                lappend segments [concat [lmap entry [lsort -integer -decreasing -index 1 $column] {lindex $entry 0}] $tail]
+            }
+        }
         for {set k 0} {$k < $share} {incr k} {
             set index [expr {$first + $k}]
-            connect_chain $index [lrange $ordered [expr {$k * $size}] [expr {($k + 1) * $size - 1}]] \
-                [chain_through_partitions $index $partitions]
+            connect_chain $index [lindex $segments $k] [chain_through_partitions $index $partitions]
         }
         puts "clock $clock: [llength $flops] flops on chains $first to [expr {$first + $share - 1}]"
         incr first $share
@@ -171,14 +201,25 @@ proc connect_chain {index flops {start ""}} {
     }
 
     # Take scan_out off its tie cell and drive it from the last flop.
+    # Synthesis may put a buffer between the tie and the port. Remove that driver too, or its net keeps the
+    # port's name and the written netlist drives the port twice.
     set port [$block findBTerm "scan_out\[$index\]"]
     set tied [$port getNet]
     $port disconnect
     $port connect $previous
-    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+    set loads 0
+    if {$tied ne "NULL"} {
+        foreach iterm [$tied getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+    }
+    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && $loads == 0} {
         foreach iterm [$tied getITerms] {
             set cell [$iterm getInst]
-            if {[$iterm isOutputSignal] && [string match TIE* [[$cell getMaster] getName]]} {
+            set master [[$cell getMaster] getName]
+            if {[$iterm isOutputSignal] && ([string match TIE* $master] || [string match BUF* $master])} {
                 odb::dbInst_destroy $cell
             }
         }

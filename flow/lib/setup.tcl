@@ -28,4 +28,5 @@ if {[info exists ::env(FAST_LIBS)]} {
 
 source flow/lib/outline.tcl
 source flow/lib/procs.tcl
+source flow/lib/pins.tcl
 source flow/$level/setup.tcl

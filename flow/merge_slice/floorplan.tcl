@@ -68,30 +68,26 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 build_core_grid [list fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeram7_256x32]
 pdngen
 
-# Put each plane's lanes on its fabric edge and every other port on the south edge, which faces the assembler.
+# pins from the shared plan
+# Each plane's lanes stand on its fabric edge, spread over the band's height, and every other pin in the slice field
+# on the south edge, which faces the assembler. Side pins stay on M4 alone, because the top mirrors two slices, and
+# a mirrored slice can put either its M4 pins or its M6 pins on the top's tracks, never both.
 set lanes [llength [get_ports {pa_valid[*]}]]
-for {set lane 0} {$lane < $lanes} {incr lane} {
-    foreach plane {pa pb} side {left right} {
-        set names [list "${plane}_valid\[$lane\]" "${plane}_start\[$lane\]" "${plane}_credit\[$lane\]" "${plane}_link\[$lane\]"]
-        for {set bit [expr {64 * $lane}]} {$bit < 64 * ($lane + 1)} {incr bit} {
-            lappend names "${plane}_data\[$bit\]"
-        }
-        set_io_pin_constraint -pin_names $names -region $side:* -group
+foreach plane {pa pb} x [list 0 $width] {
+    foreach name [lane_pins $plane $lanes] y [lane_pins_y $height $lanes] {
+        place_pin -pin_name $name -layer M4 -location [list $x $y] -force_to_die_boundary
     }
 }
-
-# Put the clock pin in the middle of the south edge, where the top's trunk taps it, so that the tree spreads
-# from the band's centre.
-place_pin -pin_name clk_core -layer M5 -location [list [expr {$width / 2}] 0] -force_to_die_boundary
-
-set south {}
-foreach port [get_ports *] {
-    set name [get_name $port]
-    if {![string match p?_* $name] && $name ne "clk_core"} {
-        lappend south $name
-    }
+dict for {name slot} $field {
+    place_pin -pin_name $name -layer M5 -location [list [expr {[slot_x $slot] - $strip_west}] 0] -force_to_die_boundary
 }
-set_io_pin_constraint -pin_names $south -region bottom:*
-# Keep the side pins on M4 alone. The top mirrors two slices, and a mirrored slice can put either its M4 pins or
-# its M6 pins on the top's tracks, never both.
-place_pins -hor_layers {M4} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
+check_pins_placed
+
+# Keep global placement out of a strip along the south edge under the field, so that the field's wires can reach
+# the pins and the release and register bus registers spread along them instead of crowding the pins. The blockage
+# is soft, because the strip holds the taps and end caps of the rows cut by the memories' halo. Fencing those
+# registers into the strip instead crowded it (238 overflowing global route cells, setup -238 ps).
+lassign [field_span] field_west field_east
+set keepout [block_placement [list [expr {$field_west - $strip_west - $field_keepout_margin}] 0 \
+    [expr {$field_east - $strip_west + $field_keepout_margin}] $field_keepout_depth]]
+$keepout setSoft

@@ -9,6 +9,10 @@ set memory_halo 1.0
 # Keep ten rows above and below the memories, however small the band.
 set row_margin 2.7
 set pin_channel 14.04
+
+# keep-out under the field: how far it reaches beyond the field, and its depth from the south edge
+set field_keepout_margin 5.0
+set field_keepout_depth 4.32
 set scan_chains 16
 set scan_partitions {}
 
