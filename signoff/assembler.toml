@@ -87,3 +87,22 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout after the first global placement"
+
+# The bench runs the whole unit, so the slices' memories need their models here too.
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["rtl/models/fakeram7_256x34.v"]
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the register bus is 32 bits wide for every level, and the assembler's widest register holds 23 bits"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every level has the same test ports; the sensor's clock is bypassed at the top, so the assembler has nothing for test_mode to select"

@@ -1,0 +1,91 @@
+====
+Runs
+====
+
+Each row is one run of the flow that decided something. Figures are at the slow corner, in ps, from the
+flow's own timing (placement estimates before routing). Setup uncertainty (21 ps) and 5% derates are in.
+A record of each run stands beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+   * - `trial-synthesis <trial-synthesis.rst>`_
+     - 1d7b905
+     - all
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 443,189 (LANES = 4)
+   * - `first-clock-tree <first-clock-tree.rst>`_
+     - 3e91be5
+     - merge_slice
+     - clock tree and repair
+     - -124
+     - -22,548
+     - +6.8
+     -
+     -
+     - 59,366 synthesized
+   * -
+     - 3e91be5
+     - assembler
+     - clock tree and repair
+     - -102
+     - -13,717
+     - +11.6
+     -
+     -
+     - 69,917 synthesized
+   * -
+     - 3e91be5
+     - harderwijk
+     - clock tree and repair
+     - -323
+     - -4,451
+     - +2.9
+     -
+     -
+     - 11,074 synthesized
+   * - `partition-routing <partition-routing.rst>`_
+     - 1bb444d
+     - merge_slice
+     - final and views
+     - +1.2
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 81,641 synthesized
+   * -
+     - 1bb444d
+     - assembler
+     - final and views
+     - +0.4
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 69,901 synthesized
+   * - `top-first-pass <top-first-pass.rst>`_
+     - 1bb444d
+     - harderwijk
+     - global route
+     - -537
+     -
+     - -105
+     - 49,966
+     -
+     - 23,871 synthesized
