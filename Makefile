@@ -2,7 +2,7 @@
 
 BUILD ?= build
 
-all: clock check-floorplan
+all: final-merge_slice final-assembler views groute-harderwijk check-floorplan handoff-merge_slice handoff-assembler
 
 include tools/tools.mk
 include flow/flow.mk
