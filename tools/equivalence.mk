@@ -39,17 +39,19 @@ $(EQUIVALENCE_TARGETS): equivalence-%:
 	    --remove-port scan_out --threads $(THREADS) --findings $(BUILD)/$*/equivalence/in/findings.txt \
 	    -o $(BUILD)/$*/equivalence/in/reference.v $(RTL_$*) > $(BUILD)/$*/equivalence/reference.log 2>&1 \
 	    || (tail -20 $(BUILD)/$*/equivalence/reference.log; echo "equivalence of $*: FAIL, no reference"; exit 1)
+	@perl -0pi -e "s/\\.scan_in\\((\\{[^}]*\\}|[^()]*)\\)/.scan_in(16'b0)/g" $(BUILD)/$*/equivalence/in/reference.v
 	@grep -E "^(x|z|undriven|latch|full_case|parallel_case) " $(BUILD)/$*/equivalence/in/findings.txt \
 	    | sed "s/^/equivalence of $*: reference finding: /" || true
 
 # The chains are stitched in the layout and are not compared. Take the scan outputs and their output buffers off a
-# copy of the netlist, and give the partitions' scan inputs the top's scan_in as the RTL does.
+# copy of the netlist. The chains run through the partitions in a different order in the RTL and the layout, so
+# both sides tie the partitions' scan inputs to 0, which scan_en at 0 leaves unread.
 	@echo "equivalence of $*: copy of $(BUILD)/$*/$(EQUIVALENCE_STAGE)/$*.v without scan ports"
 	@test -f $(BUILD)/$*/$(EQUIVALENCE_STAGE)/$*.v \
 	    || (echo "equivalence of $*: FAIL, no netlist $(BUILD)/$*/$(EQUIVALENCE_STAGE)/$*.v"; exit 1)
 	@perl -0pe 's/,\s*scan_out\)/)/; s/\n\s*scan_out,//; s/\n\s*output \[\d+:0\] scan_out;//; \
 	    s/\n\s*assign scan_out\[\d+\] = [^;]*;//g; s/\n\s*\w+ \w+ \(\.A\([^()]*\),\s*\.Y\(scan_out\[\d+\]\)\);//g; \
-	    s/\.scan_in\(\{[^}]*\}\)/.scan_in(scan_in)/g' \
+	    s/\.scan_in\((\{[^}]*\}|[^()]*)\)/.scan_in(16\x27b0)/g' \
 	    $(BUILD)/$*/$(EQUIVALENCE_STAGE)/$*.v > $(BUILD)/$*/equivalence/in/netlist.v
 	@if grep -qP '(?<![.\w])scan_out\b|\.scan_in\(\{' $(BUILD)/$*/equivalence/in/netlist.v; then \
 	    echo "equivalence of $*: FAIL, scan ports are left in the netlist copy"; exit 1; fi
