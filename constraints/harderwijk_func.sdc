@@ -69,9 +69,10 @@ set_false_path -from [get_clocks clk_sensor] -to [get_ports {scan_out[*]}]
 # scan chains through the partitions
 # scan_en is held 0 in this mode, so no flop takes its scan input, and what the chains carry from a partition's
 # scan_out, or to its scan_in, is never captured. The partitions give these ports 100 ps each in this mode,
-# which leaves no top wire a budget, so the links are not timed here. The shift mode times them.
-set_false_path -through [get_pins {u_slice*/scan_out[*] u_assembler/scan_out[*]}]
-set_false_path -to [get_pins {u_slice*/scan_in[*] u_assembler/scan_in[*]}]
+# which leaves no top wire a budget, so the links are not timed here. The shift mode times them. A link that ends
+# on a register-port flop keeps the crossing bound below, which a false path would override.
+set_false_path -through [get_pins {u_slice*/scan_out[*] u_assembler/scan_out[*]}] -to [get_clocks clk_core]
+set_false_path -through [get_pins {u_slice*/scan_in[*] u_assembler/scan_in[*]}]
 
 # register port
 set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
