@@ -371,11 +371,12 @@ the top's ports one cycle later. The release
 path needs the whole payload before the header leaves, so the header and word 0 wait for word 3 and the
 closed CRC. E is prefetched and the frame-phase entry is read as the release enters the assembler.
 
-A hole's entry is complete 8 cycles after it enters the assembler, and entries leave in release order. A
-hole that leads the next cell by 8 cycles or more costs that cell nothing, which covers one to three
-holes in the 16-cycle lead. A fourth hole leads the cell by only 4 cycles and delays its first word by
-2, to 13 cycles. The testbench measures the second path for a plain cell and for the cell after one and
-after three holes. An assertion in the ``duplicate_filter`` holds the first.
+Entries leave the assembler in release order. An all-ones hole is complete 5 cycles after it enters the
+assembler and costs the cell behind it nothing. A hole with overhead (see Egress cells) is complete after
+8 cycles, so it costs the cell nothing when it leads the cell by 8 cycles or more, which covers one to
+three holes in the 16-cycle lead. As a fourth hole it leads the cell by only 4 cycles and delays its
+first word by 2, to 13 cycles. The testbench measures the second path for a plain cell and for the cell
+after one and after three holes. An assertion in the ``duplicate_filter`` holds the first.
 
 The plane buses cross the top without a register, so a beat is on the slice port in the same cycle as on
 the top port, and both latencies hold from the top's ports too. The slice's ``time_now`` runs one cycle
@@ -388,6 +389,11 @@ Lateness under contention
 The engine releases one cell or hole in 4 cycles, and a slice receives at most ``LANES`` new sequence
 numbers in 17 cycles, so the engine is busy at most 4 × ``LANES`` = 8 of 17 cycles † and any backlog
 drains by 17 − 4 × ``LANES`` = 9 cycles per cell time †. The bounds below assume ``eg_ready`` high.
+That rate also needs the credit of every release, data or hole, back at the engine within
+4 × ``REL_CREDITS`` = 16 cycles of the decision that spent it, or four releases take as long as one credit
+loop. Data cells and all-ones holes meet this with a cycle or two to spare. A hole with overhead takes
+17 cycles (see Egress cells), so a busy run that contains one, such as the holes ahead of a cell, leaves
+one cycle later. The testbench holds every release to a schedule of one release in 4 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -401,6 +407,10 @@ drains by 17 − 4 × ``LANES`` = 9 cycles per cell time †. The bounds below a
    * - A cell behind *h* holes
      - Four holes fit into the 16-cycle lead. Each further hole delays the cell by 4 cycles, at most
        4 × 63 − 16 = 236 cycles for 63 holes. Cells queued behind share the delay until it drains.
+   * - Cells due in one cycle, with holes
+     - The engine walks one head at a time, so the holes of a head start only after the head before it
+       has left. Each hole of a later head that is due in the same cycle adds 4 cycles to it. Heads that
+       arrive in the same cycle are queued in either order.
    * - D lowered from D\ :sub:`old` to D\ :sub:`new`
      - New arrivals wait behind the queued ones, D\ :sub:`old` − D\ :sub:`new` cycles late (564 cycles
        from 600 to 200 ns) plus the contention above (585 cycles measured in a simulation of the slice's
@@ -515,11 +525,37 @@ holds it through word 3, with the 10-bit flow {*s*, local flow}, the sequence nu
 assembler computes for every cell, data and hole alike. The CRC in a slice's header is not used.
 
 Each stream holds ``REL_CREDITS`` (4) entries. A data entry keeps its four words, and a hole entry keeps
-only its frame position and MFAS, from which a second CRC generator makes its words on the way out.
-Entries leave in release order, one word a cycle while ``eg_ready`` is high. The assembler returns a
-release credit (``rel_credit``) in the cycle after an entry's word 3 is loaded into the egress register.
-The credit loop, from a release leaving the slice to its credit arriving back, is about 16 cycles, so
-four credits carry one release in 4 cycles while the stream is ready.
+only its frame position and MFAS, from which the words are made again on the way out. Entries leave in
+release order, one word a cycle while ``eg_ready`` is high. The assembler returns a release credit
+(``rel_credit``) in the cycle in which an entry's word 3 is loaded into the egress register. Nothing
+reads the entry after that cycle, and the slice can allocate it again no sooner than 6 cycles after the
+pulse, so the credit is safe whatever ``eg_ready`` does.
+
+An entry can leave once its header CRC is known. A data entry waits for its word 3 to pass the CRC
+generator. A hole whose cell holds none of frame bytes 0 to 13 is all-ones, so its CRC is the
+constant 0x652D544C and its entry is complete as soon as its frame position is stored. A hole with
+overhead, whose cell holds some of those bytes, first passes its four words through a second CRC
+generator, which takes 3 cycles more. The credit loop runs from the engine's decision to the first
+decision that can spend the returned credit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Release
+     - Credit loop (cycles)
+   * - Data cell
+     - 15
+   * - All-ones hole
+     - 14
+   * - Hole with overhead
+     - 17
+
+Four credits carry one release in 4 cycles while every loop is 16 cycles or less. A hole with overhead
+therefore delays the fourth release after it by one cycle, and with it the rest of a busy run. Two such
+holes in a row cost the run one cycle together. A run of one flow's holes is at most 63 cells long and
+meets at most one frame start, because a frame is 119.5 cells, so it loses at most one cycle. If every
+release were a hole with overhead, the slice would release 4 cells in 17 cycles.
 
 The north strip holds an output register and a skid register per stream. ``eg_valid``, ``eg_data``,
 ``eg_header`` and ``eg_last`` leave from the output register, and the ready toward the assembler is a flop
@@ -752,7 +788,7 @@ single-cycle paths at the ``clk_core`` period without an exception or a synchron
 
 ``clk_reg`` is asynchronous to both. The register port captures the host's address and data in
 ``clk_reg`` and sends a request flag into ``clk_core`` through a two-flop synchronizer, and the core
-returns an acknowledge flag and an engaged flag through two flops each. The address, write data and
+returns an acknowledge flag and an idle flag through two flops each. The address, write data and
 read data are stable for at least two cycles of the receiving clock before they are sampled, so they
 need no synchronizer, only a maximum delay of one ``clk_core`` period. That maximum delay is the only
 timing exception between the clocks.
@@ -814,8 +850,9 @@ The lengths follow from what each reset must clear.
   register handshake needs no length, because the core answers an open request afresh after the release.
   The 4 cycles leave margin for the synchronizer's recovery at the pin.
 * ``rst_reg_n``. The ``clk_reg`` side needs one ``clk_reg`` edge. Its synchronizers of the core's flags
-  are reset with it and then sample the core's state afresh, and the host side takes no new request while
-  the core is engaged, so no handshake has to be drained. The second cycle is margin for the
+  are reset with it and then sample the core's state afresh. The idle flag's synchronizer resets to busy,
+  so the host side takes no new request until the core has been seen idle, up to two ``clk_reg`` cycles
+  after the release, and no handshake has to be drained. The second cycle is margin for the
   synchronizer's recovery.
 * Sensor domain. It needs two ``clk_sensor`` edges, which come after the release because its clock stops
   during the reset.

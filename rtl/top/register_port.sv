@@ -38,7 +38,8 @@ module register_port
   logic                     busy;
   logic                     capture;
   logic                     ack_flag;
-  logic                     engaged;
+  logic                     idle;
+  logic                     idle_seen;
   logic                     start;
   logic                     busy_next;
   logic                     ack_next;
@@ -77,9 +78,13 @@ module register_port
   synchronizer u_engaged_sync (
     .clk   (clk_reg),
     .rst_n (rst_reg_n),
-    .d     (engaged),
-    .q     (engaged_seen)
+    .d     (idle),
+    .q     (idle_seen)
   );
+
+  // The core sends idle rather than busy, so that the synchronizer's reset value reads as busy and a
+  // request right after a register reset alone waits for the core's real state.
+  assign engaged_seen = !idle_seen;
 
   // Raise the acknowledge with the read data, and keep it until the core has seen the request drop.
   always_ff @(posedge clk_reg) begin
@@ -124,13 +129,13 @@ module register_port
     if (!rst_core_n) begin
       busy <= 1'b0;
       ack_flag <= 1'b0;
-      engaged <= 1'b0;
+      idle <= 1'b1;
       capture <= 1'b0;
       request_valid <= 1'b0;
     end else begin
       busy <= busy_next;
       ack_flag <= ack_next;
-      engaged <= busy_next || ack_next;
+      idle <= !(busy_next || ack_next);
       capture <= start;
       request_valid <= capture;
     end
