@@ -92,7 +92,9 @@
       "+test=review_state +seed=6",
       "+test=resets +seed=7",
       "+test=registers +seed=8",
-      "+test=replays +seed=9"
+      "+test=replays +seed=9",
+      "+test=stalls +seed=10",
+      "+test=fills +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -80,7 +80,9 @@
       "+test=review_state +seed=6",
       "+test=resets +seed=7",
       "+test=registers +seed=8",
-      "+test=replays +seed=9"
+      "+test=replays +seed=9",
+      "+test=stalls +seed=10",
+      "+test=fills +seed=11"
     ],
     "instance": "dut.u_slice0",
     "timescale": "1ns/1ps"

@@ -26,7 +26,9 @@ BENCH_RUNS := \
   review_state:+test=review_state+seed=6 \
   resets:+test=resets+seed=7 \
   registers:+test=registers+seed=8 \
-  replays:+test=replays+seed=9
+  replays:+test=replays+seed=9 \
+  stalls:+test=stalls+seed=10 \
+  fills:+test=fills+seed=11
 
 .PHONY: bench bench-build bench-run bench-clean
 

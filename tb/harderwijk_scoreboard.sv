@@ -245,16 +245,6 @@ module harderwijk_scoreboard
       fail($sformatf("stream %0d flow %0d seq %0d: release the model does not expect", stream, flow, seq));
       return;
     end
-    if (log_releases) begin
-      release_record_t record;
-      record.stream = stream;
-      record.flow = flow;
-      record.seq = seq;
-      record.hole = model[stream].expected[flow].size() > 0 && model[stream].expected[flow][0].kind == RELEASE_HOLE;
-      record.payload = payload;
-      record.header = header;
-      release_log.push_back(record);
-    end
     entry = model[stream].expected[flow].pop_front();
     last_release_cycle[stream][flow] = cycle;
     overdue_reported[stream][flow] = 0;
@@ -265,6 +255,18 @@ module harderwijk_scoreboard
 
     // frame phase advances on every release
     wanted = model[stream].phase_release(flow, entry.seq);
+
+    // log what the design sent, a hole when the payload is the fill pattern
+    if (log_releases) begin
+      release_record_t record;
+      record.stream = stream;
+      record.flow = flow;
+      record.seq = seq;
+      record.hole = payload == wanted;
+      record.payload = payload;
+      record.header = header;
+      release_log.push_back(record);
+    end
     if (entry.kind == RELEASE_HOLE) begin
       egress_holes[stream]++;
       if (stream == watch_stream && int'(flow) == watch_flow) begin

@@ -416,6 +416,25 @@ module harderwijk_tb;
     u_fabric.impair(slice, flow, seq, value);
   endfunction
 
+  // corrupt cell k of a slice's lane on one plane; lanes 0 to LANES - 1 are plane A, the rest plane B
+  function automatic void corrupt_lane(int slice, int lane, int k);
+    impairment_t value;
+    bit [7:0] flow;
+    bit [15:0] seq;
+    flow = 8'(200 + lane % LANES);
+    seq = 16'(500 * (lane % LANES) + k);
+
+    // add to the cell's impairment, so that both planes can be bad
+    value = u_fabric.impairments.exists({2'(slice), flow, seq}) ? u_fabric.impairments[{2'(slice), flow, seq}]
+                                                                : no_impairment();
+    if (lane < LANES) begin
+      value.bad_a = 1;
+    end else begin
+      value.bad_b = 1;
+    end
+    u_fabric.impair(slice, flow, seq, value);
+  endfunction
+
   function automatic void header_error_a(int slice, bit [7:0] flow, bit [15:0] seq, int header_bit);
     impairment_t value;
     value = no_impairment();
@@ -512,7 +531,7 @@ module harderwijk_tb;
                        losses_after - losses_before[s], u_scoreboard.model[s].losses[0]));
       end
     end
-    $display("FIGURE release_latency_cycles %0d", release_latency(0));
+    $display("FIGURE release_latency_under_load_cycles %0d", release_latency(0));
   endtask
 
   //--------------------------------------------------------------------------------------------
@@ -546,6 +565,15 @@ module harderwijk_tb;
              u_scoreboard.latency_max[3]);
     if (u_scoreboard.latency_count[1] == 0 || u_scoreboard.latency_count[3] == 0) begin
       fail("latency: no head was released after one or after three holes");
+    end
+
+    // the path is fixed, so every head without contention sees the same latency, behind holes too
+    if (u_scoreboard.latency_min[0] != u_scoreboard.latency_max[0]
+        || u_scoreboard.latency_max[1] != u_scoreboard.latency_max[0]
+        || u_scoreboard.latency_max[3] != u_scoreboard.latency_max[0]) begin
+      fail($sformatf("latency: uncontended heads took %0d to %0d cycles, %0d after one hole, %0d after three",
+                     u_scoreboard.latency_min[0], u_scoreboard.latency_max[0], u_scoreboard.latency_max[1],
+                     u_scoreboard.latency_max[3]));
     end
     $display("FIGURE release_latency_cycles %0d", release_latency(0));
     $display("FIGURE latency_after_one_hole %0d", release_latency(1));
@@ -1070,6 +1098,7 @@ module harderwijk_tb;
     bit [31:0] value;
     bit [31:0] first;
     bit [31:0] conversions;
+    longint enable_cycle;
     int waited;
     $display("%0d: registers: reset values", cycle);
     expect_register(REG_ID, ID_VALUE, '1, "ID");
@@ -1108,6 +1137,19 @@ module harderwijk_tb;
         expect_register(16'(code) << 12 | 16'h0005, 32'h0, '1, $sformatf("unmapped code %0d", code));
       end
     end
+
+    // top addresses one bit away from a register read 0, and no other block's write reaches SCRATCH
+    for (int register_index = 0; register_index <= 5; register_index++) begin
+      for (int k = 3; k < CFG_ADDR_BITS; k++) begin
+        expect_register(16'(register_index) | (16'd1 << k), 32'h0, '1,
+                        $sformatf("unused top address 0x%04h", 16'(register_index) | (16'd1 << k)));
+      end
+    end
+    write_register(REG_SCRATCH, 32'h600D_CAFE);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      write_register(slice_address(slice, 12'h003), 32'h0BAD_F00D);
+    end
+    expect_register(REG_SCRATCH, 32'h600D_CAFE, '1, "SCRATCH after writes to the slices' address 0x003");
     write_register(slice_address(1, SLICE_DELAY), 32'd300);
     expect_register(slice_address(1, SLICE_DELAY), 32'd300, 32'h3FF, "DELAY 300");
     write_register(slice_address(1, SLICE_DELAY), 32'd100);
@@ -1121,6 +1163,10 @@ module harderwijk_tb;
       write_register(phase_address(s, 8'(200 + s)), phase);
       expect_register(phase_address(s, 8'(200 + s)), phase & 32'h007FFFFF, '1, "FRAME_PHASE");
     end
+
+    // an offset of a frame or more is stored less one frame
+    set_phase(0, 8'(250), 16000, 9, 0);
+    expect_register(phase_address(0, 8'(250)), u_scoreboard.model[0].phase_value(8'(250)), '1, "FRAME_PHASE offset 16000");
 
     // counters count and clear
     $display("%0d: registers: counters", cycle);
@@ -1171,6 +1217,24 @@ module harderwijk_tb;
     read_register(REG_SENSOR_RESULT, value);
     if (value[30:16] != conversions[30:16]) begin
       fail("sensor: conversions went on after SENSOR_CTRL was cleared");
+    end
+
+    // Clear the enable 73 register cycles (1,030 core cycles) after setting it, which lands inside the
+    // first conversion, 1,024 sensor cycles after the enable. The conversion is abandoned.
+    write_register(REG_SENSOR_CTRL, 32'h1);
+    enable_cycle = u_host.access_start;
+    while (u_host.reg_cycle < enable_cycle + 71) begin
+      @(posedge clk_reg);
+    end
+    write_register(REG_SENSOR_CTRL, 32'h0);
+    if (u_host.access_start != enable_cycle + 73) begin
+      fail($sformatf("sensor: the enable was cleared %0d register cycles after it was set, not 73",
+                     u_host.access_start - enable_cycle));
+    end
+    wait_cycles(200);
+    read_register(REG_SENSOR_RESULT, value);
+    if (value[30:16] != conversions[30:16]) begin
+      fail("sensor: a conversion abandoned by clearing SENSOR_CTRL gave a result");
     end
     test_mode = 0;
     core_reset(CORE_RESET_MIN);
@@ -1489,6 +1553,227 @@ module harderwijk_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------
+  // fills: reset values of the assembler's tables, one hole per flow on every stream
+
+  // Hole of flow f in the fills test. Sequence 0 sits at frame offset 0, so hole 239 k starts a frame
+  // and hole 239 k + 119 holds the next frame's overhead in word 2. Choose k (15 is the inverse of 239
+  // modulo 256) so that the low byte of the hole is f, and every entry of the position tables is used.
+  function automatic bit [15:0] fill_hole(int flow);
+    int k;
+    k = (flow + 256 - 119 * (flow % 2)) * 15 % 256;
+    return 16'(239 * k + 119 * (flow % 2));
+  endfunction
+
+  task automatic test_fills();
+    longint start;
+    bit [31:0] fills;
+    bit [31:0] losses;
+
+    // tables and counters read zero after the clear
+    $display("%0d: fills: reset values", cycle);
+    for (int s = 0; s < STREAMS; s++) begin
+      expect_register(phase_address(s, 8'(255 - 67 * s)), 32'h0, '1, $sformatf("FRAME_PHASE of stream %0d after reset", s));
+      read_assembler_counters(s, 8'(67 * s), fills, losses);
+      if (fills != 0 || losses != 0) begin
+        fail($sformatf("fills: stream %0d flow %0d FILLS %0d and LOSSES %0d after reset", s, 67 * s, fills, losses));
+      end
+    end
+
+    // Place a frame start in the holes of flows 1 to 11 at cell byte 35 (f - 1) mod 128, which puts it
+    // at byte 0, 3, 6 and so on up to 30 of a word, and in every word of the cell.
+    for (int s = 0; s < STREAMS; s++) begin
+      for (int f = 1; f <= 11; f++) begin
+        int start_byte;
+        start_byte = 35 * (f - 1) % CELL_BYTES;
+        set_phase(s, 8'(f), (4 * FRAME_BYTES - start_byte - CELL_BYTES * int'(fill_hole(f)) % FRAME_BYTES) % FRAME_BYTES,
+                  7 * f + s, 0);
+      end
+    end
+
+    // every flow opens at n - 1, loses n on both planes and delivers n + 1
+    $display("%0d: fills: one hole on each of the %0d flows of every stream", cycle, LOCAL_FLOWS);
+    set_timing(1, ORDER_SLACK);
+    start = cycle + 20;
+    for (int lane = 0; lane < PLANE_LANES; lane++) begin
+      lane_flows(lane, CELL_PERIOD, start + 5 * (lane % LANES), 3 * LOCAL_FLOWS / LANES, LOCAL_FLOWS / LANES,
+                 8'(lane % LANES), LANES, 0);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      for (int f = 0; f < LOCAL_FLOWS; f++) begin
+        u_fabric.flow_seq[s][f] = fill_hole(f) - 16'd1;
+        lose_both(s, 8'(f), fill_hole(f));
+      end
+    end
+    drain("fills", 3 * LOCAL_FLOWS / LANES * CELL_PERIOD + 2000);
+
+    // A counter address bit stuck at either value merges two flows, which then read 2.
+    for (int s = 0; s < STREAMS; s++) begin
+      for (int k = 0; k < 2; k++) begin
+        bit [7:0] flow;
+        flow = k == 0 ? 8'd0 : 8'd255;
+        read_assembler_counters(s, flow, fills, losses);
+        if (fills != u_scoreboard.model[s].fills[flow] || losses != u_scoreboard.model[s].losses[flow]) begin
+          fail($sformatf("fills: stream %0d flow %0d FILLS %0d and LOSSES %0d, expected %0d and %0d", s, flow, fills,
+                         losses, u_scoreboard.model[s].fills[flow], u_scoreboard.model[s].losses[flow]));
+        end
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      check_counter(s, COUNT_HOLES, "fills");
+    end
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // stalls: egress held until the slots run out, loss events of aligned lanes, writes held by the clear
+
+  task automatic test_stalls();
+    longint start;
+    longint held;
+    int waited;
+    bit [31:0] fills;
+    bit [31:0] losses;
+    bit [31:0] value;
+    bit ok;
+    int block;
+
+    // Hold stream 0 until slice 0 has no slot left. Copies then wait in every staging buffer and the
+    // lanes stop returning credits. Heads end up more than 1,024 cycles late, so timing is not judged.
+    $display("%0d: stalls: stream 0 held until slice 0 runs out of slots", cycle);
+    set_timing(0, 0);
+    set_delay(0, DELAY_MIN);
+    start = cycle + 20;
+    for (int l = 0; l < LANES; l++) begin
+      lane_flows(l, CELL_PERIOD, start + 3 * l, SLOTS / LANES + 30, 4, 8'(l), LANES, -1);
+    end
+    u_sink.pattern[0] = u_sink.READY_RANDOM;
+    u_sink.ready_per_mille[0] = 0;
+    u_fabric.clear_stalls();
+    held = cycle;
+    waited = 0;
+    while (u_fabric.total_stalls() < 100 * 2 * LANES && waited < 6000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    $display("%0d: stalls: lanes stalled after %0d cycles, %0d credit stall cycles", cycle, cycle - held,
+             u_fabric.total_stalls());
+    if (u_fabric.total_stalls() < 100 * 2 * LANES) begin
+      fail("stalls: the lanes of slice 0 never ran out of credits with stream 0 held");
+    end
+    u_sink.pattern[0] = u_sink.READY_ALWAYS;
+    drain("held stream", 8000);
+    check_slice_counters(0, "held stream");
+
+    // One lane's copy at a time is bad, after each lane in turn has been served alone, so that every
+    // state of the loss arbiter meets every lane. Two losses in a row on one lane must both count.
+    // Heads due in one cycle with holes ahead leave in either order, which moves them by more than
+    // the bench's ordering allowance, so only the order within a flow is judged here.
+    $display("%0d: stalls: loss events from aligned lanes", cycle);
+    set_timing(0, 0);
+    start = cycle + 20;
+    for (int lane = 0; lane < PLANE_LANES; lane++) begin
+      lane_flows(lane, CELL_PERIOD, start, 3 * 4 * LANES * LANES + 8, 1, 8'(200 + lane % LANES), 1,
+                 16'(500 * (lane % LANES)));
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      block = 0;
+      for (int first = 0; first < 2 * LANES; first++) begin
+        for (int second = 0; second < 2 * LANES; second++) begin
+          corrupt_lane(s, first, 3 * block);
+          corrupt_lane(s, second, 3 * block + 1);
+          corrupt_lane(s, second, 3 * block + 2);
+          block++;
+        end
+      end
+
+      // then every lane at once, twice
+      for (int k = 0; k < 2; k++) begin
+        for (int lane = 0; lane < 2 * LANES; lane++) begin
+          corrupt_lane(s, lane, 3 * block + 2 * k);
+        end
+      end
+    end
+    drain("aligned losses", 3000);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int l = 0; l < LANES; l++) begin
+        read_assembler_counters(s, 8'(200 + l), fills, losses);
+        if (losses != u_scoreboard.model[s].losses[200 + l] || fills != u_scoreboard.model[s].fills[200 + l]) begin
+          fail($sformatf("stalls: stream %0d flow %0d LOSSES %0d and FILLS %0d, expected %0d and %0d", s, 200 + l,
+                         losses, fills, u_scoreboard.model[s].losses[200 + l], u_scoreboard.model[s].fills[200 + l]));
+        end
+      end
+      expect_register(ASSEMBLER_BASE | 16'(ASSEMBLER_LOSS_OVERFLOW + 12'(s)), 32'h0, '1, "stalls: LOSS_OVERFLOW");
+    end
+
+    // clear the losses of one entry and keep its fills
+    write_register(ASSEMBLER_BASE | 16'(ASSEMBLER_COUNTER_CLEAR), {14'b0, 2'b10, 6'b0, 2'd0, 8'd200});
+    u_scoreboard.model[0].losses[200] = 0;
+    read_assembler_counters(0, 8'd200, fills, losses);
+    if (losses != 0 || fills != u_scoreboard.model[0].fills[200]) begin
+      fail($sformatf("stalls: after a losses clear flow 200 has LOSSES %0d and FILLS %0d, expected 0 and %0d", losses,
+                     fills, u_scoreboard.model[0].fills[200]));
+    end
+
+    // Close a flow that holds late cells on every slice while a second flow runs on the other lane.
+    // The close drops the late entries at once and frees their slots, and only those.
+    $display("%0d: stalls: close of a flow that holds late cells", cycle);
+    set_timing(1, ORDER_SLACK);
+    for (int s = 0; s < SLICES; s++) begin
+      set_delay(s, DELAY_MAX);
+    end
+    start = cycle + 20;
+    for (int s = 0; s < SLICES; s++) begin
+      lane_flows(s * LANES, CELL_PERIOD, start + 300 * s, 12, 1, 8'(220), 1, 16'(1000));
+      u_fabric.set_skew(s * LANES, 0, 40);
+      for (int k = 2; k <= 8; k += 2) begin
+        corrupt_a(s, 8'(220), 16'(1000 + k));
+      end
+      lane_flows(s * LANES + 1, CELL_PERIOD, start + 5, 150, 1, 8'(221), 1, 16'(3000));
+    end
+
+    // close each slice's flow once its copies are in, long before its first deadline
+    for (int s = 0; s < SLICES; s++) begin
+      wait (cycle >= start + 300 * s + 12 * CELL_PERIOD + 60);
+      close_flow(s, 8'(220));
+    end
+    drain("close with late cells", 6000);
+    for (int s = 0; s < SLICES; s++) begin
+      expect_register(slice_address(s, SLICE_STATUS), 32'h1, 32'h3, "STATUS after the close");
+    end
+
+    // DELAY writes that arrive while slice 0 clears its bitmaps wait for the clear
+    $display("%0d: stalls: DELAY writes during the clear", cycle);
+    for (int k = 0; k < 4; k++) begin
+      core_reset(CORE_RESET_MIN);
+      repeat (k + 1) @(posedge clk_reg);
+      u_scoreboard.model[0].delay_write_begin(300 + 7 * k);
+      write_register(slice_address(0, SLICE_DELAY), 32'(300 + 7 * k));
+      u_scoreboard.model[0].delay_write_end();
+      after_core_reset("DELAY write during the clear");
+      expect_register(slice_address(0, SLICE_DELAY), 32'(300 + 7 * k), '1, $sformatf("DELAY written %0d register cycles after the reset", k + 1));
+    end
+
+    // A register reset alone while a read waits for the clear abandons it. The next access must wait
+    // until the core has answered the abandoned one, and then read its own register.
+    $display("%0d: stalls: register reset while a read waits for the clear", cycle);
+    core_reset(CORE_RESET_MIN);
+    fork
+      u_host.access(1'b0, slice_address(0, SLICE_STATUS), '0, value, ok);
+      begin
+        repeat (3) @(posedge clk_reg);
+        u_host.abort_request = 1;
+        reg_reset(REG_RESET_MIN);
+      end
+    join
+    u_host.abort_request = 0;
+    u_host.access(1'b0, REG_ID, '0, value, ok);
+    if (!ok || value != ID_VALUE) begin
+      fail($sformatf("stalls: after the register reset ID read 0x%08h (ok %0d)", value, ok));
+    end
+    after_core_reset("register reset while a read waits");
+    set_delay(0, DELAY_RESET);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
 
   initial begin
     crc_build_tables();
@@ -1513,6 +1798,8 @@ module harderwijk_tb;
       "resets": test_resets();
       "registers": test_registers();
       "replays": test_replays();
+      "stalls": test_stalls();
+      "fills": test_fills();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

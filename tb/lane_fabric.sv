@@ -20,7 +20,7 @@ module lane_fabric
 
   // Credit turnaround: a pulse in cycle c allows a start in cycle c + TURNAROUND.
   int turnaround = 4;
-  localparam int MAX_LANE_FLOWS = 16;
+  localparam int MAX_LANE_FLOWS = LOCAL_FLOWS;
   localparam int ROGUE_START_CYCLES = 64;
   localparam int ROGUE_TAIL_CYCLES = 3;
 

@@ -32,6 +32,12 @@ class slice_model;
   payload_t late_payload [bit [23:0]];
   int late_count;
 
+  // Free a late entry at its own release or drop slot, not at the start of the walk. The filter
+  // decides a copy 4 cycles after its last beat and sees a release 2 cycles after its slot, so an
+  // entry counts as free for copies whose last beat is at most LATE_FREE_LEAD cycles before the slot.
+  localparam int LATE_FREE_LEAD = 2;
+  longint late_leaving [$];
+
   int close_flow;
   int close_remaining;
 
@@ -81,6 +87,7 @@ class slice_model;
     queue.delete();
     late_payload.delete();
     late_count = 0;
+    late_leaving.delete();
     close_flow = -1;
     close_remaining = 0;
     server_free = 0;
@@ -104,6 +111,24 @@ class slice_model;
     delay_floor = delay;
     delay_ceiling = delay;
     delay_uncertain = 0;
+  endfunction
+
+  // count the late entries still taken for a copy judged now
+  function int late_taken(longint now);
+    while (late_leaving.size() > 0 && late_leaving[0] <= now + LATE_FREE_LEAD) begin
+      void'(late_leaving.pop_front());
+    end
+    return late_count + late_leaving.size();
+  endfunction
+
+  // hold a late entry until its release or drop slot
+  function void late_leave(longint slot);
+    int index;
+    index = late_leaving.size();
+    while (index > 0 && late_leaving[index - 1] > slot) begin
+      index--;
+    end
+    late_leaving.insert(index, slot);
   endfunction
 
   function bit arrived(bit [7:0] flow, bit [15:0] seq);
@@ -182,7 +207,7 @@ class slice_model;
       flow_arrived[flow][seq[5:0]] = 1;
       if ((relative >> (distance + 1)) != 0) begin
         // the late store takes a copy only while two entries are free
-        if (late_count >= LATE_ENTRIES - 1) begin
+        if (late_taken(now) >= LATE_ENTRIES - 1) begin
           counters[COUNT_LATE_OVERFLOW]++;
         end else begin
           late_payload[{flow, seq}] = payload;
@@ -228,7 +253,7 @@ class slice_model;
     expected[flow].push_back(entry);
   endfunction
 
-  function void drop_late_of(bit [7:0] flow, bit all);
+  function void drop_late_of(bit [7:0] flow, bit all, longint slot);
     bit [23:0] keys [$];
     foreach (late_payload[key]) begin
       if (key[23:16] == flow) begin
@@ -242,6 +267,9 @@ class slice_model;
     foreach (keys[i]) begin
       late_payload.delete(keys[i]);
       late_count--;
+      if (!all) begin
+        late_leave(slot);
+      end
     end
   endfunction
 
@@ -292,6 +320,7 @@ class slice_model;
                         head.timed);
           late_payload.delete({head.flow, seq});
           late_count--;
+          late_leave(expected[head.flow][$].scheduled);
         end else begin
           push_expected(head.flow, seq, RELEASE_HOLE, '0, head.deadline, head.latest, batch, head.timed);
           counters[COUNT_HOLES]++;
@@ -304,7 +333,7 @@ class slice_model;
       push_expected(head.flow, seq, RELEASE_HEAD, head.payload, head.deadline, head.latest, batch, head.timed);
       flow_arrived[head.flow][seq[5:0]] = 0;
       flow_next[head.flow] = seq + 1;
-      drop_late_of(head.flow, 0);
+      drop_late_of(head.flow, 0, expected[head.flow][$].scheduled);
       pop_head();
     end
   endfunction
@@ -316,7 +345,7 @@ class slice_model;
     end
     flow_closing[flow] = 1;
     close_flow = flow;
-    drop_late_of(flow, 1);
+    drop_late_of(flow, 1, 0);
     close_remaining = queue.size();
     if (close_remaining == 0) begin
       finish_close();
