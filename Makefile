@@ -2,6 +2,10 @@
 
 BUILD ?= build
 
+# the flow scripts and ASAP7 platform of the machine
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 all: final-merge_slice final-assembler views groute-harderwijk check-floorplan handoff-merge_slice handoff-assembler
 
 include tools/tools.mk

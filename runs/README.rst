@@ -89,3 +89,53 @@ A record of each run stands beside this table.
      - 49,966
      -
      - 23,871 synthesized
+   * - `top-routing <top-routing.rst>`_
+     - 2873ac2
+     - merge_slice
+     - final and views
+     - +0.4
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 65,469 synthesized, 89,450 routed
+   * -
+     - 2873ac2
+     - assembler
+     - final and views
+     - +0.3
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 69,716 synthesized, 98,238 routed
+   * -
+     - 2873ac2
+     - harderwijk
+     - global route (run 13)
+     - -51.7
+     - -11,277
+     - +9.1
+     - 0
+     -
+     - 26,088 synthesized
+   * -
+     - 2873ac2
+     - harderwijk
+     - forced detailed route (run 14b)
+     - -97.6
+     - -30,496
+     - -1.2
+     - 20
+     - 749
+     - 53,008 routed
+   * - `first-signoff-assembler <first-signoff-assembler.rst>`_
+     - 26b7d13
+     - assembler
+     - whole sign-off run
+     - +6.3
+     -
+     - +7.4
+     - 0
+     - 0
+     - 69,892 synthesized
