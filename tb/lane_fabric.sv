@@ -24,6 +24,11 @@ module lane_fabric
   localparam int ROGUE_START_CYCLES = 64;
   localparam int ROGUE_TAIL_CYCLES = 3;
 
+  // The lane outputs come from flops with a synchronous reset, which the core reset reaches through its
+  // synchronizer and pipeline. Until then a gate-level run from a random start shows random values, so
+  // the fabric takes every link as low and judges no credit in the first cycles.
+  localparam int RESET_SETTLE_CYCLES = 8;
+
   // traffic of each plane-A lane; plane B carries the same cells on lane_b_map
   bit lane_active [PLANE_LANES];
   int lane_period [PLANE_LANES];
@@ -310,6 +315,10 @@ module lane_fabric
         bit [63:0] data;
         link = p == 0 ? pa_link[l] : pb_link[l];
         credit = p == 0 ? pa_credit[l] : pb_credit[l];
+        if (cycle < RESET_SETTLE_CYCLES) begin
+          link = 0;
+          credit = 0;
+        end
         valid = 0;
         start = 0;
         data = 0;
