@@ -149,8 +149,21 @@ other checks by their flow or sign-off step. Cycle figures use 0.709 ns and D fr
      - The release rules changed after the review. The retry store, parked heads and the timer give
        way to a late store, conditional hole toggles, rebase and a draining close.
      - change
-     - Reviewed against S1 to S5 and model-checked. The late store holds ``LANES`` × 12 entries, because
+     - Run against the cases S1 to S5 in the bench and model-checked. The late store holds ``LANES`` × 12 entries, because
        ``LANES`` × 50 missed timing. Sustained loss on the faster plane can fill it (at D = 846, one lost
        cell in four on both lanes of a slice). A full store discards the copy, counts it and leaves a
        hole although the other plane delivered the cell. This is a stated limit.
      - ``make model``, test=review_state, test=replays (murphi_late_overflow, 151 overflows)
+   * - A2
+     - A hole's release credit came back 18 cycles after the release, so runs of holes left 4 in 18
+       cycles and the cells behind them missed the lateness bound by a cycle.
+     - medium
+     - The credit returns with the last word's load, and an all-ones hole takes a constant CRC. Data
+       loops in 15 cycles, all-ones holes in 14, holes with overhead in 17, which stays a stated limit.
+     - test=review_state, test=replays
+   * - A3
+     - After a register reset alone, a request in the next two ``clk_reg`` cycles took the answer of the
+       abandoned request.
+     - medium
+     - The core sends an idle flag, whose synchronizer resets to busy.
+     - test=stalls

@@ -139,3 +139,13 @@ A record of each run stands beside this table.
      - 0
      - 0
      - 69,892 synthesized
+   * - `first-signoff-merge_slice <first-signoff-merge_slice.rst>`_
+     - 9784c16
+     - merge_slice
+     - whole sign-off run
+     - -7.1
+     - -86.8
+     - +2.4
+     - 0
+     - 0
+     - 65,457 synthesized
