@@ -33,8 +33,8 @@ ci_step = mkdir -p $(CI_DIR)/steps; start=$$(date +%s); echo "ci: $(1) started";
     echo "ci: $$line"; echo "$$line" > $(CI_DIR)/steps/$(1)
 
 # A failed project check passes CI only while the pending list names it, with its figure.
-pending_row = row=$$(grep -E "^$(1)([[:space:]]|$$)" $(PENDING) 2>/dev/null); \
-    if [ -n "$$row" ]; then echo "pending: $$row"; else echo "$(1) failed and is not in $(PENDING)"; false; fi
+pending_row = { row=$$(grep -E "^$(1)([[:space:]]|$$)" $(PENDING) 2>/dev/null); \
+    if [ -n "$$row" ]; then echo "pending: $$row"; else echo "$(1) failed and is not in $(PENDING)"; false; fi; }
 
 # sign-off run of a level, printed after it ends; OPEN and PARTIAL pass, FAIL and ERROR fail
 signoff_run = $(PIN) signoff run signoff/$(1).toml $(2) -j $(THREADS) --out $(CI_DIR)/$(3) > $(CI_DIR)/$(3).log 2>&1; \
