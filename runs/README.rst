@@ -149,3 +149,13 @@ A record of each run stands beside this table.
      - 0
      - 0
      - 65,457 synthesized
+   * - CI run (``make ci``)
+     - 738da78
+     - harderwijk
+     - global route
+     - -197.5
+     - -77,336
+     - -9.9
+     - 1,720
+     - 
+     - 46,409 placed
