@@ -170,6 +170,17 @@ module cell_buffer
   end
 
 `ifndef SYNTHESIS
+  // Judge only once a reset has been seen, because the state is undefined before it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check the read spacing that bounds the write slip
   logic [2:0] recent_reads;
 
@@ -182,7 +193,7 @@ module cell_buffer
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && read_valid) begin
+    if (reset_seen && rst_n && read_valid) begin
       assert (recent_reads == '0)
         else $error("read of slot %0d within 4 cycles of the previous read", read_slot);
     end

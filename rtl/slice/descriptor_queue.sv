@@ -81,8 +81,19 @@ module descriptor_queue
   assign head_descriptor = held[0];
 
 `ifndef SYNTHESIS
+  // Judge only once a reset has been seen, because the state is undefined before it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!push_valid || (write_pointer - read_pointer) + (SLOT_BITS + 1)'(in_use) < (SLOT_BITS + 1)'(SLOTS))
         else $error("descriptor queue overflow");
       assert (!head_take || head_valid)

@@ -666,6 +666,17 @@ module duplicate_filter
   assign late_insert_slot = slot_next;
 
 `ifndef SYNTHESIS
+  // Judge only once a reset has been seen, because the state is undefined before it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // simulation checks of the read-modify-write pipeline
   logic [WINDOW-1:0]           shadow_a [LOCAL_FLOWS];
   logic [WINDOW-1:0]           shadow_b [LOCAL_FLOWS];
@@ -702,7 +713,7 @@ module duplicate_filter
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && !clearing) begin
+    if (reset_seen && rst_n && !clearing) begin
       // a toggle changes exactly one bit of the latest pending word
       if (next_write_a && !rewrite) begin
         assert ($countones(next_word_a ^ shadow_a[d_flow]) == 1)

@@ -185,8 +185,19 @@ module late_store
   end
 
 `ifndef SYNTHESIS
+  // Judge only once a reset has been seen, because the state is undefined before it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!insert_valid || used < (LATE_INDEX_BITS + 1)'(LATE_ENTRIES))
         else $error("late store insert while full");
       assert (!take || $onehot(live_match))

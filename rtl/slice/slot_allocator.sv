@@ -128,8 +128,19 @@ module slot_allocator
   end
 
 `ifndef SYNTHESIS
+  // Judge only once a reset has been seen, because the state is undefined before it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!take || prefetch_count != '0)
         else $error("slot taken while none is prefetched");
       assert (!freed_a_valid || !free_map[freed_a_slot])
