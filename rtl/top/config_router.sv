@@ -27,6 +27,8 @@ module config_router
   logic [TARGETS-1:0] select;
   logic               unmapped;
   logic               unmapped_answer;
+  logic [TARGETS-1:0] return_valid;
+  logic [TARGETS*REG_DATA_BITS-1:0] return_data;
 
   // decode reg_addr[15:12]: 0 top, 1 to 4 slices, 8 assembler
   assign code = request_address[15:12];
@@ -72,17 +74,35 @@ module config_router
     end
   end
 
+  // Register each target's return beside the target as well, because the far slices lie most of the die's
+  // height from the register port.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_valid <= '0;
+    end else begin
+      return_valid <= cfg_rvalid;
+    end
+  end
+
+  for (genvar t = 0; t < TARGETS; t++) begin : g_return
+    always_ff @(posedge clk) begin
+      if (cfg_rvalid[t]) begin
+        return_data[t*REG_DATA_BITS +: REG_DATA_BITS] <= cfg_rdata[t*REG_DATA_BITS +: REG_DATA_BITS];
+      end
+    end
+  end
+
   // register the return; only one request is open at a time
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_valid <= 1'b0;
       response_data <= '0;
     end else begin
-      response_valid <= (|cfg_rvalid) || unmapped_answer;
+      response_valid <= (|return_valid) || unmapped_answer;
       response_data <= '0;
       for (int t = 0; t < TARGETS; t++) begin
-        if (cfg_rvalid[t]) begin
-          response_data <= cfg_rdata[t*REG_DATA_BITS +: REG_DATA_BITS];
+        if (return_valid[t]) begin
+          response_data <= return_data[t*REG_DATA_BITS +: REG_DATA_BITS];
         end
       end
     end

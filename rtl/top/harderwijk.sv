@@ -49,8 +49,12 @@ module harderwijk
   // resets
   logic                                 core_reset_sync_n;
   logic [1:0]                           core_reset_pipeline;
-  logic                                 partition_reset_n;
+  logic [SLICES-1:0]                    slice_reset_n;
+  logic                                 assembler_reset_n;
   logic                                 top_reset_n;
+  logic [SLICES-1:0]                    release_reset_n;
+  logic [STREAMS-1:0]                   egress_stage_n;
+  logic [STREAMS-1:0]                   egress_reset_n;
   logic                                 sensor_reset_source_n;
   logic                                 reg_reset_n;
   logic                                 sensor_reset_n;
@@ -129,17 +133,27 @@ module harderwijk
     core_reset_pipeline <= {core_reset_pipeline[0], core_reset_sync_n};
   end
 
-  assign partition_reset_n = core_reset_pipeline[1];
-
-  // Register the top's own core reset once more, as each partition does on entry,
-  // so that all core logic leaves reset in the same cycle.
+  // Give each partition and each egress stream its own copy of the second stage, so that each copy can stand
+  // between the south strip and its loads.
   always_ff @(posedge clk_core) begin
-    top_reset_n <= partition_reset_n;
+    slice_reset_n <= {SLICES{core_reset_pipeline[0]}};
+    assembler_reset_n <= core_reset_pipeline[0];
+    egress_stage_n <= {STREAMS{core_reset_pipeline[0]}};
+  end
+
+  // Register the top's own core reset once more, as each partition does on entry, so that all core logic
+  // leaves reset in the same cycle. The release registers beside each slice and each egress stream in the north
+  // strip take the third stage from the second-stage copy nearest them, because one flop in the south strip
+  // cannot reach them in a cycle.
+  always_ff @(posedge clk_core) begin
+    top_reset_n <= core_reset_pipeline[1];
+    release_reset_n <= slice_reset_n;
+    egress_reset_n <= egress_stage_n;
   end
 
   // Drive the sensor synchronizer's asynchronous input from a flop of its own.
   always_ff @(posedge clk_core) begin
-    sensor_reset_source_n <= partition_reset_n;
+    sensor_reset_source_n <= core_reset_pipeline[1];
   end
 
   reset_synchronizer u_reg_reset (
@@ -239,7 +253,7 @@ module harderwijk
   // merge slices
   merge_slice u_slice0 (
     .clk_core       (clk_core),
-    .rst_n          (partition_reset_n),
+    .rst_n          (slice_reset_n[0]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (slice_scan_out[1]),
@@ -275,7 +289,7 @@ module harderwijk
 
   merge_slice u_slice1 (
     .clk_core       (clk_core),
-    .rst_n          (partition_reset_n),
+    .rst_n          (slice_reset_n[1]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (assembler_scan_out),
@@ -311,7 +325,7 @@ module harderwijk
 
   merge_slice u_slice2 (
     .clk_core       (clk_core),
-    .rst_n          (partition_reset_n),
+    .rst_n          (slice_reset_n[2]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (slice_scan_out[3]),
@@ -347,7 +361,7 @@ module harderwijk
 
   merge_slice u_slice3 (
     .clk_core       (clk_core),
-    .rst_n          (partition_reset_n),
+    .rst_n          (slice_reset_n[3]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in),
@@ -382,17 +396,19 @@ module harderwijk
   );
 
   // register the release and loss buses on their way to the assembler
-  always_ff @(posedge clk_core) begin
-    if (!top_reset_n) begin
-      rel_cell_valid <= '0;
-      rel_word_valid <= '0;
-      loss_valid <= '0;
-      slice_credit <= '0;
-    end else begin
-      rel_cell_valid <= slice_cell_valid;
-      rel_word_valid <= slice_word_valid;
-      loss_valid <= slice_loss_valid;
-      slice_credit <= rel_credit;
+  for (genvar s = 0; s < SLICES; s++) begin : g_release
+    always_ff @(posedge clk_core) begin
+      if (!release_reset_n[s]) begin
+        rel_cell_valid[s] <= 1'b0;
+        rel_word_valid[s] <= 1'b0;
+        loss_valid[s] <= 1'b0;
+        slice_credit[s] <= 1'b0;
+      end else begin
+        rel_cell_valid[s] <= slice_cell_valid[s];
+        rel_word_valid[s] <= slice_word_valid[s];
+        loss_valid[s] <= slice_loss_valid[s];
+        slice_credit[s] <= rel_credit[s];
+      end
     end
   end
 
@@ -407,7 +423,7 @@ module harderwijk
   assembler u_assembler (
     .clk_core       (clk_core),
     .clk_sensor     (clk_sensor),
-    .rst_n          (partition_reset_n),
+    .rst_n          (assembler_reset_n),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (slice_scan_out[2]),
@@ -442,7 +458,7 @@ module harderwijk
   for (genvar s = 0; s < STREAMS; s++) begin : g_egress
     egress_output_register u_output (
       .clk       (clk_core),
-      .rst_n     (top_reset_n),
+      .rst_n     (egress_reset_n[s]),
       .scan_en   (scan_en),
       .in_valid  (assembler_valid[s]),
       .in_last   (assembler_last[s]),
