@@ -56,10 +56,12 @@ set_input_delay {*}$core -min 0 [get_ports {eg_ready[*]}]
 set_output_delay {*}$core -max 320 [get_ports {eg_data[*] eg_header[*] eg_valid[*] eg_last[*]}]
 set_output_delay {*}$core -min 0 [get_ports {eg_data[*] eg_header[*] eg_valid[*] eg_last[*]}]
 
-# scan ports, held to the egress budget
+# scan ports
+# Nothing outside captures scan_out in this mode, so it keeps 100 ps outside, as the partitions' scan ports do, and
+# a chain may end on a top register anywhere in the south strip. The shift mode times the chains.
 set_input_delay {*}$core -max 320 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 320 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # The chain of the sensor controller's flops ends on a scan_out port. In this mode nothing captures scan_out, and
@@ -99,3 +101,13 @@ set_max_delay -ignore_clock_latency 709 -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_reg_n]
 set_false_path -hold -from [get_ports rst_reg_n]
+
+# sensor reset synchronizer
+# Its reset flop is released by the same core reset stage, in the same cycle, as the sensor clock divider, and
+# clk_sensor then stays low for 14 core cycles, so the release never comes near a sensor edge. The removal
+# check against the divided clock's tree, which is some 400 ps later than the core flops', is not timed.
+set sensor_reset_pins [get_pins -quiet -of_objects [get_cells -quiet {u_sensor_reset.*}] -filter "name == RESETN"]
+if {[llength $sensor_reset_pins] == 0} {
+    set sensor_reset_pins [get_pins u_sensor_reset/*/RESETN]
+}
+set_false_path -hold -to $sensor_reset_pins

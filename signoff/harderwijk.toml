@@ -12,7 +12,7 @@ gds = "build/harderwijk/final/harderwijk.gds"
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.32]
-output_ns = [0.0, 0.32]
+output_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
