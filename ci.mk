@@ -96,9 +96,9 @@ timing_check = stage=$(CI_STAGE_$(1)); log=$(BUILD)/$(1)/$$stage/$$stage.log; \
         || { echo "timing of $(1): no worst slack in $$log"; exit 1; }; \
     unmatched=$$(grep -cE '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $$log); \
     unconstrained=$$(grep -oE 'There (is|are) [0-9]+ unconstrained endpoints?' $$log | awk '{ count += $$3 } END { print count + 0 }'); \
-    groute=$(BUILD)/$(1)/groute/groute.log; \
-    overflow=$$(awk '$$1 == "Total" && $$5 ~ /^[0-9]+$$/ { value = $$NF } END { print value }' $$groute 2>/dev/null); \
-    echo "$$overflow" | grep -Eq '^[0-9]+$$' || { echo "timing of $(1): no congestion table in $$groute"; exit 1; }; \
+    groute=$(BUILD)/$(1)/groute/summary.txt; \
+    overflow=$$(awk '$$1 == "overflow" { value = $$2 } END { print value }' $$groute 2>/dev/null); \
+    echo "$$overflow" | grep -Eq '^[0-9]+$$' || { echo "timing of $(1): no global-route overflow in $$groute"; exit 1; }; \
     if [ $$stage = final ]; then \
         [ -f $(BUILD)/$(1)/final/drc.rpt ] || { echo "timing of $(1): no router DRC report"; exit 1; }; \
         markers=$$(grep -c '^violation type' $(BUILD)/$(1)/final/drc.rpt); \

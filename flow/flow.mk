@@ -38,7 +38,7 @@ BLACKBOXES_harderwijk := $(PARTITIONS)
 export PLATFORM_DIR TECH_LEF CELL_LEFS CELL_LIBS DONT_USE THREADS
 
 # scripts that each layout stage reads
-COMMON_SCRIPTS := flow/lib/setup.tcl flow/lib/outline.tcl flow/lib/procs.tcl flow/lib/pins.tcl
+COMMON_SCRIPTS := flow/lib/setup.tcl flow/lib/outline.tcl flow/lib/procs.tcl flow/lib/pins.tcl $(LAYOUT_HOOKS)
 stage_scripts = $(COMMON_SCRIPTS) flow/lib/$(2).tcl flow/$(1)/setup.tcl $(wildcard flow/$(1)/$(2).tcl) $(3)
 STAMP := python3 flow/stamp.py
 PICTURE = QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -no_splash -exit
@@ -71,7 +71,7 @@ $(BUILD)/$(1)/place/$(1).odb: $(BUILD)/$(1)/place/inputs.sha
 	@$(call layout,$(1),place)
 
 $(BUILD)/$(1)/clock/inputs.sha: $(BUILD)/$(1)/place/$(1).odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/place/$(1).def constraints/$(1)_func.sdc $(call stage_scripts,$(1),clock)
+	@$(STAMP) $$@ $(BUILD)/$(1)/place/$(1).def constraints/$(1)_func.sdc $(call stage_scripts,$(1),clock) $(CLOCK_INPUTS_$(1))
 
 $(BUILD)/$(1)/clock/$(1).odb: $(BUILD)/$(1)/clock/inputs.sha
 	@echo "clock tree of $(1)"
@@ -83,7 +83,7 @@ $(BUILD)/$(1)/groute/inputs.sha: $(BUILD)/$(1)/clock/$(1).odb FORCE
 $(BUILD)/$(1)/groute/$(1).odb: $(BUILD)/$(1)/groute/inputs.sha
 	@echo "global route of $(1)"
 	@$(call layout,$(1),groute)
-	@grep -h -A12 "Final congestion report" $(BUILD)/$(1)/groute/groute.log | grep "^Total" | tail -1
+	@grep -h "^global route overflow after repair" $(BUILD)/$(1)/groute/groute.log
 
 $(BUILD)/$(1)/route/inputs.sha: $(BUILD)/$(1)/groute/$(1).odb FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/groute/$(1).def $(BUILD)/$(1)/groute/summary.txt constraints/$(1)_func.sdc \
@@ -93,12 +93,28 @@ $(BUILD)/$(1)/route/$(1).odb: $(BUILD)/$(1)/route/inputs.sha
 	@echo "detailed route of $(1)"
 	@$(call layout,$(1),route)
 
-$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/route/$(1).odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/route/$(1).def constraints/$(1)_func.sdc $(call stage_scripts,$(1),final)
+$(BUILD)/$(1)/eco/inputs.sha: $(BUILD)/$(1)/route/$(1).odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/route/$(1).def constraints/$(1)_func.sdc $(call stage_scripts,$(1),eco)
+
+$(BUILD)/$(1)/eco/$(1).odb: $(BUILD)/$(1)/eco/inputs.sha
+	@echo "timing ECO of $(1)"
+	@mkdir -p $(BUILD)/$(1)/eco
+	@$(call eco_round,$(1),1,setup,$(BUILD)/$(1)/route/$(1).odb,$(BUILD)/$(1)/eco/round_1.odb)
+	@$(call eco_round,$(1),2,hold,$(BUILD)/$(1)/eco/round_1.odb,$(BUILD)/$(1)/eco/round_2.odb)
+	@$(call eco_round,$(1),3,setup,$(BUILD)/$(1)/eco/round_2.odb,$(BUILD)/$(1)/eco/round_3.odb)
+	@$(call eco_round,$(1),4,hold,$(BUILD)/$(1)/eco/round_3.odb,$(BUILD)/$(1)/eco/$(1).odb)
+
+$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/eco/$(1).odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/eco/$(1).def constraints/$(1)_func.sdc $(call stage_scripts,$(1),final,flow/lib/eco.tcl)
 
 $(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/final/inputs.sha
 	@echo "final layout of $(1)"
 	@$(call layout,$(1),final)
+	@$(foreach corner,ss tt ff,$(call final_timing,$(1),$(corner)) &&) true
+	@grep -h "^corner" $(BUILD)/$(1)/final/timing_*.log
+	@awk '$$$$1 == "worst" && $$$$2 == "slack" && ($$$$3 == "max" || $$$$3 == "min") { if (!($$$$3 in worst) || $$$$4 < worst[$$$$3]) worst[$$$$3] = $$$$4 } \
+	    END { print "worst of the corners, each timed alone:"; print "worst slack max " worst["max"]; print "worst slack min " worst["min"] }' \
+	    $(BUILD)/$(1)/final/timing_*.log >> $(BUILD)/$(1)/final/final.log
 
 doc/images/$(1).png: $(BUILD)/$(1)/final/$(1).odb flow/picture.tcl
 	@echo "picture of $(1)"
@@ -120,9 +136,10 @@ place-$(1): $(BUILD)/$(1)/place/$(1).odb
 clock-$(1): $(BUILD)/$(1)/clock/$(1).odb
 groute-$(1): $(BUILD)/$(1)/groute/$(1).odb
 route-$(1): $(BUILD)/$(1)/route/$(1).odb
+eco-$(1): $(BUILD)/$(1)/eco/$(1).odb
 final-$(1): $(BUILD)/$(1)/final/$(1).odb
 image-$(1): doc/images/$(1).png
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) clock-$(1) groute-$(1) route-$(1) final-$(1) image-$(1) check-floorplan-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) clock-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1) image-$(1) check-floorplan-$(1)
 endef
 
 # a partition's hand-off views: its abstract, and a timing model for each corner, each corner in a session of its own
@@ -160,10 +177,29 @@ layout = mkdir -p $(BUILD)/$(1)/$(2) && LEVEL=$(1) RESULTS=$(BUILD)/$(1) NETLIST
     FAST_LIBS="$(subst _SS_,_FF_,$(CELL_LIBS)) $(subst _ss.lib,_ff.lib,$(MACRO_LIBS_$(1)))" \
     $(LAYOUT) flow/lib/$(2).tcl > $(BUILD)/$(1)/$(2)/$(2).log 2>&1 || (tail -30 $(BUILD)/$(1)/$(2)/$(2).log; exit 1)
 
+# a layout session with one corner alone (ss, tt or ff), as sign-off times them
+one_corner = LEVEL=$(1) RESULTS=$(BUILD)/$(1) CORNER=$(2) CELL_LIBS="$(subst _SS_,_$(CORNER_$(2))_,$(CELL_LIBS))" \
+    MACRO_LIBS="$(subst _ss.lib,_$(2).lib,$(MACRO_LIBS_$(1)))" MACRO_LEFS="$(MACRO_LEFS_$(1))"
+
+# one round of the timing ECO: setup at the slow corner, hold at the fast one
+ECO_CORNER_setup := ss
+ECO_CORNER_hold := ff
+eco_round = $(call one_corner,$(1),$(ECO_CORNER_$(3))) ECO_ROUND=$(2) ECO_STEP=$(3) ECO_INPUT=$(4) ECO_OUTPUT=$(5) \
+    $(LAYOUT) flow/lib/eco.tcl > $(BUILD)/$(1)/eco/round_$(2).log 2>&1 || (tail -30 $(BUILD)/$(1)/eco/round_$(2).log; exit 1)
+
+# the final layout's timing at one corner
+# The final stage's log ends with the worst of the three, because its own session times both corners together,
+# with one reference register for the port budgets, and reads up to 2 ps apart from sign-off.
+final_timing = $(call one_corner,$(1),$(2)) ECO_STEP=report ECO_INPUT=$(BUILD)/$(1)/final/$(1).odb \
+    $(LAYOUT) flow/lib/eco.tcl > $(BUILD)/$(1)/final/timing_$(2).log 2>&1 || (tail -30 $(BUILD)/$(1)/final/timing_$(2).log; exit 1)
+
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # the top floorplan needs each partition's views, which come from its final layout
 $(BUILD)/harderwijk/floorplan/inputs.sha: $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/$(partition)_ss.lib)
+
+# the top's tree delays each partition's clock pin by the mean arrival that the partition's views give
+CLOCK_INPUTS_harderwijk = $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/$(partition)_ss.clock)
 
 # the check reads the partitions' own memories and sensor for their sizes
 CHECK_LEFS_harderwijk = $(MACRO_LEFS_merge_slice) $(MACRO_LEFS_assembler)
@@ -174,10 +210,11 @@ place: $(LEVELS:%=place-%)
 clock: $(LEVELS:%=clock-%)
 groute: $(LEVELS:%=groute-%)
 route: $(LEVELS:%=route-%)
+eco: $(LEVELS:%=eco-%)
 final: $(LEVELS:%=final-%)
 views: $(PARTITIONS:%=views-%)
 images: $(LEVELS:%=image-%)
 gds: $(BUILD)/harderwijk/final/harderwijk_merged.gds
 check-floorplan: $(LEVELS:%=check-floorplan-%)
-.PHONY: synth floorplan place clock groute route final views images gds check-floorplan FORCE
+.PHONY: synth floorplan place clock groute route eco final views images gds check-floorplan FORCE
 FORCE:

@@ -13,6 +13,23 @@ set_wire_rc -clock -layer M5
 set detached [detach_memory_clocks]
 source flow/$level/clock.tcl
 hang_memory_clocks $detached
+
+# Give each memory a clock buffer of its own, of the leaf buffer's size and beside it, fed from that buffer's input.
+# Two memory clock pins (25 fF each) and their wires on one register leaf net slowed its edge past 60 ps.
+foreach entry $detached {
+    set pin [[lindex $entry 0] findITerm clk]
+    set leaf_driver [[$pin getNet] getFirstOutput]
+    if {$leaf_driver eq "NULL"} {
+        continue
+    }
+    set leaf_buffer [$leaf_driver getInst]
+    set feed [[$leaf_buffer findITerm A] getNet]
+    $pin disconnect
+    $pin connect $feed
+    lassign [$leaf_buffer getLocation] x y
+    insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins [[$pin getInst] getName]/clk] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_memory -net_name clknet_memory
+}
 route_clocks_on_clock_layers [clock_port_nets]
 
 # Read the constraints again now that the tree stands, so that port delays count from the registers' mean arrival.

@@ -1,7 +1,7 @@
 # Final stage: antennas, fill and GDS
 
 source flow/lib/setup.tcl
-load_stage route
+load_stage eco
 set_routing_layers -signal $signal_layers -clock $clock_layers
 route_clocks_on_clock_layers [clock_port_nets]
 
@@ -22,11 +22,23 @@ check_placement -verbose
 set cell_gds [glob $platform/gds/asap7sc7p5t_28_*_220121a.gds]
 set blocks [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
     expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}}]]
-write_gds -tech $platform/KLayout/asap7.lyt -cells $cell_gds -allow_empty [join [concat {fakeram.*} $blocks] |] \
-    $results/final/$level.gds
+write_layout_gds $results/final/$level.gds $cell_gds [join [concat {fakeram.*} $blocks] |]
 
-# time on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# time on extracted wires, with the extraction read for each corner
+# Read the constraints again after the extraction, so that the port delays count from the reference register
+# that the extracted clock tree gives, as at sign-off.
+# A layout that the router left with shorts yields no SPEF. Time it then on the timer's own extraction and say so:
+# its router markers stand in the DRC report and keep the level open.
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+    puts "final: no SPEF of a layout with shorts ($message), timed on the extraction for timing"
+    extract_for_timing
+} else {
+    write_spef $results/final/$level.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $results/final/$level.spef
+    }
+}
+read_sdc constraints/${level}_func.sdc
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -13,19 +13,27 @@ if {[file exists flow/$level/groute.tcl]} {
 # route on the gcell grid and keep the crowded places for reading
 # Overflow is allowed here so that the database can be inspected; the detailed route refuses a route with any.
 file mkdir $results/groute
+file delete -force $results/groute/congestion.rpt
 global_route -congestion_report_file $results/groute/congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
 
-# repair setup and hold on the global routes
+# repair setup and hold on the global routes, after the level's own clock adjustments
 global_route -start_incremental
+if {[llength [info procs balance_partition_clocks]]} {
+    balance_partition_clocks -global_routing
+}
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
+file delete -force $results/groute/congestion.rpt
 global_route -end_incremental -congestion_report_file $results/groute/congestion.rpt
 check_placement -verbose
+set overflow [congestion_overflow $results/groute/congestion.rpt]
+puts "global route overflow after repair: $overflow"
+
 
 # Keep the guides, because a global route afresh in the next session can come out with overflow where this one,
 # repaired and rerouted in steps, has none.
@@ -38,5 +46,5 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
-write_summary $results/groute/summary.txt
+write_summary $results/groute/summary.txt [dict create overflow $overflow]
 save_stage groute

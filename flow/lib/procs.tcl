@@ -26,6 +26,10 @@ proc load_stage {stage} {
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
     set_false_path -setup -to [get_pins -of_objects [get_cells *] -filter "name == SI"]
+    set block_scan_inputs [get_pins -quiet -of_objects [get_cells *] -filter "name =~ scan_in*"]
+    if {[llength $block_scan_inputs]} {
+        set_false_path -setup -to $block_scan_inputs
+    }
 }
 
 # round down or up to a grid in microns
@@ -245,12 +249,15 @@ proc hang_memory_clocks {detached} {
 }
 
 # Write the figures that decide whether a stage may go on: slacks in ps and the cell count.
-proc write_summary {file} {
+proc write_summary {file {extra {}}} {
     set output [open $file w]
     puts $output "setup_wns [format %.1f [worst_slack -max]]"
     puts $output "setup_tns [format %.1f [total_negative_slack -max]]"
     puts $output "hold_wns [format %.1f [worst_slack -min]]"
     puts $output "cells [llength [[ord::get_db_block] getInsts]]"
+    dict for {key value} $extra {
+        puts $output "$key $value"
+    }
     close $output
     puts "summary in $file"
 }
@@ -263,19 +270,29 @@ proc read_summary {file} {
     return $figures
 }
 
-# overflow left by the last global route in a stage's log: the last column of the final congestion table's total
+# overflow that the global route stage left, from the summary beside its log
 proc global_route_overflow {log} {
-    set input [open $log]
-    set overflow -1
+    set summary [file join [file dirname $log] summary.txt]
+    if {![file exists $summary] || ![dict exists [read_summary $summary] overflow]} {
+        error "no global-route overflow in $summary"
+    }
+    return [dict get [read_summary $summary] overflow]
+}
+
+# Sum the overflow over the gcell edges of a congestion report. The router writes the report only when a route
+# ends with overflow, so a missing report counts as none: delete it before each route.
+proc congestion_overflow {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set input [open $report]
+    set overflow 0
     foreach line [split [read $input] "\n"] {
-        if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
-            set overflow $total
+        if {[regexp {congestion:(\d+)} $line -> value]} {
+            incr overflow $value
         }
     }
     close $input
-    if {$overflow < 0} {
-        error "no global route congestion table in $log"
-    }
     return $overflow
 }
 
@@ -324,7 +341,7 @@ proc route_clocks_on_clock_layers {roots} {
         lappend nets {*}[clock_network_nets $root]
     }
     set names [lsort -unique [lmap net $nets {$net getName}]]
-    set_net_routing -layers $::clock_layers [get_nets $names]
+    route_nets_on_layers $::clock_layers [get_nets $names]
     puts "[llength $names] clock nets held to $::clock_layers"
 }
 

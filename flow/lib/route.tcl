@@ -26,11 +26,10 @@ file mkdir $results/route
 detailed_route -output_drc $results/route/drc.rpt -droute_time_limit $route_time_limit -verbose 1
 
 # repair setup and hold on extracted wires, routing each round
-repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -route_args [list -droute_time_limit $route_time_limit]
+route_repair 5 $route_time_limit
 
 # time on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

@@ -26,6 +26,9 @@ if {[info exists ::env(FAST_LIBS)]} {
     }
 }
 
+# commands of the layout tool, behind procs of the flow's own
+source $::env(LAYOUT_HOOKS)
+
 source flow/lib/outline.tcl
 source flow/lib/procs.tcl
 source flow/lib/pins.tcl

@@ -1,0 +1,142 @@
+# Timing ECO on the routed layout
+
+# Each round is a session with one corner, because sign-off times each corner in a session of its own and picks
+# the reference register of the port budgets at each corner apart. Setup is repaired at the slow corner and hold
+# at the fast one. The report step times the final layout at one corner.
+source flow/lib/setup.tcl
+set step $::env(ECO_STEP)
+set corner $::env(CORNER)
+read_db $::env(ECO_INPUT)
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+route_clocks_on_clock_layers [clock_port_nets]
+source $platform/setRC.tcl
+
+# Aim 4 ps past setup and 8 ps past hold. The layout tool's extraction and its choice of the reference register
+# read up to 3.5 ps better than sign-off, and flat timing at the top reads hold inside a block 4 to 6 ps worse
+# than the block alone.
+set eco_setup_margin 4
+set eco_hold_margin 8
+
+# time the corner on extracted wires
+# Read the constraints after the extraction: the port delays count from the register nearest the mean clock
+# arrival, and the constraints pick that register on the wires that they see.
+proc time_extracted {} {
+    extract_for_timing
+    set ::clock_tree_built 1
+    read_sdc constraints/${::level}_func.sdc
+    if {$::step ne "report"} {
+        free_scan_enable
+    }
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+}
+
+# pins, cells and places of every net, to find the nets that a repair touched
+proc net_signatures {} {
+    set signatures [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+time_extracted
+
+# report the final layout's figures at this corner
+if {$step eq "report"} {
+    report_checks -path_delay max -format end -group_path_count 5
+    report_checks -path_delay min -format end -group_path_count 5
+    write_summary $results/final/timing_$corner.txt
+    puts "corner $corner: setup [format %.1f [worst_slack -max]] ps (TNS [format %.1f [total_negative_slack -max]]),\
+        hold [format %.1f [worst_slack -min]] ps"
+    exit
+}
+
+# whether the corner misses what this round repairs
+proc missed {} {
+    if {$::step eq "setup"} {
+        return [expr {[worst_slack -max] < $::eco_setup_margin}]
+    }
+    return [expr {[worst_slack -min] < $::eco_hold_margin}]
+}
+
+# Repair and route up to three times, because the new routes can cost a few ps again.
+set round $::env(ECO_ROUND)
+set attempt 0
+while {[missed] && $attempt < 3} {
+    incr attempt
+    puts "eco round $round, attempt $attempt: $step at corner $corner misses, repairing"
+    set before [net_signatures]
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+
+    # Repair without moving standing cells, so that only the nets of new and resized cells are routed again.
+    # Setup repair keeps every buffer, because it cannot see the hold slack at the fast corner that a hold
+    # buffer holds.
+    global_route -start_incremental
+    repair_in_place $step [expr {$step eq "setup" ? $eco_setup_margin : $eco_hold_margin}]
+
+    # legalize the new and resized cells alone
+    set standing {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+                [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            lappend standing $inst
+        }
+    }
+    foreach inst $standing {
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $standing {
+        $inst setPlacementStatus PLACED
+    }
+    global_connect
+    check_placement -verbose
+
+    # Route again every net whose pins, cells or places changed, from its new global route.
+    set touched 0
+    set after [net_signatures]
+    foreach net [[ord::get_db_block] getNets] {
+        set name [$net getName]
+        if {[$net isSpecial] || ([dict exists $before $name] && [dict get $before $name] eq [dict get $after $name])} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
+    }
+    puts "eco round $round, attempt $attempt: [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $masters]}]\
+        cells added, $touched nets to route again"
+    global_route -end_incremental
+    if {$touched == 0} {
+        break
+    }
+    file mkdir $results/eco
+    detailed_route -output_drc $results/eco/drc_$round.rpt -droute_time_limit $route_time_limit -verbose 1
+    time_extracted
+}
+puts "eco round $round: $step at corner $corner [expr {[missed] ? {still misses} : {met}}] after $attempt repairs"
+
+# save the round
+report_design_area
+write_summary $results/eco/summary_$round.txt
+set output [file rootname $::env(ECO_OUTPUT)]
+write_db $output.odb
+write_def $output.def
+write_verilog $output.v
+puts "saved $output.odb"
