@@ -7,3 +7,6 @@
 # otherwise spends it on timing.
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L} \
     -sink_clustering_size 32 -max_skew 25 -clone_clock_gates
+
+# balance the partitions' registers against the top's
+balance_partition_clocks -placement

@@ -170,17 +170,18 @@ check_pins_placed
 # Keep each egress stream's registers, and the gates that serve only them, in the north strip under the stream's
 # quarter. Without a fence the placer draws them toward the assembler, into the channels, and every egress word then
 # crosses slice 0 twice. Keep the register port, register bus decode and return, time base, sensor controller and
-# reset synchronizers in the south strip; unfenced, they stood at a channel's west end. The release, loss and
-# register bus registers of each target and the time copies need none: their pins above and below hold them in their
-# channel, and fenced there, the repair buffers that the fences kept out crowded the channel edges beside the fences
-# (95,000 overflowing gcells).
+# reset synchronizers in the south strip; unfenced, they stood at a channel's west end. The release and loss
+# registers, the register bus registers of each target with their stages and return registers, and the time
+# copies with their stages need none: their loads and drivers hold them between the strip and their partition,
+# and fenced in the channels, the repair buffers that the fences kept out crowded the channel edges beside the
+# fences (95,000 overflowing gcells).
 set north_strip [list [lindex [dict get $band_boxes u_slice0] 1] $height]
 set members [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {[regexp {^g_egress\[(\d+)\]\.} $name -> stream]} {
         dict lappend members egress_$stream $inst
-    } elseif {[regexp $south_cells $name] && ![regexp {^u_config_router\.cfg_|^u_time_base\.slice_time} $name]} {
+    } elseif {[regexp $south_cells $name] && ![regexp {^u_config_router\.(stage_|cfg_|return_)|^u_time_base\.(time_stage|slice_time)} $name]} {
         dict lappend members south $inst
     }
 }

@@ -3,13 +3,14 @@
 # Every band spans the die less the west and east strips, where the plane lanes enter. Each band's height is its
 # partition's area at the target utilization over the band width, so the die width sets the aspect ratio. With the
 # slices at 42,840 um2 and the assembler at 32,120 um2 (LANES = 2), 468 um gives bands of 95.04 and 71.28 um and a
-# die 518.9 um high, an aspect of 1.11. The north strip holds the egress output registers, 3,350 um2 of cells, which
-# need 14 um of the band width at the target utilization with rows for their clock and port buffers.
+# die 525.4 um high, an aspect of 1.12. The north strip holds the egress output registers. With their multiplexers,
+# repair and hold buffers they take 4,100 um2 in the layout, 76% of a 14 um strip's fences, where the global route
+# overflowed, so the strip is 20.25 um high, about 55% full.
 set die_width 468.018
 set strip_west 8.208
 set strip_east 8.208
 set strip_south 12.15
-set strip_north 14.04
+set strip_north 20.25
 set channel 10.26
 set band_width [expr {$die_width - $strip_west - $strip_east}]
 

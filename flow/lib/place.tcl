@@ -13,6 +13,11 @@ global_placement -density $placement_density
 # stitch the chains along the placement
 stitch_scan_chains $scan_chains $scan_partitions
 
+# place the level's own repeaters ahead of the repairs
+if {[llength [info procs place_repeaters]]} {
+    place_repeaters
+}
+
 # buffer the ports and repair slew, capacitance and fanout
 # Bar SLVT cells for these repairs, so that the SLVT share stays with synthesis and timing repair.
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
