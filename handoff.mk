@@ -41,6 +41,10 @@ $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_
 # the functional constraints without set_driving_cell, which would count the clock port's driver into every arc.
 HANDOFF_TOP := harderwijk
 
+# The chip keeps every third M7 track over the unit for a neighbour's buses (pitch 0.064 um, the free tracks at
+# 0.144 um and every 0.192 um after), so the abstract leaves those tracks open with 0.048 um either side.
+FREE_TRACKS := FREE_TRACK_LAYER=M7 FREE_TRACK_OFFSET=0.144 FREE_TRACK_PITCH=0.192 FREE_TRACK_CLEARANCE=0.048
+
 $(BUILD)/$(HANDOFF_TOP)/handoff/$(HANDOFF_TOP)_model.sdc: constraints/$(HANDOFF_TOP)_func.sdc
 	@mkdir -p $(@D)
 	@grep -v "set_driving_cell" $< > $@
@@ -56,7 +60,7 @@ $(BUILD)/$(HANDOFF_TOP)/handoff/$(HANDOFF_TOP).lef $(HANDOFF_CORNERS:%=$(BUILD)/
     $(BUILD)/$(HANDOFF_TOP)/handoff/views.sha $(BUILD)/$(HANDOFF_TOP)/handoff/$(HANDOFF_TOP)_model.sdc
 	@$(foreach corner,$(HANDOFF_CORNERS),echo "hand-off timing model of $(HANDOFF_TOP), $(corner) corner" && \
 	    $(call handoff,$(HANDOFF_TOP),model,CORNER=$(corner) SDC=$(BUILD)/$(HANDOFF_TOP)/handoff/$(HANDOFF_TOP)_model.sdc \
-	    CELL_LIBS="$(subst _SS_,_$(CORNER_$(corner))_,$(CELL_LIBS))" \
+	    CELL_LIBS="$(subst _SS_,_$(CORNER_$(corner))_,$(CELL_LIBS))" $(FREE_TRACKS) \
 	    MACRO_LIBS="$(subst _ss.lib,_$(corner).lib,$(MACRO_LIBS_$(HANDOFF_TOP)))",model_$(corner)) &&) true
 
 handoff-$(HANDOFF_TOP): $(BUILD)/$(HANDOFF_TOP)/handoff/$(HANDOFF_TOP).lef \

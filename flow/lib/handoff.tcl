@@ -60,6 +60,55 @@ if {$step eq "constraints"} {
     exit
 }
 
+# Replace a layer's obstruction over the whole die by strips that leave every free track open, with the
+# clearance that a neighbour's wire on it needs, so that the chip can route its buses over the block.
+proc open_free_tracks {file layer offset pitch clearance} {
+    set die [[ord::get_db_block] getDieArea]
+    set width [ord::dbu_to_microns [$die xMax]]
+    set height [ord::dbu_to_microns [$die yMax]]
+    set strips {}
+    for {set free [expr {$offset - $pitch}]} {$free < $width} {set free [expr {$free + $pitch}]} {
+        set west [expr {max(0.0, $free + $clearance)}]
+        set east [expr {min($width, $free + $pitch - $clearance)}]
+        if {$east > $west} {
+            lappend strips [format "     RECT  %.3f 0.000 %.3f %.3f ;" $west $east $height]
+        }
+    }
+    set input [open $file]
+    set lines [split [read $input] "\n"]
+    close $input
+    set kept {}
+    set in_obs 0
+    set skipping 0
+    set replaced 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obs 1
+        }
+        if {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> found]} {
+            set skipping [expr {$found eq $layer}]
+            if {$skipping && !$replaced} {
+                lappend kept "    LAYER $layer ;" {*}$strips
+                set replaced 1
+            }
+        }
+        if {$in_obs && [regexp {^\s*END\s*$} $line]} {
+            set in_obs 0
+            set skipping 0
+        }
+        if {!$skipping} {
+            lappend kept $line
+        }
+    }
+    if {!$replaced} {
+        error "no $layer obstruction in $file"
+    }
+    set output [open $file w]
+    puts -nonewline $output [join $kept "\n"]
+    close $output
+    puts "$layer obstruction of $file left open on [llength $strips] free tracks"
+}
+
 # timing model of one corner
 if {$step eq "model"} {
     set corner [string tolower $::env(CORNER)]
@@ -72,6 +121,10 @@ if {$step eq "model"} {
     # write the abstract once, with the slow model
     if {$corner eq "ss"} {
         write_abstract_lef -bloat_occupied_layers $handoff/$level.lef
+        if {[info exists ::env(FREE_TRACK_LAYER)]} {
+            open_free_tracks $handoff/$level.lef $::env(FREE_TRACK_LAYER) $::env(FREE_TRACK_OFFSET) \
+                $::env(FREE_TRACK_PITCH) $::env(FREE_TRACK_CLEARANCE)
+        }
         puts "wrote $handoff/$level.lef"
     }
     exit
