@@ -180,6 +180,22 @@ module harderwijk_tb;
     ack_seen <= reg_ack;
   end
 
+  // Drive new random bits into every chain in every cycle. With scan_en low no flop may take them, so a
+  // gate-level run on stitched chains fails if a scan input reaches a functional flop.
+  bit [63:0] scan_seed = 64'h5CA4;
+
+  always @(posedge clk_core) begin
+    scan_in <= SCAN_CHAINS'(mix64(scan_seed ^ 64'(cycle)));
+  end
+
+  // check the functional mode, which only the sensor check of the registers run leaves
+  bit test_mode_allowed = 0;
+
+  always @(posedge clk_core) begin
+    assert (scan_en == 1'b0 && (test_mode == 1'b0 || test_mode_allowed))
+      else $error("scan_en is %b and test_mode %b in functional operation", scan_en, test_mode);
+  end
+
   // stop a run that hangs
   initial begin
     #(WATCHDOG_NS);
@@ -342,6 +358,12 @@ module harderwijk_tb;
                                          output bit [31:0] losses);
     read_register(ASSEMBLER_BASE | 16'(ASSEMBLER_FILLS) | {6'b0, 2'(stream), flow}, fills);
     read_register(ASSEMBLER_BASE | 16'(ASSEMBLER_LOSSES) | {6'b0, 2'(stream), flow}, losses);
+  endtask
+
+  task automatic wait_lanes_idle();
+    while (!u_fabric.idle()) begin
+      @(posedge clk_core);
+    end
   endtask
 
   // stop endless lanes, let the others finish, and wait until the model expects nothing
@@ -685,7 +707,41 @@ module harderwijk_tb;
     $display("review merge: %0d late-store releases, heads up to %0d cycles after the port deadline",
              u_scoreboard.egress_late[0] + u_scoreboard.egress_late[1] + u_scoreboard.egress_late[2]
              + u_scoreboard.egress_late[3], u_scoreboard.lateness_max);
+
+    // Fill the late store of every slice past its size at 600 ns, so that every entry is used and
+    // released, then send one more late copy. An entry that stayed valid after its release would leave
+    // the store's count short, and that copy would then be counted as an overflow.
+    $display("%0d: review merge: the late store of every slice filled past its size", cycle);
     for (int s = 0; s < SLICES; s++) begin
+      set_delay(s, DELAY_MAX);
+    end
+    start = cycle + 20;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int l = 0; l < LANES; l++) begin
+        int lane;
+        lane = s * LANES + l;
+        lane_flows(lane, CELL_PERIOD, start + 4 * l, 50, 1, 8'(50 + l), 1, 16'(0));
+        u_fabric.set_skew(lane, 0, SKEW_LIMIT_CYCLES);
+        for (int k = 10; k <= 34; k += 2) begin
+          corrupt_a(s, 8'(50 + l), 16'(k));
+        end
+      end
+    end
+    drain("late store filled", 4000);
+
+    // one late copy on each slice
+    for (int s = 0; s < SLICES; s++) begin
+      set_delay(s, DELAY_MIN);
+    end
+    start = cycle + 20;
+    for (int s = 0; s < SLICES; s++) begin
+      lane_flows(s * LANES, CELL_PERIOD, start, 8, 1, 8'(50), 1, -1);
+      u_fabric.set_skew(s * LANES, 0, 40);
+      corrupt_a(s, 8'(50), u_fabric.flow_seq[s][50] + 16'd3);
+    end
+    drain("late store after the fill", 2000);
+    for (int s = 0; s < SLICES; s++) begin
+      check_slice_counters(s, "late store filled");
       set_delay(s, DELAY_RESET);
     end
   endtask
@@ -1191,6 +1247,7 @@ module harderwijk_tb;
 
     // sensor conversions, with clk_sensor bypassed to clk_core so that one starts every 1,024 cycles
     $display("%0d: registers: sensor", cycle);
+    test_mode_allowed = 1;
     test_mode = 1;
     core_reset(CORE_RESET_MIN);
     after_core_reset("sensor in test mode");
@@ -1237,6 +1294,7 @@ module harderwijk_tb;
       fail("sensor: a conversion abandoned by clearing SENSOR_CTRL gave a result");
     end
     test_mode = 0;
+    test_mode_allowed = 0;
     core_reset(CORE_RESET_MIN);
     after_core_reset("back to functional mode");
     expect_register(REG_SENSOR_RESULT, 32'h0, '1, "SENSOR_RESULT after the core reset");
@@ -1663,6 +1721,39 @@ module harderwijk_tb;
     drain("held stream", 8000);
     check_slice_counters(0, "held stream");
 
+    // Fill slice 0 to a few slots short of its size with stream 0 held, then close a flow whose late
+    // copies hold the highest slots. The close frees those slots alone, so the copies that follow must
+    // not land in a slot whose cell still waits.
+    $display("%0d: stalls: late entries dropped while slice 0 is nearly full", cycle);
+    set_delay(0, DELAY_MAX);
+    u_sink.pattern[0] = u_sink.READY_RANDOM;
+    u_sink.ready_per_mille[0] = 0;
+    start = cycle + 20;
+    for (int l = 0; l < LANES; l++) begin
+      lane_flows(l, CELL_PERIOD, start + 3 * l, (SLOTS - 24) / LANES, 4, 8'(l), LANES, -1);
+    end
+    wait_lanes_idle();
+
+    // late copies of flow 230 take the last slots
+    lane_flows(0, CELL_PERIOD, cycle + 10, 8, 1, 8'(230), 1, 16'(0));
+    u_fabric.set_skew(0, 0, 40);
+    for (int k = 1; k <= 5; k += 2) begin
+      corrupt_a(0, 8'(230), 16'(k));
+    end
+    wait_lanes_idle();
+    u_fabric.set_skew(0, 0, 0);
+    wait_cycles(60);
+
+    // close it, then send copies that need the freed slots
+    close_flow(0, 8'(230));
+    lane_flows(1, CELL_PERIOD, cycle + 10, 6, 1, 8'(231), 1, 16'(0));
+    wait_lanes_idle();
+    wait_cycles(60);
+    u_sink.pattern[0] = u_sink.READY_ALWAYS;
+    drain("late entries dropped near full", 6000);
+    check_slice_counters(0, "late entries dropped near full");
+    set_delay(0, DELAY_MIN);
+
     // One lane's copy at a time is bad, after each lane in turn has been served alone, so that every
     // state of the loss arbiter meets every lane. Two losses in a row on one lane must both count.
     // Heads due in one cycle with holes ahead leave in either order, which moves them by more than
@@ -1782,6 +1873,7 @@ module harderwijk_tb;
     end
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    scan_seed = mix64(64'(seed) ^ 64'h5CA4);
     u_fabric.seed_base = mix64(64'(seed));
     $display("harderwijk_tb: test %s, seed %0d, LANES %0d", test_name, seed, LANES);
 
