@@ -272,7 +272,7 @@ Top
      - [15:0]
      - RO
      - 0
-     - ``time_now``, counting ``clk_core`` cycles (the slices' copy runs one cycle behind)
+     - ``time_now``, counting ``clk_core`` cycles (the slices' copy runs two cycles behind)
    * - 0x0003
      - ``SCRATCH``
      - [31:0]

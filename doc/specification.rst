@@ -379,9 +379,9 @@ first word by 2, to 13 cycles. The testbench measures the second path for a plai
 after one and after three holes. An assertion in the ``duplicate_filter`` holds the first.
 
 The plane buses cross the top without a register, so a beat is on the slice port in the same cycle as on
-the top port, and both latencies hold from the top's ports too. The slice's ``time_now`` runs one cycle
+the top port, and both latencies hold from the top's ports too. The slice's ``time_now`` runs two cycles
 behind the ``TIME`` register, so its arrival times and deadlines
-read one lower than ``TIME`` at the same moment.
+read two lower than ``TIME`` at the same moment.
 
 Lateness under contention
 -------------------------
@@ -557,9 +557,22 @@ holes in a row cost the run one cycle together. A run of one flow's holes is at 
 meets at most one frame start, because a frame is 119.5 cells, so it loses at most one cycle. If every
 release were a hole with overhead, the slice would release 4 cells in 17 cycles.
 
-The north strip holds an output register and a skid register per stream. ``eg_valid``, ``eg_data``,
-``eg_header`` and ``eg_last`` leave from the output register, and the ready toward the assembler is a flop
-that falls only while the skid register is full.
+Each stream passes through an ``egress_output_register`` in the north strip, a queue of four entries.
+Entries 0 and 1 are on the ungated clock and drive ``eg_valid``, ``eg_data``, ``eg_header`` and
+``eg_last`` through a two-way multiplexer. Entries 2 and 3 are behind clock gates, and each is clocked
+only while the entry below it is full. ``eg_ready`` and ``eg_valid`` are registered before any logic
+uses them, in 16 copies for the multiplexer and 16 for the queue, so that each copy drives one group of
+bits. The queue therefore learns one cycle late that a word has moved. In that cycle entry 0 still holds
+the word that has gone, and the ports show entry 1.
+
+The ready toward the assembler (``in_ready``) is a flop that promises a cycle ahead. While it is high, a
+word that the assembler shows in the next cycle is taken, so the assembler can register ``in_ready``
+before it acts on it. It is high only when the entries in use, together with the word already promised,
+leave room for one more, whatever ``eg_ready`` does meanwhile.
+
+Four entries are the fewest that carry one word a cycle while ``eg_ready`` stays high. One holds the
+word that has moved but is not yet seen to have moved, one the word on the ports, and two the words that
+``in_ready`` has promised. With three entries a stream would carry three words in four cycles.
 
 ODU-AIS
 -------
@@ -781,17 +794,37 @@ Clocks and modes
      - 10 ns
      - the host side of ``register_port``
 
-``clk_sensor`` is a register in ``sensor_clock_divider`` that toggles every 14 ``clk_core`` cycles, so
-it is a generated clock (divide by 28) at that register's output, synchronous to ``clk_core``. The
-enable and result paths between the two are flop-to-flop paths of one clock family, timed as
-single-cycle paths at the ``clk_core`` period without an exception or a synchronizer.
+The top's ``clk_core`` tree is built from the clock port in the middle of the south edge, up the die's
+centre line, with a tap for each partition's clock pin. Port budgets between the levels count from the
+mean clock arrival at the registers of each level (see Partition port budgets). After the tree is built,
+each partition's ``clk_core`` pin therefore gets delay buffers of about 18 ps, one at a time, until the
+mean arrival at the partition's registers is within half a buffer of the mean arrival at the top's own
+registers. The partition's mean is the arrival at its pin plus the mean from the pin to its registers,
+which the partition writes with its views for each corner. At the slow corner the present views give
+261.9 ps for ``merge_slice`` and 317.4 ps for ``assembler``. Without the buffers, the tree balanced the
+pins against the range of insertion delays in the partitions' timing models and left the slices'
+registers 40 to 85 ps ahead of the top's.
+
+``clk_sensor`` is a register in ``sensor_clock_divider`` that toggles every 14 ``clk_core`` cycles and
+stays low while the core is in reset. It is a generated clock (divide by 28), synchronous to
+``clk_core`` and defined at the output of the ``clock_mux`` behind that register. The enable and result
+paths between the two clocks are flop-to-flop paths of one clock family, timed as single-cycle paths at
+the ``clk_core`` period without a synchronizer.
+
+The one exception between ``clk_core`` and ``clk_sensor`` is a hold false path to the reset pins of the
+sensor domain's ``reset_synchronizer``, so their removal check is not timed in ``func``. The flop that
+drives those pins belongs to the same core reset stage as the divider's reset and is released in the
+same cycle, and ``clk_sensor`` then stays low for 14 ``clk_core`` cycles, so the release never comes
+near a sensor edge. Timed, the removal check would compare the release with a ``clk_sensor`` edge in the
+same cycle, which the divider does not produce, and would fail because that clock's tree is about 400 ps
+later than the core flops'. In ``shift`` the sensor clock is ``clk_core`` and the check is timed.
 
 ``clk_reg`` is asynchronous to both. The register port captures the host's address and data in
 ``clk_reg`` and sends a request flag into ``clk_core`` through a two-flop synchronizer, and the core
-returns an acknowledge flag and an idle flag through two flops each. The address, write data and
-read data are stable for at least two cycles of the receiving clock before they are sampled, so they
-need no synchronizer, only a maximum delay of one ``clk_core`` period. That maximum delay is the only
-timing exception between the clocks.
+returns an acknowledge flag and an idle flag through two flops each. The address, write data and read
+data are stable for at least two cycles of the receiving clock before they are sampled, so they need no
+synchronizer, only a maximum delay of one ``clk_core`` period and no hold check. These are the only
+timing exceptions between ``clk_reg`` and ``clk_core``.
 
 There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift``, both are 1, every
 clock runs at 10 ns (100 MHz), and a ``clock_mux`` passes ``clk_core`` in place of the divided clock, so
@@ -807,8 +840,16 @@ Resets
 ``reset_synchronizer`` (two flops) in their own clock. All other logic resets synchronously, because
 ASAP7 has no scan flop with an asynchronous reset. The top passes the synchronized core reset through two
 pipeline registers to the ``rst_n`` of every partition, and each partition registers it once on entry.
-The top's own core logic takes an equal register, so every core flop leaves reset in the same cycle,
-5 ``clk_core`` edges after ``rst_core_n`` rises.
+The top's own core logic takes an equal third register, so every core flop leaves reset in the same
+cycle, 5 ``clk_core`` edges after ``rst_core_n`` rises.
+
+The second and third stages are copied so that no reset flop has to reach across the die in one cycle.
+Each partition and each egress stream has a copy of the second stage (``slice_reset_n[0]`` to
+``slice_reset_n[3]``, ``assembler_reset_n`` and ``egress_stage_n``), which can stand between the south
+strip and its loads. The third stage has one copy for the top's own logic (``top_reset_n``), one for each
+slice's release registers in the channels (``release_reset_n``, from that slice's second-stage copy) and
+one for each egress stream in the north strip (``egress_reset_n``). The copies leave the latency
+unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -865,25 +906,38 @@ Outline
 
 The die is seven full-width bands, so that every slice touches both fabric edges and no lane crosses
 another slice. From south to north they are the south strip (12.15 µm), ``u_slice3`` (MX), ``u_slice2``
-(MX), ``u_assembler``, ``u_slice1`` (R0), ``u_slice0`` (R0) and the north strip (10.26 µm). Mirroring the
+(MX), ``u_assembler``, ``u_slice1`` (R0), ``u_slice0`` (R0) and the north strip (20.25 µm). Mirroring the
 two southern slices makes all four release ports face the assembler. The partition bands are separated by
 10.26 µm channels, and 8.208 µm strips run along the west and east edges, so no top channel is wider than
 12 µm. Every size is a multiple of the row height (0.27 µm) or the site width (0.054 µm).
 
-The outline follows from the partition areas at 62% utilization and an aspect ratio of 1.1:1. Each
-partition band spans the die less the two edge strips, and its height is its area at 62% (placed cells
-with scan flops, plus macros) divided by that width, but never less than its macros and their row margin
-allow. The placed areas at ``LANES`` = 2 are 46,820 µm² † per slice, of which 13,370 µm² are macros
-(8 × 16.72 × 84, 2 × 16.72 × 42, 8.93 × 42 and 8.36 × 42 µm), and 32,118 µm² for the assembler with the
-sensor and its halo. With band width *W*\ :sub:`b`, the die is *W* = *W*\ :sub:`b` + 16.4 µm wide and
-*H* = 63.45 + (4 × 46,820 + 32,118) / *W*\ :sub:`b` high. Setting *H* = 1.1 *W* gives
+The north strip holds the egress output registers of the four streams (see Egress cells). With their
+multiplexers and the repair and hold buffers of the layout they take about 4,100 µm². That filled 76% of
+the fences of a 14 µm strip, and the global route overflowed there, so the strip is 20.25 µm high and
+about 55% full.
 
-    *W*\ :sub:`b` = 467.7 µm, slice bands 100.1 µm, assembler band 68.7 µm, die 484.1 × 532.5 µm †.
+Each partition band spans the die less the west and east strips. Its height is its area at 62%
+utilization (placed cells with scan flops, plus macros, over 0.62) divided by that width and rounded up
+to a pair of rows (0.54 µm), but never less than its macros and their row margin allow. At ``LANES`` = 2
+a slice needs 42,840 µm² †, with 13,370 µm² of macros (8 × 16.72 × 84, 2 × 16.72 × 42, 8.93 × 42 and
+8.36 × 42 µm), and the assembler 32,120 µm² with the sensor and its halo. The south and north strips and
+the four channels take 73.44 µm of the height. With band width *W*\ :sub:`b`, the die is
+*W* = *W*\ :sub:`b` + 16.416 µm wide and, before rounding,
 
-A slice band never goes below 88 µm, the 84 µm cell-buffer macros plus a 2 µm row halo on each side. The
-outline is fixed again whenever the partition areas change. The floorplan scripts still set a die width
-of 460.026 µm from earlier areas, which with the present bands (105.84 µm and 72.90 µm high) gives
-460.0 × 559.7 µm, an aspect of 1.22, so that width must follow the areas above.
+    *H* = 73.44 + (4 × 42,840 + 32,120) / *W*\ :sub:`b` = 73.44 + 203,480 / *W*\ :sub:`b` µm
+
+high. The die width is the one free choice, and a wider die has a lower aspect. An aspect of exactly
+1.1:1 would need a die 472.4 µm wide. The scripts set *W* = 468.018 µm (8,667 sites), which gives
+
+    *W*\ :sub:`b` = 451.602 µm, slice bands 95.04 µm, assembler band 71.28 µm, die 468.0 µm wide and
+    525.4 µm high †, an aspect of 1.12.
+
+That is near 1.1:1, and the floorplan check accepts 1.0 to 1.2. The bands, strips and channels add up to
+524.88 µm. The die is a little higher, because each band is moved up to put its pins on the top's M4
+tracks and the height is rounded up to a pair of rows.
+
+A slice band never goes below the 84 µm cell-buffer macros plus ten rows (2.7 µm) above and below them,
+89.64 µm after rounding. The outline is fixed again whenever the partition areas change.
 
 Inside a slice, the cell-buffer macros stand in one row in the middle (about 220 µm with the bitmaps,
 the queue and the flow state), plane A logic to the west and plane B logic to the east. The 256-bit
@@ -1013,12 +1067,17 @@ Partition port budgets
 Every partition port is registered on its own side, and every path between levels is budgeted from the
 period. The period less the 21 ps setup uncertainty leaves 688 ps. The planning figures at SS are 55 ps
 clock to output, 25 ps setup and about 40 ps per 100 µm of buffered M7 wire. A path between a top
-register and a partition register gives the top 60% of the period (425 ps), because its wires cross up to
-half the die on M7 with one track in three taken. The partition keeps 263 ps, enough for a flop behind
-the pin and a few gates. The longest such wire runs about 120 µm † from the assembler over slice 1 to
-slice 0, about 50 ps. The ``rel_``, ``loss_`` and ``rel_credit`` buses pass one top pipeline register in
-the channel beside the partition, and each target of the ``cfg_`` bus has its own registered copy beside
-it.
+register and a partition register gives the top 60% of the period (425 ps), because its wires cross up
+to half the die on M7 with one track in three taken. The partition keeps 263 ps, enough for a flop
+behind the pin and a few gates. The longest such wire runs about 120 µm † from the assembler over
+slice 1 to slice 0, about 50 ps. The ``rel_``, ``loss_`` and ``rel_credit`` buses pass one top pipeline
+register in the channel beside the partition. Each target of the ``cfg_`` bus has a register of the
+request beside it and a stage of its own on the way from the register port, and a register of its
+return (``cfg_rvalid`` and ``cfg_rdata``), also beside it, ahead of the response multiplexer, so that no
+register bus path crosses more than about half the die in a cycle. The stage and the return register add
+two ``clk_core`` cycles to every access of a block, read or write, and none to an unused address code.
+Each slice's copy of the time base passes a stage on the way too, and so runs two cycles behind
+``time_now``, which no slice sees, because its arrival times and deadlines both use its copy.
 
 The plane lanes cross the top without a register, from the die edge through the 8 µm strip into the
 slice. The top keeps its locked port delay plus 35 ps for its port buffer and the strip.
@@ -1049,7 +1108,7 @@ slice. The top keeps its locked port delay plus 35 ps for its port buffer and th
      - 263
    * - ``cfg_`` (both partitions)
      - in, out
-     - register port pipeline
+     - request and return registers of the register bus
      - 425
      - 263
    * - ``rel_``, ``loss_`` (both partitions)

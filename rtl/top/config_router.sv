@@ -27,6 +27,10 @@ module config_router
   logic [TARGETS-1:0] select;
   logic               unmapped;
   logic               unmapped_answer;
+  logic [TARGETS-1:0] stage_valid;
+  logic [TARGETS-1:0] stage_write;
+  logic [TARGETS*CFG_ADDR_BITS-1:0] stage_addr;
+  logic [TARGETS*REG_DATA_BITS-1:0] stage_wdata;
   logic [TARGETS-1:0] return_valid;
   logic [TARGETS*REG_DATA_BITS-1:0] return_data;
 
@@ -46,21 +50,29 @@ module config_router
 
   assign unmapped = select == '0;
 
-  // drive each target's bus from its own register
+  // Drive each target's bus from its own register, through a register of its own on the way, because the far
+  // slices lie most of the die's height from the register port.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      stage_valid <= '0;
       cfg_valid <= '0;
     end else begin
-      cfg_valid <= request_valid ? select : '0;
+      stage_valid <= request_valid ? select : '0;
+      cfg_valid <= stage_valid;
     end
   end
 
   for (genvar t = 0; t < TARGETS; t++) begin : g_target
     always_ff @(posedge clk) begin
       if (request_valid && select[t]) begin
-        cfg_write[t] <= request_write;
-        cfg_addr[t*CFG_ADDR_BITS +: CFG_ADDR_BITS] <= request_address[CFG_ADDR_BITS-1:0];
-        cfg_wdata[t*REG_DATA_BITS +: REG_DATA_BITS] <= request_wdata;
+        stage_write[t] <= request_write;
+        stage_addr[t*CFG_ADDR_BITS +: CFG_ADDR_BITS] <= request_address[CFG_ADDR_BITS-1:0];
+        stage_wdata[t*REG_DATA_BITS +: REG_DATA_BITS] <= request_wdata;
+      end
+      if (stage_valid[t]) begin
+        cfg_write[t] <= stage_write[t];
+        cfg_addr[t*CFG_ADDR_BITS +: CFG_ADDR_BITS] <= stage_addr[t*CFG_ADDR_BITS +: CFG_ADDR_BITS];
+        cfg_wdata[t*REG_DATA_BITS +: REG_DATA_BITS] <= stage_wdata[t*REG_DATA_BITS +: REG_DATA_BITS];
       end
     end
   end

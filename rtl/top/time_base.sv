@@ -18,12 +18,16 @@ module time_base
     end
   end
 
-  // Give each slice its own copy, one cycle behind, to be placed beside it.
-  // Arrival times and deadlines both use the copy, so the offset cancels.
+  // Give each slice its own copy, two cycles behind, through a register on the way and one beside the slice,
+  // because the far slices lie most of the die's height from the time base. Arrival times and deadlines both use
+  // the copy, so the offset cancels.
+  logic [SLICES*TIME_BITS-1:0] time_stage;
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
-      slice_time[s*TIME_BITS +: TIME_BITS] <= time_now;
+      time_stage[s*TIME_BITS +: TIME_BITS] <= time_now;
     end
+    slice_time <= time_stage;
   end
 
 endmodule
