@@ -1028,9 +1028,11 @@ Scan
 
 Each level has 16 chains on ``scan_in`` and ``scan_out``, balanced by length and stitched by location in
 the layout. The reset synchronizers' flops, which assert asynchronously, stay off the chains, and no
-chain ends on a synchronizer's first stage. At the top, chain *i* runs through the top's own segment and
-then chain *i* of ``u_slice3``, ``u_slice2``, ``u_assembler``, ``u_slice1`` and ``u_slice0``. Each chain
-shifts one flop per 10 ns cycle.
+chain ends on a synchronizer's first stage. At the top, chain *i* runs through chain *i* of ``u_slice3``,
+``u_slice2``, ``u_assembler``, ``u_slice1`` and ``u_slice0``, and then through the top's own segment to
+``scan_out``. Each chain shifts one flop per 10 ns cycle. In the functional mode ``scan_en`` and
+``test_mode`` are 0: the testbench asserts this in every cycle of every run and drives random bits on
+``scan_in`` meanwhile, so a gate-level run of it fails if a chain reaches a functional flop.
 
 .. list-table::
    :header-rows: 1
