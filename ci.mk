@@ -3,11 +3,13 @@
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_EARLY_STAGE ?= place
 
-# Each level goes as far as it routes: the partitions through detailed routing, fill and their views, the top,
-# whose detailed route does not close yet, to global routing.
+# Every level goes through detailed routing, the timing ECO and fill. The top's global route still leaves overflow
+# and misses setup, which the detailed route stage refuses unless told, so CI tells it: CI measures every level
+# routed, and the misses stand in the pending list.
 CI_STAGE_merge_slice ?= final
 CI_STAGE_assembler ?= final
-CI_STAGE_harderwijk ?= groute
+CI_STAGE_harderwijk ?= final
+CI_ROUTE_ANYWAY ?= 1
 FLOW_CI_TARGETS ?= $(foreach level,$(LEVELS),$(CI_STAGE_$(level))-$(level))
 CI_DIR := $(BUILD)/ci
 PENDING := signoff/pending
@@ -60,7 +62,7 @@ ci:
 ci-steps: $(CI_STEPS:%=ci-%)
 
 ci-flow:
-	+@$(call ci_step,flow,$(MAKE) --no-print-directory -k $(FLOW_CI_TARGETS))
+	+@$(call ci_step,flow,ROUTE_ANYWAY=$(CI_ROUTE_ANYWAY) $(MAKE) --no-print-directory -k $(FLOW_CI_TARGETS))
 
 $(LEVELS:%=ci-function-%): ci-function-%:
 	@$(call ci_step,function-$*,$(call signoff_run,$*,--only $(SIGNOFF_FUNCTION_CHECKS),function-$*))

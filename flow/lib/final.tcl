@@ -44,5 +44,17 @@ report_worst_slack -min
 report_tns
 write_summary $results/final/summary.txt
 
+# Rename a net that bears a port's name without being that port's net (a scan chain's end behind the port buffer).
+# Read flat from the DEF, it would join the port's net and give it two drivers.
+set block [ord::get_db_block]
+foreach port [$block getBTerms] {
+    set net [$block findNet [$port getName]]
+    if {$net ne "NULL" && $net ne [$port getNet]} {
+        set name [regsub -all {\W} [$port getName] _]inside
+        $net rename $name
+        puts "net [$port getName] renamed $name"
+    }
+}
+
 # Save the database last: make takes it as the mark of a finished stage.
 save_stage final

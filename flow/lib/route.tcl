@@ -16,7 +16,7 @@ set overflow [global_route_overflow $results/groute/groute.log]
 set summary [read_summary $results/groute/summary.txt]
 set wns [dict get $summary setup_wns]
 puts "global route: overflow $overflow, setup WNS $wns ps"
-if {($overflow > 0 || $wns < $route_slack_floor) && ![info exists ::env(ROUTE_ANYWAY)]} {
+if {($overflow > 0 || $wns < $route_slack_floor) && !([info exists ::env(ROUTE_ANYWAY)] && $::env(ROUTE_ANYWAY))} {
     error "global route not ready for detailed routing: overflow $overflow, setup WNS $wns ps (floor $route_slack_floor ps)"
 }
 
