@@ -4,7 +4,9 @@ Runs
 
 Each row is one run of the flow that decided something. Figures are at the slow corner, in ps, from the
 flow's own timing (placement estimates before routing). Setup uncertainty (21 ps) and 5% derates are in.
-A record of each run stands beside this table.
+A record of each run stands beside this table. Runs 16 to 20 (marked †) ran on working trees whose
+changes went into commits 1cf55da to cd6e35c, as the record of run 16 lists. From run 16 on, the overflow is
+the sum over the global route stage's last congestion report, after its repair.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +161,73 @@ A record of each run stands beside this table.
      - 1,720
      - 
      - 46,409 placed
+   * - `top-clock-balance <top-clock-balance.rst>`_ (run 16)
+     - †
+     - harderwijk
+     - global route
+     - -83.5
+     - -24,142
+     - -8.2
+     - 575
+     -
+     - 48,424 placed
+   * - run 17
+     - †
+     - harderwijk
+     - global route
+     - -163.1
+     - -24,423
+     - -18.8
+     - 725
+     -
+     - 47,514 placed
+   * - run 18
+     - †
+     - harderwijk
+     - global route
+     - -121.3
+     - -17,298
+     - +0.8
+     - 4,182
+     -
+     - 48,147 placed
+   * - run 19
+     - †
+     - harderwijk
+     - global route
+     - -180.8
+     - -2,881
+     - +4.7
+     - 3,743
+     -
+     - 48,088 placed
+   * - run 20
+     - †
+     - harderwijk
+     - global route
+     - -427.8
+     - -68,471
+     - -45.2
+     - 1,291
+     -
+     - 46,247 placed
+   * - run 21
+     - cd6e35c
+     - harderwijk
+     - global route
+     - -116.2
+     - -11,741
+     - +0.8
+     - 205
+     -
+     - 45,335 placed
+   * - run 21
+     - cd6e35c
+     - harderwijk
+     - forced detailed route, timing ECO, fill
+     - -15.9 (ECO)
+     - -2,109
+     - +8.0 (FF)
+     - 205
+     - 1,165
+     -

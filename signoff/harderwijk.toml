@@ -70,8 +70,38 @@ lib = { slow = "build/assembler/views/assembler_ss.lib", typical = "build/assemb
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["reg_req"]
-reason = "the register port's request is asynchronous to clk_core and passes a two-flop synchronizer"
+from = ["u_register_port.request_flag", "u_register_port.ack_flag", "u_register_port.idle"]
+reason = "the register port's four-phase handshake flags cross between clk_reg and clk_core through two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.meta", "u_core_reset.rst_sync_n"]
+reason = "the core reset asserts asynchronously and is released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_reset.meta", "u_reg_reset.rst_sync_n"]
+reason = "the register port's reset asserts asynchronously and is released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_register_port.held_wdata", "u_register_port.held_address", "u_register_port.held_write", "u_register_port.read_data"]
+to = ["scan_out"]
+reason = "a scan chain ends on this register, and nothing outside captures scan_out in the functional mode"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.held_write", "u_register_port.held_address", "u_register_port.held_wdata"]
+to = ["u_register_port.request_write", "u_register_port.request_address", "u_register_port.request_wdata"]
+reason = "the request's write, address and data are held in clk_reg flops from before request_flag rises until the core acknowledges, and the core takes them when the synchronized flag rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.read_data"]
+to = ["u_register_port.reg_rdata"]
+reason = "the read data are held in clk_core flops from before ack_flag rises until the next request, and the port takes them when the synchronized acknowledge rises"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
