@@ -14,9 +14,10 @@ FLOW_CI_TARGETS ?= $(foreach level,$(LEVELS),$(CI_STAGE_$(level))-$(level))
 CI_DIR := $(BUILD)/ci
 PENDING := signoff/pending
 
-# Three jobs of four threads share the machine, so layout stages and sign-off runs go side by side.
-CI_JOBS ?= 3
-CI_THREADS ?= 4
+# Two jobs of six threads share twelve cores, so layout stages and sign-off runs go side by side, and the top,
+# which routes last and alone, gets six threads.
+CI_JOBS ?= 2
+CI_THREADS ?= 6
 CI_CPUS ?= 0-11
 
 include tools/equivalence.mk

@@ -231,3 +231,13 @@ the sum over the global route stage's last congestion report, after its repair.
      - 205
      - 1,165
      -
+   * - run 22
+     - 976ef0a
+     - harderwijk
+     - forced detailed route, timing ECO, fill
+     - -56.8 (ECO)
+     - -12,509
+     - +7.2 (FF)
+     - 207
+     - 2,727
+     - 49,648 placed

@@ -79,5 +79,40 @@ M2, M4 and M6. With the shorts in place the layout has no SPEF, and the final st
 timer's own extraction (-851 ps at SS) is not a timing figure. The cause of the crowding at the strip's
 ends was not found.
 
+Run 22
+------
+
+Run 22 built the top again on the partitions of commit b1c3d3e (timing ECO, memory clock buffers, no cloned
+gates), with the register-bus stages and the time copies' stages of commit 8407aa6 and without cloned clock
+gates at the top (commit 976ef0a). Its global route read -226.4 ps (TNS -25,348), hold -8.8 ps, overflow
+207; the ECO rounds -51.5, +8.1 (FF hold), -56.8 and +7.2 ps; the final layout keeps 2,727 router
+markers, again in the north strip. The top's figures swing this much between runs, so run 22 does not show
+whether the stages helped; its failing paths were not read.
+
+First whole sign-off run of the top
+-----------------------------------
+
+The sign-off command ran every check on the final layout of run 21, with the partitions' layouts of
+commit 2873ac2, from a clean checkout of commit b1c3d3e, on three threads. These items failed::
+
+    FAIL  structure    drivers: 16 nets with drivers that can fight: scan_out[0], scan_out[10] ...
+    FAIL  crossings    89 crossings with no [[crossing]] entry; reg_req to u_register_port.held_address[0]:
+                       stage 1 of 2 must feed one flip-flop of its own clock and nothing else
+    FAIL  lvs          2 cells differ between the GDS and the database: assembler, merge_slice
+    FAIL  electrical   slew/func/SS: 8 pins over; worst u_slice0/test_mode 0.494 ns (at most 0.32)
+    FAIL  slack        setup/func/SS: -0.8083 ns, u_slice0/scan_out[1] to
+                       u_register_port.reg_rdata[15]$_DFFE_PP_/SI; 600 of 17495 endpoints miss
+    FAIL  routing      4 of 35 items passed; rules/Corner_Spacing/M4: 23 (VDD and _02875_ at 445.007 510.045 um ...)
+    FAIL  ir           drop/VDD: 3.8697 % (at most 1.6); drop/VSS: 4.4633 %
+
+and these passed: size, equiv, design, placement, rtl, grid, parasitics, corners, macros, power, bench
+(15 of 15), coverage, exceptions, clocks, constrained, sdc and gatesim (22 of 22). The drivers came from a
+net inside that bore each scan_out port's name; the final stage now renames it. The crossing entries are
+now written by scheme. The partitions' GDS files had no earlier run with drc and lvs passing on them, which
+the top's lvs needs. The slack figure rests on the router's shorts. Not read: why ``test_mode`` into the
+slices has a slow edge, and the cause of the drop at the north strip's edge, where run 18 made the strip
+taller than the top's grid was drawn for. The checks after gatesim (drc among them) had not ended when
+these lines were taken.
+
 Not done: a top layout without router markers, timing on its extracted wires, its hand-off views and
 flat timing, which need a SPEF.
