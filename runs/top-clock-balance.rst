@@ -110,8 +110,8 @@ and these passed: size, equiv, design, placement, rtl, grid, parasitics, corners
 net inside that bore each scan_out port's name; the final stage now renames it. The crossing entries are
 now written by scheme. The partitions' GDS files had no earlier run with drc and lvs passing on them, which
 the top's lvs needs. The slack figure rests on the router's shorts. Not read: why ``test_mode`` into the
-slices has a slow edge, and the cause of the drop at the north strip's edge, where run 18 made the strip
-taller than the top's grid was drawn for. The checks after gatesim (drc among them) had not ended when
+slices has a slow edge, and the cause of the drop at the north strip's edge (the strip grew in
+run 18; whether the top's grid reaches its new rows was not checked). The checks after gatesim (drc among them) had not ended when
 these lines were taken.
 
 Not done: a top layout without router markers, timing on its extracted wires, its hand-off views and
