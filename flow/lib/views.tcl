@@ -8,7 +8,7 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 
 # time on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
