@@ -111,8 +111,18 @@ net inside that bore each scan_out port's name; the final stage now renames it. 
 now written by scheme. The partitions' GDS files had no earlier run with drc and lvs passing on them, which
 the top's lvs needs. The slack figure rests on the router's shorts. Not read: why ``test_mode`` into the
 slices has a slow edge, and the cause of the drop at the north strip's edge (the strip grew in
-run 18; whether the top's grid reaches its new rows was not checked). The checks after gatesim (drc among them) had not ended when
-these lines were taken.
+run 18; whether the top's grid reaches its new rows was not checked). After gatesim came::
+
+    PASS  mutants      2 of 2 items passed
+    FAIL  drc          2 of 10 items passed; gds/cells: assembler and merge_slice are not drawn as in their
+                       library; rule/M4.S.2: 198 at (445.85, 515.29) and more; rule/M5.S.2: 16; rule/M3.S.6: 1
+    FAIL  levels       merge_slice, assembler: no run of its own has judged this GDS
+    PASS  goals
+    ERROR record       runs/signoff.csv has no row for harderwijk
+    SIGNOFF FAIL harderwijk (not signed off): 19 passed; failed: structure, crossings, routing, ir, drc, lvs,
+    slack, electrical, levels, record
+
+The run took 80 minutes. Its drc markers stand where the router's do, at the north strip's east end.
 
 Not done: a top layout without router markers, timing on its extracted wires, its hand-off views and
 flat timing, which need a SPEF.
