@@ -131,6 +131,63 @@ define_pdn_grid -name partitions -voltage_domains Core -macro -cells {merge_slic
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
 
+# bump pads
+# The chip feeds the unit from bumps over its M9 straps, so each supply's pins are pads on those straps where the
+# bumps land, in place of the strap ends at the die edge that the grid generator leaves as pins. Fed only at the
+# west and east edges, the top's rails dropped 3.9% (VDD) and 4.5% (VSS) at the north strip. The core's bumps stand
+# on a 43.2 um lattice for each rail, VDD on every other strap pair and VSS on the pairs between, half a pitch
+# higher. Each sensor rail takes one bump on its own M9 strap beside the assembler's centre.
+set bump_pitch [expr {2 * $supply_pitch}]
+set bump_length 16.0
+set m9 [[[ord::get_db] getTech] findLayer M9]
+foreach {net parity first} [list VDD 0 [expr {$bump_pitch / 4}] VSS 1 [expr {3 * $bump_pitch / 4}] VDDA {} {} VSSA {} {}] {
+    set bterm [$block findBTerm $net]
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+
+    # M9 straps of the net, joined where the grid left them in pieces
+    set straps [dict create]
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+                set key [list [$wire xMin] [$wire xMax]]
+                set span [list [$wire yMin] [$wire yMax]]
+                if {[dict exists $straps $key]} {
+                    lassign [dict get $straps $key] low high
+                    set span [list [expr {min($low, [$wire yMin])}] [expr {max($high, [$wire yMax])}]]
+                }
+                dict set straps $key $span
+            }
+        }
+    }
+
+    set pads 0
+    dict for {key span} $straps {
+        lassign $key left right
+        lassign [lmap value $span {ord::dbu_to_microns $value}] low high
+        if {$first eq ""} {
+            set centres [list [expr {$assembler_middle + ($net eq "VDDA" ? 1 : -1) * $supply_pitch / 2}]]
+        } elseif {int(round(([ord::dbu_to_microns $left] - $m9_offset) / $supply_pitch)) % 2 == $parity} {
+            set centres {}
+            for {set y $first} {$y < $height} {set y [expr {$y + $bump_pitch}]} {
+                lappend centres $y
+            }
+        } else {
+            continue
+        }
+        foreach y $centres {
+            set bottom [ord::microns_to_dbu [expr {max($low, $y - $bump_length / 2)}]]
+            set top [ord::microns_to_dbu [expr {min($high, $y + $bump_length / 2)}]]
+            set pin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $pin $m9 $left $bottom $right $top
+            $pin setPlacementStatus FIRM
+            incr pads
+        }
+    }
+    puts "$net: $pads bump pads on M9"
+}
+
 # pins from the shared plan
 # Lane ports stand at the height of their slice's lane pins, so that each lane runs straight across the side strip,
 # and egress ports over the assembler's eg_ pins. The register port, clocks, resets and test pins stand on the
@@ -198,6 +255,12 @@ for {set stream 0} {$stream < 4} {incr stream} {
                 lappend seeds [$driver getInst]
             }
         }
+    }
+    # The gate that drives the stream's eg_ready back to the assembler goes with the queue too. Outside the fence it
+    # was placed at the die's east edge, 160 um from its flop and the assembler's pin.
+    set driver [[[$assembler findITerm "eg_ready\[$stream\]"] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [[$driver getInst] findITerm CLK] eq "NULL"} {
+        lappend seeds [$driver getInst]
     }
     set seeds [lsort -unique $seeds]
     dict set members egress_$stream [concat $seeds [fan_in_cone $seeds $egress_cone_depth]]
@@ -267,6 +330,98 @@ for {set stream 0} {$stream < 4} {incr stream} {
 lassign [dict get $band_boxes u_slice3] south_top
 fence_cells south [list $strip_west $fence_margin_y [expr {$width - $strip_east}] [expr {$south_top - $fence_margin_y}]] \
     [dict get $members south]
+
+# egress queue registers in bit columns
+# Each column holds the four entries of a few adjacent bits, under their ports, so that the queue's load and shift
+# nets run short and upright. Left to the placer, the fourth entry of streams 0 and 3 gathered at the strip's outer
+# ends, up to 100 um from its bits, and every such bit's nets crossed the strip there, where the router could not
+# finish (run 22). The flops take their scan twins first, since the swap makes new instances.
+swap_scan_flops
+set row_orient [dict create]
+foreach row [[ord::get_db_block] getRows] {
+    dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+}
+for {set stream 0} {$stream < 4} {incr stream} {
+    set flops [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[regexp "^g_egress\\\[$stream\\\]\\.u_output\\.(?:front_entry\\\[(\\d)\\\]|g_back\\\[(\\d)\\\]\\.back_entry)\\\[(\\d+)\\\]" \
+                $name -> front back bit]} {
+            dict set flops $bit [expr {$front ne "" ? $front : $back}] $inst
+        }
+    }
+    set west [expr {$stream == 0 ? $strip_west : $strip_west + $band_width * $stream / 4}]
+    set east [expr {$stream == 3 ? $width - $strip_east : $strip_west + $band_width * ($stream + 1) / 4}]
+    lassign $north_strip low high
+    place_bit_columns $flops [egress_bit_ports $stream] \
+        [list $west [expr {$low + $fence_margin_y}] $east [expr {$high - $fence_margin_y}]] $row_orient
+}
+
+# register bus stages and time copies beside their partitions
+# Each target's last request stage, return register, time copy and reset copy stand in the channel that its cfg_
+# and time_now pins face, over those pins, and its first request stage and time stage in the channel nearest
+# halfway from the south strip. Left to the placer, they stood at the channels' west ends, 180 um from the pins,
+# and the bus missed setup by up to 106 ps at global route (run 23).
+set edges [lsort -real -index 0 [dict values $band_boxes]]
+set channels {}
+for {set index 1} {$index < [llength $edges]} {incr index} {
+    lappend channels [list [lindex $edges [expr {$index - 1}] 1] [lindex $edges $index 0]]
+}
+set targets [dict create 1 u_slice0 2 u_slice1 3 u_slice2 4 u_slice3 5 u_assembler]
+set widths [dict create valid 1 write 1 addr [llength [get_pins u_slice0/cfg_addr*]] \
+    wdata [llength [get_pins u_slice0/cfg_wdata*]] data [llength [get_pins u_slice0/cfg_rdata*]] \
+    time [llength [get_pins u_slice0/time_now*]]]
+set bus_flops [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_config_router\.(cfg|stage|return)_(valid|write|addr|wdata|data)\[(\d+)\]} $name -> step field bit]} {
+        set target [expr {$bit / [dict get $widths $field]}]
+    } elseif {[regexp {^u_time_base\.(time_stage|slice_time)\[(\d+)\]} $name -> step bit]} {
+        set target [expr {$bit / [dict get $widths time] + 1}]
+    } elseif {[regexp {^slice_reset_n\[(\d+)\]} $name -> bit]} {
+        set step reset
+        set target [expr {$bit + 1}]
+    } elseif {[regexp {^assembler_reset_n\$} $name]} {
+        set step reset
+        set target 5
+    } else {
+        continue
+    }
+    if {[dict exists $targets $target]} {
+        dict lappend bus_flops "$target [expr {$step in {stage time_stage} ? {stage} : {near}}]" $inst
+    }
+}
+set blocks [dict create]
+dict for {target name} $targets {
+    set pins [lmap pin [[[ord::get_db_block] findInst $name] getITerms] {
+        expr {[regexp {^(cfg_|time_now)} [[$pin getMTerm] getName]] ? [lrange [$pin getAvgXY] 1 2] : [continue]}
+    }]
+    set x [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 0}]] / [llength $pins]}]]
+    set y [ord::dbu_to_microns [lindex $pins 0 1]]
+    set near -1
+    set stage 0
+    for {set index 0} {$index < [llength $channels]} {incr index} {
+        lassign [lindex $channels $index] low high
+        if {abs($low - $y) < 0.5 || abs($high - $y) < 0.5} {
+            set near $index
+        }
+    }
+    if {$near < 0} {
+        error "$name has its cfg_ pins at y $y um, on no channel"
+    }
+    set halfway [expr {($strip_south / 2 + [tcl::mathop::+ {*}[lindex $channels $near]] / 2) / 2}]
+    for {set index 0} {$index < [llength $channels]} {incr index} {
+        if {abs([tcl::mathop::+ {*}[lindex $channels $index]] / 2 - $halfway) <
+                abs([tcl::mathop::+ {*}[lindex $channels $stage]] / 2 - $halfway)} {
+            set stage $index
+        }
+    }
+    dict lappend blocks $near [list $x 6 [dict get $bus_flops "$target near"]]
+    dict lappend blocks $stage [list $x 4 [dict get $bus_flops "$target stage"]]
+}
+dict for {index list} $blocks {
+    place_register_blocks [lindex $channels $index] $list $row_orient
+}
 
 # M7 tracks over each band against the nets that cross it
 report_m7_crossings

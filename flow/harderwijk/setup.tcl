@@ -101,6 +101,21 @@ proc balance_partition_clocks {estimate} {
 set repeater_cell BUFx12f_ASAP7_75t_L
 proc place_repeaters {} {
     set block [ord::get_db_block]
+
+    # Free the flops that the floorplan fixed in columns and blocks, now that the placement stands around them and
+    # the chains are stitched, so that the repairs and the legalizer treat them as any other cell.
+    set freed 0
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL"} {
+            $inst setPlacementStatus PLACED
+            incr freed
+        }
+    }
+    puts "freed $freed flops fixed by the floorplan"
+
+    # Let the port buffers and repairs that follow see test_mode as the signal that it is. Both modes hold it
+    # constant, which left its 450 um net to the five partitions unrepaired, with a 0.494 ns edge at the slices.
+    unset_case_analysis [get_ports test_mode]
     lassign [instance_box [$block findInst u_assembler]] - - - assembler_north
     lassign [instance_box [$block findInst u_slice1]] - slice1_south - slice1_north
     lassign [instance_box [$block findInst u_slice0]] - slice0_south
@@ -139,4 +154,160 @@ proc place_repeaters {} {
     set_dont_touch $repeaters
     set_dont_touch $kept_nets
     puts "placed [llength $repeaters] egress repeaters in rows at y [join [lmap y $rows {format %.2f $y}] {, }] um"
+}
+
+# egress port of each bit of a stream's queue word, which holds the data, the header and the last flag in that order
+proc egress_bit_ports {stream} {
+    set ports [dict create]
+    for {set bit 0} {$bit < 256} {incr bit} {
+        dict set ports $bit "eg_data\[[expr {256 * $stream + $bit}]\]"
+    }
+    for {set bit 0} {$bit < 64} {incr bit} {
+        dict set ports [expr {256 + $bit}] "eg_header\[[expr {64 * $stream + $bit}]\]"
+    }
+    dict set ports 320 "eg_last\[$stream\]"
+    return $ports
+}
+
+# Fix the flops of a register file in columns within a box, each column under the ports of its bits, with the
+# entries of each bit in adjacent rows. flops: bit to entry to instance; ports: bit to port name.
+proc place_bit_columns {flops ports box row_orient} {
+    set block [ord::get_db_block]
+    lassign [lmap value $box {ord::microns_to_dbu $value}] west south east north
+    set site [ord::microns_to_dbu $::site_width]
+    set row_height [ord::microns_to_dbu $::row_height]
+
+    # bits in the order of their ports along the edge
+    set order {}
+    dict for {bit name} $ports {
+        if {![dict exists $flops $bit] || [dict size [dict get $flops $bit]] != 4} {
+            error "bit $bit of $name has [expr {[dict exists $flops $bit] ? [dict size [dict get $flops $bit]] : 0}] queue flops, not 4"
+        }
+        set pin [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+        lappend order [list [expr {([$pin xMin] + [$pin xMax]) / 2}] $bit]
+    }
+    set order [lsort -integer -index 0 $order]
+    set width [[[dict get $flops 0 0] getMaster] getWidth]
+
+    # Columns stand at 1.25 flop widths, over the ports' span and 10 um either side, within the box less 3 um at
+    # each end. The gap between columns takes up the taps, which push a flop aside in their rows. The rows are as
+    # few as that span allows.
+    set pitch [expr {(5 * $width / 4 / $site) * $site}]
+    set margin [ord::microns_to_dbu 3.0]
+    set reach [ord::microns_to_dbu 10.0]
+    set low [expr {max($west + $margin, [lindex $order 0 0] - $reach)}]
+    set high [expr {min($east - $margin, [lindex $order end 0] + $reach)}]
+    set bits_per_column [expr {int(ceil([llength $order] / double(($high - $low) / $pitch)))}]
+    set columns [expr {int(ceil([llength $order] / double($bits_per_column)))}]
+    set start [expr {(([lindex $order 0 0] + [lindex $order end 0] - $columns * $pitch) / 2 / $site) * $site}]
+    set start [expr {(min(max($start, $west + $margin), $east - $margin - $columns * $pitch) / $site) * $site}]
+    set rows [expr {4 * $bits_per_column}]
+    set bottom [expr {(($south + $north - $rows * $row_height) / 2 / $row_height) * $row_height}]
+    if {$bottom < $south || ![dict exists $row_orient $bottom]} {
+        error "[llength $order] bits need $rows rows, more than the box holds"
+    }
+
+    set taken [fixed_cells [list $west $bottom $east [expr {$bottom + $rows * $row_height}]]]
+
+    # fill the columns from the west, each bit's entries in turn
+    set next [dict create]
+    for {set column 0} {$column < $columns} {incr column} {
+        set left [expr {$start + $column * $pitch}]
+        set row 0
+        foreach entry [lrange $order [expr {$column * $bits_per_column}] [expr {($column + 1) * $bits_per_column - 1}]] {
+            set bit [lindex $entry 1]
+            for {set stage 0} {$stage < 4} {incr stage} {
+                set y [expr {$bottom + $row * $row_height}]
+                fix_flop [dict get $flops $bit $stage] $left $y $east $row_orient taken next
+                incr row
+            }
+        }
+    }
+    puts [format "bit columns: %d bits in %d columns of %d, x %.2f to %.2f um, y %.2f to %.2f um" [llength $order] \
+        $columns $bits_per_column [ord::dbu_to_microns $start] [ord::dbu_to_microns [expr {$start + $columns * $pitch}]] \
+        [ord::dbu_to_microns $bottom] [ord::dbu_to_microns [expr {$bottom + $rows * $row_height}]]]
+}
+
+# cells fixed in a box of the core, such as taps: row y to the x spans that they take, all in database units
+proc fixed_cells {box} {
+    lassign $box west south east north
+    set taken [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set cell [$inst getBBox]
+        if {[$inst isFixed] && [$cell xMax] > $west && [$cell xMin] < $east && [$cell yMax] > $south &&
+                [$cell yMin] < $north} {
+            dict lappend taken [$cell yMin] [list [$cell xMin] [$cell xMax]]
+        }
+    }
+    return $taken
+}
+
+# Fix a flop in the row at y, at x or the first site east of it that is free of fixed cells and of the flops
+# fixed before it. taken and next name the caller's fixed spans and first free x of each row; in database units.
+proc fix_flop {inst x y east row_orient taken_var next_var} {
+    upvar $taken_var taken $next_var next
+    set site [ord::microns_to_dbu $::site_width]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {max($x, [dict exists $next $y] ? [dict get $next $y] : $x)}]
+    foreach interval [lsort -integer -index 0 [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]] {
+        lassign $interval x0 x1
+        if {$x < $x1 && $x + $width > $x0} {
+            set x [expr {(($x1 + $site - 1) / $site) * $site}]
+        }
+    }
+    if {$x + $width > $east} {
+        error "flop [$inst getName] does not fit in its row at y [ord::dbu_to_microns $y] um"
+    }
+    $inst setOrient [dict get $row_orient $y]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    dict set next $y [expr {$x + $width}]
+}
+
+# Fix blocks of flops in a channel between two bands, in the rows that span it, which stop short of the bands'
+# halos. Blocks stack from the channel's foot, and a block that does not fit above the last starts a new stack
+# east of the widest one. Each block is a centre x in um, its rows, and its flops, which fill it column by column
+# in the order of their names.
+proc place_register_blocks {channel blocks row_orient} {
+    set site [ord::microns_to_dbu $::site_width]
+    set row_height [ord::microns_to_dbu $::row_height]
+    lassign [lmap value $channel {ord::microns_to_dbu $value}] low high
+    set east [[[ord::get_db_block] getDieArea] xMax]
+    set rows_across {}
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $low && [$box yMax] <= $high && [$box xMax] - [$box xMin] > $east / 2} {
+            lappend rows_across [$box yMin]
+        }
+    }
+    set rows_across [lsort -integer $rows_across]
+    set taken [fixed_cells [list 0 $low $east $high]]
+    set next [dict create]
+    set used 0
+    set shift 0
+    set widest 0
+    foreach block $blocks {
+        lassign $block x rows insts
+        set insts [lmap pair [lsort -dictionary -index 0 [lmap inst $insts {list [$inst getName] $inst}]] {lindex $pair 1}]
+        set width [[[lindex $insts 0] getMaster] getWidth]
+        set pitch [expr {(5 * $width / 4 / $site) * $site}]
+        set columns [expr {([llength $insts] + $rows - 1) / $rows}]
+        if {$used + $rows > [llength $rows_across]} {
+            set used 0
+            set shift [expr {$shift + $widest + 4 * $pitch}]
+            set widest 0
+        }
+        if {$rows > [llength $rows_across]} {
+            error "a block of $rows rows does not fit in the [llength $rows_across] rows of the channel at [join $channel { to }] um"
+        }
+        set left [expr {(([ord::microns_to_dbu $x] - $columns * $pitch / 2 + $shift) / $site) * $site}]
+        for {set index 0} {$index < [llength $insts]} {incr index} {
+            fix_flop [lindex $insts $index] [expr {$left + ($index / $rows) * $pitch}] \
+                [lindex $rows_across [expr {$used + $index % $rows}]] $east $row_orient taken next
+        }
+        puts [format "register block: %d flops in %d columns at x %.2f um, y %.2f um" [llength $insts] $columns \
+            [ord::dbu_to_microns $left] [ord::dbu_to_microns [lindex $rows_across $used]]]
+        set used [expr {$used + $rows + 1}]
+        set widest [expr {max($widest, $columns * $pitch)}]
+    }
 }
