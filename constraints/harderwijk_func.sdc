@@ -68,13 +68,19 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # in shift mode clk_sensor is clk_core, so its path from the divided clock to the port is not timed here.
 set_false_path -from [get_clocks clk_sensor] -to [get_ports {scan_out[*]}]
 
-# scan chains through the partitions
+# scan chains
 # scan_en is held 0 in this mode, so no flop takes its scan input, and what the chains carry from a partition's
 # scan_out, or to its scan_in, is never captured. The partitions give these ports 100 ps each in this mode,
-# which leaves no top wire a budget, so the links are not timed here. The shift mode times them. A link that ends
-# on a register-port flop keeps the crossing bound below, which a false path would override.
+# which leaves no top wire a budget, so the links are not timed here. The top's own links hop between the south
+# strip, the channels and the north strip, up to 500 um, so their setup is not timed here either. Their hold stays
+# timed, so that the layout repairs it for the shift mode, which times every link. The bench asserts scan_en low
+# in every functional run.
 set_false_path -through [get_pins {u_slice*/scan_out[*] u_assembler/scan_out[*]}] -to [get_clocks clk_core]
 set_false_path -through [get_pins {u_slice*/scan_in[*] u_assembler/scan_in[*]}]
+set scan_inputs [get_pins -quiet -of_objects [get_cells -quiet *] -filter "name == SI"]
+if {[llength $scan_inputs]} {
+    set_false_path -setup -to $scan_inputs
+}
 
 # register port
 set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]

@@ -914,7 +914,18 @@ two southern slices makes all four release ports face the assembler. The partiti
 The north strip holds the egress output registers of the four streams (see Egress cells). With their
 multiplexers and the repair and hold buffers of the layout they take about 4,100 µm². That filled 76% of
 the fences of a 14 µm strip, and the global route overflowed there, so the strip is 20.25 µm high and
-about 55% full.
+about 55% full. Each stream's cells stay in a fence under its quarter of the north edge. The floorplan
+fixes the four queue entries of each bit in one column under the bit's port, a few bits to a column, with
+the columns at 1.25 flop widths over the ports' span. Left to the placer, the fourth entry of the two
+outer streams gathered at the strip's ends, up to 100 µm from its bits, and the router could not finish
+there. The columns are fixed until the scan chains are stitched, and move freely after.
+
+The register bus and the time base reach the partitions through register stages in the channels (see
+Sizing). The last request stage, the return register, the time copy and the reset
+copy of each partition stand in the channel that its ``cfg_`` and ``time_now`` pins face, over those
+pins. The first request stage and the time stage stand in the channel nearest halfway from the south
+strip, and the second reset stage of each egress stream in the channel nearest halfway to the north
+strip, under its quarter.
 
 Each partition band spans the die less the west and east strips. Its height is its area at 62%
 utilization (placed cells with scan flops, plus macros, over 0.62) divided by that width and rounded up
@@ -984,7 +995,11 @@ Power grid and IR drop
 
 The partitions' grids end in M6 straps, which are their power pins. The top carries M8 and M9 straps
 (1.6 µm wide, 21.6 µm pitch) from the bump array and reaches the partition pins through M7 straps
-(0.544 µm wide, 10.8 µm pitch). ``VDDA`` and ``VSSA`` come from two dedicated bumps at the centre. Their
+(0.544 µm wide, 10.8 µm pitch). The top's supply pins are pads on its M9 straps where the bumps land,
+each 16 µm of a strap. The bumps of each core rail stand on a 43.2 µm lattice, ``VDD`` on every other
+strap pair from the west and ``VSS`` on the pairs between, half a pitch higher, so that neighbouring bumps
+are at least 33 µm apart. The chip's bump plan must put its bumps over these pads. ``VDDA`` and ``VSSA``
+come from two dedicated bumps beside the assembler's centre, one pad each on their own M9 straps. Their
 own M9 pair runs under the bumps, their own M8 pair along the assembler band midway between two core
 pairs, and an M7 pair lands on each of the assembler's ``VDDA`` and ``VSSA`` pins. Those pins are the
 sensor's M6 rail bars, extended past the halo on its west and east sides.
@@ -1032,7 +1047,10 @@ chain ends on a synchronizer's first stage. At the top, chain *i* runs through c
 ``u_slice2``, ``u_assembler``, ``u_slice1`` and ``u_slice0``, and then through the top's own segment to
 ``scan_out``. Each chain shifts one flop per 10 ns cycle. In the functional mode ``scan_en`` and
 ``test_mode`` are 0: the testbench asserts this in every cycle of every run and drives random bits on
-``scan_in`` meanwhile, so a gate-level run of it fails if a chain reaches a functional flop.
+``scan_in`` meanwhile, so a gate-level run of it fails if a chain reaches a functional flop. That
+assertion backs the functional mode's exceptions on the chains: the links through the partitions' scan
+ports are not timed there, and at the top no setup check ends on a scan input, since the top's links hop
+up to 500 µm between the strips and the channels. The shift mode times every link.
 
 .. list-table::
    :header-rows: 1

@@ -419,6 +419,32 @@ dict for {target name} $targets {
     dict lappend blocks $near [list $x 6 [dict get $bus_flops "$target near"]]
     dict lappend blocks $stage [list $x 4 [dict get $bus_flops "$target stage"]]
 }
+
+# The second reset stage of each egress stream stands in the channel nearest halfway to the north strip, under
+# the stream's quarter. In the north strip it missed setup by 805 ps at the clock tree stage (run 26).
+lassign $north_strip low high
+set halfway [expr {($strip_south / 2 + ($low + $high) / 2) / 2}]
+set middle 0
+for {set index 0} {$index < [llength $channels]} {incr index} {
+    if {abs([tcl::mathop::+ {*}[lindex $channels $index]] / 2 - $halfway) <
+            abs([tcl::mathop::+ {*}[lindex $channels $middle]] / 2 - $halfway)} {
+        set middle $index
+    }
+}
+set stages [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^egress_stage_n\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> stream]} {
+        dict set stages $stream $inst
+    }
+}
+for {set stream 0} {$stream < 4} {incr stream} {
+    if {![dict exists $stages $stream]} {
+        error "no second reset stage of egress stream $stream"
+    }
+    dict lappend blocks $middle [list [expr {$strip_west + $band_width * ($stream + 0.5) / 4}] 1 \
+        [list [dict get $stages $stream]]]
+}
+
 dict for {index list} $blocks {
     place_register_blocks [lindex $channels $index] $list $row_orient
 }
