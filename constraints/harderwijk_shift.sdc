@@ -42,6 +42,21 @@ set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
+# functional captures between the clocks
+# scan_en is held 1 in this mode, so every scan flop takes its scan input and no functional input is captured.
+# The register port's functional crossings between clk_reg and clk_core are therefore no shift paths, and with
+# clk_core's tree some 700 ps later than clk_reg's, their hold from clk_reg is not timed here. The scan links
+# between the two clocks are.
+set functional_inputs [get_pins -quiet -of_objects [get_cells -quiet *] -filter "name == D"]
+if {[llength $functional_inputs]} {
+    set_false_path -hold -from [get_clocks clk_reg] -to $functional_inputs
+}
+
+# The chain that holds the register port's clk_reg flops ends on one of them. The tester strobes scan_out late in
+# each 10 ns shift cycle, so that chain's output cannot change too early for it, while the port's budget counts
+# from clk_core's mean arrival, some 700 ps after clk_reg's tree. Its hold is not timed here.
+set_false_path -hold -from [get_clocks clk_reg] -to [get_ports {scan_out[*]}]
+
 # asynchronous resets
 # rst_core_n and rst_reg_n assert at any time and are released through their own synchronizers. Bound each to one
 # shift period, so that an assertion reaches every flop of its synchronizer in the same cycle.
