@@ -58,11 +58,13 @@ set_output_delay {*}$core -min 0 [get_ports {eg_data[*] eg_header[*] eg_valid[*]
 
 # scan ports
 # Nothing outside captures scan_out in this mode, so it keeps 100 ps outside, as the partitions' scan ports do, and
-# a chain may end on a top register anywhere in the south strip. The shift mode times the chains.
+# its setup is not timed: a chain may end on any top register, and its clock then need not lie near the port
+# registers' mean arrival. The port keeps its hold check. The shift mode times the chains.
 set_input_delay {*}$core -max 320 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # The chain of the sensor controller's flops ends on a scan_out port. In this mode nothing captures scan_out, and
 # in shift mode clk_sensor is clk_core, so its path from the divided clock to the port is not timed here.
@@ -77,9 +79,24 @@ set_false_path -from [get_clocks clk_sensor] -to [get_ports {scan_out[*]}]
 # in every functional run.
 set_false_path -through [get_pins {u_slice*/scan_out[*] u_assembler/scan_out[*]}] -to [get_clocks clk_core]
 set_false_path -through [get_pins {u_slice*/scan_in[*] u_assembler/scan_in[*]}]
-set scan_inputs [get_pins -quiet -of_objects [get_cells -quiet *] -filter "name == SI"]
-if {[llength $scan_inputs]} {
-    set_false_path -setup -to $scan_inputs
+set register_flops [lmap cell [all_registers -clock clk_reg -cells] {get_full_name $cell}]
+set core_scan_inputs {}
+set register_scan_inputs {}
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet *] -filter "name == SI"] {
+    if {[get_full_name [get_cells -of_objects $pin]] in $register_flops} {
+        lappend register_scan_inputs $pin
+    } else {
+        lappend core_scan_inputs $pin
+    }
+}
+if {[llength $core_scan_inputs]} {
+    set_false_path -setup -to $core_scan_inputs
+}
+
+# A link into the register port's clk_reg flops crosses from clk_core, and a crossing keeps a bound. Bound it by
+# the shift period, at which it is used, in place of the core period below.
+if {[llength $register_scan_inputs]} {
+    set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk_core] -to $register_scan_inputs
 }
 
 # register port

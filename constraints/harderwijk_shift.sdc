@@ -49,13 +49,13 @@ set_output_delay {*}$core -min 0 $core_outputs
 # between the two clocks are.
 set functional_inputs [get_pins -quiet -of_objects [get_cells -quiet *] -filter "name == D"]
 if {[llength $functional_inputs]} {
-    set_false_path -hold -from [get_clocks clk_reg] -to $functional_inputs
+    set_false_path -hold -from [all_registers -clock clk_reg -clock_pins] -to $functional_inputs
 }
 
 # The chain that holds the register port's clk_reg flops ends on one of them. The tester strobes scan_out late in
 # each 10 ns shift cycle, so that chain's output cannot change too early for it, while the port's budget counts
 # from clk_core's mean arrival, some 700 ps after clk_reg's tree. Its hold is not timed here.
-set_false_path -hold -from [get_clocks clk_reg] -to [get_ports {scan_out[*]}]
+set_false_path -hold -from [all_registers -clock clk_reg -clock_pins] -to [get_ports {scan_out[*]}]
 
 # asynchronous resets
 # rst_core_n and rst_reg_n assert at any time and are released through their own synchronizers. Bound each to one

@@ -5,7 +5,7 @@ patience = 4
 [files]
 synth = "build/harderwijk/synth/harderwijk.v"
 def = "build/harderwijk/final/harderwijk.def"
-gds = "build/harderwijk/final/harderwijk.gds"
+gds = "build/harderwijk/final/harderwijk_merged.gds"
 
 # Ports that the locked limits leave out in the functional mode
 [[timing.port]]
@@ -84,12 +84,6 @@ scheme = "reset"
 from = ["rst_reg_n"]
 to = ["u_reg_reset.meta", "u_reg_reset.rst_sync_n"]
 reason = "the register port's reset asserts asynchronously and is released through its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["u_register_port.held_wdata", "u_register_port.held_address", "u_register_port.held_write", "u_register_port.read_data"]
-to = ["scan_out"]
-reason = "a scan chain ends on this register, and nothing outside captures scan_out in the functional mode"
 
 [[crossing]]
 scheme = "qualified"
