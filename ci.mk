@@ -3,9 +3,9 @@
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_EARLY_STAGE ?= place
 
-# Every level goes through detailed routing, the timing ECO and fill. The top's global route still leaves overflow
-# and misses setup, which the detailed route stage refuses unless told, so CI tells it: CI measures every level
-# routed, and the misses stand in the pending list.
+# Every level goes through detailed routing, the timing ECO and fill. The detailed route stage refuses a global
+# route with overflow or far from meeting setup unless told, and CI tells it, so that every level is measured
+# routed even when a change pushes the top past that floor. The misses stand in the pending list.
 CI_STAGE_merge_slice ?= final
 CI_STAGE_assembler ?= final
 CI_STAGE_harderwijk ?= final

@@ -86,7 +86,7 @@ same way from the routed and signed-off top, and they go to you.
    * - LEF
      - ``harderwijk.lef``
      - abstract of the final layout, with the pins, the M7 obstruction that leaves the chip's tracks
-       free, and the M8 and M9 power pins
+       free, and the supply pins as pads on the M9 straps
    * - Liberty
      - ``harderwijk_ss.lib``, ``harderwijk_tt.lib``, ``harderwijk_ff.lib``
      - timing models written from the routed, extracted top, one corner per session, from an SDC without
@@ -118,8 +118,8 @@ registers.
 
 The sensor's rails must come from two dedicated bumps, one for ``VDDA`` and one for ``VSSA``, which the
 unit connects through their own M8 and M9 straps down to the assembler's ``VDDA`` and ``VSSA`` pins.
-Place those two bumps over the ``VDDA`` and ``VSSA`` M9 pair that the LEF shows at the unit's centre, and
-join nothing else to them. The static IR drop on the sensor rail is held to 2.0% in total, 1.6% in the
+Place those two bumps over the ``VDDA`` and ``VSSA`` pads that the LEF shows on their M9 pair beside the
+unit's centre, and join nothing else to them. The static IR drop on the sensor rail is held to 2.0% in total, 1.6% in the
 top and 0.4% inside the assembler.
 
 No signal may cross the sensor or its 5 µm halo below M8. The unit's abstract therefore obstructs M7
@@ -130,8 +130,10 @@ Power
 =====
 
 The unit's grid runs on M8 and M9 straps (1.6 µm wide, 21.6 µm pitch) from a bump array over the unit,
-and reaches the partitions' M6 power pins through M7 straps at a 10.8 µm pitch. Place the core ``VDD``
-and ``VSS`` bumps on the M9 straps that the LEF shows. The static IR
+and reaches the partitions' M6 power pins through M7 straps at a 10.8 µm pitch. The LEF's ``VDD`` and
+``VSS`` pins are pads of 16 µm on the M9 straps, on a 43.2 µm lattice for each rail, ``VSS`` half a pitch
+above ``VDD`` and one strap pair east (132 pads each). The unit's IR figures assume a bump on every pad,
+so place the core bumps over them, or run the drop again with the chip's own bump plan. The static IR
 limit of 3% on the core rails is shared between the levels, 1.6% in the top and 1.4% in each partition.
 For the analysis the SRAMs count 6 mW per ``fakeram_256x128``, 4 mW per ``fakeram_256x64`` and 2 mW per
 smaller macro, 264 mW in all. Over the unit, M8 and M9 belong to its grid.

@@ -5,7 +5,8 @@ Runs
 Each row is one run of the flow that decided something. Figures are at the slow corner, in ps, from the
 flow's own timing (placement estimates before routing). Setup uncertainty (21 ps) and 5% derates are in.
 A record of each run stands beside this table. Runs 16 to 20 (marked †) ran on working trees whose
-changes went into commits 1cf55da to cd6e35c, as the record of run 16 lists. From run 16 on, the overflow is
+changes went into commits 1cf55da to cd6e35c, as the record of run 16 lists, and run 23 on a working tree
+whose changes went into commit 94861f2. From run 16 on, the overflow is
 the sum over the global route stage's last congestion report, after its repair.
 
 .. list-table::
@@ -241,3 +242,43 @@ the sum over the global route stage's last congestion report, after its repair.
      - 207
      - 2,727
      - 49,648 placed
+   * - `top-north-strip <top-north-strip.rst>`_ (run 23)
+     - †
+     - harderwijk
+     - global route
+     - -144.0
+     - -4,951
+     - +0.8
+     - 0
+     -
+     - 46,788 placed
+   * - run 26
+     - 94861f2
+     - harderwijk
+     - detailed route, timing ECO, fill
+     - -284.2 (global route)
+     - -57,717
+     - +0.8
+     - 0
+     - 0
+     - 50,022 placed
+   * - run 27
+     - f0d767e
+     - harderwijk
+     - global route
+     - -40.4
+     - -6,722
+     - +0.8
+     - 0
+     -
+     - 48,933 placed
+   * - run 27
+     - f0d767e
+     - harderwijk
+     - detailed route, timing ECO, fill
+     - -46.3 (ECO)
+     - -7,657
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 51,767 placed
