@@ -58,13 +58,11 @@ set_output_delay {*}$core -min 0 [get_ports {eg_data[*] eg_header[*] eg_valid[*]
 
 # scan ports
 # Nothing outside captures scan_out in this mode, so it keeps 100 ps outside, as the partitions' scan ports do, and
-# its setup is not timed: a chain may end on any top register, and its clock then need not lie near the port
-# registers' mean arrival. The port keeps its hold check. The shift mode times the chains.
+# a chain may end on a top register anywhere in the south strip. The shift mode times the chains.
 set_input_delay {*}$core -max 320 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
-set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # The chain of the sensor controller's flops ends on a scan_out port. In this mode nothing captures scan_out, and
 # in shift mode clk_sensor is clk_core, so its path from the divided clock to the port is not timed here.

@@ -282,3 +282,13 @@ the sum over the global route stage's last congestion report, after its repair.
      - 0
      - 0
      - 51,767 placed
+   * - run 28
+     - 24c75fd
+     - harderwijk
+     - global route
+     - -296.9
+     - -53,395
+     - +0.8
+     - 0
+     -
+     - 48,441 placed

@@ -36,6 +36,7 @@ Run    Change                                                       WNS / TNS   
 26     the fixed flops freed after stitching                        -284.2 / -57,717   +0.8   0         50,022
 27     no setup check on scan inputs in func mode, egress reset     -40.4 / -6,722     +0.8   0         48,933
        stages halfway up the die
+28     scan_out's setup not timed in func mode (withdrawn)          -296.9 / -53,395   +0.8   0         48,441
 =====  ===========================================================  =================  =====  ========  ======
 
 Run 23 removed the overflow, and its worst paths were the register bus: each target's stages stood at
@@ -100,6 +101,48 @@ inputs that ``scan_en`` keeps from capturing, and the clk_reg chain's end at ``s
 mode's hold from -585.1 ps. Flat timing reads the port paths 30 to 45 ps worse than the top's own timing
 with the partitions' models, because every port budget there counts from the mean arrival over the
 partitions' registers too.
+
+Whole sign-off run on run 27
+----------------------------
+
+The sign-off command ran whole on run 27's layout, from commit e4e8b42, on three threads, with
+``--record``, in 78 minutes::
+
+    SIGNOFF FAIL harderwijk (not signed off): 18 passed; failed: structure, routing, clocks, electrical,
+    constrained, record; open: crossings, ir, drc, lvs, slack, levels; not applicable: frozen, antenna,
+    rebuilt, faults
+
+=============  ==============================================================================================
+Item           Report line
+=============  ==============================================================================================
+structure      only ``pending/*``: nothing fails under the row ``harderwijk:structure`` (also routing,
+               electrical and record: those rows are removed)
+slack          setup/func/SS -49.8 ps, ``pb_data[362]`` to ``u_slice2/pb_data[106]``, 660 of 10,352
+               endpoints miss; hold met in both modes at every corner
+clocks         port_skew/func/SS 49.1 ps (at most 35.45), ``u_top_registers.scratch[8]`` at 759.7 against a
+               mean of 710.6 ps, 11 of 2,782 port registers over (also TT 43.6, FF 39.6 ps)
+constrained    no bound on the paths from clk_core to ``u_register_port.reg_rdata[3]``'s scan input; 51
+               ports timed for setup with hold cut (``reg_addr[0]`` and the rest of the register port)
+crossings      the ``other`` entry for the register port's words matches no crossing
+ir             drop/VDD 7.23% (50.6 mV at ``u_slice0``, 234.0, 457.1 µm), drop/VSS 7.35% (at ``u_slice3``)
+lvs, drc       gds/cells: assembler and merge_slice are not drawn as in their libraries
+levels         assembler: no run of its own has judged this GDS (merge_slice passes)
+=============  ==============================================================================================
+
+Passed: lock, size, equiv, rtl, placement, design, grid, parasitics, corners, power (602.2 mW, each
+slice with the 144.8 mW of its own run, the assembler by estimate), macros, coverage, bench, exceptions,
+sdc, gatesim (22 of 22), mutants and goals. The drc deck found no marker in the rules that stock blocks keep,
+on 499 of the die's 2,491 windows.
+
+Commit 24c75fd answered constrained, crossings, lvs and drc: the shift period as the bound of the scan
+links into the clk_reg flops, a shift hold exception that starts at clk_reg registers, the stale crossing
+entry removed, and the merged GDS named for the layout checks. It also took scan_out's setup out of the
+func mode, for the clock item. With that, run 28's global route repair was taken back (RSZ-9930, "it cost
+hold slack") and left -296.9 ps, so the scan_out change was withdrawn; without it the flow gives run 27's
+figures again exactly (global route -40.4 ps, -46.3 ps after the ECO). The clock item stays open. None
+of the rest was seen in a whole run. The voltage map puts each slice's current on
+a single node at the slice's centre; the top's own drop elsewhere is 3.3 to 4.7%, so the grid misses
+the limit either way.
 
 Not checked in these runs
 -------------------------
