@@ -36,7 +36,7 @@ set_output_delay {*}$register -min 0 $register_outputs
 
 # every other data port
 set core_inputs [get_ports {pa_data[*] pa_valid[*] pa_start[*] pb_data[*] pb_valid[*] pb_start[*] eg_ready[*] scan_in[*] test_mode scan_en}]
-set core_outputs [get_ports {pa_credit[*] pa_link[*] pb_credit[*] pb_link[*] eg_data[*] eg_header[*] eg_valid[*] eg_last[*] scan_out[*]}]
+set core_outputs [get_ports {pa_credit[*] pa_link[*] pb_credit[*] pb_link[*] eg_data[*] eg_header[*] eg_valid[*] eg_last[*]}]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 4000 $core_outputs
@@ -52,10 +52,12 @@ if {[llength $functional_inputs]} {
     set_false_path -hold -from [all_registers -clock clk_reg -clock_pins] -to $functional_inputs
 }
 
-# The chain that holds the register port's clk_reg flops ends on one of them. The tester strobes scan_out late in
-# each 10 ns shift cycle, so that chain's output cannot change too early for it, while the port's budget counts
-# from clk_core's mean arrival, some 700 ps after clk_reg's tree. Its hold is not timed here.
-set_false_path -hold -from [all_registers -clock clk_reg -clock_pins] -to [get_ports {scan_out[*]}]
+# scan outputs
+# The tester strobes scan_out late in each 10 ns shift cycle. The chain that holds the register port's clk_reg
+# flops ends on one of them, whose tree is some 700 ps ahead of clk_core's, so every scan_out counts its hold
+# from clk_reg's mean arrival, the earlier of the two, and its setup from clk_core's.
+set_output_delay {*}$core -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$register -min 0 -add_delay [get_ports {scan_out[*]}]
 
 # asynchronous resets
 # rst_core_n and rst_reg_n assert at any time and are released through their own synchronizers. Bound each to one
