@@ -1,4 +1,24 @@
 name,figure,value
+assembler,bench_cells_per_kcycle,470
+assembler,bench_lanes,2
+assembler,bench_latency_after_one_hole,11
+assembler,bench_latency_after_three_holes,11
+assembler,bench_lateness_aligned,3
+assembler,bench_lateness_delay_change,509
+assembler,bench_release_latency_cycles,11
+assembler,bench_release_latency_under_load_cycles,14
+assembler,cell_area_um2,16638.2
+assembler,core_area_um2,32190.2
+assembler,die_area_um2,32190.2
+assembler,excepted_endpoints,0
+assembler,exceptions,4
+assembler,hold_slack_ns,0.006925
+assembler,period_ns,0.709
+assembler,power_mw,80.91
+assembler,setup_slack_ns,0.00169
+assembler,synth_cells,69707
+assembler,timed_endpoints,103700
+assembler,wire_length_um,778172
 harderwijk,bench_cells_per_kcycle,470
 harderwijk,bench_lanes,2
 harderwijk,bench_latency_after_one_hole,11

@@ -140,7 +140,11 @@ entry removed, and the merged GDS named for the layout checks. It also took scan
 func mode, for the clock item. With that, run 28's global route repair was taken back (RSZ-9930, "it cost
 hold slack") and left -296.9 ps, so the scan_out change was withdrawn; without it the flow gives run 27's
 figures again exactly (global route -40.4 ps, -46.3 ps after the ECO). The clock item stays open. None
-of the rest was seen in a whole run. The voltage map puts each slice's current on
+of the rest was seen in a whole run. Two further checks ran on the same layout: ``signoff run --only lvs``
+on the merged GDS passes every lvs item (7 of 8, the eighth being the pending row itself), and CI's early
+check on commit 0a6273f found ``scan_out[1]``, the end of the clk_reg chain, with its hold cut by the new
+shift exception. Commit 8289ed5 counts every scan_out's hold from clk_reg's mean arrival instead; the
+early check then passes constrained 19 of 19, and the shift mode's flat hold stays at -5.9 ps. The voltage map puts each slice's current on
 a single node at the slice's centre; the top's own drop elsewhere is 3.3 to 4.7%, so the grid misses
 the limit either way.
 
