@@ -38,56 +38,234 @@ set placement_density 0.60
 # partition registers the top's tree now clocks with its own, took a hold buffer in the side strips.
 set hold_margin 5
 
-# delay buffers at the partitions' clock pins, and the delay that each adds at the slow corner
+# clock trunk, taps and delay buffers
+set clock_trunk_cell BUFx24_ASAP7_75t_L
+set clock_tap_cell BUFx12f_ASAP7_75t_L
 set clock_delay_cell BUFx4f_ASAP7_75t_L
 set clock_delay_step 18
-set clock_delay_buffers 8
+set clock_delay_buffers 40
 
-# Delay each partition's clock pin until the mean arrival at its registers, the pin's arrival plus the mean that
-# its views give, meets the mean arrival at the top's own registers. Port budgets between the levels count from
-# these means at both levels. The tree builder balances the pins against the models' range of insertion delays
-# instead, and left the slices' registers 40 to 85 ps ahead of the top's. The clock stage balances on placement
-# estimates, and the global route stage again on its routes, since the top's far registers move by up to 50 ps.
+# trunk stops on the die's centre line, south to north: the south strip, each channel and the north strip, as
+# {name y} in um, from the partitions' boxes
+proc clock_trunk_stops {} {
+    set block [ord::get_db_block]
+    set bands {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend bands [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+        }
+    }
+    set bands [lsort -real -index 0 $bands]
+    set stops [list [list south [expr {[lindex $bands 0 0] / 2}]]]
+    for {set index 1} {$index < [llength $bands]} {incr index} {
+        lappend stops [list channel$index [expr {([lindex $bands $index-1 1] + [lindex $bands $index 0]) / 2}]]
+    }
+    set top [ord::dbu_to_microns [[$block getDieArea] yMax]]
+    lappend stops [list north [expr {([lindex $bands end 1] + $top) / 2}]]
+    return $stops
+}
+
+# name of the stop nearest to y
+proc nearest_stop {stops y} {
+    set best ""
+    set nearest 1e9
+    foreach stop $stops {
+        lassign $stop name stop_y
+        if {abs($stop_y - $y) < $nearest} {
+            set nearest [expr {abs($stop_y - $y)}]
+            set best $name
+        }
+    }
+    return $best
+}
+
+# Build the top's clock trunk: one buffer at each stop on the centre line, each driving the next stop, a tap for
+# the registers nearest the stop and a tap for each partition whose clock pin faces the stop. The tree builder
+# then builds only the trees below the taps, which keeps every branch off the partitions. Left to itself it built one tree over the whole die of 19 to 27 levels that
+# reached the south strip's registers by way of the die's west edge, 820 ps after the port. Returns the nets that
+# the tree builder works on.
+proc build_clock_trunk {} {
+    set block [ord::get_db_block]
+    set stops [clock_trunk_stops]
+    set port [$block findBTerm clk_core]
+    set port_box [$port getBBox]
+    set trunk_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+
+    # sort the clock's sinks by stop
+    set groups [dict create]
+    set partitions [dict create]
+    foreach pin [[$port getNet] getITerms] {
+        set inst [$pin getInst]
+        set name [$inst getName]
+        lassign [$pin getAvgXY] found x y
+        set stop [nearest_stop $stops [ord::dbu_to_microns $y]]
+        if {[[$inst getMaster] isBlock]} {
+            dict lappend partitions $stop $name
+        } else {
+            dict lappend groups $stop $name/[[$pin getMTerm] getName]
+        }
+    }
+
+    # taps, east of the trunk for registers and west of it for partitions
+    set tree_nets {}
+    set taps [dict create]
+    foreach stop $stops {
+        lassign $stop name y
+        if {[dict exists $groups $name]} {
+            set tap [insert_buffer -buffer_cell $::clock_tap_cell -load_pins [get_pins [dict get $groups $name]] \
+                -location [list [expr {$trunk_x + 4}] $y] -buffer_name clock_tap_$name -net_name clock_tap_$name]
+            dict lappend taps $name [get_full_name $tap]
+            mark_clock_net [get_full_name $tap]
+            lappend tree_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $tap]/Y]]]
+        }
+        if {[dict exists $partitions $name]} {
+            foreach partition [dict get $partitions $name] {
+                set tap [insert_buffer -buffer_cell $::clock_tap_cell -load_pins [get_pins $partition/clk_core] \
+                    -location [list [expr {$trunk_x - 4}] $y] -buffer_name clock_tap_$partition -net_name clock_tap_$partition]
+                dict lappend taps $name [get_full_name $tap]
+                mark_clock_net [get_full_name $tap]
+            }
+        }
+    }
+
+    # trunk, from the north stop down to the south one
+    set above {}
+    foreach stop [lreverse $stops] {
+        lassign $stop name y
+        set loads [lmap tap [dict get $taps $name] {string cat $tap /A}]
+        if {$above ne ""} {
+            lappend loads $above/A
+        }
+        set trunk [insert_buffer -buffer_cell $::clock_trunk_cell -load_pins [get_pins $loads] \
+            -location [list $trunk_x $y] -buffer_name clock_trunk_$name -net_name clock_trunk_$name]
+        set above [get_full_name $trunk]
+        mark_clock_net $above
+    }
+    puts "clock trunk of [llength $stops] stops, taps: [join [dict values $taps]]"
+
+    return $tree_nets
+}
+
+# Mark a clock buffer's output net as a clock net, as the tree builder does its own, so that estimates price it on
+# the clock layers.
+proc mark_clock_net {buffer} {
+    [[[[ord::get_db_block] findInst $buffer] findITerm Y] getNet] setSigType CLOCK
+}
+
+# Nets behind the clock gates and the sensor clock's multiplexer, which are clock nets driven by neither a port nor
+# a buffer. The tree builder leaves these alone unless named. Without a tree the multiplexer's 57 loads took 830 ps
+# edges, and in those runs the global route stage took its setup repair back.
+proc gated_clock_nets {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set pin [$inst findITerm CLK]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set driver [[$pin getNet] getFirstOutput]
+        if {$driver ne "NULL" && ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+            dict set nets [[$pin getNet] getName] 1
+        }
+    }
+    return [dict keys $nets]
+}
+
+# register clock pins below a clock net, through buffers and clock gates
+proc clock_sinks_below {net} {
+    set sinks {}
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            continue
+        }
+        set inst [$pin getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match ICG* $master]} {
+            set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+            if {[$output getNet] ne "NULL"} {
+                lappend sinks {*}[clock_sinks_below [$output getNet]]
+            }
+        } elseif {[[$pin getMTerm] getName] eq "CLK"} {
+            lappend sinks [$inst getName]/CLK
+        }
+    }
+    return $sinks
+}
+
+# Delay every tap until the mean arrival of clk_core at its registers meets that of the latest tap. A partition's
+# registers arrive at its pin's arrival plus the mean that its views give. Port budgets between the levels count
+# from these means at both levels. The clock stage balances on placement estimates, and the global route stage
+# calls this proc again on its routes, since the top's far registers move by up to 50 ps.
 proc balance_partition_clocks {estimate} {
     estimate_parasitics $estimate
-    set top_arrivals {}
-    foreach pin [get_pins -of_objects [get_cells *] -filter "is_register_clock"] {
-        set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
-        set clocks [lmap clock [get_property $pin clocks] {get_full_name $clock}]
-        if {[[$inst getMaster] isBlock] || [lsearch $clocks clk_core] < 0} {
-            continue
-        }
-        lappend top_arrivals [get_property $pin arrival_max_rise]
+    set block [ord::get_db_block]
+    set trunk_cells [trunk_cells]
+    if {[llength $trunk_cells]} {
+        unset_dont_touch $trunk_cells
     }
-    set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
-    puts [format "mean arrival of clk_core at %d top registers: %.1f ps" [llength $top_arrivals] $top_mean]
-
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [[$inst getMaster] getName]
-        set views [file join [file dirname $::results] $master views ${master}_ss.clock]
-        if {![[$inst getMaster] isBlock] || ![file exists $views]} {
+    set means [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match clock_tap_* [$inst getName]]} {
             continue
         }
-        set input [open $views]
-        set inside [dict create]
-        foreach line [split [string trim [read $input]] "\n"] {
-            dict set inside [lindex $line 0] [lindex $line 1]
+        set net [[$inst findITerm Y] getNet]
+        set partition [lindex [lmap pin [$net getITerms] {
+            expr {[[[$pin getInst] getMaster] isBlock] ? [$pin getInst] : [continue]}
+        }] 0]
+        if {$partition ne ""} {
+            set master [[$partition getMaster] getName]
+            set input [open [file join [file dirname $::results] $master views ${master}_ss.clock]]
+            set inside [dict create]
+            foreach line [split [string trim [read $input]] "\n"] {
+                dict set inside [lindex $line 0] [lindex $line 1]
+            }
+            close $input
+            set offset [dict get $inside clk_core]
+            set pins [get_pins [$partition getName]/clk_core]
+        } else {
+            set offset 0
+            set pins [get_pins [clock_sinks_below $net]]
         }
-        close $input
-        set pin [get_pins [$inst getName]/clk_core]
-        lassign [[$inst findITerm clk_core] getAvgXY] found x y
-        for {set added 0} {$added < $::clock_delay_buffers} {incr added} {
-            set gap [expr {$top_mean - [get_property $pin arrival_max_rise] - [dict get $inside clk_core]}]
+        dict set means [$inst getName] [list $pins $offset]
+    }
+    set mean_of {{pins offset} {
+        set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+        expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $offset}
+    }}
+    set target [tcl::mathfunc::max {*}[lmap {tap entry} $means {apply $mean_of {*}$entry}]]
+    puts [format "clock taps balanced on a mean arrival of %.1f ps" $target]
+
+    dict for {tap entry} $means {
+        set tap_pin [get_pins $tap/A]
+        lassign [[$block findInst $tap] getLocation] x y
+        set added 0
+        while {$added < $::clock_delay_buffers} {
+            set gap [expr {$target - [apply $mean_of {*}$entry]}]
             if {$gap < $::clock_delay_step / 2} {
                 break
             }
-            insert_buffer -buffer_cell $::clock_delay_cell -load_pins $pin -buffer_name clock_delay_[$inst getName] \
-                -net_name clock_delay_[$inst getName] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            # insert all but the last steps that the gap calls for, then measure again
+            set count [expr {min(max(1, int($gap / $::clock_delay_step) - 1), $::clock_delay_buffers - $added)}]
+            for {set step 0} {$step < $count} {incr step} {
+                set buffer [insert_buffer -buffer_cell $::clock_delay_cell -load_pins $tap_pin \
+                    -buffer_name clock_delay_$tap -net_name clock_delay_$tap \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+                mark_clock_net [get_full_name $buffer]
+                incr added
+            }
             estimate_parasitics $estimate
         }
-        puts [format "%s: %d delay buffers on clk_core, registers %.1f ps from the top's mean" [$inst getName] $added \
-            [expr {[get_property $pin arrival_max_rise] + [dict get $inside clk_core] - $top_mean}]]
+        puts [format "%s: %d delay buffers, registers %.1f ps from the latest tap" $tap $added \
+            [expr {[apply $mean_of {*}$entry] - $target}]]
     }
+
+    # keep the repairs off the trunk, the taps and their delay
+    set_dont_touch [trunk_cells]
+}
+
+# the cells of the trunk, the taps and their delay buffers
+proc trunk_cells {} {
+    get_cells -quiet {clock_trunk_* clock_tap_* clock_delay_*}
 }
 
 # repeaters of the egress buses
