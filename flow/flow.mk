@@ -78,7 +78,8 @@ $(BUILD)/$(1)/clock/$(1).odb: $(BUILD)/$(1)/clock/inputs.sha
 	@$(call layout,$(1),clock)
 
 $(BUILD)/$(1)/groute/inputs.sha: $(BUILD)/$(1)/clock/$(1).odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/clock/$(1).def constraints/$(1)_func.sdc $(call stage_scripts,$(1),groute,$(wildcard flow/$(1)/groute.tcl))
+	@$(STAMP) $$@ $(BUILD)/$(1)/clock/$(1).def constraints/$(1)_func.sdc \
+	    $(call stage_scripts,$(1),groute,$(wildcard flow/$(1)/groute.tcl)) $(GROUTE_INPUTS_$(1))
 
 $(BUILD)/$(1)/groute/$(1).odb: $(BUILD)/$(1)/groute/inputs.sha
 	@echo "global route of $(1)"
@@ -87,7 +88,7 @@ $(BUILD)/$(1)/groute/$(1).odb: $(BUILD)/$(1)/groute/inputs.sha
 
 $(BUILD)/$(1)/route/inputs.sha: $(BUILD)/$(1)/groute/$(1).odb FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/groute/$(1).def $(BUILD)/$(1)/groute/summary.txt constraints/$(1)_func.sdc \
-	    $(call stage_scripts,$(1),route,$(wildcard flow/$(1)/groute.tcl))
+	    $(call stage_scripts,$(1),route,$(wildcard flow/$(1)/groute.tcl)) $(GROUTE_INPUTS_$(1))
 
 $(BUILD)/$(1)/route/$(1).odb: $(BUILD)/$(1)/route/inputs.sha
 	@echo "detailed route of $(1)"
@@ -200,6 +201,9 @@ $(BUILD)/harderwijk/floorplan/inputs.sha: $(foreach partition,$(PARTITIONS),$(BU
 
 # the top's tree delays each partition's clock pin by the mean arrival that the partition's views give
 CLOCK_INPUTS_harderwijk = $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/$(partition)_ss.clock)
+
+# the top's global route settings time the shift mode too
+GROUTE_INPUTS_harderwijk = constraints/harderwijk_shift.sdc
 
 # the check reads the partitions' own memories and sensor for their sizes
 CHECK_LEFS_harderwijk = $(MACRO_LEFS_merge_slice) $(MACRO_LEFS_assembler)

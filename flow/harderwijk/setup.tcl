@@ -263,6 +263,35 @@ proc balance_partition_clocks {estimate} {
     set_dont_touch [trunk_cells]
 }
 
+# Delay the core reset stage's release into the sensor reset synchronizer until the synchronizer's removal check is
+# met with the hold margin. In the shift mode the sensor flops take clk_core through the sensor clock's multiplexer
+# and its tree, up to 220 ps after the release at the slow corner in run 29. The functional constraints leave that
+# check out, so time it here against the divided clock, whose path through the divider flop comes about 100 ps later
+# again: the release then meets the shift mode's check with that much to spare. Its recovery check had over 1 ns of
+# slack in both modes.
+set sensor_reset_buffers 40
+proc pad_sensor_reset_release {} {
+    set pins [get_pins -of_objects [get_cells {u_sensor_reset.*}] -filter "name == RESETN"]
+    unset_path_exceptions -hold -to $pins
+    estimate_parasitics -placement
+    lassign [[[[ord::get_db_block] findInst [get_full_name [get_property [lindex $pins 0] instance]]] \
+        findITerm RESETN] getAvgXY] found x y
+    set added 0
+    while {$added < $::sensor_reset_buffers} {
+        set slack [get_property [lindex [find_timing_paths -to $pins -path_delay min] 0] slack]
+        if {$slack >= $::hold_margin} {
+            break
+        }
+        set buffer [insert_buffer -buffer_cell $::clock_delay_cell -load_pins $pins -buffer_name sensor_reset_delay \
+            -net_name sensor_reset_delay -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+        set_dont_touch $buffer
+        incr added
+        estimate_parasitics -placement
+    }
+    puts [format "sensor reset release: %d delay buffers, removal slack %.1f ps" $added $slack]
+    set_false_path -hold -to $pins
+}
+
 # the cells of the trunk, the taps and their delay buffers
 proc trunk_cells {} {
     get_cells -quiet {clock_trunk_* clock_tap_* clock_delay_*}
