@@ -794,16 +794,24 @@ Clocks and modes
      - 10 ns
      - the host side of ``register_port``
 
-The top's ``clk_core`` tree is built from the clock port in the middle of the south edge, up the die's
-centre line, with a tap for each partition's clock pin. Port budgets between the levels count from the
-mean clock arrival at the registers of each level (see Partition port budgets). After the tree is built,
-each partition's ``clk_core`` pin therefore gets delay buffers of about 18 ps, one at a time, until the
-mean arrival at the partition's registers is within half a buffer of the mean arrival at the top's own
-registers. The partition's mean is the arrival at its pin plus the mean from the pin to its registers,
-which the partition writes with its views for each corner. At the slow corner the present views give
-261.9 ps for ``merge_slice`` and 317.4 ps for ``assembler``. Without the buffers, the tree balanced the
-pins against the range of insertion delays in the partitions' timing models and left the slices'
-registers 40 to 85 ps ahead of the top's.
+The top's ``clk_core`` tree starts at the clock port in the middle of the south edge and runs up a trunk of
+BUFx24 buffers on the die's centre line, with a stop in the south strip, in each of the four channels and in
+the north strip. Each stop drives a tap for the top's registers nearest to it and a tap for each partition
+whose clock pin faces it, since every partition takes its clock in the middle of its edge that faces the
+assembler. Trees are built only below the taps, so no branch runs over a partition. The trees behind the
+clock gates and behind the sensor clock's multiplexer are built first, so that the taps' trees take in their
+delay.
+
+Port budgets between the levels count from the mean clock arrival at the registers of each level (see
+Partition port budgets). Each tap therefore gets delay buffers of about 18 ps at its input until the mean
+arrival at its registers is within half a buffer of the latest tap's. A partition's mean is the arrival at its
+pin plus the mean from the pin to its registers, which the partition writes with its views for each corner. At
+the slow corner the present views give 281.4 ps for ``merge_slice`` and 297.2 ps for ``assembler``. The north
+strip's tap and slice 0's are the latest, and the mean arrival at every tap's registers is about 570 ps at the
+slow corner. A single tree over the whole die, built without the trunk, took 14 to 27 levels and
+820 ps. On a port path, whose budget counts from a register's clock arrival, the timer removes no pessimism
+for the part of the tree that both ends share, so the 5% derates on that longer tree cost the lane and egress
+paths about 50 ps more than on the trunk.
 
 ``clk_sensor`` is a register in ``sensor_clock_divider`` that toggles every 14 ``clk_core`` cycles and
 stays low while the core is in reset. It is a generated clock (divide by 28), synchronous to
@@ -817,7 +825,11 @@ drives those pins belongs to the same core reset stage as the divider's reset an
 same cycle, and ``clk_sensor`` then stays low for 14 ``clk_core`` cycles, so the release never comes
 near a sensor edge. Timed, the removal check would compare the release with a ``clk_sensor`` edge in the
 same cycle, which the divider does not produce, and would fail because that clock's tree is about 400 ps
-later than the core flops'. In ``shift`` the sensor clock is ``clk_core`` and the check is timed.
+later than the core flops'. In ``shift`` the sensor clock is ``clk_core`` and the check is timed. There the
+sensor flops take the clock through the multiplexer and its tree, up to 220 ps after the core flops at the
+slow corner, so the layout delays the release with buffers until the check against the divided clock is met.
+That clock comes about 100 ps later still, which leaves the shift check that much to spare. The release's
+recovery check keeps 467 ps of slack in ``func`` at SS (run 30), against the divided clock's next edge.
 
 ``clk_reg`` is asynchronous to both. The register port captures the host's address and data in
 ``clk_reg`` and sends a request flag into ``clk_core`` through a two-flop synchronizer, and the core

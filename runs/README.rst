@@ -292,3 +292,43 @@ the sum over the global route stage's last congestion report, after its repair.
      - 0
      -
      - 48,441 placed
+   * - `top-clock-trunk <top-clock-trunk.rst>`_ (run 29)
+     - 18e23f8
+     - harderwijk
+     - global route
+     - -2.4
+     - -2.4
+     - +4.6
+     - 0
+     -
+     - 48,142 placed
+   * - run 29
+     - 18e23f8
+     - harderwijk
+     - detailed route, timing ECO, fill
+     - -23.0 (ECO)
+     - -124.4
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 50,199 placed
+   * - run 30
+     - 61e3627
+     - harderwijk
+     - global route
+     - -6.9
+     - -50.0
+     - +5.9
+     - 0
+     -
+     - 48,186 placed
+   * - run 30
+     - 61e3627
+     - harderwijk
+     - detailed route, timing ECO, fill
+     - -27.5 (ECO)
+     - -140.8
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 50,967 placed
