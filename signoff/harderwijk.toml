@@ -97,6 +97,12 @@ from = ["u_register_port.read_data"]
 to = ["u_register_port.reg_rdata"]
 reason = "the read data are held in clk_core flops from before ack_flag rises until the next request, and the port takes them when the synchronized acknowledge rises"
 
+[[crossing]]
+scheme = "other"
+from = ["u_register_port.held_wdata"]
+to = ["scan_out"]
+reason = "scan chain 1 ends on held_wdata[30] in the stitching by location of run 30, and nothing outside captures scan_out in the functional mode; an entry must match a crossing, so it follows the stitching"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
