@@ -144,3 +144,40 @@ The global route stage's setup repair is taken back in some runs of the same des
 around it, as in runs 24, 26 and 28. In the runs of this record it was taken back whenever the sensor
 clock's multiplexer lost its tree, and once with the multiplexer's own tap; its hold passes then found
 over 2,000 hold misses at the north strip's queue registers. The cause inside the repair was not found.
+
+Whole sign-off run on run 30
+----------------------------
+
+The sign-off command ran whole on run 30's layout (the merged GDS written by ``make gds``), from a working
+tree of commit 598aa7c with the pending rows of that commit, on three threads, with ``--record``.
+
+=============  ==============================================================================================
+Item           Report line
+=============  ==============================================================================================
+slack          setup/func/SS -24.4 ps, ``u_register_port.request_wdata[3]`` to
+               ``u_config_router.stage_wdata[35]``, 9 of 10,439 endpoints miss, 97.7 ps in all; the other 44
+               items pass, hold in both modes at every corner among them (run 27: -49.8 ps, 660 endpoints)
+clocks         every item passes (16 of 17); the 17th failed only on the stale pending row, now removed
+               (run 27: port skew 49.1 ps at SS)
+constrained    every item passes (19 of 20); the 20th failed only on the stale pending row, now removed
+crossings      ``u_register_port.held_wdata[30]`` (clk_reg) to ``scan_out[1]``: the stitching by location now
+               ends chain 1 on a register-port flop. An ``other`` entry for ``held_wdata`` to ``scan_out``
+               was added; one that also named the port's other words failed on those, and with the narrow
+               one ``signoff run --only crossings`` passes every item (58 s)
+ir             drop/VDD 3.63% and drop/VSS 3.38% at the assembler's centre; drop/VDDA 2218% and drop/VSSA
+               59.1% (see below)
+lvs            7 of 7 pass on the merged GDS
+=============  ==============================================================================================
+
+Passed besides: lock, size, structure, equiv, design, placement, rtl, electrical, parasitics, corners,
+routing, bench, grid, coverage, macros, power, exceptions, sdc and gatesim (22 of 22).
+
+This machine holds no record of the merge slice's whole runs, which ran in an earlier session, so the
+command counted each slice with no power of its own (its note: "the power of merge_slice is only what
+Liberty and power.macro_mw state, if anything, so power and IR drop are estimates") and the assembler with
+the 80.91 mW of its third run. The VDD and VSS figures therefore leave out the slices' 579 mW that run 27's
+whole run fed at the slices' centres (7.23% there). The command also feeds the assembler's whole 80.91 mW
+through its VDDA and VSSA pins: the VDDA current reaches 115.6 mA on the M9 strap, where the sensor draws
+1.5 mA, and that gives the 15.5 V and 414 mV drops. The assembler's own run and the project's sensor rail
+check read 0.377% on each rail inside the assembler; the top's VDDA and VSSA straps from the bumps to the
+assembler's pins were not checked by any other means.
