@@ -267,8 +267,8 @@ proc balance_partition_clocks {estimate} {
 # met with the hold margin. In the shift mode the sensor flops take clk_core through the sensor clock's multiplexer
 # and its tree, up to 220 ps after the release at the slow corner in run 29. The functional constraints leave that
 # check out, so time it here against the divided clock, whose path through the divider flop comes about 100 ps later
-# again: the release then meets the shift mode's check with that much to spare. Its recovery check had over 1 ns of
-# slack in both modes.
+# again: the release then meets the shift mode's check with that much to spare. Its recovery check against the
+# divided clock's next edge had over 1 ns of slack before the buffers, and 467 ps after them in run 30.
 set sensor_reset_buffers 40
 proc pad_sensor_reset_release {} {
     set pins [get_pins -of_objects [get_cells {u_sensor_reset.*}] -filter "name == RESETN"]
