@@ -27,20 +27,20 @@ harderwijk,bench_lateness_aligned,3
 harderwijk,bench_lateness_delay_change,509
 harderwijk,bench_release_latency_cycles,11
 harderwijk,bench_release_latency_under_load_cycles,14
-harderwijk,cell_area_um2,7211.63
+harderwijk,cell_area_um2,6937.91
 harderwijk,cells_per_kcycle_per_lane,235
 harderwijk,core_area_um2,245906
 harderwijk,die_area_um2,245906
-harderwijk,excepted_endpoints,8325
+harderwijk,excepted_endpoints,8238
 harderwijk,exceptions,21
-harderwijk,hold_slack_ns,0.005857
+harderwijk,hold_slack_ns,0.007738
 harderwijk,max_delays_ns,10.709
 harderwijk,period_ns,0.709
-harderwijk,power_mw,602.195
-harderwijk,setup_slack_ns,-0.049762
+harderwijk,power_mw,102.788
+harderwijk,setup_slack_ns,-0.024393
 harderwijk,synth_cells,27817
-harderwijk,timed_endpoints,31370
-harderwijk,wire_length_um,915424
+harderwijk,timed_endpoints,31457
+harderwijk,wire_length_um,944062
 merge_slice,bench_cells_per_kcycle,470
 merge_slice,bench_lanes,2
 merge_slice,bench_latency_after_one_hole,11

@@ -149,7 +149,11 @@ Whole sign-off run on run 30
 ----------------------------
 
 The sign-off command ran whole on run 30's layout (the merged GDS written by ``make gds``), from a working
-tree of commit 598aa7c with the pending rows of that commit, on three threads, with ``--record``.
+tree of commit 598aa7c with the pending rows of that commit, on three threads, with ``--record``, in 134
+minutes, 45 of them in the drc deck on the merged GDS::
+
+    SIGNOFF FAIL harderwijk (not signed off): 22 passed; failed: clocks, constrained; open: crossings, ir,
+    drc, slack, levels; not applicable: frozen, antenna, rebuilt, faults, record
 
 =============  ==============================================================================================
 Item           Report line
@@ -167,10 +171,14 @@ crossings      ``u_register_port.held_wdata[30]`` (clk_reg) to ``scan_out[1]``: 
 ir             drop/VDD 3.63% and drop/VSS 3.38% at the assembler's centre; drop/VDDA 2218% and drop/VSSA
                59.1% (see below)
 lvs            7 of 7 pass on the merged GDS
+drc            rule M4.S.2 (M4 spacing 40 nm): 6 markers at x 392.1 µm, y 248.5 to 257.7 µm in the merged GDS,
+               in 499 of the die's 2,491 windows; not traced in this session
+levels         merge_slice: no run of its own has judged this GDS on this machine; the assembler's passes
 =============  ==============================================================================================
 
 Passed besides: lock, size, structure, equiv, design, placement, rtl, electrical, parasitics, corners,
-routing, bench, grid, coverage, macros, power, exceptions, sdc and gatesim (22 of 22).
+routing, bench, grid, coverage, macros, power (102.8 mW, see below), exceptions, sdc, gatesim (22 of 22),
+mutants and goals.
 
 This machine holds no record of the merge slice's whole runs, which ran in an earlier session, so the
 command counted each slice with no power of its own (its note: "the power of merge_slice is only what
@@ -181,3 +189,7 @@ through its VDDA and VSSA pins: the VDDA current reaches 115.6 mA on the M9 stra
 1.5 mA, and that gives the 15.5 V and 414 mV drops. The assembler's own run and the project's sensor rail
 check read 0.377% on each rail inside the assembler; the top's VDDA and VSSA straps from the bumps to the
 assembler's pins were not checked by any other means.
+
+The run wrote its 22 figures to ``runs/signoff.csv``, among them 102.8 mW of power, which leaves out the
+slices (run 27's whole run: 602.2 mW). A later whole run that finds the merge slice's own runs will read
+the power far above this row.
