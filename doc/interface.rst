@@ -2,131 +2,211 @@
 Harderwijk-PLC interface
 =========================
 
-This document gives everything that can be seen at the ports and registers of ``harderwijk``. The
-behaviour behind it is in the specification. Widths marked † depend on ``LANES`` and are given for
-``LANES`` = 2, the value built in (``VERSION`` bits [7:0] read it).
+``harderwijk`` takes ODU cells from two fabric planes on credit-based lanes, sends the merged flows out on
+four valid/ready egress streams and is configured through an asynchronous four-phase register port. This
+document gives everything that can be seen at its ports and registers. The behaviour behind it is in the
+specification, and the physical side (pin places, port budgets, clocks and power) is in the integration
+notes. Widths marked † depend on ``LANES`` and are given for ``LANES`` = 2, the value built in, which
+``VERSION`` bits [7:0] read back.
 
 
 Ports
 =====
 
+Every port is a plain wire at the unit's edge. "Async" marks an input that may change at any time, and
+"static" an input that is held constant in each mode.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 7 12 12 8 41
+   :widths: 16 8 6 14 8 48
 
    * - Port
-     - Dir
      - Width
+     - Dir
      - Clock
      - Side
-     - Use
+     - Meaning
    * - ``clk_core``
-     - in
      - 1
+     - in
      -
      - south
-     - core clock, 0.709 ns
+     - core clock, 0.709 ns in ``func`` and 10 ns in ``shift``
    * - ``clk_reg``
-     - in
      - 1
+     - in
      -
      - south
      - register port clock, 10 ns, asynchronous to ``clk_core``
    * - ``rst_core_n``
-     - in
      - 1
+     - in
      - async
      - south
-     - core reset, active low
+     - core reset, active low, released inside through a synchronizer on ``clk_core``
    * - ``rst_reg_n``
-     - in
      - 1
+     - in
      - async
      - south
-     - register port reset, active low
-   * - ``test_mode``, ``scan_en``
+     - register port reset, active low, released inside through a synchronizer on ``clk_reg``
+   * - ``test_mode``
+     - 1
      - in
-     - 1, 1
      - static
      - south
-     - 0 in ``func``, 1 in ``shift``
-   * - ``scan_in``, ``scan_out``
-     - in, out
-     - 16, 16
-     - shift
+     - 0 in ``func``, 1 in ``shift``, where it passes ``clk_core`` to the sensor domain. Change it only
+       while ``rst_core_n`` is low.
+   * - ``scan_en``
+     - 1
+     - in
+     - static
      - south
-     - scan chains
-   * - ``pa_data``
+     - 0 in ``func``, 1 in ``shift``, where every scan flop takes its scan input and every clock gate is open
+   * - ``scan_in``
+     - 16
      - in
-     - 512 †
      - ``clk_core``
-     - west
-     - plane A lane *l* on bits [64 *l* + 63 : 64 *l*]
-   * - ``pa_valid``, ``pa_start``
-     - in
-     - 8 †, 8 †
-     - ``clk_core``
-     - west
-     - beat valid, header beat
-   * - ``pa_credit``, ``pa_link``
+     - south
+     - scan chain inputs, bit *i* for chain *i*
+   * - ``scan_out``
+     - 16
      - out
-     - 8 †, 8 †
+     - ``clk_core``
+     - south
+     - scan chain outputs, bit *i* for chain *i*
+   * - ``pa_data``
+     - 512 †
+     - in
      - ``clk_core``
      - west
-     - credit pulse, link ready
-   * - ``pb_data``, ``pb_valid``, ``pb_start``, ``pb_credit``, ``pb_link``
-     - as ``pa_``
-     - as ``pa_``
+     - plane A beat of lane *l* on bits [64 *l* + 63 : 64 *l*]
+   * - ``pa_valid``
+     - 8 †
+     - in
+     - ``clk_core``
+     - west
+     - bit *l* marks a beat on plane A lane *l*
+   * - ``pa_start``
+     - 8 †
+     - in
+     - ``clk_core``
+     - west
+     - bit *l* marks a header beat on plane A lane *l* (counts only with ``pa_valid``)
+   * - ``pa_credit``
+     - 8 †
+     - out
+     - ``clk_core``
+     - west
+     - one-cycle pulse that returns one credit of plane A lane *l*
+   * - ``pa_link``
+     - 8 †
+     - out
+     - ``clk_core``
+     - west
+     - plane A lane *l* is ready, low from reset until its slice has cleared its state
+   * - ``pb_data``
+     - 512 †
+     - in
      - ``clk_core``
      - east
-     - plane B
+     - plane B beat of lane *l*, as ``pa_data``
+   * - ``pb_valid``
+     - 8 †
+     - in
+     - ``clk_core``
+     - east
+     - plane B beat valid, as ``pa_valid``
+   * - ``pb_start``
+     - 8 †
+     - in
+     - ``clk_core``
+     - east
+     - plane B header beat, as ``pa_start``
+   * - ``pb_credit``
+     - 8 †
+     - out
+     - ``clk_core``
+     - east
+     - plane B credit pulse, as ``pa_credit``
+   * - ``pb_link``
+     - 8 †
+     - out
+     - ``clk_core``
+     - east
+     - plane B lane ready, as ``pa_link``
    * - ``eg_data``
-     - out
      - 1,024
+     - out
      - ``clk_core``
      - north
-     - stream *s* on bits [256 *s* + 255 : 256 *s*]
+     - egress word of stream *s* on bits [256 *s* + 255 : 256 *s*]
    * - ``eg_header``
-     - out
      - 256
-     - ``clk_core``
-     - north
-     - stream *s* on bits [64 *s* + 63 : 64 *s*]
-   * - ``eg_valid``, ``eg_last``
      - out
-     - 4, 4
      - ``clk_core``
      - north
-     - word valid, last word of a cell
-   * - ``eg_ready``
-     - in
+     - cell header of stream *s* on bits [64 *s* + 63 : 64 *s*], held through the cell's four words
+   * - ``eg_valid``
      - 4
+     - out
      - ``clk_core``
      - north
-     - the receiver takes the word
-   * - ``reg_req``, ``reg_write``
-     - in
-     - 1, 1
-     - ``clk_reg``
-     - south
-     - request, 1 for a write
-   * - ``reg_addr``, ``reg_wdata``
-     - in
-     - 16, 32
-     - ``clk_reg``
-     - south
-     - address, write data
-   * - ``reg_ack``, ``reg_rdata``
+     - bit *s* marks a word on stream *s*
+   * - ``eg_last``
+     - 4
      - out
-     - 1, 32
+     - ``clk_core``
+     - north
+     - bit *s* marks the fourth word of a cell on stream *s*
+   * - ``eg_ready``
+     - 4
+     - in
+     - ``clk_core``
+     - north
+     - bit *s* high: the receiver takes the word of stream *s* in this cycle
+   * - ``reg_req``
+     - 1
+     - in
      - ``clk_reg``
      - south
-     - acknowledge, read data
+     - register request, held until ``reg_ack`` rises
+   * - ``reg_write``
+     - 1
+     - in
+     - ``clk_reg``
+     - south
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - 16
+     - in
+     - ``clk_reg``
+     - south
+     - register address
+   * - ``reg_wdata``
+     - 32
+     - in
+     - ``clk_reg``
+     - south
+     - write data
+   * - ``reg_ack``
+     - 1
+     - out
+     - ``clk_reg``
+     - south
+     - acknowledge, high from the end of the access until ``reg_req`` has fallen and the core has seen it
+   * - ``reg_rdata``
+     - 32
+     - out
+     - ``clk_reg``
+     - south
+     - read data, valid while ``reg_ack`` is high, 0 after a write
 
 Top lane *l* (0 to 4 × ``LANES`` − 1) of a plane belongs to slice *l* / ``LANES``, lane *l* mod ``LANES``
 of that slice, and carries only that slice's flows. Egress stream *s* carries the releases of slice *s*.
-At the top ports the ``pa_`` and ``pb_`` signals have 285 ps and 355 ps of external delay, ``eg_`` 320 ps
-and ``reg_`` 4 ns, against their own clocks. In ``shift`` every port has 4 ns.
+The lane ports reach the slices without a register, so a beat is on the slice port in the cycle in which it
+is on the unit's port. The external delays that each port may use are in the integration notes, section
+Port budgets.
 
 
 Cell format
@@ -233,21 +313,30 @@ request is taken only after that. A read takes about 4 ``clk_reg`` cycles plus t
 block, which is longer while the block clears after a reset or, for memory-backed registers, waits for a
 free port cycle.
 
-``reg_addr[15:12]`` selects the block. Code 0 is the top, 1 to 4 are slices 0 to 3, and 8 is the
-assembler. Other codes answer 0 one cycle later and ignore writes. Addresses in a block that no register
-uses also read 0 and ignore writes. Every access is acknowledged. A write to a read-only register is
-ignored unless the table says otherwise, and a write-only register reads 0.
+``reg_addr[15:12]`` selects the block and ``reg_addr[11:0]`` the register in it. Code 0 is the top, 1 to 4
+are slices 0 to 3, and 8 is the assembler. The register bus itself answers every other code with 0 and
+ignores the write. Addresses in a block that no register uses also read 0 and ignore writes. Every access
+is acknowledged. A write to a read-only register is ignored unless the table says otherwise, a write-only
+register reads 0, and ``reg_rdata`` is 0 after a write. The bus passes a request stage on the way to each
+block and a return register on the way back, so an access to a block takes two ``clk_core`` cycles more
+than its block's own answer.
 
 
 Register map
 ============
 
+Each table gives one row per field. Bits that no row names read 0 and ignore writes. "RO, write clears"
+means that a write of any value sets the field to 0 and a read returns it unchanged.
+
 Top
 ---
 
+The top's registers answer one ``clk_core`` cycle after their request reaches them. They are reset by
+``rst_core_n``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 12 8 18 32
+   :widths: 10 16 9 10 13 42
 
    * - Address
      - Register
@@ -263,16 +352,22 @@ Top
      - unit identifier
    * - 0x0001
      - ``VERSION``
-     - [7:0], [31:16]
+     - [7:0]
      - RO
-     - ``LANES``, 0x0001
-     - lanes per plane per slice, version
+     - 2 †
+     - ``LANES``, the lanes per plane per slice
+   * - 0x0001
+     - ``VERSION``
+     - [31:16]
+     - RO
+     - 0x0001
+     - version of the register map
    * - 0x0002
      - ``TIME``
      - [15:0]
      - RO
      - 0
-     - ``time_now``, counting ``clk_core`` cycles (the slices' copy runs two cycles behind)
+     - ``clk_core`` cycles since the core reset, wrapping. The slices' copy runs two cycles behind.
    * - 0x0003
      - ``SCRATCH``
      - [31:0]
@@ -284,25 +379,43 @@ Top
      - [0]
      - RW
      - 0
-     - 1 raises the sensor's enable and starts a conversion every 1,024 ``clk_sensor`` cycles
-       (20.3 µs), the first 1,024 cycles after the enable, while none is running. 0 abandons a
+     - 1 enables the sensor and starts a conversion every 1,024 ``clk_sensor`` cycles (20.3 µs), the
+       first 1,024 cycles after the enable, while none is running. 0 drops the enable and abandons a
        conversion.
    * - 0x0005
      - ``SENSOR_RESULT``
-     - [9:0], [30:16], [31]
+     - [9:0]
      - RO
      - 0
-     - last code, results counted (wrapping), set at the first result. Updated on each rising edge of
-       the sensor's done output.
+     - code of the last conversion
+   * - 0x0005
+     - ``SENSOR_RESULT``
+     - [30:16]
+     - RO
+     - 0
+     - conversions completed, wrapping
+   * - 0x0005
+     - ``SENSOR_RESULT``
+     - [31]
+     - RO
+     - 0
+     - set by the first completed conversion
+
+``SENSOR_RESULT`` is updated on each rising edge of the sensor's done output, one ``clk_sensor`` cycle
+after the edge is sampled, and all three fields change in the same cycle. The sensor domain's clock stops
+while the core is in reset, so these fields return to 0 only on the first two ``clk_sensor`` edges after
+the release, 56 ``clk_core`` cycles after the rest of the core.
 
 Slices
 ------
 
-Slice *n* (0 to 3) starts at 0x1000 + 0x1000 *n*. The addresses below are for slice 0.
+Slice *n* (0 to 3) starts at 0x1000 + 0x1000 *n*. The addresses below are those of slice 0. A slice
+answers no request until it has cleared its state after a reset (``STATUS`` bit 0), and then answers a
+write and a register read two cycles after the request reaches it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 10 12 10 34
+   :widths: 14 19 8 14 8 37
 
    * - Address
      - Register
@@ -315,19 +428,27 @@ Slice *n* (0 to 3) starts at 0x1000 + 0x1000 *n*. The addresses below are for sl
      - [9:0]
      - RW
      - 564
-     - D in ``clk_core`` cycles. A written value below 282 is stored as 282 and one above 846 as 846.
+     - D in ``clk_core`` cycles. A written value below 282 is stored as 282 and one above 846 as 846, with
+       all 32 bits compared.
    * - 0x1001
      - ``STATUS``
-     - [0], [1]
+     - [0]
      - RO
-     - 0, 0
-     - links up (clear done, set about 263 cycles after reset), close busy
+     - 0
+     - the slice has cleared its bitmaps and flow state, and its links are up (set about 263 cycles after
+       the core reset)
+   * - 0x1001
+     - ``STATUS``
+     - [1]
+     - RO
+     - 0
+     - a close is busy
    * - 0x1002
      - ``CLOSE``
      - [7:0]
      - WO
      -
-     - local flow to close, ignored while close busy
+     - local flow to close. Ignored while a close is busy.
    * - 0x1010
      - ``KEPT``
      - [31:0]
@@ -345,7 +466,7 @@ Slice *n* (0 to 3) starts at 0x1000 + 0x1000 *n*. The addresses below are for sl
      - [31:0]
      - RO, write clears
      - 0
-     - copies outside the window, not a rebase
+     - copies outside the window that do not rebase
    * - 0x1013
      - ``SLICE_DISCARDS``
      - [31:0]
@@ -357,13 +478,13 @@ Slice *n* (0 to 3) starts at 0x1000 + 0x1000 *n*. The addresses below are for sl
      - [31:0]
      - RO, write clears
      - 0
-     - bad or cut-short copies
+     - bad or cut-short copies, up to 2 × ``LANES`` in a cycle
    * - 0x1015
      - ``LATE_OVERFLOW``
      - [31:0]
      - RO, write clears
      - 0
-     - late copies discarded for a full late store
+     - late copies discarded because the late store was full
    * - 0x1016
      - ``HOLES``
      - [31:0]
@@ -384,21 +505,40 @@ Slice *n* (0 to 3) starts at 0x1000 + 0x1000 *n*. The addresses below are for sl
      - copies of a closing flow
    * - 0x1100 to 0x11FF
      - ``FLOW_STATE``
-     - [15:0], [16], [17]
+     - [15:0]
      - RO
      - 0
-     - E, open, closing of local flow ``addr[7:0]`` (0 after the clear)
+     - E, the next number to release, of local flow ``addr[7:0]``
+   * - 0x1100 to 0x11FF
+     - ``FLOW_STATE``
+     - [16]
+     - RO
+     - 0
+     - the flow is open
+   * - 0x1100 to 0x11FF
+     - ``FLOW_STATE``
+     - [17]
+     - RO
+     - 0
+     - the flow is the one being closed
 
 The counters are 32 bits and wrap. Every completed copy is counted once, in ``KEPT``, ``DUPLICATES``,
 ``WINDOW_DISCARDS``, ``SLICE_DISCARDS``, ``BAD_CRC``, ``LATE_OVERFLOW`` or ``CLOSED_DISCARDS``.
-``REBASES`` and ``HOLES`` count events besides them.
+``REBASES`` and ``HOLES`` count events besides them. A ``FLOW_STATE`` read waits for a cycle in which the
+flow-state memory is free (see Where requests meet), so it can take a few cycles longer than the other
+registers. The reset values of ``FLOW_STATE`` are those left by the clear after reset.
 
 Assembler
 ---------
 
+The assembler's block is 0x8000 to 0x8FFF. ``FRAME_PHASE``, ``FILLS`` and ``LOSSES`` are memories, one
+entry per stream and local flow, with the stream in ``addr[9:8]`` and the local flow in ``addr[7:0]``. They
+are cleared to zero in the 256 cycles after the core reset, and an access to them, or a ``COUNTER_CLEAR``,
+waits until that clear ends. ``LOSS_OVERFLOW`` and the unused addresses answer at once.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 18 12 12 8 34
+   :widths: 15 18 9 14 7 37
 
    * - Address
      - Register
@@ -408,47 +548,71 @@ Assembler
      - Meaning
    * - 0x8000 to 0x83FF
      - ``FRAME_PHASE``
-     - [13:0], [21:14], [22]
+     - [13:0]
      - RW
      - 0
-     - byte offset (0 to 15,295) and frame count of sequence number 0, top bit of the last released
-       sequence number, for stream ``addr[9:8]`` and local flow ``addr[7:0]``. A written offset of
-       15,296 or more is stored less 15,296, and bits [31:23] read 0.
+     - byte offset (0 to 15,295) in its frame of sequence number 0. A written offset of 15,296 or more is
+       stored less 15,296.
+   * - 0x8000 to 0x83FF
+     - ``FRAME_PHASE``
+     - [21:14]
+     - RW
+     - 0
+     - frame count (MFAS) of sequence number 0
+   * - 0x8000 to 0x83FF
+     - ``FRAME_PHASE``
+     - [22]
+     - RW
+     - 0
+     - bit 15 of the last sequence number released, updated by every release of the flow
    * - 0x8400 to 0x87FF
      - ``FILLS``
      - [31:0]
      - RO
      - 0
-     - holes filled, per stream and flow as above
+     - holes filled, wrapping
    * - 0x8800 to 0x8BFF
      - ``LOSSES``
      - [31:0]
      - RO
      - 0
-     - loss events, per stream and flow
+     - loss events, one per bad copy, wrapping
    * - 0x8C00
      - ``COUNTER_CLEAR``
-     - [9:0], [16], [17]
+     - [9:0]
      - WO
      -
-     - {stream, flow}, clear fills, clear losses (neither bit set changes nothing)
+     - entry to clear, {stream, local flow}
+   * - 0x8C00
+     - ``COUNTER_CLEAR``
+     - [16]
+     - WO
+     -
+     - 1 clears the entry's ``FILLS``
+   * - 0x8C00
+     - ``COUNTER_CLEAR``
+     - [17]
+     - WO
+     -
+     - 1 clears the entry's ``LOSSES``. With neither bit set the write changes nothing.
    * - 0x8C01 to 0x8C04
      - ``LOSS_OVERFLOW``
      - [31:0]
      - RO, write clears
      - 0
-     - loss events not counted for a full queue, streams 0 to 3
+     - loss events of streams 0 to 3 dropped because that stream's event queue (8 deep) was full
 
-The three tables are memories, cleared to zero in the 256 cycles after reset. An access in that time
-waits until the clear ends. Write the ``FRAME_PHASE`` entry of a flow before it starts, with bit [22] set
-to bit 15 of the sequence numbers that the flow will release next (0 for a flow that starts below
-32,768).
+Write the ``FRAME_PHASE`` entry of a flow before the flow starts, with bit [22] set to bit 15 of the
+sequence numbers that the flow will release next (0 for a flow that starts below 32,768).
 
 
 Where requests meet
 ===================
 
-Wherever two requests can meet on one address or resource, the outcome is as follows.
+Only one register access is open at a time, because the register port serves one handshake after
+another, so two register requests never meet each other. The table gives every other case in which two
+requests can meet on one address or resource, and its outcome. Where the outcome depends on an order that
+the host cannot see, the table says that the order is free.
 
 .. list-table::
    :header-rows: 1
@@ -456,59 +620,83 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
 
    * - Requests
      - Outcome
-   * - ``FRAME_PHASE`` write and a release of the same stream (wrap update)
-     - Serial. A release reads its entry as it enters the assembler and writes it back two cycles later,
-       and a register access waits while its stream has a release in that read-modify-write. A write that
-       lands before a release's read is used by that release, whose wrap test compares against the
-       written bit [22]. A write that arrives while a release is in flight is applied after the
-       write-back and replaces the updated entry.
-   * - ``COUNTER_CLEAR`` and a fill or loss of the same entry
-     - Ordered in the update pipeline. Updates started before the clear are cleared, and updates started
-       after it count from zero. Loss events still queued when the clear starts are counted after it.
-   * - ``FILLS`` or ``LOSSES`` read and an update
-     - The read passes through the update pipeline and returns every update started before it.
-   * - Write to a slice counter and an event in the same cycle
-     - The counter is cleared and the event counted, so it reads 1.
-   * - Write to ``LOSS_OVERFLOW`` and an overflow in the same cycle
-     - The clear wins, and the overflow is not counted.
-   * - ``FLOW_STATE`` read and the release engine
-     - The read uses a cycle in which the flow-state memory neither writes nor fetches a head, and
-       returns E as stored then. A release in progress whose E write comes later is not seen. Bit [17]
-       shows the close as it stands in that cycle.
-   * - Hole toggle and a copy of the same number
-     - Both pass through the filter's pipeline, hole toggles first, and the number leaves as a hole
-       either way. If the toggle goes first the copy counts as a duplicate. If the copy goes first it is
-       kept into the late store and dropped when E passes it, and the toggle, finding the number
-       arrived, flips nothing. Within the skew limit no such copy exists.
-   * - A copy and the E write of its flow in the same cycle
-     - The copy is judged against the old E. A copy of a number that has just left as a hole is kept
-       into the late store and dropped at the flow's next E update.
-   * - ``CLOSE`` and copies of that flow
-     - The flow counts as closing from the cycle after the write reaches the slice. A copy decided before
-       that is kept and later dropped, and a copy decided after it is counted in ``CLOSED_DISCARDS``. A
-       release that starts in the first cycle of the close completes, and from the second cycle on no
-       cell or hole of the flow leaves. A copy that is judged after the close completes opens
-       the flow afresh.
-   * - ``CLOSE`` while a close is busy
-     - Ignored. ``STATUS`` bit 1 shows the busy close.
-   * - Two copies of one cell in the same cycle (one per plane)
-     - The filter grants them one after the other, round robin over the lanes. The first is kept and the
-       second counts as a duplicate. Which plane's copy is kept is free.
+   * - Two copies of one cell, one from each plane, in the same cycle or close together
+     - The filter grants one request a cycle, round robin over the lanes, and its pipeline forwards each
+       decision to the next copy of the same flow. The first copy granted is kept, and the second is
+       counted in ``DUPLICATES``. Which plane's copy is kept is free.
+   * - A copy and a hole toggle of the same number
+     - Hole toggles are granted ahead of copies, and the number leaves as a hole either way. If the toggle
+       is decided first, the copy counts as a duplicate. If the copy is decided first, it is kept into the
+       late store and dropped when E passes it, and the toggle, finding the number arrived, flips nothing.
+       Within the skew limit no such copy exists.
+   * - A copy and the release engine's E update of its flow
+     - The E update passes through the filter's arbiter and takes effect at the decision stage, so a copy
+       already in the pipeline is judged against the old E. A copy of a number that has just left as a
+       hole is then kept into the late store and dropped at the flow's next E update.
    * - ``DELAY`` write and cells in the slice
-     - Queued cells keep their deadlines. A copy takes the value in force in its word stage (*T* + 3
-       without contention, where *T* is the cycle of its last beat). After a decrease, new cells wait
-       behind older ones, within the lateness bound of the specification.
+     - Queued cells keep their deadlines. A copy takes the value that was in force in the cycle before its
+       word stage (*T* + 3 without contention, where *T* is the cycle of its last beat). After a decrease
+       new cells wait behind older ones, within the lateness bound of the specification.
+   * - ``FLOW_STATE`` read and the flow-state updates
+     - The memory port serves the mirror of every write first, then the release engine's head fetch, then
+       the register read, so the read waits while either of the others is busy. Its answer includes every
+       write up to the cycle in which it completes. Bit [17] shows the close as it stands in that cycle.
+   * - ``CLOSE`` and copies of the flow
+     - The flow counts as closing from the cycle in which ``STATUS`` bit 1 rises, two cycles after the
+       write is served. A copy decided earlier is kept and dropped later by the close, and a copy decided
+       from then on is counted in ``CLOSED_DISCARDS``. The engine drops the flow's descriptors as they are
+       popped. A release that starts in the first cycle of the close completes, and from the second cycle
+       on no cell or hole of the flow leaves. A copy decided after the close has completed (``STATUS`` bit
+       1 low) opens the flow afresh.
+   * - ``CLOSE`` while a close is busy
+     - The write is acknowledged and ignored. ``STATUS`` bit 1 shows the busy close, and ``FLOW_STATE``
+       bit 17 the flow that it closes.
+   * - Write to a slice counter and an event
+     - No event is lost. Events reach the counters one cycle after they happen, and the clear sets the
+       counter to the events of that cycle, so every event is counted either before the clear, and
+       cleared, or after it.
+   * - Write to ``LOSS_OVERFLOW`` and a dropped loss event in the same cycle
+     - The clear wins, and that drop is not counted.
+   * - ``COUNTER_CLEAR`` and a fill or loss of the same entry
+     - Ordered in the stream's update pipeline, which starts one operation every second cycle, a fill
+       first, then the register operation, then the oldest queued loss. Updates started before the clear
+       are cleared, and updates started after it count from zero. A fill that waits when the clear is
+       started goes ahead of it and is cleared. Loss events still queued when the clear starts are counted
+       after it.
+   * - ``FILLS`` or ``LOSSES`` read and an update of the same entry
+     - The read passes through the same pipeline and returns every update started before it.
+   * - ``FRAME_PHASE`` access and a release of the same stream (wrap update)
+     - Serial. A release reads its entry as it enters the assembler and writes it back two cycles later,
+       with the wrap applied and bit [22] updated, and a register access waits while its stream has a
+       release anywhere in that read-modify-write. A write that lands before a release's read is used by
+       that release, whose wrap test compares against the written bit [22]. A write that waits for a
+       release is applied after the write-back and replaces the updated entry.
+   * - ``SENSOR_CTRL`` write and a running conversion
+     - Writing 0 drops the sensor's enable and abandons the conversion. Writing 1 while the sensor is enabled changes nothing. The write reaches the sensor domain at its
+       next ``clk_sensor`` edge, up to 28 ``clk_core`` cycles later.
+   * - ``SENSOR_RESULT`` read and a new result
+     - The read takes the three fields in one cycle. They change together, so the read returns either the
+       old result or the new one, never a mix.
    * - Register request and a partition in reset or clearing
-     - The acknowledge waits until the partition has finished its clear.
+     - The register bus and the partitions leave reset in the same cycle. A slice holds a request until
+       it has cleared its state, and the assembler holds a request to its memories or ``COUNTER_CLEAR``
+       until its clear ends. Every other request is answered at once. A ``SENSOR_RESULT`` read in the first
+       56 ``clk_core`` cycles after the release can return the result held before the reset (see Top).
    * - Register handshake and ``rst_core_n``
-     - An open handshake is served once after the release, and the host sees one ``reg_ack``. An access
-       acknowledged before the reset and still held by the host is served again.
-   * - Register write open while ``rst_core_n`` is released and the host still holds ``reg_req``
-     - The write takes effect after the release. If ``reg_req`` fell more than 2.5 ``clk_reg`` cycles
-       before the release it does not, and in between either outcome is allowed.
+     - An access that the core has not acknowledged before the reset is served once after the release,
+       and the host sees one ``reg_ack`` for it. A write that reached its register before the reset is
+       then applied again to the reset register.
+   * - An acknowledged access whose ``reg_req`` falls near the release of ``rst_core_n``
+     - The core serves the access again if the request flag is still high when it leaves reset. That
+       happens whenever ``reg_req`` is still high at the release, and never when it fell more than 2.5
+       ``clk_reg`` cycles before the release. In between the order is free. A read served again changes
+       nothing, and a write served again sets its value again. ``reg_ack`` falls only after the core has
+       finished.
    * - ``rst_core_n`` and ``rst_reg_n`` together during an open write
-     - The write may or may not take effect, because the core can serve the open write once after its
-       own earlier release before the host side's flag clears. The host sees no ``reg_ack`` for it.
+     - The write may or may not take effect, because the core can serve the open write after its own
+       release before the host side clears its request flag at its next ``clk_reg`` edge. The host sees no
+       ``reg_ack`` for it.
    * - Register handshake and ``rst_reg_n``
-     - The handshake is abandoned and ``reg_ack`` falls. An access that the core has started completes
-       (a write takes effect) without an acknowledge, and the next request waits until the core is idle.
+     - The handshake is abandoned and ``reg_ack`` falls. An access that the core has started completes (a
+       write takes effect) without an acknowledge. The next request is taken only once the core reports
+       idle, up to two ``clk_reg`` cycles after the release.
