@@ -2,10 +2,164 @@
 Harderwijk-PLC integration notes
 =================================
 
-Harderwijk-PLC is delivered as one hard macro, ``harderwijk``, built from four ``merge_slice``
-partitions, one ``assembler`` partition and the top. These notes give what you need to place it in the
-chip. The ports and registers are in the
-interface description.
+Harderwijk-PLC is delivered as one hard macro, ``harderwijk``, for ASAP7 at 1.41 GHz. Inside it, four
+``merge_slice`` partitions and one ``assembler`` partition, which holds the ``thermal_sensor`` macro,
+stand in full-width bands between the top's strips and channels. These notes give what you need to place
+the unit in the chip, feed it and time it against its neighbours. The ports, protocols and registers are
+in the interface description. Figures name the run they come from. Run 30 is the top's latest layout,
+and the partitions are those of their third sign-off runs.
+
+
+Outline and pins
+================
+
+The unit is 468.018 µm wide and 525.420 µm high, an aspect of 1.12 (run 30). From south to north it holds
+the south strip, ``u_slice3`` and ``u_slice2`` (both mirrored), ``u_assembler``, ``u_slice1``, ``u_slice0``
+and the north strip, so every slice touches both fabric edges. The specification, section Floorplan,
+derives these sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 56 10 10
+
+   * - Side
+     - Ports
+     - Pins
+     - Layer
+   * - West
+     - ``pa_data``, ``pa_valid``, ``pa_start``, ``pa_credit``, ``pa_link``, each slice's lanes at the height
+       of its own band (y = 14.3 to 502.6 µm)
+     - 544
+     - M4
+   * - East
+     - ``pb_data``, ``pb_valid``, ``pb_start``, ``pb_credit``, ``pb_link``, placed as on the west edge
+     - 544
+     - M4
+   * - North
+     - ``eg_data``, ``eg_header``, ``eg_valid``, ``eg_last``, ``eg_ready``, each stream over its quarter
+     - 1,292
+     - M5
+   * - South
+     - ``clk_core`` (x = 234.012 µm, the middle of the edge), ``clk_reg``, ``rst_core_n``, ``rst_reg_n``,
+       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``reg_req``, ``reg_write``, ``reg_addr``,
+       ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - 121
+     - M5
+
+The pin places are those of run 30's DEF, from which the hand-off abstract is written. The lanes cross the
+8.2 µm side strips to their slice without a register, so keep the fabric's drivers and receivers near the
+west and east edges.
+
+
+Supplies and bumps
+==================
+
+The unit has four supplies: ``VDD`` and ``VSS`` for the core and the memories, and ``VDDA`` and ``VSSA``
+for the thermal sensor alone. You reach them only through bumps over the unit. The top's grid runs on M8
+(horizontal) and M9 (vertical) straps, 1.6 µm wide in pairs at a 21.6 µm pitch, and reaches the
+partitions' M6 power pins through M7 straps 0.544 µm wide at a 10.8 µm pitch. The supply pins of the
+abstract are pads of 16 µm on the M9 straps, with an M8 pin of the same net under each. Over the unit, M8
+and M9 belong to its grid.
+
+Bump lattice
+------------
+
+The grid is being reworked, so take the lattice below as the floorplan script derives it and check it
+against the hand-off abstract that you receive. All figures are from run 30, in µm from the unit's
+south-west corner.
+
+* Strap pair *k* (0 to 21) has its ``VDD`` M9 strap centred at x = 6.0 + 21.6 *k* and its ``VSS`` strap
+  3.2 µm east of it.
+* Each core rail's bumps stand on a lattice of twice the strap pitch, 43.2 µm. ``VDD`` takes the even
+  pairs and ``VSS`` the odd ones, half a lattice pitch higher.
+* ``VDD`` pads are centred at x = 6.0 + 43.2 *i* and y = 10.8 + 43.2 *j*, and ``VSS`` pads at
+  x = 30.8 + 43.2 *i* and y = 32.4 + 43.2 *j*, for *i* = 0 to 10 and *j* = 0 to 11. That gives 132 pads a
+  rail. Pads are cut back where a strap ends, so the lowest ``VDD`` row spans y = 3.2 to 18.8 and the
+  highest ``VSS`` row y = 499.6 to 504.8.
+* The nearest ``VDD`` and ``VSS`` bumps are 28.4 µm apart (18.4 µm across, 21.6 µm up).
+* ``VDDA`` and ``VSSA`` each take one bump on an M9 pair of their own, placed midway between core pairs 10
+  and 11. The ``VDDA`` pad is centred at (232.8, 269.26) and the ``VSSA`` pad at (236.0, 247.66), 10.8 µm
+  above and below the assembler's centre.
+
+Place one bump over every pad. The unit's IR figures assume a bump on each, and a missing bump raises the
+drop around it. Join nothing else to the ``VDDA`` and ``VSSA`` bumps. The sensor's bumps lie 10.8 µm from
+the nearest core bumps (``VDD`` at (222.0, 270.0) and ``VSS`` at (246.8, 248.4)), which is closer than a
+bump plan allows, so their places are open (see Open items).
+
+Power and IR drop
+-----------------
+
+Power was read by the sign-off command at the typical corner on the bench's workload run
+(``test=workload``), level by level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Level
+     - Power
+     - Run
+   * - ``merge_slice``, each
+     - 144.8 mW
+     - the merge slice's third sign-off run
+   * - ``assembler``
+     - 80.9 mW
+     - the assembler's third sign-off run
+   * - ``harderwijk``, own cells
+     - 21.9 mW
+     - the top's whole run on run 30 (102.8 mW with the assembler, no slice counted)
+   * - Unit
+     - about 682 mW
+     - the sum, four slices, the assembler and the top
+   * - Sensor (``VDDA``)
+     - 1.05 mW
+     - 1.5 mA at 0.7 V, the specification's figure
+
+The static IR drop limits of the specification are 3% on the core rails and 2% on the sensor rail, from
+the bumps to every cell. They are shared between the top and the partitions as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 18 44
+
+   * - Level
+     - Core rails
+     - Sensor rail
+     - Measured
+   * - ``harderwijk``
+     - 1.6%
+     - 1.6%
+     - core rails 3.63% (``VDD``) and 3.38% (``VSS``) with the slices at no power (whole run on run 30),
+       7.23% and 7.35% with each slice's power fed at its centre (whole run on run 27). Sensor rail not
+       measured.
+   * - ``merge_slice``
+     - 1.4%
+     -
+     - within 1.4% (its sign-off runs)
+   * - ``assembler``
+     - 1.4%
+     - 0.4%
+     - core rails within 1.4%, sensor rail 0.377% on ``VDDA`` and ``VSSA`` (``make project-checks`` on
+       run 30)
+   * - Total
+     - 3.0%
+     - 2.0%
+     -
+
+The top's share is not met yet. If your bump plan differs from the lattice above, run the drop again with
+your own bumps.
+
+
+Routing over the unit
+=====================
+
+The partitions route signals up to M6 and the top up to M7. On M7, whose tracks are vertical at a 64 nm
+pitch, the top leaves every third track free for your buses. The free tracks lie at
+x = 0.144 + 0.192 *k* µm. The abstract's M7 obstruction leaves them open with 48 nm of clearance on each
+side, so a minimum-width M7 wire on a free track may cross the unit. ``make project-checks`` found none of
+the 46,508 M7 signal shapes of run 30 on a free track. Drop no via from a free track inside the unit's
+outline, because M6 and M8 belong to the unit. No wire of yours may cross the sensor or its halo below M8
+(see Thermal sensor), and the unit's own M7 supply straps stand on some free tracks (see Open items).
 
 
 Clocks
@@ -13,30 +167,39 @@ Clocks
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 30 14 42
 
    * - Clock
      - Source
      - Period
-     - Notes
+     - Insertion delay inside the unit (SS, TT, FF)
    * - ``clk_core``
-     - the chip's core tree, at the ``clk_core`` pin
+     - your core tree, at the ``clk_core`` pin
      - 0.709 ns
-     - the fabric receivers and the egress receiver must be on the same tree
+     - 499, 385 and 320 ps, the mean arrival at the port registers
    * - ``clk_reg``
      - the host's register clock, at the ``clk_reg`` pin
      - 10 ns
-     - asynchronous to ``clk_core``
+     - 97, 71 and 58 ps
    * - ``clk_sensor``
-     - generated inside from ``clk_core`` / 28
+     - generated inside, ``clk_core`` / 28
      - 19.852 ns
-     - not a port
+     - 893, 659 and 525 ps, not a port
 
-The port budgets (285 ps for plane A, 355 ps for plane B, 320 ps for egress, 4 ns for the register port)
-count from ``clk_core`` and ``clk_reg`` at the unit's pins. The Liberty views carry the unit's clock
-insertion delay, so balance the chip's tree with them. In scan shift every clock, ``clk_core`` included,
-runs at 10 ns, and ``test_mode`` and ``scan_en`` are held at 1. Both are held at 0 in functional mode.
-Change ``test_mode`` only while ``rst_core_n`` is low, because it switches the sensor clock through a
-multiplexer that is not glitch-free.
+The insertion delays were read by the sign-off command on run 30's layout. Inside the unit, ``clk_core``
+runs up a trunk on the die's centre line from the pin and is balanced so that every tap's registers see
+the same mean arrival. The port registers of ``clk_core`` lie within 14.8 ps of their mean at SS.
+
+The port budgets count from that mean arrival, not from the pin. Balance your tree so that your registers
+that talk to the unit see ``clk_core`` as late as the unit's port registers do, which means that the
+``clk_core`` pin must be reached 499 ps (SS) ahead of them. Any difference comes out of your side of each
+budget. The fabric receivers and the egress receiver must be on the same tree as the unit. ``clk_reg``
+is asynchronous to ``clk_core``, and the register port synchronizes every crossing inside.
+
+``clk_sensor`` is a register in the top that toggles every 14 ``clk_core`` cycles and stops low while the
+core is in reset. In scan shift every clock runs at 10 ns, ``clk_core`` included, and ``test_mode``
+passes ``clk_core`` to the sensor domain in place of the divided clock. The multiplexer that does this is
+not glitch-free, so change ``test_mode`` only while ``rst_core_n`` is low.
 
 
 Resets
@@ -47,134 +210,204 @@ synchronizers, so you need not release them in step with a clock.
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 22 64
 
    * - Reset
      - Minimum length
      - Effect
    * - ``rst_core_n``
-     - 2.8 ns (4 ``clk_core`` cycles)
-     - resets all core logic, and the lanes' ``pa_link`` and ``pb_link`` rise again about 263 cycles
-       after the release
+     - 4 ``clk_core`` cycles (2.8 ns)
+     - Resets all core logic, the slices and the assembler. Every flow closes, and cells in progress on the
+       lanes and the egress streams are abandoned. ``pa_link`` and ``pb_link`` fall and rise again about
+       263 cycles after the release, when the slices have cleared their state. The sensor domain leaves
+       reset 56 cycles after the rest of the core.
    * - ``rst_reg_n``
-     - 20 ns (2 ``clk_reg`` cycles)
-     - resets the host side of the register port and abandons an open handshake
+     - 2 ``clk_reg`` cycles (20 ns)
+     - Resets the host side of the register port and abandons an open handshake. The registers keep their
+       values.
 
-The reasons for these lengths are in the specification, section Resets. The egress receiver must take
-the same core reset as the unit, because a reset abandons a cell in progress. The fabric must zero its
-credits for a lane whenever that lane's link is low.
+The specification, section Resets, gives the reasons for these lengths. The egress receiver must take the
+same core reset as the unit, because a reset abandons a cell in progress. The fabric must zero its credits
+for a lane whenever that lane's link is low. Inside the unit, ``rst_core_n`` must reach both flops of its
+synchronizer within one ``clk_core`` period, which the layout meets from the pin.
 
 
-Hand-off views
-==============
+Scan
+====
 
-The Makefile builds every view from a clean checkout with the installed tools. ``make views`` writes each
-partition's abstract and its Liberty for each corner (``build/merge_slice/views/`` and
-``build/assembler/views/``), which the top's build reads. The top's views, listed below, are written the
-same way from the routed and signed-off top, and they go to you.
+Each level has 16 chains, stitched by location in the layout. Top chain *i* enters at ``scan_in[i]``, runs
+through chain *i* of ``u_slice3``, ``u_slice2``, ``u_assembler``, ``u_slice1`` and ``u_slice0``, then
+through the top's own segment, and leaves at ``scan_out[i]``. The six flops of the reset synchronizers
+stay off the chains.
+
+To shift, hold ``rst_core_n`` low, set ``test_mode`` to 1, set ``scan_en`` to 1 and run ``clk_core`` and
+``clk_reg`` at 10 ns (100 MHz). In functional operation both ``test_mode`` and ``scan_en`` must be 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 52
+   :widths: 28 36 36
 
-   * - View
-     - File
-     - How it is built
-   * - GDS
-     - ``harderwijk.gds``
-     - streamed out from the final layout, with the standard cells, the SRAM macros, the partitions'
-       GDS and the sensor's GDS merged in
-   * - LEF
-     - ``harderwijk.lef``
-     - abstract of the final layout, with the pins, the M7 obstruction that leaves the chip's tracks
-       free, and the supply pins as pads on the M9 straps
-   * - Liberty
-     - ``harderwijk_ss.lib``, ``harderwijk_tt.lib``, ``harderwijk_ff.lib``
-     - timing models written from the routed, extracted top, one corner per session, from an SDC without
-       driving cells (SS 0.63 V 100 °C, TT 0.7 V 25 °C, FF 0.77 V 0 °C)
-   * - Netlist
-     - ``harderwijk.v`` with ``merge_slice.v`` and ``assembler.v``
-     - final netlists of the three levels, scan chains stitched
-   * - SPEF
-     - one file per level and corner
-     - extracted from the final layouts, a partition's SPEF read under each of its instances
-   * - SDC
-     - ``harderwijk_func.sdc``, ``harderwijk_shift.sdc``
-     - the top's constraints by mode, with the port budgets above
+   * - Level
+     - Flops a chain
+     - Flops on chains
+   * - ``merge_slice``
+     - 1,531 (chain 15: 1,522)
+     - 24,487
+   * - ``assembler``
+     - 1,564 (chain 15: 1,550)
+     - 25,010
+   * - ``harderwijk``, own segment
+     - up to 551
+     - 7,837
+   * - Whole unit, top chain
+     - 8,239 (chains 0, 1 and 15: 7,742, 7,775 and 8,171)
+     - 130,795
 
-A corner's Liberty must be written alone in its session, because with several corners loaded every view
-takes the slow clock-to-output and hides hold at the chip. The views are written from an SDC without
-``set_driving_cell``, because the tools would otherwise count the clock port's driver into every arc.
-Figures that rest on the SRAMs' abstract models are estimates.
+These counts come from the scan shift check of ``make project-checks`` on run 30, which shifted a pattern
+through all 16 chains of each level. One load of the longest chain takes 8,239 cycles, 82.4 µs at
+100 MHz. Top chain 0 passes its data through unchanged, and chains 1 to 15 invert it.
 
 
 Thermal sensor
 ==============
 
-The ``thermal_sensor`` macro (30 × 20 µm) sits at the centre of the unit, inside the assembler. Its LEF
-and Liberty (SS, TT and FF) are written by the project from the analog team's figures. Its outputs are
-valid 1.2 ns after its clock, its inputs need 0.8 ns setup and 0.2 ns hold, and it draws 1.5 mA from
-``VDDA`` and ``VSSA`` at 0.7 V. The unit reads it through the ``SENSOR_CTRL`` and ``SENSOR_RESULT``
-registers.
+The ``thermal_sensor`` macro (30 × 20 µm) is placed R0, pins to the south, inside the assembler. Its
+centre is at (233.688, 258.416) µm, 4.3 µm from the unit's centre, against the specification's limit of
+60 µm. The assembler keeps a 5 µm placement halo around it, so the keep-out spans (213.688, 243.416) to
+(253.688, 273.416) µm. No signal may cross the sensor or its halo below M8, and the unit's own wires keep
+out of it at every level (``make project-checks`` on run 30).
 
-The sensor's rails must come from two dedicated bumps, one for ``VDDA`` and one for ``VSSA``, which the
-unit connects through their own M8 and M9 straps down to the assembler's ``VDDA`` and ``VSSA`` pins.
-Place those two bumps over the ``VDDA`` and ``VSSA`` pads that the LEF shows on their M9 pair beside the
-unit's centre, and join nothing else to them. The static IR drop on the sensor rail is held to 2.0% in total, 1.6% in the
-top and 0.4% inside the assembler.
-
-No signal may cross the sensor or its 5 µm halo below M8. The unit's abstract therefore obstructs M7
-completely over that 40 × 30 µm area, which interrupts the chip's free M7 tracks there (see below).
+The sensor's outputs are valid 1.2 ns after its clock, its inputs need 0.8 ns of setup and 0.2 ns of hold,
+and it draws 1.5 mA from ``VDDA`` and ``VSSA`` at 0.7 V. Its LEF and Liberty (SS, TT and FF) and its
+model are written by the project from the analog team's figures. The unit reads it through the
+``SENSOR_CTRL`` and ``SENSOR_RESULT`` registers. ``VDDA`` and ``VSSA`` reach the assembler's pins, the
+sensor's M6 rail bars extended past the halo, through their own M9 pair under their bumps, their own M8
+pair along the assembler band (y = 252.4 and 255.6 µm) and an M7 pair on each pin.
 
 
-Power
-=====
+Port budgets
+============
 
-The unit's grid runs on M8 and M9 straps (1.6 µm wide, 21.6 µm pitch) from a bump array over the unit,
-and reaches the partitions' M6 power pins through M7 straps at a 10.8 µm pitch. The LEF's ``VDD`` and
-``VSS`` pins are pads of 16 µm on the M9 straps, on a 43.2 µm lattice for each rail, ``VSS`` half a pitch
-above ``VDD`` and one strap pair east (132 pads each). The unit's IR figures assume a bump on every pad,
-so place the core bumps over them, or run the drop again with the chip's own bump plan. The static IR
-limit of 3% on the core rails is shared between the levels, 1.6% in the top and 1.4% in each partition.
-For the analysis the SRAMs count 6 mW per ``fakeram_256x128``, 4 mW per ``fakeram_256x64`` and 2 mW per
-smaller macro, 264 mW in all. Over the unit, M8 and M9 belong to its grid.
-
-
-Routing over the unit
-=====================
-
-The partitions route up to M6 and the top up to M7. On M7 the top keeps every third track free for the
-chip's buses, so you may route vertical M7 wires across the unit on those tracks. The track pitch is
-64 nm, so the free tracks lie 192 nm apart, and the LEF's M7 obstruction leaves exactly them open,
-except over the sensor and its halo. Put no via down from a free track inside the unit's outline.
-
-
-Budgets
-=======
-
-The top's ports are budgeted against the chip as follows, and you must meet the other half of each path.
+The unit's ports are budgeted against the chip as below, and you must meet the other half of each path.
+Each figure is the maximum external delay, counted from the mean clock arrival at the unit's port
+registers (see Clocks). Every minimum is 0. The drivers are taken as ``BUFx4_ASAP7_75t_R`` and the loads
+as 5 fF.
 
 .. list-table::
    :header-rows: 1
+   :widths: 44 14 14 14 14
 
    * - Ports
      - Clock
-     - Input and output delay
-   * - ``pa_``
+     - In (ps)
+     - Out (ps)
+     - Mode
+   * - ``pa_data``, ``pa_valid``, ``pa_start``, ``pa_credit``, ``pa_link``
      - ``clk_core``
-     - 285 ps
-   * - ``pb_``
+     - 285
+     - 285
+     - ``func``
+   * - ``pb_data``, ``pb_valid``, ``pb_start``, ``pb_credit``, ``pb_link``
      - ``clk_core``
-     - 355 ps
-   * - ``eg_``
+     - 355
+     - 355
+     - ``func``
+   * - ``eg_data``, ``eg_header``, ``eg_valid``, ``eg_last``, ``eg_ready``
      - ``clk_core``
-     - 320 ps
+     - 320
+     - 320
+     - ``func``
    * - ``reg_``
      - ``clk_reg``
-     - 4 ns
-   * - every port in shift
-     - 10 ns
-     - 4 ns
+     - 4,000
+     - 4,000
+     - ``func``
+   * - ``scan_in``, ``scan_out``
+     - ``clk_core``
+     - 320
+     - 100
+     - ``func``
+   * - every port
+     - its own clock
+     - 4,000
+     - 4,000
+     - ``shift``
 
-The drivers are taken as ``BUFx4_ASAP7_75t_R`` and the loads as 5 fF. The partition budgets inside the
-unit are in the specification, section Partition port budgets. They are held by each partition's own
-sign-off and by a flat timing run of the whole unit with extracted parasitics of every level.
+In ``func`` nothing outside captures ``scan_out``, so its 100 ps only keeps the chain ends short. The
+resets are asynchronous, and ``test_mode`` and ``scan_en`` are constant in each mode, so none has a
+budget. The partitions' own budgets inside the unit are in the specification, section Partition port
+budgets. Each partition's sign-off and a flat timing run of the whole unit, with the extracted parasitics
+of every level, hold them.
+
+
+Hand-off views
+==============
+
+``make handoff`` builds every view from the final layouts as they stand, without running the flow again,
+and collects them in ``build/handoff/`` (under ``$(BUILD)``). Each file is linked from where it is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - View
+     - File in ``build/handoff/``
+     - How it is built
+   * - GDS
+     - ``harderwijk.gds``
+     - the top's final layout with the standard cells, the memories, the partitions' GDS and the sensor's
+       GDS merged in (``make gds``, which the hand-off does not rerun)
+   * - LEF
+     - ``harderwijk.lef``
+     - abstract of the final layout with the signal pins, the ``VDD``, ``VSS``, ``VDDA`` and ``VSSA`` pads on
+       M9 and a pin on the M8 strap under each, and an M7 obstruction that leaves the free tracks open. It is
+       checked against the final DEF before it is linked.
+   * - Liberty
+     - ``harderwijk_ss.lib``, ``harderwijk_tt.lib``, ``harderwijk_ff.lib``
+     - timing model of the routed, extracted top, one corner a session, from the functional constraints
+       without ``set_driving_cell``
+   * - Netlists
+     - ``harderwijk/harderwijk.v``, ``merge_slice/merge_slice.v``, ``assembler/assembler.v``
+     - final netlist of each level, scan chains stitched
+   * - Parasitics
+     - ``LEVEL/LEVEL_ss.spef``, ``LEVEL/LEVEL_tt.spef``, ``LEVEL/LEVEL_ff.spef``
+     - extraction of each level's final layout. The kit has one extraction rule file, so the three are one
+       extraction under three names. A partition's SPEF is read under each of its instances.
+   * - Constraints
+     - ``LEVEL/LEVEL_func.sdc``, ``LEVEL/LEVEL_shift.sdc``
+     - each level's constraints by mode as read on its final layout, with the reference register of every
+       port delay named, so that they read without the sign-off command's helper
+   * - Partition budgets
+     - ``budgets/`` (SDC and CSV)
+     - each partition port's budget, timed at the slow corner on the top's final layout, one mode a session
+   * - Model check
+     - ``model_vs_flat.csv``
+     - the Liberty models' port arcs against flat timing of the whole unit at each corner
+   * - Sensor
+     - ``thermal_sensor/thermal_sensor.lef``, ``thermal_sensor/thermal_sensor_ss.lib`` (also ``_tt`` and
+       ``_ff``), ``thermal_sensor/thermal_sensor_model.v``
+     - the project's views of the macro
+
+``LEVEL`` stands for ``harderwijk``, ``merge_slice`` and ``assembler``. A corner's Liberty must be written
+alone in its session, because with several corners loaded every arc takes the slow clock to output and
+hides hold at the chip. The views are written from constraints without ``set_driving_cell``, because the
+timer would otherwise count the clock port's driver into every arc. Figures that rest on the memories'
+abstract models are estimates.
+
+
+Open items
+==========
+
+* The top is not signed off. In its whole run on run 30 it misses setup at SS by 24.4 ps on 9 endpoints of
+  the register bus, its static IR drop is above its share (see Power and IR drop), and the merged GDS holds
+  6 M4 spacing markers. Hold is met in both modes at every corner.
+* The bump lattice is being reworked. The sensor's two bumps lie 10.8 µm from core bumps, and the nearest
+  core bumps are 28.4 µm apart, where the specification asks for at least 33 µm. Treat the pad places as
+  provisional until the reworked grid is released.
+* The top's ``VDDA`` and ``VSSA`` straps, from the bumps to the assembler's pins, have not been checked
+  for IR drop by any means.
+* The abstract's M7 obstruction is rebuilt as strips between the free tracks over the whole die. The unit's
+  own M7 supply straps (a ``VDD`` and ``VSS`` pair from x = 2.0 to 3.408 µm and every 10.8 µm after)
+  cover about seven free tracks each, and the sensor's keep-out covers free tracks too. Until the abstract
+  is seen to obstruct those places, keep your M7 wires off them.
+* The hand-off rules are new. The views listed above have not yet been built together from run 30.
