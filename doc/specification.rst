@@ -741,34 +741,47 @@ Sizing
 ======
 
 ``LANES`` is set once in ``harderwijk_pkg`` and never overridden at an instance. The unit works at 2, 3
-and 4, with throughput in proportion, and ``LANES`` is set from the first synthesis to bring the unit, as
-placed, nearest to 290,000 cells. The first synthesis ran at ``LANES`` = 4 (slow corner, 0.709 ns), and
-each lane pair of a slice adds about 7,700 cells.
+and 4, with throughput in proportion, and each lane pair of a slice adds about 7,700 cells. The first
+synthesis ran at ``LANES`` = 4 (slow corner, 0.709 ns) and gave 443,189 cells, of which 90,549 in each
+slice. The plan's size of 290,000 cells cannot be reached at any accepted value, so ``LANES`` is set to
+**2**, the lowest, and the figures marked † are stated for it.
+
+The planned size is therefore about **360,000** synthesized cells at ``LANES`` = 2. It is what the RTL
+needs at that value, neither padded nor cut to meet an earlier plan.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``LANES``
-     - Slice, synthesized
-     - Unit, synthesized
-     - Unit, as placed (estimate)
-   * - 4
+   * - Synthesis
+     - Slice
+     - Assembler
+     - Top
+     - Unit
+   * - First, ``LANES`` = 4 (commit 1d7b905)
      - 90,549
+     - 69,917
+     - 11,074
      - 443,189
-     -
-   * - 3
-     - about 75,000
-     - about 382,000
-     -
-   * - 2
-     - about 60,000
-     - about 320,000
-     - about 350,000
+   * - ``LANES`` = 2, commit 3e91be5
+     - 59,366
+     - 69,917
+     - 11,074
+     - 318,455
+   * - ``LANES`` = 2, commit 2873ac2
+     - 65,469
+     - 69,716
+     - 26,088
+     - 357,680
+   * - ``LANES`` = 2, the sign-off runs (top: run 30)
+     - 65,457
+     - 69,707
+     - 27,817
+     - 359,352
 
-The unit adds the assembler (69,917 cells) and the top (11,076) to the four slices. **Chosen:**
-``LANES`` = **2**, the value nearest to 290,000 as placed. The figures marked † are stated for it. A later
-synthesis of the current RTL at ``LANES`` = 2, with the larger late store, gave 81,629 cells per slice
-(27,636 registers), 69,892 in the assembler and 11,069 in the top, 387,477 in all.
+The unit counts four slices, the assembler and the top. Between the first synthesis at ``LANES`` = 2
+and commit 2873ac2, the release rules were changed (late store, rebase and draining close), and the top
+gained the egress output registers, the register bus stages and the release pipeline registers. The
+layouts add buffers, so the placed count is higher than the synthesized one.
 
 
 Clocks and modes
@@ -843,6 +856,119 @@ clock runs at 10 ns (100 MHz), and a ``clock_mux`` passes ``clk_core`` in place 
 the sensor domain shifts with the rest. ``test_mode`` may change only while the core is in reset, because
 the clock mux does not switch without a glitch. Every ``clock_gate`` takes ``scan_en`` as its test
 enable, so gated registers shift while ``scan_en`` is high and capture under their functional enables.
+
+
+Timing exceptions
+-----------------
+
+The table lists every timing exception of the top's constraints, by file and line, with the endpoints
+that it covers on run 30's final layout. The partitions' constraints hold none: besides their clocks and
+port delays they only set ``test_mode`` and ``scan_en`` by case analysis, as the top does. For a false
+path inside one clock, or between the two clocks of one family, the last column gives what backs it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 24 17 27 23
+
+   * - Line
+     - Exception
+     - Endpoints
+     - Reason
+     - Backed by
+   * - func 69
+     - false path from ``clk_sensor`` to ``scan_out``
+     - 1, ``scan_out[0]``
+     - The sensor controller's flops end chain 0. Nothing captures ``scan_out`` in ``func``.
+     - ``shift``, where ``clk_sensor`` is ``clk_core``, times the link.
+   * - func 78
+     - false path through the partitions' ``scan_out`` pins to ``clk_core``
+     - 78: 14 scan inputs of top flops, 64 ``scan_in`` pins of partitions
+     - ``scan_en`` is 0, so no chain link is captured. The partitions give their scan ports 100 ps in
+       ``func``, which leaves no top wire a budget.
+     - The testbench's assertion that ``scan_en`` and ``test_mode`` are 0 in every cycle of every
+       functional run, with random bits on ``scan_in``, so a gate-level run fails if a chain reaches a
+       functional flop. The sign-off gate-level runs pass (22 of 22, run 30).
+   * - func 79
+     - false path through the partitions' ``scan_in`` pins
+     - 80, every ``scan_in`` pin of the five partitions
+     - as line 78
+     - as line 78
+   * - func 91
+     - no setup check to the scan input of any ``clk_core`` flop
+     - 7,750 scan inputs
+     - The top's links hop up to 500 µm between the strips and channels. Their hold stays timed.
+     - as line 78
+   * - func 97
+     - maximum delay of 10 ns from ``clk_core`` to the scan inputs of ``clk_reg`` flops
+     - 1, the scan input of ``u_register_port.reg_rdata[3]``
+     - a scan link between the clocks, used only at the 10 ns shift clock
+     - a bound, not a false path
+   * - func 113
+     - maximum delay of 709 ps from ``clk_reg`` to ``clk_core``
+     - 51: the request's write, address and data, the request flag's synchronizer, ``scan_out[1]``
+     - The register port's held fields and flags (see above). Chain 1 ends on a ``clk_reg`` flop.
+     - a bound, with the crossings entered in the sign-off configuration
+   * - func 114
+     - no hold check from ``clk_reg`` to ``clk_core``
+     - 51, as line 113
+     - as line 113
+     - between asynchronous clocks
+   * - func 115
+     - maximum delay of 709 ps from ``clk_core`` to ``clk_reg``
+     - 35: ``reg_rdata``, the acknowledge and idle synchronizers, one scan input (line 97 applies)
+     - as line 113
+     - a bound
+   * - func 116
+     - no hold check from ``clk_core`` to ``clk_reg``
+     - 35, as line 115
+     - as line 113
+     - between asynchronous clocks
+   * - func 121, 122
+     - maximum delay of 709 ps and no hold check from ``rst_core_n``
+     - 2 each, the reset pins of the core reset synchronizer
+     - The reset asserts asynchronously and must reach both flops in one cycle.
+     - asynchronous port
+   * - func 123, 124
+     - maximum delay of 10 ns and no hold check from ``rst_reg_n``
+     - 2 each, the reset pins of the register reset synchronizer
+     - as lines 121 and 122
+     - asynchronous port
+   * - func 134
+     - no hold (removal) check to the reset pins of the sensor domain's synchronizer
+     - 2
+     - The release comes in the cycle that releases the divider, and ``clk_sensor`` then stays low for 14
+       ``clk_core`` cycles (see above).
+     - No assertion or proof. The argument rests on the divider's RTL. ``shift`` times the same removal
+       check, and the recovery check is timed in ``func`` (+467.5 ps at SS, run 30).
+   * - shift 52
+     - no hold check from ``clk_reg`` flops to any data input
+     - 138: 137 scan flops, ``u_reg_reset.rst_sync_n``
+     - ``scan_en`` is 1, so scan flops take their scan input, and ``clk_core``'s tree is some 700 ps later
+       than ``clk_reg``'s.
+     - No assertion. A scan flop with ``scan_en`` held at 1 ignores its data input by its own function,
+       which the scan shift check exercises on every chain. ``u_reg_reset.rst_sync_n`` is no scan flop and
+       does capture its data input in ``shift``. That path lies inside ``clk_reg``, whose tree is the same
+       in both modes, and ``func`` times its hold (+58.1 ps at SS, run 30).
+   * - shift 65, 66
+     - maximum delay of 10 ns and no hold check from ``rst_core_n`` and ``rst_reg_n``
+     - 4 each, the reset pins of both synchronizers
+     - as lines 121 to 124
+     - asynchronous ports
+
+The 17 exceptions cover 7,923 of the 19,640 endpoints timed in ``func`` and 142 of the 19,640 in ``shift``.
+The sign-off command's whole run on run 30 reported 21 exceptions, since it also counts the four case
+analyses, and 8,238 of 31,457 endpoints by its own count of both modes.
+
+The endpoints were counted by ``flow/count_exceptions.tcl`` in a layout session on the top's final
+database, with the partitions' slow views, one mode a session. It reads the mode's constraints with every
+exception recorded and left out, then searches, for each exception, the paths that its own ``-from``,
+``-through`` and ``-to`` select, of its own check (setup, hold or both), and counts and classifies their
+endpoints by cell and pin. To see that no exception hides a functional path, every endpoint class was
+checked: each false path ends only on scan inputs, the partitions' scan pins, ``scan_out``, the
+synchronizers' reset pins, or, in ``shift``, the data inputs of flops that take their scan input. The one
+exception to this, ``u_reg_reset.rst_sync_n`` in ``shift``, is timed in ``func``. The crossings between
+``clk_reg`` and ``clk_core`` keep a maximum delay and end only on the register port's held fields, its
+synchronizers and the chain end on ``scan_out[1]``.
 
 
 Resets
