@@ -403,8 +403,8 @@ The top's registers answer one ``clk_core`` cycle after their request reaches th
 
 ``SENSOR_RESULT`` is updated on each rising edge of the sensor's done output, one ``clk_sensor`` cycle
 after the edge is sampled, and all three fields change in the same cycle. The sensor domain's clock stops
-while the core is in reset, so these fields return to 0 only on the first two ``clk_sensor`` edges after
-the release, 56 ``clk_core`` cycles after the rest of the core.
+while the core is in reset, so these fields return to 0 only on the first ``clk_sensor`` edge after the
+release, 14 ``clk_core`` cycles after the rest of the core.
 
 Slices
 ------
@@ -681,7 +681,8 @@ the host cannot see, the table says that the order is free.
      - The register bus and the partitions leave reset in the same cycle. A slice holds a request until
        it has cleared its state, and the assembler holds a request to its memories or ``COUNTER_CLEAR``
        until its clear ends. Every other request is answered at once. A ``SENSOR_RESULT`` read in the first
-       56 ``clk_core`` cycles after the release can return the result held before the reset (see Top).
+       14 ``clk_core`` cycles after the release, which only a request left open across the reset can
+       reach, returns the result held before the reset (see Top).
    * - Register handshake and ``rst_core_n``
      - An access that the core has not acknowledged before the reset is served once after the release,
        and the host sees one ``reg_ack`` for it. A write that reached its register before the reset is
