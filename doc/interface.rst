@@ -635,8 +635,8 @@ the host cannot see, the table says that the order is free.
        hole is then kept into the late store and dropped at the flow's next E update.
    * - ``DELAY`` write and cells in the slice
      - Queued cells keep their deadlines. A copy takes the value that was in force in the cycle before its
-       word stage (*T* + 3 without contention, where *T* is the cycle of its last beat). After a decrease
-       new cells wait behind older ones, within the lateness bound of the specification.
+       word stage in the filter (see the specification, section Judging a copy). After a decrease new cells
+       wait behind older ones, within the lateness bound of the specification.
    * - ``FLOW_STATE`` read and the flow-state updates
      - The memory port serves the mirror of every write first, then the release engine's head fetch, then
        the register read, so the read waits while either of the others is busy. Its answer includes every
