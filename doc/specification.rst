@@ -887,7 +887,9 @@ path inside one clock, or between the two clocks of one family, the last column 
        ``func``, which leaves no top wire a budget.
      - The testbench's assertion that ``scan_en`` and ``test_mode`` are 0 in every cycle of every
        functional run, with random bits on ``scan_in``, so a gate-level run fails if a chain reaches a
-       functional flop. The sign-off gate-level runs pass (22 of 22, run 30).
+       functional flop. The sign-off gate-level runs pass (22 of 22, run 30), but the random bits reach
+       only the slices' stitched chains there. The assembler's chains and the top's own segment run as RTL
+       in those runs, so for them only the assertion on ``scan_en`` holds.
    * - func 79
      - false path through the partitions' ``scan_in`` pins
      - 80, every ``scan_in`` pin of the five partitions
