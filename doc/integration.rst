@@ -36,7 +36,9 @@ derives these sizes.
      - 544
      - M4
    * - North
-     - ``eg_data``, ``eg_header``, ``eg_valid``, ``eg_last``, ``eg_ready``, each stream over its quarter
+     - ``eg_data``, ``eg_header``, ``eg_valid``, ``eg_last``, ``eg_ready``, stream 0 at x = 8.9 to
+       120.3 µm, stream 1 at 122.3 to 178.5 µm, stream 2 at 290.0 to 346.4 µm and stream 3 at 349.2 to
+       459.2 µm
      - 1,292
      - M5
    * - South
