@@ -60,6 +60,15 @@ if {$step eq "constraints"} {
     exit
 }
 
+# port budgets of the partitions in one mode
+if {$step eq "budgets"} {
+    read_sdc constraints/${level}_$::env(MODE).sdc
+    report_worst_slack -max
+    report_worst_slack -min
+    source flow/handoff_budgets.tcl
+    exit
+}
+
 # Replace a layer's obstruction over the whole die by strips that leave every free track open, with the
 # clearance that a neighbour's wire on it needs, so that the chip can route its buses over the block.
 proc open_free_tracks {file layer offset pitch clearance} {
@@ -109,6 +118,110 @@ proc open_free_tracks {file layer offset pitch clearance} {
     puts "$layer obstruction of $file left open on [llength $strips] free tracks"
 }
 
+# Give each supply the pads of the layout as pins on M9, adding any that the abstract lacks, and a pin on the M8
+# strap of the same net under each pad, where the pad's via stack lands, so that the chip can reach either layer.
+proc add_supply_pins {file nets} {
+    set block [ord::get_db_block]
+    set input [open $file]
+    set text [read $input]
+    close $input
+
+    foreach net $nets {
+        set bterm [$block findBTerm $net]
+        if {$bterm eq "NULL"} {
+            error "no supply pin $net in the layout"
+        }
+
+        # M8 straps of the net
+        set straps {}
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach wire [$swire getWires] {
+                if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M8"} {
+                    lappend straps [lmap value [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]] {ord::dbu_to_microns $value}]
+                }
+            }
+        }
+
+        # Pads of the layout, and the M8 strap that crosses the pad's M9 strap nearest the pad. The core rails cross
+        # under their pads, but the sensor rail's M8 pair runs midway between its two pads, a few um from each.
+        set pads {}
+        set landings {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set pad [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+                lappend pads [format "%.3f %.3f %.3f %.3f" {*}$pad]
+                lassign $pad x0 y0 x1 y1
+                set nearest ""
+                foreach strap $straps {
+                    lassign $strap sx0 sy0 sx1 sy1
+                    if {$sx0 > $x0 || $sx1 < $x1} {
+                        continue
+                    }
+                    set distance [expr {max(0.0, max($sy0 - $y1, $y0 - $sy1))}]
+                    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                        if {$distance == 0} {
+                            set bottom [expr {max($y0, $sy0)}]
+                            set top [expr {min($y1, $sy1)}]
+                        } else {
+                            set bottom $sy0
+                            set top $sy1
+                        }
+                        set nearest [list $distance [format "%.3f %.3f %.3f %.3f" $x0 $bottom $x1 $top]]
+                    }
+                }
+                if {$nearest eq ""} {
+                    error "$net pad at [format {%.3f %.3f} $x0 $y0]: no M8 strap of its net crosses its M9 strap"
+                }
+                lappend landings [lindex $nearest 1]
+                if {[lindex $nearest 0] > 0} {
+                    puts "$net pad at [format {%.3f %.3f} $x0 $y0]: M8 pin [format %.3f [lindex $nearest 0]] um from the pad"
+                }
+            }
+        }
+        set landings [lsort -unique $landings]
+
+        # pads that the abstract already holds
+        set kept {}
+        set found [regexp -indices "\n  PIN $net\n.*?\n  END $net\n" $text span]
+        if {$found} {
+            set pin [string range $text {*}$span]
+            foreach {- x0 y0 x1 y1} [regexp -all -inline {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $pin] {
+                lappend kept [format "%.3f %.3f %.3f %.3f" $x0 $y0 $x1 $y1]
+            }
+        }
+        set ports {}
+        set added 0
+        foreach pad $pads {
+            if {$pad ni $kept} {
+                lappend ports "    PORT" "      LAYER M9 ;" "        RECT  $pad ;" "    END"
+                incr added
+            }
+        }
+        foreach landing $landings {
+            lappend ports "    PORT" "      LAYER M8 ;" "        RECT  $landing ;" "    END"
+        }
+
+        # Insert the ports into the pin, or write the pin where the abstract dropped it.
+        if {$found} {
+            set end [expr {[lindex $span 1] - [string length "  END $net\n"] + 1}]
+            set text "[string range $text 0 [expr {$end - 1}]][join $ports "\n"]\n[string range $text $end end]"
+        } else {
+            set use [expr {[$bterm getSigType] eq "GROUND" ? "GROUND" : "POWER"}]
+            set lines [list "  PIN $net" "    DIRECTION INOUT ;" "    USE $use ;" {*}$ports "  END $net"]
+            set obs [string first "\n  OBS" $text]
+            if {$obs < 0} {
+                error "no OBS section in $file"
+            }
+            set text "[string range $text 0 $obs][join $lines "\n"]\n[string range $text [expr {$obs + 1}] end]"
+        }
+        puts "$net: [llength $pads] pads on M9 ([llength $kept] kept by the abstract, $added added), [llength $landings] on M8"
+    }
+
+    set output [open $file w]
+    puts -nonewline $output $text
+    close $output
+}
+
 # timing model of one corner
 if {$step eq "model"} {
     set corner [string tolower $::env(CORNER)]
@@ -124,6 +237,9 @@ if {$step eq "model"} {
         if {[info exists ::env(FREE_TRACK_LAYER)]} {
             open_free_tracks $handoff/$level.lef $::env(FREE_TRACK_LAYER) $::env(FREE_TRACK_OFFSET) \
                 $::env(FREE_TRACK_PITCH) $::env(FREE_TRACK_CLEARANCE)
+        }
+        if {[info exists ::env(SUPPLY_PINS)]} {
+            add_supply_pins $handoff/$level.lef $::env(SUPPLY_PINS)
         }
         puts "wrote $handoff/$level.lef"
     }
