@@ -1,0 +1,152 @@
+Hand-off views of the unit
+==========================
+
+``make handoff`` collects everything that chip integration receives for Harderwijk-PLC in one folder,
+``BUILD/handoff``, from the committed files and each level's final layout. It never rebuilds a layout. The
+run recorded here used commit 7c66447 on the final layouts in this machine's build folder, whose top reads
+-27.46 ps of setup at SS in the model session, the figure of run 30. It ran on two cores (``CPUS=11-12
+THREADS=2``).
+
+Views
+-----
+
+====================================================  ===========================================================
+File in ``BUILD/handoff``                             Contents
+====================================================  ===========================================================
+``harderwijk.gds``                                    the unit with the partitions merged in, as ``make gds``
+                                                      left it
+``harderwijk.lef``                                    outline, signal pins, supply pins on M8 and M9,
+                                                      obstructions with the free M7 tracks open
+``harderwijk_ss.lib``, ``_tt.lib``, ``_ff.lib``       timing model of each corner, each written in a session
+                                                      with that corner alone
+``LEVEL/LEVEL.v``                                     netlist of each level, without fill, decap and tap cells
+``LEVEL/LEVEL_ss.spef``, ``_tt.spef``, ``_ff.spef``   parasitics of each level
+``LEVEL/LEVEL_func.sdc``, ``_shift.sdc``              constraints of each mode as read on the final layout
+``budgets/INSTANCE_MODE.sdc``                         port budgets of each partition instance in each mode
+``budgets/budgets_MODE.csv``                          the same budgets with their clock pin arrival and slack
+``thermal_sensor/``                                   the sensor's LEF, Liberty of each corner and model
+``model_vs_flat.csv``                                 the timing model against flat timing, port by port
+====================================================  ===========================================================
+
+The kit has a single extraction rule file, so the three corners' parasitics of a level are one extraction
+written under three names. The timing models come from the functional constraints without
+``set_driving_cell``, so no arc counts the clock port's driver.
+
+Files are hard links to where they are built. A rebuilt GDS is picked up only after ``make gds``, and the
+hand-off stops if the merged GDS is missing or older than the top's final layout.
+
+Abstract
+--------
+
+The layout tool's abstract writer keeps every bump pad of the final layout as a supply pin on M9: 132 for
+``VDD``, 132 for ``VSS`` and one each for ``VDDA`` and ``VSSA``, so none had to be added. It writes no M8
+shapes for them. The hand-off step adds an M8 pin of the same net under each pad, where the pad's via
+stack lands on the M8 strap. The ``VDDA`` pad has no M8 strap of its own net below it, because the sensor
+rail's M8 pair runs between its two pads, so its M8 pin is placed where its M9 strap crosses the ``VDDA``
+M8 strap, 8.1 um south of the pad.
+
+``flow/check_handoff_lef.py`` compares the abstract with the final DEF before it is handed off:
+
+.. code-block:: text
+
+   abstract check: VDD: 132 pads in the layout, abstract pins {'M8': 132, 'M9': 132}
+   abstract check: VSS: 132 pads in the layout, abstract pins {'M8': 132, 'M9': 132}
+   abstract check: VDDA: 1 pads in the layout, abstract pins {'M8': 1, 'M9': 1}
+   abstract check: VSSA: 1 pads in the layout, abstract pins {'M8': 1, 'M9': 1}
+   abstract check: signal pins by side and layer: east M4 544, north M5 1292, south M5 121, west M4 544
+   abstract check: 2437 free M7 tracks, 0 obstructed
+   abstract check: PASS
+
+On the abstract as the writer left it, without the M8 pins, the same check failed with four faults, one
+for each supply.
+
+Note that the M8 and M9 obstructions cover the whole block, including the supply pins. The pins were not
+tried in a chip-level router.
+
+Partition budgets
+-----------------
+
+``flow/handoff_budgets.tcl`` times the top with the partitions' views and the top's parasitics, at SS and
+in one mode a session. For every partition pin it takes the worst path through the pin. An input's
+budget is the arrival at the pin, and an output's is the cycle less the required time at the pin, both
+counted from the clock's arrival at the partition's clock pin (late with max delays, early with min
+delays). The table also gives each budget counted from the mean arrival at the partition's registers,
+which is how the specification's section Partition port budgets states them.
+
+========================  ======  ==============================  ================================
+Ports (func, max)         Dir     From the registers' mean (ps)   Specification's delay (ps)
+========================  ======  ==============================  ================================
+slice ``pa_data``         in      288.2 to 423.1                  320
+slice ``pb_data``         in      364.9 to 419.1                  390
+slice ``pb_link``         out     453.4 to 493.0                  390
+slice ``rel_data``        out     106.2 to 220.4                  425
+slice ``cfg_wdata``       in      95.4 to 158.0                   425
+assembler ``eg_data``     out     309.6 to 534.9                  425
+assembler ``eg_ready``    in      220.5 to 279.9                  355
+========================  ======  ==============================  ================================
+
+The lane ports take more than the specification's figures, since the top's own lane paths miss setup at
+SS (``pb_link`` keeps -22.5 ps at the top). The pipeline register ports use less than half of their
+425 ps. In func mode 5,172 ports of the five instances get delays. 206 have no constrained path (the
+scan ports, ``test_mode``, ``scan_en``, the tied ``slice_id`` and bits that nothing reads), and two paths
+between different clocks, from ``scan_out`` of the slices, are tabulated but not written.
+
+Timing model against flat timing
+--------------------------------
+
+``flow/flat_port_timing.tcl`` times the whole hierarchy with every level's netlist and parasitics at each
+corner, from the same constraints as the model, with no input slew and the model table's 5 fF load. It
+measures each input's setup and hold at the port and each output's clock to output, once as constrained
+and once without derates and clock uncertainty. ``flow/compare_models.py`` looks the same figures up in
+the Liberty tables and writes ``model_vs_flat.csv``. Each cell below gives the model less flat timing, in
+ps, over the ports compared, first against flat timing as constrained and then, after the slash, against
+flat timing without derates and uncertainty.
+
+=====  ====================  =========================  ===========================  =========================
+Ports  Figure                SS                         TT                           FF
+=====  ====================  =========================  ===========================  =========================
+pa\_   setup                 -22.1 / +34.6..+37.1       -21.9..-21.8 / +25.2..+26.6  -21.7 / +20.0..+21.1
+pa\_   hold                  -6.6 / +37.0..+38.9        -7.0..-6.9 / +27.7..+28.9    -7.3..-7.2 / +21.9..+23.3
+pa\_   clock to output, max  -34.8..-34.4 / +1.8        -25.8..-24.9 / +1.8..+2.0    -21.5..-20.2 / +1.0..+1.2
+pa\_   clock to output, min  +34.9..+35.1 / -0.3..+0.5  +26.1..+26.5 / +0.0..+0.3    +21.2..+21.4 / -0.2..+0.5
+pb\_   setup                 -22.1 / +31.9..+33.5       -21.9..-21.8 / +23.9..+24.3  -21.7 / +19.2..+19.7
+pb\_   hold                  -6.6 / +34.2..+35.6        -7.0..-6.9 / +26.6..+26.9    -7.3..-7.2 / +21.2..+21.8
+pb\_   clock to output, max  -36.2..-35.9 / +1.6..+1.7  -27.8..-26.5 / +1.5..+1.6    -23.6..-21.7 / +1.0
+pb\_   clock to output, min  +35.8..+36.0 / +0.2        +27.1..+27.6 / +0.0..+0.2    +21.8..+23.1 / -0.1..+0.0
+eg\_   setup                 -21.0 / +35.0..+35.3       -21.0 / +26.0..+26.2         -21.0 / +20.8..+20.9
+eg\_   hold                  -8.0 / +32.0..+32.1        -8.0 / +24.5                 -8.0 / +20.2
+eg\_   clock to output, max  -37.5..-34.6 / -1.7..+0.5  -28.0..-25.5 / -0.7..+0.8    -23.2..-21.1 / -0.5..+0.4
+eg\_   clock to output, min  +28.8..+32.3 / -2.3..-0.1  +22.3..+24.7 / -1.5..-0.1    +18.2..+20.3 / -1.1..-0.1
+reg\_  setup                 -21.0 / +7.2..+29.7        -21.0 / +5.1..+20.5          -21.0 / +3.8..+15.5
+reg\_  hold                  -8.0 / +6.7..+10.8         -8.0 / +4.8..+7.6            -8.0 / +3.8..+5.8
+reg\_  clock to output, max  -18.8..-16.9 / +0.1..+0.3  -12.9..-11.6 / +0.0          -9.4..-8.6 / +0.0..+0.1
+reg\_  clock to output, min  +15.4..+17.0 / -0.2..-0.1  +10.9..+11.9 / -0.1          +8.1..+8.9 / -0.2..-0.1
+=====  ====================  =========================  ===========================  =========================
+
+The model's clock to output arcs match flat timing without derates to within 2.3 ps. Its setup and hold
+arcs carry the 5% derates but not the clock uncertainty, so they are exactly 21 ps (setup) and 8 ps
+(hold) short of flat timing on the ports whose paths stay in the top. The chip must therefore apply its
+own derates to the model's delay arcs and its own uncertainty to its clocks. On the lane ports, whose
+paths enter the slices, the difference moves by 0.7 to 1.4 ps from those figures, which is what the
+partitions' views give away against their netlists.
+
+The compared ports are ``pa_data[0]``, ``pa_data[511]``, ``pa_valid[0]``, ``pa_start[7]``,
+``pa_credit[0]``, ``pa_link[7]``, their ``pb_`` counterparts, ``eg_ready[0]``, ``eg_ready[3]``,
+``eg_data[0]``, ``eg_data[1023]``, ``eg_header[255]``, ``eg_valid[0]``, ``eg_last[3]``, ``reg_req``,
+``reg_write``, ``reg_addr[0]``, ``reg_wdata[31]``, ``reg_ack``, ``reg_rdata[0]`` and ``reg_rdata[31]``.
+Only the functional mode, zero input slew and a 5 fF load were compared. The scan ports, resets,
+``test_mode`` and ``scan_en`` were not compared, and neither were the model's other table points. The
+budgets were not checked by timing a partition with them.
+
+Run times
+---------
+
+=====================================================  ===========
+Step                                                   Time
+=====================================================  ===========
+netlist and parasitics (merge_slice, assembler, top)   8, 8, 4 s
+whole ``make handoff`` after a change to its script    7 min 30 s
+flat port timing, one corner (two passes)              about 2 min
+partition budgets, both modes                          about 20 s
+``make handoff`` with nothing changed                  4.5 s
+=====================================================  ===========
