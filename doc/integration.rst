@@ -371,7 +371,7 @@ and collects them in ``build/handoff/`` (under ``$(BUILD)``). Each file is linke
        without ``set_driving_cell``
    * - Netlists
      - ``harderwijk/harderwijk.v``, ``merge_slice/merge_slice.v``, ``assembler/assembler.v``
-     - final netlist of each level, scan chains stitched
+     - final netlist of each level, scan chains stitched, without fill, decap and tap cells
    * - Parasitics
      - ``LEVEL/LEVEL_ss.spef``, ``LEVEL/LEVEL_tt.spef``, ``LEVEL/LEVEL_ff.spef``
      - extraction of each level's final layout. The kit has one extraction rule file, so the three are one
@@ -381,8 +381,9 @@ and collects them in ``build/handoff/`` (under ``$(BUILD)``). Each file is linke
      - each level's constraints by mode as read on its final layout, with the reference register of every
        port delay named, so that they read without the sign-off command's helper
    * - Partition budgets
-     - ``budgets/`` (SDC and CSV)
-     - each partition port's budget, timed at the slow corner on the top's final layout, one mode a session
+     - ``budgets/INSTANCE_MODE.sdc``, ``budgets/budgets_MODE.csv``
+     - each partition instance's port budgets in each mode, timed at the slow corner on the top's final
+       layout, and the same budgets with their clock arrival and slack
    * - Model check
      - ``model_vs_flat.csv``
      - the Liberty models' port arcs against flat timing of the whole unit at each corner
@@ -391,7 +392,12 @@ and collects them in ``build/handoff/`` (under ``$(BUILD)``). Each file is linke
        ``_ff``), ``thermal_sensor/thermal_sensor_model.v``
      - the project's views of the macro
 
-``LEVEL`` stands for ``harderwijk``, ``merge_slice`` and ``assembler``. A corner's Liberty must be written
+``LEVEL`` stands for ``harderwijk``, ``merge_slice`` and ``assembler``, ``MODE`` for ``func`` and
+``shift``, and ``INSTANCE`` for a partition instance. The record Hand-off views of the unit (in ``runs/``)
+gives the run that built these views from run 30's layouts and the comparison of the models with flat
+timing. The models' clock-to-output arcs match flat timing without derates to within 2.3 ps, and their
+setup and hold arcs carry the 5% derates but no clock uncertainty, so apply your own derates and
+uncertainty when you time against them. A corner's Liberty must be written
 alone in its session, because with several corners loaded every arc takes the slow clock to output and
 hides hold at the chip. The views are written from constraints without ``set_driving_cell``, because the
 timer would otherwise count the clock port's driver into every arc. Figures that rest on the memories'
@@ -409,8 +415,11 @@ Open items
   provisional until the reworked grid is released.
 * The top's ``VDDA`` and ``VSSA`` straps, from the bumps to the assembler's pins, have not been checked
   for IR drop by any means.
-* The abstract's M7 obstruction is rebuilt as strips between the free tracks over the whole die. The unit's
-  own M7 supply straps (a ``VDD`` and ``VSS`` pair from x = 2.0 to 3.408 µm and every 10.8 µm after)
-  cover about seven free tracks each, and the sensor's keep-out covers free tracks too. Until the abstract
-  is seen to obstruct those places, keep your M7 wires off them.
-* The hand-off rules are new. The views listed above have not yet been built together from run 30.
+* The abstract's M7 obstruction is rebuilt as strips between the free tracks over the whole die, and its
+  check finds none of the 2,437 free tracks obstructed. The unit's own M7 supply straps (a ``VDD`` and
+  ``VSS`` pair from x = 2.0 to 3.408 µm and every 10.8 µm after) stand on about seven free tracks each,
+  and the sensor's keep-out spans free tracks too, but the abstract does not show them. Keep your M7
+  wires off those places until the abstract obstructs them.
+* The abstract's supply pins on M8 and M9 lie under the block's whole-area M8 and M9 obstructions and
+  have not been tried in a chip-level router. The ``VDDA`` pin on M8 stands 8.1 µm south of its pad,
+  where its M9 strap crosses the ``VDDA`` M8 strap.
