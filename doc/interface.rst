@@ -317,9 +317,9 @@ free port cycle.
 are slices 0 to 3, and 8 is the assembler. The register bus itself answers every other code with 0 and
 ignores the write. Addresses in a block that no register uses also read 0 and ignore writes. Every access
 is acknowledged. A write to a read-only register is ignored unless the table says otherwise, a write-only
-register reads 0, and ``reg_rdata`` is 0 after a write. The bus passes a request stage on the way to each
-block and a return register on the way back, so an access to a block takes two ``clk_core`` cycles more
-than its block's own answer.
+register reads 0, and ``reg_rdata`` is 0 after a write. The bus passes register stages in the channels on
+the way to each block and back, so an access to a block takes a few ``clk_core`` cycles more than its
+block's own answer. The specification, section Partition port budgets, gives the stages.
 
 
 Register map
