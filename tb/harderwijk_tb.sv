@@ -744,6 +744,21 @@ module harderwijk_tb;
       check_slice_counters(s, "late store filled");
       set_delay(s, DELAY_RESET);
     end
+
+    // A late copy that finds the store of slice 3 empty, dropped by a close before its hole phase, then a
+    // second late copy. The store must count the dropped entry once and keep the second copy.
+    $display("%0d: review merge: a late entry of slice 3 dropped by a close", cycle);
+    start = cycle + 20;
+    lane_flows(3 * LANES, CELL_PERIOD, start, 12, 1, 8'(70), 1, 16'(100));
+    u_fabric.set_skew(3 * LANES, 0, 40);
+    corrupt_a(3, 8'(70), 16'(104));
+    wait_lanes_idle();
+    close_flow(3, 8'(70));
+    drain("late entry dropped by a close", 3000);
+    lane_flows(3 * LANES, CELL_PERIOD, cycle + 20, 12, 1, 8'(71), 1, 16'(300));
+    corrupt_a(3, 8'(71), 16'(304));
+    drain("late copy after the close", 3000);
+    check_slice_counters(3, "late entry dropped by a close");
   endtask
 
   //--------------------------------------------------------------------------------------------
@@ -778,6 +793,11 @@ module harderwijk_tb;
           u_fabric.set_skew(s * LANES + 1, 0, 40);
           for (int i = 0; i < 16; i++) begin
             header_error_a(s, 8'(4), 16'(2002 + 4 * i), 16 * s + i);
+          end
+          // flip the slice bits [57:56] on slices 0 to 2 as well, since the bits above reach them on slice 3 only
+          if (s < SLICES - 1) begin
+            header_error_a(s, 8'(4), 16'(2066), 56);
+            header_error_a(s, 8'(4), 16'(2068), 57);
           end
         end
       end
@@ -1013,6 +1033,7 @@ module harderwijk_tb;
     bit [31:0] scratch;
     bit [31:0] value;
     bit ok;
+    bit [31:0] overflow;
     int handshake;
     longint start;
     set_timing(1, ORDER_SLACK);
@@ -1145,6 +1166,30 @@ module harderwijk_tb;
         end
       end
     end
+
+    // Send slice 1 loss events faster than its counter pipeline serves them, so that its queue overflows,
+    // and clear the count with a write.
+    $display("%0d: resets: a burst of short cells on slice 1", cycle);
+    for (int l = LANES; l < 2 * LANES; l++) begin
+      u_fabric.short_cells[0][l] = 40;
+      u_fabric.short_cells[1][l] = 40;
+    end
+    while (!u_fabric.shorts_done()) begin
+      @(posedge clk_core);
+    end
+    wait_cycles(200);
+    read_register(ASSEMBLER_BASE | 16'(ASSEMBLER_LOSS_OVERFLOW + 12'd1), overflow);
+    $display("%0d: LOSS_OVERFLOW of stream 1 is %0d after the burst", cycle, overflow);
+    if (overflow == 0) begin
+      fail("resets: no loss event of the short-cell burst found the queue of stream 1 full");
+    end
+    write_register(ASSEMBLER_BASE | 16'(ASSEMBLER_LOSS_OVERFLOW + 12'd1), 32'h0);
+    expect_register(ASSEMBLER_BASE | 16'(ASSEMBLER_LOSS_OVERFLOW + 12'd1), 32'h0, '1,
+                    "LOSS_OVERFLOW of stream 1 after a write");
+
+    // close the burst's open cells
+    core_reset(CORE_RESET_MIN);
+    after_core_reset("after the short cells");
   endtask
 
   //--------------------------------------------------------------------------------------------
@@ -1803,6 +1848,14 @@ module harderwijk_tb;
       fail($sformatf("stalls: after a losses clear flow 200 has LOSSES %0d and FILLS %0d, expected 0 and %0d", losses,
                      fills, u_scoreboard.model[0].fills[200]));
     end
+
+    // Read stream 1's LOSSES straight after stream 0's. A read sent to the stream of the access before it
+    // would return the cleared zero.
+    if (u_scoreboard.model[1].losses[200] == 0) begin
+      fail("stalls: stream 1 flow 200 has no losses to tell it from the cleared entry of stream 0");
+    end
+    expect_register(ASSEMBLER_BASE | 16'(ASSEMBLER_LOSSES) | {6'b0, 2'd1, 8'd200}, u_scoreboard.model[1].losses[200], '1,
+                    "stalls: LOSSES of stream 1 read after the cleared entry of stream 0");
 
     // Close a flow that holds late cells on every slice while a second flow runs on the other lane.
     // The close drops the late entries at once and frees their slots, and only those.

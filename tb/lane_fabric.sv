@@ -46,6 +46,7 @@ module lane_fabric
   bit [15:0] flow_seq [SLICES][LOCAL_FLOWS];
   impairment_t impairments [bit [25:0]];
   bit rogue_enable;
+  int short_cells [2][PLANE_LANES];
   bit [63:0] seed_base;
   longint seed_count;
 
@@ -87,6 +88,7 @@ module lane_fabric
         link_up_cycles[p][l] = 0;
         cells_started[p][l] = 0;
         stall_cycles[p][l] = 0;
+        short_cells[p][l] = 0;
       end
     end
     for (int s = 0; s < SLICES; s++) begin
@@ -176,6 +178,13 @@ module lane_fabric
       end
     end
     impairments.delete();
+  endfunction
+
+  function automatic bit shorts_done();
+    foreach (short_cells[p, l]) begin
+      if (short_cells[p][l] > 0) return 0;
+    end
+    return 1;
   endfunction
 
   function automatic bit idle();
@@ -388,6 +397,15 @@ module lane_fabric
             end else begin
               stall_cycles[p][l]++;
             end
+          end else if (short_cells[p][l] > 0 && credits[p][l] > 0) begin
+            // A header with no payload, which the next start cuts short into a bad copy. The last one
+            // of a burst stays open until the next start or a link drop.
+            credits[p][l]--;
+            short_cells[p][l]--;
+            valid = 1;
+            start = 1;
+            data = {6'b0, 2'(l / LANES), 8'd60, 16'(short_cells[p][l]), $urandom};
+            cells_started[p][l]++;
           end else if (rogue_enable && link_up_cycles[p][l] <= ROGUE_TAIL_CYCLES) begin
             valid = 1;
             data = {$urandom, $urandom};
