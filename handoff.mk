@@ -42,7 +42,7 @@ $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_
 HANDOFF_TOP := harderwijk
 
 # The abstract carries every supply's bump pads on M9 and the M8 strap under each.
-SUPPLY_PINS := SUPPLY_PINS="VDD VSS VDDA VSSA"
+SUPPLY_NETS := VDD VSS VDDA VSSA
 
 # The chip keeps every third M7 track over the unit for a neighbour's buses (pitch 0.064 um, the free tracks at
 # 0.144 um and every 0.192 um after), so the abstract leaves those tracks open with 0.048 um either side.
@@ -64,7 +64,7 @@ $(BUILD)/$(HANDOFF_TOP)/handoff/$(HANDOFF_TOP).lef $(HANDOFF_CORNERS:%=$(BUILD)/
     $(BUILD)/$(HANDOFF_TOP)/handoff/$(HANDOFF_TOP).spef
 	@$(foreach corner,$(HANDOFF_CORNERS),( echo "hand-off timing model of $(HANDOFF_TOP), $(corner) corner" && \
 	    $(call handoff,$(HANDOFF_TOP),model,CORNER=$(corner) SDC=$(BUILD)/$(HANDOFF_TOP)/handoff/$(HANDOFF_TOP)_model.sdc \
-	    CELL_LIBS="$(subst _SS_,_$(CORNER_$(corner))_,$(CELL_LIBS))" $(FREE_TRACKS) $(SUPPLY_PINS) \
+	    CELL_LIBS="$(subst _SS_,_$(CORNER_$(corner))_,$(CELL_LIBS))" $(FREE_TRACKS) SUPPLY_PINS="$(SUPPLY_NETS)" \
 	    MACRO_LIBS="$(subst _ss.lib,_$(corner).lib,$(MACRO_LIBS_$(HANDOFF_TOP)))",model_$(corner)) ) &&) true
 
 handoff-$(HANDOFF_TOP): $(BUILD)/$(HANDOFF_TOP)/handoff/$(HANDOFF_TOP).lef \
@@ -134,8 +134,7 @@ $(HANDOFF_UNIT)/$(HANDOFF_TOP).gds: FORCE
 $(HANDOFF_UNIT)/$(HANDOFF_TOP).lef: $(BUILD)/$(HANDOFF_TOP)/handoff/$(HANDOFF_TOP).lef flow/check_handoff_lef.py
 	@$(call require_final,$(HANDOFF_TOP))
 	@$(PIN) python3 flow/check_handoff_lef.py --def $(BUILD)/$(HANDOFF_TOP)/final/$(HANDOFF_TOP).def --lef $< \
-	    --supplies $(subst ",,$(subst SUPPLY_PINS=,,$(SUPPLY_PINS))) \
-	    --free-track $(foreach setting,LAYER OFFSET PITCH CLEARANCE,$(patsubst FREE_TRACK_$(setting)=%,%,$(filter FREE_TRACK_$(setting)=%,$(FREE_TRACKS))))
+	    --supplies $(SUPPLY_NETS) --free-track $(foreach setting,$(FREE_TRACKS),$(lastword $(subst =, ,$(setting))))
 	@$(call link_view,$<)
 
 $(HANDOFF_CORNERS:%=$(HANDOFF_UNIT)/$(HANDOFF_TOP)_%.lib): $(HANDOFF_UNIT)/%: $(BUILD)/$(HANDOFF_TOP)/handoff/%
@@ -156,7 +155,7 @@ UNIT_VIEWS += $(HANDOFF_UNIT)/$(1)/$(1).v $(HANDOFF_CORNERS:%=$(HANDOFF_UNIT)/$(
 endef
 $(foreach level,$(LEVELS),$(eval $(call unit_level_rules,$(level))))
 
-# Budgets and the comparison are copied whole, since their file names depend on the instances.
+# Budgets are copied whole, since their file names follow the instances.
 $(HANDOFF_UNIT)/budgets.done: $(HANDOFF_MODES:%=$(BUDGET_DIR)/budgets_%.csv)
 	@mkdir -p $(HANDOFF_UNIT)/budgets
 	@cp $(BUDGET_DIR)/*.sdc $(BUDGET_DIR)/*.csv $(HANDOFF_UNIT)/budgets/

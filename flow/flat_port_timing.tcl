@@ -44,7 +44,7 @@ foreach partition $partitions {
 read_spef $::env(SPEF_$top)
 
 # Read the constraints that the timing model was written from, with the memories' derate of the partitions' own
-# constraints, which their views carry.
+# constraints, from which their views were written.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set memories [get_lib_cells -quiet {*/fakeram*}]

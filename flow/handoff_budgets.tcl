@@ -1,12 +1,5 @@
 # Partition port budgets
 
-# The top is timed with the partitions' views and its own parasitics, at the slow corner and in one mode. Each
-# partition port is budgeted by the path through it that the top finds worst. An input's delay is the arrival at
-# the partition pin, an output's is what is left of the cycle after the required time at the pin. Both count from
-# the arrival of the partition's own clock at its clock pin, late for max delays and early for min delays, so that
-# the top's derate on the tree that the launch and the pin share cancels as common path credit would.
-# Path exceptions and paths between different clocks are tabulated but not written as delays.
-
 set mode $::env(MODE)
 set folder $::env(BUDGETS)
 file mkdir $folder
@@ -58,10 +51,14 @@ proc path_at_pin {pin delay} {
     }
     set required [expr {[get_property $path required] - ([get_property $path arrival] - $arrival)}]
     list arrival $arrival required $required slack [get_property $path slack] \
-        start [get_name [get_property $path startpoint_clock]] end [get_name [get_property $path endpoint_clock]] \
-        endpoint [get_full_name [get_property $path endpoint]]
+        start [get_name [get_property $path startpoint_clock]] end [get_name [get_property $path endpoint_clock]]
 }
 
+# Budget each partition pin by the worst path through it, as the top times it with the partitions' views. An
+# input's delay is the arrival at the pin, and an output's is what the cycle leaves after the required time at
+# the pin. Both count from the clock's arrival at the partition's clock pin, late for max delays and early for
+# min delays, so that the derate on the tree that the launch and the pin share cancels as common path credit
+# would. A path between two clocks is tabulated but not written, and path exceptions are not carried over.
 set rows {}
 set written 0
 set skipped 0
@@ -83,13 +80,12 @@ foreach inst [lsort [$block getInsts]] {
     }
     foreach name [lsort -dictionary [dict keys $pins]] {
         set pin [dict get $pins $name]
-        set port [get_name $pin]
         set direction [get_property $pin direction]
         set clock_pin [related_clock_pin $clock_pins $pin]
         foreach delay {max min} {
             set found [path_at_pin $pin $delay]
             if {![llength $found] || $clock_pin eq ""} {
-                lappend rows [list $instance $port $direction $delay "" "" "" "" "" "" "no constrained path"]
+                lappend rows [list $instance $name $direction $delay "" "" "" "" "" "" "no constrained path"]
                 incr skipped
                 continue
             }
@@ -111,14 +107,14 @@ foreach inst [lsort [$block getInsts]] {
             if {[dict get $found start] ne [dict get $found end]} {
                 set note "[dict get $found start] to [dict get $found end]"
             }
-            lappend rows [list $instance $port $direction $delay $clock $clock_port [format %.1f $clock_arrival] \
+            lappend rows [list $instance $name $direction $delay $clock $clock_port [format %.1f $clock_arrival] \
                 [format %.1f $value] $from_mean [format %.1f [dict get $found slack]] $note]
             if {$note ne ""} {
                 incr skipped
                 continue
             }
             set command [expr {$direction eq "input" ? "set_input_delay" : "set_output_delay"}]
-            lappend lines [format "%s -clock %s -%s %.1f \[get_ports {%s}\]" $command $clock $delay $value $port]
+            lappend lines [format "%s -clock %s -%s %.1f \[get_ports {%s}\]" $command $clock $delay $value $name]
             incr written
         }
     }
