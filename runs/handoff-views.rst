@@ -5,7 +5,7 @@ Hand-off views of the unit
 ``BUILD/handoff``, from the committed files and each level's final layout. It never rebuilds a layout. The
 run recorded here used commit 7c66447 on the final layouts in this machine's build folder, whose top reads
 -27.46 ps of setup at SS in the model session, the figure of run 30. It ran on two cores (``CPUS=11-12
-THREADS=2``).
+THREADS=2``), and a repeat on commit 54c716f gave the same budgets and comparison.
 
 Views
 -----
@@ -146,6 +146,7 @@ Step                                                   Time
 =====================================================  ===========
 netlist and parasitics (merge_slice, assembler, top)   8, 8, 4 s
 whole ``make handoff`` after a change to its script    7 min 30 s
+budgets and comparison after a change to their script  6 min 49 s
 flat port timing, one corner (two passes)              about 2 min
 partition budgets, both modes                          about 20 s
 ``make handoff`` with nothing changed                  4.5 s
