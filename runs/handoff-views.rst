@@ -85,6 +85,12 @@ assembler ``eg_data``     out     309.6 to 534.9                  425
 assembler ``eg_ready``    in      220.5 to 279.9                  355
 ========================  ======  ==============================  ================================
 
+Read into the slice's own final layout with its own clock, 21 ps uncertainty and 5% derates (by hand, in
+a session outside the make rules), ``u_slice0_func.sdc`` times without an error or an unmatched port, with
+a worst setup slack of +0.9 ps at ``pb_link[0]`` and a worst hold slack of +29.4 ps. The top gives that
+pin +15.1 ps. The output budgets come from required times that already hold the top's clock uncertainty,
+so a partition that times them with its own uncertainty counts it twice.
+
 The lane ports take more than the specification's figures, since the top's own lane paths miss setup at
 SS (``pb_link`` keeps -22.5 ps at the top). The pipeline register ports use less than half of their
 425 ps. In func mode 5,172 ports of the five instances get delays. 206 have no constrained path (the
@@ -136,7 +142,9 @@ The compared ports are ``pa_data[0]``, ``pa_data[511]``, ``pa_valid[0]``, ``pa_s
 ``reg_write``, ``reg_addr[0]``, ``reg_wdata[31]``, ``reg_ack``, ``reg_rdata[0]`` and ``reg_rdata[31]``.
 Only the functional mode, zero input slew and a 5 fF load were compared. The scan ports, resets,
 ``test_mode`` and ``scan_en`` were not compared, and neither were the model's other table points. The
-budgets were not checked by timing a partition with them.
+budgets were timed in one partition instance only, as given above. The layout tool warned that the timing
+model leaves out path exceptions with ``-through`` or ``-to``, so the model may be tighter than the top's
+constraints on such paths. Whether a compared port has such a path was not checked.
 
 Run times
 ---------
