@@ -32,7 +32,9 @@ proc related_clock_pin {clock_pins pin} {
     return ""
 }
 
-# worst path through a pin, with the arrival and required time at the pin itself
+# Worst path through a pin, with the arrival and required time at the pin itself, the capture edge and the top's
+# clock uncertainty. The path gives no uncertainty of its own, so it is what the required time at the end lacks
+# of the capture clock's arrival less the check's margin, after common path credit.
 proc path_at_pin {pin delay} {
     set paths [find_timing_paths -through $pin -path_delay $delay -group_path_count 1]
     if {![llength $paths]} {
@@ -49,16 +51,28 @@ proc path_at_pin {pin delay} {
     if {$arrival eq ""} {
         return {}
     }
-    set required [expr {[get_property $path required] - ([get_property $path arrival] - $arrival)}]
-    list arrival $arrival required $required slack [get_property $path slack] \
+    set end_required [get_property $path required]
+    set required [expr {$end_required - ([get_property $path arrival] - $arrival)}]
+    set edge [expr {[$path target_clk_time] * 1e12}]
+    set uncertainty 0.0
+    if {[$path is_check] || [$path is_output_delay]} {
+        set capture [expr {$edge + ([$path target_clk_delay] + [$path check_crpr]) * 1e12}]
+        set margin [expr {[$path margin] * 1e12}]
+        set uncertainty [expr {$delay eq "max" ? $capture - $margin - $end_required : $end_required - $capture - $margin}]
+    }
+    set falling [expr {[[$path target_clk_edge] transition] eq "v"}]
+    list arrival $arrival required $required edge $edge falling $falling uncertainty $uncertainty \
+        slack [get_property $path slack] \
         start [get_name [get_property $path startpoint_clock]] end [get_name [get_property $path endpoint_clock]]
 }
 
 # Budget each partition pin by the worst path through it, as the top times it with the partitions' views. An
-# input's delay is the arrival at the pin, and an output's is what the cycle leaves after the required time at
-# the pin. Both count from the clock's arrival at the partition's clock pin, late for max delays and early for
-# min delays, so that the derate on the tree that the launch and the pin share cancels as common path credit
-# would. A path between two clocks is tabulated but not written, and path exceptions are not carried over.
+# input's delay is the arrival at the pin, and an output's is what the capture edge leaves after the required
+# time at the pin, without the top's clock uncertainty, which the partition adds of its own. Both count from
+# the clock's arrival at the partition's clock pin, late for max delays and early for min delays, so that the
+# derate on the tree that the launch and the pin share cancels as common path credit would. A path between
+# two clocks or into a falling-edge register is tabulated but not written, and path exceptions are not carried
+# over.
 set rows {}
 set written 0
 set skipped 0
@@ -94,8 +108,9 @@ foreach inst [lsort [$block getInsts]] {
             if {$direction eq "input"} {
                 set value [expr {[dict get $found arrival] - $clock_arrival}]
             } else {
-                set edge [expr {$delay eq "max" ? [get_property [get_clocks [dict get $found end]] period] : 0.0}]
-                set value [expr {$edge + $clock_arrival - [dict get $found required]}]
+                set uncertainty [dict get $found uncertainty]
+                set required [expr {[dict get $found required] + ($delay eq "max" ? $uncertainty : -$uncertainty)}]
+                set value [expr {[dict get $found edge] + $clock_arrival - $required}]
             }
             set clock_port [get_name $clock_pin]
             set mean [expr {[dict exists $means $clock] ? [dict get $means $clock] : ""}]
@@ -106,6 +121,8 @@ foreach inst [lsort [$block getInsts]] {
             set note ""
             if {[dict get $found start] ne [dict get $found end]} {
                 set note "[dict get $found start] to [dict get $found end]"
+            } elseif {$direction eq "output" && [dict get $found falling]} {
+                set note "captured on the falling edge"
             }
             lappend rows [list $instance $name $direction $delay $clock $clock_port [format %.1f $clock_arrival] \
                 [format %.1f $value] $from_mean [format %.1f [dict get $found slack]] $note]
