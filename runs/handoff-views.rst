@@ -5,7 +5,8 @@ Hand-off views of the unit
 ``BUILD/handoff``, from the committed files and each level's final layout. It never rebuilds a layout. The
 run recorded here used commit 7c66447 on the final layouts in this machine's build folder, whose top reads
 -27.46 ps of setup at SS in the model session, the figure of run 30. It ran on two cores (``CPUS=11-12
-THREADS=2``), and a repeat on commit 54c716f gave the same budgets and comparison.
+THREADS=2``), and a repeat on commit 54c716f gave the same budgets and comparison. The budgets given
+below come from commit c35e741, whose script leaves the top's clock uncertainty out of the output budgets.
 
 Views
 -----
@@ -68,9 +69,9 @@ Partition budgets
 
 ``flow/handoff_budgets.tcl`` times the top with the partitions' views and the top's parasitics, at SS and
 in one mode a session. For every partition pin it takes the worst path through the pin. An input's
-budget is the arrival at the pin, and an output's is the cycle less the required time at the pin, both
-counted from the clock's arrival at the partition's clock pin (late with max delays, early with min
-delays). The table also gives each budget counted from the mean arrival at the partition's registers,
+budget is the arrival at the pin, and an output's is the capture edge less the required time at the pin
+without the top's clock uncertainty, which the partition's own constraints add. Both count from the
+clock's arrival at the partition's clock pin (late with max delays, early with min delays). The table also gives each budget counted from the mean arrival at the partition's registers,
 which is how the specification's section Partition port budgets states them.
 
 ========================  ======  ==============================  ================================
@@ -78,24 +79,26 @@ Ports (func, max)         Dir     From the registers' mean (ps)   Specification'
 ========================  ======  ==============================  ================================
 slice ``pa_data``         in      288.2 to 423.1                  320
 slice ``pb_data``         in      364.9 to 419.1                  390
-slice ``pb_link``         out     453.4 to 493.0                  390
-slice ``rel_data``        out     106.2 to 220.4                  425
+slice ``pb_link``         out     432.4 to 472.0                  390
+slice ``rel_data``        out     85.2 to 199.4                   425
 slice ``cfg_wdata``       in      95.4 to 158.0                   425
-assembler ``eg_data``     out     309.6 to 534.9                  425
+assembler ``eg_data``     out     288.6 to 513.9                  425
 assembler ``eg_ready``    in      220.5 to 279.9                  355
 ========================  ======  ==============================  ================================
 
 Read into the slice's own final layout with its own clock, 21 ps uncertainty and 5% derates (by hand, in
 a session outside the make rules), ``u_slice0_func.sdc`` times without an error or an unmatched port, with
-a worst setup slack of +0.9 ps at ``pb_link[0]`` and a worst hold slack of +29.4 ps. The top gives that
-pin +15.1 ps. The output budgets come from required times that already hold the top's clock uncertainty,
-so a partition that times them with its own uncertainty counts it twice.
+a worst setup slack of +21.9 ps at ``pb_link[0]`` and a worst hold slack of +29.4 ps. The top gives that
+pin +15.1 ps. The 6.8 ps between them was not traced. The first version of the script left the top's
+uncertainty in the output budgets, and the same session then read +0.9 ps, the uncertainty counted twice.
 
 The lane ports take more than the specification's figures, since the top's own lane paths miss setup at
 SS (``pb_link`` keeps -22.5 ps at the top). The pipeline register ports use less than half of their
 425 ps. In func mode 5,172 ports of the five instances get delays. 206 have no constrained path (the
 scan ports, ``test_mode``, ``scan_en``, the tied ``slice_id`` and bits that nothing reads), and two paths
-between different clocks, from ``scan_out`` of the slices, are tabulated but not written.
+between different clocks, from ``scan_out`` of the slices, are tabulated but not written. In shift mode
+``u_slice0/scan_out[0]`` reaches a register that captures on the falling edge, and it is tabulated but
+not written either.
 
 Timing model against flat timing
 --------------------------------
