@@ -85,3 +85,9 @@ load_ff = 5
 figure = "cells_per_kcycle_per_lane"
 value = "bench_cells_per_kcycle / bench_lanes"
 min = 230
+
+# Outline fixed at RTL freeze: four slice bands of 42,840 um2 and an assembler band of 32,120 um2, each sized
+# for 62% utilization, plus 10.26 um channels and the edge strips, give a die of 468.0 x 525.4 um.
+[[goal]]
+figure = "die_area_um2"
+max = 246000
