@@ -33,11 +33,33 @@ set halo_box [list [expr {$sensor_x - $sensor_halo}] [expr {$sensor_y - $sensor_
 # centre, pins facing into a shared channel. Streams 0 and 1 lie west of the sensor and 2 and 3 east.
 set depth [master_height [lindex $counters 0]]
 set y [snap_down [expr {($height - $depth) / 2}] $macro_grid]
+
+# Keep both pin edges of a pair clear of the M5 strap pairs. The memory grid's via from an M5 strap to a memory's
+# supply pin, with the strap at the pin edge, stood 26 nm from the router's M4 pin stub (M4.S.2, run 30).
+lassign $m5_straps strap_width strap_spacing strap_pitch strap_offset
+set strap_low [expr {$strap_offset - $strap_width / 2}]
+set strap_high [expr {$strap_low + 2 * $strap_width + $strap_spacing}]
+proc strap_clearance {edge} {
+    set phase [expr {fmod($edge - $::strap_low, $::strap_pitch)}]
+    expr {min($::strap_pitch - $phase, $phase - ($::strap_high - $::strap_low))}
+}
+
 for {set stream 0} {$stream < 4} {incr stream} {
     set table [lindex $frame_phase $stream]
     set counter [lindex $counters $stream]
     set pair_width [expr {[master_width $table] + $pin_channel + [master_width $counter]}]
-    set x [snap_down [expr {$width * (2 * $stream + 1) / 8.0 - $pair_width / 2}] $site_width]
+    set centred [snap_down [expr {$width * (2 * $stream + 1) / 8.0 - $pair_width / 2}] $site_width]
+    set best -1
+    for {set step 0} {$step * $site_width < $strap_pitch} {incr step} {
+        set candidate [expr {$centred - $step * $site_width}]
+        set edge [expr {$candidate + [master_width $table]}]
+        set clearance [expr {min([strap_clearance $edge], [strap_clearance [expr {$edge + $pin_channel}]])}]
+        if {$clearance > $best} {
+            set best $clearance
+            set x $candidate
+        }
+    }
+    puts [format "stream %d memories at x %.3f um, pin edges %.3f um clear of the M5 straps" $stream $x $best]
     place_fixed $table $x $y MY
     place_fixed $counter [expr {$x + [master_width $table] + $pin_channel}] $y R0
 }
