@@ -93,7 +93,7 @@ if {abs($landing - [lindex $rail_straps 0]) > 0.001} {
 # power grid
 # M7 straps join the partitions' M6 pins and the top's rails, and M8 and M9 carry the supply from the bumps.
 # The sensor rail has straps of its own on each layer: an M7 pair over each of the assembler's VDDA and VSSA
-# landings, an M8 pair along the assembler band, and an M9 pair at the centre under its two bumps.
+# landings, two M8 pairs across its pins, and an M9 pair at the centre under its two bumps.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VDDA -inst_pattern {^u_assembler$} -pin_pattern {^VDDA$} -power
@@ -105,14 +105,27 @@ set rail_pitch [expr {[lindex $rail_east 0] - [lindex $rail_west 0]}]
 add_pdn_stripe -grid sensor_rail -layer M7 -nets {VDDA VSSA} -width $m7_strap_width -spacing $sensor_rail_spacing \
     -pitch $rail_pitch -offset [expr {[lindex $rail_west 0] + $sensor_rail_offset}] -number_of_straps 2
 
-# Put the sensor rail's M8 and M9 pairs midway between two core pairs, nearest the assembler's centre.
+# Supply straps on M8 and M9 are as wide as those layers allow, in a VDD and VSS pair every 21.6 um.
 set supply_pitch 21.6
+set supply_width 2.0
+set supply_spacing 1.6
 set m8_offset 4.0
 set m9_offset 6.0
-set m8_rail [expr {$m8_offset + $supply_pitch / 2 + $supply_pitch * round(($assembler_middle - $m8_offset - $supply_pitch / 2) / $supply_pitch)}]
-set m9_rail [expr {$m9_offset + $supply_pitch / 2 + $supply_pitch * round(($width / 2 - $m9_offset - $supply_pitch / 2) / $supply_pitch)}]
-add_pdn_stripe -grid sensor_rail -layer M8 -nets {VDDA VSSA} -width 1.6 -spacing 1.6 -pitch 100.0 -offset $m8_rail -number_of_straps 1
-add_pdn_stripe -grid sensor_rail -layer M9 -nets {VDDA VSSA} -width 1.6 -spacing 1.6 -pitch 100.0 -offset $m9_rail -number_of_straps 1
+
+# Give the sensor rail two M8 straps of each net in the gap between two core pairs that crosses the assembler's
+# VDDA and VSSA pins, and a pair of M9 straps in the gap nearest the die's centre. Each bump lands on a crossing
+# of its own M8 and M9 straps, and its current reaches the pins at both landings over M8 rather than long M7 runs.
+# A single bump off its M8 strap fed VDDA along 270 um of M9 in the sign-off solver. The strap offsets are centre
+# lines, and the gaps keep 2.4 um to the core pairs, since the grid generator drops a core strap closer than that.
+set gap_centre [expr {($supply_pitch + $supply_width + $supply_spacing) / 2}]
+set m8_gap [expr {$m8_offset + $gap_centre + $supply_pitch * round(($assembler_middle - $m8_offset - $gap_centre) / $supply_pitch)}]
+set m9_gap [expr {$m9_offset + $gap_centre + $supply_pitch * round(($width / 2 - $m9_offset - $gap_centre) / $supply_pitch)}]
+set sensor_width 1.6
+set sensor_step [expr {$sensor_width + $supply_spacing}]
+add_pdn_stripe -grid sensor_rail -layer M8 -nets {VDDA VSSA} -width $sensor_width -spacing $supply_spacing \
+    -pitch [expr {2 * $sensor_step}] -offset [expr {$m8_gap - 1.5 * $sensor_step}] -number_of_straps 2
+add_pdn_stripe -grid sensor_rail -layer M9 -nets {VDDA VSSA} -width $sensor_width -spacing $supply_spacing \
+    -pitch 100.0 -offset [expr {$m9_gap - $sensor_step / 2}] -number_of_straps 1
 add_pdn_connect -grid sensor_rail -layers {M7 M8}
 add_pdn_connect -grid sensor_rail -layers {M8 M9} -cut_pitch {0.114 0.114}
 
@@ -121,8 +134,10 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M7 -nets {VDD VSS} -width $m7_strap_width -spacing $m7_strap_spacing \
     -pitch $m7_strap_pitch -offset $m7_strap_offset
-add_pdn_stripe -grid top -layer M8 -nets {VDD VSS} -width 1.6 -spacing 1.6 -pitch $supply_pitch -offset $m8_offset
-add_pdn_stripe -grid top -layer M9 -nets {VDD VSS} -width 1.6 -spacing 1.6 -pitch $supply_pitch -offset $m9_offset
+add_pdn_stripe -grid top -layer M8 -nets {VDD VSS} -width $supply_width -spacing $supply_spacing -pitch $supply_pitch \
+    -offset $m8_offset
+add_pdn_stripe -grid top -layer M9 -nets {VDD VSS} -width $supply_width -spacing $supply_spacing -pitch $supply_pitch \
+    -offset $m9_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
@@ -133,14 +148,15 @@ pdngen
 
 # bump pads
 # The chip feeds the unit from bumps over its M9 straps, so each supply's pins are pads on those straps where the
-# bumps land, in place of the strap ends at the die edge that the grid generator leaves as pins. Fed only at the
-# west and east edges, the top's rails dropped 3.9% (VDD) and 4.5% (VSS) at the north strip. The core's bumps stand
-# on a 43.2 um lattice for each rail, VDD on every other strap pair and VSS on the pairs between, half a pitch
-# higher. Each sensor rail takes one bump on its own M9 strap beside the assembler's centre.
+# bumps land, in place of the strap ends at the die edge that the grid generator leaves as pins. Every strap pair
+# takes bumps, VDD every 43.2 um on its VDD strap and VSS on its VSS strap half that higher, so each bump lands on
+# a crossing of its own M8 strap. With bumps on every other pair only, the rails dropped 1.1% (VDD) and 1.5% (VSS)
+# at the floorplan, against 0.7% and 1.1% now. Each sensor rail takes one bump on its own M9 strap beside the
+# assembler's centre.
 set bump_pitch [expr {2 * $supply_pitch}]
 set bump_length 16.0
 set m9 [[[ord::get_db] getTech] findLayer M9]
-foreach {net parity first} [list VDD 0 [expr {$bump_pitch / 4}] VSS 1 [expr {3 * $bump_pitch / 4}] VDDA {} {} VSSA {} {}] {
+foreach {net first} [list VDD [expr {$bump_pitch / 4}] VSS [expr {3 * $bump_pitch / 4}] VDDA {} VSSA {}] {
     set bterm [$block findBTerm $net]
     foreach bpin [$bterm getBPins] {
         odb::dbBPin_destroy $bpin
@@ -167,14 +183,12 @@ foreach {net parity first} [list VDD 0 [expr {$bump_pitch / 4}] VSS 1 [expr {3 *
         lassign $key left right
         lassign [lmap value $span {ord::dbu_to_microns $value}] low high
         if {$first eq ""} {
-            set centres [list [expr {$assembler_middle + ($net eq "VDDA" ? 1 : -1) * $supply_pitch / 2}]]
-        } elseif {int(round(([ord::dbu_to_microns $left] - $m9_offset) / $supply_pitch)) % 2 == $parity} {
+            set centres [list [expr {$m8_gap + ($net eq "VDDA" ? -1 : 1) * $supply_pitch / 2}]]
+        } else {
             set centres {}
             for {set y $first} {$y < $height} {set y [expr {$y + $bump_pitch}]} {
                 lappend centres $y
             }
-        } else {
-            continue
         }
         foreach y $centres {
             set bottom [ord::microns_to_dbu [expr {max($low, $y - $bump_length / 2)}]]
@@ -238,7 +252,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {[regexp {^g_egress\[(\d+)\]\.} $name -> stream]} {
         dict lappend members egress_$stream $inst
-    } elseif {[regexp $south_cells $name] && ![regexp {^u_config_router\.(stage_|cfg_|return_)|^u_time_base\.(time_stage|slice_time)} $name]} {
+    } elseif {[regexp $south_cells $name] && ![regexp {^u_config_router\.(g_target\[[1-5]\]|g_return|cfg_|return_)|^u_time_base\.(time_stage|slice_time)} $name]} {
         dict lappend members south $inst
     }
 }
@@ -357,11 +371,12 @@ for {set stream 0} {$stream < 4} {incr stream} {
         [list $west [expr {$low + $fence_margin_y}] $east [expr {$high - $fence_margin_y}]] $row_orient
 }
 
-# register bus stages and time copies beside their partitions
-# Each target's last request stage, return register, time copy and reset copy stand in the channel that its cfg_
-# and time_now pins face, over those pins, and its first request stage and time stage in the channel nearest
-# halfway from the south strip. Left to the placer, they stood at the channels' west ends, 180 um from the pins,
-# and the bus missed setup by up to 106 ps at global route (run 23).
+# register bus hops and time copies beside their partitions
+# Each target's cfg_ register, return register, time copy and reset copy stand in the channel that its cfg_ and
+# time_now pins face, over those pins, and its time stage in the channel nearest halfway from the south strip.
+# The register bus takes one request hop and one return hop in each channel on the way, counted from the south.
+# Left to the placer, they stood at the channels' west ends, 180 um from the pins, and the bus missed setup by up
+# to 106 ps at global route (run 23).
 set edges [lsort -real -index 0 [dict values $band_boxes]]
 set channels {}
 for {set index 1} {$index < [llength $edges]} {incr index} {
@@ -374,8 +389,12 @@ set widths [dict create valid 1 write 1 addr [llength [get_pins u_slice0/cfg_add
 set bus_flops [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    if {[regexp {^u_config_router\.(cfg|stage|return)_(valid|write|addr|wdata|data)\[(\d+)\]} $name -> step field bit]} {
+    if {[regexp {^u_config_router\.(cfg|return)_(valid|write|addr|wdata|data)\[(\d+)\]} $name -> step field bit]} {
         set target [expr {$bit / [dict get $widths $field]}]
+    } elseif {[regexp {^u_config_router\.g_(target|return)\[(\d+)\]\.(?:g_hops\.)?hop_(valid|write|addr|wdata|data)(?:\[(\d+)\])?\$} \
+            $name -> way target field bit]} {
+        set hop [expr {($bit eq "" ? 0 : $bit) / ($field in {valid write} ? 1 : [dict get $widths $field])}]
+        set step "$way $hop"
     } elseif {[regexp {^u_time_base\.(time_stage|slice_time)\[(\d+)\]} $name -> step bit]} {
         set target [expr {$bit / [dict get $widths time] + 1}]
     } elseif {[regexp {^slice_reset_n\[(\d+)\]} $name -> bit]} {
@@ -388,7 +407,11 @@ foreach inst [[ord::get_db_block] getInsts] {
         continue
     }
     if {[dict exists $targets $target]} {
-        dict lappend bus_flops "$target [expr {$step in {stage time_stage} ? {stage} : {near}}]" $inst
+        if {[string match "target *" $step] || [string match "return *" $step]} {
+            dict lappend bus_flops "$target $step" $inst
+        } else {
+            dict lappend bus_flops "$target [expr {$step eq {time_stage} ? {stage} : {near}}]" $inst
+        }
     }
 }
 set blocks [dict create]
@@ -417,7 +440,23 @@ dict for {target name} $targets {
         }
     }
     dict lappend blocks $near [list $x 6 [dict get $bus_flops "$target near"]]
-    dict lappend blocks $stage [list $x 4 [dict get $bus_flops "$target stage"]]
+    if {[dict exists $bus_flops "$target stage"]} {
+        dict lappend blocks $stage [list $x 4 [dict get $bus_flops "$target stage"]]
+    }
+
+    # Stop if the router's hops don't match the channels crossed: a request hop in every channel up to the
+    # target's own, and a return hop in every channel south of it.
+    set request_hops [lsort -unique [lmap key [dict keys $bus_flops "$target target *"] {lindex $key 2}]]
+    set return_hops [lsort -unique [lmap key [dict keys $bus_flops "$target return *"] {lindex $key 2}]]
+    if {[llength $request_hops] != max(1, $near) || [llength $return_hops] != $near} {
+        error "$name: [llength $request_hops] request and [llength $return_hops] return hops, where its pins face channel $near"
+    }
+    foreach hop $request_hops {
+        dict lappend blocks $hop [list $x 4 [dict get $bus_flops "$target target $hop"]]
+    }
+    foreach hop $return_hops {
+        dict lappend blocks [expr {$near - 1 - $hop}] [list $x 4 [dict get $bus_flops "$target return $hop"]]
+    }
 }
 
 # The second reset stage of each egress stream stands in the channel nearest halfway to the north strip, under
