@@ -26,8 +26,16 @@ SENSOR_RAIL_GROUND := VSSA
 SENSOR_RAIL_VOLTS := 0.7
 SENSOR_RAIL_LIMIT_PCT := 0.4
 
+# top grid: each partition at its own sign-off run's power, the top's cells at the top's, the sensor at 1.5 mA
+TOP_IR_DIR = $(CHECKS_DIR)/ir-top
+TOP_IR_LIMIT_PCT := 1.6
+SENSOR_RAIL_TOTAL_PCT := 2.0
+SENSOR_AMPS := 0.0015
+TOP_PARTITIONS := u_slice0:merge_slice u_slice1:merge_slice u_slice2:merge_slice u_slice3:merge_slice \
+    u_assembler:assembler
+
 PROJECT_CHECKS := $(SCAN_LEVELS:%=check-scan-%) check-sensor-wires-assembler check-sensor-wires-harderwijk \
-    check-m7 check-sensor-ir
+    check-m7 check-sensor-ir check-top-ir
 
 # Fail with a plain message where a level has not produced the input yet.
 require_file = test -f $(1) || { echo "$(2): FAIL, $(1) does not exist: $(3)"; exit 1; }
@@ -87,5 +95,28 @@ check-sensor-ir:
 	    > $(SENSOR_IR_DIR).log 2>&1; tail -n 4 $(SENSOR_IR_DIR).log | sed "s/^/    /"
 	@$(PIN) $(PYTHON) flow/check_sensor_ir.py --maps $(SENSOR_IR_DIR)/ir --power $(SENSOR_RAIL_POWER) \
 	    --ground $(SENSOR_RAIL_GROUND) --volts $(SENSOR_RAIL_VOLTS) --limit-pct $(SENSOR_RAIL_LIMIT_PCT)
+
+# The sign-off solver sinks a partition's current at a few of its pins, so the top's core rails are also solved
+# with each partition's current spread over its pins. It reads the sign-off runs' power and the assembler's rail
+# maps that check-sensor-ir leaves.
+check-top-ir:
+	@$(call require_file,$(BUILD)/harderwijk/final/harderwijk.odb,$@,the top has no final layout yet)
+	@$(call require_file,$(SIGNOFF_DIR)/harderwijk/power/instances.tsv,$@,the top's sign-off run has no power yet)
+	@$(foreach level,merge_slice assembler,$(call require_file,$(SIGNOFF_DIR)/$(level)/report.json,$@,no sign-off run of $(level));)
+	@mkdir -p $(TOP_IR_DIR)
+	@partitions="$$($(PYTHON) -c 'import json, sys; \
+	    print(" ".join(f"{n} {json.load(open(sys.argv[1] + \"/\" + l + \"/report.json\"))[\"power_mw\"] / 1e3:.6f}" \
+	    for n, l in (p.split(":") for p in sys.argv[2:])))' $(SIGNOFF_DIR) $(TOP_PARTITIONS))" || exit 1; \
+	rails="$$($(PYTHON) flow/check_sensor_ir.py --maps $(SENSOR_IR_DIR)/ir --power $(SENSOR_RAIL_POWER) \
+	    --ground $(SENSOR_RAIL_GROUND) --volts $(SENSOR_RAIL_VOLTS) --limit-pct 100 \
+	    | sed -n 's/^sensor rail drop: \([A-Z]*\): worst .*(\([0-9.]*\)%).*/\1 \2/p' | tr '\n' ' ')"; \
+	[ -n "$$rails" ] || { echo "$@: FAIL, no assembler rail shares in $(SENSOR_IR_DIR)/ir"; exit 1; }; \
+	echo "$@: partitions $$partitions W; assembler rails $$rails%"; \
+	ODB=$(BUILD)/harderwijk/final/harderwijk.odb INSTANCE_POWER=$(SIGNOFF_DIR)/harderwijk/power/instances.tsv \
+	PARTITION_POWER="$$partitions" ASSEMBLER_RAIL_PCT="$$rails" LIMIT_PCT=$(TOP_IR_LIMIT_PCT) \
+	RAIL_LIMIT_PCT=$(SENSOR_RAIL_TOTAL_PCT) SENSOR_AMPS=$(SENSOR_AMPS) VOLTS=$(SENSOR_RAIL_VOLTS) OUT=$(TOP_IR_DIR) \
+	    $(LAYOUT) flow/check_top_ir.tcl > $(TOP_IR_DIR).log 2>&1; status=$$?; \
+	grep "^top grid drop: [A-Z]*[: ]" $(TOP_IR_DIR).log | grep -v " ohm$$" || tail -n 20 $(TOP_IR_DIR).log; \
+	grep -q "^top grid drop: PASS" $(TOP_IR_DIR).log && [ $$status -eq 0 ]
 
 .PHONY: project-checks $(PROJECT_CHECKS)
