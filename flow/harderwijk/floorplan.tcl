@@ -252,7 +252,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {[regexp {^g_egress\[(\d+)\]\.} $name -> stream]} {
         dict lappend members egress_$stream $inst
-    } elseif {[regexp $south_cells $name] && ![regexp {^u_config_router\.(g_target\[[1-5]\]|g_return|cfg_|return_)|^u_time_base\.(time_stage|slice_time)} $name]} {
+    } elseif {[regexp $south_cells $name] && ![regexp {^u_config_router\.(hop_|back_|cfg_|return_)|^u_time_base\.(time_stage|slice_time)} $name]} {
         dict lappend members south $inst
     }
 }
@@ -371,12 +371,12 @@ for {set stream 0} {$stream < 4} {incr stream} {
         [list $west [expr {$low + $fence_margin_y}] $east [expr {$high - $fence_margin_y}]] $row_orient
 }
 
-# register bus hops and time copies beside their partitions
+# register bus stages and time copies beside their partitions
 # Each target's cfg_ register, return register, time copy and reset copy stand in the channel that its cfg_ and
-# time_now pins face, over those pins, and its time stage in the channel nearest halfway from the south strip.
-# The register bus takes one request hop and one return hop in each channel on the way, counted from the south.
-# Left to the placer, they stood at the channels' west ends, 180 um from the pins, and the bus missed setup by up
-# to 106 ps at global route (run 23).
+# time_now pins face, over those pins, and its time stage in the channel nearest halfway from the south strip. The
+# register bus's request and return chains take a stage in every channel, over the targets' pins. Left to the
+# placer, they stood at the channels' west ends, 180 um from the pins, and the bus missed setup by up to 106 ps at
+# global route (run 23).
 set edges [lsort -real -index 0 [dict values $band_boxes]]
 set channels {}
 for {set index 1} {$index < [llength $edges]} {incr index} {
@@ -387,14 +387,15 @@ set widths [dict create valid 1 write 1 addr [llength [get_pins u_slice0/cfg_add
     wdata [llength [get_pins u_slice0/cfg_wdata*]] data [llength [get_pins u_slice0/cfg_rdata*]] \
     time [llength [get_pins u_slice0/time_now*]]]
 set bus_flops [dict create]
+set chain_flops [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {[regexp {^u_config_router\.(cfg|return)_(valid|write|addr|wdata|data)\[(\d+)\]} $name -> step field bit]} {
         set target [expr {$bit / [dict get $widths $field]}]
-    } elseif {[regexp {^u_config_router\.g_(target|return)\[(\d+)\]\.(?:g_hops\.)?hop_(valid|write|addr|wdata|data)(?:\[(\d+)\])?\$} \
-            $name -> way target field bit]} {
-        set hop [expr {($bit eq "" ? 0 : $bit) / ($field in {valid write} ? 1 : [dict get $widths $field])}]
-        set step "$way $hop"
+    } elseif {[regexp {^u_config_router\.(hop|back)_(select|valid|write|addr|wdata|data)\[(\d+)\]} $name -> way field bit]} {
+        set size [expr {$field eq "select" ? [dict size $targets] + 1 : ($field in {valid write} ? 1 : [dict get $widths $field])}]
+        dict lappend chain_flops [expr {$bit / $size}] $inst
+        continue
     } elseif {[regexp {^u_time_base\.(time_stage|slice_time)\[(\d+)\]} $name -> step bit]} {
         set target [expr {$bit / [dict get $widths time] + 1}]
     } elseif {[regexp {^slice_reset_n\[(\d+)\]} $name -> bit]} {
@@ -407,14 +408,11 @@ foreach inst [[ord::get_db_block] getInsts] {
         continue
     }
     if {[dict exists $targets $target]} {
-        if {[string match "target *" $step] || [string match "return *" $step]} {
-            dict lappend bus_flops "$target $step" $inst
-        } else {
-            dict lappend bus_flops "$target [expr {$step eq {time_stage} ? {stage} : {near}}]" $inst
-        }
+        dict lappend bus_flops "$target [expr {$step in {stage time_stage} ? {stage} : {near}}]" $inst
     }
 }
 set blocks [dict create]
+set pin_columns {}
 dict for {target name} $targets {
     set pins [lmap pin [[[ord::get_db_block] findInst $name] getITerms] {
         expr {[regexp {^(cfg_|time_now)} [[$pin getMTerm] getName]] ? [lrange [$pin getAvgXY] 1 2] : [continue]}
@@ -444,19 +442,16 @@ dict for {target name} $targets {
         dict lappend blocks $stage [list $x 4 [dict get $bus_flops "$target stage"]]
     }
 
-    # Stop if the router's hops don't match the channels crossed: a request hop in every channel up to the
-    # target's own, and a return hop in every channel south of it.
-    set request_hops [lsort -unique [lmap key [dict keys $bus_flops "$target target *"] {lindex $key 2}]]
-    set return_hops [lsort -unique [lmap key [dict keys $bus_flops "$target return *"] {lindex $key 2}]]
-    if {[llength $request_hops] != max(1, $near) || [llength $return_hops] != $near} {
-        error "$name: [llength $request_hops] request and [llength $return_hops] return hops, where its pins face channel $near"
-    }
-    foreach hop $request_hops {
-        dict lappend blocks $hop [list $x 4 [dict get $bus_flops "$target target $hop"]]
-    }
-    foreach hop $return_hops {
-        dict lappend blocks [expr {$near - 1 - $hop}] [list $x 4 [dict get $bus_flops "$target return $hop"]]
-    }
+    lappend pin_columns $x
+}
+
+# one stage of each chain in every channel, over the targets' pins
+if {[dict size $chain_flops] != [llength $channels]} {
+    error "the register bus has stages in [dict size $chain_flops] channels, where the die has [llength $channels]"
+}
+set chain_x [expr {[tcl::mathop::+ {*}$pin_columns] / [llength $pin_columns]}]
+dict for {index flops} $chain_flops {
+    dict lappend blocks $index [list $chain_x 6 $flops]
 }
 
 # The second reset stage of each egress stream stands in the channel nearest halfway to the north strip, under
