@@ -1,0 +1,222 @@
+Testbench answers to the mutant survivors
+=========================================
+
+The sign-off mutant check left twelve survivors without a killing test: five at the top, five at the
+assembler and two at the merge slice (the last from a run on another machine). The testbench
+``harderwijk_tb`` is shared by all three levels, so one set of runs answers all of them. Four survivors
+now have a check that fails on them, four are equivalent under the slices' own timing or the plane
+bitmaps' symmetry, and four stay open. This record was made on commit 0dda6b8.
+
+How each check was shown to fail
+--------------------------------
+
+Each mutant was applied by hand to a scratch copy of the RTL outside the repository, behind a plusarg of
+its own and only at the instance that the mutant check named (for example ``u_slice3.u_late``). Where the
+mutant check named a single bit or a single register, only that one was changed: the late store's
+``!lower_free`` at entry 2 (found in the mutated netlist of the top's run, where the select of mutant 94
+sits after the free test of entries 0 and 1), and the enables of ``counter_stream`` and ``advance_flow``
+alone. The RTL's own assertions were switched off in the copy, as the mutant check simulates without
+them, so that every failure below comes from the testbench. The testbench was built against the copy
+with an ``RTL_SOURCES`` override, and all eleven runs were run for each of the twelve mutants (132 runs).
+Each log shows its mutant switched on at the named instance, once. The four killing runs were repeated
+on a build of the committed testbench, with the same failures, and the clean runs below were built
+against the committed RTL.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 14 44
+
+   * - Level
+     - Mutant
+     - Answer
+     - Test or reason
+   * - top
+     - ``assembler_registers.sv:121``, ``overflow_clear[1]`` stuck at 0
+     - killed
+     - ``resets``, last phase: a burst of short cells on both planes of slice 1 overflows stream 1's loss
+       queue (``LOSS_OVERFLOW`` reads 5), a write must clear it to 0
+   * - top
+     - ``late_store.sv:63``, ``!lower_free`` stuck at 1 (entry 2, slice 3)
+     - killed
+     - ``review_merge``, last phase: a late copy that finds the store empty is dropped by a close, then a
+       second late copy must be kept and released
+   * - top
+     - ``duplicate_filter.sv:515``, slice compare stuck at 1 (slice 2)
+     - killed
+     - ``review_window``, round 0: header errors in flow bits 56 and 57 on slices 0 to 2, checked by
+       the slice counters
+   * - top
+     - ``late_store.sv:64``, ``entry_dropped[18]`` stuck at 0 (slice 0)
+     - open
+     - see below
+   * - top
+     - ``release_engine.sv:410``, ``action_cell`` inverted as the enable of ``advance_flow`` (slice 1)
+     - equivalent
+     - see below
+   * - assembler
+     - ``flow_counters.sv:54``, bit 61 of ``command_value`` stuck at 0
+     - open
+     - see below
+   * - assembler
+     - ``egress_stream.sv:503``, ``word_index == 2'd0`` inverted (stream 1)
+     - equivalent
+     - see below
+   * - assembler
+     - ``egress_stream.sv:525``, ``rel_word_valid && port_word_index == 2'd0`` stuck at 1 (stream 0)
+     - equivalent
+     - see below
+   * - assembler
+     - ``assembler_registers.sv:111``, ``request`` inverted as the enable of ``counter_stream``
+     - killed
+     - ``stalls``, after the losses clear: stream 1's ``LOSSES`` of flow 200 is read straight after the
+       cleared entry of stream 0
+   * - assembler
+     - ``egress_stream.sv:222``, bit 1 of ``cells_awaiting_words - 1'b1`` stuck at 0 (stream 0)
+     - equivalent
+     - see below
+   * - merge_slice
+     - ``duplicate_filter``, ``own_plane_b`` stuck at 1
+     - equivalent
+     - see below
+   * - merge_slice
+     - ``slot_allocator``, ``found_valid`` stuck at 1
+     - open
+     - see below
+
+The counter-stream mutant sends a counter command to the stream of the access before it, with the right
+flow. The existing reads always followed an access of the same stream, or read entries whose counts
+were equal, so the shift never showed. Only slice 3 met header errors in the slice bits, because each slice's errors
+cover 16 header bits and slice 3 has bits 48 to 63. The late-store mutant writes one insert into entries 0 and 2 when both are free. A
+take clears both, so nothing shows until the pair is dropped: the two frees then count the entry twice,
+the store's count wraps, and every later late copy is discarded as an overflow.
+
+Mutated and clean runs
+----------------------
+
+The failing lines of the mutated runs, one per mutant::
+
+    mutant_overflow_clear resets: BENCH ERROR: LOSS_OVERFLOW of stream 1 after a write at 0x8c02
+        read 0x00000005, expected 0x00000000 (mask 0xffffffff)
+    mutant_lower_free review_merge: BENCH ERROR 21750: stream 3 flow 71 seq 304 (RELEASE_LATE):
+        payload byte 0 is 0xff, expected 0x77
+    mutant_slice_ok review_window: BENCH ERROR: review window: slice 2 counter 1 at 0x3011
+        read 0x00000157, expected 0x00000155 (mask 0xffffffff)
+    mutant_request stalls: BENCH ERROR: stalls: LOSSES of stream 1 read after the cleared entry of
+        stream 0 at 0x89c8 read 0x00000000, expected 0x0000001c (mask 0xffffffff)
+
+Each of these four mutants failed only the run named, and the other eight passed all eleven runs, as in
+the mutant check. The same runs pass on the real RTL::
+
+    34267: LOSS_OVERFLOW of stream 1 is 5 after the burst
+    21910: late copy after the close drained after 802 cycles, 1578 cells at egress
+    bench: all runs took 49.496386664 s
+
+Run times from ``make bench`` on one core, before (commit cf85ce9) and after the new phases:
+
+=============  ==========================  =========================
+Run            Before (s)                  After (s)
+=============  ==========================  =========================
+workload       2.5                         3.2
+latency        1.9                         1.8
+review_merge   4.1                         4.0
+review_window  3.7                         4.8
+review_reset   4.7                         5.2
+review_state   1.7                         2.1
+resets         6.2                         8.2
+registers      7.4                         7.3
+replays        5.5 (failed, see below)     4.9
+stalls         4.7                         4.7
+fills          3.3                         3.1
+all runs       45.8                        49.5
+=============  ==========================  =========================
+
+Both columns were built against the RTL of the same commit, exported outside the repository, because
+the working tree held another engineer's uncommitted change to ``config_router.sv``. Every run stays
+far below the limit of 30 s, but all runs together were already above the 40 s that the sign-off
+command asks for before these phases.
+
+The testbench of commit cf85ce9 failed ``replays`` in that build (``murphi_close_reopen``: "released seq
+200, expected 201"), while the new one passes it on the same RTL. The replays code is the same in
+both, but the run's first drain ends at cycle 1,303 in the old build and 1,275 in the new one, two
+register clocks apart, so the replayed close meets the held head on another cycle. Which race between
+the two clocks moves it was not found, and this stays open.
+
+Equivalent mutants
+------------------
+
+The assembler's three ``egress_stream`` mutants depend on the spacing of the slices' releases, which the
+assembler cannot see but which holds at every level, because the assembler's release inputs come only
+from the slices. An engine releases at most one cell or hole in 4 cycles, and the four words of a data
+cell reach the assembler on consecutive cycles, two to five cycles after its ``rel_cell_valid``.
+
+* ``word_entry`` (line 503) is used only at word 3 of a cell. The mutant loads it at words 1 to 3 instead
+  of word 0, from ``last_data_entry``, so word 3 uses the value loaded at word 2. The next release reaches
+  the port with word 2 at the earliest and is registered a cycle later, so ``last_data_entry`` moves in
+  word 3's cycle at the earliest, and the value loaded at word 2 is still the cell's own entry.
+* ``port_entry`` (line 525) is used at port words 1 to 3. The mutant loads it in every cycle from
+  ``last_data_next``, which moves only with a registered data release. The next release is at the port
+  with word 2 at the earliest and registered with word 3, and word 3 uses the value loaded in the cycle
+  before.
+* ``cells_awaiting_words`` (line 222) differs only when it falls from 3 or from 0. A data release raises
+  it and its word 3 lowers it five cycles later, so with releases 4 cycles apart it never exceeds 2, and
+  word 3 never arrives without its release.
+
+``advance_flow`` in the release engine is loaded from ``head_flow``, which changes only when the next
+head is transferred. A transfer waits while ``advance_pending`` is set, and a head acts at the earliest
+two cycles after its transfer, so the mutant loads the released head's flow in the cycles before and
+after the release and the E update always names the right flow.
+
+``own_plane_b`` stuck at 1 makes a plane-A copy toggle plane B's word instead of plane A's. A number
+reads as arrived from A XOR B, which one toggle changes alike on either plane. Opening and rebasing write
+both words, hole toggles flip plane A's as before, forwarding carries each plane's whole word, and no
+register reads a plane's word alone.
+
+Open
+----
+
+* ``entry_dropped[18]`` stuck at 0 in the late store's free search hides every entry above 18 while
+  entry 18 is dropped and its slot not yet freed, which lasts one cycle unless lower entries wait to be
+  freed too. An insert is lost only if it lands in that cycle while entries 0 to 17 are all in use. The
+  testbench cannot place an insert on one core cycle against a close written from the register clock,
+  and no phase was built that sweeps the timing.
+* Bit 61 of ``command_value`` is bit 29 of a ``LOSSES`` counter. It needs 2\ :sup:`29` loss events on one
+  entry, over 10\ :sup:`9` cycles at the pipeline's one operation in two cycles, against about 35,000
+  cycles in the longest run. Counters only count up from the clear after reset, so no shorter test
+  reaches it.
+* ``found_valid`` stuck at 1 refills the prefetch queue from an empty free map. That happens only when
+  three kept copies are granted in consecutive cycles while exactly six slots are free (the reserve), so
+  that the third take finds no free slot outside the queue. The stalls run fills slice 0 with two lanes
+  per plane, which brings at most two new numbers per cell time. A phase that added a third flow on
+  plane B of lane 0 alone was tried and withdrawn: it did not run slice 0 out of slots within its hold,
+  its heads passed 1,024 cycles late, and it failed on the real RTL as well.
+
+Scan data in the gate-level runs
+--------------------------------
+
+The testbench drives all 16 bits of ``scan_in`` with new random bits in every cycle and asserts that
+``scan_en`` stays 0 in functional operation. Every chain runs through the partitions in series (slice 3,
+slice 2, the assembler, slice 1, slice 0, then the top's own flops before ``scan_out``), as the top's
+RTL and the final netlists of all three levels show: each level has 16 chains on a 16-bit port, and the
+top's chains of 7,742 to 8,239 flops are made of four slices of 1,531, the assembler's 1,564 and the
+top's segment. With ``scan_en`` low a bit on ``scan_in`` reaches only the scan input of the first flop
+of each chain. Later segments see the last flop of the segment before them.
+
+In each gate-level run only one level is a netlist, and its neighbours are RTL, whose ``scan_out`` is
+tied to 0. The sign-off command builds the run from the level's netlist in place of that module and the
+RTL for the rest, as the build files of the assembler's and the top's runs show. At the assembler's
+level the assembler's ``scan_in`` is therefore slice 2's RTL output, a constant 0, and at the top's
+level the top's segment takes slice 0's RTL output, also 0. At the merge slice's level all four slices
+are netlists and slice 3 takes ``scan_in``. That run was made on another machine, so this is inferred
+from the other two. No drive of ``scan_in`` from the testbench can reach the other levels' chains, with
+``scan_en`` low or in a shift, and the testbench does not reach inside the design. The testbench's drive is therefore unchanged. Random data
+would reach every chain if the partitions' RTL passed ``scan_in`` to ``scan_out`` instead of tying it to
+0, which is an RTL change and stays open for the RTL's owner.
+
+What was not run
+----------------
+
+The sign-off mutant check was not rerun, so the verdicts above come from the hand-mutated runs, not
+from the command's own draw. The gate-level runs and the sign-off command's bench check were not rerun.
