@@ -4,8 +4,8 @@ Testbench answers to the mutant survivors
 The sign-off mutant check left twelve survivors without a killing test: five at the top, five at the
 assembler and two at the merge slice (the last from a run on another machine). The testbench
 ``harderwijk_tb`` is shared by all three levels, so one set of runs answers all of them. Four survivors
-now have a check that fails on them, four are equivalent under the slices' own timing or the plane
-bitmaps' symmetry, and four stay open. This record was made on commit 0dda6b8.
+now have a check that fails on them, five are equivalent under the slices' own timing, the release
+engine's interlock or the plane bitmaps' symmetry, and three stay open. This record was made on commit 0dda6b8.
 
 How each check was shown to fail
 --------------------------------
