@@ -11,6 +11,9 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 route_clocks_on_clock_layers [clock_port_nets]
 source $platform/setRC.tcl
+if {[file exists flow/$level/eco.tcl]} {
+    source flow/$level/eco.tcl
+}
 
 # Aim 4 ps past setup and 8 ps past hold. The layout tool's extraction and its choice of the reference register
 # read up to 3.5 ps better than sign-off, and flat timing at the top reads hold inside a block 4 to 6 ps worse
@@ -86,6 +89,9 @@ while {[missed] && $attempt < 3} {
     # Setup repair keeps every buffer, because it cannot see the hold slack at the fast corner that a hold
     # buffer holds.
     global_route -start_incremental
+    if {$step eq "setup" && $round == 1 && $attempt == 1 && [llength [info procs trim_partition_clocks]]} {
+        trim_partition_clocks
+    }
     repair_in_place $step [expr {$step eq "setup" ? $eco_setup_margin : $eco_hold_margin}]
 
     # legalize the new and resized cells alone

@@ -1,0 +1,59 @@
+# Top timing ECO
+
+# Take delay buffers out of each partition's tap where its registers come later than the top's own on the
+# routed layout. The taps are balanced on estimated wires, which put the top's trees 45 to 65 ps later than
+# extraction does and the partitions' paths about 30 ps later: in run 31 the partitions' registers came 31 ps
+# after the top's mean, and the plane B outputs from the slices missed setup by 12 ps against it.
+proc trim_partition_clocks {} {
+    set block [ord::get_db_block]
+    set arrivals [lmap pin [get_pins -of_objects [get_cells *] -filter "is_register_clock"] {
+        expr {"clk_core" in [lmap clock [get_property $pin clocks] {get_full_name $clock}] ?
+            [get_property $pin arrival_max_rise] : [continue]}
+    }]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts [format "top registers: mean clock arrival %.1f ps at %d pins" $mean [llength $arrivals]]
+    unset_dont_touch [trunk_cells]
+    set taps [lmap inst [$block getInsts] {expr {[string match clock_tap_* [$inst getName]] ? $inst : [continue]}}]
+    foreach inst $taps {
+        set tap [$inst getName]
+        set partition [lindex [lmap pin [[[$inst findITerm Y] getNet] getITerms] {
+            expr {[[[$pin getInst] getMaster] isBlock] ? [$pin getInst] : [continue]}
+        }] 0]
+        if {$partition eq ""} {
+            continue
+        }
+        set master [[$partition getMaster] getName]
+        set input [open [file join [file dirname $::results] $master views ${master}_ss.clock]]
+        set offset [lindex [lsearch -inline -index 0 [split [string trim [read $input]] "\n"] clk_core] 1]
+        close $input
+        set late [expr {[get_property [get_pins [$partition getName]/clk_core] arrival_max_rise] + $offset - $mean}]
+
+        # walk up the tap's delay chain
+        set chain {}
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        while {$driver ne "NULL" && [string match clock_delay_$tap* [[$driver getInst] getName]]} {
+            lappend chain [$driver getInst]
+            set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+        }
+        set count [expr {min([llength $chain], int(floor($late / $::clock_delay_step + 0.5)))}]
+        puts [format "%s: registers %.1f ps after the top's, %d of %d delay buffers taken out" \
+            [$partition getName] $late [expr {max($count, 0)}] [llength $chain]]
+
+        # Hand each buffer's loads to its input net and delete it, in the database, whose changes the timer follows.
+        foreach buffer [lrange $chain 0 [expr {$count - 1}]] {
+            set input [[$buffer findITerm A] getNet]
+            set output [[$buffer findITerm Y] getNet]
+            foreach pin [$output getITerms] {
+                if {[$pin getInst] ne $buffer} {
+                    $pin disconnect
+                    $pin connect $input
+                }
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+        }
+    }
+
+    # keep the repairs off the trunk, the taps and their delay
+    set_dont_touch [trunk_cells]
+}
