@@ -819,9 +819,13 @@ Port budgets between the levels count from the mean clock arrival at the registe
 Partition port budgets). Each tap therefore gets delay buffers of about 18 ps at its input until the mean
 arrival at its registers is within half a buffer of the latest tap's. A partition's mean is the arrival at its
 pin plus the mean from the pin to its registers, which the partition writes with its views for each corner. At
-the slow corner the present views give 281.4 ps for ``merge_slice`` and 297.2 ps for ``assembler``. The north
-strip's tap and slice 0's are the latest, and the mean arrival at every tap's registers is about 570 ps at the
-slow corner. A single tree over the whole die, built without the trunk, took 14 to 27 levels and
+the slow corner the present views give 281.4 ps for ``merge_slice`` and 297.2 ps for ``assembler``. The taps
+are balanced at the clock tree and global route stages on estimated wires, which put the top's own trees 45 to
+65 ps later than extraction does and a partition's path to its pin about 30 ps later, so on the routed layout
+the partitions' registers came 13 to 32 ps after the top's mean (run 31). The first setup round of the timing
+ECO therefore takes one delay buffer out of a partition's tap for every 18 ps by which its registers follow
+the top registers' mean on the extracted wires, the reference that the port budgets use (six buffers in
+run 32). A single tree over the whole die, built without the trunk, took 14 to 27 levels and
 820 ps. On a port path, whose budget counts from a register's clock arrival, the timer removes no pessimism
 for the part of the tree that both ends share, so the 5% derates on that longer tree cost the lane and egress
 paths about 50 ps more than on the trunk.
@@ -1061,11 +1065,11 @@ outer streams gathered at the strip's ends, up to 100 µm from its bits, and the
 there. The columns are fixed until the scan chains are stitched, and move freely after.
 
 The register bus and the time base reach the partitions through register stages in the channels (see
-Sizing). The last request stage, the return register, the time copy and the reset
-copy of each partition stand in the channel that its ``cfg_`` and ``time_now`` pins face, over those
-pins. The first request stage and the time stage stand in the channel nearest halfway from the south
-strip, and the second reset stage of each egress stream in the channel nearest halfway to the north
-strip, under its quarter.
+Sizing). The ``cfg_`` register, the return register, the time copy and the reset copy of each partition
+stand in the channel that its ``cfg_`` and ``time_now`` pins face, over those pins. The register bus's
+request and return chains take a stage in every channel, over the partitions' ``cfg_`` pins. The time stage
+stands in the channel nearest halfway from the south strip, and the second reset stage of each egress
+stream in the channel nearest halfway to the north strip, under its quarter.
 
 Each partition band spans the die less the west and east strips. Its height is its area at 62%
 utilization (placed cells with scan flops, plus macros, over 0.62) divided by that width and rounded up
@@ -1134,15 +1138,27 @@ Power grid and IR drop
 ----------------------
 
 The partitions' grids end in M6 straps, which are their power pins. The top carries M8 and M9 straps
-(1.6 µm wide, 21.6 µm pitch) from the bump array and reaches the partition pins through M7 straps
-(0.544 µm wide, 10.8 µm pitch). The top's supply pins are pads on its M9 straps where the bumps land,
-each 16 µm of a strap. The bumps of each core rail stand on a 43.2 µm lattice, ``VDD`` on every other
-strap pair from the west and ``VSS`` on the pairs between, half a pitch higher, so that neighbouring bumps
-are at least 33 µm apart. The chip's bump plan must put its bumps over these pads. ``VDDA`` and ``VSSA``
-come from two dedicated bumps beside the assembler's centre, one pad each on their own M9 straps. Their
-own M9 pair runs under the bumps, their own M8 pair along the assembler band midway between two core
-pairs, and an M7 pair lands on each of the assembler's ``VDDA`` and ``VSSA`` pins. Those pins are the
-sensor's M6 rail bars, extended past the halo on its west and east sides.
+(2.0 µm wide, the layers' limit, in a ``VDD`` and ``VSS`` pair every 21.6 µm) from the bumps and reaches the
+partition pins through M7 straps (0.544 µm wide, 10.8 µm pitch). The top's supply pins are pads on its M9
+straps where the bumps land, each 16 µm of a strap. Every strap pair takes bumps: ``VDD`` every 43.2 µm on
+its ``VDD`` strap and ``VSS`` on its ``VSS`` strap half that higher, so each core rail has 264 bumps on a
+21.6 × 43.2 µm lattice, each over a crossing of its own M8 strap, and neighbouring ``VDD`` and ``VSS`` bumps
+stand 21.9 µm apart. The chip's bump plan, or the chip's own top grid, must land on these pads.
+
+The partitions draw about 660 mW of the unit's 680 mW (four slices at 144.8 mW and the assembler at
+80.9 mW in their sign-off runs, the top's own cells about 22 mW), so each core bump carries about 3.7 mA.
+In the layout tool's solver at the floorplan, with each partition's current spread over its pins, ``VDD``
+dropped 0.69% and ``VSS`` 1.14% at the top, where bumps on every other pair gave 1.10% and 1.53%, and 1.6 µm
+straps with bumps on every other pair 1.28% on ``VDD``.
+
+``VDDA`` and ``VSSA`` come from two dedicated bumps beside the assembler's centre, 21.6 µm apart, one pad
+each on their own M9 straps, which stand as a pair in the gap between core pairs nearest the die's centre.
+Two M8 straps of each net (1.6 µm wide) run through the gap between core pairs that crosses the assembler's
+``VDDA`` and ``VSSA`` pins, and each bump lands on a crossing of its own M8 and M9 straps. An M7 pair lands
+on each of the assembler's ``VDDA`` and ``VSSA`` pins, which are the sensor's M6 rail bars extended past the
+halo on its west and east sides. At the sensor's 1.5 mA the top's share of the rail is 0.77% (``VDDA``) and
+0.67% (``VSSA``) at the floorplan. A bump that missed its M8 strap, as in run 30, fed ``VDDA`` along 270 µm
+of its M9 strap in the sign-off solver.
 
 The static IR drop of the levels adds up, so the limit is shared. The sign-off command holds every net of
 a level to one limit, so the sensor rail's share inside the assembler is held by a project script on the
@@ -1231,11 +1247,17 @@ register and a partition register gives the top 60% of the period (425 ps), beca
 to half the die on M7 with one track in three taken. The partition keeps 263 ps, enough for a flop
 behind the pin and a few gates. The longest such wire runs about 120 µm † from the assembler over
 slice 1 to slice 0, about 50 ps. The ``rel_``, ``loss_`` and ``rel_credit`` buses pass one top pipeline
-register in the channel beside the partition. Each target of the ``cfg_`` bus has a register of the
-request beside it and a stage of its own on the way from the register port, and a register of its
-return (``cfg_rvalid`` and ``cfg_rdata``), also beside it, ahead of the response multiplexer, so that no
-register bus path crosses more than about half the die in a cycle. The stage and the return register add
-two ``clk_core`` cycles to every access of a block, read or write, and none to an unused address code.
+register in the channel beside the partition. The ``cfg_`` bus runs on two chains of
+registers with a stage in every channel: the request chain up from the register port and the return chain
+down to the response register in the south strip. Each target has a register of the request and a
+register of its return (``cfg_rvalid`` and ``cfg_rdata``) beside its pins, fed from and feeding the stage
+in the channel that its pins face, so no register bus hop spans more than one band (about 105 µm). The
+stages load every cycle, so no enable crosses a band. A target whose pins face the *n*-th channel from
+the south (slice 3 the first, slice 2 and the assembler the second, slice 1 the third, slice 0 the fourth)
+takes a request *n* + 1 ``clk_core`` cycles after the register port issues it, and its answer reaches the
+response register *n* + 2 cycles after ``cfg_rvalid``. The top's own registers take the request from the
+port directly. With one register per target at the halfway channel (run 30), hops of 190 to 400 µm missed
+setup by 24 to 28 ps at sign-off.
 Each slice's copy of the time base passes a stage on the way too, and so runs two cycles behind
 ``time_now``, which no slice sees, because its arrival times and deadlines both use its copy.
 
