@@ -133,16 +133,21 @@ fills          3.3                         3.1
 all runs       45.8                        49.5
 =============  ==========================  =========================
 
-Both columns were built against the RTL of the same commit, exported outside the repository, because
+Both columns were built against the RTL of commit 8407aa6, exported outside the repository, because
 the working tree held another engineer's uncommitted change to ``config_router.sv``. Every run stays
 far below the limit of 30 s, but all runs together were already above the 40 s that the sign-off
 command asks for before these phases.
 
-The testbench of commit cf85ce9 failed ``replays`` in that build (``murphi_close_reopen``: "released seq
-200, expected 201"), while the new one passes it on the same RTL. The replays code is the same in
-both, but the run's first drain ends at cycle 1,303 in the old build and 1,275 in the new one, two
-register clocks apart, so the replayed close meets the held head on another cycle. Which race between
-the two clocks moves it was not found, and this stays open.
+The ``replays`` run is not stable against register latency. In ``murphi_close_reopen`` the case writes
+CLOSE at its cycle 300 and expects the copy of 200 at cycle 400 to reopen the flow, and the testbench
+applies the close to its model when the register write completes. Where the run's first drain ends at
+cycle 1,303 instead of 1,275 (two register clocks later), the run fails with "released seq 200, expected
+201". The likely cause is that the model's close then comes after the copy of 200, which was not
+checked. That happened with the testbench of cf85ce9 built
+here against the RTL of 8407aa6 (the "before" column), and with the new testbench against the RTL of
+73a976f, which adds a stage to every channel of the register bus, both from ``make bench`` and in the
+sign-off command's bench check. The new testbench passes it against the RTL of 8407aa6. Why two builds
+of the same RTL differ by two register clocks was not found, and the run stays open.
 
 Equivalent mutants
 ------------------
@@ -219,4 +224,10 @@ What was not run
 ----------------
 
 The sign-off mutant check was not rerun, so the verdicts above come from the hand-mutated runs, not
-from the command's own draw. The gate-level runs and the sign-off command's bench check were not rerun.
+from the command's own draw. The gate-level runs were not rerun. The sign-off command's bench check ran
+once on the working tree after commit 73a976f and passed 14 of its 15 items, failing ``replays`` as
+described above::
+
+    FAIL  bench        14 of 15 items passed, 236 s
+            fail run/test=replays,seed=9: BENCH FAIL, after: BENCH ERROR 11096: stream 0 flow 9:
+            released seq 200, expected 201 (RELEASE_HEAD)
