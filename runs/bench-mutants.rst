@@ -231,3 +231,56 @@ described above::
     FAIL  bench        14 of 15 items passed, 236 s
             fail run/test=replays,seed=9: BENCH FAIL, after: BENCH ERROR 11096: stream 0 flow 9:
             released seq 200, expected 201 (RELEASE_HEAD)
+
+Register latency in the replays
+-------------------------------
+
+Commit 73a976f puts a register stage in every channel of the register bus, so a write now reaches slice 0
+some cycles later and its acknowledge comes back later still. The interface gives no cycle count for
+these stages. The ``replays`` run issued a case's CLOSE 20 cycles before its cycle and applied it to the
+model only when the write was acknowledged, which is now about 130 ``clk_core`` cycles after the case's
+cycle. In ``murphi_close_held_head`` the copy of 104 at cycle 400 and in ``murphi_close_reopen`` the copy
+of 200 at cycle 400 therefore reached the model before its close, while the slice had already taken it.
+This is the failure described above for ``murphi_close_reopen``, and it now shows in both cases. The run
+on the RTL at commit c463787, with the testbench before the fix::
+
+    BENCH ERROR 11096: stream 0 flow 9: released seq 200, expected 201 (RELEASE_HEAD)
+    BENCH ERROR 13166: stream 0 flow 9 seq 104: release the model does not expect
+    BENCH ERROR 15671: murphi_close_held_head.txt: slice 0 flow 9 still expects 1 releases from seq 104 (RELEASE_HEAD)
+
+The testbench now issues every register event of a case after cycle 0 on the case's own cycle. A close
+is applied to the model when the write is issued, and every copy after the event is held back until the
+write has been acknowledged. The rest of the case is then delayed by the cycles from the event's cycle to
+the acknowledge, so the spacing between the event and the later copies is at least what the case gives.
+DELAY events keep their window, in which arrivals may take either deadline. The DELAY events at cycle 0
+already completed before the case's first copy. The close semantics of the model are unchanged, and no
+case was edited. The run after the fix::
+
+    10534: replay murphi_close_reopen.txt: close 9 acknowledged 132 cycles after its cycle
+    12759: replay murphi_close_held_head.txt: close 9 acknowledged 132 cycles after its cycle
+    harderwijk_tb: 29534 cycles, 492 egress cells (191 holes), 98 register accesses, 0 errors
+
+The run's first drain ends at cycle 1,303, as in the failing runs. To vary the latency in
+``clk_core`` cycles, the replays were also run with ``+period_ns=0.65`` and ``0.8``, where the close was
+acknowledged after 143 and 119 cycles, and both passed. All eleven runs of ``make bench`` passed after
+the fix, in 53.6 s together. The longest were ``resets`` (9.3 s) and ``registers`` (7.7 s), and
+``replays`` took 5.8 s, all below the limit of 30 s.
+
+The fixed run was seen to fail on two bad inputs. Against a scratch copy of the RTL outside the
+repository in which slice registers never raise ``close_valid``, both close cases failed (14 errors, among
+them "release 0 of flow 9 is seq 100, expected seq 104 from a"). With a scratch copy of
+``murphi_close_held_head`` that expects 100 instead of 104, the run failed with "release 0 of flow 9 is
+seq 104, expected seq 100 from a".
+
+======================  =====================  ====================
+Input                   Before the fix         After the fix
+======================  =====================  ====================
+RTL of c463787          failed, 7 errors       passed
+RTL without CLOSE       not run                failed, 14 errors
+Case expecting 100      not run                failed, 1 error
+======================  =====================  ====================
+
+Still open: a case whose held head reaches its deadline while a close write is on its way would see the
+slice release it although the model has dropped it. No current case does this. In both close cases the
+held head's deadline lies about 270 cycles after the close's cycle at the reset value of D (564), against
+an acknowledge after 132, and such a case would fail the run rather than pass it. The sign-off command's bench check was not rerun.

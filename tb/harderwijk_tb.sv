@@ -1363,6 +1363,27 @@ module harderwijk_tb;
     return -1;
   endfunction
 
+  // The register bus reaches a slice after a number of cycles that the interface leaves open. The model
+  // takes a close when the write is issued, and the copies after a register event wait for its
+  // acknowledge, so that no copy meets the DUT and the model in different states. The rest of the case
+  // is delayed by the cycles from the event's own cycle to the acknowledge.
+  task automatic replay_register_event(string name, string kind, int value, longint at, inout longint shift);
+    longint acknowledged;
+    wait (cycle >= at);
+    if (kind == "close") begin
+      u_scoreboard.model[0].close(8'(value));
+      write_register(slice_address(0, SLICE_CLOSE), 32'(value));
+    end else begin
+      set_delay(0, value);
+    end
+    acknowledged = cycle;
+    if (acknowledged > at) begin
+      shift += acknowledged - at;
+    end
+    $display("%0d: replay %s: %s %0d acknowledged %0d cycles after its cycle", cycle, name, kind, value,
+             acknowledged - at);
+  endtask
+
   task automatic replay_case(string name, int index);
     int file;
     string line;
@@ -1376,6 +1397,7 @@ module harderwijk_tb;
     string event_kind [$];
     int event_value [$];
     longint base;
+    longint shift;
     int last_cycle;
     int used [LOCAL_FLOWS];
 
@@ -1442,6 +1464,9 @@ module harderwijk_tb;
       end
     end
     base = cycle + 20;
+    shift = 0;
+
+    // issue each later register event on its cycle and hold back the copies after it
     foreach (event_cycle[i]) begin
       if (event_kind[i].substr(0, 3) == "copy") begin
         string word [6];
@@ -1450,22 +1475,12 @@ module harderwijk_tb;
         plane = word[1] == "b" ? 1 : 0;
         u_fabric.inject(plane, word[2].atoi(), {2'b00, 8'(word[3].atoi())}, 16'(word[4].atoi()),
                         replay_seed(index, plane, 8'(word[3].atoi()), 16'(word[4].atoi())), word[5] == "bad",
-                        base + event_cycle[i]);
+                        base + shift + event_cycle[i]);
+      end else if (event_cycle[i] > 0) begin
+        replay_register_event(name, event_kind[i], event_value[i], base + shift + event_cycle[i], shift);
       end
     end
-
-    // register events land on their cycle; the write reaches the slice about 20 cycles after it starts
-    foreach (event_cycle[i]) begin
-      if (event_cycle[i] > 0 && event_kind[i] != "" && event_kind[i].substr(0, 3) != "copy") begin
-        wait (cycle >= base + event_cycle[i] - 20);
-        if (event_kind[i] == "close") begin
-          close_flow(0, 8'(event_value[i]));
-        end else begin
-          set_delay(0, event_value[i]);
-        end
-      end
-    end
-    wait (cycle >= base + last_cycle + 20);
+    wait (cycle >= base + shift + last_cycle + 20);
     drain(name, 3000);
 
     // releases of stream 0 in the order the case gives, flow by flow
