@@ -11,15 +11,15 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 route_clocks_on_clock_layers [clock_port_nets]
 source $platform/setRC.tcl
-if {[file exists flow/$level/eco.tcl]} {
-    source flow/$level/eco.tcl
-}
 
 # Aim 4 ps past setup and 8 ps past hold. The layout tool's extraction and its choice of the reference register
 # read up to 3.5 ps better than sign-off, and flat timing at the top reads hold inside a block 4 to 6 ps worse
 # than the block alone.
 set eco_setup_margin 4
 set eco_hold_margin 8
+if {[file exists flow/$level/eco.tcl]} {
+    source flow/$level/eco.tcl
+}
 
 # time the corner on extracted wires
 # Read the constraints after the extraction: the port delays count from the register nearest the mean clock
