@@ -1,9 +1,5 @@
 # Top timing ECO
 
-# Aim 10 ps past setup at the top. Flat timing takes the port budgets' reference register among the partitions'
-# own registers, and read an egress output 6.5 ps worse than the top alone in run 32 (eg_data[355] at -1.1 ps).
-set eco_setup_margin 10
-
 # Take delay buffers out of each partition's tap where its registers come later than the top's own on the
 # routed layout. The taps are balanced on estimated wires, which put the top's trees 45 to 65 ps later than
 # extraction does and the partitions' paths about 30 ps later: in run 31 the partitions' registers came 31 ps
