@@ -58,35 +58,33 @@ Supplies and bumps
 
 The unit has four supplies: ``VDD`` and ``VSS`` for the core and the memories, and ``VDDA`` and ``VSSA``
 for the thermal sensor alone. You reach them only through bumps over the unit. The top's grid runs on M8
-(horizontal) and M9 (vertical) straps, 1.6 µm wide in pairs at a 21.6 µm pitch, and reaches the
-partitions' M6 power pins through M7 straps 0.544 µm wide at a 10.8 µm pitch. The supply pins of the
-abstract are pads of 16 µm on the M9 straps, with an M8 pin of the same net under each. Over the unit, M8
-and M9 belong to its grid.
+(horizontal) and M9 (vertical) straps, 2.0 µm wide (the layers' limit) in ``VDD`` and ``VSS`` pairs at a
+21.6 µm pitch, and reaches the partitions' M6 power pins through M7 straps 0.544 µm wide at a 10.8 µm
+pitch. The supply pins of the abstract are pads of 16 µm on the M9 straps, with an M8 pin of the same net
+under each. Over the unit, M8 and M9 belong to its grid.
 
 Bump lattice
 ------------
 
-The grid is being reworked, so take the lattice below as the floorplan script derives it and check it
-against the hand-off abstract that you receive. All figures are from run 30, in µm from the unit's
-south-west corner.
+All figures are from the final layout of run 33, in µm from the unit's south-west corner.
 
 * Strap pair *k* (0 to 21) has its ``VDD`` M9 strap centred at x = 6.0 + 21.6 *k* and its ``VSS`` strap
-  3.2 µm east of it.
-* Each core rail's bumps stand on a lattice of twice the strap pitch, 43.2 µm. ``VDD`` takes the even
-  pairs and ``VSS`` the odd ones, half a lattice pitch higher.
-* ``VDD`` pads are centred at x = 6.0 + 43.2 *i* and y = 10.8 + 43.2 *j*, and ``VSS`` pads at
-  x = 30.8 + 43.2 *i* and y = 32.4 + 43.2 *j*, for *i* = 0 to 10 and *j* = 0 to 11. That gives 132 pads a
-  rail. Pads are cut back where a strap ends, so the lowest ``VDD`` row spans y = 3.2 to 18.8 and the
-  highest ``VSS`` row y = 499.6 to 504.8.
-* The nearest ``VDD`` and ``VSS`` bumps are 28.4 µm apart (18.4 µm across, 21.6 µm up).
-* ``VDDA`` and ``VSSA`` each take one bump on an M9 pair of their own, placed midway between core pairs 10
-  and 11. The ``VDDA`` pad is centred at (232.8, 269.26) and the ``VSSA`` pad at (236.0, 247.66), 10.8 µm
-  above and below the assembler's centre.
+  3.6 µm east of it.
+* Every strap pair takes bumps. ``VDD`` pads are centred at x = 6.0 + 21.6 *i* and y = 10.8 + 43.2 *j*,
+  and ``VSS`` pads at x = 9.6 + 21.6 *i* and y = 32.4 + 43.2 *j*, for *i* = 0 to 21 and *j* = 0 to 11, so
+  each lands on a crossing of its own M8 strap. That gives 264 pads a rail, each carrying about 3.7 mA.
+  Pads are cut back where a strap ends, at the die's south and north edges.
+* Neighbouring ``VDD`` pads stand 21.6 µm apart, and a ``VDD`` pad and its nearest ``VSS`` pad 21.9 µm
+  (16.9 µm in the cut-back row at the north edge).
+* ``VDDA`` and ``VSSA`` each take one pad on an M9 strap of their own, a 1.6 µm pair in the gap between
+  core pairs 10 and 11. The ``VDDA`` pad is centred at (233.0, 243.4) and the ``VSSA`` pad at (236.2, 265.0),
+  21.8 µm apart, each over a crossing of its own M8 strap.
 
-Place one bump over every pad. The unit's IR figures assume a bump on each, and a missing bump raises the
-drop around it. Join nothing else to the ``VDDA`` and ``VSSA`` bumps. The sensor's bumps lie 10.8 µm from
-the nearest core bumps (``VDD`` at (222.0, 270.0) and ``VSS`` at (246.8, 248.4)), which is closer than a
-bump plan allows, so their places are open (see Open items).
+Place one bump, or one landing of the chip's own top grid, over every pad. The unit's IR figures assume a
+feed at each, and a missing one raises the drop around it. Join nothing else to the ``VDDA`` and ``VSSA``
+bumps. The sensor's two pads lie 8.9 µm from the nearest core pads (``VSS`` at (225.6, 248.4) and ``VDD``
+at (243.6, 270.0)), so a bump plan that cannot place bumps that close must leave those two core pads
+without a bump (see Open items).
 
 Power and IR drop
 -----------------
@@ -410,16 +408,14 @@ Open items
 * The top is not signed off. In its whole run on run 30 it misses setup at SS by 24.4 ps on 9 endpoints of
   the register bus, its static IR drop is above its share (see Power and IR drop), and the merged GDS holds
   6 M4 spacing markers. Hold is met in both modes at every corner.
-* The bump lattice is being reworked. The sensor's two bumps lie 10.8 µm from core bumps, and the nearest
-  core bumps are 28.4 µm apart, where the specification asks for at least 33 µm. Treat the pad places as
-  provisional until the reworked grid is released.
-* The top's ``VDDA`` and ``VSSA`` straps, from the bumps to the assembler's pins, have not been checked
-  for IR drop by any means.
+* The core pads stand 21.6 µm apart, and the sensor's two pads 8.9 µm from the nearest core pads. A bump
+  plan with a coarser pitch needs the unit's lattice redrawn, or the chip's own top grid over the pads.
+* The top's ``VDDA`` and ``VSSA`` straps are checked by ``make check-top-ir`` in the layout tool's solver,
+  because the sign-off command puts the assembler's whole power on those nets.
 * The abstract's M7 obstruction is rebuilt as strips between the free tracks over the whole die, and its
   check finds none of the 2,437 free tracks obstructed. The unit's own M7 supply straps (a ``VDD`` and
   ``VSS`` pair from x = 2.0 to 3.408 µm and every 10.8 µm after) stand on about seven free tracks each,
   and the sensor's keep-out spans free tracks too, but the abstract does not show them. Keep your M7
   wires off those places until the abstract obstructs them.
 * The abstract's supply pins on M8 and M9 lie under the block's whole-area M8 and M9 obstructions and
-  have not been tried in a chip-level router. The ``VDDA`` pin on M8 stands 8.1 µm south of its pad,
-  where its M9 strap crosses the ``VDDA`` M8 strap.
+  have not been tried in a chip-level router.

@@ -332,3 +332,68 @@ the sum over the global route stage's last congestion report, after its repair.
      - 0
      - 0
      - 50,967 placed
+   * - `top-grid-and-register-bus <top-grid-and-register-bus.rst>`_ (run 31a)
+     - d090252
+     - harderwijk
+     - global route
+     - -47.1
+     - 
+     - 
+     - 1,933
+     - 
+     - working tree of d090252
+
+   * - run 31
+     - 73a976f
+     - harderwijk
+     - global route
+     - +2.8
+     - 0.0
+     - +4.8
+     - 0
+     - 
+     - 45,705 placed
+
+   * - run 31
+     - 73a976f
+     - harderwijk
+     - detailed route, timing ECO, fill
+     - -12.2 (ECO)
+     - -30.9
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 47,897 placed
+
+   * - run 32
+     - fcb531e
+     - harderwijk
+     - detailed route, timing ECO, fill
+     - +5.4 (ECO)
+     - 0.0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 48,175 placed
+
+   * - run 33
+     - 1277b65
+     - harderwijk
+     - detailed route, timing ECO, fill
+     - +5.8 (ECO)
+     - 0.0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 47,892 placed
+
+   * - run 34
+     - 87f7719
+     - harderwijk
+     - detailed route, timing ECO, fill
+     - +5.4 (ECO)
+     - 0.0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 48,175 placed
