@@ -6,14 +6,15 @@ Harderwijk-PLC is delivered as one hard macro, ``harderwijk``, for ASAP7 at 1.41
 ``merge_slice`` partitions and one ``assembler`` partition, which holds the ``thermal_sensor`` macro,
 stand in full-width bands between the top's strips and channels. These notes give what you need to place
 the unit in the chip, feed it and time it against its neighbours. The ports, protocols and registers are
-in the interface description. Figures name the run they come from. Run 30 is the top's latest layout,
-and the partitions are those of their third sign-off runs.
+in the interface description. Figures name the run they come from. Run 34 is the top's latest layout.
+The partitions are the merge slice of commit b1c3d3e and the assembler of commit 5dd1591, each of which
+gave SIGNOFF PASS in a whole sign-off run on that layout.
 
 
 Outline and pins
 ================
 
-The unit is 468.018 µm wide and 525.420 µm high, an aspect of 1.12 (run 30). From south to north it holds
+The unit is 468.018 µm wide and 525.420 µm high, an aspect of 1.12 (run 34). From south to north it holds
 the south strip, ``u_slice3`` and ``u_slice2`` (both mirrored), ``u_assembler``, ``u_slice1``, ``u_slice0``
 and the north strip, so every slice touches both fabric edges. The specification, section Floorplan,
 derives these sizes.
@@ -48,9 +49,9 @@ derives these sizes.
      - 121
      - M5
 
-The pin places are those of run 30's DEF, from which the hand-off abstract is written. The lanes cross the
-8.2 µm side strips to their slice without a register, so keep the fabric's drivers and receivers near the
-west and east edges.
+The pin places and counts are those of run 34's final DEF, from which the hand-off abstract is written.
+The lanes cross the 8.2 µm side strips to their slice without a register, so keep the fabric's drivers
+and receivers near the west and east edges.
 
 
 Supplies and bumps
@@ -66,7 +67,7 @@ under each. Over the unit, M8 and M9 belong to its grid.
 Bump lattice
 ------------
 
-All figures are from the final layout of run 33, in µm from the unit's south-west corner.
+All figures are from the final layout of run 34, in µm from the unit's south-west corner.
 
 * Strap pair *k* (0 to 21) has its ``VDD`` M9 strap centred at x = 6.0 + 21.6 *k* and its ``VSS`` strap
   3.6 µm east of it.
@@ -75,7 +76,7 @@ All figures are from the final layout of run 33, in µm from the unit's south-we
   each lands on a crossing of its own M8 strap. That gives 264 pads a rail, each carrying about 3.7 mA.
   Pads are cut back where a strap ends, at the die's south and north edges.
 * Neighbouring ``VDD`` pads stand 21.6 µm apart, and a ``VDD`` pad and its nearest ``VSS`` pad 21.9 µm
-  (16.9 µm in the cut-back row at the north edge).
+  (21.8 µm in the south row and 16.9 µm in the north row, where pads are cut back).
 * ``VDDA`` and ``VSSA`` each take one pad on an M9 strap of their own, a 1.6 µm pair in the gap between
   core pairs 10 and 11. The ``VDDA`` pad is centred at (233.0, 243.4) and the ``VSSA`` pad at (236.2, 265.0),
   21.8 µm apart, each over a crossing of its own M8 strap.
@@ -100,17 +101,18 @@ Power was read by the sign-off command at the typical corner on the bench's work
      - Power
      - Run
    * - ``merge_slice``, each
-     - 144.8 mW
-     - the merge slice's third sign-off run
+     - 144.6 mW
+     - the merge slice's whole sign-off run on commit b1c3d3e
    * - ``assembler``
      - 80.9 mW
-     - the assembler's third sign-off run
+     - the assembler's whole sign-off run on commit 5dd1591
    * - ``harderwijk``, own cells
      - 21.9 mW
-     - the top's whole run on run 30 (102.8 mW with the assembler, no slice counted)
+     - the top's whole run on run 30 (102.8 mW with the assembler, no slice counted), until the whole run
+       on run 34 gives its own figure
    * - Unit
-     - about 682 mW
-     - the sum, four slices, the assembler and the top
+     - about 681 mW
+     - the sum, four slices, the assembler and the top's run 30 figure
    * - Sensor (``VDDA``)
      - 1.05 mW
      - 1.5 mA at 0.7 V, the specification's figure
@@ -129,25 +131,31 @@ the bumps to every cell. They are shared between the top and the partitions as f
    * - ``harderwijk``
      - 1.6%
      - 1.6%
-     - core rails 3.63% (``VDD``) and 3.38% (``VSS``) with the slices at no power (whole run on run 30),
-       7.23% and 7.35% with each slice's power fed at its centre (whole run on run 27). Sensor rail not
-       measured.
+     - see below
    * - ``merge_slice``
      - 1.4%
      -
-     - within 1.4% (its sign-off runs)
+     - 0.93% (whole sign-off run on commit b1c3d3e)
    * - ``assembler``
      - 1.4%
      - 0.4%
-     - core rails within 1.4%, sensor rail 0.377% on ``VDDA`` and ``VSSA`` (``make project-checks`` on
-       run 30)
+     - core rails 1.02% (whole sign-off run on commit 5dd1591), sensor rail 0.377% on each of ``VDDA`` and
+       ``VSSA`` (``make check-sensor-ir`` on the same layout)
    * - Total
      - 3.0%
      - 2.0%
      -
 
-The top's share is not met yet. If your bump plan differs from the lattice above, run the drop again with
-your own bumps.
+The sign-off command's solver cannot judge the top's grid. It sinks each partition's current at a few
+nodes of the partition's pins, and it puts the assembler's whole power on ``VDDA`` and ``VSSA``, where the
+sensor draws 1.5 mA. The top's four drop items are therefore 'tool:' rows in the sign-off command's pending
+list (``signoff/pending``), and ``make check-top-ir`` stands in for them. It solves the top's grid in the
+layout tool with each partition's current spread over its own pins at its own whole run's power and the
+sensor rails at 1.5 mA, and it runs after the top's whole run on run 34, whose power it reads. Until then
+the only readings of the top's drop are the sign-off command's on earlier grids: 3.63% (``VDD``) and 3.38%
+(``VSS``) with the slices at no power (whole run on run 30), and 7.23% and 7.35% with each slice's power fed
+at its centre (whole run on run 27). Neither stands for the grid of run 34. If your bump plan differs from
+the lattice above, run the drop again with your own bumps.
 
 
 Routing over the unit
@@ -157,7 +165,7 @@ The partitions route signals up to M6 and the top up to M7. On M7, whose tracks 
 pitch, the top leaves every third track free for your buses. The free tracks lie at
 x = 0.144 + 0.192 *k* µm. The abstract's M7 obstruction leaves them open with 48 nm of clearance on each
 side, so a minimum-width M7 wire on a free track may cross the unit. ``make project-checks`` found none of
-the 46,508 M7 signal shapes of run 30 on a free track. Drop no via from a free track inside the unit's
+the 26,790 M7 signal shapes of run 34 on a free track. Drop no via from a free track inside the unit's
 outline, because M6 and M8 belong to the unit. No wire of yours may cross the sensor or its halo below M8
 (see Thermal sensor), and the unit's own M7 supply straps stand on some free tracks (see Open items).
 
@@ -167,34 +175,42 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 14 42
+   :widths: 14 28 12 23 23
 
    * - Clock
      - Source
      - Period
-     - Insertion delay inside the unit (SS, TT, FF)
+     - Mean arrival inside the unit, run 34 (SS, TT, FF)
+     - Sign-off reading, run 30 (SS, TT, FF)
    * - ``clk_core``
      - your core tree, at the ``clk_core`` pin
      - 0.709 ns
-     - 499, 385 and 320 ps, the mean arrival at the port registers
+     - 513, 399 and 333 ps
+     - 499, 385 and 320 ps
    * - ``clk_reg``
      - the host's register clock, at the ``clk_reg`` pin
      - 10 ns
+     - 55, 40 and 32 ps
      - 97, 71 and 58 ps
    * - ``clk_sensor``
-     - generated inside, ``clk_core`` / 28
+     - generated inside from ``clk_core`` / 28, not a port
      - 19.852 ns
-     - 893, 659 and 525 ps, not a port
+     - 872, 638 and 505 ps
+     - 893, 659 and 525 ps
 
-The insertion delays were read by the sign-off command on run 30's layout. Inside the unit, ``clk_core``
-runs up a trunk on the die's centre line from the pin and is balanced so that every tap's registers see
-the same mean arrival. The port registers of ``clk_core`` lie within 14.8 ps of their mean at SS.
+Each figure is the mean clock arrival from the pin that the constraints take as the reference of the
+port budgets. The run 34 figures were timed in the layout tool on the extracted final layout of run 34,
+one corner a session, with the functional constraints (``flow/clock_arrival.tcl``). The sign-off command's
+own reading on run 34 comes with the top's whole run on that layout, and the figures of run 30 stand until
+then. Inside the unit, ``clk_core`` runs up a trunk on the die's centre line from the pin, and the timing
+ECO trims each partition's tap to the top registers' mean arrival. In the sign-off reading on run 30 the
+port registers of ``clk_core`` lay within 14.8 ps of their mean at SS.
 
 The port budgets count from that mean arrival, not from the pin. Balance your tree so that your registers
 that talk to the unit see ``clk_core`` as late as the unit's port registers do, which means that the
-``clk_core`` pin must be reached 499 ps (SS) ahead of them. Any difference comes out of your side of each
-budget. The fabric receivers and the egress receiver must be on the same tree as the unit. ``clk_reg``
-is asynchronous to ``clk_core``, and the register port synchronizes every crossing inside.
+``clk_core`` pin must be reached 513 ps (SS, run 34) ahead of them. Any difference comes out of your side
+of each budget. The fabric receivers and the egress receiver must be on the same tree as the unit.
+``clk_reg`` is asynchronous to ``clk_core``, and the register port synchronizes every crossing inside.
 
 ``clk_sensor`` is a register in the top that toggles every 14 ``clk_core`` cycles and stops low while the
 core is in reset. In scan shift every clock runs at 10 ns, ``clk_core`` included, and ``test_mode``
@@ -229,8 +245,22 @@ synchronizers, so you need not release them in step with a clock.
 The specification, section Resets, gives the reasons for these lengths. The egress receiver must take the
 same core reset as the unit, because a reset abandons a cell in progress. The fabric must zero its credits
 for a lane whenever that lane's link is low. Inside the unit, ``rst_core_n`` must reach both flops of its
-synchronizer within one ``clk_core`` period, which the layout meets from the pin with 397 ps to spare at
-SS (run 30).
+synchronizer within one ``clk_core`` period. In run 34 it reaches both flops 38 ps after the pin at SS
+(layout tool, extracted).
+
+
+Register port
+=============
+
+The register bus inside the unit runs on a request chain and a return chain with a register stage in
+every channel. A request reaches a partition whose pins face the *n*-th channel from the south *n* + 1
+``clk_core`` cycles after the register port issues it, and its answer reaches the response register
+*n* + 2 cycles after the partition raises ``cfg_rvalid``. Slice 0, at the fourth channel, is the farthest
+and adds 11 cycles (7.8 ns) to the partition's own answer time. The specification, section Partition port
+budgets, gives the stages.
+
+A host needs no change for this latency, because the four-phase handshake absorbs it. ``reg_ack`` simply
+rises later for a farther block, so the host waits for ``reg_ack`` rather than counting cycles.
 
 
 Scan
@@ -258,15 +288,16 @@ To shift, hold ``rst_core_n`` low, set ``test_mode`` to 1, set ``scan_en`` to 1 
      - 1,564 (chain 15: 1,550)
      - 25,010
    * - ``harderwijk``, own segment
-     - up to 551
-     - 7,837
+     - up to 554
+     - 7,885
    * - Whole unit, top chain
-     - 8,239 (chains 0, 1 and 15: 7,742, 7,775 and 8,171)
-     - 130,795
+     - 8,242 (chains 0, 1 and 15: 7,742, 7,775 and 8,180)
+     - 130,843
 
-These counts come from the scan shift check of ``make project-checks`` on run 30, which shifted a pattern
-through all 16 chains of each level. One load of the longest chain takes 8,239 cycles, 82.4 µs at
-100 MHz. Top chain 0 passes its data through unchanged, and chains 1 to 15 invert it.
+These counts come from the scan shift check of ``make project-checks`` on the final netlists of run 34,
+the merge slice of commit b1c3d3e and the assembler of commit 5dd1591, which shifted a pattern through all
+16 chains of each level. One load of the longest chain takes 8,242 cycles, 82.4 µs at 100 MHz. Top chain 1
+inverts its data, and the other 15 pass it through unchanged.
 
 
 Thermal sensor
@@ -276,14 +307,16 @@ The ``thermal_sensor`` macro (30 × 20 µm) is placed R0, pins to the south, ins
 centre is at (233.688, 258.416) µm, 4.3 µm from the unit's centre, against the specification's limit of
 60 µm. The assembler keeps a 5 µm placement halo around it, so the keep-out spans (213.688, 243.416) to
 (253.688, 273.416) µm. No signal may cross the sensor or its halo below M8, and the unit's own wires keep
-out of it at every level (``make project-checks`` on run 30).
+out of it at every level (``make project-checks`` on run 34 and the assembler of commit 5dd1591).
 
 The sensor's outputs are valid 1.2 ns after its clock, its inputs need 0.8 ns of setup and 0.2 ns of hold,
 and it draws 1.5 mA from ``VDDA`` and ``VSSA`` at 0.7 V. Its LEF and Liberty (SS, TT and FF) and its
 model are written by the project from the analog team's figures. The unit reads it through the
 ``SENSOR_CTRL`` and ``SENSOR_RESULT`` registers. ``VDDA`` and ``VSSA`` reach the assembler's pins, the
-sensor's M6 rail bars extended past the halo, through their own M9 pair under their bumps, their own M8
-pair along the assembler band (y = 252.4 and 255.6 µm) and an M7 pair on each pin.
+sensor's M6 rail bars extended past the halo, through their own M9 pair under their bumps, two M8 straps
+of each net across the assembler band (``VDDA`` at y = 249.4 and 255.8 µm, ``VSSA`` at y = 252.6 and
+259.0 µm) and an M7 pair over each pin (x = 205.7 and 208.2 µm, and 255.7 and 258.2 µm), all 1.6 µm wide
+on M8 and M9 (run 34).
 
 
 Port budgets
@@ -393,9 +426,10 @@ and collects them in ``build/handoff/`` (under ``$(BUILD)``). Each file is linke
 ``LEVEL`` stands for ``harderwijk``, ``merge_slice`` and ``assembler``, ``MODE`` for ``func`` and
 ``shift``, and ``INSTANCE`` for a partition instance. The record Hand-off views of the unit (in ``runs/``)
 gives the run that built these views from run 30's layouts and the comparison of the models with flat
-timing. The models' clock-to-output arcs match flat timing without derates to within 2.3 ps, and their
-setup and hold arcs carry the 5% derates but no clock uncertainty, so apply your own derates and
-uncertainty when you time against them. A corner's Liberty must be written
+timing. On run 30 the models' clock-to-output arcs matched flat timing without derates to within 2.3 ps.
+Their setup and hold arcs carry the 5% derates but no clock uncertainty, so apply your own derates and
+uncertainty when you time against them. Views of run 34 come from ``make handoff`` on its layouts and
+have not been compared in a record yet. A corner's Liberty must be written
 alone in its session, because with several corners loaded every arc takes the slow clock to output and
 hides hold at the chip. The views are written from constraints without ``set_driving_cell``, because the
 timer would otherwise count the clock port's driver into every arc. Figures that rest on the memories'
@@ -405,17 +439,23 @@ abstract models are estimates.
 Open items
 ==========
 
-* The top is not signed off. In its whole run on run 30 it misses setup at SS by 24.4 ps on 9 endpoints of
-  the register bus, its static IR drop is above its share (see Power and IR drop), and the merged GDS holds
-  6 M4 spacing markers. Hold is met in both modes at every corner.
+* The top is not signed off yet, because its whole sign-off run on run 34 had not ended when these notes
+  were written. Its power, its drop items and its own reading of the clock arrivals above are those of
+  run 30 until that run ends.
+* Flat timing of run 34 misses setup by 1.06 ps at SS in func mode on one egress output (``eg_data[355]``,
+  from the north strip's queue register). Its reference register is a slice register in the south, which
+  shares only the trunk's first two stages with the north strip, and the top's own timing reads the same
+  output at +5.4 ps. Func at FF and shift at both corners pass (hold +3.4, +20.5 and +3.7 ps).
+* The top's drop items on ``VDD``, ``VSS``, ``VDDA`` and ``VSSA`` are 'tool:' rows in the sign-off
+  command's pending list, with ``make check-top-ir`` standing in (see Power and IR drop).
 * The core pads stand 21.6 µm apart, and the sensor's two pads 8.9 µm from the nearest core pads. A bump
   plan with a coarser pitch needs the unit's lattice redrawn, or the chip's own top grid over the pads.
-* The top's ``VDDA`` and ``VSSA`` straps are checked by ``make check-top-ir`` in the layout tool's solver,
-  because the sign-off command puts the assembler's whole power on those nets.
 * The abstract's M7 obstruction is rebuilt as strips between the free tracks over the whole die, and its
   check finds none of the 2,437 free tracks obstructed. The unit's own M7 supply straps (a ``VDD`` and
-  ``VSS`` pair from x = 2.0 to 3.408 µm and every 10.8 µm after) stand on about seven free tracks each,
-  and the sensor's keep-out spans free tracks too, but the abstract does not show them. Keep your M7
-  wires off those places until the abstract obstructs them.
+  ``VSS`` pair from x = 2.0 to 3.408 µm and every 10.8 µm after) stand on about seven free tracks each.
+  The sensor rail's four M7 straps (x = 205.7, 208.2, 255.7 and 258.2 µm), which run the die's full
+  height in run 34, stand on three or four free tracks each, and the sensor's keep-out spans free tracks
+  too. The abstract does not show any of these, so keep your M7 wires off those places until it
+  obstructs them.
 * The abstract's supply pins on M8 and M9 lie under the block's whole-area M8 and M9 obstructions and
   have not been tried in a chip-level router.
