@@ -104,9 +104,9 @@ check-top-ir:
 	@$(call require_file,$(SIGNOFF_DIR)/harderwijk/power/instances.tsv,$@,the top's sign-off run has no power yet)
 	@$(foreach level,merge_slice assembler,$(call require_file,$(SIGNOFF_DIR)/$(level)/report.json,$@,no sign-off run of $(level));)
 	@mkdir -p $(TOP_IR_DIR)
-	@partitions="$$($(PYTHON) -c 'import json, sys; \
-	    print(" ".join(f"{n} {json.load(open(sys.argv[1] + \"/\" + l + \"/report.json\"))[\"power_mw\"] / 1e3:.6f}" \
-	    for n, l in (p.split(":") for p in sys.argv[2:])))' $(SIGNOFF_DIR) $(TOP_PARTITIONS))" || exit 1; \
+	@partitions="$$($(PYTHON) -c 'import json, os, sys; print(" ".join("%s %.6f" % (name, \
+	    json.load(open(os.path.join(sys.argv[1], level, "report.json")))["figures"]["power_mw"] / 1e3) \
+	    for name, level in (pair.split(":") for pair in sys.argv[2:])))' $(SIGNOFF_DIR) $(TOP_PARTITIONS))" || exit 1; \
 	rails="$$($(PYTHON) flow/check_sensor_ir.py --maps $(SENSOR_IR_DIR)/ir --power $(SENSOR_RAIL_POWER) \
 	    --ground $(SENSOR_RAIL_GROUND) --volts $(SENSOR_RAIL_VOLTS) --limit-pct 100 \
 	    | sed -n 's/^sensor rail drop: \([A-Z]*\): worst .*(\([0-9.]*\)%).*/\1 \2/p' | tr '\n' ' ')"; \
