@@ -171,3 +171,38 @@ Results
      - +5.4 ps
      - +8.0 ps
      - 0
+
+Whole sign-off runs
+===================
+
+On run 34 and the partitions' current layouts, one run a level on this machine: the merge slice and the
+assembler each give SIGNOFF PASS (27 checks; the assembler's first run lost its rtl check to the memory
+killer while both partitions and other jobs ran side by side, and passed when run again alone). The top:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed
+   FAIL  clocks       15 of 16 items passed
+           fail port_skew/func/FF/clk_core: 0.039892 ns (at most 0.03545), u_config_router.return_data[8]$_DFFE_PP_/CLK at 0.3031, mean 0.343; 14 of 2782 port registers over
+   OPEN  ir           0 of 4 items passed
+   PASS  drc          3 of 3 items passed   (499 of 2,491 windows)
+   PASS  levels       2 of 2 items passed
+   SIGNOFF FAIL harderwijk (not signed off): 27 passed; failed: clocks; open: ir
+
+The first top run on run 34 failed its slack item only on the stale pending row for slack; the row was
+removed with those for drc and levels, and the run repeated. ``make check-top-ir`` on run 34, with each
+partition's power from its whole run (144.6 and 80.9 mW) and the top's cells at the top's:
+
+.. code-block:: text
+
+   top grid drop: VDD: 681.01 mW, worst 16.630 mV (2.376%) at clkbuf_leaf_104_clock_tap_north9825 at (395.9280, 524.6100) um
+   top grid drop: VSS: 681.01 mW, worst 19.877 mV (2.840%) at clkbuf_leaf_73_clock_tap_north9825 at (300.9420, 524.8800) um
+   top grid drop: VDDA: top 0.767% and assembler 0.377% add to 1.144%
+   top grid drop: VSSA: top 0.673% and assembler 0.377% add to 1.050%
+
+The worst nodes are the north strip's top rows. The last ``VSS`` M8 strap ends at y 505.4 um and the grid
+generator stops the ``VSS`` M9 straps there too; the last ``VDD`` bump row stands at y 486 um. The strip's
+upper 20 um reach their bumps through M7 alone. The floorplan figures above left the top's own cells out,
+so they did not show it. Not yet fixed: an M8 pair and a bump row of each net inside the north strip are the
+next change.
+
