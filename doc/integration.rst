@@ -107,12 +107,11 @@ Power was read by the sign-off command at the typical corner on the bench's work
      - 80.9 mW
      - the assembler's whole sign-off run on commit 5dd1591
    * - ``harderwijk``, own cells
-     - 21.9 mW
-     - the top's whole run on run 30 (102.8 mW with the assembler, no slice counted), until the whole run
-       on run 34 gives its own figure
+     - 21.6 mW
+     - the top's whole sign-off run on run 34, less the partitions' own runs
    * - Unit
-     - about 681 mW
-     - the sum, four slices, the assembler and the top's run 30 figure
+     - 681.0 mW
+     - the top's whole sign-off run on run 34, each partition at its own run's power
    * - Sensor (``VDDA``)
      - 1.05 mW
      - 1.5 mA at 0.7 V, the specification's figure
@@ -150,11 +149,13 @@ The sign-off command's solver cannot judge the top's grid. It sinks each partiti
 nodes of the partition's pins, and it puts the assembler's whole power on ``VDDA`` and ``VSSA``, where the
 sensor draws 1.5 mA. The top's four drop items are therefore 'tool:' rows in the sign-off command's pending
 list (``signoff/pending``), and ``make check-top-ir`` stands in for them. It solves the top's grid in the
-layout tool with each partition's current spread over its own pins at its own whole run's power and the
-sensor rails at 1.5 mA, and it runs after the top's whole run on run 34, whose power it reads. Until then
-the only readings of the top's drop are the sign-off command's on earlier grids: 3.63% (``VDD``) and 3.38%
-(``VSS``) with the slices at no power (whole run on run 30), and 7.23% and 7.35% with each slice's power fed
-at its centre (whole run on run 27). Neither stands for the grid of run 34. If your bump plan differs from
+layout tool with each partition's current spread over its own pins at its own whole run's power, the top's
+cells at their power in the top's run, and the sensor rails at 1.5 mA. On run 34 it reads 2.38% (``VDD``)
+and 2.84% (``VSS``) at the north strip's top rows, over the top's 1.6% share, because the last ``VSS`` M8
+strap ends at y 505.4 µm and the last ``VDD`` bump row stands at y 486 µm; the north strip's grid is open.
+The sensor rails pass: 0.767% (``VDDA``) and 0.673% (``VSSA``) at the top, 1.144% and 1.050% with the
+assembler's share. The sign-off command reads 5.53% on the core rails and 36.7% on ``VDDA`` (whole run on
+run 34), on its 'tool:' rows. If your bump plan differs from
 the lattice above, run the drop again with your own bumps.
 
 
@@ -439,9 +440,11 @@ abstract models are estimates.
 Open items
 ==========
 
-* The top is not signed off yet, because its whole sign-off run on run 34 had not ended when these notes
-  were written. Its power, its drop items and its own reading of the clock arrivals above are those of
-  run 30 until that run ends.
+* The top is not signed off. Its whole sign-off run on run 34 fails port skew at FF: 14 port registers in
+  the south strip take ``clk_core`` 39.9 ps from the mean, where 35.45 ps is allowed. Its drop items are
+  open (see Power and IR drop). The sign-off reading of the clock arrivals above is still run 30's.
+* The top grid's own drop check reads 2.38% (``VDD``) and 2.84% (``VSS``) at the north strip's top rows,
+  over the top's 1.6% share: the north strip has no ``VSS`` M8 strap and no bump row of its own.
 * Flat timing of run 34 misses setup by 1.06 ps at SS in func mode on one egress output (``eg_data[355]``,
   from the north strip's queue register). Its reference register is a slice register in the south, which
   shares only the trunk's first two stages with the north strip, and the top's own timing reads the same
