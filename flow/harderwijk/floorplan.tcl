@@ -105,11 +105,15 @@ set rail_pitch [expr {[lindex $rail_east 0] - [lindex $rail_west 0]}]
 add_pdn_stripe -grid sensor_rail -layer M7 -nets {VDDA VSSA} -width $m7_strap_width -spacing $sensor_rail_spacing \
     -pitch $rail_pitch -offset [expr {[lindex $rail_west 0] + $sensor_rail_offset}] -number_of_straps 2
 
-# Supply straps on M8 and M9 are as wide as those layers allow, in a VDD and VSS pair every 21.6 um.
+# Supply straps on M8 and M9 are as wide as those layers allow, in a VDD and VSS pair every 21.6 um. Centre the
+# M8 pairs on the die's height, so that a pair runs over the north strip and one over the south strip. From 4 um,
+# as in run 34, the last pair ended 20 um short of the north edge.
 set supply_pitch 21.6
 set supply_width 2.0
 set supply_spacing 1.6
-set m8_offset 4.0
+set m8_pairs [expr {int(($height - $supply_width - $supply_width - $supply_spacing) / $supply_pitch) + 1}]
+set m8_span [expr {($m8_pairs - 1) * $supply_pitch + $supply_width + $supply_spacing}]
+set m8_offset [expr {($height - $m8_span) / 2}]
 set m9_offset 6.0
 
 # Give the sensor rail two M8 straps of each net in the gap between two core pairs that crosses the assembler's
@@ -156,7 +160,11 @@ pdngen
 set bump_pitch [expr {2 * $supply_pitch}]
 set bump_length 16.0
 set m9 [[[ord::get_db] getTech] findLayer M9]
-foreach {net first} [list VDD [expr {$bump_pitch / 4}] VSS [expr {3 * $bump_pitch / 4}] VDDA {} VSSA {}] {
+
+# bump rows: VDD 6.8 um above the first pair's VDD strap, VSS 3.2 um above the second pair's VSS strap
+set vdd_row [expr {$m8_offset + $bump_pitch / 4 - 4.0}]
+set vss_row [expr {$vdd_row + $bump_pitch / 2}]
+foreach {net first} [list VDD $vdd_row VSS $vss_row VDDA {} VSSA {}] {
     set bterm [$block findBTerm $net]
     foreach bpin [$bterm getBPins] {
         odb::dbBPin_destroy $bpin

@@ -42,6 +42,12 @@ set hold_margin 5
 set clock_trunk_cell BUFx24_ASAP7_75t_L
 set clock_tap_cell BUFx12f_ASAP7_75t_L
 set clock_delay_cell BUFx4f_ASAP7_75t_L
+
+# Delay the register taps with SLVT buffers, whose delay shrinks from the slow to the fast corner about as the
+# trunk's wire-loaded stages do (0.64 of the slow corner's, against 0.58 for BUFx4f in LVT). The south tap's 21
+# LVT buffers put its port registers 17 ps after the mean at the slow corner and 19 ps before it at the fast one
+# in run 34, and its earliest register 40 ps before. The partition taps keep LVT, as the partitions' own trees.
+set clock_delay_cell_registers BUFx12f_ASAP7_75t_SL
 set clock_delay_step 18
 set clock_delay_buffers 40
 
@@ -204,6 +210,7 @@ proc balance_partition_clocks {estimate} {
         unset_dont_touch $trunk_cells
     }
     set means [dict create]
+    set delay_cells [dict create]
     foreach inst [$block getInsts] {
         if {![string match clock_tap_* [$inst getName]]} {
             continue
@@ -227,6 +234,7 @@ proc balance_partition_clocks {estimate} {
             set pins [get_pins [clock_sinks_below $net]]
         }
         dict set means [$inst getName] [list $pins $offset]
+        dict set delay_cells [$inst getName] [expr {$partition eq "" ? $::clock_delay_cell_registers : $::clock_delay_cell}]
     }
     set mean_of {{pins offset} {
         set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
@@ -247,7 +255,7 @@ proc balance_partition_clocks {estimate} {
             # insert all but the last steps that the gap calls for, then measure again
             set count [expr {min(max(1, int($gap / $::clock_delay_step) - 1), $::clock_delay_buffers - $added)}]
             for {set step 0} {$step < $count} {incr step} {
-                set buffer [insert_buffer -buffer_cell $::clock_delay_cell -load_pins $tap_pin \
+                set buffer [insert_buffer -buffer_cell [dict get $delay_cells $tap] -load_pins $tap_pin \
                     -buffer_name clock_delay_$tap -net_name clock_delay_$tap \
                     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
                 mark_clock_net [get_full_name $buffer]
