@@ -1744,6 +1744,63 @@ module harderwijk_tb;
   //--------------------------------------------------------------------------------------------
   // stalls: egress held until the slots run out, loss events of aligned lanes, writes held by the clear
 
+  // Three kept copies granted back to back at exactly six free slots take slice 0 down to three, with the
+  // free map empty. Each round fills the buffer one cell deeper before the bursts of three, so one of three
+  // rounds meets that count, and the rounds after it fill the buffer again, so a slot handed out twice
+  // holds two waiting cells.
+  task automatic stalls_slot_reserve();
+    longint start;
+    int bursts;
+    int waited;
+    impairment_t value;
+
+    bursts = 30;
+    set_delay(0, DELAY_MIN);
+    for (int round = 0; round < 4; round++) begin
+      int prefill;
+      prefill = 200 + round % 3;
+      $display("%0d: stalls: slot reserve round %0d, %0d cells before the bursts", cycle, round, prefill);
+      u_sink.pattern[0] = u_sink.READY_RANDOM;
+      u_sink.ready_per_mille[0] = 0;
+
+      // fill at two kept copies per cell time, on four flows a lane to stay inside each flow's window
+      start = cycle + 20;
+      lane_flows(0, CELL_PERIOD, start, (prefill + 1) / 2, 4, 8'(232), 2, -1);
+      lane_flows(1, CELL_PERIOD, start, prefill / 2, 4, 8'(233), 2, -1);
+      wait_lanes_idle();
+
+      // Send plane B of lane 0 one cell late and lose plane A of every second cell, so that in every
+      // second cell time plane A of both lanes and plane B of lane 0 bring three new numbers at once.
+      for (int k = 0; k < bursts; k++) begin
+        value = no_impairment();
+        value.drop_a = 1;
+        u_fabric.impair(0, 8'(243), 16'(u_fabric.flow_seq[0][243] + k), value);
+        value = no_impairment();
+        value.drop_b = 1;
+        u_fabric.impair(0, 8'(244), 16'(u_fabric.flow_seq[0][244] + k), value);
+      end
+      start = cycle + 20;
+      u_fabric.set_skew(0, 0, CELL_PERIOD);
+      lane_flows(0, CELL_PERIOD, start, 2 * bursts, 2, 8'(242), 1, -1);
+      lane_flows(1, 2 * CELL_PERIOD, start, bursts, 1, 8'(244), 1, -1);
+
+      // wait until the filter holds copies back
+      u_fabric.clear_stalls();
+      waited = 0;
+      while (u_fabric.total_stalls() < 200 && waited < 3000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (u_fabric.total_stalls() < 200) begin
+        fail($sformatf("stalls: slot reserve round %0d never ran out of slots", round));
+      end
+      u_sink.pattern[0] = u_sink.READY_ALWAYS;
+      drain($sformatf("slot reserve round %0d", round), 8000);
+      u_fabric.set_skew(0, 0, 0);
+    end
+    check_slice_counters(0, "slot reserve");
+  endtask
+
   task automatic test_stalls();
     longint start;
     longint held;
@@ -1780,6 +1837,8 @@ module harderwijk_tb;
     u_sink.pattern[0] = u_sink.READY_ALWAYS;
     drain("held stream", 8000);
     check_slice_counters(0, "held stream");
+
+    stalls_slot_reserve();
 
     // Fill slice 0 to a few slots short of its size with stream 0 held, then close a flow whose late
     // copies hold the highest slots. The close frees those slots alone, so the copies that follow must
