@@ -284,3 +284,174 @@ Still open: a case whose held head reaches its deadline while a close write is o
 slice release it although the model has dropped it. No current case does this. In both close cases the
 held head's deadline lies about 270 cycles after the close's cycle at the reset value of D (564), against
 an acknowledge after 132, and such a case would fail the run rather than pass it. The sign-off command's bench check was not rerun.
+
+Survivors of the later mutant runs
+----------------------------------
+
+The sign-off mutant check's latest runs of the three levels left eight survivors. Some of those runs
+used the bench from before 0dda6b8, so each survivor was first tried against the bench of 771512f.
+Each mutant was applied by hand to a scratch copy of the RTL outside the repository, behind a plusarg
+of its own and only at the instance that the check named. The merge slice's mutants were applied at
+``u_slice0``, the instance that the level's bench configuration names. The copy was built with
+``SYNTHESIS`` defined, so the RTL's own assertions were off, as in the mutant check. All eleven runs
+passed with each of the eight mutants on (88 runs), so every one of them still survived the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 12 44
+
+   * - Level
+     - Mutant
+     - Answer
+     - Test or reason
+   * - merge_slice
+     - ``slot_allocator.sv:80``, ``found_valid`` stuck at 1
+     - killed
+     - ``stalls``, slot reserve rounds (see below)
+   * - merge_slice
+     - ``duplicate_filter.sv:91``, ``own_plane_b`` stuck at 1
+     - equivalent
+     - only the XOR of the two words is ever used (see below)
+   * - assembler
+     - ``egress_stream.sv:503``, ``word_index == 2'd0`` inverted (stream 1)
+     - equivalent
+     - release spacing, as in Equivalent mutants above
+   * - assembler
+     - ``egress_stream.sv:525``, ``rel_word_valid && port_word_index == 2'd0`` stuck at 1 (stream 0)
+     - equivalent
+     - release spacing, as in Equivalent mutants above
+   * - assembler
+     - ``egress_stream.sv:222``, bit 1 of ``cells_awaiting_words - 1'b1`` stuck at 0 (stream 0)
+     - equivalent
+     - release spacing, as in Equivalent mutants above
+   * - assembler
+     - ``flow_counters.sv:54``, bit 61 of ``command_value`` stuck at 0
+     - open
+     - needs 2\ :sup:`29` loss events on one entry, as in Open above
+   * - top
+     - ``late_store.sv:64``, ``entry_dropped[18]`` stuck at 0 (slice 0)
+     - open
+     - a one-cycle race against a close (see below)
+   * - top
+     - ``release_engine.sv:410``, ``action_cell`` inverted as the enable of ``advance_flow`` (slice 1)
+     - equivalent
+     - ``head_flow`` cannot change around an action (see below)
+
+Slot reserve
+~~~~~~~~~~~~
+
+The filter grants a copy only while at least six slots are free, and up to three kept copies can be in
+its pipeline. When three kept copies are granted in consecutive cycles at exactly six free slots, the
+allocator ends at three free slots, all of them in its prefetch queue, and the free map is empty. The
+mutant then refills the queue from the empty map with slot 0, which still holds a waiting cell.
+
+The ``stalls`` run now has four slot reserve rounds after its first held-stream phase. Stream 0 is held
+in each round, and slice 0 is filled with 200, 201, 202 and again 200 cells on eight flows, four on each
+lane, which keeps every flow inside its 64-number window. Then lane 0 carries two flows in turn with its
+plane B one cell time late, and plane A loses every second cell, while lane 1 sends a cell on plane A
+alone every second cell time. Every second cell time, plane A of both lanes and plane B of lane 0 bring
+three new numbers in the same cycle. The free count therefore falls by three per burst, and one round
+in three reaches a burst at exactly six free slots. Each round ends when the lanes stall, then the stream
+is released and drained, and the scoreboard checks every payload. The free count seen in the three
+rounds on the real RTL, read from a trace in the scratch copy:
+
+=====  ===================  ========================
+Round  Cells before bursts  Free slots at each burst
+=====  ===================  ========================
+0      200                  11, 8, 5
+1      201                  10, 7, 4
+2      202                  9, 6, 3 (free map empty)
+=====  ===================  ========================
+
+The mutated run fails in round 2::
+
+    17761: stalls: slot reserve round 2, 202 cells before the bursts
+    BENCH ERROR 20498: stream 0 flow 235 seq 15219 (RELEASE_HEAD): payload byte 0 is 0xc0, expected 0x21
+    BENCH ERROR 22562: stream 0 flow 244 seq 48897 (RELEASE_HEAD): payload byte 0 is 0xa7, expected 0xc0
+    harderwijk_tb: 48943 cycles, 2765 egress cells (16 holes), 79 register accesses, 2 errors
+    BENCH FAIL
+
+The same run passes on the real RTL::
+
+    23086: slot reserve round 2 drained after 2737 cycles, 1189 cells at egress
+    harderwijk_tb: 48943 cycles, 2765 egress cells (16 holes), 79 register accesses, 0 errors
+    BENCH PASS
+
+The rounds depend on the arbiter granting three simultaneous requests in consecutive cycles and on
+the stream holding every release once its credits are spent. If a change of the RTL moves the free
+count off this pattern, no round reaches six free slots and the phase still passes. After such a
+change you should repeat the trace of the free count.
+
+Equivalent and open survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``own_plane_b`` stuck at 1 makes a kept plane-A copy toggle its bit in plane B's word. Both bitmaps are
+read in the same cycle at the same address, each word has its own forwarding from the decision register
+under the same conditions, and the only use of the words is ``word_a ^ word_b``. A toggle in either
+word gives the same XOR, the decision register holds the next grant for one cycle whichever word it
+writes, and opening, rebasing and the clear after reset write both words. No register reads a bitmap.
+No phase that lets one plane's copy race a close, a rebase or the other plane's copy can tell the two
+words apart, because each of those paths also sees only the XOR.
+
+``advance_flow`` is read only while ``advance_pending`` is set. The mutant loads it from ``head_flow``
+in every cycle except the one with ``action_cell``. ``head_flow`` loads only on a transfer, which waits
+for a free head and for ``advance_pending`` to clear, and a head acts at the earliest two cycles after
+its transfer. In the cycle before an action ``head_flow`` therefore already holds the acting head's
+flow, and it cannot change until the E update has been accepted.
+
+The three ``egress_stream`` mutants stay equivalent for the reason given above. That reason rests on
+two properties that hold at every level, because the assembler's release inputs come only from the
+slices: the engine's spacing of 4 cycles, and a fixed delay from ``rel_cell_valid`` to the four words,
+since the cell buffer gives a release read priority over every write.
+
+``entry_dropped[18]`` stuck at 0 lets an insert select entry 18 in the one cycle after it was dropped,
+while entries 0 to 17 are all in use, and the first free entry above it as well. The insert then holds
+two entries, and when both are dropped later the store's count falls by two for one insert and wraps
+once the store empties, after which every late copy of slice 0 would be discarded as an overflow. A
+phase that shows this needs 18 live late entries of one flow, a nineteenth of a second flow, a close of
+that flow, and a late copy decided in the one cycle after the close reaches the store. The close comes
+from the register clock (10 ns against 0.709 ns), so its core cycle moves between attempts and a sweep
+of the copy's arrival can step over that cycle. No such phase was built.
+
+Run times
+~~~~~~~~~
+
+Each run of ``make bench`` on one core, before (bench of 771512f) and after the slot reserve rounds,
+both built against the RTL of 771512f:
+
+=============  ==========  =========
+Run            Before (s)  After (s)
+=============  ==========  =========
+workload       2.4         2.5
+latency        1.7         1.7
+review_merge   4.1         4.0
+review_window  3.3         3.6
+review_reset   4.4         4.1
+review_state   1.6         1.5
+resets         6.0         5.6
+registers      6.3         5.7
+replays        4.9         4.8
+stalls         4.3         8.2
+fills          3.0         3.2
+all runs       42.1        45.0
+=============  ==========  =========
+
+Every run stays below the limit of 30 s. All runs together stay above the 40 s that the sign-off
+command asks for, as they were before.
+
+Scan data from every partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench still drives only the top's ``scan_in``. Random data at every partition's scan input would
+need a force on ``dut.u_slice0`` to ``dut.u_slice3`` and ``dut.u_assembler`` (their ``scan_in`` ports,
+16 bits in each final netlist), or on the top segment's input at ``dut.u_slice0``'s ``scan_out``. The
+sign-off command's rules for a bench say that it does not reach inside ``dut``, and the bench check
+runs the same bench at every level, so no such force was added. The gap described in Scan data in the
+gate-level runs above stays open. It closes if the partitions' RTL passes ``scan_in`` to ``scan_out``
+instead of tying it to 0, which is a change for the RTL's owner.
+
+Not run
+~~~~~~~
+
+The sign-off command's mutant check and its gate-level runs were not rerun, so the verdicts above come
+from the hand-mutated runs.
