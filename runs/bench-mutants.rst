@@ -416,8 +416,9 @@ of the copy's arrival can step over that cycle. No such phase was built.
 Run times
 ~~~~~~~~~
 
-Each run of ``make bench`` on one core, before (bench of 771512f) and after the slot reserve rounds,
-both built against the RTL of 771512f:
+Run times on one core, before and after the slot reserve rounds, both built against the RTL of
+771512f. The bench of 771512f was run by hand with the arguments that ``make bench`` gives, and the new
+bench with ``make bench``:
 
 =============  ==========  =========
 Run            Before (s)  After (s)
@@ -450,8 +451,20 @@ runs the same bench at every level, so no such force was added. The gap describe
 gate-level runs above stays open. It closes if the partitions' RTL passes ``scan_in`` to ``scan_out``
 instead of tying it to 0, which is a change for the RTL's owner.
 
-Not run
-~~~~~~~
+Sign-off bench and gate-level runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command's mutant check and its gate-level runs were not rerun, so the verdicts above come
-from the hand-mutated runs.
+The sign-off command's bench and gate-level checks were run with the new bench (commit aaacfbd) at the
+top's level and at the assembler's level, one after the other on two cores. Both passed, with the
+``stalls`` run on the synthesized and the final netlist from all four starts::
+
+    harderwijk  PASS  bench        15 of 15 items passed, 430 s
+                PASS  gatesim      22 of 22 items passed, 566 s
+    assembler   PASS  bench        15 of 15 items passed, 527 s
+                PASS  gatesim      22 of 22 items passed, 723 s
+
+    final/test=stalls,seed=10   passes from seed1, seed2, seed3, ones
+
+The merge slice's level was not run, because its gate-level check simulates all four slices as netlists
+and took 1,594 s in the last full run. Its mutant check was not rerun at any level, so the verdicts above
+come from the hand-mutated runs.
