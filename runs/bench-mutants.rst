@@ -466,5 +466,5 @@ top's level and at the assembler's level, one after the other on two cores. Both
     final/test=stalls,seed=10   passes from seed1, seed2, seed3, ones
 
 The merge slice's level was not run, because its gate-level check simulates all four slices as netlists
-and took 1,594 s in the last full run. Its mutant check was not rerun at any level, so the verdicts above
+and took 1,594 s in the last full run. The mutant check was not rerun at any level, so the verdicts above
 come from the hand-mutated runs.
