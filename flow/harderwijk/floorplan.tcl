@@ -142,13 +142,110 @@ add_pdn_stripe -grid top -layer M8 -nets {VDD VSS} -width $supply_width -spacing
     -offset $m8_offset
 add_pdn_stripe -grid top -layer M9 -nets {VDD VSS} -width $supply_width -spacing $supply_spacing -pitch $supply_pitch \
     -offset $m9_offset
+
+# Stitch the rows together with M3 straps, two pairs between each two M7 pairs, so that a row of busy cells
+# shares the via stacks of the rows beside it. The north strip's clock leaf and port buffers stand in the four
+# rows above the egress fences, 3.8 mW of the strip's 10.8 mW, and each of their stacks to M7 carried up to
+# 154 uA where the rows below carried 1 uA: the top's cells alone dropped VDD by 16.3 mV there in run 35. The
+# straps stop at the partitions, which block M3.
+add_pdn_stripe -grid top -layer M3 -nets {VDD VSS} -width 0.090 -spacing 0.090 -pitch [expr {$m7_strap_pitch / 2}] \
+    -offset [expr {$m7_strap_offset + $m7_strap_pitch / 4}]
 add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M3}
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name partitions -voltage_domains Core -macro -cells {merge_slice assembler} -halo {0 0 0 0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
+
+# Trim the sensor rail's M7 straps to the assembler, where they join its pins to the rail's M8 straps, and put
+# back the core straps that they displaced outside it. The west VSSA strap lies on the lattice's VSS strap at
+# 208.064 um, which the grid generator dropped over the die's whole height, and every strip and channel then drew
+# its VSS current from straps 21.6 um apart there (14.8 to 16.7 mV in run 35). Each restored strap takes the M7
+# shape, the via stacks down to the rows and the cuts to M8 of its neighbour in the lattice, outside the assembler,
+# and no cuts to the partitions' pins.
+lassign [instance_box $assembler] - assembler_low - assembler_high
+set gap [ord::microns_to_dbu 1.0]
+set span_low [expr {[ord::microns_to_dbu $assembler_low] - $gap}]
+set span_high [expr {[ord::microns_to_dbu $assembler_high] + $gap}]
+set m7 [[ord::get_db_tech] findLayer M7]
+foreach net {VDDA VSSA} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [$wire getTechLayer] eq $m7 && [$wire yMax] - [$wire yMin] > [$wire xMax] - [$wire xMin]} {
+                lassign [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]] left bottom right top
+                odb::dbSBox_destroy $wire
+                odb::dbSBox_create $swire $m7 $left [expr {max($bottom, $span_low + $gap)}] $right \
+                    [expr {min($top, $span_high - $gap)}] STRIPE
+            }
+        }
+    }
+}
+set partition_boxes [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]] : [continue]}
+}]
+set pitch [ord::microns_to_dbu $m7_strap_pitch]
+foreach {net first} [list VDD $m7_strap_offset VSS [expr {$m7_strap_offset + $m7_strap_width + $m7_strap_spacing}]] {
+    set swire [lindex [[$block findNet $net] getSWires] 0]
+    set straps [dict create]
+    foreach wire [$swire getWires] {
+        if {![$wire isVia] && [$wire getTechLayer] eq $m7 && [$wire yMax] - [$wire yMin] > [$wire xMax] - [$wire xMin]} {
+            dict lappend straps [expr {([$wire xMin] + [$wire xMax]) / 2}] $wire
+        }
+    }
+    for {set x [ord::microns_to_dbu $first]} {$x < [[$block getDieArea] xMax]} {incr x $pitch} {
+        if {[dict exists $straps $x] || ![dict exists $straps [expr {$x - $pitch}]]} {
+            continue
+        }
+        set neighbour [expr {$x - $pitch}]
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} {
+                lassign [$wire getViaXY] centre via_y
+                set low $via_y
+                set high $via_y
+                set via [$wire getBlockVia]
+                set layer [expr {$via ne "NULL" ? [$via getBottomLayer] : [[$wire getTechVia] getBottomLayer]}]
+            } else {
+                set centre [expr {([$wire xMin] + [$wire xMax]) / 2}]
+                set low [$wire yMin]
+                set high [$wire yMax]
+                set layer [$wire getTechLayer]
+            }
+            if {$centre != $neighbour} {
+                continue
+            }
+
+            # leave out what joins the partitions' pins, below M7
+            set inside 0
+            foreach box $partition_boxes {
+                lassign $box x0 y0 x1 y1
+                if {$x >= $x0 && $x <= $x1 && $high >= $y0 && $low <= $y1} {
+                    set inside 1
+                }
+            }
+            if {$inside && [$layer getRoutingLevel] < [$m7 getRoutingLevel]} {
+                continue
+            }
+
+            # copy the cuts and shapes outside the assembler
+            if {[$wire isVia]} {
+                if {$via_y <= $span_low || $via_y >= $span_high} {
+                    odb::dbSBox_create $swire [expr {$via ne "NULL" ? $via : [$wire getTechVia]}] $x $via_y STRIPE
+                }
+                continue
+            }
+            set half [expr {([$wire xMax] - [$wire xMin]) / 2}]
+            foreach {bottom top} [list $low [expr {min($high, $span_low)}] [expr {max($low, $span_high)}] $high] {
+                if {$top > $bottom} {
+                    odb::dbSBox_create $swire $layer [expr {$x - $half}] $bottom [expr {$x + $half}] $top \
+                        [$wire getWireShapeType]
+                }
+            }
+        }
+        puts "restored $net M7 strap at [format %.3f [ord::dbu_to_microns $x]] um outside the assembler"
+    }
+}
 
 # bump pads
 # The chip feeds the unit from bumps over its M9 straps, so each supply's pins are pads on those straps where the
