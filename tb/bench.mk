@@ -30,7 +30,10 @@ BENCH_RUNS := \
   stalls:+test=stalls+seed=10 \
   fills:+test=fills+seed=11
 
-.PHONY: bench bench-build bench-run bench-clean
+BENCH_MISSES := \
+  overhead_holes:+test=overhead_holes+seed=21
+
+.PHONY: bench bench-build bench-run bench-misses bench-clean
 
 bench-build: $(BENCH_BINARY)
 
@@ -44,10 +47,10 @@ $(BENCH_BINARY): $(RTL_SOURCES) $(TB_SOURCES)
 	  || (grep -m 20 "%Error" $(BENCH_DIR)/build.log; exit 1)
 	@echo "bench: built $(BENCH_BINARY)"
 
-# every run, or RUN=name for one
-bench: $(BENCH_BINARY)
-	@failed=0; total_start=$$(date +%s.%N); \
-	for entry in $(BENCH_RUNS); do \
+# Run each entry of a list, or RUN=name for one. Every run's last line must be BENCH PASS.
+define run_list
+@failed=0; total_start=$$(date +%s.%N); \
+	for entry in $(1); do \
 	  name=$${entry%%:*}; args=$$(echo $${entry#*:} | sed 's/+/ +/g'); \
 	  if [ -n "$(RUN)" ] && [ "$(RUN)" != "$$name" ]; then continue; fi; \
 	  echo "bench: run $$name ($$args)"; \
@@ -64,6 +67,15 @@ bench: $(BENCH_BINARY)
 	done; \
 	echo "bench: all runs took $$(echo "$$(date +%s.%N) - $$total_start" | bc) s"; \
 	exit $$failed
+endef
+
+bench: $(BENCH_BINARY)
+	$(call run_list,$(BENCH_RUNS))
+
+# The runs of BENCH_MISSES check the three shortfalls that the specification lists against the
+# unit's requirement. They fail until the RTL is fixed, so they stay out of the bench and sign-off.
+bench-misses: $(BENCH_BINARY)
+	$(call run_list,$(BENCH_MISSES))
 
 bench-run: RUN ?= workload
 bench-run: bench

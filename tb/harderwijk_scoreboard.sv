@@ -83,6 +83,10 @@ module harderwijk_scoreboard
   int watch_flow = -1;
   longint watch_holes [$];
 
+  // egress cycles of every cell of one stream
+  int spacing_stream = -1;
+  longint spacing_cycles [$];
+
   initial begin
     void'($value$plusargs("trace_stream=%d", trace_stream));
     crc_build_tables();
@@ -219,6 +223,7 @@ module harderwijk_scoreboard
     flow = header[55:48];
     seq = header[47:32];
     egress_cells[stream]++;
+    if (stream == spacing_stream) spacing_cycles.push_back(eg_first_cycle[stream]);
 
     if (header[63:58] != 0) begin
       fail($sformatf("stream %0d: header bits [63:58] are 0x%0h", stream, header[63:58]));

@@ -1742,6 +1742,75 @@ module harderwijk_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------
+  // release spacing over a busy run whose holes all hold frame overhead
+
+  localparam int OVERHEAD_FLOWS = 48;
+  localparam int SPACING_SKIP = 6;
+  localparam int SPACING_SLACK = 8;
+
+  task automatic test_overhead_holes();
+    longint start;
+    int releases;
+    int span;
+    int worst;
+    bit [31:0] holes;
+    $display("%0d: overhead holes: %0d flows on each lane of slice 0, two overhead holes ahead of each head",
+             cycle, OVERHEAD_FLOWS);
+    set_timing(0, 0);
+
+    // Put frame byte 0 in the last j + 1 bytes of cell 501, so that cell 502 starts at frame byte
+    // j + 1 and still holds overhead for j up to 12.
+    for (int f = 0; f < LANES * OVERHEAD_FLOWS; f++) begin
+      int lost_offset;
+      lost_offset = FRAME_BYTES - CELL_BYTES + 1 + f % 13;
+      set_phase(0, 8'(f), ((lost_offset - CELL_BYTES * 501) % FRAME_BYTES + FRAME_BYTES) % FRAME_BYTES, 3 * f, 0);
+    end
+
+    // each flow opens at 500, loses 501 and 502 on both planes and delivers 503
+    start = cycle + 20;
+    for (int l = 0; l < LANES; l++) begin
+      lane_flows(l, CELL_PERIOD, start + 5 * l, 4 * OVERHEAD_FLOWS, OVERHEAD_FLOWS, 8'(l), LANES, 500);
+    end
+    for (int f = 0; f < LANES * OVERHEAD_FLOWS; f++) begin
+      lose_both(0, 8'(f), 16'd501);
+      lose_both(0, 8'(f), 16'd502);
+    end
+
+    // record stream 0 from the first head on, when every opener has left
+    wait (cycle >= start + 3 * OVERHEAD_FLOWS * CELL_PERIOD);
+    u_scoreboard.spacing_cycles.delete();
+    u_scoreboard.spacing_stream = 0;
+    $display("%0d: overhead holes: heads arrive", cycle);
+    drain("overhead holes", 4000);
+    u_scoreboard.spacing_stream = -1;
+
+    // skip the first heads, which find the engine idle
+    releases = u_scoreboard.spacing_cycles.size() - 1 - SPACING_SKIP;
+    if (releases < 3 * LANES * OVERHEAD_FLOWS - SPACING_SKIP - 1) begin
+      fail($sformatf("overhead holes: only %0d releases left in the busy run", releases + 1));
+      return;
+    end
+    span = int'(u_scoreboard.spacing_cycles[$] - u_scoreboard.spacing_cycles[SPACING_SKIP]);
+    worst = 0;
+    for (int i = SPACING_SKIP; i + 4 < u_scoreboard.spacing_cycles.size(); i++) begin
+      int window;
+      window = int'(u_scoreboard.spacing_cycles[i + 4] - u_scoreboard.spacing_cycles[i]);
+      if (window > worst) worst = window;
+    end
+    read_register(slice_address(0, SLICE_HOLES), holes);
+    $display("overhead holes: %0d releases in %0d cycles at egress, %0.2f cycles for 4, worst 4 in %0d cycles, %0d holes",
+             releases, span, 4.0 * span / releases, worst, holes);
+    $display("FIGURE overhead_run_cycles_per_4_releases %0.2f", 4.0 * span / releases);
+    $display("FIGURE overhead_run_worst_4_releases %0d", worst);
+    $display("FIGURE overhead_holes %0d", holes);
+    if (span > RELEASE_SPACING * releases + SPACING_SLACK) begin
+      fail($sformatf("overhead holes: %0d releases took %0d cycles, limit %0d at one release in %0d cycles", releases,
+                     span, RELEASE_SPACING * releases + SPACING_SLACK, RELEASE_SPACING));
+    end
+    check_counter(0, COUNT_HOLES, "overhead holes");
+  endtask
+
+  //--------------------------------------------------------------------------------------------
   // stalls: egress held until the slots run out, loss events of aligned lanes, writes held by the clear
 
   task automatic test_stalls();
@@ -1960,6 +2029,7 @@ module harderwijk_tb;
       "replays": test_replays();
       "stalls": test_stalls();
       "fills": test_fills();
+      "overhead_holes": test_overhead_holes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
