@@ -83,9 +83,10 @@ module harderwijk_scoreboard
   int watch_flow = -1;
   longint watch_holes [$];
 
-  // egress cycles of every cell of one stream
+  // first-word cycles and schedule slots of the releases of one stream
   int spacing_stream = -1;
   longint spacing_cycles [$];
+  longint spacing_slots [$];
 
   initial begin
     void'($value$plusargs("trace_stream=%d", trace_stream));
@@ -223,7 +224,6 @@ module harderwijk_scoreboard
     flow = header[55:48];
     seq = header[47:32];
     egress_cells[stream]++;
-    if (stream == spacing_stream) spacing_cycles.push_back(eg_first_cycle[stream]);
 
     if (header[63:58] != 0) begin
       fail($sformatf("stream %0d: header bits [63:58] are 0x%0h", stream, header[63:58]));
@@ -251,6 +251,10 @@ module harderwijk_scoreboard
       return;
     end
     entry = model[stream].expected[flow].pop_front();
+    if (stream == spacing_stream) begin
+      spacing_cycles.push_back(eg_first_cycle[stream]);
+      spacing_slots.push_back(entry.scheduled);
+    end
     last_release_cycle[stream][flow] = cycle;
     overdue_reported[stream][flow] = 0;
     if (seq != entry.seq) begin

@@ -1744,70 +1744,97 @@ module harderwijk_tb;
   //--------------------------------------------------------------------------------------------
   // release spacing over a busy run whose holes all hold frame overhead
 
-  localparam int OVERHEAD_FLOWS = 48;
-  localparam int SPACING_SKIP = 6;
-  localparam int SPACING_SLACK = 8;
+  localparam int SPACING_FLOWS = 96;
+  localparam int SPACING_RUN_MIN = 100;
 
-  task automatic test_overhead_holes();
+  // A release leaves up to 2 cycles later behind a hole with overhead, and the stream keeps that
+  // shift while it runs full, so the busy run may trail its schedule by this much.
+  localparam int SPACING_SLACK = 4;
+
+  // Lane 0 of slice 0 carries 96 flows, lane 1 one plain flow. At the longest delay the flows open
+  // at 500 and deliver 501, but the even ones lose it. The delay then drops to the shortest with the
+  // lanes idle, and every flow delivers 502. Those heads wait behind the earlier ones and fall due
+  // together, and every fourth brings a hole, so the engine stays busy for several hundred cycles.
+  task automatic busy_run(string label, bit [7:0] first_flow, bit [7:0] plain_flow, output int releases,
+                          output int egress_span, output int schedule_span);
     longint start;
-    int releases;
-    int span;
-    int worst;
-    bit [31:0] holes;
-    $display("%0d: overhead holes: %0d flows on each lane of slice 0, two overhead holes ahead of each head",
-             cycle, OVERHEAD_FLOWS);
-    set_timing(0, 0);
-
-    // Put frame byte 0 in the last j + 1 bytes of cell 501, so that cell 502 starts at frame byte
-    // j + 1 and still holds overhead for j up to 12.
-    for (int f = 0; f < LANES * OVERHEAD_FLOWS; f++) begin
-      int lost_offset;
-      lost_offset = FRAME_BYTES - CELL_BYTES + 1 + f % 13;
-      set_phase(0, 8'(f), ((lost_offset - CELL_BYTES * 501) % FRAME_BYTES + FRAME_BYTES) % FRAME_BYTES, 3 * f, 0);
-    end
-
-    // each flow opens at 500, loses 501 and 502 on both planes and delivers 503
+    int first;
+    set_delay(0, DELAY_MAX);
     start = cycle + 20;
-    for (int l = 0; l < LANES; l++) begin
-      lane_flows(l, CELL_PERIOD, start + 5 * l, 4 * OVERHEAD_FLOWS, OVERHEAD_FLOWS, 8'(l), LANES, 500);
+    lane_flows(0, CELL_PERIOD, start, 2 * SPACING_FLOWS, SPACING_FLOWS, first_flow, 1, 500);
+    lane_flows(1, CELL_PERIOD, start + 5, 2 * SPACING_FLOWS, 1, plain_flow, 1, 0);
+    for (int f = 0; f < SPACING_FLOWS; f += 2) begin
+      lose_both(0, first_flow + 8'(f), 16'd501);
     end
-    for (int f = 0; f < LANES * OVERHEAD_FLOWS; f++) begin
-      lose_both(0, 8'(f), 16'd501);
-      lose_both(0, 8'(f), 16'd502);
-    end
+    wait_lanes_idle();
 
-    // record stream 0 from the first head on, when every opener has left
-    wait (cycle >= start + 3 * OVERHEAD_FLOWS * CELL_PERIOD);
+    // lower the delay with the lanes idle, so that every arrival has a known deadline
+    set_delay(0, DELAY_MIN);
     u_scoreboard.spacing_cycles.delete();
+    u_scoreboard.spacing_slots.delete();
     u_scoreboard.spacing_stream = 0;
-    $display("%0d: overhead holes: heads arrive", cycle);
-    drain("overhead holes", 4000);
+    start = cycle + 20;
+    lane_flows(0, CELL_PERIOD, start, SPACING_FLOWS, SPACING_FLOWS, first_flow, 1, 502);
+    lane_flows(1, CELL_PERIOD, start + 5, SPACING_FLOWS, 1, plain_flow, 1, -1);
+    $display("%0d: %s: delay lowered to %0d cycles, heads of 502 arrive", cycle, label, DELAY_MIN);
+    drain(label, 4000);
     u_scoreboard.spacing_stream = -1;
 
-    // skip the first heads, which find the engine idle
-    releases = u_scoreboard.spacing_cycles.size() - 1 - SPACING_SKIP;
-    if (releases < 3 * LANES * OVERHEAD_FLOWS - SPACING_SKIP - 1) begin
-      fail($sformatf("overhead holes: only %0d releases left in the busy run", releases + 1));
+    // find the longest stretch in which the schedule releases back to back (4 cycles, 5 when a walk starts)
+    releases = 0;
+    first = 0;
+    egress_span = 0;
+    schedule_span = 0;
+    for (int i = 1; i <= u_scoreboard.spacing_slots.size(); i++) begin
+      if (i == u_scoreboard.spacing_slots.size()
+          || u_scoreboard.spacing_slots[i] - u_scoreboard.spacing_slots[i - 1] > RELEASE_SPACING + 1) begin
+        if (i - 1 - first > releases) begin
+          releases = i - 1 - first;
+          egress_span = int'(u_scoreboard.spacing_cycles[i - 1] - u_scoreboard.spacing_cycles[first]);
+          schedule_span = int'(u_scoreboard.spacing_slots[i - 1] - u_scoreboard.spacing_slots[first]);
+        end
+        first = i;
+      end
+    end
+    if (releases < SPACING_RUN_MIN) begin
+      fail($sformatf("%s: the longest busy run has %0d releases, fewer than %0d", label, releases, SPACING_RUN_MIN));
       return;
     end
-    span = int'(u_scoreboard.spacing_cycles[$] - u_scoreboard.spacing_cycles[SPACING_SKIP]);
-    worst = 0;
-    for (int i = SPACING_SKIP; i + 4 < u_scoreboard.spacing_cycles.size(); i++) begin
-      int window;
-      window = int'(u_scoreboard.spacing_cycles[i + 4] - u_scoreboard.spacing_cycles[i]);
-      if (window > worst) worst = window;
+    $display("%s: busy run of %0d releases took %0d cycles at egress, %0d in the schedule (%0.2f and %0.2f cycles for 4)",
+             label, releases, egress_span, schedule_span, 4.0 * egress_span / releases, 4.0 * schedule_span / releases);
+    if (egress_span > schedule_span + SPACING_SLACK) begin
+      fail($sformatf("%s: busy run of %0d releases took %0d cycles, %0d more than one release in %0d cycles allows",
+                     label, releases, egress_span, egress_span - schedule_span, RELEASE_SPACING));
     end
+  endtask
+
+  task automatic test_overhead_holes();
+    int releases;
+    int egress_span;
+    int schedule_span;
+    bit [31:0] holes;
+    set_timing(0, 0);
+
+    // reference: at frame phase 0 the lost cell 501 starts at frame byte 2,944, so every hole is all-ones
+    $display("%0d: all-ones holes: busy run at frame phase 0", cycle);
+    busy_run("all-ones holes", 8'(100), 8'(250), releases, egress_span, schedule_span);
+    $display("FIGURE all_ones_run_lag_cycles %0d", egress_span - schedule_span);
+
+    // put a frame start at byte 37 f mod 128 of the lost cell of flow f
+    $display("%0d: overhead holes: the same run with a frame start in every lost cell", cycle);
+    for (int f = 0; f < SPACING_FLOWS; f += 2) begin
+      int cell_offset;
+      cell_offset = (FRAME_BYTES - 37 * f % CELL_BYTES) % FRAME_BYTES;
+      set_phase(0, 8'(f), ((cell_offset - CELL_BYTES * 501) % FRAME_BYTES + FRAME_BYTES) % FRAME_BYTES, 3 * f, 0);
+    end
+    busy_run("overhead holes", 8'(0), 8'(251), releases, egress_span, schedule_span);
     read_register(slice_address(0, SLICE_HOLES), holes);
-    $display("overhead holes: %0d releases in %0d cycles at egress, %0.2f cycles for 4, worst 4 in %0d cycles, %0d holes",
-             releases, span, 4.0 * span / releases, worst, holes);
-    $display("FIGURE overhead_run_cycles_per_4_releases %0.2f", 4.0 * span / releases);
-    $display("FIGURE overhead_run_worst_4_releases %0d", worst);
-    $display("FIGURE overhead_holes %0d", holes);
-    if (span > RELEASE_SPACING * releases + SPACING_SLACK) begin
-      fail($sformatf("overhead holes: %0d releases took %0d cycles, limit %0d at one release in %0d cycles", releases,
-                     span, RELEASE_SPACING * releases + SPACING_SLACK, RELEASE_SPACING));
-    end
+    $display("overhead holes: slice 0 sent %0d holes in both runs", holes);
+    $display("FIGURE overhead_run_releases %0d", releases);
+    $display("FIGURE overhead_run_lag_cycles %0d", egress_span - schedule_span);
+    $display("FIGURE overhead_run_cycles_per_4_releases %0.2f", 4.0 * egress_span / releases);
     check_counter(0, COUNT_HOLES, "overhead holes");
+    set_delay(0, DELAY_RESET);
   endtask
 
   //--------------------------------------------------------------------------------------------
