@@ -31,7 +31,8 @@ BENCH_RUNS := \
   fills:+test=fills+seed=11
 
 BENCH_MISSES := \
-  overhead_holes:+test=overhead_holes+seed=21
+  overhead_holes:+test=overhead_holes+seed=21 \
+  long_gaps:+test=long_gaps+seed=22
 
 .PHONY: bench bench-build bench-run bench-misses bench-clean
 

@@ -1838,6 +1838,65 @@ module harderwijk_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------
+  // every number that neither plane delivers leaves as a hole, gaps of 64 and more included
+
+  localparam int GAP_DELIVERED = 30;
+
+  task automatic test_long_gaps();
+    longint start;
+    int gaps [SLICES][3] = '{'{20, 64, 200}, '{20, 65, 240}, '{20, 100, 64}, '{20, 100, 65}};
+    bit [15:0] first [SLICES] = '{16'd1000, 16'd20000, 16'd65426, 16'd32650};
+    int longest;
+    int sent;
+    int expected;
+    bit [31:0] holes;
+    bit [31:0] rebases;
+    $display("%0d: long gaps: gaps of 64, 65, 100, 200 and 240 lost numbers, one across the sequence wrap", cycle);
+    set_timing(0, 0);
+    for (int s = 0; s < SLICES; s++) begin
+      u_scoreboard.model[s].unbounded_window = 1;
+      set_phase(s, 8'(20 + s), 1111 + 3571 * s, 17 + 40 * s, 0);
+    end
+
+    // One full-rate flow per slice delivers 30 numbers before, between and after its gaps. The first
+    // gap, of 20, is one that the window covers at this delay.
+    start = cycle + 20;
+    longest = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      bit [15:0] seq;
+      int count;
+      count = 4 * GAP_DELIVERED + gaps[s][0] + gaps[s][1] + gaps[s][2];
+      if (count > longest) longest = count;
+      lane_flows(s * LANES, CELL_PERIOD, start + 3 * s, count, 1, 8'(20 + s), 1, first[s]);
+      u_fabric.set_skew(s * LANES, 0, 40 + 30 * s);
+      seq = first[s] + 16'(GAP_DELIVERED);
+      for (int g = 0; g < 3; g++) begin
+        for (int k = 0; k < gaps[s][g]; k++) begin
+          lose_both(s, 8'(20 + s), seq);
+          seq++;
+        end
+        seq += 16'(GAP_DELIVERED);
+      end
+    end
+    drain("long gaps", longest * CELL_PERIOD + 4000);
+
+    sent = 0;
+    expected = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      read_register(slice_address(s, SLICE_HOLES), holes);
+      read_register(slice_address(s, SLICE_REBASES), rebases);
+      $display("long gaps: slice %0d, gaps of %0d, %0d and %0d: %0d holes sent, %0d expected, %0d rebases", s,
+               gaps[s][0], gaps[s][1], gaps[s][2], holes, u_scoreboard.model[s].counters[COUNT_HOLES], rebases);
+      sent += int'(holes);
+      expected += int'(u_scoreboard.model[s].counters[COUNT_HOLES]);
+      check_counter(s, COUNT_HOLES, "long gaps");
+      check_counter(s, COUNT_WINDOW_DISCARDS, "long gaps");
+    end
+    $display("FIGURE long_gap_holes_sent %0d", sent);
+    $display("FIGURE long_gap_holes_expected %0d", expected);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
   // stalls: egress held until the slots run out, loss events of aligned lanes, writes held by the clear
 
   task automatic test_stalls();
@@ -2057,6 +2116,7 @@ module harderwijk_tb;
       "stalls": test_stalls();
       "fills": test_fills();
       "overhead_holes": test_overhead_holes();
+      "long_gaps": test_long_gaps();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

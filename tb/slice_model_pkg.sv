@@ -28,6 +28,12 @@ class slice_model;
   bit [15:0] flow_next [LOCAL_FLOWS];
   bit [63:0] flow_arrived [LOCAL_FLOWS];
 
+  // With an unbounded window every number ahead of E is kept until it leaves, so every number that
+  // neither plane delivers leaves as a hole. Arrivals are then held by full number.
+  bit unbounded_window = 0;
+  bit arrived_numbers [bit [23:0]];
+  bit [15:0] flow_newest [LOCAL_FLOWS];
+
   descriptor_t queue [$];
   payload_t late_payload [bit [23:0]];
   int late_count;
@@ -84,6 +90,7 @@ class slice_model;
       flow_arrived[f] = 0;
       expected[f].delete();
     end
+    arrived_numbers.delete();
     queue.delete();
     late_payload.delete();
     late_count = 0;
@@ -143,9 +150,51 @@ class slice_model;
   endfunction
 
   function void open_at(bit [7:0] flow, bit [15:0] seq);
+    bit [23:0] keys [$];
     flow_open[flow] = 1;
     flow_next[flow] = seq;
     flow_arrived[flow] = 0;
+    foreach (arrived_numbers[key]) begin
+      if (key[23:16] == flow) keys.push_back(key);
+    end
+    foreach (keys[i]) arrived_numbers.delete(keys[i]);
+    arrived_numbers[{flow, seq}] = 1;
+    flow_newest[flow] = seq;
+  endfunction
+
+  // clear a number's arrival when it leaves
+  function void forget(bit [7:0] flow, bit [15:0] seq);
+    flow_arrived[flow][seq[5:0]] = 0;
+    arrived_numbers.delete({flow, seq});
+  endfunction
+
+  // judge a copy of an open flow without a window limit
+  function void judge_unbounded(bit [7:0] flow, bit [15:0] seq, payload_t payload, longint now);
+    bit [15:0] newer;
+    if (16'(seq - flow_next[flow]) >= 16'h8000) begin
+      counters[COUNT_WINDOW_DISCARDS]++;
+      return;
+    end
+    if (arrived_numbers.exists({flow, seq})) begin
+      counters[COUNT_DUPLICATES]++;
+      return;
+    end
+    arrived_numbers[{flow, seq}] = 1;
+
+    // a number behind the newest arrival goes to the late store
+    newer = flow_newest[flow] - seq;
+    if (newer != 0 && newer < 16'h8000) begin
+      if (late_taken(now) >= LATE_ENTRIES - 1) begin
+        counters[COUNT_LATE_OVERFLOW]++;
+      end else begin
+        late_payload[{flow, seq}] = payload;
+        late_count++;
+        counters[COUNT_KEPT]++;
+      end
+      return;
+    end
+    flow_newest[flow] = seq;
+    enqueue(flow, seq, payload, now);
   endfunction
 
   function void enqueue(bit [7:0] flow, bit [15:0] seq, payload_t payload, longint now);
@@ -194,6 +243,11 @@ class slice_model;
       open_at(flow, seq);
       flow_arrived[flow][seq[5:0]] = 1;
       enqueue(flow, seq, payload, now);
+      return;
+    end
+
+    if (unbounded_window) begin
+      judge_unbounded(flow, seq, payload, now);
       return;
     end
 
@@ -293,7 +347,7 @@ class slice_model;
   function void step(longint now);
     while (queue.size() > 0) begin
       descriptor_t head;
-      bit [6:0] ahead;
+      int ahead;
       bit [15:0] seq;
       int batch;
       head = queue[0];
@@ -302,8 +356,12 @@ class slice_model;
         pop_head();
         continue;
       end
-      ahead = head.seq[6:0] - flow_next[head.flow][6:0];
-      if (ahead >= 64) begin
+      if (unbounded_window) begin
+        ahead = int'(16'(head.seq - flow_next[head.flow]));
+      end else begin
+        ahead = int'(7'(head.seq[6:0] - flow_next[head.flow][6:0]));
+      end
+      if (ahead >= (unbounded_window ? 32768 : 64)) begin
         pop_head();
         continue;
       end
@@ -326,12 +384,12 @@ class slice_model;
           counters[COUNT_HOLES]++;
           fills[head.flow]++;
         end
-        flow_arrived[head.flow][seq[5:0]] = 0;
+        forget(head.flow, seq);
         batch++;
         seq++;
       end
       push_expected(head.flow, seq, RELEASE_HEAD, head.payload, head.deadline, head.latest, batch, head.timed);
-      flow_arrived[head.flow][seq[5:0]] = 0;
+      forget(head.flow, seq);
       flow_next[head.flow] = seq + 1;
       drop_late_of(head.flow, 0, expected[head.flow][$].scheduled);
       pop_head();
