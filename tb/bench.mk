@@ -32,7 +32,8 @@ BENCH_RUNS := \
 
 BENCH_MISSES := \
   overhead_holes:+test=overhead_holes+seed=21 \
-  long_gaps:+test=long_gaps+seed=22
+  long_gaps:+test=long_gaps+seed=22 \
+  lost_runs:+test=lost_runs+seed=23
 
 .PHONY: bench bench-build bench-run bench-misses bench-clean
 

@@ -1897,6 +1897,85 @@ module harderwijk_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------
+  // a run of 61 to 63 lost numbers at the longest delay on a full-rate flow
+
+  localparam int RUN_BEFORE = 80;
+  localparam int RUN_AFTER = 600;
+  localparam int SHORT_RUN_AT = 10;
+  localparam int SHORT_RUN = 10;
+
+  task automatic test_lost_runs();
+    longint start;
+    int runs [SLICES] = '{61, 62, 63, 63};
+    int extra [SLICES];
+    int last_extra [SLICES];
+    bit [31:0] discards;
+    $display("%0d: lost runs: runs of 61, 62 and 63 numbers at D = %0d, the last at the skew limit", cycle, DELAY_MAX);
+
+    // Bound each release to 1,024 cycles after its slot in the one-in-4 schedule, which is the
+    // longest lateness that the 11-bit deadline can tell apart.
+    set_timing(1, 1024 - RELEASE_LIMIT);
+    for (int s = 0; s < SLICES; s++) begin
+      u_scoreboard.model[s].unbounded_window = 1;
+      set_delay(s, DELAY_MAX);
+      set_phase(s, 8'(30 + s), 2000 + 2500 * s, 9 * s, 0);
+    end
+    u_scoreboard.release_log.delete();
+    u_scoreboard.log_releases = 1;
+
+    // plane B behind on slices 0 to 2, plane A at the skew limit on slice 3
+    start = cycle + 20;
+    for (int s = 0; s < SLICES; s++) begin
+      lane_flows(s * LANES, CELL_PERIOD, start + 2 * s, RUN_BEFORE + runs[s] + RUN_AFTER, 1, 8'(30 + s), 1, 16'(4000 * s));
+      if (s < SLICES - 1) begin
+        u_fabric.set_skew(s * LANES, 0, 40);
+      end else begin
+        u_fabric.set_skew(s * LANES, SKEW_LIMIT_CYCLES, 0);
+      end
+
+      // a run of 10 first, shorter than the 13 that the window covers at this delay
+      for (int k = 0; k < SHORT_RUN; k++) begin
+        lose_both(s, 8'(30 + s), 16'(4000 * s + SHORT_RUN_AT + k));
+      end
+      for (int k = 0; k < runs[s]; k++) begin
+        lose_both(s, 8'(30 + s), 16'(4000 * s + RUN_BEFORE + k));
+      end
+    end
+    drain("lost runs", (RUN_BEFORE + runs[SLICES - 1] + RUN_AFTER) * CELL_PERIOD + 4000);
+    u_scoreboard.log_releases = 0;
+
+    // holes on numbers that one plane delivered, and how far after the run the last one lies
+    for (int s = 0; s < SLICES; s++) begin
+      extra[s] = 0;
+      last_extra[s] = -1;
+    end
+    foreach (u_scoreboard.release_log[i]) begin
+      release_record_t record;
+      int index;
+      bit lost;
+      record = u_scoreboard.release_log[i];
+      index = int'(16'(record.seq - 16'(4000 * record.stream)));
+      lost = (index >= SHORT_RUN_AT && index < SHORT_RUN_AT + SHORT_RUN)
+             || (index >= RUN_BEFORE && index < RUN_BEFORE + runs[record.stream]);
+      if (record.flow == 8'(30 + record.stream) && record.hole && !lost) begin
+        extra[record.stream]++;
+        last_extra[record.stream] = index - RUN_BEFORE - runs[record.stream];
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      read_register(slice_address(s, SLICE_WINDOW_DISCARDS), discards);
+      $display("lost runs: slice %0d, run of %0d: %0d window discards, %0d delivered cells left as holes, the last %0d numbers after the run, of %0d",
+               s, runs[s], discards, extra[s], last_extra[s], RUN_AFTER);
+      $display("FIGURE lost_run_slice%0d_window_discards %0d", s, discards);
+      $display("FIGURE lost_run_slice%0d_extra_holes %0d", s, extra[s]);
+      if (discards != 0 || extra[s] != 0) begin
+        fail($sformatf("lost runs: slice %0d, run of %0d: %0d window discards and %0d delivered cells left as holes", s,
+                       runs[s], discards, extra[s]));
+      end
+    end
+  endtask
+
+  //--------------------------------------------------------------------------------------------
   // stalls: egress held until the slots run out, loss events of aligned lanes, writes held by the clear
 
   task automatic test_stalls();
@@ -2117,6 +2196,7 @@ module harderwijk_tb;
       "fills": test_fills();
       "overhead_holes": test_overhead_holes();
       "long_gaps": test_long_gaps();
+      "lost_runs": test_lost_runs();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
