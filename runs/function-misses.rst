@@ -1,0 +1,201 @@
+Testbench runs for three function misses
+========================================
+
+Each merge slice takes a cell per lane every 17 cycles on each plane and releases up to one cell in 4
+cycles. A sequence number that neither plane delivers must leave as a hole, filled with ODU-AIS at the
+frame offset that the flow's frame phase gives, and every delivered cell must leave as data. The
+Harderwijk-PLC specification names three places where the RTL falls short of this (sections Egress
+cells, Rebase and Window, skew and buffer sizing). Each has a run of ``harderwijk_tb`` written from the
+requirement, so it fails on the current RTL and passes once the RTL is fixed.
+
+The runs are in the list ``BENCH_MISSES`` of the testbench makefile. You run them with
+``make bench-misses BENCH_DIR=...``, or one of them with ``RUN=name``. They are not part of ``make bench`` and not
+in the design files, so the sign-off bench keeps passing until the fix is merged. Each run prints its
+progress and its figures as ``FIGURE`` lines, which the target repeats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 22 18
+
+   * - Run
+     - Requirement checked
+     - Current RTL
+     - Limit
+   * - ``overhead_holes``
+     - a busy run of stream 0 in which every hole holds frame overhead keeps one release in 4 cycles
+     - 32 cycles behind the schedule over 159 releases (17.66 cycles for 4, schedule 16.86)
+     - 4 cycles behind
+   * - ``long_gaps``
+     - gaps of 64, 65, 100, 200 and 240 lost numbers leave every number as a hole, cell by cell
+     - 80 of 978 holes sent (the four reference gaps of 20)
+     - every cell as the reference model expects
+   * - ``lost_runs``
+     - after a run of 61 to 63 lost numbers at D = 846 every delivered cell leaves as data
+     - 264 to 549 delivered cells per flow leave as holes, the last 454 to 573 numbers after the run
+     - none
+
+The figures come from ``make bench-misses`` on commit a45f55b (seeds 21, 22 and 23), built with
+Verilator, where the runs took 3.5, 2.5 and 3.4 s. The same three runs in the simulator gave the same
+figures. On that commit every run of ``make bench`` still passes, in 1.8 to 6.2 s each and 45.0 s
+together, against 44.3 s on commit 771512f before these runs.
+
+Reference model without a window
+--------------------------------
+
+``long_gaps`` and ``lost_runs`` compare every egress cell with the reference model, whose rules follow
+the RTL's. For them the model's ``unbounded_window`` switch is set. A slice then keeps every copy up to
+32,767 numbers ahead of E, never rebases and walks from E to the head on all 16 bits, so it expects
+every lost number as a hole with the AIS of its own number and every delivered cell as data. The
+switch is off in every other run.
+
+Each run starts with a reference phase that the current RTL meets, to show that the measurement and the
+model agree with the RTL where the RTL is right. Its result is given with each run below.
+
+Holes with overhead (``overhead_holes``)
+----------------------------------------
+
+A hole whose cell holds frame bytes 0 to 13 takes 17 cycles from the engine's decision to the return of
+its credit, one more than four credits allow at one release in 4 cycles. In a busy run the fourth
+release after such a hole therefore waits a cycle.
+
+The run loads slice 0 with 96 flows on lane 0 and one plain flow on lane 1, at D = 846. The flows open
+at 500 and deliver 501, except the even ones, which lose it on both planes. With the lanes idle, D is
+then lowered to 282 and every flow delivers 502. Those heads wait behind the earlier ones and fall due
+together, and every fourth head brings one hole, so the engine stays busy for several hundred cycles.
+The scoreboard records each release's first word at egress (``eg_ready`` high) and its slot in the
+reference model's schedule, which allows one release in 4 cycles and one more cycle where a walk
+starts. The run takes the longest stretch in which the schedule releases back to back and fails when
+egress needs more than 4 cycles more than the schedule. A hole with overhead can delay the word behind
+it by 2 cycles, and the full stream keeps that shift, so the 4 cycles allow it.
+
+The run is made twice. With frame phase 0 the lost cells start at frame byte 2,944 and every hole is
+all-ones. With the phase of each even flow written so that its lost cell holds a frame start (at cell
+byte 37 *f* mod 128), every hole holds overhead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Holes
+     - Releases
+     - Egress (cycles)
+     - Schedule (cycles)
+     - Behind
+   * - all-ones (reference)
+     - 159
+     - 670
+     - 670
+     - 0
+   * - with overhead
+     - 159
+     - 702
+     - 670
+     - 32
+
+Failure line::
+
+    BENCH ERROR 18189: overhead holes: busy run of 159 releases took 702 cycles, 32 more than one release in 4 cycles allows
+
+About one release in five is a hole, so the run loses about a cycle for each hole. The first version
+of this run (commit 63d29e5) gave every head two holes and timed the run against a flat 4 cycles. The
+same run with all-ones holes then took 17.34 cycles for 4 as well, because every walk start adds a
+cycle of its own, and that cycle also hides the longer credit loop. Commit 4d6e56a replaced it with the
+run above.
+
+Gaps of 64 and more (``long_gaps``)
+-----------------------------------
+
+Under rule 6 a gap of 64 or more lost numbers rebases the flow, and the gap leaves no holes. The run has
+one full-rate flow per slice at D = 564, with plane B 40 to 130 cycles behind. Each flow delivers 30
+numbers before, between and after three gaps: a gap of 20 as the reference, then 64 and 200 on slice 0,
+65 and 240 on slice 1, 100 across the sequence wrap (65,506 to 69) and 64 on slice 2, and 100 across
+32,768 and 65 on slice 3. The frame phase of each flow is written, so the AIS bytes of each hole are
+checked at that number's frame offset, and the wrap checks the phase correction of 6,400 bytes on a
+hole. The slice's ``HOLES`` and ``WINDOW_DISCARDS`` must equal the model's.
+
+The gaps of 20 leave their 20 holes each on the current RTL, as the model expects. Every longer gap
+rebases (two ``REBASES`` per slice) and sends nothing, so the stream shows the number after the gap where
+the model expects the first hole::
+
+    BENCH ERROR 3948: stream 0 flow 20: released seq 1144, expected 1080 (RELEASE_HOLE)
+    BENCH ERROR 3948: stream 0 flow 20 seq 1144 (RELEASE_HOLE): payload byte 0 is 0xd8, expected 0xff
+    long gaps: slice 0, gaps of 20, 64 and 200: 20 holes sent, 284 expected, 2 rebases
+    long gaps: slice 1, gaps of 20, 65 and 240: 20 holes sent, 325 expected, 2 rebases
+    long gaps: slice 2, gaps of 20, 100 and 64: 20 holes sent, 184 expected, 2 rebases
+    long gaps: slice 3, gaps of 20, 100 and 65: 20 holes sent, 185 expected, 2 rebases
+    BENCH ERROR: long gaps: slice 0 counter 6 at 0x1016 read 0x00000014, expected 0x0000011c (mask 0xffffffff)
+
+The run does not time the holes of a gap, because the specification gives no rule for them, and the
+scoreboard only reports a release more than 3,000 cycles past its deadline. The largest gap is 240
+on purpose. If the holes of a gap of *k* start at the head's hole phase, one in 4 cycles, the head
+leaves 4 *k* − 16 cycles late, and the 11-bit deadline tells apart less than 1,024 cycles, so a fix of
+that kind serves gaps up to 259. A longer gap needs its holes to start earlier.
+
+Runs of 61 to 63 at D = 846 (``lost_runs``)
+-------------------------------------------
+
+A run of lost numbers takes window positions until E passes it, which happens only when the next
+delivered cell is released, D after it arrived. At D = 846 the cells that arrive meanwhile 64 or more
+numbers beyond E are discarded and later leave as holes. After a run of 61 to 63 each such gap refills
+the window before E moves, so the flow keeps losing cells. The run has
+one full-rate flow per slice at D = 846: 80 numbers, then runs of 61, 62, 63 and 63 lost numbers on
+slices 0 to 3, then 600 more. Plane B is 40 cycles behind on slices 0 to 2, and plane A is 204 cycles
+behind on slice 3. Each flow first loses a run of 10 numbers at 10, which the window covers at this
+delay, as the reference. Every cell must match the model, each release must leave within 1,024 cycles
+of its slot in the model's schedule, and after the drain the run counts the slice's
+``WINDOW_DISCARDS`` and the delivered cells that left as holes.
+
+The runs of 10 leave exactly their holes on the current RTL. After the long runs the flows do not
+recover within the 600 numbers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Run
+     - Window discards (copies)
+     - Delivered cells left as holes
+     - Last one after the run
+   * - 0
+     - 61
+     - 967
+     - 451
+     - 551
+   * - 1
+     - 62
+     - 1,020
+     - 476
+     - 556
+   * - 2
+     - 63
+     - 1,162
+     - 549
+     - 573
+   * - 3
+     - 63 (skew 204)
+     - 653
+     - 264
+     - 454
+
+Failure lines (the first, then the run's own summary of slice 0)::
+
+    BENCH ERROR 5774: stream 0 flow 30 seq 144 (RELEASE_HEAD): payload byte 0 is 0xff, expected 0xd6
+    BENCH ERROR 5778: stream 0 flow 30 seq 145 (RELEASE_HEAD): payload byte 0 is 0xff, expected 0x18
+    lost runs: slice 0, run of 61: 967 window discards, 451 delivered cells left as holes, the last 551 numbers after the run, of 600
+
+Window discards count copies, and a cell whose other copy was kept leaves as data, so the two columns
+differ. The check is strict: a fix under which the flow recovers but still discards a few cells right
+after the run fails it too, and the run's figures show how close such a fix comes.
+
+Not checked
+-----------
+
+* No fixed RTL was available, so no run has been seen to pass in full. The reference phases pass on the
+  current RTL.
+* The release port inside the slice is not observed. The bench checks the egress stream only, as the
+  sign-off bench may not reach inside the unit.
+* ``overhead_holes`` runs on slice 0 and stream 0 alone. It takes the reference model's schedule, with
+  its extra cycle at each walk start, as the meaning of one release in 4 cycles.
+* Shorter runs also discard cells at each delay (from 13 numbers at D = 846, as the specification's
+  table gives). They are below the same requirement but are not part of these runs.
+* The runs were run once in the simulator by hand. The makefile target builds them with Verilator
+  only, as it does the bench.
