@@ -83,6 +83,11 @@ module harderwijk_scoreboard
   int watch_flow = -1;
   longint watch_holes [$];
 
+  // first-word cycles and schedule slots of the releases of one stream
+  int spacing_stream = -1;
+  longint spacing_cycles [$];
+  longint spacing_slots [$];
+
   initial begin
     void'($value$plusargs("trace_stream=%d", trace_stream));
     crc_build_tables();
@@ -246,6 +251,10 @@ module harderwijk_scoreboard
       return;
     end
     entry = model[stream].expected[flow].pop_front();
+    if (stream == spacing_stream) begin
+      spacing_cycles.push_back(eg_first_cycle[stream]);
+      spacing_slots.push_back(entry.scheduled);
+    end
     last_release_cycle[stream][flow] = cycle;
     overdue_reported[stream][flow] = 0;
     if (seq != entry.seq) begin
