@@ -258,8 +258,10 @@ set bump_pitch [expr {2 * $supply_pitch}]
 set bump_length 16.0
 set m9 [[[ord::get_db] getTech] findLayer M9]
 
-# bump rows: VDD 6.8 um above the first pair's VDD strap, VSS 3.2 um above the second pair's VSS strap
-set vdd_row [expr {$m8_offset + $bump_pitch / 4 - 4.0}]
+# Set the bump rows so that the north strip, which draws half the top's own power, has a VSS row inside it and
+# a VDD row 11 um below it. Each pad covers its M8 strap: VDD pads stand 4 um below one, VSS pads 7.6 um. With
+# the rows 10.8 um lower (run 39), the north strip's top row dropped VDD by 1.66% against the top's 1.6%.
+set vdd_row [expr {$m8_offset + $bump_pitch / 4 - 4.0 + $supply_pitch / 2}]
 set vss_row [expr {$vdd_row + $bump_pitch / 2}]
 foreach {net first} [list VDD $vdd_row VSS $vss_row VDDA {} VSSA {}] {
     set bterm [$block findBTerm $net]
