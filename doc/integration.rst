@@ -6,9 +6,11 @@ Harderwijk-PLC is delivered as one hard macro, ``harderwijk``, for ASAP7 at 1.41
 ``merge_slice`` partitions and one ``assembler`` partition, which holds the ``thermal_sensor`` macro,
 stand in full-width bands between the top's strips and channels. These notes give what you need to place
 the unit in the chip, feed it and time it against its neighbours. The ports, protocols and registers are
-in the interface description. Figures name the run they come from. Run 34 is the top's latest layout.
-The partitions are the merge slice of commit b1c3d3e and the assembler of commit 5dd1591, each of which
-gave SIGNOFF PASS in a whole sign-off run on that layout.
+in the interface description. Figures name the run they come from. Run 40 (commit 5fc78f6) is the top's
+latest layout, and the partitions of that commit, rebuilt from a clean checkout, each gave SIGNOFF PASS in a
+whole sign-off run. Run 40 differs from run 34 in its grid, bump rows and register taps' delay cells, not
+in its outline or pins; the clock arrivals, scan counts and views below that name run 34 have not been
+read again on run 40.
 
 
 Outline and pins
@@ -67,24 +69,25 @@ under each. Over the unit, M8 and M9 belong to its grid.
 Bump lattice
 ------------
 
-All figures are from the final layout of run 34, in µm from the unit's south-west corner.
+All figures are from the final layout of run 40, in µm from the unit's south-west corner.
 
 * Strap pair *k* (0 to 21) has its ``VDD`` M9 strap centred at x = 6.0 + 21.6 *k* and its ``VSS`` strap
-  3.6 µm east of it.
-* Every strap pair takes bumps. ``VDD`` pads are centred at x = 6.0 + 21.6 *i* and y = 10.8 + 43.2 *j*,
-  and ``VSS`` pads at x = 9.6 + 21.6 *i* and y = 32.4 + 43.2 *j*, for *i* = 0 to 21 and *j* = 0 to 11, so
-  each lands on a crossing of its own M8 strap. That gives 264 pads a rail, each carrying about 3.7 mA.
-  Pads are cut back where a strap ends, at the die's south and north edges.
-* Neighbouring ``VDD`` pads stand 21.6 µm apart, and a ``VDD`` pad and its nearest ``VSS`` pad 21.9 µm
-  (21.8 µm in the south row and 16.9 µm in the north row, where pads are cut back).
+  3.6 µm east of it. The M8 pairs are centred on the die's height: ``VDD`` at y = 1.71 + 21.6 *m* and ``VSS``
+  3.6 µm north of it, for *m* = 0 to 24.
+* Every strap pair takes bumps. ``VDD`` pads are centred at x = 6.0 + 21.6 *i* and y = 19.31 + 43.2 *j*,
+  and ``VSS`` pads at x = 9.6 + 21.6 *i* and y = 40.91 + 43.2 *j*, for *i* = 0 to 21 and *j* = 0 to 11, each
+  over part of its own M8 strap. That gives 264 pads a rail, each carrying about 3.7 mA. The rows are set
+  so that the north strip, which draws half the top's own power, has a ``VSS`` row inside it and a ``VDD``
+  row 11 µm below it.
+* Neighbouring ``VDD`` pads stand 21.6 µm apart, and a ``VDD`` pad and its nearest ``VSS`` pad 21.9 µm.
 * ``VDDA`` and ``VSSA`` each take one pad on an M9 strap of their own, a 1.6 µm pair in the gap between
-  core pairs 10 and 11. The ``VDDA`` pad is centred at (233.0, 243.4) and the ``VSSA`` pad at (236.2, 265.0),
+  core pairs 10 and 11. The ``VDDA`` pad is centred at (233.0, 241.1) and the ``VSSA`` pad at (236.2, 262.7),
   21.8 µm apart, each over a crossing of its own M8 strap.
 
 Place one bump, or one landing of the chip's own top grid, over every pad. The unit's IR figures assume a
 feed at each, and a missing one raises the drop around it. Join nothing else to the ``VDDA`` and ``VSSA``
-bumps. The sensor's two pads lie 8.9 µm from the nearest core pads (``VSS`` at (225.6, 248.4) and ``VDD``
-at (243.6, 270.0)), so a bump plan that cannot place bumps that close must leave those two core pads
+bumps. The sensor's two pads lie 12.1 µm from the nearest core pads (``VDD`` at (243.6, 235.3) and ``VSS``
+at (225.6, 256.9)), so a bump plan that cannot place bumps that close must leave those two core pads
 without a bump (see Open items).
 
 Power and IR drop
@@ -102,16 +105,16 @@ Power was read by the sign-off command at the typical corner on the bench's work
      - Run
    * - ``merge_slice``, each
      - 144.6 mW
-     - the merge slice's whole sign-off run on commit b1c3d3e
+     - the merge slice's whole sign-off run on commit 5fc78f6
    * - ``assembler``
      - 80.9 mW
-     - the assembler's whole sign-off run on commit 5dd1591
+     - the assembler's whole sign-off run on commit 5fc78f6
    * - ``harderwijk``, own cells
-     - 21.6 mW
-     - the top's whole sign-off run on run 34, less the partitions' own runs
+     - 23.5 mW
+     - the top's whole sign-off run on run 40, less the partitions' own runs
    * - Unit
-     - 681.0 mW
-     - the top's whole sign-off run on run 34, each partition at its own run's power
+     - 682.8 mW
+     - the top's whole sign-off run on run 40, each partition at its own run's power
    * - Sensor (``VDDA``)
      - 1.05 mW
      - 1.5 mA at 0.7 V, the specification's figure
@@ -134,11 +137,11 @@ the bumps to every cell. They are shared between the top and the partitions as f
    * - ``merge_slice``
      - 1.4%
      -
-     - 0.93% (whole sign-off run on commit b1c3d3e)
+     - 0.93% (whole sign-off run on commit 5fc78f6)
    * - ``assembler``
      - 1.4%
      - 0.4%
-     - core rails 1.02% (whole sign-off run on commit 5dd1591), sensor rail 0.377% on each of ``VDDA`` and
+     - core rails 1.02% (whole sign-off run on commit 5fc78f6), sensor rail 0.377% on each of ``VDDA`` and
        ``VSSA`` (``make check-sensor-ir`` on the same layout)
    * - Total
      - 3.0%
@@ -150,12 +153,11 @@ nodes of the partition's pins, and it puts the assembler's whole power on ``VDDA
 sensor draws 1.5 mA. The top's four drop items are therefore 'tool:' rows in the sign-off command's pending
 list (``signoff/pending``), and ``make check-top-ir`` stands in for them. It solves the top's grid in the
 layout tool with each partition's current spread over its own pins at its own whole run's power, the top's
-cells at their power in the top's run, and the sensor rails at 1.5 mA. On run 34 it reads 2.38% (``VDD``)
-and 2.84% (``VSS``) at the north strip's top rows, over the top's 1.6% share, because the last ``VSS`` M8
-strap ends at y 505.4 µm and the last ``VDD`` bump row stands at y 486 µm; the north strip's grid is open.
-The sensor rails pass: 0.767% (``VDDA``) and 0.673% (``VSSA``) at the top, 1.144% and 1.050% with the
-assembler's share. The sign-off command reads 5.53% on the core rails and 36.7% on ``VDDA`` (whole run on
-run 34), on its 'tool:' rows. If your bump plan differs from
+cells at their power in the top's run, and the sensor rails at 1.5 mA. On run 40 it reads 1.435% (``VDD``)
+and 1.477% (``VSS``), within the top's 1.6% share, both at the clock trunk's buffer in channel 2. The
+sensor rails pass: 0.899% (``VDDA``) and 0.787% (``VSSA``) at the top, 1.276% and 1.164% with the
+assembler's share. The sign-off command reads 5.55% and 5.89% on the core rails and 42.3% on ``VDDA``
+(whole run on run 40), on its 'tool:' rows. If your bump plan differs from
 the lattice above, run the drop again with your own bumps.
 
 
@@ -166,7 +168,7 @@ The partitions route signals up to M6 and the top up to M7. On M7, whose tracks 
 pitch, the top leaves every third track free for your buses. The free tracks lie at
 x = 0.144 + 0.192 *k* µm. The abstract's M7 obstruction leaves them open with 48 nm of clearance on each
 side, so a minimum-width M7 wire on a free track may cross the unit. ``make project-checks`` found none of
-the 26,790 M7 signal shapes of run 34 on a free track. Drop no via from a free track inside the unit's
+the 31,666 M7 signal shapes of run 40 on a free track. Drop no via from a free track inside the unit's
 outline, because M6 and M8 belong to the unit. No wire of yours may cross the sensor or its halo below M8
 (see Thermal sensor), and the unit's own M7 supply straps stand on some free tracks (see Open items).
 
@@ -440,25 +442,24 @@ abstract models are estimates.
 Open items
 ==========
 
-* The top is not signed off. Its whole sign-off run on run 34 fails port skew at FF: 14 port registers in
-  the south strip take ``clk_core`` 39.9 ps from the mean, where 35.45 ps is allowed. Its drop items are
-  open (see Power and IR drop). The sign-off reading of the clock arrivals above is still run 30's.
-* The top grid's own drop check reads 2.38% (``VDD``) and 2.84% (``VSS``) at the north strip's top rows,
-  over the top's 1.6% share: the north strip has no ``VSS`` M8 strap and no bump row of its own.
-* Flat timing of run 34 misses setup by 1.06 ps at SS in func mode on one egress output (``eg_data[355]``,
-  from the north strip's queue register). Its reference register is a slice register in the south, which
-  shares only the trunk's first two stages with the north strip, and the top's own timing reads the same
-  output at +5.4 ps. Func at FF and shift at both corners pass (hold +3.4, +20.5 and +3.7 ps).
+* The top is not signed off. Its whole sign-off run on run 40 misses setup at SS by 1.66 ps on five plane B
+  lane feed-throughs into slice 3 (a hold buffer from the ECO's hold round on each), and its drc and lvs
+  found the slices in the merged GDS drawn with one of the top's own vias. The merge is mended, and the top
+  run was not repeated on the mended GDS. Port skew passes at every corner (30.3 ps at FF, 34.3 ps at SS,
+  against 35.45 ps).
+* Flat timing of run 40 misses hold at FF by 2.09 ps on ``eg_ready[0]`` to two egress queue registers in
+  the north strip, in both modes. Its reference register is a slice register, which takes the clock 73 ps
+  before those registers at FF; the top's own timing reads +8.0 ps. Setup passes in both modes (func SS
+  +4.5 ps).
 * The top's drop items on ``VDD``, ``VSS``, ``VDDA`` and ``VSSA`` are 'tool:' rows in the sign-off
-  command's pending list, with ``make check-top-ir`` standing in (see Power and IR drop).
-* The core pads stand 21.6 µm apart, and the sensor's two pads 8.9 µm from the nearest core pads. A bump
+  command's pending list, with ``make check-top-ir`` standing in and passing (see Power and IR drop).
+* The core pads stand 21.6 µm apart, and the sensor's two pads 12.1 µm from the nearest core pads. A bump
   plan with a coarser pitch needs the unit's lattice redrawn, or the chip's own top grid over the pads.
 * The abstract's M7 obstruction is rebuilt as strips between the free tracks over the whole die, and its
   check finds none of the 2,437 free tracks obstructed. The unit's own M7 supply straps (a ``VDD`` and
   ``VSS`` pair from x = 2.0 to 3.408 µm and every 10.8 µm after) stand on about seven free tracks each.
-  The sensor rail's four M7 straps (x = 205.7, 208.2, 255.7 and 258.2 µm), which run the die's full
-  height in run 34, stand on three or four free tracks each, and the sensor's keep-out spans free tracks
-  too. The abstract does not show any of these, so keep your M7 wires off those places until it
-  obstructs them.
+  The sensor rail's four M7 straps (x = 205.7, 208.2, 255.7 and 258.2 µm, over the assembler alone from
+  run 40) stand on three or four free tracks each, and the sensor's keep-out spans free tracks too. The
+  abstract does not show any of these, so keep your M7 wires off those places until it obstructs them.
 * The abstract's supply pins on M8 and M9 lie under the block's whole-area M8 and M9 obstructions and
   have not been tried in a chip-level router.

@@ -817,7 +817,12 @@ delay.
 
 Port budgets between the levels count from the mean clock arrival at the registers of each level (see
 Partition port budgets). Each tap therefore gets delay buffers of about 18 ps at its input until the mean
-arrival at its registers is within half a buffer of the latest tap's. A partition's mean is the arrival at its
+arrival at its registers is within half a buffer of the latest tap's. The taps of the top's own registers take
+BUFx12f in SLVT, the partitions' taps BUFx4f in LVT like the partitions' own trees. From the slow to the fast
+corner an LVT BUFx4f chain's delay falls to 0.57 of itself and the trunk's to 0.68, so with LVT delay cells
+the south strip's 21 buffers, balanced at the slow corner, put its port registers 40 ps before the mean at the
+fast corner (run 34); SLVT cells fall to 0.64, and the south strip's registers stay within 17 ps of the egress
+registers' mean at both corners (run 35). A partition's mean is the arrival at its
 pin plus the mean from the pin to its registers, which the partition writes with its views for each corner. At
 the slow corner the present views give 281.4 ps for ``merge_slice`` and 297.2 ps for ``assembler``. The taps
 are balanced at the clock tree and global route stages on estimated wires, which put the top's own trees 45 to
@@ -1139,24 +1144,35 @@ Power grid and IR drop
 
 The partitions' grids end in M6 straps, which are their power pins. The top carries M8 and M9 straps
 (2.0 µm wide, the layers' limit, in a ``VDD`` and ``VSS`` pair every 21.6 µm) from the bumps and reaches the
-partition pins through M7 straps (0.544 µm wide, 10.8 µm pitch). The top's supply pins are pads on its M9
-straps where the bumps land, each 16 µm of a strap. Every strap pair takes bumps: ``VDD`` every 43.2 µm on
-its ``VDD`` strap and ``VSS`` on its ``VSS`` strap half that higher, so each core rail has 264 bumps on a
-21.6 × 43.2 µm lattice, each over a crossing of its own M8 strap, and neighbouring ``VDD`` and ``VSS`` bumps
-stand 21.9 µm apart. The chip's bump plan, or the chip's own top grid, must land on these pads.
+partition pins through M7 straps (0.544 µm wide, 10.8 µm pitch). The 25 M8 pairs are centred on the die's
+height, so a pair runs over each of the north and south strips. In the strips and channels the rows' M1 and
+M2 rails reach M7 through via stacks at every M7 strap, and M3 straps (0.09 µm wide, two pairs in every
+10.8 µm) join the rows, so that a row of busy cells shares the stacks of the rows beside it. The top's supply
+pins are pads on its M9 straps where the bumps land, each 16 µm of a strap. Every strap pair takes bumps:
+``VDD`` every 43.2 µm on its ``VDD`` strap and ``VSS`` on its ``VSS`` strap half that higher, so each core
+rail has 264 bumps on a 21.6 × 43.2 µm lattice, each over a crossing of its own M8 strap, and neighbouring
+``VDD`` and ``VSS`` bumps stand 21.9 µm apart. The rows are set so that the north strip, which draws half
+the top's own power, has a ``VSS`` row inside it and a ``VDD`` row 11 µm below it. The chip's bump plan, or
+the chip's own top grid, must land on these pads.
 
 The partitions draw about 660 mW of the unit's 680 mW (four slices at 144.8 mW and the assembler at
 80.9 mW in their sign-off runs, the top's own cells about 22 mW), so each core bump carries about 3.7 mA.
 In the layout tool's solver at the floorplan, with each partition's current spread over its pins, ``VDD``
 dropped 0.69% and ``VSS`` 1.14% at the top, where bumps on every other pair gave 1.10% and 1.53%, and 1.6 µm
-straps with bumps on every other pair 1.28% on ``VDD``.
+straps with bumps on every other pair 1.28% on ``VDD``. The top's own cells, which stand dense in the strips and channels,
+add most of the top's drop locally: on run 35 they alone dropped ``VDD`` 16.3 mV at the north strip's top
+rows, where the partitions alone gave 4.8 mV at most. With the rows stitched on M3, the displaced ``VSS``
+strap put back and the bump rows set for the north strip, ``make check-top-ir`` reads 1.435% on ``VDD`` and
+1.477% on ``VSS`` on run 40, at the top's own power from its whole run.
 
 ``VDDA`` and ``VSSA`` come from two dedicated bumps beside the assembler's centre, 21.6 µm apart, one pad
 each on their own M9 straps, which stand as a pair in the gap between core pairs nearest the die's centre.
 Two M8 straps of each net (1.6 µm wide) run through the gap between core pairs that crosses the assembler's
 ``VDDA`` and ``VSSA`` pins, and each bump lands on a crossing of its own M8 and M9 straps. An M7 pair lands
 on each of the assembler's ``VDDA`` and ``VSSA`` pins, which are the sensor's M6 rail bars extended past the
-halo on its west and east sides. At the sensor's 1.5 mA the top's share of the rail is 0.77% (``VDDA``) and
+halo on its west and east sides, and runs over the assembler alone. The west ``VSSA`` strap lies on the
+lattice's ``VSS`` strap at x 208.064 µm, which the floorplan puts back outside the assembler; over the die's
+whole height, its absence left 15 to 17 mV ``VSS`` spots in every strip and channel (run 35). At the sensor's 1.5 mA the top's share of the rail is 0.77% (``VDDA``) and
 0.67% (``VSSA``) at the floorplan. A bump that missed its M8 strap, as in run 30, fed ``VDDA`` along 270 µm
 of its M9 strap in the sign-off solver.
 

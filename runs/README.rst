@@ -397,3 +397,80 @@ the sum over the global route stage's last congestion report, after its repair.
      - 0
      - 0
      - 48,175 placed
+
+   * - `top-port-skew-and-stitching <top-port-skew-and-stitching.rst>`_ (run 35)
+     - aedd115
+     - harderwijk
+     - global route
+     - +8.3
+     - 0.0
+     - +6.0
+     - 0
+     - 
+     - 47,985 placed
+
+   * - run 35
+     - aedd115
+     - harderwijk
+     - detailed route, timing ECO, fill
+     - +5.2 (ECO)
+     - 0.0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 48,829 placed
+
+   * - run 36
+     - working tree of aedd115, dropped
+     - harderwijk
+     - global route
+     - +11.9
+     - 0.0
+     - +6.4
+     - 0
+     - 
+     - 49,434 placed
+
+   * - run 37
+     - working tree of aaacfbd
+     - harderwijk
+     - global route
+     - +7.9
+     - 0.0
+     - +6.8
+     - 0
+     - 
+     - 48,775 placed
+
+   * - run 38
+     - working tree of aaacfbd
+     - harderwijk
+     - global route
+     - +7.9
+     - 0.0
+     - +6.5
+     - 0
+     - 
+     - 50,401 placed
+
+   * - run 39
+     - 63b5d2a
+     - harderwijk
+     - detailed route, timing ECO, fill
+     - +5.8 (ECO)
+     - 0.0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 52,142 placed
+
+   * - run 40
+     - 5fc78f6
+     - harderwijk
+     - detailed route, timing ECO, fill
+     - +5.8 (ECO)
+     - 0.0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 52,142 placed

@@ -27,20 +27,20 @@ harderwijk,bench_lateness_aligned,3
 harderwijk,bench_lateness_delay_change,509
 harderwijk,bench_release_latency_cycles,11
 harderwijk,bench_release_latency_under_load_cycles,14
-harderwijk,cell_area_um2,6472.86
+harderwijk,cell_area_um2,6948.74
 harderwijk,cells_per_kcycle_per_lane,235
 harderwijk,core_area_um2,245906
 harderwijk,die_area_um2,245906
 harderwijk,excepted_endpoints,8286
 harderwijk,exceptions,21
-harderwijk,hold_slack_ns,0.005618
+harderwijk,hold_slack_ns,0.006813
 harderwijk,max_delays_ns,10.709
 harderwijk,period_ns,0.709
-harderwijk,power_mw,681.01
-harderwijk,setup_slack_ns,0.016535
+harderwijk,power_mw,682.85
+harderwijk,setup_slack_ns,-0.001656
 harderwijk,synth_cells,27748
 harderwijk,timed_endpoints,31601
-harderwijk,wire_length_um,738501
+harderwijk,wire_length_um,769974
 merge_slice,bench_cells_per_kcycle,470
 merge_slice,bench_lanes,2
 merge_slice,bench_latency_after_one_hole,11
