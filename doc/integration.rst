@@ -444,8 +444,8 @@ Open items
 
 * The top is not signed off. Its whole sign-off run on run 40 misses setup at SS by 1.66 ps on five plane B
   lane feed-throughs into slice 3 (a hold buffer from the ECO's hold round on each), and its drc and lvs
-  found the slices in the merged GDS drawn with one of the top's own vias. The merge is mended, and the top
-  run was not repeated on the mended GDS. Port skew passes at every corner (30.3 ps at FF, 34.3 ps at SS,
+  found the slices in the merged GDS drawn with one of the top's own vias. The merge is mended, and drc and
+  lvs pass on the mended GDS; the whole top run was not repeated. Port skew passes at every corner (30.3 ps at FF, 34.3 ps at SS,
   against 35.45 ps).
 * Flat timing of run 40 misses hold at FF by 2.09 ps on ``eg_ready[0]`` to two egress queue registers in
   the north strip, in both modes. Its reference register is a slice register, which takes the clock 73 ps
