@@ -12,12 +12,13 @@ set sensor_width [master_width $sensor]
 set sensor_height [master_height $sensor]
 set sensor_area [expr {($sensor_width + 2 * $sensor_halo) * ($sensor_height + 2 * $sensor_halo)}]
 
-# Size the band: full band width, and the height that gives the target utilization with scan flops in place.
+# Size the band: full band width and the height fixed at freeze, with the utilization that it gives.
 set area [expr {([placed_cell_area] + $memory_area + $sensor_area) / $utilization}]
 set least_height [expr {[master_height [lindex $counters 0]] + 2 * $row_margin}]
 set width $band_width
-set height [snap_up [expr {max($area / $width, $least_height)}] [expr {2 * $row_height}]]
-puts "assembler outline [format %.3f $width] x [format %.3f $height] um for [format %.0f $area] um2"
+set height [expr {max($assembler_band_height, $least_height)}]
+set needed [snap_up [expr {$area / $width}] [expr {2 * $row_height}]]
+puts "assembler outline [format %.3f $width] x [format %.3f $height] um, [format %.1f [expr {100 * $utilization * $area / ($width * $height)}]]% utilization (band of [format %.2f $needed] um at [format %.0f [expr {100 * $utilization}]]%)"
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl

@@ -14,6 +14,11 @@ set strip_north 20.25
 set channel 10.26
 set band_width [expr {$die_width - $strip_west - $strip_east}]
 
+# Band heights as fixed at RTL freeze. A later change of a partition's logic keeps its band and changes its
+# utilization instead, which the floorplan prints, since the die's outline is a locked goal.
+set slice_band_height 95.04
+set assembler_band_height 71.28
+
 # row and site grid of the kit
 set row_height 0.27
 set site_width 0.054

@@ -11,13 +11,14 @@ foreach inst $memories {
     set memory_area [expr {$memory_area + [master_width $inst] * [master_height $inst]}]
 }
 
-# Size the band: full band width, and the height that gives the target utilization with scan flops in place.
+# Size the band: full band width and the height fixed at freeze, with the utilization that it gives.
 set area [expr {([placed_cell_area] + $memory_area) / $utilization}]
 set row_depth [master_height [lindex $cell_buffer 0]]
 set least_height [expr {$row_depth + 2 * $row_margin}]
 set width $band_width
-set height [snap_up [expr {max($area / $width, $least_height)}] [expr {2 * $row_height}]]
-puts "merge_slice outline [format %.3f $width] x [format %.3f $height] um for [format %.0f $area] um2"
+set height [expr {max($slice_band_height, $least_height)}]
+set needed [snap_up [expr {$area / $width}] [expr {2 * $row_height}]]
+puts "merge_slice outline [format %.3f $width] x [format %.3f $height] um, [format %.1f [expr {100 * $utilization * $area / ($width * $height)}]]% utilization (band of [format %.2f $needed] um at [format %.0f [expr {100 * $utilization}]]%)"
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
