@@ -57,3 +57,20 @@ proc trim_partition_clocks {} {
     # keep the repairs off the trunk, the taps and their delay
     set_dont_touch [trunk_cells]
 }
+
+# Repair the lane and egress output paths past the constraints. Sign-off picks the port budgets' reference
+# register on its own extraction, and on run 40 it read the plane B lanes into slice 3 7.5 ps worse than the
+# flow's final timing did. eg_ready is left out: its copies' hold at the fast corner binds the same paths, and a
+# setup repair past the constraint there took hold buffers back out.
+set port_setup_margin 8
+proc port_margins {} {
+    set budgets {{pa_data[*] pa_valid[*] pa_start[*]} 285 {pa_credit[*] pa_link[*]} 285
+        {pb_data[*] pb_valid[*] pb_start[*]} 355 {pb_credit[*] pb_link[*]} 355}
+    foreach {inputs input_delay outputs output_delay} $budgets {
+        set_input_delay {*}$::core -max [expr {$input_delay + $::port_setup_margin}] -add_delay [get_ports $inputs]
+        set_output_delay {*}$::core -max [expr {$output_delay + $::port_setup_margin}] -add_delay [get_ports $outputs]
+    }
+    set outputs [get_ports {eg_data[*] eg_header[*] eg_valid[*] eg_last[*]}]
+    set_output_delay {*}$::core -max [expr {320 + $::port_setup_margin}] -add_delay $outputs
+    puts "lane and egress output paths repaired with $::port_setup_margin ps of setup margin"
+}

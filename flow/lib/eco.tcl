@@ -30,6 +30,9 @@ proc time_extracted {} {
     read_sdc constraints/${::level}_func.sdc
     if {$::step ne "report"} {
         free_scan_enable
+        if {[llength [info procs port_margins]]} {
+            port_margins
+        }
     }
     report_worst_slack -max
     report_worst_slack -min
