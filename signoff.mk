@@ -47,8 +47,7 @@ flat-timing: $(FLAT_INPUTS)
 # SIGNOFF_FLAGS can narrow a run while working (--only timing).
 SIGNOFF_FLAGS ?=
 
-# Each level may take cores of its own (SIGNOFF_CPUS_merge_slice=0-5), so that make signoff runs the two partitions
-# side by side.
+# Each level may take cores of its own (SIGNOFF_CPUS_merge_slice=0-5).
 define signoff_rules
 SIGNOFF_CPUS_$(1) ?= $(CPUS)
 SIGNOFF_THREADS_$(1) ?= $(THREADS)
@@ -71,21 +70,18 @@ $(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_rules,$(level))))
 
 # Rebuild every level, write the views and the hand-off, sign off each level, then run the project's own checks
 # and flat timing. Every step runs even after a failure, so that one run shows all that is open.
-SIGNOFF_HALF_1 ?= 0-6
-SIGNOFF_HALF_2 ?= 7-13
-SIGNOFF_HALF_THREADS ?= 7
 signoff_step = start=$$(date +%s); echo "signoff: $(1) started"; \
     if $(MAKE) --no-print-directory $(2); then verdict=pass; else verdict=FAIL; failed=1; fi; \
     summary="$$summary$$(printf '    %-4s  %-24s %6d s' $$verdict '$(1)' $$(( $$(date +%s) - start )))\n"
 
-# The partitions are signed off side by side, each on half the cores, and then the top on all of them.
+# The levels are signed off one after another, each on all the cores. A partition's run peaks near 30 GB, so
+# two side by side can exceed the machine's 48 GB, and the memory killer then ends both.
 signoff:
 	@failed=0; summary=""; \
 	$(call signoff_step,layout to final,-k final views gds); \
 	$(call signoff_step,hand-off views,-k handoff); \
-	$(call signoff_step,signoff of the partitions,-k -j 2 signoff-merge_slice signoff-assembler \
-	    SIGNOFF_CPUS_merge_slice=$(SIGNOFF_HALF_1) SIGNOFF_THREADS_merge_slice=$(SIGNOFF_HALF_THREADS) \
-	    SIGNOFF_CPUS_assembler=$(SIGNOFF_HALF_2) SIGNOFF_THREADS_assembler=$(SIGNOFF_HALF_THREADS)); \
+	$(call signoff_step,signoff of merge_slice,signoff-merge_slice); \
+	$(call signoff_step,signoff of assembler,signoff-assembler); \
 	$(call signoff_step,signoff of harderwijk,signoff-harderwijk); \
 	$(call signoff_step,project checks,project-checks); \
 	$(call signoff_step,flat timing,flat-timing); \
