@@ -323,7 +323,9 @@ the filter's arbiter and takes effect at the decision stage, in order with copie
 copy already read under the old E is judged against the old E. E is not written for each hole, because
 the hole toggles are granted before that write. The engine starts at most one release (cell or hole) in
 any 4 cycles, spends one release credit on each and waits until the filter has taken the previous hole
-toggle.
+toggle. It takes the next head over in the cycle after a cell leaves (in the cycle its E write is
+accepted), prepares it in the next and searches the late store in the one after, so the first hole of the
+next head can follow the cell by exactly 4 cycles.
 
 The conditional hole toggle flips the hole's position only if the number still reads as not arrived. A
 number that has arrived already reads as not arrived for *n* + 64, so an unconditional toggle would mark
@@ -391,9 +393,11 @@ numbers in 17 cycles, so the engine is busy at most 4 × ``LANES`` = 8 of 17 cyc
 drains by 17 − 4 × ``LANES`` = 9 cycles per cell time †. The bounds below assume ``eg_ready`` high.
 That rate also needs the credit of every release, data or hole, back at the engine within
 4 × ``REL_CREDITS`` = 16 cycles of the decision that spent it, or four releases take as long as one credit
-loop. Data cells and all-ones holes meet this with a cycle or two to spare. A hole with overhead takes
-17 cycles (see Egress cells), so a busy run that contains one, such as the holes ahead of a cell, leaves
-one cycle later. The testbench holds every release to a schedule of one release in 4 cycles.
+loop. Data cells and all-ones holes meet this with two or three cycles to spare, and a hole with
+overhead meets it exactly (see Egress cells). The testbench holds every release to a schedule of one
+release in 4 cycles. Its run ``overhead_holes`` releases 96 heads, each behind two holes with overhead,
+back to back and measures 16.00 cycles for 4 releases at the egress port (17.32 before the credit and
+the head handover were changed).
 
 .. list-table::
    :header-rows: 1
@@ -545,17 +549,16 @@ decision that can spend the returned credit.
    * - Release
      - Credit loop (cycles)
    * - Data cell
-     - 15
-   * - All-ones hole
      - 14
+   * - All-ones hole
+     - 13
    * - Hole with overhead
-     - 17
+     - 16
 
-Four credits carry one release in 4 cycles while every loop is 16 cycles or less. A hole with overhead
-therefore delays the fourth release after it by one cycle, and with it the rest of a busy run. Two such
-holes in a row cost the run one cycle together. A run of one flow's holes is at most 63 cells long and
-meets at most one frame start, because a frame is 119.5 cells, so it loses at most one cycle. If every
-release were a hole with overhead, the slice would release 4 cells in 17 cycles.
+Four credits carry one release in 4 cycles while every loop is 16 cycles or less, so a slice releases one
+cell or hole in 4 cycles for any mix of them. The loop of a hole with overhead meets this only because
+the engine spends a returned credit in the cycle the credit reaches its register, one cycle before the
+credit count shows it.
 
 Each stream passes through an ``egress_output_register`` in the north strip, a queue of four entries.
 Entries 0 and 1 are on the ungated clock and drive ``eg_valid``, ``eg_data``, ``eg_header`` and

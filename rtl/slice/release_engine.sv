@@ -173,7 +173,8 @@ module release_engine
   assign next_live_next = next_snoop ? state_write_next : next_state_next;
   assign next_live_open = next_snoop ? state_write_open : next_state_open;
 
-  assign next_transfer = head_free && next_valid && next_fetched && !advance_pending;
+  // Hand over in the cycle that the own E write is accepted, since the snoop then already carries it.
+  assign next_transfer = head_free && next_valid && next_fetched && (!advance_pending || advance_accepted);
   assign head_take = head_valid && (!next_valid || next_transfer);
 
   always_ff @(posedge clk) begin
@@ -252,7 +253,9 @@ module release_engine
   logic                        action_cell;
   logic                        head_done;
 
-  assign can_release = credits != '0 && spacing == '0 && !hole_valid;
+  // Spend a returned credit in the cycle it arrives, which keeps the credit loop of a hole with overhead
+  // within the 16 cycles that four credits allow at one release in 4 cycles.
+  assign can_release = (credits != '0 || credit_returned) && spacing == '0 && !hole_valid;
   assign past_deadline = time_sampled - head_due_at;
   assign past_hole_start = time_sampled - head_hole_start;
   assign due = !past_deadline[DEADLINE_BITS-1];
