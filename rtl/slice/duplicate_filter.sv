@@ -45,11 +45,11 @@ module duplicate_filter
   output logic [SEQ_BITS-1:0]                  late_insert_seq,
   output logic [SLOT_BITS-1:0]                 late_insert_slot,
 
-  // hole toggles
-  input  logic                                 hole_valid,
-  output logic                                 hole_ready,
-  input  logic [LOCAL_FLOW_BITS-1:0]           hole_flow,
-  input  logic [SEQ_BITS-1:0]                  hole_seq,
+  // E advances of the release engine
+  input  logic                                 advance_valid,
+  output logic                                 advance_ready,
+  input  logic [LOCAL_FLOW_BITS-1:0]           advance_flow,
+  input  logic [SEQ_BITS-1:0]                  advance_next,
 
   // close in progress
   input  logic                                 close_busy,
@@ -135,23 +135,23 @@ module duplicate_filter
   logic [REQUESTS-1:0]                  held_load;
   logic [REQUESTS-1:0]                  held_next;
 
-  // arbitration: hole toggles first, then copies round robin
+  // arbitration: E advances first, then copies round robin
   logic                        grant_enable;
-  logic                        hole_grant;
+  logic                        advance_grant;
   logic [REQUESTS-1:0]         copy_grant;
   logic [REQUESTS-1:0]         copy_winner;
 
   // Grant nothing while the decision register writes its word, since each bitmap has one port.
   assign grant_enable = clear_done && !w_write_a && !w_write_b;
-  assign hole_grant = grant_enable && hole_valid;
-  assign hole_ready = hole_grant;
+  assign advance_grant = grant_enable && advance_valid;
+  assign advance_ready = advance_grant;
 
   request_arbiter #(
     .REQUESTS (REQUESTS)
   ) u_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .enable  (grant_enable && !hole_valid && slot_available),
+    .enable  (grant_enable && !advance_valid && slot_available),
     .request (held_valid & ~held_cancel),
     .grant   (copy_grant),
     .winner  (copy_winner)
@@ -201,11 +201,11 @@ module duplicate_filter
   logic [TIME_BITS-1:0]        pick_arrival;
 
   always_comb begin
-    pick_valid = hole_grant || (|copy_grant);
+    pick_valid = advance_grant || (|copy_grant);
     pick_lane = '0;
     pick_buffer = '0;
-    pick_flow = hole_grant ? {2'b00, hole_flow} : '0;
-    pick_seq = hole_grant ? hole_seq : '0;
+    pick_flow = advance_grant ? {2'b00, advance_flow} : '0;
+    pick_seq = advance_grant ? advance_next : '0;
     pick_arrival = '0;
     for (int i = 0; i < REQUESTS; i++) begin
       if (copy_grant[i]) begin
@@ -229,8 +229,8 @@ module duplicate_filter
         lookup_flow = lookup_flow | held_flow[i][LOCAL_FLOW_BITS-1:0];
       end
     end
-    if (hole_valid) begin
-      lookup_flow = hole_flow;
+    if (advance_valid) begin
+      lookup_flow = advance_flow;
     end
   end
 
@@ -293,7 +293,7 @@ module duplicate_filter
 
   // read stage registers
   logic                        r_valid;
-  logic                        r_hole;
+  logic                        r_advance;
   logic [LANE_BITS-1:0]        r_lane;
   logic [1:0]                  r_buffer;
   logic [FLOW_BITS-1:0]        r_flow;
@@ -315,7 +315,7 @@ module duplicate_filter
   assign r_cancel = |(r_grant & held_cancel);
 
   always_ff @(posedge clk) begin
-    r_hole <= hole_grant;
+    r_advance <= advance_grant;
     r_lane <= pick_lane;
     r_buffer <= pick_buffer;
     r_flow <= pick_flow;
@@ -433,15 +433,18 @@ module duplicate_filter
 
   // Compare s with E ahead of the decision: with each candidate E, which are then selected, and with the
   // number of the copy now deciding, which becomes E if that copy opens or rebases the flow.
+  // For an E advance, seq is the new E, and passed marks the positions of the numbers from E up to it.
   typedef struct packed {
-    logic              in_window;
-    logic              rebase;
-    logic [WINDOW-1:0] next_mask;
-    logic [WINDOW-1:0] later;
+    logic                in_window;
+    logic                rebase;
+    logic [WINDOW-1:0]   next_mask;
+    logic [WINDOW-1:0]   later;
+    logic                forward;
+    logic [WINDOW-1:0]   passed;
   } compare_t;
 
   function automatic compare_t compare_window(input logic [SEQ_BITS-1:0] seq, input logic [SEQ_BITS-1:0] base,
-                                              input logic [WINDOW-1:0] after);
+                                              input logic [WINDOW-1:0] after, input logic [WINDOW-1:0] below);
     compare_t          result;
     logic [SEQ_BITS-1:0] distance;
     logic [WINDOW-1:0] below_base;
@@ -453,6 +456,14 @@ module duplicate_filter
     result.rebase = distance[SEQ_BITS-1:6] != '0 && !distance[SEQ_BITS-1];
     result.next_mask = {WINDOW{base[6]}} ^ below_base;
     result.later = (seq[5:0] >= base[5:0]) ? (after | below_base) : (after & below_base);
+    result.forward = distance != '0 && (distance[SEQ_BITS-1:6] == '0 || distance == SEQ_BITS'(WINDOW));
+    if (distance[6]) begin
+      result.passed = '1;
+    end else if (seq[5:0] >= base[5:0]) begin
+      result.passed = ~below_base & below;
+    end else begin
+      result.passed = ~below_base | below;
+    end
     return result;
   endfunction
 
@@ -462,15 +473,15 @@ module duplicate_filter
   compare_t                    compare_stored;
   compare_t                    compare_forward;
 
-  assign compare_lookup = compare_window(r_seq, lookup_next, r_after);
-  assign compare_prior = compare_window(r_seq, prior_write_next, r_after);
-  assign compare_current = compare_window(r_seq, state_write_next, r_after);
+  assign compare_lookup = compare_window(r_seq, lookup_next, r_after, r_below);
+  assign compare_prior = compare_window(r_seq, prior_write_next, r_after, r_below);
+  assign compare_current = compare_window(r_seq, state_write_next, r_after, r_below);
   assign compare_stored = take_current ? compare_current : (take_prior ? compare_prior : compare_lookup);
-  assign compare_forward = compare_window(r_seq, d_seq, r_after);
+  assign compare_forward = compare_window(r_seq, d_seq, r_after, r_below);
 
   // decision stage inputs
   logic                        d_valid;
-  logic                        d_hole;
+  logic                        d_advance;
   logic [LANE_BITS-1:0]        d_lane;
   logic [1:0]                  d_buffer;
   logic [LOCAL_FLOW_BITS-1:0]  d_flow;
@@ -492,6 +503,10 @@ module duplicate_filter
   logic [WINDOW-1:0]           d_next_mask_forward;
   logic [WINDOW-1:0]           d_later_stored;
   logic [WINDOW-1:0]           d_later_forward;
+  logic                        d_forward_stored;
+  logic                        d_forward_forward;
+  logic [WINDOW-1:0]           d_passed_stored;
+  logic [WINDOW-1:0]           d_passed_forward;
   logic [DELAY_BITS-1:0]       delay_sampled;
 
   // register the delay near its adder
@@ -508,7 +523,7 @@ module duplicate_filter
   end
 
   always_ff @(posedge clk) begin
-    d_hole <= r_hole;
+    d_advance <= r_advance;
     d_lane <= r_lane;
     d_buffer <= r_buffer;
     d_flow <= r_flow_local;
@@ -531,6 +546,10 @@ module duplicate_filter
     d_next_mask_forward <= compare_forward.next_mask;
     d_later_stored <= compare_stored.later;
     d_later_forward <= compare_forward.later;
+    d_forward_stored <= compare_stored.forward;
+    d_forward_forward <= compare_forward.forward;
+    d_passed_stored <= compare_stored.passed;
+    d_passed_forward <= compare_forward.passed;
   end
 
   // forward the decision just taken
@@ -542,6 +561,8 @@ module duplicate_filter
   logic                        rebase_range;
   logic [WINDOW-1:0]           next_mask;
   logic [WINDOW-1:0]           later_mask;
+  logic                        advance_forward;
+  logic [WINDOW-1:0]           passed_mask;
   logic                        closing;
 
   assign forward_state = d_follows && w_state;
@@ -552,6 +573,8 @@ module duplicate_filter
   assign rebase_range = forward_state ? d_rebase_forward : d_rebase_stored;
   assign next_mask = forward_state ? d_next_mask_forward : d_next_mask_stored;
   assign later_mask = forward_state ? d_later_forward : d_later_stored;
+  assign advance_forward = forward_state ? d_forward_forward : d_forward_stored;
+  assign passed_mask = forward_state ? d_passed_forward : d_passed_stored;
   assign closing = close_busy && closing_flow == d_flow;
 
   // arrival state of the window
@@ -578,10 +601,10 @@ module duplicate_filter
   logic                        take_overflow;
   logic                        keep;
   logic                        toggle;
-  logic                        hole_toggle;
+  logic                        take_advance;
   logic                        own_plane_b;
 
-  assign is_copy = d_valid && !d_hole;
+  assign is_copy = d_valid && !d_advance;
   assign take_slice = is_copy && !d_slice_ok;
   assign take_closing = is_copy && d_slice_ok && closing;
   assign take_open = is_copy && d_slice_ok && !closing && !open;
@@ -591,7 +614,7 @@ module duplicate_filter
   assign toggle = is_copy && d_slice_ok && !closing && open && in_window && !arrived;
   assign take_overflow = toggle && later_arrived && !late_space;
   assign keep = take_open || take_rebase || (toggle && !take_overflow);
-  assign hole_toggle = d_valid && d_hole && !arrived;
+  assign take_advance = d_valid && d_advance && open && !closing && advance_forward;
   assign own_plane_b = lane_plane_b(d_lane);
 
   // next words
@@ -599,12 +622,17 @@ module duplicate_filter
   logic                        next_write_b;
   logic [WINDOW-1:0]           next_word_a;
   logic [WINDOW-1:0]           next_word_b;
+  logic [WINDOW-1:0]           passed_word_a;
   logic                        rewrite;
 
+  // An advance sets every passed position to read as not arrived for the number 64 ahead. The
+  // other positions keep their word, so arrivals ahead of the new E stay.
+  assign passed_word_a = (passed_mask & (word_b ^ d_seq_mask)) | (~passed_mask & word_a);
+
   assign rewrite = take_open || take_rebase;
-  assign next_write_a = rewrite || hole_toggle || (toggle && !own_plane_b);
+  assign next_write_a = rewrite || take_advance || (toggle && !own_plane_b);
   assign next_write_b = rewrite || (toggle && own_plane_b);
-  assign next_word_a = rewrite ? d_rewrite : word_a ^ d_position;
+  assign next_word_a = rewrite ? d_rewrite : (take_advance ? passed_word_a : word_a ^ d_position);
   assign next_word_b = rewrite ? NO_WORD : word_b ^ d_position;
 
   // decision register
@@ -627,7 +655,7 @@ module duplicate_filter
       w_keep <= keep;
       w_write_a <= next_write_a;
       w_write_b <= next_write_b;
-      w_state <= rewrite;
+      w_state <= rewrite || take_advance;
       event_kept <= keep;
       event_duplicate <= take_duplicate;
       event_window_discard <= take_window;
@@ -715,7 +743,7 @@ module duplicate_filter
   always_ff @(posedge clk) begin
     if (reset_seen && rst_n && !clearing) begin
       // a toggle changes exactly one bit of the latest pending word
-      if (next_write_a && !rewrite) begin
+      if (next_write_a && !rewrite && !take_advance) begin
         assert ($countones(next_word_a ^ shadow_a[d_flow]) == 1)
           else $error("bitmap A word of flow %0d changes %0d bits", d_flow, $countones(next_word_a ^ shadow_a[d_flow]));
       end

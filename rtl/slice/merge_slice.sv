@@ -144,10 +144,10 @@ module merge_slice
   logic [DESC_SEQ_BITS-1:0]                   late_drop_next;
 
   // filter and release engine
-  logic                                       hole_valid;
-  logic                                       hole_ready;
-  logic [LOCAL_FLOW_BITS-1:0]                 hole_flow;
-  logic [SEQ_BITS-1:0]                        hole_seq;
+  logic                                       advance_valid;
+  logic                                       advance_ready;
+  logic [LOCAL_FLOW_BITS-1:0]                 advance_flow;
+  logic [SEQ_BITS-1:0]                        advance_next;
   logic                                       close_valid;
   logic [LOCAL_FLOW_BITS-1:0]                 close_flow;
   logic                                       close_busy;
@@ -239,10 +239,10 @@ module merge_slice
     .late_insert_flow     (late_insert_flow),
     .late_insert_seq      (late_insert_seq),
     .late_insert_slot     (late_insert_slot),
-    .hole_valid           (hole_valid),
-    .hole_ready           (hole_ready),
-    .hole_flow            (hole_flow),
-    .hole_seq             (hole_seq),
+    .advance_valid        (advance_valid),
+    .advance_ready        (advance_ready),
+    .advance_flow         (advance_flow),
+    .advance_next         (advance_next),
     .close_busy           (close_busy),
     .closing_flow         (closing_flow),
     .engine_state_valid   (engine_state_valid),
@@ -330,10 +330,10 @@ module merge_slice
     .engine_state_flow   (engine_state_flow),
     .engine_state_next   (engine_state_next),
     .engine_state_open   (engine_state_open),
-    .hole_valid          (hole_valid),
-    .hole_ready          (hole_ready),
-    .hole_flow           (hole_flow),
-    .hole_seq            (hole_seq),
+    .advance_valid       (advance_valid),
+    .advance_ready       (advance_ready),
+    .advance_flow        (advance_flow),
+    .advance_next        (advance_next),
     .late_search_flow    (late_search_flow),
     .late_search_seq     (late_search_seq),
     .late_hit            (late_hit),

@@ -27,11 +27,11 @@ module release_engine
   output logic [SEQ_BITS-1:0]                  engine_state_next,
   output logic                                 engine_state_open,
 
-  // hole toggles
-  output logic                                 hole_valid,
-  input  logic                                 hole_ready,
-  output logic [LOCAL_FLOW_BITS-1:0]           hole_flow,
-  output logic [SEQ_BITS-1:0]                  hole_seq,
+  // E advances through the filter
+  output logic                                 advance_valid,
+  input  logic                                 advance_ready,
+  output logic [LOCAL_FLOW_BITS-1:0]           advance_flow,
+  output logic [SEQ_BITS-1:0]                  advance_next,
 
   // late store search and removal
   output logic [LOCAL_FLOW_BITS-1:0]           late_search_flow,
@@ -127,20 +127,28 @@ module release_engine
     .register_open    (register_open)
   );
 
-  // own flow state writes: E after a release, then the end of a close
-  logic                        advance_pending;
-  logic [LOCAL_FLOW_BITS-1:0]  advance_flow;
-  logic [SEQ_BITS-1:0]         advance_next;
+  // head commit and its E advance
+  logic                        commit;
+  logic                        walking;
+  logic                        advance_busy;
+  logic                        advance_ahead;
+  logic [2:0]                  advance_wait;
+  logic [LOCAL_FLOW_BITS-1:0]  advance_wait_flow [2];
+
+  // own flow state writes: E past a head that has no numbers to walk, then the end of a close
+  logic                        direct_pending;
+  logic [LOCAL_FLOW_BITS-1:0]  direct_flow;
+  logic [SEQ_BITS-1:0]         direct_next;
   logic                        close_write_pending;
-  logic                        advance_accepted;
+  logic                        direct_accepted;
   logic                        close_write_accepted;
 
-  assign engine_state_valid = advance_pending || close_write_pending;
-  assign engine_state_flow = advance_pending ? advance_flow : closing_flow;
-  assign engine_state_next = advance_pending ? advance_next : '0;
-  assign engine_state_open = advance_pending;
-  assign advance_accepted = advance_pending && engine_state_ready;
-  assign close_write_accepted = close_write_pending && !advance_pending && engine_state_ready;
+  assign engine_state_valid = direct_pending || close_write_pending;
+  assign engine_state_flow = direct_pending ? direct_flow : closing_flow;
+  assign engine_state_next = direct_pending ? direct_next : '0;
+  assign engine_state_open = direct_pending;
+  assign direct_accepted = direct_pending && engine_state_ready;
+  assign close_write_accepted = close_write_pending && !direct_pending && engine_state_ready;
 
   // next head: take it from the queue and fetch its flow state
   logic                        next_valid;
@@ -173,8 +181,10 @@ module release_engine
   assign next_live_next = next_snoop ? state_write_next : next_state_next;
   assign next_live_open = next_snoop ? state_write_open : next_state_open;
 
-  // Hand over in the cycle that the own E write is accepted, since the snoop then already carries it.
-  assign next_transfer = head_free && next_valid && next_fetched && (!advance_pending || advance_accepted);
+  // Hand over in the cycle that a direct E write is accepted, since the snoop then already carries it.
+  // A head whose flow has an advance in the filter waits until the filter writes it.
+  assign next_transfer = head_free && next_valid && next_fetched && (!direct_pending || direct_accepted)
+                      && !advance_ahead;
   assign head_take = head_valid && (!next_valid || next_transfer);
 
   always_ff @(posedge clk) begin
@@ -224,10 +234,13 @@ module release_engine
   logic [SEQ_BITS-1:0]         head_current;
   logic [DESC_SEQ_BITS-2:0]    head_holes;
   logic                        head_drop;
+  logic                        head_committed;
   logic                        head_snoop;
 
+  // Ignore flow state writes once the head has moved E past itself, since its own advance and a
+  // later rebase would otherwise rebuild it as behind.
   assign head_free = !head_valid_q;
-  assign head_snoop = state_write_valid && state_write_flow == head_flow;
+  assign head_snoop = state_write_valid && state_write_flow == head_flow && !head_committed;
 
   // rebuild s from E and the low sequence bits
   logic [DESC_SEQ_BITS-1:0]    seq_offset;
@@ -255,18 +268,25 @@ module release_engine
 
   // Spend a returned credit in the cycle it arrives, which keeps the credit loop of a hole with overhead
   // within the 16 cycles that four credits allow at one release in 4 cycles.
-  assign can_release = (credits != '0 || credit_returned) && spacing == '0 && !hole_valid;
+  assign can_release = (credits != '0 || credit_returned) && spacing == '0;
   assign past_deadline = time_sampled - head_due_at;
   assign past_hole_start = time_sampled - head_hole_start;
   assign due = !past_deadline[DEADLINE_BITS-1];
   assign hole_time = !past_hole_start[DEADLINE_BITS-1];
   assign in_holes = head_holes != '0;
+
   assign acting = head_valid_q && head_prepared && !head_snoop;
 
+  // Commit the head at the start of its hole phase by moving E past it. A head with numbers to walk
+  // sends its advance through the filter, which clears their positions, and any other head writes E
+  // directly. The walk and the cell then go on whatever E does.
+  assign walking = acting && !head_drop && !closing_now && (head_committed || (hole_time && !advance_valid));
+  assign commit = walking && !head_committed;
+
   assign action_drop = acting && (head_drop || closing_now);
-  assign action_late = acting && !head_drop && !closing_now && in_holes && hole_time && search_valid && late_hit && late_hit_ready && can_release;
-  assign action_hole = acting && !head_drop && !closing_now && in_holes && hole_time && search_valid && !late_hit && can_release;
-  assign action_cell = acting && !head_drop && !closing_now && !in_holes && due && can_release;
+  assign action_late = walking && in_holes && search_valid && late_hit && late_hit_ready && can_release;
+  assign action_hole = walking && in_holes && search_valid && !late_hit && can_release;
+  assign action_cell = walking && !in_holes && due && can_release;
   assign head_done = action_drop || action_cell;
 
   // Compare the head with the closing flow a cycle ahead, to keep the compare off the release path.
@@ -284,8 +304,14 @@ module release_engine
     if (!rst_n) begin
       head_valid_q <= 1'b0;
       head_prepared <= 1'b0;
+      head_committed <= 1'b0;
       search_valid <= 1'b0;
     end else begin
+      if (next_transfer || head_done) begin
+        head_committed <= 1'b0;
+      end else if (commit) begin
+        head_committed <= 1'b1;
+      end
       if (next_transfer) begin
         head_valid_q <= 1'b1;
         head_prepared <= 1'b0;
@@ -333,21 +359,53 @@ module release_engine
   assign late_search_seq = head_current;
   assign late_take = action_late;
 
-  // hole toggle request, held until the filter takes it
+  // E advance request, held until the filter takes it. The filter writes the flow state three cycles
+  // after the grant.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hole_valid <= 1'b0;
-    end else if (action_hole) begin
-      hole_valid <= 1'b1;
-    end else if (hole_ready) begin
-      hole_valid <= 1'b0;
+      advance_valid <= 1'b0;
+      advance_wait <= '0;
+    end else begin
+      if (commit && in_holes) begin
+        advance_valid <= 1'b1;
+      end else if (advance_ready) begin
+        advance_valid <= 1'b0;
+      end
+      advance_wait <= {advance_wait[1:0], advance_valid && advance_ready};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (action_hole) begin
-      hole_flow <= head_flow;
-      hole_seq <= head_current;
+    advance_wait_flow[0] <= advance_flow;
+    advance_wait_flow[1] <= advance_wait_flow[0];
+  end
+
+  assign advance_busy = advance_valid || advance_wait != '0;
+  assign advance_ahead = (advance_valid && advance_flow == next_flow)
+                      || (advance_wait[0] && advance_wait_flow[0] == next_flow)
+                      || (advance_wait[1] && advance_wait_flow[1] == next_flow);
+
+  always_ff @(posedge clk) begin
+    if (commit && in_holes) begin
+      advance_flow <= head_flow;
+      advance_next <= head_after;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      direct_pending <= 1'b0;
+    end else if (commit && !in_holes) begin
+      direct_pending <= 1'b1;
+    end else if (direct_accepted) begin
+      direct_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit && !in_holes) begin
+      direct_flow <= head_flow;
+      direct_next <= head_after;
     end
   end
 
@@ -398,24 +456,6 @@ module release_engine
     end
   end
 
-  // E after a released cell
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      advance_pending <= 1'b0;
-    end else if (action_cell) begin
-      advance_pending <= 1'b1;
-    end else if (advance_accepted) begin
-      advance_pending <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (action_cell) begin
-      advance_flow <= head_flow;
-      advance_next <= head_after;
-    end
-  end
-
   // close: mark the flow, record the write pointer, wait until the engine has passed it
   logic [SLOT_BITS:0]          consumed_pointer;
   logic [SLOT_BITS:0]          close_pointer;
@@ -447,7 +487,8 @@ module release_engine
         close_settle <= close_settle - 1'b1;
         close_recorded <= close_settle == 2'd1;
       end
-      if (close_recorded && !close_write_pending && consumed_pointer == close_pointer) begin
+      if (close_recorded && !close_write_pending && !direct_pending && !advance_busy
+          && consumed_pointer == close_pointer) begin
         close_write_pending <= 1'b1;
         close_recorded <= 1'b0;
       end
