@@ -146,12 +146,13 @@ exceeds 17, so no memory limits the lane rate.
      - one read and one write per fill or loss event
      - 2 per event
 
-A write takes the cycle after its decision, and nothing is granted in that cycle. A hole toggle takes one
-read and, when it flips a bit, one write, and hole toggles go ahead of copies. A hole exists only for a
-cell that both planes lost, which freed two reads and a write, so holes add no load on average. At one
-hole in 4 cycles a long run of holes takes at most 8.5 bitmap cycles in 17, which fits beside the 6 that
-the copies need at full load †. The filter reads E and the open bit from its own copy in flops (256 × 17
-bits), which is written whenever the flow state is written, so copies need no flow-state cycle.
+A write takes the cycle after its decision, and nothing is granted in that cycle. An E advance of a head
+that walks numbers takes one read and one write, whatever the number of holes, and advances go ahead of
+copies. At most one head leaves in 4 cycles, so advances take at most 8.5 bitmap cycles in 17, which fits
+beside the 6 that the copies need at full load †. The filter reads E and the open bit from its own copy in
+flops (256 × 17 bits), which is written whenever the flow state is written, so copies need no flow-state
+cycle. The flow state word holds E in bits [15:0], the open bit in bit 16 and the rebase gap (see Rebase)
+in bits [24:17].
 
 
 Merge rules
@@ -166,7 +167,7 @@ first good copy toggles its own plane's bit, and a later copy only reads. Becaus
 one window to the next, an arrived position already reads as not arrived for *s* + 64, and no position
 ever needs a clear. The memories have no bit write mask, so every toggle rewrites a whole word.
 
-One read-modify-write pipeline serves copies, hole toggles and the late test. It forwards the whole
+One read-modify-write pipeline serves copies, E advances and the late test. It forwards the whole
 pending word of a plane and flow to every later read, so no toggle is lost and two copies of one cell
 never both pass. Without contention a copy whose last beat is on the slice port in cycle *T* is judged
 as follows, so a copy of the other plane that is decided in *T* + 5 or later sees the arrival.
@@ -211,8 +212,8 @@ counters of a slice add up to the copies it received.
    arrival bit is still set, so the other plane's copy counts as a duplicate and the number later
    leaves as a hole.
 6. A copy with 64 ≤ *s* − E < 32768, while no position of the window reads as arrived, rebases the
-   flow. It is treated as in rule 3, and the gap E to *s* − 1 leaves no holes (``KEPT`` and
-   ``REBASES``).
+   flow. It is treated as in rule 3, and the gap E to *s* − 1 leaves as holes ahead of it when it is at
+   most ``REBASE_HOLES_MAX`` (255) numbers long (``KEPT`` and ``REBASES``).
 7. Any other copy is discarded (``WINDOW_DISCARDS``).
 
 A bad copy never reaches the filter. It is counted in ``BAD_CRC`` and sends a loss event with its
@@ -223,15 +224,28 @@ free, because up to three kept copies can be in the pipeline.
 
 Opening and rebasing write plane A's word so that *s* reads as arrived and *s* + 1 to *s* + 63 as not
 arrived, write plane B's word to zero, and set E = *s* and the open bit. A kept copy flips its own
-plane's bit, and a hole toggle flips plane A's bit.
+plane's bit, and an E advance rewrites plane A's word at the positions it passes (see Release rule).
 
 Rebase
 ------
 
 Rule 6 lets a flow recover from a gap of 64 or more numbers, which would otherwise leave every later copy
 outside the window for good. A rebase needs an empty window, so it never overtakes a cell that waits.
-The gap is counted in ``REBASES`` and leaves no holes, so the egress stream sees the sequence number jump.
-The frame phase stays right, because it is computed from the sequence number itself (see Frame phase).
+It is counted in ``REBASES``. The filter writes the gap *s* − E into the flow state beside the new E, and
+the rebasing cell, when it reaches the engine at E with a gap, walks the gap's numbers as holes before it
+leaves (see Release rule). The holes carry their own sequence numbers, so each gets the AIS of its frame
+position and the frame phase runs on across the gap as if the cells had come (see Frame phase). No hole
+toggle is needed, because the rebase has rewritten both words.
+
+The gap that leaves as holes is limited to ``REBASE_HOLES_MAX`` = 255 numbers. The holes leave from the
+rebasing cell's deadline less 16, one in 4 cycles, so the cell leaves 4 × 255 − 16 = 1,004 cycles late,
+and the cells queued behind it share that delay. A release must stay less than 1,024 cycles late,
+because the 11-bit deadline cannot tell a later head from an early one (see Lateness under contention), and
+255 is the longest gap that keeps the cell and the contention of a second lane (4 cycles †) below that.
+The gap field is 8 bits for the same reason. A longer gap rebases as before and leaves no holes, so the
+egress stream sees the sequence number jump, and the frame phase still stays right because it is
+computed from the sequence number itself. At full load behind such a cell the slice holds
+124 + 2 × 1,004 / 17 = 242 cells †, within the 250 slots that the filter can fill.
 
 A rebase is safe against the slower plane's old copies. A number before E has left only after both its
 copies arrived or were lost, so every old copy still in flight is of a number at or after the old E and
@@ -311,37 +325,45 @@ Release rule
 ------------
 
 The release engine serves the queue head (flow *f*, sequence number *s*, slot, deadline) and prefetches
-E(*f*) while the head waits. A head is dropped, with its slot freed, when its number is behind E, when
-its flow is not open or when its flow is closing. From the deadline less ``HOLE_LEAD_CYCLES`` (16) on,
-the engine walks *n* from E to *s* − 1 in order and searches the late store for (*f*, *n*), which takes a
-cycle. A hit whose write has started is released at once as data, ahead of its own deadline, and a hit
-whose write has not started makes the engine wait. A miss is released as a hole, which sends a
-conditional hole toggle to the filter and a hole to the assembler. At the deadline, or as soon as the
-engine is free after it, *s* itself is released. E then becomes *s* + 1 in one write to the flow state
-and the filter's copy, and the late store drops the flow's entries behind it. The E update passes through
-the filter's arbiter and takes effect at the decision stage, in order with copies and hole toggles, so a
-copy already read under the old E is judged against the old E. E is not written for each hole, because
-the hole toggles are granted before that write. The engine starts at most one release (cell or hole) in
-any 4 cycles, spends one release credit on each and waits until the filter has taken the previous hole
-toggle. It takes the next head over in the cycle after a cell leaves (in the cycle its E write is
-accepted), prepares it in the next and searches the late store in the one after, so the first hole of the
-next head can follow the cell by exactly 4 cycles.
+E(*f*) and the rebase gap while the head waits. A head is dropped, with its slot freed, when its number is
+behind E, when its flow is not open or when its flow is closing. At the deadline less ``HOLE_LEAD_CYCLES``
+(16) the engine commits the head: it moves E to *s* + 1 and from then on walks *n* from the old E (less the
+gap, for the cell that rebased the flow) to *s* − 1 in order. It searches the late store for (*f*, *n*),
+which takes a cycle. A hit whose write has started is released at once as data, ahead of its own
+deadline, and a hit whose write has not started makes the engine wait. A miss is released as a hole to
+the assembler. At the deadline, or as soon as the engine is free after it, *s* itself is released, and
+the late store drops the flow's entries behind *s* + 1. The engine starts at most one release (cell or
+hole) in any 4 cycles and spends one release credit on each. It takes the next head over in the cycle
+after a cell leaves, prepares it in the next and searches the late store in the one after, so the first
+hole of the next head can follow the cell by exactly 4 cycles.
 
-The conditional hole toggle flips the hole's position only if the number still reads as not arrived. A
-number that has arrived already reads as not arrived for *n* + 64, so an unconditional toggle would mark
-*n* + 64 as arrived and lose it.
+The commit writes E once per head, through one of two paths.
+
+* A head with numbers to walk sends an advance (flow, *s* + 1) through the filter's arbiter, ahead of
+  copies. At the decision stage the filter rewrites plane A at the positions of the numbers from E to
+  *s*, so that each reads as not arrived for the number 64 ahead, and writes E = *s* + 1 to the flow
+  state and its copy, with the gap cleared. An arrived number already reads that way and keeps its bit.
+  The advance takes effect in order with copies, so a copy already read under the old E is judged against
+  the old E. The next head of the same flow is taken over only after this write (three cycles after the
+  grant).
+* A head with nothing to walk writes E = *s* + 1 directly, as the close does, since only its own
+  position, which has arrived, is passed. The next head is taken over in the cycle the write is accepted.
+
+After the commit the head ignores further flow state writes, so neither its own advance nor a later
+rebase of its flow can rebuild it as behind. Because E moves at the start of the hole phase rather than
+when the cell leaves, a long walk no longer holds the window (see Window, skew and buffer sizing).
 
 The rule is safe because the plane skew is at most 204 cycles and D is at least 282. At the deadline less
 16, at least 266 cycles after the head arrived, every copy of an earlier number has either arrived or
-been lost. No timer is needed.
+been lost, so the numbers passed can no longer arrive. No timer is needed.
 
 When a hole leaves
 ------------------
 
 A hole is found only when the flow's next delivered cell reaches the queue head, and it leaves from that
 cell's deadline less 16 cycles, just ahead of the cell. A lost last cell therefore leaves as a hole only
-when the flow's next cell arrives, and never if the flow stops. A gap of 64 or more numbers leaves no
-holes (see Rebase).
+when the flow's next cell arrives, and never if the flow stops. A gap of 64 to 255 numbers leaves its
+holes ahead of the cell that rebases the flow, and a longer gap leaves none (see Rebase).
 
 Latency budgets
 ---------------
@@ -410,7 +432,8 @@ the head handover were changed).
        late. The backlog is gone before the next group is due.
    * - A cell behind *h* holes
      - Four holes fit into the 16-cycle lead. Each further hole delays the cell by 4 cycles, at most
-       4 × 63 − 16 = 236 cycles for 63 holes. Cells queued behind share the delay until it drains.
+       4 × 63 − 16 = 236 cycles for 63 holes and 4 × 255 − 16 = 1,004 cycles for a rebase gap of 255.
+       Cells queued behind share the delay until it drains.
    * - Cells due in one cycle, with holes
      - The engine walks one head at a time, so the holes of a head start only after the head before it
        has left. Each hole of a later head that is due in the same cycle adds 4 cycles to it. Heads that
@@ -429,8 +452,9 @@ the head handover were changed).
 
 The deadline is kept in 11 bits. A head counts as due when (``time_now`` − deadline) mod 2048 < 1024,
 so a waiting head (at most 846 cycles early) never looks due, and a release must never fall 1,024 or
-more cycles late. The bounds above stay below that, at 236 + 4 † cycles with a constant D and about 585
-right after D is lowered from 846 to 282.
+more cycles late. The bounds above stay below that, at 1,004 + 4 † cycles with a constant D (236 + 4 †
+without a rebase gap) and about 585 right after D is lowered from 846 to 282. A rebase gap of more than
+about 100 numbers in the cycles right after D is lowered is not covered by either bound.
 
 
 Descriptor
@@ -721,7 +745,12 @@ under the same name in ``tests/cases``.
      - ``murphi_pipeline_advance``
 
 The model of the bitmap pipeline reads in one cycle, decides in the next and writes in the third, and
-the RTL has one more stage ahead of the decision. The scenario ``murphi_rebase_other_plane`` keeps the
+the RTL has one more stage ahead of the decision.
+
+Both models describe the rules as they stood before E moved at the start of the hole phase and before a
+rebase gap left holes. They still send one conditional hole toggle per
+hole, move E when the cell leaves and rebase without holes, and they have not been run on the present
+rules. The Python reference model and the testbench follow the present rules. The scenario ``murphi_rebase_other_plane`` keeps the
 case in which the other plane's copy rebases a flow.
 
 The models leave out the following.

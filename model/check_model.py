@@ -315,9 +315,34 @@ def check_rule4():
     model.run()
     items = releases(model, 9)
     counters = model.counters()
-    check("gap with nothing waiting: one rebase, no holes, numbers jump 109 to 2000",
+    check("gap of 1,890 beyond the hole limit: one rebase, no holes, numbers jump 109 to 2000",
           [r.seq for r in items] == list(range(100, 110)) + list(range(2000, 2010))
           and counters["REBASES"] == 1 and counters["HOLES"] == 0)
+
+    for gap in (64, 100, 255):
+        model = hm.HarderwijkModel(846)
+        model.assembler.set_phase(0, 9, 700, 12)
+        full_rate(model, 9, 0, 100, 10)
+        full_rate(model, 9, 0, 110 + gap, 10, start=3000)
+        model.run()
+        items = releases(model, 9)
+        counters = model.counters()
+        holes = [r for r in items if r.hole]
+        cell = items[10 + gap]
+        deadline = 3000 + 16 + 846
+        check("gap of %d: one rebase, every number in order, the gap as holes at their frame bytes" % gap,
+              in_order(items, 100) and len(items) == 20 + gap and len(holes) == gap
+              and counters["REBASES"] == 1 and counters["HOLES"] == gap
+              and all(r.payload == ais_by_counting(700, 12, r.seq) for r in holes))
+        check("gap of %d: the rebasing cell leaves %d cycles after its deadline"
+              % (gap, cell.time - deadline), cell.time - deadline == max(0, 4 * gap - 16))
+
+    model = hm.HarderwijkModel()
+    full_rate(model, 9, 0, 100, 10)
+    full_rate(model, 9, 0, 366, 10, start=3000)
+    model.run()
+    check("gap of 256 beyond the hole limit: no holes",
+          model.counters()["HOLES"] == 0 and len(releases(model, 9)) == 20)
 
     model = hm.HarderwijkModel()
     model.assembler.set_phase(0, 9, 500, 40)
@@ -335,8 +360,9 @@ def check_rule4():
     full_rate(model, 9, 0, 174, 4, start=700)
     model.run()
     counters = model.counters()
-    check("jump while cells wait: 16 window discards, then one rebase at 174",
-          [r.seq for r in releases(model, 9)] == [100, 101, 174, 175, 176, 177]
+    check("jump while cells wait: 16 window discards, then one rebase at 174 behind 72 holes",
+          [r.seq for r in releases(model, 9)] == list(range(100, 178))
+          and holes_of(releases(model, 9)) == list(range(102, 174))
           and counters["WINDOW_DISCARDS"] == 16 and counters["REBASES"] == 1)
 
 
@@ -361,7 +387,7 @@ def check_rule5():
 
 def check_loss_runs():
     section("window after a run of losses on both planes (one full-rate flow, no skew)")
-    table = {282: (0, 14, 30), 564: (6, 38, 76), 846: (36, 206, None)}
+    table = {282: (0, 2, 15), 564: (0, 19, 33), 846: (15, 60, 102)}
     for delay, wanted in table.items():
         for run, expected in zip((30, 50, 63), wanted):
             model = hm.HarderwijkModel(delay)
@@ -369,8 +395,7 @@ def check_loss_runs():
             full_rate(model, 9, 0, 0, 700, skew=0, lost_a=lost, lost_b=lost)
             model.run()
             discarded = model.counters()["WINDOW_DISCARDS"] // 2
-            good = discarded == expected if expected is not None else discarded > 300
-            check("D %d, run %d: %d good cells discarded" % (delay, run, discarded), good)
+            check("D %d, run %d: %d good cells discarded" % (delay, run, discarded), discarded == expected)
 
 
 def check_cases():

@@ -13,6 +13,7 @@ LOCAL_FLOWS = 256
 WINDOW = 64
 SEQ_MODULUS = 65536
 HALF_SPACE = 32768
+REBASE_HOLES_MAX = 255
 DESC_SEQ_MODULUS = 128
 LATE_ENTRIES = LANES * 12
 SLOTS = 256
@@ -154,6 +155,7 @@ class Slice:
 
     def clear(self, time):
         self.expected = [0] * LOCAL_FLOWS
+        self.gap = [0] * LOCAL_FLOWS
         self.open = [False] * LOCAL_FLOWS
         self.bitmap = {"a": [0] * LOCAL_FLOWS, "b": [0] * LOCAL_FLOWS}
         self.late = []
@@ -189,6 +191,14 @@ class Slice:
         self.bitmap["a"][flow] = word
         self.bitmap["b"][flow] = 0
         self.toggle("a", flow, seq)
+
+    def clear_passed(self, flow, first, after):
+        """Make every number from first up to after read as not arrived for the number 64 ahead."""
+        number = first
+        while number != after:
+            if not self.arrived(flow, number):
+                self.toggle("a", flow, number)
+            number = (number + 1) % SEQ_MODULUS
 
     def window_arrivals(self, flow, first_offset):
         base = self.expected[flow]
@@ -226,6 +236,7 @@ class Slice:
         if not self.open[flow]:
             self.open[flow] = True
             self.expected[flow] = seq
+            self.gap[flow] = 0
             self.rewrite(flow, seq)
             self.keep(copy, time, late=False)
             return "open"
@@ -243,9 +254,10 @@ class Slice:
             self.keep(copy, time, late)
             return "late" if late else "kept"
 
-        # rebase over a gap when nothing of the flow waits
+        # rebase over a gap when nothing of the flow waits; the rebasing cell walks a gap within the limit
         if offset < HALF_SPACE and not self.window_arrivals(flow, 0):
             self.counters["REBASES"] += 1
+            self.gap[flow] = offset if offset <= REBASE_HOLES_MAX else 0
             self.expected[flow] = seq
             self.rewrite(flow, seq)
             self.keep(copy, time, late=False)
@@ -299,6 +311,7 @@ class Slice:
         if self.close_waits & pending:
             return
         self.expected[self.closing] = 0
+        self.gap[self.closing] = 0
         self.open[self.closing] = False
         self.closing = None
         self.close_waits = set()
@@ -315,6 +328,21 @@ class Slice:
         self.next_number = None
         self.free_slot()
 
+    def commit(self, time):
+        """Move E past the head at the start of its hole phase and fix the numbers it walks."""
+        flow = self.head["flow"]
+        offset, seq = self.rebuild(self.head)
+        first = self.expected[flow]
+        if offset == 0 and self.gap[flow]:
+            first = (seq - self.gap[flow]) % SEQ_MODULUS
+        # only a head with numbers to walk sends its advance through the filter's bitmap write
+        if first != seq:
+            self.clear_passed(flow, self.expected[flow], (seq + 1) % SEQ_MODULUS)
+        self.expected[flow] = (seq + 1) % SEQ_MODULUS
+        self.gap[flow] = 0
+        self.head["committed_seq"] = seq
+        self.next_number = first
+
     def engine_time(self, time):
         """Earliest time at or after time at which the engine acts, or None."""
         if self.head is None:
@@ -322,11 +350,13 @@ class Slice:
         flow = self.head["flow"]
         if self.closing == flow or not self.open[flow]:
             return time
-        offset, seq = self.rebuild(self.head)
-        if offset >= WINDOW:
-            return time
-        if self.next_number is None or self.next_number != seq:
-            return max(time, self.head["deadline"] - HOLE_LEAD_CYCLES, self.next_free)
+        if "committed_seq" not in self.head:
+            offset, seq = self.rebuild(self.head)
+            if offset >= WINDOW:
+                return time
+            return max(time, self.head["deadline"] - HOLE_LEAD_CYCLES)
+        if self.next_number != self.head["committed_seq"]:
+            return max(time, self.next_free)
         return max(time, self.head["deadline"], self.next_free)
 
     def engine_step(self, time):
@@ -340,14 +370,17 @@ class Slice:
             if self.closing == flow or not self.open[flow]:
                 self.drop_head()
                 continue
-            offset, seq = self.rebuild(self.head)
-            if offset >= WINDOW:
-                self.drop_head()
-                continue
-            if self.next_number is None:
-                self.next_number = self.expected[flow]
+            if "committed_seq" not in self.head:
+                offset, seq = self.rebuild(self.head)
+                if offset >= WINDOW:
+                    self.drop_head()
+                    continue
+                if time < self.head["deadline"] - HOLE_LEAD_CYCLES:
+                    return
+                self.commit(time)
+            seq = self.head["committed_seq"]
             if self.next_number != seq:
-                if time < max(self.head["deadline"] - HOLE_LEAD_CYCLES, self.next_free):
+                if time < self.next_free:
                     return
                 self.release_earlier(flow, self.next_number, time)
                 self.next_number = (self.next_number + 1) % SEQ_MODULUS
@@ -356,7 +389,6 @@ class Slice:
             if time < max(self.head["deadline"], self.next_free):
                 return
             self.emit(flow, seq, False, time, self.head)
-            self.expected[flow] = (seq + 1) % SEQ_MODULUS
             self.head = None
             self.next_number = None
             self.free_slot()
@@ -371,10 +403,6 @@ class Slice:
                 self.emit(flow, seq, False, time, entry)
                 self.free_slot()
                 return
-
-        # send a hole; toggle only a number that still reads as not arrived
-        if not self.arrived(flow, seq):
-            self.toggle("a", flow, seq)
         self.counters["HOLES"] += 1
         self.emit(flow, seq, True, time, None)
 

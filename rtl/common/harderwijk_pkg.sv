@@ -33,6 +33,8 @@ package harderwijk_pkg;
   localparam int SKEW_LIMIT_CYCLES = 204;
   localparam int HOLE_LEAD_CYCLES = 16;
   localparam int LATE_ENTRIES = LANES * 12;
+  localparam int GAP_BITS = 8;
+  localparam int REBASE_HOLES_MAX = (1 << GAP_BITS) - 1;
 
   // release delay in clk_core cycles (200 ns, 400 ns, 600 ns)
   localparam int DELAY_BITS = 10;

@@ -67,6 +67,7 @@ module duplicate_filter
   output logic [LOCAL_FLOW_BITS-1:0]           state_write_flow,
   output logic [SEQ_BITS-1:0]                  state_write_next,
   output logic                                 state_write_open,
+  output logic [GAP_BITS-1:0]                  state_write_gap,
 
   // clear after reset
   output logic                                 clear_done,
@@ -118,6 +119,7 @@ module duplicate_filter
   logic [LOCAL_FLOW_BITS-1:0]  w_flow;
   logic [SEQ_BITS-1:0]         w_seq;
   logic [DEADLINE_BITS-1:0]    w_deadline;
+  logic [GAP_BITS-1:0]         w_gap;
   logic                        w_write_a;
   logic                        w_write_b;
   logic [WINDOW-1:0]           w_word_a;
@@ -335,16 +337,19 @@ module duplicate_filter
       state_write_flow = clear_index;
       state_write_next = '0;
       state_write_open = 1'b0;
+      state_write_gap = '0;
     end else if (w_state) begin
       state_write_valid = 1'b1;
       state_write_flow = w_flow;
       state_write_next = w_seq;
       state_write_open = 1'b1;
+      state_write_gap = w_gap;
     end else begin
       state_write_valid = engine_state_valid && clear_done;
       state_write_flow = engine_state_flow;
       state_write_next = engine_state_next;
       state_write_open = engine_state_open;
+      state_write_gap = '0;
     end
   end
 
@@ -434,6 +439,7 @@ module duplicate_filter
   // Compare s with E ahead of the decision: with each candidate E, which are then selected, and with the
   // number of the copy now deciding, which becomes E if that copy opens or rebases the flow.
   // For an E advance, seq is the new E, and passed marks the positions of the numbers from E up to it.
+  // For a rebase, gap is the number of lost numbers ahead of the copy, if it is within the hole limit.
   typedef struct packed {
     logic                in_window;
     logic                rebase;
@@ -441,6 +447,8 @@ module duplicate_filter
     logic [WINDOW-1:0]   later;
     logic                forward;
     logic [WINDOW-1:0]   passed;
+    logic                gap_served;
+    logic [GAP_BITS-1:0] gap;
   } compare_t;
 
   function automatic compare_t compare_window(input logic [SEQ_BITS-1:0] seq, input logic [SEQ_BITS-1:0] base,
@@ -464,6 +472,8 @@ module duplicate_filter
     end else begin
       result.passed = ~below_base | below;
     end
+    result.gap_served = distance[SEQ_BITS-1:GAP_BITS] == '0;
+    result.gap = distance[GAP_BITS-1:0];
     return result;
   endfunction
 
@@ -507,6 +517,10 @@ module duplicate_filter
   logic                        d_forward_forward;
   logic [WINDOW-1:0]           d_passed_stored;
   logic [WINDOW-1:0]           d_passed_forward;
+  logic                        d_gap_served_stored;
+  logic                        d_gap_served_forward;
+  logic [GAP_BITS-1:0]         d_gap_stored;
+  logic [GAP_BITS-1:0]         d_gap_forward;
   logic [DELAY_BITS-1:0]       delay_sampled;
 
   // register the delay near its adder
@@ -550,6 +564,10 @@ module duplicate_filter
     d_forward_forward <= compare_forward.forward;
     d_passed_stored <= compare_stored.passed;
     d_passed_forward <= compare_forward.passed;
+    d_gap_served_stored <= compare_stored.gap_served;
+    d_gap_served_forward <= compare_forward.gap_served;
+    d_gap_stored <= compare_stored.gap;
+    d_gap_forward <= compare_forward.gap;
   end
 
   // forward the decision just taken
@@ -563,6 +581,8 @@ module duplicate_filter
   logic [WINDOW-1:0]           later_mask;
   logic                        advance_forward;
   logic [WINDOW-1:0]           passed_mask;
+  logic                        gap_served;
+  logic [GAP_BITS-1:0]         gap;
   logic                        closing;
 
   assign forward_state = d_follows && w_state;
@@ -575,6 +595,8 @@ module duplicate_filter
   assign later_mask = forward_state ? d_later_forward : d_later_stored;
   assign advance_forward = forward_state ? d_forward_forward : d_forward_stored;
   assign passed_mask = forward_state ? d_passed_forward : d_passed_stored;
+  assign gap_served = forward_state ? d_gap_served_forward : d_gap_served_stored;
+  assign gap = forward_state ? d_gap_forward : d_gap_stored;
   assign closing = close_busy && closing_flow == d_flow;
 
   // arrival state of the window
@@ -673,6 +695,7 @@ module duplicate_filter
     w_flow <= d_flow;
     w_seq <= d_seq;
     w_deadline <= d_deadline;
+    w_gap <= take_rebase && gap_served ? gap : '0;
     w_word_a <= next_word_a;
     w_word_b <= next_word_b;
   end

@@ -11,6 +11,7 @@ module flow_state
   input  logic [LOCAL_FLOW_BITS-1:0]           write_flow,
   input  logic [SEQ_BITS-1:0]                  write_next,
   input  logic                                 write_open,
+  input  logic [GAP_BITS-1:0]                  write_gap,
 
   // head prefetch by the release engine
   input  logic                                 fetch_request,
@@ -19,6 +20,7 @@ module flow_state
   output logic                                 fetch_done,
   output logic [SEQ_BITS-1:0]                  fetch_next,
   output logic                                 fetch_open,
+  output logic [GAP_BITS-1:0]                  fetch_gap,
 
   // register reads
   input  logic                                 register_request,
@@ -34,6 +36,7 @@ module flow_state
   logic [LOCAL_FLOW_BITS-1:0]  mirror_flow;
   logic [SEQ_BITS-1:0]         mirror_next;
   logic                        mirror_open;
+  logic [GAP_BITS-1:0]         mirror_gap;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -47,6 +50,7 @@ module flow_state
     mirror_flow <= write_flow;
     mirror_next <= write_next;
     mirror_open <= write_open;
+    mirror_gap <= write_gap;
   end
 
   // port: mirror write, then head fetch, then register read
@@ -61,7 +65,7 @@ module flow_state
   assign memory_ce = mirror_valid || fetch_request || register_request;
   assign memory_we = mirror_valid;
   assign memory_addr = mirror_valid ? mirror_flow : (fetch_request ? fetch_flow : register_flow);
-  assign memory_wdata = {15'b0, mirror_open, mirror_next};
+  assign memory_wdata = {(31 - SEQ_BITS - GAP_BITS)'(0), mirror_gap, mirror_open, mirror_next};
 
   sram_256x32 u_memory (
     .clk   (clk),
@@ -94,23 +98,28 @@ module flow_state
   // patch the read word with the writes that reached the memory after it
   logic [SEQ_BITS-1:0]         patched_next;
   logic                        patched_open;
+  logic [GAP_BITS-1:0]         patched_gap;
 
   always_comb begin
     patched_next = memory_rdata[SEQ_BITS-1:0];
     patched_open = memory_rdata[SEQ_BITS];
+    patched_gap = memory_rdata[SEQ_BITS+1 +: GAP_BITS];
     if (mirror_valid && mirror_flow == read_flow) begin
       patched_next = mirror_next;
       patched_open = mirror_open;
+      patched_gap = mirror_gap;
     end
     if (write_valid && write_flow == read_flow) begin
       patched_next = write_next;
       patched_open = write_open;
+      patched_gap = write_gap;
     end
   end
 
   assign fetch_done = fetch_wait;
   assign fetch_next = patched_next;
   assign fetch_open = patched_open;
+  assign fetch_gap = patched_gap;
   assign register_done = register_wait;
   assign register_next = patched_next;
   assign register_open = patched_open;

@@ -161,6 +161,7 @@ module merge_slice
   logic [LOCAL_FLOW_BITS-1:0]                 state_write_flow;
   logic [SEQ_BITS-1:0]                        state_write_next;
   logic                                       state_write_open;
+  logic [GAP_BITS-1:0]                        state_write_gap;
   logic                                       clear_done;
 
   // registers
@@ -254,6 +255,7 @@ module merge_slice
     .state_write_flow     (state_write_flow),
     .state_write_next     (state_write_next),
     .state_write_open     (state_write_open),
+    .state_write_gap      (state_write_gap),
     .clear_done           (clear_done),
     .event_kept           (event_kept),
     .event_duplicate      (event_duplicate),
@@ -325,6 +327,7 @@ module merge_slice
     .state_write_flow    (state_write_flow),
     .state_write_next    (state_write_next),
     .state_write_open    (state_write_open),
+    .state_write_gap     (state_write_gap),
     .engine_state_valid  (engine_state_valid),
     .engine_state_ready  (engine_state_ready),
     .engine_state_flow   (engine_state_flow),

@@ -19,6 +19,7 @@ module release_engine
   input  logic [LOCAL_FLOW_BITS-1:0]           state_write_flow,
   input  logic [SEQ_BITS-1:0]                  state_write_next,
   input  logic                                 state_write_open,
+  input  logic [GAP_BITS-1:0]                  state_write_gap,
 
   // own flow state updates
   output logic                                 engine_state_valid,
@@ -100,6 +101,7 @@ module release_engine
   logic                        fetch_done;
   logic [SEQ_BITS-1:0]         fetch_next;
   logic                        fetch_open;
+  logic [GAP_BITS-1:0]         fetch_gap;
   logic                        register_request;
   logic                        register_issued;
   logic                        register_done;
@@ -113,12 +115,14 @@ module release_engine
     .write_flow       (state_write_flow),
     .write_next       (state_write_next),
     .write_open       (state_write_open),
+    .write_gap        (state_write_gap),
     .fetch_request    (fetch_request),
     .fetch_flow       (fetch_flow),
     .fetch_issued     (fetch_issued),
     .fetch_done       (fetch_done),
     .fetch_next       (fetch_next),
     .fetch_open       (fetch_open),
+    .fetch_gap        (fetch_gap),
     .register_request (register_request),
     .register_flow    (state_read_flow),
     .register_issued  (register_issued),
@@ -161,9 +165,11 @@ module release_engine
   logic [DESC_SEQ_BITS-1:0]    next_seq_low;
   logic [SEQ_BITS-1:0]         next_state_next;
   logic                        next_state_open;
+  logic [GAP_BITS-1:0]         next_state_gap;
   logic                        next_snoop;
   logic [SEQ_BITS-1:0]         next_live_next;
   logic                        next_live_open;
+  logic [GAP_BITS-1:0]         next_live_gap;
   logic                        next_transfer;
   logic                        head_free;
 
@@ -180,6 +186,7 @@ module release_engine
   assign next_snoop = state_write_valid && state_write_flow == next_flow;
   assign next_live_next = next_snoop ? state_write_next : next_state_next;
   assign next_live_open = next_snoop ? state_write_open : next_state_open;
+  assign next_live_gap = next_snoop ? state_write_gap : next_state_gap;
 
   // Hand over in the cycle that a direct E write is accepted, since the snoop then already carries it.
   // A head whose flow has an advance in the filter waits until the filter writes it.
@@ -213,9 +220,11 @@ module release_engine
     if (fetch_done) begin
       next_state_next <= fetch_next;
       next_state_open <= fetch_open;
+      next_state_gap <= fetch_gap;
     end else begin
       next_state_next <= next_live_next;
       next_state_open <= next_live_open;
+      next_state_gap <= next_live_gap;
     end
   end
 
@@ -229,10 +238,11 @@ module release_engine
   logic [DESC_SEQ_BITS-1:0]    head_seq_low;
   logic [SEQ_BITS-1:0]         head_next;
   logic                        head_open;
+  logic [GAP_BITS-1:0]         head_gap;
   logic [SEQ_BITS-1:0]         head_seq;
   logic [SEQ_BITS-1:0]         head_after;
   logic [SEQ_BITS-1:0]         head_current;
-  logic [DESC_SEQ_BITS-2:0]    head_holes;
+  logic [GAP_BITS-1:0]         head_holes;
   logic                        head_drop;
   logic                        head_committed;
   logic                        head_snoop;
@@ -244,8 +254,12 @@ module release_engine
 
   // rebuild s from E and the low sequence bits
   logic [DESC_SEQ_BITS-1:0]    seq_offset;
+  logic                        gap_walk;
 
   assign seq_offset = head_seq_low - head_next[DESC_SEQ_BITS-1:0];
+
+  // The copy that rebased the flow sits at E and walks the lost numbers behind it.
+  assign gap_walk = seq_offset == '0 && head_gap != '0;
 
   // release conditions
   logic [CREDIT_BITS-1:0]      credits;
@@ -336,17 +350,19 @@ module release_engine
       head_seq_low <= next_seq_low;
       head_next <= next_live_next;
       head_open <= next_live_open;
+      head_gap <= next_live_gap;
     end else if (head_snoop) begin
       head_next <= state_write_next;
       head_open <= state_write_open;
+      head_gap <= state_write_gap;
     end
 
     // prepare: full sequence number, drop decision, first number to serve
     if (head_valid_q && !head_prepared) begin
       head_seq <= head_next + SEQ_BITS'(seq_offset);
       head_after <= head_next + SEQ_BITS'(seq_offset) + 1'b1;
-      head_current <= head_next;
-      head_holes <= seq_offset[DESC_SEQ_BITS-2:0];
+      head_current <= head_next - SEQ_BITS'(gap_walk ? head_gap : '0);
+      head_holes <= gap_walk ? head_gap : GAP_BITS'(seq_offset[DESC_SEQ_BITS-2:0]);
       head_drop <= !head_open || seq_offset[DESC_SEQ_BITS-1];
     end else if (action_late || action_hole) begin
       head_current <= head_current + 1'b1;
