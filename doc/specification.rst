@@ -195,7 +195,8 @@ the first latency below becomes 6 cycles, exactly the limit.
 Judging a copy
 --------------
 
-The filter checks each good copy of local flow *f* with sequence number *s* in this order. Every copy
+The filter checks each good copy of local flow *f* with sequence number *s* in this order. E in these
+rules is the filter's window base, which equals E except while a slide (rule 7) has moved it ahead. Every copy
 that completes its 17 beats ends in exactly one of the counters named here or in ``BAD_CRC``, so these
 counters of a slice add up to the copies it received.
 
@@ -214,7 +215,10 @@ counters of a slice add up to the copies it received.
 6. A copy with 64 ≤ *s* − E < 32768, while no position of the window reads as arrived, rebases the
    flow. It is treated as in rule 3, and the gap E to *s* − 1 leaves as holes ahead of it when it is at
    most ``REBASE_HOLES_MAX`` (255) numbers long (``KEPT`` and ``REBASES``).
-7. Any other copy is discarded (``WINDOW_DISCARDS``).
+7. A copy with 64 ≤ *s* − E ≤ 126, while some position of the window reads as arrived but none of the
+   numbers E to *s* − 64, slides the window to *s* − 63 and is kept (``KEPT``, see Window, skew and
+   buffer sizing).
+8. Any other copy is discarded (``WINDOW_DISCARDS``).
 
 A bad copy never reaches the filter. It is counted in ``BAD_CRC`` and sends a loss event with its
 header's local flow. A kept copy's deadline is (arrival time + D) mod 2048, where the arrival time is
@@ -500,35 +504,30 @@ three kept copies are in its pipeline. That leaves 250 slots for waiting cells, 
 ``LANES`` = 4 needs. The late store's cells are among them.
 
 A run of lost numbers takes window positions too, because E passes the run only when the next delivered
-cell is released, D after it arrived. When *k* numbers in a row are lost on both planes of a full-rate
-flow, the cells that arrive 64 or more numbers beyond E before E moves are discarded as outside the
-window (``WINDOW_DISCARDS``) and later leave as holes. Worked through cycle by cycle for one full-rate
-flow, the release rule gives the following.
+cell reaches its hole phase, D − 16 after it arrived. At full rate the cells that arrive in that time
+reach up to 49 numbers beyond that cell, so after a run of more than about 14 numbers they fall beyond
+E + 63. The filter then slides the window instead of discarding them (rule 7 of Judging a copy). The
+window base W, which the filter keeps in its copy of the flow state, moves to *n* − 63 for a copy *n*
+with 64 ≤ *n* − W ≤ 126, as long as no number from W to *n* − 64 has arrived. Those positions are set
+to read as not arrived for the number 64 ahead, in the same write that takes the copy, which is kept
+and queued (``KEPT``). The flow state in the engine keeps E, so the delivered cell after the run still
+walks every lost number from E and sends it as a hole, and its commit sets E and W together to the
+number after it. A slide is safe because each number it passes is at least 64 numbers, and so more
+than the skew limit of 12 cells, behind a copy that has arrived, so both of its copies have come or
+been lost. It never passes an arrived number, so a waiting cell always stays within 63 numbers of E
+and its descriptor's 7 bits still rebuild it.
 
-.. list-table::
-   :header-rows: 1
+With slides, a run of 1 to 63 numbers lost on both planes of a full-rate flow leaves exactly its own
+numbers as holes at every delay, and no delivered cell is discarded. The reference model shows this
+for runs of 30, 50, 61 and 63 at D = 282, 564 and 846, and at the skew limit, and the testbench's run
+``lost_runs`` for runs of 61, 62 and 63 at D = 846 on four slices (0 window discards and 0 delivered
+cells as holes, against 264 to 549 delivered cells as holes before). A run of 64 or more rebases (see
+Rebase).
 
-   * - D (cycles)
-     - Shortest run with discards
-     - Good cells discarded after a run of 30, 50, 63
-   * - 282
-     - 40
-     - 0, 14, 30
-   * - 564
-     - 26
-     - 6, 38, 76
-   * - 846
-     - 13
-     - 36, 206, 528 of 700
-
-At D = 846 a run of 61 to 63 numbers does not die out. Each gap refills the window before E moves, so the
-flow keeps losing nearly every cell until it is closed and reopened or D is lowered. A run of 64 or more
-rebases and is not affected.
-
-Two smaller limits follow from the pipeline. A copy decided while the engine writes a new E for its flow
-still uses the old E, so it can be kept under a number that has just left as a hole. It goes to the late
-store and is dropped at the flow's next E update, and if the flow sends nothing more its slot stays in
-use until the flow is closed or the slice is reset. An arrival bit without a descriptor (a late
+Two smaller limits follow from the pipeline. A copy decided before the advance of its flow still uses
+the old E, so it can be kept under a number that the walk has already passed. It goes to the late
+store, its number leaves as a hole, and the entry is dropped when the flow's next cell leaves. If the
+flow sends nothing more, its slot stays in use until the flow is closed or the slice is reset. An arrival bit without a descriptor (a late
 overflow) blocks a rebase of its flow until E passes that number, which needs a later cell of the flow
 inside the window.
 
@@ -747,8 +746,8 @@ under the same name in ``tests/cases``.
 The model of the bitmap pipeline reads in one cycle, decides in the next and writes in the third, and
 the RTL has one more stage ahead of the decision.
 
-Both models describe the rules as they stood before E moved at the start of the hole phase and before a
-rebase gap left holes. They still send one conditional hole toggle per
+Both models describe the rules as they stood before E moved at the start of the hole phase, before a
+rebase gap left holes and before the window could slide. They still send one conditional hole toggle per
 hole, move E when the cell leaves and rebase without holes, and they have not been run on the present
 rules. The Python reference model and the testbench follow the present rules. The scenario ``murphi_rebase_other_plane`` keeps the
 case in which the other plane's copy rebases a flow.
@@ -757,8 +756,8 @@ The models leave out the following.
 
 * Time. The message model is untimed. A head's hole phase may start only when both planes have passed
   its cell, which stands for the skew limit and D − 16 ≥ 266, and the fabric sends only inside the
-  window, which stands for the rate bound. The lost runs of section Window, skew and buffer sizing are
-  therefore outside the model.
+  window, which stands for the rate bound. The lost runs and slides of section Window, skew and buffer
+  sizing are therefore outside the model.
 * Faults. A lost copy and a bad copy are one event, and header errors are not modelled.
 * Sizes. The slot allocator and the cell buffer are unbounded (a slot is a cell), but slot leaks and
   double frees are checked. The 11-bit deadline is not modelled, and the 7-bit descriptor sequence is

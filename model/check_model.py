@@ -386,16 +386,18 @@ def check_rule5():
 
 
 def check_loss_runs():
-    section("window after a run of losses on both planes (one full-rate flow, no skew)")
-    table = {282: (0, 2, 15), 564: (0, 19, 33), 846: (15, 60, 102)}
-    for delay, wanted in table.items():
-        for run, expected in zip((30, 50, 63), wanted):
+    section("window after a run of losses on both planes (one full-rate flow)")
+    for delay in (282, 564, 846):
+        for run, skew in ((30, 0), (50, 0), (61, 0), (63, 0), (63, 204)):
             model = hm.HarderwijkModel(delay)
             lost = tuple(range(100, 100 + run))
-            full_rate(model, 9, 0, 0, 700, skew=0, lost_a=lost, lost_b=lost)
+            full_rate(model, 9, 0, 0, 700, skew=skew, lost_a=lost, lost_b=lost)
             model.run()
-            discarded = model.counters()["WINDOW_DISCARDS"] // 2
-            check("D %d, run %d: %d good cells discarded" % (delay, run, discarded), discarded == expected)
+            items = releases(model, 9)
+            discarded = model.counters()["WINDOW_DISCARDS"]
+            check("D %d, run %d, skew %d: %d window discards, only the run leaves as holes"
+                  % (delay, run, skew, discarded),
+                  discarded == 0 and in_order(items, 0) and holes_of(items) == list(lost))
 
 
 def check_cases():

@@ -155,6 +155,7 @@ class Slice:
 
     def clear(self, time):
         self.expected = [0] * LOCAL_FLOWS
+        self.base = [0] * LOCAL_FLOWS
         self.gap = [0] * LOCAL_FLOWS
         self.open = [False] * LOCAL_FLOWS
         self.bitmap = {"a": [0] * LOCAL_FLOWS, "b": [0] * LOCAL_FLOWS}
@@ -201,7 +202,7 @@ class Slice:
             number = (number + 1) % SEQ_MODULUS
 
     def window_arrivals(self, flow, first_offset):
-        base = self.expected[flow]
+        base = self.base[flow]
         return any(self.arrived(flow, (base + i) % SEQ_MODULUS) for i in range(first_offset, WINDOW))
 
     # slots
@@ -236,12 +237,13 @@ class Slice:
         if not self.open[flow]:
             self.open[flow] = True
             self.expected[flow] = seq
+            self.base[flow] = seq
             self.gap[flow] = 0
             self.rewrite(flow, seq)
             self.keep(copy, time, late=False)
             return "open"
 
-        offset = (seq - self.expected[flow]) % SEQ_MODULUS
+        offset = (seq - self.base[flow]) % SEQ_MODULUS
         if offset < WINDOW:
             if self.arrived(flow, seq):
                 self.counters["DUPLICATES"] += 1
@@ -259,9 +261,21 @@ class Slice:
             self.counters["REBASES"] += 1
             self.gap[flow] = offset if offset <= REBASE_HOLES_MAX else 0
             self.expected[flow] = seq
+            self.base[flow] = seq
             self.rewrite(flow, seq)
             self.keep(copy, time, late=False)
             return "rebase"
+
+        # slide the window base over numbers that never arrived, while a cell of the flow waits
+        passed = offset - (WINDOW - 1)
+        if offset < 2 * WINDOW - 1 and self.window_arrivals(flow, 0) and not any(
+                self.arrived(flow, (self.base[flow] + i) % SEQ_MODULUS) for i in range(passed)):
+            new_base = (seq - (WINDOW - 1)) % SEQ_MODULUS
+            self.clear_passed(flow, self.base[flow], new_base)
+            self.base[flow] = new_base
+            self.toggle(copy.plane, flow, seq)
+            self.keep(copy, time, late=False)
+            return "slide"
 
         self.counters["WINDOW_DISCARDS"] += 1
         return "window discard"
@@ -311,6 +325,7 @@ class Slice:
         if self.close_waits & pending:
             return
         self.expected[self.closing] = 0
+        self.base[self.closing] = 0
         self.gap[self.closing] = 0
         self.open[self.closing] = False
         self.closing = None
@@ -337,8 +352,9 @@ class Slice:
             first = (seq - self.gap[flow]) % SEQ_MODULUS
         # only a head with numbers to walk sends its advance through the filter's bitmap write
         if first != seq:
-            self.clear_passed(flow, self.expected[flow], (seq + 1) % SEQ_MODULUS)
+            self.clear_passed(flow, self.base[flow], (seq + 1) % SEQ_MODULUS)
         self.expected[flow] = (seq + 1) % SEQ_MODULUS
+        self.base[flow] = self.expected[flow]
         self.gap[flow] = 0
         self.head["committed_seq"] = seq
         self.next_number = first

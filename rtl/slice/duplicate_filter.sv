@@ -120,6 +120,8 @@ module duplicate_filter
   logic [SEQ_BITS-1:0]         w_seq;
   logic [DEADLINE_BITS-1:0]    w_deadline;
   logic [GAP_BITS-1:0]         w_gap;
+  logic                        w_slide;
+  logic [SEQ_BITS-1:0]         w_next;
   logic                        w_write_a;
   logic                        w_write_b;
   logic [WINDOW-1:0]           w_word_a;
@@ -329,34 +331,45 @@ module duplicate_filter
   logic [SEQ_BITS-1:0]         copy_next [LOCAL_FLOWS];
   logic [LOCAL_FLOWS-1:0]      copy_open;
 
-  // merge the flow state writes: clear, own opens and rebases, then the engine
+  // Merge the flow state writes: clear, own opens, rebases, advances and slides, then the engine. A slide
+  // moves only the window base in the copy here, and the flow state keeps E for the engine's walk.
+  logic                        base_write_valid;
+  logic [LOCAL_FLOW_BITS-1:0]  base_write_flow;
+  logic [SEQ_BITS-1:0]         base_write_next;
+  logic                        base_write_open;
+
   always_comb begin
     engine_state_ready = clear_done && !w_state;
     if (clearing) begin
-      state_write_valid = 1'b1;
-      state_write_flow = clear_index;
-      state_write_next = '0;
-      state_write_open = 1'b0;
+      base_write_valid = 1'b1;
+      base_write_flow = clear_index;
+      base_write_next = '0;
+      base_write_open = 1'b0;
       state_write_gap = '0;
     end else if (w_state) begin
-      state_write_valid = 1'b1;
-      state_write_flow = w_flow;
-      state_write_next = w_seq;
-      state_write_open = 1'b1;
+      base_write_valid = 1'b1;
+      base_write_flow = w_flow;
+      base_write_next = w_next;
+      base_write_open = 1'b1;
       state_write_gap = w_gap;
     end else begin
-      state_write_valid = engine_state_valid && clear_done;
-      state_write_flow = engine_state_flow;
-      state_write_next = engine_state_next;
-      state_write_open = engine_state_open;
+      base_write_valid = engine_state_valid && clear_done;
+      base_write_flow = engine_state_flow;
+      base_write_next = engine_state_next;
+      base_write_open = engine_state_open;
       state_write_gap = '0;
     end
   end
 
+  assign state_write_valid = base_write_valid && !(w_state && w_slide);
+  assign state_write_flow = base_write_flow;
+  assign state_write_next = base_write_next;
+  assign state_write_open = base_write_open;
+
   always_ff @(posedge clk) begin
-    if (state_write_valid) begin
-      copy_next[state_write_flow] <= state_write_next;
-      copy_open[state_write_flow] <= state_write_open;
+    if (base_write_valid) begin
+      copy_next[base_write_flow] <= base_write_next;
+      copy_open[base_write_flow] <= base_write_open;
     end
   end
 
@@ -382,14 +395,14 @@ module duplicate_filter
     if (!rst_n) begin
       prior_write_valid <= 1'b0;
     end else begin
-      prior_write_valid <= state_write_valid;
+      prior_write_valid <= base_write_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    prior_write_flow <= state_write_flow;
-    prior_write_next <= state_write_next;
-    prior_write_open <= state_write_open;
+    prior_write_flow <= base_write_flow;
+    prior_write_next <= base_write_next;
+    prior_write_open <= base_write_open;
   end
 
   // word stage: forward the decision ahead, look up the flow state
@@ -413,7 +426,7 @@ module duplicate_filter
 
   assign lookup_next = group_next[group_entry];
   assign lookup_open = group_open[group_entry];
-  assign take_current = state_write_valid && state_write_flow == r_flow_local;
+  assign take_current = base_write_valid && base_write_flow == r_flow_local;
   assign take_prior = prior_write_valid && prior_write_flow == r_flow_local;
 
   always_comb begin
@@ -422,7 +435,7 @@ module duplicate_filter
       r_open = prior_write_open;
     end
     if (take_current) begin
-      r_open = state_write_open;
+      r_open = base_write_open;
     end
   end
 
@@ -440,6 +453,7 @@ module duplicate_filter
   // number of the copy now deciding, which becomes E if that copy opens or rebases the flow.
   // For an E advance, seq is the new E, and passed marks the positions of the numbers from E up to it.
   // For a rebase, gap is the number of lost numbers ahead of the copy, if it is within the hole limit.
+  // For a slide, slid marks the positions of the numbers that the window base passes to take the copy.
   typedef struct packed {
     logic                in_window;
     logic                rebase;
@@ -449,6 +463,8 @@ module duplicate_filter
     logic [WINDOW-1:0]   passed;
     logic                gap_served;
     logic [GAP_BITS-1:0] gap;
+    logic                slide;
+    logic [WINDOW-1:0]   slid;
   } compare_t;
 
   function automatic compare_t compare_window(input logic [SEQ_BITS-1:0] seq, input logic [SEQ_BITS-1:0] base,
@@ -474,6 +490,14 @@ module duplicate_filter
     end
     result.gap_served = distance[SEQ_BITS-1:GAP_BITS] == '0;
     result.gap = distance[GAP_BITS-1:0];
+
+    // slide over base .. seq - 64, whose last position is that of seq
+    result.slide = distance[SEQ_BITS-1:7] == '0 && distance[6] && distance[5:0] != 6'd63;
+    if (seq[5:0] >= base[5:0]) begin
+      result.slid = ~below_base & (below | ~after);
+    end else begin
+      result.slid = ~below_base | below | ~after;
+    end
     return result;
   endfunction
 
@@ -482,12 +506,14 @@ module duplicate_filter
   compare_t                    compare_current;
   compare_t                    compare_stored;
   compare_t                    compare_forward;
+  compare_t                    compare_slid;
 
   assign compare_lookup = compare_window(r_seq, lookup_next, r_after, r_below);
   assign compare_prior = compare_window(r_seq, prior_write_next, r_after, r_below);
   assign compare_current = compare_window(r_seq, state_write_next, r_after, r_below);
   assign compare_stored = take_current ? compare_current : (take_prior ? compare_prior : compare_lookup);
   assign compare_forward = compare_window(r_seq, d_seq, r_after, r_below);
+  assign compare_slid = compare_window(r_seq, d_seq - SEQ_BITS'(WINDOW - 1), r_after, r_below);
 
   // decision stage inputs
   logic                        d_valid;
@@ -521,6 +547,12 @@ module duplicate_filter
   logic                        d_gap_served_forward;
   logic [GAP_BITS-1:0]         d_gap_stored;
   logic [GAP_BITS-1:0]         d_gap_forward;
+  logic                        d_slide_stored;
+  logic                        d_slide_forward;
+  logic [WINDOW-1:0]           d_slid_stored;
+  logic [WINDOW-1:0]           d_slid_forward;
+  compare_t                    d_compare_slid;
+  logic [SEQ_BITS-1:0]         d_slid_base;
   logic [DELAY_BITS-1:0]       delay_sampled;
 
   // register the delay near its adder
@@ -568,10 +600,17 @@ module duplicate_filter
     d_gap_served_forward <= compare_forward.gap_served;
     d_gap_stored <= compare_stored.gap;
     d_gap_forward <= compare_forward.gap;
+    d_slide_stored <= compare_stored.slide;
+    d_slide_forward <= compare_forward.slide;
+    d_slid_stored <= compare_stored.slid;
+    d_slid_forward <= compare_forward.slid;
+    d_compare_slid <= compare_slid;
+    d_slid_base <= r_seq - SEQ_BITS'(WINDOW - 1);
   end
 
-  // forward the decision just taken
+  // Forward the decision just taken. After a slide the flow state follows the new window base.
   logic                        forward_state;
+  logic                        forward_slid;
   logic [WINDOW-1:0]           word_a;
   logic [WINDOW-1:0]           word_b;
   logic                        open;
@@ -583,20 +622,52 @@ module duplicate_filter
   logic [WINDOW-1:0]           passed_mask;
   logic                        gap_served;
   logic [GAP_BITS-1:0]         gap;
+  logic                        slide_range;
+  logic [WINDOW-1:0]           slid_mask;
   logic                        closing;
 
-  assign forward_state = d_follows && w_state;
+  assign forward_state = d_follows && w_state && !w_slide;
+  assign forward_slid = d_follows && w_state && w_slide;
   assign word_a = (d_follows && w_write_a) ? w_word_a : d_word_a;
   assign word_b = (d_follows && w_write_b) ? w_word_b : d_word_b;
-  assign open = forward_state || d_open;
-  assign in_window = forward_state ? d_in_window_forward : d_in_window_stored;
-  assign rebase_range = forward_state ? d_rebase_forward : d_rebase_stored;
-  assign next_mask = forward_state ? d_next_mask_forward : d_next_mask_stored;
-  assign later_mask = forward_state ? d_later_forward : d_later_stored;
-  assign advance_forward = forward_state ? d_forward_forward : d_forward_stored;
-  assign passed_mask = forward_state ? d_passed_forward : d_passed_stored;
-  assign gap_served = forward_state ? d_gap_served_forward : d_gap_served_stored;
-  assign gap = forward_state ? d_gap_forward : d_gap_stored;
+  assign open = forward_state || forward_slid || d_open;
+
+  always_comb begin
+    if (forward_slid) begin
+      in_window = d_compare_slid.in_window;
+      rebase_range = d_compare_slid.rebase;
+      next_mask = d_compare_slid.next_mask;
+      later_mask = d_compare_slid.later;
+      advance_forward = d_compare_slid.forward;
+      passed_mask = d_compare_slid.passed;
+      gap_served = d_compare_slid.gap_served;
+      gap = d_compare_slid.gap;
+      slide_range = d_compare_slid.slide;
+      slid_mask = d_compare_slid.slid;
+    end else if (forward_state) begin
+      in_window = d_in_window_forward;
+      rebase_range = d_rebase_forward;
+      next_mask = d_next_mask_forward;
+      later_mask = d_later_forward;
+      advance_forward = d_forward_forward;
+      passed_mask = d_passed_forward;
+      gap_served = d_gap_served_forward;
+      gap = d_gap_forward;
+      slide_range = d_slide_forward;
+      slid_mask = d_slid_forward;
+    end else begin
+      in_window = d_in_window_stored;
+      rebase_range = d_rebase_stored;
+      next_mask = d_next_mask_stored;
+      later_mask = d_later_stored;
+      advance_forward = d_forward_stored;
+      passed_mask = d_passed_stored;
+      gap_served = d_gap_served_stored;
+      gap = d_gap_stored;
+      slide_range = d_slide_stored;
+      slid_mask = d_slid_stored;
+    end
+  end
   assign closing = close_busy && closing_flow == d_flow;
 
   // arrival state of the window
@@ -624,6 +695,7 @@ module duplicate_filter
   logic                        keep;
   logic                        toggle;
   logic                        take_advance;
+  logic                        take_slide;
   logic                        own_plane_b;
 
   assign is_copy = d_valid && !d_advance;
@@ -631,12 +703,17 @@ module duplicate_filter
   assign take_closing = is_copy && d_slice_ok && closing;
   assign take_open = is_copy && d_slice_ok && !closing && !open;
   assign take_rebase = is_copy && d_slice_ok && !closing && open && rebase_range && !window_arrived;
-  assign take_window = is_copy && d_slice_ok && !closing && open && !in_window && !take_rebase;
+  assign take_window = is_copy && d_slice_ok && !closing && open && !in_window && !take_rebase && !take_slide;
   assign take_duplicate = is_copy && d_slice_ok && !closing && open && in_window && arrived;
   assign toggle = is_copy && d_slice_ok && !closing && open && in_window && !arrived;
   assign take_overflow = toggle && later_arrived && !late_space;
-  assign keep = take_open || take_rebase || (toggle && !take_overflow);
+  assign keep = take_open || take_rebase || take_slide || (toggle && !take_overflow);
   assign take_advance = d_valid && d_advance && open && !closing && advance_forward;
+
+  // Slide the window base over numbers that never arrived, so that a copy up to 126 ahead is taken
+  // while a cell waits. Those numbers are at least 64 behind the copy, so the skew limit has settled them.
+  assign take_slide = is_copy && d_slice_ok && !closing && open && slide_range && window_arrived
+                   && (slid_mask & (arrived_word ^ next_mask)) == '0;
   assign own_plane_b = lane_plane_b(d_lane);
 
   // next words
@@ -645,16 +722,31 @@ module duplicate_filter
   logic [WINDOW-1:0]           next_word_a;
   logic [WINDOW-1:0]           next_word_b;
   logic [WINDOW-1:0]           passed_word_a;
+  logic [WINDOW-1:0]           slid_word_a;
   logic                        rewrite;
 
   // An advance sets every passed position to read as not arrived for the number 64 ahead. The
   // other positions keep their word, so arrivals ahead of the new E stay.
   assign passed_word_a = (passed_mask & (word_b ^ d_seq_mask)) | (~passed_mask & word_a);
 
+  // A slide sets the slid positions to read as not arrived for the number 64 ahead and then takes the
+  // copy, whose position is the last of them.
+  assign slid_word_a = (slid_mask & (word_b ^ ~next_mask)) | (~slid_mask & word_a);
+
   assign rewrite = take_open || take_rebase;
-  assign next_write_a = rewrite || take_advance || (toggle && !own_plane_b);
-  assign next_write_b = rewrite || (toggle && own_plane_b);
-  assign next_word_a = rewrite ? d_rewrite : (take_advance ? passed_word_a : word_a ^ d_position);
+  assign next_write_a = rewrite || take_advance || take_slide || (toggle && !own_plane_b);
+  assign next_write_b = rewrite || ((toggle || take_slide) && own_plane_b);
+  always_comb begin
+    if (rewrite) begin
+      next_word_a = d_rewrite;
+    end else if (take_advance) begin
+      next_word_a = passed_word_a;
+    end else if (take_slide) begin
+      next_word_a = own_plane_b ? slid_word_a : slid_word_a ^ d_position;
+    end else begin
+      next_word_a = word_a ^ d_position;
+    end
+  end
   assign next_word_b = rewrite ? NO_WORD : word_b ^ d_position;
 
   // decision register
@@ -665,6 +757,7 @@ module duplicate_filter
       w_write_a <= 1'b0;
       w_write_b <= 1'b0;
       w_state <= 1'b0;
+      w_slide <= 1'b0;
       event_kept <= 1'b0;
       event_duplicate <= 1'b0;
       event_window_discard <= 1'b0;
@@ -677,7 +770,8 @@ module duplicate_filter
       w_keep <= keep;
       w_write_a <= next_write_a;
       w_write_b <= next_write_b;
-      w_state <= rewrite || take_advance;
+      w_state <= rewrite || take_advance || take_slide;
+      w_slide <= take_slide;
       event_kept <= keep;
       event_duplicate <= take_duplicate;
       event_window_discard <= take_window;
@@ -696,6 +790,7 @@ module duplicate_filter
     w_seq <= d_seq;
     w_deadline <= d_deadline;
     w_gap <= take_rebase && gap_served ? gap : '0;
+    w_next <= take_slide ? d_slid_base : d_seq;
     w_word_a <= next_word_a;
     w_word_b <= next_word_b;
   end
@@ -766,7 +861,7 @@ module duplicate_filter
   always_ff @(posedge clk) begin
     if (reset_seen && rst_n && !clearing) begin
       // a toggle changes exactly one bit of the latest pending word
-      if (next_write_a && !rewrite && !take_advance) begin
+      if (next_write_a && !rewrite && !take_advance && !take_slide) begin
         assert ($countones(next_word_a ^ shadow_a[d_flow]) == 1)
           else $error("bitmap A word of flow %0d changes %0d bits", d_flow, $countones(next_word_a ^ shadow_a[d_flow]));
       end
