@@ -196,7 +196,8 @@ Judging a copy
 --------------
 
 The filter checks each good copy of local flow *f* with sequence number *s* in this order. E in these
-rules is the filter's window base, which equals E except while a slide (rule 7) has moved it ahead. Every copy
+rules is the filter's window base, which equals E except while a slide (rule 7) has moved it ahead.
+Every copy
 that completes its 17 beats ends in exactly one of the counters named here or in ``BAD_CRC``, so these
 counters of a slice add up to the copies it received.
 
@@ -458,7 +459,7 @@ The deadline is kept in 11 bits. A head counts as due when (``time_now`` − dea
 so a waiting head (at most 846 cycles early) never looks due, and a release must never fall 1,024 or
 more cycles late. The bounds above stay below that, at 1,004 + 4 † cycles with a constant D (236 + 4 †
 without a rebase gap) and about 585 right after D is lowered from 846 to 282. A rebase gap of more than
-about 100 numbers in the cycles right after D is lowered is not covered by either bound.
+112 numbers while the lateness after a lowering of D lasts is not covered by either bound.
 
 
 Descriptor
@@ -527,7 +528,8 @@ Rebase).
 Two smaller limits follow from the pipeline. A copy decided before the advance of its flow still uses
 the old E, so it can be kept under a number that the walk has already passed. It goes to the late
 store, its number leaves as a hole, and the entry is dropped when the flow's next cell leaves. If the
-flow sends nothing more, its slot stays in use until the flow is closed or the slice is reset. An arrival bit without a descriptor (a late
+flow sends nothing more, its slot stays in use until the flow is closed or the slice is reset. An
+arrival bit without a descriptor (a late
 overflow) blocks a rebase of its flow until E passes that number, which needs a later cell of the flow
 inside the window.
 
@@ -744,13 +746,13 @@ under the same name in ``tests/cases``.
      - ``murphi_pipeline_advance``
 
 The model of the bitmap pipeline reads in one cycle, decides in the next and writes in the third, and
-the RTL has one more stage ahead of the decision.
+the RTL has one more stage ahead of the decision. The scenario ``murphi_rebase_other_plane`` keeps the
+case in which the other plane's copy rebases a flow.
 
 Both models describe the rules as they stood before E moved at the start of the hole phase, before a
 rebase gap left holes and before the window could slide. They still send one conditional hole toggle per
 hole, move E when the cell leaves and rebase without holes, and they have not been run on the present
-rules. The Python reference model and the testbench follow the present rules. The scenario ``murphi_rebase_other_plane`` keeps the
-case in which the other plane's copy rebases a flow.
+rules. The Python reference model and the testbench follow the present rules.
 
 The models leave out the following.
 
