@@ -700,8 +700,8 @@ by cycle. ``make model`` runs both, outside CI.
    * - ``merge_messages``
      - 2 flows (5 cells and 1 cell), window 4, sequence space 16, descriptor sequence 3 bits, 1 late
        entry, 3 faults, 1 close, 1 reset, 4 fabric sequences (no jump, jumps of 4, 7 and 8)
-     - 7,818,260
-     - 153 s
+     - 13,104,348
+     - 291 s (3 threads)
      - no error, liveness proved
    * - ``bitmap_pipeline``
      - 2 flows, window 4, sequence space 16, 6 requests (copies, hole toggles, E updates)
@@ -723,8 +723,8 @@ under the same name in ``tests/cases``.
    * - Late store
      - a late copy queues behind a later head, whose hole phase sends its number as a hole
      - ``murphi_late_store``
-   * - Conditional hole toggle
-     - after a late overflow the hole toggle flips the position back
+   * - Conditional clear of the passed positions at the advance
+     - after a late overflow the advance flips the position back
      - ``murphi_late_overflow``
    * - Empty window for a rebase
      - a jump rebases while old cells wait, and they leave as holes
@@ -749,10 +749,12 @@ The model of the bitmap pipeline reads in one cycle, decides in the next and wri
 the RTL has one more stage ahead of the decision. The scenario ``murphi_rebase_other_plane`` keeps the
 case in which the other plane's copy rebases a flow.
 
-Both models describe the rules as they stood before E moved at the start of the hole phase, before a
-rebase gap left holes and before the window could slide. They still send one conditional hole toggle per
-hole, move E when the cell leaves and rebase without holes, and they have not been run on the present
-rules. The Python reference model and the testbench follow the present rules.
+The message model moves E when the engine takes a head whose cell both planes have passed, which stands
+for the commit at the hole phase, clears the passed positions there and walks a rebase gap as holes. It
+leaves out the slide, because its fabric never sends beyond the window, and every gap it can make is
+within the hole limit. The bitmap pipeline model still
+sends one conditional hole toggle per hole and has not been changed for the advance. The Python reference
+model and the testbench follow the present rules, slides included.
 
 The models leave out the following.
 

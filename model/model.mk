@@ -7,7 +7,7 @@ MURPHI_MODELS := merge_messages bitmap_pipeline
 
 # design switches that each give a counterexample when turned off
 MURPHI_VARIANTS := \
-	merge_messages:CONDITIONAL_HOLE \
+	merge_messages:CONDITIONAL_CLEAR \
 	merge_messages:USE_LATE_STORE \
 	merge_messages:CLOSE_WAITS_FOR_HEAD \
 	merge_messages:ENGINE_CHECKS_CLOSING \

@@ -12,7 +12,7 @@ const
   FAULTS: 3;
 
   -- design switches, all true for the decided design
-  CONDITIONAL_HOLE: true;
+  CONDITIONAL_CLEAR: true;
   USE_LATE_STORE: true;
   CLOSE_WAITS_FOR_HEAD: true;
   ENGINE_CHECKS_CLOSING: true;
@@ -66,6 +66,7 @@ var
   -- filter and flow state
   bitmap: array[plane_t] of array[flow_t] of array[pos_t] of bit_t;
   expected: array[flow_t] of seq_t;
+  gap: array[flow_t] of seq_t;
   open: array[flow_t] of boolean;
   closing: array[flow_t] of boolean;
   close_remaining: queue_count_t;
@@ -313,6 +314,7 @@ begin
     cover "open a closed flow" true;
     open[f] := true;
     expected[f] := s;
+    gap[f] := 0;
     rewrite_window(f, s);
     egress_open(f, s, k);
     keep(x, f, k, s, false);
@@ -327,11 +329,12 @@ begin
       keep(x, f, k, s, window_has_arrival(f, d + 1));
     end;
   elsif d < HALF_SPACE & !(REBASE_NEEDS_EMPTY_WINDOW & window_has_arrival(f, 0)) then
-    -- rebase
+    -- rebase; the rebasing cell walks the gap as holes
     cover "rebase" true;
+    gap[f] := d;
     expected[f] := s;
     rewrite_window(f, s);
-    egress_open(f, s, k);
+    window_base[f] := k;
     keep(x, f, k, s, false);
 
   -- discard outside the window, so the copy does not count as the first
@@ -374,6 +377,7 @@ rule "engine pop"
 var
   d: descriptor_t;
   offset: desc_seq_t;
+  m: seq_t;
 begin
   d := queue[0];
   queue_pop();
@@ -385,10 +389,28 @@ begin
     if offset >= WINDOW then
       free_slot(d.flow, d.slot);
     else
+      -- commit: move E past the head and clear the positions it passes, before any hole leaves
       engine_state := ENGINE_FILL;
       engine_head := d;
       engine_target := seq_add(expected[d.flow], offset);
       engine_next := expected[d.flow];
+      if offset = 0 & gap[d.flow] > 0 then
+        engine_next := seq_diff(expected[d.flow], gap[d.flow]);
+      end;
+      if engine_next != engine_target then
+        for i: 0..WINDOW-1 do
+          if i <= offset then
+            m := seq_add(expected[d.flow], i);
+            if !CONDITIONAL_CLEAR | !arrived(d.flow, m) then
+              toggle(0, d.flow, m);
+            else
+              cover "passed arrival kept" true;
+            end;
+          end;
+        end;
+      end;
+      expected[d.flow] := seq_add(engine_target, 1);
+      gap[d.flow] := 0;
     end;
   end;
 end;
@@ -417,7 +439,6 @@ begin
   elsif engine_next = engine_target then
     egress(f, engine_target, false, engine_head.slot, slot_plane[f][engine_head.slot]);
     free_slot(f, engine_head.slot);
-    expected[f] := seq_add(engine_target, 1);
     window_base[f] := engine_head.slot + 1;
     for i: late_t do
       if late[i].valid then
@@ -442,11 +463,6 @@ begin
       end;
     end;
     if !found then
-      if !CONDITIONAL_HOLE | !arrived(f, engine_next) then
-        toggle(0, f, engine_next);
-      else
-        cover "hole toggle skipped" true;
-      end;
       egress(f, engine_next, true, 0, 0);
     end;
     engine_next := seq_add(engine_next, 1);
@@ -481,6 +497,7 @@ ruleset f: flow_t do
     closing[f] := false;
     open[f] := false;
     undefine expected[f];
+    gap[f] := 0;
   end;
 
 end;
@@ -498,6 +515,7 @@ begin
   end;
   for f: flow_t do
     undefine expected[f];
+    gap[f] := 0;
     open[f] := false;
     closing[f] := false;
     for k: cell_t do
