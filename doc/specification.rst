@@ -422,9 +422,11 @@ That rate also needs the credit of every release, data or hole, back at the engi
 4 × ``REL_CREDITS`` = 16 cycles of the decision that spent it, or four releases take as long as one credit
 loop. Data cells and all-ones holes meet this with two or three cycles to spare, and a hole with
 overhead meets it exactly (see Egress cells). The testbench holds every release to a schedule of one
-release in 4 cycles. Its run ``overhead_holes`` releases 96 heads, each behind two holes with overhead,
-back to back and measures 16.00 cycles for 4 releases at the egress port (17.32 before the credit and
-the head handover were changed).
+release in 4 cycles. Its run ``overhead_holes`` drains the busy run that follows a fall of D from 846
+to 282 cycles, with one hole in every four heads, once with all-ones holes and once with a frame start
+in every lost cell. The run with holes with overhead keeps pace with the all-ones run (0 cycles behind
+over 159 releases, 16.86 cycles for 4). Before the engine spent a returned credit at once and took the
+next head over in the cycle its E write was accepted, it fell 32 cycles behind (17.66 cycles for 4).
 
 .. list-table::
    :header-rows: 1
