@@ -948,7 +948,7 @@ module harderwijk_tb;
       end
     end
 
-    // slice 2: 64 losses in a row rebase, 63 leave as holes while FILLS is cleared
+    // slice 2: 64 losses in a row rebase and 63 do not, and both runs leave as holes while FILLS is cleared
     lane_flows(2 * LANES, CELL_PERIOD, start, 90, 1, 8'(9), 1, 16'(300));
     lane_flows(2 * LANES + 1, CELL_PERIOD, start + 2, 90, 1, 8'(10), 1, 16'(300));
     for (int k = 310; k < 374; k++) begin
@@ -1854,7 +1854,6 @@ module harderwijk_tb;
     $display("%0d: long gaps: gaps of 64, 65, 100, 200 and 240 lost numbers, one across the sequence wrap", cycle);
     set_timing(0, 0);
     for (int s = 0; s < SLICES; s++) begin
-      u_scoreboard.model[s].unbounded_window = 1;
       set_phase(s, 8'(20 + s), 1111 + 3571 * s, 17 + 40 * s, 0);
     end
 
@@ -1916,7 +1915,6 @@ module harderwijk_tb;
     // longest lateness that the 11-bit deadline can tell apart.
     set_timing(1, 1024 - RELEASE_LIMIT);
     for (int s = 0; s < SLICES; s++) begin
-      u_scoreboard.model[s].unbounded_window = 1;
       set_delay(s, DELAY_MAX);
       set_phase(s, 8'(30 + s), 2000 + 2500 * s, 9 * s, 0);
     end

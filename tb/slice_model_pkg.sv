@@ -28,11 +28,10 @@ class slice_model;
   bit [15:0] flow_next [LOCAL_FLOWS];
   bit [63:0] flow_arrived [LOCAL_FLOWS];
 
-  // With an unbounded window every number ahead of E is kept until it leaves, so every number that
-  // neither plane delivers leaves as a hole. Arrivals are then held by full number.
-  bit unbounded_window = 0;
-  bit arrived_numbers [bit [23:0]];
-  bit [15:0] flow_newest [LOCAL_FLOWS];
+  // The filter's window base runs ahead of E after a slide, and the rebase gap waits for the
+  // rebasing cell's walk.
+  bit [15:0] flow_base [LOCAL_FLOWS];
+  bit [15:0] flow_gap [LOCAL_FLOWS];
 
   descriptor_t queue [$];
   payload_t late_payload [bit [23:0]];
@@ -87,10 +86,11 @@ class slice_model;
       flow_open[f] = 0;
       flow_closing[f] = 0;
       flow_next[f] = 0;
+      flow_base[f] = 0;
+      flow_gap[f] = 0;
       flow_arrived[f] = 0;
       expected[f].delete();
     end
-    arrived_numbers.delete();
     queue.delete();
     late_payload.delete();
     late_count = 0;
@@ -142,59 +142,28 @@ class slice_model;
     return flow_arrived[flow][seq[5:0]];
   endfunction
 
-  // arrived positions relative to E: bit k is number E + k
+  // arrived positions relative to the window base: bit k is number W + k
   function bit [63:0] window_bits(bit [7:0] flow);
     bit [63:0] bits;
     bits = flow_arrived[flow];
-    return (bits >> flow_next[flow][5:0]) | (bits << (7'd64 - {1'b0, flow_next[flow][5:0]}));
+    return (bits >> flow_base[flow][5:0]) | (bits << (7'd64 - {1'b0, flow_base[flow][5:0]}));
   endfunction
 
-  function void open_at(bit [7:0] flow, bit [15:0] seq);
-    bit [23:0] keys [$];
+  function void open_at(bit [7:0] flow, bit [15:0] seq, bit [15:0] gap);
     flow_open[flow] = 1;
     flow_next[flow] = seq;
+    flow_base[flow] = seq;
+    flow_gap[flow] = gap;
     flow_arrived[flow] = 0;
-    foreach (arrived_numbers[key]) begin
-      if (key[23:16] == flow) keys.push_back(key);
-    end
-    foreach (keys[i]) arrived_numbers.delete(keys[i]);
-    arrived_numbers[{flow, seq}] = 1;
-    flow_newest[flow] = seq;
+    flow_arrived[flow][seq[5:0]] = 1;
   endfunction
 
-  // clear a number's arrival when it leaves
+  // Clear a number's arrival when it leaves. A number behind the window base has no position of its
+  // own any more, since a slide or a rebase passed it, so leave that position to its new number.
   function void forget(bit [7:0] flow, bit [15:0] seq);
-    flow_arrived[flow][seq[5:0]] = 0;
-    arrived_numbers.delete({flow, seq});
-  endfunction
-
-  // judge a copy of an open flow without a window limit
-  function void judge_unbounded(bit [7:0] flow, bit [15:0] seq, payload_t payload, longint now);
-    bit [15:0] newer;
-    if (16'(seq - flow_next[flow]) >= 16'h8000) begin
-      counters[COUNT_WINDOW_DISCARDS]++;
-      return;
+    if (16'(seq - flow_base[flow]) < WINDOW) begin
+      flow_arrived[flow][seq[5:0]] = 0;
     end
-    if (arrived_numbers.exists({flow, seq})) begin
-      counters[COUNT_DUPLICATES]++;
-      return;
-    end
-    arrived_numbers[{flow, seq}] = 1;
-
-    // a number behind the newest arrival goes to the late store
-    newer = flow_newest[flow] - seq;
-    if (newer != 0 && newer < 16'h8000) begin
-      if (late_taken(now) >= LATE_ENTRIES - 1) begin
-        counters[COUNT_LATE_OVERFLOW]++;
-      end else begin
-        late_payload[{flow, seq}] = payload;
-        late_count++;
-        counters[COUNT_KEPT]++;
-      end
-      return;
-    end
-    flow_newest[flow] = seq;
-    enqueue(flow, seq, payload, now);
   endfunction
 
   function void enqueue(bit [7:0] flow, bit [15:0] seq, payload_t payload, longint now);
@@ -240,18 +209,12 @@ class slice_model;
 
     // first copy of a closed flow
     if (!flow_open[flow]) begin
-      open_at(flow, seq);
-      flow_arrived[flow][seq[5:0]] = 1;
+      open_at(flow, seq, 0);
       enqueue(flow, seq, payload, now);
       return;
     end
 
-    if (unbounded_window) begin
-      judge_unbounded(flow, seq, payload, now);
-      return;
-    end
-
-    distance = seq - flow_next[flow];
+    distance = seq - flow_base[flow];
     relative = window_bits(flow);
     if (distance < WINDOW) begin
       if (arrived(flow, seq)) begin
@@ -274,10 +237,17 @@ class slice_model;
       return;
     end
 
-    // rebase when nothing of the flow waits
+    // rebase when nothing of the flow waits, with the gap as holes up to the limit
     if (distance < 16'h8000 && relative == 0) begin
       counters[COUNT_REBASES]++;
-      open_at(flow, seq);
+      open_at(flow, seq, distance <= REBASE_HOLES_MAX ? distance : 16'd0);
+      enqueue(flow, seq, payload, now);
+      return;
+    end
+
+    // slide the base to seq - 63 over numbers that never arrived
+    if (distance <= 2 * WINDOW - 2 && (relative & ((64'd1 << (distance - WINDOW + 1)) - 1)) == 0) begin
+      flow_base[flow] = seq - 16'(WINDOW - 1);
       flow_arrived[flow][seq[5:0]] = 1;
       enqueue(flow, seq, payload, now);
       return;
@@ -356,12 +326,8 @@ class slice_model;
         pop_head();
         continue;
       end
-      if (unbounded_window) begin
-        ahead = int'(16'(head.seq - flow_next[head.flow]));
-      end else begin
-        ahead = int'(7'(head.seq[6:0] - flow_next[head.flow][6:0]));
-      end
-      if (ahead >= (unbounded_window ? 32768 : 64)) begin
+      ahead = int'(7'(head.seq[6:0] - flow_next[head.flow][6:0]));
+      if (ahead >= WINDOW) begin
         pop_head();
         continue;
       end
@@ -369,9 +335,15 @@ class slice_model;
         break;
       end
 
+      // the cell that rebased its flow walks the gap instead
+      seq = flow_next[head.flow];
+      if (ahead == 0 && flow_gap[head.flow] != 0) begin
+        ahead = int'(flow_gap[head.flow]);
+        seq -= flow_gap[head.flow];
+      end
+
       // missing numbers leave first, from the late store or as holes
       batch = 0;
-      seq = flow_next[head.flow];
       for (int k = 0; k < ahead; k++) begin
         if (late_payload.exists({head.flow, seq})) begin
           push_expected(head.flow, seq, RELEASE_LATE, late_payload[{head.flow, seq}], head.deadline, head.latest, batch,
@@ -391,6 +363,8 @@ class slice_model;
       push_expected(head.flow, seq, RELEASE_HEAD, head.payload, head.deadline, head.latest, batch, head.timed);
       forget(head.flow, seq);
       flow_next[head.flow] = seq + 1;
+      flow_base[head.flow] = seq + 1;
+      flow_gap[head.flow] = 0;
       drop_late_of(head.flow, 0, expected[head.flow][$].scheduled);
       pop_head();
     end
