@@ -199,3 +199,58 @@ Not checked
   table gives). They are below the same requirement but are not part of these runs.
 * The runs were run once in the simulator by hand. The makefile target builds them with Verilator
   only, as it does the bench.
+
+Results on the fixed RTL
+------------------------
+
+The RTL of branch function-rtl fixes all three misses. The release engine spends a returned credit at
+once, a rebase gap of 64 to 255 numbers leaves as holes ahead of the rebasing cell, E moves at the
+start of a head's hole phase, and the filter slides its window base over numbers that never arrived
+while a cell of the flow waits. The reference model of the testbench follows the same rules of the
+specification (Judging a copy, rules 6 and 7, and Release rule) in every run since commit 6ac2de2.
+The ``unbounded_window`` switch described above is gone, so ``long_gaps`` and ``lost_runs`` now
+compare every cell with the model under the specification's window, rebase and slide rules. No run
+has a gap of more than 255 numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Run
+     - Commit a45f55b
+     - Commit 4d2c85a
+   * - ``overhead_holes``
+     - 32 cycles behind over 159 releases (17.66 cycles for 4)
+     - 0 cycles behind over 159 releases (16.86 cycles for 4)
+   * - ``long_gaps``
+     - 80 of 978 holes sent
+     - 978 of 978 holes sent, 2 rebases per slice
+   * - ``lost_runs``
+     - 653 to 1,162 window discards and 264 to 549 delivered cells as holes per slice
+     - 0 window discards and 0 delivered cells as holes on all four slices
+
+Lines from ``make bench-misses`` on commit 4d2c85a::
+
+    overhead holes: busy run of 159 releases took 670 cycles at egress, 670 in the schedule (16.86 and 16.86 cycles for 4)
+    long gaps: slice 1, gaps of 20, 65 and 240: 325 holes sent, 325 expected, 2 rebases
+    lost runs: slice 2, run of 63: 0 window discards, 0 delivered cells left as holes, the last -1 numbers after the run, of 600
+
+The three runs took 3.9, 2.0 and 2.7 s in Verilator. On the same commit every run of ``make bench``
+passes, in 1.7 to 6.6 s each and 44.9 s together, and ``check_model.py`` passes its 155 checks.
+``review_state``, ``replays`` and the three runs above also pass in the simulator, with the same
+figures. Two runs of the bench changed their expectations with the new rules. In ``review_state``
+the flow that loses 64 numbers now expects them as holes ahead of the rebasing cell (``HOLES`` 127 on
+slice 2, 63 before), and the flow that loses 63 now keeps the 16 cells that arrive beyond the window
+while its next cell waits, where 32 window discards were expected. The two rebase cases of
+``replays`` expect the 72 holes of their gap.
+
+Each new rule of the model was turned off once in a copy of the testbench. Without the gap holes
+``review_state``, ``replays`` and ``long_gaps`` fail, and without the slide ``review_state`` and
+``lost_runs`` fail, for example::
+
+    BENCH ERROR 4956: stream 0 flow 30 seq 144: release the model does not expect
+
+Still unchecked: a gap of more than 255 numbers, which must rebase without holes, is in no run, and
+``long_gaps`` still leaves the holes of a gap untimed. A replay case checks the releases it lists in
+order and flags any release of a flow it does not list, but not extra releases after the last
+listed one of a listed flow. The scoreboard's comparison with the model covers those.
