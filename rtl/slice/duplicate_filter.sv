@@ -512,8 +512,6 @@ module duplicate_filter
   assign compare_prior = compare_window(r_seq, prior_write_next, r_after, r_below);
   assign compare_current = compare_window(r_seq, state_write_next, r_after, r_below);
   assign compare_stored = take_current ? compare_current : (take_prior ? compare_prior : compare_lookup);
-  assign compare_forward = compare_window(r_seq, d_seq, r_after, r_below);
-  assign compare_slid = compare_window(r_seq, d_seq - SEQ_BITS'(WINDOW - 1), r_after, r_below);
 
   // decision stage inputs
   logic                        d_valid;
@@ -554,6 +552,10 @@ module duplicate_filter
   compare_t                    d_compare_slid;
   logic [SEQ_BITS-1:0]         d_slid_base;
   logic [DELAY_BITS-1:0]       delay_sampled;
+
+  // compare against the copy one stage ahead
+  assign compare_forward = compare_window(r_seq, d_seq, r_after, r_below);
+  assign compare_slid = compare_window(r_seq, d_seq - SEQ_BITS'(WINDOW - 1), r_after, r_below);
 
   // register the delay near its adder
   always_ff @(posedge clk) begin
