@@ -127,6 +127,9 @@ module duplicate_filter
   logic [WINDOW-1:0]           w_word_a;
   logic [WINDOW-1:0]           w_word_b;
   logic                        w_state;
+  logic [WINDOW-1:0]           w_position;
+  logic [WINDOW-1:0]           w_map_passed;
+  logic [WINDOW-1:0]           w_map_slid;
 
   // request registers, one per lane, so that arbitration starts from local flops
   logic [REQUESTS-1:0]                  held_valid;
@@ -424,10 +427,25 @@ module duplicate_filter
   logic                        take_prior;
   logic                        take_current;
 
+  logic                        current_own;
+  logic [SEQ_BITS-1:0]         current_other_next;
+
   assign lookup_next = group_next[group_entry];
   assign lookup_open = group_open[group_entry];
-  assign take_current = base_write_valid && base_write_flow == r_flow_local;
   assign take_prior = prior_write_valid && prior_write_flow == r_flow_local;
+
+  // Match the write of this cycle per source, so that w_state selects only the results.
+  assign current_own = !clearing && w_state;
+  assign current_other_next = clearing ? '0 : engine_state_next;
+  always_comb begin
+    if (clearing) begin
+      take_current = clear_index == r_flow_local;
+    end else if (w_state) begin
+      take_current = w_flow == r_flow_local;
+    end else begin
+      take_current = engine_state_valid && clear_done && engine_state_flow == r_flow_local;
+    end
+  end
 
   always_comb begin
     r_open = lookup_open;
@@ -504,13 +522,17 @@ module duplicate_filter
   compare_t                    compare_lookup;
   compare_t                    compare_prior;
   compare_t                    compare_current;
+  compare_t                    compare_own;
+  compare_t                    compare_other;
   compare_t                    compare_stored;
   compare_t                    compare_forward;
   compare_t                    compare_slid;
 
   assign compare_lookup = compare_window(r_seq, lookup_next, r_after, r_below);
   assign compare_prior = compare_window(r_seq, prior_write_next, r_after, r_below);
-  assign compare_current = compare_window(r_seq, state_write_next, r_after, r_below);
+  assign compare_own = compare_window(r_seq, w_next, r_after, r_below);
+  assign compare_other = compare_window(r_seq, current_other_next, r_after, r_below);
+  assign compare_current = current_own ? compare_own : compare_other;
   assign compare_stored = take_current ? compare_current : (take_prior ? compare_prior : compare_lookup);
 
   // decision stage inputs
@@ -529,6 +551,7 @@ module duplicate_filter
   logic [WINDOW-1:0]           d_position;
   logic [WINDOW-1:0]           d_rewrite;
   logic [WINDOW-1:0]           d_seq_mask;
+  logic [WINDOW-1:0]           d_map;
   logic                        d_in_window_stored;
   logic                        d_in_window_forward;
   logic                        d_rebase_stored;
@@ -555,7 +578,7 @@ module duplicate_filter
 
   // compare against the copy one stage ahead
   assign compare_forward = compare_window(r_seq, d_seq, r_after, r_below);
-  assign compare_slid = compare_window(r_seq, d_seq - SEQ_BITS'(WINDOW - 1), r_after, r_below);
+  assign compare_slid = compare_window(r_seq, d_slid_base, r_after, r_below);
 
   // register the delay near its adder
   always_ff @(posedge clk) begin
@@ -580,6 +603,7 @@ module duplicate_filter
     d_deadline <= r_arrival + DEADLINE_BITS'(delay_sampled);
     d_word_a <= r_word_a;
     d_word_b <= r_word_b;
+    d_map <= r_word_a ^ r_word_b ^ compare_stored.next_mask;
     d_open <= r_open;
     d_follows <= d_valid && d_flow == r_flow_local;
     d_position <= r_position;
@@ -613,13 +637,14 @@ module duplicate_filter
   // Forward the decision just taken. After a slide the flow state follows the new window base.
   logic                        forward_state;
   logic                        forward_slid;
+  logic                        forward_toggle;
+  logic                        forward_rewrite;
   logic [WINDOW-1:0]           word_a;
   logic [WINDOW-1:0]           word_b;
   logic                        open;
   logic                        in_window;
   logic                        rebase_range;
   logic [WINDOW-1:0]           next_mask;
-  logic [WINDOW-1:0]           later_mask;
   logic                        advance_forward;
   logic [WINDOW-1:0]           passed_mask;
   logic                        gap_served;
@@ -630,6 +655,8 @@ module duplicate_filter
 
   assign forward_state = d_follows && w_state && !w_slide;
   assign forward_slid = d_follows && w_state && w_slide;
+  assign forward_toggle = d_follows && !w_state && (w_write_a || w_write_b);
+  assign forward_rewrite = forward_state && w_write_b;
   assign word_a = (d_follows && w_write_a) ? w_word_a : d_word_a;
   assign word_b = (d_follows && w_write_b) ? w_word_b : d_word_b;
   assign open = forward_state || forward_slid || d_open;
@@ -639,7 +666,6 @@ module duplicate_filter
       in_window = d_compare_slid.in_window;
       rebase_range = d_compare_slid.rebase;
       next_mask = d_compare_slid.next_mask;
-      later_mask = d_compare_slid.later;
       advance_forward = d_compare_slid.forward;
       passed_mask = d_compare_slid.passed;
       gap_served = d_compare_slid.gap_served;
@@ -650,7 +676,6 @@ module duplicate_filter
       in_window = d_in_window_forward;
       rebase_range = d_rebase_forward;
       next_mask = d_next_mask_forward;
-      later_mask = d_later_forward;
       advance_forward = d_forward_forward;
       passed_mask = d_passed_forward;
       gap_served = d_gap_served_forward;
@@ -661,7 +686,6 @@ module duplicate_filter
       in_window = d_in_window_stored;
       rebase_range = d_rebase_stored;
       next_mask = d_next_mask_stored;
-      later_mask = d_later_stored;
       advance_forward = d_forward_stored;
       passed_mask = d_passed_stored;
       gap_served = d_gap_served_stored;
@@ -672,18 +696,77 @@ module duplicate_filter
   end
   assign closing = close_busy && closing_flow == d_flow;
 
+  // The arrival map marks the window positions whose numbers read as arrived, against the window base:
+  // word_a ^ word_b ^ next_mask. Each way the previous decision can have changed the words or the base
+  // gives its own map from registers, and the tests run on every map before the forwarding selects one,
+  // so that the select is off the path through the 64-bit reductions.
+  //   no change:  the stored map
+  //   toggle:     the stored map with the toggled position
+  //   open:       only the position of the copy that opened or rebased the flow
+  //   advance:    the previous map without the passed positions
+  //   slide:      the previous map without the slid positions, with the position of the copy
+  // At the copy's own position and at the later ones the number is the same against either base, so
+  // the arrived and late tests also read the map.
+  typedef struct packed {
+    logic window;
+    logic slid;
+    logic own;
+    logic later;
+  } arrivals_t;
+
+  function automatic arrivals_t find_arrivals(input logic [WINDOW-1:0] map, input logic [WINDOW-1:0] slid,
+                                              input logic [WINDOW-1:0] position, input logic [WINDOW-1:0] later);
+    find_arrivals.window = |map;
+    find_arrivals.slid = |(map & slid);
+    find_arrivals.own = |(map & position);
+    find_arrivals.later = |(map & later);
+  endfunction
+
+  logic [WINDOW-1:0]           map_toggled;
+  logic [WINDOW-1:0]           map;
+  arrivals_t                   arrivals_stored;
+  arrivals_t                   arrivals_toggled;
+  arrivals_t                   arrivals_opened;
+  arrivals_t                   arrivals_advanced;
+  arrivals_t                   arrivals_slid;
+  arrivals_t                   arrivals;
+
+  assign map_toggled = d_map ^ w_position;
+  assign arrivals_stored = find_arrivals(d_map, d_slid_stored, d_position, d_later_stored);
+  assign arrivals_toggled = find_arrivals(map_toggled, d_slid_stored, d_position, d_later_stored);
+  assign arrivals_opened = find_arrivals(w_position, d_slid_forward, d_position, d_later_forward);
+  assign arrivals_advanced = find_arrivals(w_map_passed, d_slid_forward, d_position, d_later_forward);
+  assign arrivals_slid = find_arrivals(w_map_slid, d_compare_slid.slid, d_position, d_compare_slid.later);
+
+  always_comb begin
+    if (forward_slid) begin
+      map = w_map_slid;
+      arrivals = arrivals_slid;
+    end else if (forward_rewrite) begin
+      map = w_position;
+      arrivals = arrivals_opened;
+    end else if (forward_state) begin
+      map = w_map_passed;
+      arrivals = arrivals_advanced;
+    end else if (forward_toggle) begin
+      map = map_toggled;
+      arrivals = arrivals_toggled;
+    end else begin
+      map = d_map;
+      arrivals = arrivals_stored;
+    end
+  end
+
   // arrival state of the window
-  logic [WINDOW-1:0]           arrived_word;
-  logic [WINDOW-1:0]           arrived_from_seq;
   logic                        arrived;
   logic                        later_arrived;
   logic                        window_arrived;
+  logic                        slid_arrived;
 
-  assign arrived_word = word_a ^ word_b;
-  assign arrived_from_seq = arrived_word ^ d_seq_mask;
-  assign arrived = |(arrived_from_seq & d_position);
-  assign later_arrived = |(arrived_from_seq & later_mask);
-  assign window_arrived = |(arrived_word ^ next_mask);
+  assign arrived = arrivals.own;
+  assign later_arrived = arrivals.later;
+  assign window_arrived = arrivals.window;
+  assign slid_arrived = arrivals.slid;
 
   // classify the copy
   logic                        is_copy;
@@ -714,8 +797,7 @@ module duplicate_filter
 
   // Slide the window base over numbers that never arrived, so that a copy up to 126 ahead is taken
   // while a cell waits. Those numbers are at least 64 behind the copy, so the skew limit has settled them.
-  assign take_slide = is_copy && d_slice_ok && !closing && open && slide_range && window_arrived
-                   && (slid_mask & (arrived_word ^ next_mask)) == '0;
+  assign take_slide = is_copy && d_slice_ok && !closing && open && slide_range && window_arrived && !slid_arrived;
   assign own_plane_b = lane_plane_b(d_lane);
 
   // next words
@@ -795,6 +877,9 @@ module duplicate_filter
     w_next <= take_slide ? d_slid_base : d_seq;
     w_word_a <= next_word_a;
     w_word_b <= next_word_b;
+    w_position <= d_position;
+    w_map_passed <= map & ~passed_mask;
+    w_map_slid <= (map & ~slid_mask) | d_position;
   end
 
   // decision to the lanes, slot and destination
@@ -875,6 +960,9 @@ module duplicate_filter
       if (d_valid) begin
         assert (word_a == shadow_a[d_flow] && word_b == shadow_b[d_flow])
           else $error("decision on flow %0d misses a pending bitmap word", d_flow);
+        assert (map == (word_a ^ word_b ^ next_mask))
+          else $error("arrival map of flow %0d differs from its words at positions %h", d_flow,
+                      map ^ word_a ^ word_b ^ next_mask);
       end
       // a kept copy accepted at once is visible to the other plane within 6 cycles of its last beat
       if (w_valid && w_keep && w_uncontended) begin
