@@ -128,8 +128,7 @@ module duplicate_filter
   logic [WINDOW-1:0]           w_word_b;
   logic                        w_state;
   logic [WINDOW-1:0]           w_position;
-  logic [WINDOW-1:0]           w_map_passed;
-  logic [WINDOW-1:0]           w_map_slid;
+  logic [WINDOW-1:0]           w_map;
 
   // request registers, one per lane, so that arbitration starts from local flops
   logic [REQUESTS-1:0]                  held_valid;
@@ -524,7 +523,9 @@ module duplicate_filter
   compare_t                    compare_current;
   compare_t                    compare_own;
   compare_t                    compare_other;
+  // verilator lint_off UNUSEDSIGNAL
   compare_t                    compare_stored;
+  // verilator lint_on UNUSEDSIGNAL
   compare_t                    compare_forward;
   compare_t                    compare_slid;
 
@@ -534,6 +535,26 @@ module duplicate_filter
   assign compare_other = compare_window(r_seq, current_other_next, r_after, r_below);
   assign compare_current = current_own ? compare_own : compare_other;
   assign compare_stored = take_current ? compare_current : (take_prior ? compare_prior : compare_lookup);
+
+  // The range tests need the whole 16-bit distance. Register them per candidate E with the selects, and
+  // select in the decision stage, so that the flow match of the write forwarding stays off the subtractors.
+  typedef struct packed {
+    logic in_window;
+    logic rebase;
+    logic forward;
+    logic gap_served;
+    logic slide;
+  } range_t;
+
+  // verilator lint_off UNUSEDSIGNAL
+  function automatic range_t range_of(input compare_t compare);
+    range_of.in_window = compare.in_window;
+    range_of.rebase = compare.rebase;
+    range_of.forward = compare.forward;
+    range_of.gap_served = compare.gap_served;
+    range_of.slide = compare.slide;
+  endfunction
+  // verilator lint_on UNUSEDSIGNAL
 
   // decision stage inputs
   logic                        d_valid;
@@ -552,23 +573,25 @@ module duplicate_filter
   logic [WINDOW-1:0]           d_rewrite;
   logic [WINDOW-1:0]           d_seq_mask;
   logic [WINDOW-1:0]           d_map;
-  logic                        d_in_window_stored;
+  range_t                      d_range_lookup;
+  range_t                      d_range_prior;
+  range_t                      d_range_own;
+  range_t                      d_range_other;
+  logic                        d_take_current;
+  logic                        d_current_own;
+  logic                        d_take_prior;
   logic                        d_in_window_forward;
-  logic                        d_rebase_stored;
   logic                        d_rebase_forward;
   logic [WINDOW-1:0]           d_next_mask_stored;
   logic [WINDOW-1:0]           d_next_mask_forward;
   logic [WINDOW-1:0]           d_later_stored;
   logic [WINDOW-1:0]           d_later_forward;
-  logic                        d_forward_stored;
   logic                        d_forward_forward;
   logic [WINDOW-1:0]           d_passed_stored;
   logic [WINDOW-1:0]           d_passed_forward;
-  logic                        d_gap_served_stored;
   logic                        d_gap_served_forward;
   logic [GAP_BITS-1:0]         d_gap_stored;
   logic [GAP_BITS-1:0]         d_gap_forward;
-  logic                        d_slide_stored;
   logic                        d_slide_forward;
   logic [WINDOW-1:0]           d_slid_stored;
   logic [WINDOW-1:0]           d_slid_forward;
@@ -604,34 +627,49 @@ module duplicate_filter
     d_word_a <= r_word_a;
     d_word_b <= r_word_b;
     d_map <= r_word_a ^ r_word_b ^ compare_stored.next_mask;
+    d_range_lookup <= range_of(compare_lookup);
+    d_range_prior <= range_of(compare_prior);
+    d_range_own <= range_of(compare_own);
+    d_range_other <= range_of(compare_other);
+    d_take_current <= take_current;
+    d_current_own <= current_own;
+    d_take_prior <= take_prior;
     d_open <= r_open;
     d_follows <= d_valid && d_flow == r_flow_local;
     d_position <= r_position;
     // s .. s+63 not arrived, s arrived
     d_rewrite <= {WINDOW{r_seq[6]}} ^ r_below ^ r_position;
     d_seq_mask <= {WINDOW{r_seq[6]}} ^ r_below;
-    d_in_window_stored <= compare_stored.in_window;
     d_in_window_forward <= compare_forward.in_window;
-    d_rebase_stored <= compare_stored.rebase;
     d_rebase_forward <= compare_forward.rebase;
     d_next_mask_stored <= compare_stored.next_mask;
     d_next_mask_forward <= compare_forward.next_mask;
     d_later_stored <= compare_stored.later;
     d_later_forward <= compare_forward.later;
-    d_forward_stored <= compare_stored.forward;
     d_forward_forward <= compare_forward.forward;
     d_passed_stored <= compare_stored.passed;
     d_passed_forward <= compare_forward.passed;
-    d_gap_served_stored <= compare_stored.gap_served;
     d_gap_served_forward <= compare_forward.gap_served;
     d_gap_stored <= compare_stored.gap;
     d_gap_forward <= compare_forward.gap;
-    d_slide_stored <= compare_stored.slide;
     d_slide_forward <= compare_forward.slide;
     d_slid_stored <= compare_stored.slid;
     d_slid_forward <= compare_forward.slid;
     d_compare_slid <= compare_slid;
     d_slid_base <= r_seq - SEQ_BITS'(WINDOW - 1);
+  end
+
+  // range of the stored E
+  range_t                      range_stored;
+
+  always_comb begin
+    if (d_take_current) begin
+      range_stored = d_current_own ? d_range_own : d_range_other;
+    end else if (d_take_prior) begin
+      range_stored = d_range_prior;
+    end else begin
+      range_stored = d_range_lookup;
+    end
   end
 
   // Forward the decision just taken. After a slide the flow state follows the new window base.
@@ -645,6 +683,7 @@ module duplicate_filter
   logic                        in_window;
   logic                        rebase_range;
   logic [WINDOW-1:0]           next_mask;
+  logic [WINDOW-1:0]           later_mask;
   logic                        advance_forward;
   logic [WINDOW-1:0]           passed_mask;
   logic                        gap_served;
@@ -666,6 +705,7 @@ module duplicate_filter
       in_window = d_compare_slid.in_window;
       rebase_range = d_compare_slid.rebase;
       next_mask = d_compare_slid.next_mask;
+      later_mask = d_compare_slid.later;
       advance_forward = d_compare_slid.forward;
       passed_mask = d_compare_slid.passed;
       gap_served = d_compare_slid.gap_served;
@@ -676,6 +716,7 @@ module duplicate_filter
       in_window = d_in_window_forward;
       rebase_range = d_rebase_forward;
       next_mask = d_next_mask_forward;
+      later_mask = d_later_forward;
       advance_forward = d_forward_forward;
       passed_mask = d_passed_forward;
       gap_served = d_gap_served_forward;
@@ -683,45 +724,43 @@ module duplicate_filter
       slide_range = d_slide_forward;
       slid_mask = d_slid_forward;
     end else begin
-      in_window = d_in_window_stored;
-      rebase_range = d_rebase_stored;
+      in_window = range_stored.in_window;
+      rebase_range = range_stored.rebase;
       next_mask = d_next_mask_stored;
-      advance_forward = d_forward_stored;
+      later_mask = d_later_stored;
+      advance_forward = range_stored.forward;
       passed_mask = d_passed_stored;
-      gap_served = d_gap_served_stored;
+      gap_served = range_stored.gap_served;
       gap = d_gap_stored;
-      slide_range = d_slide_stored;
+      slide_range = range_stored.slide;
       slid_mask = d_slid_stored;
     end
   end
   assign closing = close_busy && closing_flow == d_flow;
 
-  // The arrival map marks the window positions whose numbers read as arrived, against the window base:
-  // word_a ^ word_b ^ next_mask. Each way the previous decision can have changed the words or the base
-  // gives its own map from registers, and the tests run on every map before the forwarding selects one,
-  // so that the select is off the path through the 64-bit reductions.
-  //   no change:  the stored map
-  //   toggle:     the stored map with the toggled position
-  //   open:       only the position of the copy that opened or rebased the flow
-  //   advance:    the previous map without the passed positions
-  //   slide:      the previous map without the slid positions, with the position of the copy
-  // At the copy's own position and at the later ones the number is the same against either base, so
-  // the arrived and late tests also read the map.
+  // The arrival map marks the window positions whose numbers read as arrived against the window base
+  // (word_a ^ word_b ^ next_mask). Each way the previous decision can have changed the words or the base
+  // gives its own map from registers, and the window, slide and own tests run on each before the forwarding
+  // selects one, which keeps the select off the path through the reductions. At the copy's own position
+  // and the later ones a number is the same against the base as against the copy, so these tests read the
+  // map too.
+  //
+  // Where the previous copy opened or rebased the flow, its position is the only one arrived: the window
+  // holds an arrival, a slide is blocked, and the copy has arrived only on the same position.
   typedef struct packed {
     logic window;
     logic slid;
     logic own;
-    logic later;
   } arrivals_t;
 
   function automatic arrivals_t find_arrivals(input logic [WINDOW-1:0] map, input logic [WINDOW-1:0] slid,
-                                              input logic [WINDOW-1:0] position, input logic [WINDOW-1:0] later);
+                                              input logic [WINDOW-1:0] position);
     find_arrivals.window = |map;
     find_arrivals.slid = |(map & slid);
     find_arrivals.own = |(map & position);
-    find_arrivals.later = |(map & later);
   endfunction
 
+  logic                        same_position;
   logic [WINDOW-1:0]           map_toggled;
   logic [WINDOW-1:0]           map;
   arrivals_t                   arrivals_stored;
@@ -731,22 +770,28 @@ module duplicate_filter
   arrivals_t                   arrivals_slid;
   arrivals_t                   arrivals;
 
+  assign same_position = w_seq[5:0] == d_seq[5:0];
   assign map_toggled = d_map ^ w_position;
-  assign arrivals_stored = find_arrivals(d_map, d_slid_stored, d_position, d_later_stored);
-  assign arrivals_toggled = find_arrivals(map_toggled, d_slid_stored, d_position, d_later_stored);
-  assign arrivals_opened = find_arrivals(w_position, d_slid_forward, d_position, d_later_forward);
-  assign arrivals_advanced = find_arrivals(w_map_passed, d_slid_forward, d_position, d_later_forward);
-  assign arrivals_slid = find_arrivals(w_map_slid, d_compare_slid.slid, d_position, d_compare_slid.later);
 
+  // test each map
+  assign arrivals_stored = find_arrivals(d_map, d_slid_stored, d_position);
+  assign arrivals_toggled.window = |map_toggled;
+  assign arrivals_toggled.slid = |(map_toggled & d_slid_stored);
+  assign arrivals_toggled.own = arrivals_stored.own ^ same_position;
+  assign arrivals_opened = '{window: 1'b1, slid: 1'b1, own: same_position};
+  assign arrivals_advanced = find_arrivals(w_map, d_slid_forward, d_position);
+  assign arrivals_slid = find_arrivals(w_map, d_compare_slid.slid, d_position);
+
+  // select the map of the previous decision
   always_comb begin
     if (forward_slid) begin
-      map = w_map_slid;
+      map = w_map;
       arrivals = arrivals_slid;
     end else if (forward_rewrite) begin
       map = w_position;
       arrivals = arrivals_opened;
     end else if (forward_state) begin
-      map = w_map_passed;
+      map = w_map;
       arrivals = arrivals_advanced;
     end else if (forward_toggle) begin
       map = map_toggled;
@@ -764,7 +809,7 @@ module duplicate_filter
   logic                        slid_arrived;
 
   assign arrived = arrivals.own;
-  assign later_arrived = arrivals.later;
+  assign later_arrived = |(map & later_mask);
   assign window_arrived = arrivals.window;
   assign slid_arrived = arrivals.slid;
 
@@ -878,8 +923,9 @@ module duplicate_filter
     w_word_a <= next_word_a;
     w_word_b <= next_word_b;
     w_position <= d_position;
-    w_map_passed <= map & ~passed_mask;
-    w_map_slid <= (map & ~slid_mask) | d_position;
+    // An advance takes the passed positions out of the map. A slide takes the slid ones out and the
+    // copy's own position in.
+    w_map <= d_advance ? map & ~passed_mask : (map & ~slid_mask) | d_position;
   end
 
   // decision to the lanes, slot and destination
