@@ -745,8 +745,8 @@ module duplicate_filter
   // and the later ones a number is the same against the base as against the copy, so these tests read the
   // map too.
   //
-  // Where the previous copy opened or rebased the flow, its position is the only one arrived: the window
-  // holds an arrival, a slide is blocked, and the copy has arrived only on the same position.
+  // Where the previous copy opened or rebased the flow, only its position has arrived, so the window holds
+  // an arrival, a slide is blocked and the copy has arrived only at the same position.
   typedef struct packed {
     logic window;
     logic slid;
