@@ -254,3 +254,79 @@ Still unchecked: a gap of more than 255 numbers, which must rebase without holes
 ``long_gaps`` still leaves the holes of a gap untimed. A replay case checks the releases it lists in
 order and flags any release of a flow it does not list, but not extra releases after the last
 listed one of a listed flow. The scoreboard's comparison with the model covers those.
+
+Timing of the fixed RTL
+-----------------------
+
+With the three fixes the merge slice missed setup at global route by 132.8 ps (commit ffaf35b, after
+main's frozen partition bands were merged). Every failing end was in the duplicate filter, and the RTL of
+main meets the same stage with 7.2 ps to spare. The worst path ran about 35 cells from ``w_slide`` to
+``w_word_a``. The selects of the decision just taken (``w_state``, ``w_slide``, ``d_follows``) came ahead
+of the 64-bit window and slide tests and fanned out to every bit of the forwarded compare fields, and the
+decision then drove the select of the next word. In the word stage the flow match of the state write
+forwarding came ahead of a subtractor that synthesis shared among the candidate E values, and the slid
+base was subtracted from ``d_seq`` a second time.
+
+The decision stage now works on an arrival map, the window positions that read as arrived against the
+window base (word A XOR word B XOR the base's not-arrived pattern). Each way in which the previous decision
+of the same flow can have changed the words or the base has its own map from registers: the stored map,
+the stored map with the toggled position, the position of a copy that opened or rebased the flow, and the
+map after an advance or a slide, which is registered with the decision. The window, slide and own tests
+run on every map, and the forwarding selects among their results. The word stage registers the range
+tests of each candidate E with the flow matches, and takes the slid base from its own register. No cycle
+was added, so the pipeline in Arrival bitmaps and both latency budgets of the specification still hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Merge slice, slow corner
+     - Commit ffaf35b
+     - Commit 45da9a2
+     - Commit e12a40a
+   * - Global route, setup WNS
+     - −132.8 ps (932 ends)
+     - −52.7 ps
+     - +9.1 ps
+   * - Global route, setup TNS
+     - −45,385 ps
+     - −452 ps
+     - 0
+   * - Worst ends
+     - ``u_filter.w_word_a``
+     - ``rel_data`` outputs
+     - filter +12.0 ps (``d_range_other``)
+   * - Cells after synthesis
+     - 68,795
+     - 69,991
+     - 70,549
+   * - Utilization of the frozen outline
+     - 63.1%
+     - 63.6%
+     - 63.6%
+
+The figures come from ``make groute-merge_slice`` on each commit, and the worst ends from a timing report
+of its database. On commit 45da9a2 the filter met the period with 7.4 ps to spare, and the release
+outputs, whose logic did not change, missed it after the hold repair and legalization of that placement.
+They pass on commit e12a40a. The final layout of commit e12a40a (``make final-merge_slice``) meets both
+corners with a clean DRC report, and the filter's worst end there has 23.0 ps to spare::
+
+    merge_slice outline 451.602 x 95.040 um, 63.6% utilization (band of 97.74 um at 62%)
+    corner ff: setup 120.0 ps (TNS 0.0), hold 8.3 ps
+    corner ss: setup 3.9 ps (TNS 0.0), hold 24.6 ps
+
+The slow corner's worst end is the register bus input ``u_registers.request_data[1]``, 0.1 ps short of
+the timing ECO's 4 ps aim, and the final stage's own session, which times both corners together, reads
+1.9 ps.
+
+On commit e12a40a the bench (11 runs) and ``make bench-misses`` (3 runs) pass. A simulation check in the
+filter compares the selected map with the pending words against the base at every decision. The bench
+never has a copy directly behind a sliding copy of its own flow, so the filter was also compared by hand,
+outside the repository, with the filter of commit ffaf35b. Both took the same random copies, advances,
+flow state writes and closes on three flows, and their outputs were equal in every one of 1.3 million
+cycles over five seeds, with about 2,500 decisions right after a slide and 14,800 right after an advance.
+With the slide test of the opened map forced off, the comparison failed after 4,361 cycles. A SAT check
+in Yosys proved the identities behind the advance, slide and opened maps for all words and numbers.
+
+Still unchecked: no equivalence check was run between the two filters, because their registers differ, and
+sign-off was not run on the new layout.
