@@ -146,12 +146,13 @@ exceeds 17, so no memory limits the lane rate.
      - one read and one write per fill or loss event
      - 2 per event
 
-A write takes the cycle after its decision, and nothing is granted in that cycle. A hole toggle takes one
-read and, when it flips a bit, one write, and hole toggles go ahead of copies. A hole exists only for a
-cell that both planes lost, which freed two reads and a write, so holes add no load on average. At one
-hole in 4 cycles a long run of holes takes at most 8.5 bitmap cycles in 17, which fits beside the 6 that
-the copies need at full load †. The filter reads E and the open bit from its own copy in flops (256 × 17
-bits), which is written whenever the flow state is written, so copies need no flow-state cycle.
+A write takes the cycle after its decision, and nothing is granted in that cycle. An E advance of a head
+that walks numbers takes one read and one write, whatever the number of holes, and advances go ahead of
+copies. At most one head leaves in 4 cycles, so advances take at most 8.5 bitmap cycles in 17, which fits
+beside the 6 that the copies need at full load †. The filter reads E and the open bit from its own copy in
+flops (256 × 17 bits), which is written whenever the flow state is written, so copies need no flow-state
+cycle. The flow state word holds E in bits [15:0], the open bit in bit 16 and the rebase gap (see Rebase)
+in bits [24:17].
 
 
 Merge rules
@@ -166,7 +167,7 @@ first good copy toggles its own plane's bit, and a later copy only reads. Becaus
 one window to the next, an arrived position already reads as not arrived for *s* + 64, and no position
 ever needs a clear. The memories have no bit write mask, so every toggle rewrites a whole word.
 
-One read-modify-write pipeline serves copies, hole toggles and the late test. It forwards the whole
+One read-modify-write pipeline serves copies, E advances and the late test. It forwards the whole
 pending word of a plane and flow to every later read, so no toggle is lost and two copies of one cell
 never both pass. Without contention a copy whose last beat is on the slice port in cycle *T* is judged
 as follows, so a copy of the other plane that is decided in *T* + 5 or later sees the arrival.
@@ -194,7 +195,9 @@ the first latency below becomes 6 cycles, exactly the limit.
 Judging a copy
 --------------
 
-The filter checks each good copy of local flow *f* with sequence number *s* in this order. Every copy
+The filter checks each good copy of local flow *f* with sequence number *s* in this order. E in these
+rules is the filter's window base, which equals E except while a slide (rule 7) has moved it ahead.
+Every copy
 that completes its 17 beats ends in exactly one of the counters named here or in ``BAD_CRC``, so these
 counters of a slice add up to the copies it received.
 
@@ -211,9 +214,12 @@ counters of a slice add up to the copies it received.
    arrival bit is still set, so the other plane's copy counts as a duplicate and the number later
    leaves as a hole.
 6. A copy with 64 ≤ *s* − E < 32768, while no position of the window reads as arrived, rebases the
-   flow. It is treated as in rule 3, and the gap E to *s* − 1 leaves no holes (``KEPT`` and
-   ``REBASES``).
-7. Any other copy is discarded (``WINDOW_DISCARDS``).
+   flow. It is treated as in rule 3, and the gap E to *s* − 1 leaves as holes ahead of it when it is at
+   most ``REBASE_HOLES_MAX`` (255) numbers long (``KEPT`` and ``REBASES``).
+7. A copy with 64 ≤ *s* − E ≤ 126, while some position of the window reads as arrived but none of the
+   numbers E to *s* − 64, slides the window to *s* − 63 and is kept (``KEPT``, see Window, skew and
+   buffer sizing).
+8. Any other copy is discarded (``WINDOW_DISCARDS``).
 
 A bad copy never reaches the filter. It is counted in ``BAD_CRC`` and sends a loss event with its
 header's local flow. A kept copy's deadline is (arrival time + D) mod 2048, where the arrival time is
@@ -223,15 +229,28 @@ free, because up to three kept copies can be in the pipeline.
 
 Opening and rebasing write plane A's word so that *s* reads as arrived and *s* + 1 to *s* + 63 as not
 arrived, write plane B's word to zero, and set E = *s* and the open bit. A kept copy flips its own
-plane's bit, and a hole toggle flips plane A's bit.
+plane's bit, and an E advance rewrites plane A's word at the positions it passes (see Release rule).
 
 Rebase
 ------
 
 Rule 6 lets a flow recover from a gap of 64 or more numbers, which would otherwise leave every later copy
 outside the window for good. A rebase needs an empty window, so it never overtakes a cell that waits.
-The gap is counted in ``REBASES`` and leaves no holes, so the egress stream sees the sequence number jump.
-The frame phase stays right, because it is computed from the sequence number itself (see Frame phase).
+It is counted in ``REBASES``. The filter writes the gap *s* − E into the flow state beside the new E, and
+the rebasing cell, when it reaches the engine at E with a gap, walks the gap's numbers as holes before it
+leaves (see Release rule). The holes carry their own sequence numbers, so each gets the AIS of its frame
+position and the frame phase runs on across the gap as if the cells had come (see Frame phase). No hole
+toggle is needed, because the rebase has rewritten both words.
+
+The gap that leaves as holes is limited to ``REBASE_HOLES_MAX`` = 255 numbers. The holes leave from the
+rebasing cell's deadline less 16, one in 4 cycles, so the cell leaves 4 × 255 − 16 = 1,004 cycles late,
+and the cells queued behind it share that delay. A release must stay less than 1,024 cycles late,
+because the 11-bit deadline cannot tell a later head from an early one (see Lateness under contention), and
+255 is the longest gap that keeps the cell and the contention of a second lane (4 cycles †) below that.
+The gap field is 8 bits for the same reason. A longer gap rebases as before and leaves no holes, so the
+egress stream sees the sequence number jump, and the frame phase still stays right because it is
+computed from the sequence number itself. At full load behind such a cell the slice holds
+124 + 2 × 1,004 / 17 = 242 cells †, within the 250 slots that the filter can fill.
 
 A rebase is safe against the slower plane's old copies. A number before E has left only after both its
 copies arrived or were lost, so every old copy still in flight is of a number at or after the old E and
@@ -311,35 +330,45 @@ Release rule
 ------------
 
 The release engine serves the queue head (flow *f*, sequence number *s*, slot, deadline) and prefetches
-E(*f*) while the head waits. A head is dropped, with its slot freed, when its number is behind E, when
-its flow is not open or when its flow is closing. From the deadline less ``HOLE_LEAD_CYCLES`` (16) on,
-the engine walks *n* from E to *s* − 1 in order and searches the late store for (*f*, *n*), which takes a
-cycle. A hit whose write has started is released at once as data, ahead of its own deadline, and a hit
-whose write has not started makes the engine wait. A miss is released as a hole, which sends a
-conditional hole toggle to the filter and a hole to the assembler. At the deadline, or as soon as the
-engine is free after it, *s* itself is released. E then becomes *s* + 1 in one write to the flow state
-and the filter's copy, and the late store drops the flow's entries behind it. The E update passes through
-the filter's arbiter and takes effect at the decision stage, in order with copies and hole toggles, so a
-copy already read under the old E is judged against the old E. E is not written for each hole, because
-the hole toggles are granted before that write. The engine starts at most one release (cell or hole) in
-any 4 cycles, spends one release credit on each and waits until the filter has taken the previous hole
-toggle.
+E(*f*) and the rebase gap while the head waits. A head is dropped, with its slot freed, when its number is
+behind E, when its flow is not open or when its flow is closing. At the deadline less ``HOLE_LEAD_CYCLES``
+(16) the engine commits the head: it moves E to *s* + 1 and from then on walks *n* from the old E (less the
+gap, for the cell that rebased the flow) to *s* − 1 in order. It searches the late store for (*f*, *n*),
+which takes a cycle. A hit whose write has started is released at once as data, ahead of its own
+deadline, and a hit whose write has not started makes the engine wait. A miss is released as a hole to
+the assembler. At the deadline, or as soon as the engine is free after it, *s* itself is released, and
+the late store drops the flow's entries behind *s* + 1. The engine starts at most one release (cell or
+hole) in any 4 cycles and spends one release credit on each. It takes the next head over in the cycle
+after a cell leaves, prepares it in the next and searches the late store in the one after, so the first
+hole of the next head can follow the cell by exactly 4 cycles.
 
-The conditional hole toggle flips the hole's position only if the number still reads as not arrived. A
-number that has arrived already reads as not arrived for *n* + 64, so an unconditional toggle would mark
-*n* + 64 as arrived and lose it.
+The commit writes E once per head, through one of two paths.
+
+* A head with numbers to walk sends an advance (flow, *s* + 1) through the filter's arbiter, ahead of
+  copies. At the decision stage the filter rewrites plane A at the positions of the numbers from E to
+  *s*, so that each reads as not arrived for the number 64 ahead, and writes E = *s* + 1 to the flow
+  state and its copy, with the gap cleared. An arrived number already reads that way and keeps its bit.
+  The advance takes effect in order with copies, so a copy already read under the old E is judged against
+  the old E. The next head of the same flow is taken over only after this write (three cycles after the
+  grant).
+* A head with nothing to walk writes E = *s* + 1 directly, as the close does, since only its own
+  position, which has arrived, is passed. The next head is taken over in the cycle the write is accepted.
+
+After the commit the head ignores further flow state writes, so neither its own advance nor a later
+rebase of its flow can rebuild it as behind. Because E moves at the start of the hole phase rather than
+when the cell leaves, a long walk no longer holds the window (see Window, skew and buffer sizing).
 
 The rule is safe because the plane skew is at most 204 cycles and D is at least 282. At the deadline less
 16, at least 266 cycles after the head arrived, every copy of an earlier number has either arrived or
-been lost. No timer is needed.
+been lost, so the numbers passed can no longer arrive. No timer is needed.
 
 When a hole leaves
 ------------------
 
 A hole is found only when the flow's next delivered cell reaches the queue head, and it leaves from that
 cell's deadline less 16 cycles, just ahead of the cell. A lost last cell therefore leaves as a hole only
-when the flow's next cell arrives, and never if the flow stops. A gap of 64 or more numbers leaves no
-holes (see Rebase).
+when the flow's next cell arrives, and never if the flow stops. A gap of 64 to 255 numbers leaves its
+holes ahead of the cell that rebases the flow, and a longer gap leaves none (see Rebase).
 
 Latency budgets
 ---------------
@@ -391,9 +420,13 @@ numbers in 17 cycles, so the engine is busy at most 4 × ``LANES`` = 8 of 17 cyc
 drains by 17 − 4 × ``LANES`` = 9 cycles per cell time †. The bounds below assume ``eg_ready`` high.
 That rate also needs the credit of every release, data or hole, back at the engine within
 4 × ``REL_CREDITS`` = 16 cycles of the decision that spent it, or four releases take as long as one credit
-loop. Data cells and all-ones holes meet this with a cycle or two to spare. A hole with overhead takes
-17 cycles (see Egress cells), so a busy run that contains one, such as the holes ahead of a cell, leaves
-one cycle later. The testbench holds every release to a schedule of one release in 4 cycles.
+loop. Data cells and all-ones holes meet this with two or three cycles to spare, and a hole with
+overhead meets it exactly (see Egress cells). The testbench holds every release to a schedule of one
+release in 4 cycles. Its run ``overhead_holes`` drains the busy run that follows a fall of D from 846
+to 282 cycles, with one hole in every four heads, once with all-ones holes and once with a frame start
+in every lost cell. The run with holes with overhead keeps pace with the all-ones run (0 cycles behind
+over 159 releases, 16.86 cycles for 4). Before the engine spent a returned credit at once and took the
+next head over in the cycle its E write was accepted, it fell 32 cycles behind (17.66 cycles for 4).
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +439,8 @@ one cycle later. The testbench holds every release to a schedule of one release 
        late. The backlog is gone before the next group is due.
    * - A cell behind *h* holes
      - Four holes fit into the 16-cycle lead. Each further hole delays the cell by 4 cycles, at most
-       4 × 63 − 16 = 236 cycles for 63 holes. Cells queued behind share the delay until it drains.
+       4 × 63 − 16 = 236 cycles for 63 holes and 4 × 255 − 16 = 1,004 cycles for a rebase gap of 255.
+       Cells queued behind share the delay until it drains.
    * - Cells due in one cycle, with holes
      - The engine walks one head at a time, so the holes of a head start only after the head before it
        has left. Each hole of a later head that is due in the same cycle adds 4 cycles to it. Heads that
@@ -425,8 +459,9 @@ one cycle later. The testbench holds every release to a schedule of one release 
 
 The deadline is kept in 11 bits. A head counts as due when (``time_now`` − deadline) mod 2048 < 1024,
 so a waiting head (at most 846 cycles early) never looks due, and a release must never fall 1,024 or
-more cycles late. The bounds above stay below that, at 236 + 4 † cycles with a constant D and about 585
-right after D is lowered from 846 to 282.
+more cycles late. The bounds above stay below that, at 1,004 + 4 † cycles with a constant D (236 + 4 †
+without a rebase gap) and about 585 right after D is lowered from 846 to 282. A rebase gap of more than
+112 numbers while the lateness after a lowering of D lasts is not covered by either bound.
 
 
 Descriptor
@@ -472,35 +507,31 @@ three kept copies are in its pipeline. That leaves 250 slots for waiting cells, 
 ``LANES`` = 4 needs. The late store's cells are among them.
 
 A run of lost numbers takes window positions too, because E passes the run only when the next delivered
-cell is released, D after it arrived. When *k* numbers in a row are lost on both planes of a full-rate
-flow, the cells that arrive 64 or more numbers beyond E before E moves are discarded as outside the
-window (``WINDOW_DISCARDS``) and later leave as holes. Worked through cycle by cycle for one full-rate
-flow, the release rule gives the following.
+cell reaches its hole phase, D − 16 after it arrived. At full rate the cells that arrive in that time
+reach up to 49 numbers beyond that cell, so after a run of more than about 14 numbers they fall beyond
+E + 63. The filter then slides the window instead of discarding them (rule 7 of Judging a copy). The
+window base W, which the filter keeps in its copy of the flow state, moves to *n* − 63 for a copy *n*
+with 64 ≤ *n* − W ≤ 126, as long as no number from W to *n* − 64 has arrived. Those positions are set
+to read as not arrived for the number 64 ahead, in the same write that takes the copy, which is kept
+and queued (``KEPT``). The flow state in the engine keeps E, so the delivered cell after the run still
+walks every lost number from E and sends it as a hole, and its commit sets E and W together to the
+number after it. A slide is safe because each number it passes is at least 64 numbers, and so more
+than the skew limit of 12 cells, behind a copy that has arrived, so both of its copies have come or
+been lost. It never passes an arrived number, so a waiting cell always stays within 63 numbers of E
+and its descriptor's 7 bits still rebuild it.
 
-.. list-table::
-   :header-rows: 1
+With slides, a run of 1 to 63 numbers lost on both planes of a full-rate flow leaves exactly its own
+numbers as holes at every delay, and no delivered cell is discarded. The reference model shows this
+for runs of 30, 50, 61 and 63 at D = 282, 564 and 846, and at the skew limit, and the testbench's run
+``lost_runs`` for runs of 61, 62 and 63 at D = 846 on four slices (0 window discards and 0 delivered
+cells as holes, against 264 to 549 delivered cells as holes before). A run of 64 or more rebases (see
+Rebase).
 
-   * - D (cycles)
-     - Shortest run with discards
-     - Good cells discarded after a run of 30, 50, 63
-   * - 282
-     - 40
-     - 0, 14, 30
-   * - 564
-     - 26
-     - 6, 38, 76
-   * - 846
-     - 13
-     - 36, 206, 528 of 700
-
-At D = 846 a run of 61 to 63 numbers does not die out. Each gap refills the window before E moves, so the
-flow keeps losing nearly every cell until it is closed and reopened or D is lowered. A run of 64 or more
-rebases and is not affected.
-
-Two smaller limits follow from the pipeline. A copy decided while the engine writes a new E for its flow
-still uses the old E, so it can be kept under a number that has just left as a hole. It goes to the late
-store and is dropped at the flow's next E update, and if the flow sends nothing more its slot stays in
-use until the flow is closed or the slice is reset. An arrival bit without a descriptor (a late
+Two smaller limits follow from the pipeline. A copy decided before the advance of its flow still uses
+the old E, so it can be kept under a number that the walk has already passed. It goes to the late
+store, its number leaves as a hole, and the entry is dropped when the flow's next cell leaves. If the
+flow sends nothing more, its slot stays in use until the flow is closed or the slice is reset. An
+arrival bit without a descriptor (a late
 overflow) blocks a rebase of its flow until E passes that number, which needs a later cell of the flow
 inside the window.
 
@@ -545,17 +576,16 @@ decision that can spend the returned credit.
    * - Release
      - Credit loop (cycles)
    * - Data cell
-     - 15
-   * - All-ones hole
      - 14
+   * - All-ones hole
+     - 13
    * - Hole with overhead
-     - 17
+     - 16
 
-Four credits carry one release in 4 cycles while every loop is 16 cycles or less. A hole with overhead
-therefore delays the fourth release after it by one cycle, and with it the rest of a busy run. Two such
-holes in a row cost the run one cycle together. A run of one flow's holes is at most 63 cells long and
-meets at most one frame start, because a frame is 119.5 cells, so it loses at most one cycle. If every
-release were a hole with overhead, the slice would release 4 cells in 17 cycles.
+Four credits carry one release in 4 cycles while every loop is 16 cycles or less, so a slice releases one
+cell or hole in 4 cycles for any mix of them. The loop of a hole with overhead meets this only because
+the engine spends a returned credit in the cycle the credit reaches its register, one cycle before the
+credit count shows it.
 
 Each stream passes through an ``egress_output_register`` in the north strip, a queue of four entries.
 Entries 0 and 1 are on the ungated clock and drive ``eg_valid``, ``eg_data``, ``eg_header`` and
@@ -672,8 +702,8 @@ by cycle. ``make model`` runs both, outside CI.
    * - ``merge_messages``
      - 2 flows (5 cells and 1 cell), window 4, sequence space 16, descriptor sequence 3 bits, 1 late
        entry, 3 faults, 1 close, 1 reset, 4 fabric sequences (no jump, jumps of 4, 7 and 8)
-     - 7,818,260
-     - 153 s
+     - 13,104,348
+     - 291 s (3 threads)
      - no error, liveness proved
    * - ``bitmap_pipeline``
      - 2 flows, window 4, sequence space 16, 6 requests (copies, hole toggles, E updates)
@@ -695,8 +725,8 @@ under the same name in ``tests/cases``.
    * - Late store
      - a late copy queues behind a later head, whose hole phase sends its number as a hole
      - ``murphi_late_store``
-   * - Conditional hole toggle
-     - after a late overflow the hole toggle flips the position back
+   * - Conditional clear of the passed positions at the advance
+     - after a late overflow the advance flips the position back
      - ``murphi_late_overflow``
    * - Empty window for a rebase
      - a jump rebases while old cells wait, and they leave as holes
@@ -721,12 +751,19 @@ The model of the bitmap pipeline reads in one cycle, decides in the next and wri
 the RTL has one more stage ahead of the decision. The scenario ``murphi_rebase_other_plane`` keeps the
 case in which the other plane's copy rebases a flow.
 
+The message model moves E when the engine takes a head whose cell both planes have passed, which stands
+for the commit at the hole phase, clears the passed positions there and walks a rebase gap as holes. It
+leaves out the slide, because its fabric never sends beyond the window, and every gap it can make is
+within the hole limit. The bitmap pipeline model still
+sends one conditional hole toggle per hole and has not been changed for the advance. The Python reference
+model and the testbench follow the present rules, slides included.
+
 The models leave out the following.
 
 * Time. The message model is untimed. A head's hole phase may start only when both planes have passed
   its cell, which stands for the skew limit and D − 16 ≥ 266, and the fabric sends only inside the
-  window, which stands for the rate bound. The lost runs of section Window, skew and buffer sizing are
-  therefore outside the model.
+  window, which stands for the rate bound. The lost runs and slides of section Window, skew and buffer
+  sizing are therefore outside the model.
 * Faults. A lost copy and a bad copy are one event, and header errors are not modelled.
 * Sizes. The slot allocator and the cell buffer are unbounded (a slot is a cell), but slot leaks and
   double frees are checked. The 11-bit deadline is not modelled, and the 7-bit descriptor sequence is

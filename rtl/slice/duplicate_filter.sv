@@ -45,11 +45,11 @@ module duplicate_filter
   output logic [SEQ_BITS-1:0]                  late_insert_seq,
   output logic [SLOT_BITS-1:0]                 late_insert_slot,
 
-  // hole toggles
-  input  logic                                 hole_valid,
-  output logic                                 hole_ready,
-  input  logic [LOCAL_FLOW_BITS-1:0]           hole_flow,
-  input  logic [SEQ_BITS-1:0]                  hole_seq,
+  // E advances of the release engine
+  input  logic                                 advance_valid,
+  output logic                                 advance_ready,
+  input  logic [LOCAL_FLOW_BITS-1:0]           advance_flow,
+  input  logic [SEQ_BITS-1:0]                  advance_next,
 
   // close in progress
   input  logic                                 close_busy,
@@ -67,6 +67,7 @@ module duplicate_filter
   output logic [LOCAL_FLOW_BITS-1:0]           state_write_flow,
   output logic [SEQ_BITS-1:0]                  state_write_next,
   output logic                                 state_write_open,
+  output logic [GAP_BITS-1:0]                  state_write_gap,
 
   // clear after reset
   output logic                                 clear_done,
@@ -118,11 +119,16 @@ module duplicate_filter
   logic [LOCAL_FLOW_BITS-1:0]  w_flow;
   logic [SEQ_BITS-1:0]         w_seq;
   logic [DEADLINE_BITS-1:0]    w_deadline;
+  logic [GAP_BITS-1:0]         w_gap;
+  logic                        w_slide;
+  logic [SEQ_BITS-1:0]         w_next;
   logic                        w_write_a;
   logic                        w_write_b;
   logic [WINDOW-1:0]           w_word_a;
   logic [WINDOW-1:0]           w_word_b;
   logic                        w_state;
+  logic [WINDOW-1:0]           w_position;
+  logic [WINDOW-1:0]           w_map;
 
   // request registers, one per lane, so that arbitration starts from local flops
   logic [REQUESTS-1:0]                  held_valid;
@@ -135,23 +141,23 @@ module duplicate_filter
   logic [REQUESTS-1:0]                  held_load;
   logic [REQUESTS-1:0]                  held_next;
 
-  // arbitration: hole toggles first, then copies round robin
+  // arbitration: E advances first, then copies round robin
   logic                        grant_enable;
-  logic                        hole_grant;
+  logic                        advance_grant;
   logic [REQUESTS-1:0]         copy_grant;
   logic [REQUESTS-1:0]         copy_winner;
 
   // Grant nothing while the decision register writes its word, since each bitmap has one port.
   assign grant_enable = clear_done && !w_write_a && !w_write_b;
-  assign hole_grant = grant_enable && hole_valid;
-  assign hole_ready = hole_grant;
+  assign advance_grant = grant_enable && advance_valid;
+  assign advance_ready = advance_grant;
 
   request_arbiter #(
     .REQUESTS (REQUESTS)
   ) u_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .enable  (grant_enable && !hole_valid && slot_available),
+    .enable  (grant_enable && !advance_valid && slot_available),
     .request (held_valid & ~held_cancel),
     .grant   (copy_grant),
     .winner  (copy_winner)
@@ -201,11 +207,11 @@ module duplicate_filter
   logic [TIME_BITS-1:0]        pick_arrival;
 
   always_comb begin
-    pick_valid = hole_grant || (|copy_grant);
+    pick_valid = advance_grant || (|copy_grant);
     pick_lane = '0;
     pick_buffer = '0;
-    pick_flow = hole_grant ? {2'b00, hole_flow} : '0;
-    pick_seq = hole_grant ? hole_seq : '0;
+    pick_flow = advance_grant ? {2'b00, advance_flow} : '0;
+    pick_seq = advance_grant ? advance_next : '0;
     pick_arrival = '0;
     for (int i = 0; i < REQUESTS; i++) begin
       if (copy_grant[i]) begin
@@ -229,8 +235,8 @@ module duplicate_filter
         lookup_flow = lookup_flow | held_flow[i][LOCAL_FLOW_BITS-1:0];
       end
     end
-    if (hole_valid) begin
-      lookup_flow = hole_flow;
+    if (advance_valid) begin
+      lookup_flow = advance_flow;
     end
   end
 
@@ -293,7 +299,7 @@ module duplicate_filter
 
   // read stage registers
   logic                        r_valid;
-  logic                        r_hole;
+  logic                        r_advance;
   logic [LANE_BITS-1:0]        r_lane;
   logic [1:0]                  r_buffer;
   logic [FLOW_BITS-1:0]        r_flow;
@@ -315,7 +321,7 @@ module duplicate_filter
   assign r_cancel = |(r_grant & held_cancel);
 
   always_ff @(posedge clk) begin
-    r_hole <= hole_grant;
+    r_advance <= advance_grant;
     r_lane <= pick_lane;
     r_buffer <= pick_buffer;
     r_flow <= pick_flow;
@@ -327,31 +333,45 @@ module duplicate_filter
   logic [SEQ_BITS-1:0]         copy_next [LOCAL_FLOWS];
   logic [LOCAL_FLOWS-1:0]      copy_open;
 
-  // merge the flow state writes: clear, own opens and rebases, then the engine
+  // Merge the flow state writes: clear, own opens, rebases, advances and slides, then the engine. A slide
+  // moves only the window base in the copy here, and the flow state keeps E for the engine's walk.
+  logic                        base_write_valid;
+  logic [LOCAL_FLOW_BITS-1:0]  base_write_flow;
+  logic [SEQ_BITS-1:0]         base_write_next;
+  logic                        base_write_open;
+
   always_comb begin
     engine_state_ready = clear_done && !w_state;
     if (clearing) begin
-      state_write_valid = 1'b1;
-      state_write_flow = clear_index;
-      state_write_next = '0;
-      state_write_open = 1'b0;
+      base_write_valid = 1'b1;
+      base_write_flow = clear_index;
+      base_write_next = '0;
+      base_write_open = 1'b0;
+      state_write_gap = '0;
     end else if (w_state) begin
-      state_write_valid = 1'b1;
-      state_write_flow = w_flow;
-      state_write_next = w_seq;
-      state_write_open = 1'b1;
+      base_write_valid = 1'b1;
+      base_write_flow = w_flow;
+      base_write_next = w_next;
+      base_write_open = 1'b1;
+      state_write_gap = w_gap;
     end else begin
-      state_write_valid = engine_state_valid && clear_done;
-      state_write_flow = engine_state_flow;
-      state_write_next = engine_state_next;
-      state_write_open = engine_state_open;
+      base_write_valid = engine_state_valid && clear_done;
+      base_write_flow = engine_state_flow;
+      base_write_next = engine_state_next;
+      base_write_open = engine_state_open;
+      state_write_gap = '0;
     end
   end
 
+  assign state_write_valid = base_write_valid && !(w_state && w_slide);
+  assign state_write_flow = base_write_flow;
+  assign state_write_next = base_write_next;
+  assign state_write_open = base_write_open;
+
   always_ff @(posedge clk) begin
-    if (state_write_valid) begin
-      copy_next[state_write_flow] <= state_write_next;
-      copy_open[state_write_flow] <= state_write_open;
+    if (base_write_valid) begin
+      copy_next[base_write_flow] <= base_write_next;
+      copy_open[base_write_flow] <= base_write_open;
     end
   end
 
@@ -377,14 +397,14 @@ module duplicate_filter
     if (!rst_n) begin
       prior_write_valid <= 1'b0;
     end else begin
-      prior_write_valid <= state_write_valid;
+      prior_write_valid <= base_write_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    prior_write_flow <= state_write_flow;
-    prior_write_next <= state_write_next;
-    prior_write_open <= state_write_open;
+    prior_write_flow <= base_write_flow;
+    prior_write_next <= base_write_next;
+    prior_write_open <= base_write_open;
   end
 
   // word stage: forward the decision ahead, look up the flow state
@@ -406,10 +426,25 @@ module duplicate_filter
   logic                        take_prior;
   logic                        take_current;
 
+  logic                        current_own;
+  logic [SEQ_BITS-1:0]         current_other_next;
+
   assign lookup_next = group_next[group_entry];
   assign lookup_open = group_open[group_entry];
-  assign take_current = state_write_valid && state_write_flow == r_flow_local;
   assign take_prior = prior_write_valid && prior_write_flow == r_flow_local;
+
+  // Match the write of this cycle per source, so that w_state selects only the results.
+  assign current_own = !clearing && w_state;
+  assign current_other_next = clearing ? '0 : engine_state_next;
+  always_comb begin
+    if (clearing) begin
+      take_current = clear_index == r_flow_local;
+    end else if (w_state) begin
+      take_current = w_flow == r_flow_local;
+    end else begin
+      take_current = engine_state_valid && clear_done && engine_state_flow == r_flow_local;
+    end
+  end
 
   always_comb begin
     r_open = lookup_open;
@@ -417,7 +452,7 @@ module duplicate_filter
       r_open = prior_write_open;
     end
     if (take_current) begin
-      r_open = state_write_open;
+      r_open = base_write_open;
     end
   end
 
@@ -433,15 +468,24 @@ module duplicate_filter
 
   // Compare s with E ahead of the decision: with each candidate E, which are then selected, and with the
   // number of the copy now deciding, which becomes E if that copy opens or rebases the flow.
+  // For an E advance, seq is the new E, and passed marks the positions of the numbers from E up to it.
+  // For a rebase, gap is the number of lost numbers ahead of the copy, if it is within the hole limit.
+  // For a slide, slid marks the positions of the numbers that the window base passes to take the copy.
   typedef struct packed {
-    logic              in_window;
-    logic              rebase;
-    logic [WINDOW-1:0] next_mask;
-    logic [WINDOW-1:0] later;
+    logic                in_window;
+    logic                rebase;
+    logic [WINDOW-1:0]   next_mask;
+    logic [WINDOW-1:0]   later;
+    logic                forward;
+    logic [WINDOW-1:0]   passed;
+    logic                gap_served;
+    logic [GAP_BITS-1:0] gap;
+    logic                slide;
+    logic [WINDOW-1:0]   slid;
   } compare_t;
 
   function automatic compare_t compare_window(input logic [SEQ_BITS-1:0] seq, input logic [SEQ_BITS-1:0] base,
-                                              input logic [WINDOW-1:0] after);
+                                              input logic [WINDOW-1:0] after, input logic [WINDOW-1:0] below);
     compare_t          result;
     logic [SEQ_BITS-1:0] distance;
     logic [WINDOW-1:0] below_base;
@@ -453,24 +497,68 @@ module duplicate_filter
     result.rebase = distance[SEQ_BITS-1:6] != '0 && !distance[SEQ_BITS-1];
     result.next_mask = {WINDOW{base[6]}} ^ below_base;
     result.later = (seq[5:0] >= base[5:0]) ? (after | below_base) : (after & below_base);
+    result.forward = distance != '0 && (distance[SEQ_BITS-1:6] == '0 || distance == SEQ_BITS'(WINDOW));
+    if (distance[6]) begin
+      result.passed = '1;
+    end else if (seq[5:0] >= base[5:0]) begin
+      result.passed = ~below_base & below;
+    end else begin
+      result.passed = ~below_base | below;
+    end
+    result.gap_served = distance[SEQ_BITS-1:GAP_BITS] == '0;
+    result.gap = distance[GAP_BITS-1:0];
+
+    // slide over base .. seq - 64, whose last position is that of seq
+    result.slide = distance[SEQ_BITS-1:7] == '0 && distance[6] && distance[5:0] != 6'd63;
+    if (seq[5:0] >= base[5:0]) begin
+      result.slid = ~below_base & (below | ~after);
+    end else begin
+      result.slid = ~below_base | below | ~after;
+    end
     return result;
   endfunction
 
   compare_t                    compare_lookup;
   compare_t                    compare_prior;
   compare_t                    compare_current;
+  compare_t                    compare_own;
+  compare_t                    compare_other;
+  // verilator lint_off UNUSEDSIGNAL
   compare_t                    compare_stored;
+  // verilator lint_on UNUSEDSIGNAL
   compare_t                    compare_forward;
+  compare_t                    compare_slid;
 
-  assign compare_lookup = compare_window(r_seq, lookup_next, r_after);
-  assign compare_prior = compare_window(r_seq, prior_write_next, r_after);
-  assign compare_current = compare_window(r_seq, state_write_next, r_after);
+  assign compare_lookup = compare_window(r_seq, lookup_next, r_after, r_below);
+  assign compare_prior = compare_window(r_seq, prior_write_next, r_after, r_below);
+  assign compare_own = compare_window(r_seq, w_next, r_after, r_below);
+  assign compare_other = compare_window(r_seq, current_other_next, r_after, r_below);
+  assign compare_current = current_own ? compare_own : compare_other;
   assign compare_stored = take_current ? compare_current : (take_prior ? compare_prior : compare_lookup);
-  assign compare_forward = compare_window(r_seq, d_seq, r_after);
+
+  // The range tests need the whole 16-bit distance. Register them per candidate E with the selects, and
+  // select in the decision stage, so that the flow match of the write forwarding stays off the subtractors.
+  typedef struct packed {
+    logic in_window;
+    logic rebase;
+    logic forward;
+    logic gap_served;
+    logic slide;
+  } range_t;
+
+  // verilator lint_off UNUSEDSIGNAL
+  function automatic range_t range_of(input compare_t compare);
+    range_of.in_window = compare.in_window;
+    range_of.rebase = compare.rebase;
+    range_of.forward = compare.forward;
+    range_of.gap_served = compare.gap_served;
+    range_of.slide = compare.slide;
+  endfunction
+  // verilator lint_on UNUSEDSIGNAL
 
   // decision stage inputs
   logic                        d_valid;
-  logic                        d_hole;
+  logic                        d_advance;
   logic [LANE_BITS-1:0]        d_lane;
   logic [1:0]                  d_buffer;
   logic [LOCAL_FLOW_BITS-1:0]  d_flow;
@@ -484,15 +572,36 @@ module duplicate_filter
   logic [WINDOW-1:0]           d_position;
   logic [WINDOW-1:0]           d_rewrite;
   logic [WINDOW-1:0]           d_seq_mask;
-  logic                        d_in_window_stored;
+  logic [WINDOW-1:0]           d_map;
+  range_t                      d_range_lookup;
+  range_t                      d_range_prior;
+  range_t                      d_range_own;
+  range_t                      d_range_other;
+  logic                        d_take_current;
+  logic                        d_current_own;
+  logic                        d_take_prior;
   logic                        d_in_window_forward;
-  logic                        d_rebase_stored;
   logic                        d_rebase_forward;
   logic [WINDOW-1:0]           d_next_mask_stored;
   logic [WINDOW-1:0]           d_next_mask_forward;
   logic [WINDOW-1:0]           d_later_stored;
   logic [WINDOW-1:0]           d_later_forward;
+  logic                        d_forward_forward;
+  logic [WINDOW-1:0]           d_passed_stored;
+  logic [WINDOW-1:0]           d_passed_forward;
+  logic                        d_gap_served_forward;
+  logic [GAP_BITS-1:0]         d_gap_stored;
+  logic [GAP_BITS-1:0]         d_gap_forward;
+  logic                        d_slide_forward;
+  logic [WINDOW-1:0]           d_slid_stored;
+  logic [WINDOW-1:0]           d_slid_forward;
+  compare_t                    d_compare_slid;
+  logic [SEQ_BITS-1:0]         d_slid_base;
   logic [DELAY_BITS-1:0]       delay_sampled;
+
+  // compare against the copy one stage ahead
+  assign compare_forward = compare_window(r_seq, d_seq, r_after, r_below);
+  assign compare_slid = compare_window(r_seq, d_slid_base, r_after, r_below);
 
   // register the delay near its adder
   always_ff @(posedge clk) begin
@@ -508,7 +617,7 @@ module duplicate_filter
   end
 
   always_ff @(posedge clk) begin
-    d_hole <= r_hole;
+    d_advance <= r_advance;
     d_lane <= r_lane;
     d_buffer <= r_buffer;
     d_flow <= r_flow_local;
@@ -517,24 +626,57 @@ module duplicate_filter
     d_deadline <= r_arrival + DEADLINE_BITS'(delay_sampled);
     d_word_a <= r_word_a;
     d_word_b <= r_word_b;
+    d_map <= r_word_a ^ r_word_b ^ compare_stored.next_mask;
+    d_range_lookup <= range_of(compare_lookup);
+    d_range_prior <= range_of(compare_prior);
+    d_range_own <= range_of(compare_own);
+    d_range_other <= range_of(compare_other);
+    d_take_current <= take_current;
+    d_current_own <= current_own;
+    d_take_prior <= take_prior;
     d_open <= r_open;
     d_follows <= d_valid && d_flow == r_flow_local;
     d_position <= r_position;
     // s .. s+63 not arrived, s arrived
     d_rewrite <= {WINDOW{r_seq[6]}} ^ r_below ^ r_position;
     d_seq_mask <= {WINDOW{r_seq[6]}} ^ r_below;
-    d_in_window_stored <= compare_stored.in_window;
     d_in_window_forward <= compare_forward.in_window;
-    d_rebase_stored <= compare_stored.rebase;
     d_rebase_forward <= compare_forward.rebase;
     d_next_mask_stored <= compare_stored.next_mask;
     d_next_mask_forward <= compare_forward.next_mask;
     d_later_stored <= compare_stored.later;
     d_later_forward <= compare_forward.later;
+    d_forward_forward <= compare_forward.forward;
+    d_passed_stored <= compare_stored.passed;
+    d_passed_forward <= compare_forward.passed;
+    d_gap_served_forward <= compare_forward.gap_served;
+    d_gap_stored <= compare_stored.gap;
+    d_gap_forward <= compare_forward.gap;
+    d_slide_forward <= compare_forward.slide;
+    d_slid_stored <= compare_stored.slid;
+    d_slid_forward <= compare_forward.slid;
+    d_compare_slid <= compare_slid;
+    d_slid_base <= r_seq - SEQ_BITS'(WINDOW - 1);
   end
 
-  // forward the decision just taken
+  // range of the stored E
+  range_t                      range_stored;
+
+  always_comb begin
+    if (d_take_current) begin
+      range_stored = d_current_own ? d_range_own : d_range_other;
+    end else if (d_take_prior) begin
+      range_stored = d_range_prior;
+    end else begin
+      range_stored = d_range_lookup;
+    end
+  end
+
+  // Forward the decision just taken. After a slide the flow state follows the new window base.
   logic                        forward_state;
+  logic                        forward_slid;
+  logic                        forward_toggle;
+  logic                        forward_rewrite;
   logic [WINDOW-1:0]           word_a;
   logic [WINDOW-1:0]           word_b;
   logic                        open;
@@ -542,30 +684,134 @@ module duplicate_filter
   logic                        rebase_range;
   logic [WINDOW-1:0]           next_mask;
   logic [WINDOW-1:0]           later_mask;
+  logic                        advance_forward;
+  logic [WINDOW-1:0]           passed_mask;
+  logic                        gap_served;
+  logic [GAP_BITS-1:0]         gap;
+  logic                        slide_range;
+  logic [WINDOW-1:0]           slid_mask;
   logic                        closing;
 
-  assign forward_state = d_follows && w_state;
+  assign forward_state = d_follows && w_state && !w_slide;
+  assign forward_slid = d_follows && w_state && w_slide;
+  assign forward_toggle = d_follows && !w_state && (w_write_a || w_write_b);
+  assign forward_rewrite = forward_state && w_write_b;
   assign word_a = (d_follows && w_write_a) ? w_word_a : d_word_a;
   assign word_b = (d_follows && w_write_b) ? w_word_b : d_word_b;
-  assign open = forward_state || d_open;
-  assign in_window = forward_state ? d_in_window_forward : d_in_window_stored;
-  assign rebase_range = forward_state ? d_rebase_forward : d_rebase_stored;
-  assign next_mask = forward_state ? d_next_mask_forward : d_next_mask_stored;
-  assign later_mask = forward_state ? d_later_forward : d_later_stored;
+  assign open = forward_state || forward_slid || d_open;
+
+  always_comb begin
+    if (forward_slid) begin
+      in_window = d_compare_slid.in_window;
+      rebase_range = d_compare_slid.rebase;
+      next_mask = d_compare_slid.next_mask;
+      later_mask = d_compare_slid.later;
+      advance_forward = d_compare_slid.forward;
+      passed_mask = d_compare_slid.passed;
+      gap_served = d_compare_slid.gap_served;
+      gap = d_compare_slid.gap;
+      slide_range = d_compare_slid.slide;
+      slid_mask = d_compare_slid.slid;
+    end else if (forward_state) begin
+      in_window = d_in_window_forward;
+      rebase_range = d_rebase_forward;
+      next_mask = d_next_mask_forward;
+      later_mask = d_later_forward;
+      advance_forward = d_forward_forward;
+      passed_mask = d_passed_forward;
+      gap_served = d_gap_served_forward;
+      gap = d_gap_forward;
+      slide_range = d_slide_forward;
+      slid_mask = d_slid_forward;
+    end else begin
+      in_window = range_stored.in_window;
+      rebase_range = range_stored.rebase;
+      next_mask = d_next_mask_stored;
+      later_mask = d_later_stored;
+      advance_forward = range_stored.forward;
+      passed_mask = d_passed_stored;
+      gap_served = range_stored.gap_served;
+      gap = d_gap_stored;
+      slide_range = range_stored.slide;
+      slid_mask = d_slid_stored;
+    end
+  end
   assign closing = close_busy && closing_flow == d_flow;
 
+  // The arrival map marks the window positions whose numbers read as arrived against the window base
+  // (word_a ^ word_b ^ next_mask). Each way the previous decision can have changed the words or the base
+  // gives its own map from registers, and the window, slide and own tests run on each before the forwarding
+  // selects one, which keeps the select off the path through the reductions. At the copy's own position
+  // and the later ones a number is the same against the base as against the copy, so these tests read the
+  // map too.
+  //
+  // Where the previous copy opened or rebased the flow, only its position has arrived, so the window holds
+  // an arrival, a slide is blocked and the copy has arrived only at the same position.
+  typedef struct packed {
+    logic window;
+    logic slid;
+    logic own;
+  } arrivals_t;
+
+  function automatic arrivals_t find_arrivals(input logic [WINDOW-1:0] map, input logic [WINDOW-1:0] slid,
+                                              input logic [WINDOW-1:0] position);
+    find_arrivals.window = |map;
+    find_arrivals.slid = |(map & slid);
+    find_arrivals.own = |(map & position);
+  endfunction
+
+  logic                        same_position;
+  logic [WINDOW-1:0]           map_toggled;
+  logic [WINDOW-1:0]           map;
+  arrivals_t                   arrivals_stored;
+  arrivals_t                   arrivals_toggled;
+  arrivals_t                   arrivals_opened;
+  arrivals_t                   arrivals_advanced;
+  arrivals_t                   arrivals_slid;
+  arrivals_t                   arrivals;
+
+  assign same_position = w_seq[5:0] == d_seq[5:0];
+  assign map_toggled = d_map ^ w_position;
+
+  // test each map
+  assign arrivals_stored = find_arrivals(d_map, d_slid_stored, d_position);
+  assign arrivals_toggled.window = |map_toggled;
+  assign arrivals_toggled.slid = |(map_toggled & d_slid_stored);
+  assign arrivals_toggled.own = arrivals_stored.own ^ same_position;
+  assign arrivals_opened = '{window: 1'b1, slid: 1'b1, own: same_position};
+  assign arrivals_advanced = find_arrivals(w_map, d_slid_forward, d_position);
+  assign arrivals_slid = find_arrivals(w_map, d_compare_slid.slid, d_position);
+
+  // select the map of the previous decision
+  always_comb begin
+    if (forward_slid) begin
+      map = w_map;
+      arrivals = arrivals_slid;
+    end else if (forward_rewrite) begin
+      map = w_position;
+      arrivals = arrivals_opened;
+    end else if (forward_state) begin
+      map = w_map;
+      arrivals = arrivals_advanced;
+    end else if (forward_toggle) begin
+      map = map_toggled;
+      arrivals = arrivals_toggled;
+    end else begin
+      map = d_map;
+      arrivals = arrivals_stored;
+    end
+  end
+
   // arrival state of the window
-  logic [WINDOW-1:0]           arrived_word;
-  logic [WINDOW-1:0]           arrived_from_seq;
   logic                        arrived;
   logic                        later_arrived;
   logic                        window_arrived;
+  logic                        slid_arrived;
 
-  assign arrived_word = word_a ^ word_b;
-  assign arrived_from_seq = arrived_word ^ d_seq_mask;
-  assign arrived = |(arrived_from_seq & d_position);
-  assign later_arrived = |(arrived_from_seq & later_mask);
-  assign window_arrived = |(arrived_word ^ next_mask);
+  assign arrived = arrivals.own;
+  assign later_arrived = |(map & later_mask);
+  assign window_arrived = arrivals.window;
+  assign slid_arrived = arrivals.slid;
 
   // classify the copy
   logic                        is_copy;
@@ -578,20 +824,25 @@ module duplicate_filter
   logic                        take_overflow;
   logic                        keep;
   logic                        toggle;
-  logic                        hole_toggle;
+  logic                        take_advance;
+  logic                        take_slide;
   logic                        own_plane_b;
 
-  assign is_copy = d_valid && !d_hole;
+  assign is_copy = d_valid && !d_advance;
   assign take_slice = is_copy && !d_slice_ok;
   assign take_closing = is_copy && d_slice_ok && closing;
   assign take_open = is_copy && d_slice_ok && !closing && !open;
   assign take_rebase = is_copy && d_slice_ok && !closing && open && rebase_range && !window_arrived;
-  assign take_window = is_copy && d_slice_ok && !closing && open && !in_window && !take_rebase;
+  assign take_window = is_copy && d_slice_ok && !closing && open && !in_window && !take_rebase && !take_slide;
   assign take_duplicate = is_copy && d_slice_ok && !closing && open && in_window && arrived;
   assign toggle = is_copy && d_slice_ok && !closing && open && in_window && !arrived;
   assign take_overflow = toggle && later_arrived && !late_space;
-  assign keep = take_open || take_rebase || (toggle && !take_overflow);
-  assign hole_toggle = d_valid && d_hole && !arrived;
+  assign keep = take_open || take_rebase || take_slide || (toggle && !take_overflow);
+  assign take_advance = d_valid && d_advance && open && !closing && advance_forward;
+
+  // Slide the window base over numbers that never arrived, so that a copy up to 126 ahead is taken
+  // while a cell waits. Those numbers are at least 64 behind the copy, so the skew limit has settled them.
+  assign take_slide = is_copy && d_slice_ok && !closing && open && slide_range && window_arrived && !slid_arrived;
   assign own_plane_b = lane_plane_b(d_lane);
 
   // next words
@@ -599,12 +850,32 @@ module duplicate_filter
   logic                        next_write_b;
   logic [WINDOW-1:0]           next_word_a;
   logic [WINDOW-1:0]           next_word_b;
+  logic [WINDOW-1:0]           passed_word_a;
+  logic [WINDOW-1:0]           slid_word_a;
   logic                        rewrite;
 
+  // An advance sets every passed position to read as not arrived for the number 64 ahead. The
+  // other positions keep their word, so arrivals ahead of the new E stay.
+  assign passed_word_a = (passed_mask & (word_b ^ d_seq_mask)) | (~passed_mask & word_a);
+
+  // A slide sets the slid positions to read as not arrived for the number 64 ahead and then takes the
+  // copy, whose position is the last of them.
+  assign slid_word_a = (slid_mask & (word_b ^ ~next_mask)) | (~slid_mask & word_a);
+
   assign rewrite = take_open || take_rebase;
-  assign next_write_a = rewrite || hole_toggle || (toggle && !own_plane_b);
-  assign next_write_b = rewrite || (toggle && own_plane_b);
-  assign next_word_a = rewrite ? d_rewrite : word_a ^ d_position;
+  assign next_write_a = rewrite || take_advance || take_slide || (toggle && !own_plane_b);
+  assign next_write_b = rewrite || ((toggle || take_slide) && own_plane_b);
+  always_comb begin
+    if (rewrite) begin
+      next_word_a = d_rewrite;
+    end else if (take_advance) begin
+      next_word_a = passed_word_a;
+    end else if (take_slide) begin
+      next_word_a = own_plane_b ? slid_word_a : slid_word_a ^ d_position;
+    end else begin
+      next_word_a = word_a ^ d_position;
+    end
+  end
   assign next_word_b = rewrite ? NO_WORD : word_b ^ d_position;
 
   // decision register
@@ -615,6 +886,7 @@ module duplicate_filter
       w_write_a <= 1'b0;
       w_write_b <= 1'b0;
       w_state <= 1'b0;
+      w_slide <= 1'b0;
       event_kept <= 1'b0;
       event_duplicate <= 1'b0;
       event_window_discard <= 1'b0;
@@ -627,7 +899,8 @@ module duplicate_filter
       w_keep <= keep;
       w_write_a <= next_write_a;
       w_write_b <= next_write_b;
-      w_state <= rewrite;
+      w_state <= rewrite || take_advance || take_slide;
+      w_slide <= take_slide;
       event_kept <= keep;
       event_duplicate <= take_duplicate;
       event_window_discard <= take_window;
@@ -645,8 +918,14 @@ module duplicate_filter
     w_flow <= d_flow;
     w_seq <= d_seq;
     w_deadline <= d_deadline;
+    w_gap <= take_rebase && gap_served ? gap : '0;
+    w_next <= take_slide ? d_slid_base : d_seq;
     w_word_a <= next_word_a;
     w_word_b <= next_word_b;
+    w_position <= d_position;
+    // An advance takes the passed positions out of the map. A slide takes the slid ones out and the
+    // copy's own position in.
+    w_map <= d_advance ? map & ~passed_mask : (map & ~slid_mask) | d_position;
   end
 
   // decision to the lanes, slot and destination
@@ -715,7 +994,7 @@ module duplicate_filter
   always_ff @(posedge clk) begin
     if (reset_seen && rst_n && !clearing) begin
       // a toggle changes exactly one bit of the latest pending word
-      if (next_write_a && !rewrite) begin
+      if (next_write_a && !rewrite && !take_advance && !take_slide) begin
         assert ($countones(next_word_a ^ shadow_a[d_flow]) == 1)
           else $error("bitmap A word of flow %0d changes %0d bits", d_flow, $countones(next_word_a ^ shadow_a[d_flow]));
       end
@@ -727,6 +1006,9 @@ module duplicate_filter
       if (d_valid) begin
         assert (word_a == shadow_a[d_flow] && word_b == shadow_b[d_flow])
           else $error("decision on flow %0d misses a pending bitmap word", d_flow);
+        assert (map == (word_a ^ word_b ^ next_mask))
+          else $error("arrival map of flow %0d differs from its words at positions %h", d_flow,
+                      map ^ word_a ^ word_b ^ next_mask);
       end
       // a kept copy accepted at once is visible to the other plane within 6 cycles of its last beat
       if (w_valid && w_keep && w_uncontended) begin
