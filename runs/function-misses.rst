@@ -8,10 +8,10 @@ Harderwijk-PLC specification names three places where the RTL falls short of thi
 cells, Rebase and Window, skew and buffer sizing). Each has a run of ``harderwijk_tb`` written from the
 requirement, so it fails on the current RTL and passes once the RTL is fixed.
 
-The runs are in the list ``BENCH_MISSES`` of the testbench makefile. You run them with
-``make bench-misses BENCH_DIR=...``, or one of them with ``RUN=name``. They are not part of ``make bench`` and not
-in the design files, so the sign-off bench keeps passing until the fix is merged. Each run prints its
-progress and its figures as ``FIGURE`` lines, which the target repeats.
+The runs stood in a list of their own, ``BENCH_MISSES``, outside ``make bench`` and the design files, so
+that the sign-off bench kept passing until the fix was merged. Since the merge at commit c6fe2b2 they are
+runs of ``make bench`` and of every level's bench in sign-off, and the list is gone. Each run prints its
+progress and its figures as ``FIGURE`` lines.
 
 .. list-table::
    :header-rows: 1

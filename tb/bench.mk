@@ -28,14 +28,12 @@ BENCH_RUNS := \
   registers:+test=registers+seed=8 \
   replays:+test=replays+seed=9 \
   stalls:+test=stalls+seed=10 \
-  fills:+test=fills+seed=11
-
-BENCH_MISSES := \
+  fills:+test=fills+seed=11 \
   overhead_holes:+test=overhead_holes+seed=21 \
   long_gaps:+test=long_gaps+seed=22 \
   lost_runs:+test=lost_runs+seed=23
 
-.PHONY: bench bench-build bench-run bench-misses bench-clean
+.PHONY: bench bench-build bench-run bench-clean
 
 bench-build: $(BENCH_BINARY)
 
@@ -73,11 +71,6 @@ endef
 
 bench: $(BENCH_BINARY)
 	$(call run_list,$(BENCH_RUNS))
-
-# The runs of BENCH_MISSES check the three shortfalls that the specification lists against the
-# unit's requirement. They fail until the RTL is fixed, so they stay out of the bench and sign-off.
-bench-misses: $(BENCH_BINARY)
-	$(call run_list,$(BENCH_MISSES))
 
 bench-run: RUN ?= workload
 bench-run: bench
