@@ -1134,7 +1134,10 @@ That is near 1.1:1, and the floorplan check accepts 1.0 to 1.2. The bands, strip
 tracks and the height is rounded up to a pair of rows.
 
 A slice band never goes below the 84 µm cell-buffer macros plus ten rows (2.7 µm) above and below them,
-89.64 µm after rounding. The outline is fixed again whenever the partition areas change.
+89.64 µm after rounding. The outline was fixed at RTL freeze and is a locked goal (at most 246,000 µm²),
+so the scripts keep these band heights, and a later change of a partition's logic changes its utilization
+instead. The function fixes after the freeze (see Rebase and Egress cells) brought the slice to 70,549 cells
+synthesized, which needs a band of 97.74 µm at 62%. In its 95.04 µm band it stands at 63.6%.
 
 Inside a slice, the cell-buffer macros stand in one row in the middle (about 220 µm with the bitmaps,
 the queue and the flow state), plane A logic to the west and plane B logic to the east. The 256-bit
