@@ -283,7 +283,8 @@ Each of the four streams is a valid/ready stream on ``clk_core``.
 * The header holds the 10-bit flow {*s*, local flow}, the sequence number and a CRC computed by the unit
   over the payload sent. A hole is a cell like any other, with an ODU-AIS payload.
 * Within one open period of a flow, cells and holes leave in sequence order, each number once. A rebase
-  makes the sequence number jump. Across a close or a core reset a cell can leave twice or not at all.
+  after a gap of 64 to 255 lost numbers sends the gap's numbers as holes ahead of the cell. After a longer
+  gap the sequence number jumps. Across a close or a core reset a cell can leave twice or not at all.
 
 While ``eg_ready[s]`` is low, slice *s* stops releasing once its four release credits are spent. Its
 cells then leave late, and a flow that keeps arriving meanwhile runs out of window, so its copies are
