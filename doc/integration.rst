@@ -8,18 +8,51 @@ stand in full-width bands between the top's strips and channels. These notes giv
 the unit in the chip, feed it and time it against its neighbours. The ports, protocols and registers are
 in the interface description. Figures name the run they come from. Run 40 (commit 5fc78f6) is the top's
 latest layout, and the partitions of that commit, rebuilt from a clean checkout, each gave SIGNOFF PASS in a
-whole sign-off run. Run 40 differs from run 34 in its grid, bump rows and register taps' delay cells, not
-in its outline or pins; the clock arrivals, scan counts and views below that name run 34 have not been
-read again on run 40.
+whole sign-off run. The outline, pins, bump lattice, clock arrivals, scan counts, sensor figures and
+hand-off views below come from run 47, the layouts of commit c829622 (the merge slice with the function
+fixes and the top with the lane margin in its timing ECO). The power, drop and sign-off figures name the
+runs they were read on.
 
 
 Outline and pins
 ================
 
-The unit is 468.018 µm wide and 525.420 µm high, an aspect of 1.12 (run 34). From south to north it holds
+The unit is 468.018 µm wide and 525.420 µm high, an aspect of 1.12 (run 47). From south to north it holds
 the south strip, ``u_slice3`` and ``u_slice2`` (both mirrored), ``u_assembler``, ``u_slice1``, ``u_slice0``
 and the north strip, so every slice touches both fabric edges. The specification, section Floorplan,
 derives these sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Band
+     - Bottom (µm)
+     - Top (µm)
+   * - south strip
+     - 0
+     - 12.168
+   * - ``u_slice3`` (mirrored)
+     - 12.168
+     - 107.208
+   * - ``u_slice2`` (mirrored)
+     - 117.480
+     - 212.520
+   * - ``u_assembler``
+     - 222.816
+     - 294.096
+   * - ``u_slice1``
+     - 304.368
+     - 399.408
+   * - ``u_slice0``
+     - 409.680
+     - 504.720
+   * - north strip
+     - 504.720
+     - 525.420
+
+Every partition is 451.602 µm wide and starts at x = 8.208 µm, between the two side strips. The channels
+between the bands are 10.272 µm high, but for the one below the assembler, which is 10.296 µm (run 47).
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +84,7 @@ derives these sizes.
      - 121
      - M5
 
-The pin places and counts are those of run 34's final DEF, from which the hand-off abstract is written.
+The pin places and counts are those of run 47's final DEF, from which the hand-off abstract is written.
 The lanes cross the 8.2 µm side strips to their slice without a register, so keep the fabric's drivers
 and receivers near the west and east edges.
 
@@ -69,7 +102,8 @@ under each. Over the unit, M8 and M9 belong to its grid.
 Bump lattice
 ------------
 
-All figures are from the final layout of run 40, in µm from the unit's south-west corner.
+All figures are from the final layout of run 47, in µm from the unit's south-west corner. Run 40 had the
+same lattice.
 
 * Strap pair *k* (0 to 21) has its ``VDD`` M9 strap centred at x = 6.0 + 21.6 *k* and its ``VSS`` strap
   3.6 µm east of it. The M8 pairs are centred on the die's height: ``VDD`` at y = 1.71 + 21.6 *m* and ``VSS``
@@ -78,7 +112,7 @@ All figures are from the final layout of run 40, in µm from the unit's south-we
   and ``VSS`` pads at x = 9.6 + 21.6 *i* and y = 40.91 + 43.2 *j*, for *i* = 0 to 21 and *j* = 0 to 11, each
   over part of its own M8 strap. That gives 264 pads a rail, each carrying about 3.7 mA. The rows are set
   so that the north strip, which draws half the top's own power, has a ``VSS`` row inside it and a ``VDD``
-  row 11 µm below it.
+  row 10.2 µm below its south edge.
 * Neighbouring ``VDD`` pads stand 21.6 µm apart, and a ``VDD`` pad and its nearest ``VSS`` pad 21.9 µm.
 * ``VDDA`` and ``VSSA`` each take one pad on an M9 strap of their own, a 1.6 µm pair in the gap between
   core pairs 10 and 11. The ``VDDA`` pad is centred at (233.0, 241.1) and the ``VSSA`` pad at (236.2, 262.7),
@@ -167,8 +201,8 @@ Routing over the unit
 The partitions route signals up to M6 and the top up to M7. On M7, whose tracks are vertical at a 64 nm
 pitch, the top leaves every third track free for your buses. The free tracks lie at
 x = 0.144 + 0.192 *k* µm. The abstract's M7 obstruction leaves them open with 48 nm of clearance on each
-side, so a minimum-width M7 wire on a free track may cross the unit. ``make project-checks`` found none of
-the 31,666 M7 signal shapes of run 40 on a free track. Drop no via from a free track inside the unit's
+side, so a minimum-width M7 wire on a free track may cross the unit. ``make check-m7`` found none of the
+28,393 M7 signal shapes of run 47 on a free track. Drop no via from a free track inside the unit's
 outline, because M6 and M8 belong to the unit. No wire of yours may cross the sensor or its halo below M8
 (see Thermal sensor), and the unit's own M7 supply straps stand on some free tracks (see Open items).
 
@@ -183,35 +217,35 @@ Clocks
    * - Clock
      - Source
      - Period
-     - Mean arrival inside the unit, run 34 (SS, TT, FF)
+     - Mean arrival inside the unit, run 47 (SS, TT, FF)
      - Sign-off reading, run 30 (SS, TT, FF)
    * - ``clk_core``
      - your core tree, at the ``clk_core`` pin
      - 0.709 ns
-     - 513, 399 and 333 ps
+     - 508, 398 and 337 ps
      - 499, 385 and 320 ps
    * - ``clk_reg``
      - the host's register clock, at the ``clk_reg`` pin
      - 10 ns
-     - 55, 40 and 32 ps
+     - 56, 41 and 33 ps
      - 97, 71 and 58 ps
    * - ``clk_sensor``
      - generated inside from ``clk_core`` / 28, not a port
      - 19.852 ns
-     - 872, 638 and 505 ps
+     - 890, 673 and 557 ps
      - 893, 659 and 525 ps
 
 Each figure is the mean clock arrival from the pin that the constraints take as the reference of the
-port budgets. The run 34 figures were timed in the layout tool on the extracted final layout of run 34,
+port budgets. The run 47 figures were timed in the layout tool on the extracted final layout of run 47,
 one corner a session, with the functional constraints (``flow/clock_arrival.tcl``). The sign-off command's
-own reading on run 34 comes with the top's whole run on that layout, and the figures of run 30 stand until
-then. Inside the unit, ``clk_core`` runs up a trunk on the die's centre line from the pin, and the timing
-ECO trims each partition's tap to the top registers' mean arrival. In the sign-off reading on run 30 the
+own reading comes with the top's whole run on a layout, and the figures of run 30 stand until then.
+Inside the unit, ``clk_core`` runs up a trunk on the die's centre line from the pin, and the timing ECO
+trims each partition's tap to the top registers' mean arrival. In the sign-off reading on run 30 the
 port registers of ``clk_core`` lay within 14.8 ps of their mean at SS.
 
 The port budgets count from that mean arrival, not from the pin. Balance your tree so that your registers
 that talk to the unit see ``clk_core`` as late as the unit's port registers do, which means that the
-``clk_core`` pin must be reached 513 ps (SS, run 34) ahead of them. Any difference comes out of your side
+``clk_core`` pin must be reached 508 ps (SS, run 47) ahead of them. Any difference comes out of your side
 of each budget. The fabric receivers and the egress receiver must be on the same tree as the unit.
 ``clk_reg`` is asynchronous to ``clk_core``, and the register port synchronizes every crossing inside.
 
@@ -248,8 +282,8 @@ synchronizers, so you need not release them in step with a clock.
 The specification, section Resets, gives the reasons for these lengths. The egress receiver must take the
 same core reset as the unit, because a reset abandons a cell in progress. The fabric must zero its credits
 for a lane whenever that lane's link is low. Inside the unit, ``rst_core_n`` must reach both flops of its
-synchronizer within one ``clk_core`` period. In run 34 it reaches both flops 38 ps after the pin at SS
-(layout tool, extracted).
+synchronizer within one ``clk_core`` period. In run 47 it reaches both flops 42 ps after the pin at SS
+(layout tool, extracted, from ``flow/clock_arrival.tcl``).
 
 
 Register port
@@ -285,8 +319,8 @@ To shift, hold ``rst_core_n`` low, set ``test_mode`` to 1, set ``scan_en`` to 1 
      - Flops a chain
      - Flops on chains
    * - ``merge_slice``
-     - 1,531 (chain 15: 1,522)
-     - 24,487
+     - 1,584 (chain 15: 1,571)
+     - 25,331
    * - ``assembler``
      - 1,564 (chain 15: 1,550)
      - 25,010
@@ -294,13 +328,15 @@ To shift, hold ``rst_core_n`` low, set ``test_mode`` to 1, set ``scan_en`` to 1 
      - up to 554
      - 7,885
    * - Whole unit, top chain
-     - 8,242 (chains 0, 1 and 15: 7,742, 7,775 and 8,180)
-     - 130,843
+     - 8,454 (chains 0, 1 and 15: 7,954, 7,987 and 8,376)
+     - 134,219
 
-These counts come from the scan shift check of ``make project-checks`` on the final netlists of run 34,
-the merge slice of commit b1c3d3e and the assembler of commit 5dd1591, which shifted a pattern through all
-16 chains of each level. One load of the longest chain takes 8,242 cycles, 82.4 µs at 100 MHz. Top chain 1
-inverts its data, and the other 15 pass it through unchanged.
+These counts come from the scan shift checks (``make check-scan-merge_slice``, ``check-scan-assembler`` and
+``check-scan-harderwijk``) on the final netlists of run 47, which shifted a pattern through all 16 chains of
+each level in the simulator. One load of the longest chain takes 8,454 cycles, 84.5 µs at 100 MHz. Top
+chain 1 inverts its data, and the other 15 pass it through unchanged. Chain 15 of the merge slice inverts,
+so top chain 15 passes four inversions and ends unchanged. Top chain 0 holds 7,954 flops but delays its
+data by 7,953 cycles, as the check traced it.
 
 
 Thermal sensor
@@ -310,16 +346,17 @@ The ``thermal_sensor`` macro (30 × 20 µm) is placed R0, pins to the south, ins
 centre is at (233.688, 258.416) µm, 4.3 µm from the unit's centre, against the specification's limit of
 60 µm. The assembler keeps a 5 µm placement halo around it, so the keep-out spans (213.688, 243.416) to
 (253.688, 273.416) µm. No signal may cross the sensor or its halo below M8, and the unit's own wires keep
-out of it at every level (``make project-checks`` on run 34 and the assembler of commit 5dd1591).
+out of it at every level (``make check-sensor-wires-assembler`` and ``check-sensor-wires-harderwijk`` on
+run 47).
 
 The sensor's outputs are valid 1.2 ns after its clock, its inputs need 0.8 ns of setup and 0.2 ns of hold,
 and it draws 1.5 mA from ``VDDA`` and ``VSSA`` at 0.7 V. Its LEF and Liberty (SS, TT and FF) and its
 model are written by the project from the analog team's figures. The unit reads it through the
 ``SENSOR_CTRL`` and ``SENSOR_RESULT`` registers. ``VDDA`` and ``VSSA`` reach the assembler's pins, the
 sensor's M6 rail bars extended past the halo, through their own M9 pair under their bumps, two M8 straps
-of each net across the assembler band (``VDDA`` at y = 249.4 and 255.8 µm, ``VSSA`` at y = 252.6 and
-259.0 µm) and an M7 pair over each pin (x = 205.7 and 208.2 µm, and 255.7 and 258.2 µm), all 1.6 µm wide
-on M8 and M9 (run 34).
+of each net across the assembler band (``VDDA`` at y = 247.1 and 253.5 µm, ``VSSA`` at y = 250.3 and
+256.7 µm) and an M7 pair over each pin (x = 205.7 and 208.2 µm, and 255.7 and 258.2 µm), all 1.6 µm wide
+on M8 and M9 (run 47). The M8 straps lie 2.3 µm south of the places these notes gave for run 34.
 
 
 Port budgets
@@ -428,15 +465,20 @@ and collects them in ``build/handoff/`` (under ``$(BUILD)``). Each file is linke
 
 ``LEVEL`` stands for ``harderwijk``, ``merge_slice`` and ``assembler``, ``MODE`` for ``func`` and
 ``shift``, and ``INSTANCE`` for a partition instance. The record Hand-off views of the unit (in ``runs/``)
-gives the run that built these views from run 30's layouts and the comparison of the models with flat
-timing. On run 30 the models' clock-to-output arcs matched flat timing without derates to within 2.3 ps.
-Their setup and hold arcs carry the 5% derates but no clock uncertainty, so apply your own derates and
-uncertainty when you time against them. Views of run 34 come from ``make handoff`` on its layouts and
-have not been compared in a record yet. A corner's Liberty must be written
-alone in its session, because with several corners loaded every arc takes the slow clock to output and
-hides hold at the chip. The views are written from constraints without ``set_driving_cell``, because the
-timer would otherwise count the clock port's driver into every arc. Figures that rest on the memories'
-abstract models are estimates.
+compares the models with flat timing, first on run 30's views and now on those of run 47.
+
+On run 47 the models' clock-to-output arcs match flat timing without derates to within 3.1 ps on the lane
+ports and 1.1 ps on the register port. On the egress ports the model is up to 4.4 ps earlier than flat
+timing (``eg_last[3]`` at SS, 4.4 ps on the maximum arc and 4.2 ps on the minimum), against 2.3 ps on
+run 30, so allow that much at the egress receiver. The setup and hold arcs carry the 5% derates but no
+clock uncertainty. On the ports whose paths stay in the top they are exactly 21 ps (setup) and 8 ps (hold)
+short of flat timing as constrained. On the lane ports, whose paths enter the slices, they are 22.0 to
+23.2 ps short on setup (the most at SS) and 5.4 to 6.9 ps on hold (the least at SS). Apply your own
+derates and uncertainty when you time against them. A corner's Liberty must be written alone in its
+session, because with several corners loaded every arc takes the slow clock to output and hides hold
+at the chip. The views are written from constraints without ``set_driving_cell``, because the timer would
+otherwise count the clock port's driver into every arc. Figures that rest on the memories' abstract
+models are estimates.
 
 
 Open items

@@ -162,3 +162,80 @@ flat port timing, one corner (two passes)              about 2 min
 partition budgets, both modes                          about 20 s
 ``make handoff`` with nothing changed                  4.5 s
 =====================================================  ===========
+
+Views of run 47
+---------------
+
+The views of run 47, the layouts of commit c829622, were built by ``make handoff`` in the build folder of
+that commit, and this section reads its files without running it again. Each level's ``inputs.sha`` in
+its hand-off folder matches its final layout and ``flow/lib/handoff.tcl``, so every netlist, parasitics
+file, constraint file, model and the abstract are those of run 47. That includes the assembler's, whose
+files are older than its final layout but whose layout did not change. In the model sessions the top reads
++5.03 ps of setup at SS and +8.05 ps of hold at FF. Each corner's flat port timing ended with ``PASS, 52
+figures``, and ``flow/compare_models.py``, run again on the same Liberty and flat tables into a folder
+outside the build, wrote a ``model_vs_flat.csv`` identical to the hand-off's.
+
+The abstract check, run on run 47's final DEF and abstract, passes. The lattice of run 40 and later has
+264 pads on each core rail, against 132 on run 30:
+
+.. code-block:: text
+
+   abstract check: VDD: 264 pads in the layout, abstract pins {'M8': 264, 'M9': 264}
+   abstract check: VSS: 264 pads in the layout, abstract pins {'M8': 264, 'M9': 264}
+   abstract check: VDDA: 1 pads in the layout, abstract pins {'M8': 1, 'M9': 1}
+   abstract check: VSSA: 1 pads in the layout, abstract pins {'M8': 1, 'M9': 1}
+   abstract check: signal pins by side and layer: east M4 544, north M5 1292, south M5 121, west M4 544
+   abstract check: 2437 free M7 tracks, 0 obstructed
+   abstract check: PASS
+
+The table gives the model less flat timing in ps, as in the table of run 30 above: against flat timing as
+constrained, and after the slash against flat timing without derates and uncertainty. The ranges were
+read by hand from ``model_vs_flat.csv``, port group by port group.
+
+=====  ====================  ===========================  ===========================  ===========================
+Ports  Figure                SS                           TT                           FF
+=====  ====================  ===========================  ===========================  ===========================
+pa\_   setup                 -23.2..-23.1 / +29.8..+32.1  -22.5 / +22.8..+24.6         -22.1..-22.0 / +18.8..+20.5
+pa\_   hold                  -5.5..-5.4 / +35.7..+38.2    -6.4..-6.2 / +26.9..+29.1    -6.9..-6.8 / +21.7..+23.8
+pa\_   clock to output, max  -36.9..-35.0 / +2.6..+3.0    -27.1..-26.5 / +2.4..+2.5    -22.3..-22.2 / +1.3..+1.8
+pa\_   clock to output, min  +38.0..+39.4 / +1.2..+1.8    +28.9..+29.0 / +0.8..+0.9    +23.2..+23.4 / +0.4..+0.5
+pb\_   setup                 -23.2..-23.1 / +31.5..+32.1  -22.5 / +23.1..+24.1         -22.0 / +18.3..+19.6
+pb\_   hold                  -5.5..-5.4 / +35.7..+36.2    -6.2 / +27.2..+28.1          -6.8 / +21.4..+22.6
+pb\_   clock to output, max  -34.3..-33.5 / +2.4..+3.1    -25.6..-25.1 / +2.4..+2.5    -21.7..-20.9 / +1.4..+1.5
+pb\_   clock to output, min  +36.5..+36.9 / +1.7..+1.9    +27.1..+27.7 / +0.8..+1.0    +21.8..+22.6 / +0.4..+0.5
+eg\_   setup                 -21.0 / +33.1..+35.8         -21.0 / +25.0..+26.8         -21.0 / +20.4..+20.8
+eg\_   hold                  -8.0 / +32.6..+33.6          -8.0 / +24.7..+25.8          -8.0 / +20.2..+21.4
+eg\_   clock to output, max  -40.3..-36.5 / -4.4..+0.3    -29.4..-26.8 / -2.5..+0.5    -23.9..-22.1 / -1.8..+0.2
+eg\_   clock to output, min  +28.2..+32.0 / -4.2..-0.4    +21.8..+24.5 / -2.9..-0.2    +18.0..+20.1 / -2.2..-0.1
+reg\_  setup                 -21.0 / +6.1..+26.9          -21.0 / +4.2..+18.1          -21.0 / +3.0..+13.4
+reg\_  hold                  -8.0 / +5.5..+7.6            -8.0 / +3.8..+5.2            -8.0 / +2.9..+3.9
+reg\_  clock to output, max  -12.3..-11.4 / -1.0..-0.1    -8.3..-7.7 / -0.6..-0.1      -6.1..-5.7 / -0.5..-0.0
+reg\_  clock to output, min  +9.0..+11.1 / -1.1..-0.3     +6.2..+7.5 / -0.7..-0.2      +4.6..+5.5 / -0.6..-0.1
+=====  ====================  ===========================  ===========================  ===========================
+
+As on run 30, the setup and hold arcs of the ports whose paths stay in the top are exactly 21 ps and 8 ps
+short of flat timing as constrained, the clock uncertainty that the model leaves out. The largest
+differences that the comparison reports at each corner (SS -40.3 and +38.2 ps, TT -29.4 and +29.1 ps, FF
+-23.9 and +23.8 ps) are those derates and that uncertainty. The differences that are not are these:
+
+* The clock-to-output arcs of ``eg_last[3]`` are earlier in the model than in flat timing without derates,
+  by 4.4 ps (maximum) and 4.2 ps (minimum) at SS, 2.5 and 2.9 ps at TT and 1.8 and 2.2 ps at FF. On run 30
+  no clock-to-output arc was off by more than 2.3 ps. The next is ``eg_header[255]`` at 2.1 ps (SS,
+  minimum). The cause was not traced.
+* On the lane ports the model's setup lies 1.0 to 2.2 ps and its hold 1.1 to 2.6 ps off the uncertainty,
+  the most at SS, against 0.7 to 1.4 ps on run 30. These paths enter the slices, so the difference is what
+  the merge slice's views give away against its netlist, and that has grown since run 30.
+* The lane ports' clock-to-output arcs are up to 3.1 ps later in the model (``pb_credit[7]``, SS), and the
+  register port's within 1.1 ps.
+
+The ports compared are ``pa_data[0]``, ``pa_data[511]``, ``pa_valid[0]``, ``pa_start[7]``,
+``pa_credit[0]``, ``pa_link[7]``, ``pb_data[0]``, ``pb_data[511]``, ``pb_valid[7]``, ``pb_start[0]``,
+``pb_credit[7]``, ``pb_link[0]``, ``eg_ready[0]``, ``eg_ready[3]``, ``eg_data[0]``, ``eg_data[1023]``,
+``eg_header[255]``, ``eg_valid[0]``, ``eg_last[3]``, ``reg_req``, ``reg_write``, ``reg_addr[0]``,
+``reg_wdata[31]``, ``reg_ack``, ``reg_rdata[0]`` and ``reg_rdata[31]``, 52 figures a corner. Only the
+functional mode, zero input slew and a 5 fF load were compared. The scan ports, resets, ``test_mode``,
+``scan_en``, the shift mode and the model's other table points were not. Each corner's model session warns
+again that the model leaves out path exceptions with ``-through`` or ``-to``, and whether a compared port
+has such a path was not checked. The partition budgets of run 47 were built by the same ``make handoff``
+but were not read for this record. Flat port timing took 43 to 51 s a corner and each corner's model
+about 4 s.
