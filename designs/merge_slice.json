@@ -83,9 +83,7 @@
       "+test=replays +seed=9",
       "+test=stalls +seed=10",
       "+test=fills +seed=11",
-      "+test=overhead_holes +seed=21",
-      "+test=long_gaps +seed=22",
-      "+test=lost_runs +seed=23"
+      "+test=limits +seed=21"
     ],
     "instance": "dut.u_slice0",
     "timescale": "1ns/1ps"

@@ -29,9 +29,7 @@ BENCH_RUNS := \
   replays:+test=replays+seed=9 \
   stalls:+test=stalls+seed=10 \
   fills:+test=fills+seed=11 \
-  overhead_holes:+test=overhead_holes+seed=21 \
-  long_gaps:+test=long_gaps+seed=22 \
-  lost_runs:+test=lost_runs+seed=23
+  limits:+test=limits+seed=21
 
 .PHONY: bench bench-build bench-run bench-clean
 

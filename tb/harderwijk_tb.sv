@@ -306,6 +306,13 @@ module harderwijk_tb;
     after_core_reset("bring-up");
   endtask
 
+  // start the next part of a run from both resets, as at bring-up
+  task automatic restart(string label);
+    $display("%0d: %s", cycle, label);
+    bring_up();
+    $display("%0d: links up", cycle);
+  endtask
+
   task automatic read_register(bit [15:0] address, output bit [31:0] data);
     u_host.read(address, data);
   endtask
@@ -2254,6 +2261,13 @@ module harderwijk_tb;
       "overhead_holes": test_overhead_holes();
       "long_gaps": test_long_gaps();
       "lost_runs": test_lost_runs();
+      "limits": begin
+        test_overhead_holes();
+        restart("limits: long gaps");
+        test_long_gaps();
+        restart("limits: lost runs");
+        test_lost_runs();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
