@@ -28,7 +28,8 @@ BENCH_RUNS := \
   registers:+test=registers+seed=8 \
   replays:+test=replays+seed=9 \
   stalls:+test=stalls+seed=10 \
-  fills:+test=fills+seed=11
+  fills:+test=fills+seed=11 \
+  window_pairs:+test=window_pairs+seed=12
 
 BENCH_MISSES := \
   overhead_holes:+test=overhead_holes+seed=21 \

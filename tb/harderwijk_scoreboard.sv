@@ -78,6 +78,10 @@ module harderwijk_scoreboard
   bit log_releases = 0;
   release_record_t release_log [$];
 
+  // copies judged at the slice ports, kept while logging is on
+  bit log_copies = 0;
+  judged_copy_t copy_log [$];
+
   // egress cycles of the holes of one flow
   int watch_stream = -1;
   int watch_flow = -1;
@@ -204,6 +208,10 @@ module harderwijk_scoreboard
         rx_beat[plane][lane] = 0;
         model[slice].judge(rx_header[plane][lane], rx_payload[plane][lane],
                            (rx_crc[plane][lane] ^ 32'hFFFFFFFF) == rx_header[plane][lane][31:0], cycle);
+        if (log_copies) begin
+          copy_log.push_back('{cycle, plane, lane, rx_header[plane][lane][57:48], rx_header[plane][lane][47:32],
+                               model[slice].judgement});
+        end
       end
     end
   endfunction

@@ -1974,6 +1974,231 @@ module harderwijk_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------
+  // window pairs: a copy 1 to 3 cycles behind a copy of its flow that slid the window or followed
+  // an advance of E
+
+  localparam int PAIR_SLICE = 1;
+  localparam int PAIR_FLOWS = 6;
+  localparam int PAIR_FIRST_FLOW = 70;
+  localparam int PAIR_ROUNDS = 24;
+  localparam int PAIR_PERIOD = 680;
+  localparam int PAIR_SLIDE_AFTER = 300;
+  localparam int PAIR_KINDS = 4;
+  localparam int PAIR_GAP_MAX = 3;
+
+  // cycles from a copy's last beat to its request at the filter's arbiter
+  localparam int ARBITER_CYCLES = 2;
+
+  typedef enum int {
+    FOLLOWER_INSIDE,
+    FOLLOWER_DUPLICATE,
+    FOLLOWER_SLIDE,
+    FOLLOWER_OTHER_PLANE
+  } follower_kind_t;
+
+  typedef struct {
+    int plane;
+    bit [15:0] seq;
+    longint at;
+  } pair_copy_t;
+
+  function automatic int pair_lane(int plane, int flow_index);
+    return PAIR_SLICE * LANES + (plane == 0 ? flow_index % LANES : (flow_index / LANES) % LANES);
+  endfunction
+
+  // Queue the copies of one round in header order. Both planes carry the same payload, as in the
+  // fabric, because which plane's copy the filter keeps is free.
+  function automatic void pair_inject(int flow_index, pair_copy_t copies [$]);
+    bit [7:0] flow;
+    flow = 8'(PAIR_FIRST_FLOW + flow_index);
+    copies.sort(copy) with (copy.at);
+    foreach (copies[i]) begin
+      u_fabric.inject(copies[i].plane, pair_lane(copies[i].plane, flow_index), {2'(PAIR_SLICE), flow}, copies[i].seq,
+                      mix64({16'h9A17, 8'(flow_index), flow, copies[i].seq}), 1'b0,
+                      copies[i].at);
+    end
+  endfunction
+
+  function automatic bit pair_flow_idle(bit [7:0] flow);
+    foreach (u_scoreboard.model[PAIR_SLICE].queue[i]) begin
+      if (u_scoreboard.model[PAIR_SLICE].queue[i].flow == flow) return 0;
+    end
+    return u_scoreboard.model[PAIR_SLICE].flow_open[flow]
+           && u_scoreboard.model[PAIR_SLICE].flow_base[flow] == u_scoreboard.model[PAIR_SLICE].flow_next[flow];
+  endfunction
+
+  // Slide round: the lead plane delivers E + 4, then E + 65, which slides the window to E + 2 and
+  // rewrites the positions of E and E + 1. The other plane follows 1 to 3 cycles later.
+  function automatic void slide_round(int flow_index, bit [15:0] base, int lead, follower_kind_t kind, int gap,
+                                      longint start);
+    pair_copy_t copies [$];
+    int other;
+    other = 1 - lead;
+    copies.push_back('{lead, base + 16'd4, start});
+    if (kind != FOLLOWER_DUPLICATE) begin
+      copies.push_back('{other, base + 16'd4, start + 10});
+    end
+    copies.push_back('{lead, base + 16'd65, start + 34});
+    case (kind)
+      FOLLOWER_INSIDE: copies.push_back('{other, base + 16'd64, start + 34 + gap});
+      FOLLOWER_DUPLICATE: copies.push_back('{other, base + 16'd4, start + 34 + gap});
+      FOLLOWER_SLIDE: copies.push_back('{other, base + 16'd67, start + 34 + gap});
+      FOLLOWER_OTHER_PLANE: copies.push_back('{other, base + 16'd65, start + 34 + gap});
+    endcase
+    pair_inject(flow_index, copies);
+  endfunction
+
+  // Advance round: the lead plane delivers E + 2, which walks E and E + 1 as holes, and E + 50. The
+  // copy of E + 64 ends offset cycles after the commit slot of E + 2 (-2 to 0), so that it is granted
+  // 1 or 2 cycles behind the advance, which rewrites the positions of E and E + 1. The other plane
+  // follows it 1 to 3 cycles later. At an offset of -2 the copy meets the advance in the arbiter and
+  // waits a cycle, so a follower 1 cycle behind would meet it in the round robin, whose order is free.
+  // Rounds with a gap of 1 therefore use offsets -1 and 0.
+  function automatic void advance_round(int flow_index, bit [15:0] base, int lead, follower_kind_t kind, int gap,
+                                        int offset, longint start);
+    pair_copy_t copies [$];
+    int other;
+    longint lead_at;
+    other = 1 - lead;
+    lead_at = start + DELAY_MIN - HOLE_LEAD_CYCLES + offset;
+    copies.push_back('{lead, base + 16'd2, start});
+    copies.push_back('{other, base + 16'd2, start + 20});
+    copies.push_back('{lead, base + 16'd50, start + 85});
+    copies.push_back('{lead, base + 16'd64, lead_at});
+    case (kind)
+      FOLLOWER_INSIDE: copies.push_back('{other, base + 16'd65, lead_at + gap});
+      FOLLOWER_DUPLICATE: copies.push_back('{other, base + 16'd50, lead_at + gap});
+      FOLLOWER_SLIDE: copies.push_back('{other, base + 16'd67, lead_at + gap});
+      FOLLOWER_OTHER_PLANE: copies.push_back('{other, base + 16'd64, lead_at + gap});
+    endcase
+    pair_inject(flow_index, copies);
+  endfunction
+
+  task automatic test_window_pairs();
+    longint start;
+    longint round_start;
+    int pairs [2][PAIR_KINDS];
+    int pair_gaps [2][PAIR_KINDS][PAIR_GAP_MAX + 1];
+    string group_names [2] = '{"slide", "advance"};
+    string kind_names [PAIR_KINDS] = '{"inside_window", "duplicate", "second_slide", "other_plane"};
+    $display("%0d: window pairs: copies 1 to 3 cycles behind a slide or an advance on slice %0d", cycle, PAIR_SLICE);
+    set_timing(1, ORDER_SLACK);
+    set_delay(PAIR_SLICE, DELAY_MIN);
+    for (int k = 0; k < PAIR_FLOWS; k++) begin
+      set_phase(PAIR_SLICE, 8'(PAIR_FIRST_FLOW + k), 4000 + 1733 * k, 11 * k, 0);
+    end
+    u_scoreboard.copy_log.delete();
+    u_scoreboard.log_copies = 1;
+    u_scoreboard.model[PAIR_SLICE].advance_log.delete();
+    u_scoreboard.model[PAIR_SLICE].log_advances = 1;
+
+    // open every flow with one cell, flow 0 close below the sequence wrap
+    start = cycle + 20;
+    for (int k = 0; k < PAIR_FLOWS; k++) begin
+      pair_copy_t copies [$];
+      copies.push_back('{0, 16'(65400 + 211 * k), start + CELL_PERIOD * k});
+      copies.push_back('{1, 16'(65400 + 211 * k), start + CELL_PERIOD * k + 5});
+      pair_inject(k, copies);
+    end
+
+    // Each advance round is followed by a slide round on other flows. The two walk about 130 numbers,
+    // which are over before the next advance round's commit, so that commit never waits for the engine.
+    start += CELL_PERIOD * PAIR_FLOWS + DELAY_MIN + 60;
+    for (int order = 0; order < PAIR_ROUNDS; order++) begin
+      int i;
+      int flow_index;
+      bit [7:0] flow;
+      bit [15:0] base;
+      follower_kind_t kind;
+      int gap;
+      int lead;
+      i = order ^ 1;
+      flow_index = i % PAIR_FLOWS;
+      flow = 8'(PAIR_FIRST_FLOW + flow_index);
+      kind = follower_kind_t'((i / 2) % PAIR_KINDS);
+      gap = 1 + (i / 8) % PAIR_GAP_MAX;
+      lead = (i / PAIR_FLOWS) % 2;
+      round_start = start + longint'(i / 2) * PAIR_PERIOD + (i % 2 == 0 ? PAIR_SLIDE_AFTER : 0);
+      wait (cycle >= round_start - 30);
+      if (!pair_flow_idle(flow)) begin
+        fail($sformatf("window pairs: flow %0d still waits at round %0d", flow, i));
+      end
+      base = u_scoreboard.model[PAIR_SLICE].flow_next[flow];
+      $display("%0d: window pairs: round %0d, %0s on flow %0d from E = %0d, then %0s %0d cycles behind", cycle, i,
+               i % 2 == 0 ? "slide" : "advance", flow, base, kind.name(), gap);
+      if (i % 2 == 0) begin
+        slide_round(flow_index, base, lead, kind, gap, round_start);
+      end else begin
+        advance_round(flow_index, base, lead, kind, gap, gap == 1 ? -1 + (i / 2) % 2 : -2 + (i / 2) % 3, round_start);
+      end
+    end
+    drain("window pairs", 3000);
+    u_scoreboard.log_copies = 0;
+    u_scoreboard.model[PAIR_SLICE].log_advances = 0;
+
+    check_slice_counters(PAIR_SLICE, "window pairs");
+
+    // Count pairs of copies of one flow whose last beats are 1 to 3 cycles apart at the slice ports.
+    // A lead follows an advance when it reaches the arbiter 0 to 2 cycles after the commit slot, with
+    // the engine idle before it.
+    foreach (pairs[g, k]) begin
+      pairs[g][k] = 0;
+      for (int d = 0; d <= PAIR_GAP_MAX; d++) pair_gaps[g][k][d] = 0;
+    end
+    foreach (u_scoreboard.copy_log[i]) begin
+      judged_copy_t lead;
+      bit after_slide;
+      bit after_advance;
+      lead = u_scoreboard.copy_log[i];
+      if (lead.flow[9:8] != 2'(PAIR_SLICE)) continue;
+      after_slide = lead.judgement == JUDGED_SLID;
+      after_advance = 0;
+      foreach (u_scoreboard.model[PAIR_SLICE].advance_log[a]) begin
+        advance_record_t advance;
+        advance = u_scoreboard.model[PAIR_SLICE].advance_log[a];
+        if (advance.flow == lead.flow[7:0] && lead.cycle + ARBITER_CYCLES >= advance.cycle
+            && lead.cycle + ARBITER_CYCLES <= advance.cycle + 2 && advance.engine_free + RELEASE_SPACING <= advance.cycle) begin
+          after_advance = 1;
+        end
+      end
+      for (int j = i + 1; j < u_scoreboard.copy_log.size() && u_scoreboard.copy_log[j].cycle <= lead.cycle + PAIR_GAP_MAX;
+           j++) begin
+        judged_copy_t follower;
+        int kind;
+        int gap;
+        follower = u_scoreboard.copy_log[j];
+        gap = int'(follower.cycle - lead.cycle);
+        if (follower.flow != lead.flow || gap < 1) continue;
+        if (follower.seq == lead.seq && follower.plane != lead.plane) kind = FOLLOWER_OTHER_PLANE;
+        else if (follower.judgement == JUDGED_SLID) kind = FOLLOWER_SLIDE;
+        else if (follower.judgement == JUDGED_DUPLICATE) kind = FOLLOWER_DUPLICATE;
+        else if (follower.judgement == JUDGED_QUEUED || follower.judgement == JUDGED_LATE) kind = FOLLOWER_INSIDE;
+        else kind = -1;
+        if (kind < 0) continue;
+        if (after_slide) begin
+          pairs[0][kind]++;
+          pair_gaps[0][kind][gap]++;
+        end
+        if (after_advance) begin
+          pairs[1][kind]++;
+          pair_gaps[1][kind][gap]++;
+        end
+      end
+    end
+    for (int g = 0; g < 2; g++) begin
+      for (int k = 0; k < PAIR_KINDS; k++) begin
+        $display("window pairs: %0s, then %0s: %0d pairs, %0d, %0d and %0d of them 1, 2 and 3 cycles apart",
+                 group_names[g], kind_names[k], pairs[g][k], pair_gaps[g][k][1], pair_gaps[g][k][2], pair_gaps[g][k][3]);
+        $display("FIGURE %0s_pairs_%0s %0d", group_names[g], kind_names[k], pairs[g][k]);
+        if (pair_gaps[g][k][1] == 0 || pair_gaps[g][k][2] == 0 || pair_gaps[g][k][3] == 0) begin
+          fail($sformatf("window pairs: no %0s pair with %0s at one of the gaps 1 to 3", group_names[g], kind_names[k]));
+        end
+      end
+    end
+    set_delay(PAIR_SLICE, DELAY_RESET);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
   // stalls: egress held until the slots run out, loss events of aligned lanes, writes held by the clear
 
   // Three kept copies granted back to back at exactly six free slots take slice 0 down to three, with the
@@ -2254,6 +2479,7 @@ module harderwijk_tb;
       "overhead_holes": test_overhead_holes();
       "long_gaps": test_long_gaps();
       "lost_runs": test_lost_runs();
+      "window_pairs": test_window_pairs();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -86,6 +86,39 @@ package harderwijk_tb_pkg;
     bit [63:0] header;
   } release_record_t;
 
+  // decision of the reference model on one copy
+  typedef enum bit [3:0] {
+    JUDGED_BAD_CRC,
+    JUDGED_SLICE_DISCARD,
+    JUDGED_CLOSED_DISCARD,
+    JUDGED_OPENED,
+    JUDGED_DUPLICATE,
+    JUDGED_QUEUED,
+    JUDGED_LATE,
+    JUDGED_LATE_OVERFLOW,
+    JUDGED_REBASED,
+    JUDGED_SLID,
+    JUDGED_WINDOW_DISCARD
+  } judgement_t;
+
+  // copy seen at a slice port, with the cycle of its last beat
+  typedef struct {
+    longint cycle;
+    int plane;
+    int lane;
+    bit [9:0] flow;
+    bit [15:0] seq;
+    judgement_t judgement;
+  } judged_copy_t;
+
+  // commit of a head that walks numbers, which moves E through the filter
+  typedef struct {
+    longint cycle;
+    bit [7:0] flow;
+    bit [15:0] seq;
+    longint engine_free;
+  } advance_record_t;
+
   // cell offered by the fabric on one plane
   typedef struct {
     bit [63:0] header;

@@ -49,9 +49,19 @@ class slice_model;
   // earliest cycle the release engine is free again, at one release per RELEASE_SPACING cycles
   longint server_free;
 
+  // A walking head's advance is granted in its commit cycle, ahead of copies, and a copy reaches the
+  // arbiter 2 cycles after its last beat. Commit it 3 cycles early, so that copies ending 2 cycles
+  // before the commit or later are judged against the new E, as in the filter.
+  localparam int ADVANCE_LEAD = 3;
+
   expected_release_t expected [LOCAL_FLOWS][$];
 
   bit [31:0] counters [SLICE_COUNTERS];
+
+  // decision on the last copy judged, and the walking commits while logging is on
+  judgement_t judgement;
+  bit log_advances;
+  advance_record_t advance_log [$];
 
   // assembler side, counted since the last mark
   bit [31:0] fills [LOCAL_FLOWS];
@@ -98,6 +108,7 @@ class slice_model;
     close_flow = -1;
     close_remaining = 0;
     server_free = 0;
+    advance_log.delete();
     for (int c = 0; c < SLICE_COUNTERS; c++) begin
       counters[c] = 0;
     end
@@ -191,6 +202,7 @@ class slice_model;
 
     // bad copies only count a loss
     if (!crc_good) begin
+      judgement = JUDGED_BAD_CRC;
       counters[COUNT_BAD_CRC]++;
       losses[flow]++;
       loss_events++;
@@ -198,17 +210,20 @@ class slice_model;
     end
 
     if (flow_field[9:8] != 2'(slice)) begin
+      judgement = JUDGED_SLICE_DISCARD;
       counters[COUNT_SLICE_DISCARDS]++;
       return;
     end
 
     if (flow_closing[flow]) begin
+      judgement = JUDGED_CLOSED_DISCARD;
       counters[COUNT_CLOSED_DISCARDS]++;
       return;
     end
 
     // first copy of a closed flow
     if (!flow_open[flow]) begin
+      judgement = JUDGED_OPENED;
       open_at(flow, seq, 0);
       enqueue(flow, seq, payload, now);
       return;
@@ -218,6 +233,7 @@ class slice_model;
     relative = window_bits(flow);
     if (distance < WINDOW) begin
       if (arrived(flow, seq)) begin
+        judgement = JUDGED_DUPLICATE;
         counters[COUNT_DUPLICATES]++;
         return;
       end
@@ -225,13 +241,16 @@ class slice_model;
       if ((relative >> (distance + 1)) != 0) begin
         // the late store takes a copy only while two entries are free
         if (late_taken(now) >= LATE_ENTRIES - 1) begin
+          judgement = JUDGED_LATE_OVERFLOW;
           counters[COUNT_LATE_OVERFLOW]++;
         end else begin
+          judgement = JUDGED_LATE;
           late_payload[{flow, seq}] = payload;
           late_count++;
           counters[COUNT_KEPT]++;
         end
       end else begin
+        judgement = JUDGED_QUEUED;
         enqueue(flow, seq, payload, now);
       end
       return;
@@ -239,6 +258,7 @@ class slice_model;
 
     // rebase when nothing of the flow waits, with the gap as holes up to the limit
     if (distance < 16'h8000 && relative == 0) begin
+      judgement = JUDGED_REBASED;
       counters[COUNT_REBASES]++;
       open_at(flow, seq, distance <= REBASE_HOLES_MAX ? distance : 16'd0);
       enqueue(flow, seq, payload, now);
@@ -247,12 +267,14 @@ class slice_model;
 
     // slide the base to seq - 63 over numbers that never arrived
     if (distance <= 2 * WINDOW - 2 && (relative & ((64'd1 << (distance - WINDOW + 1)) - 1)) == 0) begin
+      judgement = JUDGED_SLID;
       flow_base[flow] = seq - 16'(WINDOW - 1);
       flow_arrived[flow][seq[5:0]] = 1;
       enqueue(flow, seq, payload, now);
       return;
     end
 
+    judgement = JUDGED_WINDOW_DISCARD;
     counters[COUNT_WINDOW_DISCARDS]++;
   endfunction
 
@@ -331,7 +353,7 @@ class slice_model;
         pop_head();
         continue;
       end
-      if (now < head.deadline - HOLE_LEAD_CYCLES) begin
+      if (now < head.deadline - HOLE_LEAD_CYCLES - (ahead > 0 || flow_gap[head.flow] != 0 ? ADVANCE_LEAD : 0)) begin
         break;
       end
 
@@ -340,6 +362,10 @@ class slice_model;
       if (ahead == 0 && flow_gap[head.flow] != 0) begin
         ahead = int'(flow_gap[head.flow]);
         seq -= flow_gap[head.flow];
+      end
+
+      if (log_advances && ahead > 0) begin
+        advance_log.push_back('{head.deadline - HOLE_LEAD_CYCLES, head.flow, head.seq, server_free});
       end
 
       // missing numbers leave first, from the late store or as holes
