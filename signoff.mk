@@ -74,8 +74,9 @@ signoff_step = start=$$(date +%s); echo "signoff: $(1) started"; \
     if $(MAKE) --no-print-directory $(2); then verdict=pass; else verdict=FAIL; failed=1; fi; \
     summary="$$summary$$(printf '    %-4s  %-24s %6d s' $$verdict '$(1)' $$(( $$(date +%s) - start )))\n"
 
-# The levels are signed off one after another, each on all the cores. A partition's run peaks near 30 GB, so
-# two side by side can exceed the machine's 48 GB, and the memory killer then ends both.
+# The levels are signed off one after another, each on all the cores. The merge slice's run took 43 GB of the
+# machine's 48 GB at its peak (make signoff on c829622), so two partitions side by side would be ended by the
+# memory killer.
 signoff:
 	@failed=0; summary=""; \
 	$(call signoff_step,layout to final,-k final views gds); \
