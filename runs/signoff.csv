@@ -1,12 +1,34 @@
 name,figure,value
+assembler,bench_advance_pairs_duplicate,3
+assembler,bench_advance_pairs_inside_window,3
+assembler,bench_advance_pairs_other_plane,3
+assembler,bench_advance_pairs_second_slide,3
+assembler,bench_all_ones_run_lag_cycles,0
 assembler,bench_cells_per_kcycle,470
 assembler,bench_lanes,2
 assembler,bench_latency_after_one_hole,11
 assembler,bench_latency_after_three_holes,11
 assembler,bench_lateness_aligned,3
 assembler,bench_lateness_delay_change,509
+assembler,bench_long_gap_holes_expected,978
+assembler,bench_long_gap_holes_sent,978
+assembler,bench_lost_run_slice0_extra_holes,0
+assembler,bench_lost_run_slice0_window_discards,0
+assembler,bench_lost_run_slice1_extra_holes,0
+assembler,bench_lost_run_slice1_window_discards,0
+assembler,bench_lost_run_slice2_extra_holes,0
+assembler,bench_lost_run_slice2_window_discards,0
+assembler,bench_lost_run_slice3_extra_holes,0
+assembler,bench_lost_run_slice3_window_discards,0
+assembler,bench_overhead_run_cycles_per_4_releases,16.86
+assembler,bench_overhead_run_lag_cycles,0
+assembler,bench_overhead_run_releases,159
 assembler,bench_release_latency_cycles,11
 assembler,bench_release_latency_under_load_cycles,14
+assembler,bench_slide_pairs_duplicate,3
+assembler,bench_slide_pairs_inside_window,3
+assembler,bench_slide_pairs_other_plane,3
+assembler,bench_slide_pairs_second_slide,3
 assembler,cell_area_um2,16917.1
 assembler,core_area_um2,32190.2
 assembler,die_area_um2,32190.2
@@ -14,50 +36,94 @@ assembler,excepted_endpoints,0
 assembler,exceptions,4
 assembler,hold_slack_ns,0.008104
 assembler,period_ns,0.709
-assembler,power_mw,80.9164
+assembler,power_mw,80.9085
 assembler,setup_slack_ns,0.004683
 assembler,synth_cells,69707
 assembler,timed_endpoints,103700
 assembler,wire_length_um,781923
+harderwijk,bench_advance_pairs_duplicate,3
+harderwijk,bench_advance_pairs_inside_window,3
+harderwijk,bench_advance_pairs_other_plane,3
+harderwijk,bench_advance_pairs_second_slide,3
+harderwijk,bench_all_ones_run_lag_cycles,0
 harderwijk,bench_cells_per_kcycle,470
 harderwijk,bench_lanes,2
 harderwijk,bench_latency_after_one_hole,11
 harderwijk,bench_latency_after_three_holes,11
 harderwijk,bench_lateness_aligned,3
 harderwijk,bench_lateness_delay_change,509
+harderwijk,bench_long_gap_holes_expected,978
+harderwijk,bench_long_gap_holes_sent,978
+harderwijk,bench_lost_run_slice0_extra_holes,0
+harderwijk,bench_lost_run_slice0_window_discards,0
+harderwijk,bench_lost_run_slice1_extra_holes,0
+harderwijk,bench_lost_run_slice1_window_discards,0
+harderwijk,bench_lost_run_slice2_extra_holes,0
+harderwijk,bench_lost_run_slice2_window_discards,0
+harderwijk,bench_lost_run_slice3_extra_holes,0
+harderwijk,bench_lost_run_slice3_window_discards,0
+harderwijk,bench_overhead_run_cycles_per_4_releases,16.86
+harderwijk,bench_overhead_run_lag_cycles,0
+harderwijk,bench_overhead_run_releases,159
 harderwijk,bench_release_latency_cycles,11
 harderwijk,bench_release_latency_under_load_cycles,14
-harderwijk,cell_area_um2,6948.74
+harderwijk,bench_slide_pairs_duplicate,3
+harderwijk,bench_slide_pairs_inside_window,3
+harderwijk,bench_slide_pairs_other_plane,3
+harderwijk,bench_slide_pairs_second_slide,3
+harderwijk,cell_area_um2,6878.13
 harderwijk,cells_per_kcycle_per_lane,235
 harderwijk,core_area_um2,245906
 harderwijk,die_area_um2,245906
 harderwijk,excepted_endpoints,8286
 harderwijk,exceptions,21
-harderwijk,hold_slack_ns,0.006813
+harderwijk,hold_slack_ns,0.007611
 harderwijk,max_delays_ns,10.709
 harderwijk,period_ns,0.709
-harderwijk,power_mw,682.85
-harderwijk,setup_slack_ns,-0.001656
+harderwijk,power_mw,698.639
+harderwijk,setup_slack_ns,0.001567
 harderwijk,synth_cells,27748
 harderwijk,timed_endpoints,31601
-harderwijk,wire_length_um,769974
+harderwijk,wire_length_um,750638
+merge_slice,bench_advance_pairs_duplicate,3
+merge_slice,bench_advance_pairs_inside_window,3
+merge_slice,bench_advance_pairs_other_plane,3
+merge_slice,bench_advance_pairs_second_slide,3
+merge_slice,bench_all_ones_run_lag_cycles,0
 merge_slice,bench_cells_per_kcycle,470
 merge_slice,bench_lanes,2
 merge_slice,bench_latency_after_one_hole,11
 merge_slice,bench_latency_after_three_holes,11
 merge_slice,bench_lateness_aligned,3
 merge_slice,bench_lateness_delay_change,509
+merge_slice,bench_long_gap_holes_expected,978
+merge_slice,bench_long_gap_holes_sent,978
+merge_slice,bench_lost_run_slice0_extra_holes,0
+merge_slice,bench_lost_run_slice0_window_discards,0
+merge_slice,bench_lost_run_slice1_extra_holes,0
+merge_slice,bench_lost_run_slice1_window_discards,0
+merge_slice,bench_lost_run_slice2_extra_holes,0
+merge_slice,bench_lost_run_slice2_window_discards,0
+merge_slice,bench_lost_run_slice3_extra_holes,0
+merge_slice,bench_lost_run_slice3_window_discards,0
+merge_slice,bench_overhead_run_cycles_per_4_releases,16.86
+merge_slice,bench_overhead_run_lag_cycles,0
+merge_slice,bench_overhead_run_releases,159
 merge_slice,bench_release_latency_cycles,11
 merge_slice,bench_release_latency_under_load_cycles,14
-merge_slice,cell_area_um2,15226.9
+merge_slice,bench_slide_pairs_duplicate,3
+merge_slice,bench_slide_pairs_inside_window,3
+merge_slice,bench_slide_pairs_other_plane,3
+merge_slice,bench_slide_pairs_second_slide,3
+merge_slice,cell_area_um2,16157
 merge_slice,core_area_um2,42920.3
 merge_slice,die_area_um2,42920.3
 merge_slice,excepted_endpoints,0
 merge_slice,exceptions,4
-merge_slice,hold_slack_ns,0.00658
+merge_slice,hold_slack_ns,0.006804
 merge_slice,period_ns,0.709
-merge_slice,power_mw,144.618
-merge_slice,setup_slack_ns,0.002522
-merge_slice,synth_cells,65457
-merge_slice,timed_endpoints,101654
-merge_slice,wire_length_um,812763
+merge_slice,power_mw,148.628
+merge_slice,setup_slack_ns,0.005151
+merge_slice,synth_cells,70537
+merge_slice,timed_endpoints,105046
+merge_slice,wire_length_um,901807
