@@ -6,12 +6,11 @@ Harderwijk-PLC is delivered as one hard macro, ``harderwijk``, for ASAP7 at 1.41
 ``merge_slice`` partitions and one ``assembler`` partition, which holds the ``thermal_sensor`` macro,
 stand in full-width bands between the top's strips and channels. These notes give what you need to place
 the unit in the chip, feed it and time it against its neighbours. The ports, protocols and registers are
-in the interface description. Figures name the run they come from. Run 40 (commit 5fc78f6) is the top's
-latest layout, and the partitions of that commit, rebuilt from a clean checkout, each gave SIGNOFF PASS in a
-whole sign-off run. The outline, pins, bump lattice, clock arrivals, scan counts, sensor figures and
-hand-off views below come from run 47, the layouts of commit c829622 (the merge slice with the function
-fixes and the top with the lane margin in its timing ECO). The power, drop and sign-off figures name the
-runs they were read on.
+in the interface description. Figures name the run they come from. Run 47 is the layout of release 1.0
+(commit c470a93), rebuilt by one ``make signoff`` on a clean checkout: both partitions gave SIGNOFF PASS,
+and the top gave SIGNOFF OPEN with only its four IR drop items open on the sign-off command's 'tool:'
+rows (see Power and IR drop). The top is therefore not signed off by the command, although every target
+that the project measured is met.
 
 
 Outline and pins
@@ -138,17 +137,17 @@ Power was read by the sign-off command at the typical corner on the bench's work
      - Power
      - Run
    * - ``merge_slice``, each
-     - 144.6 mW
-     - the merge slice's whole sign-off run on commit 5fc78f6
+     - 148.6 mW
+     - the merge slice's whole sign-off run on run 47
    * - ``assembler``
      - 80.9 mW
-     - the assembler's whole sign-off run on commit 5fc78f6
+     - the assembler's whole sign-off run on run 47
    * - ``harderwijk``, own cells
-     - 23.5 mW
-     - the top's whole sign-off run on run 40, less the partitions' own runs
+     - 23.2 mW
+     - the top's whole sign-off run on run 47, less the partitions' own runs
    * - Unit
-     - 682.8 mW
-     - the top's whole sign-off run on run 40, each partition at its own run's power
+     - 698.6 mW
+     - the top's whole sign-off run on run 47, each partition at its own run's power
    * - Sensor (``VDDA``)
      - 1.05 mW
      - 1.5 mA at 0.7 V, the specification's figure
@@ -171,11 +170,11 @@ the bumps to every cell. They are shared between the top and the partitions as f
    * - ``merge_slice``
      - 1.4%
      -
-     - 0.93% (whole sign-off run on commit 5fc78f6)
+     - 0.96% (whole sign-off run on run 47)
    * - ``assembler``
      - 1.4%
      - 0.4%
-     - core rails 1.02% (whole sign-off run on commit 5fc78f6), sensor rail 0.377% on each of ``VDDA`` and
+     - core rails 1.02% (whole sign-off run on run 47), sensor rail 0.377% on each of ``VDDA`` and
        ``VSSA`` (``make check-sensor-ir`` on the same layout)
    * - Total
      - 3.0%
@@ -187,11 +186,12 @@ nodes of the partition's pins, and it puts the assembler's whole power on ``VDDA
 sensor draws 1.5 mA. The top's four drop items are therefore 'tool:' rows in the sign-off command's pending
 list (``signoff/pending``), and ``make check-top-ir`` stands in for them. It solves the top's grid in the
 layout tool with each partition's current spread over its own pins at its own whole run's power, the top's
-cells at their power in the top's run, and the sensor rails at 1.5 mA. On run 40 it reads 1.435% (``VDD``)
-and 1.477% (``VSS``), within the top's 1.6% share, both at the clock trunk's buffer in channel 2. The
-sensor rails pass: 0.899% (``VDDA``) and 0.787% (``VSSA``) at the top, 1.276% and 1.164% with the
-assembler's share. The sign-off command reads 5.55% and 5.89% on the core rails and 42.3% on ``VDDA``
-(whole run on run 40), on its 'tool:' rows. If your bump plan differs from
+cells at their power in the top's run, and the sensor rails at 1.5 mA. On run 47 it reads 1.506% (``VDD``)
+and 1.584% (``VSS``), within the top's 1.6% share, both at the clock trunk's buffer in channel 2. The
+slices' higher power since the function fixes took ``VSS`` from 1.477% (run 40) to within 0.016
+percentage points of the share. The sensor rails pass: 0.899% (``VDDA``) and 0.787% (``VSSA``) at the top,
+1.276% and 1.164% with the assembler's share. The sign-off command reads 5.71% and 6.06% on the core rails,
+42.3% on ``VDDA`` and 35.0% on ``VSSA`` (``make signoff`` on run 47), on its 'tool:' rows. If your bump plan differs from
 the lattice above, run the drop again with your own bumps.
 
 
@@ -218,30 +218,31 @@ Clocks
      - Source
      - Period
      - Mean arrival inside the unit, run 47 (SS, TT, FF)
-     - Sign-off reading, run 30 (SS, TT, FF)
+     - Sign-off reading, run 47 (SS, TT, FF)
    * - ``clk_core``
      - your core tree, at the ``clk_core`` pin
      - 0.709 ns
      - 508, 398 and 337 ps
-     - 499, 385 and 320 ps
+     - 516, 405 and 344 ps
    * - ``clk_reg``
      - the host's register clock, at the ``clk_reg`` pin
      - 10 ns
      - 56, 41 and 33 ps
-     - 97, 71 and 58 ps
+     - 56, 41 and 33 ps
    * - ``clk_sensor``
      - generated inside from ``clk_core`` / 28, not a port
      - 19.852 ns
      - 890, 673 and 557 ps
-     - 893, 659 and 525 ps
+     - 887, 672 and 557 ps
 
 Each figure is the mean clock arrival from the pin that the constraints take as the reference of the
 port budgets. The run 47 figures were timed in the layout tool on the extracted final layout of run 47,
 one corner a session, with the functional constraints (``flow/clock_arrival.tcl``). The sign-off command's
-own reading comes with the top's whole run on a layout, and the figures of run 30 stand until then.
-Inside the unit, ``clk_core`` runs up a trunk on the die's centre line from the pin, and the timing ECO
-trims each partition's tap to the top registers' mean arrival. In the sign-off reading on run 30 the
-port registers of ``clk_core`` lay within 14.8 ps of their mean at SS.
+own reading comes from the top's whole run in ``make signoff`` on run 47, which extracts the wires itself
+and so reads ``clk_core`` up to 7 ps later. Inside the unit, ``clk_core`` runs up a trunk on the die's
+centre line from the pin, and the timing ECO trims each partition's tap to the top registers' mean
+arrival. In the sign-off reading on run 47 the 2,782 port registers of ``clk_core`` lay within 20.4, 16.1
+and 15.6 ps of their mean at SS, TT and FF, against the 35.45 ps limit.
 
 The port budgets count from that mean arrival, not from the pin. Balance your tree so that your registers
 that talk to the unit see ``clk_core`` as late as the unit's port registers do, which means that the
@@ -484,22 +485,20 @@ models are estimates.
 Open items
 ==========
 
-* The top is not signed off. Its whole sign-off run on run 40 misses setup at SS by 1.66 ps on five plane B
-  lane feed-throughs into slice 3 (a hold buffer from the ECO's hold round on each), and its drc and lvs
-  found the slices in the merged GDS drawn with one of the top's own vias. The merge is mended, and drc and
-  lvs pass on the mended GDS; the whole top run was not repeated. Port skew passes at every corner (30.3 ps at FF, 34.3 ps at SS,
-  against 35.45 ps).
-* Flat timing of run 40 misses hold at FF by 2.09 ps on ``eg_ready[0]`` to two egress queue registers in
-  the north strip, in both modes. Its reference register is a slice register, which takes the clock 73 ps
-  before those registers at FF; the top's own timing reads +8.0 ps. Setup passes in both modes (func SS
-  +4.5 ps).
-* The top's drop items on ``VDD``, ``VSS``, ``VDDA`` and ``VSSA`` are 'tool:' rows in the sign-off
-  command's pending list, with ``make check-top-ir`` standing in and passing (see Power and IR drop).
+* The top is not signed off. In ``make signoff`` on run 47 it gives SIGNOFF OPEN: 28 checks pass, and its
+  four IR drop items stay on 'tool:' rows, with ``make check-top-ir`` standing in and passing (see Power
+  and IR drop). Its setup at SS passes by 1.57 ps, and flat timing's func setup at SS by 0.5 ps.
+* Flat timing on run 40 missed hold at FF by 2.09 ps on ``eg_ready[0]``, and on run 47 it passes with
+  +6.0 ps, without a change made for it. The north strip's registers take the clock later than the slices'
+  at FF, because the top's trunk is loaded by its wires, so this hold follows the slices' clock arrival.
+  Keep your ``eg_ready`` driver's minimum delay at 0 or above.
+* The unit Liberty's clock-to-output arcs of ``eg_last[3]`` read 4.4 ps earlier than flat timing at SS
+  (see Views); the cause was not traced.
 * The core pads stand 21.6 µm apart, and the sensor's two pads 12.1 µm from the nearest core pads. A bump
   plan with a coarser pitch needs the unit's lattice redrawn, or the chip's own top grid over the pads.
 * The abstract's M7 obstruction is rebuilt as strips between the free tracks over the whole die, and its
   check finds none of the 2,437 free tracks obstructed. The unit's own M7 supply straps (a ``VDD`` and
-  ``VSS`` pair from x = 2.0 to 3.408 µm and every 10.8 µm after) stand on about seven free tracks each.
+  ``VSS`` pair from x = 1.728 to 3.136 µm and every 10.8 µm after) stand on about seven free tracks each.
   The sensor rail's four M7 straps (x = 205.7, 208.2, 255.7 and 258.2 µm, over the assembler alone from
   run 40) stand on three or four free tracks each, and the sensor's keep-out spans free tracks too. The
   abstract does not show any of these, so keep your M7 wires off those places until it obstructs them.

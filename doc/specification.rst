@@ -814,10 +814,16 @@ needs at that value, neither padded nor cut to meet an earlier plan.
      - 69,707
      - 27,817
      - 359,352
+   * - ``LANES`` = 2, with the function fixes (run 47)
+     - 70,537
+     - 69,707
+     - 27,748
+     - 379,603
 
 The unit counts four slices, the assembler and the top. Between the first synthesis at ``LANES`` = 2
 and commit 2873ac2, the release rules were changed (late store, rebase and draining close), and the top
 gained the egress output registers, the register bus stages and the release pipeline registers. The
+function fixes after the freeze (see Rebase and Egress cells) added about 5,100 cells to each slice. The
 layouts add buffers, so the placed count is higher than the synthesized one.
 
 

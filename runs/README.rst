@@ -474,3 +474,102 @@ the sum over the global route stage's last congestion report, after its repair.
      - 0
      - 0
      - 52,142 placed
+
+   * - `top-eco-margins <top-eco-margins.rst>`_ (run 41)
+     - working tree of c153680
+     - harderwijk
+     - timing ECO and fill on run 40's route
+     - -70.5
+     - -2,141.5
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 
+
+   * - run 42
+     - working tree of c153680
+     - harderwijk
+     - timing ECO and fill on run 40's route
+     - -107.5
+     - -3,762.1
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 
+
+   * - run 43
+     - working tree of c153680
+     - harderwijk
+     - timing ECO and fill on run 40's route
+     - -262.6
+     - -7,755.9
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 
+
+   * - run 44
+     - working tree of c153680
+     - harderwijk
+     - timing ECO and fill on run 40's route
+     - -4.1
+     - -9.4
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 
+
+   * - run 45
+     - working tree of c153680
+     - harderwijk
+     - timing ECO and fill on run 40's route
+     - -5.7
+     - -5.7
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 
+
+   * - run 46
+     - working tree of c153680
+     - harderwijk
+     - timing ECO and fill on run 40's route
+     - +3.7
+     - 0.0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 
+
+   * - `signoff-run-47 <signoff-run-47.rst>`_ (run 47)
+     - c829622
+     - merge_slice
+     - detailed route, timing ECO, fill
+     - +9.1 (global route), +3.9 (ECO)
+     - 0.0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 95,588 placed
+
+   * - run 47
+     - c829622
+     - assembler
+     - detailed route, timing ECO, fill
+     - -11.7 (global route), +4.5 (ECO)
+     - 0.0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 97,974 placed
+
+   * - run 47
+     - c829622
+     - harderwijk
+     - detailed route, timing ECO, fill
+     - +0.9 (global route), +5.0 (ECO)
+     - 0.0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 51,772 placed
