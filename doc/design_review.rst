@@ -118,9 +118,10 @@ other checks by their flow or sign-off step. Cycle figures use 0.709 ns and D fr
      - A flow that loses 64 or more cells in a row on both planes finds every later copy outside its
        window and never recovers.
      - high
-     - Rebase. A copy 64 to 32,767 ahead of an empty window restarts the flow at its number, without
-       holes for the gap, and is counted. The frame phase follows from the wrap rule.
-     - test=review_state, test=replays (murphi_rebase_waits, murphi_rebase_other_plane)
+     - Rebase. A copy 64 to 32,767 ahead of an empty window restarts the flow at its number and is
+       counted. A gap of up to 255 numbers leaves as holes ahead of the cell (since the fix merged at
+       c6fe2b2), a longer one without holes. The frame phase follows from the wrap rule.
+     - test=review_state, test=limits, test=replays (murphi_rebase_waits, murphi_rebase_other_plane)
    * - S2
      - A hole toggle on a number whose copy had arrived marks *n* + 64 as arrived, so every 64th cell is
        lost.
