@@ -1,9 +1,10 @@
-# Project checks: scan shift, sensor keep-out, free M7 tracks and sensor rail drop
+# Project checks: scan shift, four-state outputs after reset, sensor keep-out, free M7 tracks and rail drops
 
 CHECKS_DIR ?= $(BUILD)/checks
 PYTHON ?= python3
 
 include tools/scan.mk
+include tools/fourstate.mk
 
 # final netlists by level; the top's chains run through the partitions' own
 SCAN_LEVELS := merge_slice assembler harderwijk
@@ -34,7 +35,7 @@ SENSOR_AMPS := 0.0015
 TOP_PARTITIONS := u_slice0:merge_slice u_slice1:merge_slice u_slice2:merge_slice u_slice3:merge_slice \
     u_assembler:assembler
 
-PROJECT_CHECKS := $(SCAN_LEVELS:%=check-scan-%) check-sensor-wires-assembler check-sensor-wires-harderwijk \
+PROJECT_CHECKS := $(SCAN_LEVELS:%=check-scan-%) fourstate check-sensor-wires-assembler check-sensor-wires-harderwijk \
     check-m7 check-sensor-ir check-top-ir
 
 # Fail with a plain message where a level has not produced the input yet.
