@@ -92,6 +92,11 @@ the new slices moved the unit's mean clock arrival. Its setup at SS went from +4
 lists 3,451 drivers without parasitics and 80 unconstrained endpoints in its report; the script leaves
 both to each level's own sign-off and does not fail on them, and which nets they are was not read.
 
+The four-state run was not part of this ``make signoff``: its make include stood alone, and no target
+reached it. It ran by hand on the release commit's RTL (``make -f Makefile -f tools/fourstate.mk
+fourstate``) and passed, 448 cycles after reset with no control output unknown, and it is a project check
+from commit e1e06e4 on.
+
 Memory
 ------
 
@@ -101,8 +106,28 @@ short of the memory killer, so the levels are signed off one after another (``si
 What was not run
 ----------------
 
-The drc check ran its deck on 499 of the top's 2,491 windows, as the command draws them. The top's
-release run was not made (see the README). CI was not run as a whole on this commit: its flow is the flow
-that ``make signoff`` ran from the clean checkout, and its equivalence, SLVT, floorplan, early (merge slice
-only) and timing steps were run one by one on the working build of the same layouts and passed; the early
-checks of the assembler and the top were stopped to leave memory to the sign-off run.
+The drc check ran its deck on 499 of the top's 2,491 windows, as the command draws them. CI was not run as
+a whole on the release commit: its flow is the flow that ``make signoff`` ran from the clean checkout, and
+its equivalence, SLVT, floorplan, early and timing steps were run one by one on the working build of the
+same layouts and passed. The early check of the assembler ran beside the assembler's release run, and the
+machine then had 2.5 GB of its 48 GB left, so no check runs beside a sign-off run.
+
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release`` ran on the same clean checkout, moved to the release commit
+c470a93 (which adds only the recorded figures), one level after another:
+
+::
+
+    SIGNOFF PASS merge_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    ERROR rtl          0 of 1 items passed, 258 s
+            error run: read_slang: yosys exited with -9: no output; ...
+    SIGNOFF FAIL assembler (not signed off): 27 passed; failed: rtl; ...
+    PASS  rtl          7 of 7 items passed, 842 s
+    PASS  record       44 of 44 items passed, 0 s
+    SIGNOFF PASS assembler: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The assembler's first release run lost its rtl check to the memory killer (exit -9), because the CI early
+check of the assembler ran beside it; the second run, alone, passed. The top's release run was not made,
+because a release run admits no open item and the top keeps its four 'tool:' rows open.
