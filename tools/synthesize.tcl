@@ -23,7 +23,15 @@ set_keep_registers
 foreach module $::env(BLACKBOXES) {
     read_rtl -blackbox $module
 }
-read_rtl -top $top {*}$::env(RTL_FILES)
+
+# RTL parameters of this level, as NAME=VALUE words
+set parameters {}
+if {[info exists ::env(PARAMETERS)]} {
+    foreach parameter $::env(PARAMETERS) {
+        lappend parameters -parameter $parameter
+    }
+}
+read_rtl -top $top {*}$parameters {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SDC_DIR) $::env(SDC)
 
 # build
