@@ -43,15 +43,20 @@ stage_scripts = $(COMMON_SCRIPTS) flow/lib/$(2).tcl flow/$(1)/setup.tcl $(wildca
 STAMP := python3 flow/stamp.py
 PICTURE = QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -no_splash -exit
 
+# RTL parameters that synthesis sets. Each partition passes its chains through in RTL, and the layout drives
+# scan_out from the stitched chain, so synthesis leaves the pass-through out.
+PARAMETERS_merge_slice := SCAN_PASS=0
+PARAMETERS_assembler := SCAN_PASS=0
+
 define level_rules
 $(BUILD)/$(1)/synth/inputs.sha: FORCE
 	@$(STAMP) $$@ $(RTL_$(1)) constraints/$(1)_func.sdc $(SYNTHESIS_SCRIPT) $(filter views/%,$(MACRO_LIBS_$(1))) \
-	    -- $(CELL_LIBS) $(filter-out $(BUILD)/%,$(MACRO_LIBS_$(1))) $(DONT_USE) $(BLACKBOXES_$(1))
+	    -- $(CELL_LIBS) $(filter-out $(BUILD)/%,$(MACRO_LIBS_$(1))) $(DONT_USE) $(BLACKBOXES_$(1)) $(PARAMETERS_$(1))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
 	@echo "synthesis of $(1)"
 	@LEVEL=$(1) NETLIST=$$@ RTL_FILES="$(RTL_$(1))" SDC=constraints/$(1)_func.sdc SDC_DIR=$(SYNTHESIS_SDC_DIR) \
-	    MACRO_LIBS="$(filter-out $(BUILD)/%,$(MACRO_LIBS_$(1)))" BLACKBOXES="$(BLACKBOXES_$(1))" \
+	    MACRO_LIBS="$(filter-out $(BUILD)/%,$(MACRO_LIBS_$(1)))" BLACKBOXES="$(BLACKBOXES_$(1))" PARAMETERS="$(PARAMETERS_$(1))" \
 	    $(SYNTHESIZE) > $(BUILD)/$(1)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1)
 	@grep -h "FLOW-040" $(BUILD)/$(1)/synth/synth.log || true
 

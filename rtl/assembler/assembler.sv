@@ -2,6 +2,9 @@
 
 module assembler
   import harderwijk_pkg::*;
+#(
+  parameter bit SCAN_PASS = 1'b1
+)
 (
   // clocks, reset, test
   input  logic                               clk_core,
@@ -77,8 +80,13 @@ module assembler
   logic [STREAMS-1:0]                 overflow_clear;
   logic [STREAMS*32-1:0]              overflow_count;
 
-  // Chains are stitched in the layout.
-  assign scan_out = '0;
+  // Pass each chain through until the layout stitches it. Synthesis sets SCAN_PASS to 0, since the layout
+  // drives scan_out from the stitched chain and the pass-through would only be taken out again.
+  if (SCAN_PASS) begin : g_scan_pass
+    assign scan_out = scan_in;
+  end else begin : g_scan_tie
+    assign scan_out = '0;
+  end
 
   // register the reset on entry
   always_ff @(posedge clk_core) begin

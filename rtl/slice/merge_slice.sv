@@ -2,10 +2,13 @@
 
 module merge_slice
   import harderwijk_pkg::*;
+#(
+  parameter bit SCAN_PASS = 1'b1
+)
 (
   input  logic                        clk_core,
   input  logic                        rst_n,
-  // test_mode has no use inside the slice, and the chains are stitched in the layout
+  // test_mode has no use inside the slice, and scan_in feeds only the pass-through until the chains are stitched
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                        test_mode,
   input  logic [SCAN_CHAINS-1:0]      scan_in,
@@ -55,7 +58,13 @@ module merge_slice
   localparam int LANE_COUNT = 2 * LANES;
   localparam int LANE_BITS = $clog2(LANE_COUNT);
 
-  assign scan_out = '0;
+  // Pass each chain through until the layout stitches it. Synthesis sets SCAN_PASS to 0, since the layout
+  // drives scan_out from the stitched chain and the pass-through would only be taken out again.
+  if (SCAN_PASS) begin : g_scan_pass
+    assign scan_out = scan_in;
+  end else begin : g_scan_tie
+    assign scan_out = '0;
+  end
 
   // register the reset once
   logic slice_rst_n;

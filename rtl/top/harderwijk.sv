@@ -119,7 +119,7 @@ module harderwijk
 
   // Run each chain through the partitions from the south band to the north, in the order that the layout
   // stitches them: slice 3, slice 2, the assembler, slice 1, slice 0, then the top's own flops, which the
-  // layout inserts before scan_out. The partitions tie their scan_out to 0 in RTL.
+  // layout inserts before scan_out. In RTL each partition passes its scan_in through to its scan_out.
   assign scan_out = slice_scan_out[0];
 
   // synchronize the core reset and pipeline it to the partitions
