@@ -307,7 +307,9 @@ Scan
 Each level has 16 chains, stitched by location in the layout. Top chain *i* enters at ``scan_in[i]``, runs
 through chain *i* of ``u_slice3``, ``u_slice2``, ``u_assembler``, ``u_slice1`` and ``u_slice0``, then
 through the top's own segment, and leaves at ``scan_out[i]``. The six flops of the reset synchronizers
-stay off the chains.
+stay off the chains. The RTL has no chains: there each partition passes ``scan_in`` straight to
+``scan_out``, so in an RTL simulation of the unit ``scan_out`` follows ``scan_in`` in the same cycle.
+Only the netlists shift.
 
 To shift, hold ``rst_core_n`` low, set ``test_mode`` to 1, set ``scan_en`` to 1 and run ``clk_core`` and
 ``clk_reg`` at 10 ns (100 MHz). In functional operation both ``test_mode`` and ``scan_en`` must be 0.

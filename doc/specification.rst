@@ -939,9 +939,9 @@ path inside one clock, or between the two clocks of one family, the last column 
        ``func``, which leaves no top wire a budget.
      - The testbench's assertion that ``scan_en`` and ``test_mode`` are 0 in every cycle of every
        functional run, with random bits on ``scan_in``, so a gate-level run fails if a chain reaches a
-       functional flop. The sign-off gate-level runs pass (22 of 22, run 30), but the random bits reach
-       only the slices' stitched chains there. The assembler's chains and the top's own segment run as RTL
-       in those runs, so for them only the assertion on ``scan_en`` holds.
+       functional flop. In RTL each partition passes ``scan_in`` through to ``scan_out``, so in the
+       gate-level runs of every level the random bits reach the first flop of each stitched chain of
+       that level, the assembler's and the top's segment included (``runs/scan-data-gate-level.rst``).
    * - func 79
      - false path through the partitions' ``scan_in`` pins
      - 80, every ``scan_in`` pin of the five partitions
@@ -1265,7 +1265,10 @@ chain ends on a synchronizer's first stage. At the top, chain *i* runs through c
 ``u_slice2``, ``u_assembler``, ``u_slice1`` and ``u_slice0``, and then through the top's own segment to
 ``scan_out``. Each chain shifts one flop per 10 ns cycle. In the functional mode ``scan_en`` and
 ``test_mode`` are 0: the testbench asserts this in every cycle of every run and drives random bits on
-``scan_in`` meanwhile, so a gate-level run of it fails if a chain reaches a functional flop. That
+``scan_in`` meanwhile, so a gate-level run of it fails if a chain reaches a functional flop. In RTL
+each partition passes ``scan_in`` straight to ``scan_out`` (parameter ``SCAN_PASS``), so these bits
+also reach a level's chains when its neighbours run as RTL. Synthesis sets ``SCAN_PASS`` to 0, because
+the layout drives ``scan_out`` from the stitched chain. That
 assertion backs the functional mode's exceptions on the chains: the links through the partitions' scan
 ports are not timed there, and at the top no setup check ends on a scan input, since the top's links hop
 up to 500 µm between the strips and the channels. The shift mode times every link.
