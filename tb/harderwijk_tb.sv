@@ -2456,6 +2456,142 @@ module harderwijk_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------
+  // engine races: a head fetched in the cycle its flow's rebase gap is cleared, and a close that
+  // completes beside a direct commit
+
+  localparam int RACE_GAP = 64;
+  localparam int RACE_FETCH_OFFSETS = 4;
+  localparam int RACE_FETCH_FIRST = -23;
+  localparam int RACE_CLOSES = 3;
+  localparam int RACE_CLOSE_FIRST = -2;
+
+  task automatic race_inject(int slice, int plane, int lane, bit [7:0] flow, bit [15:0] seq, longint at);
+    u_fabric.inject(plane, slice * LANES + lane, {2'(slice), flow}, seq, mix64({16'h7ACE, 2'(slice), flow, seq}), 1'b0,
+                    at);
+  endtask
+
+  // Slice 2: each round rebases flow 60 over 64 lost numbers and sends the next number about D after
+  // it, so that the head's prefetch meets the advance that clears the gap. Only the numbers lost
+  // before the rebasing cell may leave as holes.
+  task automatic race_gap_fetch();
+    bit [7:0] flow;
+    bit [15:0] next;
+    longint start;
+    flow = 8'd60;
+    set_delay(2, DELAY_MIN);
+    start = cycle + 20;
+    next = 16'd1000;
+    race_inject(2, 0, 0, flow, next, start);
+    next++;
+    for (int k = 0; k < RACE_FETCH_OFFSETS; k++) begin
+      longint at;
+      bit [15:0] rebase_seq;
+      at = start + DELAY_MIN + 100 + longint'(k) * (2 * DELAY_MIN + 40);
+      rebase_seq = next + 16'(RACE_GAP);
+      race_inject(2, 0, 0, flow, rebase_seq, at);
+      race_inject(2, 0, 0, flow, rebase_seq + 16'd1, at + DELAY_MIN + RACE_FETCH_FIRST + k);
+      next = rebase_seq + 16'd2;
+    end
+    drain("gap fetch", RACE_FETCH_OFFSETS * (2 * DELAY_MIN + 40) + 2000);
+    check_counter(2, COUNT_REBASES, "gap fetch");
+    check_counter(2, COUNT_HOLES, "gap fetch");
+    set_delay(2, DELAY_RESET);
+  endtask
+
+  // Slice 3: a walk of 59 holes holds the engine while a cell of the closing flow and the first cell
+  // of another flow queue behind it, the close's pointer falling between the two. The closing flow's
+  // head is dropped, the close completes as the next head commits, and opens of three new flows hold
+  // the flow state port around that cycle.
+  task automatic race_close_commit();
+    set_delay(3, DELAY_MIN);
+    for (int k = 0; k < RACE_CLOSES; k++) begin
+      bit [7:0] walker;
+      bit [7:0] closing;
+      bit [7:0] follower;
+      longint start;
+      longint opens_at;
+      bit [31:0] value;
+      walker = 8'(100 + k);
+      closing = 8'(120 + k);
+      follower = 8'(140 + k);
+      start = cycle + 20;
+      race_inject(3, 0, 0, walker, 16'd10, start);
+      race_inject(3, 0, 0, walker, 16'd70, start + CELL_PERIOD);
+      race_inject(3, 0, 1, closing, 16'd500, start + 40);
+      race_inject(3, 0, 1, follower, 16'd900, start + 250);
+
+      // The closing flow's head is dropped 3 cycles after the walk's last release, D + 257 cycles after
+      // the start, and an open writes the flow state 20 cycles after its header.
+      opens_at = start + DELAY_MIN + 239 + RACE_CLOSE_FIRST + k;
+      race_inject(3, 1, 0, 8'(160 + 3 * k), 16'd1, opens_at);
+      race_inject(3, 1, 1, 8'(161 + 3 * k), 16'd1, opens_at + 1);
+      race_inject(3, 0, 0, 8'(162 + 3 * k), 16'd1, opens_at + 2);
+
+      wait (cycle >= start + 70);
+      close_flow(3, closing);
+      value = 2;
+      while (value[1]) begin
+        read_register(slice_address(3, SLICE_STATUS), value);
+      end
+      expect_register(slice_address(3, SLICE_FLOW_STATE + 12'(closing)), 32'h0, 32'h0003FFFF, "closed flow state");
+      wait (cycle >= start + DELAY_MIN + 400);
+    end
+    drain("close commit", 4000);
+    check_slice_counters(3, "close commit");
+    set_delay(3, DELAY_RESET);
+  endtask
+
+  // Slice 0: 18 late copies of four flows fill entries 0 to 17 of the late store and one of flow 50
+  // takes entry 18. Flow 50 then closes, and three more late copies are decided around the cycle after
+  // the close reaches the store, the first of them aimed at it from the register clock's edge.
+  localparam int RACE_DROP_LEAD = 31;
+
+  task automatic race_late_drop();
+    longint start;
+    longint edge_cycle;
+    bit [31:0] value;
+    set_timing(0, 0);
+    set_delay(0, DELAY_MAX);
+    start = cycle + 20;
+    for (int j = 0; j < 4; j++) begin
+      race_inject(0, j / 2, j % 2, 8'(40 + j), 16'd100, start);
+      race_inject(0, j / 2, j % 2, 8'(40 + j), 16'd110, start + CELL_PERIOD);
+      for (int n = 1; n <= (j < 2 ? 5 : 4); n++) begin
+        race_inject(0, j / 2, j % 2, 8'(40 + j), 16'(100 + n), start + CELL_PERIOD * (n + 1));
+      end
+    end
+    race_inject(0, 0, 0, 8'd50, 16'd300, start + CELL_PERIOD * 7);
+    race_inject(0, 0, 0, 8'd50, 16'd302, start + CELL_PERIOD * 8);
+    race_inject(0, 0, 0, 8'd50, 16'd301, start + CELL_PERIOD * 9);
+
+    wait (cycle >= start + CELL_PERIOD * 12);
+    @(posedge clk_reg);
+    edge_cycle = cycle;
+    race_inject(0, 0, 0, 8'd40, 16'd106, edge_cycle + RACE_DROP_LEAD);
+    race_inject(0, 0, 1, 8'd41, 16'd106, edge_cycle + RACE_DROP_LEAD + 1);
+    race_inject(0, 1, 0, 8'd42, 16'd105, edge_cycle + RACE_DROP_LEAD + 2);
+    @(posedge clk_reg);
+    $display("%0d: late drop: close of flow 50 from the register edge of cycle %0d", cycle, edge_cycle);
+    close_flow(0, 8'd50);
+    value = 2;
+    while (value[1]) begin
+      read_register(slice_address(0, SLICE_STATUS), value);
+    end
+    drain("late drop", DELAY_MAX + 2000);
+    check_slice_counters(0, "late drop");
+    set_delay(0, DELAY_RESET);
+  endtask
+
+  task automatic test_engine_races();
+    $display("%0d: engine races: gap fetch on slice 2, close beside a direct commit on slice 3, late drop on slice 0",
+             cycle);
+    set_timing(1, ORDER_SLACK);
+    race_gap_fetch();
+    race_close_commit();
+    race_late_drop();
+  endtask
+
+  //--------------------------------------------------------------------------------------------
 
   initial begin
     crc_build_tables();
@@ -2477,7 +2613,11 @@ module harderwijk_tb;
       "review_merge": test_review_merge();
       "review_window": test_review_window();
       "review_reset": test_review_reset();
-      "review_state": test_review_state();
+      "review_state": begin
+        test_review_state();
+        restart("review state: engine races");
+        test_engine_races();
+      end
       "resets": test_resets();
       "registers": test_registers();
       "replays": test_replays();
