@@ -2456,8 +2456,8 @@ module harderwijk_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------
-  // engine races: a head fetched in the cycle its flow's rebase gap is cleared, and a close that
-  // completes beside a direct commit
+  // engine races: a head fetched in the cycle its flow's rebase gap is cleared, a close that
+  // completes beside a direct commit, and a late copy inserted as a close drops a late entry
 
   localparam int RACE_GAP = 64;
   localparam int RACE_FETCH_OFFSETS = 4;
@@ -2544,6 +2544,8 @@ module harderwijk_tb;
   // Slice 0: 18 late copies of four flows fill entries 0 to 17 of the late store and one of flow 50
   // takes entry 18. Flow 50 then closes, and three more late copies are decided around the cycle after
   // the close reaches the store, the first of them aimed at it from the register clock's edge.
+  // The close reaches the store about 54 cycles after the edge, and a late copy is inserted 23 to 25
+  // cycles after its header, so the three copies cover the cycles around the drop.
   localparam int RACE_DROP_LEAD = 31;
 
   task automatic race_late_drop();
