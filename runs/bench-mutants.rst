@@ -468,3 +468,132 @@ top's level and at the assembler's level, one after the other on two cores. Both
 The merge slice's level was not run, because its gate-level check simulates all four slices as netlists
 and took 1,594 s in the last full run. The mutant check was not rerun at any level, so the verdicts above
 come from the hand-mutated runs.
+
+Proofs of the egress stream mutants
+-----------------------------------
+
+The assembler's draw in the last whole sign-off run left four survivors: ``flow_counters.sv:54`` (mutant
+8) and the three ``egress_stream`` mutants described above (94 at stream 1, 96 and 106 at stream 0).
+The three ``egress_stream`` mutants are now proved equivalent under the slices' release timing, and that
+timing is itself proved on the slice's RTL. Mutant 8 stays open as a long-counter survivor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 14 38
+
+   * - Mutant
+     - Change
+     - Answer
+     - Proof or reason
+   * - 8
+     - ``flow_counters.sv:54``, bit 61 of ``command_value`` stuck at 0 (stream 0)
+     - open
+     - needs 2\ :sup:`29` loss events on one entry (see below)
+   * - 94
+     - ``egress_stream.sv:503``, ``word_index == 2'd0`` inverted in the enable of ``word_entry``
+     - equivalent
+     - ``shadow_word_entry``
+   * - 96
+     - ``egress_stream.sv:525``, the enable of ``port_entry`` stuck at 1
+     - equivalent
+     - ``shadow_port_entry``
+   * - 106
+     - ``egress_stream.sv:222``, bit 1 of ``cells_awaiting_words - 1'b1`` stuck at 0
+     - equivalent
+     - ``shadow_cells_awaiting``
+
+Release timing
+~~~~~~~~~~~~~~
+
+The assembler's release inputs come only from the slices, through one register stage at the top. The
+proofs assume three properties of these inputs, counted from the last cycle with the assembler's
+``rst_n`` low:
+
+* ``rel_cell_valid`` is high at most once in 4 cycles. The release engine reloads its ``spacing`` counter
+  with 3 on every release and releases only at 0.
+* The four words of a data release (``rel_cell_valid`` with ``rel_hole`` low) arrive exactly 2, 3, 4 and
+  5 cycles after it, and no other words arrive. The engine raises ``read_valid`` in the same cycle as
+  ``rel_cell_valid`` for a late or due cell and never for a hole, and the cell buffer gives that read
+  priority over a pending write, so bank *k* is read *k* cycles later and its word leaves two cycles
+  after that.
+* In the two cycles after a reset cycle both valids are low. The slices, the release registers at the
+  top and the assembler take copies of the same reset stage, each registered once, so they enter and
+  leave reset in the same cycle, and a reset ends every cell in flight on both sides.
+
+Neither the egress stream's ``eg_ready`` nor the cycle of a reset enters these properties, so a stall or
+a reset in mid-cell does not break them, and both are left free in the proofs. The testbench cannot
+check the properties as assertions, because it does not reach inside the top. They are proved instead
+on ``release_engine`` and ``cell_buffer`` connected as in ``merge_slice``, with the top's release
+registers and reset stages, every other input free and the memories' read data free
+(``release_timing``). The same check with the words expected a cycle early fails (``release_early``).
+
+Mutants beside the real registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each mutant changes the next state of one register. Its proof builds the mutated register beside the
+real one in one copy of ``egress_stream``, under the assumptions above, and asserts that both agree in
+every cycle where the rest of the stream reads the register. Every other register then follows the
+same sequence in both versions, so every output is the same.
+
+* ``word_entry`` is read only through ``word_target``, which counts only in a cycle with ``data_done``
+  (directly, and a cycle later through ``data_closing_entry`` while ``data_closing`` is high). The proof
+  asserts that the mutated ``word_entry`` equals the real one whenever ``data_done`` is high.
+* ``port_entry`` is read only through ``port_target``, which counts only with a word at the port after
+  word 0 (``store_enable`` includes ``rel_word_valid``). The proof asserts equality whenever
+  ``rel_word_valid`` is high and ``port_word_index`` is not 0.
+* For ``cells_awaiting_words`` the proof asserts that the mutated register equals the real one in
+  every cycle after the first reset.
+
+The stream's ``stream_id`` is free, so each proof covers every stream. The check with ``word_entry[1]``
+stuck at 0 in place of the survivor (mutant 28 of the same draw, which hung a run) fails
+(``shadow_word_entry_bit``). The argument rests on the exact delay of the words: in a scratch copy of
+``release_model.sv`` with the words one cycle later, the proofs of ``word_entry`` and ``port_entry``
+both failed.
+
+To keep the proofs in one clock domain, the copy under proof replaces each of the stream's five clock
+gates by a clock enable on ``clk``. Every gate's enable
+comes from a flop, so a flop behind a gate loads at exactly the edges that follow a cycle with the
+enable high. The script that makes the copy stops if it does not find exactly five gates or if a
+mutated line no longer holds the expected text.
+
+Run ``tests/proofs/egress_stream_mutants/run.sh BUILD_FOLDER`` from the repository's root (``CPUS``
+gives the cores, 4-7 by default). It prints one verdict per proof and ends with ``PROOFS PASS`` only if
+every proof and every failing check gives its expected answer. The run for this record::
+
+    proof release_timing: PASS as expected, 1 s
+    proof release_early: FAIL as expected, 1 s
+    proof shadow_word_entry: PASS as expected, 1 s
+    proof shadow_port_entry: PASS as expected, 1 s
+    proof shadow_cells_awaiting: PASS as expected, 2 s
+    proof shadow_word_entry_bit: FAIL as expected, 1 s
+    proof miter_data_done: FAIL as expected, 112 s
+    PROOFS PASS
+
+Whole-stream miters
+~~~~~~~~~~~~~~~~~~~
+
+The folder also holds a miter of two whole copies of ``egress_stream`` (``miter.sv``), one with the
+mutant built in, that compares every output while it is valid. With the caught mutant 97 of the same
+draw (``word_index == 2'd3`` inverted in ``data_done``) it fails as it should, and ``run.sh`` runs that
+case. For the survivors the property-directed reachability of ABC did not finish. It has to learn that
+the 4,096 stored data bits agree in both copies. On ``port_entry`` it had reached frame 12 with no
+answer when a time limit of 25 minutes stopped it, and the unchanged stream against itself had not
+finished either when it was stopped after 6 minutes. The other two survivors were not tried as
+miters. ``MITERS=all`` runs all four, but for the survivors this is no proof.
+
+Mutant 8
+~~~~~~~~
+
+Bit 61 of ``command_value`` is bit 29 of a ``LOSSES`` counter of stream 0, the first stream in the
+multiplexer. The interface offers no way to write or preset a counter. ``FILLS`` and ``LOSSES`` are
+read-only, ``COUNTER_CLEAR`` only sets them to zero, each read returns one 32-bit half, and every
+counter is zeroed in the 256 cycles after each reset, before the pipeline starts any operation. A count
+with bit 29 set therefore needs 2\ :sup:`29` loss events on one entry. The pipeline starts one operation
+in two cycles, so this takes at least 2\ :sup:`30` cycles (0.76 s at 1.41 GHz). The ``stalls`` run above
+simulates 48,943 cycles in 8.2 s, so such a test would run for about two days. No test was added.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+The sign-off mutant check was not rerun, so the verdicts above come from the proofs. The testbench
+was not changed and ``make bench`` was not rerun.
