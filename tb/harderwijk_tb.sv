@@ -2206,6 +2206,136 @@ module harderwijk_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------
+  // forward pairs: a copy decided right behind or ahead of an advance of its flow, at the numbers where
+  // the forwarded window compares differ in one position
+
+  localparam int FORWARD_FIRST_INDEX = 10;
+  localparam int FORWARD_PERIOD = 520;
+
+  // One round per flow, with numbers counted from E. The head walks its numbers through an advance,
+  // and the probe's last beat is offset cycles after the head's commit slot, so that the probe is
+  // granted offset + 2 cycles after the advance.
+  typedef struct {
+    string name;
+    bit [15:0] opening;
+    int head;
+    int middle;
+    int probe;
+    int offset;
+    int after;
+    judgement_t judgement;
+  } forward_round_t;
+
+  task automatic test_forward_pairs();
+    forward_round_t rounds [4];
+    longint start;
+    longint round_start [4];
+    bit [15:0] base [4];
+    $display("%0d: forward pairs: copies next to an advance on slice %0d", cycle, PAIR_SLICE);
+
+    // E 1334: the advance to E + 3 (low bits 57) leaves E + 50 arrived at position 40, so E + 20 goes late
+    rounds[0] = '{"late_behind_advance", 16'd1333, 2, 50, 20, -1, 0, JUDGED_LATE};
+    // E 2570: the advance leaves the window empty, and E + 20 right behind it is kept without a rebase
+    rounds[1] = '{"empty_window", 16'd2569, 2, 0, 20, -1, 0, JUDGED_QUEUED};
+    // E 3904: E + 56 is granted 2 cycles behind the advance to E + 3, with nothing between
+    rounds[2] = '{"second_behind_advance", 16'd3903, 2, 0, 56, 0, 0, JUDGED_QUEUED};
+    // E 5824: E + 64 slides the base to E + 1 a cycle ahead of the advance to E + 41, which passes E + 37,
+    // so E + 101 must still read as not arrived
+    rounds[3] = '{"advance_behind_slide", 16'd5823, 40, 0, 64, -3, 101, JUDGED_SLID};
+
+    set_timing(1, ORDER_SLACK);
+    set_delay(PAIR_SLICE, DELAY_MIN);
+    u_scoreboard.copy_log.delete();
+    u_scoreboard.log_copies = 1;
+    u_scoreboard.model[PAIR_SLICE].advance_log.delete();
+    u_scoreboard.model[PAIR_SLICE].log_advances = 1;
+
+    // open each flow one below its E
+    start = cycle + 20;
+    foreach (rounds[r]) begin
+      pair_copy_t copies [$];
+      copies.push_back('{0, rounds[r].opening, start + CELL_PERIOD * r});
+      copies.push_back('{1, rounds[r].opening, start + CELL_PERIOD * r + 5});
+      pair_inject(FORWARD_FIRST_INDEX + r, copies);
+    end
+
+    // run the rounds one after the other, so that every commit finds the engine idle
+    start += CELL_PERIOD * 4 + DELAY_MIN + 60;
+    foreach (rounds[r]) begin
+      pair_copy_t copies [$];
+      bit [7:0] flow;
+      longint probe_at;
+      flow = 8'(PAIR_FIRST_FLOW + FORWARD_FIRST_INDEX + r);
+      round_start[r] = start + longint'(r) * FORWARD_PERIOD;
+      wait (cycle >= round_start[r] - 30);
+      if (!pair_flow_idle(flow)) begin
+        fail($sformatf("forward pairs: flow %0d still waits at round %0s", flow, rounds[r].name));
+      end
+      base[r] = u_scoreboard.model[PAIR_SLICE].flow_next[flow];
+      if (base[r] != rounds[r].opening + 16'd1) begin
+        fail($sformatf("forward pairs: round %0s starts from E = %0d, planned %0d", rounds[r].name, base[r],
+                       rounds[r].opening + 16'd1));
+      end
+      $display("%0d: forward pairs: round %0s on flow %0d from E = %0d", cycle, rounds[r].name, flow, base[r]);
+      probe_at = round_start[r] + DELAY_MIN - HOLE_LEAD_CYCLES + rounds[r].offset;
+      copies.push_back('{0, base[r] + 16'(rounds[r].head), round_start[r]});
+      copies.push_back('{1, base[r] + 16'(rounds[r].head), round_start[r] + 20});
+      if (rounds[r].middle != 0) begin
+        copies.push_back('{0, base[r] + 16'(rounds[r].middle), round_start[r] + 85});
+      end
+      copies.push_back('{0, base[r] + 16'(rounds[r].probe), probe_at});
+      if (rounds[r].after != 0) begin
+        copies.push_back('{0, base[r] + 16'(rounds[r].after), probe_at + 200});
+        copies.push_back('{1, base[r] + 16'(rounds[r].after), probe_at + 210});
+        copies.push_back('{0, base[r] + 16'(rounds[r].after + 1), probe_at + 200 + CELL_PERIOD});
+      end
+      pair_inject(FORWARD_FIRST_INDEX + r, copies);
+    end
+    drain("forward pairs", 3000);
+    u_scoreboard.log_copies = 0;
+    u_scoreboard.model[PAIR_SLICE].log_advances = 0;
+    check_slice_counters(PAIR_SLICE, "forward pairs");
+
+    // check that each probe met its advance as planned
+    foreach (rounds[r]) begin
+      bit [9:0] flow;
+      bit [15:0] probe_seq;
+      bit [15:0] head_seq;
+      bit found;
+      flow = {2'(PAIR_SLICE), 8'(PAIR_FIRST_FLOW + FORWARD_FIRST_INDEX + r)};
+      probe_seq = base[r] + 16'(rounds[r].probe);
+      head_seq = base[r] + 16'(rounds[r].head);
+      found = 0;
+      foreach (u_scoreboard.copy_log[i]) begin
+        judged_copy_t probe;
+        probe = u_scoreboard.copy_log[i];
+        if (probe.flow != flow || probe.seq != probe_seq || probe.plane != 0) continue;
+        foreach (u_scoreboard.model[PAIR_SLICE].advance_log[a]) begin
+          advance_record_t advance;
+          advance = u_scoreboard.model[PAIR_SLICE].advance_log[a];
+          if (advance.flow != flow[7:0] || advance.seq != head_seq) continue;
+          found = 1;
+          $display("forward pairs: %0s: seq %0d judged %0s, at the arbiter %0d cycles after the advance of seq %0d",
+                   rounds[r].name, probe_seq, probe.judgement.name(), probe.cycle + ARBITER_CYCLES - advance.cycle,
+                   head_seq);
+          if (probe.judgement != rounds[r].judgement
+              || probe.cycle + ARBITER_CYCLES - advance.cycle != longint'(rounds[r].offset + 2)
+              || advance.engine_free + RELEASE_SPACING > advance.cycle) begin
+            fail($sformatf("forward pairs: %0s: seq %0d judged %0s, %0d cycles after the advance, planned %0s, %0d",
+                           rounds[r].name, probe_seq, probe.judgement.name(), probe.cycle + ARBITER_CYCLES - advance.cycle,
+                           rounds[r].judgement.name(), rounds[r].offset + 2));
+          end
+        end
+      end
+      if (!found) begin
+        fail($sformatf("forward pairs: %0s: no copy of seq %0d with the advance of seq %0d", rounds[r].name, probe_seq,
+                       head_seq));
+      end
+    end
+    set_delay(PAIR_SLICE, DELAY_RESET);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
   // stalls: egress held until the slots run out, loss events of aligned lanes, writes held by the clear
 
   // Three kept copies granted back to back at exactly six free slots take slice 0 down to three, with the
@@ -2637,6 +2767,7 @@ module harderwijk_tb;
         test_lost_runs();
         restart("limits: window pairs");
         test_window_pairs();
+        test_forward_pairs();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
