@@ -157,9 +157,13 @@ miter ran both filters from one state with the reset low in the first cycle and 
 an induction of depth 1: every register other than the words, their enables and the two maps equal in
 both filters, the XOR of the two pending words of every flow equal, the read and decision stages holding
 the latest words in each filter, and the maps equal behind a read or a decision. Its base case passes.
-With z3 the induction step gave no answer in 20 minutes, also with the mutant's shared registers read
-from the reference filter, and ``abc pdr`` did not get past building its AIG, which holds the four
-bitmaps as 65,536 flops.
+The induction step in z3 gave no answer in 11 minutes on the two whole filters and in 20 minutes with
+the mutant's registers read from the reference filter. With the XOR of the words assumed rather than
+proven, z3 found after 12 minutes a state that the invariant had left open: a flow state write without
+a slide whose write enables differ between the filters, which the RTL never reaches because only a
+copy writes plane B and only a rewrite writes it with the state. The invariant with that case added
+was still running when this record was written. ``abc pdr`` did not get past building its AIG, which
+holds the four bitmaps as 65,536 flops.
 
 Advance of a closed flow (mutant 108)
 -------------------------------------
