@@ -413,6 +413,9 @@ that flow, and a late copy decided in the one cycle after the close reaches the 
 from the register clock (10 ns against 0.709 ns), so its core cycle moves between attempts and a sweep
 of the copy's arrival can step over that cycle. No such phase was built.
 
+Such a phase was built later, with ``fetch_gap`` and ``close_write_accepted`` beside it
+(``runs/engine-race-mutants.rst``).
+
 Run times
 ~~~~~~~~~
 
@@ -450,6 +453,9 @@ sign-off command's rules for a bench say that it does not reach inside ``dut``, 
 runs the same bench at every level, so no such force was added. The gap described in Scan data in the
 gate-level runs above stays open. It closes if the partitions' RTL passes ``scan_in`` to ``scan_out``
 instead of tying it to 0, which is a change for the RTL's owner.
+
+The partitions now pass ``scan_in`` through in RTL, and the bits reach every level's chains
+(``runs/scan-data-gate-level.rst``).
 
 Sign-off bench and gate-level runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
