@@ -140,14 +140,14 @@ Power was read by the sign-off command at the typical corner on the bench's work
      - 148.6 mW
      - the merge slice's whole sign-off run on run 47
    * - ``assembler``
-     - 80.9 mW
-     - the assembler's whole sign-off run on run 47
+     - 81.0 mW
+     - the assembler's release run of 1.0 (layout of run 47)
    * - ``harderwijk``, own cells
-     - 23.2 mW
-     - the top's whole sign-off run on run 47, less the partitions' own runs
+     - 23.7 mW
+     - the top's release run of 1.0, less the partitions' own runs
    * - Unit
-     - 698.6 mW
-     - the top's whole sign-off run on run 47, each partition at its own run's power
+     - 699.2 mW
+     - the top's release run of 1.0, each partition at its own run's power
    * - Sensor (``VDDA``)
      - 1.05 mW
      - 1.5 mA at 0.7 V, the specification's figure
@@ -186,12 +186,13 @@ nodes of the partition's pins, and it puts the assembler's whole power on ``VDDA
 sensor draws 1.5 mA. The top's four drop items are therefore 'tool:' rows in the sign-off command's pending
 list (``signoff/pending``), and ``make check-top-ir`` stands in for them. It solves the top's grid in the
 layout tool with each partition's current spread over its own pins at its own whole run's power, the top's
-cells at their power in the top's run, and the sensor rails at 1.5 mA. On run 47 it reads 1.506% (``VDD``)
-and 1.584% (``VSS``), within the top's 1.6% share, both at the clock trunk's buffer in channel 2. The
-slices' higher power since the function fixes took ``VSS`` from 1.477% (run 40) to within 0.016
-percentage points of the share. The sensor rails pass: 0.899% (``VDDA``) and 0.787% (``VSSA``) at the top,
+cells at their power in the top's run, and the sensor rails at 1.5 mA. In release 1.0 it reads 1.517%
+(``VDD``) and 1.594% (``VSS``), within the top's 1.6% share, both at the clock trunk's buffer in channel 2.
+The slices' higher power since the function fixes took ``VSS`` from 1.477% (run 40) to 1.584% (run 47),
+and the testbench's random scan bits, which now reach the partitions' scan inputs in the workload run,
+to within 0.006 percentage points of the share. The sensor rails pass: 0.899% (``VDDA``) and 0.787% (``VSSA``) at the top,
 1.276% and 1.164% with the assembler's share. The sign-off command reads 5.71% and 6.06% on the core rails,
-42.3% on ``VDDA`` and 35.0% on ``VSSA`` (``make signoff`` on run 47), on its 'tool:' rows. If your bump plan differs from
+42.3% on ``VDDA`` and 35.0% on ``VSSA`` (release 1.0, as on run 47), on its 'tool:' rows. If your bump plan differs from
 the lattice above, run the drop again with your own bumps.
 
 
@@ -487,8 +488,8 @@ models are estimates.
 Open items
 ==========
 
-* The top is not signed off. In ``make signoff`` on run 47 it gives SIGNOFF OPEN: 28 checks pass, and its
-  four IR drop items stay on 'tool:' rows, with ``make check-top-ir`` standing in and passing (see Power
+* The top is not signed off. Its release run in 1.0 gives SIGNOFF FAIL: 29 checks pass, and only its
+  four IR drop items fail, on 'tool:' rows (a run without the release bars gives SIGNOFF OPEN), with ``make check-top-ir`` standing in and passing (see Power
   and IR drop). Its setup at SS passes by 1.57 ps, and flat timing's func setup at SS by 0.5 ps.
 * Flat timing on run 40 missed hold at FF by 2.09 ps on ``eg_ready[0]``, and on run 47 it passes with
   +6.0 ps, without a change made for it. The north strip's registers take the clock later than the slices'

@@ -573,3 +573,14 @@ the sum over the global route stage's last congestion report, after its repair.
      - 0
      - 0
      - 51,772 placed
+
+   * - `release-1.0 <release-1.0.rst>`_
+     - a527357
+     - all
+     - every level to GDS again, the layouts of run 47 byte for byte; release runs
+     - as run 47
+     - 0.0
+     - as run 47
+     - 0
+     - 0
+     - as run 47
