@@ -112,4 +112,9 @@ which differs from a527357 only in documents and records.
 
 A release run compares its figures with ``runs/signoff.csv`` and can't record them, so a second ``make
 signoff THREADS=14 CPUS=0-13 SIGNOFF_FLAGS=--record``, without the release bars, ran afterwards on another
-clean checkout of a527357 and recorded the file. The README gives its verdicts.
+clean checkout of a527357 and recorded the file. It rebuilt the same final DEFs and gave SIGNOFF PASS at
+the merge slice and the assembler (27 passed each, ``record`` not applicable while recording) and
+SIGNOFF OPEN at the top, 28 passed, with ``ir`` open on the same four 'tool:' rows and the same readings.
+Only two recorded figures moved: the assembler's power from 80.9085 to 81.0046 mW and the unit's from
+698.639 to 699.236 mW, because the testbench's random ``scan_in`` bits now toggle the partitions' scan
+input buffers in the workload run.

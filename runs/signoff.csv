@@ -36,7 +36,7 @@ assembler,excepted_endpoints,0
 assembler,exceptions,4
 assembler,hold_slack_ns,0.008104
 assembler,period_ns,0.709
-assembler,power_mw,80.9085
+assembler,power_mw,81.0046
 assembler,setup_slack_ns,0.004683
 assembler,synth_cells,69707
 assembler,timed_endpoints,103700
@@ -80,7 +80,7 @@ harderwijk,exceptions,21
 harderwijk,hold_slack_ns,0.007611
 harderwijk,max_delays_ns,10.709
 harderwijk,period_ns,0.709
-harderwijk,power_mw,698.639
+harderwijk,power_mw,699.236
 harderwijk,setup_slack_ns,0.001567
 harderwijk,synth_cells,27748
 harderwijk,timed_endpoints,31601
