@@ -273,8 +273,9 @@ synchronizers, so you need not release them in step with a clock.
    * - ``rst_core_n``
      - 4 ``clk_core`` cycles (2.8 ns)
      - Resets all core logic, the slices and the assembler. Every flow closes, and cells in progress on the
-       lanes and the egress streams are abandoned. ``pa_link`` and ``pb_link`` fall and rise again about
-       263 cycles after the release, when the slices have cleared their state. The sensor domain leaves
+       lanes and the egress streams are abandoned. ``pa_link`` and ``pb_link`` fall at the fourth
+       ``clk_core`` edge after ``rst_core_n`` falls (the specification, section Resets, says what can
+       still leave before it) and rise again about 263 cycles after the release, when the slices have cleared their state. The sensor domain leaves
        reset 56 cycles after the rest of the core.
    * - ``rst_reg_n``
      - 2 ``clk_reg`` cycles (20 ns)

@@ -368,7 +368,9 @@ The top's registers answer one ``clk_core`` cycle after their request reaches th
      - [15:0]
      - RO
      - 0
-     - ``clk_core`` cycles since the core reset, wrapping. The slices' copy runs two cycles behind.
+     - 0 in the first cycle after the core leaves reset (5 ``clk_core`` edges after ``rst_core_n``
+       rises), one more every ``clk_core`` cycle after it, wrapping. The slices' copy runs two cycles
+       behind.
    * - 0x0003
      - ``SCRATCH``
      - [31:0]
@@ -430,7 +432,7 @@ write and a register read two cycles after the request reaches it.
      - RW
      - 564
      - D in ``clk_core`` cycles. A written value below 282 is stored as 282 and one above 846 as 846, with
-       all 32 bits compared.
+       all 32 bits compared as an unsigned number.
    * - 0x1001
      - ``STATUS``
      - [0]
@@ -625,6 +627,10 @@ the host cannot see, the table says that the order is free.
      - The filter grants one request a cycle, round robin over the lanes, and its pipeline forwards each
        decision to the next copy of the same flow. The first copy granted is kept, and the second is
        counted in ``DUPLICATES``. Which plane's copy is kept is free.
+   * - Two copies of one closed flow with different numbers, one from each plane, decided close together
+     - The copy decided first opens the flow at its number, and the other is judged against that E by
+       rules 4 to 8, so a lower number is discarded (``WINDOW_DISCARDS``) and never leaves. Which copy
+       opens is free.
    * - A copy and a hole toggle of the same number
      - Hole toggles are granted ahead of copies, and the number leaves as a hole either way. If the toggle
        is decided first, the copy counts as a duplicate. If the copy is decided first, it is kept into the

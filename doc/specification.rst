@@ -136,8 +136,8 @@ exceeds 17, so no memory limits the lane rate.
      - one push per queued copy and one pop per head
      - 4
    * - Flow state
-     - one read (prefetch of E) and one write (new E) per head, with opens, rebases, closes and
-       register reads in free cycles
+     - one read (prefetch of E) and one write (new E) per head. Opens, rebases and closes are written
+       ahead of the prefetch, so each can delay a head by a cycle; register reads take free cycles
      - 4
    * - Frame-phase table
      - one read and one write per release of its stream, at most one release in 4 cycles
@@ -272,7 +272,8 @@ a new E ((*n* − E) mod 128 ≥ 64) are dropped and their slots freed, one per 
 
 The store holds the 12 late cells that one lane can have within one skew interval. An entry stays until
 its successor's hole phase, however, about D − 203 cycles after it arrived at full skew (643 cycles at
-D = 846), so sustained loss on the faster plane needs more. A copy that finds fewer than two entries free
+D = 846), so sustained loss on the faster plane needs more. A released entry counts as free from the second cycle after its cell leaves in the walk, and entries
+dropped behind a new E are freed one a cycle. A copy that finds fewer than two entries free
 is discarded (``LATE_OVERFLOW``), and its number leaves as a hole although the other plane delivered it.
 This is a limit of the design. A store of ``LANES`` × 50 entries, which holds every load within the skew
 and delay limits, did not meet timing.
@@ -1053,8 +1054,10 @@ unchanged.
    * - ``rst_core_n``
      - Resets all ``clk_core`` logic, the four slices and the assembler. Every flow closes, registers and
        counters return to their reset values, and cells in progress on the lanes and the egress streams
-       are abandoned. ``pa_link`` and ``pb_link`` fall, and no lane credit, egress valid or new register
-       acknowledge leaves during the reset. ``clk_sensor`` stops low. A register handshake that is open
+       are abandoned. The reset reaches the core logic at the fourth ``clk_core`` edge after ``rst_core_n``
+       falls. Until then the core runs on, so lane credits, egress words and the acknowledge of an access
+       that it finishes can still leave. From that edge ``pa_link`` and ``pb_link`` are low, and no
+       credit, egress valid or new acknowledge leaves until the release. ``clk_sensor`` stops low. A register handshake that is open
        is served once after the release, and the host sees one ``reg_ack`` for it. An access that was
        acknowledged before the reset and is still held by the host is served again, which is harmless
        because a write only sets or clears a value and a read changes nothing.
@@ -1391,8 +1394,8 @@ slice. The top keeps its locked port delay plus 35 ps for its port buffer and th
    * - ``scan_in``, ``scan_out``
      - in, out
      - top chains
-     - 425
-     - 263
+     - 100
+     - 588
 
 Delays are maximum input or output delays from the mean clock arrival at the partition's registers, and
 every minimum is 0 unless given. ``eg_ready`` keeps half a cycle inside the assembler because it drives
