@@ -91,6 +91,10 @@ $(LEVELS:%=ci-timing-%): ci-timing-%: $(CI_AFTER_FLOW)
 # markers from the last stage of a level. Each miss may stand in the pending list under a key of its own,
 # without a colon (flow-slack-LEVEL, flow-constraints-LEVEL, flow-unconstrained-LEVEL, flow-overflow-LEVEL,
 # flow-drc-LEVEL), with its figure.
+# The final stage's log holds one constraint check for each mode and corner, and a missing or unread one
+# fails the step. An earlier stage checks no constraints, so flow-unconstrained fails there unless pending.
+constraint_row = ^final timing of $(1), $$mode mode, $$corner corner: setup -?[0-9.]+ ps, hold -?[0-9.]+ ps, \
+    [0-9]+ unconstrained endpoints, [0-9]+ other constraint warnings$$
 timing_check = stage=$(CI_STAGE_$(1)); log=$(BUILD)/$(1)/$$stage/$$stage.log; \
     [ -f $$log ] || { echo "timing of $(1): no log $$log"; exit 1; }; \
     setup=$$(awk '$$1 == "worst" && $$2 == "slack" && $$3 == "max" { value = $$4 } END { print value }' $$log); \
@@ -98,7 +102,19 @@ timing_check = stage=$(CI_STAGE_$(1)); log=$(BUILD)/$(1)/$$stage/$$stage.log; \
     echo "$$setup $$hold" | grep -Eq '^-?[0-9.]+ -?[0-9.]+$$' \
         || { echo "timing of $(1): no worst slack in $$log"; exit 1; }; \
     unmatched=$$(grep -cE '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $$log); \
-    unconstrained=$$(grep -oE 'There (is|are) [0-9]+ unconstrained endpoints?' $$log | awk '{ count += $$3 } END { print count + 0 }'); \
+    if [ $$stage = final ]; then \
+        unconstrained=0; \
+        for mode in $(FINAL_MODES); do for corner in $(FINAL_CORNERS); do \
+            rows=$$(grep -E "$(constraint_row)" $$log); \
+            [ $$(printf '%s' "$$rows" | grep -c .) -eq 1 ] \
+                || { echo "timing of $(1): no single constraint check of the $$mode mode at $$corner in $$log"; exit 1; }; \
+            count=$$(( $$(echo "$$rows" | sed -E 's/.* ([0-9]+) unconstrained endpoints, ([0-9]+) other .*/\1 + \2/') )); \
+            [ $$count -gt $$unconstrained ] && unconstrained=$$count; \
+        done; done; \
+        checked="$$unconstrained unconstrained endpoints or other constraint warnings in the worst mode and corner"; \
+    else \
+        unconstrained=unchecked; checked="unconstrained endpoints not checked at $$stage"; \
+    fi; \
     groute=$(BUILD)/$(1)/groute/summary.txt; \
     overflow=$$(awk '$$1 == "overflow" { value = $$2 } END { print value }' $$groute 2>/dev/null); \
     echo "$$overflow" | grep -Eq '^[0-9]+$$' || { echo "timing of $(1): no global-route overflow in $$groute"; exit 1; }; \
@@ -107,12 +123,12 @@ timing_check = stage=$(CI_STAGE_$(1)); log=$(BUILD)/$(1)/$$stage/$$stage.log; \
         markers=$$(grep -c '^violation type' $(BUILD)/$(1)/final/drc.rpt); \
     else markers=0; fi; \
     echo "timing of $(1) at $$stage: worst slack setup $$setup, hold $$hold; $$unmatched constraints that match nothing;" \
-        "$$unconstrained unconstrained endpoints; global-route overflow $$overflow; $$markers router DRC markers"; \
+        "$$checked; global-route overflow $$overflow; $$markers router DRC markers"; \
     grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $$log | head -5 | sed "s/^/    /"; \
     failed=0; \
     for item in flow-slack:$$(awk -v setup=$$setup -v hold=$$hold 'BEGIN { print (setup < 0 || hold < 0) }') \
                 flow-constraints:$$([ $$unmatched -gt 0 ] && echo 1 || echo 0) \
-                flow-unconstrained:$$([ $$unconstrained -gt 0 ] && echo 1 || echo 0) \
+                flow-unconstrained:$$([ "$$unconstrained" = 0 ] && echo 0 || echo 1) \
                 flow-overflow:$$([ $$overflow -gt 0 ] && echo 1 || echo 0) \
                 flow-drc:$$([ $$markers -gt 0 ] && echo 1 || echo 0); do \
         key=$${item%:*}-$(1); \

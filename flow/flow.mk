@@ -111,16 +111,15 @@ $(BUILD)/$(1)/eco/$(1).odb: $(BUILD)/$(1)/eco/inputs.sha
 	@$(call eco_round,$(1),4,hold,$(BUILD)/$(1)/eco/round_3.odb,$(BUILD)/$(1)/eco/$(1).odb)
 
 $(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/eco/$(1).odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/eco/$(1).def constraints/$(1)_func.sdc $(call stage_scripts,$(1),final,flow/lib/eco.tcl)
+	@$(STAMP) $$@ $(BUILD)/$(1)/eco/$(1).def $(FINAL_MODES:%=constraints/$(1)_%.sdc) \
+	    $(call stage_scripts,$(1),final,flow/lib/final_timing.tcl)
 
 $(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/final/inputs.sha
 	@echo "final layout of $(1)"
 	@$(call layout,$(1),final)
-	@$(foreach corner,ss tt ff,$(call final_timing,$(1),$(corner)) &&) true
-	@grep -h "^corner" $(BUILD)/$(1)/final/timing_*.log
-	@awk '$$$$1 == "worst" && $$$$2 == "slack" && ($$$$3 == "max" || $$$$3 == "min") { if (!($$$$3 in worst) || $$$$4 < worst[$$$$3]) worst[$$$$3] = $$$$4 } \
-	    END { print "worst of the corners, each timed alone:"; print "worst slack max " worst["max"]; print "worst slack min " worst["min"] }' \
-	    $(BUILD)/$(1)/final/timing_*.log >> $(BUILD)/$(1)/final/final.log
+	@$(foreach corner,$(FINAL_CORNERS),$(foreach mode,$(FINAL_MODES),$(call final_timing,$(1),$(mode),$(corner)) &&)) true
+	@$(call final_summary,$(1)) >> $(BUILD)/$(1)/final/final.log
+	@sed -n "/^final timing, each mode and corner/,$$$$ p" $(BUILD)/$(1)/final/final.log
 
 doc/images/$(1).png: $(BUILD)/$(1)/final/$(1).odb flow/picture.tcl
 	@echo "picture of $(1)"
@@ -193,11 +192,21 @@ ECO_CORNER_hold := ff
 eco_round = $(call one_corner,$(1),$(ECO_CORNER_$(3))) ECO_ROUND=$(2) ECO_STEP=$(3) ECO_INPUT=$(4) ECO_OUTPUT=$(5) \
     $(LAYOUT) flow/lib/eco.tcl > $(BUILD)/$(1)/eco/round_$(2).log 2>&1 || (tail -30 $(BUILD)/$(1)/eco/round_$(2).log; exit 1)
 
-# the final layout's timing at one corner
-# The final stage's log ends with the worst of the three, because its own session times both corners together,
-# with one reference register for the port budgets, and reads up to 2 ps apart from sign-off.
-final_timing = $(call one_corner,$(1),$(2)) ECO_STEP=report ECO_INPUT=$(BUILD)/$(1)/final/$(1).odb \
-    $(LAYOUT) flow/lib/eco.tcl > $(BUILD)/$(1)/final/timing_$(2).log 2>&1 || (tail -30 $(BUILD)/$(1)/final/timing_$(2).log; exit 1)
+# the final layout's timing and constraint check in one mode at one corner
+# The final stage's log ends with each mode and corner and the worst of them, because its own session times
+# both corners together in the functional mode, with one reference register for the port budgets, and reads up
+# to 2 ps apart from sign-off. The timer's warnings go along, so that constraints which match nothing in any
+# mode show there.
+FINAL_MODES := func shift
+FINAL_CORNERS := ss tt ff
+final_timing_logs = $(foreach corner,$(FINAL_CORNERS),$(FINAL_MODES:%=$(BUILD)/$(1)/final/timing_%_$(corner).log))
+final_timing = $(call one_corner,$(1),$(3)) MODE=$(2) $(LAYOUT) flow/lib/final_timing.tcl \
+    > $(BUILD)/$(1)/final/timing_$(2)_$(3).log 2>&1 || (tail -30 $(BUILD)/$(1)/final/timing_$(2)_$(3).log; exit 1)
+final_summary = echo "final timing, each mode and corner timed alone:"; \
+    grep -h "^final timing of $(1), " $(final_timing_logs); \
+    grep -h "^\[WARNING STA-" $(final_timing_logs) | sort -u; \
+    awk '$$$$1 == "worst" && $$$$2 == "slack" && ($$$$3 == "max" || $$$$3 == "min") { if (!($$$$3 in worst) || $$$$4 < worst[$$$$3]) worst[$$$$3] = $$$$4 } \
+        END { print "worst slack max " worst["max"]; print "worst slack min " worst["min"] }' $(final_timing_logs)
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 

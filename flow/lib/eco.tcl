@@ -2,7 +2,7 @@
 
 # Each round is a session with one corner, because sign-off times each corner in a session of its own and picks
 # the reference register of the port budgets at each corner apart. Setup is repaired at the slow corner and hold
-# at the fast one. The report step times the final layout at one corner.
+# at the fast one.
 source flow/lib/setup.tcl
 set step $::env(ECO_STEP)
 set corner $::env(CORNER)
@@ -28,11 +28,9 @@ proc time_extracted {} {
     extract_for_timing
     set ::clock_tree_built 1
     read_sdc constraints/${::level}_func.sdc
-    if {$::step ne "report"} {
-        free_scan_enable
-        if {[llength [info procs port_margins]]} {
-            port_margins
-        }
+    free_scan_enable
+    if {[llength [info procs port_margins]]} {
+        port_margins
     }
     report_worst_slack -max
     report_worst_slack -min
@@ -57,16 +55,6 @@ proc net_signatures {} {
 }
 
 time_extracted
-
-# report the final layout's figures at this corner
-if {$step eq "report"} {
-    report_checks -path_delay max -format end -group_path_count 5
-    report_checks -path_delay min -format end -group_path_count 5
-    write_summary $results/final/timing_$corner.txt
-    puts "corner $corner: setup [format %.1f [worst_slack -max]] ps (TNS [format %.1f [total_negative_slack -max]]),\
-        hold [format %.1f [worst_slack -min]] ps"
-    exit
-}
 
 # whether the corner misses what this round repairs
 proc missed {} {
