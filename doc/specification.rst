@@ -244,13 +244,10 @@ toggle is needed, because the rebase has rewritten both words.
 
 The gap that leaves as holes is limited to ``REBASE_HOLES_MAX`` = 255 numbers. The holes leave from the
 rebasing cell's deadline less 16, one in 4 cycles, so the cell leaves 4 × 255 − 16 = 1,004 cycles late,
-and the cells queued behind it share that delay. A release must stay less than 1,024 cycles late,
-because the 11-bit deadline cannot tell a later head from an early one (see Lateness under contention), and
-255 is the longest gap that keeps the cell and the contention of a second lane (4 cycles †) below that.
-The gap field is 8 bits for the same reason. A longer gap rebases as before and leaves no holes, so the
-egress stream sees the sequence number jump, and the frame phase still stays right because it is
-computed from the sequence number itself. At full load behind such a cell the slice holds
-124 + 2 × 1,004 / 17 = 242 cells †, within the 250 slots that the filter can fill.
+and the cells queued behind it share that delay. The limit is set by the 8-bit gap field. A longer gap
+rebases as before and leaves no holes, so the egress stream sees the sequence number jump, and the frame
+phase still stays right because it is computed from the sequence number itself. At full load behind such
+a cell the slice holds 124 + 2 × 1,004 / 17 = 242 cells †, within the 250 slots that the filter can fill.
 
 A rebase is safe against the slower plane's old copies. A number before E has left only after both its
 copies arrived or were lost, so every old copy still in flight is of a number at or after the old E and
@@ -458,11 +455,49 @@ next head over in the cycle its E write was accepted, it fell 32 cycles behind (
        simulation of the slice's control units at ``LANES`` = 4, with one spare engine cycle per cell
        time, gave at most 57 cycles. At ``LANES`` = 2 the engine has 9 spare cycles per cell time †.
 
-The deadline is kept in 11 bits. A head counts as due when (``time_now`` − deadline) mod 2048 < 1024,
-so a waiting head (at most 846 cycles early) never looks due, and a release must never fall 1,024 or
-more cycles late. The bounds above stay below that, at 1,004 + 4 † cycles with a constant D (236 + 4 †
-without a rebase gap) and about 585 right after D is lowered from 846 to 282. A rebase gap of more than
-112 numbers while the lateness after a lowering of D lasts is not covered by either bound.
+One walk at a time keeps a release below 1,024 cycles late, at 1,004 + 4 † cycles for a rebase gap of 255
+with a constant D, 236 + 4 † without a rebase gap and about 585 right after D is lowered from 846 to 282.
+Several walks in a row and an egress stall of any length can make a release later than that. The 11-bit
+deadline then no longer tells the head from an early one, so the engine keeps the answer. A head that has
+once read as due (or at hole time) stays so until it leaves, and it is released as soon as the engine and
+the credits allow.
+
+A head counts as due when (``time_now`` − deadline) mod 2048 < 1024 and as at hole time when the same
+holds 16 cycles earlier. A waiting head is at most 846 cycles early, so it never reads as due. The test
+reads right up to 1,023 cycles late, and the flags and age marks below carry the answer past that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - Register
+     - Bits
+     - Content
+   * - ``next_overdue``
+     - 1
+     - The next head is due and at hole time. Loaded at the take from the oldest age mark, then set by the
+       11-bit test one cycle after the exact deadline, so that it never runs ahead of the head's own test.
+   * - ``head_due_seen``, ``head_hole_seen``
+     - 2
+     - The active head has read as due, or at hole time. Loaded from ``next_overdue`` and the next head's
+       test when the head moves over.
+   * - ``taken_pointer``
+     - 9
+     - Entries taken from the queue by the engine. The queue's read pointer runs up to two ahead of it,
+       because the queue prefetches two heads, and these count as not taken.
+   * - ``mark_pointer``, ``mark_waiting``
+     - 8 × 10
+     - Eight age marks. When bits [6:0] of the engine's sampled time are zero (once in 128 cycles), the
+       queue's write pointer goes into the first mark and the others move one on. A mark waits while the
+       queue holds entries before it that the engine has not taken.
+
+The oldest mark is 897 to 1,024 cycles old. An entry taken while it waits was pushed more than 896
+cycles before, so with D at most 846 it is past its deadline and counts as due and at hole time at once.
+Every entry is under the oldest mark within 1,025 cycles of its push, so an entry taken without the mark
+is at most 1,025 − 282 + *x* cycles late when the next head's test first sees it, where *x* is the time
+from the copy's arrival to its push (5 cycles without contention). The test reads it right for *x* up to
+281 cycles. Arbitration alone keeps *x* far below that. A copy that the filter holds back for want of
+free slots, after an egress stall that fills the cell buffer, can wait longer and is not covered.
 
 
 Descriptor

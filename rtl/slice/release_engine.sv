@@ -76,6 +76,8 @@ module release_engine
 
   localparam int SPACING = 4;
   localparam int CREDIT_BITS = $clog2(REL_CREDITS + 1);
+  localparam int AGE_MARKS = 8;
+  localparam int AGE_PERIOD_BITS = 7;
 
   // Register time and credit returns on entry, because both arrive late from the top. The sampled
   // time trails time_now by one cycle, so the head keeps its deadline less one.
@@ -172,6 +174,10 @@ module release_engine
   logic [GAP_BITS-1:0]         next_live_gap;
   logic                        next_transfer;
   logic                        head_free;
+  logic                        next_overdue;
+  logic [DEADLINE_BITS-1:0]    next_past_deadline;
+  logic                        next_due_now;
+  logic                        take_overdue;
 
   // unpack the descriptor
   assign next_deadline = next_descriptor[DEADLINE_BITS-1:0];
@@ -213,6 +219,21 @@ module release_engine
     end
   end
 
+  // Test the next head a cycle after the exact deadline, so that its flag never runs ahead of the
+  // head's own test.
+  assign next_past_deadline = time_sampled - next_deadline;
+  assign next_due_now = !next_past_deadline[DEADLINE_BITS-1];
+
+  // Keep the flag set until the head leaves, because the 11-bit test reads a head that is 1,024 or
+  // more cycles late as early.
+  always_ff @(posedge clk) begin
+    if (head_take) begin
+      next_overdue <= take_overdue;
+    end else begin
+      next_overdue <= next_overdue || next_due_now;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (head_take) begin
       next_descriptor <= head_descriptor;
@@ -225,6 +246,52 @@ module release_engine
       next_state_next <= next_live_next;
       next_state_open <= next_live_open;
       next_state_gap <= next_live_gap;
+    end
+  end
+
+  // queue age marks
+  logic [SLOT_BITS:0]          taken_pointer;
+  logic [SLOT_BITS:0]          mark_pointer [AGE_MARKS];
+  logic [AGE_MARKS-1:0]        mark_waiting;
+  logic [AGE_MARKS-1:0]        mark_open;
+  logic                        mark_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_pointer <= '0;
+    end else if (head_take) begin
+      taken_pointer <= taken_pointer + 1'b1;
+    end
+  end
+
+  // A mark stays open while entries queued before it are still to be taken.
+  always_comb begin
+    for (int i = 0; i < AGE_MARKS; i++) begin
+      mark_open[i] = mark_waiting[i] && taken_pointer != mark_pointer[i];
+    end
+  end
+
+  // Note the write pointer every 128 cycles. The oldest of eight marks is 897 to 1,024 cycles old, so
+  // an entry taken while it is open was queued more than 896 cycles ago and is past its deadline.
+  assign mark_now = time_sampled[AGE_PERIOD_BITS-1:0] == '0;
+  assign take_overdue = mark_open[AGE_MARKS-1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark_waiting <= '0;
+    end else if (mark_now) begin
+      mark_waiting <= {mark_open[AGE_MARKS-2:0], taken_pointer != queue_write_pointer};
+    end else begin
+      mark_waiting <= mark_open;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mark_now) begin
+      mark_pointer[0] <= queue_write_pointer;
+      for (int i = 1; i < AGE_MARKS; i++) begin
+        mark_pointer[i] <= mark_pointer[i-1];
+      end
     end
   end
 
@@ -246,6 +313,8 @@ module release_engine
   logic                        head_drop;
   logic                        head_committed;
   logic                        head_snoop;
+  logic                        head_due_seen;
+  logic                        head_hole_seen;
 
   // Ignore flow state writes once the head has moved E past itself, since its own advance and a
   // later rebase would otherwise rebuild it as behind.
@@ -285,8 +354,8 @@ module release_engine
   assign can_release = (credits != '0 || credit_returned) && spacing == '0;
   assign past_deadline = time_sampled - head_due_at;
   assign past_hole_start = time_sampled - head_hole_start;
-  assign due = !past_deadline[DEADLINE_BITS-1];
-  assign hole_time = !past_hole_start[DEADLINE_BITS-1];
+  assign due = head_due_seen || !past_deadline[DEADLINE_BITS-1];
+  assign hole_time = head_hole_seen || !past_hole_start[DEADLINE_BITS-1];
   assign in_holes = head_holes != '0;
 
   assign acting = head_valid_q && head_prepared && !head_snoop;
@@ -355,6 +424,15 @@ module release_engine
       head_next <= state_write_next;
       head_open <= state_write_open;
       head_gap <= state_write_gap;
+    end
+
+    // hold due and hole time once seen
+    if (next_transfer) begin
+      head_due_seen <= next_overdue || next_due_now;
+      head_hole_seen <= next_overdue || next_due_now;
+    end else begin
+      head_due_seen <= due;
+      head_hole_seen <= hole_time;
     end
 
     // prepare: full sequence number, drop decision, first number to serve
