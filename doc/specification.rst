@@ -330,15 +330,16 @@ Release rule
 The release engine serves the queue head (flow *f*, sequence number *s*, slot, deadline) and prefetches
 E(*f*) and the rebase gap while the head waits. A head is dropped, with its slot freed, when its number is
 behind E, when its flow is not open or when its flow is closing. At the deadline less ``HOLE_LEAD_CYCLES``
-(16) the engine commits the head: it moves E to *s* + 1 and from then on walks *n* from the old E (less the
-gap, for the cell that rebased the flow) to *s* − 1 in order. It searches the late store for (*f*, *n*),
-which takes a cycle. A hit whose write has started is released at once as data, ahead of its own
-deadline, and a hit whose write has not started makes the engine wait. A miss is released as a hole to
-the assembler. At the deadline, or as soon as the engine is free after it, *s* itself is released, and
-the late store drops the flow's entries behind *s* + 1. The engine starts at most one release (cell or
-hole) in any 4 cycles and spends one release credit on each. It takes the next head over in the cycle
-after a cell leaves, prepares it in the next and searches the late store in the one after, so the first
-hole of the next head can follow the cell by exactly 4 cycles.
+(16) the engine commits the head: it moves E to *s* + 1 and from then on walks *n* from the old E less the
+flow's rebase gap to *s* − 1 in order, which is the gap and then the numbers from E to *s* − 1. The gap is
+zero except for the cell that rebased the flow, and the filter keeps the walk within 255 numbers. The
+engine searches the late store for (*f*, *n*), which takes a cycle. A hit whose write has started is
+released at once as data, ahead of its own deadline, and a hit whose write has not started makes the
+engine wait. A miss is released as a hole to the assembler. At the deadline, or as soon as the engine is
+free after it, *s* itself is released, and the late store drops the flow's entries behind *s* + 1. The
+engine starts at most one release (cell or hole) in any 4 cycles and spends one release credit on each. It
+takes the next head over in the cycle after a cell leaves, prepares it in the next and searches the late
+store in the one after, so the first hole of the next head can follow the cell by exactly 4 cycles.
 
 The commit writes E once per head, through one of two paths.
 

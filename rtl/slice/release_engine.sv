@@ -323,12 +323,8 @@ module release_engine
 
   // rebuild s from E and the low sequence bits
   logic [DESC_SEQ_BITS-1:0]    seq_offset;
-  logic                        gap_walk;
 
   assign seq_offset = head_seq_low - head_next[DESC_SEQ_BITS-1:0];
-
-  // The copy that rebased the flow sits at E and walks the lost numbers behind it.
-  assign gap_walk = seq_offset == '0 && head_gap != '0;
 
   // release conditions
   logic [CREDIT_BITS-1:0]      credits;
@@ -435,12 +431,13 @@ module release_engine
       head_hole_seen <= hole_time;
     end
 
-    // prepare: full sequence number, drop decision, first number to serve
+    // Prepare the full number, the drop decision and the walk. Every head walks the rebase gap behind
+    // E and then the numbers from E to itself. The filter keeps the sum within 255.
     if (head_valid_q && !head_prepared) begin
       head_seq <= head_next + SEQ_BITS'(seq_offset);
       head_after <= head_next + SEQ_BITS'(seq_offset) + 1'b1;
-      head_current <= head_next - SEQ_BITS'(gap_walk ? head_gap : '0);
-      head_holes <= gap_walk ? head_gap : GAP_BITS'(seq_offset[DESC_SEQ_BITS-2:0]);
+      head_current <= head_next - SEQ_BITS'(head_gap);
+      head_holes <= head_gap + GAP_BITS'(seq_offset[DESC_SEQ_BITS-2:0]);
       head_drop <= !head_open || seq_offset[DESC_SEQ_BITS-1];
     end else if (action_late || action_hole) begin
       head_current <= head_current + 1'b1;
