@@ -249,7 +249,10 @@ Each lane of each plane is a credit-based stream on ``clk_core``.
 * Valid beats after the 17th and before the next ``pa_start`` are ignored.
 
 A credit returns when the copy's staging buffer frees. That happens when the copy is discarded, or, if
-it is kept, when its last word has been written into the cell buffer.
+it is kept, when its last word has been written into the cell buffer. A bad copy's buffer frees once the
+slice has taken its loss event, which it does for one lane a cycle, in turn. Its credit then leaves about
+7 cycles after the last beat (or the header that cut it short), and up to 2 × ``LANES`` − 1 cycles later
+when every lane has a loss event waiting.
 
 Fabric turnaround
 -----------------

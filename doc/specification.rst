@@ -59,7 +59,8 @@ Units and partitions
 
 A ``lane_receiver`` registers its lane, computes the CRC 64 bits a cycle and holds the cell in one of
 three staging buffers. A copy is judged at its last beat. A bad copy (wrong CRC, or cut short by a new
-start) frees its buffer at once and sends a loss event. A good copy is offered to the
+start) sends a loss event to the ``loss_merge`` and keeps its buffer until the merge has taken the event.
+A good copy is offered to the
 ``duplicate_filter``, which decides whether it is kept. A kept copy gets a slot from the
 ``slot_allocator`` and is written into the ``cell_buffer`` as a wave on a 256-bit bus, word *i* into
 bank *i* in cycle *i*. It then waits in the ``descriptor_queue`` (or, when it arrived out of order, in the
@@ -681,6 +682,13 @@ start a fill goes first, then a register operation (read or clear), then the old
 come at most one in 4 cycles, so a fill waits at most one cycle and never overflows, and losses are
 served at one in 4 cycles at worst. Loss events wait in a queue of 8 per stream, and an event that finds
 the queue full is dropped and counted in that stream's ``LOSS_OVERFLOW``.
+
+The slice's ``loss_merge`` loses no event. It queues up to three events per lane, one per staging
+buffer, and passes one event a cycle to the assembler, taking the lanes in turn. A bad copy keeps its
+buffer, and with it its credit, until the merge has taken its event, which leaves no room for a fourth
+event from that lane whatever the fabric's credit turnaround. A stream's ``LOSSES``, summed over its
+flows, plus its ``LOSS_OVERFLOW`` therefore equal its slice's ``BAD_CRC`` over the same
+interval, once the events in flight have been counted.
 
 A counter clear is an operation in the same pipeline. Updates started before it are cleared, and updates
 started after it count from zero. Loss events still queued when the clear starts are counted after it.

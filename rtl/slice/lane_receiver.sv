@@ -39,9 +39,12 @@ module lane_receiver
   input  logic                       write_done,
   input  logic [1:0]                 write_done_buffer,
 
-  // bad copy
+  // bad copy and its loss event
   output logic                       bad_valid,
-  output logic [LOCAL_FLOW_BITS-1:0] bad_flow
+  output logic [1:0]                 bad_buffer,
+  output logic [LOCAL_FLOW_BITS-1:0] bad_flow,
+  input  logic                       loss_taken,
+  input  logic [1:0]                 loss_taken_buffer
 );
 
   localparam int BUFFERS = STAGING_BUFFERS;
@@ -211,9 +214,8 @@ module lane_receiver
   logic               judge_good;
   logic               judge_queued;
   logic [1:0]         judge_buffer;
-  logic [BUFFERS-1:0] judged_bad;
 
-  // A cell cut short by a new start is judged bad, so its buffer and credit come back.
+  // A cell cut short by a new start is judged bad like a CRC error.
   always_ff @(posedge clk) begin
     if (!link_q) begin
       check_valid <= 1'b0;
@@ -236,12 +238,7 @@ module lane_receiver
   end
 
   assign bad_valid = judge_valid && !judge_good;
-
-  always_comb begin
-    for (int b = 0; b < BUFFERS; b++) begin
-      judged_bad[b] = bad_valid && judge_buffer == 2'(b);
-    end
-  end
+  assign bad_buffer = judge_buffer;
 
   // Copies wait in arrival order, the head in flops that drive the request. A copy enters at its
   // last beat and is offered to the filter in the next cycle, before its check is done. If the check
@@ -327,14 +324,15 @@ module lane_receiver
     decided_keep <= decision_keep;
   end
 
-  // buffer occupancy
+  // Hold a bad copy's buffer, and so its credit, until the loss merge has taken its event. The fabric
+  // then cannot send more bad copies than the merge has room for, whatever its credit turnaround.
   logic [BUFFERS-1:0] allocate;
   logic [BUFFERS-1:0] release_buffer;
 
   always_comb begin
     for (int b = 0; b < BUFFERS; b++) begin
       allocate[b] = start_beat && free_found && free_buffer == 2'(b);
-      release_buffer[b] = judged_bad[b]
+      release_buffer[b] = (loss_taken && loss_taken_buffer == 2'(b))
                         || (decided_valid && !decided_keep && decided_buffer == 2'(b))
                         || (write_done && write_done_buffer == 2'(b));
     end

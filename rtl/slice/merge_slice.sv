@@ -110,7 +110,10 @@ module merge_slice
   logic [LANE_COUNT-1:0]                      write_done;
   logic [1:0]                                 write_done_buffer;
   logic [LANE_COUNT-1:0]                      bad_valid;
+  logic [LANE_COUNT-1:0][1:0]                 bad_buffer;
   logic [LANE_COUNT-1:0][LOCAL_FLOW_BITS-1:0] bad_flow;
+  logic [LANE_COUNT-1:0]                      loss_taken;
+  logic [1:0]                                 loss_taken_buffer;
 
   // cell buffer
   logic                                       write_valid;
@@ -217,7 +220,10 @@ module merge_slice
       .write_done        (write_done[l]),
       .write_done_buffer (write_done_buffer),
       .bad_valid         (bad_valid[l]),
-      .bad_flow          (bad_flow[l])
+      .bad_buffer        (bad_buffer[l]),
+      .bad_flow          (bad_flow[l]),
+      .loss_taken        (loss_taken[l]),
+      .loss_taken_buffer (loss_taken_buffer)
     );
   end
 
@@ -415,12 +421,15 @@ module merge_slice
   );
 
   loss_merge u_loss (
-    .clk        (clk_core),
-    .rst_n      (slice_rst_n),
-    .bad_valid  (bad_valid),
-    .bad_flow   (bad_flow),
-    .loss_valid (loss_valid),
-    .loss_flow  (loss_flow)
+    .clk          (clk_core),
+    .rst_n        (slice_rst_n),
+    .bad_valid    (bad_valid),
+    .bad_buffer   (bad_buffer),
+    .bad_flow     (bad_flow),
+    .taken        (loss_taken),
+    .taken_buffer (loss_taken_buffer),
+    .loss_valid   (loss_valid),
+    .loss_flow    (loss_flow)
   );
 
   slice_registers u_registers (
