@@ -215,8 +215,10 @@ counters of a slice add up to the copies it received.
    arrival bit is still set, so the other plane's copy counts as a duplicate and the number later
    leaves as a hole.
 6. A copy with 64 ≤ *s* − E < 32768, while no position of the window reads as arrived, rebases the
-   flow. It is treated as in rule 3, and the gap E to *s* − 1 leaves as holes ahead of it when it is at
-   most ``REBASE_HOLES_MAX`` (255) numbers long (``KEPT`` and ``REBASES``).
+   flow (``KEPT`` and ``REBASES``). E moves to *s* − 12, *s* is toggled and the copy is kept. The
+   numbers *s* − 12 to *s* − 1 leave ahead of it as holes or late data, and when *s* − E is at most
+   ``REBASE_HOLES_MAX`` (255), the numbers from the old E to *s* − 13 leave as holes before them (see
+   Rebase).
 7. A copy with 64 ≤ *s* − E ≤ 126, while some position of the window reads as arrived but none of the
    numbers E to *s* − 64, slides the window to *s* − 63 and is kept (``KEPT``, see Window, skew and
    buffer sizing).
@@ -228,33 +230,46 @@ the slice's ``time_now`` in the cycle its last beat is on the slice port, and D 
 the copy's word stage (*T* + 3 without contention). A copy is granted only while at least six slots are
 free, because up to three kept copies can be in the pipeline.
 
-Opening and rebasing write plane A's word so that *s* reads as arrived and *s* + 1 to *s* + 63 as not
-arrived, write plane B's word to zero, and set E = *s* and the open bit. A kept copy flips its own
-plane's bit, and an E advance rewrites plane A's word at the positions it passes (see Release rule).
+Opening writes plane A's word so that *s* reads as arrived and *s* + 1 to *s* + 63 as not arrived,
+writes plane B's word to zero, and sets E = *s* and the open bit. A rebase writes the words in the same
+way for its window *s* − 12 to *s* + 51, in which only *s* reads as arrived, and sets E = *s* − 12. A
+kept copy flips its own plane's bit, and an E advance rewrites plane A's word at the positions it passes
+(see Release rule).
 
 Rebase
 ------
 
 Rule 6 lets a flow recover from a gap of 64 or more numbers, which would otherwise leave every later copy
 outside the window for good. A rebase needs an empty window, so it never overtakes a cell that waits.
-It is counted in ``REBASES``. The filter writes the gap *s* − E into the flow state beside the new E, and
-the rebasing cell, when it reaches the engine at E with a gap, walks the gap's numbers as holes before it
-leaves (see Release rule). The holes carry their own sequence numbers, so each gets the AIS of its frame
+It is counted in ``REBASES``.
+
+The rebase is usually decided on the faster plane's copy of *s*, while the slower plane's copies of the
+last numbers before *s* are still on their way. The planes are skewed by at most 12 cells, so only
+*s* − 12 to *s* − 1 can still come after *s*, and the rebase sets E to *s* − 12 rather than to *s*. Those
+numbers then read as not arrived, and a copy of one of them is judged by rules 4 and 5. Since *s* has
+arrived, it goes to the late store. The filter writes the gap (*s* − 12) − E\ :sub:`old` into the flow
+state beside the new E when *s* − E\ :sub:`old` is at most ``REBASE_HOLES_MAX``, and a gap of 0
+otherwise. The rebasing cell, at E + 12 when it reaches the engine, walks the gap's numbers and then
+*s* − 12 to *s* − 1 before it leaves (see Release rule), so each lost number leaves as a hole and each
+late copy as data. The holes carry their own sequence numbers, so each gets the AIS of its frame
 position and the frame phase runs on across the gap as if the cells had come (see Frame phase). No hole
 toggle is needed, because the rebase has rewritten both words.
 
-The gap that leaves as holes is limited to ``REBASE_HOLES_MAX`` = 255 numbers. The holes leave from the
+The walk of the rebasing cell is limited to ``REBASE_HOLES_MAX`` = 255 numbers. The holes leave from the
 rebasing cell's deadline less 16, one in 4 cycles, so the cell leaves 4 × 255 − 16 = 1,004 cycles late,
 and the cells queued behind it share that delay. The limit is set by the 8-bit gap field. A longer gap
-rebases as before and leaves no holes, so the egress stream sees the sequence number jump, and the frame
-phase still stays right because it is computed from the sequence number itself. At full load behind such
-a cell the slice holds 124 + 2 × 1,004 / 17 = 242 cells †, within the 250 slots that the filter can fill.
+leaves only its last 12 numbers, as holes or late data, so the egress stream sees the sequence number
+jump, and the frame phase still stays right because it is computed from the sequence number itself. At
+full load behind such a cell the slice holds 124 + 2 × 1,004 / 17 = 242 cells †, within the 250 slots that
+the filter can fill.
 
 A rebase is safe against the slower plane's old copies. A number before E has left only after both its
-copies arrived or were lost, so every old copy still in flight is of a number at or after the old E and
-reads as behind after the rebase. A copy discarded outside the window does not count as a first copy.
-After a forward jump the first copy of the new sequence is therefore discarded while old cells still
-wait, and the other plane's copy of the same number may be the one that rebases, so its payload leaves.
+copies arrived or were lost, so every old copy still in flight is of a number at or after the old E. A
+copy of *s* − 12 to *s* − 1 is taken as above, and any older one is more than the skew behind *s*, so it
+can only belong to a sequence that jumped, and it reads as behind after the rebase. A copy discarded
+outside the window does not count as a first copy. After a forward jump the first copy of the new
+sequence is therefore discarded while old cells still wait, and the other plane's copy of the same number
+may be the one that rebases, so its payload leaves.
 Rebase covers forward jumps only. After a jump of 32,768 or more (a restart behind E) every copy reads
 as behind and is discarded until the sequence reaches E again or the flow is closed.
 

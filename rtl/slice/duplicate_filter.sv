@@ -87,6 +87,9 @@ module duplicate_filter
   localparam int GROUP_SIZE = 1 << GROUP_BITS;
   localparam logic [WINDOW-1:0] NO_WORD = '0;
 
+  // A rebase keeps the numbers of one skew interval behind its copy open for the slower plane.
+  localparam int SKEW_CELLS = SKEW_LIMIT_CYCLES / (CELL_BEATS + 1);
+
   // own plane of a lane
   function automatic logic lane_plane_b(input logic [LANE_BITS-1:0] lane);
     lane_plane_b = 32'(lane) >= LANES;
@@ -121,6 +124,7 @@ module duplicate_filter
   logic [DEADLINE_BITS-1:0]    w_deadline;
   logic [GAP_BITS-1:0]         w_gap;
   logic                        w_slide;
+  logic                        w_rebase;
   logic [SEQ_BITS-1:0]         w_next;
   logic                        w_write_a;
   logic                        w_write_b;
@@ -469,7 +473,8 @@ module duplicate_filter
   // Compare s with E ahead of the decision: with each candidate E, which are then selected, and with the
   // number of the copy now deciding, which becomes E if that copy opens or rebases the flow.
   // For an E advance, seq is the new E, and passed marks the positions of the numbers from E up to it.
-  // For a rebase, gap is the number of lost numbers ahead of the copy, if it is within the hole limit.
+  // For a rebase, gap is the number of lost numbers ahead of the new base, if the copy is within the hole
+  // limit of the base.
   // For a slide, slid marks the positions of the numbers that the window base passes to take the copy.
   typedef struct packed {
     logic                in_window;
@@ -506,7 +511,7 @@ module duplicate_filter
       result.passed = ~below_base | below;
     end
     result.gap_served = distance[SEQ_BITS-1:GAP_BITS] == '0;
-    result.gap = distance[GAP_BITS-1:0];
+    result.gap = distance[GAP_BITS-1:0] - GAP_BITS'(SKEW_CELLS);
 
     // slide over base .. seq - 64, whose last position is that of seq
     result.slide = distance[SEQ_BITS-1:7] == '0 && distance[6] && distance[5:0] != 6'd63;
@@ -527,6 +532,7 @@ module duplicate_filter
   compare_t                    compare_stored;
   // verilator lint_on UNUSEDSIGNAL
   compare_t                    compare_forward;
+  compare_t                    compare_rebased;
   compare_t                    compare_slid;
 
   assign compare_lookup = compare_window(r_seq, lookup_next, r_after, r_below);
@@ -571,6 +577,7 @@ module duplicate_filter
   logic                        d_follows;
   logic [WINDOW-1:0]           d_position;
   logic [WINDOW-1:0]           d_rewrite;
+  logic [WINDOW-1:0]           d_rebase_word;
   logic [WINDOW-1:0]           d_seq_mask;
   logic [WINDOW-1:0]           d_map;
   range_t                      d_range_lookup;
@@ -595,13 +602,28 @@ module duplicate_filter
   logic                        d_slide_forward;
   logic [WINDOW-1:0]           d_slid_stored;
   logic [WINDOW-1:0]           d_slid_forward;
+  compare_t                    d_compare_rebased;
   compare_t                    d_compare_slid;
+  logic [SEQ_BITS-1:0]         d_rebase_base;
   logic [SEQ_BITS-1:0]         d_slid_base;
   logic [DELAY_BITS-1:0]       delay_sampled;
 
   // compare against the copy one stage ahead
   assign compare_forward = compare_window(r_seq, d_seq, r_after, r_below);
+  assign compare_rebased = compare_window(r_seq, d_rebase_base, r_after, r_below);
   assign compare_slid = compare_window(r_seq, d_slid_base, r_after, r_below);
+
+  // plane A word of a rebase: s arrived, the rest of s - 12 .. s + 51 not arrived
+  logic [DESC_SEQ_BITS-1:0]    r_rebase_low;
+  logic [WINDOW-1:0]           r_rebase_mask;
+
+  assign r_rebase_low = r_seq[DESC_SEQ_BITS-1:0] - DESC_SEQ_BITS'(SKEW_CELLS);
+
+  always_comb begin
+    for (int p = 0; p < WINDOW; p++) begin
+      r_rebase_mask[p] = r_rebase_low[6] ^ (6'(p) < r_rebase_low[5:0]);
+    end
+  end
 
   // register the delay near its adder
   always_ff @(posedge clk) begin
@@ -640,6 +662,7 @@ module duplicate_filter
     // s .. s+63 not arrived, s arrived
     d_rewrite <= {WINDOW{r_seq[6]}} ^ r_below ^ r_position;
     d_seq_mask <= {WINDOW{r_seq[6]}} ^ r_below;
+    d_rebase_word <= r_rebase_mask ^ r_position;
     d_in_window_forward <= compare_forward.in_window;
     d_rebase_forward <= compare_forward.rebase;
     d_next_mask_stored <= compare_stored.next_mask;
@@ -655,7 +678,9 @@ module duplicate_filter
     d_slide_forward <= compare_forward.slide;
     d_slid_stored <= compare_stored.slid;
     d_slid_forward <= compare_forward.slid;
+    d_compare_rebased <= compare_rebased;
     d_compare_slid <= compare_slid;
+    d_rebase_base <= r_seq - SEQ_BITS'(SKEW_CELLS);
     d_slid_base <= r_seq - SEQ_BITS'(WINDOW - 1);
   end
 
@@ -672,8 +697,9 @@ module duplicate_filter
     end
   end
 
-  // Forward the decision just taken. After a slide the flow state follows the new window base.
+  // Forward the decision just taken. After a slide or a rebase the flow state follows the new window base.
   logic                        forward_state;
+  logic                        forward_rebased;
   logic                        forward_slid;
   logic                        forward_toggle;
   logic                        forward_rewrite;
@@ -693,6 +719,7 @@ module duplicate_filter
   logic                        closing;
 
   assign forward_state = d_follows && w_state && !w_slide;
+  assign forward_rebased = forward_state && w_rebase;
   assign forward_slid = d_follows && w_state && w_slide;
   assign forward_toggle = d_follows && !w_state && (w_write_a || w_write_b);
   assign forward_rewrite = forward_state && w_write_b;
@@ -712,6 +739,17 @@ module duplicate_filter
       gap = d_compare_slid.gap;
       slide_range = d_compare_slid.slide;
       slid_mask = d_compare_slid.slid;
+    end else if (forward_rebased) begin
+      in_window = d_compare_rebased.in_window;
+      rebase_range = d_compare_rebased.rebase;
+      next_mask = d_compare_rebased.next_mask;
+      later_mask = d_compare_rebased.later;
+      advance_forward = d_compare_rebased.forward;
+      passed_mask = d_compare_rebased.passed;
+      gap_served = d_compare_rebased.gap_served;
+      gap = d_compare_rebased.gap;
+      slide_range = d_compare_rebased.slide;
+      slid_mask = d_compare_rebased.slid;
     end else if (forward_state) begin
       in_window = d_in_window_forward;
       rebase_range = d_rebase_forward;
@@ -746,7 +784,8 @@ module duplicate_filter
   // map too.
   //
   // Where the previous copy opened or rebased the flow, only its position has arrived, so the window holds
-  // an arrival, a slide is blocked and the copy has arrived only at the same position.
+  // an arrival and the copy has arrived only at the same position. After an open that position is the
+  // window base, which blocks a slide.
   typedef struct packed {
     logic window;
     logic slid;
@@ -766,6 +805,7 @@ module duplicate_filter
   arrivals_t                   arrivals_stored;
   arrivals_t                   arrivals_toggled;
   arrivals_t                   arrivals_opened;
+  arrivals_t                   arrivals_rebased;
   arrivals_t                   arrivals_advanced;
   arrivals_t                   arrivals_slid;
   arrivals_t                   arrivals;
@@ -779,6 +819,7 @@ module duplicate_filter
   assign arrivals_toggled.slid = |(map_toggled & d_slid_stored);
   assign arrivals_toggled.own = arrivals_stored.own ^ same_position;
   assign arrivals_opened = '{window: 1'b1, slid: 1'b1, own: same_position};
+  assign arrivals_rebased = '{window: 1'b1, slid: |(w_position & d_compare_rebased.slid), own: same_position};
   assign arrivals_advanced = find_arrivals(w_map, d_slid_forward, d_position);
   assign arrivals_slid = find_arrivals(w_map, d_compare_slid.slid, d_position);
 
@@ -789,7 +830,7 @@ module duplicate_filter
       arrivals = arrivals_slid;
     end else if (forward_rewrite) begin
       map = w_position;
-      arrivals = arrivals_opened;
+      arrivals = w_rebase ? arrivals_rebased : arrivals_opened;
     end else if (forward_state) begin
       map = w_map;
       arrivals = arrivals_advanced;
@@ -867,7 +908,7 @@ module duplicate_filter
   assign next_write_b = rewrite || ((toggle || take_slide) && own_plane_b);
   always_comb begin
     if (rewrite) begin
-      next_word_a = d_rewrite;
+      next_word_a = open ? d_rebase_word : d_rewrite;
     end else if (take_advance) begin
       next_word_a = passed_word_a;
     end else if (take_slide) begin
@@ -887,6 +928,7 @@ module duplicate_filter
       w_write_b <= 1'b0;
       w_state <= 1'b0;
       w_slide <= 1'b0;
+      w_rebase <= 1'b0;
       event_kept <= 1'b0;
       event_duplicate <= 1'b0;
       event_window_discard <= 1'b0;
@@ -901,6 +943,7 @@ module duplicate_filter
       w_write_b <= next_write_b;
       w_state <= rewrite || take_advance || take_slide;
       w_slide <= take_slide;
+      w_rebase <= take_rebase;
       event_kept <= keep;
       event_duplicate <= take_duplicate;
       event_window_discard <= take_window;
@@ -919,7 +962,14 @@ module duplicate_filter
     w_seq <= d_seq;
     w_deadline <= d_deadline;
     w_gap <= take_rebase && gap_served ? gap : '0;
-    w_next <= take_slide ? d_slid_base : d_seq;
+    // Select the new base on the earlier terms, since only opens, advances, rebases and slides write it.
+    if (d_advance || !open) begin
+      w_next <= d_seq;
+    end else if (window_arrived) begin
+      w_next <= d_slid_base;
+    end else begin
+      w_next <= d_rebase_base;
+    end
     w_word_a <= next_word_a;
     w_word_b <= next_word_b;
     w_position <= d_position;
