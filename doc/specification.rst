@@ -227,7 +227,8 @@ counters of a slice add up to the copies it received.
 A bad copy never reaches the filter. It is counted in ``BAD_CRC`` and sends a loss event with its
 header's local flow. A kept copy's deadline is (arrival time + D) mod 2048, where the arrival time is
 the slice's ``time_now`` in the cycle its last beat is on the slice port, and D is the ``DELAY`` value in
-the copy's word stage (*T* + 3 without contention). A copy is granted only while at least six slots are
+the copy's word stage (*T* + 3 without contention). If that time has passed by the copy's decision cycle
+plus 8, because the copy waited for its grant, the deadline is that cycle plus 8 instead. A copy is granted only while at least six slots are
 free, because up to three kept copies can be in the pipeline.
 
 Opening writes plane A's word so that *s* reads as arrived and *s* + 1 to *s* + 63 as not arrived,
@@ -510,11 +511,11 @@ reads right up to 1,023 cycles late, and the flags and age marks below carry the
 
 The oldest mark is 897 to 1,024 cycles old. An entry taken while it waits was pushed more than 896
 cycles before, so with D at most 846 it is past its deadline and counts as due and at hole time at once.
-Every entry is under the oldest mark within 1,025 cycles of its push, so an entry taken without the mark
-is at most 1,025 − 282 + *x* cycles late when the next head's test first sees it, where *x* is the time
-from the copy's arrival to its push (5 cycles without contention). The test reads it right for *x* up to
-281 cycles. Arbitration alone keeps *x* far below that. A copy that the filter holds back for want of
-free slots, after an egress stall that fills the cell buffer, can wait longer and is not covered.
+Every entry is under the oldest mark within 1,025 cycles of its push. Its deadline is at least 7 cycles
+after the push, because the filter gives a copy whose deadline passed while it waited for a grant the
+decision cycle plus 8 instead (see Judging a copy). So an entry taken without the mark is at most 1,018
+cycles late when the next head's test first sees it, and the test reads it right. The filter compares in
+16 bits, so a copy that waits more than 32,759 + D cycles for its grant is not covered.
 
 
 Descriptor

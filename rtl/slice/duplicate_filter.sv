@@ -308,7 +308,7 @@ module duplicate_filter
   logic [1:0]                  r_buffer;
   logic [FLOW_BITS-1:0]        r_flow;
   logic [SEQ_BITS-1:0]         r_seq;
-  logic [DEADLINE_BITS-1:0]    r_arrival;
+  logic [TIME_BITS-1:0]        r_arrival;
   logic [REQUESTS-1:0]         r_grant;
   logic                        r_cancel;
 
@@ -330,7 +330,7 @@ module duplicate_filter
     r_buffer <= pick_buffer;
     r_flow <= pick_flow;
     r_seq <= pick_seq;
-    r_arrival <= pick_arrival[DEADLINE_BITS-1:0];
+    r_arrival <= pick_arrival;
   end
 
   // flow state copy: E and the open bit per local flow
@@ -630,6 +630,17 @@ module duplicate_filter
     delay_sampled <= delay;
   end
 
+  // A copy whose deadline passed while it waited for a grant gets a deadline 8 cycles after its decision
+  // instead. The engine tests deadlines in 11 bits and marks a queued entry as due only after 897 cycles in
+  // the queue, so a deadline far before the push could read as early.
+  logic [TIME_BITS-1:0]        r_deadline;
+  logic [TIME_BITS-1:0]        r_deadline_floor;
+  logic [TIME_BITS-1:0]        r_deadline_margin;
+
+  assign r_deadline = r_arrival + TIME_BITS'(delay_sampled);
+  assign r_deadline_floor = time_now + TIME_BITS'(9);
+  assign r_deadline_margin = r_deadline - r_deadline_floor;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       d_valid <= 1'b0;
@@ -645,7 +656,7 @@ module duplicate_filter
     d_flow <= r_flow_local;
     d_slice_ok <= r_flow[FLOW_BITS-1:LOCAL_FLOW_BITS] == slice_id;
     d_seq <= r_seq;
-    d_deadline <= r_arrival + DEADLINE_BITS'(delay_sampled);
+    d_deadline <= r_deadline_margin[TIME_BITS-1] ? r_deadline_floor[DEADLINE_BITS-1:0] : r_deadline[DEADLINE_BITS-1:0];
     d_word_a <= r_word_a;
     d_word_b <= r_word_b;
     d_map <= r_word_a ^ r_word_b ^ compare_stored.next_mask;
