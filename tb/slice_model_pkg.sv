@@ -22,6 +22,9 @@ class slice_model;
   int delay_ceiling;
   bit delay_uncertain;
 
+  // A rebase sets E this many numbers back, as far as the slower plane can trail.
+  localparam int REBASE_BACK = SKEW_LIMIT_CYCLES / CELL_PERIOD;
+
   // flow state, arrived positions indexed by sequence modulo the window
   bit flow_open [LOCAL_FLOWS];
   bit flow_closing [LOCAL_FLOWS];
@@ -160,10 +163,10 @@ class slice_model;
     return (bits >> flow_base[flow][5:0]) | (bits << (7'd64 - {1'b0, flow_base[flow][5:0]}));
   endfunction
 
-  function void open_at(bit [7:0] flow, bit [15:0] seq, bit [15:0] gap);
+  function void open_at(bit [7:0] flow, bit [15:0] seq, bit [15:0] base, bit [15:0] gap);
     flow_open[flow] = 1;
-    flow_next[flow] = seq;
-    flow_base[flow] = seq;
+    flow_next[flow] = base;
+    flow_base[flow] = base;
     flow_gap[flow] = gap;
     flow_arrived[flow] = 0;
     flow_arrived[flow][seq[5:0]] = 1;
@@ -224,7 +227,7 @@ class slice_model;
     // first copy of a closed flow
     if (!flow_open[flow]) begin
       judgement = JUDGED_OPENED;
-      open_at(flow, seq, 0);
+      open_at(flow, seq, seq, 0);
       enqueue(flow, seq, payload, now);
       return;
     end
@@ -256,18 +259,25 @@ class slice_model;
       return;
     end
 
-    // rebase when nothing of the flow waits, with the gap as holes up to the limit
+    // Rebase when nothing of the flow waits. E goes to seq - 12, so that the slower plane's copies of
+    // the last numbers before seq are still kept, and the rest of a gap up to the limit leaves as holes.
     if (distance < 16'h8000 && relative == 0) begin
+      bit [15:0] base;
       judgement = JUDGED_REBASED;
       counters[COUNT_REBASES]++;
-      open_at(flow, seq, distance <= REBASE_HOLES_MAX ? distance : 16'd0);
+      base = seq - 16'(REBASE_BACK);
+      open_at(flow, seq, base, distance <= REBASE_HOLES_MAX ? base - flow_base[flow] : 16'd0);
       enqueue(flow, seq, payload, now);
       return;
     end
 
-    // slide the base to seq - 63 over numbers that never arrived
-    if (distance <= 2 * WINDOW - 2 && (relative & ((64'd1 << (distance - WINDOW + 1)) - 1)) == 0) begin
+    // Slide the base to seq - 63 while an arrived number stays in the window. The cells of arrived
+    // numbers that it passes still wait and leave late, and their positions go to the numbers 64 on.
+    if (distance <= 2 * WINDOW - 2 && (relative >> (distance - WINDOW + 1)) != 0) begin
       judgement = JUDGED_SLID;
+      for (bit [15:0] passed = flow_base[flow]; passed != seq - 16'(WINDOW - 1); passed++) begin
+        flow_arrived[flow][passed[5:0]] = 0;
+      end
       flow_base[flow] = seq - 16'(WINDOW - 1);
       flow_arrived[flow][seq[5:0]] = 1;
       enqueue(flow, seq, payload, now);
@@ -357,12 +367,9 @@ class slice_model;
         break;
       end
 
-      // the cell that rebased its flow walks the gap instead
-      seq = flow_next[head.flow];
-      if (ahead == 0 && flow_gap[head.flow] != 0) begin
-        ahead = int'(flow_gap[head.flow]);
-        seq -= flow_gap[head.flow];
-      end
+      // the cell that rebased its flow walks the gap as well
+      ahead += int'(flow_gap[head.flow]);
+      seq = flow_next[head.flow] - flow_gap[head.flow];
 
       if (log_advances && ahead > 0) begin
         advance_log.push_back('{head.deadline - HOLE_LEAD_CYCLES, head.flow, head.seq, server_free});
@@ -389,7 +396,11 @@ class slice_model;
       push_expected(head.flow, seq, RELEASE_HEAD, head.payload, head.deadline, head.latest, batch, head.timed);
       forget(head.flow, seq);
       flow_next[head.flow] = seq + 1;
-      flow_base[head.flow] = seq + 1;
+
+      // a slide can have moved the base past this head already
+      if (16'(seq + 1 - flow_base[head.flow]) < 16'h8000) begin
+        flow_base[head.flow] = seq + 1;
+      end
       flow_gap[head.flow] = 0;
       drop_late_of(head.flow, 0, expected[head.flow][$].scheduled);
       pop_head();
