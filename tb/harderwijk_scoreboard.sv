@@ -87,10 +87,11 @@ module harderwijk_scoreboard
   int watch_flow = -1;
   longint watch_holes [$];
 
-  // first-word cycles and schedule slots of the releases of one stream
+  // first-word cycles, schedule slots and deadlines of the releases of one stream
   int spacing_stream = -1;
   longint spacing_cycles [$];
   longint spacing_slots [$];
+  longint spacing_deadlines [$];
 
   initial begin
     void'($value$plusargs("trace_stream=%d", trace_stream));
@@ -262,6 +263,7 @@ module harderwijk_scoreboard
     if (stream == spacing_stream) begin
       spacing_cycles.push_back(eg_first_cycle[stream]);
       spacing_slots.push_back(entry.scheduled);
+      spacing_deadlines.push_back(entry.deadline);
     end
     last_release_cycle[stream][flow] = cycle;
     overdue_reported[stream][flow] = 0;

@@ -1779,6 +1779,7 @@ module harderwijk_tb;
     set_delay(0, DELAY_MIN);
     u_scoreboard.spacing_cycles.delete();
     u_scoreboard.spacing_slots.delete();
+    u_scoreboard.spacing_deadlines.delete();
     u_scoreboard.spacing_stream = 0;
     start = cycle + 20;
     lane_flows(0, CELL_PERIOD, start, SPACING_FLOWS, SPACING_FLOWS, first_flow, 1, 502);
@@ -2724,6 +2725,319 @@ module harderwijk_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------
+  // lateness after long walks and an egress stall, slides beside a walk, a rebase with a late copy
+  // and the loss count of cut-short copies
+
+  // Every release that was due when the stream's release before it left must follow it within one
+  // credit loop.
+  localparam int DUE_GAP_MAX = RELEASE_SPACING * REL_CREDITS;
+
+  task automatic start_spacing(int stream);
+    u_scoreboard.spacing_cycles.delete();
+    u_scoreboard.spacing_slots.delete();
+    u_scoreboard.spacing_deadlines.delete();
+    u_scoreboard.spacing_stream = stream;
+  endtask
+
+  // judge pairs of releases from the stream's log whose first one left at from_cycle or later
+  function automatic int due_gaps(string label, int stream, longint from_cycle, output int due);
+    int widest;
+    int shown;
+    widest = 0;
+    due = 0;
+    shown = 0;
+    for (int i = 1; i < u_scoreboard.spacing_cycles.size(); i++) begin
+      longint gap;
+      if (u_scoreboard.spacing_cycles[i - 1] < from_cycle
+          || u_scoreboard.spacing_deadlines[i] >= u_scoreboard.spacing_cycles[i - 1]) begin
+        continue;
+      end
+      due++;
+      gap = u_scoreboard.spacing_cycles[i] - u_scoreboard.spacing_cycles[i - 1];
+      if (gap > widest) begin
+        widest = int'(gap);
+      end
+      if (gap > DUE_GAP_MAX) begin
+        if (shown < 3) begin
+          fail($sformatf("%s: stream %0d released nothing for %0d cycles after %0d while a release due at %0d waited, limit %0d",
+                         label, stream, gap, u_scoreboard.spacing_cycles[i - 1], u_scoreboard.spacing_deadlines[i],
+                         DUE_GAP_MAX));
+        end else begin
+          errors++;
+        end
+        shown++;
+      end
+    end
+    return widest;
+  endfunction
+
+  function automatic void start_logs();
+    u_scoreboard.release_log.delete();
+    u_scoreboard.copy_log.delete();
+    u_scoreboard.log_releases = 1;
+    u_scoreboard.log_copies = 1;
+  endfunction
+
+  function automatic void stop_logs();
+    u_scoreboard.log_releases = 0;
+    u_scoreboard.log_copies = 0;
+  endfunction
+
+  // numbers of a slice that a plane delivered and that left as holes, from the logs
+  function automatic int delivered_holes(int slice);
+    bit delivered [bit [25:0]];
+    int count;
+    foreach (u_scoreboard.copy_log[i]) begin
+      if (u_scoreboard.copy_log[i].judgement != JUDGED_BAD_CRC && u_scoreboard.copy_log[i].flow[9:8] == 2'(slice)) begin
+        delivered[{u_scoreboard.copy_log[i].flow, u_scoreboard.copy_log[i].seq}] = 1;
+      end
+    end
+    count = 0;
+    foreach (u_scoreboard.release_log[i]) begin
+      release_record_t record;
+      record = u_scoreboard.release_log[i];
+      if (record.stream == slice && record.hole && delivered.exists({2'(slice), record.flow, record.seq})) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Two flows of slice 0 rebase on gaps of 255 and 64 numbers with heads due 2 cycles apart, so the
+  // second walk starts only after the first cell has left, more than 1,024 cycles after its deadline.
+  localparam int WALK_CELLS_BEFORE = 5;
+  localparam int WALK_CELLS_AFTER = 6;
+  localparam int WALK_GAP_FIRST = REBASE_HOLES_MAX;
+  localparam int WALK_GAP_SECOND = 64;
+
+  task automatic test_walk_lateness();
+    longint start;
+    int due;
+    int widest;
+    $display("%0d: lateness after long walks: rebase gaps of %0d and %0d numbers due together", cycle, WALK_GAP_FIRST,
+             WALK_GAP_SECOND);
+    set_delay(0, DELAY_MIN);
+    set_timing(1, ORDER_SLACK);
+    u_scoreboard.clear_latency();
+    start = cycle + 20;
+    for (int l = 0; l < 2; l++) begin
+      lane_flows(l, CELL_PERIOD, start + 2 * l, WALK_CELLS_BEFORE, 1, 8'(100 + l), 1, 16'(1000 * l));
+      u_fabric.set_skew(l, 0, 40);
+    end
+    wait_lanes_idle();
+
+    // come back once both windows are empty
+    wait_cycles(DELAY_MIN);
+    start_spacing(0);
+    start = cycle + 20;
+    lane_flows(0, CELL_PERIOD, start, WALK_CELLS_AFTER, 1, 8'(100), 1, 16'(WALK_CELLS_BEFORE + WALK_GAP_FIRST));
+    lane_flows(1, CELL_PERIOD, start + 2, WALK_CELLS_AFTER, 1, 8'(101), 1,
+               16'(1000 + WALK_CELLS_BEFORE + WALK_GAP_SECOND));
+    drain("lateness after long walks", 4000);
+    u_scoreboard.spacing_stream = -1;
+    widest = due_gaps("lateness after long walks", 0, 0, due);
+    $display("lateness after long walks: %0d releases due when the one before left, the widest gap %0d cycles, heads up to %0d cycles after their deadlines",
+             due, widest, u_scoreboard.lateness_max);
+    if (due == 0) begin
+      fail("lateness after long walks: no release was due when the one before it left");
+    end
+    check_counter(0, COUNT_REBASES, "lateness after long walks");
+    check_counter(0, COUNT_HOLES, "lateness after long walks");
+    set_delay(0, DELAY_RESET);
+  endtask
+
+  // Stream 0 is held under steady traffic long enough that the heads it leaves waiting fall 1,024
+  // cycles behind their deadlines.
+  localparam int STALL_CYCLES = 1200;
+  localparam int STALL_LEAD = DELAY_MIN + 100;
+  localparam int STALL_AFTER = 600;
+
+  task automatic test_stall_recovery();
+    longint start;
+    longint rise;
+    int cells;
+    int due;
+    int widest;
+    $display("%0d: egress stall recovery: stream 0 held for %0d cycles under steady traffic", cycle, STALL_CYCLES);
+    set_timing(0, 0);
+    set_delay(0, DELAY_MIN);
+    start = cycle + 20;
+    cells = (STALL_LEAD + STALL_CYCLES + STALL_AFTER) / (2 * CELL_PERIOD);
+    for (int l = 0; l < LANES; l++) begin
+      lane_flows(l, 2 * CELL_PERIOD, start + CELL_PERIOD * l, cells, 4, 8'(l), LANES, -1);
+    end
+    wait (cycle >= start + STALL_LEAD);
+    u_sink.pattern[0] = u_sink.READY_RANDOM;
+    u_sink.ready_per_mille[0] = 0;
+    wait_cycles(STALL_CYCLES);
+    start_spacing(0);
+    u_sink.pattern[0] = u_sink.READY_ALWAYS;
+    rise = cycle + 1;
+    $display("%0d: egress stall recovery: stream 0 ready again", cycle);
+    drain("egress stall recovery", 4000);
+    u_scoreboard.spacing_stream = -1;
+    widest = due_gaps("egress stall recovery", 0, rise, due);
+    $display("egress stall recovery: %0d releases due when the one before left, the widest gap %0d cycles", due, widest);
+    if (due == 0) begin
+      fail("egress stall recovery: no release was due when the one before it left");
+    end
+    check_counter(0, COUNT_KEPT, "egress stall recovery");
+    set_delay(0, DELAY_RESET);
+  endtask
+
+  // Slice 0: flows 40 and 41 lose the same run of 63, so the head of 41 waits behind the walk of 40.
+  // Slice 1: flow 7 rebases on a gap of 150 and walks it while flow 9 runs at full rate beside it.
+  localparam int BESIDE_RUN_FIRST = 30;
+  localparam int BESIDE_RUN = 63;
+  localparam int BESIDE_CELLS = 170;
+  localparam int BESIDE_GAP = 150;
+  localparam int BESIDE_FULL_CELLS = 100;
+
+  task automatic test_walk_beside();
+    longint start;
+    longint back;
+    bit [31:0] discards;
+    int holes;
+    $display("%0d: walk beside a full-rate flow: a run of %0d on two flows of slice 0, a rebase gap of %0d beside flow 9 on slice 1",
+             cycle, BESIDE_RUN, BESIDE_GAP);
+    set_timing(1, 1024 - RELEASE_LIMIT);
+    set_delay(0, DELAY_MAX);
+    set_delay(1, DELAY_MAX);
+    start_logs();
+    start = cycle + 20;
+    for (int l = 0; l < 2; l++) begin
+      lane_flows(l, CELL_PERIOD, start + l, BESIDE_CELLS, 1, 8'(40 + l), 1, 16'(0));
+      u_fabric.set_skew(l, 0, 150);
+      for (int k = 0; k < BESIDE_RUN; k++) begin
+        lose_both(0, 8'(40 + l), 16'(BESIDE_RUN_FIRST + k));
+      end
+    end
+
+    // flow 7 comes back once its window is empty, with flow 9 already running
+    back = start + 4 * CELL_PERIOD + DELAY_MAX + 200;
+    lane_flows(LANES, CELL_PERIOD, start, 4, 1, 8'(7), 1, 16'(0));
+    lane_flows(LANES + 1, CELL_PERIOD, back - 100, BESIDE_FULL_CELLS, 1, 8'(9), 1, 16'(0));
+    u_fabric.set_skew(LANES, 0, 120);
+    u_fabric.set_skew(LANES + 1, 0, 120);
+    wait (cycle >= start + 4 * CELL_PERIOD + 2);
+    lane_flows(LANES, CELL_PERIOD, back, 4, 1, 8'(7), 1, 16'(4 + BESIDE_GAP));
+    drain("walk beside a full-rate flow", 6000);
+    stop_logs();
+    for (int s = 0; s < 2; s++) begin
+      read_register(slice_address(s, SLICE_WINDOW_DISCARDS), discards);
+      holes = delivered_holes(s);
+      $display("walk beside a full-rate flow: slice %0d, %0d window discards, %0d delivered cells left as holes", s,
+               discards, holes);
+      if (discards != 0 || holes != 0) begin
+        fail($sformatf("walk beside a full-rate flow: slice %0d discarded %0d copies and sent %0d delivered cells as holes",
+                       s, discards, holes));
+      end
+      check_counter(s, COUNT_KEPT, "walk beside a full-rate flow");
+      check_counter(s, COUNT_HOLES, "walk beside a full-rate flow");
+      set_delay(s, DELAY_RESET);
+    end
+  endtask
+
+  // Plane B leads by 20 cycles. Numbers 20 to 82 after the first are lost on both planes and 83 on
+  // plane B only, so plane B's copy of 84 rebases the flow just before plane A's copy of 83 arrives.
+  localparam int LATE_COPY_BEFORE = 20;
+  localparam int LATE_COPY_RUN = 63;
+  localparam int LATE_COPY_AFTER = 8;
+  localparam int LATE_COPY_LEAD = 20;
+  localparam bit [15:0] LATE_COPY_FIRST = 16'd2000;
+
+  task automatic test_rebase_late_copy();
+    bit [15:0] late;
+    impairment_t value;
+    bit late_as_data;
+    string outcome;
+    bit [31:0] rebases;
+    bit [31:0] discards;
+    bit [31:0] holes;
+    int delivered;
+    $display("%0d: rebase with a late copy: plane B %0d cycles ahead, %0d numbers lost on both planes, the next on plane B",
+             cycle, LATE_COPY_LEAD, LATE_COPY_RUN);
+    set_timing(1, ORDER_SLACK);
+    set_delay(0, DELAY_MIN);
+    start_logs();
+    lane_flows(0, CELL_PERIOD, cycle + 20, LATE_COPY_BEFORE + LATE_COPY_RUN + 1 + LATE_COPY_AFTER, 1, 8'(50), 1,
+               LATE_COPY_FIRST);
+    u_fabric.set_skew(0, LATE_COPY_LEAD, 0);
+    for (int k = 0; k < LATE_COPY_RUN; k++) begin
+      lose_both(0, 8'(50), LATE_COPY_FIRST + 16'(LATE_COPY_BEFORE + k));
+    end
+    late = LATE_COPY_FIRST + 16'(LATE_COPY_BEFORE + LATE_COPY_RUN);
+    value = no_impairment();
+    value.drop_b = 1;
+    u_fabric.impair(0, 8'(50), late, value);
+    drain("rebase with a late copy", 4000);
+    stop_logs();
+
+    outcome = "nothing";
+    late_as_data = 0;
+    foreach (u_scoreboard.release_log[i]) begin
+      if (u_scoreboard.release_log[i].stream == 0 && u_scoreboard.release_log[i].flow == 8'(50)
+          && u_scoreboard.release_log[i].seq == late) begin
+        late_as_data = !u_scoreboard.release_log[i].hole;
+        outcome = late_as_data ? "data" : "a hole";
+      end
+    end
+    delivered = delivered_holes(0);
+    read_register(slice_address(0, SLICE_REBASES), rebases);
+    read_register(slice_address(0, SLICE_WINDOW_DISCARDS), discards);
+    read_register(slice_address(0, SLICE_HOLES), holes);
+    $display("rebase with a late copy: %0d rebases, %0d window discards, %0d holes, seq %0d left as %s", rebases,
+             discards, holes, late, outcome);
+    if (!late_as_data || delivered != 0) begin
+      fail($sformatf("rebase with a late copy: seq %0d that plane A delivered left as %s, %0d delivered cells as holes",
+                     late, outcome, delivered));
+    end
+    if (rebases != u_scoreboard.model[0].counters[COUNT_REBASES] || discards != 0
+        || holes != u_scoreboard.model[0].counters[COUNT_HOLES]) begin
+      fail($sformatf("rebase with a late copy: %0d rebases, %0d window discards and %0d holes, expected %0d, 0 and %0d",
+                     rebases, discards, holes, u_scoreboard.model[0].counters[COUNT_REBASES],
+                     u_scoreboard.model[0].counters[COUNT_HOLES]));
+    end
+    check_counter(0, COUNT_KEPT, "rebase with a late copy");
+    set_delay(0, DELAY_RESET);
+  endtask
+
+  // Every lane of slice 0 sends cut-short copies back to back on both planes, so loss events come
+  // faster than the stream's queue takes them. Each must be counted, in LOSSES or in LOSS_OVERFLOW.
+  localparam int SHORT_COPIES = 30;
+
+  task automatic test_short_copies();
+    bit [31:0] bad;
+    bit [31:0] fills;
+    bit [31:0] losses;
+    bit [31:0] overflow;
+    $display("%0d: cut-short copies count: %0d back to back on every lane of slice 0 on both planes", cycle,
+             SHORT_COPIES);
+    for (int l = 0; l < LANES; l++) begin
+      u_fabric.short_cells[0][l] = SHORT_COPIES;
+      u_fabric.short_cells[1][l] = SHORT_COPIES;
+    end
+    while (!u_fabric.shorts_done()) begin
+      @(posedge clk_core);
+    end
+
+    // a whole cell on each lane ends the last short copy
+    for (int l = 0; l < LANES; l++) begin
+      lane_flows(l, CELL_PERIOD, cycle + 20, 1, 1, 8'(61 + l), 1, 16'(0));
+    end
+    drain("cut-short copies count", 2000);
+    read_register(slice_address(0, SLICE_BAD_CRC), bad);
+    read_assembler_counters(0, 8'(60), fills, losses);
+    read_register(ASSEMBLER_BASE | 16'(ASSEMBLER_LOSS_OVERFLOW), overflow);
+    $display("cut-short copies count: BAD_CRC %0d, LOSSES %0d, LOSS_OVERFLOW %0d", bad, losses, overflow);
+    check_counter(0, COUNT_BAD_CRC, "cut-short copies count");
+    if (losses + overflow != bad) begin
+      fail($sformatf("cut-short copies count: LOSSES %0d and LOSS_OVERFLOW %0d add up to %0d, BAD_CRC is %0d", losses,
+                     overflow, losses + overflow, bad));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------------------------
 
   initial begin
     crc_build_tables();
@@ -2741,9 +3055,21 @@ module harderwijk_tb;
 
     case (test_name)
       "workload": test_workload();
-      "latency": test_latency();
-      "review_merge": test_review_merge();
-      "review_window": test_review_window();
+      "latency": begin
+        test_latency();
+        restart("latency: lateness after long walks");
+        test_walk_lateness();
+      end
+      "review_merge": begin
+        test_review_merge();
+        restart("review merge: rebase with a late copy");
+        test_rebase_late_copy();
+      end
+      "review_window": begin
+        test_review_window();
+        restart("review window: walk beside a full-rate flow");
+        test_walk_beside();
+      end
       "review_reset": test_review_reset();
       "review_state": begin
         test_review_state();
@@ -2753,12 +3079,25 @@ module harderwijk_tb;
       "resets": test_resets();
       "registers": test_registers();
       "replays": test_replays();
-      "stalls": test_stalls();
-      "fills": test_fills();
+      "stalls": begin
+        test_stalls();
+        restart("stalls: egress stall recovery");
+        test_stall_recovery();
+      end
+      "fills": begin
+        test_fills();
+        restart("fills: cut-short copies count");
+        test_short_copies();
+      end
       "overhead_holes": test_overhead_holes();
       "long_gaps": test_long_gaps();
       "lost_runs": test_lost_runs();
       "window_pairs": test_window_pairs();
+      "walk_lateness": test_walk_lateness();
+      "stall_recovery": test_stall_recovery();
+      "walk_beside": test_walk_beside();
+      "rebase_late_copy": test_rebase_late_copy();
+      "short_copies": test_short_copies();
       "limits": begin
         test_overhead_holes();
         restart("limits: long gaps");
