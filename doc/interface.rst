@@ -634,11 +634,6 @@ the host cannot see, the table says that the order is free.
      - The copy decided first opens the flow at its number, and the other is judged against that E by
        rules 4 to 8, so a lower number is discarded (``WINDOW_DISCARDS``) and never leaves. Which copy
        opens is free.
-   * - A copy and a hole toggle of the same number
-     - Hole toggles are granted ahead of copies, and the number leaves as a hole either way. If the toggle
-       is decided first, the copy counts as a duplicate. If the copy is decided first, it is kept into the
-       late store and dropped when E passes it, and the toggle, finding the number arrived, flips nothing.
-       Within the skew limit no such copy exists.
    * - A copy and the release engine's E update of its flow
      - The E update passes through the filter's arbiter and takes effect at the decision stage, so a copy
        already in the pipeline is judged against the old E. A copy of a number that has just left as a

@@ -734,11 +734,11 @@ bits [9:8] in error give a slice discard. The errors below pass.
    * - Local flow moved to a closed flow
      - The closed flow opens at a wrong number. Its own copies are discarded as outside the window until
        the wrong cell has left and a rebase follows.
-   * - Sequence bit *k* (6 to 15) set in error on a flow that may rebase (nothing waiting)
-     - The flow rebases to *s* + 2\ :sup:`k`. Its correct copies then read as behind and are discarded
-       (``WINDOW_DISCARDS``) for up to 2\ :sup:`k` numbers.
-   * - Sequence bit *k* (6 to 14) cleared in error on a flow that may rebase
-     - One wrong cell leaves. The next correct copy rebases the flow back, and one rebase gap is counted.
+   * - Sequence bit *k* (6 to 14) set in error on a flow that may rebase (nothing waiting)
+     - The flow rebases to *s* + 2\ :sup:`k` − 12, and the numbers that the wrong cell walks leave as holes.
+       Its correct copies below that base then read as behind and are discarded (``WINDOW_DISCARDS``).
+   * - Sequence bit 15 set, or any sequence bit cleared, in error
+     - The copy reads as behind E and is discarded (``WINDOW_DISCARDS``).
 
 An error in bit 6 or above that does not meet a rebase lands outside the window and is discarded and
 counted.
