@@ -67,6 +67,25 @@ def holes_of(items):
     return [r.seq for r in items if r.hole]
 
 
+def judge_in_order(model, copies):
+    """Judge copies at their arrival times with the engines held."""
+    for copy in sorted(copies, key=lambda c: c.arrival):
+        model.slices[copy.lane // hm.LANES].judge(copy, copy.arrival)
+
+
+def run_engine(one, time):
+    """Let one slice's engine run from time until it has nothing left to do."""
+    while True:
+        due = one.engine_time(time)
+        if due is None:
+            return time
+        time = max(time, due)
+        one.engine_step(time)
+        one.close_progress()
+        if one.engine_time(time) != time:
+            time += 1
+
+
 # checks
 
 def check_ais_and_header():
@@ -315,9 +334,10 @@ def check_rule4():
     model.run()
     items = releases(model, 9)
     counters = model.counters()
-    check("gap of 1,890 beyond the hole limit: one rebase, no holes, numbers jump 109 to 2000",
-          [r.seq for r in items] == list(range(100, 110)) + list(range(2000, 2010))
-          and counters["REBASES"] == 1 and counters["HOLES"] == 0)
+    check("gap of 1,890 beyond the hole limit: one rebase, numbers jump 109 to 1988, 1988 to 1999 as holes",
+          [r.seq for r in items] == list(range(100, 110)) + list(range(1988, 2010))
+          and holes_of(items) == list(range(1988, 2000))
+          and counters["REBASES"] == 1 and counters["HOLES"] == 12, holes_of(items)[:3])
 
     for gap in (64, 100, 255):
         model = hm.HarderwijkModel(846)
@@ -341,8 +361,9 @@ def check_rule4():
     full_rate(model, 9, 0, 100, 10)
     full_rate(model, 9, 0, 366, 10, start=3000)
     model.run()
-    check("gap of 256 beyond the hole limit: no holes",
-          model.counters()["HOLES"] == 0 and len(releases(model, 9)) == 20)
+    items = releases(model, 9)
+    check("gap of 256 beyond the hole limit: only 354 to 365 as holes",
+          holes_of(items) == list(range(354, 366)) and len(items) == 32, holes_of(items)[:3])
 
     model = hm.HarderwijkModel()
     model.assembler.set_phase(0, 9, 500, 40)
@@ -350,9 +371,10 @@ def check_rule4():
     full_rate(model, 9, 0, 400, 10, start=3000, lost_a=(402,), lost_b=(402,))
     model.run()
     items = releases(model, 9)
-    hole = [r for r in items if r.hole]
+    hole = [r for r in items if r.hole and r.seq == 402]
     check("rebase across 65,535: hole 402 equals bytes counted after the wrap",
-          len(hole) == 1 and hole[0].payload == ais_by_counting(500, 40, 65536 + 402))
+          len(hole) == 1 and hole[0].payload == ais_by_counting(500, 40, 65536 + 402)
+          and holes_of(items) == list(range(388, 400)) + [402], holes_of(items))
 
     model = hm.HarderwijkModel()
     full_rate(model, 9, 0, 100, 2)
@@ -400,6 +422,99 @@ def check_loss_runs():
                   discarded == 0 and in_order(items, 0) and holes_of(items) == list(lost))
 
 
+def check_lateness():
+    section("lateness: a head taken long after its deadline")
+    model = hm.HarderwijkModel()
+    one = model.slices[0]
+    judge_in_order(model, [hm.make_copy(300, "a", 0, 9, 100), hm.make_copy(317, "a", 0, 9, 102)])
+    start = 300 + hm.DELAY_RESET + 1100
+    run_engine(one, start)
+    got = [(r.seq, r.hole, r.time - start) for r in releases(model, 9)]
+    check("head 1,100 cycles overdue leaves at once, then hole 101 and 102 every 4 cycles",
+          got == [(100, False, 0), (101, True, 4), (102, False, 8)], got)
+
+    model = hm.HarderwijkModel()
+    one = model.slices[0]
+    outcome = one.judge(hm.make_copy(300, "a", 0, 9, 100), 300 + hm.DELAY_RESET + 400)
+    run_engine(one, 300)
+    got = [(r.seq, r.time - 300 - hm.DELAY_RESET) for r in releases(model, 9)]
+    check("copy decided 400 cycles past its deadline leaves at its decision cycle plus 8",
+          outcome == "open" and got == [(100, 408)], got)
+
+    # two walks of 255 numbers in a row put the cells behind them more than 1,024 cycles late
+    model = hm.HarderwijkModel(846)
+    for lane, flow in enumerate((9, 10)):
+        full_rate(model, flow, lane, 100, 4)
+        full_rate(model, flow, lane, 359, 30, start=2000 + 3 * lane)
+    model.run()
+    late = []
+    spaced = True
+    previous = None
+    for r in sorted(model.stream(0), key=lambda r: r.time):
+        if not r.hole:
+            arrival = min(c.arrival for c in model.copies if c.flow == r.flow and c.seq == r.seq)
+            late.append(r.time - arrival - 846)
+            if previous is not None and r.time != max(arrival + 846, previous + 4):
+                spaced = False
+        previous = r.time
+    check("back-to-back walks: every cell leaves at max(deadline, previous + 4), latest %+d" % max(late),
+          spaced and max(late) > 1024 and all(in_order(releases(model, f), 100) for f in (9, 10)),
+          max(late))
+
+
+def check_rebase_late_copy():
+    section("rebase: E and the window base 12 numbers behind the rebasing copy")
+    model = hm.HarderwijkModel()
+    full_rate(model, 9, 0, 100, 10)
+    full_rate(model, 9, 0, 300, 6, skew=105, start=3000 - 16)
+    model.add_copy(hm.make_copy(3000 - 5 * 17 + 105, "b", 0, 9, 295))
+    model.run()
+    items = releases(model, 9)
+    counters = model.counters()
+    late = [r for r in items if r.seq == 295]
+    check("late copy of s - 5 from plane b leaves as data between the holes",
+          len(late) == 1 and not late[0].hole and late[0].plane == "b", [(r.seq, r.hole, r.plane) for r in late])
+    check("110 to 299 walked in order: one rebase, 189 holes, no window discard",
+          in_order(items, 100) and len(items) == 206 and holes_of(items) == list(range(110, 295)) + list(range(296, 300))
+          and counters["REBASES"] == 1 and counters["HOLES"] == 189 and counters["WINDOW_DISCARDS"] == 0, counters)
+
+
+def check_slide():
+    section("slide: in-order cells behind a head that waits")
+    model = hm.HarderwijkModel()
+    full_rate(model, 9, 0, 100, 10)
+    full_rate(model, 9, 0, 365, 100, start=3000, lost_a=(440,))
+    model.run()
+    items = releases(model, 9)
+    counters = model.counters()
+    slides = sum(1 for _, outcome in model.outcomes if outcome == "slide")
+    check("walk of 255 then 100 cells: %d slides, no window discard, 365 to 464 as data" % slides,
+          in_order(items, 100) and len(items) == 365 and holes_of(items) == list(range(110, 365))
+          and slides > 0 and counters["WINDOW_DISCARDS"] == 0, counters)
+    cell = [r for r in items if r.seq == 440]
+    check("440, lost on plane a, leaves from the late store as data from plane b",
+          len(cell) == 1 and not cell[0].hole and cell[0].plane == "b", [(r.seq, r.hole, r.plane) for r in cell])
+    check("every slot freed, late store empty", model.slices[0].slots_used == 0 and not model.slices[0].late)
+
+    section("slide: no slide when only numbers before n - 12 have arrived")
+    model = hm.HarderwijkModel()
+    one = model.slices[0]
+    copies = [hm.make_copy(300 + 17 * k, "a", 0, 9, 200 + k) for k in range(52)]
+    judge_in_order(model, copies)
+    outcome = one.judge(hm.make_copy(1200, "a", 0, 9, 264), 1200)
+    check("200 to 251 arrived, head 200 waits: 264 is a window discard", outcome == "window discard", outcome)
+    kept = one.judge(hm.make_copy(1217, "a", 0, 9, 252), 1217)
+    outcome = one.judge(hm.make_copy(1220, "b", 0, 9, 264), 1220)
+    check("252 (n - 12) arrived: plane b's 264 slides the window base to 201",
+          kept == "kept" and outcome == "slide" and one.base[9] == 201 and one.expected[9] == 200,
+          (kept, outcome, one.base[9]))
+    run_engine(one, 1220)
+    items = releases(model, 9)
+    check("200 to 252 and 264 leave as data, 253 to 263 as holes",
+          in_order(items, 200) and holes_of(items) == list(range(253, 264)) and len(items) == 65
+          and one.slots_used == 0, holes_of(items))
+
+
 def check_cases():
     section("directed scenarios in tests/cases")
     for path in sorted(glob.glob(os.path.join(CASES, "murphi_*.txt"))):
@@ -441,7 +556,7 @@ def main():
     print("reference model checks, LANES %d, %d late entries" % (hm.LANES, hm.LATE_ENTRIES))
     for step in (check_ais_and_header, check_r1, check_r2, check_r3, check_r4, check_r7, check_r8, check_r13,
                  check_r16, check_rule1, check_rule2, check_rule3, check_rule4, check_rule5, check_loss_runs,
-                 check_cases):
+                 check_lateness, check_rebase_late_copy, check_slide, check_cases):
         step()
     failed = results.count(False)
     print("%d passed, %d failed" % (results.count(True), failed))

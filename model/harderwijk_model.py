@@ -14,6 +14,7 @@ WINDOW = 64
 SEQ_MODULUS = 65536
 HALF_SPACE = 32768
 REBASE_HOLES_MAX = 255
+REBASE_BACK = 12
 DESC_SEQ_MODULUS = 128
 LATE_ENTRIES = LANES * 12
 SLOTS = 256
@@ -23,6 +24,7 @@ DELAY_MIN = 282
 DELAY_RESET = 564
 DELAY_MAX = 846
 CLEAR_CYCLES = 256
+DEADLINE_FLOOR_CYCLES = 8
 BEATS_AFTER_HEADER = 16
 
 CELL_BYTES = 128
@@ -183,10 +185,11 @@ class Slice:
     def toggle(self, plane, flow, seq):
         self.bitmap[plane][flow] ^= 1 << (seq % WINDOW)
 
-    def rewrite(self, flow, seq):
+    def rewrite(self, flow, base, seq):
+        """Make base to base + 63 read as not arrived, then mark seq as arrived."""
         word = 0
         for i in range(WINDOW):
-            number = (seq + i) % SEQ_MODULUS
+            number = (base + i) % SEQ_MODULUS
             if (number >> 6) & 1:
                 word |= 1 << (number % WINDOW)
         self.bitmap["a"][flow] = word
@@ -201,9 +204,10 @@ class Slice:
                 self.toggle("a", flow, number)
             number = (number + 1) % SEQ_MODULUS
 
-    def window_arrivals(self, flow, first_offset):
+    def window_arrivals(self, flow, first_offset, last_offset=WINDOW):
         base = self.base[flow]
-        return any(self.arrived(flow, (base + i) % SEQ_MODULUS) for i in range(first_offset, WINDOW))
+        return any(self.arrived(flow, (base + i) % SEQ_MODULUS)
+                   for i in range(max(first_offset, 0), min(last_offset, WINDOW)))
 
     # slots
 
@@ -239,7 +243,7 @@ class Slice:
             self.expected[flow] = seq
             self.base[flow] = seq
             self.gap[flow] = 0
-            self.rewrite(flow, seq)
+            self.rewrite(flow, seq, seq)
             self.keep(copy, time, late=False)
             return "open"
 
@@ -256,20 +260,24 @@ class Slice:
             self.keep(copy, time, late)
             return "late" if late else "kept"
 
-        # rebase over a gap when nothing of the flow waits; the rebasing cell walks a gap within the limit
+        # Rebase 12 numbers behind the copy when nothing of the flow waits, so that the slower plane's
+        # copies of those numbers are still kept. The rebasing cell walks them after a gap within the limit.
         if offset < HALF_SPACE and not self.window_arrivals(flow, 0):
             self.counters["REBASES"] += 1
-            self.gap[flow] = offset if offset <= REBASE_HOLES_MAX else 0
-            self.expected[flow] = seq
-            self.base[flow] = seq
-            self.rewrite(flow, seq)
+            new_base = (seq - REBASE_BACK) % SEQ_MODULUS
+            gap = (new_base - self.base[flow]) % SEQ_MODULUS
+            self.gap[flow] = gap if offset <= REBASE_HOLES_MAX else 0
+            self.expected[flow] = new_base
+            self.base[flow] = new_base
+            self.rewrite(flow, new_base, seq)
             self.keep(copy, time, late=False)
             return "rebase"
 
-        # slide the window base over numbers that never arrived, while a cell of the flow waits
+        # slide the window base to seq - 63 while a cell of the flow waits
         passed = offset - (WINDOW - 1)
-        if offset < 2 * WINDOW - 1 and self.window_arrivals(flow, 0) and not any(
-                self.arrived(flow, (self.base[flow] + i) % SEQ_MODULUS) for i in range(passed)):
+        behind_passed = not self.window_arrivals(flow, 0, passed)
+        in_order_tail = self.window_arrivals(flow, offset - REBASE_BACK, offset)
+        if offset < 2 * WINDOW - 1 and self.window_arrivals(flow, 0) and (behind_passed or in_order_tail):
             new_base = (seq - (WINDOW - 1)) % SEQ_MODULUS
             self.clear_passed(flow, self.base[flow], new_base)
             self.base[flow] = new_base
@@ -283,12 +291,15 @@ class Slice:
     def keep(self, copy, time, late):
         self.counters["KEPT"] += 1
         self.take_slot()
+
+        # a copy that waited past its deadline for a grant leaves 8 cycles after its decision
+        deadline = max(copy.arrival + self.delay, time + DEADLINE_FLOOR_CYCLES)
         entry = {
             "id": self.descriptor_count,
             "flow": copy.flow & 0xFF,
             "seq": copy.seq,
             "seq_low": copy.seq % DESC_SEQ_MODULUS,
-            "deadline": time + self.delay,
+            "deadline": deadline,
             "plane": copy.plane,
             "payload": copy.payload,
         }
@@ -347,14 +358,21 @@ class Slice:
         """Move E past the head at the start of its hole phase and fix the numbers it walks."""
         flow = self.head["flow"]
         offset, seq = self.rebuild(self.head)
-        first = self.expected[flow]
-        if offset == 0 and self.gap[flow]:
-            first = (seq - self.gap[flow]) % SEQ_MODULUS
+        first = (self.expected[flow] - self.gap[flow]) % SEQ_MODULUS
+        after = (seq + 1) % SEQ_MODULUS
+
+        # Rewrite only from the window base when a slide has moved it past E, and never move it back.
+        start = self.base[flow]
+        if (start - self.expected[flow]) % SEQ_MODULUS >= HALF_SPACE:
+            start = self.expected[flow]
+        behind = (after - start) % SEQ_MODULUS >= HALF_SPACE
+
         # only a head with numbers to walk sends its advance through the filter's bitmap write
-        if first != seq:
-            self.clear_passed(flow, self.base[flow], (seq + 1) % SEQ_MODULUS)
-        self.expected[flow] = (seq + 1) % SEQ_MODULUS
-        self.base[flow] = self.expected[flow]
+        if first != seq and not behind:
+            self.clear_passed(flow, start, after)
+        if not behind:
+            self.base[flow] = after
+        self.expected[flow] = after
         self.gap[flow] = 0
         self.head["committed_seq"] = seq
         self.next_number = first
@@ -425,7 +443,7 @@ class Slice:
     def drop_late_behind(self, flow):
         base = self.expected[flow]
         for entry in [entry for entry in self.late if entry["flow"] == flow]:
-            if (entry["seq"] - base) % DESC_SEQ_MODULUS >= WINDOW:
+            if (entry["seq"] - base) % SEQ_MODULUS >= HALF_SPACE:
                 self.late.remove(entry)
                 self.free_slot()
 
