@@ -515,6 +515,25 @@ def check_slide():
           and one.slots_used == 0, holes_of(items))
 
 
+def check_loss_events():
+    section("loss events: every bad copy in LOSSES or LOSS_OVERFLOW")
+    for spacing, cells in ((4, 12), (17, 12)):
+        model = hm.HarderwijkModel()
+        for lane, plane in ((0, "a"), (1, "a"), (0, "b"), (1, "b")):
+            flow = 9 + lane + (2 if plane == "b" else 0)
+            for k in range(cells):
+                model.add_copy(hm.make_copy(400 + spacing * k, plane, lane, flow, k, good=False))
+        model.run()
+        bad = model.counters()["BAD_CRC"]
+        losses = sum(value for (stream, _), value in model.assembler.losses.items() if stream == 0)
+        overflow = getattr(model.assembler, "loss_overflow", {}).get(0, 0)
+        burst = spacing < 8
+        check("%d bad copies, 4 lanes, one every %d cycles a lane: LOSSES %d + LOSS_OVERFLOW %d = BAD_CRC"
+              % (bad, spacing, losses, overflow),
+              bad == 4 * cells and losses + overflow == bad and (overflow > 0) == burst,
+              (losses, overflow, bad))
+
+
 def check_cases():
     section("directed scenarios in tests/cases")
     for path in sorted(glob.glob(os.path.join(CASES, "murphi_*.txt"))):
@@ -556,7 +575,7 @@ def main():
     print("reference model checks, LANES %d, %d late entries" % (hm.LANES, hm.LATE_ENTRIES))
     for step in (check_ais_and_header, check_r1, check_r2, check_r3, check_r4, check_r7, check_r8, check_r13,
                  check_r16, check_rule1, check_rule2, check_rule3, check_rule4, check_rule5, check_loss_runs,
-                 check_lateness, check_rebase_late_copy, check_slide, check_cases):
+                 check_lateness, check_rebase_late_copy, check_slide, check_loss_events, check_cases):
         step()
     failed = results.count(False)
     print("%d passed, %d failed" % (results.count(True), failed))

@@ -25,6 +25,8 @@ DELAY_RESET = 564
 DELAY_MAX = 846
 CLEAR_CYCLES = 256
 DEADLINE_FLOOR_CYCLES = 8
+LOSS_QUEUE_DEPTH = 8
+LOSS_MERGE_CYCLES = 2
 BEATS_AFTER_HEADER = 16
 
 CELL_BYTES = 128
@@ -150,6 +152,7 @@ class Slice:
         self.model = model
         self.delay = delay
         self.counters = dict.fromkeys(COUNTERS, 0)
+        self.loss_events = []
 
         # start with the links up; a reset command clears the slice again
         self.clear(0)
@@ -227,7 +230,7 @@ class Slice:
             return "ignored"
         if not copy.good:
             self.counters["BAD_CRC"] += 1
-            self.model.assembler.loss(self.number, flow)
+            self.loss_events.append((time, copy.plane, copy.lane % LANES, flow))
             return "bad crc"
         if copy.flow >> 8 != self.number:
             self.counters["SLICE_DISCARDS"] += 1
@@ -313,6 +316,37 @@ class Slice:
     def inject_arrival(self, flow, seq, plane):
         """Set an arrival bit that has no descriptor, as a bitmap upset would."""
         self.toggle(plane, flow, seq)
+
+    # loss merge
+
+    def merge_losses(self):
+        """Pass the loss events on one a cycle, taking the lanes in turn; none is dropped here."""
+        lanes = [(plane, lane) for plane in ("a", "b") for lane in range(LANES)]
+        waiting = {key: collections.deque() for key in lanes}
+        events = sorted(self.loss_events, key=lambda event: event[0])
+        passed = []
+        index = 0
+        last = len(lanes) - 1
+        time = 0
+        while index < len(events) or any(waiting.values()):
+            if not any(waiting.values()):
+                time = max(time, events[index][0])
+
+            # grant the first waiting lane after the last one served
+            for step in range(1, len(lanes) + 1):
+                key = lanes[(last + step) % len(lanes)]
+                if waiting[key]:
+                    passed.append((time + LOSS_MERGE_CYCLES, waiting[key].popleft()))
+                    last = (last + step) % len(lanes)
+                    break
+
+            # take this cycle's events
+            while index < len(events) and events[index][0] <= time:
+                _, plane, lane, flow = events[index]
+                waiting[(plane, lane)].append(flow)
+                index += 1
+            time += 1
+        return passed
 
     # close command
 
@@ -462,7 +496,9 @@ class Assembler:
     def __init__(self):
         self.frame_phase = {}
         self.fills = collections.Counter()
+        self.fill_times = collections.defaultdict(set)
         self.losses = collections.Counter()
+        self.loss_overflow = collections.Counter()
         self.streams = {stream: [] for stream in range(SLICES)}
 
     def set_phase(self, stream, flow, offset0, frame0, top_bit=0):
@@ -481,12 +517,43 @@ class Assembler:
         if release.hole:
             release.payload = ais_payload(entry[0], entry[1], release.seq)
             self.fills[(release.stream, release.flow & 0xFF)] += 1
+            self.fill_times[release.stream].add(release.time)
         release.header = header_word(release.flow, release.seq, zlib.crc32(release.payload))
         release.words = egress_words(release.payload)
         self.streams[release.stream].append(release)
 
-    def loss(self, stream, flow):
-        self.losses[(stream, flow)] += 1
+    def count_losses(self, stream, events):
+        """Queue a stream's loss events (cycle at the queue, flow) and count them as the pipeline issues them.
+
+        The pipeline issues on even cycles, a pending fill first, and an event that finds all 8 entries
+        taken is dropped into LOSS_OVERFLOW.
+        """
+        for key in [key for key in self.losses if key[0] == stream]:
+            del self.losses[key]
+        self.loss_overflow[stream] = 0
+        fills = self.fill_times[stream]
+        queue = collections.deque()
+        index = 0
+        time = 0
+        while index < len(events) or queue:
+            if not queue:
+                time = max(time, events[index][0])
+
+            # issue from the count at the start of the cycle, and push against it
+            issue = time % 2 == 0 and queue and not (time - 1 in fills or time - 2 in fills)
+            full = len(queue) >= LOSS_QUEUE_DEPTH
+            arriving = []
+            while index < len(events) and events[index][0] <= time:
+                arriving.append(events[index][1])
+                index += 1
+            if issue:
+                self.losses[(stream, queue.popleft())] += 1
+            for flow in arriving:
+                if full:
+                    self.loss_overflow[stream] += 1
+                else:
+                    queue.append(flow)
+            time += 1
 
 
 # unit
@@ -561,6 +628,10 @@ class HarderwijkModel:
                 one.close_progress()
             if all(one.engine_time(time) != time for one in self.slices):
                 time += 1
+
+        # the loss path feeds nothing back, so count it once the releases are known
+        for one in self.slices:
+            self.assembler.count_losses(one.number, one.merge_losses())
         return self
 
 
