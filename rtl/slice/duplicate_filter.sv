@@ -633,12 +633,18 @@ module duplicate_filter
   // A copy whose deadline passed while it waited for a grant gets a deadline 8 cycles after its decision
   // instead. The engine tests deadlines in 11 bits and marks a queued entry as due only after 897 cycles in
   // the queue, so a deadline far before the push could read as early.
+  // Take the time from a register, since time_now arrives late from the top.
+  logic [TIME_BITS-1:0]        time_registered;
   logic [TIME_BITS-1:0]        r_deadline;
   logic [TIME_BITS-1:0]        r_deadline_floor;
   logic [TIME_BITS-1:0]        r_deadline_margin;
 
+  always_ff @(posedge clk) begin
+    time_registered <= time_now;
+  end
+
   assign r_deadline = r_arrival + TIME_BITS'(delay_sampled);
-  assign r_deadline_floor = time_now + TIME_BITS'(9);
+  assign r_deadline_floor = time_registered + TIME_BITS'(10);
   assign r_deadline_margin = r_deadline - r_deadline_floor;
 
   always_ff @(posedge clk) begin
