@@ -219,9 +219,9 @@ counters of a slice add up to the copies it received.
    numbers *s* − 12 to *s* − 1 leave ahead of it as holes or late data, and when *s* − E is at most
    ``REBASE_HOLES_MAX`` (255), the numbers from the old E to *s* − 13 leave as holes before them (see
    Rebase).
-7. A copy with 64 ≤ *s* − E ≤ 126, while some position of the window reads as arrived but none of the
-   numbers E to *s* − 64, slides the window to *s* − 63 and is kept (``KEPT``, see Window, skew and
-   buffer sizing).
+7. A copy with 64 ≤ *s* − E ≤ 126, while some number from *s* − 63 on reads as arrived, slides the
+   window to *s* − 63 and is kept (``KEPT``, see Window, skew and buffer sizing). The numbers from E to
+   *s* − 64 are passed whether or not they have arrived.
 8. Any other copy is discarded (``WINDOW_DISCARDS``).
 
 A bad copy never reaches the filter. It is counted in ``BAD_CRC`` and sends a loss event with its
@@ -282,7 +282,8 @@ slot, valid) in flops and is searched by flow and sequence number. A copy goes t
 arrived after a later number of its flow, which happens when the first copy of *s* was lost on the
 faster plane and came from the slower one. Each entry also has a written bit, set when the cell's write
 wave has started, and a late cell is released only after that. Entries of a flow whose number falls behind
-a new E ((*n* − E) mod 128 ≥ 64) are dropped and their slots freed, one per cycle.
+a new E (*n* − E negative as a 16-bit difference) are dropped and their slots freed, one per cycle. The
+whole number is compared, because the window can run more than 64 numbers ahead of E.
 
 The store holds the 12 late cells that one lane can have within one skew interval. An entry stays until
 its successor's hole phase, however, about D − 203 cycles after it arrived at full skew (643 cycles at
@@ -364,11 +365,18 @@ The commit writes E once per head, through one of two paths.
   copies. At the decision stage the filter rewrites plane A at the positions of the numbers from E to
   *s*, so that each reads as not arrived for the number 64 ahead, and writes E = *s* + 1 to the flow
   state and its copy, with the gap cleared. An arrived number already reads that way and keeps its bit.
+  Where a slide has moved the window base W ahead of E, the advance rewrites only the numbers from W to
+  *s* and never moves W back. If W is already past *s*, it writes E = *s* + 1 to the flow state alone.
   The advance takes effect in order with copies, so a copy already read under the old E is judged against
   the old E. The next head of the same flow is taken over only after this write (three cycles after the
   grant).
 * A head with nothing to walk writes E = *s* + 1 directly, as the close does, since only its own
   position, which has arrived, is passed. The next head is taken over in the cycle the write is accepted.
+  The filter compares the write with its copy of the flow's window base (a signed 16-bit difference).
+  If the base is behind *s* + 1, the filter moves it there in the next cycle that its own writes leave
+  free, unless it has moved the base itself in the meantime, and it accepts no further direct write
+  until then. A copy of the flow judged before that uses the old base, which differs only for *s* and
+  *s* + 64.
 
 After the commit the head ignores further flow state writes, so neither its own advance nor a later
 rebase of its flow can rebuild it as behind. Because E moves at the start of the hole phase rather than
@@ -538,7 +546,10 @@ A descriptor is 34 bits wide.
      - low 7 bits of the sequence number (*s*\ :sub:`7`)
 
 The engine rebuilds the full number from E as *s* = E + ((*s*\ :sub:`7` − E[6:0]) mod 128) and treats a
-difference of 64 or more as behind. Every queued number lies within 64 of E, so 7 bits are enough.
+difference of 64 or more as behind. While the window runs ahead of E, a queued number can lie more than
+63 ahead of E. Consecutive queued cells of a flow still differ by less than 64 (see Window, skew and
+buffer sizing), and the engine takes a cell over only after the commit of the one before it, so the cell
+then lies within 63 of E and 7 bits are enough.
 
 
 Window, skew and buffer sizing
@@ -563,16 +574,25 @@ three kept copies are in its pipeline. That leaves 250 slots for waiting cells, 
 A run of lost numbers takes window positions too, because E passes the run only when the next delivered
 cell reaches its hole phase, D − 16 after it arrived. At full rate the cells that arrive in that time
 reach up to 49 numbers beyond that cell, so after a run of more than about 14 numbers they fall beyond
-E + 63. The filter then slides the window instead of discarding them (rule 7 of Judging a copy). The
-window base W, which the filter keeps in its copy of the flow state, moves to *n* − 63 for a copy *n*
-with 64 ≤ *n* − W ≤ 126, as long as no number from W to *n* − 64 has arrived. Those positions are set
-to read as not arrived for the number 64 ahead, in the same write that takes the copy, which is kept
-and queued (``KEPT``). The flow state in the engine keeps E, so the delivered cell after the run still
-walks every lost number from E and sends it as a hole, and its commit sets E and W together to the
-number after it. A slide is safe because each number it passes is at least 64 numbers, and so more
-than the skew limit of 12 cells, behind a copy that has arrived, so both of its copies have come or
-been lost. It never passes an arrived number, so a waiting cell always stays within 63 numbers of E
-and its descriptor's 7 bits still rebuild it.
+E + 63. A cell whose commit waits behind the walk of another head of its slice holds E in the same way,
+for up to 1,004 cycles. The filter then slides the window instead of discarding the new copies (rule 7
+of Judging a copy). The window base W, which the filter keeps in its copy of the flow state, moves to
+*n* − 63 for a copy *n* with 64 ≤ *n* − W ≤ 126, as long as some number from *n* − 63 on has arrived.
+The positions passed are set to read as not arrived for the number 64 ahead, in the same write that
+takes the copy, which is kept and queued (``KEPT``). The flow state in the engine keeps E, so a cell
+passed by the slide still waits in the queue and leaves late if need be, and the delivered cell after a
+run still walks every lost number from E and sends it as a hole. A commit never moves W back (see
+Release rule), so W is never behind E.
+
+A slide is safe because each number it passes is at least 64 numbers, and so more than the skew limit
+of 12 cells, behind a copy that has arrived, so both of its copies have come or been lost. The newest
+number kept before *n* is at least *n* − 63, and it went to the queue, not to the late store, since no
+later number had arrived. Consecutive queued cells of a flow therefore differ by less than 64, which
+keeps the descriptor's 7 bits enough (see Descriptor). For the same reason the newest kept number of a
+flow stays in the window until its cell is committed, so an empty window still means that no queued
+cell of the flow waits, as a rebase requires. A copy that comes while cells wait and nothing within 63
+numbers below it has arrived, after a run of 63 or more lost numbers, is discarded (``WINDOW_DISCARDS``)
+until those cells are committed and the window is empty.
 
 With slides, a run of 1 to 63 numbers lost on both planes of a full-rate flow leaves exactly its own
 numbers as holes at every delay, and no delivered cell is discarded. The reference model shows this

@@ -95,19 +95,23 @@ module duplicate_filter
     lane_plane_b = 32'(lane) >= LANES;
   endfunction
 
-  // clear sequence
+  // Clear sequence. The flow state writes take their own copy of the flag, because their flow reaches the
+  // engine's head snoop and the bitmap port loads the first copy heavily.
   logic                       clearing;
+  logic                       state_clearing;
   logic [LOCAL_FLOW_BITS-1:0] clear_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clearing <= 1'b1;
+      state_clearing <= 1'b1;
       clear_index <= '0;
       clear_done <= 1'b0;
     end else if (clearing) begin
       clear_index <= clear_index + 1'b1;
       if (clear_index == LOCAL_FLOW_BITS'(LOCAL_FLOWS - 1)) begin
         clearing <= 1'b0;
+        state_clearing <= 1'b0;
         clear_done <= 1'b1;
       end
     end
@@ -131,6 +135,7 @@ module duplicate_filter
   logic [WINDOW-1:0]           w_word_a;
   logic [WINDOW-1:0]           w_word_b;
   logic                        w_state;
+  logic                        w_engine;
   logic [WINDOW-1:0]           w_position;
   logic [WINDOW-1:0]           w_map;
 
@@ -337,37 +342,80 @@ module duplicate_filter
   logic [SEQ_BITS-1:0]         copy_next [LOCAL_FLOWS];
   logic [LOCAL_FLOWS-1:0]      copy_open;
 
-  // Merge the flow state writes: clear, own opens, rebases, advances and slides, then the engine. A slide
-  // moves only the window base in the copy here, and the flow state keeps E for the engine's walk.
+  // Merge the flow state writes: clear, own opens, rebases, advances and slides, then the engine. The copy
+  // here holds the window base, which never moves back, and the flow state holds E for the engine's walk.
+  // A slide writes only the base, and an advance that the base has already passed only E.
   logic                        base_write_valid;
   logic [LOCAL_FLOW_BITS-1:0]  base_write_flow;
   logic [SEQ_BITS-1:0]         base_write_next;
   logic                        base_write_open;
+  logic                        engine_write;
+  logic                        engine_lead;
+  logic                        engine_base_pending;
+  logic [LOCAL_FLOW_BITS-1:0]  engine_base_flow;
+  logic [SEQ_BITS-1:0]         engine_base_next;
+  logic                        engine_base_write;
+  logic [SEQ_BITS-1:0]         engine_base_distance;
+
+  // A direct E write moves the base only while the base is behind it, as an advance does. The compare
+  // reads the flow's entry, so its result waits in a register and the base is written from there in the
+  // next cycle that the filter leaves the port free. A write of the filter's own to the same flow makes
+  // it void, because that base is ahead of the engine's. A close writes the base at once.
+  assign engine_base_distance = copy_next[engine_state_flow] - engine_state_next;
+  assign engine_lead = engine_base_distance[SEQ_BITS-1];
+  assign engine_write = engine_state_valid && engine_state_ready;
+  assign engine_base_write = !state_clearing && !w_state && !w_engine && !engine_write && engine_base_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_base_pending <= 1'b0;
+    end else if (engine_write) begin
+      engine_base_pending <= engine_state_open && engine_lead;
+    end else if (engine_base_write || (w_state && w_flow == engine_base_flow)) begin
+      engine_base_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_write) begin
+      engine_base_flow <= engine_state_flow;
+      engine_base_next <= engine_state_next;
+    end
+  end
 
   always_comb begin
-    engine_state_ready = clear_done && !w_state;
-    if (clearing) begin
+    engine_state_ready = clear_done && !w_state && !w_engine && !engine_base_pending;
+    if (state_clearing) begin
       base_write_valid = 1'b1;
+      state_write_valid = 1'b1;
       base_write_flow = clear_index;
       base_write_next = '0;
       base_write_open = 1'b0;
       state_write_gap = '0;
-    end else if (w_state) begin
-      base_write_valid = 1'b1;
+    end else if (w_state || w_engine) begin
+      base_write_valid = w_state;
+      state_write_valid = w_engine;
       base_write_flow = w_flow;
       base_write_next = w_next;
       base_write_open = 1'b1;
       state_write_gap = w_gap;
-    end else begin
-      base_write_valid = engine_state_valid && clear_done;
+    end else if (engine_write) begin
+      base_write_valid = !engine_state_open;
+      state_write_valid = 1'b1;
       base_write_flow = engine_state_flow;
       base_write_next = engine_state_next;
       base_write_open = engine_state_open;
       state_write_gap = '0;
+    end else begin
+      base_write_valid = engine_base_write;
+      state_write_valid = 1'b0;
+      base_write_flow = engine_base_flow;
+      base_write_next = engine_base_next;
+      base_write_open = 1'b1;
+      state_write_gap = '0;
     end
   end
 
-  assign state_write_valid = base_write_valid && !(w_state && w_slide);
   assign state_write_flow = base_write_flow;
   assign state_write_next = base_write_next;
   assign state_write_open = base_write_open;
@@ -437,16 +485,21 @@ module duplicate_filter
   assign lookup_open = group_open[group_entry];
   assign take_prior = prior_write_valid && prior_write_flow == r_flow_local;
 
-  // Match the write of this cycle per source, so that w_state selects only the results.
-  assign current_own = !clearing && w_state;
-  assign current_other_next = clearing ? '0 : engine_state_next;
+  // Match the write of this cycle per source, so that w_state selects only the results. The clear and a
+  // close write E = 0. A copy judged before the base write of a direct E write uses the base before it,
+  // which differs only for the committed number and the one 64 ahead of it.
+  assign current_own = !state_clearing && w_state;
+  assign current_other_next = (state_clearing || engine_write) ? '0 : engine_base_next;
+
   always_comb begin
-    if (clearing) begin
+    if (state_clearing) begin
       take_current = clear_index == r_flow_local;
     end else if (w_state) begin
       take_current = w_flow == r_flow_local;
+    end else if (engine_write) begin
+      take_current = !engine_state_open && engine_state_flow == r_flow_local;
     end else begin
-      take_current = engine_state_valid && clear_done && engine_state_flow == r_flow_local;
+      take_current = engine_base_write && engine_base_flow == r_flow_local;
     end
   end
 
@@ -802,17 +855,17 @@ module duplicate_filter
   //
   // Where the previous copy opened or rebased the flow, only its position has arrived, so the window holds
   // an arrival and the copy has arrived only at the same position. After an open that position is the
-  // window base, which blocks a slide.
+  // window base, which a slide passes, so nothing arrived stays in the window after a slide.
   typedef struct packed {
     logic window;
-    logic slid;
+    logic kept;
     logic own;
   } arrivals_t;
 
   function automatic arrivals_t find_arrivals(input logic [WINDOW-1:0] map, input logic [WINDOW-1:0] slid,
                                               input logic [WINDOW-1:0] position);
     find_arrivals.window = |map;
-    find_arrivals.slid = |(map & slid);
+    find_arrivals.kept = |(map & ~slid);
     find_arrivals.own = |(map & position);
   endfunction
 
@@ -833,10 +886,10 @@ module duplicate_filter
   // test each map
   assign arrivals_stored = find_arrivals(d_map, d_slid_stored, d_position);
   assign arrivals_toggled.window = |map_toggled;
-  assign arrivals_toggled.slid = |(map_toggled & d_slid_stored);
+  assign arrivals_toggled.kept = |(map_toggled & ~d_slid_stored);
   assign arrivals_toggled.own = arrivals_stored.own ^ same_position;
-  assign arrivals_opened = '{window: 1'b1, slid: 1'b1, own: same_position};
-  assign arrivals_rebased = '{window: 1'b1, slid: |(w_position & d_compare_rebased.slid), own: same_position};
+  assign arrivals_opened = '{window: 1'b1, kept: 1'b0, own: same_position};
+  assign arrivals_rebased = '{window: 1'b1, kept: |(w_position & ~d_compare_rebased.slid), own: same_position};
   assign arrivals_advanced = find_arrivals(w_map, d_slid_forward, d_position);
   assign arrivals_slid = find_arrivals(w_map, d_compare_slid.slid, d_position);
 
@@ -864,12 +917,12 @@ module duplicate_filter
   logic                        arrived;
   logic                        later_arrived;
   logic                        window_arrived;
-  logic                        slid_arrived;
+  logic                        kept_arrived;
 
   assign arrived = arrivals.own;
   assign later_arrived = |(map & later_mask);
   assign window_arrived = arrivals.window;
-  assign slid_arrived = arrivals.slid;
+  assign kept_arrived = arrivals.kept;
 
   // classify the copy
   logic                        is_copy;
@@ -883,6 +936,7 @@ module duplicate_filter
   logic                        keep;
   logic                        toggle;
   logic                        take_advance;
+  logic                        take_engine;
   logic                        take_slide;
   logic                        own_plane_b;
 
@@ -896,11 +950,13 @@ module duplicate_filter
   assign toggle = is_copy && d_slice_ok && !closing && open && in_window && !arrived;
   assign take_overflow = toggle && later_arrived && !late_space;
   assign keep = take_open || take_rebase || take_slide || (toggle && !take_overflow);
-  assign take_advance = d_valid && d_advance && open && !closing && advance_forward;
+  assign take_engine = d_valid && d_advance && open && !closing;
+  assign take_advance = take_engine && advance_forward;
 
-  // Slide the window base over numbers that never arrived, so that a copy up to 126 ahead is taken
-  // while a cell waits. Those numbers are at least 64 behind the copy, so the skew limit has settled them.
-  assign take_slide = is_copy && d_slice_ok && !closing && open && slide_range && window_arrived && !slid_arrived;
+  // Slide the window base to 63 behind a copy up to 126 ahead while a number from the new base on has
+  // arrived. The numbers passed are at least 64 behind the copy, so the skew limit has settled them, and
+  // a cell among them still waits in the queue.
+  assign take_slide = is_copy && d_slice_ok && !closing && open && slide_range && kept_arrived;
   assign own_plane_b = lane_plane_b(d_lane);
 
   // next words
@@ -944,6 +1000,7 @@ module duplicate_filter
       w_write_a <= 1'b0;
       w_write_b <= 1'b0;
       w_state <= 1'b0;
+      w_engine <= 1'b0;
       w_slide <= 1'b0;
       w_rebase <= 1'b0;
       event_kept <= 1'b0;
@@ -959,6 +1016,7 @@ module duplicate_filter
       w_write_a <= next_write_a;
       w_write_b <= next_write_b;
       w_state <= rewrite || take_advance || take_slide;
+      w_engine <= rewrite || take_engine;
       w_slide <= take_slide;
       w_rebase <= take_rebase;
       event_kept <= keep;

@@ -30,7 +30,7 @@ module late_store
   // drops behind a new E and of a closing flow
   input  logic                                 drop_valid,
   input  logic [LOCAL_FLOW_BITS-1:0]           drop_flow,
-  input  logic [DESC_SEQ_BITS-1:0]             drop_next,
+  input  logic [SEQ_BITS-1:0]                  drop_next,
   input  logic                                 close_busy,
   input  logic [LOCAL_FLOW_BITS-1:0]           closing_flow,
 
@@ -91,15 +91,16 @@ module late_store
     end
   end
 
-  // entries to drop: behind the new E of their flow, or of the closing flow
+  // Drop the entries behind the new E of their flow, or of the closing flow. Compare whole numbers, because
+  // the filter's window can run more than 64 numbers ahead of E.
   logic [LATE_ENTRIES-1:0]       drop_now;
-  logic [DESC_SEQ_BITS-1:0]      drop_distance [LATE_ENTRIES];
+  logic [SEQ_BITS-1:0]           drop_distance [LATE_ENTRIES];
 
   always_comb begin
     for (int i = 0; i < LATE_ENTRIES; i++) begin
-      drop_distance[i] = entry_seq[i][DESC_SEQ_BITS-1:0] - drop_next;
+      drop_distance[i] = entry_seq[i] - drop_next;
       drop_now[i] = entry_valid[i] && !(take && live_match[i]) &&
-                    ((drop_valid && entry_flow[i] == drop_flow && drop_distance[i][DESC_SEQ_BITS-1]) ||
+                    ((drop_valid && entry_flow[i] == drop_flow && drop_distance[i][SEQ_BITS-1]) ||
                      (close_busy && entry_flow[i] == closing_flow));
     end
   end

@@ -153,7 +153,7 @@ module merge_slice
   logic                                       late_take;
   logic                                       late_drop_valid;
   logic [LOCAL_FLOW_BITS-1:0]                 late_drop_flow;
-  logic [DESC_SEQ_BITS-1:0]                   late_drop_next;
+  logic [SEQ_BITS-1:0]                        late_drop_next;
 
   // filter and release engine
   logic                                       advance_valid;

@@ -43,7 +43,7 @@ module release_engine
   output logic                                 late_take,
   output logic                                 late_drop_valid,
   output logic [LOCAL_FLOW_BITS-1:0]           late_drop_flow,
-  output logic [DESC_SEQ_BITS-1:0]             late_drop_next,
+  output logic [SEQ_BITS-1:0]                  late_drop_next,
 
   // close command
   input  logic                                 close_valid,
@@ -525,7 +525,7 @@ module release_engine
     read_slot <= action_late ? late_hit_slot : head_slot;
     free_slot <= action_late ? late_hit_slot : head_slot;
     late_drop_flow <= head_flow;
-    late_drop_next <= head_after[DESC_SEQ_BITS-1:0];
+    late_drop_next <= head_after;
   end
 
   // credits and spacing
