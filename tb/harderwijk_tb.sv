@@ -471,6 +471,13 @@ module harderwijk_tb;
     u_fabric.impair(slice, flow, seq, value);
   endfunction
 
+  function automatic void header_error_b(int slice, bit [7:0] flow, bit [15:0] seq, int header_bit);
+    impairment_t value;
+    value = no_impairment();
+    value.header_xor_b = 64'd1 << header_bit;
+    u_fabric.impair(slice, flow, seq, value);
+  endfunction
+
   function automatic void set_timing(bit enabled, int allowance);
     u_scoreboard.timing_checks = enabled;
     u_scoreboard.contention_allowance = allowance;
@@ -807,6 +814,11 @@ module harderwijk_tb;
             header_error_a(s, 8'(4), 16'(2068), 57);
           end
         end
+
+        // Set sequence bit 6 on the slower plane's copy while cells of the flow wait and plane A has
+        // delivered the next numbers. The copy lands 64 ahead, where a slide over the waiting cells would
+        // take it, and must be discarded since none of the 12 numbers below it has arrived.
+        header_error_b(0, 8'(4), 16'(2041), HEADER_SEQ_LSB + 6);
       end
       drain($sformatf("residue round %0d", round), 4000);
     end

@@ -271,9 +271,13 @@ class slice_model;
       return;
     end
 
-    // Slide the base to seq - 63 while an arrived number stays in the window. The cells of arrived
-    // numbers that it passes still wait and leave late, and their positions go to the numbers 64 on.
-    if (distance <= 2 * WINDOW - 2 && (relative >> (distance - WINDOW + 1)) != 0) begin
+    // Slide the base to seq - 63 while an arrived number stays in the window, and pass arrived numbers
+    // only when one of the 12 numbers below seq has arrived. The cells of arrived numbers that it passes
+    // still wait and leave late, and their positions go to the numbers 64 on.
+    if (distance <= 2 * WINDOW - 2
+        && (((relative >> (distance - WINDOW + 1)) != 0
+             && (relative & ((64'd1 << (distance - WINDOW + 1)) - 1)) == 0)
+            || (relative >> (distance - 16'(REBASE_BACK))) != 0)) begin
       judgement = JUDGED_SLID;
       for (bit [15:0] passed = flow_base[flow]; passed != seq - 16'(WINDOW - 1); passed++) begin
         flow_arrived[flow][passed[5:0]] = 0;
