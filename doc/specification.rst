@@ -219,9 +219,9 @@ counters of a slice add up to the copies it received.
    numbers *s* − 12 to *s* − 1 leave ahead of it as holes or late data, and when *s* − E is at most
    ``REBASE_HOLES_MAX`` (255), the numbers from the old E to *s* − 13 leave as holes before them (see
    Rebase).
-7. A copy with 64 ≤ *s* − E ≤ 126, while some number from *s* − 63 on reads as arrived, slides the
-   window to *s* − 63 and is kept (``KEPT``, see Window, skew and buffer sizing). The numbers from E to
-   *s* − 64 are passed whether or not they have arrived.
+7. A copy with 64 ≤ *s* − E ≤ 126 slides the window to *s* − 63 and is kept (``KEPT``, see Window, skew
+   and buffer sizing), while some number from *s* − 63 on reads as arrived and either none of the numbers
+   E to *s* − 64 has arrived or one of *s* − 12 to *s* − 1 has.
 8. Any other copy is discarded (``WINDOW_DISCARDS``).
 
 A bad copy never reaches the filter. It is counted in ``BAD_CRC`` and sends a loss event with its
@@ -578,7 +578,10 @@ E + 63. A cell whose commit waits behind the walk of another head of its slice h
 for up to 1,004 cycles. The filter then slides the window instead of discarding the new copies (rule 7
 of Judging a copy). The window base W, which the filter keeps in its copy of the flow state, moves to
 *n* − 63 for a copy *n* with 64 ≤ *n* − W ≤ 126, as long as some number from *n* − 63 on has arrived.
-The positions passed are set to read as not arrived for the number 64 ahead, in the same write that
+It passes numbers that have arrived only when one of *n* − 12 to *n* − 1 has arrived too, as it has for a
+flow whose cells come in order behind a head that waits. A copy whose sequence bit 6 is in error lands
+64 ahead of its number, where none of the 12 numbers below it can have arrived within the skew limit, so
+it is discarded (``WINDOW_DISCARDS``) and cannot take the window past waiting cells. The positions passed are set to read as not arrived for the number 64 ahead, in the same write that
 takes the copy, which is kept and queued (``KEPT``). The flow state in the engine keeps E, so a cell
 passed by the slide still waits in the queue and leaves late if need be, and the delivered cell after a
 run still walks every lost number from E and sends it as a hole. A commit never moves W back (see
@@ -590,9 +593,9 @@ number kept before *n* is at least *n* − 63, and it went to the queue, not to 
 later number had arrived. Consecutive queued cells of a flow therefore differ by less than 64, which
 keeps the descriptor's 7 bits enough (see Descriptor). For the same reason the newest kept number of a
 flow stays in the window until its cell is committed, so an empty window still means that no queued
-cell of the flow waits, as a rebase requires. A copy that comes while cells wait and nothing within 63
-numbers below it has arrived, after a run of 63 or more lost numbers, is discarded (``WINDOW_DISCARDS``)
-until those cells are committed and the window is empty.
+cell of the flow waits, as a rebase requires. A copy that comes while cells wait behind the window's
+new base and none of the 12 numbers below it has arrived, after a run of 12 or more lost numbers, is
+discarded (``WINDOW_DISCARDS``) until those cells are committed, and its number leaves as a hole.
 
 With slides, a run of 1 to 63 numbers lost on both planes of a full-rate flow leaves exactly its own
 numbers as holes at every delay, and no delivered cell is discarded. The reference model shows this
