@@ -168,3 +168,54 @@ other checks by their flow or sign-off step. Cycle figures use 0.709 ns and D fr
      - medium
      - The core sends an idle flag, whose synchronizer resets to busy.
      - test=stalls
+   * - A4
+     - Two flows of a slice rebase on gaps of 255 and 64 at once, or ``eg_ready`` stays low for 1,200
+       cycles. A head taken 1,024 or more cycles after its deadline read as early on the 11-bit test and
+       waited until 2,048 cycles after it, with the stream silent meanwhile.
+     - high
+     - A head that has read as due stays due, queue age marks make an entry pushed more than 896 cycles
+       ago due, and a copy whose deadline passed while it waited for a grant gets its decision cycle
+       plus 8. Lateness above 1,024 cycles is now stated for several walks and long stalls.
+     - test=latency (lateness after long walks), test=stalls (egress stall recovery)
+   * - A5
+     - A flow's head waits up to 1,004 cycles behind another flow's hole walk, so its E stands still and
+       its new copies beyond E + 63 were discarded, and delivered cells left as holes.
+     - high
+     - A slide may pass arrived numbers, whose cells stay queued, when one of the 12 numbers below the
+       copy has arrived. A commit never moves the window base back, and late entries are dropped by a
+       16-bit compare. Restricting the pass to an arrival within the skew keeps a copy with sequence bit
+       6 in error out, which an unrestricted pass took.
+     - test=review_window (walk beside a full-rate flow, and a plane B copy with bit 6 in error)
+   * - A6
+     - Plane B leads, a gap of 64 is lost on both planes and its last number on plane B only. The rebase on
+       plane B's next copy set E past that number, so plane A's copy of it was discarded.
+     - medium
+     - A rebase sets E and the window base 12 numbers below the rebasing copy, and the rebasing cell walks
+       those numbers too, taking the slower plane's late copies as data.
+     - test=review_merge (rebase with a late copy)
+   * - A7
+     - Cut-short copies back to back on every lane. A lane's second loss event replaced its first before
+       the merge took it, so LOSSES + LOSS_OVERFLOW fell short of BAD_CRC.
+     - low
+     - A bad copy's buffer and credit are held until the loss merge takes its event, and each lane queues
+       up to three events.
+     - test=fills (cut-short copies count)
+   * - A8
+     - The slide over waiting cells lets a flow hold more than 64 numbers, so after two long walks in a
+       row at ``LANES`` = 2, or one at ``LANES`` = 4, the cell buffer can run out of slots.
+     - medium
+     - None in the design. The filter grants no copy with fewer than six slots free, so the lanes are held
+       back through their credits until releases free slots. This is a stated limit.
+     - not covered by a test
+   * - A9
+     - Two lanes' flows rebase in one outage and the slower plane delivers the last 12 numbers of each. The
+       24 late copies need the whole late store, which takes a copy only while two entries are free.
+     - low
+     - None. The 24th copy is counted in ``LATE_OVERFLOW`` and leaves as a hole. This is a stated limit.
+     - not covered by a test
+   * - A10
+     - The rebase to 12 numbers below and the slide over waiting cells are outside both Murphi models, which
+       predate them.
+     - low
+     - None yet. The Python reference model and the testbench's model follow both rules.
+     - ``python3 model/check_model.py``
