@@ -351,6 +351,7 @@ module duplicate_filter
   logic                        base_write_open;
   logic                        engine_write;
   logic                        engine_lead;
+  logic                        engine_base_check;
   logic                        engine_base_pending;
   logic [LOCAL_FLOW_BITS-1:0]  engine_base_flow;
   logic [SEQ_BITS-1:0]         engine_base_next;
@@ -361,18 +362,24 @@ module duplicate_filter
   // reads the flow's entry, so its result waits in a register and the base is written from there in the
   // next cycle that the filter leaves the port free. A write of the filter's own to the same flow makes
   // it void, because that base is ahead of the engine's. A close writes the base at once.
-  assign engine_base_distance = copy_next[engine_state_flow] - engine_state_next;
+  // Compare in the cycle after the write, from the registered flow, to keep the entry's read off the
+  // engine's late state write.
+  assign engine_base_distance = copy_next[engine_base_flow] - engine_base_next;
   assign engine_lead = engine_base_distance[SEQ_BITS-1];
   assign engine_write = engine_state_valid && engine_state_ready;
   assign engine_base_write = !state_clearing && !w_state && !w_engine && !engine_write && engine_base_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      engine_base_check <= 1'b0;
       engine_base_pending <= 1'b0;
-    end else if (engine_write) begin
-      engine_base_pending <= engine_state_open && engine_lead;
-    end else if (engine_base_write || (w_state && w_flow == engine_base_flow)) begin
-      engine_base_pending <= 1'b0;
+    end else begin
+      engine_base_check <= engine_write && engine_state_open;
+      if (engine_base_check) begin
+        engine_base_pending <= engine_lead && !(w_state && w_flow == engine_base_flow);
+      end else if (engine_base_write || (w_state && w_flow == engine_base_flow)) begin
+        engine_base_pending <= 1'b0;
+      end
     end
   end
 
@@ -384,7 +391,7 @@ module duplicate_filter
   end
 
   always_comb begin
-    engine_state_ready = clear_done && !w_state && !w_engine && !engine_base_pending;
+    engine_state_ready = clear_done && !w_state && !w_engine && !engine_base_check && !engine_base_pending;
     if (state_clearing) begin
       base_write_valid = 1'b1;
       state_write_valid = 1'b1;
