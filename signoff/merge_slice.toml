@@ -94,8 +94,3 @@ model = ["views/thermal_sensor_model.v"]
 what = "unread_input"
 names = ["test_mode"]
 reason = "every level has the same test ports; the slice has no clock mux or reset bypass for test_mode to select"
-
-[[allow]]
-what = "unread_input"
-names = ["time_now[11]", "time_now[12]", "time_now[13]", "time_now[14]", "time_now[15]"]
-reason = "the time base is 16 bits for every level; a slice's deadlines are 11 bits, modulo 2048 cycles"

@@ -10,6 +10,7 @@ module duplicate_filter
   input  logic [1:0]                           slice_id,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [TIME_BITS-1:0]                 time_now,
+  input  logic [TIME_BITS-1:0]                 time_registered,
   // verilator lint_on UNUSEDSIGNAL
   input  logic [DELAY_BITS-1:0]                delay,
 
@@ -352,19 +353,25 @@ module duplicate_filter
   logic                        engine_write;
   logic                        engine_lead;
   logic                        engine_base_check;
+  logic                        engine_base_compare;
+  logic [SEQ_BITS-1:0]         engine_base_entry;
   logic                        engine_base_pending;
   logic [LOCAL_FLOW_BITS-1:0]  engine_base_flow;
   logic [SEQ_BITS-1:0]         engine_base_next;
   logic                        engine_base_write;
   logic [SEQ_BITS-1:0]         engine_base_distance;
 
-  // A direct E write moves the base only while the base is behind it, as an advance does. The compare
-  // reads the flow's entry, so its result waits in a register and the base is written from there in the
-  // next cycle that the filter leaves the port free. A write of the filter's own to the same flow makes
-  // it void, because that base is ahead of the engine's. A close writes the base at once.
-  // Compare in the cycle after the write, from the registered flow, to keep the entry's read off the
-  // engine's late state write.
-  assign engine_base_distance = copy_next[engine_base_flow] - engine_base_next;
+  // A direct E write moves the base only while the base is behind it, as an advance does. The flow's
+  // entry is read in the cycle after the write, from the registered flow, and compared in the next, to
+  // keep the read off the engine's late write. The result waits in a register and the base is written
+  // from there in the next cycle that the filter leaves the port free. The engine writes nothing
+  // meanwhile. A write of the filter's own to the same flow makes it void, because that base is ahead of
+  // the engine's. A close writes the base at once.
+  always_ff @(posedge clk) begin
+    engine_base_entry <= copy_next[engine_base_flow];
+  end
+
+  assign engine_base_distance = engine_base_entry - engine_base_next;
   assign engine_lead = engine_base_distance[SEQ_BITS-1];
   assign engine_write = engine_state_valid && engine_state_ready;
   assign engine_base_write = !state_clearing && !w_state && !w_engine && !engine_write && engine_base_pending;
@@ -372,10 +379,12 @@ module duplicate_filter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       engine_base_check <= 1'b0;
+      engine_base_compare <= 1'b0;
       engine_base_pending <= 1'b0;
     end else begin
       engine_base_check <= engine_write && engine_state_open;
-      if (engine_base_check) begin
+      engine_base_compare <= engine_base_check && !(w_state && w_flow == engine_base_flow);
+      if (engine_base_compare) begin
         engine_base_pending <= engine_lead && !(w_state && w_flow == engine_base_flow);
       end else if (engine_base_write || (w_state && w_flow == engine_base_flow)) begin
         engine_base_pending <= 1'b0;
@@ -391,7 +400,8 @@ module duplicate_filter
   end
 
   always_comb begin
-    engine_state_ready = clear_done && !w_state && !w_engine && !engine_base_check && !engine_base_pending;
+    engine_state_ready = clear_done && !w_state && !w_engine && !engine_base_check && !engine_base_compare
+                       && !engine_base_pending;
     if (state_clearing) begin
       base_write_valid = 1'b1;
       state_write_valid = 1'b1;
@@ -703,15 +713,10 @@ module duplicate_filter
   // A copy whose deadline passed while it waited for a grant gets a deadline 8 cycles after its decision
   // instead. The engine tests deadlines in 11 bits and marks a queued entry as due only after 897 cycles in
   // the queue, so a deadline far before the push could read as early.
-  // Take the time from a register, since time_now arrives late from the top.
-  logic [TIME_BITS-1:0]        time_registered;
+  // Take the time from the engine's register, since time_now arrives late from the top.
   logic [TIME_BITS-1:0]        r_deadline;
   logic [TIME_BITS-1:0]        r_deadline_floor;
   logic [TIME_BITS-1:0]        r_deadline_margin;
-
-  always_ff @(posedge clk) begin
-    time_registered <= time_now;
-  end
 
   assign r_deadline = r_arrival + TIME_BITS'(delay_sampled);
   assign r_deadline_floor = time_registered + TIME_BITS'(10);

@@ -227,11 +227,15 @@ module merge_slice
     );
   end
 
+  // time registered in the engine
+  logic [TIME_BITS-1:0]               time_registered;
+
   duplicate_filter u_filter (
     .clk                  (clk_core),
     .rst_n                (slice_rst_n),
     .slice_id             (slice_id),
     .time_now             (time_now),
+    .time_registered      (time_registered),
     .delay                (delay),
     .copy_valid           (copy_valid),
     .copy_ready           (copy_ready),
@@ -332,7 +336,8 @@ module merge_slice
   release_engine u_engine (
     .clk                 (clk_core),
     .rst_n               (slice_rst_n),
-    .time_now            (time_now[DEADLINE_BITS-1:0]),
+    .time_now            (time_now),
+    .time_registered     (time_registered),
     .clear_done          (clear_done),
     .head_valid          (head_valid),
     .head_descriptor     (head_descriptor),

@@ -5,7 +5,8 @@ module release_engine
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
-  input  logic [DEADLINE_BITS-1:0]             time_now,
+  input  logic [TIME_BITS-1:0]                 time_now,
+  output logic [TIME_BITS-1:0]                 time_registered,
   input  logic                                 clear_done,
 
   // descriptor queue head
@@ -80,13 +81,16 @@ module release_engine
   localparam int AGE_PERIOD_BITS = 7;
 
   // Register time and credit returns on entry, because both arrive late from the top. The sampled
-  // time trails time_now by one cycle, so the head keeps its deadline less one.
+  // time trails time_now by one cycle, so the head keeps its deadline less one. The filter takes the
+  // whole registered time from here.
   logic [DEADLINE_BITS-1:0]    time_sampled;
   logic                        credit_returned;
 
   always_ff @(posedge clk) begin
-    time_sampled <= time_now;
+    time_registered <= time_now;
   end
+
+  assign time_sampled = time_registered[DEADLINE_BITS-1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
