@@ -815,10 +815,10 @@ module harderwijk_tb;
           end
         end
 
-        // Set sequence bit 6 on the slower plane's copy while cells of the flow wait and plane A has
-        // delivered the next numbers. The copy lands 64 ahead, where a slide over the waiting cells would
-        // take it, and must be discarded since none of the 12 numbers below it has arrived.
-        header_error_b(0, 8'(4), 16'(2041), HEADER_SEQ_LSB + 6);
+        // Set sequence bit 6 (0 in 2049) on the slower plane's copy while cells of the flow wait and plane A
+        // has delivered the next numbers. The copy lands 64 ahead, where a slide over the waiting cells
+        // would take it, and must be discarded since none of the 12 numbers below it has arrived.
+        header_error_b(0, 8'(4), 16'(2049), HEADER_SEQ_LSB + 6);
       end
       drain($sformatf("residue round %0d", round), 4000);
     end
