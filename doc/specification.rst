@@ -392,7 +392,7 @@ When a hole leaves
 A hole is found only when the flow's next delivered cell reaches the queue head, and it leaves from that
 cell's deadline less 16 cycles, just ahead of the cell. A lost last cell therefore leaves as a hole only
 when the flow's next cell arrives, and never if the flow stops. A gap of 64 to 255 numbers leaves its
-holes ahead of the cell that rebases the flow, and a longer gap leaves none (see Rebase).
+holes ahead of the cell that rebases the flow, and a longer gap leaves only its last 12 (see Rebase).
 
 Latency budgets
 ---------------
