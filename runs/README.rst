@@ -584,3 +584,13 @@ the sum over the global route stage's last congestion report, after its repair.
      - 0
      - 0
      - as run 47
+   * - `defect-mends-layout <defect-mends-layout.rst>`_
+     - 9a23277
+     - merge_slice, harderwijk
+     - final (merge slice and top), after five earlier merge slice runs in the record
+     - +7.27 (merge_slice), -9.32 (harderwijk)
+     - 0.0, -173.9
+     - +8.21, +8.07 (FF)
+     - 0
+     - 0
+     - 106,921 (merge_slice after global route)
