@@ -556,8 +556,8 @@ Window, skew and buffer sizing
 ==============================
 
 The planes may be skewed by at most 12 cells (12 × 17 = 204 cycles, 144.6 ns). The 64-cell window
-follows from the longest delay, that skew and the hole lead. E moves only when the head leaves, after its
-hole phase. At D = 846 cycles a flow on one lane has at most 846 / 17 = 49.8, so 50, cells waiting, the
+follows from the longest delay, that skew and the hole lead. E moves when the head is committed, at the
+start of its hole phase. At D = 846 cycles a flow on one lane has at most 846 / 17 = 49.8, so 50, cells waiting, the
 skew adds 12 positions when its oldest cell came from the slower plane, and the 16-cycle hole lead adds
 one. Without losses the newest arrival is therefore at most E + 63, which just fits the 64 positions.
 
@@ -569,7 +569,10 @@ lane:
 The buffer has 256 slots, sized for the largest value, ``LANES`` = 4 (247 cells). A slot is freed when its
 release read starts, and the filter grants a copy only while at least six slots are free, because up to
 three kept copies are in its pipeline. That leaves 250 slots for waiting cells, three more than
-``LANES`` = 4 needs. The late store's cells are among them.
+``LANES`` = 4 needs. The late store's cells are among them. Cells that wait behind a long walk are kept
+too (see below), so two walks of a rebase gap in a row at ``LANES`` = 2, or one at ``LANES`` = 4, can
+use every slot. The filter then grants no copy, so the lanes are held through their credits until
+releases free slots, while E advances are still granted.
 
 A run of lost numbers takes window positions too, because E passes the run only when the next delivered
 cell reaches its hole phase, D − 16 after it arrived. At full rate the cells that arrive in that time
