@@ -36,12 +36,12 @@ Result
      - 29 of 30 / 17 of 20
      - 39.2 s
    * - ``harderwijk``
-     - @@TOP_VERDICT@@
-     - @@TOP_TIMING_SHORT@@
-     - @@TOP_POWER@@
-     - @@TOP_IR_TOOL@@
-     - @@TOP_MUTANTS@@
-     - @@TOP_RTL_S@@
+     - SIGNOFF FAIL, 26 passed; drc and slack failed, ir open
+     - -10.31 / +6.89 ps
+     - 709.2 mW (the unit)
+     - 5.81%, 6.16%, 42.3%, 35.0% ('tool:' rows)
+     - 28 of 30 / 20 of 20
+     - 43.0 s
 
 The merge slice synthesizes to 76,850 cells (70,549 in release 1.0) and places 100,796. Its mutant
 survivors are new but for ``own_plane_b``::
@@ -60,4 +60,35 @@ loss merge's order between lanes, which no phase measures. None has a test yet.
 The assembler's sign-off measured its RTL runs at 39.2 s against the command's 40 s aim, 0.8 s from
 it, after the new bench phases.
 
-@@TOP_SECTION@@
+The top's lines that decided its verdict::
+
+    FAIL  slack        44 of 45 items passed, 221 s
+            fail setup/func/SS: -0.010313 ns (at least 0), pb_data[306] to u_slice2/pb_data[50]; 156 of 10507 endpoints miss, by 0.3868 ns in all
+    OPEN  ir           0 of 4 items passed, 1312 s
+            fail drop/VDD: 5.8063 % (at most 1.6), 40.6 mV at u_slice3 (234.009, 59.739) [open: tool: ...]
+            fail drop/VDDA: 42.307 % (at most 1.6), 296 mV at u_assembler (233.688, 257.216) [open: tool: ...]
+            fail drop/VSS: 6.1599 % (at most 1.6), 43.1 mV at u_slice3 (234.009, 59.766) [open: tool: ...]
+            fail drop/VSSA: 35.026 % (at most 1.6), 245 mV at u_assembler (233.688, 259.616) [open: tool: ...]
+    FAIL  drc          3 of 4 items passed, 2470 s
+            fail rule/M5.S.2: 2 of 'Min. vertical spacing between M5 : 40nm' at (202.86, 222.79) in harderwijk, (202.86, 222.75) in harderwijk; stock blocks have none
+    SIGNOFF FAIL harderwijk (not signed off): 26 passed; failed: drc, slack; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The setup miss is the one that the flow showed (-9.32 ps, ``runs/defect-mends-layout.rst``). The M5
+spacing markers are in the top's own wiring near the assembler's north channel, where the router reported
+none; they were not examined in this session. Both stand in ``signoff/pending`` now, with the four IR
+items, which stay 'tool:' rows (the command sinks each partition's current at a few nodes and puts the
+assembler's whole power on ``VDDA`` and ``VSSA``). The sign-off command timed the RTL runs at 43.0 s in the
+top's run, against its 40 s aim; the bench check passed.
+
+The top's mutant survivors are both in slice 3: bit 14 of ``~d_compare_rebased.slid`` stuck at 1 in
+``arrivals_rebased`` and the loss merge's ``queue_count[l] - 2'(grant[l]) == 2'(i)`` stuck at 1. Neither
+has a test yet.
+
+Project checks in the same run: scan shift through all 16 chains at every level (the unit's longest chain
+8,646 flops), the four-state run (448 cycles, no control output unknown), the sensor's keep-out at both
+levels and the free M7 tracks (none of 26,319 M7 signal shapes on a free track) passed. @@CHECKS_REST@@
+
+The run recorded ``runs/signoff.csv``. The bench figures did not move. The merge slice's power rose from
+148.6 to 151.2 mW and the unit's from 699.2 to 709.2 mW, and the merge slice's synthesized cells from
+70,537 to 76,850.
+

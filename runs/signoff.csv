@@ -71,20 +71,20 @@ harderwijk,bench_slide_pairs_duplicate,3
 harderwijk,bench_slide_pairs_inside_window,3
 harderwijk,bench_slide_pairs_other_plane,3
 harderwijk,bench_slide_pairs_second_slide,3
-harderwijk,cell_area_um2,6878.13
+harderwijk,cell_area_um2,6868.03
 harderwijk,cells_per_kcycle_per_lane,235
 harderwijk,core_area_um2,245906
 harderwijk,die_area_um2,245906
 harderwijk,excepted_endpoints,8286
 harderwijk,exceptions,21
-harderwijk,hold_slack_ns,0.007611
+harderwijk,hold_slack_ns,0.006891
 harderwijk,max_delays_ns,10.709
 harderwijk,period_ns,0.709
-harderwijk,power_mw,699.236
-harderwijk,setup_slack_ns,0.001567
+harderwijk,power_mw,709.236
+harderwijk,setup_slack_ns,-0.010313
 harderwijk,synth_cells,27748
-harderwijk,timed_endpoints,31601
-harderwijk,wire_length_um,750638
+harderwijk,timed_endpoints,31641
+harderwijk,wire_length_um,748038
 merge_slice,bench_advance_pairs_duplicate,3
 merge_slice,bench_advance_pairs_inside_window,3
 merge_slice,bench_advance_pairs_other_plane,3
@@ -115,15 +115,15 @@ merge_slice,bench_slide_pairs_duplicate,3
 merge_slice,bench_slide_pairs_inside_window,3
 merge_slice,bench_slide_pairs_other_plane,3
 merge_slice,bench_slide_pairs_second_slide,3
-merge_slice,cell_area_um2,16157
+merge_slice,cell_area_um2,17399.7
 merge_slice,core_area_um2,42920.3
 merge_slice,die_area_um2,42920.3
 merge_slice,excepted_endpoints,0
 merge_slice,exceptions,4
-merge_slice,hold_slack_ns,0.006804
+merge_slice,hold_slack_ns,0.005701
 merge_slice,period_ns,0.709
-merge_slice,power_mw,148.628
-merge_slice,setup_slack_ns,0.005151
-merge_slice,synth_cells,70537
-merge_slice,timed_endpoints,105046
-merge_slice,wire_length_um,901807
+merge_slice,power_mw,151.171
+merge_slice,setup_slack_ns,0.007638
+merge_slice,synth_cells,76850
+merge_slice,timed_endpoints,108118
+merge_slice,wire_length_um,1.02384e+06
