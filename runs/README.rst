@@ -594,3 +594,13 @@ the sum over the global route stage's last congestion report, after its repair.
      - 0
      - 0
      - 106,921 (merge_slice after global route)
+   * - `defect-mends-signoff <defect-mends-signoff.rst>`_
+     - 99352f3
+     - all
+     - every level to GDS and signed off: merge slice and assembler SIGNOFF PASS, the top SIGNOFF FAIL
+     - +7.64, +4.68, -10.31 (sign-off)
+     - 0.0, 0.0, -386.8
+     - +5.70, +8.10, +6.89 (FF)
+     - 0
+     - 0 (router); 2 M5.S.2 markers at the top (sign-off)
+     - 76,850, 69,707, 27,748 synthesized
