@@ -12,6 +12,13 @@ and the top gave SIGNOFF OPEN with only its four IR drop items open on the sign-
 rows (see Power and IR drop). The top is therefore not signed off by the command, although every target
 that the project measured is met.
 
+The repository's present commit differs from release 1.0 in the merge slice's RTL and layout (the
+defect mends in ``runs/defect-mends-signoff.rst``). Its outline, pins, bumps and grid are those below, but
+its top misses setup at sign-off by 10.3 ps on the plane B inputs of slice 2 and has two M5 spacing
+markers, so take the hand-off views of release 1.0 until a layout of the present RTL is signed off. In
+that run the merge slice draws 151.2 mW and the unit 709.2 mW. Every other figure in these notes is of
+run 47 unless it names another run.
+
 
 Outline and pins
 ================
