@@ -86,7 +86,23 @@ has a test yet.
 
 Project checks in the same run: scan shift through all 16 chains at every level (the unit's longest chain
 8,646 flops), the four-state run (448 cycles, no control output unknown), the sensor's keep-out at both
-levels and the free M7 tracks (none of 26,319 M7 signal shapes on a free track) passed. @@CHECKS_REST@@
+levels and the free M7 tracks (none of 26,319 M7 signal shapes on a free track) passed. The sensor rail read 0.377% on each of
+``VDDA`` and ``VSSA`` in the assembler, and the top grid check (``make check-top-ir``) 1.487% on ``VDD``
+and 1.484% on ``VSS``, with the sensor rails at 1.276% and 1.164% across both levels; both passed. Flat
+timing failed in the functional mode at SS (setup -7.8 ps) and in the shift mode at FF (hold -0.29 ps on
+``pb_data[50]`` to slice 0's lane register); every loaded driver is annotated and no endpoint is
+unconstrained but the 80 chain heads. The run took 162 minutes and ended::
+
+    signoff: summary
+        pass  layout to final            1459 s
+        pass  hand-off views              170 s
+        pass  signoff of merge_slice     1648 s
+        pass  signoff of assembler       2229 s
+        FAIL  signoff of harderwijk      2479 s
+        pass  project checks             1343 s
+        FAIL  flat timing                  73 s
+    signoff: FAIL, not signed off
+
 
 The run recorded ``runs/signoff.csv``. The bench figures did not move. The merge slice's power rose from
 148.6 to 151.2 mW and the unit's from 699.2 to 709.2 mW, and the merge slice's synthesized cells from
