@@ -118,7 +118,7 @@ $(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/final/inputs.sha
 	@echo "final layout of $(1)"
 	@$(call layout,$(1),final)
 	@$(foreach corner,$(FINAL_CORNERS),$(foreach mode,$(FINAL_MODES),$(call final_timing,$(1),$(mode),$(corner)) &&)) true
-	@$(call final_summary,$(1)) >> $(BUILD)/$(1)/final/final.log
+	@( $(call final_summary,$(1)) ) >> $(BUILD)/$(1)/final/final.log
 	@sed -n "/^final timing, each mode and corner/,$$$$ p" $(BUILD)/$(1)/final/final.log
 
 doc/images/$(1).png: $(BUILD)/$(1)/final/$(1).odb flow/picture.tcl
