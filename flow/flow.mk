@@ -26,6 +26,12 @@ MACRO_LEFS_assembler := $(MEMORIES_assembler:%=$(PLATFORM_DIR)/lef/%.lef) views/
 MACRO_LIBS_assembler := $(MEMORIES_assembler:%=$(PLATFORM_DIR)/lib/NLDM/%.lib) views/thermal_sensor_ss.lib
 MACRO_LEFS_harderwijk = $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/$(partition).lef)
 MACRO_LIBS_harderwijk = $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/$(partition)_ss.lib)
+
+# The views of the blocks that a level places, other than the kit's memories, at every corner. Every stage
+# reads them, so a stage is redone when one of them changes.
+PARTITION_VIEWS_assembler := views/thermal_sensor.lef $(foreach corner,ss tt ff,views/thermal_sensor_$(corner).lib)
+PARTITION_VIEWS_harderwijk = $(MACRO_LEFS_harderwijk) \
+    $(foreach corner,ss tt ff,$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/$(partition)_$(corner).lib))
 BLOCK_GDS_harderwijk = $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final/$(partition).gds)
 
 # sources by level, the package first
@@ -69,14 +75,16 @@ $(BUILD)/$(1)/floorplan/$(1).odb: $(BUILD)/$(1)/floorplan/inputs.sha
 	@$(call layout,$(1),floorplan)
 
 $(BUILD)/$(1)/place/inputs.sha: $(BUILD)/$(1)/floorplan/$(1).odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/floorplan/$(1).def constraints/$(1)_func.sdc $(call stage_scripts,$(1),place,flow/lib/scan.tcl)
+	@$(STAMP) $$@ $(BUILD)/$(1)/floorplan/$(1).def constraints/$(1)_func.sdc $(call stage_scripts,$(1),place,flow/lib/scan.tcl) \
+	    $(PARTITION_VIEWS_$(1))
 
 $(BUILD)/$(1)/place/$(1).odb: $(BUILD)/$(1)/place/inputs.sha
 	@echo "placement of $(1)"
 	@$(call layout,$(1),place)
 
 $(BUILD)/$(1)/clock/inputs.sha: $(BUILD)/$(1)/place/$(1).odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/place/$(1).def constraints/$(1)_func.sdc $(call stage_scripts,$(1),clock) $(CLOCK_INPUTS_$(1))
+	@$(STAMP) $$@ $(BUILD)/$(1)/place/$(1).def constraints/$(1)_func.sdc $(call stage_scripts,$(1),clock) $(CLOCK_INPUTS_$(1)) \
+	    $(PARTITION_VIEWS_$(1))
 
 $(BUILD)/$(1)/clock/$(1).odb: $(BUILD)/$(1)/clock/inputs.sha
 	@echo "clock tree of $(1)"
@@ -84,7 +92,7 @@ $(BUILD)/$(1)/clock/$(1).odb: $(BUILD)/$(1)/clock/inputs.sha
 
 $(BUILD)/$(1)/groute/inputs.sha: $(BUILD)/$(1)/clock/$(1).odb FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/clock/$(1).def constraints/$(1)_func.sdc \
-	    $(call stage_scripts,$(1),groute,$(wildcard flow/$(1)/groute.tcl)) $(GROUTE_INPUTS_$(1))
+	    $(call stage_scripts,$(1),groute,$(wildcard flow/$(1)/groute.tcl)) $(GROUTE_INPUTS_$(1)) $(PARTITION_VIEWS_$(1))
 
 $(BUILD)/$(1)/groute/$(1).odb: $(BUILD)/$(1)/groute/inputs.sha
 	@echo "global route of $(1)"
@@ -93,14 +101,14 @@ $(BUILD)/$(1)/groute/$(1).odb: $(BUILD)/$(1)/groute/inputs.sha
 
 $(BUILD)/$(1)/route/inputs.sha: $(BUILD)/$(1)/groute/$(1).odb FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/groute/$(1).def $(BUILD)/$(1)/groute/summary.txt constraints/$(1)_func.sdc \
-	    $(call stage_scripts,$(1),route,$(wildcard flow/$(1)/groute.tcl)) $(GROUTE_INPUTS_$(1))
+	    $(call stage_scripts,$(1),route,$(wildcard flow/$(1)/groute.tcl)) $(GROUTE_INPUTS_$(1)) $(PARTITION_VIEWS_$(1))
 
 $(BUILD)/$(1)/route/$(1).odb: $(BUILD)/$(1)/route/inputs.sha
 	@echo "detailed route of $(1)"
 	@$(call layout,$(1),route)
 
 $(BUILD)/$(1)/eco/inputs.sha: $(BUILD)/$(1)/route/$(1).odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/route/$(1).def constraints/$(1)_func.sdc $(call stage_scripts,$(1),eco)
+	@$(STAMP) $$@ $(BUILD)/$(1)/route/$(1).def constraints/$(1)_func.sdc $(call stage_scripts,$(1),eco) $(PARTITION_VIEWS_$(1))
 
 $(BUILD)/$(1)/eco/$(1).odb: $(BUILD)/$(1)/eco/inputs.sha
 	@echo "timing ECO of $(1)"
@@ -112,7 +120,7 @@ $(BUILD)/$(1)/eco/$(1).odb: $(BUILD)/$(1)/eco/inputs.sha
 
 $(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/eco/$(1).odb FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/eco/$(1).def $(FINAL_MODES:%=constraints/$(1)_%.sdc) \
-	    $(call stage_scripts,$(1),final,flow/lib/final_timing.tcl)
+	    $(call stage_scripts,$(1),final,flow/lib/final_timing.tcl) $(PARTITION_VIEWS_$(1))
 
 $(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/final/inputs.sha
 	@echo "final layout of $(1)"
