@@ -42,4 +42,55 @@ if {$corner eq "ss"} {
         source flow/$level/abstract.tcl
     }
     write_partition_abstract $results/views/$level.lef $abstract_keepouts
+
+    # Close the power straps' ends in the pin ring that the abstract leaves open on M4 and M5. The grid runs the
+    # straps 0.023 um past the die's edges, so that without them the top's router keeps its wires clear of the
+    # edge but not of the straps' ends.
+    set die [[ord::get_db_block] getDieArea]
+    set ring [ord::microns_to_dbu $pin_access_ring]
+    set strap_ends {M4 {} M5 {}}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    continue
+                }
+                set layer [[$box getTechLayer] getName]
+                if {$layer eq "M5"} {
+                    set low [list [$box xMin] [$box yMin] [$box xMax] [expr {min([$box yMax], [$die yMin] + $ring)}]]
+                    set high [list [$box xMin] [expr {max([$box yMin], [$die yMax] - $ring)}] [$box xMax] [$box yMax]]
+                } elseif {$layer eq "M4"} {
+                    set low [list [$box xMin] [$box yMin] [expr {min([$box xMax], [$die xMin] + $ring)}] [$box yMax]]
+                    set high [list [expr {max([$box xMin], [$die xMax] - $ring)}] [$box yMin] [$box xMax] [$box yMax]]
+                } else {
+                    continue
+                }
+                foreach end [list $low $high] {
+                    lassign $end x0 y0 x1 y1
+                    if {$x0 < $x1 && $y0 < $y1} {
+                        dict lappend strap_ends $layer "     RECT  [join [lmap value $end {format %.3f [ord::dbu_to_microns $value]}] { }] ;"
+                    }
+                }
+            }
+        }
+    }
+    set input [open $results/views/$level.lef]
+    set abstract [read $input]
+    close $input
+    dict for {layer rects} $strap_ends {
+        puts "$level abstract: [llength $rects] strap ends on $layer closed in the pin ring"
+        if {[llength $rects]} {
+            set rects [join [lsort -unique $rects] "\n"]
+            if {![regsub "\n    LAYER $layer ;\n" $abstract "\n    LAYER $layer ;\n$rects\n" abstract]} {
+                puts "$level abstract: no $layer obstruction to add the strap ends to"
+                exit 1
+            }
+        }
+    }
+    set output [open $results/views/$level.lef w]
+    puts -nonewline $output $abstract
+    close $output
 }
