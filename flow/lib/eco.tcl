@@ -64,12 +64,19 @@ proc missed {} {
     return [expr {[worst_slack -min] < $::eco_hold_margin}]
 }
 
-# Repair and route up to three times, because the new routes can cost a few ps again.
+# Count the level's own edits ahead of the first repair, which the round makes even where the corner is met.
 set round $::env(ECO_ROUND)
+set level_edits 0
+if {[llength [info procs plan_level_edits]]} {
+    set level_edits [plan_level_edits $step $round]
+}
+
+# Repair and route up to three times, because the new routes can cost a few ps again.
 set attempt 0
-while {[missed] && $attempt < 3} {
+while {([missed] || ($attempt == 0 && $level_edits > 0)) && $attempt < 3} {
     incr attempt
-    puts "eco round $round, attempt $attempt: $step at corner $corner misses, repairing"
+    puts "eco round $round, attempt $attempt: $step at corner $corner [expr {[missed] ? {misses} : {is met}}],\
+        $level_edits edits of the level's own planned, repairing"
     set before [net_signatures]
     set masters [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -83,7 +90,17 @@ while {[missed] && $attempt < 3} {
     if {$step eq "setup" && $round == 1 && $attempt == 1 && [llength [info procs trim_partition_clocks]]} {
         trim_partition_clocks
     }
+    if {$attempt == 1 && $level_edits > 0} {
+        make_level_edits $step $round
+    }
+    set guarded {}
+    if {[llength [info procs guard_level_repair]]} {
+        set guarded [guard_level_repair $step $round]
+    }
     repair_in_place $step [expr {$step eq "setup" ? $eco_setup_margin : $eco_hold_margin}]
+    if {[llength $guarded]} {
+        release_level_repair $guarded
+    }
 
     # legalize the new and resized cells alone
     set standing {}
@@ -128,6 +145,11 @@ while {[missed] && $attempt < 3} {
     time_extracted
 }
 puts "eco round $round: $step at corner $corner [expr {[missed] ? {still misses} : {met}}] after $attempt repairs"
+
+# hand the level what it needs from this round for the next
+if {[llength [info procs finish_level_round]]} {
+    finish_level_round $step $round
+}
 
 # save the round
 report_design_area
