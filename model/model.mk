@@ -5,13 +5,16 @@ MODEL_THREADS ?= 4
 MODEL_TIME_LIMIT ?= 300
 MURPHI_MODELS := merge_messages bitmap_pipeline
 
-# design switches that each give a counterexample when turned off
+# Design switches that each give a counterexample when turned off. A constant after a plus sign is set
+# for that run only. The sequence bit error is turned off where a switch's own trace is wanted, since it
+# gives a shorter counterexample of its own.
 MURPHI_VARIANTS := \
-	merge_messages:CONDITIONAL_CLEAR \
-	merge_messages:USE_LATE_STORE \
-	merge_messages:CLOSE_WAITS_FOR_HEAD \
-	merge_messages:ENGINE_CHECKS_CLOSING \
-	merge_messages:REBASE_NEEDS_EMPTY_WINDOW \
+	merge_messages:CONDITIONAL_CLEAR+SEQUENCE_ERRORS=0 \
+	merge_messages:USE_LATE_STORE+SEQUENCE_ERRORS=0 \
+	merge_messages:CLOSE_WAITS_FOR_HEAD+SEQUENCE_ERRORS=0 \
+	merge_messages:ENGINE_CHECKS_CLOSING+SEQUENCE_ERRORS=0 \
+	merge_messages:REBASE_NEEDS_EMPTY_WINDOW+SEQUENCE_ERRORS=0 \
+	merge_messages:RESTRICTED_SLIDE \
 	bitmap_pipeline:FORWARDING \
 	bitmap_pipeline:STALL_ON_WRITE \
 	bitmap_pipeline:ADVANCE_THROUGH_PIPE
@@ -46,16 +49,29 @@ model-variants: | model-tools
 	@failed=0; \
 	for variant in $(MURPHI_VARIANTS); do \
 	  name=$${variant%%:*}; \
-	  switch=$${variant##*:}; \
+	  rest=$${variant#*:}; \
+	  switch=$${rest%%+*}; \
+	  settings=$$(echo "$$rest" | tr '+' ' ' | cut -s -d' ' -f2-); \
 	  tag=$(MODEL_BUILD)/$${name}_$$switch; \
-	  sed "s/^  $$switch: true;/  $$switch: false;/" model/murphi/$$name.m > $$tag.m; \
+	  script="s/^  $$switch: true;/  $$switch: false;/"; \
+	  for setting in $$settings; do \
+	    script="$$script;s/^  $${setting%%=*}: [0-9]*;/  $${setting%%=*}: $${setting#*=};/"; \
+	  done; \
+	  sed "$$script" model/murphi/$$name.m > $$tag.m; \
+	  for check in "$$switch=false" $$settings; do \
+	    if ! grep -q "^  $${check%%=*}: $${check#*=};" $$tag.m; then \
+	      echo "$$name: $${check%%=*} not set in $$tag.m"; \
+	      exit 1; \
+	    fi; \
+	  done; \
 	  rumur --quiet --threads $(MODEL_THREADS) --deadlock-detection off --output $$tag.c $$tag.m || exit 1; \
 	  $(CC) -std=gnu11 -O2 -mcx16 -o $$tag $$tag.c -lpthread || exit 1; \
 	  timeout $(MODEL_TIME_LIMIT) $$tag > $$tag.log 2>&1; \
+	  label="$$name without $$switch$${settings:+ ($$settings)}"; \
 	  if grep -q "error trace for" $$tag.log; then \
-	    echo "$$name without $$switch: counterexample, $$(grep -A2 'error trace for' $$tag.log | tail -1 | sed 's/^[[:space:]]*//')"; \
+	    echo "$$label: counterexample, $$(grep -A2 'error trace for' $$tag.log | tail -1 | sed 's/^[[:space:]]*//')"; \
 	  else \
-	    echo "$$name without $$switch: FAIL, no counterexample"; \
+	    echo "$$label: FAIL, no counterexample"; \
 	    failed=1; \
 	  fi; \
 	done; \

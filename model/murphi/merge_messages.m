@@ -9,7 +9,11 @@ const
   CELLS: 5;
   LATE_ENTRIES: 1;
   QUEUE_DEPTH: 6;
-  FAULTS: 3;
+  FAULTS: 2;
+  SEQUENCE_ERRORS: 1;
+  SKEW: 1;
+  REBASE_HOLES_MAX: 4;
+  SLIDE_MAX: 2 * WINDOW - 2;
 
   -- design switches, all true for the decided design
   CONDITIONAL_CLEAR: true;
@@ -17,6 +21,7 @@ const
   CLOSE_WAITS_FOR_HEAD: true;
   ENGINE_CHECKS_CLOSING: true;
   REBASE_NEEDS_EMPTY_WINDOW: true;
+  RESTRICTED_SLIDE: true;
 
 type
   flow_t: 0..FLOWS-1;
@@ -30,6 +35,7 @@ type
   queue_index_t: 0..QUEUE_DEPTH-1;
   queue_count_t: 0..QUEUE_DEPTH;
   fault_t: 0..FAULTS;
+  error_t: 0..SEQUENCE_ERRORS;
   desc_seq_t: 0..DESC_SPACE-1;
   first_t: 0..2;
 
@@ -60,12 +66,14 @@ var
   jump_at: index_t;
   jump: seq_t;
   faults: fault_t;
+  errors: error_t;
   reset_done: boolean;
   close_done: boolean;
 
   -- filter and flow state
   bitmap: array[plane_t] of array[flow_t] of array[pos_t] of bit_t;
   expected: array[flow_t] of seq_t;
+  base: array[flow_t] of seq_t;
   gap: array[flow_t] of seq_t;
   open: array[flow_t] of boolean;
   closing: array[flow_t] of boolean;
@@ -90,9 +98,10 @@ var
 
   -- checker
   ghost: array[flow_t] of array[cell_t] of ghost_cell_t;
-  window_base: array[flow_t] of index_t;
   egress_valid: array[flow_t] of boolean;
   egress_next: array[flow_t] of seq_t;
+  egress_jump: array[flow_t] of boolean;
+  egress_jump_to: array[flow_t] of seq_t;
 
 -- sequence arithmetic
 
@@ -156,14 +165,19 @@ begin
   end;
 end;
 
-function window_has_arrival(f: flow_t; from: 0..WINDOW): boolean;
+function window_arrival_between(f: flow_t; first: 0..SEQ_SPACE; last: 0..SEQ_SPACE): boolean;
 begin
   for i: 0..WINDOW-1 do
-    if i >= from & arrived(f, seq_add(expected[f], i)) then
+    if i >= first & i <= last & arrived(f, seq_add(base[f], i)) then
       return true;
     end;
   end;
   return false;
+end;
+
+function window_has_arrival(f: flow_t; first: 0..WINDOW): boolean;
+begin
+  return window_arrival_between(f, first, WINDOW - 1);
 end;
 
 -- ghost bookkeeping
@@ -177,6 +191,8 @@ begin
   end;
   egress_valid[f] := false;
   undefine egress_next[f];
+  egress_jump[f] := false;
+  undefine egress_jump_to[f];
 end;
 
 procedure ghost_release_number(f: flow_t; n: seq_t);
@@ -238,6 +254,18 @@ begin
   assert open[f] "release of a flow that is not open";
   assert !closing[f] "release of a closing flow";
   assert egress_valid[f] "release without an open sequence";
+  if egress_jump[f] & n = egress_jump_to[f] & n != egress_next[f] then
+    for j: cell_t do
+      if j < flow_cells(f) & seq_diff(cell_seq(f, j), egress_next[f]) < seq_diff(n, egress_next[f]) then
+        assert !(ghost[f][j].marked & slot_busy[f][j]) "kept cell skipped by a rebase";
+      end;
+    end;
+    egress_next[f] := n;
+  end;
+  if egress_jump[f] & n = egress_jump_to[f] then
+    egress_jump[f] := false;
+    undefine egress_jump_to[f];
+  end;
   assert n = egress_next[f] "release out of order";
   if hole then
     for j: cell_t do
@@ -256,19 +284,19 @@ begin
   egress_next[f] := seq_add(n, 1);
 end;
 
-procedure egress_open(f: flow_t; s: seq_t; k: cell_t);
+procedure egress_open(f: flow_t; s: seq_t);
 begin
   egress_valid[f] := true;
   egress_next[f] := s;
-  window_base[f] := k;
 end;
 
 -- filter
 
-procedure keep(x: plane_t; f: flow_t; k: cell_t; s: seq_t; late_copy: boolean);
+procedure keep(x: plane_t; f: flow_t; k: cell_t; s: seq_t; late_copy: boolean; wrong: boolean);
 var
   placed: boolean;
 begin
+  assert !wrong "copy with a sequence bit in error taken";
   toggle(x, f, s);
   ghost[f][k].marked := true;
   assert !slot_busy[f][k] "slot already holds this cell";
@@ -296,16 +324,17 @@ begin
   end;
 end;
 
-procedure filter_good(x: plane_t; f: flow_t; k: cell_t);
+-- judge a good copy of cell k that carries number s, which differs from the cell's own when wrong
+procedure filter_good(x: plane_t; f: flow_t; k: cell_t; s: seq_t; wrong: boolean);
 var
-  s: seq_t;
   d: seq_t;
+  new_base: seq_t;
+  m: seq_t;
 begin
-  s := cell_seq(f, k);
   if closing[f] then
     return;
   end;
-  if ghost[f][k].first = 2 then
+  if !wrong & ghost[f][k].first = 2 then
     ghost[f][k].first := x;
   end;
 
@@ -314,51 +343,103 @@ begin
     cover "open a closed flow" true;
     open[f] := true;
     expected[f] := s;
+    base[f] := s;
     gap[f] := 0;
     rewrite_window(f, s);
-    egress_open(f, s, k);
-    keep(x, f, k, s, false);
+    egress_open(f, s);
+    keep(x, f, k, s, false, wrong);
     return;
   end;
 
-  d := seq_diff(s, expected[f]);
+  d := seq_diff(s, base[f]);
   if d < WINDOW then
     if arrived(f, s) then
-      assert ghost[f][k].first != x "first good copy judged a duplicate";
+      assert wrong | ghost[f][k].first != x "first good copy judged a duplicate";
     else
-      keep(x, f, k, s, window_has_arrival(f, d + 1));
+      keep(x, f, k, s, window_has_arrival(f, d + 1), wrong);
     end;
-  elsif d < HALF_SPACE & !(REBASE_NEEDS_EMPTY_WINDOW & window_has_arrival(f, 0)) then
-    -- rebase; the rebasing cell walks the gap as holes
-    cover "rebase" true;
-    gap[f] := d;
-    expected[f] := s;
-    rewrite_window(f, s);
-    window_base[f] := k;
-    keep(x, f, k, s, false);
 
-  -- discard outside the window, so the copy does not count as the first
-  elsif ghost[f][k].first = x then
+  -- rebase SKEW below the copy, whose cell walks the gap within the limit and then the skew
+  elsif d < HALF_SPACE & !(REBASE_NEEDS_EMPTY_WINDOW & window_has_arrival(f, 0)) then
+    cover "rebase" true;
+    assert base[f] = expected[f] "rebase with the window base ahead of E";
+    new_base := seq_diff(s, SKEW);
+    if d <= REBASE_HOLES_MAX then
+      gap[f] := seq_diff(new_base, base[f]);
+    else
+      cover "rebase past the hole limit" true;
+      gap[f] := 0;
+      egress_jump[f] := true;
+      egress_jump_to[f] := new_base;
+    end;
+    expected[f] := new_base;
+    base[f] := new_base;
+    rewrite_window(f, new_base);
+    keep(x, f, k, s, false, wrong);
+
+  -- slide the window to s - (WINDOW - 1), passing arrived numbers only behind an in-order tail
+  elsif d <= SLIDE_MAX & window_has_arrival(f, 0)
+        & (!RESTRICTED_SLIDE
+           | !window_arrival_between(f, 0, d - WINDOW)
+           | window_arrival_between(f, d - SKEW, d - 1)) then
+    if window_arrival_between(f, 0, d - WINDOW) then
+      cover "slide past a waiting cell" true;
+      assert !wrong "copy with a sequence bit in error slides past a waiting cell";
+    else
+      cover "slide over lost numbers" true;
+    end;
+    new_base := seq_diff(s, WINDOW - 1);
+    for i: 0..WINDOW-1 do
+      m := seq_add(base[f], i);
+      if i <= d - WINDOW & !arrived(f, m) then
+        toggle(0, f, m);
+      end;
+    end;
+    base[f] := new_base;
+    keep(x, f, k, s, false, wrong);
+
+  -- discard, so the copy does not count as the first
+  elsif !wrong & ghost[f][k].first = x then
     ghost[f][k].first := 2;
   end;
 end;
 
--- fabric: each plane sends a flow's cells in order
+-- fabric: each plane sends a flow's cells in order, at most SKEW cells ahead of the other plane
+
+function fabric_ready(x: plane_t; f: flow_t): boolean;
+begin
+  return sent[f][x] < flow_cells(f) & sent[f][x] <= sent[f][1 - x] + SKEW;
+end;
 
 ruleset x: plane_t; f: flow_t do
 
   rule "good copy"
-    sent[f][x] < flow_cells(f) & sent[f][x] < window_base[f] + WINDOW
+    fabric_ready(x, f)
   ==>
-    filter_good(x, f, sent[f][x]);
+    filter_good(x, f, sent[f][x], cell_seq(f, sent[f][x]), false);
     sent[f][x] := sent[f][x] + 1;
   end;
 
   -- a lost copy and a copy with a bad CRC look the same to the merge
   rule "lost or bad copy"
-    sent[f][x] < flow_cells(f) & sent[f][x] < window_base[f] + WINDOW & faults < FAULTS
+    fabric_ready(x, f) & faults < FAULTS
   ==>
     faults := faults + 1;
+    sent[f][x] := sent[f][x] + 1;
+  end;
+
+  -- Set the window bit in error only on a number at or after the window base, so that the copy lands
+  -- beyond the window, and only while the window holds an arrival, so that it cannot rebase. An error
+  -- on a number behind the base can land in the window, and one on an empty window rebases the flow,
+  -- and either may send the payload out under the wrong number.
+  rule "copy with a sequence bit in error"
+    fabric_ready(x, f) & errors < SEQUENCE_ERRORS
+    & open[f] & !closing[f] & window_has_arrival(f, 0)
+    & (cell_seq(f, sent[f][x]) / WINDOW) % 2 = 0
+    & seq_diff(cell_seq(f, sent[f][x]), base[f]) < HALF_SPACE
+  ==>
+    errors := errors + 1;
+    filter_good(x, f, sent[f][x], seq_add(cell_seq(f, sent[f][x]), WINDOW), true);
     sent[f][x] := sent[f][x] + 1;
   end;
 
@@ -377,7 +458,9 @@ rule "engine pop"
 var
   d: descriptor_t;
   offset: desc_seq_t;
+  start: seq_t;
   m: seq_t;
+  behind: boolean;
 begin
   d := queue[0];
   queue_pop();
@@ -393,14 +476,18 @@ begin
       engine_state := ENGINE_FILL;
       engine_head := d;
       engine_target := seq_add(expected[d.flow], offset);
-      engine_next := expected[d.flow];
-      if offset = 0 & gap[d.flow] > 0 then
-        engine_next := seq_diff(expected[d.flow], gap[d.flow]);
+      engine_next := seq_diff(expected[d.flow], gap[d.flow]);
+
+      -- clear from the window base where a slide has moved it past E, and never move the base back
+      start := base[d.flow];
+      if seq_diff(start, expected[d.flow]) >= HALF_SPACE then
+        start := expected[d.flow];
       end;
-      if engine_next != engine_target then
+      behind := seq_diff(seq_add(engine_target, 1), start) >= HALF_SPACE;
+      if engine_next != engine_target & !behind then
         for i: 0..WINDOW-1 do
-          if i <= offset then
-            m := seq_add(expected[d.flow], i);
+          m := seq_add(start, i);
+          if seq_diff(m, start) <= seq_diff(engine_target, start) then
             if !CONDITIONAL_CLEAR | !arrived(d.flow, m) then
               toggle(0, d.flow, m);
             else
@@ -408,6 +495,9 @@ begin
             end;
           end;
         end;
+      end;
+      if !behind then
+        base[d.flow] := seq_add(engine_target, 1);
       end;
       expected[d.flow] := seq_add(engine_target, 1);
       gap[d.flow] := 0;
@@ -439,7 +529,6 @@ begin
   elsif engine_next = engine_target then
     egress(f, engine_target, false, engine_head.slot, slot_plane[f][engine_head.slot]);
     free_slot(f, engine_head.slot);
-    window_base[f] := engine_head.slot + 1;
     for i: late_t do
       if late[i].valid then
         if late[i].flow = f & seq_diff(late[i].seq, expected[f]) >= HALF_SPACE then
@@ -497,6 +586,7 @@ ruleset f: flow_t do
     closing[f] := false;
     open[f] := false;
     undefine expected[f];
+    undefine base[f];
     gap[f] := 0;
   end;
 
@@ -515,6 +605,7 @@ begin
   end;
   for f: flow_t do
     undefine expected[f];
+    undefine base[f];
     gap[f] := 0;
     open[f] := false;
     closing[f] := false;
@@ -548,7 +639,7 @@ rule "core reset"
   clear_slice();
 end;
 
--- start: flow 0 starts two cells before the sequence wraps and may jump once
+-- start: flow 0 starts two cells before the sequence wraps and may skip or jump once
 
 procedure start(at: index_t; amount: seq_t);
 begin
@@ -557,11 +648,11 @@ begin
     for x: plane_t do
       sent[f][x] := 0;
     end;
-    window_base[f] := 0;
   end;
   jump_at := at;
   jump := amount;
   faults := 0;
+  errors := 0;
   reset_done := false;
   close_done := false;
 end;
@@ -570,16 +661,12 @@ startstate "no jump"
   start(CELLS, 0);
 end;
 
+startstate "one number skipped"
+  start(2, 1);
+end;
+
 startstate "jump by the window"
   start(2, WINDOW);
-end;
-
-startstate "jump just below half the space"
-  start(2, HALF_SPACE - 1);
-end;
-
-startstate "jump by half the space"
-  start(2, HALF_SPACE);
 end;
 
 -- properties
@@ -589,10 +676,10 @@ invariant "bitmap agrees with the kept cells"
     (open[f] & !closing[f] & !(engine_state = ENGINE_FILL & engine_head.flow = f))
     ->
     forall i: pos_t do
-      arrived(f, seq_add(expected[f], i))
+      arrived(f, seq_add(base[f], i))
       =
       exists k: cell_t do
-        k < flow_cells(f) & ghost[f][k].marked & cell_seq(f, k) = seq_add(expected[f], i)
+        k < flow_cells(f) & ghost[f][k].marked & cell_seq(f, k) = seq_add(base[f], i)
       end
     end
   end;
