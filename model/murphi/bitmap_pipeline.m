@@ -7,7 +7,9 @@ const
   HALF_SPACE: 8;
   WORD_SPACE: 16;
   SEQ_CHOICES: 6;
-  REQUESTS: 6;
+  REQUESTS: 5;
+  SKEW: 1;
+  SLIDE_MAX: 2 * WINDOW - 2;
 
   -- design switches, all true for the decided design
   FORWARDING: true;
@@ -23,11 +25,10 @@ type
   choice_t: 0..SEQ_CHOICES-1;
   request_count_t: 0..REQUESTS;
 
-  kind_t: enum { COPY, HOLE, ADVANCE };
+  kind_t: enum { COPY, ADVANCE };
 
   decision_t: enum {
-    KEEP, KEEP_LATE, DUPLICATE, OPEN, REBASE, DISCARD,
-    HOLE_TOGGLE, HOLE_SKIP, MOVE
+    KEEP, KEEP_LATE, DUPLICATE, OPEN, REBASE, SLIDE, DISCARD, MOVE
   };
 
   request_t: record
@@ -43,6 +44,7 @@ type
     write: array[plane_t] of boolean;
     open: boolean;
     expected: seq_t;
+    base: seq_t;
   end;
 
   read_stage_t: record
@@ -66,6 +68,7 @@ var
   sram: array[plane_t] of array[flow_t] of word_t;
   open: array[flow_t] of boolean;
   expected: array[flow_t] of seq_t;
+  base: array[flow_t] of seq_t;
 
   -- pipeline
   decide_stage: read_stage_t;
@@ -76,6 +79,7 @@ var
   reference_word: array[plane_t] of array[flow_t] of word_t;
   reference_open: array[flow_t] of boolean;
   reference_expected: array[flow_t] of seq_t;
+  reference_base: array[flow_t] of seq_t;
 
 -- sequence and bit helpers
 
@@ -120,11 +124,37 @@ end;
 
 -- merge decision on two words, the same for the pipeline and the reference
 
-procedure decide(var r: result_t; q: request_t; a: word_t; b: word_t; is_open: boolean; e: seq_t);
+function window_arrival(a: word_t; b: word_t; w: seq_t; first: 0..SEQ_SPACE; last: 0..SEQ_SPACE): boolean;
+begin
+  for i: pos_t do
+    if i >= first & i <= last & arrived(a, b, seq_add(w, i)) then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function fresh_word(w: seq_t): word_t;
+var
+  word: word_t;
+  m: seq_t;
+begin
+  word := 0;
+  for i: pos_t do
+    m := seq_add(w, i);
+    if (m / WINDOW) % 2 = 1 then
+      word := flip_bit(word, m % WINDOW);
+    end;
+  end;
+  return word;
+end;
+
+procedure decide(var r: result_t; q: request_t; a: word_t; b: word_t; is_open: boolean; e: seq_t; w: seq_t);
 var
   d: seq_t;
-  later: boolean;
   m: seq_t;
+  start: seq_t;
+  after: seq_t;
 begin
   r.word[0] := a;
   r.word[1] := b;
@@ -132,69 +162,80 @@ begin
   r.write[1] := false;
   r.open := is_open;
   r.expected := e;
+  r.base := w;
 
   switch q.kind
   case COPY:
+    d := seq_diff(q.seq, w);
     if !is_open then
       r.decision := OPEN;
-    else
-      d := seq_diff(q.seq, e);
-      if d < WINDOW then
-        if arrived(a, b, q.seq) then
-          r.decision := DUPLICATE;
-        else
-          later := false;
-          for i: pos_t do
-            if i > d & arrived(a, b, seq_add(e, i)) then
-              later := true;
-            end;
-          end;
-          r.decision := later ? KEEP_LATE : KEEP;
-          r.word[q.plane] := flip_bit(r.word[q.plane], q.seq % WINDOW);
-          r.write[q.plane] := true;
-        end;
+      r.open := true;
+      r.expected := q.seq;
+      r.base := q.seq;
+    elsif d < WINDOW then
+      if arrived(a, b, q.seq) then
+        r.decision := DUPLICATE;
       else
-        r.decision := DISCARD;
-        if d < HALF_SPACE then
-          r.decision := REBASE;
-          for i: pos_t do
-            if arrived(a, b, seq_add(e, i)) then
-              r.decision := DISCARD;
-            end;
-          end;
-        end;
+        r.decision := window_arrival(a, b, w, d + 1, WINDOW - 1) ? KEEP_LATE : KEEP;
       end;
+    elsif d < HALF_SPACE & !window_arrival(a, b, w, 0, WINDOW - 1) then
+      cover "rebase" true;
+      r.decision := REBASE;
+      r.expected := seq_diff(q.seq, SKEW);
+      r.base := seq_diff(q.seq, SKEW);
+    elsif d <= SLIDE_MAX & window_arrival(a, b, w, 0, WINDOW - 1)
+          & (!window_arrival(a, b, w, 0, d - WINDOW) | window_arrival(a, b, w, d - SKEW, d - 1)) then
+      cover "slide" true;
+      r.decision := SLIDE;
+      r.base := seq_diff(q.seq, WINDOW - 1);
+    else
+      r.decision := DISCARD;
     end;
 
-    -- open and rebase rewrite both words, then toggle s
+    -- open and rebase rewrite both words from the new base
     if r.decision = OPEN | r.decision = REBASE then
-      r.word[0] := 0;
+      r.word[0] := fresh_word(r.base);
       r.word[1] := 0;
+      r.write[0] := true;
+      r.write[1] := true;
+    end;
+
+    -- a slide clears the passed numbers that have not arrived in plane A
+    if r.decision = SLIDE then
       for i: pos_t do
-        m := seq_add(q.seq, i);
-        if (m / WINDOW) % 2 = 1 then
+        m := seq_add(w, i);
+        if i <= d - WINDOW & !arrived(a, b, m) then
           r.word[0] := flip_bit(r.word[0], m % WINDOW);
         end;
       end;
+      r.write[0] := true;
+    end;
+
+    -- toggle s in the copy's own plane
+    if r.decision != DUPLICATE & r.decision != DISCARD then
       r.word[q.plane] := flip_bit(r.word[q.plane], q.seq % WINDOW);
-      r.write[0] := true;
-      r.write[1] := true;
-      r.open := true;
-      r.expected := q.seq;
+      r.write[q.plane] := true;
     end;
 
-  case HOLE:
-    if is_open & seq_diff(q.seq, e) < WINDOW & !arrived(a, b, q.seq) then
-      r.decision := HOLE_TOGGLE;
-      r.word[0] := flip_bit(a, q.seq % WINDOW);
-      r.write[0] := true;
-    else
-      r.decision := HOLE_SKIP;
-    end;
-
+  -- advance past head s: clear from the later of E and the base, which never moves back
   case ADVANCE:
     r.decision := MOVE;
-    r.expected := seq_add(e, 1);
+    after := seq_add(q.seq, 1);
+    start := w;
+    if seq_diff(w, e) >= HALF_SPACE then
+      start := e;
+    end;
+    if seq_diff(after, start) < HALF_SPACE then
+      for i: pos_t do
+        m := seq_add(start, i);
+        if seq_diff(m, start) <= seq_diff(q.seq, start) & !arrived(a, b, m) then
+          r.word[0] := flip_bit(r.word[0], m % WINDOW);
+        end;
+      end;
+      r.write[0] := true;
+      r.base := after;
+    end;
+    r.expected := after;
 
   else
     error "unexpected request kind";
@@ -212,7 +253,7 @@ begin
     for x: plane_t do
       if write_stage.result.write[x] then
         assert write_stage.result.word[x] = write_stage.reference.word[x] "written word differs from the serial order";
-        if write_stage.result.decision != OPEN & write_stage.result.decision != REBASE then
+        if write_stage.result.decision = KEEP | write_stage.result.decision = KEEP_LATE then
           assert one_bit_apart(write_stage.result.word[x], write_stage.before[x]) "written word is not one toggle from the latest pending word";
         end;
         sram[x][f] := write_stage.result.word[x];
@@ -251,16 +292,18 @@ begin
     next_decide.before[0] := reference_word[0][q.flow];
     next_decide.before[1] := reference_word[1][q.flow];
     decide(s, q, reference_word[0][q.flow], reference_word[1][q.flow],
-           reference_open[q.flow], reference_expected[q.flow]);
+           reference_open[q.flow], reference_expected[q.flow], reference_base[q.flow]);
     next_decide.reference := s;
     for x: plane_t do
       reference_word[x][q.flow] := s.word[x];
     end;
     reference_open[q.flow] := s.open;
     reference_expected[q.flow] := s.expected;
+    reference_base[q.flow] := s.base;
     issued := issued + 1;
     if !ADVANCE_THROUGH_PIPE & q.kind = ADVANCE then
-      expected[q.flow] := seq_add(expected[q.flow], 1);
+      expected[q.flow] := s.expected;
+      base[q.flow] := s.base;
     end;
   end;
 
@@ -281,11 +324,12 @@ begin
         end;
       end;
     end;
-    decide(r, decide_stage.request, a, b, open[f], expected[f]);
+    decide(r, decide_stage.request, a, b, open[f], expected[f], base[f]);
     assert r.decision = decide_stage.reference.decision "decision differs from the serial order";
     if ADVANCE_THROUGH_PIPE | decide_stage.request.kind != ADVANCE then
       open[f] := r.open;
       expected[f] := r.expected;
+      base[f] := r.base;
     end;
     next_write.valid := true;
     next_write.request := decide_stage.request;
@@ -316,24 +360,11 @@ ruleset f: flow_t; x: plane_t; c: choice_t do
   end;
 end;
 
+-- advance for a head with numbers to walk; a head at E writes E directly and is not modelled
 ruleset f: flow_t; c: choice_t do
-  rule "issue hole toggle"
-    issued < REQUESTS & (!STALL_ON_WRITE | !stage_writes()) & c < WINDOW
-  ==>
-  var
-    q: request_t;
-  begin
-    q.kind := HOLE;
-    q.plane := 0;
-    q.flow := f;
-    q.seq := c;
-    cycle(true, q);
-  end;
-end;
-
-ruleset f: flow_t do
   rule "issue advance"
-    issued < REQUESTS & (!STALL_ON_WRITE | !stage_writes()) & reference_open[f]
+    issued < REQUESTS & (!STALL_ON_WRITE | !stage_writes())
+    & reference_open[f] & seq_diff(c, reference_expected[f]) > 0 & seq_diff(c, reference_expected[f]) < WINDOW
   ==>
   var
     q: request_t;
@@ -341,7 +372,7 @@ ruleset f: flow_t do
     q.kind := ADVANCE;
     q.plane := 0;
     q.flow := f;
-    q.seq := 0;
+    q.seq := c;
     cycle(true, q);
   end;
 end;
@@ -367,12 +398,16 @@ startstate
   end;
   open[0] := true;
   expected[0] := 0;
+  base[0] := 0;
   reference_open[0] := true;
   reference_expected[0] := 0;
+  reference_base[0] := 0;
   open[1] := false;
   expected[1] := 0;
+  base[1] := 0;
   reference_open[1] := false;
   reference_expected[1] := 0;
+  reference_base[1] := 0;
   undefine decide_stage;
   decide_stage.valid := false;
   undefine write_stage;
@@ -388,5 +423,5 @@ invariant "drained pipeline matches the serial order"
   forall f: flow_t do
     sram[0][f] = reference_word[0][f] & sram[1][f] = reference_word[1][f]
     & open[f] = reference_open[f]
-    & (open[f] -> expected[f] = reference_expected[f])
+    & (open[f] -> expected[f] = reference_expected[f] & base[f] = reference_base[f])
   end;
