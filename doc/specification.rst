@@ -773,9 +773,10 @@ counted.
 Protocol models
 ===============
 
-The merge rules were model-checked in Murphi before the RTL was written, with one model of the messages
-between fabric, filter, late store, queue and release engine, and one model of the bitmap pipeline cycle
-by cycle. ``make model`` runs both, outside CI.
+The merge rules are model-checked in Murphi, with one model of the messages between fabric, filter, late
+store, queue and release engine, and one model of the bitmap pipeline cycle by cycle. ``make model`` runs
+both outside CI and fails on a model error or on a run of more than five minutes. ``make model-variants``
+turns each design switch off in turn and fails unless every variant gives a counterexample.
 
 .. list-table::
    :header-rows: 1
@@ -787,20 +788,54 @@ by cycle. ``make model`` runs both, outside CI.
      - Time
      - Result
    * - ``merge_messages``
-     - 2 flows (5 cells and 1 cell), window 4, sequence space 16, descriptor sequence 3 bits, 1 late
-       entry, 3 faults, 1 close, 1 reset, 4 fabric sequences (no jump, jumps of 4, 7 and 8)
-     - 13,104,348
-     - 291 s (3 threads)
+     - 2 flows (5 cells and 1 cell), window 4, sequence space 16, descriptor sequence 3 bits, skew 1
+       cell, rebase hole limit 4, 1 late entry, 2 faults, 1 sequence bit error, 1 close, 1 reset, 3
+       fabric sequences (no jump, one number skipped, jump of 4)
+     - 136,896
+     - 1 s (4 threads)
+     - error, a copy with a sequence bit in error is taken
+   * - ``merge_messages``, ``SEQUENCE_ERRORS`` = 0
+     - as above, without the sequence bit error
+     - 7,552,582
+     - 208 s (4 threads)
      - no error, liveness proved
    * - ``bitmap_pipeline``
-     - 2 flows, window 4, sequence space 16, 6 requests (copies, hole toggles, E updates)
-     - 12,623,832
-     - 138 s
+     - 2 flows, window 4, sequence space 16, skew 1 cell, 5 requests (copies and advances)
+     - 3,396,198
+     - 27 s (4 threads)
      - no error
 
+The design's sizes are scaled down as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Design
+     - Models
+   * - Window
+     - 64
+     - 4
+   * - Sequence number, descriptor sequence
+     - 16 bits, 7 bits
+     - 4 bits, 3 bits
+   * - Skew, and so the rebase below the copy and the slide's tail
+     - 12 cells
+     - 1 cell
+   * - Slide range (*s* − W)
+     - 64 to 126
+     - 4 to 6
+   * - ``REBASE_HOLES_MAX``
+     - 255
+     - 4
+   * - Late store full
+     - fewer than two entries free
+     - no entry free
+
 The models made the following rules necessary, and each is stated in its section above. With the rule
-switched off a model gives the counterexample named, and each counterexample is a testbench scenario
-under the same name in ``tests/cases``.
+switched off a model gives the counterexample named. Each counterexample but the slide's is a testbench
+scenario under the same name in ``tests/cases``.
 
 .. list-table::
    :header-rows: 1
@@ -818,6 +853,9 @@ under the same name in ``tests/cases``.
    * - Empty window for a rebase
      - a jump rebases while old cells wait, and they leave as holes
      - ``murphi_rebase_waits``
+   * - A slide passes arrived numbers only when one of the skew below the copy has arrived
+     - a copy with its window bit in error slides the window past a waiting cell
+     - none
    * - A close waits until the engine holds no head of the flow
      - the close completes with the head held, and the stale head leaves into the reopened flow
      - ``murphi_close_reopen``
@@ -838,28 +876,69 @@ The model of the bitmap pipeline reads in one cycle, decides in the next and wri
 the RTL has one more stage ahead of the decision. The scenario ``murphi_rebase_other_plane`` keeps the
 case in which the other plane's copy rebases a flow.
 
-The message model moves E when the engine takes a head whose cell both planes have passed, which stands
-for the commit at the hole phase, clears the passed positions there and walks a rebase gap as holes. It
-leaves out the slide, because its fabric never sends beyond the window, and every gap it can make is
-within the hole limit. The bitmap pipeline model still
-sends one conditional hole toggle per hole and has not been changed for the advance. The Python reference
-model and the testbench follow the present rules, slides included.
+The message model commits a head when the engine takes it and both planes have passed its cell, which
+stands for the commit at the hole phase. The commit moves E past the head, clears the passed positions
+from the later of E and the window base, moves the base to E unless it is already past it, and walks the
+rebase gap and then the skew below a rebasing cell, each number from the late store or as a hole. A
+rebase past the hole limit walks only the skew, and the order check accepts that one jump. The model also
+checks that the window base equals E whenever a flow rebases. The bitmap pipeline model sends one advance
+for a head with numbers to walk, which clears the passed positions in plane A and moves E and the base
+in the decision stage. Both models follow the present rules, as do the Python reference model and the
+testbench.
 
-The models leave out the following.
+Sequence bit error
+------------------
+
+The message model gives at most one copy the window bit (bit 6 in the design) set in error, and only
+where Header errors that stay undetectable has the copy discarded: on a number at or after the window
+base while the window holds an arrival, so that the copy lands beyond the window and cannot rebase. With
+the present rules the model finds the copy kept. Its trace is as follows (plane A is 0, B is 1, and flow
+0 sends 14, 15, 0, 1, 2).
+
+#. B's copy of 14 opens flow 0 with E = W = 14. A's copies of 14, 15 and 0 follow, 14 as a duplicate
+   and 15 and 0 kept.
+#. A core reset clears the slice, and B's copy of 15 opens the flow again with E = W = 15.
+#. A's copy of 1 is kept and queued.
+#. The engine commits 15, which has nothing to walk, so E = W = 0.
+#. B's copy of 0 arrives with the window bit set, as 4. It is 4 past W, 1 has arrived and 0 has not, so
+   rule 7 slides the window to 1 and keeps the copy.
+
+The reset clears A's copy of 0 as a loss of that copy would in a longer trace. In the design the case
+is a copy of *n* with bit 6 set that arrives while *n* is the oldest number not yet arrived and a later
+number waits, for example when the faster plane lost *n* after a pause in the flow longer than D. The
+second condition of rule 7 (one of *s* − 12 to *s* − 1 has arrived) holds such a copy out, and the first
+(none of E to *s* − 64 has arrived) lets it in. In the reference model at D = 564, with plane A losing
+130 after such a pause and plane B's copy of 130 carrying 194, the payload of 130 leaves as 194, 10
+copies overflow the late store, 61 copies are discarded outside the window and 39 numbers leave as holes.
+With plane B's copy of 130 bad instead, only 130 leaves as a hole. The rules have not been changed for
+this, so ``make model`` fails on ``merge_messages``. With ``SEQUENCE_ERRORS`` set to 0 it finds no error.
+
+What the models leave out
+-------------------------
 
 * Time. The message model is untimed. A head's hole phase may start only when both planes have passed
-  its cell, which stands for the skew limit and D − 16 ≥ 266, and the fabric sends only inside the
-  window, which stands for the rate bound. The lost runs and slides of section Window, skew and buffer
-  sizing are therefore outside the model.
-* Faults. A lost copy and a bad copy are one event, and header errors are not modelled.
+  its cell, which stands for the skew limit and D − 16 ≥ 266. The fabric keeps each plane within one
+  cell of the other and is otherwise unbounded, so copies can run beyond the window of a waiting head and
+  slide it. The direct E write and the filter's later move of the base are one step.
+* Faults. A lost copy and a bad copy are one event. The only header error is the window bit set as
+  described above. Other header errors land in the window or rebase an empty window, which the design
+  accepts, or read as behind.
 * Sizes. The slot allocator and the cell buffer are unbounded (a slot is a cell), but slot leaks and
-  double frees are checked. The 11-bit deadline is not modelled, and the 7-bit descriptor sequence is
-  scaled to 3 bits. A run has at most three faults, one close, one core reset, one sequence jump and one
-  late entry. The second flow sends one cell, so the two flows meet only in the queue order and the
-  close's recorded pointer. A second cell on it took 327 s and was cut back.
+  double frees are checked. The 11-bit deadline is not modelled. A run has at most two faults, one
+  sequence bit error, one close, one core reset, one skip or jump and one late entry. The second flow
+  sends one cell, so the two flows meet only in the queue order and the close's recorded pointer. A
+  second cell on it took 327 s and was cut back.
+* Cuts for the five-minute limit. With three faults and the jumps of 7 and 8 the message model has
+  13.8 million states and ran past 300 s on four threads. With two faults it took 9.3 million states and
+  300 s. The rebase past the hole limit now comes from the jump of 4, with the limit at 4 rather than 6,
+  which gave 7.8 million states and 284 s, and the restart behind E (a jump of half the space) is left
+  out. With 6 requests the pipeline model passed 23 million states in 15 minutes on one thread without
+  finishing, so it runs with 5. The times were taken on a shared machine and vary with its load.
+* Two slides in a row past waiting cells need six cells of a flow, so neither model reaches a commit
+  that finds the window base already past its head, which then writes E alone.
 * The pipeline model has no queue or late store. It checks that the pipeline's words and decisions equal
-  those of the same requests applied one at a time in issue order. The 256-cycle clear is not modelled.
-
+  those of the same requests applied one at a time in issue order. It leaves out the direct E write of a
+  head with nothing to walk and the 256-cycle clear.
 
 Sizing
 ======
