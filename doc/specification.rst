@@ -791,7 +791,7 @@ turns each design switch off in turn and fails unless every variant gives a coun
      - 2 flows (5 cells and 1 cell), window 4, sequence space 16, descriptor sequence 3 bits, skew 1
        cell, rebase hole limit 4, 1 late entry, 2 faults, 1 sequence bit error, 1 close, 1 reset, 3
        fabric sequences (no jump, one number skipped, jump of 4)
-     - 136,896
+     - 118,000 to 137,000
      - 1 s (4 threads)
      - error, a copy with a sequence bit in error is taken
    * - ``merge_messages``, ``SEQUENCE_ERRORS`` = 0
@@ -892,8 +892,9 @@ Sequence bit error
 The message model gives at most one copy the window bit (bit 6 in the design) set in error, and only
 where Header errors that stay undetectable has the copy discarded: on a number at or after the window
 base while the window holds an arrival, so that the copy lands beyond the window and cannot rebase. With
-the present rules the model finds the copy kept. Its trace is as follows (plane A is 0, B is 1, and flow
-0 sends 14, 15, 0, 1, 2).
+the present rules the model finds the copy kept. The run stops at the first error, and on several
+threads its state count and trace differ in detail from run to run. One trace is as follows (plane A is
+0, B is 1, and flow 0 sends 14, 15, 0, 1, 2).
 
 #. B's copy of 14 opens flow 0 with E = W = 14. A's copies of 14, 15 and 0 follow, 14 as a duplicate
    and 15 and 0 kept.
