@@ -584,7 +584,9 @@ of Judging a copy). The window base W, which the filter keeps in its copy of the
 It passes numbers that have arrived only when one of *n* − 12 to *n* − 1 has arrived too, as it has for a
 flow whose cells come in order behind a head that waits. A copy whose sequence bit 6 is in error lands
 64 ahead of its number, where none of the 12 numbers below it can have arrived within the skew limit, so
-it is discarded (``WINDOW_DISCARDS``) and cannot take the window past waiting cells. The positions passed are set to read as not arrived for the number 64 ahead, in the same write that
+it cannot take the window past waiting cells. It is discarded (``WINDOW_DISCARDS``) unless its own number
+is the window base and has not arrived while a later number has: the slide then passes only that lost
+base, and the copy is kept 64 numbers ahead (see Header errors that stay undetectable). The positions passed are set to read as not arrived for the number 64 ahead, in the same write that
 takes the copy, which is kept and queued (``KEPT``). The flow state in the engine keeps E, so a cell
 passed by the slide still waits in the queue and leaves late if need be, and the delivered cell after a
 run still walks every lost number from E and sends it as a hole. A commit never moves W back (see
@@ -763,11 +765,17 @@ bits [9:8] in error give a slice discard. The errors below pass.
    * - Sequence bit *k* (6 to 14) set in error on a flow that may rebase (nothing waiting)
      - The flow rebases to *s* + 2\ :sup:`k` − 12, and the numbers that the wrong cell walks leave as holes.
        Its correct copies below that base then read as behind and are discarded (``WINDOW_DISCARDS``).
+   * - Sequence bit 6 set in error on the copy of the window base *n*, while *n* has not arrived on the
+       other plane and a later number has (the faster plane lost the first cell after a pause longer
+       than D)
+     - The window slides past *n* and the copy is kept as *n* + 64. Its payload leaves as *n* + 64, *n*
+       leaves as a hole, and the real copies of the numbers after it can overflow the late store or fall
+       outside the window (Protocol models, Sequence bit error).
    * - Sequence bit 15 set, or any sequence bit cleared, in error
      - The copy reads as behind E and is discarded (``WINDOW_DISCARDS``).
 
-An error in bit 6 or above that does not meet a rebase lands outside the window and is discarded and
-counted.
+Any other error in bit 6 or above that does not meet a rebase lands outside the window and is discarded
+and counted.
 
 
 Protocol models
