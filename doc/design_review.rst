@@ -214,8 +214,18 @@ other checks by their flow or sign-off step. Cycle figures use 0.709 ns and D fr
      - None. The 24th copy is counted in ``LATE_OVERFLOW`` and leaves as a hole. This is a stated limit.
      - not covered by a test
    * - A10
-     - The rebase to 12 numbers below and the slide over waiting cells are outside both Murphi models, which
-       predate them.
+     - The rebase to 12 numbers below and the slide over waiting cells were outside both Murphi models.
      - low
-     - None yet. The Python reference model and the testbench's model follow both rules.
-     - ``python3 model/check_model.py``
+     - Both models follow the present rules, and the restriction of A5 has a design switch whose variant
+       gives its counterexample.
+     - ``make model``, ``make model-variants``
+   * - A11
+     - A flow pauses longer than D, the faster plane loses the first number after the pause, a later
+       number arrives, and the slower plane's copy of the first number has sequence bit 6 in error. The
+       slide over a lost number passes the window base and keeps the copy 64 numbers ahead, so its payload
+       leaves under the wrong number and later copies can fall outside the window.
+     - medium
+     - None yet. The specification lists the case among the header errors that stay undetectable.
+       Requiring an arrival among the 12 numbers below the copy for every slide would hold the copy out;
+       its effect on runs of lost numbers has not been worked through, and it needs a new layout.
+     - ``make model`` (``merge_messages`` fails on it)
