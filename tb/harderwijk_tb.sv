@@ -57,6 +57,12 @@ module harderwijk_tb;
   logic [31:0] reg_rdata;
 
   int errors = 0;
+
+  // Loop bounds held in variables, so that the simulator's compiler does not unroll the loops and build
+  // the register accesses inside them once per pass.
+  int slice_count = SLICES;
+  int merge_lanes = 2 * LANES;
+
   string test_name;
   int seed = 1;
   bit core_reset_active = 0;
@@ -3014,8 +3020,9 @@ module harderwijk_tb;
     set_delay(0, DELAY_RESET);
   endtask
 
-  // Every lane of slice 0 sends cut-short copies back to back on both planes, so loss events come
-  // faster than the stream's queue takes them. Each must be counted, in LOSSES or in LOSS_OVERFLOW.
+  // Every lane of the first and the last slice sends cut-short copies back to back on both planes, so
+  // loss events come faster than the stream's queue takes them and wait three deep in the slice's loss
+  // merge. Each must be counted, in LOSSES or in LOSS_OVERFLOW.
   localparam int SHORT_COPIES = 30;
 
   task automatic test_short_copies();
@@ -3023,30 +3030,109 @@ module harderwijk_tb;
     bit [31:0] fills;
     bit [31:0] losses;
     bit [31:0] overflow;
-    $display("%0d: cut-short copies count: %0d back to back on every lane of slice 0 on both planes", cycle,
-             SHORT_COPIES);
-    for (int l = 0; l < LANES; l++) begin
-      u_fabric.short_cells[0][l] = SHORT_COPIES;
-      u_fabric.short_cells[1][l] = SHORT_COPIES;
+    int slices [$] = '{0, SLICES - 1};
+    $display("%0d: cut-short copies count: %0d back to back on every lane of slices 0 and %0d on both planes", cycle,
+             SHORT_COPIES, SLICES - 1);
+    foreach (slices[i]) begin
+      for (int l = 0; l < LANES; l++) begin
+        u_fabric.short_cells[0][slices[i] * LANES + l] = SHORT_COPIES;
+        u_fabric.short_cells[1][slices[i] * LANES + l] = SHORT_COPIES;
+      end
     end
     while (!u_fabric.shorts_done()) begin
       @(posedge clk_core);
     end
 
     // a whole cell on each lane ends the last short copy
-    for (int l = 0; l < LANES; l++) begin
-      lane_flows(l, CELL_PERIOD, cycle + 20, 1, 1, 8'(61 + l), 1, 16'(0));
+    foreach (slices[i]) begin
+      for (int l = 0; l < LANES; l++) begin
+        lane_flows(slices[i] * LANES + l, CELL_PERIOD, cycle + 20, 1, 1, 8'(61 + l), 1, 16'(0));
+      end
     end
     drain("cut-short copies count", 2000);
-    read_register(slice_address(0, SLICE_BAD_CRC), bad);
-    read_assembler_counters(0, 8'(60), fills, losses);
-    read_register(ASSEMBLER_BASE | 16'(ASSEMBLER_LOSS_OVERFLOW), overflow);
-    $display("cut-short copies count: BAD_CRC %0d, LOSSES %0d, LOSS_OVERFLOW %0d", bad, losses, overflow);
-    check_counter(0, COUNT_BAD_CRC, "cut-short copies count");
-    if (losses + overflow != bad) begin
-      fail($sformatf("cut-short copies count: LOSSES %0d and LOSS_OVERFLOW %0d add up to %0d, BAD_CRC is %0d", losses,
-                     overflow, losses + overflow, bad));
+    foreach (slices[i]) begin
+      int slice;
+      slice = slices[i];
+      read_register(slice_address(slice, SLICE_BAD_CRC), bad);
+      read_assembler_counters(slice, 8'(60), fills, losses);
+      read_register(ASSEMBLER_BASE | 16'(ASSEMBLER_LOSS_OVERFLOW + 12'(slice)), overflow);
+      $display("cut-short copies count: slice %0d BAD_CRC %0d, LOSSES %0d, LOSS_OVERFLOW %0d", slice, bad, losses,
+               overflow);
+      check_counter(slice, COUNT_BAD_CRC, "cut-short copies count");
+      if (losses + overflow != bad) begin
+        fail($sformatf("cut-short copies count: slice %0d LOSSES %0d and LOSS_OVERFLOW %0d add up to %0d, BAD_CRC is %0d",
+                       slice, losses, overflow, losses + overflow, bad));
+      end
     end
+  endtask
+
+  // Lone bad copies of every slice, in an order in which each lane of the loss merge follows each lane
+  // once. A lone event is taken at once, so every lane must hold all its credits again soon after the
+  // last beat. Then every lane at once, right after the last lane was served alone, so that all but
+  // lane 0 wait for their turn. Each lane has a flow of its own, which LOSSES must count apart.
+  localparam int TURN_SPACING = 40;
+  localparam int TURN_CREDIT_CYCLES = 20;
+  localparam bit [7:0] TURN_FLOW = 8'd150;
+
+  task automatic loss_event(int slice, int lane, int index, longint at);
+    u_fabric.inject(lane / LANES, slice * LANES + lane % LANES, {2'(slice), TURN_FLOW + 8'(lane)}, 16'(index),
+                    mix64({16'h1055, 2'(slice), 8'(lane), 16'(index)}), 1'b1, at);
+  endtask
+
+  task automatic test_loss_turns();
+    int order [$];
+    longint at;
+    bit [31:0] fills;
+    bit [31:0] losses;
+    $display("%0d: loss merge turns: lone bad copies, every lane after every lane, on every slice", cycle);
+
+    // each pair of lanes once, as in a de Bruijn sequence
+    for (int first = 0; first < 2 * LANES; first++) begin
+      order.push_back(first);
+      for (int second = first + 1; second < 2 * LANES; second++) begin
+        order.push_back(first);
+        order.push_back(second);
+      end
+    end
+    order.push_back(0);
+
+    foreach (order[i]) begin
+      at = cycle + 10;
+      for (int s = 0; s < SLICES; s++) begin
+        loss_event(s, order[i], i, at);
+      end
+      wait (cycle >= at + CELL_BEATS + TURN_CREDIT_CYCLES);
+      for (int s = 0; s < SLICES; s++) begin
+        int plane;
+        int lane;
+        plane = order[i] / LANES;
+        lane = s * LANES + order[i] % LANES;
+        if (u_fabric.credits[plane][lane] + u_fabric.credit_due[plane][lane].size() != STAGING_BUFFERS) begin
+          fail($sformatf("loss merge turns: slice %0d lane %0d holds %0d of %0d credits %0d cycles after a lone bad copy that followed lane %0d",
+                         s, order[i], u_fabric.credits[plane][lane] + u_fabric.credit_due[plane][lane].size(),
+                         STAGING_BUFFERS, TURN_CREDIT_CYCLES, i > 0 ? order[i - 1] : -1));
+        end
+      end
+      wait (cycle >= at + TURN_SPACING);
+    end
+
+    $display("%0d: loss merge turns: every lane at once after the last lane alone", cycle);
+    at = cycle + 10;
+    for (int s = 0; s < SLICES; s++) begin
+      loss_event(s, 2 * LANES - 1, order.size(), at);
+      for (int lane = 0; lane < 2 * LANES; lane++) begin
+        loss_event(s, lane, order.size() + 1, at + TURN_SPACING);
+      end
+    end
+    wait (cycle >= at + 2 * TURN_SPACING);
+    for (int lane = 0; lane < merge_lanes; lane++) begin
+      read_assembler_counters(0, TURN_FLOW + 8'(lane), fills, losses);
+      if (losses != u_scoreboard.model[0].losses[TURN_FLOW + lane]) begin
+        fail($sformatf("loss merge turns: stream 0 flow %0d LOSSES %0d, expected %0d", TURN_FLOW + lane, losses,
+                       u_scoreboard.model[0].losses[TURN_FLOW + lane]));
+      end
+    end
+    check_counter(0, COUNT_BAD_CRC, "loss merge turns");
   endtask
 
   //--------------------------------------------------------------------------------------------
@@ -3100,6 +3186,7 @@ module harderwijk_tb;
         test_fills();
         restart("fills: cut-short copies count");
         test_short_copies();
+        test_loss_turns();
       end
       "overhead_holes": test_overhead_holes();
       "long_gaps": test_long_gaps();
