@@ -2733,6 +2733,36 @@ module harderwijk_tb;
     set_delay(0, DELAY_RESET);
   endtask
 
+  // Every slice: each round opens flow 2k + 1 with one cell, whose head writes E directly, and opens
+  // flow 2k with a cell decided near the cycle in which the filter compares that write with its window
+  // base, one offset per round. A copy of the first cell from plane B, decided after it has left, lies
+  // behind the window and is discarded.
+  localparam int BASE_ROUNDS = 6;
+  localparam int BASE_FIRST_OFFSET = -30;
+  localparam int BASE_ROUND_SPACING = 30;
+  localparam int BASE_LATE_COPY = 60;
+
+  task automatic race_base_compare();
+    longint start;
+    start = cycle + 20;
+    for (int k = 0; k < BASE_ROUNDS; k++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        bit [7:0] even;
+        longint at;
+        even = 8'(2 * (40 + k));
+        at = start + longint'(k * BASE_ROUND_SPACING);
+        race_inject(s, 0, 0, even + 8'd1, 16'd7, at);
+        race_inject(s, 0, 1, even, 16'd3, at + DELAY_RESET + BASE_FIRST_OFFSET + k * SLICES + s);
+        race_inject(s, 1, 0, even + 8'd1, 16'd7, at + DELAY_RESET + BASE_LATE_COPY);
+      end
+    end
+    drain("base compare", DELAY_RESET + BASE_ROUNDS * BASE_ROUND_SPACING + 2000);
+    for (int s = 0; s < slice_count; s++) begin
+      check_counter(s, COUNT_DUPLICATES, "base compare");
+      check_counter(s, COUNT_WINDOW_DISCARDS, "base compare");
+    end
+  endtask
+
   task automatic test_engine_races();
     $display("%0d: engine races: gap fetch on slice 2, close beside a direct commit on slice 3, late drop on slice 0",
              cycle);
@@ -2740,6 +2770,8 @@ module harderwijk_tb;
     race_gap_fetch();
     race_close_commit();
     race_late_drop();
+    $display("%0d: engine races: direct E writes beside opens of the neighbouring flow on every slice", cycle);
+    race_base_compare();
   endtask
 
   //--------------------------------------------------------------------------------------------
