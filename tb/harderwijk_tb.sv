@@ -3052,6 +3052,32 @@ module harderwijk_tb;
     set_delay(0, DELAY_RESET);
   endtask
 
+  // Flow 30 of every slice opens at 100 and, once that cell has left, rebases at 526 on plane A. Plane
+  // B's copy of 596 ends a cycle later and is decided right after the rebase. The only arrival is then
+  // 526, which lies more than 63 numbers behind 596 and outside its last 12, so the copy slides nothing
+  // and is discarded.
+  localparam bit [15:0] FORWARD_OPEN = 16'd100;
+  localparam bit [15:0] FORWARD_REBASE = 16'd526;
+  localparam bit [15:0] FORWARD_FOLLOWER = 16'd596;
+
+  task automatic test_rebase_forwarding();
+    longint start;
+    $display("%0d: rebase forwarded to the next copy: flow 30 rebases at %0d, then a copy of %0d on the other plane",
+             cycle, FORWARD_REBASE, FORWARD_FOLLOWER);
+    set_timing(1, ORDER_SLACK);
+    start = cycle + 20;
+    for (int s = 0; s < SLICES; s++) begin
+      race_inject(s, 0, 0, 8'd30, FORWARD_OPEN, start);
+      race_inject(s, 0, 0, 8'd30, FORWARD_REBASE, start + DELAY_RESET + 60);
+      race_inject(s, 1, 1, 8'd30, FORWARD_FOLLOWER, start + DELAY_RESET + 61);
+    end
+    drain("rebase forwarded to the next copy", DELAY_RESET + 2000);
+    for (int s = 0; s < slice_count; s++) begin
+      check_counter(s, COUNT_KEPT, "rebase forwarded to the next copy");
+      check_counter(s, COUNT_WINDOW_DISCARDS, "rebase forwarded to the next copy");
+    end
+  endtask
+
   // Every lane of the first and the last slice sends cut-short copies back to back on both planes, so
   // loss events come faster than the stream's queue takes them and wait three deep in the slice's loss
   // merge. Each must be counted, in LOSSES or in LOSS_OVERFLOW.
@@ -3194,6 +3220,7 @@ module harderwijk_tb;
         test_review_merge();
         restart("review merge: rebase with a late copy");
         test_rebase_late_copy();
+        test_rebase_forwarding();
       end
       "review_window": begin
         test_review_window();
