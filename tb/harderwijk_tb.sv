@@ -2935,6 +2935,68 @@ module harderwijk_tb;
     set_delay(0, DELAY_RESET);
   endtask
 
+  // Slice 0 fills up with stream 0 held, at four kept copies per cell time: plane A of both lanes and
+  // other flows injected on plane B. The copies left in the staging buffers when the slots run out
+  // wait for a grant until long after their deadlines, so each is given its decision cycle plus 8
+  // instead. They join the queue behind about 250 heads, and each must read as due when the engine
+  // takes it, so once the stream is ready again it must drain without a gap.
+  localparam int FLOOR_CELLS = 80;
+  localparam int FLOOR_FLOWS = 8;
+  localparam int FLOOR_HOLD = 800;
+
+  task automatic test_overdue_floor();
+    longint start;
+    longint rise;
+    int waited;
+    int due;
+    int widest;
+    $display("%0d: overdue deadline floor: slice 0 full with stream 0 held, copies wait %0d cycles for slots", cycle,
+             FLOOR_HOLD);
+    set_timing(0, 0);
+    set_delay(0, DELAY_MIN);
+    u_sink.pattern[0] = u_sink.READY_RANDOM;
+    u_sink.ready_per_mille[0] = 0;
+    start = cycle + 20;
+    for (int l = 0; l < LANES; l++) begin
+      lane_flows(l, CELL_PERIOD, start + 3 * l, FLOOR_CELLS, FLOOR_FLOWS, 8'(l), LANES, -1);
+      u_fabric.set_drops(l, 0, 1000);
+      for (int k = 0; k < FLOOR_CELLS; k++) begin
+        bit [7:0] flow;
+        flow = 8'(20 + l + LANES * (k % FLOOR_FLOWS));
+        u_fabric.inject(1, l, {2'b00, flow}, 16'(k / FLOOR_FLOWS), mix64({16'hF100, flow, 16'(k)}), 1'b0,
+                        start + 8 + 3 * l + longint'(k) * CELL_PERIOD);
+      end
+    end
+
+    // hold on once the lanes have run out of credits
+    u_fabric.clear_stalls();
+    waited = 0;
+    while (u_fabric.total_stalls() < 4 * LANES && waited < 4000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    $display("%0d: overdue deadline floor: lanes stalled %0d cycles after the start", cycle, cycle - start);
+    if (u_fabric.total_stalls() < 4 * LANES) begin
+      fail("overdue deadline floor: the lanes of slice 0 never ran out of credits");
+    end
+    wait_cycles(FLOOR_HOLD);
+    start_spacing(0);
+    u_sink.pattern[0] = u_sink.READY_ALWAYS;
+    rise = cycle + 1;
+    drain("overdue deadline floor", 4000);
+    u_scoreboard.spacing_stream = -1;
+    widest = due_gaps("overdue deadline floor", 0, rise, due);
+    $display("overdue deadline floor: %0d releases due when the one before left, the widest gap %0d cycles", due, widest);
+    if (due == 0) begin
+      fail("overdue deadline floor: no release was due when the one before it left");
+    end
+    check_counter(0, COUNT_KEPT, "overdue deadline floor");
+    for (int l = 0; l < LANES; l++) begin
+      u_fabric.set_drops(l, 0, 0);
+    end
+    set_delay(0, DELAY_RESET);
+  endtask
+
   // Slice 0: flows 40 and 41 lose the same run of 63, so the head of 41 waits behind the walk of 40.
   // Slice 1: flow 7 rebases on a gap of 150 and walks it while flow 9 runs at full rate beside it.
   localparam int BESIDE_RUN_FIRST = 30;
@@ -3215,6 +3277,7 @@ module harderwijk_tb;
         test_latency();
         restart("latency: lateness after long walks");
         test_walk_lateness();
+        test_overdue_floor();
       end
       "review_merge": begin
         test_review_merge();
