@@ -57,6 +57,12 @@ module harderwijk_tb;
   logic [31:0] reg_rdata;
 
   int errors = 0;
+
+  // Loop bounds held in variables, so that the simulator's compiler does not unroll the loops and build
+  // the register accesses inside them once per pass.
+  int slice_count = SLICES;
+  int merge_lanes = 2 * LANES;
+
   string test_name;
   int seed = 1;
   bit core_reset_active = 0;
@@ -2727,6 +2733,36 @@ module harderwijk_tb;
     set_delay(0, DELAY_RESET);
   endtask
 
+  // Every slice: each round opens flow 2k + 1 with one cell, whose head writes E directly, and opens
+  // flow 2k with a cell decided near the cycle in which the filter compares that write with its window
+  // base, one offset per round. A copy of the first cell from plane B, decided after it has left, lies
+  // behind the window and is discarded.
+  localparam int BASE_ROUNDS = 6;
+  localparam int BASE_FIRST_OFFSET = -30;
+  localparam int BASE_ROUND_SPACING = 30;
+  localparam int BASE_LATE_COPY = 60;
+
+  task automatic race_base_compare();
+    longint start;
+    start = cycle + 20;
+    for (int k = 0; k < BASE_ROUNDS; k++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        bit [7:0] even;
+        longint at;
+        even = 8'(2 * (40 + k));
+        at = start + longint'(k * BASE_ROUND_SPACING);
+        race_inject(s, 0, 0, even + 8'd1, 16'd7, at);
+        race_inject(s, 0, 1, even, 16'd3, at + DELAY_RESET + BASE_FIRST_OFFSET + k * SLICES + s);
+        race_inject(s, 1, 0, even + 8'd1, 16'd7, at + DELAY_RESET + BASE_LATE_COPY);
+      end
+    end
+    drain("base compare", DELAY_RESET + BASE_ROUNDS * BASE_ROUND_SPACING + 2000);
+    for (int s = 0; s < slice_count; s++) begin
+      check_counter(s, COUNT_DUPLICATES, "base compare");
+      check_counter(s, COUNT_WINDOW_DISCARDS, "base compare");
+    end
+  endtask
+
   task automatic test_engine_races();
     $display("%0d: engine races: gap fetch on slice 2, close beside a direct commit on slice 3, late drop on slice 0",
              cycle);
@@ -2734,6 +2770,8 @@ module harderwijk_tb;
     race_gap_fetch();
     race_close_commit();
     race_late_drop();
+    $display("%0d: engine races: direct E writes beside opens of the neighbouring flow on every slice", cycle);
+    race_base_compare();
   endtask
 
   //--------------------------------------------------------------------------------------------
@@ -2897,6 +2935,68 @@ module harderwijk_tb;
     set_delay(0, DELAY_RESET);
   endtask
 
+  // Slice 0 fills up with stream 0 held, at four kept copies per cell time: plane A of both lanes and
+  // other flows injected on plane B. The copies left in the staging buffers when the slots run out
+  // wait for a grant until long after their deadlines, so each is given its decision cycle plus 8
+  // instead. They join the queue behind about 250 heads, and each must read as due when the engine
+  // takes it, so once the stream is ready again it must drain without a gap.
+  localparam int FLOOR_CELLS = 80;
+  localparam int FLOOR_FLOWS = 8;
+  localparam int FLOOR_HOLD = 800;
+
+  task automatic test_overdue_floor();
+    longint start;
+    longint rise;
+    int waited;
+    int due;
+    int widest;
+    $display("%0d: overdue deadline floor: slice 0 full with stream 0 held, copies wait %0d cycles for slots", cycle,
+             FLOOR_HOLD);
+    set_timing(0, 0);
+    set_delay(0, DELAY_MIN);
+    u_sink.pattern[0] = u_sink.READY_RANDOM;
+    u_sink.ready_per_mille[0] = 0;
+    start = cycle + 20;
+    for (int l = 0; l < LANES; l++) begin
+      lane_flows(l, CELL_PERIOD, start + 3 * l, FLOOR_CELLS, FLOOR_FLOWS, 8'(l), LANES, -1);
+      u_fabric.set_drops(l, 0, 1000);
+      for (int k = 0; k < FLOOR_CELLS; k++) begin
+        bit [7:0] flow;
+        flow = 8'(20 + l + LANES * (k % FLOOR_FLOWS));
+        u_fabric.inject(1, l, {2'b00, flow}, 16'(k / FLOOR_FLOWS), mix64({16'hF100, flow, 16'(k)}), 1'b0,
+                        start + 8 + 3 * l + longint'(k) * CELL_PERIOD);
+      end
+    end
+
+    // hold on once the lanes have run out of credits
+    u_fabric.clear_stalls();
+    waited = 0;
+    while (u_fabric.total_stalls() < 4 * LANES && waited < 4000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    $display("%0d: overdue deadline floor: lanes stalled %0d cycles after the start", cycle, cycle - start);
+    if (u_fabric.total_stalls() < 4 * LANES) begin
+      fail("overdue deadline floor: the lanes of slice 0 never ran out of credits");
+    end
+    wait_cycles(FLOOR_HOLD);
+    start_spacing(0);
+    u_sink.pattern[0] = u_sink.READY_ALWAYS;
+    rise = cycle + 1;
+    drain("overdue deadline floor", 4000);
+    u_scoreboard.spacing_stream = -1;
+    widest = due_gaps("overdue deadline floor", 0, rise, due);
+    $display("overdue deadline floor: %0d releases due when the one before left, the widest gap %0d cycles", due, widest);
+    if (due == 0) begin
+      fail("overdue deadline floor: no release was due when the one before it left");
+    end
+    check_counter(0, COUNT_KEPT, "overdue deadline floor");
+    for (int l = 0; l < LANES; l++) begin
+      u_fabric.set_drops(l, 0, 0);
+    end
+    set_delay(0, DELAY_RESET);
+  endtask
+
   // Slice 0: flows 40 and 41 lose the same run of 63, so the head of 41 waits behind the walk of 40.
   // Slice 1: flow 7 rebases on a gap of 150 and walks it while flow 9 runs at full rate beside it.
   localparam int BESIDE_RUN_FIRST = 30;
@@ -3014,8 +3114,35 @@ module harderwijk_tb;
     set_delay(0, DELAY_RESET);
   endtask
 
-  // Every lane of slice 0 sends cut-short copies back to back on both planes, so loss events come
-  // faster than the stream's queue takes them. Each must be counted, in LOSSES or in LOSS_OVERFLOW.
+  // Flow 30 of every slice opens at 100 and, once that cell has left, rebases at 526 on plane A. Plane
+  // B's copy of 596 ends a cycle later and is decided right after the rebase. The only arrival is then
+  // 526, which lies more than 63 numbers behind 596 and outside its last 12, so the copy slides nothing
+  // and is discarded.
+  localparam bit [15:0] FORWARD_OPEN = 16'd100;
+  localparam bit [15:0] FORWARD_REBASE = 16'd526;
+  localparam bit [15:0] FORWARD_FOLLOWER = 16'd596;
+
+  task automatic test_rebase_forwarding();
+    longint start;
+    $display("%0d: rebase forwarded to the next copy: flow 30 rebases at %0d, then a copy of %0d on the other plane",
+             cycle, FORWARD_REBASE, FORWARD_FOLLOWER);
+    set_timing(1, ORDER_SLACK);
+    start = cycle + 20;
+    for (int s = 0; s < SLICES; s++) begin
+      race_inject(s, 0, 0, 8'd30, FORWARD_OPEN, start);
+      race_inject(s, 0, 0, 8'd30, FORWARD_REBASE, start + DELAY_RESET + 60);
+      race_inject(s, 1, 1, 8'd30, FORWARD_FOLLOWER, start + DELAY_RESET + 61);
+    end
+    drain("rebase forwarded to the next copy", DELAY_RESET + 2000);
+    for (int s = 0; s < slice_count; s++) begin
+      check_counter(s, COUNT_KEPT, "rebase forwarded to the next copy");
+      check_counter(s, COUNT_WINDOW_DISCARDS, "rebase forwarded to the next copy");
+    end
+  endtask
+
+  // Every lane of the first and the last slice sends cut-short copies back to back on both planes, so
+  // loss events come faster than the stream's queue takes them and wait three deep in the slice's loss
+  // merge. Each must be counted, in LOSSES or in LOSS_OVERFLOW.
   localparam int SHORT_COPIES = 30;
 
   task automatic test_short_copies();
@@ -3023,30 +3150,109 @@ module harderwijk_tb;
     bit [31:0] fills;
     bit [31:0] losses;
     bit [31:0] overflow;
-    $display("%0d: cut-short copies count: %0d back to back on every lane of slice 0 on both planes", cycle,
-             SHORT_COPIES);
-    for (int l = 0; l < LANES; l++) begin
-      u_fabric.short_cells[0][l] = SHORT_COPIES;
-      u_fabric.short_cells[1][l] = SHORT_COPIES;
+    int slices [$] = '{0, SLICES - 1};
+    $display("%0d: cut-short copies count: %0d back to back on every lane of slices 0 and %0d on both planes", cycle,
+             SHORT_COPIES, SLICES - 1);
+    foreach (slices[i]) begin
+      for (int l = 0; l < LANES; l++) begin
+        u_fabric.short_cells[0][slices[i] * LANES + l] = SHORT_COPIES;
+        u_fabric.short_cells[1][slices[i] * LANES + l] = SHORT_COPIES;
+      end
     end
     while (!u_fabric.shorts_done()) begin
       @(posedge clk_core);
     end
 
     // a whole cell on each lane ends the last short copy
-    for (int l = 0; l < LANES; l++) begin
-      lane_flows(l, CELL_PERIOD, cycle + 20, 1, 1, 8'(61 + l), 1, 16'(0));
+    foreach (slices[i]) begin
+      for (int l = 0; l < LANES; l++) begin
+        lane_flows(slices[i] * LANES + l, CELL_PERIOD, cycle + 20, 1, 1, 8'(61 + l), 1, 16'(0));
+      end
     end
     drain("cut-short copies count", 2000);
-    read_register(slice_address(0, SLICE_BAD_CRC), bad);
-    read_assembler_counters(0, 8'(60), fills, losses);
-    read_register(ASSEMBLER_BASE | 16'(ASSEMBLER_LOSS_OVERFLOW), overflow);
-    $display("cut-short copies count: BAD_CRC %0d, LOSSES %0d, LOSS_OVERFLOW %0d", bad, losses, overflow);
-    check_counter(0, COUNT_BAD_CRC, "cut-short copies count");
-    if (losses + overflow != bad) begin
-      fail($sformatf("cut-short copies count: LOSSES %0d and LOSS_OVERFLOW %0d add up to %0d, BAD_CRC is %0d", losses,
-                     overflow, losses + overflow, bad));
+    foreach (slices[i]) begin
+      int slice;
+      slice = slices[i];
+      read_register(slice_address(slice, SLICE_BAD_CRC), bad);
+      read_assembler_counters(slice, 8'(60), fills, losses);
+      read_register(ASSEMBLER_BASE | 16'(ASSEMBLER_LOSS_OVERFLOW + 12'(slice)), overflow);
+      $display("cut-short copies count: slice %0d BAD_CRC %0d, LOSSES %0d, LOSS_OVERFLOW %0d", slice, bad, losses,
+               overflow);
+      check_counter(slice, COUNT_BAD_CRC, "cut-short copies count");
+      if (losses + overflow != bad) begin
+        fail($sformatf("cut-short copies count: slice %0d LOSSES %0d and LOSS_OVERFLOW %0d add up to %0d, BAD_CRC is %0d",
+                       slice, losses, overflow, losses + overflow, bad));
+      end
     end
+  endtask
+
+  // Lone bad copies of every slice, in an order in which each lane of the loss merge follows each lane
+  // once. A lone event is taken at once, so every lane must hold all its credits again soon after the
+  // last beat. Then every lane at once, right after the last lane was served alone, so that all but
+  // lane 0 wait for their turn. Each lane has a flow of its own, which LOSSES must count apart.
+  localparam int TURN_SPACING = 40;
+  localparam int TURN_CREDIT_CYCLES = 20;
+  localparam bit [7:0] TURN_FLOW = 8'd150;
+
+  task automatic loss_event(int slice, int lane, int index, longint at);
+    u_fabric.inject(lane / LANES, slice * LANES + lane % LANES, {2'(slice), TURN_FLOW + 8'(lane)}, 16'(index),
+                    mix64({16'h1055, 2'(slice), 8'(lane), 16'(index)}), 1'b1, at);
+  endtask
+
+  task automatic test_loss_turns();
+    int order [$];
+    longint at;
+    bit [31:0] fills;
+    bit [31:0] losses;
+    $display("%0d: loss merge turns: lone bad copies, every lane after every lane, on every slice", cycle);
+
+    // each pair of lanes once, as in a de Bruijn sequence
+    for (int first = 0; first < 2 * LANES; first++) begin
+      order.push_back(first);
+      for (int second = first + 1; second < 2 * LANES; second++) begin
+        order.push_back(first);
+        order.push_back(second);
+      end
+    end
+    order.push_back(0);
+
+    foreach (order[i]) begin
+      at = cycle + 10;
+      for (int s = 0; s < SLICES; s++) begin
+        loss_event(s, order[i], i, at);
+      end
+      wait (cycle >= at + CELL_BEATS + TURN_CREDIT_CYCLES);
+      for (int s = 0; s < SLICES; s++) begin
+        int plane;
+        int lane;
+        plane = order[i] / LANES;
+        lane = s * LANES + order[i] % LANES;
+        if (u_fabric.credits[plane][lane] + u_fabric.credit_due[plane][lane].size() != STAGING_BUFFERS) begin
+          fail($sformatf("loss merge turns: slice %0d lane %0d holds %0d of %0d credits %0d cycles after a lone bad copy that followed lane %0d",
+                         s, order[i], u_fabric.credits[plane][lane] + u_fabric.credit_due[plane][lane].size(),
+                         STAGING_BUFFERS, TURN_CREDIT_CYCLES, i > 0 ? order[i - 1] : -1));
+        end
+      end
+      wait (cycle >= at + TURN_SPACING);
+    end
+
+    $display("%0d: loss merge turns: every lane at once after the last lane alone", cycle);
+    at = cycle + 10;
+    for (int s = 0; s < SLICES; s++) begin
+      loss_event(s, 2 * LANES - 1, order.size(), at);
+      for (int lane = 0; lane < 2 * LANES; lane++) begin
+        loss_event(s, lane, order.size() + 1, at + TURN_SPACING);
+      end
+    end
+    wait (cycle >= at + 2 * TURN_SPACING);
+    for (int lane = 0; lane < merge_lanes; lane++) begin
+      read_assembler_counters(0, TURN_FLOW + 8'(lane), fills, losses);
+      if (losses != u_scoreboard.model[0].losses[TURN_FLOW + lane]) begin
+        fail($sformatf("loss merge turns: stream 0 flow %0d LOSSES %0d, expected %0d", TURN_FLOW + lane, losses,
+                       u_scoreboard.model[0].losses[TURN_FLOW + lane]));
+      end
+    end
+    check_counter(0, COUNT_BAD_CRC, "loss merge turns");
   endtask
 
   //--------------------------------------------------------------------------------------------
@@ -3071,11 +3277,13 @@ module harderwijk_tb;
         test_latency();
         restart("latency: lateness after long walks");
         test_walk_lateness();
+        test_overdue_floor();
       end
       "review_merge": begin
         test_review_merge();
         restart("review merge: rebase with a late copy");
         test_rebase_late_copy();
+        test_rebase_forwarding();
       end
       "review_window": begin
         test_review_window();
@@ -3100,6 +3308,7 @@ module harderwijk_tb;
         test_fills();
         restart("fills: cut-short copies count");
         test_short_copies();
+        test_loss_turns();
       end
       "overhead_holes": test_overhead_holes();
       "long_gaps": test_long_gaps();
