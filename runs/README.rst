@@ -604,3 +604,13 @@ the sum over the global route stage's last congestion report, after its repair.
      - 0
      - 0 (router); 2 M5.S.2 markers at the top (sign-off)
      - 76,850, 69,707, 27,748 synthesized
+   * - `top-lane-inputs <top-lane-inputs.rst>`_
+     - 8ff643a
+     - harderwijk
+     - final, and sign-off of slack, clocks, electrical, parasitics and drc
+     - +8.82 (flow), +2.39 (sign-off)
+     - 0.0
+     - +6.29 (flow), +3.27 (sign-off)
+     - 0
+     - 0 (router); no M5.S.2 marker (sign-off)
+     - 27,748 synthesized
