@@ -31,7 +31,7 @@ without the plusargs passes every changed run.
        lane 2`` (every unrolled position fails)
    * - ``loss_merge.sv:75``, ``grant[2]`` stuck at 1 in the queue shift
      - loss merge turns (``test=fills``): all lanes at once, then each flow's ``LOSSES``
-     - ``loss merge turns: stream 0 flow 152 LOSSES 4, expected 5``
+     - ``loss merge turns: stream 0 flow 152 LOSSES 4, expected 5`` (in the scratch copy only, see below)
    * - top, ``duplicate_filter.sv:923``, bit 14 of ``~d_compare_rebased.slid`` stuck at 1 in slice 3
      - rebase forwarded to the next copy (``test=review_merge``): a copy 70 numbers ahead of a rebasing
        cell decided the next cycle
@@ -61,5 +61,9 @@ Not killed:
 - The same slide mutant on line 921 (``kept``) passes, since ``kept`` is read only together with
   ``!passed``; its other uses were not checked.
 
-The sign-off command's mutant check and the gate-level runs ran in the whole ``make signoff`` run of this
-round, with their own draw.
+In the whole ``make signoff`` run of this round (commit dae7d9f), the merge slice's mutant check caught 30
+of its 30 drawn mutants (two others proved equivalent) and 18 of 20 control mutants. Two control mutants
+survived there: ``own_plane_b`` (equivalent, above) and ``loss_merge.sv:75``, ``grant[2]`` stuck at 1 in
+the queue shift, which the loss merge turns phase fails on in the scratch copy. The sign-off's run differs
+from the scratch copy's in a way not traced, possibly in the start values of the loss queue's entries,
+which have no reset.
