@@ -71,20 +71,20 @@ harderwijk,bench_slide_pairs_duplicate,3
 harderwijk,bench_slide_pairs_inside_window,3
 harderwijk,bench_slide_pairs_other_plane,3
 harderwijk,bench_slide_pairs_second_slide,3
-harderwijk,cell_area_um2,6868.03
+harderwijk,cell_area_um2,6677.09
 harderwijk,cells_per_kcycle_per_lane,235
 harderwijk,core_area_um2,245906
 harderwijk,die_area_um2,245906
 harderwijk,excepted_endpoints,8286
 harderwijk,exceptions,21
-harderwijk,hold_slack_ns,0.006891
+harderwijk,hold_slack_ns,0.003265
 harderwijk,max_delays_ns,10.709
 harderwijk,period_ns,0.709
-harderwijk,power_mw,709.236
-harderwijk,setup_slack_ns,-0.010313
+harderwijk,power_mw,709.694
+harderwijk,setup_slack_ns,0.002391
 harderwijk,synth_cells,27748
 harderwijk,timed_endpoints,31641
-harderwijk,wire_length_um,748038
+harderwijk,wire_length_um,744881
 merge_slice,bench_advance_pairs_duplicate,3
 merge_slice,bench_advance_pairs_inside_window,3
 merge_slice,bench_advance_pairs_other_plane,3
