@@ -614,3 +614,14 @@ the sum over the global route stage's last congestion report, after its repair.
      - 0
      - 0 (router); no M5.S.2 marker (sign-off)
      - 27,748 synthesized
+   * - `lane-inputs-signoff <lane-inputs-signoff.rst>`_
+     - dae7d9f
+     - all
+     - every level to GDS and signed off: merge slice and assembler SIGNOFF PASS, the top SIGNOFF OPEN on
+       its four IR 'tool:' rows
+     - +7.64, +4.68, +2.39 (sign-off)
+     - 0.0, 0.0, 0.0
+     - +5.70, +8.10, +3.27 (FF)
+     - 0
+     - 0 (router and sign-off)
+     - 76,850, 69,707, 27,748 synthesized
