@@ -13,11 +13,13 @@ rows (see Power and IR drop). The top is therefore not signed off by the command
 that the project measured is met.
 
 The repository's present commit differs from release 1.0 in the merge slice's RTL and layout (the
-defect mends in ``runs/defect-mends-signoff.rst``). Its outline, pins, bumps and grid are those below, but
-its top misses setup at sign-off by 10.3 ps on the plane B inputs of slice 2 and has two M5 spacing
-markers, so take the hand-off views of release 1.0 until a layout of the present RTL is signed off. In
-that run the merge slice draws 151.2 mW and the unit 709.2 mW. Every other figure in these notes is of
-run 47 unless it names another run.
+defect mends in ``runs/defect-mends-signoff.rst``) and in the top's layout (``runs/top-lane-inputs.rst``).
+Its outline, pins, bumps and grid are those below. In its sign-off run (``runs/lane-inputs-signoff.rst``)
+both partitions give SIGNOFF PASS and the top SIGNOFF OPEN with only its four IR drop items open on
+'tool:' rows, as in release 1.0. The merge slice draws 151.2 mW and the unit 709.7 mW. Flat timing there
+misses hold at FF by 8.31 ps on ``pb_data[50]``, the input of slice 0's first plane B lane, so give that
+port's driver a minimum delay of 8.3 ps or more until a new slice layout pads it, or take the hand-off
+views of release 1.0. Every other figure in these notes is of run 47 unless it names another run.
 
 
 Outline and pins
