@@ -538,15 +538,6 @@ module duplicate_filter
     end
   end
 
-  // mark the positions of s - 12 to s - 1, the numbers within the skew limit below s
-  logic [WINDOW-1:0]           r_recent;
-
-  always_comb begin
-    for (int p = 0; p < WINDOW; p++) begin
-      r_recent[p] = 6'(r_seq[5:0] - 6'(p) - 6'd1) < 6'(SKEW_CELLS);
-    end
-  end
-
   assign r_after = ~r_below & ~r_position;
 
   // Compare s with E ahead of the decision: with each candidate E, which are then selected, and with the
@@ -655,7 +646,6 @@ module duplicate_filter
   logic                        d_open;
   logic                        d_follows;
   logic [WINDOW-1:0]           d_position;
-  logic [WINDOW-1:0]           d_recent;
   logic [WINDOW-1:0]           d_rewrite;
   logic [WINDOW-1:0]           d_rebase_word;
   logic [WINDOW-1:0]           d_seq_mask;
@@ -751,7 +741,6 @@ module duplicate_filter
     d_open <= r_open;
     d_follows <= d_valid && d_flow == r_flow_local;
     d_position <= r_position;
-    d_recent <= r_recent;
     // s .. s+63 not arrived, s arrived
     d_rewrite <= {WINDOW{r_seq[6]}} ^ r_below ^ r_position;
     d_seq_mask <= {WINDOW{r_seq[6]}} ^ r_below;
@@ -882,17 +871,13 @@ module duplicate_filter
   typedef struct packed {
     logic window;
     logic kept;
-    logic passed;
-    logic recent;
     logic own;
   } arrivals_t;
 
   function automatic arrivals_t find_arrivals(input logic [WINDOW-1:0] map, input logic [WINDOW-1:0] slid,
-                                              input logic [WINDOW-1:0] position, input logic [WINDOW-1:0] recent);
+                                              input logic [WINDOW-1:0] position);
     find_arrivals.window = |map;
     find_arrivals.kept = |(map & ~slid);
-    find_arrivals.passed = |(map & slid);
-    find_arrivals.recent = |(map & ~slid & recent);
     find_arrivals.own = |(map & position);
   endfunction
 
@@ -911,18 +896,14 @@ module duplicate_filter
   assign map_toggled = d_map ^ w_position;
 
   // test each map
-  assign arrivals_stored = find_arrivals(d_map, d_slid_stored, d_position, d_recent);
+  assign arrivals_stored = find_arrivals(d_map, d_slid_stored, d_position);
   assign arrivals_toggled.window = |map_toggled;
   assign arrivals_toggled.kept = |(map_toggled & ~d_slid_stored);
-  assign arrivals_toggled.passed = |(map_toggled & d_slid_stored);
-  assign arrivals_toggled.recent = |(map_toggled & ~d_slid_stored & d_recent);
   assign arrivals_toggled.own = arrivals_stored.own ^ same_position;
-  assign arrivals_opened = '{window: 1'b1, kept: 1'b0, passed: 1'b1, recent: 1'b0, own: same_position};
-  assign arrivals_rebased = '{window: 1'b1, kept: |(w_position & ~d_compare_rebased.slid),
-                              passed: |(w_position & d_compare_rebased.slid),
-                              recent: |(w_position & ~d_compare_rebased.slid & d_recent), own: same_position};
-  assign arrivals_advanced = find_arrivals(w_map, d_slid_forward, d_position, d_recent);
-  assign arrivals_slid = find_arrivals(w_map, d_compare_slid.slid, d_position, d_recent);
+  assign arrivals_opened = '{window: 1'b1, kept: 1'b0, own: same_position};
+  assign arrivals_rebased = '{window: 1'b1, kept: |(w_position & ~d_compare_rebased.slid), own: same_position};
+  assign arrivals_advanced = find_arrivals(w_map, d_slid_forward, d_position);
+  assign arrivals_slid = find_arrivals(w_map, d_compare_slid.slid, d_position);
 
   // select the map of the previous decision
   always_comb begin
@@ -949,15 +930,11 @@ module duplicate_filter
   logic                        later_arrived;
   logic                        window_arrived;
   logic                        kept_arrived;
-  logic                        passed_arrived;
-  logic                        recent_arrived;
 
   assign arrived = arrivals.own;
   assign later_arrived = |(map & later_mask);
   assign window_arrived = arrivals.window;
   assign kept_arrived = arrivals.kept;
-  assign passed_arrived = arrivals.passed;
-  assign recent_arrived = arrivals.recent;
 
   // classify the copy
   logic                        is_copy;
@@ -989,11 +966,9 @@ module duplicate_filter
   assign take_advance = take_engine && advance_forward;
 
   // Slide the window base to 63 behind a copy up to 126 ahead while a number from the new base on has
-  // arrived. The numbers passed are at least 64 behind the copy, so the skew limit has settled them. An
-  // arrived one among them still waits in the queue, so passing one needs an arrival within the skew
-  // below the copy: a copy with a header error in bit 6 has none and is discarded.
-  assign take_slide = is_copy && d_slice_ok && !closing && open && slide_range
-                   && ((kept_arrived && !passed_arrived) || recent_arrived);
+  // arrived. The numbers passed are at least 64 behind the copy, so the skew limit has settled them, and
+  // a cell among them still waits in the queue.
+  assign take_slide = is_copy && d_slice_ok && !closing && open && slide_range && kept_arrived;
   assign own_plane_b = lane_plane_b(d_lane);
 
   // next words

@@ -49,9 +49,10 @@ module late_store
   logic [LATE_INDEX_BITS:0]      used;
   logic                          taken;
 
-  // Keep room for two inserts, because the filter decides one copy while the previous one is inserted.
+  // Count the insert of this cycle as used, because the filter decides the next copy while it is made.
   // A take is counted a cycle late, which only makes the room smaller.
-  assign space = used < (LATE_INDEX_BITS + 1)'(LATE_ENTRIES - 1);
+  assign space = insert_valid ? used < (LATE_INDEX_BITS + 1)'(LATE_ENTRIES - 1)
+                              : used < (LATE_INDEX_BITS + 1)'(LATE_ENTRIES);
 
   // first free entry
   logic [LATE_ENTRIES-1:0]       insert_select;
