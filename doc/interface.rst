@@ -287,11 +287,13 @@ Each of the four streams is a valid/ready stream on ``clk_core``.
   over the payload sent. A hole is a cell like any other, with an ODU-AIS payload.
 * Within one open period of a flow, cells and holes leave in sequence order, each number once. A rebase
   after a gap of 64 to 255 lost numbers sends the gap's numbers as holes ahead of the cell. After a longer
-  gap the sequence number jumps. Across a close or a core reset a cell can leave twice or not at all.
+  gap the sequence number jumps to 12 below the cell, and those 12 numbers leave as holes or late data.
+  Across a close or a core reset a cell can leave twice or not at all.
 
 While ``eg_ready[s]`` is low, slice *s* stops releasing once its four release credits are spent. Its
-cells then leave late, and a flow that keeps arriving meanwhile runs out of window, so its copies are
-discarded and counted. The lateness bounds of the specification hold with ``eg_ready`` high.
+cells then leave late. A flow that keeps arriving meanwhile keeps its copies, and once the cell buffer is
+full the lanes are held through their credits. The lateness bounds of the specification hold with
+``eg_ready`` high.
 
 A core reset abandons a cell in progress. The first word after the reset is the first word of a cell,
 so the receiver must take the same reset.
