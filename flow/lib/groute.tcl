@@ -20,18 +20,29 @@ report_worst_slack -max
 report_tns
 
 # repair setup and hold on the global routes, after the level's own clock adjustments
-global_route -start_incremental
-if {[llength [info procs balance_partition_clocks]]} {
-    balance_partition_clocks -global_routing
+# A level may repair in more than one round: the incremental route after a round moves nets around crowded
+# gcells, and only the next round times those detours.
+if {![info exists groute_repair_rounds]} {
+    set groute_repair_rounds 1
 }
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_connect
-file delete -force $results/groute/congestion.rpt
-global_route -end_incremental -congestion_report_file $results/groute/congestion.rpt
-check_placement -verbose
-set overflow [congestion_overflow $results/groute/congestion.rpt]
+for {set round 1} {$round <= $groute_repair_rounds} {incr round} {
+    if {$round > 1} {
+        estimate_parasitics -global_routing
+        report_worst_slack -max
+    }
+    global_route -start_incremental
+    if {$round == 1 && [llength [info procs balance_partition_clocks]]} {
+        balance_partition_clocks -global_routing
+    }
+    repair_timing -setup
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_connect
+    file delete -force $results/groute/congestion.rpt
+    global_route -end_incremental -congestion_report_file $results/groute/congestion.rpt
+    check_placement -verbose
+    set overflow [congestion_overflow $results/groute/congestion.rpt]
+}
 puts "global route overflow after repair: $overflow"
 
 

@@ -31,3 +31,7 @@ set placement_density 0.68
 
 # clock tree and repair
 set hold_margin 10
+
+# Repair the global routes twice, because the reroute after the first round lengthened about 50 nets by up
+# to 60 ps of wire delay.
+set groute_repair_rounds 2
