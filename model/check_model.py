@@ -295,6 +295,19 @@ def check_rule1():
           all(in_order(items, 1000) and len(items) == 124 for items in by_flow.values()))
 
 
+def check_late_store_size():
+    section("late store: holds exactly LATE_ENTRIES late copies")
+    model = hm.HarderwijkModel()
+    one = model.slices[0]
+    judge_in_order(model, [hm.make_copy(300, "a", 0, 9, 100), hm.make_copy(317, "a", 0, 9, 163)])
+    outcomes = [one.judge(hm.make_copy(400 + k, "b", 0, 9, 101 + k), 400 + k) for k in range(hm.LATE_ENTRIES + 2)]
+    taken = outcomes.count("late")
+    check("%d late copies taken, then %d overflows with %d entries"
+          % (taken, outcomes.count("late overflow"), hm.LATE_ENTRIES),
+          outcomes == ["late"] * hm.LATE_ENTRIES + ["late overflow"] * 2
+          and len(one.late) == hm.LATE_ENTRIES and one.counters["LATE_OVERFLOW"] == 2, outcomes[-4:])
+
+
 def check_rule2():
     section("merge rule 2: a late copy leaves from the late store just ahead of the later head")
     model = hm.HarderwijkModel()
@@ -496,23 +509,31 @@ def check_slide():
           len(cell) == 1 and not cell[0].hole and cell[0].plane == "b", [(r.seq, r.hole, r.plane) for r in cell])
     check("every slot freed, late store empty", model.slices[0].slots_used == 0 and not model.slices[0].late)
 
-    section("slide: no slide when only numbers before n - 12 have arrived")
+    section("slide: over waiting cells after a run of 12 lost numbers")
     model = hm.HarderwijkModel()
     one = model.slices[0]
     copies = [hm.make_copy(300 + 17 * k, "a", 0, 9, 200 + k) for k in range(52)]
     judge_in_order(model, copies)
     outcome = one.judge(hm.make_copy(1200, "a", 0, 9, 264), 1200)
-    check("200 to 251 arrived, head 200 waits: 264 is a window discard", outcome == "window discard", outcome)
-    kept = one.judge(hm.make_copy(1217, "a", 0, 9, 252), 1217)
+    check("200 to 251 arrived, 252 to 263 lost, head 200 waits: 264 slides the window base to 201",
+          outcome == "slide" and one.base[9] == 201 and one.expected[9] == 200, (outcome, one.base[9]))
     outcome = one.judge(hm.make_copy(1220, "b", 0, 9, 264), 1220)
-    check("252 (n - 12) arrived: plane b's 264 slides the window base to 201",
-          kept == "kept" and outcome == "slide" and one.base[9] == 201 and one.expected[9] == 200,
-          (kept, outcome, one.base[9]))
+    check("plane b's 264 is a duplicate", outcome == "duplicate", outcome)
     run_engine(one, 1220)
     items = releases(model, 9)
-    check("200 to 252 and 264 leave as data, 253 to 263 as holes",
-          in_order(items, 200) and holes_of(items) == list(range(253, 264)) and len(items) == 65
+    check("200 to 251 and 264 leave as data, 252 to 263 as holes",
+          in_order(items, 200) and holes_of(items) == list(range(252, 264)) and len(items) == 65
           and one.slots_used == 0, holes_of(items))
+
+    section("slide: none without an arrival from the new window base on")
+    model = hm.HarderwijkModel()
+    one = model.slices[0]
+    judge_in_order(model, [hm.make_copy(300, "a", 0, 9, 200)])
+    outcome = one.judge(hm.make_copy(1200, "a", 0, 9, 264), 1200)
+    check("only 200 arrived, head 200 waits: 264 is a window discard",
+          outcome == "window discard" and one.base[9] == 200, (outcome, one.base[9]))
+    outcome = one.judge(hm.make_copy(1210, "a", 0, 9, 263), 1210)
+    check("263, 63 ahead of the base, is kept in the window", outcome == "kept" and one.base[9] == 200, outcome)
 
 
 def check_loss_events():
@@ -574,8 +595,9 @@ def main():
 
     print("reference model checks, LANES %d, %d late entries" % (hm.LANES, hm.LATE_ENTRIES))
     for step in (check_ais_and_header, check_r1, check_r2, check_r3, check_r4, check_r7, check_r8, check_r13,
-                 check_r16, check_rule1, check_rule2, check_rule3, check_rule4, check_rule5, check_loss_runs,
-                 check_lateness, check_rebase_late_copy, check_slide, check_loss_events, check_cases):
+                 check_r16, check_rule1, check_late_store_size, check_rule2, check_rule3, check_rule4, check_rule5,
+                 check_loss_runs, check_lateness, check_rebase_late_copy, check_slide, check_loss_events,
+                 check_cases):
         step()
     failed = results.count(False)
     print("%d passed, %d failed" % (results.count(True), failed))

@@ -257,7 +257,7 @@ class Slice:
                 return "duplicate"
             self.toggle(copy.plane, flow, seq)
             late = self.window_arrivals(flow, offset + 1)
-            if late and LATE_ENTRIES - len(self.late) < 2:
+            if late and len(self.late) >= LATE_ENTRIES:
                 self.counters["LATE_OVERFLOW"] += 1
                 return "late overflow"
             self.keep(copy, time, late)
@@ -276,11 +276,9 @@ class Slice:
             self.keep(copy, time, late=False)
             return "rebase"
 
-        # slide the window base to seq - 63 while a cell of the flow waits
+        # slide the window base to seq - 63 while a number from the new base on has arrived
         passed = offset - (WINDOW - 1)
-        behind_passed = not self.window_arrivals(flow, 0, passed)
-        in_order_tail = self.window_arrivals(flow, offset - REBASE_BACK, offset)
-        if offset < 2 * WINDOW - 1 and self.window_arrivals(flow, 0) and (behind_passed or in_order_tail):
+        if offset < 2 * WINDOW - 1 and self.window_arrivals(flow, passed):
             new_base = (seq - (WINDOW - 1)) % SEQ_MODULUS
             self.clear_passed(flow, self.base[flow], new_base)
             self.base[flow] = new_base

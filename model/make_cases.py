@@ -74,7 +74,7 @@ def late_overflow(path):
         "# and 1) from 1000 to 1119 except each twelfth one (1000, 1012 and so on), so nearly every copy that plane b",
         "# delivers is late. The two flows need up to about 84 late entries together, far more than the %d there are."
         % hm.LATE_ENTRIES,
-        "# Each copy that finds fewer than two free entries is discarded and counted, and its number leaves as a hole",
+        "# Each copy that finds every entry taken is discarded and counted, and its number leaves as a hole",
         "# although plane b delivered it (%d overflows, %d holes, %d kept). Each hole must toggle only a number that"
         % (values["LATE_OVERFLOW"], values["HOLES"], values["KEPT"]),
         "# still reads as not arrived, so a number 64 after an overflowed one leaves as data unless it overflowed",
