@@ -312,10 +312,10 @@ Lighter loss, and loss on one lane only, is held at D = 282.
      - 5 of 6 cells
    * - 846
      - 1 of 4 cells
-     - 1 of 2 cells
+     - 2 of 3 cells
 
 In the replayed case ``murphi_late_overflow`` (D = 846, plane B 204 cycles behind, plane A losing 11 of
-every 12 cells of two flows) 151 copies overflow and leave as holes, and 115 are kept.
+every 12 cells of two flows) 148 copies overflow and leave as holes, and 118 are kept.
 
 Close and reopen
 ----------------

@@ -89,12 +89,49 @@ def late_overflow(path):
                                     " ".join("%s=%d" % (name, values[name]) for name in hm.COUNTERS)))
 
 
+# plane A losses spread evenly over each flow, lightest first
+LATE_TABLE_LOSSES = ((1, 12), (1, 6), (1, 4), (1, 3), (1, 2), (2, 3), (5, 6), (11, 12))
+
+
+def late_table_overflows(delay, skew, lost, every, lanes_losing, cells=600):
+    model = hm.HarderwijkModel(delay)
+    for lane in range(hm.LANES):
+        for k in range(cells):
+            bad = lane < lanes_losing and (k + 1) * lost // every - k * lost // every == 1
+            model.add_copy(hm.make_copy(17 * k + 16, "a", lane, 9 + lane, k, good=not bad))
+            model.add_copy(hm.make_copy(17 * k + 16 + skew, "b", lane, 9 + lane, k))
+    model.run()
+    return model.counters()["LATE_OVERFLOW"]
+
+
+def late_table():
+    """Print the lightest plane A loss that overflows the late store, for the specification's table."""
+    skews = list(range(40, 205, 17)) + [204]
+    print("D (cycles), both lanes lose, one lane loses (plane b %d to %d cycles behind)" % (skews[0], skews[-1]))
+    for delay in (hm.DELAY_MIN, hm.DELAY_RESET, hm.DELAY_MAX):
+        row = []
+        for lanes_losing in (hm.LANES, 1):
+            found = "not reached"
+            for lost, every in LATE_TABLE_LOSSES:
+                worst = max(late_table_overflows(delay, skew, lost, every, lanes_losing) for skew in skews)
+                if worst:
+                    found = "%d of %d cells (%d overflows)" % (lost, every, worst)
+                    break
+            row.append(found)
+        print("%d, %s, %s" % (delay, row[0], row[1]))
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the generated directed cases with the reference model")
     parser.add_argument("--out", default=CASES, help="folder for the case files")
+    parser.add_argument("--late-table", action="store_true",
+                        help="print the late store table of the specification instead")
     arguments = parser.parse_args()
 
     print("model at LANES %d, %d late entries" % (hm.LANES, hm.LATE_ENTRIES))
+    if arguments.late_table:
+        late_table()
+        return 0
     late_overflow(os.path.join(arguments.out, "murphi_late_overflow.txt"))
     return 0
 
