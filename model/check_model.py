@@ -536,6 +536,43 @@ def check_slide():
     check("263, 63 ahead of the base, is kept in the window", outcome == "kept" and one.base[9] == 200, outcome)
 
 
+def check_slide_behind_walk():
+    section("slide: a flow whose cells wait behind another flow's rebase walk")
+    for run in (12, 15, 40, 63):
+        model = hm.HarderwijkModel(846)
+        for k in list(range(4)) + list(range(225, 229)):
+            model.add_copy(hm.make_copy(17 * k + 16, "a", 0, 7, k))
+            model.add_copy(hm.make_copy(17 * k + 46, "b", 0, 7, k))
+        walk = 17 * 225 + 846
+        first = -(-(walk + 423 - 28) // 17)
+        lost = range(first, first + run)
+        for k in range((walk + 4 * 221 + 846 + 3000) // 17):
+            model.add_copy(hm.make_copy(17 * k + 28, "a", 1, 9, k, good=k not in lost))
+            model.add_copy(hm.make_copy(17 * k + 148, "b", 1, 9, k, good=k not in lost))
+        model.run()
+        counters = model.counters()
+        walked = releases(model, 7)
+        items = releases(model, 9)
+        check("walk of 221, then a run of %d lost 423 cycles into it: %d window discards, only the run as holes"
+              % (run, counters["WINDOW_DISCARDS"]),
+              holes_of(walked) == list(range(4, 225)) and in_order(items, 0) and holes_of(items) == list(lost)
+              and counters["WINDOW_DISCARDS"] == 0, holes_of(items)[:3])
+
+
+def check_late_store_at_skew():
+    section("late store: every lane loses 12 cells on the faster plane at the skew limit")
+    for delay in (282, 846):
+        model = hm.HarderwijkModel(delay)
+        for lane in range(hm.LANES):
+            full_rate(model, 9 + lane, lane, 0, 200, skew=204, lost_a=tuple(range(20, 32)), start=lane)
+        model.run()
+        counters = model.counters()
+        peak = model.slices[0].late_peak
+        check("D %d: late peak %d of %d, no overflow, every cell from a plane" % (delay, peak, hm.LATE_ENTRIES),
+              counters["LATE_OVERFLOW"] == 0 and counters["HOLES"] == 0 and peak == hm.LATE_ENTRIES
+              and len(model.stream(0)) == 200 * hm.LANES, counters)
+
+
 def check_loss_events():
     section("loss events: every bad copy in LOSSES or LOSS_OVERFLOW")
     for spacing, cells in ((4, 12), (17, 12)):
@@ -596,8 +633,8 @@ def main():
     print("reference model checks, LANES %d, %d late entries" % (hm.LANES, hm.LATE_ENTRIES))
     for step in (check_ais_and_header, check_r1, check_r2, check_r3, check_r4, check_r7, check_r8, check_r13,
                  check_r16, check_rule1, check_late_store_size, check_rule2, check_rule3, check_rule4, check_rule5,
-                 check_loss_runs, check_lateness, check_rebase_late_copy, check_slide, check_loss_events,
-                 check_cases):
+                 check_loss_runs, check_lateness, check_rebase_late_copy, check_slide, check_slide_behind_walk,
+                 check_late_store_at_skew, check_loss_events, check_cases):
         step()
     failed = results.count(False)
     print("%d passed, %d failed" % (results.count(True), failed))
