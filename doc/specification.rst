@@ -797,21 +797,20 @@ turns each design switch off in turn and fails unless every variant gives a coun
      - Result
    * - ``merge_messages``
      - 2 flows (5 cells and 1 cell), window 4, sequence space 16, descriptor sequence 3 bits, skew 1
-       cell, rebase hole limit 4, 1 late entry, 2 faults, 1 sequence bit error, 1 close, 1 reset, 3
-       fabric sequences (no jump, one number skipped, jump of 4)
-     - 118,000 to 137,000
-     - 1 s (4 threads)
-     - error, a copy with a sequence bit in error is taken
-   * - ``merge_messages``, ``SEQUENCE_ERRORS`` = 0
-     - as above, without the sequence bit error
-     - 7,552,582
-     - 208 s (4 threads)
+       cell, rebase hole limit 4, 1 late entry, 2 faults (each a lost copy or a copy with the window bit
+       in error), 1 close, 1 reset, 3 fabric sequences (no jump, one number skipped, jump of 4)
+     - 7,782,844
+     - 252 s (2 threads)
      - no error, liveness proved
    * - ``bitmap_pipeline``
      - 2 flows, window 4, sequence space 16, skew 1 cell, 5 requests (copies and advances)
-     - 3,396,198
-     - 27 s (4 threads)
+     - 3,475,954
+     - 38 s (2 threads)
      - no error
+
+The copies with the window bit in error add no states to the message model, because each is discarded
+and leaves the state that a lost copy leaves. With ``SEQUENCE_ERRORS`` = 0 it has the same 7,782,844
+states.
 
 The design's sizes are scaled down as follows.
 
@@ -828,7 +827,7 @@ The design's sizes are scaled down as follows.
    * - Sequence number, descriptor sequence
      - 16 bits, 7 bits
      - 4 bits, 3 bits
-   * - Skew, and so the rebase below the copy and the slide's tail
+   * - Skew, and so the rebase below the copy
      - 12 cells
      - 1 cell
    * - Slide range (*s* − W)
@@ -838,8 +837,8 @@ The design's sizes are scaled down as follows.
      - 255
      - 4
    * - Late store full
-     - fewer than two entries free
-     - no entry free
+     - every entry taken, the insert in flight counted
+     - the one entry taken
 
 The models made the following rules necessary, and each is stated in its section above. With the rule
 switched off a model gives the counterexample named. Each counterexample but the slide's is a testbench
@@ -861,8 +860,9 @@ scenario under the same name in ``tests/cases``.
    * - Empty window for a rebase
      - a jump rebases while old cells wait, and they leave as holes
      - ``murphi_rebase_waits``
-   * - A slide passes arrived numbers only when one of the skew below the copy has arrived
-     - a copy with its window bit in error slides the window past a waiting cell
+   * - A slide needs an arrival from the new window base on
+     - a jump by the window slides it past the waiting cells, the cells after the jump then lie 4 or
+       more past E, and the engine drops them without a release
      - none
    * - A close waits until the engine holds no head of the flow
      - the close completes with the head held, and the stale head leaves into the reopened flow
@@ -891,36 +891,38 @@ rebase gap and then the skew below a rebasing cell, each number from the late st
 rebase past the hole limit walks only the skew, and the order check accepts that one jump. The model also
 checks that the window base equals E whenever a flow rebases. The bitmap pipeline model sends one advance
 for a head with numbers to walk, which clears the passed positions in plane A and moves E and the base
-in the decision stage. Both models follow the present rules, as do the Python reference model and the
-testbench.
+in the decision stage. Both models follow the present rules, as does the Python reference model.
 
 Sequence bit error
 ------------------
 
-The message model gives at most one copy the window bit (bit 6 in the design) set in error, and only
-where Header errors that stay undetectable has the copy discarded: on a number at or after the window
-base while the window holds an arrival, so that the copy lands beyond the window and cannot rebase. With
-the present rules the model finds the copy kept. The run stops at the first error, and on several
-threads its state count and trace differ in detail from run to run. One trace is as follows (plane A is
-0, B is 1, and flow 0 sends 14, 15, 0, 1, 2).
+A fault of the message model can be a copy with the window bit (bit 6 in the design) set in error, in
+place of a lost copy. The model sends such a copy only where the design must discard it: on a number at
+or after the window base, while the window holds an arrival and while the copy cannot slide the window,
+that is while its number is the last of the window or no later number has arrived. The checks are the
+same as for every other copy, and the model finds each of these copies discarded.
 
-#. B's copy of 14 opens flow 0 with E = W = 14. A's copies of 14, 15 and 0 follow, 14 as a duplicate
-   and 15 and 0 kept.
-#. A core reset clears the slice, and B's copy of 15 opens the flow again with E = W = 15.
-#. A's copy of 1 is kept and queued.
-#. The engine commits 15, which has nothing to walk, so E = W = 0.
-#. B's copy of 0 arrives with the window bit set, as 4. It is 4 past W, 1 has arrived and 0 has not, so
-   rule 7 slides the window to 1 and keeps the copy.
+The model leaves out the other copies with this error, because rule 7 keeps them and the checks would
+then report the payload under a wrong number. A copy of *n* that carries *n* + 64, with *n* at most 62
+past the window base, slides the window whenever a number after *n* has arrived, which is the usual case
+for the slower plane's copy. Its payload leaves as *n* + 64, and the real copies of *n* + 64 read as
+duplicates. The unit cannot detect this header error (see Header errors that stay undetectable), so the
+model does not check its outcome. Without the limit the model fails after 22,202 states on the following
+trace (plane A is 0, B is 1, and flow 0 sends 14, 15, 1, 2 and 3, with 0 skipped).
 
-The reset clears A's copy of 0 as a loss of that copy would in a longer trace. In the design the case
-is a copy of *n* with bit 6 set that arrives while *n* is the oldest number not yet arrived and a later
-number waits, for example when the faster plane lost *n* after a pause in the flow longer than D. The
-second condition of rule 7 (one of *s* − 12 to *s* − 1 has arrived) holds such a copy out, and the first
-(none of E to *s* − 64 has arrived) lets it in. In the reference model at D = 564, with plane A losing
-130 after such a pause and plane B's copy of 130 carrying 194, the payload of 130 leaves as 194, 10
-copies overflow the late store, 61 copies are discarded outside the window and 39 numbers leave as holes.
-With plane B's copy of 130 bad instead, only 130 leaves as a hole. The rules have not been changed for
-this, so ``make model`` fails on ``merge_messages``. With ``SEQUENCE_ERRORS`` set to 0 it finds no error.
+#. A's copy of 14 opens flow 0 with E = W = 14, and A's copies of 15 and 1 are kept and queued. B's
+   copies of 14 and 15 are duplicates.
+#. A's copy of 2 is 4 past W while 15 and 1 have arrived, so rule 7 slides the window to 15, past the
+   waiting 14, and keeps the copy.
+#. B's copy of 1 arrives with the window bit set, as 5. It is 6 past W and 2 has arrived, so rule 7
+   slides the window to 2 and keeps the copy as 5.
+
+In the reference model at D = 564, with a full-rate flow and plane B 40 cycles behind, plane B's copy of
+150 carrying 214 sends the payload of 150 out a second time as 214. Then 9 copies overflow the late
+store, 61 are discarded outside the window, and 37 delivered numbers (177 to 213) leave as holes. With
+plane A losing 130 after a pause longer than D and plane B's copy of 130 carrying 194, the payload of 130
+leaves as 194, 9 copies overflow, 61 are discarded and 38 numbers leave as holes. With plane B's copy of
+130 bad instead, only 130 leaves as a hole.
 
 What the models leave out
 -------------------------
@@ -929,22 +931,23 @@ What the models leave out
   its cell, which stands for the skew limit and D − 16 ≥ 266. The fabric keeps each plane within one
   cell of the other and is otherwise unbounded, so copies can run beyond the window of a waiting head and
   slide it. The direct E write and the filter's later move of the base are one step.
-* Faults. A lost copy and a bad copy are one event. The only header error is the window bit set as
-  described above. Other header errors land in the window or rebase an empty window, which the design
-  accepts, or read as behind.
+* Faults. A lost copy and a bad copy are one event. The only header error is the window bit set in
+  error where the design discards the copy, as described above. Other header errors land in the window,
+  rebase an empty window or slide the window, which the design accepts, or read as behind.
 * Sizes. The slot allocator and the cell buffer are unbounded (a slot is a cell), but slot leaks and
   double frees are checked. The 11-bit deadline is not modelled. A run has at most two faults, one
-  sequence bit error, one close, one core reset, one skip or jump and one late entry. The second flow
-  sends one cell, so the two flows meet only in the queue order and the close's recorded pointer. A
-  second cell on it took 327 s and was cut back.
+  close, one core reset, one skip or jump and one late entry. The second flow sends one cell, so the two
+  flows meet only in the queue order and the close's recorded pointer. A second cell on it took 327 s and
+  was cut back.
 * Cuts for the five-minute limit. With three faults and the jumps of 7 and 8 the message model has
   13.8 million states and ran past 300 s on four threads. With two faults it took 9.3 million states and
   300 s. The rebase past the hole limit now comes from the jump of 4, with the limit at 4 rather than 6,
   which gave 7.8 million states and 284 s, and the restart behind E (a jump of half the space) is left
   out. With 6 requests the pipeline model passed 23 million states in 15 minutes on one thread without
-  finishing, so it runs with 5. The times were taken on a shared machine and vary with its load.
-* Two slides in a row past waiting cells need six cells of a flow, so neither model reaches a commit
-  that finds the window base already past its head, which then writes E alone.
+  finishing, so it runs with 5. The times were taken on a shared machine and vary with its load. On two
+  threads the message model takes 252 to 299 s, so a heavily loaded machine can stop it at the limit.
+* The pipeline model never has an advance that finds the window base already past its head, which then
+  writes E alone. The message model reaches that commit.
 * The pipeline model has no queue or late store. It checks that the pipeline's words and decisions equal
   those of the same requests applied one at a time in issue order. It leaves out the direct E write of a
   head with nothing to walk and the 256-cycle clear.

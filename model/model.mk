@@ -6,15 +6,15 @@ MODEL_TIME_LIMIT ?= 300
 MURPHI_MODELS := merge_messages bitmap_pipeline
 
 # Design switches that each give a counterexample when turned off. A constant after a plus sign is set
-# for that run only. The sequence bit error is turned off where a switch's own trace is wanted, since it
-# gives a shorter counterexample of its own.
+# for that run only. The message model's switches run without the sequence bit error, so that each trace
+# is the switch's own.
 MURPHI_VARIANTS := \
 	merge_messages:CONDITIONAL_CLEAR+SEQUENCE_ERRORS=0 \
 	merge_messages:USE_LATE_STORE+SEQUENCE_ERRORS=0 \
 	merge_messages:CLOSE_WAITS_FOR_HEAD+SEQUENCE_ERRORS=0 \
 	merge_messages:ENGINE_CHECKS_CLOSING+SEQUENCE_ERRORS=0 \
 	merge_messages:REBASE_NEEDS_EMPTY_WINDOW+SEQUENCE_ERRORS=0 \
-	merge_messages:RESTRICTED_SLIDE \
+	merge_messages:SLIDE_NEEDS_ARRIVAL+SEQUENCE_ERRORS=0 \
 	bitmap_pipeline:FORWARDING \
 	bitmap_pipeline:STALL_ON_WRITE \
 	bitmap_pipeline:ADVANCE_THROUGH_PIPE
@@ -29,7 +29,7 @@ model: $(MURPHI_MODELS:%=$(MODEL_BUILD)/%.pass)
 # Fail on a model error and on a run past the time limit, since a slower model must be cut down.
 $(MODEL_BUILD)/%.pass: model/murphi/%.m | model-tools
 	@mkdir -p $(MODEL_BUILD)
-	rumur --threads $(MODEL_THREADS) --deadlock-detection off --output $(MODEL_BUILD)/$*.c $<
+	rumur --threads $(MODEL_THREADS) --pack-state off --deadlock-detection off --output $(MODEL_BUILD)/$*.c $<
 	$(CC) -std=gnu11 -O2 -mcx16 -o $(MODEL_BUILD)/$* $(MODEL_BUILD)/$*.c -lpthread
 	@echo "checking $* (limit $(MODEL_TIME_LIMIT) s)"
 	@timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$* > $(MODEL_BUILD)/$*.log 2>&1; \
@@ -64,7 +64,7 @@ model-variants: | model-tools
 	      exit 1; \
 	    fi; \
 	  done; \
-	  rumur --quiet --threads $(MODEL_THREADS) --deadlock-detection off --output $$tag.c $$tag.m || exit 1; \
+	  rumur --quiet --threads $(MODEL_THREADS) --pack-state off --deadlock-detection off --output $$tag.c $$tag.m || exit 1; \
 	  $(CC) -std=gnu11 -O2 -mcx16 -o $$tag $$tag.c -lpthread || exit 1; \
 	  timeout $(MODEL_TIME_LIMIT) $$tag > $$tag.log 2>&1; \
 	  label="$$name without $$switch$${settings:+ ($$settings)}"; \

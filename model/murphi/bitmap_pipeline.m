@@ -183,8 +183,7 @@ begin
       r.decision := REBASE;
       r.expected := seq_diff(q.seq, SKEW);
       r.base := seq_diff(q.seq, SKEW);
-    elsif d <= SLIDE_MAX & window_arrival(a, b, w, 0, WINDOW - 1)
-          & (!window_arrival(a, b, w, 0, d - WINDOW) | window_arrival(a, b, w, d - SKEW, d - 1)) then
+    elsif d <= SLIDE_MAX & window_arrival(a, b, w, d - (WINDOW - 1), WINDOW - 1) then
       cover "slide" true;
       r.decision := SLIDE;
       r.base := seq_diff(q.seq, WINDOW - 1);

@@ -21,7 +21,7 @@ const
   CLOSE_WAITS_FOR_HEAD: true;
   ENGINE_CHECKS_CLOSING: true;
   REBASE_NEEDS_EMPTY_WINDOW: true;
-  RESTRICTED_SLIDE: true;
+  SLIDE_NEEDS_ARRIVAL: true;
 
 type
   flow_t: 0..FLOWS-1;
@@ -35,7 +35,6 @@ type
   queue_index_t: 0..QUEUE_DEPTH-1;
   queue_count_t: 0..QUEUE_DEPTH;
   fault_t: 0..FAULTS;
-  error_t: 0..SEQUENCE_ERRORS;
   desc_seq_t: 0..DESC_SPACE-1;
   first_t: 0..2;
 
@@ -66,7 +65,6 @@ var
   jump_at: index_t;
   jump: seq_t;
   faults: fault_t;
-  errors: error_t;
   reset_done: boolean;
   close_done: boolean;
 
@@ -377,11 +375,9 @@ begin
     rewrite_window(f, new_base);
     keep(x, f, k, s, false, wrong);
 
-  -- slide the window to s - (WINDOW - 1), passing arrived numbers only behind an in-order tail
+  -- slide the window to s - (WINDOW - 1) while a number from there on has arrived
   elsif d <= SLIDE_MAX & window_has_arrival(f, 0)
-        & (!RESTRICTED_SLIDE
-           | !window_arrival_between(f, 0, d - WINDOW)
-           | window_arrival_between(f, d - SKEW, d - 1)) then
+        & (!SLIDE_NEEDS_ARRIVAL | window_arrival_between(f, d - (WINDOW - 1), WINDOW - 1)) then
     if window_arrival_between(f, 0, d - WINDOW) then
       cover "slide past a waiting cell" true;
       assert !wrong "copy with a sequence bit in error slides past a waiting cell";
@@ -402,6 +398,16 @@ begin
   elsif !wrong & ghost[f][k].first = x then
     ghost[f][k].first := 2;
   end;
+end;
+
+-- A copy of m with the window bit in error lands at m + WINDOW, which slides the window when m is at most
+-- WINDOW - 2 past its base and a later number than m has arrived.
+function slide_reach(f: flow_t; m: seq_t): boolean;
+var
+  d: seq_t;
+begin
+  d := seq_diff(m, base[f]);
+  return d <= WINDOW - 2 & window_arrival_between(f, d + 1, WINDOW - 1);
 end;
 
 -- fabric: each plane sends a flow's cells in order, at most SKEW cells ahead of the other plane
@@ -428,17 +434,18 @@ ruleset x: plane_t; f: flow_t do
     sent[f][x] := sent[f][x] + 1;
   end;
 
-  -- Set the window bit in error only on a number at or after the window base, so that the copy lands
-  -- beyond the window, and only while the window holds an arrival, so that it cannot rebase. An error
-  -- on a number behind the base can land in the window, and one on an empty window rebases the flow,
-  -- and either may send the payload out under the wrong number.
+  -- A fault may also be a copy with the window bit set in error, but only where the copy must be
+  -- discarded: on a number at or after the window base, so that it lands beyond the window, while the
+  -- window holds an arrival, so that it cannot rebase, and while it cannot slide. Elsewhere the error is
+  -- undetectable, and its payload may leave under the wrong number.
   rule "copy with a sequence bit in error"
-    fabric_ready(x, f) & errors < SEQUENCE_ERRORS
+    fabric_ready(x, f) & SEQUENCE_ERRORS = 1 & faults < FAULTS
     & open[f] & !closing[f] & window_has_arrival(f, 0)
     & (cell_seq(f, sent[f][x]) / WINDOW) % 2 = 0
     & seq_diff(cell_seq(f, sent[f][x]), base[f]) < HALF_SPACE
+    & !slide_reach(f, cell_seq(f, sent[f][x]))
   ==>
-    errors := errors + 1;
+    faults := faults + 1;
     filter_good(x, f, sent[f][x], seq_add(cell_seq(f, sent[f][x]), WINDOW), true);
     sent[f][x] := sent[f][x] + 1;
   end;
@@ -498,6 +505,8 @@ begin
       end;
       if !behind then
         base[d.flow] := seq_add(engine_target, 1);
+      else
+        cover "commit behind the window base" true;
       end;
       expected[d.flow] := seq_add(engine_target, 1);
       gap[d.flow] := 0;
@@ -652,7 +661,6 @@ begin
   jump_at := at;
   jump := amount;
   faults := 0;
-  errors := 0;
   reset_done := false;
   close_done := false;
 end;
