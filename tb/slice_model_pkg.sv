@@ -242,8 +242,8 @@ class slice_model;
       end
       flow_arrived[flow][seq[5:0]] = 1;
       if ((relative >> (distance + 1)) != 0) begin
-        // the late store takes a copy only while two entries are free
-        if (late_taken(now) >= LATE_ENTRIES - 1) begin
+        // The store is full when every entry is taken, the copy decided a cycle earlier included.
+        if (late_taken(now) >= LATE_ENTRIES) begin
           judgement = JUDGED_LATE_OVERFLOW;
           counters[COUNT_LATE_OVERFLOW]++;
         end else begin
@@ -271,13 +271,9 @@ class slice_model;
       return;
     end
 
-    // Slide the base to seq - 63 while an arrived number stays in the window, and pass arrived numbers
-    // only when one of the 12 numbers below seq has arrived. The cells of arrived numbers that it passes
-    // still wait and leave late, and their positions go to the numbers 64 on.
-    if (distance <= 2 * WINDOW - 2
-        && (((relative >> (distance - WINDOW + 1)) != 0
-             && (relative & ((64'd1 << (distance - WINDOW + 1)) - 1)) == 0)
-            || (relative >> (distance - 16'(REBASE_BACK))) != 0)) begin
+    // Slide the base to seq - 63 while an arrived number stays in the window. The cells of arrived
+    // numbers that it passes still wait and leave late, and their positions go to the numbers 64 on.
+    if (distance <= 2 * WINDOW - 2 && (relative >> (distance - WINDOW + 1)) != 0) begin
       judgement = JUDGED_SLID;
       for (bit [15:0] passed = flow_base[flow]; passed != seq - 16'(WINDOW - 1); passed++) begin
         flow_arrived[flow][passed[5:0]] = 0;
