@@ -822,15 +822,57 @@ module harderwijk_tb;
         end
 
         // Set sequence bit 6 (0 in 2049) on the slower plane's copy while cells of the flow wait and plane A
-        // has delivered the next numbers. The copy lands 64 ahead, where a slide over the waiting cells
-        // would take it, and must be discarded since none of the 12 numbers below it has arrived.
+        // has delivered the next numbers. The copy reads as 2113, and since plane A's copies from 2050 on
+        // have arrived it slides the window over the waiting cells and is kept. It leaves after 2069 with
+        // the payload of 2049, behind holes for 2070 to 2112.
         header_error_b(0, 8'(4), 16'(2049), HEADER_SEQ_LSB + 6);
+        start_logs();
       end
       drain($sformatf("residue round %0d", round), 4000);
+      if (round == 0) begin
+        stop_logs();
+        check_seq_bit_error();
+      end
     end
     for (int s = 0; s < SLICES; s++) begin
       check_slice_counters(s, "review window");
       set_delay(s, DELAY_RESET);
+    end
+  endtask
+
+  // find where the copy of 2049 with sequence bit 6 in error left, from the logs
+  task automatic check_seq_bit_error();
+    payload_t sent;
+    bit sent_seen;
+    bit kept;
+    int holes;
+    string outcome;
+    sent_seen = 0;
+    kept = 0;
+    holes = 0;
+    outcome = "nothing";
+    foreach (u_scoreboard.release_log[i]) begin
+      release_record_t record;
+      record = u_scoreboard.release_log[i];
+      if (record.stream == 0 && record.flow == 8'(4)) begin
+        if (record.seq == 16'(2049) && !record.hole) begin
+          sent = record.payload;
+          sent_seen = 1;
+        end
+        if (record.seq >= 16'(2070) && record.seq < 16'(2113)) begin
+          holes += record.hole;
+        end
+        if (record.seq == 16'(2113)) begin
+          kept = !record.hole && sent_seen && record.payload == sent;
+          outcome = kept ? "data with the payload of 2049" : (record.hole ? "a hole" : "data of another payload");
+        end
+      end
+    end
+    $display("review window: slice 0 flow 4, plane B's copy of 2049 read as 2113 left as %s, after %0d holes for 2070 to 2112",
+             outcome, holes);
+    if (!kept || holes != 43) begin
+      fail($sformatf("review window: the copy of 2049 read as 2113 left as %s after %0d holes, expected data with the payload of 2049 after 43",
+                     outcome, holes));
     end
   endtask
 
