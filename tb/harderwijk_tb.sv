@@ -3298,6 +3298,108 @@ module harderwijk_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------
+  // a lost run of a flow whose heads wait behind another flow's rebase walk
+
+  // Flow 7 rebases on a gap and walks it one hole in 4 cycles while flow 9 on the same slice runs at
+  // full rate beside it. Flow 9 loses a run of 12 or more during the walk, so that none of the 12
+  // numbers below its next copies has arrived while its older cells still wait behind the walk.
+  localparam int WALK_RUN_EDGE = 4;
+  localparam int WALK_RUN_LEAD_B = 30;
+  localparam int WALK_RUN_CASES = 4;
+  localparam int WALK_RUN_GAP = 221;
+
+  task automatic test_walk_lost_run();
+    int skews [WALK_RUN_CASES] = '{120, 204, 0, 60};
+    int lengths [WALK_RUN_CASES] = '{15, 40, 12, 62};
+    int run_starts [WALK_RUN_CASES] = '{423, 300, 650, 300};
+    longint start;
+    longint walk_start [WALK_RUN_CASES];
+    int first_lost [WALK_RUN_CASES];
+    int flow9_cells;
+    int lost_holes;
+    int other_holes;
+    int late_data;
+    bit [31:0] discards;
+    bit [31:0] holes;
+    bit [31:0] rebases;
+
+    // other run lengths for a sweep
+    void'($value$plusargs("walk_run0=%d", lengths[0]));
+    void'($value$plusargs("walk_run1=%d", lengths[1]));
+    void'($value$plusargs("walk_run2=%d", lengths[2]));
+    void'($value$plusargs("walk_run3=%d", lengths[3]));
+    $display("%0d: lost run beside a walk: flow 7 rebases on a gap of %0d, flow 9 loses %0d, %0d, %0d and %0d numbers during the walk",
+             cycle, WALK_RUN_GAP, lengths[0], lengths[1], lengths[2], lengths[3]);
+    set_timing(1, 1024 - RELEASE_LIMIT);
+    for (int c = 0; c < WALK_RUN_CASES; c++) begin
+      set_delay(c, DELAY_MAX);
+    end
+    start_logs();
+    start = cycle + 20;
+
+    // flow 7: 4 numbers, the gap lost on both planes, 4 more
+    for (int c = 0; c < WALK_RUN_CASES; c++) begin
+      lane_flows(c * LANES, CELL_PERIOD, start, 2 * WALK_RUN_EDGE + WALK_RUN_GAP, 1, 8'(7), 1, 16'(0));
+      u_fabric.set_skew(c * LANES, 0, WALK_RUN_LEAD_B);
+      for (int k = 0; k < WALK_RUN_GAP; k++) begin
+        lose_both(c, 8'(7), 16'(WALK_RUN_EDGE + k));
+      end
+
+      // The rebasing cell's deadline is its last beat plus D, and its walk starts 16 cycles before.
+      walk_start[c] = start + (WALK_RUN_EDGE + WALK_RUN_GAP) * CELL_PERIOD + CELL_PERIOD + DELAY_MAX
+                      - HOLE_LEAD_CYCLES;
+
+      // flow 9 from D before the walk to D after it, with its run lost on both planes
+      flow9_cells = (2 * DELAY_MAX + 4 * WALK_RUN_GAP + 300) / CELL_PERIOD;
+      first_lost[c] = (DELAY_MAX + 100 + run_starts[c]) / CELL_PERIOD;
+      lane_flows(c * LANES + 1, CELL_PERIOD, walk_start[c] - DELAY_MAX - 100, flow9_cells, 1, 8'(9), 1, 16'(0));
+      u_fabric.set_skew(c * LANES + 1, 0, skews[c]);
+      for (int k = 0; k < lengths[c]; k++) begin
+        lose_both(c, 8'(9), 16'(first_lost[c] + k));
+      end
+    end
+    drain("lost run beside a walk", (2 * WALK_RUN_EDGE + WALK_RUN_GAP) * CELL_PERIOD + 4 * DELAY_MAX + 4 * WALK_RUN_GAP + 2000);
+    stop_logs();
+
+    for (int c = 0; c < WALK_RUN_CASES; c++) begin
+      lost_holes = 0;
+      other_holes = 0;
+      late_data = 0;
+      foreach (u_scoreboard.release_log[i]) begin
+        release_record_t record;
+        record = u_scoreboard.release_log[i];
+        if (record.stream == c && record.flow == 8'(9)) begin
+          if (int'(record.seq) >= first_lost[c] && int'(record.seq) < first_lost[c] + lengths[c]) begin
+            lost_holes += record.hole;
+            late_data += !record.hole;
+          end else begin
+            other_holes += record.hole;
+          end
+        end
+      end
+      read_register(slice_address(c, SLICE_WINDOW_DISCARDS), discards);
+      read_register(slice_address(c, SLICE_HOLES), holes);
+      read_register(slice_address(c, SLICE_REBASES), rebases);
+      $display("lost run beside a walk: slice %0d, gap %0d, plane B %0d behind, run of %0d from %0d cycles into the walk: %0d window discards, %0d holes, %0d rebases, %0d delivered cells of flow 9 left as holes",
+               c, WALK_RUN_GAP, skews[c], lengths[c], run_starts[c], discards, holes, rebases,
+               other_holes);
+      if (discards != 0 || other_holes != 0 || lost_holes != lengths[c] || late_data != 0) begin
+        fail($sformatf("lost run beside a walk: slice %0d, run of %0d: %0d window discards, %0d delivered cells of flow 9 left as holes, %0d of its lost numbers as holes",
+                       c, lengths[c], discards, other_holes, lost_holes));
+      end
+      if (rebases != 1 || holes != 32'(WALK_RUN_GAP + lengths[c])) begin
+        fail($sformatf("lost run beside a walk: slice %0d: %0d rebases and %0d holes, expected 1 and %0d", c, rebases,
+                       holes, WALK_RUN_GAP + lengths[c]));
+      end
+      if (delivered_holes(c) != 0) begin
+        fail($sformatf("lost run beside a walk: slice %0d sent %0d delivered cells as holes", c, delivered_holes(c)));
+      end
+      check_counter(c, COUNT_KEPT, "lost run beside a walk");
+      set_delay(c, DELAY_RESET);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------------------------
 
   initial begin
     crc_build_tables();
@@ -3331,6 +3433,8 @@ module harderwijk_tb;
         test_review_window();
         restart("review window: walk beside a full-rate flow");
         test_walk_beside();
+        restart("review window: lost run beside a walk");
+        test_walk_lost_run();
       end
       "review_reset": test_review_reset();
       "review_state": begin
@@ -3359,6 +3463,7 @@ module harderwijk_tb;
       "walk_lateness": test_walk_lateness();
       "stall_recovery": test_stall_recovery();
       "walk_beside": test_walk_beside();
+      "walk_lost_run": test_walk_lost_run();
       "rebase_late_copy": test_rebase_late_copy();
       "short_copies": test_short_copies();
       "limits": begin
