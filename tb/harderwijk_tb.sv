@@ -3400,6 +3400,104 @@ module harderwijk_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------
+  // the late store filled to LANES x 12 copies, by a lost burst and by a rebase
+
+  // Slice 0: plane B trails by the skew limit and plane A loses numbers 20 to 31 of every lane's flow, so
+  // plane B's copies of them all arrive late and wait together. Slice 1: plane B leads by the skew limit,
+  // every flow loses 64 numbers on both planes and the next 12 on plane B, so it rebases on plane B and
+  // plane A's copies of those 12 arrive late.
+  localparam int FULL_STORE_FIRST = 20;
+  localparam int FULL_STORE_RUN = 64;
+  localparam int FULL_STORE_AFTER = 20;
+
+  task automatic test_late_store_full();
+    longint start;
+    impairment_t value;
+    bit [31:0] overflows;
+    bit [31:0] discards;
+    bit [31:0] holes;
+    bit [31:0] rebases;
+    int delivered;
+    int want_holes [2];
+    int want_rebases [2];
+    longint late_before [2];
+    bit [31:0] counted [2][4];
+    $display("%0d: late store filled to %0d copies: a burst lost on plane A, and a rebase on plane B", cycle,
+             LATE_ENTRIES);
+    set_timing(1, ORDER_SLACK);
+    set_delay(0, DELAY_MIN);
+    set_delay(1, DELAY_MIN);
+
+    // count from the present values, since earlier phases of the run leave their own
+    for (int s = 0; s < 2; s++) begin
+      read_register(slice_address(s, SLICE_LATE_OVERFLOW), counted[s][0]);
+      read_register(slice_address(s, SLICE_WINDOW_DISCARDS), counted[s][1]);
+      read_register(slice_address(s, SLICE_HOLES), counted[s][2]);
+      read_register(slice_address(s, SLICE_REBASES), counted[s][3]);
+    end
+    start_logs();
+    late_before = '{u_scoreboard.egress_late[0], u_scoreboard.egress_late[1]};
+    start = cycle + 20;
+
+    // slice 0: numbers 20 to 31 lost on plane A
+    value = no_impairment();
+    value.drop_a = 1;
+    for (int l = 0; l < LANES; l++) begin
+      lane_flows(l, CELL_PERIOD, start + l, FULL_STORE_FIRST + 12 + FULL_STORE_AFTER, 1,
+                 8'(80 + l), 1, 16'(0));
+      u_fabric.set_skew(l, 0, SKEW_LIMIT_CYCLES);
+      for (int k = 0; k < 12; k++) begin
+        u_fabric.impair(0, 8'(80 + l), 16'(FULL_STORE_FIRST + k), value);
+      end
+    end
+    want_holes[0] = 0;
+    want_rebases[0] = 0;
+
+    // slice 1: a run lost on both planes, then 12 numbers lost on plane B
+    value = no_impairment();
+    value.drop_b = 1;
+    for (int l = 0; l < LANES; l++) begin
+      lane_flows(LANES + l, CELL_PERIOD, start + l, FULL_STORE_FIRST + FULL_STORE_RUN + 12 + FULL_STORE_AFTER, 1,
+                 8'(80 + l), 1, 16'(0));
+      u_fabric.set_skew(LANES + l, SKEW_LIMIT_CYCLES, 0);
+      for (int k = 0; k < FULL_STORE_RUN; k++) begin
+        lose_both(1, 8'(80 + l), 16'(FULL_STORE_FIRST + k));
+      end
+      for (int k = 0; k < 12; k++) begin
+        u_fabric.impair(1, 8'(80 + l), 16'(FULL_STORE_FIRST + FULL_STORE_RUN + k), value);
+      end
+    end
+    want_holes[1] = LANES * FULL_STORE_RUN;
+    want_rebases[1] = LANES;
+    drain("late store filled", 4000);
+    stop_logs();
+
+    for (int s = 0; s < 2; s++) begin
+      read_register(slice_address(s, SLICE_LATE_OVERFLOW), overflows);
+      read_register(slice_address(s, SLICE_WINDOW_DISCARDS), discards);
+      read_register(slice_address(s, SLICE_HOLES), holes);
+      read_register(slice_address(s, SLICE_REBASES), rebases);
+      overflows -= counted[s][0];
+      discards -= counted[s][1];
+      holes -= counted[s][2];
+      rebases -= counted[s][3];
+      delivered = delivered_holes(s);
+      $display("late store filled: slice %0d, %0d releases from the late store in the model, %0d late overflows, %0d window discards, %0d holes, %0d rebases, %0d delivered cells left as holes",
+               s, u_scoreboard.egress_late[s] - late_before[s], overflows, discards, holes, rebases, delivered);
+      if (overflows != 0 || discards != 0 || delivered != 0) begin
+        fail($sformatf("late store filled: slice %0d: %0d late overflows, %0d window discards, %0d delivered cells left as holes",
+                       s, overflows, discards, delivered));
+      end
+      if (holes != 32'(want_holes[s]) || rebases != 32'(want_rebases[s])) begin
+        fail($sformatf("late store filled: slice %0d: %0d holes and %0d rebases, expected %0d and %0d", s, holes,
+                       rebases, want_holes[s], want_rebases[s]));
+      end
+      check_slice_counters(s, "late store filled");
+      set_delay(s, DELAY_RESET);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------------------------
 
   initial begin
     crc_build_tables();
@@ -3428,6 +3526,7 @@ module harderwijk_tb;
         restart("review merge: rebase with a late copy");
         test_rebase_late_copy();
         test_rebase_forwarding();
+        test_late_store_full();
       end
       "review_window": begin
         test_review_window();
@@ -3464,6 +3563,7 @@ module harderwijk_tb;
       "stall_recovery": test_stall_recovery();
       "walk_beside": test_walk_beside();
       "walk_lost_run": test_walk_lost_run();
+      "late_store_full": test_late_store_full();
       "rebase_late_copy": test_rebase_late_copy();
       "short_copies": test_short_copies();
       "limits": begin
