@@ -822,15 +822,57 @@ module harderwijk_tb;
         end
 
         // Set sequence bit 6 (0 in 2049) on the slower plane's copy while cells of the flow wait and plane A
-        // has delivered the next numbers. The copy lands 64 ahead, where a slide over the waiting cells
-        // would take it, and must be discarded since none of the 12 numbers below it has arrived.
+        // has delivered the next numbers. The copy reads as 2113, and since plane A's copies from 2050 on
+        // have arrived it slides the window over the waiting cells and is kept. It leaves after 2069 with
+        // the payload of 2049, behind holes for 2070 to 2112.
         header_error_b(0, 8'(4), 16'(2049), HEADER_SEQ_LSB + 6);
+        start_logs();
       end
       drain($sformatf("residue round %0d", round), 4000);
+      if (round == 0) begin
+        stop_logs();
+        check_seq_bit_error();
+      end
     end
     for (int s = 0; s < SLICES; s++) begin
       check_slice_counters(s, "review window");
       set_delay(s, DELAY_RESET);
+    end
+  endtask
+
+  // find where the copy of 2049 with sequence bit 6 in error left, from the logs
+  task automatic check_seq_bit_error();
+    payload_t sent;
+    bit sent_seen;
+    bit kept;
+    int holes;
+    string outcome;
+    sent_seen = 0;
+    kept = 0;
+    holes = 0;
+    outcome = "nothing";
+    foreach (u_scoreboard.release_log[i]) begin
+      release_record_t record;
+      record = u_scoreboard.release_log[i];
+      if (record.stream == 0 && record.flow == 8'(4)) begin
+        if (record.seq == 16'(2049) && !record.hole) begin
+          sent = record.payload;
+          sent_seen = 1;
+        end
+        if (record.seq >= 16'(2070) && record.seq < 16'(2113)) begin
+          holes += record.hole;
+        end
+        if (record.seq == 16'(2113)) begin
+          kept = !record.hole && sent_seen && record.payload == sent;
+          outcome = kept ? "data with the payload of 2049" : (record.hole ? "a hole" : "data of another payload");
+        end
+      end
+    end
+    $display("review window: slice 0 flow 4, plane B's copy of 2049 read as 2113 left as %s, after %0d holes for 2070 to 2112",
+             outcome, holes);
+    if (!kept || holes != 43) begin
+      fail($sformatf("review window: the copy of 2049 read as 2113 left as %s after %0d holes, expected data with the payload of 2049 after 43",
+                     outcome, holes));
     end
   endtask
 
@@ -3256,6 +3298,206 @@ module harderwijk_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------
+  // a lost run of a flow whose heads wait behind another flow's rebase walk
+
+  // Flow 7 rebases on a gap and walks it one hole in 4 cycles while flow 9 on the same slice runs at
+  // full rate beside it. Flow 9 loses a run of 12 or more during the walk, so that none of the 12
+  // numbers below its next copies has arrived while its older cells still wait behind the walk.
+  localparam int WALK_RUN_EDGE = 4;
+  localparam int WALK_RUN_LEAD_B = 30;
+  localparam int WALK_RUN_CASES = 4;
+  localparam int WALK_RUN_GAP = 221;
+
+  task automatic test_walk_lost_run();
+    int skews [WALK_RUN_CASES] = '{120, 204, 0, 60};
+    int lengths [WALK_RUN_CASES] = '{15, 40, 12, 62};
+    int run_starts [WALK_RUN_CASES] = '{423, 300, 650, 300};
+    longint start;
+    longint walk_start [WALK_RUN_CASES];
+    int first_lost [WALK_RUN_CASES];
+    int flow9_cells;
+    int lost_holes;
+    int other_holes;
+    int late_data;
+    bit [31:0] discards;
+    bit [31:0] holes;
+    bit [31:0] rebases;
+
+    // other run lengths for a sweep
+    void'($value$plusargs("walk_run0=%d", lengths[0]));
+    void'($value$plusargs("walk_run1=%d", lengths[1]));
+    void'($value$plusargs("walk_run2=%d", lengths[2]));
+    void'($value$plusargs("walk_run3=%d", lengths[3]));
+    $display("%0d: lost run beside a walk: flow 7 rebases on a gap of %0d, flow 9 loses %0d, %0d, %0d and %0d numbers during the walk",
+             cycle, WALK_RUN_GAP, lengths[0], lengths[1], lengths[2], lengths[3]);
+    set_timing(1, 1024 - RELEASE_LIMIT);
+    for (int c = 0; c < WALK_RUN_CASES; c++) begin
+      set_delay(c, DELAY_MAX);
+    end
+    start_logs();
+    start = cycle + 20;
+
+    // flow 7: 4 numbers, the gap lost on both planes, 4 more
+    for (int c = 0; c < WALK_RUN_CASES; c++) begin
+      lane_flows(c * LANES, CELL_PERIOD, start, 2 * WALK_RUN_EDGE + WALK_RUN_GAP, 1, 8'(7), 1, 16'(0));
+      u_fabric.set_skew(c * LANES, 0, WALK_RUN_LEAD_B);
+      for (int k = 0; k < WALK_RUN_GAP; k++) begin
+        lose_both(c, 8'(7), 16'(WALK_RUN_EDGE + k));
+      end
+
+      // The rebasing cell's deadline is its last beat plus D, and its walk starts 16 cycles before.
+      walk_start[c] = start + (WALK_RUN_EDGE + WALK_RUN_GAP) * CELL_PERIOD + CELL_PERIOD + DELAY_MAX
+                      - HOLE_LEAD_CYCLES;
+
+      // flow 9 from D before the walk to D after it, with its run lost on both planes
+      flow9_cells = (2 * DELAY_MAX + 4 * WALK_RUN_GAP + 300) / CELL_PERIOD;
+      first_lost[c] = (DELAY_MAX + 100 + run_starts[c]) / CELL_PERIOD;
+      lane_flows(c * LANES + 1, CELL_PERIOD, walk_start[c] - DELAY_MAX - 100, flow9_cells, 1, 8'(9), 1, 16'(0));
+      u_fabric.set_skew(c * LANES + 1, 0, skews[c]);
+      for (int k = 0; k < lengths[c]; k++) begin
+        lose_both(c, 8'(9), 16'(first_lost[c] + k));
+      end
+    end
+    drain("lost run beside a walk", (2 * WALK_RUN_EDGE + WALK_RUN_GAP) * CELL_PERIOD + 4 * DELAY_MAX + 4 * WALK_RUN_GAP + 2000);
+    stop_logs();
+
+    for (int c = 0; c < WALK_RUN_CASES; c++) begin
+      lost_holes = 0;
+      other_holes = 0;
+      late_data = 0;
+      foreach (u_scoreboard.release_log[i]) begin
+        release_record_t record;
+        record = u_scoreboard.release_log[i];
+        if (record.stream == c && record.flow == 8'(9)) begin
+          if (int'(record.seq) >= first_lost[c] && int'(record.seq) < first_lost[c] + lengths[c]) begin
+            lost_holes += record.hole;
+            late_data += !record.hole;
+          end else begin
+            other_holes += record.hole;
+          end
+        end
+      end
+      read_register(slice_address(c, SLICE_WINDOW_DISCARDS), discards);
+      read_register(slice_address(c, SLICE_HOLES), holes);
+      read_register(slice_address(c, SLICE_REBASES), rebases);
+      $display("lost run beside a walk: slice %0d, gap %0d, plane B %0d behind, run of %0d from %0d cycles into the walk: %0d window discards, %0d holes, %0d rebases, %0d delivered cells of flow 9 left as holes",
+               c, WALK_RUN_GAP, skews[c], lengths[c], run_starts[c], discards, holes, rebases,
+               other_holes);
+      if (discards != 0 || other_holes != 0 || lost_holes != lengths[c] || late_data != 0) begin
+        fail($sformatf("lost run beside a walk: slice %0d, run of %0d: %0d window discards, %0d delivered cells of flow 9 left as holes, %0d of its lost numbers as holes",
+                       c, lengths[c], discards, other_holes, lost_holes));
+      end
+      if (rebases != 1 || holes != 32'(WALK_RUN_GAP + lengths[c])) begin
+        fail($sformatf("lost run beside a walk: slice %0d: %0d rebases and %0d holes, expected 1 and %0d", c, rebases,
+                       holes, WALK_RUN_GAP + lengths[c]));
+      end
+      if (delivered_holes(c) != 0) begin
+        fail($sformatf("lost run beside a walk: slice %0d sent %0d delivered cells as holes", c, delivered_holes(c)));
+      end
+      check_counter(c, COUNT_KEPT, "lost run beside a walk");
+      set_delay(c, DELAY_RESET);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // the late store filled to LANES x 12 copies, by a lost burst and by a rebase
+
+  // Slice 0: plane B trails by the skew limit and plane A loses numbers 20 to 31 of every lane's flow, so
+  // plane B's copies of them all arrive late and wait together. Slice 1: plane B leads by the skew limit,
+  // every flow loses 64 numbers on both planes and the next 12 on plane B, so it rebases on plane B and
+  // plane A's copies of those 12 arrive late.
+  localparam int FULL_STORE_FIRST = 20;
+  localparam int FULL_STORE_RUN = 64;
+  localparam int FULL_STORE_AFTER = 20;
+
+  task automatic test_late_store_full();
+    longint start;
+    impairment_t value;
+    bit [31:0] overflows;
+    bit [31:0] discards;
+    bit [31:0] holes;
+    bit [31:0] rebases;
+    int delivered;
+    int want_holes [2];
+    int want_rebases [2];
+    longint late_before [2];
+    bit [31:0] counted [2][4];
+    $display("%0d: late store filled to %0d copies: a burst lost on plane A, and a rebase on plane B", cycle,
+             LATE_ENTRIES);
+    set_timing(1, ORDER_SLACK);
+    set_delay(0, DELAY_MIN);
+    set_delay(1, DELAY_MIN);
+
+    // count from the present values, since earlier phases of the run leave their own
+    for (int s = 0; s < 2; s++) begin
+      read_register(slice_address(s, SLICE_LATE_OVERFLOW), counted[s][0]);
+      read_register(slice_address(s, SLICE_WINDOW_DISCARDS), counted[s][1]);
+      read_register(slice_address(s, SLICE_HOLES), counted[s][2]);
+      read_register(slice_address(s, SLICE_REBASES), counted[s][3]);
+    end
+    start_logs();
+    late_before = '{u_scoreboard.egress_late[0], u_scoreboard.egress_late[1]};
+    start = cycle + 20;
+
+    // slice 0: numbers 20 to 31 lost on plane A
+    value = no_impairment();
+    value.drop_a = 1;
+    for (int l = 0; l < LANES; l++) begin
+      lane_flows(l, CELL_PERIOD, start + l, FULL_STORE_FIRST + 12 + FULL_STORE_AFTER, 1,
+                 8'(80 + l), 1, 16'(0));
+      u_fabric.set_skew(l, 0, SKEW_LIMIT_CYCLES);
+      for (int k = 0; k < 12; k++) begin
+        u_fabric.impair(0, 8'(80 + l), 16'(FULL_STORE_FIRST + k), value);
+      end
+    end
+    want_holes[0] = 0;
+    want_rebases[0] = 0;
+
+    // slice 1: a run lost on both planes, then 12 numbers lost on plane B
+    value = no_impairment();
+    value.drop_b = 1;
+    for (int l = 0; l < LANES; l++) begin
+      lane_flows(LANES + l, CELL_PERIOD, start + l, FULL_STORE_FIRST + FULL_STORE_RUN + 12 + FULL_STORE_AFTER, 1,
+                 8'(80 + l), 1, 16'(0));
+      u_fabric.set_skew(LANES + l, SKEW_LIMIT_CYCLES, 0);
+      for (int k = 0; k < FULL_STORE_RUN; k++) begin
+        lose_both(1, 8'(80 + l), 16'(FULL_STORE_FIRST + k));
+      end
+      for (int k = 0; k < 12; k++) begin
+        u_fabric.impair(1, 8'(80 + l), 16'(FULL_STORE_FIRST + FULL_STORE_RUN + k), value);
+      end
+    end
+    want_holes[1] = LANES * FULL_STORE_RUN;
+    want_rebases[1] = LANES;
+    drain("late store filled", 4000);
+    stop_logs();
+
+    for (int s = 0; s < 2; s++) begin
+      read_register(slice_address(s, SLICE_LATE_OVERFLOW), overflows);
+      read_register(slice_address(s, SLICE_WINDOW_DISCARDS), discards);
+      read_register(slice_address(s, SLICE_HOLES), holes);
+      read_register(slice_address(s, SLICE_REBASES), rebases);
+      overflows -= counted[s][0];
+      discards -= counted[s][1];
+      holes -= counted[s][2];
+      rebases -= counted[s][3];
+      delivered = delivered_holes(s);
+      $display("late store filled: slice %0d, %0d releases from the late store in the model, %0d late overflows, %0d window discards, %0d holes, %0d rebases, %0d delivered cells left as holes",
+               s, u_scoreboard.egress_late[s] - late_before[s], overflows, discards, holes, rebases, delivered);
+      if (overflows != 0 || discards != 0 || delivered != 0) begin
+        fail($sformatf("late store filled: slice %0d: %0d late overflows, %0d window discards, %0d delivered cells left as holes",
+                       s, overflows, discards, delivered));
+      end
+      if (holes != 32'(want_holes[s]) || rebases != 32'(want_rebases[s])) begin
+        fail($sformatf("late store filled: slice %0d: %0d holes and %0d rebases, expected %0d and %0d", s, holes,
+                       rebases, want_holes[s], want_rebases[s]));
+      end
+      check_slice_counters(s, "late store filled");
+      set_delay(s, DELAY_RESET);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------------------------
 
   initial begin
     crc_build_tables();
@@ -3284,11 +3526,14 @@ module harderwijk_tb;
         restart("review merge: rebase with a late copy");
         test_rebase_late_copy();
         test_rebase_forwarding();
+        test_late_store_full();
       end
       "review_window": begin
         test_review_window();
         restart("review window: walk beside a full-rate flow");
         test_walk_beside();
+        restart("review window: lost run beside a walk");
+        test_walk_lost_run();
       end
       "review_reset": test_review_reset();
       "review_state": begin
@@ -3317,6 +3562,8 @@ module harderwijk_tb;
       "walk_lateness": test_walk_lateness();
       "stall_recovery": test_stall_recovery();
       "walk_beside": test_walk_beside();
+      "walk_lost_run": test_walk_lost_run();
+      "late_store_full": test_late_store_full();
       "rebase_late_copy": test_rebase_late_copy();
       "short_copies": test_short_copies();
       "limits": begin
