@@ -3400,7 +3400,7 @@ module harderwijk_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------
-  // the late store filled to LANES x 12 copies, by a lost burst and by a rebase
+  // fill the late store to LANES x 12 copies, by a lost burst and by a rebase
 
   // Slice 0: plane B trails by the skew limit and plane A loses numbers 20 to 31 of every lane's flow, so
   // plane B's copies of them all arrive late and wait together. Slice 1: plane B leads by the skew limit,
@@ -3422,7 +3422,7 @@ module harderwijk_tb;
     int want_rebases [2];
     longint late_before [2];
     bit [31:0] counted [2][4];
-    $display("%0d: late store filled to %0d copies: a burst lost on plane A, and a rebase on plane B", cycle,
+    $display("%0d: full late store, %0d copies: a burst lost on plane A, and a rebase on plane B", cycle,
              LATE_ENTRIES);
     set_timing(1, ORDER_SLACK);
     set_delay(0, DELAY_MIN);
@@ -3469,7 +3469,7 @@ module harderwijk_tb;
     end
     want_holes[1] = LANES * FULL_STORE_RUN;
     want_rebases[1] = LANES;
-    drain("late store filled", 4000);
+    drain("full late store", 4000);
     stop_logs();
 
     for (int s = 0; s < 2; s++) begin
@@ -3482,17 +3482,17 @@ module harderwijk_tb;
       holes -= counted[s][2];
       rebases -= counted[s][3];
       delivered = delivered_holes(s);
-      $display("late store filled: slice %0d, %0d releases from the late store in the model, %0d late overflows, %0d window discards, %0d holes, %0d rebases, %0d delivered cells left as holes",
+      $display("full late store: slice %0d, %0d releases from the late store in the model, %0d late overflows, %0d window discards, %0d holes, %0d rebases, %0d delivered cells left as holes",
                s, u_scoreboard.egress_late[s] - late_before[s], overflows, discards, holes, rebases, delivered);
       if (overflows != 0 || discards != 0 || delivered != 0) begin
-        fail($sformatf("late store filled: slice %0d: %0d late overflows, %0d window discards, %0d delivered cells left as holes",
+        fail($sformatf("full late store: slice %0d: %0d late overflows, %0d window discards, %0d delivered cells left as holes",
                        s, overflows, discards, delivered));
       end
       if (holes != 32'(want_holes[s]) || rebases != 32'(want_rebases[s])) begin
-        fail($sformatf("late store filled: slice %0d: %0d holes and %0d rebases, expected %0d and %0d", s, holes,
+        fail($sformatf("full late store: slice %0d: %0d holes and %0d rebases, expected %0d and %0d", s, holes,
                        rebases, want_holes[s], want_rebases[s]));
       end
-      check_slice_counters(s, "late store filled");
+      check_slice_counters(s, "full late store");
       set_delay(s, DELAY_RESET);
     end
   endtask
