@@ -121,12 +121,14 @@ while {([missed] || ($attempt == 0 && $level_edits > 0)) && $attempt < 3} {
     global_connect
     check_placement -verbose
 
-    # Route again every net whose pins, cells or places changed, from its new global route.
+    # Route again every net whose pins, cells or places changed, from its new global route, and every net
+    # left without wires. A repair step that is taken back can leave its nets unwired with their pins as before.
     set touched 0
     set after [net_signatures]
     foreach net [[ord::get_db_block] getNets] {
         set name [$net getName]
-        if {[$net isSpecial] || ([dict exists $before $name] && [dict get $before $name] eq [dict get $after $name])} {
+        set unwired [expr {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
+        if {[$net isSpecial] || (!$unwired && [dict exists $before $name] && [dict get $before $name] eq [dict get $after $name])} {
             continue
         }
         if {[$net getWire] ne "NULL"} {
