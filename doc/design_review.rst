@@ -181,11 +181,10 @@ other checks by their flow or sign-off step. Cycle figures use 0.709 ns and D fr
      - A flow's head waits up to 1,004 cycles behind another flow's hole walk, so its E stands still and
        its new copies beyond E + 63 were discarded, and delivered cells left as holes.
      - high
-     - A slide may pass arrived numbers, whose cells stay queued, when one of the 12 numbers below the
-       copy has arrived. A commit never moves the window base back, and late entries are dropped by a
-       16-bit compare. Restricting the pass to an arrival within the skew keeps a copy with sequence bit
-       6 in error out, which an unrestricted pass took.
-     - test=review_window (walk beside a full-rate flow, and a plane B copy with bit 6 in error)
+     - A slide may pass arrived numbers, whose cells stay queued, while a number from the new window
+       base on has arrived. A commit never moves the window base back, and late entries are dropped by a
+       16-bit compare.
+     - test=review_window (walk beside a full-rate flow, and runs of 12 to 62 lost numbers behind a walk)
    * - A6
      - Plane B leads, a gap of 64 is lost on both planes and its last number on plane B only. The rebase on
        plane B's next copy set E past that number, so plane A's copy of it was discarded.
@@ -209,15 +208,16 @@ other checks by their flow or sign-off step. Cycle figures use 0.709 ns and D fr
      - not covered by a test
    * - A9
      - Two lanes' flows rebase in one outage and the slower plane delivers the last 12 numbers of each. The
-       24 late copies need the whole late store, which takes a copy only while two entries are free.
+       24 late copies need the whole late store, which took a copy only while two entries were free.
      - low
-     - None. The 24th copy is counted in ``LATE_OVERFLOW`` and leaves as a hole. This is a stated limit.
-     - not covered by a test
+     - The store counts the copy inserted in the same cycle and takes a copy while an entry is free, so
+       it holds all 24.
+     - test=review_merge (full late store, by a burst lost on plane A and by a rebase on plane B)
    * - A10
      - The rebase to 12 numbers below and the slide over waiting cells were outside both Murphi models.
      - low
-     - Both models follow the present rules, and the restriction of A5 has a design switch whose variant
-       gives its counterexample.
+     - Both models follow the present rules, and the slide's need for an arrival from the new base on has
+       a design switch whose variant gives its counterexample.
      - ``make model``, ``make model-variants``
    * - A11
      - A flow pauses longer than D, the faster plane loses the first number after the pause, a later
@@ -225,7 +225,8 @@ other checks by their flow or sign-off step. Cycle figures use 0.709 ns and D fr
        slide over a lost number passes the window base and keeps the copy 64 numbers ahead, so its payload
        leaves under the wrong number and later copies can fall outside the window.
      - medium
-     - None yet. The specification lists the case among the header errors that stay undetectable.
-       Requiring an arrival among the 12 numbers below the copy for every slide would hold the copy out;
-       its effect on runs of lost numbers has not been worked through, and it needs a new layout.
-     - ``make model`` (``merge_messages`` fails on it)
+     - None in the design, since the header has no check. A flow whose heads wait needs a slide on any
+       arrival from the new base on, whatever run it has lost, and a slower-plane copy with bit 6 in error
+       meets that test in steady traffic too. The specification gives the outcome among the header errors
+       that stay undetectable.
+     - test=review_window (a plane B copy with bit 6 in error, checked as the header error table gives it)

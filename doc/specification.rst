@@ -211,7 +211,8 @@ counters of a slice add up to the copies it received.
 5. A copy with 0 ≤ *s* − E < 64 whose number reads as not arrived toggles it and is kept (``KEPT``). If a
    later number of the flow has already arrived (any arrived position in (*s*, E + 63], forwarding
    included), the copy goes to the late store, otherwise to the descriptor queue. If it belongs in the
-   late store and fewer than two entries are free, it is discarded instead (``LATE_OVERFLOW``). Its
+   late store and every entry is taken, counting a copy inserted in the same cycle, it is discarded
+   instead (``LATE_OVERFLOW``). Its
    arrival bit is still set, so the other plane's copy counts as a duplicate and the number later
    leaves as a hole.
 6. A copy with 64 ≤ *s* − E < 32768, while no position of the window reads as arrived, rebases the
@@ -220,8 +221,7 @@ counters of a slice add up to the copies it received.
    ``REBASE_HOLES_MAX`` (255), the numbers from the old E to *s* − 13 leave as holes before them (see
    Rebase).
 7. A copy with 64 ≤ *s* − E ≤ 126 slides the window to *s* − 63 and is kept (``KEPT``, see Window, skew
-   and buffer sizing), while some number from *s* − 63 on reads as arrived and either none of the numbers
-   E to *s* − 64 has arrived or one of *s* − 12 to *s* − 1 has.
+   and buffer sizing), while some number from *s* − 63 on reads as arrived.
 8. Any other copy is discarded (``WINDOW_DISCARDS``).
 
 A bad copy never reaches the filter. It is counted in ``BAD_CRC`` and sends a loss event with its
@@ -285,12 +285,15 @@ wave has started, and a late cell is released only after that. Entries of a flow
 a new E (*n* − E negative as a 16-bit difference) are dropped and their slots freed, one per cycle. The
 whole number is compared, because the window can run more than 64 numbers ahead of E.
 
-The store holds the 12 late cells that one lane can have within one skew interval. An entry stays until
-its successor's hole phase, however, about D − 203 cycles after it arrived at full skew (643 cycles at
-D = 846), so sustained loss on the faster plane needs more. A released entry counts as free from the second cycle after its cell leaves in the walk, and entries
-dropped behind a new E are freed one a cycle. A copy that finds fewer than two entries free
-is discarded (``LATE_OVERFLOW``), and its number leaves as a hole although the other plane delivered it.
-This is a limit of the design. A store of ``LANES`` × 50 entries, which holds every load within the skew
+The store holds the 12 late cells that every lane can have within one skew interval, ``LANES`` × 12 in
+all, also when every lane's flow rebases at once. A copy is taken while an entry is free, counting the
+copy inserted in the same cycle, since the filter decides the next copy while the insert is made. An entry
+stays until its successor's hole phase, however, about D − 203 cycles after it arrived at full skew
+(643 cycles at D = 846), so sustained loss on the faster plane needs more. A released entry counts as
+free from the second cycle after its cell leaves in the walk, and entries dropped behind a new E are
+freed one a cycle. A copy that finds every entry taken is discarded (``LATE_OVERFLOW``), and its number
+leaves as a hole although the other plane delivered it. This is a limit of the design under sustained
+loss on the faster plane. A store of ``LANES`` × 50 entries, which holds every load within the skew
 and delay limits, did not meet timing.
 
 The table gives the loss on plane A at which the reference model first overflows the store, with a
@@ -581,13 +584,10 @@ E + 63. A cell whose commit waits behind the walk of another head of its slice h
 for up to 1,004 cycles. The filter then slides the window instead of discarding the new copies (rule 7
 of Judging a copy). The window base W, which the filter keeps in its copy of the flow state, moves to
 *n* − 63 for a copy *n* with 64 ≤ *n* − W ≤ 126, as long as some number from *n* − 63 on has arrived.
-It passes numbers that have arrived only when one of *n* − 12 to *n* − 1 has arrived too, as it has for a
-flow whose cells come in order behind a head that waits. A copy whose sequence bit 6 is in error lands
-64 ahead of its number, where none of the 12 numbers below it can have arrived within the skew limit, so
-it cannot take the window past waiting cells. It is discarded (``WINDOW_DISCARDS``) unless its own number
-is the window base and has not arrived while a later number has: the slide then passes only that lost
-base, and the copy is kept 64 numbers ahead (see Header errors that stay undetectable). The positions passed are set to read as not arrived for the number 64 ahead, in the same write that
-takes the copy, which is kept and queued (``KEPT``). The flow state in the engine keeps E, so a cell
+It also passes numbers that have arrived, whose cells wait in the queue. The positions passed are set to
+read as not arrived for the number 64 ahead, in the same write that takes the copy, which is kept and
+queued (``KEPT``). A copy whose sequence bit 6 is in error lands 64 ahead of its number and can meet the
+same test (see Header errors that stay undetectable). The flow state in the engine keeps E, so a cell
 passed by the slide still waits in the queue and leaves late if need be, and the delivered cell after a
 run still walks every lost number from E and sends it as a hole. A commit never moves W back (see
 Release rule), so W is never behind E.
@@ -598,16 +598,17 @@ number kept before *n* is at least *n* − 63, and it went to the queue, not to 
 later number had arrived. Consecutive queued cells of a flow therefore differ by less than 64, which
 keeps the descriptor's 7 bits enough (see Descriptor). For the same reason the newest kept number of a
 flow stays in the window until its cell is committed, so an empty window still means that no queued
-cell of the flow waits, as a rebase requires. A copy that comes while cells wait behind the window's
-new base and none of the 12 numbers below it has arrived, after a run of 12 or more lost numbers, is
-discarded (``WINDOW_DISCARDS``) until those cells are committed, and its number leaves as a hole.
+cell of the flow waits, as a rebase requires.
 
 With slides, a run of 1 to 63 numbers lost on both planes of a full-rate flow leaves exactly its own
 numbers as holes at every delay, and no delivered cell is discarded. The reference model shows this
 for runs of 30, 50, 61 and 63 at D = 282, 564 and 846, and at the skew limit, and the testbench's run
 ``lost_runs`` for runs of 61, 62 and 63 at D = 846 on four slices (0 window discards and 0 delivered
-cells as holes, against 264 to 549 delivered cells as holes before). A run of 64 or more rebases (see
-Rebase).
+cells as holes, against 264 to 549 delivered cells as holes before). The same holds for a flow whose
+heads wait behind the walk of another head of its slice. In the testbench's run ``review_window`` such a
+flow loses runs of 12, 15, 40 and 62 numbers during a walk of 221 holes, with 0 window discards and 0
+delivered cells as holes, and the reference model gives the same for runs of 12, 15, 40, 50, 62 and 63
+at ``LANES`` = 2, 3 and 4. A run of 64 or more rebases (see Rebase).
 
 Two smaller limits follow from the pipeline. A copy decided before the advance of its flow still uses
 the old E, so it can be kept under a number that the walk has already passed. It goes to the late
@@ -621,9 +622,8 @@ A stray arrival bit ahead of E with no descriptor can come only from an upset in
 error always brings a descriptor and a late overflow always has a later queued head. Every cell of the
 flow below that bit then reads as late and goes to the late store, and E stands still until the first
 queued head after the bit reaches its hole phase. The window can fill meanwhile, so a few delivered cells
-are discarded and leave as holes. In the reference model (a full-rate flow, D = 564) the flow needed 30
-late entries, so 7 copies overflowed the store. It lost 13 cells as holes, recovered by itself within
-about 2 D, and every slot came back.
+are discarded and leave as holes. In the reference model (a full-rate flow, D = 564) 7 copies overflowed
+the store and 8 cells left as holes.
 
 
 Assembler
@@ -765,17 +765,19 @@ bits [9:8] in error give a slice discard. The errors below pass.
    * - Sequence bit *k* (6 to 14) set in error on a flow that may rebase (nothing waiting)
      - The flow rebases to *s* + 2\ :sup:`k` − 12, and the numbers that the wrong cell walks leave as holes.
        Its correct copies below that base then read as behind and are discarded (``WINDOW_DISCARDS``).
-   * - Sequence bit 6 set in error on the copy of the window base *n*, while *n* has not arrived on the
-       other plane and a later number has (the faster plane lost the first cell after a pause longer
-       than D)
-     - The window slides past *n* and the copy is kept as *n* + 64. Its payload leaves as *n* + 64, *n*
-       leaves as a hole, and the real copies of the numbers after it can overflow the late store or fall
-       outside the window (Protocol models, Sequence bit error).
+   * - Sequence bit 6 set in error on a copy of *n*, with *n* at most 62 past the window base, while a
+       number after *n* has arrived (the slower plane's copy in steady traffic, or the first number after
+       a pause when the faster plane lost it)
+     - The window slides to *n* + 1 and the copy is kept as *n* + 64. Its payload leaves as *n* + 64,
+       and the real copies of *n* + 64 read as duplicates. The real copies of the numbers in between then
+       read as late, so the late store overflows and copies fall outside the window, and a few dozen
+       delivered numbers leave as holes (Protocol models, Sequence bit error). A number *n* that the
+       other plane lost leaves as a hole.
    * - Sequence bit 15 set, or any sequence bit cleared, in error
      - The copy reads as behind E and is discarded (``WINDOW_DISCARDS``).
 
-Any other error in bit 6 or above that does not meet a rebase lands outside the window and is discarded
-and counted.
+Any other error in bit 6 or above that does not meet a rebase or a slide lands outside the window and is
+discarded and counted.
 
 
 Protocol models
