@@ -13,13 +13,16 @@ rows (see Power and IR drop). The top is therefore not signed off by the command
 that the project measured is met.
 
 The repository's present commit differs from release 1.0 in the merge slice's RTL and layout (the
-defect mends in ``runs/defect-mends-signoff.rst``) and in the top's layout (``runs/top-lane-inputs.rst``).
-Its outline, pins, bumps and grid are those below. In its sign-off run (``runs/lane-inputs-signoff.rst``)
-both partitions give SIGNOFF PASS and the top SIGNOFF OPEN with only its four IR drop items open on
-'tool:' rows, as in release 1.0. The merge slice draws 151.2 mW and the unit 709.7 mW. Flat timing there
-misses hold at FF by 8.31 ps on ``pb_data[50]``, the input of slice 0's first plane B lane, so give that
-port's driver a minimum delay of 8.3 ps or more until a new slice layout pads it, or take the hand-off
-views of release 1.0. Every other figure in these notes is of run 47 unless it names another run.
+defect mends of ``runs/defect-mends-signoff.rst`` and ``runs/slide-late-store-layout.rst``) and in the
+top's layout. Its outline, pins, bumps and grid are those below. In its sign-off run
+(``runs/slide-late-store-signoff.rst``) the assembler gives SIGNOFF PASS, the merge slice SIGNOFF OPEN
+on slew at six pins, and the top SIGNOFF FAIL on the minimum period that the merge slice's Liberty view
+carries, besides its four IR drop items on 'tool:' rows. The merge slice draws 150.0 mW and the unit
+703.9 mW. Flat timing there misses setup at SS by 11.31 ps on a path inside every slice (the bitmaps'
+read data into ``u_filter.d_map[6]``) and meets hold. The unit Liberty of that run carries the slice's
+miss as a minimum period of 0.720 ns on ``clk_core``, so do not take its views for a chip at 1.41 GHz;
+take the hand-off views of release 1.0 until a new slice layout closes. Every other figure in these notes
+is of run 47 unless it names another run.
 
 
 Outline and pins

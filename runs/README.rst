@@ -625,3 +625,24 @@ the sum over the global route stage's last congestion report, after its repair.
      - 0
      - 0 (router and sign-off)
      - 76,850, 69,707, 27,748 synthesized
+   * - `slide-late-store-layout <slide-late-store-layout.rst>`_
+     - 1cfbb3d
+     - merge_slice, harderwijk
+     - final (merge slice and top), after four other merge slice runs in the record
+     - -11.31 (merge_slice), +4.07 (harderwijk)
+     - -11.5 (merge_slice ECO), 0.0
+     - +8.30, +8.14 (FF)
+     - 0
+     - 0
+     - 107,301 (merge_slice after the ECO)
+   * - `slide-late-store-signoff <slide-late-store-signoff.rst>`_
+     - 8fb7751
+     - all
+     - every level to GDS and signed off: merge slice SIGNOFF OPEN on its slew row, assembler SIGNOFF
+       PASS, the top SIGNOFF FAIL on the merge slice's minimum period, with ir open on its 'tool:' rows
+     - +2.83, +4.68, +10.32 (sign-off); -11.31 (merge slice flow and flat timing)
+     - -11.5 (merge slice flow), 0.0, 0.0
+     - +6.72, +8.10, +7.02 (FF)
+     - 0
+     - 0 (router and sign-off)
+     - 76,581, 69,707, 27,753 synthesized
