@@ -107,4 +107,5 @@ of the merge slice, and it stands in ``signoff/pending`` under ``flat-timing``.
 Not run
 -------
 
-No release run was made, and ``make ci`` was not run on this commit on this machine.
+No release run was made. ``make ci`` passed on a clean checkout of commit 876efc0, which adds only
+documents, records and ``signoff/pending`` to 8fb7751, in 30 minutes.
