@@ -546,6 +546,7 @@ module duplicate_filter
   // For a rebase, gap is the number of lost numbers ahead of the new base, if the copy is within the hole
   // limit of the base.
   // For a slide, slid marks the positions of the numbers that the window base passes to take the copy.
+  // Distant marks a copy 128 to 191 past the base, whose number less 128 lies in the window.
   typedef struct packed {
     logic                in_window;
     logic                rebase;
@@ -557,6 +558,7 @@ module duplicate_filter
     logic [GAP_BITS-1:0] gap;
     logic                slide;
     logic [WINDOW-1:0]   slid;
+    logic                distant;
   } compare_t;
 
   function automatic compare_t compare_window(input logic [SEQ_BITS-1:0] seq, input logic [SEQ_BITS-1:0] base,
@@ -584,12 +586,13 @@ module duplicate_filter
     result.gap = distance[GAP_BITS-1:0] - GAP_BITS'(SKEW_CELLS);
 
     // slide over base .. seq - 64, whose last position is that of seq
-    result.slide = distance[SEQ_BITS-1:7] == '0 && distance[6] && distance[5:0] != 6'd63;
+    result.slide = distance[SEQ_BITS-1:7] == '0 && distance[6];
     if (seq[5:0] >= base[5:0]) begin
       result.slid = ~below_base & (below | ~after);
     end else begin
       result.slid = ~below_base | below | ~after;
     end
+    result.distant = distance[SEQ_BITS-1:8] == '0 && distance[7] && !distance[6];
     return result;
   endfunction
 
@@ -620,6 +623,7 @@ module duplicate_filter
     logic forward;
     logic gap_served;
     logic slide;
+    logic distant;
   } range_t;
 
   // verilator lint_off UNUSEDSIGNAL
@@ -629,6 +633,7 @@ module duplicate_filter
     range_of.forward = compare.forward;
     range_of.gap_served = compare.gap_served;
     range_of.slide = compare.slide;
+    range_of.distant = compare.distant;
   endfunction
   // verilator lint_on UNUSEDSIGNAL
 
@@ -670,6 +675,7 @@ module duplicate_filter
   logic [GAP_BITS-1:0]         d_gap_stored;
   logic [GAP_BITS-1:0]         d_gap_forward;
   logic                        d_slide_forward;
+  logic                        d_distant_forward;
   logic [WINDOW-1:0]           d_slid_stored;
   logic [WINDOW-1:0]           d_slid_forward;
   compare_t                    d_compare_rebased;
@@ -758,6 +764,7 @@ module duplicate_filter
     d_gap_stored <= compare_stored.gap;
     d_gap_forward <= compare_forward.gap;
     d_slide_forward <= compare_forward.slide;
+    d_distant_forward <= compare_forward.distant;
     d_slid_stored <= compare_stored.slid;
     d_slid_forward <= compare_forward.slid;
     d_compare_rebased <= compare_rebased;
@@ -798,6 +805,7 @@ module duplicate_filter
   logic [GAP_BITS-1:0]         gap;
   logic                        slide_range;
   logic [WINDOW-1:0]           slid_mask;
+  logic                        distant_range;
   logic                        closing;
 
   assign forward_state = d_follows && w_state && !w_slide;
@@ -821,6 +829,7 @@ module duplicate_filter
       gap = d_compare_slid.gap;
       slide_range = d_compare_slid.slide;
       slid_mask = d_compare_slid.slid;
+      distant_range = d_compare_slid.distant;
     end else if (forward_rebased) begin
       in_window = d_compare_rebased.in_window;
       rebase_range = d_compare_rebased.rebase;
@@ -832,6 +841,7 @@ module duplicate_filter
       gap = d_compare_rebased.gap;
       slide_range = d_compare_rebased.slide;
       slid_mask = d_compare_rebased.slid;
+      distant_range = d_compare_rebased.distant;
     end else if (forward_state) begin
       in_window = d_in_window_forward;
       rebase_range = d_rebase_forward;
@@ -843,6 +853,7 @@ module duplicate_filter
       gap = d_gap_forward;
       slide_range = d_slide_forward;
       slid_mask = d_slid_forward;
+      distant_range = d_distant_forward;
     end else begin
       in_window = range_stored.in_window;
       rebase_range = range_stored.rebase;
@@ -854,6 +865,7 @@ module duplicate_filter
       gap = d_gap_stored;
       slide_range = range_stored.slide;
       slid_mask = d_slid_stored;
+      distant_range = range_stored.distant;
     end
   end
   assign closing = close_busy && closing_flow == d_flow;
@@ -930,11 +942,17 @@ module duplicate_filter
   logic                        later_arrived;
   logic                        window_arrived;
   logic                        kept_arrived;
+  logic                        recent_arrived;
+  logic                        placed_arrived;
 
+  // For a copy 64 to 127 past the base, its own position holds the number 64 below it. For a copy 128 to
+  // 191 past, its own position and the later ones hold the numbers from 128 below it on.
   assign arrived = arrivals.own;
   assign later_arrived = |(map & later_mask);
   assign window_arrived = arrivals.window;
   assign kept_arrived = arrivals.kept;
+  assign recent_arrived = slide_range && (kept_arrived || arrived);
+  assign placed_arrived = slide_range || (distant_range && (later_arrived || arrived));
 
   // classify the copy
   logic                        is_copy;
@@ -950,13 +968,15 @@ module duplicate_filter
   logic                        take_advance;
   logic                        take_engine;
   logic                        take_slide;
+  logic                        take_waiting;
   logic                        own_plane_b;
 
   assign is_copy = d_valid && !d_advance;
   assign take_slice = is_copy && !d_slice_ok;
   assign take_closing = is_copy && d_slice_ok && closing;
   assign take_open = is_copy && d_slice_ok && !closing && !open;
-  assign take_rebase = is_copy && d_slice_ok && !closing && open && rebase_range && !window_arrived;
+  assign take_rebase = is_copy && d_slice_ok && !closing && open && rebase_range && !recent_arrived
+                    && (!window_arrived || placed_arrived);
   assign take_window = is_copy && d_slice_ok && !closing && open && !in_window && !take_rebase && !take_slide;
   assign take_duplicate = is_copy && d_slice_ok && !closing && open && in_window && arrived;
   assign toggle = is_copy && d_slice_ok && !closing && open && in_window && !arrived;
@@ -965,10 +985,15 @@ module duplicate_filter
   assign take_engine = d_valid && d_advance && open && !closing;
   assign take_advance = take_engine && advance_forward;
 
-  // Slide the window base to 63 behind a copy up to 126 ahead while a number from the new base on has
+  // Slide the window base to 63 behind a copy up to 127 ahead while a number from 64 below the copy on has
   // arrived. The numbers passed are at least 64 behind the copy, so the skew limit has settled them, and
   // a cell among them still waits in the queue.
-  assign take_slide = is_copy && d_slice_ok && !closing && open && slide_range && kept_arrived;
+  assign take_slide = is_copy && d_slice_ok && !closing && open && recent_arrived;
+
+  // A rebase over waiting cells moves only the window base. The flow state keeps E for the engine, which
+  // walks from the newest waiting cell to this copy, at most 127 numbers, since a number from 128 below
+  // the copy on has arrived.
+  assign take_waiting = take_rebase && window_arrived;
   assign own_plane_b = lane_plane_b(d_lane);
 
   // next words
@@ -1028,7 +1053,7 @@ module duplicate_filter
       w_write_a <= next_write_a;
       w_write_b <= next_write_b;
       w_state <= rewrite || take_advance || take_slide;
-      w_engine <= rewrite || take_engine;
+      w_engine <= (rewrite && !take_waiting) || take_engine;
       w_slide <= take_slide;
       w_rebase <= take_rebase;
       event_kept <= keep;
@@ -1052,7 +1077,7 @@ module duplicate_filter
     // Select the new base on the earlier terms, since only opens, advances, rebases and slides write it.
     if (d_advance || !open) begin
       w_next <= d_seq;
-    end else if (window_arrived) begin
+    end else if (recent_arrived) begin
       w_next <= d_slid_base;
     end else begin
       w_next <= d_rebase_base;

@@ -436,13 +436,14 @@ module release_engine
     end
 
     // Prepare the full number, the drop decision and the walk. Every head walks the rebase gap behind
-    // E and then the numbers from E to itself. The filter keeps the sum within 255.
+    // E and then the numbers from E to itself. A queued head lies 0 to 127 ahead of E, because the filter
+    // queues a flow's cells at most 128 apart, and the filter keeps the walk within 255.
     if (head_valid_q && !head_prepared) begin
       head_seq <= head_next + SEQ_BITS'(seq_offset);
       head_after <= head_next + SEQ_BITS'(seq_offset) + 1'b1;
       head_current <= head_next - SEQ_BITS'(head_gap);
-      head_holes <= head_gap + GAP_BITS'(seq_offset[DESC_SEQ_BITS-2:0]);
-      head_drop <= !head_open || seq_offset[DESC_SEQ_BITS-1];
+      head_holes <= head_gap + GAP_BITS'(seq_offset);
+      head_drop <= !head_open;
     end else if (action_late || action_hole) begin
       head_current <= head_current + 1'b1;
       head_holes <= head_holes - 1'b1;
