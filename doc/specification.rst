@@ -215,13 +215,13 @@ counters of a slice add up to the copies it received.
    instead (``LATE_OVERFLOW``). Its
    arrival bit is still set, so the other plane's copy counts as a duplicate and the number later
    leaves as a hole.
-6. A copy with 64 ≤ *s* − E < 32768, while no position of the window reads as arrived, rebases the
-   flow (``KEPT`` and ``REBASES``). E moves to *s* − 12, *s* is toggled and the copy is kept. The
-   numbers *s* − 12 to *s* − 1 leave ahead of it as holes or late data, and when *s* − E is at most
-   ``REBASE_HOLES_MAX`` (255), the numbers from the old E to *s* − 13 leave as holes before them (see
-   Rebase).
-7. A copy with 64 ≤ *s* − E ≤ 126 slides the window to *s* − 63 and is kept (``KEPT``, see Window, skew
-   and buffer sizing), while some number from *s* − 63 on reads as arrived.
+6. A copy with 64 ≤ *s* − E < 32768 rebases the flow (``KEPT`` and ``REBASES``) while no number from
+   *s* − 64 on reads as arrived and either no position of the window reads as arrived or a number from
+   *s* − 128 on does. E moves to *s* − 12, *s* is toggled and the copy is kept. The numbers *s* − 12 to
+   *s* − 1 leave ahead of it as holes or late data, and so do the lost numbers before them, up to
+   ``REBASE_HOLES_MAX`` (255) of them (see Rebase).
+7. A copy with 64 ≤ *s* − E ≤ 127 slides the window to *s* − 63 and is kept (``KEPT``, see Window, skew
+   and buffer sizing), while some number from *s* − 64 on reads as arrived.
 8. Any other copy is discarded (``WINDOW_DISCARDS``).
 
 A bad copy never reaches the filter. It is counted in ``BAD_CRC`` and sends a loss event with its
@@ -241,8 +241,10 @@ Rebase
 ------
 
 Rule 6 lets a flow recover from a gap of 64 or more numbers, which would otherwise leave every later copy
-outside the window for good. A rebase needs an empty window, so it never overtakes a cell that waits.
-It is counted in ``REBASES``.
+outside the window for good. It is counted in ``REBASES``. A rebase never overtakes a cell that waits. With
+an empty window no cell of the flow waits, and the rebase moves E in the flow state as described below.
+While older cells of the flow wait, the rebase moves only the filter's window base (see Rebase over waiting
+cells).
 
 The rebase is usually decided on the faster plane's copy of *s*, while the slower plane's copies of the
 last numbers before *s* are still on their way. The planes are skewed by at most 12 cells, so only
@@ -268,11 +270,30 @@ A rebase is safe against the slower plane's old copies. A number before E has le
 copies arrived or were lost, so every old copy still in flight is of a number at or after the old E. A
 copy of *s* − 12 to *s* − 1 is taken as above, and any older one is more than the skew behind *s*, so it
 can only belong to a sequence that jumped, and it reads as behind after the rebase. A copy discarded
-outside the window does not count as a first copy. After a forward jump the first copy of the new
-sequence is therefore discarded while old cells still wait, and the other plane's copy of the same number
-may be the one that rebases, so its payload leaves.
+outside the window does not count as a first copy. After a forward jump of more than 127 past the newest
+waiting cell the first copy of the new sequence is therefore discarded while old cells still wait, and the
+other plane's copy of the same number may be the one that rebases, so its payload leaves.
 Rebase covers forward jumps only. After a jump of 32,768 or more (a restart behind E) every copy reads
 as behind and is discarded until the sequence reaches E again or the flow is closed.
+
+Rebase over waiting cells
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A flow whose cells wait behind other heads keeps its newest numbers in the window, so after a gap the window
+still holds arrivals. The copy *s* after the gap then rebases the window base alone to *s* − 12, with the
+bitmap words rewritten as above, and the flow state keeps E and no gap. The waiting cells leave as before.
+When the rebasing cell reaches the engine, E stands one past the newest waiting cell *n*, and the cell walks
+every number from *n* + 1 to *s* − 1, so the lost numbers leave as holes and late copies of *s* − 12 to
+*s* − 1 as data. The descriptor's 7 sequence bits place a head at most 127 ahead of E, so this form needs a
+number from *s* − 128 on to have arrived, which is a gap of at most 127 numbers after *n*. The walk then
+takes at most 127 numbers. Every number that the rebase takes out of the window lies 13 or more below *s*,
+so by the skew limit none of its copies can still come.
+
+After a longer gap while cells still wait, the copies are discarded (rule 8) until the waiting cells have
+left, and the flow then rebases with an empty window. The delivered numbers in between leave as holes. At
+full rate the copy after a gap of 128 arrives 129 × 17 = 2,193 cycles after *n*, so *n* must be held more
+than 2,193 − (D − 16) cycles past its arrival (1,363 cycles at D = 846). Two walks of long rebase gaps in a
+row at the longest delays, or an egress stall, can hold a cell that long.
 
 Late store
 ----------
@@ -349,8 +370,8 @@ Release rule
 ------------
 
 The release engine serves the queue head (flow *f*, sequence number *s*, slot, deadline) and prefetches
-E(*f*) and the rebase gap while the head waits. A head is dropped, with its slot freed, when its number is
-behind E, when its flow is not open or when its flow is closing. At the deadline less ``HOLE_LEAD_CYCLES``
+E(*f*) and the rebase gap while the head waits. A head is dropped, with its slot freed, when its flow is not
+open or when its flow is closing. At the deadline less ``HOLE_LEAD_CYCLES``
 (16) the engine commits the head: it moves E to *s* + 1 and from then on walks *n* from the old E less the
 flow's rebase gap to *s* − 1 in order, which is the gap and then the numbers from E to *s* − 1. The gap is
 zero except for the cell that rebased the flow, and the filter keeps the walk within 255 numbers. The
@@ -466,7 +487,8 @@ next head over in the cycle its E write was accepted, it fell 32 cycles behind (
        late. The backlog is gone before the next group is due.
    * - A cell behind *h* holes
      - Four holes fit into the 16-cycle lead. Each further hole delays the cell by 4 cycles, at most
-       4 × 63 − 16 = 236 cycles for 63 holes and 4 × 255 − 16 = 1,004 cycles for a rebase gap of 255.
+       4 × 63 − 16 = 236 cycles for 63 holes, 4 × 127 − 16 = 492 cycles for the walk of a rebase over
+       waiting cells and 4 × 255 − 16 = 1,004 cycles for a rebase gap of 255.
        Cells queued behind share the delay until it drains.
    * - Cells due in one cycle, with holes
      - The engine walks one head at a time, so the holes of a head start only after the head before it
@@ -485,7 +507,8 @@ next head over in the cycle its E write was accepted, it fell 32 cycles behind (
        time, gave at most 57 cycles. At ``LANES`` = 2 the engine has 9 spare cycles per cell time †.
 
 One walk at a time keeps a release below 1,024 cycles late, at 1,004 + 4 † cycles for a rebase gap of 255
-with a constant D, 236 + 4 † without a rebase gap and about 585 right after D is lowered from 846 to 282.
+with a constant D, 236 + 4 † for a walk within the window, 492 + 4 † for a rebase over waiting cells and
+about 585 right after D is lowered from 846 to 282.
 Several walks in a row and an egress stall of any length can make a release later than that. The 11-bit
 deadline then no longer tells the head from an early one, so the engine keeps the answer. A head that has
 once read as due (or at hole time) stays so until it leaves, and it is released as soon as the engine and
@@ -548,11 +571,11 @@ A descriptor is 34 bits wide.
    * - [33:27]
      - low 7 bits of the sequence number (*s*\ :sub:`7`)
 
-The engine rebuilds the full number from E as *s* = E + ((*s*\ :sub:`7` − E[6:0]) mod 128) and treats a
-difference of 64 or more as behind. While the window runs ahead of E, a queued number can lie more than
-63 ahead of E. Consecutive queued cells of a flow still differ by less than 64 (see Window, skew and
-buffer sizing), and the engine takes a cell over only after the commit of the one before it, so the cell
-then lies within 63 of E and 7 bits are enough.
+The engine rebuilds the full number from E as *s* = E + ((*s*\ :sub:`7` − E[6:0]) mod 128), 0 to 127
+ahead of E. While the window runs ahead of E, a queued number can lie more than 127 ahead of E.
+Consecutive queued cells of a flow still differ by at most 128 (see Window, skew and buffer sizing), and
+the engine takes a cell over only after the commit of the one before it, so the cell then lies at most
+127 ahead of E and 7 bits are enough.
 
 
 Window, skew and buffer sizing
@@ -580,11 +603,14 @@ releases free slots, while E advances are still granted.
 A run of lost numbers takes window positions too, because E passes the run only when the next delivered
 cell reaches its hole phase, D − 16 after it arrived. At full rate the cells that arrive in that time
 reach up to 49 numbers beyond that cell, so after a run of more than about 14 numbers they fall beyond
-E + 63. A cell whose commit waits behind the walk of another head of its slice holds E in the same way,
-for up to 1,004 cycles. The filter then slides the window instead of discarding the new copies (rule 7
+E + 63. A cell whose commit waits behind the walks of other heads of its slice holds E in the same way,
+for up to 1,004 cycles behind one walk of a rebase gap of 255 and up to that much more behind each
+further walk in a row. The filter then slides the window instead of discarding the new copies (rule 7
 of Judging a copy). The window base W, which the filter keeps in its copy of the flow state, moves to
-*n* − 63 for a copy *n* with 64 ≤ *n* − W ≤ 126, as long as some number from *n* − 63 on has arrived.
-It also passes numbers that have arrived, whose cells wait in the queue. The positions passed are set to
+*n* − 63 for a copy *n* with 64 ≤ *n* − W ≤ 127, as long as some number from *n* − 64 on has arrived.
+It also passes numbers that have arrived, whose cells wait in the queue. After a run of 64 or more lost
+numbers no such number has arrived, and the copy rebases the window over the waiting cells instead (see
+Rebase over waiting cells). The positions passed are set to
 read as not arrived for the number 64 ahead, in the same write that takes the copy, which is kept and
 queued (``KEPT``). A copy whose sequence bit 6 is in error lands 64 ahead of its number and can meet the
 same test (see Header errors that stay undetectable). The flow state in the engine keeps E, so a cell
@@ -594,11 +620,12 @@ Release rule), so W is never behind E.
 
 A slide is safe because each number it passes is at least 64 numbers, and so more than the skew limit
 of 12 cells, behind a copy that has arrived, so both of its copies have come or been lost. The newest
-number kept before *n* is at least *n* − 63, and it went to the queue, not to the late store, since no
-later number had arrived. Consecutive queued cells of a flow therefore differ by less than 64, which
-keeps the descriptor's 7 bits enough (see Descriptor). For the same reason the newest kept number of a
+number kept before *n* is at least *n* − 64 for a slide and at least *n* − 128 for a rebase over waiting
+cells, and it went to the queue, not to the late store, since no later number had arrived. Consecutive
+queued cells of a flow therefore differ by at most 128, which keeps the descriptor's 7 bits enough (see
+Descriptor). For the same reason the newest kept number of a
 flow stays in the window until its cell is committed, so an empty window still means that no queued
-cell of the flow waits, as a rebase requires.
+cell of the flow waits, as a rebase with an empty window requires.
 
 With slides, a run of 1 to 63 numbers lost on both planes of a full-rate flow leaves exactly its own
 numbers as holes at every delay, and no delivered cell is discarded. The reference model shows this
@@ -773,6 +800,12 @@ bits [9:8] in error give a slice discard. The errors below pass.
        read as late, so the late store overflows and copies fall outside the window, and a few dozen
        delivered numbers leave as holes (Protocol models, Sequence bit error). A number *n* that the
        other plane lost leaves as a hole.
+   * - Sequence bit 7 set in error on a copy of *n* while older cells of the flow wait, with *n* at most
+       63 behind the newest arrived number
+     - The copy rebases the window over the waiting cells and is kept as *n* + 128. The engine walks the
+       numbers from the newest waiting cell to *n* + 127 and sends those not in the late store as holes,
+       and the real copies below the new base read as behind and are discarded (``WINDOW_DISCARDS``)
+       until the sequence reaches it.
    * - Sequence bit 15 set, or any sequence bit cleared, in error
      - The copy reads as behind E and is discarded (``WINDOW_DISCARDS``).
 
