@@ -395,10 +395,10 @@ def check_rule4():
     full_rate(model, 9, 0, 174, 4, start=700)
     model.run()
     counters = model.counters()
-    check("jump while cells wait: 16 window discards, then one rebase at 174 behind 72 holes",
+    check("jump while cells wait: 166 rebases the window over 100 and 101, 102 to 165 as holes",
           [r.seq for r in releases(model, 9)] == list(range(100, 178))
-          and holes_of(releases(model, 9)) == list(range(102, 174))
-          and counters["WINDOW_DISCARDS"] == 16 and counters["REBASES"] == 1)
+          and holes_of(releases(model, 9)) == list(range(102, 166))
+          and counters["WINDOW_DISCARDS"] == 2 and counters["REBASES"] == 1, counters)
 
 
 def check_rule5():
@@ -525,20 +525,61 @@ def check_slide():
           in_order(items, 200) and holes_of(items) == list(range(252, 264)) and len(items) == 65
           and one.slots_used == 0, holes_of(items))
 
-    section("slide: none without an arrival from the new window base on")
+    section("slide: only with an arrival from 64 below the copy on")
     model = hm.HarderwijkModel()
     one = model.slices[0]
     judge_in_order(model, [hm.make_copy(300, "a", 0, 9, 200)])
     outcome = one.judge(hm.make_copy(1200, "a", 0, 9, 264), 1200)
-    check("only 200 arrived, head 200 waits: 264 is a window discard",
+    check("only 200 arrived, head 200 waits: 264 slides the window base to 201",
+          outcome == "slide" and one.base[9] == 201 and one.expected[9] == 200, (outcome, one.base[9]))
+
+    model = hm.HarderwijkModel()
+    one = model.slices[0]
+    judge_in_order(model, [hm.make_copy(300, "a", 0, 9, 200), hm.make_copy(317, "a", 0, 9, 263)])
+    outcome = one.judge(hm.make_copy(1200, "a", 0, 9, 327), 1200)
+    check("200 and 263 arrived, head 200 waits: 327, 127 past the base, slides to 264",
+          outcome == "slide" and one.base[9] == 264 and one.expected[9] == 200, (outcome, one.base[9]))
+    run_engine(one, 1220)
+    items = releases(model, 9)
+    check("200, 263 and 327 leave as data, every number between as a hole",
+          in_order(items, 200) and holes_of(items) == list(range(201, 263)) + list(range(264, 327))
+          and one.slots_used == 0, holes_of(items)[:3])
+
+    section("rebase over waiting cells: a copy that no slide takes")
+    for seq, arrived in ((265, (200,)), (327, (200,)), (328, (200, 201)), (391, (200, 263))):
+        model = hm.HarderwijkModel()
+        one = model.slices[0]
+        judge_in_order(model, [hm.make_copy(300 + 17 * k, "a", 0, 9, n) for k, n in enumerate(arrived)])
+        outcome = one.judge(hm.make_copy(1200, "a", 0, 9, seq), 1200)
+        check("%s arrived, head 200 waits: %d rebases only the window base to %d"
+              % (" and ".join(map(str, arrived)), seq, seq - 12),
+              outcome == "rebase over waiting cells" and one.base[9] == seq - 12 and one.expected[9] == 200
+              and one.gap[9] == 0 and one.counters["REBASES"] == 1, (outcome, one.base[9], one.expected[9]))
+        late = one.judge(hm.make_copy(1210, "b", 0, 9, seq - 5), 1210)
+        check("plane b's %d then goes to the late store" % (seq - 5), late == "late", late)
+        run_engine(one, 1220)
+        items = releases(model, 9)
+        wanted = [n for n in range(200, seq) if n not in arrived and n != seq - 5]
+        check("200 to %d leave in order, %d from the late store, only the lost numbers as holes" % (seq, seq - 5),
+              in_order(items, 200) and len(items) == seq - 199 and holes_of(items) == wanted
+              and one.slots_used == 0 and not one.late, holes_of(items)[:3])
+
+    model = hm.HarderwijkModel()
+    one = model.slices[0]
+    judge_in_order(model, [hm.make_copy(300, "a", 0, 9, 200), hm.make_copy(317, "a", 0, 9, 201)])
+    outcome = one.judge(hm.make_copy(1200, "a", 0, 9, 330), 1200)
+    check("200 and 201 arrived, head 200 waits: 330, 129 past 201, is a window discard",
           outcome == "window discard" and one.base[9] == 200, (outcome, one.base[9]))
-    outcome = one.judge(hm.make_copy(1210, "a", 0, 9, 263), 1210)
+    outcome = one.judge(hm.make_copy(1210, "a", 0, 9, 392), 1210)
+    check("392, 192 past the base, is a window discard", outcome == "window discard" and one.base[9] == 200,
+          outcome)
+    outcome = one.judge(hm.make_copy(1220, "a", 0, 9, 263), 1220)
     check("263, 63 ahead of the base, is kept in the window", outcome == "kept" and one.base[9] == 200, outcome)
 
 
 def check_slide_behind_walk():
     section("slide: a flow whose cells wait behind another flow's rebase walk")
-    for run in (12, 15, 40, 63):
+    for run in (12, 15, 40, 50, 62, 63):
         model = hm.HarderwijkModel(846)
         for k in list(range(4)) + list(range(225, 229)):
             model.add_copy(hm.make_copy(17 * k + 16, "a", 0, 7, k))
@@ -557,6 +598,47 @@ def check_slide_behind_walk():
               % (run, counters["WINDOW_DISCARDS"]),
               holes_of(walked) == list(range(4, 225)) and in_order(items, 0) and holes_of(items) == list(lost)
               and counters["WINDOW_DISCARDS"] == 0, holes_of(items)[:3])
+
+
+# DELAY, the two rebase gaps, flow 9's plane b lag and the cycle into the first walk of its last number
+# before the run, for each LANES
+WALK_CASES = {2: (846, (233, 220), 120, 449), 3: (846, (255, 255), 136, 330), 4: (825, (250, 250), 11, 453)}
+
+
+def walks_in_a_row(run, delay, gaps, skew, into):
+    """Flows 7 and 8 rebase on lane 0 and walk back to back, and flow 9 on lane 1 loses a run during them."""
+    model = hm.HarderwijkModel(delay)
+    resume = 34 * (max(gaps) + 8) + 16
+    for flow, gap, shift in ((7, gaps[0], 0), (8, gaps[1], 17)):
+        for n in list(range(4)) + list(range(gap + 4, gap + 8)):
+            arrival = resume + shift + 34 * (n - gap - 4)
+            model.add_copy(hm.make_copy(arrival, "a", 0, flow, n))
+            model.add_copy(hm.make_copy(arrival + 30, "b", 0, flow, n))
+    walk = resume + delay - 16
+    first = (walk + into - 17) // 17 + 1
+    lost = range(first, first + run)
+    for k in range((walk + 4 * sum(gaps) + delay + 3000) // 17):
+        model.add_copy(hm.make_copy(17 * k + 17, "a", 1, 9, k, good=k not in lost))
+        model.add_copy(hm.make_copy(17 * k + 17 + skew, "b", 1, 9, k, good=k not in lost))
+    model.run()
+    return model, list(lost)
+
+
+def check_walks_in_a_row():
+    delay, gaps, skew, into = WALK_CASES[hm.LANES]
+    section("rebase over waiting cells: two walks of %d and %d in a row, D %d, a run of flow 9 %d cycles into them"
+            % (gaps[0], gaps[1], delay, into))
+    for run in (12, 62, 63, 64, 80, 100, 127, 128):
+        model, lost = walks_in_a_row(run, delay, gaps, skew, into)
+        counters = model.counters()
+        items = releases(model, 9)
+        rebases = 2 if run < 64 else 3
+        walked = holes_of(releases(model, 7)) + holes_of(releases(model, 8))
+        check("run of %d: %d window discards, %d rebases, only the run as holes"
+              % (run, counters["WINDOW_DISCARDS"], counters["REBASES"]),
+              in_order(items, 0) and holes_of(items) == lost and counters["WINDOW_DISCARDS"] == 0
+              and counters["LATE_OVERFLOW"] == 0 and counters["REBASES"] == rebases
+              and len(walked) == sum(gaps), (holes_of(items)[:2], counters))
 
 
 def check_late_store_at_skew():
@@ -634,7 +716,7 @@ def main():
     for step in (check_ais_and_header, check_r1, check_r2, check_r3, check_r4, check_r7, check_r8, check_r13,
                  check_r16, check_rule1, check_late_store_size, check_rule2, check_rule3, check_rule4, check_rule5,
                  check_loss_runs, check_lateness, check_rebase_late_copy, check_slide, check_slide_behind_walk,
-                 check_late_store_at_skew, check_loss_events, check_cases):
+                 check_walks_in_a_row, check_late_store_at_skew, check_loss_events, check_cases):
         step()
     failed = results.count(False)
     print("%d passed, %d failed" % (results.count(True), failed))

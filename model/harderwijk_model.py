@@ -276,15 +276,24 @@ class Slice:
             self.keep(copy, time, late=False)
             return "rebase"
 
-        # slide the window base to seq - 63 while a number from the new base on has arrived
-        passed = offset - (WINDOW - 1)
-        if offset < 2 * WINDOW - 1 and self.window_arrivals(flow, passed):
+        # slide the window base to seq - 63 while a number from seq - 64 on has arrived
+        if offset < 2 * WINDOW and self.window_arrivals(flow, offset - WINDOW):
             new_base = (seq - (WINDOW - 1)) % SEQ_MODULUS
             self.clear_passed(flow, self.base[flow], new_base)
             self.base[flow] = new_base
             self.toggle(copy.plane, flow, seq)
             self.keep(copy, time, late=False)
             return "slide"
+
+        # Rebase only the window base over waiting cells while a number from seq - 128 on has arrived. E and
+        # the gap stay for the engine, which walks from the newest waiting cell to this one.
+        if offset < 3 * WINDOW and self.window_arrivals(flow, offset - 2 * WINDOW):
+            self.counters["REBASES"] += 1
+            new_base = (seq - REBASE_BACK) % SEQ_MODULUS
+            self.base[flow] = new_base
+            self.rewrite(flow, new_base, seq)
+            self.keep(copy, time, late=False)
+            return "rebase over waiting cells"
 
         self.counters["WINDOW_DISCARDS"] += 1
         return "window discard"
@@ -417,9 +426,6 @@ class Slice:
         if self.closing == flow or not self.open[flow]:
             return time
         if "committed_seq" not in self.head:
-            offset, seq = self.rebuild(self.head)
-            if offset >= WINDOW:
-                return time
             return max(time, self.head["deadline"] - HOLE_LEAD_CYCLES)
         if self.next_number != self.head["committed_seq"]:
             return max(time, self.next_free)
@@ -437,10 +443,6 @@ class Slice:
                 self.drop_head()
                 continue
             if "committed_seq" not in self.head:
-                offset, seq = self.rebuild(self.head)
-                if offset >= WINDOW:
-                    self.drop_head()
-                    continue
                 if time < self.head["deadline"] - HOLE_LEAD_CYCLES:
                     return
                 self.commit(time)
