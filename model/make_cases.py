@@ -121,16 +121,42 @@ def late_table():
         print("%d, %s, %s" % (delay, row[0], row[1]))
 
 
+WALK_RUNS = (12, 62, 63, 64, 80, 100, 127, 128)
+
+
+def walks_table():
+    """Print the case of two walks in a row with a run of flow 9 behind them, for each run length."""
+    import check_model
+
+    delay, gaps, skew, into = check_model.WALK_CASES[hm.LANES]
+    print("D %d, walks of %d and %d, flow 9's plane b %d cycles behind, its last number before the run %d cycles "
+          "into the first walk" % (delay, gaps[0], gaps[1], skew, into))
+    print("run, delivered cells of flow 9 as holes, WINDOW_DISCARDS, REBASES, LATE_OVERFLOW, holes of flow 9")
+    for run in WALK_RUNS:
+        model, lost = check_model.walks_in_a_row(run, delay, gaps, skew, into)
+        holes = [r.seq for r in model.stream(0) if r.flow == 9 and r.hole]
+        values = model.counters(0)
+        print("%d, %d, %d, %d, %d, %d" % (run, len(set(holes) - set(lost)), values["WINDOW_DISCARDS"],
+                                         values["REBASES"], values["LATE_OVERFLOW"], len(holes)))
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the generated directed cases with the reference model")
     parser.add_argument("--out", default=CASES, help="folder for the case files")
     parser.add_argument("--late-table", action="store_true",
                         help="print the late store table of the specification instead")
+    parser.add_argument("--walks-table", action="store_true",
+                        help="print the figures of a run lost behind two walks in a row instead")
+    hm.add_size_options(parser)
     arguments = parser.parse_args()
+    hm.configure(arguments.lanes, arguments.late_entries)
 
     print("model at LANES %d, %d late entries" % (hm.LANES, hm.LATE_ENTRIES))
     if arguments.late_table:
         late_table()
+        return 0
+    if arguments.walks_table:
+        walks_table()
         return 0
     late_overflow(os.path.join(arguments.out, "murphi_late_overflow.txt"))
     return 0
