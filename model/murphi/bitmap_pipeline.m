@@ -9,7 +9,8 @@ const
   SEQ_CHOICES: 6;
   REQUESTS: 5;
   SKEW: 1;
-  SLIDE_MAX: 2 * WINDOW - 2;
+  SLIDE_MAX: 2 * WINDOW - 1;
+  WAITING_MAX: 3 * WINDOW - 1;
 
   -- design switches, all true for the decided design
   FORWARDING: true;
@@ -28,7 +29,7 @@ type
   kind_t: enum { COPY, ADVANCE };
 
   decision_t: enum {
-    KEEP, KEEP_LATE, DUPLICATE, OPEN, REBASE, SLIDE, DISCARD, MOVE
+    KEEP, KEEP_LATE, DUPLICATE, OPEN, REBASE, SLIDE, REBASE_WAITING, DISCARD, MOVE
   };
 
   request_t: record
@@ -183,16 +184,21 @@ begin
       r.decision := REBASE;
       r.expected := seq_diff(q.seq, SKEW);
       r.base := seq_diff(q.seq, SKEW);
-    elsif d <= SLIDE_MAX & window_arrival(a, b, w, d - (WINDOW - 1), WINDOW - 1) then
+    elsif d <= SLIDE_MAX & window_arrival(a, b, w, d - WINDOW, WINDOW - 1) then
       cover "slide" true;
       r.decision := SLIDE;
       r.base := seq_diff(q.seq, WINDOW - 1);
+    elsif d <= WAITING_MAX & d < HALF_SPACE
+          & window_arrival(a, b, w, (d >= 2 * WINDOW) ? d - 2 * WINDOW : 0, WINDOW - 1) then
+      cover "rebase over waiting cells" true;
+      r.decision := REBASE_WAITING;
+      r.base := seq_diff(q.seq, SKEW);
     else
       r.decision := DISCARD;
     end;
 
-    -- open and rebase rewrite both words from the new base
-    if r.decision = OPEN | r.decision = REBASE then
+    -- open and both rebases rewrite both words from the new base
+    if r.decision = OPEN | r.decision = REBASE | r.decision = REBASE_WAITING then
       r.word[0] := fresh_word(r.base);
       r.word[1] := 0;
       r.write[0] := true;
@@ -363,7 +369,7 @@ end;
 ruleset f: flow_t; c: choice_t do
   rule "issue advance"
     issued < REQUESTS & (!STALL_ON_WRITE | !stage_writes())
-    & reference_open[f] & seq_diff(c, reference_expected[f]) > 0 & seq_diff(c, reference_expected[f]) < WINDOW
+    & reference_open[f] & seq_diff(c, reference_expected[f]) > 0 & seq_diff(c, reference_expected[f]) < 2 * WINDOW
   ==>
   var
     q: request_t;

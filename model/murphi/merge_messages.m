@@ -13,7 +13,8 @@ const
   SEQUENCE_ERRORS: 1;
   SKEW: 1;
   REBASE_HOLES_MAX: 4;
-  SLIDE_MAX: 2 * WINDOW - 2;
+  SLIDE_MAX: 2 * WINDOW - 1;
+  WAITING_MAX: 3 * WINDOW - 1;
 
   -- design switches, all true for the decided design
   CONDITIONAL_CLEAR: true;
@@ -22,6 +23,7 @@ const
   ENGINE_CHECKS_CLOSING: true;
   REBASE_NEEDS_EMPTY_WINDOW: true;
   SLIDE_NEEDS_ARRIVAL: true;
+  REBASE_OVER_WAITING_CELLS: true;
 
 type
   flow_t: 0..FLOWS-1;
@@ -57,6 +59,7 @@ type
     first: first_t;
     marked: boolean;
     released: boolean;
+    passed_over: boolean;
   end;
 
 var
@@ -186,6 +189,7 @@ begin
     ghost[f][k].first := 2;
     ghost[f][k].marked := false;
     ghost[f][k].released := false;
+    ghost[f][k].passed_over := false;
   end;
   egress_valid[f] := false;
   undefine egress_next[f];
@@ -269,6 +273,7 @@ begin
     for j: cell_t do
       if j < flow_cells(f) & cell_seq(f, j) = n then
         assert !(ghost[f][j].marked & slot_busy[f][j]) "kept cell released as a hole";
+        assert !ghost[f][j].passed_over "delivered cell released as a hole";
         ghost[f][j].released := true;
       end;
     end;
@@ -375,9 +380,9 @@ begin
     rewrite_window(f, new_base);
     keep(x, f, k, s, false, wrong);
 
-  -- slide the window to s - (WINDOW - 1) while a number from there on has arrived
+  -- slide the window to s - (WINDOW - 1) while a number from s - WINDOW on has arrived
   elsif d <= SLIDE_MAX & window_has_arrival(f, 0)
-        & (!SLIDE_NEEDS_ARRIVAL | window_arrival_between(f, d - (WINDOW - 1), WINDOW - 1)) then
+        & (!SLIDE_NEEDS_ARRIVAL | window_arrival_between(f, d - WINDOW, WINDOW - 1)) then
     if window_arrival_between(f, 0, d - WINDOW) then
       cover "slide past a waiting cell" true;
       assert !wrong "copy with a sequence bit in error slides past a waiting cell";
@@ -394,20 +399,37 @@ begin
     base[f] := new_base;
     keep(x, f, k, s, false, wrong);
 
+  -- Rebase only the window base SKEW below the copy while a number from s - 2 * WINDOW on has arrived.
+  -- E and the gap stay, and the engine walks from the newest waiting cell to this one.
+  elsif REBASE_OVER_WAITING_CELLS & d <= WAITING_MAX & d < HALF_SPACE
+        & window_has_arrival(f, (d >= 2 * WINDOW) ? d - 2 * WINDOW : 0) then
+    cover "rebase over waiting cells" true;
+    new_base := seq_diff(s, SKEW);
+    base[f] := new_base;
+    rewrite_window(f, new_base);
+    keep(x, f, k, s, false, wrong);
+
   -- discard, so the copy does not count as the first
   elsif !wrong & ghost[f][k].first = x then
     ghost[f][k].first := 2;
+
+    -- a first good copy ahead of the window base is lost, unless the other plane's copy is kept
+    if d < HALF_SPACE then
+      ghost[f][k].passed_over := true;
+    end;
   end;
 end;
 
--- A copy of m with the window bit in error lands at m + WINDOW, which slides the window when m is at most
--- WINDOW - 2 past its base and a later number than m has arrived.
-function slide_reach(f: flow_t; m: seq_t): boolean;
+-- A copy of m with the window bit in error lands at m + WINDOW. The design keeps it where m lies in the
+-- window (an empty window rebases, an arrival from m on slides, any other arrival rebases the window
+-- base), and discards it beyond the window unless a number from m - WINDOW on has arrived.
+function window_bit_discarded(f: flow_t; m: seq_t): boolean;
 var
   d: seq_t;
 begin
   d := seq_diff(m, base[f]);
-  return d <= WINDOW - 2 & window_arrival_between(f, d + 1, WINDOW - 1);
+  return d >= WINDOW & d < 2 * WINDOW & window_has_arrival(f, 0)
+         & !window_arrival_between(f, d - WINDOW, WINDOW - 1);
 end;
 
 -- fabric: each plane sends a flow's cells in order, at most SKEW cells ahead of the other plane
@@ -434,16 +456,13 @@ ruleset x: plane_t; f: flow_t do
     sent[f][x] := sent[f][x] + 1;
   end;
 
-  -- A fault may also be a copy with the window bit set in error, but only where the copy must be
-  -- discarded: on a number at or after the window base, so that it lands beyond the window, while the
-  -- window holds an arrival, so that it cannot rebase, and while it cannot slide. Elsewhere the error is
-  -- undetectable, and its payload may leave under the wrong number.
+  -- A fault may also be a copy with the window bit set in error, but only where the design discards it.
+  -- Elsewhere the error is undetectable, and its payload may leave under the wrong number.
   rule "copy with a sequence bit in error"
     fabric_ready(x, f) & SEQUENCE_ERRORS = 1 & faults < FAULTS
-    & open[f] & !closing[f] & window_has_arrival(f, 0)
+    & open[f] & !closing[f]
     & (cell_seq(f, sent[f][x]) / WINDOW) % 2 = 0
-    & seq_diff(cell_seq(f, sent[f][x]), base[f]) < HALF_SPACE
-    & !slide_reach(f, cell_seq(f, sent[f][x]))
+    & window_bit_discarded(f, cell_seq(f, sent[f][x]))
   ==>
     faults := faults + 1;
     filter_good(x, f, sent[f][x], seq_add(cell_seq(f, sent[f][x]), WINDOW), true);
@@ -476,41 +495,37 @@ begin
   else
     assert open[d.flow] "descriptor of a closed flow";
     offset := (d.seq_low + DESC_SPACE - expected[d.flow] % DESC_SPACE) % DESC_SPACE;
-    if offset >= WINDOW then
-      free_slot(d.flow, d.slot);
-    else
-      -- commit: move E past the head and clear the positions it passes, before any hole leaves
-      engine_state := ENGINE_FILL;
-      engine_head := d;
-      engine_target := seq_add(expected[d.flow], offset);
-      engine_next := seq_diff(expected[d.flow], gap[d.flow]);
+    -- commit: move E past the head and clear the positions it passes, before any hole leaves
+    engine_state := ENGINE_FILL;
+    engine_head := d;
+    engine_target := seq_add(expected[d.flow], offset);
+    engine_next := seq_diff(expected[d.flow], gap[d.flow]);
 
-      -- clear from the window base where a slide has moved it past E, and never move the base back
-      start := base[d.flow];
-      if seq_diff(start, expected[d.flow]) >= HALF_SPACE then
-        start := expected[d.flow];
-      end;
-      behind := seq_diff(seq_add(engine_target, 1), start) >= HALF_SPACE;
-      if engine_next != engine_target & !behind then
-        for i: 0..WINDOW-1 do
-          m := seq_add(start, i);
-          if seq_diff(m, start) <= seq_diff(engine_target, start) then
-            if !CONDITIONAL_CLEAR | !arrived(d.flow, m) then
-              toggle(0, d.flow, m);
-            else
-              cover "passed arrival kept" true;
-            end;
+    -- clear from the window base where a slide has moved it past E, and never move the base back
+    start := base[d.flow];
+    if seq_diff(start, expected[d.flow]) >= HALF_SPACE then
+      start := expected[d.flow];
+    end;
+    behind := seq_diff(seq_add(engine_target, 1), start) >= HALF_SPACE;
+    if engine_next != engine_target & !behind then
+      for i: 0..WINDOW-1 do
+        m := seq_add(start, i);
+        if seq_diff(m, start) <= seq_diff(engine_target, start) then
+          if !CONDITIONAL_CLEAR | !arrived(d.flow, m) then
+            toggle(0, d.flow, m);
+          else
+            cover "passed arrival kept" true;
           end;
         end;
       end;
-      if !behind then
-        base[d.flow] := seq_add(engine_target, 1);
-      else
-        cover "commit behind the window base" true;
-      end;
-      expected[d.flow] := seq_add(engine_target, 1);
-      gap[d.flow] := 0;
     end;
+    if !behind then
+      base[d.flow] := seq_add(engine_target, 1);
+    else
+      cover "commit behind the window base" true;
+    end;
+    expected[d.flow] := seq_add(engine_target, 1);
+    gap[d.flow] := 0;
   end;
 end;
 
