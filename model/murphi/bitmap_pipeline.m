@@ -239,6 +239,8 @@ begin
       end;
       r.write[0] := true;
       r.base := after;
+    else
+      cover "advance behind the window base" true;
     end;
     r.expected := after;
 
