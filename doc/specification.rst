@@ -801,18 +801,19 @@ turns each design switch off in turn and fails unless every variant gives a coun
      - 2 flows (5 cells and 1 cell), window 4, sequence space 16, descriptor sequence 3 bits, skew 1
        cell, rebase hole limit 4, 1 late entry, 2 faults (each a lost copy or a copy with the window bit
        in error), 1 close, 1 reset, 3 fabric sequences (no jump, one number skipped, jump of 4)
-     - 7,782,844
-     - 252 s (2 threads)
+     - 9,255,896
+     - 158 to 277 s (2 threads)
      - no error, liveness proved
    * - ``bitmap_pipeline``
-     - 2 flows, window 4, sequence space 16, skew 1 cell, 5 requests (copies and advances)
-     - 3,475,954
-     - 38 s (2 threads)
+     - 2 flows, window 4, sequence space 16, skew 1 cell, 5 requests (copies of 0 to 5 and advances up
+       to 7 past E)
+     - 4,672,407
+     - 42 s (2 threads)
      - no error
 
-The copies with the window bit in error add no states to the message model, because each is discarded
-and leaves the state that a lost copy leaves. With ``SEQUENCE_ERRORS`` = 0 it has the same 7,782,844
-states.
+The copies with the window bit in error add no states to the message model, because under the present
+rules two faults never reach a copy that the design discards (see Sequence bit error), so the fault is
+never sent. With ``SEQUENCE_ERRORS`` = 0 the model has the same 9,255,896 states.
 
 The design's sizes are scaled down as follows.
 
@@ -829,12 +830,18 @@ The design's sizes are scaled down as follows.
    * - Sequence number, descriptor sequence
      - 16 bits, 7 bits
      - 4 bits, 3 bits
+   * - Offset of a queued head from E
+     - 0 to 127
+     - 0 to 7
    * - Skew, and so the rebase below the copy
      - 12 cells
      - 1 cell
-   * - Slide range (*s* − W)
-     - 64 to 126
-     - 4 to 6
+   * - Slide range (*s* − W), with an arrival from
+     - 64 to 127, *s* − 64
+     - 4 to 7, *s* − 4
+   * - Rebase over waiting cells (*s* − W), with an arrival from
+     - 64 to 191, *s* − 128
+     - 4 to 7, *s* − 8
    * - ``REBASE_HOLES_MAX``
      - 255
      - 4
@@ -843,8 +850,8 @@ The design's sizes are scaled down as follows.
      - the one entry taken
 
 The models made the following rules necessary, and each is stated in its section above. With the rule
-switched off a model gives the counterexample named. Each counterexample but the slide's is a testbench
-scenario under the same name in ``tests/cases``.
+switched off a model gives the counterexample named. Each counterexample but that of the rebase over
+waiting cells is a testbench scenario under the same name in ``tests/cases``.
 
 .. list-table::
    :header-rows: 1
@@ -859,12 +866,14 @@ scenario under the same name in ``tests/cases``.
    * - Conditional clear of the passed positions at the advance
      - after a late overflow the advance flips the position back
      - ``murphi_late_overflow``
-   * - Empty window for a rebase
-     - a jump rebases while old cells wait, and they leave as holes
+   * - Empty window for a rebase of E
+     - a copy 4 past the base rebases E while cells wait, and the rewrite clears the arrival of a kept
+       cell inside the new window
      - ``murphi_rebase_waits``
-   * - A slide needs an arrival from the new window base on
-     - a jump by the window slides it past the waiting cells, the cells after the jump then lie 4 or
-       more past E, and the engine drops them without a release
+   * - Rebase over waiting cells
+     - flow 0 loses 15 on both planes. A's and B's copies of 4 and A's copy of 5 lie 6 and 7 past the
+       base while 14 waits and are discarded. B's 5 then rebases the empty window past the hole limit,
+       and 4 leaves as a hole although both planes delivered it
      - none
    * - A close waits until the engine holds no head of the flow
      - the close completes with the head held, and the stale head leaves into the reopened flow
@@ -882,49 +891,63 @@ scenario under the same name in ``tests/cases``.
      - E moves under a copy in the pipeline, and a normal copy is filed as late
      - ``murphi_pipeline_advance``
 
+The switch ``SLIDE_NEEDS_ARRIVAL`` (a slide only while a number from *s* − 4 on has arrived) no longer
+gives a counterexample, so ``make model-variants`` fails on it (10,241,052 states, no error trace). The
+engine now reads every 3-bit offset as ahead and drops no head, and a slide without that arrival only
+moves the base further than the rebase over waiting cells would, so every check still holds.
+
 The model of the bitmap pipeline reads in one cycle, decides in the next and writes in the third, and
 the RTL has one more stage ahead of the decision. The scenario ``murphi_rebase_other_plane`` keeps the
-case in which the other plane's copy rebases a flow.
+case in which the other plane's copy rebases a flow. It and ``murphi_rebase_waits`` still hold the
+releases of the earlier rules, under which the first copy after the jump was discarded while 100 and 101
+waited, so the reference model now fails both. Under the present rules that copy rebases the window base
+over the waiting cells and leaves as data.
 
 The message model commits a head when the engine takes it and both planes have passed its cell, which
 stands for the commit at the hole phase. The commit moves E past the head, clears the passed positions
 from the later of E and the window base, moves the base to E unless it is already past it, and walks the
 rebase gap and then the skew below a rebasing cell, each number from the late store or as a hole. A
-rebase past the hole limit walks only the skew, and the order check accepts that one jump. The model also
-checks that the window base equals E whenever a flow rebases. The bitmap pipeline model sends one advance
-for a head with numbers to walk, which clears the passed positions in plane A and moves E and the base
-in the decision stage. Both models follow the present rules, as does the Python reference model.
+rebase past the hole limit walks only the skew, and the order check accepts that one jump. A rebase
+over waiting cells moves only the base, and the engine walks from the newest waiting cell to the copy.
+The model also checks that the window base equals E whenever a flow rebases with an empty window, and
+that a first good copy discarded ahead of the window never leaves as a hole unless the other plane's
+copy is kept. The bitmap pipeline model sends one advance for a head with numbers to walk, which clears
+the passed positions in plane A and moves E and the base in the decision stage. Both models follow the
+present rules, as does the Python reference model.
 
 Sequence bit error
 ------------------
 
 A fault of the message model can be a copy with the window bit (bit 6 in the design) set in error, in
-place of a lost copy. The model sends such a copy only where the design must discard it: on a number at
-or after the window base, while the window holds an arrival and while the copy cannot slide the window,
-that is while its number is the last of the window or no later number has arrived. The checks are the
-same as for every other copy, and the model finds each of these copies discarded.
+place of a lost copy. The model sends such a copy only where the design discards it: on a number 4 to 7
+past the window base while the window holds an arrival but none from 4 below that number on, so that
+the copy lands 8 to 11 past the base with no arrival from 8 below it on. The model reads it as behind
+and discards it. With two faults no run reaches such a copy, so the fault is never sent.
 
-The model leaves out the other copies with this error, because rule 7 keeps them and the checks would
-then report the payload under a wrong number. A copy of *n* that carries *n* + 64, with *n* at most 62
-past the window base, slides the window whenever a number after *n* has arrived, which is the usual case
-for the slower plane's copy. Its payload leaves as *n* + 64, and the real copies of *n* + 64 read as
-duplicates. The unit cannot detect this header error (see Header errors that stay undetectable), so the
-model does not check its outcome. Without the limit the model fails after 22,202 states on the following
-trace (plane A is 0, B is 1, and flow 0 sends 14, 15, 1, 2 and 3, with 0 skipped).
+The present rules keep every other copy with this error, and the checks would then report the payload
+under a wrong number. A copy of *n* that carries *n* + 64, with *n* in the window, rebases an empty
+window, slides the window while a number from *n* on has arrived, and otherwise rebases the window base
+over the waiting cells. The last case is new. It takes the faster plane's copy of the next number in
+steady traffic, which the earlier rules discarded. The unit cannot detect this header error (see Header
+errors that stay undetectable), so the model does not check its outcome. Without the limit the model
+fails after 670 states on the following trace (plane A is 0, B is 1, and flow 0 sends 14, 15, 1, 2 and
+3, with 0 skipped).
 
-#. A's copy of 14 opens flow 0 with E = W = 14, and A's copies of 15 and 1 are kept and queued. B's
-   copies of 14 and 15 are duplicates.
-#. A's copy of 2 is 4 past W while 15 and 1 have arrived, so rule 7 slides the window to 15, past the
-   waiting 14, and keeps the copy.
-#. B's copy of 1 arrives with the window bit set, as 5. It is 6 past W and 2 has arrived, so rule 7
-   slides the window to 2 and keeps the copy as 5.
+#. A's copy of 14 opens flow 0 with E = W = 14, and A's copy of 15 is kept and queued. B's copy of 14 is
+   a duplicate.
+#. A's copy of 1 arrives with the window bit set, as 5. It is 7 past W, no number from 1 on has
+   arrived, and 14 and 15 wait, so the window base is rebased to 4 and the copy is kept as 5.
 
 In the reference model at D = 564, with a full-rate flow and plane B 40 cycles behind, plane B's copy of
 150 carrying 214 sends the payload of 150 out a second time as 214. Then 9 copies overflow the late
 store, 61 are discarded outside the window, and 37 delivered numbers (177 to 213) leave as holes. With
 plane A losing 130 after a pause longer than D and plane B's copy of 130 carrying 194, the payload of 130
 leaves as 194, 9 copies overflow, 61 are discarded and 38 numbers leave as holes. With plane B's copy of
-130 bad instead, only 130 leaves as a hole.
+130 bad instead, only 130 leaves as a hole. The earlier rules gave the same figures. Plane A's copy of
+150 carrying 214, which the earlier rules discarded, now rebases the window base to 202 at D = 282,
+564 and 846. Plane B's copies of 148 and 149, still on their way, then read as behind. The engine walks
+150 to 213 at the deadline of 150 and sends the payload of 150 as 214, so every later copy of 150 to 214
+reads as behind too. 131 copies are discarded and 64 delivered numbers (150 to 213) leave as holes.
 
 What the models leave out
 -------------------------
@@ -934,8 +957,14 @@ What the models leave out
   cell of the other and is otherwise unbounded, so copies can run beyond the window of a waiting head and
   slide it. The direct E write and the filter's later move of the base are one step.
 * Faults. A lost copy and a bad copy are one event. The only header error is the window bit set in
-  error where the design discards the copy, as described above. Other header errors land in the window,
-  rebase an empty window or slide the window, which the design accepts, or read as behind.
+  error where the design discards the copy, as described above, and two faults never reach it. Other
+  header errors land in the window, rebase the window or slide it, which the design accepts, or read as
+  behind.
+* Distant copies. The sequence space of 16 reads a copy 8 or more past the base as behind, so the
+  models reach the rebase over waiting cells only for copies 4 to 7 past the base (64 to 127 in the
+  design), never its form for 8 to 11 past the base (128 to 191), nor the discard beyond it while cells
+  wait. The reference model checks both at 128 and 191 past the base, and the discard at 129 past the
+  newest arrival and at 192 past the base.
 * Sizes. The slot allocator and the cell buffer are unbounded (a slot is a cell), but slot leaks and
   double frees are checked. The 11-bit deadline is not modelled. A run has at most two faults, one
   close, one core reset, one skip or jump and one late entry. The second flow sends one cell, so the two
@@ -946,10 +975,16 @@ What the models leave out
   300 s. The rebase past the hole limit now comes from the jump of 4, with the limit at 4 rather than 6,
   which gave 7.8 million states and 284 s, and the restart behind E (a jump of half the space) is left
   out. With 6 requests the pipeline model passed 23 million states in 15 minutes on one thread without
-  finishing, so it runs with 5. The times were taken on a shared machine and vary with its load. On two
-  threads the message model takes 252 to 299 s, so a heavily loaded machine can stop it at the limit.
-* The pipeline model never has an advance that finds the window base already past its head, which then
-  writes E alone. The message model reaches that commit.
+  finishing, so it runs with 5. The rebase over waiting cells raised the message model from 7.8 to 9.3
+  million states. The times were taken on a shared machine and vary with its load. On two threads the
+  message model took 158 to 277 s in three runs of the same states, so a heavily loaded machine can stop
+  it at the limit.
+* The pipeline model's copies carry 0 to 5 from a flow at E = W = 0, so it reaches slides 4 and 5 past
+  the base and the rebase over waiting cells 5 past it. With copies of 0 to 7 it reaches the whole
+  slide range and passes with 19,068,293 states in 188 s on two threads, too close to the limit to be
+  the default.
+* Both models reach an advance that finds the window base already past its head, which then writes E
+  alone. In the pipeline model it follows a rebase over waiting cells.
 * The pipeline model has no queue or late store. It checks that the pipeline's words and decisions equal
   those of the same requests applied one at a time in issue order. It leaves out the direct E write of a
   head with nothing to walk and the 256-cycle clear.
