@@ -8,7 +8,16 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # spread the cells
-global_placement -density $placement_density
+# A level may place by timing and routability too. The timed placement sizes and buffers, and SLVT cells are barred
+# for it as for the repairs below, so that the SLVT share stays with synthesis and timing repair.
+if {[info exists placement_timing_driven] && $placement_timing_driven} {
+    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    global_placement -density $placement_density -timing_driven -virtual_cts -routability_driven
+    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    set_dont_use $::env(DONT_USE)
+} else {
+    global_placement -density $placement_density
+}
 
 # stitch the chains along the placement
 stitch_scan_chains $scan_chains $scan_partitions

@@ -35,7 +35,7 @@ set pairs [list \
     [list [lindex $cell_buffer 4] [lindex $cell_buffer 5]] \
     [list [lindex $cell_buffer 6] [lindex $cell_buffer 7]]]
 set column_width [expr {max([master_width [lindex $descriptors 0]], [master_width [lindex $flow_state 0]])}]
-set row_width [expr {4 * (2 * [master_width [lindex $cell_buffer 0]] + $pin_channel) + $column_width + [master_width [lindex $bitmaps 0]] + $pin_channel}]
+set row_width [expr {4 * (2 * [master_width [lindex $cell_buffer 0]] + $pin_channel) + $column_width + [master_width [lindex $bitmaps 0]] + $middle_channel}]
 set x [snap_down [expr {($width - $row_width) / 2}] $site_width]
 set y [snap_down [expr {($height - $row_depth) / 2}] $macro_grid]
 
@@ -44,7 +44,7 @@ set y [snap_down [expr {($height - $row_depth) / 2}] $macro_grid]
 set upper [expr {$y + $row_depth / 2 + $macro_grid}]
 foreach pair $pairs {
     if {$pair eq "middle"} {
-        set right [expr {$x + $column_width + $pin_channel}]
+        set right [expr {$x + $column_width + $middle_channel}]
         place_fixed [lindex $descriptors 0] [expr {$x + $column_width - [master_width [lindex $descriptors 0]]}] $y MY
         place_fixed [lindex $flow_state 0] [expr {$x + $column_width - [master_width [lindex $flow_state 0]]}] $upper MY
         place_fixed [lindex $bitmaps 0] $right $y R0

@@ -10,6 +10,11 @@ set memory_halo 1.0
 set row_margin 2.7
 set pin_channel 14.04
 
+# Widen the middle pair's channel to three pin channels, so that the filter's bitmap stages can stand beside the
+# bitmaps' pins. In a channel of 14 um they stood west of the memory row, and the read data crossed 130 um of
+# the row to reach them.
+set middle_channel 42.12
+
 # keep-out under the field: how far it reaches beyond the field, and its depth from the south edge
 set field_keepout_margin 5.0
 set field_keepout_depth 4.32
@@ -28,6 +33,10 @@ set route_time_limit 3600
 
 # placement
 set placement_density 0.68
+
+# Place by timing and routability. Placed by wire length alone, the late paths' wires ran 150 to 290 ps where
+# the best layers and a straight way take 25 to 50 ps, and the repairs' buffers crowded the router into detours.
+set placement_timing_driven 1
 
 # clock tree and repair
 set hold_margin 10
