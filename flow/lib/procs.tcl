@@ -421,3 +421,25 @@ proc serves_only {inst members} {
     }
     return 1
 }
+
+# Keep the buffers that the timed placement left alone on a port, which the port buffering passes by. Later repairs
+# could take such a buffer out and leave the port on logic.
+proc keep_port_repeaters {earlier_cells} {
+    set kept 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1} {
+            continue
+        }
+        set inst [[lindex $iterms 0] getInst]
+        if {[dict exists $earlier_cells [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+    puts "kept $kept repeaters of the timed placement on ports"
+}
