@@ -230,3 +230,19 @@ other checks by their flow or sign-off step. Cycle figures use 0.709 ns and D fr
        meets that test in steady traffic too. The specification gives the outcome among the header errors
        that stay undetectable.
      - test=review_window (a plane B copy with bit 6 in error, checked as the header error table gives it)
+   * - A12
+     - Two flows of a slice rebase on gaps of 200 to 255 back to back, so a full-rate flow of the slice
+       waits about 2,000 cycles, and it loses a run of 63 to about 100 numbers meanwhile. Its window base
+       had slid to 63 below its newest cell, so the copy after the run lay 127 or more past it, beyond the
+       slide, and a rebase needed an empty window. The delivered copies were discarded until the waiting
+       cells had left, and 29 to 47 of them left as holes.
+     - high
+     - The slide reaches 127 past the base with an arrival from 64 below the copy on, so a run of 63 slides.
+       A longer run rebases the window base over the waiting cells while a number from 128 below the copy
+       on has arrived, and the engine walks from the newest waiting cell, reading the 7-bit descriptor
+       sequence as 0 to 127 ahead of E. A gap of 128 or more while cells wait still discards until they
+       have left, which is a stated limit, and a single sequence bit 6 or 7 error on a copy of a flow whose
+       cells wait now rebases the window too (header error table).
+     - test=review_window (lost run behind two walks, runs of 63 and 80), test=review_merge (rebase
+       forwarded to the next copy), test=replays (murphi_rebase_waits, murphi_rebase_other_plane), the
+       message model's switch REBASE_OVER_WAITING_CELLS (``make model-variants``)

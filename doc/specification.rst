@@ -635,7 +635,11 @@ cells as holes, against 264 to 549 delivered cells as holes before). The same ho
 heads wait behind the walk of another head of its slice. In the testbench's run ``review_window`` such a
 flow loses runs of 12, 15, 40 and 62 numbers during a walk of 221 holes, with 0 window discards and 0
 delivered cells as holes, and the reference model gives the same for runs of 12, 15, 40, 50, 62 and 63
-at ``LANES`` = 2, 3 and 4. A run of 64 or more rebases (see Rebase).
+at ``LANES`` = 2, 3 and 4. A run of 64 or more rebases (see Rebase). Behind two walks in a row (gaps of 233
+and 220 numbers at ``LANES`` = 2, 255 and 255 at ``LANES`` = 3, 250 and 250 at ``LANES`` = 4), the reference
+model sends exactly the lost run as holes, with no window discard, for runs of 12, 62, 63, 64, 80, 100, 127
+and 128 numbers. The run of 63 slides, and the longer runs rebase, over the waiting cells where these still
+wait. The testbench's run ``review_window`` checks the same for runs of 63 and 80 at ``LANES`` = 2.
 
 Two smaller limits follow from the pipeline. A copy decided before the advance of its flow still uses
 the old E, so it can be kept under a number that the walk has already passed. It goes to the late
@@ -800,12 +804,20 @@ bits [9:8] in error give a slice discard. The errors below pass.
        read as late, so the late store overflows and copies fall outside the window, and a few dozen
        delivered numbers leave as holes (Protocol models, Sequence bit error). A number *n* that the
        other plane lost leaves as a hole.
+   * - Sequence bit 6 set in error on a copy of *n* while older cells of the flow wait and no number from
+       *n* on has arrived (the faster plane's copy in steady traffic)
+     - The copy rebases the window over the waiting cells to *n* + 52 and is kept as *n* + 64. The engine
+       walks the numbers from the newest waiting cell to *n* + 63, the real copies of *n* to *n* + 51 read
+       as behind and are discarded (``WINDOW_DISCARDS``), and they leave as holes. In the reference model
+       plane A's copy of 150 with bit 6 in error, in steady traffic at D = 282, 564 and 846, sends 64
+       delivered numbers as holes, with 131 window discards.
    * - Sequence bit 7 set in error on a copy of *n* while older cells of the flow wait, with *n* at most
        63 behind the newest arrived number
      - The copy rebases the window over the waiting cells and is kept as *n* + 128. The engine walks the
        numbers from the newest waiting cell to *n* + 127 and sends those not in the late store as holes,
        and the real copies below the new base read as behind and are discarded (``WINDOW_DISCARDS``)
-       until the sequence reaches it.
+       until the sequence reaches it. In the reference model plane B's copy of 100 with bit 7 in error
+       sends 125 delivered numbers as holes, with 254 window discards.
    * - Sequence bit 15 set, or any sequence bit cleared, in error
      - The copy reads as behind E and is discarded (``WINDOW_DISCARDS``).
 
