@@ -646,3 +646,14 @@ the sum over the global route stage's last congestion report, after its repair.
      - 0
      - 0 (router and sign-off)
      - 76,581, 69,707, 27,753 synthesized
+   * - `walks-in-a-row-layout <walks-in-a-row-layout.rst>`_
+     - caa2ec3
+     - merge_slice, harderwijk
+     - final (merge slice and top), after six other merge slice runs in the record; sign-off slack and
+       electrical of both
+     - +6.85 (merge_slice), +5.27 (harderwijk); +5.84 and +7.66 (sign-off)
+     - 0.0, 0.0
+     - +8.57, +8.02 (FF)
+     - 0
+     - 0 (router)
+     - 76,254 (merge_slice synthesized)
