@@ -31,8 +31,8 @@ class slice_model;
   bit [15:0] flow_next [LOCAL_FLOWS];
   bit [63:0] flow_arrived [LOCAL_FLOWS];
 
-  // The filter's window base runs ahead of E after a slide, and the rebase gap waits for the
-  // rebasing cell's walk.
+  // The filter's window base runs ahead of E after a slide or a rebase over waiting cells, and the
+  // rebase gap waits for the rebasing cell's walk.
   bit [15:0] flow_base [LOCAL_FLOWS];
   bit [15:0] flow_gap [LOCAL_FLOWS];
 
@@ -271,14 +271,27 @@ class slice_model;
       return;
     end
 
-    // Slide the base to seq - 63 while an arrived number stays in the window. The cells of arrived
+    // Slide the base to seq - 63 while seq - 64 or a later number has arrived. The cells of arrived
     // numbers that it passes still wait and leave late, and their positions go to the numbers 64 on.
-    if (distance <= 2 * WINDOW - 2 && (relative >> (distance - WINDOW + 1)) != 0) begin
+    if (distance <= 2 * WINDOW - 1 && (relative >> (distance - WINDOW)) != 0) begin
       judgement = JUDGED_SLID;
       for (bit [15:0] passed = flow_base[flow]; passed != seq - 16'(WINDOW - 1); passed++) begin
         flow_arrived[flow][passed[5:0]] = 0;
       end
       flow_base[flow] = seq - 16'(WINDOW - 1);
+      flow_arrived[flow][seq[5:0]] = 1;
+      enqueue(flow, seq, payload, now);
+      return;
+    end
+
+    // Rebase over waiting cells while a number from seq - 128 on has arrived. Only the window base
+    // moves, and E and the gap stay, so the engine walks from the newest waiting cell up to seq.
+    if (distance <= 2 * WINDOW - 1
+        || (distance <= 3 * WINDOW - 1 && (relative >> (distance - 2 * WINDOW)) != 0)) begin
+      judgement = JUDGED_REBASED;
+      counters[COUNT_REBASES]++;
+      flow_base[flow] = seq - 16'(REBASE_BACK);
+      flow_arrived[flow] = 0;
       flow_arrived[flow][seq[5:0]] = 1;
       enqueue(flow, seq, payload, now);
       return;
@@ -358,11 +371,8 @@ class slice_model;
         pop_head();
         continue;
       end
+      // a queued head reads as 0 to 127 ahead of E
       ahead = int'(7'(head.seq[6:0] - flow_next[head.flow][6:0]));
-      if (ahead >= WINDOW) begin
-        pop_head();
-        continue;
-      end
       if (now < head.deadline - HOLE_LEAD_CYCLES - (ahead > 0 || flow_gap[head.flow] != 0 ? ADVANCE_LEAD : 0)) begin
         break;
       end
