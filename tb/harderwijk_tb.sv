@@ -3156,19 +3156,36 @@ module harderwijk_tb;
     set_delay(0, DELAY_RESET);
   endtask
 
-  // Flow 30 of every slice opens at 100 and, once that cell has left, rebases at 526 on plane A. Plane
-  // B's copy of 596 ends a cycle later and is decided right after the rebase. The only arrival is then
-  // 526, which lies more than 63 numbers behind 596 and outside its last 12, so the copy slides nothing
-  // and is discarded.
+  // Flow 30 of every slice opens at 100 and, once that cell has left, rebases at 526 on plane A, which
+  // sets E and the window base to 514. Plane B's copy of 596 ends a cycle later and is decided right after
+  // the rebase. Against the rebased base and map it lies 82 ahead with only 526 arrived, so it slides
+  // nothing and rebases the window over the waiting cell of 526 instead, leaving E at 514. The engine
+  // then walks 514 to 525 ahead of 526 and 527 to 595 ahead of 596, 81 holes in all. Against the state
+  // before the rebase the copy would rebase the flow to 584 itself, and 526 would leave under another number.
   localparam bit [15:0] FORWARD_OPEN = 16'd100;
   localparam bit [15:0] FORWARD_REBASE = 16'd526;
   localparam bit [15:0] FORWARD_FOLLOWER = 16'd596;
+  localparam int FORWARD_HOLES = 81;
 
   task automatic test_rebase_forwarding();
     longint start;
+    bit [31:0] counted [SLICES][3];
+    bit [31:0] rebases;
+    bit [31:0] holes;
+    bit [31:0] discards;
+    int walked;
+    string outcome;
     $display("%0d: rebase forwarded to the next copy: flow 30 rebases at %0d, then a copy of %0d on the other plane",
              cycle, FORWARD_REBASE, FORWARD_FOLLOWER);
     set_timing(1, ORDER_SLACK);
+
+    // count from the present values, since the phase before leaves its own
+    for (int s = 0; s < slice_count; s++) begin
+      read_register(slice_address(s, SLICE_REBASES), counted[s][0]);
+      read_register(slice_address(s, SLICE_HOLES), counted[s][1]);
+      read_register(slice_address(s, SLICE_WINDOW_DISCARDS), counted[s][2]);
+    end
+    start_logs();
     start = cycle + 20;
     for (int s = 0; s < SLICES; s++) begin
       race_inject(s, 0, 0, 8'd30, FORWARD_OPEN, start);
@@ -3176,9 +3193,40 @@ module harderwijk_tb;
       race_inject(s, 1, 1, 8'd30, FORWARD_FOLLOWER, start + DELAY_RESET + 61);
     end
     drain("rebase forwarded to the next copy", DELAY_RESET + 2000);
+    stop_logs();
+
     for (int s = 0; s < slice_count; s++) begin
+      walked = 0;
+      outcome = "nothing";
+      foreach (u_scoreboard.release_log[i]) begin
+        release_record_t record;
+        record = u_scoreboard.release_log[i];
+        if (record.stream == s && record.flow == 8'd30) begin
+          if (record.seq > FORWARD_REBASE && record.seq < FORWARD_FOLLOWER) begin
+            walked += record.hole;
+          end
+          if (record.seq == FORWARD_FOLLOWER) begin
+            outcome = record.hole ? "a hole" : "data";
+          end
+        end
+      end
+      read_register(slice_address(s, SLICE_REBASES), rebases);
+      read_register(slice_address(s, SLICE_HOLES), holes);
+      read_register(slice_address(s, SLICE_WINDOW_DISCARDS), discards);
+      rebases -= counted[s][0];
+      holes -= counted[s][1];
+      discards -= counted[s][2];
+      $display("rebase forwarded to the next copy: slice %0d, %0d rebases, %0d holes, %0d window discards, seq %0d left as %s after %0d holes",
+               s, rebases, holes, discards, FORWARD_FOLLOWER, outcome, walked);
+      if (rebases != 2 || holes != 32'(FORWARD_HOLES) || discards != 0 || outcome != "data"
+          || walked != int'(FORWARD_FOLLOWER - FORWARD_REBASE) - 1) begin
+        fail($sformatf("rebase forwarded to the next copy: slice %0d: %0d rebases, %0d holes, %0d window discards, seq %0d left as %s after %0d holes, expected 2, %0d, 0 and data after %0d",
+                       s, rebases, holes, discards, FORWARD_FOLLOWER, outcome, walked, FORWARD_HOLES,
+                       int'(FORWARD_FOLLOWER - FORWARD_REBASE) - 1));
+      end
       check_counter(s, COUNT_KEPT, "rebase forwarded to the next copy");
-      check_counter(s, COUNT_WINDOW_DISCARDS, "rebase forwarded to the next copy");
+      check_counter(s, COUNT_REBASES, "rebase forwarded to the next copy");
+      check_counter(s, COUNT_HOLES, "rebase forwarded to the next copy");
     end
   endtask
 
@@ -3399,6 +3447,108 @@ module harderwijk_tb;
     end
   endtask
 
+  // Flows 7 and 8 share lane 0 and rebase on gaps of 233 and 220 numbers, flow 8's cell 17 cycles after
+  // flow 7's, so their walks run back to back. Flow 9 on lane 1 loses a run during the first walk while
+  // its heads wait behind both walks. The gaps go by in the idle time between the two bursts, since
+  // only their numbers matter. Slice 0 loses a run of 63, which slides on the number 64 below the next
+  // copy, and slice 1 a run of 80, which rebases the flow over its waiting cells.
+  localparam int TWO_WALKS_EDGE = 4;
+  localparam int TWO_WALKS_GAP_FIRST = 233;
+  localparam int TWO_WALKS_GAP_SECOND = 220;
+  localparam int TWO_WALKS_LEAD_B = 30;
+  localparam int TWO_WALKS_SKEW = 120;
+  localparam int TWO_WALKS_RUN_START = 449;
+  localparam int TWO_WALKS_CASES = 2;
+
+  task automatic test_run_behind_walks();
+    int lengths [TWO_WALKS_CASES] = '{63, 80};
+    int want_rebases [TWO_WALKS_CASES] = '{2, 3};
+    longint start;
+    longint back;
+    longint walk_start;
+    int first_lost;
+    int flow9_cells;
+    int lost_holes;
+    int other_holes;
+    int late_data;
+    int delivered;
+    bit [31:0] discards;
+    bit [31:0] holes;
+    bit [31:0] rebases;
+    $display("%0d: lost run behind two walks: flows 7 and 8 rebase on gaps of %0d and %0d, flow 9 loses %0d and %0d numbers during the first walk",
+             cycle, TWO_WALKS_GAP_FIRST, TWO_WALKS_GAP_SECOND, lengths[0], lengths[1]);
+    set_timing(1, 1024 - RELEASE_LIMIT);
+    for (int c = 0; c < TWO_WALKS_CASES; c++) begin
+      set_delay(c, DELAY_MAX);
+    end
+    start_logs();
+    start = cycle + 20;
+
+    // come back once both windows are empty
+    back = start + 2 * TWO_WALKS_EDGE * CELL_PERIOD + DELAY_MAX + 100;
+    walk_start = back + CELL_PERIOD + DELAY_MAX - HOLE_LEAD_CYCLES;
+    first_lost = (DELAY_MAX + 100 + TWO_WALKS_RUN_START) / CELL_PERIOD;
+    flow9_cells = (2 * DELAY_MAX + 4 * (TWO_WALKS_GAP_FIRST + TWO_WALKS_GAP_SECOND) + 300) / CELL_PERIOD;
+
+    // flows 7 and 8 alternate on lane 0, flow 9 runs on lane 1 from D before the first walk
+    for (int c = 0; c < TWO_WALKS_CASES; c++) begin
+      lane_flows(c * LANES, CELL_PERIOD, start, 2 * TWO_WALKS_EDGE, 1, 8'(7), 1, 16'(0));
+      u_fabric.lane_add_flow(c * LANES, 8'(8), 16'(0));
+      u_fabric.set_skew(c * LANES, 0, TWO_WALKS_LEAD_B);
+      lane_flows(c * LANES + 1, CELL_PERIOD, walk_start - DELAY_MAX - 100, flow9_cells, 1, 8'(9), 1, 16'(0));
+      u_fabric.set_skew(c * LANES + 1, 0, TWO_WALKS_SKEW);
+      for (int k = 0; k < lengths[c]; k++) begin
+        lose_both(c, 8'(9), 16'(first_lost + k));
+      end
+    end
+
+    // the last 4 numbers of each flow after its gap
+    wait (cycle >= start + 2 * TWO_WALKS_EDGE * CELL_PERIOD + 2);
+    for (int c = 0; c < TWO_WALKS_CASES; c++) begin
+      lane_flows(c * LANES, CELL_PERIOD, back, 2 * TWO_WALKS_EDGE, 1, 8'(7), 1, 16'(TWO_WALKS_EDGE + TWO_WALKS_GAP_FIRST));
+      u_fabric.lane_add_flow(c * LANES, 8'(8), 16'(TWO_WALKS_EDGE + TWO_WALKS_GAP_SECOND));
+    end
+    drain("lost run behind two walks", flow9_cells * CELL_PERIOD + 2 * DELAY_MAX + 2000);
+    stop_logs();
+
+    for (int c = 0; c < TWO_WALKS_CASES; c++) begin
+      lost_holes = 0;
+      other_holes = 0;
+      late_data = 0;
+      foreach (u_scoreboard.release_log[i]) begin
+        release_record_t record;
+        record = u_scoreboard.release_log[i];
+        if (record.stream == c && record.flow == 8'(9)) begin
+          if (int'(record.seq) >= first_lost && int'(record.seq) < first_lost + lengths[c]) begin
+            lost_holes += record.hole;
+            late_data += !record.hole;
+          end else begin
+            other_holes += record.hole;
+          end
+        end
+      end
+      delivered = delivered_holes(c);
+      read_register(slice_address(c, SLICE_WINDOW_DISCARDS), discards);
+      read_register(slice_address(c, SLICE_HOLES), holes);
+      read_register(slice_address(c, SLICE_REBASES), rebases);
+      $display("lost run behind two walks: slice %0d, gaps %0d and %0d, plane B %0d behind, run of %0d from %0d cycles into the first walk: %0d window discards, %0d holes, %0d rebases, %0d delivered cells of flow 9 left as holes",
+               c, TWO_WALKS_GAP_FIRST, TWO_WALKS_GAP_SECOND, TWO_WALKS_SKEW, lengths[c], TWO_WALKS_RUN_START, discards,
+               holes, rebases, other_holes);
+      if (discards != 0 || other_holes != 0 || delivered != 0 || lost_holes != lengths[c] || late_data != 0) begin
+        fail($sformatf("lost run behind two walks: slice %0d, run of %0d: %0d window discards, %0d delivered cells of flow 9 and %0d of the slice left as holes, %0d of its lost numbers as holes",
+                       c, lengths[c], discards, other_holes, delivered, lost_holes));
+      end
+      if (rebases != 32'(want_rebases[c])
+          || holes != 32'(TWO_WALKS_GAP_FIRST + TWO_WALKS_GAP_SECOND + lengths[c])) begin
+        fail($sformatf("lost run behind two walks: slice %0d, run of %0d: %0d rebases and %0d holes, expected %0d and %0d",
+                       c, lengths[c], rebases, holes, want_rebases[c],
+                       TWO_WALKS_GAP_FIRST + TWO_WALKS_GAP_SECOND + lengths[c]));
+      end
+      check_counter(c, COUNT_KEPT, "lost run behind two walks");
+      set_delay(c, DELAY_RESET);
+    end
+  endtask
+
   //--------------------------------------------------------------------------------------------
   // fill the late store to LANES x 12 copies, by a lost burst and by a rebase
 
@@ -3534,6 +3684,8 @@ module harderwijk_tb;
         test_walk_beside();
         restart("review window: lost run beside a walk");
         test_walk_lost_run();
+        restart("review window: lost run behind two walks");
+        test_run_behind_walks();
       end
       "review_reset": test_review_reset();
       "review_state": begin
@@ -3563,6 +3715,7 @@ module harderwijk_tb;
       "stall_recovery": test_stall_recovery();
       "walk_beside": test_walk_beside();
       "walk_lost_run": test_walk_lost_run();
+      "run_behind_walks": test_run_behind_walks();
       "late_store_full": test_late_store_full();
       "rebase_late_copy": test_rebase_late_copy();
       "short_copies": test_short_copies();
