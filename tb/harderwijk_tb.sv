@@ -3488,9 +3488,10 @@ module harderwijk_tb;
     back = start + 2 * TWO_WALKS_EDGE * CELL_PERIOD + DELAY_MAX + 100;
     walk_start = back + CELL_PERIOD + DELAY_MAX - HOLE_LEAD_CYCLES;
     first_lost = (DELAY_MAX + 100 + TWO_WALKS_RUN_START) / CELL_PERIOD;
-    flow9_cells = (2 * DELAY_MAX + 4 * (TWO_WALKS_GAP_FIRST + TWO_WALKS_GAP_SECOND) + 300) / CELL_PERIOD;
+    flow9_cells = (DELAY_MAX + 100 + 4 * (TWO_WALKS_GAP_FIRST + TWO_WALKS_GAP_SECOND) + 500) / CELL_PERIOD;
 
-    // flows 7 and 8 alternate on lane 0, flow 9 runs on lane 1 from D before the first walk
+    // flows 7 and 8 alternate on lane 0, flow 9 runs on lane 1 from D before the first walk to 500
+    // cycles after the second
     for (int c = 0; c < TWO_WALKS_CASES; c++) begin
       lane_flows(c * LANES, CELL_PERIOD, start, 2 * TWO_WALKS_EDGE, 1, 8'(7), 1, 16'(0));
       u_fabric.lane_add_flow(c * LANES, 8'(8), 16'(0));
