@@ -13,16 +13,15 @@ rows (see Power and IR drop). The top is therefore not signed off by the command
 that the project measured is met.
 
 The repository's present commit differs from release 1.0 in the merge slice's RTL and layout (the
-defect mends of ``runs/defect-mends-signoff.rst`` and ``runs/slide-late-store-layout.rst``) and in the
-top's layout. Its outline, pins, bumps and grid are those below. In its sign-off run
-(``runs/slide-late-store-signoff.rst``) the assembler gives SIGNOFF PASS, the merge slice SIGNOFF OPEN
-on slew at six pins, and the top SIGNOFF FAIL on the minimum period that the merge slice's Liberty view
-carries, besides its four IR drop items on 'tool:' rows. The merge slice draws 150.0 mW and the unit
-703.9 mW. Flat timing there misses setup at SS by 11.31 ps on a path inside every slice (the bitmaps'
-read data into ``u_filter.d_map[6]``) and meets hold. The unit Liberty of that run carries the slice's
-miss as a minimum period of 0.720 ns on ``clk_core``, so do not take its views for a chip at 1.41 GHz;
-take the hand-off views of release 1.0 until a new slice layout closes. Every other figure in these notes
-is of run 47 unless it names another run.
+defect mends of ``runs/defect-mends-signoff.rst``, ``runs/slide-late-store-layout.rst`` and
+``runs/walks-in-a-row-layout.rst``, and a middle pin channel of 42 µm inside the slice) and in the top's
+layout. Its outline, pins, bumps and grid are those below. In its sign-off run
+(``runs/walks-in-a-row-signoff.rst``) the merge slice and the assembler give SIGNOFF PASS and the top
+SIGNOFF OPEN with only its four IR drop items open on 'tool:' rows. The merge slice draws 151.8 mW and the unit 712.3 mW. Flat timing there meets every path inside the partitions and misses on two of the top's egress ports, by 1.96 ps of
+setup at SS on ``eg_data[974]`` and by 0.07 ps of hold at FF in the shift mode from ``eg_ready[2]``; time
+those ports with that in mind.
+The hand-off views of that run carry the slice's new layout, whose Liberty view no longer sets a minimum
+period over the clock. Every other figure in these notes is of run 47 unless it names another run.
 
 
 Outline and pins

@@ -657,3 +657,14 @@ the sum over the global route stage's last congestion report, after its repair.
      - 0
      - 0 (router)
      - 76,254 (merge_slice synthesized)
+   * - `walks-in-a-row-signoff <walks-in-a-row-signoff.rst>`_
+     - 3710d41
+     - all
+     - every level to GDS and signed off: merge slice and assembler SIGNOFF PASS, the top SIGNOFF OPEN on
+       its four IR 'tool:' rows; flat timing misses on two of the top's egress ports
+     - +5.84, +4.68, +7.66 (sign-off); -1.96 (flat, func SS)
+     - 0.0, 0.0, 0.0
+     - +7.89, +8.10, +6.78 (FF); -0.07 (flat, shift FF)
+     - 0
+     - 0 (router and sign-off)
+     - 76,242, 69,707, 27,748 synthesized

@@ -71,20 +71,20 @@ harderwijk,bench_slide_pairs_duplicate,3
 harderwijk,bench_slide_pairs_inside_window,3
 harderwijk,bench_slide_pairs_other_plane,3
 harderwijk,bench_slide_pairs_second_slide,3
-harderwijk,cell_area_um2,6592.26
+harderwijk,cell_area_um2,6963.34
 harderwijk,cells_per_kcycle_per_lane,235
 harderwijk,core_area_um2,245906
 harderwijk,die_area_um2,245906
 harderwijk,excepted_endpoints,8286
 harderwijk,exceptions,21
-harderwijk,hold_slack_ns,0.007018
+harderwijk,hold_slack_ns,0.006776
 harderwijk,max_delays_ns,10.709
 harderwijk,period_ns,0.709
-harderwijk,power_mw,703.867
-harderwijk,setup_slack_ns,0.010315
+harderwijk,power_mw,712.264
+harderwijk,setup_slack_ns,0.007663
 harderwijk,synth_cells,27748
 harderwijk,timed_endpoints,31641
-harderwijk,wire_length_um,739076
+harderwijk,wire_length_um,763400
 merge_slice,bench_advance_pairs_duplicate,3
 merge_slice,bench_advance_pairs_inside_window,3
 merge_slice,bench_advance_pairs_other_plane,3
@@ -120,10 +120,10 @@ merge_slice,core_area_um2,42920.3
 merge_slice,die_area_um2,42920.3
 merge_slice,excepted_endpoints,0
 merge_slice,exceptions,4
-merge_slice,hold_slack_ns,0.006721
+merge_slice,hold_slack_ns,0.007888
 merge_slice,period_ns,0.709
-merge_slice,power_mw,149.956
-merge_slice,setup_slack_ns,0.002833
-merge_slice,synth_cells,76581
-merge_slice,timed_endpoints,107862
-merge_slice,wire_length_um,1.00434e+06
+merge_slice,power_mw,151.826
+merge_slice,setup_slack_ns,0.005843
+merge_slice,synth_cells,76242
+merge_slice,timed_endpoints,107890
+merge_slice,wire_length_um,1.01524e+06
