@@ -102,4 +102,5 @@ and a hold margin on ``eg_ready`` in the top's timing ECO would likely mend them
 Not run
 -------
 
-No release run was made, and ``make ci`` was not run on these commits on this machine.
+No release run was made. ``make ci`` passed on a clean checkout of commit 1494104, which adds only
+documents, records, pictures and ``signoff/pending`` to 3710d41, in 24 minutes.
