@@ -34,6 +34,9 @@ package harderwijk_pkg;
   localparam int HOLE_LEAD_CYCLES = 16;
   localparam int LATE_ENTRIES = LANES * 12;
   localparam int GAP_BITS = 8;
+
+  // descriptor slot of a jump, never given to a cell
+  localparam int JUMP_SLOT = SLOTS - 1;
   localparam int REBASE_HOLES_MAX = (1 << GAP_BITS) - 1;
 
   // release delay in clk_core cycles (200 ns, 400 ns, 600 ns)

@@ -10,6 +10,7 @@ module descriptor_queue
   input  logic                                 push_valid,
   input  logic [DESC_BITS-1:0]                 push_descriptor,
   output logic [SLOT_BITS:0]                   write_pointer,
+  output logic                                 room,
 
   // prefetched head
   output logic                                 head_valid,
@@ -18,6 +19,10 @@ module descriptor_queue
 );
 
   localparam int HEAD_ENTRIES = 2;
+
+  // Keep room for the pushes of three decisions in flight and the filter's pending pushes, two each at a
+  // rebase over waiting cells.
+  localparam int ROOM_MARGIN = 12;
 
   // pointers into the memory
   logic [SLOT_BITS:0]          read_pointer;
@@ -28,13 +33,13 @@ module descriptor_queue
   logic [DESC_BITS-1:0]        held [HEAD_ENTRIES];
   logic [1:0]                  held_count;
   logic [1:0]                  in_use;
-  logic                        room;
+  logic                        head_room;
   logic [DESC_BITS-1:0]        memory_rdata;
 
   // Reads use the cycles without a push, so a push is never held back.
   assign in_use = held_count + {1'b0, fetch_wait};
-  assign room = in_use < 2'(HEAD_ENTRIES) || (in_use == 2'(HEAD_ENTRIES) && head_take && !fetch_wait);
-  assign fetch = !push_valid && read_pointer != write_pointer && room;
+  assign head_room = in_use < 2'(HEAD_ENTRIES) || (in_use == 2'(HEAD_ENTRIES) && head_take && !fetch_wait);
+  assign fetch = !push_valid && read_pointer != write_pointer && head_room;
 
   sram_256x34 u_memory (
     .clk   (clk),
@@ -60,6 +65,15 @@ module descriptor_queue
       end
       fetch_wait <= fetch;
       held_count <= held_count + 2'(fetch_wait) - 2'(head_take);
+    end
+  end
+
+  // room for a decision's pushes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room <= 1'b1;
+    end else begin
+      room <= (write_pointer - read_pointer) + (SLOT_BITS + 1)'(in_use) < (SLOT_BITS + 1)'(SLOTS - ROOM_MARGIN);
     end
   end
 

@@ -36,6 +36,7 @@ module duplicate_filter
   output logic                                 slot_take,
 
   // descriptor queue
+  input  logic                                 queue_room,
   output logic                                 push_valid,
   output logic [DESC_BITS-1:0]                 push_descriptor,
 
@@ -62,6 +63,7 @@ module duplicate_filter
   input  logic [LOCAL_FLOW_BITS-1:0]           engine_state_flow,
   input  logic [SEQ_BITS-1:0]                  engine_state_next,
   input  logic                                 engine_state_open,
+  input  logic [GAP_BITS-1:0]                  engine_state_gap,
 
   // flow state writes of every source
   output logic                                 state_write_valid,
@@ -130,6 +132,7 @@ module duplicate_filter
   logic [GAP_BITS-1:0]         w_gap;
   logic                        w_slide;
   logic                        w_rebase;
+  logic                        w_jump;
   logic [SEQ_BITS-1:0]         w_next;
   logic                        w_write_a;
   logic                        w_write_b;
@@ -139,6 +142,7 @@ module duplicate_filter
   logic                        w_engine;
   logic [WINDOW-1:0]           w_position;
   logic [WINDOW-1:0]           w_map;
+  logic                        push_pending;
 
   // request registers, one per lane, so that arbitration starts from local flops
   logic [REQUESTS-1:0]                  held_valid;
@@ -157,8 +161,9 @@ module duplicate_filter
   logic [REQUESTS-1:0]         copy_grant;
   logic [REQUESTS-1:0]         copy_winner;
 
-  // Grant nothing while the decision register writes its word, since each bitmap has one port.
-  assign grant_enable = clear_done && !w_write_a && !w_write_b;
+  // Grant nothing while the decision register writes its word, since each bitmap has one port, and nothing
+  // while a jump's pushes are pending.
+  assign grant_enable = clear_done && !w_write_a && !w_write_b && !push_pending && queue_room;
   assign advance_grant = grant_enable && advance_valid;
   assign advance_ready = advance_grant;
 
@@ -422,7 +427,7 @@ module duplicate_filter
       base_write_flow = engine_state_flow;
       base_write_next = engine_state_next;
       base_write_open = engine_state_open;
-      state_write_gap = '0;
+      state_write_gap = engine_state_gap;
     end else begin
       base_write_valid = engine_base_write;
       state_write_valid = 1'b0;
@@ -546,7 +551,6 @@ module duplicate_filter
   // For a rebase, gap is the number of lost numbers ahead of the new base, if the copy is within the hole
   // limit of the base.
   // For a slide, slid marks the positions of the numbers that the window base passes to take the copy.
-  // Distant marks a copy 128 to 191 past the base, whose number less 128 lies in the window.
   typedef struct packed {
     logic                in_window;
     logic                rebase;
@@ -558,7 +562,6 @@ module duplicate_filter
     logic [GAP_BITS-1:0] gap;
     logic                slide;
     logic [WINDOW-1:0]   slid;
-    logic                distant;
   } compare_t;
 
   function automatic compare_t compare_window(input logic [SEQ_BITS-1:0] seq, input logic [SEQ_BITS-1:0] base,
@@ -592,7 +595,6 @@ module duplicate_filter
     end else begin
       result.slid = ~below_base | below | ~after;
     end
-    result.distant = distance[SEQ_BITS-1:8] == '0 && distance[7] && !distance[6];
     return result;
   endfunction
 
@@ -623,7 +625,6 @@ module duplicate_filter
     logic forward;
     logic gap_served;
     logic slide;
-    logic distant;
   } range_t;
 
   // verilator lint_off UNUSEDSIGNAL
@@ -633,7 +634,6 @@ module duplicate_filter
     range_of.forward = compare.forward;
     range_of.gap_served = compare.gap_served;
     range_of.slide = compare.slide;
-    range_of.distant = compare.distant;
   endfunction
   // verilator lint_on UNUSEDSIGNAL
 
@@ -675,7 +675,6 @@ module duplicate_filter
   logic [GAP_BITS-1:0]         d_gap_stored;
   logic [GAP_BITS-1:0]         d_gap_forward;
   logic                        d_slide_forward;
-  logic                        d_distant_forward;
   logic [WINDOW-1:0]           d_slid_stored;
   logic [WINDOW-1:0]           d_slid_forward;
   compare_t                    d_compare_rebased;
@@ -764,7 +763,6 @@ module duplicate_filter
     d_gap_stored <= compare_stored.gap;
     d_gap_forward <= compare_forward.gap;
     d_slide_forward <= compare_forward.slide;
-    d_distant_forward <= compare_forward.distant;
     d_slid_stored <= compare_stored.slid;
     d_slid_forward <= compare_forward.slid;
     d_compare_rebased <= compare_rebased;
@@ -805,7 +803,6 @@ module duplicate_filter
   logic [GAP_BITS-1:0]         gap;
   logic                        slide_range;
   logic [WINDOW-1:0]           slid_mask;
-  logic                        distant_range;
   logic                        closing;
 
   assign forward_state = d_follows && w_state && !w_slide;
@@ -829,7 +826,6 @@ module duplicate_filter
       gap = d_compare_slid.gap;
       slide_range = d_compare_slid.slide;
       slid_mask = d_compare_slid.slid;
-      distant_range = d_compare_slid.distant;
     end else if (forward_rebased) begin
       in_window = d_compare_rebased.in_window;
       rebase_range = d_compare_rebased.rebase;
@@ -841,7 +837,6 @@ module duplicate_filter
       gap = d_compare_rebased.gap;
       slide_range = d_compare_rebased.slide;
       slid_mask = d_compare_rebased.slid;
-      distant_range = d_compare_rebased.distant;
     end else if (forward_state) begin
       in_window = d_in_window_forward;
       rebase_range = d_rebase_forward;
@@ -853,7 +848,6 @@ module duplicate_filter
       gap = d_gap_forward;
       slide_range = d_slide_forward;
       slid_mask = d_slid_forward;
-      distant_range = d_distant_forward;
     end else begin
       in_window = range_stored.in_window;
       rebase_range = range_stored.rebase;
@@ -865,7 +859,6 @@ module duplicate_filter
       gap = d_gap_stored;
       slide_range = range_stored.slide;
       slid_mask = d_slid_stored;
-      distant_range = range_stored.distant;
     end
   end
   assign closing = close_busy && closing_flow == d_flow;
@@ -943,16 +936,13 @@ module duplicate_filter
   logic                        window_arrived;
   logic                        kept_arrived;
   logic                        recent_arrived;
-  logic                        placed_arrived;
 
-  // For a copy 64 to 127 past the base, its own position holds the number 64 below it. For a copy 128 to
-  // 191 past, its own position and the later ones hold the numbers from 128 below it on.
+  // For a copy 64 to 127 past the base, its own position holds the number 64 below it.
   assign arrived = arrivals.own;
   assign later_arrived = |(map & later_mask);
   assign window_arrived = arrivals.window;
   assign kept_arrived = arrivals.kept;
   assign recent_arrived = slide_range && (kept_arrived || arrived);
-  assign placed_arrived = slide_range || (distant_range && (later_arrived || arrived));
 
   // classify the copy
   logic                        is_copy;
@@ -975,8 +965,7 @@ module duplicate_filter
   assign take_slice = is_copy && !d_slice_ok;
   assign take_closing = is_copy && d_slice_ok && closing;
   assign take_open = is_copy && d_slice_ok && !closing && !open;
-  assign take_rebase = is_copy && d_slice_ok && !closing && open && rebase_range && !recent_arrived
-                    && (!window_arrived || placed_arrived);
+  assign take_rebase = is_copy && d_slice_ok && !closing && open && rebase_range && !recent_arrived;
   assign take_window = is_copy && d_slice_ok && !closing && open && !in_window && !take_rebase && !take_slide;
   assign take_duplicate = is_copy && d_slice_ok && !closing && open && in_window && arrived;
   assign toggle = is_copy && d_slice_ok && !closing && open && in_window && !arrived;
@@ -990,9 +979,8 @@ module duplicate_filter
   // a cell among them still waits in the queue.
   assign take_slide = is_copy && d_slice_ok && !closing && open && recent_arrived;
 
-  // A rebase over waiting cells moves only the window base. The flow state keeps E for the engine, which
-  // walks from the newest waiting cell to this copy, at most 127 numbers, since a number from 128 below
-  // the copy on has arrived.
+  // A rebase over waiting cells moves only the window base and queues a jump ahead of the copy. The flow
+  // state keeps E for the waiting cells, and the engine moves E at the jump, once they have left.
   assign take_waiting = take_rebase && window_arrived;
   assign own_plane_b = lane_plane_b(d_lane);
 
@@ -1040,6 +1028,7 @@ module duplicate_filter
       w_engine <= 1'b0;
       w_slide <= 1'b0;
       w_rebase <= 1'b0;
+      w_jump <= 1'b0;
       event_kept <= 1'b0;
       event_duplicate <= 1'b0;
       event_window_discard <= 1'b0;
@@ -1056,6 +1045,7 @@ module duplicate_filter
       w_engine <= (rewrite && !take_waiting) || take_engine;
       w_slide <= take_slide;
       w_rebase <= take_rebase;
+      w_jump <= take_waiting;
       event_kept <= keep;
       event_duplicate <= take_duplicate;
       event_window_discard <= take_window;
@@ -1098,8 +1088,56 @@ module duplicate_filter
   assign decision_slot = slot_next;
   assign slot_take = w_keep;
 
-  assign push_valid = w_keep && !w_late;
-  assign push_descriptor = {w_seq[DESC_SEQ_BITS-1:0], slot_next, w_flow, w_deadline};
+  // Queue a jump ahead of the copy of a rebase over waiting cells. It carries the copy's whole number in
+  // the sequence and deadline fields. The queue takes one entry a cycle, so the second waits in a short
+  // list, and no copy is granted until the list is empty.
+  localparam int PENDING = 4;
+  localparam int PENDING_BITS = $clog2(PENDING + 1);
+
+  logic [DESC_BITS-1:0]        cell_descriptor;
+  logic [DESC_BITS-1:0]        jump_descriptor;
+  logic [1:0]                  arriving;
+  logic [DESC_BITS-1:0]        pending [PENDING];
+  logic [PENDING_BITS-1:0]     pending_count;
+  logic [DESC_BITS-1:0]        offered [PENDING + 2];
+  logic [PENDING_BITS:0]       offered_count;
+
+  assign cell_descriptor = {w_seq[DESC_SEQ_BITS-1:0], slot_next, w_flow, w_deadline};
+  assign jump_descriptor = {w_seq[DESC_SEQ_BITS-1:0], SLOT_BITS'(JUMP_SLOT), w_flow,
+                            DEADLINE_BITS'(w_seq[SEQ_BITS-1:DESC_SEQ_BITS])};
+  assign arriving = (w_keep && !w_late) ? (w_jump ? 2'd2 : 2'd1) : 2'd0;
+  assign push_pending = pending_count != '0;
+
+  // pending entries first, then the jump, then the cell
+  always_comb begin
+    for (int i = 0; i < PENDING + 2; i++) begin
+      if (PENDING_BITS'(i) < pending_count) begin
+        offered[i] = pending[i < PENDING ? i : 0];
+      end else if (PENDING_BITS'(i) == pending_count && w_jump) begin
+        offered[i] = jump_descriptor;
+      end else begin
+        offered[i] = cell_descriptor;
+      end
+    end
+  end
+
+  assign offered_count = (PENDING_BITS + 1)'(pending_count) + (PENDING_BITS + 1)'(arriving);
+  assign push_valid = offered_count != '0;
+  assign push_descriptor = offered[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_count <= '0;
+    end else if (push_valid) begin
+      pending_count <= PENDING_BITS'(offered_count - 1'b1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PENDING; i++) begin
+      pending[i] <= offered[i + 1];
+    end
+  end
 
   assign late_insert_valid = w_keep && w_late;
   assign late_insert_flow = w_flow;
@@ -1164,6 +1202,9 @@ module duplicate_filter
         assert ($countones(next_word_b ^ shadow_b[d_flow]) == 1)
           else $error("bitmap B word of flow %0d changes %0d bits", d_flow, $countones(next_word_b ^ shadow_b[d_flow]));
       end
+      // the pending pushes never overflow their list
+      assert (offered_count <= (PENDING_BITS + 1)'(PENDING + 1))
+        else $error("%0d descriptors offered to the queue at once", offered_count);
       // every decision sees every earlier arrival
       if (d_valid) begin
         assert (word_a == shadow_a[d_flow] && word_b == shadow_b[d_flow])

@@ -137,6 +137,7 @@ module merge_slice
   logic                                       push_valid;
   logic [DESC_BITS-1:0]                       push_descriptor;
   logic [SLOT_BITS:0]                         queue_write_pointer;
+  logic                                       queue_room;
   logic                                       head_valid;
   logic [DESC_BITS-1:0]                       head_descriptor;
   logic                                       head_take;
@@ -169,6 +170,7 @@ module merge_slice
   logic [LOCAL_FLOW_BITS-1:0]                 engine_state_flow;
   logic [SEQ_BITS-1:0]                        engine_state_next;
   logic                                       engine_state_open;
+  logic [GAP_BITS-1:0]                        engine_state_gap;
   logic                                       state_write_valid;
   logic [LOCAL_FLOW_BITS-1:0]                 state_write_flow;
   logic [SEQ_BITS-1:0]                        state_write_next;
@@ -252,6 +254,7 @@ module merge_slice
     .slot_available       (slot_available),
     .slot_next            (slot_next),
     .slot_take            (slot_take),
+    .queue_room           (queue_room),
     .push_valid           (push_valid),
     .push_descriptor      (push_descriptor),
     .late_space           (late_space),
@@ -270,6 +273,7 @@ module merge_slice
     .engine_state_flow    (engine_state_flow),
     .engine_state_next    (engine_state_next),
     .engine_state_open    (engine_state_open),
+    .engine_state_gap     (engine_state_gap),
     .state_write_valid    (state_write_valid),
     .state_write_flow     (state_write_flow),
     .state_write_next     (state_write_next),
@@ -303,6 +307,7 @@ module merge_slice
     .push_valid      (push_valid),
     .push_descriptor (push_descriptor),
     .write_pointer   (queue_write_pointer),
+    .room            (queue_room),
     .head_valid      (head_valid),
     .head_descriptor (head_descriptor),
     .head_take       (head_take)
@@ -353,6 +358,7 @@ module merge_slice
     .engine_state_flow   (engine_state_flow),
     .engine_state_next   (engine_state_next),
     .engine_state_open   (engine_state_open),
+    .engine_state_gap    (engine_state_gap),
     .advance_valid       (advance_valid),
     .advance_ready       (advance_ready),
     .advance_flow        (advance_flow),

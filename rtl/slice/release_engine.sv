@@ -28,6 +28,7 @@ module release_engine
   output logic [LOCAL_FLOW_BITS-1:0]           engine_state_flow,
   output logic [SEQ_BITS-1:0]                  engine_state_next,
   output logic                                 engine_state_open,
+  output logic [GAP_BITS-1:0]                  engine_state_gap,
 
   // E advances through the filter
   output logic                                 advance_valid,
@@ -79,6 +80,7 @@ module release_engine
   localparam int CREDIT_BITS = $clog2(REL_CREDITS + 1);
   localparam int AGE_MARKS = 8;
   localparam int AGE_PERIOD_BITS = 7;
+  localparam int SKEW_CELLS = SKEW_LIMIT_CYCLES / (CELL_BEATS + 1);
 
   // Register time and credit returns on entry, because both arrive late from the top. The sampled
   // time trails time_now by one cycle, so the head keeps its deadline less one. The filter takes the
@@ -145,10 +147,11 @@ module release_engine
   logic [2:0]                  advance_wait;
   logic [LOCAL_FLOW_BITS-1:0]  advance_wait_flow [2];
 
-  // own flow state writes: E past a head that has no numbers to walk, then the end of a close
+  // own flow state writes: E past a head that has no numbers to walk or to a jump, then the end of a close
   logic                        direct_pending;
   logic [LOCAL_FLOW_BITS-1:0]  direct_flow;
   logic [SEQ_BITS-1:0]         direct_next;
+  logic [GAP_BITS-1:0]         direct_gap;
   logic                        close_write_pending;
   logic                        direct_accepted;
   logic                        close_write_accepted;
@@ -157,6 +160,7 @@ module release_engine
   assign engine_state_flow = direct_pending ? direct_flow : closing_flow;
   assign engine_state_next = direct_pending ? direct_next : '0;
   assign engine_state_open = direct_pending;
+  assign engine_state_gap = direct_pending ? direct_gap : '0;
   assign direct_accepted = direct_pending && engine_state_ready;
   assign close_write_accepted = close_write_pending && !direct_pending && engine_state_ready;
 
@@ -182,12 +186,34 @@ module release_engine
   logic [DEADLINE_BITS-1:0]    next_past_deadline;
   logic                        next_due_now;
   logic                        take_overdue;
+  logic                        next_jump;
+  logic [SEQ_BITS-1:0]         next_jump_seq;
+  logic [SEQ_BITS-1:0]         next_jump_base;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [SEQ_BITS-1:0]         next_jump_span;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [SEQ_BITS-1:0]         next_jump_gap;
+  logic                        jump_done;
+  logic                        jump_write;
+  logic                        head_load;
 
   // unpack the descriptor
   assign next_deadline = next_descriptor[DEADLINE_BITS-1:0];
   assign next_flow = next_descriptor[DEADLINE_BITS +: LOCAL_FLOW_BITS];
   assign next_slot = next_descriptor[DEADLINE_BITS + LOCAL_FLOW_BITS +: SLOT_BITS];
   assign next_seq_low = next_descriptor[DESC_BITS-1 -: DESC_SEQ_BITS];
+
+  // A jump carries the whole number s of the copy behind it. It is taken once the flow's earlier cells
+  // have left, so E is then one past the newest of them. It moves E to s - 12, with the numbers from E on
+  // as the rebase gap if s lies at most 255 past E, and leaves E where it is if E is already past s - 12.
+  assign next_jump = next_slot == SLOT_BITS'(JUMP_SLOT);
+  assign next_jump_seq = {next_deadline[SEQ_BITS-DESC_SEQ_BITS-1:0], next_seq_low};
+  assign next_jump_base = next_jump_seq - SEQ_BITS'(SKEW_CELLS);
+  assign next_jump_span = next_jump_seq - next_state_next;
+  assign next_jump_gap = next_jump_base - next_state_next;
+  assign jump_done = next_transfer && next_jump;
+  assign jump_write = jump_done && next_state_open && !next_jump_gap[SEQ_BITS-1];
+  assign head_load = next_transfer && !next_jump;
 
   assign fetch_request = next_valid && !next_fetched && !next_fetch_wait;
   assign fetch_flow = next_flow;
@@ -199,9 +225,10 @@ module release_engine
   assign next_live_gap = next_snoop ? state_write_gap : next_state_gap;
 
   // Hand over in the cycle that a direct E write is accepted, since the snoop then already carries it.
-  // A head whose flow has an advance in the filter waits until the filter writes it.
+  // A head whose flow has an advance in the filter waits until the filter writes it. A jump waits out a
+  // write to its flow, so that it reads the flow state from its register.
   assign next_transfer = head_free && next_valid && next_fetched && (!direct_pending || direct_accepted)
-                      && !advance_ahead;
+                      && !advance_ahead && !(next_jump && next_snoop);
   assign head_take = head_valid && (!next_valid || next_transfer);
 
   always_ff @(posedge clk) begin
@@ -373,7 +400,7 @@ module release_engine
   assign head_done = action_drop || action_cell;
 
   // Compare the head with the closing flow a cycle ahead, to keep the compare off the release path.
-  assign closing_now_next = close_busy && closing_flow == (next_transfer ? next_flow : head_flow);
+  assign closing_now_next = close_busy && closing_flow == (head_load ? next_flow : head_flow);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -390,12 +417,12 @@ module release_engine
       head_committed <= 1'b0;
       search_valid <= 1'b0;
     end else begin
-      if (next_transfer || head_done) begin
+      if (head_load || head_done) begin
         head_committed <= 1'b0;
       end else if (commit) begin
         head_committed <= 1'b1;
       end
-      if (next_transfer) begin
+      if (head_load) begin
         head_valid_q <= 1'b1;
         head_prepared <= 1'b0;
       end else if (head_done) begin
@@ -411,7 +438,7 @@ module release_engine
   end
 
   always_ff @(posedge clk) begin
-    if (next_transfer) begin
+    if (head_load) begin
       head_flow <= next_flow;
       head_slot <= next_slot;
       head_due_at <= next_deadline - 1'b1;
@@ -427,7 +454,7 @@ module release_engine
     end
 
     // hold due and hole time once seen
-    if (next_transfer) begin
+    if (head_load) begin
       head_due_seen <= next_overdue || next_due_now;
       head_hole_seen <= next_overdue || next_due_now;
     end else begin
@@ -437,7 +464,7 @@ module release_engine
 
     // Prepare the full number, the drop decision and the walk. Every head walks the rebase gap behind
     // E and then the numbers from E to itself. A queued head lies 0 to 127 ahead of E, because the filter
-    // queues a flow's cells at most 128 apart, and the filter keeps the walk within 255.
+    // queues a flow's cells at most 128 apart or puts a jump between them, and a gap is at most 243.
     if (head_valid_q && !head_prepared) begin
       head_seq <= head_next + SEQ_BITS'(seq_offset);
       head_after <= head_next + SEQ_BITS'(seq_offset) + 1'b1;
@@ -491,7 +518,7 @@ module release_engine
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       direct_pending <= 1'b0;
-    end else if (commit && !in_holes) begin
+    end else if ((commit && !in_holes) || jump_write) begin
       direct_pending <= 1'b1;
     end else if (direct_accepted) begin
       direct_pending <= 1'b0;
@@ -502,6 +529,11 @@ module release_engine
     if (commit && !in_holes) begin
       direct_flow <= head_flow;
       direct_next <= head_after;
+      direct_gap <= '0;
+    end else if (jump_write) begin
+      direct_flow <= next_flow;
+      direct_next <= next_jump_base;
+      direct_gap <= next_jump_span[SEQ_BITS-1:GAP_BITS] == '0 ? next_jump_gap[GAP_BITS-1:0] : '0;
     end
   end
 
@@ -555,19 +587,19 @@ module release_engine
   // close: mark the flow, record the write pointer, wait until the engine has passed it
   logic [SLOT_BITS:0]          consumed_pointer;
   logic [SLOT_BITS:0]          close_pointer;
-  logic [1:0]                  close_settle;
+  logic [2:0]                  close_settle;
   logic                        close_recorded;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       consumed_pointer <= '0;
-    end else if (head_done) begin
+    end else if (head_done || jump_done) begin
       consumed_pointer <= consumed_pointer + 1'b1;
     end
   end
 
-  // Record the pointer two cycles after the command, because a copy decided before the mark can
-  // still push its descriptor in the cycle after it.
+  // Record the pointer seven cycles after the command, because a copy decided before the mark can still
+  // push its descriptor in the cycle after it, and up to four more wait behind a jump's pushes.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       close_busy <= 1'b0;
@@ -577,11 +609,11 @@ module release_engine
     end else begin
       if (close_valid && !close_busy) begin
         close_busy <= 1'b1;
-        close_settle <= 2'd2;
+        close_settle <= 3'd7;
         close_recorded <= 1'b0;
       end else if (close_settle != '0) begin
         close_settle <= close_settle - 1'b1;
-        close_recorded <= close_settle == 2'd1;
+        close_recorded <= close_settle == 3'd1;
       end
       if (close_recorded && !close_write_pending && !direct_pending && !advance_busy
           && consumed_pointer == close_pointer) begin
@@ -599,7 +631,7 @@ module release_engine
     if (close_valid && !close_busy) begin
       closing_flow <= close_flow;
     end
-    if (close_settle == 2'd1) begin
+    if (close_settle == 3'd1) begin
       close_pointer <= queue_write_pointer;
     end
   end

@@ -111,8 +111,8 @@ module slot_allocator
   // free map and count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_map <= '1;
-      free_count <= (SLOT_BITS + 1)'(SLOTS);
+      free_map <= ~(SLOTS'(1) << JUMP_SLOT);
+      free_count <= (SLOT_BITS + 1)'(SLOTS - 1);
       available <= 1'b1;
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
