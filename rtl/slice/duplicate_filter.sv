@@ -1091,7 +1091,7 @@ module duplicate_filter
   // Queue a jump ahead of the copy of a rebase over waiting cells. It carries the copy's whole number in
   // the sequence and deadline fields. The queue takes one entry a cycle, so the second waits in a short
   // list, and no copy is granted until the list is empty.
-  localparam int PENDING = 4;
+  localparam int PENDING = 3;
   localparam int PENDING_BITS = $clog2(PENDING + 1);
 
   logic [DESC_BITS-1:0]        cell_descriptor;
