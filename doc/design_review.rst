@@ -238,11 +238,20 @@ other checks by their flow or sign-off step. Cycle figures use 0.709 ns and D fr
        cells had left, and 29 to 47 of them left as holes.
      - high
      - The slide reaches 127 past the base with an arrival from 64 below the copy on, so a run of 63 slides.
-       A longer run rebases the window base over the waiting cells while a number from 128 below the copy
-       on has arrived, and the engine walks from the newest waiting cell, reading the 7-bit descriptor
-       sequence as 0 to 127 ahead of E. A gap of 128 or more while cells wait still discards until they
-       have left, which is a stated limit, and a single sequence bit 6 or 7 error on a copy of a flow whose
-       cells wait now rebases the window too (header error table).
+       A longer run rebases the window base over the waiting cells (see A13), and the engine walks from
+       the newest waiting cell, reading the 7-bit descriptor sequence as 0 to 127 ahead of E.
      - test=review_window (lost run behind two walks, runs of 63 and 80), test=review_merge (rebase
        forwarded to the next copy), test=replays (murphi_rebase_waits, murphi_rebase_other_plane), the
        message model's switch REBASE_OVER_WAITING_CELLS (``make model-variants``)
+   * - A13
+     - A flow whose cells wait behind an egress stall or behind walks in a row loses a run of 128 or more
+       numbers on both planes. The copy after the run lies 192 or more past the window base, beyond what
+       the 7-bit descriptor sequence lets the engine place after E, so it and every later copy were
+       discarded until the waiting cells had left, and 12 to 45 delivered numbers left as holes.
+     - high
+     - Every copy 64 or more past the base that no slide takes rebases, also while cells wait. The filter
+       moves only its base and queues a jump (slot 255, which no cell gets) with the copy's whole number
+       ahead of its descriptor, and the engine moves E at the jump, once the earlier cells have left.
+       A sequence bit error from bit 7 up on a copy of a flow whose cells wait now rebases the flow too,
+       and costs about 2\ :sup:`k` − 12 delivered numbers (header error table).
+     - TESTS_A13

@@ -288,9 +288,7 @@ Each of the four streams is a valid/ready stream on ``clk_core``.
 * Within one open period of a flow, cells and holes leave in sequence order, each number once. A rebase
   after a gap of 64 to 255 lost numbers sends the gap's numbers as holes ahead of the cell. After a longer
   gap the sequence number jumps to 12 below the cell, and those 12 numbers leave as holes or late data.
-  While older cells of the flow still wait, a gap of up to 127 numbers after the newest of them leaves as
-  holes in the same way. After a longer one the flow's next delivered numbers leave as holes too, until the
-  waiting cells have left.
+  The same holds while older cells of the flow still wait, with the gap counted from the newest of them.
   Across a close or a core reset a cell can leave twice or not at all.
 
 While ``eg_ready[s]`` is low, slice *s* stops releasing once its four release credits are spent. Its

@@ -216,10 +216,9 @@ counters of a slice add up to the copies it received.
    arrival bit is still set, so the other plane's copy counts as a duplicate and the number later
    leaves as a hole.
 6. A copy with 64 ≤ *s* − E < 32768 rebases the flow (``KEPT`` and ``REBASES``) while no number from
-   *s* − 64 on reads as arrived and either no position of the window reads as arrived or a number from
-   *s* − 128 on does. E moves to *s* − 12, *s* is toggled and the copy is kept. The numbers *s* − 12 to
-   *s* − 1 leave ahead of it as holes or late data, and so do the lost numbers before them, up to
-   ``REBASE_HOLES_MAX`` (255) of them (see Rebase).
+   *s* − 64 on reads as arrived. E moves to *s* − 12, *s* is toggled and the copy is kept. The numbers
+   *s* − 12 to *s* − 1 leave ahead of it as holes or late data, and so do the lost numbers before them, up
+   to ``REBASE_HOLES_MAX`` (255) of them (see Rebase).
 7. A copy with 64 ≤ *s* − E ≤ 127 slides the window to *s* − 63 and is kept (``KEPT``, see Window, skew
    and buffer sizing), while some number from *s* − 64 on reads as arrived.
 8. Any other copy is discarded (``WINDOW_DISCARDS``).
@@ -263,37 +262,35 @@ rebasing cell's deadline less 16, one in 4 cycles, so the cell leaves 4 × 255 �
 and the cells queued behind it share that delay. The limit is set by the 8-bit gap field. A longer gap
 leaves only its last 12 numbers, as holes or late data, so the egress stream sees the sequence number
 jump, and the frame phase still stays right because it is computed from the sequence number itself. At
-full load behind such a cell the slice holds 124 + 2 × 1,004 / 17 = 242 cells †, within the 250 slots that
+full load behind such a cell the slice holds 124 + 2 × 1,004 / 17 = 242 cells †, within the 249 slots that
 the filter can fill.
 
 A rebase is safe against the slower plane's old copies. A number before E has left only after both its
 copies arrived or were lost, so every old copy still in flight is of a number at or after the old E. A
 copy of *s* − 12 to *s* − 1 is taken as above, and any older one is more than the skew behind *s*, so it
-can only belong to a sequence that jumped, and it reads as behind after the rebase. A copy discarded
-outside the window does not count as a first copy. After a forward jump of more than 127 past the newest
-waiting cell the first copy of the new sequence is therefore discarded while old cells still wait, and the
-other plane's copy of the same number may be the one that rebases, so its payload leaves.
+can only belong to a sequence that jumped, and it reads as behind after the rebase.
 Rebase covers forward jumps only. After a jump of 32,768 or more (a restart behind E) every copy reads
 as behind and is discarded until the sequence reaches E again or the flow is closed.
 
 Rebase over waiting cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A flow whose cells wait behind other heads keeps its newest numbers in the window, so after a gap the window
-still holds arrivals. The copy *s* after the gap then rebases the window base alone to *s* − 12, with the
-bitmap words rewritten as above, and the flow state keeps E and no gap. The waiting cells leave as before.
-When the rebasing cell reaches the engine, E stands one past the newest waiting cell *n*, and the cell walks
-every number from *n* + 1 to *s* − 1, so the lost numbers leave as holes and late copies of *s* − 12 to
-*s* − 1 as data. The descriptor's 7 sequence bits place a head at most 127 ahead of E, so this form needs a
-number from *s* − 128 on to have arrived, which is a gap of at most 127 numbers after *n*. The walk then
-takes at most 127 numbers. Every number that the rebase takes out of the window lies 13 or more below *s*,
-so by the skew limit none of its copies can still come.
+A flow whose cells wait keeps its newest numbers in the window, so after a gap the window still holds
+arrivals. The copy *s* after the gap then rebases the window base alone to *s* − 12, with the bitmap words
+rewritten as above, and the flow state keeps E for the waiting cells. The filter queues a jump (see
+Descriptor) right ahead of the copy's descriptor. The waiting cells leave as before, and when the engine
+reaches the jump, E stands at *J*, one past the newest cell queued before *s*. The jump then writes
+E = *s* − 12 to the flow state, with the gap (*s* − 12) − *J* when *s* − *J* is at most
+``REBASE_HOLES_MAX``, and a gap of 0 otherwise. The rebasing cell follows as after any rebase: it walks
+the gap's numbers and *s* − 12 to *s* − 1, so the lost numbers leave as holes and late copies as data,
+and after a gap of more than 255 the sequence number jumps to *s* − 12. A jump that finds E at *s* − 12
+or past it (a gap shorter than 12) changes nothing, and the cell walks from E. Every number that the
+rebase takes out of the window lies 13 or more below *s*, so by the skew limit none of its copies can
+still come.
 
-After a longer gap while cells still wait, the copies are discarded (rule 8) until the waiting cells have
-left, and the flow then rebases with an empty window. The delivered numbers in between leave as holes. At
-full rate the copy after a gap of 128 arrives 129 × 17 = 2,193 cycles after *n*, so *n* must be held more
-than 2,193 − (D − 16) cycles past its arrival (1,363 cycles at D = 846). Two walks of long rebase gaps in a
-row at the longest delays, or an egress stall, can hold a cell that long.
+The rebase works the same for a gap of any length, and for several gaps while the same cells wait, since
+each rebasing copy has its own jump. Cells that wait behind an egress stall or behind several walks in a
+row therefore lose no delivered number to a lost run.
 
 Late store
 ----------
@@ -382,6 +379,11 @@ free after it, *s* itself is released, and the late store drops the flow's entri
 engine starts at most one release (cell or hole) in any 4 cycles and spends one release credit on each. It
 takes the next head over in the cycle after a cell leaves, prepares it in the next and searches the late
 store in the one after, so the first hole of the next head can follow the cell by exactly 4 cycles.
+
+A jump (see Descriptor) is taken over like a head, once the head before it has left and its flow's state
+is fetched and no write to that flow is in the same cycle. It writes E and the gap directly, as described
+in Rebase over waiting cells, releases nothing and spends no credit. On a flow that is not open it writes
+nothing.
 
 The commit writes E once per head, through one of two paths.
 
@@ -487,8 +489,7 @@ next head over in the cycle its E write was accepted, it fell 32 cycles behind (
        late. The backlog is gone before the next group is due.
    * - A cell behind *h* holes
      - Four holes fit into the 16-cycle lead. Each further hole delays the cell by 4 cycles, at most
-       4 × 63 − 16 = 236 cycles for 63 holes, 4 × 127 − 16 = 492 cycles for the walk of a rebase over
-       waiting cells and 4 × 255 − 16 = 1,004 cycles for a rebase gap of 255.
+       4 × 63 − 16 = 236 cycles for 63 holes and 4 × 255 − 16 = 1,004 cycles for a rebase gap of 255.
        Cells queued behind share the delay until it drains.
    * - Cells due in one cycle, with holes
      - The engine walks one head at a time, so the holes of a head start only after the head before it
@@ -507,8 +508,8 @@ next head over in the cycle its E write was accepted, it fell 32 cycles behind (
        time, gave at most 57 cycles. At ``LANES`` = 2 the engine has 9 spare cycles per cell time †.
 
 One walk at a time keeps a release below 1,024 cycles late, at 1,004 + 4 † cycles for a rebase gap of 255
-with a constant D, 236 + 4 † for a walk within the window, 492 + 4 † for a rebase over waiting cells and
-about 585 right after D is lowered from 846 to 282.
+with a constant D, 236 + 4 † for a walk within the window and about 585 right after D is lowered from 846
+to 282.
 Several walks in a row and an egress stall of any length can make a release later than that. The 11-bit
 deadline then no longer tells the head from an early one, so the engine keeps the answer. A head that has
 once read as due (or at hole time) stays so until it leaves, and it is released as soon as the engine and
@@ -573,9 +574,32 @@ A descriptor is 34 bits wide.
 
 The engine rebuilds the full number from E as *s* = E + ((*s*\ :sub:`7` − E[6:0]) mod 128), 0 to 127
 ahead of E. While the window runs ahead of E, a queued number can lie more than 127 ahead of E.
-Consecutive queued cells of a flow still differ by at most 128 (see Window, skew and buffer sizing), and
-the engine takes a cell over only after the commit of the one before it, so the cell then lies at most
-127 ahead of E and 7 bits are enough.
+Consecutive queued cells of a flow still differ by at most 128 unless a jump stands between them (see
+Window, skew and buffer sizing), and the engine takes a cell over only after the commit of the one before
+it, or after the jump, so the cell then lies at most 127 ahead of E and 7 bits are enough.
+
+A jump is a descriptor with slot 255, which the slot allocator never hands out, so the cell buffer holds
+255 cells. It carries the whole sequence number *s* of the rebasing copy behind it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field of a jump
+   * - [8:0]
+     - *s*\ [15:7]
+   * - [10:9]
+     - zero
+   * - [18:11]
+     - local flow
+   * - [26:19]
+     - 255
+   * - [33:27]
+     - *s*\ [6:0]
+
+The queue takes one push a cycle, so the copy's descriptor follows its jump a cycle later, and the
+decisions behind wait in a list of three descriptors in the filter. No copy is granted while that list
+holds any, or while the queue holds 244 entries or more, so it never overflows.
 
 
 Window, skew and buffer sizing
@@ -592,10 +616,10 @@ lane:
 
     ``LANES`` × (846 + 204) / 17 = 2 × 61.8 = 124 cells †
 
-The buffer has 256 slots, sized for the largest value, ``LANES`` = 4 (247 cells). A slot is freed when its
-release read starts, and the filter grants a copy only while at least six slots are free, because up to
-three kept copies are in its pipeline. That leaves 250 slots for waiting cells, three more than
-``LANES`` = 4 needs. The late store's cells are among them. Cells that wait behind a long walk are kept
+The buffer has 256 slots, sized for the largest value, ``LANES`` = 4 (247 cells), and slot 255 marks a
+jump (see Descriptor), so 255 of them hold cells. A slot is freed when its release read starts, and the
+filter grants a copy only while at least six slots are free, because up to three kept copies are in its
+pipeline. That leaves 249 slots for waiting cells, two more than ``LANES`` = 4 needs. The late store's cells are among them. Cells that wait behind a long walk are kept
 too (see below), so two walks of a rebase gap in a row at ``LANES`` = 2, or one at ``LANES`` = 4, can
 use every slot. The filter then grants no copy, so the lanes are held through their credits until
 releases free slots, while E advances are still granted.
@@ -620,10 +644,10 @@ Release rule), so W is never behind E.
 
 A slide is safe because each number it passes is at least 64 numbers, and so more than the skew limit
 of 12 cells, behind a copy that has arrived, so both of its copies have come or been lost. The newest
-number kept before *n* is at least *n* − 64 for a slide and at least *n* − 128 for a rebase over waiting
-cells, and it went to the queue, not to the late store, since no later number had arrived. Consecutive
-queued cells of a flow therefore differ by at most 128, which keeps the descriptor's 7 bits enough (see
-Descriptor). For the same reason the newest kept number of a
+number kept before *n* is at least *n* − 64 for a slide, and it went to the queue, not to the late store,
+since no later number had arrived. Consecutive queued cells of a flow therefore differ by at most 128
+unless a rebase over waiting cells has put a jump between them, which keeps the descriptor's 7 bits enough
+(see Descriptor). For the same reason the newest kept number of a
 flow stays in the window until its cell is committed, so an empty window still means that no queued
 cell of the flow waits, as a rebase with an empty window requires.
 
@@ -793,7 +817,7 @@ bits [9:8] in error give a slice discard. The errors below pass.
    * - Local flow moved to a closed flow
      - The closed flow opens at a wrong number. Its own copies are discarded as outside the window until
        the wrong cell has left and a rebase follows.
-   * - Sequence bit *k* (6 to 14) set in error on a flow that may rebase (nothing waiting)
+   * - Sequence bit *k* (6 to 14) set in error on a copy of a flow with no cell waiting
      - The flow rebases to *s* + 2\ :sup:`k` − 12, and the numbers that the wrong cell walks leave as holes.
        Its correct copies below that base then read as behind and are discarded (``WINDOW_DISCARDS``).
    * - Sequence bit 6 set in error on a copy of *n*, with *n* at most 62 past the window base, while a
@@ -811,18 +835,16 @@ bits [9:8] in error give a slice discard. The errors below pass.
        as behind and are discarded (``WINDOW_DISCARDS``), and they leave as holes. In the reference model
        plane A's copy of 150 with bit 6 in error, in steady traffic at D = 282, 564 and 846, sends 64
        delivered numbers as holes, with 131 window discards.
-   * - Sequence bit 7 set in error on a copy of *n* while older cells of the flow wait, with *n* at most
-       63 behind the newest arrived number
-     - The copy rebases the window over the waiting cells and is kept as *n* + 128. The engine walks the
-       numbers from the newest waiting cell to *n* + 127 and sends those not in the late store as holes,
-       and the real copies below the new base read as behind and are discarded (``WINDOW_DISCARDS``)
-       until the sequence reaches it. In the reference model plane B's copy of 100 with bit 7 in error
-       sends 125 delivered numbers as holes, with 254 window discards.
-   * - Sequence bit 15 set, or any sequence bit cleared, in error
+   * - Sequence bit *k* (7 to 14) set in error on a copy of *n* while older cells of the flow wait
+     - The copy rebases the window over the waiting cells and is kept as *n* + 2\ :sup:`k`. The engine
+       walks the numbers from the newest waiting cell to *n* + 2\ :sup:`k` − 1 and sends those not in the
+       late store as holes, or, when these are more than 255, jumps to *n* + 2\ :sup:`k` − 12. The real
+       copies below the new base read as behind and are discarded (``WINDOW_DISCARDS``) until the sequence
+       reaches it, so about 2\ :sup:`k` − 12 delivered numbers are lost, from 116 for bit 7 to 16,372 for
+       bit 14. In the reference model plane B's copy of 100 with bit 7 in error sends 125 delivered numbers
+       as holes, with 254 window discards.
+   * - Sequence bit 15 set, or any sequence bit from 6 up cleared, in error
      - The copy reads as behind E and is discarded (``WINDOW_DISCARDS``).
-
-Any other error in bit 6 or above that does not meet a rebase or a slide lands outside the window and is
-discarded and counted.
 
 
 Protocol models
