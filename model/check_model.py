@@ -179,9 +179,21 @@ def check_r3():
         elif bit in (56, 57):
             check("flow bit %d: slice discard, 150 from plane b" % (bit - 48),
                   counters["SLICE_DISCARDS"] == 1 and intact and items[150].plane == "b")
-        elif 38 <= bit < 48:
+        elif 38 <= bit < 48 and not 64 <= (150 ^ (1 << (bit - 32))) - 150 < 32768:
             check("sequence bit %d: window discard, 150 from plane b" % (bit - 32),
                   counters["WINDOW_DISCARDS"] == 1 and intact and items[150].plane == "b")
+        elif 38 <= bit < 48:
+            # A copy 64 or more ahead that no slide takes rebases over the waiting cells, so the payload of
+            # 150 leaves under the wrong number behind the jump's holes.
+            wrong = 150 ^ (1 << (bit - 32))
+            walked = list(range(150, wrong)) if wrong - 150 <= hm.REBASE_HOLES_MAX else list(range(wrong - 12, wrong))
+            wanted = list(range(150)) + walked + [wrong] + list(range(wrong + 1, 300))
+            foreign = [r for r in items if r.seq == wrong and r.payload == hm.cell_payload(9, 150, "a")]
+            undetectable.append(bit)
+            check("sequence bit %d (undetectable): rebase over waiting cells, 150 leaves as %d after %d holes"
+                  % (bit - 32, wrong, len(walked)),
+                  [r.seq for r in items] == wanted and holes_of(items) == walked and len(foreign) == 1
+                  and counters["REBASES"] == 1, (counters["HOLES"], counters["WINDOW_DISCARDS"]))
         else:
             foreign = [r for r in model.stream(0) if r.payload == hm.cell_payload(9, 150, "a") and
                        (r.seq != 150 or r.flow != 9)]
@@ -218,9 +230,10 @@ def check_r7():
     model.run()
     counters = model.counters()
     peak = model.slices[0].slots_peak
-    check("no discard, no overflow, every cell released, slots peak %d <= 256" % peak,
+    # slot 255 marks a jump and never holds a cell
+    check("no discard, no overflow, every cell released, slots peak %d <= %d" % (peak, hm.JUMP_SLOT),
           counters["WINDOW_DISCARDS"] == 0 and counters["LATE_OVERFLOW"] == 0 and counters["HOLES"] == 0
-          and len(model.stream(0)) == 400 * hm.LANES and peak <= 256, counters)
+          and len(model.stream(0)) == 400 * hm.LANES and peak <= hm.JUMP_SLOT, counters)
 
 
 def check_r8():
@@ -567,14 +580,71 @@ def check_slide():
     model = hm.HarderwijkModel()
     one = model.slices[0]
     judge_in_order(model, [hm.make_copy(300, "a", 0, 9, 200), hm.make_copy(317, "a", 0, 9, 201)])
-    outcome = one.judge(hm.make_copy(1200, "a", 0, 9, 330), 1200)
-    check("200 and 201 arrived, head 200 waits: 330, 129 past 201, is a window discard",
-          outcome == "window discard" and one.base[9] == 200, (outcome, one.base[9]))
-    outcome = one.judge(hm.make_copy(1210, "a", 0, 9, 392), 1210)
-    check("392, 192 past the base, is a window discard", outcome == "window discard" and one.base[9] == 200,
-          outcome)
     outcome = one.judge(hm.make_copy(1220, "a", 0, 9, 263), 1220)
-    check("263, 63 ahead of the base, is kept in the window", outcome == "kept" and one.base[9] == 200, outcome)
+    check("200 and 201 arrived: 263, 63 ahead of the base, is kept in the window",
+          outcome == "kept" and one.base[9] == 200, outcome)
+
+    # These copies were window discards before the jump, since the engine could place a head only 127 past E.
+    section("rebase over waiting cells: a jump ahead of a copy at any distance")
+    for seq, arrived in ((330, (200, 201)), (392, (200,)), (456, (200,)), (457, (200,)), (1000, (200, 201)),
+                         (200 + 32767, (200,))):
+        model = hm.HarderwijkModel()
+        one = model.slices[0]
+        judge_in_order(model, [hm.make_copy(300 + 17 * k, "a", 0, 9, n) for k, n in enumerate(arrived)])
+        outcome = one.judge(hm.make_copy(1200, "a", 0, 9, seq), 1200)
+        jump = [entry for entry in one.queue if entry.get("jump")]
+        check("%s arrived, head 200 waits: %d rebases the window base to %d and queues a jump"
+              % (" and ".join(map(str, arrived)), seq % 65536, (seq - 12) % 65536),
+              outcome == "rebase over waiting cells" and one.base[9] == (seq - 12) % 65536
+              and one.expected[9] == 200 and len(jump) == 1 and jump[0]["seq"] == seq % 65536
+              and list(one.queue)[-1]["seq"] == seq % 65536, (outcome, one.base[9]))
+        late = one.judge(hm.make_copy(1210, "b", 0, 9, seq - 5), 1210)
+        run_engine(one, 1220)
+        items = releases(model, 9)
+        after = max(arrived) + 1
+        walked = list(range(after, seq)) if seq - after <= hm.REBASE_HOLES_MAX else list(range(seq - 12, seq))
+        wanted = list(arrived) + walked + [seq]
+        check("after the waiting cells %d holes, %d from the late store, then %d"
+              % (len(walked) - 1, seq % 65536 - 5, seq % 65536),
+              late == "late" and [r.seq for r in items] == [n % 65536 for n in wanted]
+              and [r.seq for r in items if r.hole] == [n % 65536 for n in walked if n != seq - 5]
+              and one.slots_used == 0 and not one.late and not one.queue, [r.seq for r in items][:4])
+
+    model = hm.HarderwijkModel()
+    one = model.slices[0]
+    judge_in_order(model, [hm.make_copy(300, "a", 0, 9, 200)])
+    outcome = one.judge(hm.make_copy(1200, "a", 0, 9, 200 + 32768), 1200)
+    check("200 arrived: %d, 32,768 past the base, reads as behind" % (200 + 32768),
+          outcome == "window discard" and one.base[9] == 200 and len(one.queue) == 1, outcome)
+
+    section("rebase over waiting cells: two jumps behind one waiting head")
+    model = hm.HarderwijkModel()
+    one = model.slices[0]
+    outcomes = [one.judge(hm.make_copy(300 + 17 * k, "a", 0, 9, n), 300 + 17 * k)
+                for k, n in enumerate((200, 400, 401, 402, 1000, 1001))]
+    check("head 200 waits: 400 and 1000 rebase over it, 401, 402 and 1001 are kept",
+          outcomes == ["open", "rebase over waiting cells", "kept", "kept", "rebase over waiting cells", "kept"]
+          and one.counters["REBASES"] == 2 and one.jumps == 2, outcomes)
+    run_engine(one, 1000)
+    items = releases(model, 9)
+    wanted = [200] + list(range(201, 403)) + list(range(988, 1002))
+    check("200, then 201 to 399 as holes before 400, then 988 to 999 as holes before 1000",
+          [r.seq for r in items] == wanted
+          and holes_of(items) == list(range(201, 400)) + list(range(988, 1000)) and one.slots_used == 0,
+          holes_of(items)[-3:])
+
+    section("rebase over waiting cells: a jump that finds E past its base")
+    model = hm.HarderwijkModel()
+    one = model.slices[0]
+    one.judge(hm.make_copy(300, "a", 0, 9, 500), 300)
+    one.judge(hm.make_copy(317, "a", 0, 9, 510), 317)
+    one.push({"id": -1, "flow": 9, "seq": 505, "slot": hm.JUMP_SLOT, "jump": True})
+    one.judge(hm.make_copy(334, "a", 0, 9, 512), 334)
+    run_engine(one, 334)
+    items = releases(model, 9)
+    check("500 and 510 queued, then a jump to 505 and 512: the jump finds E at 511 and leaves it",
+          [r.seq for r in items] == list(range(500, 513)) and holes_of(items) == list(range(501, 510)) + [511],
+          [r.seq for r in items])
 
 
 def check_slide_behind_walk():
@@ -628,17 +698,132 @@ def check_walks_in_a_row():
     delay, gaps, skew, into = WALK_CASES[hm.LANES]
     section("rebase over waiting cells: two walks of %d and %d in a row, D %d, a run of flow 9 %d cycles into them"
             % (gaps[0], gaps[1], delay, into))
-    for run in (12, 62, 63, 64, 80, 100, 127, 128):
+    for run in (12, 62, 63, 64, 80, 100, 127, 128, 191, 192, 255, 256, 300):
         model, lost = walks_in_a_row(run, delay, gaps, skew, into)
         counters = model.counters()
         items = releases(model, 9)
         rebases = 2 if run < 64 else 3
         walked = holes_of(releases(model, 7)) + holes_of(releases(model, 8))
-        check("run of %d: %d window discards, %d rebases, only the run as holes"
-              % (run, counters["WINDOW_DISCARDS"], counters["REBASES"]),
-              in_order(items, 0) and holes_of(items) == lost and counters["WINDOW_DISCARDS"] == 0
+        wanted = expected_numbers(0, numbers_sent(model, 9), [(lost[0], run)])
+        check("run of %d: %d window discards, %d rebases, %s"
+              % (run, counters["WINDOW_DISCARDS"], counters["REBASES"],
+                 "only the run as holes" if run <= hm.REBASE_HOLES_MAX else "its last 12 as holes, then a jump"),
+              [(r.seq, r.hole) for r in items] == wanted and counters["WINDOW_DISCARDS"] == 0
               and counters["LATE_OVERFLOW"] == 0 and counters["REBASES"] == rebases
               and len(walked) == sum(gaps), (holes_of(items)[:2], counters))
+
+
+def numbers_sent(model, flow):
+    return len({copy.seq for copy in model.copies if copy.flow == flow})
+
+
+def expected_numbers(first, count, runs):
+    """Numbers and hole flags that a flow releases when it loses runs (first number, length) on both planes.
+
+    A run of up to 255 numbers leaves as holes. Of a longer one only the last 12 leave, as holes, and the
+    sequence jumps over the rest.
+    """
+    gone = set()
+    lost = set()
+    for start, length in runs:
+        lost.update(range(start, start + length))
+        if length > hm.REBASE_HOLES_MAX:
+            gone.update(range(start, start + length - hm.REBASE_BACK))
+    return [(n % 65536, n in lost) for n in range(first, first + count) if n not in gone]
+
+
+# Case A: one flow on lane 0 at full rate, plane b 61 cycles ahead, D 595, the stream stalled while runs
+# (first number after STALL_FIRST, length) are lost on both planes. The flow starts close to the wrap.
+STALL_FIRST = 65300
+STALL_DELAY = 595
+STALL_LEAD_B = 61
+STALL_CASES = (
+    ((1500, 4378), ((101, 128),)),
+    ((1500, 6500), ((101, 255),)),
+    ((1500, 6500), ((101, 256),)),
+    ((1500, 7500), ((101, 300),)),
+    ((1500, 20500), ((101, 1000),)),
+    ((1500, 10500), ((101, 128), (260, 300))),
+    ((1500, 8500), ((101, 128), (240, 255))),
+)
+
+
+def stalled_runs(stall, runs, delay=STALL_DELAY, lead_b=STALL_LEAD_B, first=STALL_FIRST):
+    """Runs lost on both planes of one flow while its stream is stalled; returns the model and the runs."""
+    model = hm.HarderwijkModel(delay)
+    model.add_stall(*stall)
+    lost = {(first + start + k) % 65536 for start, length in runs for k in range(length)}
+    for k in range((stall[1] + delay + 2000) // 17):
+        seq = (first + k) % 65536
+        model.add_copy(hm.make_copy(17 * k + 16 + lead_b, "a", 0, 9, seq, good=seq not in lost))
+        model.add_copy(hm.make_copy(17 * k + 16, "b", 0, 9, seq, good=seq not in lost))
+    model.run()
+    return model, [(first + start, length) for start, length in runs]
+
+
+def figures(model, runs, flow=9):
+    """Holes, discards and the delivered cells lost of one flow, for the tables of the specification."""
+    lost = {n % 65536 for start, length in runs for n in range(start, start + length)}
+    items = releases(model, flow)
+    counters = model.counters()
+    holes = {r.seq for r in items if r.hole}
+    released = {r.seq for r in items}
+    sent = {copy.seq for copy in model.copies if copy.flow == flow and copy.good}
+    return {
+        "holes": len(holes),
+        "discards": counters["WINDOW_DISCARDS"],
+        "rebases": counters["REBASES"],
+        "delivered as holes": len(holes - lost),
+        "delivered missing": len(sent - released),
+        "lost missing": len(lost - released),
+        "slots": model.slices[0].slots_peak,
+        "queue": model.slices[0].queue_peak,
+    }
+
+
+def check_stalled_runs():
+    section("rebase over waiting cells: runs lost while the stream is stalled (D %d, plane b %d ahead)"
+            % (STALL_DELAY, STALL_LEAD_B))
+    for stall, runs in STALL_CASES:
+        model, placed = stalled_runs(stall, runs)
+        items = releases(model, 9)
+        counters = model.counters()
+        wanted = expected_numbers(STALL_FIRST, numbers_sent(model, 9), placed)
+        one = model.slices[0]
+        check("stall %d to %d, runs of %s: %d rebases, %d window discards, %d holes"
+              % (stall[0], stall[1], " and ".join(str(length) for _, length in runs), counters["REBASES"],
+                 counters["WINDOW_DISCARDS"], counters["HOLES"]),
+              [(r.seq, r.hole) for r in items] == wanted and counters["WINDOW_DISCARDS"] == 0
+              and counters["REBASES"] == len(runs) and one.jumps == len(runs), figures(model, placed))
+
+        # the model holds no lane, so the cells must stay within the filter's grant limits
+        check("    at most %d cells and %d queue entries, within 249 and 243" % (one.slots_peak, one.queue_peak),
+              one.slots_peak <= hm.JUMP_SLOT - 6 and one.queue_peak < 244 and one.slots_used == 0)
+
+
+# Case B: flows 7 and 8 rebase on gaps of 255 and 246 and walk in a row, and flow 9 loses a run that starts
+# right after their rebasing copies, so its cells wait behind both walks.
+RIGHT_AFTER_GAPS = (255, 246)
+RIGHT_AFTER_SKEW = 120
+
+
+def right_after(run, delay=hm.DELAY_MAX):
+    return walks_in_a_row(run, delay, RIGHT_AFTER_GAPS, RIGHT_AFTER_SKEW, 2 * 17 + hm.HOLE_LEAD_CYCLES - delay)
+
+
+def check_right_after_walks():
+    section("rebase over waiting cells: walks of %d and %d in a row, flow 9 loses a run right after them"
+            % RIGHT_AFTER_GAPS)
+    for run in (64, 128, 192, 255, 256, 300):
+        model, lost = right_after(run)
+        counters = model.counters()
+        items = releases(model, 9)
+        wanted = expected_numbers(0, numbers_sent(model, 9), [(lost[0], run)])
+        result = figures(model, [(lost[0], run)])
+        check("run of %d: %d window discards, %d rebases, %d delivered cells as holes"
+              % (run, counters["WINDOW_DISCARDS"], counters["REBASES"], result["delivered as holes"]),
+              [(r.seq, r.hole) for r in items] == wanted and counters["WINDOW_DISCARDS"] == 0
+              and counters["REBASES"] == 3, result)
 
 
 def check_late_store_at_skew():
@@ -705,18 +890,24 @@ def main():
     parser = argparse.ArgumentParser(description="directed checks of the reference model")
     parser.add_argument("--wrong-ais-byte", action="store_true",
                         help="corrupt the model's third FAS byte (F6 to F7) to show that the checks fail")
+    parser.add_argument("--old-rebase", action="store_true",
+                        help="judge by the earlier rule, without the jump, to show the checks that need it fail")
     hm.add_size_options(parser)
     arguments = parser.parse_args()
     hm.configure(arguments.lanes, arguments.late_entries)
     if arguments.wrong_ais_byte:
         hm.FAS = bytes([0xF6, 0xF6, 0xF7, 0x28, 0x28, 0x28])
         print("model AIS corrupted: FAS byte 2 is F7")
+    if arguments.old_rebase:
+        hm.REBASE_JUMP = False
+        print("model judges by the earlier rule: no rebase over waiting cells 192 or more past the base")
 
     print("reference model checks, LANES %d, %d late entries" % (hm.LANES, hm.LATE_ENTRIES))
     for step in (check_ais_and_header, check_r1, check_r2, check_r3, check_r4, check_r7, check_r8, check_r13,
                  check_r16, check_rule1, check_late_store_size, check_rule2, check_rule3, check_rule4, check_rule5,
                  check_loss_runs, check_lateness, check_rebase_late_copy, check_slide, check_slide_behind_walk,
-                 check_walks_in_a_row, check_late_store_at_skew, check_loss_events, check_cases):
+                 check_walks_in_a_row, check_stalled_runs, check_right_after_walks, check_late_store_at_skew,
+                 check_loss_events, check_cases):
         step()
     failed = results.count(False)
     print("%d passed, %d failed" % (results.count(True), failed))

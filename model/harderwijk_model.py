@@ -18,6 +18,10 @@ REBASE_BACK = 12
 DESC_SEQ_MODULUS = 128
 LATE_ENTRIES = LANES * 12
 SLOTS = 256
+JUMP_SLOT = SLOTS - 1
+REL_CREDITS = 4
+CREDIT_LOOP_CYCLES = 14
+STALL_ABSORB_CYCLES = 4
 HOLE_LEAD_CYCLES = 16
 RELEASE_SPACING = 4
 DELAY_MIN = 282
@@ -36,6 +40,10 @@ WRAP_BYTES = 6400
 WRAP_FRAMES = 548
 FAS = bytes([0xF6, 0xF6, 0xF6, 0x28, 0x28, 0x28])
 OTU_OVERHEAD = bytes(7)
+
+# Set to False to judge by the rule before the jump, for comparison: a rebase over waiting cells only 64 to
+# 191 past the base with an arrival from 128 below the copy on
+REBASE_JUMP = True
 
 COUNTERS = (
     "KEPT", "DUPLICATES", "WINDOW_DISCARDS", "SLICE_DISCARDS", "BAD_CRC",
@@ -153,6 +161,7 @@ class Slice:
         self.delay = delay
         self.counters = dict.fromkeys(COUNTERS, 0)
         self.loss_events = []
+        self.stalls = []
 
         # start with the links up; a reset command clears the slice again
         self.clear(0)
@@ -173,8 +182,11 @@ class Slice:
         self.close_waits = set()
         self.slots_used = 0
         self.slots_peak = 0
+        self.queue_peak = 0
         self.late_peak = 0
+        self.jumps = 0
         self.descriptor_count = 0
+        self.credit_returns = collections.deque(maxlen=REL_CREDITS)
         self.link_time = time + CLEAR_CYCLES
 
     # bitmap words
@@ -285,9 +297,19 @@ class Slice:
             self.keep(copy, time, late=False)
             return "slide"
 
-        # Rebase only the window base over waiting cells while a number from seq - 128 on has arrived. E and
-        # the gap stay for the engine, which walks from the newest waiting cell to this one.
-        if offset < 3 * WINDOW and self.window_arrivals(flow, offset - 2 * WINDOW):
+        # Rebase only the window base over waiting cells and queue a jump ahead of the copy. E stays for the
+        # waiting cells, and the engine moves it at the jump once they have left.
+        if REBASE_JUMP and offset < HALF_SPACE:
+            self.counters["REBASES"] += 1
+            new_base = (seq - REBASE_BACK) % SEQ_MODULUS
+            self.base[flow] = new_base
+            self.rewrite(flow, new_base, seq)
+            self.push_jump(flow, seq)
+            self.keep(copy, time, late=False)
+            return "rebase over waiting cells"
+
+        # rule before the jump
+        if not REBASE_JUMP and offset < 3 * WINDOW and self.window_arrivals(flow, offset - 2 * WINDOW):
             self.counters["REBASES"] += 1
             new_base = (seq - REBASE_BACK) % SEQ_MODULUS
             self.base[flow] = new_base
@@ -318,7 +340,17 @@ class Slice:
             self.late.append(entry)
             self.late_peak = max(self.late_peak, len(self.late))
         else:
-            self.queue.append(entry)
+            self.push(entry)
+
+    def push(self, entry):
+        self.queue.append(entry)
+        self.queue_peak = max(self.queue_peak, len(self.queue) + (self.head is not None))
+
+    def push_jump(self, flow, seq):
+        """Queue a jump: the reserved slot, with the copy's whole number, and no cell behind it."""
+        self.jumps += 1
+        self.push({"id": self.descriptor_count, "flow": flow, "seq": seq, "slot": JUMP_SLOT, "jump": True})
+        self.descriptor_count += 1
 
     def inject_arrival(self, flow, seq, plane):
         """Set an arrival bit that has no descriptor, as a bitmap upset would."""
@@ -428,8 +460,45 @@ class Slice:
         if "committed_seq" not in self.head:
             return max(time, self.head["deadline"] - HOLE_LEAD_CYCLES)
         if self.next_number != self.head["committed_seq"]:
-            return max(time, self.next_free)
-        return max(time, self.head["deadline"], self.next_free)
+            return max(time, self.release_free())
+        return max(time, self.head["deadline"], self.release_free())
+
+    def release_free(self):
+        """First cycle in which the engine may start a release: 4 cycles after the last, with a credit."""
+        free = self.next_free
+        if len(self.credit_returns) == REL_CREDITS:
+            free = max(free, self.credit_returns[0])
+        return free
+
+    def credit_return(self, time):
+        """Cycle in which the credit of a release decided in time comes back, the egress stalls included.
+
+        The egress queue takes one more cell after eg_ready falls, and the credits of later cells come
+        back only once it rises again.
+        """
+        back = time + CREDIT_LOOP_CYCLES
+        if self.credit_returns:
+            back = max(back, self.credit_returns[-1] + RELEASE_SPACING)
+        for start, end in self.stalls:
+            if start + STALL_ABSORB_CYCLES < back < end + STALL_ABSORB_CYCLES:
+                back = end + STALL_ABSORB_CYCLES
+        return back
+
+    def take_jump(self, entry):
+        """Move E to 12 below the copy behind the jump, with the numbers from E on as the gap within the limit."""
+        flow = entry["flow"]
+        if not self.open[flow]:
+            return
+        seq = entry["seq"]
+        new_expected = (seq - REBASE_BACK) % SEQ_MODULUS
+        gap = (new_expected - self.expected[flow]) % SEQ_MODULUS
+        if gap >= HALF_SPACE:
+            return
+        span = (seq - self.expected[flow]) % SEQ_MODULUS
+        self.gap[flow] = gap if span <= REBASE_HOLES_MAX else 0
+        self.expected[flow] = new_expected
+        if (self.base[flow] - new_expected) % SEQ_MODULUS >= HALF_SPACE:
+            self.base[flow] = new_expected
 
     def engine_step(self, time):
         while True:
@@ -438,6 +507,10 @@ class Slice:
                     return
                 self.head = self.queue.popleft()
                 self.next_number = None
+                if self.head.get("jump"):
+                    self.take_jump(self.head)
+                    self.head = None
+                    continue
             flow = self.head["flow"]
             if self.closing == flow or not self.open[flow]:
                 self.drop_head()
@@ -448,13 +521,13 @@ class Slice:
                 self.commit(time)
             seq = self.head["committed_seq"]
             if self.next_number != seq:
-                if time < self.next_free:
+                if time < self.release_free():
                     return
                 self.release_earlier(flow, self.next_number, time)
                 self.next_number = (self.next_number + 1) % SEQ_MODULUS
                 self.next_free = time + RELEASE_SPACING
                 return
-            if time < max(self.head["deadline"], self.next_free):
+            if time < max(self.head["deadline"], self.release_free()):
                 return
             self.emit(flow, seq, False, time, self.head)
             self.head = None
@@ -482,6 +555,7 @@ class Slice:
                 self.free_slot()
 
     def emit(self, flow, seq, hole, time, entry):
+        self.credit_returns.append(self.credit_return(time))
         release = Release(self.number, (self.number << 8) | flow, seq, hole, time)
         if not hole:
             release.plane = entry["plane"]
@@ -572,6 +646,10 @@ class HarderwijkModel:
 
     def add_command(self, command):
         self.commands.append(command)
+
+    def add_stall(self, start, end, number=0):
+        """Hold eg_ready of a stream low from start to end."""
+        self.slices[number].stalls.append((start, end))
 
     def counters(self, number=0):
         return dict(self.slices[number].counters)
