@@ -121,7 +121,7 @@ def late_table():
         print("%d, %s, %s" % (delay, row[0], row[1]))
 
 
-WALK_RUNS = (12, 62, 63, 64, 80, 100, 127, 128)
+WALK_RUNS = (12, 62, 63, 64, 80, 100, 127, 128, 192, 255, 256, 300)
 
 
 def walks_table():
@@ -140,6 +140,36 @@ def walks_table():
                                          values["REBASES"], values["LATE_OVERFLOW"], len(holes)))
 
 
+JUMP_COLUMNS = ("holes", "discards", "rebases", "delivered as holes", "delivered missing", "lost missing", "slots",
+                "queue")
+RIGHT_AFTER_RUNS = (128, 192, 256, 300)
+
+
+def jump_table():
+    """Print the runs lost while cells wait, by the rule before the jump and with it, for the specification."""
+    import check_model
+
+    def stalled(stall, runs):
+        return check_model.stalled_runs(stall, runs)
+
+    def right_after(run):
+        model, lost = check_model.right_after(run)
+        return model, [(lost[0], run)]
+
+    cases = [("stall %d to %d, runs of %s" % (stall[0], stall[1], " and ".join(str(length) for _, length in runs)),
+              stalled, (stall, runs)) for stall, runs in check_model.STALL_CASES]
+    cases += [("walks of %d and %d, run of %d right after" % (check_model.RIGHT_AFTER_GAPS + (run,)),
+               right_after, (run,)) for run in RIGHT_AFTER_RUNS]
+    print("case, rule, " + ", ".join(JUMP_COLUMNS))
+    for name, build, settings in cases:
+        for jump in (False, True):
+            hm.REBASE_JUMP = jump
+            model, runs = build(*settings)
+            values = check_model.figures(model, runs)
+            print("%s, %s, %s" % (name, "jump" if jump else "before", ", ".join(str(values[c]) for c in JUMP_COLUMNS)))
+    hm.REBASE_JUMP = True
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the generated directed cases with the reference model")
     parser.add_argument("--out", default=CASES, help="folder for the case files")
@@ -147,6 +177,8 @@ def main():
                         help="print the late store table of the specification instead")
     parser.add_argument("--walks-table", action="store_true",
                         help="print the figures of a run lost behind two walks in a row instead")
+    parser.add_argument("--jump-table", action="store_true",
+                        help="print the figures of runs lost while cells wait, with and without the jump, instead")
     hm.add_size_options(parser)
     arguments = parser.parse_args()
     hm.configure(arguments.lanes, arguments.late_entries)
@@ -157,6 +189,9 @@ def main():
         return 0
     if arguments.walks_table:
         walks_table()
+        return 0
+    if arguments.jump_table:
+        jump_table()
         return 0
     late_overflow(os.path.join(arguments.out, "murphi_late_overflow.txt"))
     return 0
