@@ -10,7 +10,6 @@ const
   REQUESTS: 5;
   SKEW: 1;
   SLIDE_MAX: 2 * WINDOW - 1;
-  WAITING_MAX: 3 * WINDOW - 1;
 
   -- design switches, all true for the decided design
   FORWARDING: true;
@@ -188,8 +187,7 @@ begin
       cover "slide" true;
       r.decision := SLIDE;
       r.base := seq_diff(q.seq, WINDOW - 1);
-    elsif d <= WAITING_MAX & d < HALF_SPACE
-          & window_arrival(a, b, w, (d >= 2 * WINDOW) ? d - 2 * WINDOW : 0, WINDOW - 1) then
+    elsif d < HALF_SPACE then
       cover "rebase over waiting cells" true;
       r.decision := REBASE_WAITING;
       r.base := seq_diff(q.seq, SKEW);

@@ -3,18 +3,17 @@
 const
   FLOWS: 2;
   WINDOW: 4;
-  SEQ_SPACE: 16;
-  HALF_SPACE: 8;
+  SEQ_SPACE: 32;
+  HALF_SPACE: 16;
   DESC_SPACE: 8;
   CELLS: 5;
   LATE_ENTRIES: 1;
-  QUEUE_DEPTH: 6;
+  QUEUE_DEPTH: 8;
   FAULTS: 2;
   SEQUENCE_ERRORS: 1;
   SKEW: 1;
-  REBASE_HOLES_MAX: 4;
+  REBASE_HOLES_MAX: 6;
   SLIDE_MAX: 2 * WINDOW - 1;
-  WAITING_MAX: 3 * WINDOW - 1;
 
   -- design switches, all true for the decided design
   CONDITIONAL_CLEAR: true;
@@ -24,6 +23,7 @@ const
   REBASE_NEEDS_EMPTY_WINDOW: true;
   SLIDE_NEEDS_ARRIVAL: true;
   REBASE_OVER_WAITING_CELLS: true;
+  JUMP_MOVES_E: true;
 
 type
   flow_t: 0..FLOWS-1;
@@ -40,10 +40,13 @@ type
   desc_seq_t: 0..DESC_SPACE-1;
   first_t: 0..2;
 
+  -- A jump takes no slot and carries the whole number of the copy behind it.
   descriptor_t: record
     flow: flow_t;
+    jump: boolean;
     seq_low: desc_seq_t;
     slot: cell_t;
+    number: seq_t;
   end;
 
   late_entry_t: record
@@ -230,8 +233,18 @@ procedure queue_push(f: flow_t; s: seq_t; k: cell_t);
 begin
   assert queue_count < QUEUE_DEPTH "descriptor queue overflow";
   queue[queue_count].flow := f;
+  queue[queue_count].jump := false;
   queue[queue_count].seq_low := s % DESC_SPACE;
   queue[queue_count].slot := k;
+  queue_count := queue_count + 1;
+end;
+
+procedure queue_push_jump(f: flow_t; s: seq_t);
+begin
+  assert queue_count < QUEUE_DEPTH "descriptor queue overflow";
+  queue[queue_count].flow := f;
+  queue[queue_count].jump := true;
+  queue[queue_count].number := s;
   queue_count := queue_count + 1;
 end;
 
@@ -399,14 +412,17 @@ begin
     base[f] := new_base;
     keep(x, f, k, s, false, wrong);
 
-  -- Rebase only the window base SKEW below the copy while a number from s - 2 * WINDOW on has arrived.
-  -- E and the gap stay, and the engine walks from the newest waiting cell to this one.
-  elsif REBASE_OVER_WAITING_CELLS & d <= WAITING_MAX & d < HALF_SPACE
-        & window_has_arrival(f, (d >= 2 * WINDOW) ? d - 2 * WINDOW : 0) then
+  -- Rebase only the window base SKEW below the copy and queue a jump ahead of it. E stays for the
+  -- waiting cells, and the engine moves it at the jump.
+  elsif REBASE_OVER_WAITING_CELLS & d < HALF_SPACE then
     cover "rebase over waiting cells" true;
+    if seq_diff(s, expected[f]) >= DESC_SPACE then
+      cover "rebase over waiting cells beyond the descriptor's reach" true;
+    end;
     new_base := seq_diff(s, SKEW);
     base[f] := new_base;
     rewrite_window(f, new_base);
+    queue_push_jump(f, s);
     keep(x, f, k, s, false, wrong);
 
   -- discard, so the copy does not count as the first
@@ -420,16 +436,11 @@ begin
   end;
 end;
 
--- A copy of m with the window bit in error lands at m + WINDOW. The design keeps it where m lies in the
--- window (an empty window rebases, an arrival from m on slides, any other arrival rebases the window
--- base), and discards it beyond the window unless a number from m - WINDOW on has arrived.
+-- A copy of m with the window bit in error lands at m + WINDOW. The design keeps it wherever that lies
+-- ahead of the window base, since every copy ahead rebases or slides, and discards it only behind the base.
 function window_bit_discarded(f: flow_t; m: seq_t): boolean;
-var
-  d: seq_t;
 begin
-  d := seq_diff(m, base[f]);
-  return d >= WINDOW & d < 2 * WINDOW & window_has_arrival(f, 0)
-         & !window_arrival_between(f, d - WINDOW, WINDOW - 1);
+  return seq_diff(seq_add(m, WINDOW), base[f]) >= HALF_SPACE;
 end;
 
 -- fabric: each plane sends a flow's cells in order, at most SKEW cells ahead of the other plane
@@ -478,8 +489,41 @@ begin
   return sent[d.flow][0] > d.slot & sent[d.flow][1] > d.slot;
 end;
 
+-- Take a jump once the flow's earlier cells have left. It moves E SKEW below the copy behind it, with the
+-- numbers from E on as the rebase gap within the hole limit, and leaves E alone if E is already past.
+rule "engine jump"
+  engine_state = ENGINE_IDLE & queue_count > 0 & queue[0].jump
+==>
+var
+  d: descriptor_t;
+  new_expected: seq_t;
+begin
+  d := queue[0];
+  queue_pop();
+  new_expected := seq_diff(d.number, SKEW);
+  if JUMP_MOVES_E & open[d.flow] then
+    if seq_diff(new_expected, expected[d.flow]) < HALF_SPACE then
+      if seq_diff(d.number, expected[d.flow]) <= REBASE_HOLES_MAX then
+        cover "jump with a rebase gap" true;
+        gap[d.flow] := seq_diff(new_expected, expected[d.flow]);
+      else
+        cover "jump past the hole limit" true;
+        gap[d.flow] := 0;
+        if !closing[d.flow] then
+          egress_jump[d.flow] := true;
+          egress_jump_to[d.flow] := new_expected;
+        end;
+      end;
+      expected[d.flow] := new_expected;
+      if seq_diff(base[d.flow], new_expected) >= HALF_SPACE then
+        base[d.flow] := new_expected;
+      end;
+    end;
+  end;
+end;
+
 rule "engine pop"
-  engine_state = ENGINE_IDLE & queue_count > 0 & head_due(queue[0])
+  engine_state = ENGINE_IDLE & queue_count > 0 & !queue[0].jump & head_due(queue[0])
 ==>
 var
   d: descriptor_t;
@@ -663,7 +707,7 @@ rule "core reset"
   clear_slice();
 end;
 
--- start: flow 0 starts two cells before the sequence wraps and may skip or jump once
+-- start: flow 0 starts two cells before the sequence wraps and skips one number or jumps by 6
 
 procedure start(at: index_t; amount: seq_t);
 begin
@@ -680,16 +724,12 @@ begin
   close_done := false;
 end;
 
-startstate "no jump"
-  start(CELLS, 0);
-end;
-
 startstate "one number skipped"
   start(2, 1);
 end;
 
-startstate "jump by the window"
-  start(2, WINDOW);
+startstate "jump by 6"
+  start(2, 6);
 end;
 
 -- properties
