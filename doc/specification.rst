@@ -843,24 +843,25 @@ turns each design switch off in turn and fails unless every variant gives a coun
      - Time
      - Result
    * - ``merge_messages``
-     - 2 flows (5 cells and 1 cell), window 4, sequence space 16, descriptor sequence 3 bits, skew 1
-       cell, rebase hole limit 4, 1 late entry, 2 faults (each a lost copy or a copy with the window bit
-       in error), 1 close, 1 reset, 3 fabric sequences (no jump, one number skipped, jump of 4)
-     - 9,255,896
-     - 158 to 277 s (2 threads)
+     - 2 flows (5 cells and 1 cell), window 4, sequence space 32, descriptor sequence 3 bits, skew 1
+       cell, rebase hole limit 6, 1 late entry, 2 faults (each a lost copy or a copy with the window bit
+       in error), 1 close, 1 reset, 2 fabric sequences (one number skipped, jump of 6)
+     - 6,309,962
+     - 237 to 254 s (2 threads)
      - no error, liveness proved
    * - ``bitmap_pipeline``
      - 2 flows, window 4, sequence space 16, skew 1 cell, 5 requests (copies of 0 to 5 and advances up
        to 7 past E)
      - 4,672,407
-     - 42 s (2 threads)
+     - 51 to 56 s (2 threads)
      - no error
 
-The copies with the window bit in error add no states to the message model, because under the present
-rules two faults never reach a copy that the design discards (see Sequence bit error), so the fault is
-never sent. With ``SEQUENCE_ERRORS`` = 0 the model has the same 9,255,896 states.
+The copies with the window bit in error add no states to the message model, because two faults never
+reach a copy that the design discards (see Sequence bit error), so the fault is never sent. With
+``SEQUENCE_ERRORS`` = 0 the model has the same 6,309,962 states.
 
-The design's sizes are scaled down as follows.
+The design's sizes are scaled down as follows. The bitmap pipeline model keeps a sequence space of 16,
+in which every copy 4 to 7 past the base that no slide takes rebases.
 
 .. list-table::
    :header-rows: 1
@@ -868,13 +869,13 @@ The design's sizes are scaled down as follows.
 
    * - Quantity
      - Design
-     - Models
+     - Message model
    * - Window
      - 64
      - 4
    * - Sequence number, descriptor sequence
      - 16 bits, 7 bits
-     - 4 bits, 3 bits
+     - 5 bits, 3 bits
    * - Offset of a queued head from E
      - 0 to 127
      - 0 to 7
@@ -884,19 +885,28 @@ The design's sizes are scaled down as follows.
    * - Slide range (*s* − W), with an arrival from
      - 64 to 127, *s* − 64
      - 4 to 7, *s* − 4
-   * - Rebase over waiting cells (*s* − W), with an arrival from
-     - 64 to 191, *s* − 128
-     - 4 to 7, *s* − 8
-   * - ``REBASE_HOLES_MAX``
-     - 255
-     - 4
+   * - Rebase (*s* − W), empty window or over waiting cells
+     - 64 to 32,767
+     - 4 to 15
+   * - ``REBASE_HOLES_MAX``, and the gap that a jump writes
+     - 255, up to 243
+     - 6, up to 5
    * - Late store full
      - every entry taken, the insert in flight counted
      - the one entry taken
 
+A rebase over waiting cells queues a jump ahead of the copy, a descriptor with no slot that carries the
+copy's whole number. The engine takes the jump when it reaches the head of the queue, before the next
+head, and then moves E to the copy less the skew. The numbers from the old E on become the rebase gap
+when the copy lies at most ``REBASE_HOLES_MAX`` past the old E, and otherwise the gap is zero and the
+order check accepts the jump in the sequence, as after a rebase past the hole limit. A jump that finds E
+already past the copy less the skew leaves E alone. The copy behind the jump then lies one past E, so its
+3 bits place it, however far it was from the waiting cells.
+
 The models made the following rules necessary, and each is stated in its section above. With the rule
-switched off a model gives the counterexample named. Each counterexample but that of the rebase over
-waiting cells is a testbench scenario under the same name in ``tests/cases``.
+switched off a model gives the counterexample named. Each counterexample but those of the rebase over
+waiting cells and the jump is a testbench scenario under the same name in ``tests/cases``. Plane A is 0
+and plane B is 1 in the traces, and flow 0 sends 30, 31, 6, 7 and 8 in the fabric's jump of 6.
 
 .. list-table::
    :header-rows: 1
@@ -912,13 +922,18 @@ waiting cells is a testbench scenario under the same name in ``tests/cases``.
      - after a late overflow the advance flips the position back
      - ``murphi_late_overflow``
    * - Empty window for a rebase of E
-     - a copy 4 past the base rebases E while cells wait, and the rewrite clears the arrival of a kept
-       cell inside the new window
+     - a copy rebases E while cells wait, and the rewrite clears the arrival of a kept cell inside the new
+       window
      - ``murphi_rebase_waits``
    * - Rebase over waiting cells
-     - flow 0 loses 15 on both planes. A's and B's copies of 4 and A's copy of 5 lie 6 and 7 past the
-       base while 14 waits and are discarded. B's 5 then rebases the empty window past the hole limit,
-       and 4 leaves as a hole although both planes delivered it
+     - flow 0 loses 31 on both planes. A's copies of 6 and 7 and B's copy of 6 lie 8 and 9 past the base
+       while 30 waits and are discarded. B's 7 then rebases the empty window past the hole limit, and 6
+       leaves as a hole although both planes delivered it
+     - none
+   * - The engine moves E at the jump (``JUMP_MOVES_E``)
+     - after a core reset flow 0 loses 6 on plane A and 31 on plane B, and A's 7, 9 past E, rebases the
+       window over the waiting 30. With E left at 31, the 3 bits of 7 place it at 31, and its payload
+       leaves under that number
      - none
    * - A close waits until the engine holds no head of the flow
      - the close completes with the head held, and the stale head leaves into the reopened flow
@@ -936,63 +951,214 @@ waiting cells is a testbench scenario under the same name in ``tests/cases``.
      - E moves under a copy in the pipeline, and a normal copy is filed as late
      - ``murphi_pipeline_advance``
 
-The switch ``SLIDE_NEEDS_ARRIVAL`` (a slide only while a number from *s* − 4 on has arrived) no longer
-gives a counterexample, so ``make model-variants`` fails on it (10,241,052 states, no error trace). The
-engine now reads every 3-bit offset as ahead and drops no head, and a slide without that arrival only
-moves the base further than the rebase over waiting cells would, so every check still holds.
+The switch ``SLIDE_NEEDS_ARRIVAL`` (a slide only while a number from *s* − 4 on has arrived) gives no
+counterexample, so ``make model-variants`` fails on it (7,829,728 states in 278 s, no error
+trace). A slide without that arrival only moves the base less far than the rebase over waiting cells
+would, and the copy it keeps lies within the descriptor's reach of the waiting cells, so every check
+still holds.
 
 The model of the bitmap pipeline reads in one cycle, decides in the next and writes in the third, and
 the RTL has one more stage ahead of the decision. The scenario ``murphi_rebase_other_plane`` keeps the
-case in which the other plane's copy rebases a flow. It and ``murphi_rebase_waits`` still hold the
-releases of the earlier rules, under which the first copy after the jump was discarded while 100 and 101
-waited, so the reference model now fails both. Under the present rules that copy rebases the window base
-over the waiting cells and leaves as data.
+case in which the other plane's copy rebases a flow, and ``murphi_rebase_waits`` the case in which a
+copy 66 past the base rebases the window over the waiting 100 and 101. The reference model gives the
+releases of both under the jump: it finds E at 102, and the copy walks 102 to its own number.
 
 The message model commits a head when the engine takes it and both planes have passed its cell, which
 stands for the commit at the hole phase. The commit moves E past the head, clears the passed positions
 from the later of E and the window base, moves the base to E unless it is already past it, and walks the
 rebase gap and then the skew below a rebasing cell, each number from the late store or as a hole. A
-rebase past the hole limit walks only the skew, and the order check accepts that one jump. A rebase
-over waiting cells moves only the base, and the engine walks from the newest waiting cell to the copy.
-The model also checks that the window base equals E whenever a flow rebases with an empty window, and
-that a first good copy discarded ahead of the window never leaves as a hole unless the other plane's
-copy is kept. The bitmap pipeline model sends one advance for a head with numbers to walk, which clears
-the passed positions in plane A and moves E and the base in the decision stage. Both models follow the
-present rules, as does the Python reference model.
+rebase past the hole limit, of an empty window or at a jump, walks only the skew, and the order check
+accepts that one jump provided no kept cell is skipped. The model also checks that the window base
+equals E whenever a flow rebases with an empty window, and that a first good copy discarded ahead of the
+window never leaves as a hole unless the other plane's copy is kept. The bitmap pipeline model sends one
+advance for a head with numbers to walk, which clears the passed positions in plane A and moves E and the
+base in the decision stage. Both models follow the present rules, as does the Python reference model.
 
 Sequence bit error
 ------------------
 
-A fault of the message model can be a copy with the window bit (bit 6 in the design) set in error, in
-place of a lost copy. The model sends such a copy only where the design discards it: on a number 4 to 7
-past the window base while the window holds an arrival but none from 4 below that number on, so that
-the copy lands 8 to 11 past the base with no arrival from 8 below it on. The model reads it as behind
-and discards it. With two faults no run reaches such a copy, so the fault is never sent.
+A fault of the message model can be a copy with the window bit (bit 2 in the model, bit 6 in the design)
+set in error, in place of a lost copy. Every copy ahead of the window base now rebases or slides, so the
+design discards such a copy only where it lands behind the base, and the model sends it only there. It
+then reads as behind and is discarded. Elsewhere the copy is kept under the wrong number, and the checks
+would report its payload. The unit cannot detect this header error (see Header errors that stay
+undetectable), so the model does not check its outcome. Sent anywhere, the fault fails the model after
+630 states: A's copy of 30 opens flow 0 and A's 31 is queued, B's 30 is a duplicate, and A's copy of 1
+(the fabric skips 0) arrives with the window bit set, as 5. It lies 7 past the base, no number from 1 on
+has arrived and 30 and 31 wait, so the window base is rebased to 4 and the copy is kept as 5.
 
-The present rules keep every other copy with this error, and the checks would then report the payload
-under a wrong number. A copy of *n* that carries *n* + 64, with *n* in the window, rebases an empty
-window, slides the window while a number from *n* on has arrived, and otherwise rebases the window base
-over the waiting cells. The last case is new. It takes the faster plane's copy of the next number in
-steady traffic, which the earlier rules discarded. The unit cannot detect this header error (see Header
-errors that stay undetectable), so the model does not check its outcome. Without the limit the model
-fails after 670 states on the following trace (plane A is 0, B is 1, and flow 0 sends 14, 15, 1, 2 and
-3, with 0 skipped).
+The reference model gives the following outcomes in steady traffic (a full-rate flow, plane B 40 cycles
+behind). Plane B's copy of 150 carrying 214 at D = 564 sends the payload of 150 out a second time as 214,
+9 copies overflow the late store, 61 are discarded outside the window, and 37 delivered numbers (177 to
+213) leave as holes. With plane A losing 130 after a pause longer than D and plane B's copy of 130
+carrying 194, the payload of 130 leaves as 194, 9 copies overflow, 61 are discarded and 38 numbers leave
+as holes. With plane B's copy of 130 bad instead, only 130 leaves as a hole. Plane A's copy of 150
+carrying 214 rebases the window base to 202 at D = 282, 564 and
+846. The jump finds E at 150, and the engine walks 150 to 213 and sends the payload of 150 as 214, so 131
+copies are discarded and 64 delivered numbers (150 to 213) leave as holes. These figures are the same as
+under the rule before the jump.
 
-#. A's copy of 14 opens flow 0 with E = W = 14, and A's copy of 15 is kept and queued. B's copy of 14 is
-   a duplicate.
-#. A's copy of 1 arrives with the window bit set, as 5. It is 7 past W, no number from 1 on has
-   arrived, and 14 and 15 wait, so the window base is rebased to 4 and the copy is kept as 5.
+A copy of *n* that carries *n* + 2\ :sup:`k` with *k* from 8 to 14 (a sequence bit set in error) lies 256
+to 16,384 past the base, and now rebases the window over the waiting cells too, where the rule before
+the jump discarded it and the other plane's copy filled its place. The flow then jumps. Its next cell
+leaves as *n* + 2\ :sup:`k` with the payload of *n*, and the flow's copies below the new base are window
+discards until the sequence reaches it, about 2\ :sup:`k` × 17 cycles. In the reference model at D = 282,
+564 and 846 the figures do not depend on D.
 
-In the reference model at D = 564, with a full-rate flow and plane B 40 cycles behind, plane B's copy of
-150 carrying 214 sends the payload of 150 out a second time as 214. Then 9 copies overflow the late
-store, 61 are discarded outside the window, and 37 delivered numbers (177 to 213) leave as holes. With
-plane A losing 130 after a pause longer than D and plane B's copy of 130 carrying 194, the payload of 130
-leaves as 194, 9 copies overflow, 61 are discarded and 38 numbers leave as holes. With plane B's copy of
-130 bad instead, only 130 leaves as a hole. The earlier rules gave the same figures. Plane A's copy of
-150 carrying 214, which the earlier rules discarded, now rebases the window base to 202 at D = 282,
-564 and 846. Plane B's copies of 148 and 149, still on their way, then read as behind. The engine walks
-150 to 213 at the deadline of 150 and sends the payload of 150 as 214, so every later copy of 150 to 214
-reads as behind too. 131 copies are discarded and 64 delivered numbers (150 to 213) leave as holes.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Copy of 150 carrying
+     - Holes
+     - Window discards
+     - Delivered numbers never sent
+     - Rule before the jump
+   * - 406 (bit 8), plane A
+     - 12 (394 to 405)
+     - 515
+     - 244 (150 to 393)
+     - 1 window discard, 150 from plane B
+   * - 406 (bit 8), plane B
+     - 253 (153 to 405)
+     - 510
+     - 0
+     - the same
+   * - 662 (bit 9), plane A
+     - 12
+     - 1,027
+     - 500
+     - the same
+   * - 1174 (bit 10), plane A
+     - 12
+     - 2,051
+     - 1,012
+     - the same
+
+Bit 15 set lands 32,768 or more past the base and is still discarded, and a bit cleared in error reads as
+behind, as before.
+
+Reference model cases of the jump
+---------------------------------
+
+The reference model (``make model-check``) shows the jump on two cases whose cells wait long enough for
+a run lost on both planes to pass the window. In the stalled case one flow runs at full rate with plane B
+61 cycles ahead, D = 595 and the egress stalled from cycle 1,500 on. With *n*\ :sub:`0` the flow's first
+number, 236 before the wrap, the first run starts at *n*\ :sub:`0` + 101 and a second one at
+*n*\ :sub:`0` + 240 or + 260. Two runs in one stall are lost while the same
+cells wait. In the case of two walks in a row, flows 7 and 8 rebase on gaps of 255 and 246 and their walks
+run back to back, and flow 9 (D = 846, plane B 120 cycles behind) loses its run right after their
+rebasing copies. The figures are the same at ``LANES`` = 2, 3 and 4 (``make_cases.py --jump-table``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 10 10 10 10 10
+
+   * - Case
+     - Holes before
+     - Discards before
+     - Delivered as holes before
+     - Delivered never sent before
+     - Holes
+     - Discards
+     - Lost numbers never sent
+   * - Stalled to 4,378, run of 128
+     - 163
+     - 73
+     - 35
+     - 0
+     - 128
+     - 0
+     - 0
+   * - Stalled to 6,500, run of 255
+     - 9
+     - 69
+     - 9
+     - 24
+     - 255
+     - 0
+     - 0
+   * - Stalled to 6,500, run of 256
+     - 9
+     - 67
+     - 9
+     - 23
+     - 12
+     - 0
+     - 244
+   * - Stalled to 7,500, run of 300
+     - 9
+     - 97
+     - 9
+     - 38
+     - 12
+     - 0
+     - 288
+   * - Stalled to 20,500, run of 1,000
+     - 12
+     - 226
+     - 12
+     - 99
+     - 12
+     - 0
+     - 988
+   * - Stalled to 10,500, runs of 128 and 300
+     - 12
+     - 194
+     - 12
+     - 83
+     - 140
+     - 0
+     - 288
+   * - Stalled to 8,500, runs of 128 and 255
+     - 12
+     - 48
+     - 11
+     - 11
+     - 383
+     - 0
+     - 0
+   * - Two walks, run of 128
+     - 159
+     - 69
+     - 31
+     - 0
+     - 128
+     - 0
+     - 0
+   * - Two walks, run of 192
+     - 192
+     - 0
+     - 0
+     - 0
+     - 192
+     - 0
+     - 0
+   * - Two walks, run of 256
+     - 12
+     - 0
+     - 0
+     - 0
+     - 12
+     - 0
+     - 244
+   * - Two walks, run of 300
+     - 12
+     - 0
+     - 0
+     - 0
+     - 12
+     - 0
+     - 288
+
+With the jump no delivered cell leaves as a hole or goes missing in any case. Every run leaves one rebase,
+a run of up to 255 numbers leaves exactly as holes, and of a longer run only the last 12 numbers leave,
+as holes, and the sequence jumps over the rest. At most 150 cells and 151 queue entries
+are held, within the 249 slots and 244 entries at which the filter stops granting copies. The model
+holds no lane, so a case above these would not be valid. Before the jump the stalled case lost 35
+delivered cells as holes for a run of 128, and every longer run lost up to 99 delivered numbers
+outright, since the copies were discarded until the waiting cells had left and the empty window then
+rebased past them.
 
 What the models leave out
 -------------------------
@@ -1000,36 +1166,46 @@ What the models leave out
 * Time. The message model is untimed. A head's hole phase may start only when both planes have passed
   its cell, which stands for the skew limit and D − 16 ≥ 266. The fabric keeps each plane within one
   cell of the other and is otherwise unbounded, so copies can run beyond the window of a waiting head and
-  slide it. The direct E write and the filter's later move of the base are one step.
+  slide it. The direct E write, the filter's later move of the base and the engine's jump are one step
+  each.
 * Faults. A lost copy and a bad copy are one event. The only header error is the window bit set in
-  error where the design discards the copy, as described above, and two faults never reach it. Other
-  header errors land in the window, rebase the window or slide it, which the design accepts, or read as
-  behind.
-* Distant copies. The sequence space of 16 reads a copy 8 or more past the base as behind, so the
-  models reach the rebase over waiting cells only for copies 4 to 7 past the base (64 to 127 in the
-  design), never its form for 8 to 11 past the base (128 to 191), nor the discard beyond it while cells
-  wait. The reference model checks both at 128 and 191 past the base, and the discard at 129 past the
-  newest arrival and at 192 past the base.
-* Sizes. The slot allocator and the cell buffer are unbounded (a slot is a cell), but slot leaks and
-  double frees are checked. The 11-bit deadline is not modelled. A run has at most two faults, one
-  close, one core reset, one skip or jump and one late entry. The second flow sends one cell, so the two
-  flows meet only in the queue order and the close's recorded pointer. A second cell on it took 327 s and
-  was cut back.
-* Cuts for the five-minute limit. With three faults and the jumps of 7 and 8 the message model has
-  13.8 million states and ran past 300 s on four threads. With two faults it took 9.3 million states and
-  300 s. The rebase past the hole limit now comes from the jump of 4, with the limit at 4 rather than 6,
-  which gave 7.8 million states and 284 s, and the restart behind E (a jump of half the space) is left
-  out. With 6 requests the pipeline model passed 23 million states in 15 minutes on one thread without
-  finishing, so it runs with 5. The rebase over waiting cells raised the message model from 7.8 to 9.3
-  million states. The times were taken on a shared machine and vary with its load. On two threads the
-  message model took 158 to 277 s in three runs of the same states, so a heavily loaded machine can stop
-  it at the limit.
+  error where the design discards the copy, as described above. Other header errors land in the window,
+  rebase the window or slide it, which the design accepts, or read as behind.
+* Distant copies. The sequence space of 32 reads a copy 16 or more past the base as behind. The fabric's
+  jump of 6 takes a rebase over waiting cells 7 and 8 past the base, where the copy lies 8 or more past E
+  and so beyond the 3-bit descriptor's reach, both within and past the hole limit. Copies 12 or more past
+  the base (192 in the design), which the rule before the jump discarded, are reached only by the
+  reference model, for copies 130 to 32,767 past the waiting cells and runs of up to 1,000 numbers.
+* Sizes. The slot allocator, the cell buffer and the descriptor queue are unbounded (a slot is a cell,
+  and a jump takes none), but slot leaks and double frees are checked. The queue's room margin, the
+  filter's list of pending pushes, the slot reserved for the jump and the 11-bit deadline are not
+  modelled. A run has at most two faults, one close, one core reset, one skip or jump and one late entry.
+  The second flow sends one cell, so the two flows meet only in the queue order and the close's recorded
+  pointer. A second cell on it took 327 s and was cut back.
+* Cuts for the five-minute limit. The jump needs a sequence space of 32, so that a copy 8 or more
+  past E still reads as ahead. With the three fabric sequences of the rule before the jump (no jump, one
+  number skipped, jump of 4) and a jump of 12, with the hole limit at 12, the message model had 13.1
+  million states and took 270 s for the search alone on two threads. Three sequences gave 8.9 to 9.7
+  million states (no jump, jump of 4 and jump of 12, or one number skipped and jump of 12, or no jump, one
+  number skipped and jump of 6), and four cells of flow 0 gave 3.2 million but reached neither a late
+  overflow nor a slide over lost numbers. On the same machine the model of the rule before the jump
+  (9,255,896 states) took 342 s. The sequence without a jump and the jump of 4 are therefore left out.
+  Both remaining sequences start like the one without a jump, and the jump of 6 with the hole limit at 6
+  reaches every rebase form that the jump of 4 reached and the jump beyond the descriptor's reach. Every
+  cover point is still hit and every switch but ``SLIDE_NEEDS_ARRIVAL`` still gives its counterexample.
+  With three faults and the jumps of 7 and 8 an earlier message model had 13.8 million states and ran past
+  300 s on four threads, and the restart behind E (a jump of half the space) is left out. With 6 requests
+  the pipeline model passed 23 million states in 15 minutes on one thread without finishing, so it runs
+  with 5. The times were taken on a shared machine and vary with its load, so a heavily loaded machine
+  can stop the message model at the limit.
 * The pipeline model's copies carry 0 to 5 from a flow at E = W = 0, so it reaches slides 4 and 5 past
   the base and the rebase over waiting cells 5 past it. With copies of 0 to 7 it reaches the whole
   slide range and passes with 19,068,293 states in 188 s on two threads, too close to the limit to be
   the default.
 * Both models reach an advance that finds the window base already past its head, which then writes E
-  alone. In the pipeline model it follows a rebase over waiting cells.
+  alone. In the pipeline model it follows a rebase over waiting cells. A jump that finds E already past
+  its copy less the skew was reached by no run of the 13.1 million states above, and the reference model
+  checks it.
 * The pipeline model has no queue or late store. It checks that the pipeline's words and decisions equal
   those of the same requests applied one at a time in issue order. It leaves out the direct E write of a
   head with nothing to walk and the 256-cycle clear.
