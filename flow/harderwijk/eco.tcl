@@ -60,27 +60,57 @@ proc trim_partition_clocks {} {
 
 # Repair the lane and egress output paths past the constraints. Sign-off picks the port budgets' reference
 # register on its own extraction, and on run 40 it read the plane B lanes into slice 3 7.5 ps worse than the
-# flow's final timing did. eg_ready is left out: its copies' hold at the fast corner binds the same paths, and a
-# setup repair past the constraint there took hold buffers back out.
+# flow's final timing did. eg_ready takes no setup margin: its copies' hold at the fast corner binds the same paths,
+# and a setup repair past the constraint there took hold buffers back out.
 set port_setup_margin 8
+
+# Flat timing picks the port budgets' reference register among the partitions' registers too. Their clock paths
+# shrink more from SS to FF than the top registers' do, so at FF that register takes the clock earlier than the
+# top's own reference, and flat timing reads port hold 14 to 17 ps worse than the top alone does.
+set flat_hold_offset 16
+
 proc port_margins {} {
     set budgets {{pa_data[*] pa_valid[*] pa_start[*]} 285 {pa_credit[*] pa_link[*]} 285
         {pb_data[*] pb_valid[*] pb_start[*]} 355 {pb_credit[*] pb_link[*]} 355}
+    set output_budgets {}
     foreach {inputs input_delay outputs output_delay} $budgets {
         set_input_delay {*}$::core -max [expr {$input_delay + $::port_setup_margin}] -add_delay [get_ports $inputs]
         set_output_delay {*}$::core -max [expr {$output_delay + $::port_setup_margin}] -add_delay [get_ports $outputs]
+        lappend output_budgets [get_ports $outputs] $output_delay
     }
     set outputs [get_ports {eg_data[*] eg_header[*] eg_valid[*] eg_last[*]}]
     set_output_delay {*}$::core -max [expr {320 + $::port_setup_margin}] -add_delay $outputs
-    puts "lane and egress output paths repaired with $::port_setup_margin ps of setup margin"
+    lappend output_budgets $outputs 320
+
+    # Time the outputs from each partition's clock pin as well, at the reference register's early arrival. The
+    # top's reference is an egress register, whose clock shares the north tap and the first levels of its tree
+    # with the registers behind the egress outputs, so the common path removes 15 to 41 ps more derate at SS than
+    # flat timing does. Flat timing takes its reference register from any partition, whose clock leaves the trunk
+    # at the partition's tap, and slice 3's leaves it first: against it a lane output of slice 1 loses about 12 ps.
+    set reference_time [get_property [lindex $::core end] arrival_min_rise]
+    set partitions 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set pin [get_pins [$inst getName]/clk_core]
+            set shift [expr {$reference_time - [get_property $pin arrival_min_rise]}]
+            foreach {outputs output_delay} $output_budgets {
+                set_output_delay -clock clk_core -reference_pin $pin \
+                    -max [expr {$output_delay + $::port_setup_margin - $shift}] -add_delay $outputs
+            }
+            incr partitions
+        }
+    }
+
+    # eg_ready's copies in the north strip keep the flat offset of hold on top of the margin.
+    set_input_delay {*}$::core -min [expr {-$::flat_hold_offset}] -add_delay [get_ports {eg_ready[*]}]
+    puts "lane and egress output paths repaired with $::port_setup_margin ps of setup margin, the outputs also from\
+        the clock pins of $partitions partitions, and eg_ready with $::flat_hold_offset ps of hold margin"
 }
 
 # Take hold buffers back out of the paths that setup misses, where the fast corner has hold to spare. The repairs
 # ahead of the ECO time both corners in one session and can leave buffers on lane inputs that hold no longer needs.
 # Setup rounds list the buffers on their misses, and the next hold round takes out each one whose removal leaves
-# the hold margin plus the flat offset. Flat timing picks the port budgets' reference register among the
-# partitions' registers too, which reads port hold about 15.5 ps worse than the top alone does.
-set flat_hold_offset 16
+# the hold margin plus the flat offset.
 proc hold_buffer_list {round} {
     return [file join $::results eco hold_buffers_$round.txt]
 }
