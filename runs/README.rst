@@ -668,3 +668,14 @@ the sum over the global route stage's last congestion report, after its repair.
      - 0
      - 0 (router and sign-off)
      - 76,242, 69,707, 27,748 synthesized
+   * - `egress-flat-timing <egress-flat-timing.rst>`_
+     - 6334b59
+     - harderwijk
+     - timing ECO and final on the layouts of 3710d41's RTL, flat timing, and sign-off of the top's slack and
+       electrical
+     - +4.53 (flow), +6.19 (sign-off); +4.53 (flat, func SS)
+     - 0.0
+     - +8.02 (flow), +6.79 (sign-off); +8.02 (flat, FF)
+     - 0
+     - 0 (router)
+     - 27,748 synthesized
