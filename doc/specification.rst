@@ -1605,10 +1605,10 @@ so the scripts keep these band heights, and a later change of a partition's logi
 instead. The function fixes after the freeze (see Rebase and Egress cells) brought the slice to 70,549 cells
 synthesized, which needs a band of 97.74 µm at 62%. In its 95.04 µm band it stands at 63.6%.
 
-Inside a slice, the cell-buffer macros stand in one row in the middle (258 µm with the bitmaps, the queue
+Inside a slice, the cell-buffer macros stand in one row in the middle (286 µm with the bitmaps, the queue
 and the flow state), plane A logic to the west and plane B logic to the east. Each pair of memories faces
 a pin channel of 14.04 µm, but the middle pair (the queue and flow state facing the bitmaps) faces one of
-42.12 µm, so that the filter's bitmap stages stand beside the bitmaps' pins. The 256-bit write and read
+70.20 µm, so that the filter's bitmap and decision stages stand beside the bitmaps' pins. The 256-bit write and read
 buses cross the macros on M5 and M6. No macro is rotated, because FinFET poly runs one way. The slice is
 placed by timing and routability, so the ends of its late paths are drawn together.
 

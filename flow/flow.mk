@@ -108,7 +108,7 @@ $(BUILD)/$(1)/route/$(1).odb: $(BUILD)/$(1)/route/inputs.sha
 	@$(call layout,$(1),route)
 
 $(BUILD)/$(1)/eco/inputs.sha: $(BUILD)/$(1)/route/$(1).odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/route/$(1).def constraints/$(1)_func.sdc $(call stage_scripts,$(1),eco) $(PARTITION_VIEWS_$(1))
+	@$(STAMP) $$@ $(BUILD)/$(1)/route/$(1).def constraints/$(1)_func.sdc $(call stage_scripts,$(1),eco,flow/lib/hold_buffers.tcl) $(PARTITION_VIEWS_$(1))
 
 $(BUILD)/$(1)/eco/$(1).odb: $(BUILD)/$(1)/eco/inputs.sha
 	@echo "timing ECO of $(1)"

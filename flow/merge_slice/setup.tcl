@@ -10,10 +10,11 @@ set memory_halo 1.0
 set row_margin 2.7
 set pin_channel 14.04
 
-# Widen the middle pair's channel to three pin channels, so that the filter's bitmap stages can stand beside the
-# bitmaps' pins. In a channel of 14 um they stood west of the memory row, and the read data crossed 130 um of
-# the row to reach them.
-set middle_channel 42.12
+# Widen the middle pair's channel to five pin channels, so that the filter's bitmap and decision stages can stand
+# beside the bitmaps' pins. In a channel of 14 um they stood west of the memory row, and the read data crossed
+# 130 um of the row to reach them. At 42 um the word stage's lookup paths into them still missed by 108 ps at
+# global route once the filter had grown by its pending pushes, and at 70 um they met.
+set middle_channel 70.20
 
 # keep-out under the field: how far it reaches beyond the field, and its depth from the south edge
 set field_keepout_margin 5.0
