@@ -14,6 +14,7 @@ class slice_model;
     longint latest;
     payload_t payload;
     bit timed;
+    bit jump;
   } descriptor_t;
 
   int slice;
@@ -56,6 +57,9 @@ class slice_model;
   // arbiter 2 cycles after its last beat. Commit it 3 cycles early, so that copies ending 2 cycles
   // before the commit or later are judged against the new E, as in the filter.
   localparam int ADVANCE_LEAD = 3;
+
+  // engine cycles spent on a jump taken off the queue
+  localparam int JUMP_CYCLES = 1;
 
   expected_release_t expected [LOCAL_FLOWS][$];
 
@@ -180,7 +184,7 @@ class slice_model;
     end
   endfunction
 
-  function void enqueue(bit [7:0] flow, bit [15:0] seq, payload_t payload, longint now);
+  function void enqueue(bit [7:0] flow, bit [15:0] seq, payload_t payload, longint now, bit jump = 0);
     descriptor_t entry;
     entry.flow = flow;
     entry.seq = seq;
@@ -188,6 +192,7 @@ class slice_model;
     entry.latest = now + delay_ceiling;
     entry.payload = payload;
     entry.timed = !delay_uncertain;
+    entry.jump = jump;
     queue.push_back(entry);
     counters[COUNT_KEPT]++;
   endfunction
@@ -284,16 +289,15 @@ class slice_model;
       return;
     end
 
-    // Rebase over waiting cells while a number from seq - 128 on has arrived. Only the window base
-    // moves, and E and the gap stay, so the engine walks from the newest waiting cell up to seq.
-    if (distance <= 2 * WINDOW - 1
-        || (distance <= 3 * WINDOW - 1 && (relative >> (distance - 2 * WINDOW)) != 0)) begin
+    // Rebase over waiting cells at any distance. Only the window base moves, and the copy is queued
+    // behind a jump, which the engine takes once the cells before it have left.
+    if (distance < 16'h8000) begin
       judgement = JUDGED_REBASED;
       counters[COUNT_REBASES]++;
       flow_base[flow] = seq - 16'(REBASE_BACK);
       flow_arrived[flow] = 0;
       flow_arrived[flow][seq[5:0]] = 1;
-      enqueue(flow, seq, payload, now);
+      enqueue(flow, seq, payload, now, 1);
       return;
     end
 
@@ -302,14 +306,17 @@ class slice_model;
   endfunction
 
   function void push_expected(bit [7:0] flow, bit [15:0] seq, release_kind_t kind, payload_t payload,
-                              longint deadline, longint latest, int batch, bit timed);
+                              longint deadline, longint latest, int batch, bit timed, bit jump = 0);
     expected_release_t entry;
     longint earliest;
+    int search;
     earliest = kind == RELEASE_HEAD ? latest : latest - HOLE_LEAD_CYCLES;
 
-    // the walk's first late-store search takes a cycle of its own
-    if (kind != RELEASE_HEAD && batch == 0 && earliest <= server_free) begin
-      earliest = server_free + 1;
+    // The walk's first late-store search takes a cycle of its own. A jump ahead of the head holds the
+    // engine's next-head stage for one more.
+    search = jump ? 1 + JUMP_CYCLES : 1;
+    if (kind != RELEASE_HEAD && batch == 0 && earliest < server_free + search) begin
+      earliest = server_free + search;
     end
     entry.scheduled = earliest > server_free ? earliest : server_free;
     server_free = entry.scheduled + RELEASE_SPACING;
@@ -371,15 +378,23 @@ class slice_model;
         pop_head();
         continue;
       end
-      // a queued head reads as 0 to 127 ahead of E
-      ahead = int'(7'(head.seq[6:0] - flow_next[head.flow][6:0]));
+      // A queued head reads as 0 to 127 ahead of E. Behind a jump E stands one past the newest cell
+      // queued before it, and a head more than 255 ahead walks only its last 12 numbers.
+      if (head.jump) begin
+        ahead = int'(16'(head.seq - flow_next[head.flow]));
+        if (ahead > REBASE_HOLES_MAX) begin
+          ahead = REBASE_BACK;
+        end
+      end else begin
+        ahead = int'(7'(head.seq[6:0] - flow_next[head.flow][6:0]));
+      end
       if (now < head.deadline - HOLE_LEAD_CYCLES - (ahead > 0 || flow_gap[head.flow] != 0 ? ADVANCE_LEAD : 0)) begin
         break;
       end
 
       // the cell that rebased its flow walks the gap as well
       ahead += int'(flow_gap[head.flow]);
-      seq = flow_next[head.flow] - flow_gap[head.flow];
+      seq = head.jump ? head.seq - 16'(ahead) : flow_next[head.flow] - flow_gap[head.flow];
 
       if (log_advances && ahead > 0) begin
         advance_log.push_back('{head.deadline - HOLE_LEAD_CYCLES, head.flow, head.seq, server_free});
@@ -390,12 +405,12 @@ class slice_model;
       for (int k = 0; k < ahead; k++) begin
         if (late_payload.exists({head.flow, seq})) begin
           push_expected(head.flow, seq, RELEASE_LATE, late_payload[{head.flow, seq}], head.deadline, head.latest, batch,
-                        head.timed);
+                        head.timed, head.jump);
           late_payload.delete({head.flow, seq});
           late_count--;
           late_leave(expected[head.flow][$].scheduled);
         end else begin
-          push_expected(head.flow, seq, RELEASE_HOLE, '0, head.deadline, head.latest, batch, head.timed);
+          push_expected(head.flow, seq, RELEASE_HOLE, '0, head.deadline, head.latest, batch, head.timed, head.jump);
           counters[COUNT_HOLES]++;
           fills[head.flow]++;
         end
