@@ -29,7 +29,9 @@ module harderwijk_scoreboard
   // and from a reset assertion until every port must be quiet.
   int input_cycles = 0;
   int reset_entry_cycles = 8;
-  localparam int OVERDUE_CYCLES = 3000;
+
+  // A release this far past its deadline is reported. Phases that hold a stream longer raise it.
+  int overdue_cycles = 3000;
 
   slice_model model [SLICES];
   int errors = 0;
@@ -388,7 +390,7 @@ module harderwijk_scoreboard
     for (int s = 0; s < SLICES; s++) begin
       for (int f = 0; f < LOCAL_FLOWS; f++) begin
         if (model[s].expected[f].size() > 0 && !overdue_reported[s][f]
-            && cycle > model[s].expected[f][0].deadline + OVERDUE_CYCLES) begin
+            && cycle > model[s].expected[f][0].deadline + overdue_cycles) begin
           overdue_reported[s][f] = 1;
           fail($sformatf("slice %0d flow %0d: seq %0d (%s) is %0d cycles past its deadline and has not left", s, f,
                          model[s].expected[f][0].seq, model[s].expected[f][0].kind.name(),
