@@ -3649,6 +3649,362 @@ module harderwijk_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------
+  // long runs lost while older cells of the flow wait
+
+  // numbers below a rebasing copy that the slower plane can still deliver
+  localparam int REBASE_TAIL = SKEW_LIMIT_CYCLES / CELL_PERIOD;
+
+  // Releases of one flow in the log, split by whether the number lies in [first, first + count).
+  typedef struct {
+    int inside_holes;
+    int inside_data;
+    int outside_holes;
+    int outside_data;
+  } run_tally_t;
+
+  function automatic run_tally_t tally_run(int stream, bit [7:0] flow, bit [15:0] first, int count);
+    run_tally_t tally;
+    tally = '{0, 0, 0, 0};
+    foreach (u_scoreboard.release_log[i]) begin
+      release_record_t record;
+      record = u_scoreboard.release_log[i];
+      if (record.stream == stream && record.flow == flow) begin
+        if (int'(16'(record.seq - first)) < count) begin
+          tally.inside_holes += record.hole;
+          tally.inside_data += !record.hole;
+        end else begin
+          tally.outside_holes += record.hole;
+          tally.outside_data += !record.hole;
+        end
+      end
+    end
+    return tally;
+  endfunction
+
+  // Print a slice's counts beside their expected values, fail on any difference and compare every
+  // counter with the model.
+  task automatic check_waiting_counts(string label, int slice, int want_holes, int want_discards, int want_rebases,
+                                      string figure);
+    bit [31:0] holes;
+    bit [31:0] discards;
+    bit [31:0] rebases;
+    int delivered;
+    read_register(slice_address(slice, SLICE_HOLES), holes);
+    read_register(slice_address(slice, SLICE_WINDOW_DISCARDS), discards);
+    read_register(slice_address(slice, SLICE_REBASES), rebases);
+    delivered = delivered_holes(slice);
+    $display("%s: slice %0d, %0d holes, %0d window discards, %0d rebases, %0d delivered numbers left as holes (expected %0d, %0d, %0d and 0)",
+             label, slice, holes, discards, rebases, delivered, want_holes, want_discards, want_rebases);
+    $display("FIGURE %s_holes %0d", figure, holes);
+    $display("FIGURE %s_window_discards %0d", figure, discards);
+    $display("FIGURE %s_rebases %0d", figure, rebases);
+    $display("FIGURE %s_delivered_holes %0d", figure, delivered);
+    if (holes != 32'(want_holes) || discards != 32'(want_discards) || rebases != 32'(want_rebases)
+        || delivered != 0) begin
+      fail($sformatf("%s: slice %0d: %0d holes, %0d window discards, %0d rebases and %0d delivered numbers as holes, expected %0d, %0d, %0d and 0",
+                     label, slice, holes, discards, rebases, delivered, want_holes, want_discards, want_rebases));
+    end
+    check_slice_counters(slice, label);
+  endtask
+
+  // hold or free the egress streams of the first count slices
+  function automatic void hold_streams(int count, bit held);
+    for (int s = 0; s < count; s++) begin
+      u_sink.pattern[s] = held ? u_sink.READY_RANDOM : u_sink.READY_ALWAYS;
+      u_sink.ready_per_mille[s] = 0;
+    end
+  endfunction
+
+  // Flow 5 of slice 0 at full rate, plane B 61 cycles ahead, with stream 0 held from cycle 1,500 to
+  // 4,378 of the phase. Numbers 101 to 228 are lost on both planes, so the copy of 229 comes while
+  // the cells up to 100 still wait and lies 129 past the newest of them. The flow starts below the
+  // sequence wrap, which the run crosses.
+  localparam int STALL_RUN_DELAY = 595;
+  localparam int STALL_RUN_LEAD_B = 61;
+  localparam int STALL_RUN_FIRST = 101;
+  localparam int STALL_RUN_LOST = 128;
+  localparam int STALL_RUN_CELLS = 300;
+  localparam int STALL_RUN_FALL = 1500;
+  localparam int STALL_RUN_RISE = 4378;
+  localparam bit [15:0] STALL_RUN_SEQ = 16'd65400;
+
+  task automatic test_stall_lost_run();
+    longint zero;
+    run_tally_t tally;
+    $display("%0d: run lost in an egress stall: flow 5 loses %0d numbers while stream 0 is held from cycle %0d to %0d",
+             cycle, STALL_RUN_LOST, STALL_RUN_FALL, STALL_RUN_RISE);
+    set_timing(0, 0);
+    set_delay(0, STALL_RUN_DELAY);
+    start_logs();
+
+    // plane A's copy of the first number starts in cycle zero
+    zero = cycle + 100;
+    lane_flows(0, CELL_PERIOD, zero - STALL_RUN_LEAD_B, STALL_RUN_CELLS, 1, 8'(5), 1, STALL_RUN_SEQ);
+    u_fabric.set_skew(0, STALL_RUN_LEAD_B, 0);
+    for (int k = 0; k < STALL_RUN_LOST; k++) begin
+      lose_both(0, 8'(5), STALL_RUN_SEQ + 16'(STALL_RUN_FIRST + k));
+    end
+
+    // the sink drives eg_ready one cycle after it is told
+    wait (cycle >= zero + STALL_RUN_FALL - 1);
+    hold_streams(1, 1);
+    wait (cycle >= zero + STALL_RUN_RISE - 1);
+    hold_streams(1, 0);
+    $display("%0d: run lost in an egress stall: stream 0 ready again", cycle);
+    drain("run lost in an egress stall", STALL_RUN_CELLS * CELL_PERIOD + 4000);
+    stop_logs();
+
+    tally = tally_run(0, 8'(5), STALL_RUN_SEQ + 16'(STALL_RUN_FIRST), STALL_RUN_LOST);
+    $display("run lost in an egress stall: %0d of %0d lost numbers left as holes, %0d as data; %0d other numbers as data, %0d as holes",
+             tally.inside_holes, STALL_RUN_LOST, tally.inside_data, tally.outside_data, tally.outside_holes);
+    if (tally.inside_holes != STALL_RUN_LOST || tally.inside_data != 0 || tally.outside_holes != 0
+        || tally.outside_data != STALL_RUN_CELLS - STALL_RUN_LOST) begin
+      fail($sformatf("run lost in an egress stall: %0d lost numbers as holes and %0d as data, %0d delivered numbers as data and %0d as holes, expected %0d, 0, %0d and 0",
+                     tally.inside_holes, tally.inside_data, tally.outside_data, tally.outside_holes, STALL_RUN_LOST,
+                     STALL_RUN_CELLS - STALL_RUN_LOST));
+    end
+    check_waiting_counts("run lost in an egress stall", 0, STALL_RUN_LOST, 0, 1, "stall_run");
+    set_delay(0, DELAY_RESET);
+  endtask
+
+  // Flows 7 and 8 share lane 0 of slice 0 at one cell in 34 cycles each, 17 cycles apart after their
+  // gaps, and lose 255 and 246 numbers at that pace after their first 4. Both rebase on their next
+  // copies and walk their gaps back to back. Flow 9 on lane 1 sends the last number before a run of 128
+  // four cell times after flow 7's rebasing cell, so its cells wait behind both walks when the copy
+  // after the run comes.
+  localparam int ROW_DELAY = 843;
+  localparam int ROW_EDGE = 4;
+  localparam int ROW_LEAD_B = 30;
+  localparam int ROW_SKEW = 120;
+  localparam int ROW_BEFORE = 31;
+  localparam int ROW_RUN = 128;
+  localparam int ROW_AFTER = 170;
+  localparam int ROW_BEHIND_REBASE = 68;
+
+  typedef struct {
+    longint at;
+    bit [9:0] flow;
+    bit [15:0] seq;
+  } row_cell_t;
+
+  task automatic test_walk_row_run();
+    int gaps [2] = '{255, 246};
+    longint start;
+    longint resume;
+    row_cell_t cells [$];
+    run_tally_t tally;
+    $display("%0d: run lost behind a row of walks: flows 7 and 8 rebase on gaps of %0d and %0d, flow 9 then loses %0d numbers",
+             cycle, gaps[0], gaps[1], ROW_RUN);
+    set_timing(1, 1024 - RELEASE_LIMIT);
+    set_delay(0, ROW_DELAY);
+    start_logs();
+
+    // Flow 7's rebasing cell starts at resume. Each lane queue is filled in time order.
+    start = cycle + 20;
+    resume = start + 2 * CELL_PERIOD * (ROW_EDGE + gaps[0]);
+    for (int f = 0; f < 2; f++) begin
+      for (int k = 0; k < 2 * ROW_EDGE; k++) begin
+        row_cell_t entry;
+        entry.flow = 10'(7 + f);
+        entry.seq = 16'(k < ROW_EDGE ? k : k + gaps[f]);
+        entry.at = resume + CELL_PERIOD * f + 2 * CELL_PERIOD * (int'(entry.seq) - gaps[f] - ROW_EDGE);
+        cells.push_back(entry);
+      end
+    end
+    cells.sort() with (item.at);
+    foreach (cells[i]) begin
+      bit [63:0] seed;
+      seed = mix64({16'hB0A1, 6'b0, cells[i].flow, cells[i].seq});
+      u_fabric.inject(0, 0, cells[i].flow, cells[i].seq, seed, 1'b0, cells[i].at);
+      u_fabric.inject(1, 0, cells[i].flow, cells[i].seq, seed, 1'b0, cells[i].at + ROW_LEAD_B);
+    end
+
+    // flow 9 with its run lost on both planes
+    lane_flows(1, CELL_PERIOD, resume + ROW_BEHIND_REBASE - (ROW_BEFORE - 1) * CELL_PERIOD,
+               ROW_BEFORE + ROW_RUN + ROW_AFTER, 1, 8'(9), 1, 16'(0));
+    u_fabric.set_skew(1, 0, ROW_SKEW);
+    for (int k = 0; k < ROW_RUN; k++) begin
+      lose_both(0, 8'(9), 16'(ROW_BEFORE + k));
+    end
+    drain("run lost behind a row of walks", int'(resume - cycle) + (ROW_RUN + ROW_AFTER) * CELL_PERIOD + 6000);
+    stop_logs();
+
+    tally = tally_run(0, 8'(9), 16'(ROW_BEFORE), ROW_RUN);
+    $display("run lost behind a row of walks: flow 9, %0d of %0d lost numbers left as holes, %0d as data; %0d other numbers as data, %0d as holes",
+             tally.inside_holes, ROW_RUN, tally.inside_data, tally.outside_data, tally.outside_holes);
+    if (tally.inside_holes != ROW_RUN || tally.inside_data != 0 || tally.outside_holes != 0
+        || tally.outside_data != ROW_BEFORE + ROW_AFTER) begin
+      fail($sformatf("run lost behind a row of walks: flow 9 sent %0d lost numbers as holes and %0d as data, %0d delivered numbers as data and %0d as holes, expected %0d, 0, %0d and 0",
+                     tally.inside_holes, tally.inside_data, tally.outside_data, tally.outside_holes, ROW_RUN,
+                     ROW_BEFORE + ROW_AFTER));
+    end
+    check_waiting_counts("run lost behind a row of walks", 0, gaps[0] + gaps[1] + ROW_RUN, 0, 3, "walk_row_run");
+    set_delay(0, DELAY_RESET);
+  endtask
+
+  // Every stream is held from cycle 200 to 5,800 of the phase while one full-rate flow per slice
+  // loses long runs on both planes:
+  //   slice 0  300 numbers, so only the last 12 below the next copy leave, as holes
+  //   slice 1  128 numbers, 10 delivered, then 160 more, so two jumps wait in the queue at once
+  //   slice 2  140 numbers with plane A at the skew limit behind plane B
+  //   slice 3  140 numbers with plane B at the skew limit behind plane A
+  // On slices 2 and 3 the last 5 numbers of the run reach the slower plane only, so they come after
+  // the rebase and leave as late data.
+  localparam int LONG_STALL_FALL = 200;
+  localparam int LONG_STALL_RISE = 5800;
+  localparam int LONG_STALL_LATE = 5;
+  localparam bit [15:0] LONG_STALL_SEQ = 16'd30000;
+
+  task automatic test_long_stall_runs();
+    int run_first [SLICES][2] = '{'{20, 0}, '{10, 148}, '{30, 0}, '{30, 0}};
+    int run_length [SLICES][2] = '{'{300, 0}, '{128, 160}, '{140, 0}, '{140, 0}};
+    int cells [SLICES] = '{360, 360, 360, 360};
+    int skew_a [SLICES] = '{0, 0, SKEW_LIMIT_CYCLES, 0};
+    int skew_b [SLICES] = '{40, 40, 0, SKEW_LIMIT_CYCLES};
+    int want_holes [SLICES] = '{REBASE_TAIL, 288, 140 - LONG_STALL_LATE, 140 - LONG_STALL_LATE};
+    int want_rebases [SLICES] = '{1, 2, 1, 1};
+    longint zero;
+    impairment_t faster_lost;
+    $display("%0d: runs lost in a long stall: every stream held from cycle %0d to %0d", cycle, LONG_STALL_FALL,
+             LONG_STALL_RISE);
+    set_timing(0, 0);
+    for (int s = 0; s < SLICES; s++) begin
+      set_delay(s, DELAY_MIN);
+    end
+    start_logs();
+    zero = cycle + 20;
+    for (int s = 0; s < SLICES; s++) begin
+      lane_flows(s * LANES, CELL_PERIOD, zero, cells[s], 1, 8'(20 + s), 1, LONG_STALL_SEQ);
+      u_fabric.set_skew(s * LANES, skew_a[s], skew_b[s]);
+      for (int r = 0; r < 2; r++) begin
+        for (int k = 0; k < run_length[s][r]; k++) begin
+          lose_both(s, 8'(20 + s), LONG_STALL_SEQ + 16'(run_first[s][r] + k));
+        end
+      end
+    end
+
+    // the slower plane alone delivers the end of the run on slices 2 and 3
+    for (int s = 2; s < SLICES; s++) begin
+      faster_lost = no_impairment();
+      faster_lost.drop_a = skew_a[s] < skew_b[s];
+      faster_lost.drop_b = skew_b[s] < skew_a[s];
+      for (int k = run_length[s][0] - LONG_STALL_LATE; k < run_length[s][0]; k++) begin
+        u_fabric.impair(s, 8'(20 + s), LONG_STALL_SEQ + 16'(run_first[s][0] + k), faster_lost);
+      end
+    end
+
+    // the first cells wait through the whole stall
+    u_scoreboard.overdue_cycles += LONG_STALL_RISE;
+    wait (cycle >= zero + LONG_STALL_FALL - 1);
+    hold_streams(SLICES, 1);
+    wait (cycle >= zero + LONG_STALL_RISE - 1);
+    hold_streams(SLICES, 0);
+    $display("%0d: runs lost in a long stall: streams ready again", cycle);
+    drain("runs lost in a long stall", 6000);
+    stop_logs();
+    u_scoreboard.overdue_cycles -= LONG_STALL_RISE;
+
+    for (int s = 0; s < SLICES; s++) begin
+      string label;
+      run_tally_t all;
+      run_tally_t tally;
+      int lost;
+      int run_holes;
+      int run_data;
+      int skipped;
+      label = $sformatf("runs lost in a long stall, slice %0d", s);
+      lost = run_length[s][0] + run_length[s][1];
+      all = tally_run(s, 8'(20 + s), LONG_STALL_SEQ, 0);
+      run_holes = 0;
+      run_data = 0;
+      for (int r = 0; r < 2; r++) begin
+        tally = tally_run(s, 8'(20 + s), LONG_STALL_SEQ + 16'(run_first[s][r]), run_length[s][r]);
+        run_holes += tally.inside_holes;
+        run_data += tally.inside_data;
+      end
+
+      // Slice 0's jump passes every number of its run below the last 12, which never leave.
+      skipped = 0;
+      if (s == 0) begin
+        tally = tally_run(s, 8'(20 + s), LONG_STALL_SEQ + 16'(run_first[s][0]), run_length[s][0] - REBASE_TAIL);
+        skipped = tally.inside_holes + tally.inside_data;
+      end
+      $display("%s: %0d of %0d lost numbers left as holes, %0d as late data, %0d not at all (%0d releases of other numbers as data, %0d as holes)",
+               label, run_holes, lost, run_data, lost - run_holes - run_data, all.outside_data - run_data,
+               all.outside_holes - run_holes);
+      if (run_holes != want_holes[s] || run_data != (s < 2 ? 0 : LONG_STALL_LATE) || skipped != 0
+          || all.outside_holes != run_holes || all.outside_data - run_data != cells[s] - lost) begin
+        fail($sformatf("%s: %0d lost numbers as holes and %0d as data, %0d passed numbers left, %0d delivered numbers as data and %0d as holes, expected %0d, %0d, 0, %0d and 0",
+                       label, run_holes, run_data, skipped, all.outside_data - run_data, all.outside_holes - run_holes,
+                       want_holes[s], s < 2 ? 0 : LONG_STALL_LATE, cells[s] - lost));
+      end
+      check_waiting_counts(label, s, want_holes[s], 0, want_rebases[s], $sformatf("long_stall_slice%0d", s));
+      set_delay(s, DELAY_RESET);
+    end
+  endtask
+
+  // A sequence bit error of 256 or more on the faster plane, while cells of the flow wait, rebases the
+  // flow to the wrong number. Flow 12 of slices 0 and 1 sends 1000 to 1059 with plane B 10 cycles
+  // behind, and plane A's copy of 1030 carries sequence bit 8 (1286) or bit 14 (17414). The jump
+  // lies more than 255 past the newest waiting cell, so the 12 numbers below the wrong one leave as
+  // holes and the wrong one with the payload of 1030, and every later copy lies behind the new base.
+  localparam bit [15:0] HEADER_JUMP_FIRST = 16'd1000;
+  localparam int HEADER_JUMP_CELLS = 60;
+  localparam int HEADER_JUMP_AT = 30;
+  localparam int HEADER_JUMP_LAG_B = 10;
+
+  task automatic test_waiting_header_errors();
+    int bits [2] = '{8, 14};
+    bit [15:0] wrong;
+    run_tally_t tally;
+    run_tally_t vanished;
+    $display("%0d: sequence errors while cells wait: plane A's copy of %0d with sequence bit 8 on slice 0, bit 14 on slice 1",
+             cycle, HEADER_JUMP_FIRST + 16'(HEADER_JUMP_AT));
+    set_timing(1, ORDER_SLACK);
+    start_logs();
+    for (int s = 0; s < 2; s++) begin
+      lane_flows(s * LANES, CELL_PERIOD, cycle + 20, HEADER_JUMP_CELLS, 1, 8'(12), 1, HEADER_JUMP_FIRST);
+      u_fabric.set_skew(s * LANES, 0, HEADER_JUMP_LAG_B);
+      header_error_a(s, 8'(12), HEADER_JUMP_FIRST + 16'(HEADER_JUMP_AT), HEADER_SEQ_LSB + bits[s]);
+    end
+    drain("sequence errors while cells wait", HEADER_JUMP_CELLS * CELL_PERIOD + 4000);
+
+    // keep logging for one delay, so that releases the model does not expect are counted too
+    wait_cycles(DELAY_RESET);
+    stop_logs();
+
+    for (int s = 0; s < 2; s++) begin
+      string label;
+      string outcome;
+      label = $sformatf("sequence errors while cells wait, bit %0d", bits[s]);
+      wrong = HEADER_JUMP_FIRST + 16'(HEADER_JUMP_AT) + (16'd1 << bits[s]);
+      tally = tally_run(s, 8'(12), wrong - 16'(REBASE_TAIL), REBASE_TAIL);
+      vanished = tally_run(s, 8'(12), HEADER_JUMP_FIRST + 16'(HEADER_JUMP_AT), HEADER_JUMP_CELLS - HEADER_JUMP_AT);
+      outcome = "nothing";
+      foreach (u_scoreboard.release_log[i]) begin
+        if (u_scoreboard.release_log[i].stream == s && u_scoreboard.release_log[i].flow == 8'(12)
+            && u_scoreboard.release_log[i].seq == wrong) begin
+          outcome = u_scoreboard.release_log[i].hole ? "a hole" : "data";
+        end
+      end
+      $display("%s: seq %0d left as %s after %0d holes, %0d of the %0d delivered numbers from %0d on left",
+               label, wrong, outcome, tally.inside_holes, vanished.inside_holes + vanished.inside_data,
+               HEADER_JUMP_CELLS - HEADER_JUMP_AT, HEADER_JUMP_FIRST + 16'(HEADER_JUMP_AT));
+      $display("FIGURE header_jump_bit%0d_lost_numbers %0d", bits[s],
+               HEADER_JUMP_CELLS - HEADER_JUMP_AT - vanished.inside_holes - vanished.inside_data);
+      if (outcome != "data" || tally.inside_holes != REBASE_TAIL || vanished.inside_holes + vanished.inside_data != 0) begin
+        fail($sformatf("%s: seq %0d left as %s after %0d holes, %0d numbers from %0d on left, expected data after %0d and none",
+                       label, wrong, outcome, tally.inside_holes, vanished.inside_holes + vanished.inside_data,
+                       HEADER_JUMP_FIRST + 16'(HEADER_JUMP_AT), REBASE_TAIL));
+      end
+
+      // plane B's copy of 1030 and both copies of each later number lie behind the new base
+      check_waiting_counts(label, s, REBASE_TAIL, 1 + 2 * (HEADER_JUMP_CELLS - HEADER_JUMP_AT - 1), 1,
+                           $sformatf("header_jump_bit%0d", bits[s]));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------------------------
 
   initial begin
     crc_build_tables();
@@ -3687,6 +4043,10 @@ module harderwijk_tb;
         test_walk_lost_run();
         restart("review window: lost run behind two walks");
         test_run_behind_walks();
+        restart("review window: run lost behind a row of walks");
+        test_walk_row_run();
+        restart("review window: sequence errors while cells wait");
+        test_waiting_header_errors();
       end
       "review_reset": test_review_reset();
       "review_state": begin
@@ -3701,6 +4061,10 @@ module harderwijk_tb;
         test_stalls();
         restart("stalls: egress stall recovery");
         test_stall_recovery();
+        restart("stalls: run lost in an egress stall");
+        test_stall_lost_run();
+        restart("stalls: runs lost in a long stall");
+        test_long_stall_runs();
       end
       "fills": begin
         test_fills();
@@ -3720,6 +4084,10 @@ module harderwijk_tb;
       "late_store_full": test_late_store_full();
       "rebase_late_copy": test_rebase_late_copy();
       "short_copies": test_short_copies();
+      "stall_lost_run": test_stall_lost_run();
+      "walk_row_run": test_walk_row_run();
+      "long_stall_runs": test_long_stall_runs();
+      "waiting_header_errors": test_waiting_header_errors();
       "limits": begin
         test_overhead_holes();
         restart("limits: long gaps");
