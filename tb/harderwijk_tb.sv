@@ -3681,30 +3681,33 @@ module harderwijk_tb;
     return tally;
   endfunction
 
-  // Print a slice's counts beside their expected values, fail on any difference and compare every
-  // counter with the model.
+  // Print a slice's counts beside their expected values, and fail on any difference from them or on
+  // any counter that differs from the model. Each counter is read once, since reads are slow.
   task automatic check_waiting_counts(string label, int slice, int want_holes, int want_discards, int want_rebases,
                                       string figure);
-    bit [31:0] holes;
-    bit [31:0] discards;
-    bit [31:0] rebases;
+    bit [31:0] counted [SLICE_COUNTERS];
     int delivered;
-    read_register(slice_address(slice, SLICE_HOLES), holes);
-    read_register(slice_address(slice, SLICE_WINDOW_DISCARDS), discards);
-    read_register(slice_address(slice, SLICE_REBASES), rebases);
+    for (int c = 0; c < SLICE_COUNTERS; c++) begin
+      read_register(slice_address(slice, SLICE_KEPT + 12'(c)), counted[c]);
+      if (counted[c] != u_scoreboard.model[slice].counters[c]) begin
+        fail($sformatf("%s: slice %0d counter %0d reads %0d, the model gives %0d", label, slice, c, counted[c],
+                       u_scoreboard.model[slice].counters[c]));
+      end
+    end
     delivered = delivered_holes(slice);
     $display("%s: slice %0d, %0d holes, %0d window discards, %0d rebases, %0d delivered numbers left as holes (expected %0d, %0d, %0d and 0)",
-             label, slice, holes, discards, rebases, delivered, want_holes, want_discards, want_rebases);
-    $display("FIGURE %s_holes %0d", figure, holes);
-    $display("FIGURE %s_window_discards %0d", figure, discards);
-    $display("FIGURE %s_rebases %0d", figure, rebases);
+             label, slice, counted[COUNT_HOLES], counted[COUNT_WINDOW_DISCARDS], counted[COUNT_REBASES], delivered,
+             want_holes, want_discards, want_rebases);
+    $display("FIGURE %s_holes %0d", figure, counted[COUNT_HOLES]);
+    $display("FIGURE %s_window_discards %0d", figure, counted[COUNT_WINDOW_DISCARDS]);
+    $display("FIGURE %s_rebases %0d", figure, counted[COUNT_REBASES]);
     $display("FIGURE %s_delivered_holes %0d", figure, delivered);
-    if (holes != 32'(want_holes) || discards != 32'(want_discards) || rebases != 32'(want_rebases)
-        || delivered != 0) begin
+    if (counted[COUNT_HOLES] != 32'(want_holes) || counted[COUNT_WINDOW_DISCARDS] != 32'(want_discards)
+        || counted[COUNT_REBASES] != 32'(want_rebases) || delivered != 0) begin
       fail($sformatf("%s: slice %0d: %0d holes, %0d window discards, %0d rebases and %0d delivered numbers as holes, expected %0d, %0d, %0d and 0",
-                     label, slice, holes, discards, rebases, delivered, want_holes, want_discards, want_rebases));
+                     label, slice, counted[COUNT_HOLES], counted[COUNT_WINDOW_DISCARDS], counted[COUNT_REBASES],
+                     delivered, want_holes, want_discards, want_rebases));
     end
-    check_slice_counters(slice, label);
   endtask
 
   // hold or free the egress streams of the first count slices
