@@ -1602,8 +1602,13 @@ tracks and the height is rounded up to a pair of rows.
 A slice band never goes below the 84 µm cell-buffer macros plus ten rows (2.7 µm) above and below them,
 89.64 µm after rounding. The outline was fixed at RTL freeze and is a locked goal (at most 246,000 µm²),
 so the scripts keep these band heights, and a later change of a partition's logic changes its utilization
-instead. The function fixes after the freeze (see Rebase and Egress cells) brought the slice to 70,549 cells
-synthesized, which needs a band of 97.74 µm at 62%. In its 95.04 µm band it stands at 63.6%.
+instead. The function fixes after the freeze (see Rebase, Rebase over waiting cells, Late store and Egress
+cells) brought the slice to 76,388 cells synthesized, against 70,537 at release 1.0, which needs a band of
+100.98 µm at 62%. In its 95.04 µm band it stands at 65.7%, where release 1.0 stood at 63.6%. A smaller
+netlist of the same function (75,711 cells, with one register copy less in each lane receiver and narrower
+event counts in the slice registers) missed setup at global route by 78 ps with a middle channel of 42 µm
+and by 133 ps with 70 µm, so the slice keeps its larger netlist. Synthesis at high effort (74,256 cells on
+that netlist) has not been laid out.
 
 Inside a slice, the cell-buffer macros stand in one row in the middle (286 µm with the bitmaps, the queue
 and the flow state), plane A logic to the west and plane B logic to the east. Each pair of memories faces
