@@ -254,4 +254,4 @@ other checks by their flow or sign-off step. Cycle figures use 0.709 ns and D fr
        ahead of its descriptor, and the engine moves E at the jump, once the earlier cells have left.
        A sequence bit error from bit 7 up on a copy of a flow whose cells wait now rebases the flow too,
        and costs about 2\ :sup:`k` − 12 delivered numbers (header error table).
-     - TESTS_A13
+     - test=stalls (run lost in an egress stall; runs lost in a long stall), test=review_window (run lost behind a row of walks; sequence errors while cells wait), the message model's switch JUMP_MOVES_E (``make model-variants``)
