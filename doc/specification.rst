@@ -1575,7 +1575,8 @@ there. The columns are fixed until the scan chains are stitched, and move freely
 The register bus and the time base reach the partitions through register stages in the channels (see
 Sizing). The ``cfg_`` register, the return register, the time copy and the reset copy of each partition
 stand in the channel that its ``cfg_`` and ``time_now`` pins face, over those pins. The register bus's
-request and return chains take a stage in every channel, over the partitions' ``cfg_`` pins. The time stage
+request and return chains take a stage in every channel, about 30 µm west of the partitions' ``cfg_`` pins
+and clear of the release buses, which fill the M7 tracks over slice 2 east of those pins. The time stage
 stands in the channel nearest halfway from the south strip, and the second reset stage of each egress
 stream in the channel nearest halfway to the north strip, under its quarter.
 

@@ -552,13 +552,17 @@ dict for {target name} $targets {
     lappend pin_columns $x
 }
 
-# one stage of each chain in every channel, over the targets' pins
+# one stage of each chain in every channel, in a stack of its own west of the targets' pins
+# The release buses leave the bands east of the cfg_ pins and fill the M7 tracks over slice 2 from x 210 to 290 um.
+# Stacked beside the targets' blocks, the chain stages were pushed east into that column, and the global route left
+# 2 gcells over slice 2 on two of their hops (make signoff of commit ca081cd).
 if {[dict size $chain_flops] != [llength $channels]} {
     error "the register bus has stages in [dict size $chain_flops] channels, where the die has [llength $channels]"
 }
-set chain_x [expr {[tcl::mathop::+ {*}$pin_columns] / [llength $pin_columns]}]
+set chain_x [expr {[tcl::mathfunc::min {*}$pin_columns] - $register_chain_clearance}]
+set chain_blocks [dict create]
 dict for {index flops} $chain_flops {
-    dict lappend blocks $index [list $chain_x 6 $flops]
+    dict lappend chain_blocks $index [list $chain_x 6 $flops]
 }
 
 # The second reset stage of each egress stream stands in the channel nearest halfway to the north strip, under
@@ -587,6 +591,9 @@ for {set stream 0} {$stream < 4} {incr stream} {
 }
 
 dict for {index list} $blocks {
+    place_register_blocks [lindex $channels $index] $list $row_orient
+}
+dict for {index list} $chain_blocks {
     place_register_blocks [lindex $channels $index] $list $row_orient
 }
 

@@ -14,6 +14,10 @@ set port_column 1.08
 set fence_margin_y 1.08
 set egress_cone_depth 8
 
+# distance in um from the westmost target's cfg_ pins to the centre of the register bus chain stages, which puts
+# the stages (18 um wide) about 12 um west of the targets' own register blocks
+set register_chain_clearance 30
+
 # cells of the south strip by name
 set south_cells {^(u_register_port|u_config_router|u_top_registers|u_time_base|u_sensor_controller|u_sensor_clock|u_sensor_reset|u_reg_reset|u_core_reset|core_reset_pipeline|sensor_reset_source_n)}
 
