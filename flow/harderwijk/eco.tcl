@@ -1,9 +1,18 @@
 # Top timing ECO
 
+# worst setup slack of the paths that the options select, over every path group
+proc worst_setup {args} {
+    set slacks [lmap path [find_timing_paths -path_delay max {*}$args -group_path_count 1] {get_property $path slack}]
+    return [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : 1e9}]
+}
+
 # Take delay buffers out of each partition's tap where its registers come later than the top's own on the
 # routed layout. The taps are balanced on estimated wires, which put the top's trees 45 to 65 ps later than
 # extraction does and the partitions' paths about 30 ps later: in run 31 the partitions' registers came 31 ps
-# after the top's mean, and the plane B outputs from the slices missed setup by 12 ps against it.
+# after the top's mean, and the plane B outputs from the slices missed setup by 12 ps against it. A partition keeps
+# the buffers that its inputs need, timed with the port margin below: taken out, the first buffer of slice 3's tap
+# left its lanes 2.8 ps of setup at the top, which the sign-off command read as -7.6 ps.
+
 proc trim_partition_clocks {} {
     set block [ord::get_db_block]
     set arrivals [lmap pin [get_pins -of_objects [get_cells *] -filter "is_register_clock"] {
@@ -35,9 +44,13 @@ proc trim_partition_clocks {} {
             lappend chain [$driver getInst]
             set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
         }
-        set count [expr {min([llength $chain], int(floor($late / $::clock_delay_step + 0.5)))}]
-        puts [format "%s: registers %.1f ps after the top's, %d of %d delay buffers taken out" \
-            [$partition getName] $late [expr {max($count, 0)}] [llength $chain]]
+        # Keep the setup of the paths into the partition: each buffer taken out moves its registers a step earlier.
+        set pins [get_pins -of_objects [get_cells [$partition getName]]]
+        set input_slack [worst_setup -to [get_pins $pins -filter "direction == input"]]
+        set count [expr {min([llength $chain], int(floor($late / $::clock_delay_step + 0.5)),
+            int(floor($input_slack / $::clock_delay_step)))}]
+        puts [format "%s: registers %.1f ps after the top's, inputs %.1f ps of setup, %d of %d delay buffers taken out" \
+            [$partition getName] $late $input_slack [expr {max($count, 0)}] [llength $chain]]
 
         # Hand each buffer's loads to its input net and delete it, in the database, whose changes the timer follows.
         foreach buffer [lrange $chain 0 [expr {$count - 1}]] {
@@ -68,6 +81,9 @@ set port_setup_margin 8
 # shrink more from SS to FF than the top registers' do, so at FF that register takes the clock earlier than the
 # top's own reference, and flat timing reads port hold 14 to 17 ps worse than the top alone does.
 set flat_hold_offset 16
+
+# ports whose hold constraints carry the flat offset
+set flat_offset_ports {eg_ready[*]}
 
 proc port_margins {} {
     set budgets {{pa_data[*] pa_valid[*] pa_start[*]} 285 {pa_credit[*] pa_link[*]} 285
@@ -102,7 +118,7 @@ proc port_margins {} {
     }
 
     # eg_ready's copies in the north strip keep the flat offset of hold on top of the margin.
-    set_input_delay {*}$::core -min [expr {-$::flat_hold_offset}] -add_delay [get_ports {eg_ready[*]}]
+    set_input_delay {*}$::core -min [expr {-$::flat_hold_offset}] -add_delay [get_ports $::flat_offset_ports]
     puts "lane and egress output paths repaired with $::port_setup_margin ps of setup margin, the outputs also from\
         the clock pins of $partitions partitions, and eg_ready with $::flat_hold_offset ps of hold margin"
 }

@@ -3,7 +3,8 @@
 # Take hold buffers back out of the paths that setup misses, where the fast corner has hold to spare. The repairs
 # ahead of the ECO time both corners in one session and can leave buffers on inputs that hold no longer needs.
 # Setup rounds list the buffers on their misses, and the next hold round takes out each one whose removal leaves
-# the hold margin plus the flat offset.
+# the hold margin plus the flat offset. Ports in flat_offset_ports carry the offset in their constraints already,
+# so a buffer behind them needs the margin alone.
 proc hold_buffer_list {round} {
     return [file join $::results eco hold_buffers_$round.txt]
 }
@@ -59,6 +60,20 @@ proc hold_through {name} {
     return [list $slack [tcl::mathfunc::min {*}$delays]]
 }
 
+# hold slack that a buffer's removal must leave
+proc removal_need {name} {
+    set path [find_timing_paths -path_delay min -through [get_pins $name/A] -group_path_count 1]
+    if {[llength $path]} {
+        set start [get_full_name [get_property $path startpoint]]
+        foreach pattern $::flat_offset_ports {
+            if {[string match $pattern $start] && [llength [get_ports -quiet $start]]} {
+                return $::eco_hold_margin
+            }
+        }
+    }
+    return [expr {$::eco_hold_margin + $::flat_hold_offset}]
+}
+
 proc removable_hold_buffers {round} {
     set file [hold_buffer_list [expr {$round - 1}]]
     if {![file exists $file]} {
@@ -85,7 +100,7 @@ proc plan_level_edits {step round} {
     set count 0
     foreach name [removable_hold_buffers $round] {
         set through [hold_through $name]
-        if {[llength $through] && [lindex $through 0] - [lindex $through 1] >= $::eco_hold_margin + $::flat_hold_offset} {
+        if {[llength $through] && [lindex $through 0] - [lindex $through 1] >= [removal_need $name]} {
             incr count
         }
     }
@@ -104,7 +119,7 @@ proc make_level_edits {step round} {
             continue
         }
         lassign $through slack delay
-        if {$slack - $delay < $::eco_hold_margin + $::flat_hold_offset} {
+        if {$slack - $delay < [removal_need $name]} {
             continue
         }
         set buffer [$block findInst $name]

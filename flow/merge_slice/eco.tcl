@@ -5,4 +5,5 @@
 # still missed setup by up to 0.5 ps after four rounds. Inside a block flat timing reads no worse than the
 # hold margin covers, so no further offset is kept.
 set flat_hold_offset 0
+set flat_offset_ports {}
 source flow/lib/hold_buffers.tcl
