@@ -13,15 +13,15 @@ rows (see Power and IR drop). The top is therefore not signed off by the command
 that the project measured is met.
 
 The repository's present commit differs from release 1.0 in the merge slice's RTL and layout (the
-defect mends of ``runs/defect-mends-signoff.rst``, ``runs/slide-late-store-layout.rst`` and
-``runs/walks-in-a-row-layout.rst``, and a middle pin channel of 42 µm inside the slice) and in the top's
-layout. Its outline, pins, bumps and grid are those below. In its sign-off run
-(``runs/walks-in-a-row-signoff.rst``) the merge slice and the assembler give SIGNOFF PASS and the top
-SIGNOFF OPEN with only its four IR drop items open on 'tool:' rows. The merge slice draws 151.8 mW and the unit 712.3 mW. Flat timing there meets every path inside the partitions and misses on two of the top's egress ports, by 1.96 ps of
-setup at SS on ``eg_data[974]`` and by 0.07 ps of hold at FF in the shift mode from ``eg_ready[2]``; time
-those ports with that in mind.
-The hand-off views of that run carry the slice's new layout, whose Liberty view no longer sets a minimum
-period over the clock. Every other figure in these notes is of run 47 unless it names another run.
+defect mends of ``runs/defect-mends-signoff.rst``, ``runs/slide-late-store-layout.rst``,
+``runs/walks-in-a-row-layout.rst`` and ``runs/long-runs-layout.rst``, and a middle pin channel of 70 µm
+inside the slice) and in the top's layout. Its outline, pins, bumps and grid are those below. In its
+sign-off run (``runs/top-chain-and-taps-signoff.rst``) the merge slice and the assembler give SIGNOFF PASS
+and the top SIGNOFF FAIL, with its four IR drop items open on 'tool:' rows and its drc check failing on 32 M4 spacing markers inside slice 3's outline, not traced (see Open items in the README). Flat timing there meets hold in both modes, every egress port and every path
+inside the partitions, and misses setup at SS by up to 5.54 ps on lane inputs into the slices, slice 0's
+the worst; give your lane drivers that much setup in hand or time those ports with it in mind. The
+hand-off views of that run carry the slice's new layout.
+Every other figure in these notes is of run 47 unless it names another run.
 
 
 Outline and pins

@@ -679,3 +679,36 @@ the sum over the global route stage's last congestion report, after its repair.
      - 0
      - 0 (router)
      - 27,748 synthesized
+   * - `long-runs-layout <long-runs-layout.rst>`_
+     - 1461947, 0cee92a
+     - merge_slice
+     - final, after seven other layouts of the jump RTL in the record
+     - +4.98
+     - 0.0
+     - +8.02 (FF)
+     - 0
+     - 0 (router)
+     - 76,388 synthesized
+   * - `top-chain-and-taps <top-chain-and-taps.rst>`_
+     - ca081cd, 95ca406
+     - harderwijk
+     - global route refused at ca081cd (overflow 2); final, flat timing and sign-off slack at 95ca406, after
+       two other ECO runs in the record
+     - +9.18 (flow), +0.03 (sign-off); -5.54 (flat, func SS)
+     - 0.0
+     - +8.00 (flow), +7.52 (sign-off); +1.73 (flat, shift FF)
+     - 0
+     - 0 (router)
+     - 27,748 synthesized
+   * - `top-chain-and-taps-signoff <top-chain-and-taps-signoff.rst>`_
+     - 95ca406
+     - all
+     - every level to GDS and signed off: merge slice and assembler SIGNOFF PASS, the top SIGNOFF FAIL on 32
+       drc markers inside slice 3's outline with its four IR 'tool:' rows open; flat timing misses setup on
+       lane inputs
+     - +6.87, +4.68, +0.03 (sign-off); -5.54 (flat, func SS)
+     - 0.0, 0.0, 0.0
+     - +6.67, +8.10, +7.52 (FF); +1.73 (flat, shift FF)
+     - 0
+     - 0 (router); 32 (sign-off deck, top)
+     - 76,376, 69,707, 27,748 synthesized
